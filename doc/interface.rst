@@ -1,0 +1,462 @@
+Strakonice-HVN interface specification
+======================================
+
+The block takes four lanes of decoded HTTP header-value bytes, percent-decodes,
+case-folds and checks each value, runs two pattern automata per lane over the
+normalized bytes, and returns the normalized streams and one verdict for each
+value. It runs on one clock, ``clk``, at 1.25 GHz (0.8 ns). Lanes 2 and 3 sit in
+a switched power domain. This document gives what can be seen at the ports and
+is the reference for the testbench and the reference model.
+
+All ports are sampled and driven on the rising edge of ``clk``. An edge is named
+by the cycle that ends at it. A valid/ready transfer takes place at an edge where
+both are 1 in the cycle before it.
+
+Ports
+-----
+
+``L`` is the lane, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock, 0.8 ns in operation, 5.0 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - block reset, active low, asynchronous assertion
+   * - ``decL_data``
+     - in
+     - 8
+     - value byte from the decoder
+   * - ``decL_sid``
+     - in
+     - 6
+     - stream ID of the byte
+   * - ``decL_last``
+     - in
+     - 1
+     - last byte of the value
+   * - ``decL_valid``
+     - in
+     - 1
+     - byte present
+   * - ``decL_ready``
+     - out
+     - 1
+     - lane accepts a byte, driven from a register
+   * - ``dec0_cfg``
+     - in
+     - 1
+     - the lane 0 byte belongs to a configuration packet
+   * - ``peL_nrm_data``
+     - out
+     - 8
+     - normalized byte
+   * - ``peL_nrm_sid``
+     - out
+     - 6
+     - stream ID
+   * - ``peL_nrm_last``
+     - out
+     - 1
+     - last normalized byte of the value
+   * - ``peL_nrm_valid``
+     - out
+     - 1
+     - normalized byte present
+   * - ``peL_nrm_ready``
+     - in
+     - 1
+     - policy engine accepts the byte
+   * - ``pe_vrd_data``
+     - out
+     - 64
+     - rule record of engine 1 (63:32) and engine 0 (31:0), zero where that engine did not match
+   * - ``pe_vrd_lane``
+     - out
+     - 2
+     - lane of the value
+   * - ``pe_vrd_sid``
+     - out
+     - 6
+     - stream ID of the value
+   * - ``pe_vrd_match``
+     - out
+     - 2
+     - bit e is 1 when engine e ended in an accepting state
+   * - ``pe_vrd_flags``
+     - out
+     - 3
+     - syntax flags of the value: control (0), bad escape (1), double escape (2)
+   * - ``pe_vrd_valid``
+     - out
+     - 1
+     - verdict present
+   * - ``pe_vrd_ready``
+     - in
+     - 1
+     - policy engine accepts the verdict
+   * - ``pe_cfg_done``
+     - out
+     - 1
+     - one-cycle pulse: a configuration packet was applied
+   * - ``pe_cfg_drop``
+     - out
+     - 1
+     - one-cycle pulse: a configuration packet was discarded
+   * - ``pc_sw_iso``
+     - in
+     - 1
+     - isolation request for lanes 2 and 3
+   * - ``pc_sw_rst_n``
+     - in
+     - 1
+     - reset of lanes 2 and 3, active low
+   * - ``pc_sw_idle``
+     - out
+     - 1
+     - lanes 2 and 3 hold no data and no open value
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode: bypasses the reset synchronizers and drives the clamps from ``pc_sw_iso``
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs, chains 0 to 7 always-on, 8 to 15 in lanes 2 and 3
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+``scan_en`` and ``scan_mode`` must be 0 in operation. Every output is 0 while
+``rst_n`` is asserted, except ``scan_out``.
+
+Handshakes
+----------
+
+Every valid/ready port of the block follows the same rules.
+
+* ``decL_ready`` does not depend on ``decL_valid``. The decoder may raise and
+  drop ``decL_valid`` in any cycle, and the data is taken only at a transfer.
+* Once the block raises an output valid, it holds the valid and every data bit
+  of that port unchanged until the transfer. This holds through a reset of
+  lanes 2 and 3 and through isolation.
+* The block never drops data that it has accepted, except as stated under
+  Resets.
+
+Normalization
+-------------
+
+Values are normalized one lane at a time and one stream at a time. Bytes of
+different streams of a lane may interleave at any byte, and every stream keeps
+its own escape state, flags and automaton states. The sixty-four stream IDs of
+each lane are separate from those of the other lanes.
+
+1. A ``%`` followed by two hexadecimal digits (``0`` to ``9``, ``a`` to ``f``,
+   ``A`` to ``F``) is a valid escape and gives the byte with that value. The
+   ``%`` and the first digit give no output.
+2. A ``%`` followed by a byte that cannot continue the escape is a bad escape.
+   The bad-escape flag is set, the ``%`` and any digit already taken are
+   dropped, and the breaking byte is processed from rule 1 on as a new byte. It
+   can start an escape itself.
+3. A value that ends inside an escape (its last byte is the ``%`` or the first
+   digit) emits one ``%`` byte in place of the escape, as its last output byte,
+   and sets the bad-escape flag.
+4. The byte from rules 1 and 2 (the decoded byte, or a plain byte) is
+   case-folded: ``A`` to ``Z`` become ``a`` to ``z``. No other byte changes.
+5. The control flag is set when a decoded byte (before folding) is below 0x20 or
+   equal to 0x7F. A ``%`` that rule 3 emits is not a control byte.
+6. The double-escape flag is set when a valid escape decodes to ``%`` (``%25``).
+   The decoded ``%`` is an ordinary output byte and starts no escape.
+
+So every input byte gives at most one output byte, the last input byte of a
+value gives exactly one, and every value gives at least one. The three flags are
+sticky for the value and are reported in its verdict.
+
+Examples (lane and stream fixed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input value
+     - normalized output
+     - flags
+   * - ``Ab%41c``
+     - ``abac``
+     - none
+   * - ``%2541``
+     - ``%41``
+     - double escape
+   * - ``a%4G``
+     - ``ag``
+     - bad escape
+   * - ``a%%41``
+     - ``aa``
+     - bad escape
+   * - ``ab%4``
+     - ``ab%``
+     - bad escape
+   * - ``%0A``
+     - 0x0A
+     - control
+
+Normalized streams
+------------------
+
+For each output byte of lane ``L`` the block offers ``peL_nrm_data``,
+``peL_nrm_sid`` and ``peL_nrm_last`` on its lane's normalized port, in the
+order of the input bytes of that lane. ``peL_nrm_last`` is 1 on the output byte
+of the value's last input byte. Each lane holds 16 normalized bytes in its
+queue.
+
+With ``peL_nrm_ready`` held at 1 and the queue empty, the normalized byte of an
+input byte that transfers at edge k transfers at edge k + 4.
+
+Automata and verdicts
+---------------------
+
+Each lane has two engines, 0 and 1. Each engine holds an automaton of 256
+states and 32 byte classes in its own tables:
+
+* the class map, 256 entries of 5 bits, shared by all lanes and engines, which
+  gives the class of each normalized byte,
+* the next-state table, ``next[state][class]``, 256 x 32 entries of 8 bits,
+* the accept flags, one bit for each state,
+* the rule records, one 32-bit word for each state.
+
+At the start of a value each engine is in state 0. For each normalized byte
+``b`` of the value the engine moves to ``next[state][map[b]]``. The state after
+the last normalized byte is the final state. The verdict of the value reports,
+for each engine ``e``, ``pe_vrd_match[e] = accept[final]`` and the record of
+the final state in its half of ``pe_vrd_data`` if the flag is 1, else zero. A
+pattern group that must report a match anywhere in the value makes its
+accepting states absorbing in its tables.
+
+One verdict is given for each value, with ``pe_vrd_lane``, ``pe_vrd_sid`` and
+the value's flags. The verdicts of one lane leave in the order of their values'
+last bytes. Across lanes the oldest verdict leaves first: verdicts are ordered
+by the cycle in which the value's last byte entered its lane's pipeline, and
+the lower lane number goes first within a cycle. A byte enters the pipeline at
+its transfer edge unless the lane holds it in its ingress buffer (see Ready
+rules), in which case it enters when the lane moves again.
+
+Latency. With ``pe_vrd_ready`` held at 1 and no older verdict waiting, the
+verdict of a value whose last byte transfers at edge k transfers at edge k + 7.
+The port gives one verdict per cycle. A verdict leaves at most 10 cycles after
+its value's last byte, with ``pe_vrd_ready`` held at 1, exactly when the traffic
+meets the latency contract: over all lanes and streams, at most n + 3 values end
+in any n consecutive cycles, for every n. No design can do better, since four
+lanes of one-byte values end four values a cycle and ``decL_ready`` cannot see
+``decL_last`` in time. Outside the contract every verdict is still delivered,
+in order, later.
+
+Ready rules
+-----------
+
+``decL_ready`` is computed from credits for the space in the lane's
+normalized and verdict queues, so every accepted byte already has room
+downstream and the pipeline behind the ingress never stalls. Each lane's verdict
+queue holds 16 verdicts, enough that ``decL_ready`` never falls for verdict
+space while the latency contract holds and ``pe_vrd_ready`` is 1. ``decL_ready``
+is 0 in these cases only:
+
+* the lane's normalized or verdict queue could not take the output of one more
+  byte (sustained backpressure, or traffic beyond the latency contract),
+* a table write into the lane is pending (see Configuration),
+* for lane 0, any table write is pending,
+* the lane's context store must write a suspended stream while every cycle also
+  needs a read (runs of one byte per stream); ready then falls for one cycle at a
+  time,
+* the lane's domain is in reset or, for lanes 2 and 3, isolated.
+
+A byte accepted in the cycle in which the lane must stop is held in the lane's
+two-entry ingress buffer and enters the pipeline later.
+
+Configuration
+-------------
+
+Tables are written by typed packets on lane 0. A packet is the sequence of
+lane 0 transfers with ``dec0_cfg`` = 1 up to and including the one with
+``dec0_last`` = 1. ``dec0_sid`` is ignored for them. Configuration bytes give no
+normalized output and no verdict, and value bytes (``dec0_cfg`` = 0) of lane 0
+may interleave with a packet's bytes without disturbing either.
+
+Byte 0 of a packet is the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - type: 1 class map entry, 2 bank row, 3 accept word, 4 rule record
+   * - 5:4
+     - lane (types 2 to 4), else 0
+   * - 6
+     - engine (types 2 to 4), else 0
+   * - 7
+     - bank (type 2: classes 0 to 15 or 16 to 31), else 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - length
+     - bytes after the header
+   * - 1
+     - 3
+     - byte value ``b``, class of ``b`` (bits 7:5 zero)
+   * - 2
+     - 18
+     - state ``s``, then ``next[s][16 * bank + j]`` for j = 0 to 15
+   * - 3
+     - 6
+     - word ``w`` (0 to 7, bits 7:3 zero), then four bytes: bit j of byte i is
+       the accept flag of state 32w + 8i + j
+   * - 4
+     - 6
+     - state ``s``, then the record of ``s``, least significant byte first
+
+A packet is discarded, with one pulse on ``pe_cfg_drop``, when its type is not
+1 to 4, its length differs from the table's (``dec0_last`` too early or too
+late), a field marked zero is not zero, or its lane is switched and is isolated
+or in reset in the cycle of the write. Otherwise it is applied, with one pulse
+on ``pe_cfg_done``. The pulse for a packet comes at most 16 cycles after its
+last byte, and pulses come in packet order.
+
+* A class map entry (type 1) is written without stopping any lane. Its order
+  against bytes of any lane already accepted is free: such a byte may see the
+  old or the new class.
+* Types 2 to 4 write into one lane's tables. From the cycle after the packet's
+  last byte that lane's ``decL_ready`` is 0, its pipeline drains (bytes already
+  accepted finish with the old tables), the write is made, and the lane resumes.
+  Bytes accepted after the pause use the new table, including later bytes of a
+  value that was open across the pause. While any such write is pending,
+  ``dec0_ready`` is also 0, so a second packet waits.
+* Whether a write into lane 2 or 3 is made or dropped is decided in the cycle of
+  the write, from that lane's isolation and reset in that cycle.
+
+Tables are never cleared by a reset. After power-on of the block, and for lanes
+2 and 3 after their supply returns, every table entry is unknown until written.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - every register of the block but the tables
+   * - ``pc_sw_rst_n``
+     - 8 cycles of ``clk``
+     - lanes 2 and 3, their queues in the merger and any pending write to them
+
+``rst_n`` is the chip's reset and is asserted together with the decoder's and
+the policy engine's. Its assertion lowers every ready and valid output
+immediately, without a clock edge, so that no random value is offered at power-on.
+Its release is synchronized. ``decL_ready`` and every valid output stay 0 until
+the block's reset tree has released, and ``decL_ready`` rises at most 8 cycles
+after ``rst_n`` rises. A byte can then transfer in the first cycle in which
+ready is 1.
+
+``pc_sw_rst_n`` can be asserted alone in mid-traffic while lanes 0 and 1 run.
+Its assertion and release are both synchronized, so ``dec2_ready``,
+``dec3_ready``, ``pe2_nrm_valid`` and ``pe3_nrm_valid`` change only at clock
+edges. From the second rising edge after ``pc_sw_rst_n`` falls:
+
+* ``dec2_ready`` and ``dec3_ready`` are 0 until the lanes are out of reset.
+  Bytes of lanes 2 and 3 taken before that edge belong to the abandoned values.
+* Every value of lanes 2 and 3 that is open is abandoned. Its bytes already
+  delivered stay delivered, it gets no verdict and no last normalized byte, and
+  the next byte of that stream starts a new value.
+* Queued normalized bytes and verdicts of lanes 2 and 3 are dropped, except a
+  normalized byte or verdict already offered on its port, which stays until it
+  is taken.
+* A pending table write into lane 2 or 3 is dropped and reported on
+  ``pe_cfg_drop``.
+* Lanes 0 and 1, the class map, the order of their verdicts and their latency
+  are not affected. The verdict port may stay idle for up to 32 cycles while
+  the merger discards the order entries of the dropped verdicts; the latency
+  bound does not apply in that window.
+
+``dec2_ready`` and ``dec3_ready`` rise at most 8 cycles after ``pc_sw_rst_n``
+rises, unless the lanes are isolated.
+
+Power-down and isolation
+------------------------
+
+``pc_sw_iso`` is sampled by a register. From the edge after it rises, every
+signal from lanes 2 and 3 is clamped to 0: ``dec2_ready`` and ``dec3_ready`` are
+0, lanes 2 and 3 deliver no new normalized byte or verdict, and writes into
+their tables are dropped. What lanes 2 and 3 had already passed to the merger
+still drains. Lanes 0 and 1 are not affected. In test mode (``scan_mode`` = 1)
+the clamps follow the ``pc_sw_iso`` pin directly, so that scan data of chains 8
+to 15 never depends on always-on scan data.
+
+``pc_sw_idle`` is registered. It is 1 when lanes 2 and 3 hold no byte (ingress,
+pipeline or context write buffer), no stream of theirs is in mid-value, their
+normalized and verdict queues in the merger are empty, and no table write into
+them is pending. It reads 1 throughout an off period.
+
+The power controller switches the lanes off in this order:
+
+1. Stop sending to lanes 2 and 3, after the last byte of every open value.
+2. Wait for ``pc_sw_idle`` = 1.
+3. Raise ``pc_sw_iso``.
+4. At least two cycles later, lower ``pc_sw_rst_n``.
+5. Turn the supply off.
+
+It switches them on in this order:
+
+1. Turn the supply on and hold ``pc_sw_rst_n`` low for at least 8 cycles after
+   the supply is good.
+2. Raise ``pc_sw_rst_n``, then lower ``pc_sw_iso``.
+3. Reload the tables of lanes 2 and 3 by packet before sending values to them.
+
+Raising ``pc_sw_iso`` while ``pc_sw_idle`` is 0 loses the lanes' open values
+and leaves their credits undefined. Lanes 2 and 3 must then be reset before
+use.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - context read of a stream whose newer state is still in the pipeline or the write buffer
+     - the read takes the newer state by bypass, never the stale macro word
+   * - context read and write in one cycle
+     - the read goes first. The write waits in the two-entry write buffer.
+       With both entries full the lane's ready falls for one cycle.
+   * - bank row, accept word or rule record write against the lane's own lookups
+     - the lane pauses and drains before the write, so no lookup sees a partial
+       write. Bytes before the pause use the old table, bytes after it the new.
+   * - class map write against lookups of any lane
+     - free: a byte in flight may see the old or the new class
+   * - table write into lane 2 or 3 while isolated or in reset
+     - dropped, reported on ``pe_cfg_drop``, decided in the cycle of the write
+   * - verdicts of several lanes formed in one cycle
+     - lower lane first, one per cycle
+   * - switched reset against an offered verdict or normalized byte
+     - the offered one stays until taken, the entries behind it are dropped
+   * - ``rst_n`` and ``pc_sw_rst_n`` together
+     - ``rst_n`` governs: the whole block resets
