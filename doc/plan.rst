@@ -1,0 +1,632 @@
+Strakonice-HVN design plan
+==========================
+
+The header-value normalizer and scanner takes four lanes of decoded HTTP
+header-value bytes from the upstream Huffman decoder, one byte per lane per
+cycle at 1.25 GHz (40 Gb/s for the four lanes). Each lane percent-decodes,
+case-folds and checks its bytes, classes them through a shared class map and
+steps two pattern automata per byte. A merger returns the normalized byte
+streams and one verdict per value to the policy engine. Four instances of the
+block serve the four 100 GbE ports of the chip.
+
+This plan goes with the interface specification, which defines what is seen at
+the ports. The kit is ASAP7.
+
+Structure
+---------
+
+The top level is ``hvn_top``. Lanes 2 and 3 (lanes ``LANES/2`` and up) and
+their macros form the hardened partition ``hvn_switched`` (instance
+``u_switched``) on the switched supply. ``LANES`` in ``hvn_pkg`` is 4 as
+planned and may be 2 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - domain
+     - contents
+   * - ingress, context and normalizer
+     - one per lane
+     - lane's own
+     - two-entry skid, mid-value flags, 64x21 context macro, escape decoder,
+       case fold, sticky flags per stream
+   * - engine
+     - two per lane
+     - lane's own
+     - two 256x128 banks, state register, bank and class muxes, 256 accept
+       flags, 256x32 record macro
+   * - class map
+     - one
+     - always-on
+     - 256 entries of 5 bits in flops, four read ports
+   * - merger
+     - one
+     - always-on
+     - normalized and verdict queues of every lane, oldest-first verdict
+       arbiter, port registers
+   * - configuration decoder
+     - one
+     - always-on
+     - packet parser on lane 0, table write sequencer, done and drop pulses
+   * - power control
+     - one
+     - always-on
+     - reset synchronizers, reset-done registers, clamp enable registers,
+       ``pc_sw_idle``
+
+Lane pipeline
+-------------
+
+Edge E0 is the edge at which a byte transfers on the decoder interface (a byte
+held in the skid enters the pipeline later). Nothing
+behind the ingress register stalls, because ``decL_ready`` is given only when
+the lane's queues in the merger have room for the outcome of one more byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - registered at the edge
+   * - E0
+     - ingress
+     - byte, stream ID and last flag (two-entry skid)
+   * - E1
+     - context read
+     - the 64x21 context macro latches the stream ID, only when a suspended
+       stream resumes a value
+   * - E2
+     - normalize
+     - decoded and folded byte with its flags, from the context word or the
+       live escape state
+   * - E3
+     - class and state
+     - class from the shared map into each engine's one-hot select registers;
+       both banks latch the stream's current state; the normalized byte enters
+       the lane's normalized queue
+   * - E4
+     - step
+     - next state from the bank mux and 16-to-1 class mux into the state
+       register and the bank address; the normalized byte transfers on
+       ``peL_nrm_*`` when its queue was empty
+   * - E5
+     - accept
+     - accept flag of the next state (256-to-1 from flops); on the last byte
+       the record macro latches the state
+   * - E6
+     - verdict slot
+     - record gated by the accept flag, with its tags, into the lane's verdict
+       queue
+   * - E7
+     - port
+     - ``pe_vrd_*`` transfers from the queue head through the 4-to-1 lane mux
+
+The base latencies follow from the table. A normalized byte leaves 4 cycles
+after its input byte and a verdict 7 cycles after its value's last byte, each
+with the port ready and nothing older waiting. No stage is added to this table
+without removing another, since the verdict bound has only three cycles of
+room (see Latency contract).
+
+Normalizer and context
+----------------------
+
+The normalization rules are those of the interface specification, section
+Normalization. Every input byte gives at most one output byte, so the pipeline
+keeps one slot per byte and the queues are counted in bytes.
+
+Each lane keeps a mid-value flag for each of its 64 streams in flops. A stream
+that starts a value needs no context read and one that ends a value needs no
+write. A suspended stream is written to the 64x21 macro (engine 0 state, engine
+1 state and a 5-bit pending escape) and read back at E1 when it resumes. Writes
+wait in a two-entry buffer behind reads, and a read of a stream whose newer
+state is still in the buffer or the pipeline takes it by bypass. Mid-value runs
+of two bytes or more never stall. Runs of one byte can need a read and a write
+in the same cycle, and the lane's ready then falls for one cycle.
+
+Engines and memories
+--------------------
+
+Each engine steps one automaton of up to 256 states and 32 classes. Its two
+256x128 banks hold the next states for classes 0 to 15 and 16 to 31, sixteen
+8-bit entries per row. A row is stored bit-interleaved (bit b of the entry for
+class c at bit 16b + c), so the sixteen candidates for each next-state bit come
+out side by side on the macro edge and the 16-to-1 class mux for that bit sits
+in one place. The bank mux picks by the class's top bit.
+
+The fakeram model drives unknown data after a cycle without ``ce_in``. The bank
+feedback is therefore selected only when the previous cycle read that bank for
+the same stream. Otherwise, as after a pause, the state comes from the state
+register.
+
+Sizes are those of the kit's views (the ASAP7 platform LEF of each macro). Every
+macro has its pins on one long edge, on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit cell
+     - use
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - next-state banks, two per engine
+     - 16.72 x 84.00
+     - 16
+     - 16 x 1,404.48 = 22,471.68
+   * - ``fakeram7_256x32``
+     - rule records, one per engine
+     - 8.36 x 42.00
+     - 8
+     - 8 x 351.12 = 2,808.96
+   * - ``fakeram7_64x21``
+     - stream context, one per lane
+     - 5.51 x 11.20
+     - 4
+     - 4 x 61.71 = 246.85
+   * - total
+     -
+     -
+     - 28
+     - 25,527
+
+Half of the macros (8 banks, 4 record and 2 context macros, 12,764 um2) are in
+the partition. Every SRAM is single-port and sits behind a wrapper.
+
+Class map
+---------
+
+The class map holds 256 entries of 5 bits in flops and has one read port per
+lane. It stays in the always-on domain, so lanes 2 and 3 reach it across the
+domain boundary and back within one cycle (see Timing). Class map writes take
+effect at once. Their order against bytes already in flight on any lane is
+free.
+
+Merger and queues
+-----------------
+
+The merger holds, for each lane, a normalized queue of 16 bytes and a verdict
+queue of 16 entries. Both are part of the lane's credit. ``decL_ready`` is a
+register, loaded one edge ahead from the credit count. It cannot see whether
+the byte transferring at the loading edge is a last byte, so the count must
+leave room for two more: the byte at the loading edge and the byte that the new
+ready admits.
+
+Normalized queue. With ``peL_nrm_ready`` held at 1, a byte holds its credit from
+its transfer at edge k to edge k + 4, so four credits are in use at full rate
+and six entries sustain it. The other ten entries absorb about ten cycles of
+``peL_nrm_ready`` = 0 before ``decL_ready`` falls.
+
+Verdict queue. Within the latency contract a verdict leaves at most 10 cycles
+after its value's last byte, and a lane ends at most one value per cycle, so a
+lane holds at most 10 verdict credits at once. Adding the two for the registered
+ready gives 12 entries. The worst case reaches that figure:
+
+* At edge 0 all four lanes end a value. From edge 1 on, lane 0 ends a one-byte
+  value every cycle. In any n cycles there are at most n + 3 ends, so the
+  traffic meets the contract.
+* The edge-0 verdicts leave at edges 7, 8, 9 and 10 (lanes 0 to 3). Lane 0's
+  verdict from edge j >= 1 waits behind them and leaves at edge j + 10.
+* From then on lane 0 holds the credits of the values ending at edges t - 9 to
+  t, that is 10, and needs 2 more free when its ready register loads.
+
+With eight entries ``dec0_ready`` would fall after edge 7 in this case, inside
+the contract. Sixteen entries leave four spare. They also set the idle window
+after a switched reset: the merger discards up to 2 x 16 = 32 order entries of
+the dropped verdicts.
+
+Latency contract
+----------------
+
+The merger serves the lanes' verdict queues oldest first, by the edge at which
+the value's last byte entered its lane's pipeline, lower lane first within an
+edge. The port gives one verdict per cycle. Take m values ending in the n edges
+from s to k = s + n - 1, all waiting. The last of them leaves no earlier than
+s + 7 + m - 1, and the bound asks for k + 10 at most, which gives m <= n + 3.
+The interface specification, section Automata and verdicts, states this as the
+latency contract. Oldest-first service meets the bound whenever the contract
+holds. Outside it verdicts are late but complete and in order.
+
+Configuration
+-------------
+
+Typed packets on lane 0 with ``dec0_cfg`` = 1 write every table. Their format is
+given in the interface specification, section Configuration. The decoder is in
+the always-on domain. A write into a lane's banks, accept flags or records
+pauses that lane: its ready falls, its pipeline drains (about eight cycles,
+since nothing behind the ingress stalls), the write is made and the lane
+resumes. While any such write is pending ``dec0_ready`` is also 0. Whether a
+write into lane 2 or 3 is made or dropped is decided in the cycle of the write,
+from that lane's isolation and reset in that cycle.
+
+Tables are never cleared by a reset. After the block powers up, and after the
+switched supply returns, every entry is unknown and is reloaded by packet.
+
+Power domain
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - feeds
+   * - ``VDD``
+     - always-on logic (lanes 0 and 1, class map, merger, configuration
+       decoder, power control, clamps) and 14 macros
+   * - ``VDD_SW``
+     - ``hvn_switched`` (lanes 2 and 3) and its 14 macros
+   * - ``VSS``
+     - both, shared
+
+The board regulator turns ``VDD_SW`` off at light traffic. The partition's LEF
+supply pins named ``VDD`` join ``VDD_SW`` at the top.
+
+Every partition output is driven from a register or a macro output next to its
+pin and is clamped to 0 at the top by an AND2 in the ``hvn_clamp`` wrapper,
+placed in the always-on area beside the partition. Every partition output is
+defined so that 0 is its safe value (valid, ready and busy are active high).
+Partition inputs are not clamped. The clamp enables come from always-on
+registers that sample ``pc_sw_iso``, one copy per clamp group, so no path runs
+from the ``pc_sw_iso`` pin through a clamp to an output port in functional
+modes. In test mode (``scan_mode`` = 1) the enables follow the ``pc_sw_iso`` pin
+instead. The enable registers are on always-on chains, and a shifted enable
+would otherwise gate the partition's scan outputs.
+
+``pc_sw_idle`` is computed and registered in the always-on domain from the
+partition's active-high busy output and the merger's own queues for lanes 2
+and 3, so it reads 1 through an off period. The UPF declares the two domains,
+the three supplies and an isolation rule that names the existing clamp
+instances, with clamp value 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - minimum low time
+     - clears
+   * - ``rst_n``
+     - asynchronous
+     - synchronized
+     - 8 cycles
+     - the whole block but its tables
+   * - ``pc_sw_rst_n``
+     - synchronized
+     - synchronized
+     - 8 cycles
+     - lanes 2 and 3, their merger queues and any pending write to them
+
+Both pins feed two-flop synchronizers in the always-on domain, followed by a
+pipelined reset tree. Registers reset synchronously from the tree, which suits
+ASAP7's scan flops (no asynchronous reset). The reset is ORed into every clock
+gate enable, so registers behind a closed gate are reset as well.
+
+* Tables are never reset. This covers the SRAMs, the class map and the accept
+  flags, and their clock gates have no reset term. A reset without power loss
+  keeps the tables and the flags that go with them consistent.
+* ``rst_n`` lowers every ready and valid output at once, through the
+  synchronizer output, which falls asynchronously with the pin.
+* ``pc_sw_rst_n`` is synchronized on assertion as well. ``dec2_ready`` and
+  ``dec3_ready`` are lowered from registers at the second rising edge after the
+  pin falls, before the lanes behind them enter reset, so the handshake changes
+  only at clock edges while the decoder runs.
+* Every ready and valid output is also gated by a reset-done register that
+  rises only after the last stage of the tree has released.
+
+The 8-cycle minimum covers two synchronizer stages, a reset tree of at most
+five register stages and the cycle in which the registers take the reset. The
+same count bounds the release: ready rises at most 8 cycles after the pin
+rises. ``scan_mode`` bypasses the synchronizers in test.
+
+Clocks and modes
+----------------
+
+``clk`` is the only clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - conditions
+     - levels
+   * - ``func``
+     - 0.8 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0, ``pc_sw_iso`` = 0
+     - top and partition
+   * - ``func_off``
+     - 0.8 ns
+     - as ``func``, with ``pc_sw_iso`` = 1 and the partition unpowered
+     - top
+   * - ``shift``
+     - 5.0 ns (200 MHz), same pin
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - top and partition
+
+Uncertainty is 24 ps for setup and 8 ps for hold in every mode. Timing is signed
+off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Each level has one clock tree. The top's tree drives the top's registers, the
+14 always-on macros and the partition's clock pin. The two banks of an engine
+share a leaf with the engine's state register, so the loop sees little skew and
+most of its clock path is common. Clock gates (``hvn_clock_gate``, test enable
+from ``scan_en``) sit on every register group with an enable of eight bits or
+more: groups of class map rows, accept flag words, idle engines and queue
+entries. Scan is full, with 16 chains, eight in each domain, stitched by
+placement. Chains never cross the domain boundary.
+
+Floorplan
+---------
+
+The core outline is 3:2, long east-west, and sized for 63% utilization of cells
+and macros together:
+
+    core area = (cell area + 25,527 um2) / 0.63, width = sqrt(1.5 x core area)
+
+.. list-table::
+   :header-rows: 1
+
+   * - basis
+     - cell area (um2)
+     - core area (um2)
+     - core (um)
+   * - plan estimate
+     - 12,000
+     - 59,567
+     - 299 x 199, taken as 300 x 200
+   * - first synthesis: pending
+     - pending
+     - pending
+     - pending
+
+The vertical stack sets a lower bound on the height. From south to north it is
+the always-on bank row (84 um with 2 um halos, 88 um), the boundary band (about
+16 um), then the partition's bank row (88 um), which is 192 um before the cell
+rows along the edges. The partition is therefore about 96 um tall and the
+always-on region about 104 um. Should the first synthesis give a smaller core,
+the height stays at 200 um and utilization falls below 63%.
+
+* North, ``hvn_switched``: from the boundary to the north edge, and from a
+  12 um always-on channel on the west to the east edge. Lane 2 is to the west
+  and lane 3 to the east.
+* Each engine is a pair of banks mirrored so that their pins face a 12 um
+  channel between them, which holds the mux tree, the state register and the
+  accept flags. That is 2 x 16.72 + 12 = 45.4 um per engine and 90.9 um per
+  lane. The two record macros of a lane are stacked (2 x 42 = 84 um) east of
+  its engines, and the context macro and normalizer stand at the lane's west
+  end.
+* South, always-on: lanes 0 and 1 in the same arrangement. The width that the
+  bank row leaves free, about 60 to 70 um, holds the configuration decoder at
+  the west end and the merger at the east end beside the ``pe`` pins.
+* Boundary band: only the class map (centre) and the clamps. Its height is the
+  map's cell area at 63% divided by its length, about 16 um for the plan's
+  estimate and to be recomputed from the first synthesis.
+* Each lane's E2 byte register is placed beside the class map, with the
+  partition's pins for that path on its south edge nearest the map. The stages
+  from E0 to E2 cover the distance from the west pins.
+* Pins: ``dec0`` and ``dec1`` on the south half of the west edge, ``dec2`` and
+  ``dec3`` on the north half, with their port buffers and the ready clamps in
+  the always-on west channel. Every ``pe`` pin on the south half of the east
+  edge. ``clk``, ``rst_n``, ``pc_*`` and ``scan_*`` on the south edge.
+* Every port register stands next to its pin, including the ingress registers
+  of lanes 2 and 3 at the partition's west edge.
+* Macros upright (R0 or MY) with pins facing the logic, on the manufacturing
+  grid, with halos and soft blockages in the mouths of the bank channels.
+
+Timing
+------
+
+Next-state loop. The loop runs from the bank address register through the bank
+read, the bank mux and the 16-to-1 class mux back to the address. The macro
+views are typical only, so we take their figures (218 ps clock-to-output and
+50 ps address setup) plus 10% for SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 800
+   * - bank clock-to-output, derated
+     - 240
+   * - bank address setup, derated
+     - 55
+   * - setup uncertainty
+     - 24
+   * - left for logic and wire
+     - 800 - 240 - 55 - 24 = 481
+   * - planned logic and wire (about six levels)
+     - 250
+   * - 5% OCV on the launch path (240 + 250 ps)
+     - 25
+   * - margin
+     - 481 - 250 - 25 = 206
+
+The wire runs from the ``rd_out`` pins (lower 37 um of the macro edge) to the
+``addr_in`` pins (at 78 um), up to about 90 um with the channel crossing. The
+loop must close in all eight engines, and we aim for at least 40 ps of placed
+slack in the trial netlist.
+
+Class lookup. For lanes 2 and 3 the path runs from the E2 register in the
+partition through a clamp and the class map to the engine select registers in
+the partition, in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - partition out (E2 register to pin)
+     - 80
+   * - top (clamp, class map read, wire)
+     - 430
+   * - partition in (pin to select register)
+     - 150
+   * - sum
+     - 660
+   * - with 5% derate
+     - 693
+   * - with 24 ps uncertainty
+     - 717
+   * - with about 25 ps of driving cell in the partition's views
+     - 742
+
+This leaves 58 ps, which also covers the select register's setup. Lanes 0 and 1
+take the same path without the boundary and the clamp.
+
+Ports. The external share of each path is the specification's input and output
+delay, and the block keeps the rest of the period less uncertainty. The worst
+port register may sit up to 30 ps from the mean clock arrival, which comes off
+the figure too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay (ps)
+     - inside the block (ps)
+     - less 30 ps of skew (ps)
+   * - decoder (``dec*``)
+     - 520
+     - 800 - 520 - 24 = 256
+     - 226
+   * - policy engine (``pe*``)
+     - 360
+     - 800 - 360 - 24 = 416
+     - 386
+   * - power controller (``pc_*``), scan in functional modes
+     - 400
+     - 800 - 400 - 24 = 376
+     - 346
+   * - every port in ``shift``
+     - 2,000
+     - 5,000 - 2,000 - 24 = 2,976
+     - 2,946
+
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in the
+constraints. ``pc_sw_rst_n`` and ``rst_n`` feed only synchronizers and are
+bounded by a maximum delay of one period.
+
+Hold. The macro hold figure is 50 ps plus 10%, so every fakeram input needs
+55 ps of hold at every corner, with room kept for hold buffers by the pins.
+
+Cell budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - plan estimate, cells each
+     - plan estimate, total
+     - first synthesis
+   * - engine
+     - 8
+     - 2,500
+     - 20,000
+     - pending
+   * - normalizer, context and ingress
+     - 4
+     - 2,500
+     - 10,000
+     - pending
+   * - class map
+     - 1
+     - 7,500
+     - 7,500
+     - pending
+   * - merger
+     - 1
+     - 4,000
+     - 4,000
+     - pending
+   * - configuration decoder
+     - 1
+     - 1,500
+     - 1,500
+     - pending
+   * - clamps, resets, power control
+     - 1
+     - 500
+     - 500
+     - pending
+   * - repair buffers, ties, clock tree
+     -
+     - 20%
+     - 8,700
+     - pending
+   * - block
+     -
+     -
+     - 52,200
+     - pending
+   * - ``hvn_switched`` (4 engines, 2 lanes, 20%)
+     -
+     -
+     - 18,000
+     - pending
+
+The requirement speaks of about 80,000 cells and the plan counts about 52,000.
+The first synthesis sets the figure, and ``LANES`` stays at 4, its upper bound.
+Scaled to the requirement's figure the partition is about 28,000 cells and the
+top about 52,000, and the locked cell limits (56,000 and 104,000) are twice
+those.
+
+Vt use is RVT and LVT, with SLVT only where a path needs it. SLVT cells must be
+at most 28% of the cells of each level, counted by the project's script.
+
+Power grid and IR drop
+----------------------
+
+A 50 um bump array covers the die, 6 by 4 sites at the planned outline. The
+north rows carry ``VDD_SW`` and ``VSS`` bumps and the south rows ``VDD`` and
+``VSS``. Signals route up to M7, and M8 and M9 carry only power. The top has M1
+and M2 rails, M5 and M6 straps and an M7 to M9 mesh under the bumps, split by
+region between ``VDD`` and ``VDD_SW``. The partition routes signals up to M6
+and has its supply pins on M6 straps, which the top's M7 straps reach.
+
+The limit is 3% at 1.25 times peak load. Static drop is linear in current, so
+that is 3% / 1.25 = 2.4% at peak load, or 15.1 mV at 0.63 V. The drops of the
+two levels add on ``VDD_SW``, so the limit is shared out between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - at peak
+     - mV at 0.63 V
+   * - top level, both rails
+     - 2.0%
+     - 12.6
+   * - partition, ``VDD_SW``
+     - 0.4%
+     - 2.5
+   * - sum on ``VDD_SW``
+     - 2.4%
+     - 15.1
+
+Peak load is the sustained workload with every lane stepping and every engine
+reading each cycle, at SS, with the assumed macro powers of the requirement
+added: 16 x 4 mW + 8 x 1.5 mW + 4 x 0.5 mW = 78 mW, 39 mW on each rail. Logic
+power is taken from the workload's activity and is not yet known. The macro
+figures are assumptions, so every IR figure of the block is an estimate.
+
+Open figures
+------------
+
+Nothing in this plan has been run yet. These figures wait for the first
+synthesis or a later run:
+
+* cell area and count of each unit and level, and the outline derived from them,
+* the band height from the class map's area,
+* the placed slack of the next-state loop and the class lookup,
+* logic power at peak and the IR drop of both rails,
+* the SLVT share.
