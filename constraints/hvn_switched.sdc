@@ -1,0 +1,93 @@
+# MODE
+set mode func
+if {[info exists ::env(HVN_MODE)]} {
+    set mode $::env(HVN_MODE)
+}
+if {$mode ni {func shift}} {
+    error "HVN_MODE is $mode, not func or shift"
+}
+
+# CLOCK
+if {$mode eq "shift"} {
+    set period 5000
+} else {
+    set period 800
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 24 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# CASE ANALYSIS
+if {$mode eq "shift"} {
+    # Shift mode times the scan chains with every scan flop on its scan input.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so their delays and checks carry 10% each way.
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x21} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells $macro/$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells $macro/$macro]
+    set_timing_derate -early 0.90 -cell_check [get_lib_cells $macro/$macro]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells $macro/$macro]
+}
+
+# NEIGHBOURS
+# Timing views are written without the driving cell, which would otherwise enter every arc of the view.
+if {![info exists ::env(HVN_FOR_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc budget_ports {outside direction max ports} {
+    if {$direction eq "input"} {
+        set_input_delay {*}$outside -max $max $ports
+        set_input_delay {*}$outside -min 0 $ports
+    } else {
+        set_output_delay {*}$outside -max $max $ports
+        set_output_delay {*}$outside -min 0 $ports
+    }
+}
+
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+if {$mode eq "shift"} {
+    budget_ports $outside input 2000 $inputs
+    budget_ports $outside output 2000 $outputs
+} else {
+    set decoder_in [get_ports -filter "direction == input" dec_*]
+    set decoder_out [get_ports -filter "direction == output" dec_*]
+    set class_in [get_ports lane_class*]
+    set class_out [get_ports lane_byte*]
+    set scan_in [get_ports {scan_en scan_in*}]
+    set scan_out [get_ports scan_out*]
+    set other_in $inputs
+    foreach group [list $decoder_in $class_in $scan_in] {
+        foreach port $group {
+            set other_in [delete_from_list $other_in $port]
+        }
+    }
+    set other_out $outputs
+    foreach group [list $decoder_out $class_out $scan_out] {
+        foreach port $group {
+            set other_out [delete_from_list $other_out $port]
+        }
+    }
+
+    budget_ports $outside input 580 $decoder_in
+    budget_ports $outside output 600 $decoder_out
+    budget_ports $outside output 692 $class_out
+    budget_ports $outside input 618 $class_in
+    budget_ports $outside input 500 $scan_in
+    budget_ports $outside output 500 $scan_out
+    budget_ports $outside input 400 $other_in
+    budget_ports $outside output 560 $other_out
+}
