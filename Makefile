@@ -1,0 +1,88 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.SECONDEXPANSION:
+
+# LEVELS AND SOURCES
+BUILD ?= build
+PARTITION := hvn_switched
+TOP := hvn_top
+LEVELS := $(PARTITION) $(TOP)
+
+RTL_DIR ?= rtl
+RTL_FILES := $(RTL_DIR)/hvn_pkg.sv $(filter-out $(RTL_DIR)/hvn_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VT_FLAVORS := RVT LVT SLVT
+CELL_GROUPS := INVBUF SIMPLE AO OA
+CELL_LIBS_SS := $(foreach vt,$(VT_FLAVORS),\
+  $(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_220122.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_64x21
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(LEF_DIR)/%.lef)
+MACRO_MODELS := $(MACROS:%=$(PLATFORM_DIR)/verilog/%.v)
+
+# Flip-flops without a scan twin of the same output polarity, latches and clock gates stay out of the netlist,
+# so that scan insertion can swap every register and no clock gate appears beyond those in the RTL.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+
+THREADS ?= 4
+
+# CONSTRAINTS
+SDC_$(PARTITION) := constraints/$(PARTITION).sdc
+SDC_$(TOP) := constraints/$(TOP).sdc
+MODES_$(PARTITION) := func shift
+MODES_$(TOP) := func func_off shift
+
+# The top reads the partition as a timing view once the physical flow has written one, else as a black box.
+PARTITION_LIB ?= $(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib
+PARTITION_VIEW := $(wildcard $(PARTITION_LIB))
+
+# NETLISTS
+SYNTH_NETLIST_$(PARTITION) := $(BUILD)/$(PARTITION)/synth/netlist.v
+SYNTH_NETLIST_$(TOP) := $(BUILD)/$(TOP)/synth/netlist.v
+LAST_NETLIST_$(PARTITION) ?= $(SYNTH_NETLIST_$(PARTITION))
+LAST_NETLIST_$(TOP) ?= $(SYNTH_NETLIST_$(TOP))
+SCAN_STITCHED_$(PARTITION) ?= 0
+SCAN_STITCHED_$(TOP) ?= 0
+
+SLVT_LIMIT_PCT := 28
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and its settings. It is rewritten only when they change,
+# so a stage reruns on a change of content and never on a new date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's|  .*/|  |'; printf '%s\n' $(2); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/synth/inputs.sha $(BUILD)/%/eqcheck/inputs.sha
+
+-include flow/flow.mk
+include tools/tools.mk
+
+# TARGETS
+.PHONY: synth synth-$(PARTITION) synth-$(TOP) eqcheck eqcheck-$(PARTITION) eqcheck-$(TOP) vt-share clean-synth
+
+synth: synth-$(PARTITION) synth-$(TOP)
+synth-$(PARTITION): $(SYNTH_NETLIST_$(PARTITION))
+synth-$(TOP): $(SYNTH_NETLIST_$(TOP))
+
+eqcheck: eqcheck-$(PARTITION) eqcheck-$(TOP)
+eqcheck-$(PARTITION): $(BUILD)/$(PARTITION)/eqcheck/pass
+eqcheck-$(TOP): $(BUILD)/$(TOP)/eqcheck/pass
+
+vt-share: $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
+	python3 scripts/vt_share.py --max-pct $(SLVT_LIMIT_PCT) $^
+
+clean-synth:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eqcheck)
