@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+read only the requirements and the plan. They worked concrete cases through it
+and reported only faults they could show. Each fault below was fixed before
+design work. A second review of the fixed plan found four more (S1 to S4).
+
+Every cover listed here is planned. No test or run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - Every lane carries streams A and B with 4-byte values in runs of two
+       (A1 A2 B1 B2 A3 A4 B3 B4). Eight verdicts become ready at edges 12 and
+       14 and the port drains one per cycle, so lane 3's B verdict leaves 12
+       cycles after its last byte. Four lanes of one-byte values end four
+       values per cycle, and a registered ready cannot see the last flag in
+       time, so no admission scheme holds 10 cycles at full rate.
+     - high
+     - Verdicts are served oldest first. The interface specification states
+       the latency contract (at most n + 3 value ends over all lanes in any
+       n cycles). Outside it verdicts are late but complete and in order.
+     - testbench run workload (latency figure within the contract), testbench
+       run short_values (clustered ends and one-byte values: delivery, order,
+       worst latency)
+   * - R2
+     - ``pc_sw_iso`` (400 ps input delay) through a ready clamp to
+       ``dec2_ready`` (520 ps output delay) needs 944 ps of an 800 ps cycle,
+       and 824 ps to ``scan_out[15:8]``.
+     - high
+     - Clamps are enabled by always-on registers that sample ``pc_sw_iso``.
+       The supply goes off at least two cycles after isolation.
+     - sign-off timing in ``func``, testbench run power (outputs checked from
+       the second cycle after ``pc_sw_iso`` rises)
+   * - R3
+     - With a pipelined reset tree of P stages, ``decL_ready`` stays 1 for
+       P + 1 edges after ``rst_n`` falls and bytes are taken in reset. At
+       power-on the ready and valid flops are random until the tree resets
+       them.
+     - high
+     - Every ready and valid output is gated by its domain's reset synchronizer
+       output and by a reset-done register.
+     - testbench runs reset_block, reset_switched and reset_both (assertion in
+       mid-transfer, no transfer from then on, an access in the first cycle
+       after release), gate-level runs from a random start
+   * - R4
+     - Lane 2, stream 9 has sent ``abc`` of ``abc%41def`` and is suspended with
+       ``%4`` pending. The lanes are powered off and the context is lost, so
+       after power-up ``1def`` is taken as a new value and the verdict covers
+       only the tail.
+     - high
+     - ``pc_sw_idle`` also requires no stream in mid-value, empty write buffers
+       and no pending table write. A switched reset alone abandons open values
+       (no verdict, the next byte starts a value).
+     - testbench run power (suspended streams keep idle low), testbench run
+       reset_switched (abandon rule)
+   * - R5
+     - The class lookup split of 150 + 450 + 150 ps is 750 ps, 787 ps with 5%
+       derate and 811 ps with uncertainty, before the 25 ps of driving cell in
+       the partition's views. Lane 2's E2 register stood 130 um from the map.
+     - medium
+     - Each lane's E2 register stands beside the map, with the partition's pins
+       on its south edge nearest it. The split becomes 80 + 430 + 150 ps.
+     - placed timing at SS at both levels, flat timing across the hierarchy
+   * - R6
+     - The decoder's 520 ps leaves 256 ps inside the block, not 280, and a port
+       register may sit 30 ps from the mean clock arrival. Lane 3's ingress
+       register at its engines, 145 um from its pins, had about 3 ps left.
+     - medium
+     - Port budgets are 256, 416 and 376 ps less skew. Every port register,
+       including the ingress of lanes 2 and 3, stands next to its pin.
+     - sign-off port budgets, the floorplan check of port register placement
+   * - R7
+     - The 300 x 16 um boundary band (4,800 um2) was to hold about 3,700 um2 of
+       cells, 78% local utilization and 89% with halos.
+     - medium
+     - The configuration decoder and the merger go into the free width of the
+       south bank row. The band holds only the class map and the clamps and is
+       sized from the map at 63%.
+     - the utilization script (local density of the band), the congestion map
+       read before routing
+   * - R8
+     - Idle was derived from a partition output. Every clamp gives 0, so idle
+       read busy for the whole off period.
+     - medium
+     - The partition exports an active-high busy, and idle is computed and
+       registered in the always-on domain.
+     - isolation gate-level run (``pc_sw_idle`` = 1 throughout the off period
+       with the partition outputs unknown), testbench run power
+   * - R9
+     - A bank-row packet for lane 2 ends at cycle c and lane 2 pauses.
+       ``pc_sw_rst_n`` falls at c + 4, the write reaches registers held in
+       reset and is lost, yet ``pe_cfg_done`` pulses.
+     - medium
+     - Done or drop is decided in the cycle of the write from the lane's state
+       then. A pending write keeps idle low.
+     - testbench run reset_switched (reset between a packet's end and its
+       write), testbench run config
+   * - R10
+     - ``pe_vrd_valid`` shows lane 2's verdict with ``pe_vrd_ready`` = 0. The
+       next cycle the switched reset empties lane 2's queue and the valid falls
+       without a transfer, breaking the handshake for lanes 0 and 1 too.
+     - medium
+     - A verdict or normalized byte already offered stays until taken. Only
+       the entries behind it are dropped.
+     - testbench run reset_switched with ``pe_vrd_ready`` and
+       ``pe2_nrm_ready`` low, protocol assertions on every valid/ready port,
+       testbench run backpressure
+   * - R11
+     - After power-up every flop of lanes 2 and 3 is random. An idle engine's
+       clock gate stays closed through the switched reset, and its later-stage
+       valid flops write a spurious verdict after release.
+     - medium
+     - The reset is ORed into every clock gate enable (tables excepted, see
+       S1).
+     - gate-level runs from a random start, testbench run power (power-up)
+   * - S1
+     - A reset without power loss cleared the accept flags and the class map
+       while the SRAM tables survived. Verdicts then silently stopped matching
+       the loaded rules.
+     - high
+     - Tables, the class map and the accept flags included, are never reset,
+       and their clock gates have no reset term.
+     - testbench run reset_block (values checked against the tables loaded
+       before the reset, with no reload), testbench run reset_switched
+   * - S2
+     - The clamp enables were scanned registers, so shifting the always-on
+       chains opened and closed the clamps and corrupted the partition's scan
+       outputs.
+     - high
+     - In test mode the clamp enables follow the ``pc_sw_iso`` pin.
+     - the scan shift simulation through every chain, with random data in the
+       always-on chains while chains 8 to 15 shift
+   * - S3
+     - The asynchronous assertion of ``pc_sw_rst_n`` changed ``dec2_ready`` and
+       ``dec3_ready`` between clock edges while the decoder ran.
+     - high
+     - ``pc_sw_rst_n`` is synchronized on assertion too, and the handshake
+       outputs are lowered from registers before the lanes enter reset.
+     - testbench run reset_switched (assertion at several points within a
+       cycle, checking that the ready outputs change only at clock edges),
+       sign-off clock-domain crossing check
+   * - S4
+     - Eight verdict credits could not cover the ten-cycle credit loop. With all
+       four lanes ending a value at edge 0 and lane 0 then ending a one-byte
+       value every cycle, ``dec0_ready`` fell after edge 7, inside the latency
+       contract. The case needs at least 12 entries.
+     - medium
+     - Sixteen verdict entries per lane.
+     - testbench run short_values (that case, ``dec0_ready`` held at 1 and
+       latency at most 10), testbench run workload
+
+The review also recomputed the following and found them sound: the macro area
+(25,527 um2) and a 300 x 200 um core at 63%, the 84 um banks in the two halves,
+the next-state loop (481 ps left, 250 ps planned), hold on the loop, the 21-bit
+context word, context macro traffic with runs of two, the normalizer's rule of
+at most one output byte per input byte, the IR split of 2.0% and 0.4%, and the
+pin counts on every edge and on the partition boundary.
