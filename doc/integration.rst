@@ -79,8 +79,8 @@ Supplies
      - role
      - bumps
    * - ``VDD``
-     - always-on: lanes 0 and 1, class map, merger, configuration decoder,
-       power control, clamps
+     - always-on logic (lanes 0 and 1, class map, merger, configuration
+       decoder, power control, clamps)
      - south rows of the block's 50 um array
    * - ``VDD_SW``
      - lanes 2 and 3 and their macros

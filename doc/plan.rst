@@ -29,12 +29,12 @@ planned and may be 2 to 4.
      - contents
    * - ingress, context and normalizer
      - one per lane
-     - lane's own
+     - the lane's (switched for lanes 2 and 3)
      - two-entry skid, mid-value flags, 64x21 context macro, escape decoder,
        case fold, sticky flags per stream
    * - engine
      - two per lane
-     - lane's own
+     - the lane's (switched for lanes 2 and 3)
      - two 256x128 banks, state register, bank and class muxes, 256 accept
        flags, 256x32 record macro
    * - class map
@@ -83,18 +83,18 @@ the lane's queues in the merger have room for the outcome of one more byte.
        live escape state
    * - E3
      - class and state
-     - class from the shared map into each engine's one-hot select registers;
-       both banks latch the stream's current state; the normalized byte enters
-       the lane's normalized queue
+     - Class from the shared map into each engine's one-hot select registers.
+       Both banks latch the stream's current state. The normalized byte enters
+       the lane's normalized queue.
    * - E4
      - step
-     - next state from the bank mux and 16-to-1 class mux into the state
-       register and the bank address; the normalized byte transfers on
-       ``peL_nrm_*`` when its queue was empty
+     - Next state from the bank mux and 16-to-1 class mux into the state
+       register and the bank address. The normalized byte transfers on
+       ``peL_nrm_*`` when its queue was empty.
    * - E5
      - accept
-     - accept flag of the next state (256-to-1 from flops); on the last byte
-       the record macro latches the state
+     - Accept flag of the next state (256-to-1 from flops). On the last byte
+       the record macro latches the state.
    * - E6
      - verdict slot
      - record gated by the accept flag, with its tags, into the lane's verdict
