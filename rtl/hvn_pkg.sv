@@ -39,4 +39,8 @@ package hvn_pkg;
   // RESET
   localparam int RESET_MIN_CYCLES = 8;     // minimum low time of rst_n and pc_sw_rst_n
 
+  // TOP LEVEL
+  localparam int SWITCHED_LANES = LANES - SWITCHED_FIRST;   // lanes in the partition
+  localparam int CLAMP_GROUPS = 5;         // ready, class map, merger, control, scan
+
 endpackage
