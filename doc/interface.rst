@@ -168,7 +168,8 @@ each lane are separate from those of the other lanes.
 1. A ``%`` followed by two hexadecimal digits (``0`` to ``9``, ``a`` to ``f``,
    ``A`` to ``F``) is a valid escape and gives the byte with that value. The
    ``%`` and the first digit give no output.
-2. A ``%`` followed by a byte that cannot continue the escape is a bad escape.
+2. A ``%``, or a ``%`` and one hexadecimal digit, followed by a byte that is not
+   a hexadecimal digit, is a bad escape.
    The bad-escape flag is set, the ``%`` and any digit already taken are
    dropped, and the breaking byte is processed from rule 1 on as a new byte. It
    can start an escape itself.
@@ -177,8 +178,9 @@ each lane are separate from those of the other lanes.
    and sets the bad-escape flag.
 4. The byte from rules 1 and 2 (the decoded byte, or a plain byte) is
    case-folded: ``A`` to ``Z`` become ``a`` to ``z``. No other byte changes.
-5. The control flag is set when a decoded byte (before folding) is below 0x20 or
-   equal to 0x7F. A ``%`` that rule 3 emits is not a control byte.
+5. The control flag is set when the byte from rules 1 and 2, before folding, is
+   below 0x20 or equal to 0x7F, whether it was decoded or plain. A ``%`` that
+   rule 3 emits is not a control byte.
 6. The double-escape flag is set when a valid escape decodes to ``%`` (``%25``).
    The decoded ``%`` is an ordinary output byte and starts no escape.
 
@@ -256,9 +258,11 @@ rules), in which case it enters when the lane moves again.
 Latency. With ``pe_vrd_ready`` held at 1 and no older verdict waiting, the
 verdict of a value whose last byte transfers at edge k transfers at edge k + 7.
 The port gives one verdict per cycle. A verdict leaves at most 10 cycles after
-its value's last byte, with ``pe_vrd_ready`` held at 1, exactly when the traffic
-meets the latency contract: over all lanes and streams, at most n + 3 values end
-in any n consecutive cycles, for every n. No design can do better, since four
+its value's last byte enters its lane's pipeline, with ``pe_vrd_ready`` held at
+1, exactly when the traffic meets the latency contract: over all lanes and
+streams, at most n + 3 last bytes enter the pipelines in any n consecutive
+cycles, for every n. A last byte enters at its transfer edge unless the lane
+holds it in its ingress buffer. No design can do better, since four
 lanes of one-byte values end four values a cycle and ``decL_ready`` cannot see
 ``decL_last`` in time. Outside the contract every verdict is still delivered,
 in order, later.
@@ -332,8 +336,8 @@ Byte 0 of a packet is the header:
 
 A packet is discarded, with one pulse on ``pe_cfg_drop``, when its type is not
 1 to 4, its length differs from the table's (``dec0_last`` too early or too
-late), a field marked zero is not zero, or its lane is switched and is isolated
-or in reset in the cycle of the write. Otherwise it is applied, with one pulse
+late), a field marked zero is not zero, its lane is not present (``LANES`` below 4),
+or its lane is switched and is isolated or in reset in the cycle of the write. Otherwise it is applied, with one pulse
 on ``pe_cfg_done``. The pulse for a packet comes at most 16 cycles after its
 last byte, and pulses come in packet order.
 
@@ -349,7 +353,8 @@ last byte, and pulses come in packet order.
 * Whether a write into lane 2 or 3 is made or dropped is decided in the cycle of
   the write, from that lane's isolation and reset in that cycle.
 
-Tables are never cleared by a reset. After power-on of the block, and for lanes
+``rst_n`` discards a packet in progress and a pending table write without a
+pulse. Tables are never cleared by a reset. After power-on of the block, and for lanes
 2 and 3 after their supply returns, every table entry is unknown until written.
 
 Resets
