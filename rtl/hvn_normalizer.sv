@@ -1,0 +1,140 @@
+// Percent-decoding, case folding and syntax flags of one lane.
+module hvn_normalizer
+  import hvn_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // E1 byte and its stream's escape state
+  input  logic                in_valid,
+  input  logic [BYTE_W-1:0]   in_data,
+  input  logic [SID_W-1:0]    in_sid,
+  input  logic                in_last,
+  input  logic [ESCAPE_W-1:0] in_escape,
+
+  // escape state after the latest byte out of E2
+  output logic [ESCAPE_W-1:0] live_escape,
+
+  // E2 registers
+  output logic                nrm_valid,
+  output logic [BYTE_W-1:0]   nrm_data,
+  output logic [SID_W-1:0]    nrm_sid,
+  output logic                nrm_last,
+  output logic                nrm_none,
+  output logic [FLAGS_W-1:0]  value_flags
+);
+
+  localparam logic [BYTE_W-1:0] PERCENT = 8'h25;
+  localparam logic [ESCAPE_W-1:0] ESCAPE_NONE = 5'd0;
+  localparam logic [ESCAPE_W-1:0] ESCAPE_PERCENT = 5'd1;
+
+  // HEX DIGIT
+
+  logic       is_decimal;
+  logic       is_upper_hex;
+  logic       is_lower_hex;
+  logic       is_hex;
+  logic [3:0] digit;
+
+  assign is_decimal = in_data >= 8'h30 && in_data <= 8'h39;
+  assign is_upper_hex = in_data >= 8'h41 && in_data <= 8'h46;
+  assign is_lower_hex = in_data >= 8'h61 && in_data <= 8'h66;
+  assign is_hex = is_decimal | is_upper_hex | is_lower_hex;
+  assign digit = is_decimal ? in_data[3:0] : in_data[3:0] + 4'd9;
+
+  // ESCAPE
+
+  logic              percent_seen;
+  logic              digit_seen;
+  logic              escape_broken;
+  logic              escape_done;
+  logic [BYTE_W-1:0] decoded;
+  logic              fresh;
+  logic              fresh_percent;
+  logic              value_open_escape;
+
+  assign percent_seen = in_escape == ESCAPE_PERCENT;
+  assign digit_seen = in_escape[ESCAPE_W-1];
+  assign escape_broken = (percent_seen | digit_seen) & ~is_hex;
+  assign escape_done = digit_seen & is_hex;
+  assign decoded = escape_done ? {in_escape[3:0], digit} : in_data;
+
+  // the byte that broke an escape is processed again as a new byte
+  assign fresh = ~(percent_seen | digit_seen) | escape_broken;
+  assign fresh_percent = fresh & (in_data == PERCENT);
+
+  logic [ESCAPE_W-1:0] escape_next;
+
+  always_comb begin
+    if (percent_seen & is_hex)
+      escape_next = {1'b1, digit};
+    else if (fresh_percent)
+      escape_next = ESCAPE_PERCENT;
+    else
+      escape_next = ESCAPE_NONE;
+  end
+
+  assign value_open_escape = in_last & (escape_next != ESCAPE_NONE);
+
+  // OUTPUT BYTE
+
+  logic              out_valid;
+  logic [BYTE_W-1:0] folded;
+  logic [BYTE_W-1:0] out_data;
+  logic              control;
+
+  assign folded = (decoded >= 8'h41 && decoded <= 8'h5a) ? decoded | 8'h20 : decoded;
+  assign control = (escape_done | fresh & ~fresh_percent) & (decoded < 8'h20 || decoded == 8'h7f);
+  assign out_valid = escape_done | (fresh & ~fresh_percent) | value_open_escape;
+  assign out_data = value_open_escape ? PERCENT : folded;
+
+  // FLAGS
+
+  logic [FLAGS_W-1:0] stream_flags [STREAMS];
+  logic [FLAGS_W-1:0] raised;
+  logic [FLAGS_W-1:0] flags_next;
+
+  assign raised[FLAG_CONTROL] = control;
+  assign raised[FLAG_BAD_ESCAPE] = escape_broken | value_open_escape;
+  assign raised[FLAG_DOUBLE_ESCAPE] = escape_done & (decoded == PERCENT);
+  assign flags_next = stream_flags[in_sid] | raised;
+
+  // Written at the edge that loads E2, so the next byte of the stream reads
+  // them from the table in E1 without a bypass.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (rst)
+        stream_flags[s] <= '0;
+      else if (in_valid && in_sid == SID_W'(s))
+        stream_flags[s] <= in_last ? '0 : flags_next;
+    end
+  end
+
+  // E2 REGISTERS
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nrm_valid <= 1'b0;
+      nrm_data <= '0;
+      nrm_sid <= '0;
+      nrm_last <= 1'b0;
+      nrm_none <= 1'b0;
+      value_flags <= '0;
+    end else begin
+      nrm_valid <= in_valid & out_valid;
+      nrm_data <= (in_valid & out_valid) ? out_data : '0;
+      nrm_sid <= (in_valid & out_valid) ? in_sid : '0;
+      nrm_last <= in_valid & in_last;
+      nrm_none <= in_valid & ~out_valid;
+      value_flags <= (in_valid & in_last) ? flags_next : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      live_escape <= ESCAPE_NONE;
+    else if (in_valid)
+      live_escape <= value_open_escape ? ESCAPE_NONE : escape_next;
+  end
+
+endmodule
