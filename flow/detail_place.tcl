@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 4_global_place
+
+# SETTINGS
+set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
+set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 5_detail_place
+source $flow_dir/report_place.tcl

@@ -1,0 +1,101 @@
+# PHYSICAL DESIGN
+# Both levels run the same stages into build/LEVEL/, each saved as a database
+# and a DEF: 1_floorplan, 2_pdn, 3_scan, 4_global_place and 5_detail_place.
+# The partition is placed first, and its views feed the top.
+PARTITION_INSTANCE := u_switched
+OUTLINE := $(BUILD)/$(TOP)/outline.tcl
+VIEW_DIR := $(BUILD)/$(PARTITION)/views
+VIEW_CORNERS := ss tt ff
+PARTITION_LEF := $(VIEW_DIR)/$(PARTITION).lef
+PARTITION_VIEWS := $(PARTITION_LEF) $(VIEW_CORNERS:%=$(VIEW_DIR)/$(PARTITION)_%.lib)
+STAGES := 1_floorplan 2_pdn 3_scan 4_global_place 5_detail_place
+
+.SECONDARY: $(foreach level,$(LEVELS),$(STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/flow.sha)
+
+FLOORPLAN_SCRIPT_$(PARTITION) := flow/floorplan_switched.tcl
+FLOORPLAN_SCRIPT_$(TOP) := flow/floorplan_top.tcl
+PDN_SCRIPT_$(PARTITION) := flow/pdn_switched.tcl
+PDN_SCRIPT_$(TOP) := flow/pdn_top.tcl
+
+# The class map and the clamps size the band along the domain boundary.
+BAND_PATTERN := class_map|clamp
+PLACE_DENSITY := 0.68
+SCAN_CHAINS := 0 1 2 3 4 5 6 7
+FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+
+flow_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) \
+  NETLIST=$(SYNTH_NETLIST_$(1)) SDC=$(SDC_$(1)) HVN_MODE=func OUTLINE=$(OUTLINE) \
+  PARTITION_INSTANCE=$(PARTITION_INSTANCE) PARTITION_LEF=$(PARTITION_LEF) \
+  PARTITION_LIB=$(VIEW_DIR)/$(PARTITION)_CORNER.lib \
+  SCAN_ENABLE=scan_en CLOCK_PORT=clk SCAN_CHAINS='$(SCAN_CHAINS)' PLACE_DENSITY=$(PLACE_DENSITY)
+
+run_stage = $(call flow_env,$(1)) $(PNR_RUN) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+  || { grep -E 'ERROR|Error' $(BUILD)/$(1)/$(3).log | tail -20; exit 1; }
+
+.PHONY: place place-$(PARTITION) place-$(TOP) views pictures
+place: place-$(PARTITION) place-$(TOP)
+place-$(PARTITION): $(BUILD)/$(PARTITION)/5_detail_place.odb
+place-$(TOP): $(BUILD)/$(TOP)/5_detail_place.odb
+views: $(PARTITION_VIEWS)
+pictures: runs/$(PARTITION)_placed.png runs/$(TOP)_placed.png
+
+# OUTLINE
+# Both levels take their sizes from the first synthesis of both, and keep them
+# when either is synthesized again, so that the top's netlist, which reads the
+# partition's views, never moves the partition. 'make outline' sizes anew.
+.PHONY: outline
+outline:
+	rm -f $(OUTLINE)
+	$(MAKE) $(OUTLINE)
+
+$(OUTLINE): | $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
+	mkdir -p $(@D)
+	$(call flow_env,$(TOP)) PARTITION_NETLIST=$(SYNTH_NETLIST_$(PARTITION)) TOP_NETLIST=$(SYNTH_NETLIST_$(TOP)) \
+	  BAND_PATTERN='$(BAND_PATTERN)' $(PNR_RUN) flow/outline.tcl > $(BUILD)/$(TOP)/outline.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(TOP)/outline.log; exit 1; }
+	grep '^outline:' $(BUILD)/$(TOP)/outline.log
+
+$(BUILD)/%/flow.sha: FORCE
+	$(call write_stamp,$(SYNTH_NETLIST_$*) $(SDC_$*) $(FLOW_SCRIPTS) flow/flow.mk,\
+	  level=$* density=$(PLACE_DENSITY) chains='$(SCAN_CHAINS)' '$(TOOL_VERSIONS)')
+
+# STAGES
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/flow.sha $$(if $$(filter $(TOP),$$*),$(PARTITION_VIEWS)) | $(OUTLINE)
+	$(call run_stage,$*,$(FLOORPLAN_SCRIPT_$*),1_floorplan)
+
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb
+	$(call run_stage,$*,$(PDN_SCRIPT_$*),2_pdn)
+
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_pdn.odb
+	$(call run_stage,$*,flow/scan_swap.tcl,3_scan)
+	grep '^scan:' $(BUILD)/$*/3_scan.log
+
+$(BUILD)/%/4_global_place.odb: $(BUILD)/%/3_scan.odb
+	$(call run_stage,$*,flow/global_place.tcl,4_global_place)
+	grep '^scan:' $(BUILD)/$*/4_global_place.log
+
+$(BUILD)/%/5_detail_place.odb: $(BUILD)/%/4_global_place.odb
+	$(call run_stage,$*,flow/detail_place.tcl,5_detail_place)
+	grep -E '^== ' $(BUILD)/$*/5_detail_place.rpt
+
+# PARTITION VIEWS
+# One corner a session, from the placed partition.
+$(PARTITION_LEF): $(VIEW_DIR)/$(PARTITION)_ss.lib
+
+$(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/5_detail_place.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	$(call flow_env,$(PARTITION)) CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) ABSTRACT_STAGE=5_detail_place \
+	  WRITE_LEF=$(if $(filter ss,$*),1,0) $(PNR_RUN) flow/abstract.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+
+# PICTURES
+runs/%_placed.png: $(BUILD)/%/5_detail_place.odb flow/picture.tcl
+	$(call flow_env,$*) PICTURE_DEF=$(BUILD)/$*/5_detail_place.def PICTURE=$(abspath $@) PICTURE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+# CHECKS
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/$(PARTITION)/5_detail_place.odb $(BUILD)/$(TOP)/5_detail_place.odb
+	python3 scripts/check_floorplan.py --build $(BUILD) --partition $(PARTITION) --top $(TOP) \
+	  --instance $(PARTITION_INSTANCE) --flow flow

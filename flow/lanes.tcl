@@ -1,0 +1,173 @@
+# LANE TEMPLATE
+# West to east, one lane is: context column, engine 0, engine 1, record column.
+# An engine is a pair of banks whose pin edges face each other across a channel.
+set bank_w 16.72
+set bank_h 84.0
+set record_w 8.36
+set record_h 42.0
+set engine_channel 12.0
+set record_channel 6.0
+set context_column 16.0
+set macro_halo 1.08
+set mouth_depth 4.32
+
+set lane_fixed_w [expr {$context_column + 2 * (2 * $bank_w + $engine_channel) + $record_channel + $record_w}]
+
+# Groups names by the shortest common path that gives groups of the given
+# size, so that wrappers around the memories and generate scopes do not
+# matter.
+proc group_by_path {names size} {
+  for {set strip 1} {$strip < 8} {incr strip} {
+    set groups [dict create]
+    foreach name $names {
+      set parts [split [string map {\\ "" / .} $name] "."]
+      dict lappend groups [join [lrange $parts 0 end-$strip] "."] $name
+    }
+    set sizes [lsort -unique [lmap {key members} $groups {llength $members}]]
+    if {$sizes eq [list $size]} {
+      return $groups
+    }
+  }
+  error "no common path groups [llength $names] instances by $size"
+}
+
+proc inside_path {inst path} {
+  set name [string map {\\ "" / .} [$inst getName]]
+  return [expr {[string first "$path." $name] == 0}]
+}
+
+# Returns lanes west to east, each a dict of context, engines (west to east),
+# each engine a dict of banks and record.
+proc find_lanes {} {
+  global bank_master record_master context_master
+  set banks [instances_of $bank_master]
+  set records [instances_of $record_master]
+  set contexts [instances_of $context_master]
+  set block [ord::get_db_block]
+  set engines [group_by_path [lmap bank $banks {$bank getName}] 2]
+  set lane_groups [group_by_path [dict keys $engines] 2]
+  set lanes {}
+  foreach lane_path [lsort -dictionary [dict keys $lane_groups]] {
+    set lane [dict create path $lane_path engines {}]
+    foreach context $contexts {
+      if {[inside_path $context $lane_path]} {
+        dict set lane context $context
+      }
+    }
+    foreach engine_path [lsort -dictionary [dict get $lane_groups $lane_path]] {
+      set bank_insts [lmap name [lsort -dictionary [dict get $engines $engine_path]] {$block findInst $name}]
+      set engine [dict create path $engine_path banks $bank_insts]
+      foreach record $records {
+        if {[inside_path $record $engine_path]} {
+          dict set engine record $record
+        }
+      }
+      if {![dict exists $engine record]} {
+        error "engine $engine_path has no record memory"
+      }
+      dict lappend lane engines $engine
+    }
+    if {![dict exists $lane context] || [llength [dict get $lane engines]] != 2} {
+      error "lane $lane_path is not one context memory and two engines"
+    }
+    lappend lanes $lane
+  }
+  return $lanes
+}
+
+proc put_macro {inst x y orientation} {
+  set x [snap_up $x 0.108]
+  set y [snap_down $y 0.048]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  return $x
+}
+
+# Places one lane from x_west with its macro row against y_edge. With side
+# north the row hangs below the edge and the channel mouths open south.
+proc place_lane {lane x_west width y_edge side} {
+  global bank_w bank_h record_w record_h engine_channel record_channel macro_halo
+  global lane_fixed_w mouths
+  # Each macro snaps up to the 0.108 um grid, so the context column gives up
+  # half a micron for the five snaps of a lane.
+  set context_w [expr {$width - $lane_fixed_w + $::context_column - 0.54}]
+  if {$side eq "north"} {
+    set row_y [expr {$y_edge - $bank_h}]
+    set mouth_y0 [expr {$row_y - $::mouth_depth}]
+  } else {
+    set row_y $y_edge
+    set mouth_y0 [expr {$row_y + $bank_h}]
+  }
+
+  # context memory at the mouth end, pins east towards the normalizer
+  set context [dict get $lane context]
+  set context_h [dbu [[$context getMaster] getHeight]]
+  set context_y [expr {$side eq "north" ? $row_y : $row_y + $bank_h - $context_h}]
+  put_macro $context [expr {$x_west + $macro_halo}] $context_y MY
+
+  # engines, banks mirrored about their channel
+  set x [expr {$x_west + $context_w}]
+  foreach engine [dict get $lane engines] {
+    lassign [dict get $engine banks] west_bank east_bank
+    set channel_x [expr {[put_macro $west_bank $x $row_y MY] + $bank_w}]
+    set east_x [put_macro $east_bank [expr {$channel_x + $engine_channel}] $row_y R0]
+    lappend mouths [list $channel_x $mouth_y0 $east_x [expr {$mouth_y0 + $::mouth_depth}]]
+    set x [expr {$east_x + $bank_w}]
+  }
+
+  # record column, pins west across its own channel
+  set x [expr {$x + $record_channel}]
+  set record_y $row_y
+  foreach engine [dict get $lane engines] {
+    put_macro [dict get $engine record] $x $record_y R0
+    set record_y [expr {$record_y + $record_h}]
+  }
+}
+
+proc add_mouth_blockages {} {
+  global mouths
+  foreach box $mouths {
+    create_blockage -region $box -soft
+  }
+}
+
+proc cut_rows {} {
+  global platform_dir macro_halo
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+}
+
+# PINS
+# Each rule is a port pattern, an edge and the stretch of it in microns.
+proc place_pins_by_rules {rules} {
+  set block [ord::get_db_block]
+  set unmatched {}
+  set groups [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set matched 0
+    foreach rule $rules {
+      lassign $rule pattern edge begin end
+      if {[regexp $pattern $name]} {
+        dict lappend groups [list $edge $begin $end] $name
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      lappend unmatched $name
+    }
+  }
+  if {[llength $unmatched] > 0} {
+    error "ports without a pin rule: [lrange $unmatched 0 20]"
+  }
+  dict for {region names} $groups {
+    lassign $region edge begin end
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $begin $end]
+  }
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}

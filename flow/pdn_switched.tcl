@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 1_floorplan
+
+# SUPPLIES
+# The partition has its own VDD, which the top joins to VDD_SW.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CELL GRID
+# M6 straps become the block's supply pins, where the top's M7 lands.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MEMORIES
+# Their supply pins are M4 bars across the whole macro, met by the M5 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.08
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 2_pdn
