@@ -94,7 +94,6 @@ module hvn_context
   logic                             buffer_read;
   logic                             buffer_newer;
   logic                             buffer_older;
-  logic                             buffer_full;
   logic                             push;
   logic                             pop;
   logic [CONTEXT_W-1:0]             push_data;
@@ -102,7 +101,6 @@ module hvn_context
 
   assign buffer_newer = ~buffer_write;
   assign buffer_older = buffer_write;
-  assign buffer_full = &buffer_valid;
   assign push = e3_save;
   assign push_data = {e3_save_escape, engine_state[1], engine_state[0]};
 
@@ -154,7 +152,7 @@ module hvn_context
   logic hit_newer;
   logic hit_older;
   logic hit_any;
-  logic read_needed;
+  logic reserved;
   logic stall;
   logic read;
 
@@ -166,18 +164,31 @@ module hvn_context
   assign hit_older = buffer_valid[buffer_older] & (buffer_sid[buffer_older] == head_sid);
   assign hit_any = hit_e1 | hit_e2 | hit_e3 | hit_newer | hit_older;
 
-  // A resume that misses every save reads the macro. The head waits instead
-  // when a full buffer takes a save in this cycle, or when four writes are
-  // owed. The second rule spaces the waits out, so that with one-byte runs
-  // ready falls for single cycles rather than for three in a row.
-  logic [2:0] writes_owed;
-
-  assign writes_owed = 3'(buffer_valid[0]) + 3'(buffer_valid[1]) + 3'(e1_save) + 3'(e2_save) + 3'(e3_save);
-  assign read_needed = head_valid & head_resume & ~hit_any;
-  assign stall = read_needed & ((buffer_full & push) | (writes_owed >= 3'd4));
-  assign head_move = head_valid & ~stall;
-  assign read = read_needed & ~stall;
+  // Every resume reads the macro unless the cycle is reserved for a write, and
+  // a hit then overrides the word read. The macro pins so wait only for the
+  // mid-value lookup, not for the bypass compares. In a reserved cycle a
+  // resume that misses every save waits at the head.
+  assign read = head_valid & head_resume & ~reserved;
   assign pop = ~read & (|buffer_valid);
+  assign stall = reserved & head_valid & head_resume & ~hit_any;
+  assign head_move = head_valid & ~stall;
+
+  // A write slot is reserved when a full buffer takes a save in the next
+  // cycle, or when four writes are owed. The second rule spaces the waits, so
+  // that with one-byte runs ready falls for single cycles, never three in a
+  // row. Runs of two bytes or more never owe four.
+  logic [2:0] buffered_next;
+  logic [2:0] owed_next;
+
+  assign buffered_next = 3'(buffer_valid_next[0]) + 3'(buffer_valid_next[1]);
+  assign owed_next = buffered_next + 3'(head_move & head_save) + 3'(e1_save) + 3'(e2_save);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reserved <= 1'b0;
+    else
+      reserved <= ((buffered_next == 3'd2) & e2_save) | (owed_next >= 3'd4);
+  end
 
   logic [ESCAPE_W-1:0]             bypass_escape;
   logic [ENGINES-1:0][STATE_W-1:0] bypass_state;
@@ -277,7 +288,7 @@ module hvn_context
       from_pipeline <= head_move & head_resume & hit_e1;
       from_engine <= head_move & head_resume & ~hit_e1 & hit_e2;
       from_bypass <= head_move & head_resume & ~hit_e1 & ~hit_e2 & (hit_e3 | hit_newer | hit_older);
-      from_ram <= read;
+      from_ram <= read & ~hit_any;
       bypass_escape_q <= bypass_escape;
       bypass_state_q <= bypass_state;
     end
@@ -308,7 +319,7 @@ module hvn_context
 
   // CHECKS
 
-  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && buffer_full && !pop));
+  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && (&buffer_valid) && !pop));
   e1_single_source: assert property (@(posedge clk) disable iff (rst) $onehot0({from_live, from_pipeline, from_engine, from_bypass, from_ram}));
 
 endmodule

@@ -100,13 +100,14 @@ module hvn_normalizer
   assign flags_next = stream_flags[in_sid] | raised;
 
   // Written at the edge that loads E2, so the next byte of the stream reads
-  // them from the table in E1 without a bypass.
+  // them from the table in E1 without a bypass. Each entry ORs in its own
+  // value, which keeps the 64-to-1 read out of the write path.
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       if (rst)
         stream_flags[s] <= '0;
       else if (in_valid && in_sid == SID_W'(s))
-        stream_flags[s] <= in_last ? '0 : flags_next;
+        stream_flags[s] <= in_last ? '0 : stream_flags[s] | raised;
     end
   end
 
