@@ -450,8 +450,10 @@ Where requests meet
    * - context read of a stream whose newer state is still in the pipeline or the write buffer
      - the read takes the newer state by bypass, never the stale macro word
    * - context read and write in one cycle
-     - the read goes first. The write waits in the two-entry write buffer.
-       With both entries full the lane's ready falls for one cycle.
+     - the read goes first, and the write waits in the two-entry write buffer.
+       When the buffered writes and the suspended states still owed by the
+       pipeline reach four, the lane's ready falls for one cycle to free a
+       write slot. It never falls for two cycles in a row for this reason.
    * - bank row, accept word or rule record write against the lane's own lookups
      - the lane pauses and drains before the write, so no lookup sees a partial
        write. Bytes before the pause use the old table, bytes after it the new.
