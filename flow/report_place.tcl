@@ -22,4 +22,6 @@ puts $report "== worst slack [format %.1f [sta::worst_slack -max]] ps, tns [form
 close $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report_file
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report_file
-global_route -congestion_report_file $out_dir/5_congestion.rpt -allow_congestion
+source $flow_dir/report_paths.tcl
+set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
+global_route -congestion_report_file $out_dir/5_congestion.rpt -allow_congestion -verbose
