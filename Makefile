@@ -37,6 +37,8 @@ THREADS ?= 4
 # CONSTRAINTS
 SDC_$(PARTITION) := constraints/$(PARTITION).sdc
 SDC_$(TOP) := constraints/$(TOP).sdc
+SYNTH_SDC_$(PARTITION) := $(SDC_$(PARTITION))
+SYNTH_SDC_$(TOP) := $(SDC_$(TOP)) constraints/$(TOP)_synthesis.sdc
 MODES_$(PARTITION) := func shift
 MODES_$(TOP) := func func_off shift
 

@@ -63,31 +63,36 @@ if {$mode eq "shift"} {
     budget_ports $outside input 2000 $inputs
     budget_ports $outside output 2000 $outputs
 } else {
-    set decoder_in [get_ports -filter "direction == input" dec_*]
-    set decoder_out [get_ports -filter "direction == output" dec_*]
-    set class_in [get_ports lane_class*]
-    set class_out [get_ports lane_byte*]
-    set scan_in [get_ports {scan_en scan_in*}]
-    set scan_out [get_ports scan_out*]
-    set other_in $inputs
-    foreach group [list $decoder_in $class_in $scan_in] {
-        foreach port $group {
-            set other_in [delete_from_list $other_in $port]
-        }
-    }
-    set other_out $outputs
-    foreach group [list $decoder_out $class_out $scan_out] {
-        foreach port $group {
-            set other_out [delete_from_list $other_out $port]
-        }
-    }
-
+    # Decoder ports pass straight from the west pins, through the top's port buffers (in) or clamps (out).
+    set decoder_in [get_ports {in_valid* in_data* in_sid* in_last*}]
+    set decoder_out [get_ports in_ready*]
     budget_ports $outside input 580 $decoder_in
     budget_ports $outside output 600 $decoder_out
+
+    # Class lookup keeps 80 ps to the pin and 150 ps from it, each with 5% derate and the uncertainty.
+    set class_out [get_ports map_byte*]
+    set class_in [get_ports map_class*]
     budget_ports $outside output 692 $class_out
     budget_ports $outside input 618 $class_in
+
+    # Rule records leave straight from the record macros, whose clock-to-output takes 240 ps of the cycle.
+    set record_out [get_ports vrd_record*]
+    budget_ports $outside output 400 $record_out
+
+    set scan_in [get_ports {scan_en scan_in*}]
+    set scan_out [get_ports scan_out*]
     budget_ports $outside input 500 $scan_in
     budget_ports $outside output 500 $scan_out
+
+    # Register to register through the top: merger, configuration decoder and reset tree.
+    set other_in $inputs
+    foreach port [concat $decoder_in $class_in $scan_in] {
+        set other_in [delete_from_list $other_in $port]
+    }
+    set other_out $outputs
+    foreach port [concat $decoder_out $class_out $record_out $scan_out] {
+        set other_out [delete_from_list $other_out $port]
+    }
     budget_ports $outside input 400 $other_in
     budget_ports $outside output 560 $other_out
 }

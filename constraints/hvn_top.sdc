@@ -22,8 +22,13 @@ if {$mode eq "shift"} {
     # Shift mode times the scan chains with every scan flop on its scan input.
     set_case_analysis 1 [get_ports scan_en]
 }
+if {$mode ne "shift"} {
+    # scan_mode is held 0 outside test. It only selects the reset synchronizer bypass and the clamp
+    # enables straight from pc_sw_iso, which are test paths.
+    set_case_analysis 0 [get_ports scan_mode]
+}
 if {$mode eq "func_off"} {
-    # The switched lanes are isolated, so their clamps hold every partition output at 0.
+    # The switched lanes are off in this mode, and the power controller holds them isolated throughout.
     set_case_analysis 1 [get_ports pc_sw_iso]
 }
 
@@ -71,8 +76,13 @@ dict for {group pattern} $ports {
 }
 
 # ASYNCHRONOUS RESETS
-# rst_n and pc_sw_rst_n assert without the clock and are released through synchronizers, so they
-# carry a bound of one cycle in place of a port budget, and no hold check.
 set resets [get_ports {rst_n pc_sw_rst_n}]
-set_max_delay 800 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+if {$mode eq "shift"} {
+    # Both resets are held inactive while the chains shift.
+    set_case_analysis 1 $resets
+} else {
+    # rst_n and pc_sw_rst_n assert without the clock and are released through synchronizers, so they
+    # carry a bound of one cycle in place of a port budget, and no hold check.
+    set_max_delay 800 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+}
