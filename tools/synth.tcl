@@ -28,7 +28,9 @@ set_register_policy keep
 set_keep_registers
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+foreach constraints $::env(SYNTH_SDC) {
+    read_sdc -read_dir /opt/signoff $constraints
+}
 
 # Port budgets count from the registers' mean clock arrival, so the tree's depth is left out here.
 set_clock_latency 0 [get_clocks clk]

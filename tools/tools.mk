@@ -14,12 +14,12 @@ synth_blackbox = $(if $(filter $(TOP),$(1)),$(if $(PARTITION_VIEW),,$(PARTITION)
 synth_view = $(if $(filter $(TOP),$(1)),$(PARTITION_VIEW))
 
 $(BUILD)/%/synth/inputs.sha: FORCE
-	$(call write_stamp,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(CELL_LIBS_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call synth_view,$*),\
+	$(call write_stamp,$(RTL_FILES) $(SYNTH_SDC_$*) tools/synth.tcl $(CELL_LIBS_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call synth_view,$*),\
 	  top=$* blackbox=$(call synth_blackbox,$*) dont_use='$(DONT_USE)' '$(TOOL_VERSIONS)')
 
 $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha
 	rm -rf $(@D)/stages $@
-	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC=$(SDC_$*) \
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC='$(SYNTH_SDC_$*)' \
 	SYNTH_LIBS='$(CELL_LIBS_SS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_BLACKBOX='$(call synth_blackbox,$*)' SYNTH_VIEW='$(call synth_view,$*)' \
 	SYNTH_THREADS=$(THREADS) \
