@@ -1,0 +1,44 @@
+include = "signoff/hvn_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hvn_top/synth/netlist.v"
+def = "build/hvn_top/5_detail_place.def"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "hvn_switched"
+lef = "build/hvn_switched/views/hvn_switched.lef"
+lib = { slow = "build/hvn_switched/views/hvn_switched_ss.lib", typical = "build/hvn_switched/views/hvn_switched_tt.lib", fast = "build/hvn_switched/views/hvn_switched_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hvn_top.sdc"]
+vars = { HVN_MODE = "func" }
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/hvn_top.sdc"]
+vars = { HVN_MODE = "func_off" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hvn_top.sdc"]
+vars = { HVN_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
