@@ -1,0 +1,49 @@
+// Isolation enables for the clamps and the idle flag of the switched lanes.
+module hvn_power #(
+  parameter int GROUPS = 5,                     // clamp groups, one enable register each
+  parameter int SWITCHED = 2                    // lanes in the partition
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_mode,
+  input  logic                pc_sw_iso,
+  input  logic [SWITCHED-1:0] busy,             // clamped lane outputs
+  input  logic [SWITCHED-1:0] take,
+  input  logic [SWITCHED-1:0] transfer,         // decoder port transfer in this cycle
+  input  logic                merger_empty,
+  input  logic                write_pending,
+  output logic [GROUPS-1:0]   clamp_enable,
+  output logic                isolated,
+  output logic                idle
+);
+
+  // CLAMP ENABLES
+  // Every group has its own register beside its clamps, so the pin reaches no
+  // output through a clamp in functional mode. Scan takes the pin directly.
+  logic [GROUPS-1:0] pass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass <= '0;
+    end else begin
+      pass <= {GROUPS{~pc_sw_iso}};
+    end
+  end
+
+  assign clamp_enable = scan_mode ? {GROUPS{~pc_sw_iso}} : pass;
+  assign isolated = ~pass[0];
+
+  // IDLE
+  logic quiet;
+
+  assign quiet = ~|busy & ~|take & ~|transfer & merger_empty & ~write_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= quiet;
+    end
+  end
+
+endmodule
