@@ -1,0 +1,349 @@
+// Output queues, credits and oldest-first verdict order of all lanes.
+module hvn_merger
+  import hvn_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                switched_block,  // lanes SWITCHED_FIRST and up are being reset
+  input  logic                scan_en,
+
+  // LANES
+  input  logic [LANES-1:0]    take,
+  input  logic [LANES-1:0]    take_last,
+  input  logic [LANES-1:0]    nrm_valid,
+  input  logic [LANES*8-1:0]  nrm_data,
+  input  logic [LANES*6-1:0]  nrm_sid,
+  input  logic [LANES-1:0]    nrm_last,
+  input  logic [LANES-1:0]    nrm_none,
+  input  logic [LANES-1:0]    vrd_valid,
+  input  logic [LANES*6-1:0]  vrd_sid,
+  input  logic [LANES*2-1:0]  vrd_match,
+  input  logic [LANES*3-1:0]  vrd_flags,
+  input  logic [LANES*64-1:0] vrd_record,
+  output logic [LANES-1:0]    credit_ok,
+
+  // NORMALIZED PORTS
+  output logic [LANES-1:0]    port_nrm_valid,
+  output logic [LANES*8-1:0]  port_nrm_data,
+  output logic [LANES*6-1:0]  port_nrm_sid,
+  output logic [LANES-1:0]    port_nrm_last,
+  input  logic [LANES-1:0]    port_nrm_ready,
+
+  // VERDICT PORT
+  output logic                port_vrd_valid,
+  output logic [1:0]          port_vrd_lane,
+  output logic [5:0]          port_vrd_sid,
+  output logic [1:0]          port_vrd_match,
+  output logic [2:0]          port_vrd_flags,
+  output logic [63:0]         port_vrd_data,
+  input  logic                port_vrd_ready,
+
+  output logic                switched_empty   // no data of the switched lanes held here
+);
+
+  localparam int VERDICT_W = 64 + FLAGS_W + 2 + SID_W;
+  localparam int ORDER_W = 5;                  // counts one lane's verdicts modulo 32
+  localparam int STAMP_W = (LANES - 1) * ORDER_W;
+  localparam int VRD_COUNT_W = $clog2(VRD_DEPTH + 1);
+  localparam int USED_W = 5;
+
+  // Credit reserve. credit_ok is computed in cycle t from the counts after
+  // edge t and reaches the lane's ready register at edge t + 1, so the bytes
+  // taken at edges t, t + 1 and t + 2 are not yet counted. Three places stay
+  // free for them. At full rate with ready held high a normalized byte is
+  // counted for three cycles (take to port transfer), and a verdict inside the
+  // latency contract for at most eight (take of the last byte to the edge that
+  // moves it to the port register), so 3 + 3 and 8 + 3 stay below 16 and
+  // credit_ok never falls there.
+  localparam int RESERVE = 3;
+
+  logic [LANES-1:0] lane_block;
+  logic [LANES-1:0] lane_rst;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_block
+    assign lane_block[lane] = (lane >= SWITCHED_FIRST) & switched_block;
+    assign lane_rst[lane] = rst | lane_block[lane];
+  end
+
+  // NORMALIZED QUEUES
+  logic [LANES-1:0] nrm_pop;
+  logic [USED_W-1:0] nrm_used [LANES];
+  logic [USED_W-1:0] nrm_used_next [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_nrm
+    logic kept;
+    logic [$clog2(NRM_DEPTH + 1)-1:0] count;
+
+    assign nrm_pop[lane] = port_nrm_valid[lane] & port_nrm_ready[lane];
+
+    hvn_queue #(
+      .WIDTH(1 + SID_W + BYTE_W),
+      .DEPTH(NRM_DEPTH)
+    ) u_queue (
+      .clk(clk),
+      .rst(rst),
+      .flush(lane_block[lane]),
+      .scan_en(scan_en),
+      .push(nrm_valid[lane]),
+      .push_data({nrm_last[lane], nrm_sid[lane*6 +: 6], nrm_data[lane*8 +: 8]}),
+      .pop(nrm_pop[lane]),
+      .head_valid(port_nrm_valid[lane]),
+      .head_data({port_nrm_last[lane], port_nrm_sid[lane*6 +: 6], port_nrm_data[lane*8 +: 8]}),
+      .count(count)
+    );
+
+    // A flush keeps an offered byte, so its place stays counted.
+    assign kept = port_nrm_valid[lane] & ~nrm_pop[lane];
+
+    always_comb begin
+      if (lane_block[lane]) begin
+        nrm_used_next[lane] = USED_W'(kept);
+      end else begin
+        nrm_used_next[lane] = nrm_used[lane] + USED_W'(take[lane]) - USED_W'(nrm_none[lane]) - USED_W'(nrm_pop[lane]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        nrm_used[lane] <= '0;
+      end else begin
+        nrm_used[lane] <= nrm_used_next[lane];
+      end
+    end
+
+    nrm_counted: assert property (@(posedge clk) disable iff (rst)
+      USED_W'(count) <= nrm_used[lane]);
+  end
+
+  // VERDICT INPUT
+  logic [LANES-1:0]     incoming;
+  logic [VERDICT_W-1:0] verdict_in [LANES];
+  logic [ORDER_W-1:0]   formed [LANES];
+  logic [ORDER_W-1:0]   served [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_in
+    logic [63:0] record;
+
+    assign incoming[lane] = vrd_valid[lane] & ~lane_block[lane];
+    assign record[31:0] = vrd_match[lane*2] ? vrd_record[lane*64 +: 32] : 32'd0;
+    assign record[63:32] = vrd_match[lane*2 + 1] ? vrd_record[lane*64 + 32 +: 32] : 32'd0;
+    assign verdict_in[lane] = {record, vrd_flags[lane*3 +: 3], vrd_match[lane*2 +: 2], vrd_sid[lane*6 +: 6]};
+  end
+
+  // VERDICT QUEUES
+  // Every entry carries, for each other lane, how many of that lane's
+  // verdicts were formed before it. A head is the oldest verdict of all when
+  // each other lane has moved exactly that many to the port. A lane queue
+  // holds at most 16, so counts modulo 32 never alias.
+  logic [LANES-1:0]     head_valid;
+  logic [VERDICT_W-1:0] head_verdict [LANES];
+  logic [STAMP_W-1:0]   head_stamp [LANES];
+  logic [LANES-1:0]     vrd_push;
+  logic [LANES-1:0]     vrd_pop;
+  logic [LANES-1:0]     bypass;
+  logic [LANES-1:0]     selected;
+  logic [VRD_COUNT_W-1:0] vrd_count [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_vrd
+    logic [STAMP_W-1:0] stamp;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_stamp
+      if (other < lane) begin : g_lower
+        assign stamp[other*ORDER_W +: ORDER_W] = formed[other] + ORDER_W'(incoming[other]);
+      end else if (other > lane) begin : g_upper
+        assign stamp[(other-1)*ORDER_W +: ORDER_W] = formed[other];
+      end
+    end
+
+    assign vrd_push[lane] = incoming[lane] & ~bypass[lane];
+
+    hvn_queue #(
+      .WIDTH(STAMP_W + VERDICT_W),
+      .DEPTH(VRD_DEPTH)
+    ) u_queue (
+      .clk(clk),
+      .rst(lane_rst[lane]),
+      .flush(1'b0),
+      .scan_en(scan_en),
+      .push(vrd_push[lane]),
+      .push_data({stamp, verdict_in[lane]}),
+      .pop(vrd_pop[lane]),
+      .head_valid(head_valid[lane]),
+      .head_data({head_stamp[lane], head_verdict[lane]}),
+      .count(vrd_count[lane])
+    );
+
+    always_ff @(posedge clk) begin
+      if (lane_rst[lane]) begin
+        formed[lane] <= '0;
+        served[lane] <= '0;
+      end else begin
+        formed[lane] <= formed[lane] + ORDER_W'(incoming[lane]);
+        served[lane] <= served[lane] + ORDER_W'(selected[lane]);
+      end
+    end
+  end
+
+  // PRE-RESET ENTRIES
+  // Entries of the always-on lanes queued while the switched lanes are reset
+  // are older than any later switched verdict, so their stamps for those
+  // lanes no longer count. The first old_count entries of each queue are such.
+  logic [LANES-1:0] pre_reset;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_old
+    if (lane < SWITCHED_FIRST) begin : g_on
+      logic [VRD_COUNT_W-1:0] old_count;
+      logic [VRD_COUNT_W-1:0] count_next;
+
+      assign count_next = vrd_count[lane] + VRD_COUNT_W'(vrd_push[lane]) - VRD_COUNT_W'(vrd_pop[lane]);
+      assign pre_reset[lane] = old_count != '0;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          old_count <= '0;
+        end else if (switched_block) begin
+          old_count <= count_next;
+        end else if (vrd_pop[lane] && pre_reset[lane]) begin
+          old_count <= old_count - 1'b1;
+        end
+      end
+    end else begin : g_switched
+      assign pre_reset[lane] = 1'b0;
+    end
+  end
+
+  // ORDER
+  logic [LANES-1:0] candidate;
+  logic [LANES-1:0] live_head;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_order
+    logic [LANES-1:0] older;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      if (other == lane) begin : g_self
+        assign older[other] = 1'b1;
+      end else begin : g_pair
+        localparam int SLOT = other < lane ? other : other - 1;
+        logic ignore;
+
+        assign ignore = (pre_reset[lane] | switched_block) & (lane < SWITCHED_FIRST) & (other >= SWITCHED_FIRST);
+        assign older[other] = ignore | (head_stamp[lane][SLOT*ORDER_W +: ORDER_W] == served[other]);
+      end
+    end
+
+    assign live_head[lane] = head_valid[lane] & ~lane_block[lane];
+    assign candidate[lane] = live_head[lane] & (&older);
+  end
+
+  // SELECTION
+  // A new verdict goes straight to the port only when no lane has one queued,
+  // since every queued verdict is older. The lowest live head is a fallback
+  // that the order rules never need.
+  logic                 port_free;
+  logic [LANES-1:0]     choice;
+  logic [1:0]           chosen_lane;
+  logic                 chosen_valid;
+  logic [VERDICT_W-1:0] chosen_verdict;
+
+  assign port_free = ~port_vrd_valid | port_vrd_ready;
+
+  always_comb begin
+    choice = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (candidate != '0) begin
+        if (candidate[lane]) begin
+          choice = '0;
+          choice[lane] = 1'b1;
+        end
+      end else if (live_head != '0) begin
+        if (live_head[lane]) begin
+          choice = '0;
+          choice[lane] = 1'b1;
+        end
+      end else if (incoming[lane]) begin
+        choice = '0;
+        choice[lane] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    chosen_lane = '0;
+    chosen_verdict = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (choice[lane]) begin
+        chosen_lane = 2'(lane);
+        chosen_verdict = live_head != '0 ? head_verdict[lane] : verdict_in[lane];
+      end
+    end
+  end
+
+  assign chosen_valid = choice != '0;
+  assign vrd_pop = (port_free && live_head != '0) ? choice : '0;
+  assign bypass = (port_free && live_head == '0) ? choice : '0;
+  assign selected = vrd_pop | bypass;
+
+  // PORT REGISTER
+  logic port_clk;
+
+  hvn_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(rst | (port_free & chosen_valid)),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      port_vrd_lane <= '0;
+      {port_vrd_data, port_vrd_flags, port_vrd_match, port_vrd_sid} <= '0;
+    end else begin
+      port_vrd_lane <= chosen_lane;
+      {port_vrd_data, port_vrd_flags, port_vrd_match, port_vrd_sid} <= chosen_verdict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_vrd_valid <= 1'b0;
+    end else if (port_free) begin
+      port_vrd_valid <= chosen_valid;
+    end
+  end
+
+  // CREDITS
+  logic [USED_W-1:0] vrd_used [LANES];
+  logic [USED_W-1:0] vrd_used_next [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
+    assign vrd_used_next[lane] = vrd_used[lane] + USED_W'(take_last[lane]) - USED_W'(selected[lane]);
+
+    always_ff @(posedge clk) begin
+      if (lane_rst[lane]) begin
+        vrd_used[lane] <= '0;
+        credit_ok[lane] <= 1'b1;
+      end else begin
+        vrd_used[lane] <= vrd_used_next[lane];
+        credit_ok[lane] <= nrm_used_next[lane] <= USED_W'(NRM_DEPTH - RESERVE) && vrd_used_next[lane] <= USED_W'(VRD_DEPTH - RESERVE);
+      end
+    end
+  end
+
+  // SWITCHED LANES EMPTY
+  logic [LANES-1:0] lane_empty;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_empty
+    if (lane >= SWITCHED_FIRST) begin : g_switched
+      assign lane_empty[lane] = nrm_used[lane] == '0 && vrd_used[lane] == '0 && !(port_vrd_valid && port_vrd_lane == 2'(lane));
+    end else begin : g_on
+      assign lane_empty[lane] = 1'b1;
+    end
+  end
+
+  assign switched_empty = &lane_empty;
+
+  // CHECKS
+  order_holds: assert property (@(posedge clk) disable iff (rst)
+    live_head != '0 |-> candidate != '0);
+
+endmodule
