@@ -34,7 +34,7 @@ eq_scan_words = $(if $(filter 1,$(SCAN_STITCHED_$(1))),--remove-port scan_out)
 
 $(BUILD)/%/eqcheck/inputs.sha: FORCE
 	$(call write_stamp,$(RTL_FILES) $(LAST_NETLIST_$*) $(CELL_LIBS_SS) $(MACRO_LIBS) $(call synth_view,$*),\
-	  top=$* blackbox=$(call synth_blackbox,$*) scan=$(SCAN_STITCHED_$*) wall=$(EQCHECK_WALL_S) '$(TOOL_VERSIONS)')
+	  top=$* blackbox=$(call synth_blackbox,$*) scan=$(SCAN_STITCHED_$*) resets='$(RESETS_$*)' cycles=$(RESET_CYCLES) wall=$(EQCHECK_WALL_S) '$(TOOL_VERSIONS)')
 
 $(BUILD)/%/eqcheck/pass: $(BUILD)/%/eqcheck/inputs.sha $$(LAST_NETLIST_$$*) $(BUILD)/%/synth/netlist.v
 	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/eqcheck.log $(@D)/report.json $@
@@ -52,7 +52,7 @@ $(BUILD)/%/eqcheck/pass: $(BUILD)/%/eqcheck/inputs.sha $$(LAST_NETLIST_$$*) $(BU
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$*'"; \
 	  echo "verilog_design2_top: '$*'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(CELL_LIBS_SS) $(MACRO_LIBS) $(call synth_view,$*)))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(abspath $(CELL_LIBS_SS) $(MACRO_LIBS) $(call synth_view,$*))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -61,6 +61,10 @@ $(BUILD)/%/eqcheck/pass: $(BUILD)/%/eqcheck/inputs.sha $$(LAST_NETLIST_$$*) $(BU
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
+	  if [ -n "$(RESETS_$*)" ]; then \
+	    echo "reset: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(RESETS_$*))))}"; \
+	    echo "reset_cycles: $(RESET_CYCLES)"; \
+	  fi; \
 	  if [ "$(SCAN_STITCHED_$*)" = 1 ]; then echo "constants: {scan_en: 0}"; fi; \
 	} > $(@D)/job.yaml
 	cd $(realpath $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
