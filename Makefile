@@ -79,8 +79,12 @@ include tools/tools.mk
 .PHONY: synth synth-$(PARTITION) synth-$(TOP) eqcheck eqcheck-$(PARTITION) eqcheck-$(TOP) vt-share clean-synth
 
 synth: synth-$(PARTITION) synth-$(TOP)
-synth-$(PARTITION): $(SYNTH_NETLIST_$(PARTITION))
-synth-$(TOP): $(SYNTH_NETLIST_$(TOP))
+synth-$(PARTITION): $(SYNTH_NETLIST_$(PARTITION)) $(BUILD)/$(PARTITION)/synth/units.txt
+synth-$(TOP): $(SYNTH_NETLIST_$(TOP)) $(BUILD)/$(TOP)/synth/units.txt
+
+$(BUILD)/%/synth/units.txt: $(BUILD)/%/synth/netlist.v scripts/unit_counts.py
+	python3 scripts/unit_counts.py --depth 2 $< > $@.next
+	mv $@.next $@
 
 eqcheck: eqcheck-$(PARTITION) eqcheck-$(TOP)
 eqcheck-$(PARTITION): $(BUILD)/$(PARTITION)/eqcheck/pass

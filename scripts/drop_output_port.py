@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a gate netlist with one output port of its top module turned into an inner wire."""
 
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count the threshold-voltage flavours of the ASAP7 standard cells in gate netlists."""
 
 import argparse
 import re
@@ -49,7 +48,7 @@ def top_module(modules):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Count the threshold-voltage flavours of the ASAP7 standard cells in gate netlists.")
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--max-pct", type=float, required=True, help="largest SLVT share of the standard cells")
     args = parser.parse_args()
