@@ -25,6 +25,7 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha
 	SYNTH_THREADS=$(THREADS) \
 	  $(GATESYN) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
+	! grep -E 'SDC-00[0-9]' $(@D)/synth.log || { rm $@; echo "a constraint was not applied"; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log || true
 
 # EQUIVALENCE
