@@ -265,7 +265,7 @@ module hvn_cfg_decoder
   assign switched_pending = (hold & target_switched) | (ending_now & 32'(header_lane) >= SWITCHED_FIRST);
 
   // CHECKS
-  write_follows_pause: assert property (@(posedge clk) disable iff (rst)
-    hold && ending |-> complete_now && table_now);
+  write_follows_pause: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(hold && ending) || (complete_now && table_now));
 
 endmodule

@@ -73,6 +73,7 @@ module hvn_merger
   for (genvar lane = 0; lane < LANES; lane++) begin : g_nrm
     logic kept;
     logic [$clog2(NRM_DEPTH + 1)-1:0] count;
+    logic [USED_W-1:0] used;
 
     assign nrm_pop[lane] = port_nrm_valid[lane] & port_nrm_ready[lane];
 
@@ -111,8 +112,10 @@ module hvn_merger
       end
     end
 
-    nrm_counted: assert property (@(posedge clk) disable iff (rst)
-      USED_W'(count) <= nrm_used[lane]);
+    assign used = nrm_used[lane];
+
+    nrm_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      USED_W'(count) <= used);
   end
 
   // VERDICT INPUT
@@ -343,7 +346,7 @@ module hvn_merger
   assign switched_empty = &lane_empty;
 
   // CHECKS
-  order_holds: assert property (@(posedge clk) disable iff (rst)
-    live_head != '0 |-> candidate != '0);
+  order_holds: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    live_head == '0 || candidate != '0);
 
 endmodule

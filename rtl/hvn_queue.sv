@@ -104,7 +104,7 @@ module hvn_queue #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(store_write && stored == COUNT_W'(STORE) && !from_store));
 
 endmodule
