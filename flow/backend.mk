@@ -1,0 +1,78 @@
+# BACK END
+# Both levels go on from 5_detail_place through 6_cts, 7_global_route,
+# 8_detail_route and 9_final, each saved as a database and a DEF. The routed
+# partition's views replace its placed ones, so the top waits for the
+# partition's final stage.
+-include tools/backend.mk
+
+BACKEND_STAGES := 6_cts 7_global_route 8_detail_route 9_final
+BACKEND_SCRIPTS := flow/common.tcl flow/corners.tcl flow/lanes.tcl flow/cts.tcl flow/partition_clock.tcl \
+  flow/global_route.tcl flow/detail_route.tcl flow/finish.tcl $(POST_DETAIL_ROUTE_TCL)
+
+.SECONDARY: $(foreach level,$(LEVELS),$(BACKEND_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/backend.sha)
+
+backend_stage = $(call flow_env,$(1)) $(BACKEND_TOOL_ENV) $(PNR_RUN) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+  || { grep -E 'ERROR|Error' $(BUILD)/$(1)/$(3).log | tail -20; exit 1; }
+
+$(BUILD)/%/backend.sha: FORCE
+	$(call write_stamp,$(BACKEND_SCRIPTS) flow/backend.mk $(SDC_$*),level=$* '$(BACKEND_TOOL_ENV)')
+
+# STAGES
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_detail_place.odb $(BUILD)/%/backend.sha
+	$(call backend_stage,$*,flow/cts.tcl,6_cts)
+	grep -E '^(cts:|== )' $(BUILD)/$*/6_cts.log $(BUILD)/$*/6_cts.rpt
+
+# The stage stops with an error, and saves no 7_global_route, while any gcell
+# overflows.
+$(BUILD)/%/7_global_route.odb: $(BUILD)/%/6_cts.odb
+	$(call backend_stage,$*,flow/global_route.tcl,7_global_route)
+	grep -E '^== ' $(BUILD)/$*/7_global_route.rpt
+
+$(BUILD)/%/8_detail_route.odb: $(BUILD)/%/7_global_route.odb
+	$(call backend_stage,$*,flow/detail_route.tcl,8_detail_route)
+	grep -E '^== ' $(BUILD)/$*/8_detail_route.rpt
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_detail_route.odb
+	$(call backend_stage,$*,flow/finish.tcl,9_final)
+	grep -E '^== ' $(BUILD)/$*/9_final.rpt
+
+# ROUTED PARTITION VIEWS
+# One corner a session. These explicit rules take over from the placed views.
+ROUTED_VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEW_DIR)/$(PARTITION)_%.lib)
+
+$(ROUTED_VIEW_LIBS): $(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/9_final.odb flow/views.tcl $(SDC_$(PARTITION))
+	mkdir -p $(@D)
+	$(call flow_env,$(PARTITION)) CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) \
+	  WRITE_LEF=$(if $(filter ss,$*),1,0) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+
+# GDS
+# Cells keep their own layout as instances. The memories have none and stay
+# black boxes, and at the top the partition's own GDS replaces its abstract.
+PYTHON_EXE ?= python3
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+gds_blocks = $(if $(filter $(TOP),$(1)),--lef $(PARTITION_LEF) --gds $(BUILD)/$(PARTITION)/9_final.gds)
+
+$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb flow/gds.py $$(if $$(filter $(TOP),$$*),$(BUILD)/$(PARTITION)/9_final.gds)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$*/9_final.def --top $* --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  $(call gds_blocks,$*) --allow-empty fakeram -o $@ > $(BUILD)/$*/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+	grep '^gds:' $(BUILD)/$*/gds.log
+
+# PICTURES
+runs/%_routed.png: $(BUILD)/%/9_final.odb flow/picture.tcl
+	$(call flow_env,$*) PICTURE_DEF=$(BUILD)/$*/9_final.def PICTURE=$(abspath $@) PICTURE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
+
+# TARGETS
+.PHONY: cts route final gds routed-pictures $(foreach level,$(LEVELS),route-$(level) final-$(level))
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_cts.odb)
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.gds)
+routed-pictures: $(LEVELS:%=runs/%_routed.png)
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_detail_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))

@@ -1,0 +1,225 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/lanes.tcl
+load_corners 5_detail_place
+
+# SETTINGS
+set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
+set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
+set_clock_wire
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+
+# MACROS OFF THE TREE
+# Memories and the partition take their clock from the register tree once it
+# stands, so that the tree builder does not put them on a macro tree of their
+# own, early against the registers.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+# TREE
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  {*}[step_args CTS_ARGS]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Nets of the ungated tree below the port, found through its buffers.
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [lsearch -exact $nets $next] < 0} {
+        lappend nets $next
+        lappend queue $next
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc sta_name {name} {
+  return [string map {\[ \\[ \] \\]} [string map {\\ ""} $name]]
+}
+
+# Late arrival at SS where a net leaves its driver, 0 at the port.
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [pin_of $iterm] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+# Distance in microns from a point to the nearest pin on a net.
+proc net_distance {net xy} {
+  set best 1e18
+  foreach iterm [$net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    set best [expr {min($best, abs($x - [lindex $xy 0]) + abs($y - [lindex $xy 1]))}]
+  }
+  return [dbu $best]
+}
+
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![get_property [get_cells -of_objects $pin] is_macro] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# MACRO LEAVES
+# Both banks of an engine share one leaf between their pins, so that the
+# next-state loop sees no skew between them. Record and context memories get
+# a leaf each, and at the top so does the partition's clock pin.
+set leaves {}
+set grouped {}
+foreach lane [find_lanes] {
+  foreach engine [dict get $lane engines] {
+    set pins [lmap bank [dict get $engine banks] {$bank findITerm clk}]
+    lappend leaves [list [dict get $engine path]_banks $pins BUFx16f_ASAP7_75t_L]
+    lappend grouped {*}$pins
+  }
+}
+foreach iterm $macro_pins {
+  if {$iterm ni $grouped} {
+    lappend leaves [list [[$iterm getInst] getName] [list $iterm] BUFx8_ASAP7_75t_L]
+  }
+}
+
+# Memories aim a little ahead of the registers, which gives hold at their
+# inputs room. The partition aims at the top's registers less its own tree.
+set tree [tree_nets $clock_net]
+set register_mean [register_mean_arrival]
+set memory_lead 20.0
+set partition_inner 0.0
+if {$level eq "hvn_top"} {
+  source $flow_dir/partition_clock.tcl
+}
+
+# Leaves are hung one at a time. Each is first fed from the nearest tree net
+# to learn its own delay, then moved to the net at which its pins come
+# nearest their aim, with the wire to that net counted at 0.2 ps a micron.
+proc best_feed {xy leaf_delay aim} {
+  global tree
+  set best_net ""
+  set best_cost 1e18
+  foreach net $tree {
+    set cost [expr {abs([net_arrival $net] + $leaf_delay - $aim) + 0.2 * [net_distance $net $xy]}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net $net
+    }
+  }
+  return $best_net
+}
+
+set leaf_buffers {}
+foreach leaf $leaves {
+  lassign $leaf name pins master_name
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [iterm_xy $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  set xy [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  set name "clk_leaf_[string map {. _ [ _ ] _ \\ {}} $name]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation {*}$xy
+  $buffer setPlacementStatus PLACED
+
+  set nearest [lindex [lsort -real -index 0 [lmap net $tree {list [net_distance $net $xy] $net}]] 0 1]
+  [$buffer findITerm A] connect $nearest
+  estimate_parasitics -placement
+  set pin [pin_of [lindex $pins 0]]
+  set leaf_delay [expr {[get_property $pin arrival_max_rise] - [net_arrival $nearest]}]
+  set aim [expr {$register_mean - $memory_lead}]
+  if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
+    set aim [expr {$register_mean - $partition_inner}]
+  }
+  set feed [best_feed $xy $leaf_delay $aim]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  lappend leaf_buffers [list $buffer $pins $aim]
+}
+estimate_parasitics -placement
+foreach item $leaf_buffers {
+  lassign $item buffer pins aim
+  set pin [pin_of [lindex $pins 0]]
+  puts [format "cts: %s from %s, pins at %.1f ps, aim %.1f ps, registers at %.1f ps" [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName] [get_property $pin arrival_max_rise] $aim $register_mean]
+}
+
+# LEGALIZE
+estimate_parasitics -placement
+detailed_placement
+set report_file $out_dir/6_cts.rpt
+set report [open $report_file w]
+close $report
+report_corner_slack $report_file "tree built, before repair"
+report_clock_skew >> $report_file
+report_clock_latency >> $report_file
+
+# REPAIR BEHIND THE TREE
+# The port budgets count from the registers' mean clock arrival, which only
+# exists now.
+set ::clock_tree_built 1
+read_constraints
+set_clock_wire
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+run_hook POST_CTS_TCL
+
+save_stage 6_cts
+estimate_parasitics -placement
+report_corner_slack $report_file "after repair"
+report_clock_skew >> $report_file
+report_checks -path_delay max -corner ss -group_path_count 5 -format end >> $report_file
+report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $report_file
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner ff -digits 1 >> $report_file

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+load_corners 7_global_route
+set_clock_wire
+set_propagated_clock [all_clocks]
+
+# SETTINGS
+set top_layer $signal_top_layer($level)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# ROUTE
+# The guides of the global route are not kept in the database, so the nets
+# are routed globally again, from the same placement, before the detailed
+# route.
+global_route -congestion_iterations 100 -allow_congestion
+detailed_route -output_drc $out_dir/8_route_drc_first.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -verbose 1 {*}[step_args DETAILED_ROUTE_ARGS]
+run_hook POST_DETAIL_ROUTE_TCL
+
+# CHECKS
+set drc_file $out_dir/8_route_drc.rpt
+drt::check_drc -output_file $drc_file
+set file [open $drc_file]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+set antennas [check_antennas -report_file $out_dir/8_antenna.rpt]
+save_stage 8_detail_route
+
+# REPORT
+# Written after the database, because extraction drops the router's patches.
+extract_to $out_dir/8_detail_route.spef
+set report_file $out_dir/8_detail_route.rpt
+set report [open $report_file w]
+puts $report "== router violations $violations, antenna violations $antennas"
+close $report
+report_corner_slack $report_file "extracted routes"
+report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $report_file
+report_checks -path_delay min -corner ff -group_path_count 10 -format end >> $report_file
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
+report_clock_skew >> $report_file

@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+load_corners 8_detail_route
+set_propagated_clock [all_clocks]
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires. Taps stay where the floorplan put them.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# CHECKS
+set drc_file $out_dir/9_final_drc.rpt
+drt::check_drc -output_file $drc_file
+set file [open $drc_file]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+set antennas [check_antennas -report_file $out_dir/9_antenna.rpt]
+
+# HAND-OFF FILES
+# The database and DEF go first, because extraction drops the router's
+# patches. The netlist leaves out fillers and taps, which have no function.
+save_stage 9_final
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/9_final.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $out_dir/9_final_pg.v
+extract_to $out_dir/9_final.spef
+write_sdc $out_dir/9_final.sdc
+
+# REPORT
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller] && ![regexp {^TAPCELL} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
+set report_file $out_dir/9_final.rpt
+set report [open $report_file w]
+puts $report [format "== cells %d, cell area %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+  $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report "== router violations $violations, antenna violations $antennas"
+close $report
+report_corner_slack $report_file "final, extracted"
+report_clock_skew >> $report_file
+report_clock_latency >> $report_file
+report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $report_file
+report_checks -path_delay min -corner ff -group_path_count 10 -format end >> $report_file
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner ff -digits 1 >> $report_file
