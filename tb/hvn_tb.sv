@@ -1,0 +1,2149 @@
+`timescale 1ns / 1ps
+
+module hvn_tb;
+
+  // SIZES
+  localparam int LANES = 4;
+  localparam int STREAMS = 64;
+  localparam int VALUE_MAX = 128;
+  localparam int HISTORY = 4096;
+  localparam int CYCLE_LIMIT = 40000;
+  localparam int FAIL_LIMIT = 20;
+  localparam int RESET_CYCLES = 8;
+  localparam int LATENCY_BOUND = 10;
+  localparam int VERDICT_LATENCY = 7;
+  localparam int NORMALIZED_LATENCY = 4;
+  localparam int PULSE_BOUND = 16;
+  localparam string REFERENCE_FILE = "tests/cases/normalize.memh";
+  localparam int REFERENCE_BYTES = 65536;
+
+  // TYPES
+  typedef struct packed {
+    logic [7:0] data;
+    logic [5:0] sid;
+    logic last;
+    logic cfg;
+  } source_t;
+
+  typedef struct packed {
+    logic [7:0] data;
+    logic [5:0] sid;
+    logic last;
+    logic optional;
+    logic [31:0] input_edge;
+  } normalized_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [5:0] sid;
+    logic [1:0] match;
+    logic [2:0] flags;
+    logic optional;
+    logic [31:0] last_edge;
+  } verdict_t;
+
+  typedef struct packed {
+    logic drop;
+    logic [7:0] header;
+    logic [31:0] number;
+    logic [31:0] end_edge;
+  } pulse_t;
+
+  typedef struct packed {
+    logic [1:0] escape;   // 0 none, 1 percent seen, 2 percent and one digit
+    logic [7:0] digit;
+    logic [2:0] flags;    // control, bad escape, double escape
+  } escape_state_t;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [7:0] dec_data [LANES];
+  logic [5:0] dec_sid [LANES];
+  logic dec_last [LANES];
+  logic dec_valid [LANES];
+  logic dec_ready [LANES];
+  logic dec0_cfg;
+  logic [7:0] nrm_data [LANES];
+  logic [5:0] nrm_sid [LANES];
+  logic nrm_last [LANES];
+  logic nrm_valid [LANES];
+  logic nrm_ready [LANES];
+  logic [63:0] pe_vrd_data;
+  logic [1:0] pe_vrd_lane;
+  logic [5:0] pe_vrd_sid;
+  logic [1:0] pe_vrd_match;
+  logic [2:0] pe_vrd_flags;
+  logic pe_vrd_valid;
+  logic pe_vrd_ready;
+  logic pe_cfg_done;
+  logic pe_cfg_drop;
+  logic pc_sw_iso;
+  logic pc_sw_rst_n;
+  logic pc_sw_idle;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  hvn_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dec0_data(dec_data[0]),
+    .dec0_sid(dec_sid[0]),
+    .dec0_last(dec_last[0]),
+    .dec0_valid(dec_valid[0]),
+    .dec0_ready(dec_ready[0]),
+    .dec0_cfg(dec0_cfg),
+    .dec1_data(dec_data[1]),
+    .dec1_sid(dec_sid[1]),
+    .dec1_last(dec_last[1]),
+    .dec1_valid(dec_valid[1]),
+    .dec1_ready(dec_ready[1]),
+    .dec2_data(dec_data[2]),
+    .dec2_sid(dec_sid[2]),
+    .dec2_last(dec_last[2]),
+    .dec2_valid(dec_valid[2]),
+    .dec2_ready(dec_ready[2]),
+    .dec3_data(dec_data[3]),
+    .dec3_sid(dec_sid[3]),
+    .dec3_last(dec_last[3]),
+    .dec3_valid(dec_valid[3]),
+    .dec3_ready(dec_ready[3]),
+    .pe0_nrm_data(nrm_data[0]),
+    .pe0_nrm_sid(nrm_sid[0]),
+    .pe0_nrm_last(nrm_last[0]),
+    .pe0_nrm_valid(nrm_valid[0]),
+    .pe0_nrm_ready(nrm_ready[0]),
+    .pe1_nrm_data(nrm_data[1]),
+    .pe1_nrm_sid(nrm_sid[1]),
+    .pe1_nrm_last(nrm_last[1]),
+    .pe1_nrm_valid(nrm_valid[1]),
+    .pe1_nrm_ready(nrm_ready[1]),
+    .pe2_nrm_data(nrm_data[2]),
+    .pe2_nrm_sid(nrm_sid[2]),
+    .pe2_nrm_last(nrm_last[2]),
+    .pe2_nrm_valid(nrm_valid[2]),
+    .pe2_nrm_ready(nrm_ready[2]),
+    .pe3_nrm_data(nrm_data[3]),
+    .pe3_nrm_sid(nrm_sid[3]),
+    .pe3_nrm_last(nrm_last[3]),
+    .pe3_nrm_valid(nrm_valid[3]),
+    .pe3_nrm_ready(nrm_ready[3]),
+    .pe_vrd_data(pe_vrd_data),
+    .pe_vrd_lane(pe_vrd_lane),
+    .pe_vrd_sid(pe_vrd_sid),
+    .pe_vrd_match(pe_vrd_match),
+    .pe_vrd_flags(pe_vrd_flags),
+    .pe_vrd_valid(pe_vrd_valid),
+    .pe_vrd_ready(pe_vrd_ready),
+    .pe_cfg_done(pe_cfg_done),
+    .pe_cfg_drop(pe_cfg_drop),
+    .pc_sw_iso(pc_sw_iso),
+    .pc_sw_rst_n(pc_sw_rst_n),
+    .pc_sw_idle(pc_sw_idle),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  real period_ns = 0.8;
+  int edge_count = 0;
+  int fail_count = 0;
+  bit reset_seen = 1'b0;
+  bit [31:0] random_state = 32'h1;
+
+  // MODEL TABLES
+  logic [4:0] map_class [256];
+  bit map_known [256];
+  logic [7:0] next_state [LANES][2][256][32];
+  bit next_known [LANES][2][256][32];
+  bit accept_flag [LANES][2][256];
+  bit accept_known [LANES][2][256];
+  logic [31:0] record_word [LANES][2][256];
+  bit record_known [LANES][2][256];
+
+  // MODEL STREAMS
+  escape_state_t stream_escape [LANES][STREAMS];
+  logic [7:0] stream_state [LANES][STREAMS][2];
+  bit stream_open [LANES][STREAMS];
+
+  // EXPECTED OUTPUTS
+  normalized_t expected_nrm [LANES][$];
+  verdict_t expected_vrd [LANES][$];
+  pulse_t expected_pulse [$];
+  logic [7:0] packet_bytes [$];
+  logic [7:0] packet_build [$];
+  int packet_number = 0;
+  int force_drop = 0;
+
+  // SOURCES
+  source_t source [LANES][$];
+  source_t config_queue [$];
+  bit shown [LANES];
+  bit shown_config = 1'b0;
+
+  // DRIVE SETTINGS
+  int valid_pct [LANES];
+  int nrm_ready_pct [LANES];
+  int vrd_ready_pct = 100;
+  int config_mix_pct = 100;
+  logic next_rst_n = 1'b0;
+  logic next_sw_rst_n = 1'b0;
+  logic next_iso = 1'b0;
+  logic next_scan_mode = 1'b0;
+
+  // GENERATOR SETTINGS
+  bit gen_on [LANES];
+  bit gen_finish [LANES];
+  int switch_mode [LANES];   // 0 runs, 1 round robin single bytes, 2 random single bytes
+  int stream_count [LANES];
+  int run_min [LANES];
+  int run_max [LANES];
+  int length_min [LANES];
+  int length_max [LANES];
+  int escape_pct [LANES];
+  int bad_pct [LANES];
+  int control_pct [LANES];
+  int lane_variant [LANES];
+  bit enforce_contract = 1'b0;
+  bit extra_char_on = 1'b0;
+  localparam logic [7:0] EXTRA_CHAR = 8'h7e;
+
+  // GENERATOR STATE
+  logic [7:0] value_bytes [LANES][STREAMS][VALUE_MAX];
+  int value_length [LANES][STREAMS];
+  int value_position [LANES][STREAMS];
+  int current_stream [LANES];
+  int run_left [LANES];
+  int round_robin [LANES];
+
+  // MEASUREMENTS
+  int contract_excess = 0;
+  int contract_worst = -1;
+  bit ready_history [LANES][HISTORY];
+  int value_bytes_in = 0;
+  int verdicts_out = 0;
+  int vrd_latency_max = 0;
+  int nrm_latency_max = 0;
+  int last_vrd_latency = 0;
+  int last_nrm_latency = 0;
+  int done_count = 0;
+  int drop_count = 0;
+  int idle_busy_run = 0;
+
+  // CHECK SWITCHES
+  bit check_nrm_latency = 1'b0;
+  bit check_vrd_latency = 1'b0;
+  bit check_single_drop = 1'b0;
+  bit watch_ready [LANES];
+  string watch_reason = "";
+  int pause_check_edge = -1;
+  int pause_lane = 0;
+  int sw_second_edge = -1;
+  bit sw_abandon = 1'b0;
+  int iso_effect_edge = -1;
+  bit iso_from_idle = 1'b0;
+  bit prev_valid [LANES + 1];
+  bit prev_ready [LANES + 1];
+  logic [79:0] prev_payload [LANES + 1];
+  bit prev_rst_n = 1'b0;
+  bit prev_dec_ready [LANES];
+
+  // RANDOM NUMBERS
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(random_word() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(0, 99) < percent;
+  endfunction
+
+  // FAILURES
+  function automatic void fail(string message);
+    fail_count++;
+    $display("BENCH FAIL %s edge %0d: %s", test_name, edge_count + 1, message);
+    if (fail_count >= FAIL_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, fail_count);
+      $finish;
+    end
+  endfunction
+
+  // TABLE CONTENT LOADED BY THE BENCH
+  function automatic logic [4:0] class_of(logic [7:0] value);
+    int mixed = int'(value) * 11 + int'(value[7:4]) * 7 + int'(value[7]) * 3;
+    return mixed[4:0];
+  endfunction
+
+  function automatic logic [7:0] pattern_char(int lane, int variant, int position);
+    logic [7:0] first [LANES] = '{"e", "a", "o", "i"};
+    logic [7:0] second [LANES] = '{"s", "t", "n", "d"};
+    if ((variant == 0) == (position == 0)) begin
+      return first[lane];
+    end
+    return second[lane];
+  endfunction
+
+  function automatic int state_count(int engine);
+    return engine == 0 ? 3 : 4;
+  endfunction
+
+  function automatic logic [7:0] state_number(int lane, int engine, int index, int variant);
+    int spread = (index * 'h6b) ^ (lane * 'h25) ^ (engine * 'h91) ^ (variant * 'h3c) ^ 'h40;
+    if (index == 0) begin
+      return 8'h00;
+    end
+    return spread[7:0];
+  endfunction
+
+  function automatic bit counted_class(int lane, int variant, logic [4:0] class_value);
+    if (lane % 2 == 1) begin
+      return class_value[0];
+    end
+    return class_value[4] ^ variant[0];
+  endfunction
+
+  function automatic int automaton_next(int lane, int engine, int variant, int index, logic [4:0] class_value);
+    logic [4:0] first = class_of(pattern_char(lane, variant, 0));
+    logic [4:0] second = class_of(pattern_char(lane, variant, 1));
+    if (engine == 1) begin
+      return counted_class(lane, variant, class_value) ? (index + 1) % 4 : index;
+    end
+    if (index == 2) begin
+      return 2;
+    end
+    if (index == 1 && class_value == second) begin
+      return 2;
+    end
+    return class_value == first ? 1 : 0;
+  endfunction
+
+  function automatic bit automaton_accept(int engine, int index);
+    return engine == 0 ? index == 2 : index % 2 == 1;
+  endfunction
+
+  function automatic logic [31:0] automaton_record(int lane, int engine, int variant, int index);
+    logic [31:0] word = 32'h9e37_79b9 * (32'(lane) * 8 + 32'(engine) * 4 + 32'(index) + 1) + 32'(variant) * 32'h5bd1_e995;
+    return word ^ (word >> 15);
+  endfunction
+
+  // PACKETS
+  function automatic void queue_packet();
+    for (int i = 0; i < packet_build.size(); i++) begin
+      config_queue.push_back('{data: packet_build[i], sid: 6'(pick(0, 63)), last: i == packet_build.size() - 1, cfg: 1'b1});
+    end
+    packet_build.delete();
+  endfunction
+
+  function automatic void queue_class_entry(logic [7:0] value, logic [4:0] class_value);
+    packet_build = '{8'h01, value, {3'b000, class_value}};
+    queue_packet();
+  endfunction
+
+  function automatic void queue_bank_row(int lane, int engine, int bank, logic [7:0] state, logic [7:0] entries [16]);
+    packet_build = '{{1'(bank), 1'(engine), 2'(lane), 4'h2}, state};
+    for (int j = 0; j < 16; j++) begin
+      packet_build.push_back(entries[j]);
+    end
+    queue_packet();
+  endfunction
+
+  function automatic void queue_accept_word(int lane, int engine, int word, logic [31:0] flags);
+    packet_build = '{{1'b0, 1'(engine), 2'(lane), 4'h3}, 8'(word), flags[7:0], flags[15:8], flags[23:16], flags[31:24]};
+    queue_packet();
+  endfunction
+
+  function automatic void queue_record(int lane, int engine, logic [7:0] state, logic [31:0] record);
+    packet_build = '{{1'b0, 1'(engine), 2'(lane), 4'h4}, state, record[7:0], record[15:8], record[23:16], record[31:24]};
+    queue_packet();
+  endfunction
+
+  function automatic void queue_class_map();
+    for (int value = 0; value < 256; value++) begin
+      queue_class_entry(8'(value), class_of(8'(value)));
+    end
+  endfunction
+
+  function automatic void queue_lane_tables(int lane, int variant);
+    logic [7:0] entries [16];
+    logic [31:0] flags;
+    logic [7:0] state;
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int index = 0; index < state_count(engine); index++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int j = 0; j < 16; j++) begin
+            entries[j] = state_number(lane, engine, automaton_next(lane, engine, variant, index, 5'(16 * bank + j)), variant);
+          end
+          queue_bank_row(lane, engine, bank, state_number(lane, engine, index, variant), entries);
+        end
+      end
+      for (int word = 0; word < 8; word++) begin
+        flags = '0;
+        for (int index = 0; index < state_count(engine); index++) begin
+          state = state_number(lane, engine, index, variant);
+          if (automaton_accept(engine, index) && int'(state[7:5]) == word) begin
+            flags[state[4:0]] = 1'b1;
+          end
+        end
+        queue_accept_word(lane, engine, word, flags);
+      end
+      for (int index = 0; index < state_count(engine); index++) begin
+        if (automaton_accept(engine, index)) begin
+          queue_record(lane, engine, state_number(lane, engine, index, variant), automaton_record(lane, engine, variant, index));
+        end
+      end
+    end
+  endfunction
+
+  // NORMALIZER MODEL
+  function automatic bit is_hex(logic [7:0] value);
+    return (value >= "0" && value <= "9") || (value >= "a" && value <= "f") || (value >= "A" && value <= "F");
+  endfunction
+
+  function automatic logic [3:0] hex_value(logic [7:0] value);
+    if (value <= "9") begin
+      return 4'(value - "0");
+    end
+    if (value >= "a") begin
+      return 4'(value - 8'h57);
+    end
+    return 4'(value - 8'h37);
+  endfunction
+
+  function automatic logic [7:0] fold(logic [7:0] value);
+    return (value >= "A" && value <= "Z") ? value + 8'd32 : value;
+  endfunction
+
+  function automatic escape_state_t normalize_step(escape_state_t state, logic [7:0] in_byte, bit last,
+                                                   output bit emit, output logic [7:0] out_byte);
+    escape_state_t next = state;
+    logic [7:0] decoded;
+    bit again = 1'b1;
+    emit = 1'b0;
+    out_byte = 8'h00;
+    while (again) begin
+      again = 1'b0;
+      case (next.escape)
+        2'd0: begin
+          if (in_byte == "%") begin
+            next.escape = 2'd1;
+          end else begin
+            emit = 1'b1;
+            out_byte = fold(in_byte);
+            if (in_byte < 8'h20 || in_byte == 8'h7f) next.flags[0] = 1'b1;
+          end
+        end
+        2'd1: begin
+          if (is_hex(in_byte)) begin
+            next.escape = 2'd2;
+            next.digit = in_byte;
+          end else begin
+            next.flags[1] = 1'b1;
+            next.escape = 2'd0;
+            again = 1'b1;
+          end
+        end
+        default: begin
+          if (is_hex(in_byte)) begin
+            decoded = {hex_value(next.digit), hex_value(in_byte)};
+            next.escape = 2'd0;
+            emit = 1'b1;
+            out_byte = fold(decoded);
+            if (decoded < 8'h20 || decoded == 8'h7f) next.flags[0] = 1'b1;
+            if (decoded == "%") next.flags[2] = 1'b1;
+          end else begin
+            next.flags[1] = 1'b1;
+            next.escape = 2'd0;
+            again = 1'b1;
+          end
+        end
+      endcase
+    end
+    if (last && next.escape != 2'd0) begin
+      emit = 1'b1;
+      out_byte = "%";
+      next.flags[1] = 1'b1;
+      next.escape = 2'd0;
+    end
+    return next;
+  endfunction
+
+  // ENGINE MODEL
+  function automatic logic [7:0] engine_step(int lane, int engine, logic [7:0] state, logic [7:0] value);
+    logic [4:0] class_value = map_class[value];
+    if (!map_known[value]) begin
+      fail($sformatf("bench: class of byte %02h used before it was loaded", value));
+    end
+    if (!next_known[lane][engine][state][class_value]) begin
+      fail($sformatf("bench: lane %0d engine %0d state %02h class %0d used before it was loaded", lane, engine, state, class_value));
+    end
+    return next_state[lane][engine][state][class_value];
+  endfunction
+
+  function automatic verdict_t make_verdict(int lane, int sid, logic [2:0] flags, int now, bit optional);
+    verdict_t verdict;
+    logic [7:0] final_state;
+    verdict.data = '0;
+    verdict.sid = 6'(sid);
+    verdict.flags = flags;
+    verdict.optional = optional;
+    verdict.last_edge = 32'(now);
+    for (int engine = 0; engine < 2; engine++) begin
+      final_state = stream_state[lane][sid][engine];
+      if (!accept_known[lane][engine][final_state]) begin
+        fail($sformatf("bench: accept flag of lane %0d engine %0d state %02h used before it was loaded", lane, engine, final_state));
+      end
+      verdict.match[engine] = accept_flag[lane][engine][final_state];
+      if (verdict.match[engine]) begin
+        if (!record_known[lane][engine][final_state]) begin
+          fail($sformatf("bench: record of lane %0d engine %0d state %02h used before it was loaded", lane, engine, final_state));
+        end
+        verdict.data[32 * engine +: 32] = record_word[lane][engine][final_state];
+      end
+    end
+    return verdict;
+  endfunction
+
+  function automatic void clear_stream(int lane, int sid);
+    stream_escape[lane][sid] = '0;
+    stream_state[lane][sid][0] = 8'h00;
+    stream_state[lane][sid][1] = 8'h00;
+    stream_open[lane][sid] = 1'b0;
+  endfunction
+
+  function automatic int open_values(int lane);
+    int count = 0;
+    for (int sid = 0; sid < STREAMS; sid++) begin
+      count += int'(stream_open[lane][sid]);
+    end
+    return count;
+  endfunction
+
+  // CONFIGURATION MODEL
+  function automatic void config_byte(logic [7:0] value, bit last, int now);
+    logic [7:0] header;
+    int kind;
+    int lane;
+    int engine;
+    int bank;
+    int length;
+    bit good;
+    bit drop;
+    logic [7:0] state;
+    packet_bytes.push_back(value);
+    if (!last) begin
+      return;
+    end
+    header = packet_bytes[0];
+    kind = int'(header[3:0]);
+    lane = int'(header[5:4]);
+    engine = int'(header[6]);
+    bank = int'(header[7]);
+    case (kind)
+      1: length = 3;
+      2: length = 18;
+      3: length = 6;
+      4: length = 6;
+      default: length = 0;
+    endcase
+    good = length != 0 && packet_bytes.size() == length;
+    if (good) begin
+      case (kind)
+        1: good = header[7:4] == 4'h0 && packet_bytes[2][7:5] == 3'b000;
+        3: good = header[7] == 1'b0 && packet_bytes[1][7:3] == 5'b00000;
+        4: good = header[7] == 1'b0;
+        default: good = 1'b1;
+      endcase
+    end
+    drop = !good;
+    if (good && kind != 1 && lane >= 2 && (pc_sw_iso || !pc_sw_rst_n)) begin
+      drop = 1'b1;
+    end
+    if (good && kind != 1 && force_drop > 0) begin
+      force_drop--;
+      drop = 1'b1;
+    end
+    if (!drop) begin
+      state = packet_bytes[1];
+      case (kind)
+        1: begin
+          map_class[packet_bytes[1]] = packet_bytes[2][4:0];
+          map_known[packet_bytes[1]] = 1'b1;
+        end
+        2: begin
+          for (int j = 0; j < 16; j++) begin
+            next_state[lane][engine][state][16 * bank + j] = packet_bytes[2 + j];
+            next_known[lane][engine][state][16 * bank + j] = 1'b1;
+          end
+        end
+        3: begin
+          for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 8; j++) begin
+              accept_flag[lane][engine][32 * int'(state) + 8 * i + j] = packet_bytes[2 + i][j];
+              accept_known[lane][engine][32 * int'(state) + 8 * i + j] = 1'b1;
+            end
+          end
+        end
+        default: begin
+          record_word[lane][engine][state] = {packet_bytes[5], packet_bytes[4], packet_bytes[3], packet_bytes[2]};
+          record_known[lane][engine][state] = 1'b1;
+        end
+      endcase
+      if (kind != 1) begin
+        pause_check_edge = now + 1;
+        pause_lane = lane;
+      end
+    end
+    packet_number++;
+    expected_pulse.push_back('{drop: drop, header: header, number: 32'(packet_number), end_edge: 32'(now)});
+    packet_bytes.delete();
+  endfunction
+
+  // VALUE GENERATOR
+  function automatic logic [7:0] hex_char(logic [3:0] nibble);
+    if (nibble < 4'd10) begin
+      return "0" + 8'(nibble);
+    end
+    return (chance(50) ? "a" : "A") + 8'(nibble) - 8'd10;
+  endfunction
+
+  function automatic logic [7:0] control_byte();
+    return chance(10) ? 8'h7f : 8'(pick(0, 31));
+  endfunction
+
+  function automatic logic [7:0] plain_byte(int lane);
+    string punctuation = "-_./:;=?&,+*() ";
+    int roll = pick(0, 99);
+    logic [7:0] letter;
+    if (roll < 24) begin
+      letter = pattern_char(lane, lane_variant[lane], roll % 2);
+      return chance(30) ? letter - 8'd32 : letter;
+    end
+    if (roll < 56) return "a" + 8'(pick(0, 25));
+    if (roll < 68) return "A" + 8'(pick(0, 25));
+    if (roll < 80) return "0" + 8'(pick(0, 9));
+    if (roll < 80 + control_pct[lane]) return control_byte();
+    if (extra_char_on && roll >= 95) return EXTRA_CHAR;
+    return punctuation[pick(0, punctuation.len() - 1)];
+  endfunction
+
+  function automatic logic [7:0] escape_target(int lane);
+    int roll = pick(0, 99);
+    logic [7:0] value;
+    if (roll < 60) return plain_byte(lane);
+    if (roll < 70) return control_byte();
+    if (roll < 80) return "%";
+    if (roll < 90) return 8'(pick(128, 255));
+    value = 8'(pick(0, 255));
+    return (value == EXTRA_CHAR && !extra_char_on) ? 8'h41 : value;
+  endfunction
+
+  function automatic logic [7:0] non_hex_char();
+    string choices = "ghkmpqrswxzGHKMPQRSWXZ-_./:";
+    return choices[pick(0, choices.len() - 1)];
+  endfunction
+
+  function automatic int put_byte(int lane, int sid, int position, int length, logic [7:0] value);
+    if (position < length) begin
+      value_bytes[lane][sid][position] = value;
+    end
+    return position + 1;
+  endfunction
+
+  function automatic void make_value(int lane, int sid, int length);
+    int position = 0;
+    int roll;
+    logic [7:0] target;
+    while (position < length) begin
+      roll = pick(0, 99);
+      if (roll < escape_pct[lane]) begin
+        target = escape_target(lane);
+        position = put_byte(lane, sid, position, length, "%");
+        position = put_byte(lane, sid, position, length, hex_char(target[7:4]));
+        position = put_byte(lane, sid, position, length, hex_char(target[3:0]));
+      end else if (roll < escape_pct[lane] + bad_pct[lane]) begin
+        position = put_byte(lane, sid, position, length, "%");
+        case (pick(0, 3))
+          0: position = put_byte(lane, sid, position, length, non_hex_char());
+          1: begin
+            position = put_byte(lane, sid, position, length, hex_char(4'(pick(0, 15))));
+            position = put_byte(lane, sid, position, length, non_hex_char());
+          end
+          2: position = put_byte(lane, sid, position, length, "%");
+          default: begin
+            position = put_byte(lane, sid, position, length, hex_char(4'(pick(0, 15))));
+            position = put_byte(lane, sid, position, length, "%");
+          end
+        endcase
+      end else begin
+        position = put_byte(lane, sid, position, length, plain_byte(lane));
+      end
+    end
+    value_length[lane][sid] = length;
+    value_position[lane][sid] = 0;
+  endfunction
+
+  function automatic bit value_open(int lane, int sid);
+    return value_position[lane][sid] > 0 && value_position[lane][sid] < value_length[lane][sid];
+  endfunction
+
+  function automatic bit value_pending(int lane, int sid);
+    return value_position[lane][sid] < value_length[lane][sid];
+  endfunction
+
+  function automatic void choose_stream(int lane);
+    int sid = -1;
+    int start;
+    int remaining;
+    int run;
+    if (gen_finish[lane]) begin
+      start = pick(0, STREAMS - 1);
+      for (int i = 0; i < STREAMS && sid < 0; i++) begin
+        if (value_open(lane, (start + i) % STREAMS)) begin
+          sid = (start + i) % STREAMS;
+        end
+      end
+      if (sid < 0) begin
+        run_left[lane] = 0;
+        current_stream[lane] = -1;
+        return;
+      end
+    end else begin
+      case (switch_mode[lane])
+        1: begin
+          sid = round_robin[lane];
+          round_robin[lane] = (round_robin[lane] + 1) % stream_count[lane];
+        end
+        default: sid = pick(0, stream_count[lane] - 1);
+      endcase
+    end
+    if (!value_pending(lane, sid)) begin
+      make_value(lane, sid, pick(length_min[lane], length_max[lane]));
+    end
+    remaining = value_length[lane][sid] - value_position[lane][sid];
+    run = switch_mode[lane] == 0 ? pick(run_min[lane], run_max[lane]) : 1;
+    if (run > remaining || (run_min[lane] >= 2 && remaining - run == 1)) begin
+      run = remaining;
+    end
+    current_stream[lane] = sid;
+    run_left[lane] = run;
+  endfunction
+
+  function automatic void generate_byte(int lane, inout int budget);
+    int sid = current_stream[lane];
+    int position;
+    bit last;
+    if (!gen_on[lane]) begin
+      return;
+    end
+    if (sid < 0 || run_left[lane] == 0 || !value_pending(lane, sid)) begin
+      choose_stream(lane);
+      sid = current_stream[lane];
+      if (sid < 0) begin
+        return;
+      end
+    end
+    position = value_position[lane][sid];
+    last = position == value_length[lane][sid] - 1;
+    if (last && enforce_contract && budget <= 0 && value_length[lane][sid] < VALUE_MAX) begin
+      value_bytes[lane][sid][value_length[lane][sid]] = "z";
+      value_length[lane][sid]++;
+      run_left[lane]++;
+      last = 1'b0;
+    end
+    if (last) begin
+      budget--;
+    end
+    source[lane].push_back('{data: value_bytes[lane][sid][position], sid: 6'(sid), last: last, cfg: 1'b0});
+    value_position[lane][sid]++;
+    run_left[lane]--;
+  endfunction
+
+  function automatic void reset_generator(int lane);
+    for (int sid = 0; sid < STREAMS; sid++) begin
+      value_length[lane][sid] = 0;
+      value_position[lane][sid] = 0;
+    end
+    current_stream[lane] = -1;
+    run_left[lane] = 0;
+    round_robin[lane] = 0;
+    source[lane].delete();
+  endfunction
+
+  function automatic void set_traffic(int lane, int streams, int shortest, int longest, int run_low, int run_high,
+                                      int escapes, int bad, int controls);
+    gen_on[lane] = 1'b1;
+    gen_finish[lane] = 1'b0;
+    switch_mode[lane] = 0;
+    stream_count[lane] = streams;
+    length_min[lane] = shortest;
+    length_max[lane] = longest;
+    run_min[lane] = run_low;
+    run_max[lane] = run_high;
+    escape_pct[lane] = escapes;
+    bad_pct[lane] = bad;
+    control_pct[lane] = controls;
+  endfunction
+
+  // RESET MODELS
+  function automatic void block_reset_model();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_nrm[lane].delete();
+      expected_vrd[lane].delete();
+      for (int sid = 0; sid < STREAMS; sid++) begin
+        clear_stream(lane, sid);
+      end
+      reset_generator(lane);
+      shown[lane] = 1'b0;
+    end
+    expected_pulse.delete();
+    packet_bytes.delete();
+    config_queue.delete();
+    pause_check_edge = -1;
+    force_drop = 0;
+    contract_excess = 0;
+  endfunction
+
+  function automatic void switched_reset_model();
+    for (int lane = 2; lane < LANES; lane++) begin
+      for (int i = 0; i < expected_nrm[lane].size(); i++) begin
+        expected_nrm[lane][i].optional = 1'b1;
+      end
+      for (int i = 0; i < expected_vrd[lane].size(); i++) begin
+        expected_vrd[lane][i].optional = 1'b1;
+      end
+    end
+    sw_abandon = 1'b1;
+  endfunction
+
+  // DRIVE
+  function automatic void apply_controls();
+    if (rst_n !== next_rst_n) begin
+      if (!next_rst_n) begin
+        block_reset_model();
+      end
+      rst_n = next_rst_n;
+    end
+    if (pc_sw_rst_n !== next_sw_rst_n) begin
+      if (!next_sw_rst_n) begin
+        sw_second_edge = edge_count + 2;
+      end
+      if (!next_sw_rst_n && rst_n) begin
+        switched_reset_model();
+      end
+      pc_sw_rst_n = next_sw_rst_n;
+    end
+    if (pc_sw_iso !== next_iso) begin
+      if (next_iso) begin
+        iso_effect_edge = edge_count + 1;
+        iso_from_idle = pc_sw_idle === 1'b1;
+      end
+      pc_sw_iso = next_iso;
+    end
+    scan_mode = next_scan_mode;
+  endfunction
+
+  function automatic void present(int lane);
+    bit use_config = lane == 0 && config_queue.size() > 0 && (source[0].size() == 0 || chance(config_mix_pct));
+    bit have = use_config || source[lane].size() > 0;
+    source_t item;
+    if (have && chance(valid_pct[lane])) begin
+      item = use_config ? config_queue[0] : source[lane][0];
+      dec_valid[lane] = 1'b1;
+      dec_data[lane] = item.data;
+      dec_sid[lane] = item.sid;
+      dec_last[lane] = item.last;
+      shown[lane] = 1'b1;
+      if (lane == 0) begin
+        dec0_cfg = item.cfg;
+        shown_config = use_config;
+      end
+    end else begin
+      dec_valid[lane] = 1'b0;
+      dec_data[lane] = 8'(random_word());
+      dec_sid[lane] = 6'(random_word());
+      dec_last[lane] = random_word() % 2 == 1;
+      shown[lane] = 1'b0;
+      if (lane == 0) begin
+        dec0_cfg = random_word() % 2 == 1;
+        shown_config = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void drive();
+    int budget = enforce_contract ? 4 - (contract_excess > 0 ? contract_excess : 0) : LANES;
+    int start = pick(0, LANES - 1);
+    int lane;
+    apply_controls();
+    for (int i = 0; i < LANES; i++) begin
+      if (source[i].size() > 0 && source[i][0].last) begin
+        budget--;
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane = (start + i) % LANES;
+      if (source[lane].size() == 0) begin
+        generate_byte(lane, budget);
+      end
+      present(lane);
+      nrm_ready[lane] = chance(nrm_ready_pct[lane]);
+    end
+    pe_vrd_ready = chance(vrd_ready_pct);
+  endfunction
+
+  // OUTPUT SCOREBOARD
+  function automatic int entry_slack(int lane, int entry_edge, int now);
+    int zeros = 0;
+    int last = entry_edge + 2 < now - 1 ? entry_edge + 2 : now - 1;
+    if (now - entry_edge > HISTORY - 80) begin
+      return HISTORY;
+    end
+    for (int m = entry_edge - 64; m <= last; m++) begin
+      if (m >= 0 && !ready_history[lane][m % HISTORY]) begin
+        zeros++;
+      end
+    end
+    return zeros == 0 ? 0 : zeros + 2;
+  endfunction
+
+  function automatic string verdict_text(int lane, verdict_t verdict);
+    return $sformatf("lane %0d sid %0d match %b flags %b data %016h", lane, verdict.sid, verdict.match, verdict.flags, verdict.data);
+  endfunction
+
+  function automatic void take_normalized(int lane, int now);
+    normalized_t want;
+    int latency;
+    if (expected_nrm[lane].size() > 0 && expected_nrm[lane][0].optional
+        && !(expected_nrm[lane][0].data == nrm_data[lane] && expected_nrm[lane][0].sid == nrm_sid[lane]
+             && expected_nrm[lane][0].last == nrm_last[lane])) begin
+      while (expected_nrm[lane].size() > 0 && expected_nrm[lane][0].optional) begin
+        void'(expected_nrm[lane].pop_front());
+      end
+    end
+    if (expected_nrm[lane].size() == 0) begin
+      fail($sformatf("lane %0d normalized byte %02h sid %0d last %b with none expected", lane, nrm_data[lane], nrm_sid[lane], nrm_last[lane]));
+      return;
+    end
+    want = expected_nrm[lane].pop_front();
+    if (want.data !== nrm_data[lane] || want.sid !== nrm_sid[lane] || want.last !== nrm_last[lane]) begin
+      fail($sformatf("lane %0d normalized byte %02h sid %0d last %b, expected %02h sid %0d last %b (input at edge %0d)",
+                     lane, nrm_data[lane], nrm_sid[lane], nrm_last[lane], want.data, want.sid, want.last, want.input_edge));
+      return;
+    end
+    latency = now - int'(want.input_edge);
+    last_nrm_latency = latency;
+    if (!want.optional && latency > nrm_latency_max) begin
+      nrm_latency_max = latency;
+    end
+    if (check_nrm_latency && latency != NORMALIZED_LATENCY && entry_slack(lane, int'(want.input_edge), now) == 0) begin
+      fail($sformatf("lane %0d sid %0d normalized byte left %0d cycles after its input byte, expected %0d",
+                     lane, want.sid, latency, NORMALIZED_LATENCY));
+    end
+  endfunction
+
+  function automatic void take_verdict(int now);
+    int lane = int'(pe_vrd_lane);
+    verdict_t got;
+    verdict_t want;
+    verdict_t other;
+    int latency;
+    int slack;
+    int other_slack;
+    got.data = pe_vrd_data;
+    got.sid = pe_vrd_sid;
+    got.match = pe_vrd_match;
+    got.flags = pe_vrd_flags;
+    got.optional = 1'b0;
+    got.last_edge = '0;
+    if (expected_vrd[lane].size() > 0 && expected_vrd[lane][0].optional
+        && !(expected_vrd[lane][0].data == got.data && expected_vrd[lane][0].sid == got.sid
+             && expected_vrd[lane][0].match == got.match && expected_vrd[lane][0].flags == got.flags)) begin
+      while (expected_vrd[lane].size() > 0 && expected_vrd[lane][0].optional) begin
+        void'(expected_vrd[lane].pop_front());
+      end
+    end
+    if (expected_vrd[lane].size() == 0) begin
+      fail($sformatf("verdict %s with none expected on that lane", verdict_text(lane, got)));
+      return;
+    end
+    want = expected_vrd[lane].pop_front();
+    if (want.data !== got.data || want.sid !== got.sid || want.match !== got.match || want.flags !== got.flags) begin
+      fail($sformatf("verdict %s, expected %s (last byte at edge %0d)", verdict_text(lane, got), verdict_text(lane, want), want.last_edge));
+      return;
+    end
+    verdicts_out++;
+    latency = now - int'(want.last_edge);
+    last_vrd_latency = latency;
+    if (want.optional) begin
+      return;
+    end
+    if (latency > vrd_latency_max) begin
+      vrd_latency_max = latency;
+    end
+    if (check_vrd_latency && latency > LATENCY_BOUND) begin
+      fail($sformatf("verdict of lane %0d sid %0d left %0d cycles after its last byte, bound %0d",
+                     lane, want.sid, latency, LATENCY_BOUND));
+    end
+    slack = entry_slack(lane, int'(want.last_edge), now);
+    for (int other_lane = 0; other_lane < LANES; other_lane++) begin
+      if (other_lane == lane) begin
+        continue;
+      end
+      for (int i = 0; i < expected_vrd[other_lane].size(); i++) begin
+        other = expected_vrd[other_lane][i];
+        if (other.optional) begin
+          continue;
+        end
+        other_slack = entry_slack(other_lane, int'(other.last_edge), now);
+        if (int'(other.last_edge) + other_slack < int'(want.last_edge)
+            || (slack == 0 && other_slack == 0 && other.last_edge == want.last_edge && other_lane < lane)) begin
+          fail($sformatf("verdict order: lane %0d sid %0d (last byte at edge %0d) left before lane %0d sid %0d (last byte at edge %0d)",
+                         lane, want.sid, want.last_edge, other_lane, other.sid, other.last_edge));
+        end
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void take_pulse(bit drop, int now);
+    pulse_t want;
+    if (expected_pulse.size() == 0) begin
+      fail($sformatf("%s pulse with no configuration packet outstanding", drop ? "pe_cfg_drop" : "pe_cfg_done"));
+      return;
+    end
+    want = expected_pulse.pop_front();
+    if (want.drop != drop) begin
+      fail($sformatf("packet %0d (header %02h) gave %s, expected %s", want.number, want.header,
+                     drop ? "pe_cfg_drop" : "pe_cfg_done", want.drop ? "pe_cfg_drop" : "pe_cfg_done"));
+    end
+    if (drop) begin
+      drop_count++;
+    end else begin
+      done_count++;
+    end
+  endfunction
+
+  // INPUT SCOREBOARD
+  function automatic void take_input(int lane, source_t item, int now);
+    int sid = int'(item.sid);
+    bit emit;
+    logic [7:0] out_byte;
+    bit abandoned = lane >= 2 && sw_abandon && now <= sw_second_edge;
+    normalized_t expected;
+    if (item.cfg) begin
+      config_byte(item.data, item.last, now);
+      return;
+    end
+    value_bytes_in++;
+    stream_escape[lane][sid] = normalize_step(stream_escape[lane][sid], item.data, item.last, emit, out_byte);
+    if (emit) begin
+      for (int engine = 0; engine < 2; engine++) begin
+        stream_state[lane][sid][engine] = engine_step(lane, engine, stream_state[lane][sid][engine], out_byte);
+      end
+      expected.data = out_byte;
+      expected.sid = item.sid;
+      expected.last = item.last;
+      expected.optional = abandoned;
+      expected.input_edge = 32'(now);
+      expected_nrm[lane].push_back(expected);
+    end
+    if (item.last) begin
+      expected_vrd[lane].push_back(make_verdict(lane, sid, stream_escape[lane][sid].flags, now, abandoned));
+      clear_stream(lane, sid);
+    end else begin
+      stream_open[lane][sid] = 1'b1;
+    end
+  endfunction
+
+  // SAMPLE
+  function automatic bit lane_clamped(int lane);
+    return lane >= 2 && pc_sw_iso && edge_count + 1 > iso_effect_edge;
+  endfunction
+
+  function automatic bit lanes_busy();
+    for (int lane = 2; lane < LANES; lane++) begin
+      if (open_values(lane) > 0) return 1'b1;
+      foreach (expected_nrm[lane][i]) if (!expected_nrm[lane][i].optional) return 1'b1;
+      foreach (expected_vrd[lane][i]) if (!expected_vrd[lane][i].optional) return 1'b1;
+    end
+    foreach (expected_pulse[i]) begin
+      if (expected_pulse[i].header[3:0] inside {4'h2, 4'h3, 4'h4} && expected_pulse[i].header[5] && !expected_pulse[i].drop) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_unknown();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ($isunknown(dec_ready[lane]) || $isunknown(nrm_valid[lane])) begin
+        fail($sformatf("dec%0d_ready or pe%0d_nrm_valid is unknown", lane, lane));
+      end
+    end
+    if ($isunknown({pe_vrd_valid, pe_cfg_done, pe_cfg_drop, pc_sw_idle})) begin
+      fail("pe_vrd_valid, pe_cfg_done, pe_cfg_drop or pc_sw_idle is unknown");
+    end
+  endfunction
+
+  function automatic void check_protocol(int port, bit valid, bit ready, logic [79:0] payload, string name);
+    if (prev_rst_n && rst_n && prev_valid[port] && !prev_ready[port]) begin
+      if (!valid) begin
+        fail($sformatf("%s_valid fell before the transfer", name));
+      end else if (payload !== prev_payload[port]) begin
+        fail($sformatf("%s data changed while valid and not ready", name));
+      end
+    end
+    prev_valid[port] = valid;
+    prev_ready[port] = ready;
+    prev_payload[port] = payload;
+  endfunction
+
+  function automatic void sample();
+    int now = edge_count + 1;
+    int ends = 0;
+    source_t item;
+
+    // reset and clamp rules
+    if (reset_seen) begin
+      check_unknown();
+    end
+    if (reset_seen && !rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dec_ready[lane] !== 1'b0 || nrm_valid[lane] !== 1'b0) begin
+          fail($sformatf("dec%0d_ready or pe%0d_nrm_valid is not 0 while rst_n is asserted", lane, lane));
+        end
+      end
+      if (pe_vrd_valid !== 1'b0) begin
+        fail("pe_vrd_valid is not 0 while rst_n is asserted");
+      end
+    end
+    if (rst_n && !pc_sw_rst_n && sw_second_edge >= 0 && now > sw_second_edge) begin
+      if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0) begin
+        fail("dec2_ready or dec3_ready is 1 from the second edge after pc_sw_rst_n fell");
+      end
+    end
+    for (int lane = 2; lane < LANES; lane++) begin
+      if (lane_clamped(lane) && dec_ready[lane] !== 1'b0) begin
+        fail($sformatf("dec%0d_ready is 1 while lanes 2 and 3 are isolated", lane));
+      end
+    end
+    if (rst_n && pc_sw_iso && now > iso_effect_edge + 1 && scan_out[15:8] !== 8'h00) begin
+      fail("scan_out[15:8] is not clamped to 0 under isolation");
+    end
+    if (rst_n && pc_sw_iso && iso_from_idle && now > iso_effect_edge && pc_sw_idle !== 1'b1) begin
+      fail("pc_sw_idle is 0 while lanes 2 and 3 are isolated");
+    end
+    if (pause_check_edge == now) begin
+      if (dec_ready[pause_lane] !== 1'b0 || dec_ready[0] !== 1'b0) begin
+        fail($sformatf("dec%0d_ready or dec0_ready is 1 in the cycle after a table write packet for lane %0d", pause_lane, pause_lane));
+      end
+      pause_check_edge = -1;
+    end
+
+    // protocol on the outputs
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_protocol(lane, nrm_valid[lane] === 1'b1, nrm_ready[lane] === 1'b1,
+                     {65'd0, nrm_data[lane], nrm_sid[lane], nrm_last[lane]}, $sformatf("pe%0d_nrm", lane));
+    end
+    check_protocol(LANES, pe_vrd_valid === 1'b1, pe_vrd_ready === 1'b1,
+                   {3'd0, pe_vrd_data, pe_vrd_lane, pe_vrd_sid, pe_vrd_match, pe_vrd_flags}, "pe_vrd");
+    prev_rst_n = rst_n;
+
+    // output transfers
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (nrm_valid[lane] === 1'b1 && nrm_ready[lane] === 1'b1) begin
+        take_normalized(lane, now);
+      end
+    end
+    if (pe_vrd_valid === 1'b1 && pe_vrd_ready === 1'b1) begin
+      take_verdict(now);
+    end
+    if (rst_n && pe_cfg_done === 1'b1) begin
+      take_pulse(1'b0, now);
+    end
+    if (rst_n && pe_cfg_drop === 1'b1) begin
+      take_pulse(1'b1, now);
+    end
+    if (expected_pulse.size() > 0 && now - 1 - int'(expected_pulse[0].end_edge) > PULSE_BOUND) begin
+      fail($sformatf("no pe_cfg_done or pe_cfg_drop within %0d cycles of packet %0d (header %02h)",
+                     PULSE_BOUND, expected_pulse[0].number, expected_pulse[0].header));
+      void'(expected_pulse.pop_front());
+    end
+
+    // input transfers
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_history[lane][now % HISTORY] = dec_ready[lane] === 1'b1;
+      if (watch_ready[lane] && dec_ready[lane] !== 1'b1) begin
+        fail($sformatf("dec%0d_ready fell %s", lane, watch_reason));
+      end
+      if (check_single_drop && dec_ready[lane] !== 1'b1 && !prev_dec_ready[lane]) begin
+        fail($sformatf("dec%0d_ready stayed 0 for two cycles with one-byte stream runs", lane));
+      end
+      prev_dec_ready[lane] = dec_ready[lane] === 1'b1;
+      if (!(shown[lane] && dec_valid[lane] === 1'b1 && dec_ready[lane] === 1'b1)) begin
+        continue;
+      end
+      if (lane == 0 && shown_config) begin
+        item = config_queue.pop_front();
+      end else begin
+        item = source[lane].pop_front();
+        ends += int'(item.last);
+      end
+      take_input(lane, item, now);
+    end
+    if (sw_abandon && now >= sw_second_edge) begin
+      for (int lane = 2; lane < LANES; lane++) begin
+        for (int sid = 0; sid < STREAMS; sid++) begin
+          clear_stream(lane, sid);
+        end
+      end
+      sw_abandon = 1'b0;
+    end
+
+    // latency contract over the actual value ends
+    contract_excess = ends - 1 > contract_excess + ends - 1 ? ends - 1 : contract_excess + ends - 1;
+    if (contract_excess > contract_worst) begin
+      contract_worst = contract_excess;
+    end
+
+    // idle must not claim empty lanes
+    if (lanes_busy()) begin
+      idle_busy_run++;
+    end else begin
+      idle_busy_run = 0;
+    end
+    if (rst_n && pc_sw_rst_n && !pc_sw_iso && idle_busy_run >= 4 && pc_sw_idle === 1'b1) begin
+      fail($sformatf("pc_sw_idle is 1 while lanes 2 and 3 hold data or open values (%0d and %0d open)", open_values(2), open_values(3)));
+    end
+  endfunction
+
+  // CYCLES
+  event sampled;
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+    end
+    if (edge_count > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: run passed %0d cycles", CYCLE_LIMIT));
+      $finish;
+    end
+    // verilator lint_off ZERODLY
+    #(period_ns / 4.0);
+    // verilator lint_on ZERODLY
+    drive();
+  end
+
+  always @(negedge clk) begin
+    sample();
+    ->sampled;
+  end
+
+  task automatic cycle();
+    @(sampled);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) cycle();
+  endtask
+
+  function automatic int outstanding();
+    int count = expected_pulse.size() + config_queue.size();
+    for (int lane = 0; lane < LANES; lane++) begin
+      count += source[lane].size();
+      foreach (expected_nrm[lane][i]) count += int'(!expected_nrm[lane][i].optional);
+      foreach (expected_vrd[lane][i]) count += int'(!expected_vrd[lane][i].optional);
+    end
+    return count;
+  endfunction
+
+  task automatic drain(int limit, string what);
+    int waited = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_on[lane] = 1'b0;
+    end
+    while (outstanding() > 0 && waited < limit) begin
+      cycle();
+      waited++;
+    end
+    if (outstanding() > 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expected_nrm[lane].size() > 0 || expected_vrd[lane].size() > 0 || source[lane].size() > 0) begin
+          fail($sformatf("%s: lane %0d still has %0d bytes to send, %0d normalized bytes and %0d verdicts undelivered after %0d cycles",
+                         what, lane, source[lane].size(), expected_nrm[lane].size(), expected_vrd[lane].size(), limit));
+        end
+      end
+      if (expected_pulse.size() > 0 || config_queue.size() > 0) begin
+        fail($sformatf("%s: %0d configuration bytes unsent and %0d pulses missing after %0d cycles",
+                       what, config_queue.size(), expected_pulse.size(), limit));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_nrm[lane].delete();
+      expected_vrd[lane].delete();
+    end
+  endtask
+
+  task automatic wait_ready(bit [LANES-1:0] lanes, int limit, string what);
+    int waited = 0;
+    bit all_up = 1'b0;
+    while (!all_up && waited <= limit) begin
+      cycle();
+      waited++;
+      all_up = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lanes[lane] && dec_ready[lane] !== 1'b1) all_up = 1'b0;
+      end
+    end
+    if (!all_up) begin
+      fail($sformatf("decoder ready did not rise within %0d cycles %s", limit, what));
+    end
+  endtask
+
+  task automatic load_tables(bit with_map, bit [LANES-1:0] lanes, int variant);
+    int start = edge_count;
+    if (with_map) begin
+      queue_class_map();
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        queue_lane_tables(lane, variant);
+        lane_variant[lane] = variant;
+      end
+    end
+    drain(20000, "table load");
+    $display("tables loaded in %0d cycles", edge_count - start);
+  endtask
+
+  function automatic void all_lanes_traffic(int streams, int shortest, int longest, int run_low, int run_high,
+                                            int escapes, int bad, int controls);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_traffic(lane, streams, shortest, longest, run_low, run_high, escapes, bad, controls);
+    end
+  endfunction
+
+  function automatic void set_ready(int nrm_pct, int vrd_pct);
+    for (int lane = 0; lane < LANES; lane++) begin
+      nrm_ready_pct[lane] = nrm_pct;
+    end
+    vrd_ready_pct = vrd_pct;
+  endfunction
+
+  function automatic void set_valid(int pct);
+    for (int lane = 0; lane < LANES; lane++) begin
+      valid_pct[lane] = pct;
+    end
+  endfunction
+
+  task automatic block_reset(int length);
+    next_rst_n = 1'b0;
+    cycle();
+    cycles(length - 1);
+    check_outputs_zero();
+    next_rst_n = 1'b1;
+  endtask
+
+  function automatic void check_outputs_zero();
+    bit any = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      any |= dec_ready[lane] !== 1'b0 || nrm_valid[lane] !== 1'b0 || nrm_data[lane] !== 8'h00
+             || nrm_sid[lane] !== 6'h00 || nrm_last[lane] !== 1'b0;
+    end
+    any |= {pe_vrd_data, pe_vrd_lane, pe_vrd_sid, pe_vrd_match, pe_vrd_flags, pe_vrd_valid} !== '0;
+    any |= {pe_cfg_done, pe_cfg_drop, pc_sw_idle} !== 3'b000;
+    if (any) begin
+      fail("an output other than scan_out is not 0 at the end of the rst_n pulse");
+    end
+  endfunction
+
+
+  // WAITS
+  task automatic wait_config(int limit, string what);
+    int waited = 0;
+    while ((config_queue.size() > 0 || expected_pulse.size() > 0 || packet_bytes.size() > 0) && waited < limit) begin
+      cycle();
+      waited++;
+    end
+    if (config_queue.size() > 0 || expected_pulse.size() > 0) begin
+      fail($sformatf("%s: %0d configuration bytes unsent and %0d pulses missing after %0d cycles",
+                     what, config_queue.size(), expected_pulse.size(), limit));
+    end
+  endtask
+
+  task automatic wait_verdicts(bit [LANES-1:0] lanes, int limit, string what);
+    int waited = 0;
+    bit pending = 1'b1;
+    while (pending && waited < limit) begin
+      cycle();
+      waited++;
+      pending = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lanes[lane] && (expected_vrd[lane].size() > 0 || expected_nrm[lane].size() > 0)) pending = 1'b1;
+      end
+    end
+    if (pending) begin
+      fail($sformatf("%s: outputs still pending after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_new_verdict(int limit, string what);
+    int earlier = verdicts_out;
+    int waited = 0;
+    while (verdicts_out == earlier && waited < limit) begin
+      cycle();
+      waited++;
+    end
+    if (verdicts_out == earlier) begin
+      fail($sformatf("%s: no verdict within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic switched_reset(int length, string what);
+    next_sw_rst_n = 1'b0;
+    cycles(length);
+    next_sw_rst_n = 1'b1;
+    wait_ready(4'b1100, RESET_CYCLES, $sformatf("on lanes 2 and 3 after pc_sw_rst_n rose (%s)", what));
+  endtask
+
+  task automatic block_reset_with_access(string what, bit with_switched);
+    int saved [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      saved[lane] = valid_pct[lane];
+      valid_pct[lane] = 100;
+    end
+    next_rst_n = 1'b0;
+    if (with_switched) begin
+      next_sw_rst_n = 1'b0;
+    end
+    cycles(RESET_CYCLES);
+    check_outputs_zero();
+    next_rst_n = 1'b1;
+    next_sw_rst_n = 1'b1;
+    wait_ready(4'b1111, RESET_CYCLES, $sformatf("after rst_n rose (%s)", what));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dec_valid[lane] !== 1'b1) begin
+        fail($sformatf("bench: no byte offered on lane %0d in the first ready cycle after rst_n (%s)", lane, what));
+      end
+      valid_pct[lane] = saved[lane];
+    end
+  endtask
+
+  function automatic void copy_row(int lane, int engine, logic [7:0] state, int bank, output logic [7:0] entries [16]);
+    for (int j = 0; j < 16; j++) begin
+      entries[j] = next_state[lane][engine][state][16 * bank + j];
+    end
+  endfunction
+
+  function automatic logic [31:0] accept_word(int lane, int engine, int word);
+    logic [31:0] flags;
+    for (int j = 0; j < 32; j++) begin
+      flags[j] = accept_flag[lane][engine][32 * word + j];
+    end
+    return flags;
+  endfunction
+
+  function automatic void queue_bytes(logic [7:0] bytes [$]);
+    packet_build = bytes;
+    queue_packet();
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int start_edge;
+    int start_bytes;
+    int window;
+    int bytes;
+    all_lanes_traffic(STREAMS, 4, 60, 2, 8, 4, 1, 1);
+    enforce_contract = 1'b1;
+    set_ready(100, 100);
+    set_valid(100);
+    check_vrd_latency = 1'b1;
+    check_nrm_latency = 1'b1;
+    contract_worst = -1;
+    start_edge = edge_count;
+    start_bytes = value_bytes_in;
+    $display("FIGURE traffic_start_ns %0d", int'($realtime));
+    cycles(3000);
+    window = edge_count - start_edge;
+    bytes = value_bytes_in - start_bytes;
+    $display("FIGURE traffic_end_ns %0d", int'($realtime));
+    drain(400, "workload");
+    if (contract_worst > 3) begin
+      fail($sformatf("bench: workload broke the latency contract (%0d ends over the window allowance)", contract_worst));
+    end
+    $display("FIGURE input_bytes_per_kcycle %0d", bytes * 1000 / window);
+    $display("FIGURE verdict_latency_max_cycles %0d", vrd_latency_max);
+  endtask
+
+  // SHORT VALUES
+  task automatic lone_value(int lane, int sid, logic [7:0] value);
+    source[lane].push_back('{data: value, sid: 6'(sid), last: 1'b1, cfg: 1'b0});
+    wait_new_verdict(40, $sformatf("lone value on lane %0d", lane));
+    if (last_vrd_latency != VERDICT_LATENCY) begin
+      fail($sformatf("lone verdict of lane %0d left %0d cycles after its byte, expected %0d", lane, last_vrd_latency, VERDICT_LATENCY));
+    end
+    if (last_nrm_latency != NORMALIZED_LATENCY) begin
+      fail($sformatf("lone normalized byte of lane %0d left %0d cycles after its input, expected %0d", lane, last_nrm_latency, NORMALIZED_LATENCY));
+    end
+    cycles(4);
+  endtask
+
+  task automatic test_short_values();
+    int first;
+    set_ready(100, 100);
+    set_valid(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lone_value(lane, 5 + lane, "e");
+    end
+
+    // one-byte values on every lane, four ends a cycle
+    all_lanes_traffic(STREAMS, 1, 1, 1, 1, 10, 5, 2);
+    cycles(48);
+    all_lanes_traffic(16, 1, 3, 1, 3, 10, 5, 2);
+    cycles(150);
+    drain(600, "short values beyond the latency contract");
+    $display("short_values: worst verdict latency %0d cycles beyond the latency contract", vrd_latency_max);
+
+    // four ends at edge 0, then one end at every edge on lane 0
+    wait_ready(4'b1111, 8, "before the one-byte-value case");
+    vrd_latency_max = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      source[lane].push_back('{data: plain_byte(lane), sid: 6'(lane), last: 1'b1, cfg: 1'b0});
+    end
+    for (int i = 0; i < 48; i++) begin
+      source[0].push_back('{data: plain_byte(0), sid: 6'(i), last: 1'b1, cfg: 1'b0});
+    end
+    check_vrd_latency = 1'b1;
+    watch_ready[0] = 1'b1;
+    watch_reason = "while lane 0 ended a one-byte value at every edge";
+    first = value_bytes_in;
+    cycle();
+    if (value_bytes_in - first != LANES) begin
+      fail($sformatf("bench: %0d of the four lanes ended a value at the first edge of the one-byte-value case", value_bytes_in - first));
+    end
+    cycles(47);
+    watch_ready[0] = 1'b0;
+    drain(100, "one-byte-value case");
+    check_vrd_latency = 1'b0;
+    $display("short_values: worst verdict latency %0d cycles in the one-byte-value case", vrd_latency_max);
+  endtask
+
+  // STREAM SWITCHING
+  task automatic test_stream_switch();
+    all_lanes_traffic(STREAMS, 2, 10, 1, 1, 8, 3, 1);
+    switch_mode[0] = 1;
+    stream_count[0] = 2;
+    switch_mode[1] = 1;
+    stream_count[1] = 3;
+    switch_mode[2] = 1;
+    stream_count[2] = STREAMS;
+    switch_mode[3] = 2;
+    stream_count[3] = 8;
+    enforce_contract = 1'b1;
+    set_ready(100, 100);
+    set_valid(100);
+    check_single_drop = 1'b1;
+    cycles(1000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      switch_mode[lane] = 2;
+      stream_count[lane] = 4;
+    end
+    cycles(400);
+    check_single_drop = 1'b0;
+    drain(400, "stream switching");
+  endtask
+
+  // ESCAPES
+  function automatic void model_value(logic [7:0] bytes [$], output logic [7:0] result [$], output logic [2:0] flags);
+    escape_state_t state = '0;
+    bit emit;
+    logic [7:0] out_byte;
+    result.delete();
+    for (int i = 0; i < bytes.size(); i++) begin
+      state = normalize_step(state, bytes[i], i == bytes.size() - 1, emit, out_byte);
+      if (emit) begin
+        result.push_back(out_byte);
+      end
+    end
+    flags = state.flags;
+  endfunction
+
+  function automatic bit same_bytes(logic [7:0] first [$], logic [7:0] second [$]);
+    if (first.size() != second.size()) return 1'b0;
+    foreach (first[i]) if (first[i] !== second[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string byte_text(logic [7:0] bytes [$]);
+    string text = "";
+    foreach (bytes[i]) text = {text, $sformatf("%02h", bytes[i])};
+    return text;
+  endfunction
+
+  function automatic void send_value(int lane, int sid, logic [7:0] bytes [$]);
+    for (int i = 0; i < bytes.size(); i++) begin
+      source[lane].push_back('{data: bytes[i], sid: 6'(sid), last: i == bytes.size() - 1, cfg: 1'b0});
+    end
+  endfunction
+
+  function automatic void check_example(int number, string text, logic [7:0] wanted [$], logic [2:0] wanted_flags);
+    logic [7:0] bytes [$];
+    logic [7:0] result [$];
+    logic [2:0] flags;
+    for (int i = 0; i < text.len(); i++) begin
+      bytes.push_back(text[i]);
+    end
+    model_value(bytes, result, flags);
+    if (!same_bytes(result, wanted) || flags != wanted_flags) begin
+      fail($sformatf("bench: model gives %s flags %b for example %s, the specification %s flags %b",
+                     byte_text(result), flags, text, byte_text(wanted), wanted_flags));
+    end
+    send_value(1, 40 + number, bytes);
+  endfunction
+
+  task automatic reference_check();
+    logic [7:0] reference [REFERENCE_BYTES];
+    logic [7:0] bytes [$];
+    logic [7:0] wanted [$];
+    logic [7:0] result [$];
+    logic [2:0] flags;
+    int position = 0;
+    int records = 0;
+    int fed = 0;
+    int count;
+    int handle = $fopen(REFERENCE_FILE, "r");
+    if (handle == 0) begin
+      fail($sformatf("reference file %s is missing", REFERENCE_FILE));
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < REFERENCE_BYTES; i++) begin
+      reference[i] = 8'h00;
+    end
+    $readmemh(REFERENCE_FILE, reference);
+    while (position < REFERENCE_BYTES - 130 && reference[position] != 8'h00) begin
+      count = int'(reference[position]);
+      if (count > 64) begin
+        fail($sformatf("reference record %0d has %0d input bytes", records, count));
+        return;
+      end
+      bytes.delete();
+      wanted.delete();
+      for (int i = 0; i < count; i++) bytes.push_back(reference[position + 1 + i]);
+      position += count + 1;
+      count = int'(reference[position]);
+      if (count == 0 || count > bytes.size()) begin
+        fail($sformatf("reference record %0d has %0d output bytes for %0d input bytes", records, count, bytes.size()));
+        return;
+      end
+      for (int i = 0; i < count; i++) wanted.push_back(reference[position + 1 + i]);
+      position += count + 1;
+      if (reference[position] > 8'h07) begin
+        fail($sformatf("reference record %0d has flags %02h", records, reference[position]));
+        return;
+      end
+      model_value(bytes, result, flags);
+      if (!same_bytes(result, wanted) || flags != reference[position][2:0]) begin
+        fail($sformatf("reference record %0d input %s: bench model gives %s flags %b, the file %s flags %b",
+                       records, byte_text(bytes), byte_text(result), flags, byte_text(wanted), reference[position][2:0]));
+      end
+      position++;
+      if (fed < 3000) begin
+        send_value(records % LANES, 48 + (records / LANES) % 16, bytes);
+        fed += bytes.size();
+      end
+      records++;
+    end
+    if (records == 0) begin
+      fail($sformatf("reference file %s holds no record", REFERENCE_FILE));
+    end
+    $display("escapes: %0d reference records checked against the model, %0d input bytes sent to the block", records, fed);
+  endtask
+
+  task automatic test_escapes();
+    set_ready(100, 100);
+    set_valid(100);
+    check_example(0, "Ab%41c", '{"a", "b", "a", "c"}, 3'b000);
+    check_example(1, "%2541", '{"%", "4", "1"}, 3'b100);
+    check_example(2, "a%4G", '{"a", "g"}, 3'b010);
+    check_example(3, "a%%41", '{"a", "a"}, 3'b010);
+    check_example(4, "ab%4", '{"a", "b", "%"}, 3'b010);
+    check_example(5, "%0A", '{8'h0a}, 3'b001);
+    wait_verdicts(4'b0010, 200, "specification examples");
+
+    // escapes split across stream switches and value ends
+    all_lanes_traffic(8, 1, 20, 1, 3, 30, 15, 5);
+    cycles(800);
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_on[lane] = 1'b0;
+    end
+    wait_verdicts(4'b1111, 400, "escape traffic");
+    reference_check();
+    drain(2000, "reference values");
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    logic [7:0] entries [16];
+    logic [7:0] state;
+    logic [31:0] flags;
+    logic [7:0] x_class;
+    all_lanes_traffic(16, 4, 24, 2, 6, 4, 1, 1);
+    enforce_contract = 1'b1;
+    set_ready(100, 100);
+    set_valid(90);
+    config_mix_pct = 50;
+    cycles(100);
+
+    // a rule record of lane 1
+    queue_record(1, 0, state_number(1, 0, 2, 0), 32'hc0ff_ee01);
+    wait_config(200, "record write");
+    cycles(60);
+
+    // a new accepting state on lane 2, record first
+    state = state_number(2, 1, 2, 0);
+    queue_record(2, 1, state, 32'h5eed_0002);
+    flags = accept_word(2, 1, int'(state[7:5]));
+    flags[state[4:0]] = 1'b1;
+    queue_accept_word(2, 1, int'(state[7:5]), flags);
+    wait_config(200, "accept word write");
+    cycles(60);
+
+    // a bank row of lane 3 and one of lane 0
+    x_class = {3'b000, class_of("x")};
+    copy_row(3, 0, 8'h00, int'(x_class[4]), entries);
+    entries[x_class[3:0]] = state_number(3, 0, 1, 0);
+    queue_bank_row(3, 0, int'(x_class[4]), 8'h00, entries);
+    state = state_number(0, 1, 1, 0);
+    copy_row(0, 1, state, 0, entries);
+    for (int j = 0; j < 16; j += 2) entries[j] = 8'h00;
+    queue_bank_row(0, 1, 0, state, entries);
+    wait_config(200, "bank row writes");
+    cycles(60);
+
+    // class map: rewrite a byte in use with its own class, then give a new byte a class
+    queue_class_entry("e", map_class["e"]);
+    queue_class_entry(EXTRA_CHAR, class_of(pattern_char(0, 0, 0)));
+    wait_config(200, "class map writes");
+    extra_char_on = 1'b1;
+    cycles(100);
+
+    // malformed packets, every one dropped
+    queue_bytes('{8'h00, "e", 8'h00});
+    queue_bytes('{8'h05, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05});
+    queue_bytes('{8'h0f});
+    queue_bytes('{8'h01, "e"});
+    queue_bytes('{8'h01, "e", 8'h00, 8'h00});
+    queue_bytes('{8'h11, "e", 8'h00});
+    queue_bytes('{8'h41, "e", 8'h00});
+    queue_bytes('{8'h81, "e", 8'h00});
+    queue_bytes('{8'h01, "e", 8'h20});
+    state = state_number(1, 0, 0, 0);
+    queue_bytes('{8'h12, state, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02,
+                  8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02});
+    queue_bytes('{8'h12, state, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02,
+                  8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02, 8'h02});
+    state = state_number(0, 0, 2, 0);
+    queue_bytes('{8'h03, 8'h08, 8'hff, 8'hff, 8'hff, 8'hff});
+    queue_bytes('{8'h83, 8'h00, 8'hff, 8'hff, 8'hff, 8'hff});
+    queue_bytes('{8'h03, 8'h00, 8'hff, 8'hff, 8'hff});
+    queue_bytes('{8'h03, 8'h00, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff});
+    queue_bytes('{8'h84, state, 8'hd0, 8'hba, 8'hd0, 8'hba});
+    queue_bytes('{8'h04, state, 8'hd0, 8'hba, 8'hd0});
+    queue_bytes('{8'h04, state, 8'hd0, 8'hba, 8'hd0, 8'hba, 8'h00});
+    wait_config(600, "malformed packets");
+    cycles(200);
+    drain(600, "configuration");
+    $display("config: %0d packets applied and %0d dropped", done_count, drop_count);
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    all_lanes_traffic(8, 1, 40, 1, 5, 6, 2, 1);
+    set_valid(70);
+    set_ready(60, 50);
+    cycles(1200);
+    for (int burst = 0; burst < 6; burst++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        nrm_ready_pct[lane] = (burst + lane) % 3 == 0 ? 0 : 100;
+      end
+      vrd_ready_pct = burst % 2 == 0 ? 0 : 100;
+      cycles(30);
+      set_ready(100, 100);
+      cycles(40);
+    end
+    drain(1000, "backpressure");
+  endtask
+
+  // RESETS
+  function automatic void reset_traffic();
+    all_lanes_traffic(16, 2, 30, 1, 6, 8, 3, 1);
+    set_valid(90);
+    set_ready(80, 80);
+  endfunction
+
+  task automatic test_reset_block();
+    logic [7:0] entries [16];
+    reset_traffic();
+    cycles(200);
+    block_reset_with_access("in mid-transfer", 1'b0);
+    cycles(150);
+
+    // in the middle of a packet, which must be discarded
+    config_mix_pct = 100;
+    queue_record(1, 0, state_number(1, 0, 2, 0), record_word[1][0][state_number(1, 0, 2, 0)]);
+    while (config_queue.size() > 3) cycle();
+    block_reset_with_access("in the middle of a packet", 1'b0);
+    cycles(150);
+
+    // with a table write pending; the row is rewritten unchanged so either outcome leaves it intact
+    copy_row(0, 1, state_number(0, 1, 1, 0), 1, entries);
+    queue_bank_row(0, 1, 1, state_number(0, 1, 1, 0), entries);
+    while (config_queue.size() > 0) cycle();
+    block_reset_with_access("with a table write pending", 1'b0);
+    cycles(200);
+    drain(1000, "after block resets");
+  endtask
+
+  task automatic test_reset_switched();
+    logic [7:0] entries [16];
+    int earlier;
+    int waited = 0;
+    all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
+    set_traffic(2, 16, 6, 24, 1, 4, 25, 8, 2);
+    set_traffic(3, 16, 6, 24, 1, 4, 25, 8, 2);
+    enforce_contract = 1'b1;
+    set_ready(100, 100);
+    set_valid(100);
+    cycles(200);
+
+    // hold a verdict of lane 2 on the port
+    gen_on[0] = 1'b0;
+    gen_on[1] = 1'b0;
+    gen_on[3] = 1'b0;
+    wait_verdicts(4'b1011, 300, "quiet lanes before the switched reset");
+    vrd_ready_pct = 0;
+    while (!(pe_vrd_valid === 1'b1 && pe_vrd_lane === 2'd2) && waited < 200) begin
+      cycle();
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail("no verdict of lane 2 offered within 200 cycles");
+    end
+    gen_on[0] = 1'b1;
+    gen_on[1] = 1'b1;
+    gen_on[3] = 1'b1;
+
+    // a lane 2 bank row that the reset must drop, with pe2_nrm_ready low and a byte offered
+    config_mix_pct = 100;
+    for (int j = 0; j < 16; j++) entries[j] = state_number(2, 0, 2, 0);
+    force_drop = 1;
+    queue_bank_row(2, 0, 0, state_number(2, 0, 1, 0), entries);
+    while (packet_bytes.size() < 15) cycle();
+    nrm_ready_pct[2] = 0;
+    earlier = packet_number;
+    while (packet_number == earlier) cycle();
+    if (pe_vrd_valid !== 1'b1 || pe_vrd_lane !== 2'd2 || nrm_valid[2] !== 1'b1) begin
+      fail("bench: the lane 2 verdict and normalized byte are not both offered when pc_sw_rst_n falls");
+    end
+    watch_ready[1] = 1'b1;
+    watch_reason = "while pc_sw_rst_n reset lanes 2 and 3";
+    switched_reset(RESET_CYCLES, "with offered outputs and a pending write");
+    watch_ready[1] = 1'b0;
+    set_ready(100, 100);
+    cycles(300);
+
+    // at full traffic with random readies
+    set_ready(70, 70);
+    cycles(100);
+    switched_reset(RESET_CYCLES, "at full traffic");
+    cycles(200);
+    drain(1000, "after switched resets");
+  endtask
+
+  task automatic test_reset_both();
+    reset_traffic();
+    cycles(200);
+
+    // together
+    block_reset_with_access("together with pc_sw_rst_n", 1'b1);
+    cycles(150);
+
+    // pc_sw_rst_n held past rst_n
+    next_sw_rst_n = 1'b0;
+    next_rst_n = 1'b0;
+    cycles(RESET_CYCLES);
+    check_outputs_zero();
+    next_rst_n = 1'b1;
+    wait_ready(4'b0011, RESET_CYCLES, "on lanes 0 and 1 with pc_sw_rst_n still low");
+    cycles(4);
+    next_sw_rst_n = 1'b1;
+    wait_ready(4'b1100, RESET_CYCLES, "on lanes 2 and 3 after pc_sw_rst_n rose");
+    cycles(150);
+
+    // pc_sw_rst_n first, rst_n three cycles later, both released together
+    next_sw_rst_n = 1'b0;
+    cycles(3);
+    block_reset_with_access("three cycles into pc_sw_rst_n", 1'b1);
+    cycles(200);
+    drain(1000, "after combined resets");
+  endtask
+
+  // POWER
+  task automatic scan_clamp_check();
+    wait_ready(4'b1100, 8, "before the scan-mode clamp check");
+    next_scan_mode = 1'b1;
+    cycle();
+    next_iso = 1'b1;
+    cycle();
+    if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0 || scan_out[15:8] !== 8'h00) begin
+      fail("with scan_mode = 1 the lane 2 and 3 outputs did not follow pc_sw_iso within the cycle");
+    end
+    next_iso = 1'b0;
+    cycle();
+    if (dec_ready[2] !== 1'b1 || dec_ready[3] !== 1'b1) begin
+      fail("with scan_mode = 1 dec2_ready and dec3_ready did not return within the cycle that pc_sw_iso fell");
+    end
+    next_scan_mode = 1'b0;
+    cycles(4);
+  endtask
+
+  task automatic test_power();
+    int waited = 0;
+    set_ready(100, 100);
+    set_valid(100);
+    scan_clamp_check();
+    set_traffic(0, 16, 4, 30, 2, 6, 4, 1, 1);
+    set_traffic(1, 16, 4, 30, 2, 6, 4, 1, 1);
+    set_traffic(2, 16, 12, 40, 2, 4, 20, 4, 1);
+    set_traffic(3, 16, 12, 40, 2, 4, 20, 4, 1);
+    enforce_contract = 1'b1;
+    cycles(250);
+
+    // lanes 2 and 3 stop with streams suspended mid-value
+    valid_pct[2] = 0;
+    valid_pct[3] = 0;
+    cycles(1);
+    if (open_values(2) + open_values(3) == 0) begin
+      fail("bench: no value of lanes 2 and 3 left open");
+    end
+    for (int i = 0; i < 60; i++) begin
+      cycle();
+      if (pc_sw_idle !== 1'b0) begin
+        fail($sformatf("pc_sw_idle is 1 with %0d values of lanes 2 and 3 open", open_values(2) + open_values(3)));
+      end
+    end
+
+    // finish every open value, then wait for idle
+    for (int lane = 2; lane < LANES; lane++) begin
+      gen_finish[lane] = 1'b1;
+      valid_pct[lane] = 100;
+    end
+    while ((current_stream[2] >= 0 || current_stream[3] >= 0 || source[2].size() > 0 || source[3].size() > 0) && waited < 2000) begin
+      cycle();
+      waited++;
+    end
+    waited = 0;
+    while (pc_sw_idle !== 1'b1 && waited < 40) begin
+      cycle();
+      waited++;
+    end
+    if (pc_sw_idle !== 1'b1) begin
+      fail("pc_sw_idle did not rise within 40 cycles of the last byte of lanes 2 and 3");
+    end
+
+    // isolation and power off
+    valid_pct[2] = 0;
+    valid_pct[3] = 0;
+    gen_finish[2] = 1'b0;
+    gen_finish[3] = 1'b0;
+    next_iso = 1'b1;
+    cycles(2);
+    next_sw_rst_n = 1'b0;
+    queue_record(2, 0, state_number(2, 0, 2, 0), 32'h0ff0_0002);
+    queue_accept_word(3, 1, 0, 32'hffff_ffff);
+    queue_record(1, 1, state_number(1, 1, 1, 0), 32'h0ff0_0001);
+    queue_class_entry("e", map_class["e"]);
+    wait_config(300, "writes while lanes 2 and 3 are off");
+    valid_pct[2] = 100;
+    valid_pct[3] = 100;
+    cycles(100);
+
+    // power up, reload and resume
+    valid_pct[2] = 0;
+    valid_pct[3] = 0;
+    next_sw_rst_n = 1'b1;
+    cycle();
+    next_iso = 1'b0;
+    wait_ready(4'b1100, RESET_CYCLES + 2, "on lanes 2 and 3 after power-up");
+    for (int lane = 2; lane < LANES; lane++) begin
+      reset_generator(lane);
+      queue_lane_tables(lane, 1);
+      lane_variant[lane] = 1;
+    end
+    wait_config(3000, "reload of lanes 2 and 3");
+    valid_pct[2] = 100;
+    valid_pct[3] = 100;
+    cycles(400);
+    drain(1000, "after power-up");
+  endtask
+
+  // CLOCK
+  initial begin
+    automatic real half_ns = 0.8;
+    if (!$value$plusargs("period_ns=%f", half_ns)) begin
+      half_ns = 0.8;
+    end
+    half_ns = half_ns / 2.0;
+    // verilator lint_off ZERODLY
+    forever #(half_ns) clk = ~clk;
+    // verilator lint_on ZERODLY
+  end
+
+  // EDGE-ONLY OUTPUTS
+  always @(dec_ready[0], dec_ready[1], dec_ready[2], dec_ready[3], nrm_valid[2], nrm_valid[3]) begin
+    real phase;
+    if (reset_seen && rst_n === 1'b1 && scan_mode === 1'b0) begin
+      phase = $realtime - period_ns * $floor($realtime / period_ns);
+      if (phase < period_ns / 2.0 - 0.001 || phase > period_ns / 2.0 + 0.001) begin
+        fail($sformatf("a decoder ready or pe2/pe3 normalized valid changed between clock edges at %0.3f ns", $realtime));
+      end
+    end
+  end
+
+  // MAIN
+  initial begin
+    automatic int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
+    end else begin
+      random_state = 32'h2545_f491;
+      foreach (test_name[i]) begin
+        random_state = random_state * 32'd31 + 32'(test_name[i]);
+      end
+    end
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    initialize();
+    power_on();
+    load_tables(1'b1, 4'b1111, 0);
+    case (test_name)
+      "workload": test_workload();
+      "short_values": test_short_values();
+      "stream_switch": test_stream_switch();
+      "escapes": test_escapes();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "reset_block": test_reset_block();
+      "reset_switched": test_reset_switched();
+      "reset_both": test_reset_both();
+      "power": test_power();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(2000, "end of run");
+    $display("FIGURE cycles %0d", edge_count);
+    $display("%s: %0d value bytes in, %0d verdicts out, %0d packets done, %0d dropped, worst verdict latency %0d, worst normalized latency %0d",
+             test_name, value_bytes_in, verdicts_out, done_count, drop_count, vrd_latency_max, nrm_latency_max);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failures", test_name, fail_count);
+    end
+    $finish;
+  end
+
+  function automatic void initialize();
+    for (int value = 0; value < 256; value++) begin
+      map_class[value] = '0;
+      map_known[value] = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int engine = 0; engine < 2; engine++) begin
+        for (int state = 0; state < 256; state++) begin
+          accept_flag[lane][engine][state] = 1'b0;
+          accept_known[lane][engine][state] = 1'b0;
+          record_word[lane][engine][state] = '0;
+          record_known[lane][engine][state] = 1'b0;
+          for (int class_value = 0; class_value < 32; class_value++) begin
+            next_state[lane][engine][state][class_value] = '0;
+            next_known[lane][engine][state][class_value] = 1'b0;
+          end
+        end
+      end
+      for (int sid = 0; sid < STREAMS; sid++) begin
+        clear_stream(lane, sid);
+      end
+      for (int m = 0; m < HISTORY; m++) begin
+        ready_history[lane][m] = 1'b1;
+      end
+      reset_generator(lane);
+      expected_nrm[lane].delete();
+      expected_vrd[lane].delete();
+      gen_on[lane] = 1'b0;
+      gen_finish[lane] = 1'b0;
+      switch_mode[lane] = 0;
+      stream_count[lane] = STREAMS;
+      run_min[lane] = 2;
+      run_max[lane] = 8;
+      length_min[lane] = 4;
+      length_max[lane] = 64;
+      escape_pct[lane] = 4;
+      bad_pct[lane] = 1;
+      control_pct[lane] = 1;
+      lane_variant[lane] = 0;
+      valid_pct[lane] = 100;
+      nrm_ready_pct[lane] = 100;
+      watch_ready[lane] = 1'b0;
+      shown[lane] = 1'b0;
+      prev_dec_ready[lane] = 1'b1;
+      dec_valid[lane] = 1'b0;
+      dec_data[lane] = 8'h00;
+      dec_sid[lane] = 6'h00;
+      dec_last[lane] = 1'b0;
+      nrm_ready[lane] = 1'b0;
+    end
+    for (int port = 0; port <= LANES; port++) begin
+      prev_valid[port] = 1'b0;
+      prev_ready[port] = 1'b0;
+      prev_payload[port] = '0;
+    end
+    expected_pulse.delete();
+    config_queue.delete();
+    packet_bytes.delete();
+    dec0_cfg = 1'b0;
+    pe_vrd_ready = 1'b0;
+    pc_sw_iso = 1'b0;
+    pc_sw_rst_n = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+  endfunction
+
+  task automatic power_on();
+    // verilator lint_off ZERODLY
+    #(period_ns / 8.0);
+    // verilator lint_on ZERODLY
+    rst_n = 1'b0;
+    pc_sw_rst_n = 1'b0;
+    next_rst_n = 1'b0;
+    next_sw_rst_n = 1'b0;
+    cycles(RESET_CYCLES + 2);
+    next_rst_n = 1'b1;
+    next_sw_rst_n = 1'b1;
+    wait_ready(4'b1111, RESET_CYCLES, "after power-on reset");
+  endtask
+
+endmodule
