@@ -45,9 +45,11 @@ if {$antennas > 0} {
 }
 
 # JUDGE
-# Gcells over the reduced capacity are counted, but only those over the
-# layer's full capacity stop the flow. Such a route is kept under another
-# name for the congestion map.
+# Gcells over the reduced capacity are counted. Only a gcell whose usage is
+# over the layer's full capacity, whatever the rounding of the reduced one,
+# stops the flow, and so does a setup miss of over a tenth of the period,
+# which detailed routing has never been seen to win back. Such a route is
+# kept under another name for the congestion map and the paths.
 estimate_parasitics -global_routing
 report_corner_slack $report_file "global routes, after repair"
 set over_reserve 0
@@ -56,12 +58,14 @@ if {[file exists $congestion_file]} {
   set file [open $congestion_file]
   foreach {match capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} [read $file]] {
     incr over_reserve
-    if {$usage > $capacity / (1.0 - $reserve)} {
+    if {$usage > ceil(($capacity + 1) / (1.0 - $reserve)) - 1} {
       incr overflow
     }
   }
   close $file
 }
+set period [get_property [get_clocks $::env(CLOCK_PORT)] period]
+set setup_worst [worst_slack -max -corner ss]
 set report [open $report_file a]
 puts $report "== overflow $overflow gcells over full capacity, $over_reserve over the reduced one, antenna violations $antennas"
 close $report
@@ -69,8 +73,8 @@ report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $re
 report_checks -path_delay min -corner ff -group_path_count 10 -format end >> $report_file
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
 report_clock_skew >> $report_file
-if {$overflow > 0} {
-  write_db $out_dir/7_global_route_congested.odb
-  error "global route leaves $overflow gcells over full capacity, see $congestion_file"
+if {$overflow > 0 || $setup_worst < -0.1 * $period} {
+  write_db $out_dir/7_global_route_stopped.odb
+  error [format "global route stopped: %d gcells over full capacity, setup %.1f ps at SS" $overflow $setup_worst]
 }
 save_stage 7_global_route
