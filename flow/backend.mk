@@ -76,3 +76,9 @@ gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.gds)
 routed-pictures: $(LEVELS:%=runs/%_routed.png)
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_detail_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
+
+# POWER INTENT
+.PHONY: check-upf
+check-upf:
+	python3 scripts/check_upf.py --upf upf/$(TOP).upf --top $(RTL_DIR)/$(TOP).sv --partition $(RTL_DIR)/$(PARTITION).sv \
+	  --clamp $(RTL_DIR)/hvn_clamp.sv --instance $(PARTITION_INSTANCE)

@@ -101,3 +101,6 @@ Not checked
 - DRC and LVS of the partition's GDS, and the partition's power and IR drop.
 - The power intent is read by the router without error, but the reader checks neither element
   nor signal names (a file that named an absent instance and net was read just as quietly).
+  ``make check-upf`` holds it to the RTL instead: every partition output in exactly one strategy,
+  with the enable of the clamp group that the RTL gives it. It failed as it should on copies with
+  ``busy`` left out, with the control group on the merger's enable, and with a clamp value of 1.

@@ -1,0 +1,97 @@
+import argparse
+import re
+import sys
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description="Hold the power intent to the RTL of the top and its clamps.")
+    parser.add_argument("--upf", required=True)
+    parser.add_argument("--top", required=True, help="RTL of the top level")
+    parser.add_argument("--partition", required=True, help="RTL of the switched partition")
+    parser.add_argument("--clamp", required=True, help="RTL of the clamp wrapper")
+    parser.add_argument("--instance", default="u_switched")
+    return parser.parse_args()
+
+
+def strip_comments(text):
+    return re.sub(r"//[^\n]*", "", text)
+
+
+def main():
+    args = parse_args()
+    upf = open(args.upf).read()
+    top = strip_comments(open(args.top).read())
+    partition = strip_comments(open(args.partition).read())
+    clamp = strip_comments(open(args.clamp).read())
+    faults = []
+
+    # DOMAIN
+    module = re.search(r"^\s*module\s+(\w+)", partition, re.MULTILINE).group(1)
+    domain = re.search(r"create_power_domain\s+(\S+)\s+-elements\s+\{([^}]*)\}", upf)
+    if not domain or domain.group(2).split() != [args.instance]:
+        faults.append(f"the switched domain is not exactly {args.instance}")
+    instance = re.search(rf"\b{module}\s+{args.instance}\s*\((.*?)\);", top, re.DOTALL)
+    if not instance:
+        sys.exit(f"upf: no instance {args.instance} of {module} in {args.top}")
+    connections = dict(re.findall(r"\.(\w+)\(([^()]*(?:\([^()]*\))?[^()]*)\)", instance.group(1)))
+
+    # CLAMP GROUPS OF THE RTL
+    # Each partition output is followed from its net at the instance through
+    # any assign that packs it, into the data input of one clamp instance.
+    packs = {name: body for name, body in re.findall(r"assign\s+(\w+)\s*=\s*\{([^;]*)\};", top)}
+    group_values = {name: int(value) for name, value in re.findall(r"localparam\s+int\s+(GROUP_\w+)\s*=\s*(\d+);", top)}
+    clamp_of_net = {}
+    for body in re.findall(r"hvn_clamp\s*#\s*\(.*?\)\s*\w+\s*\((.*?)\);", top, re.DOTALL):
+        data = re.search(r"\.data_in\((\w+)\)", body).group(1)
+        enable = re.search(r"\.enable\(\w+\[(\w+)\]\)", body).group(1)
+        index = group_values[enable]
+        clamp_of_net[data] = index
+        for packed in re.findall(r"\w+", packs.get(data, "")):
+            clamp_of_net[packed] = index
+
+    # UPF GROUPS
+    block = re.search(r"set isolation_groups \{(.*?)\n\}", upf, re.DOTALL)
+    if not block:
+        sys.exit("upf: no isolation_groups list")
+    upf_index = {}
+    for name, index, ports in re.findall(r"(\w+)\s+(\d+)\s+\{([^}]*)\}", block.group(1)):
+        for port in ports.split():
+            port = port.split("/", 1)[1] if "/" in port else port
+            if port in upf_index:
+                faults.append(f"{port} is in two isolation groups")
+            upf_index[port] = int(index)
+
+    outputs = re.findall(r"^\s*output\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", partition, re.MULTILINE)
+    for port in outputs:
+        if port not in upf_index:
+            faults.append(f"output {port} has no isolation strategy")
+            continue
+        net = connections.get(port, "").strip()
+        if net not in clamp_of_net:
+            faults.append(f"output {port} (net {net or 'none'}) reaches no clamp in the RTL")
+        elif clamp_of_net[net] != upf_index[port]:
+            faults.append(f"output {port} is clamped by enable {clamp_of_net[net]} in the RTL, {upf_index[port]} in the UPF")
+    for port in set(upf_index) - set(outputs):
+        faults.append(f"{port} in the UPF is no output of {module}")
+
+    # STRATEGY SETTINGS
+    strategy = re.search(r"set_isolation\s.*?(?=\n\s*use_interface_cell)", upf, re.DOTALL).group(0)
+    for option, value in (("-clamp_value", "0"), ("-location", "parent"), ("-isolation_sense", "low"),
+                          ("-applies_to", "outputs"), ("-isolation_power_net", "VDD")):
+        if not re.search(rf"{option}\s+{value}\b", strategy):
+            faults.append(f"the isolation strategies lack {option} {value}")
+    cell = re.search(r"^\s*(\w+)\s+u_and\b", clamp, re.MULTILINE).group(1)
+    if not cell.startswith("AND"):
+        faults.append(f"the clamp cell {cell} is no AND gate, so it does not clamp to 0 on a low enable")
+    mapped = re.search(r"-lib_cells\s+\{([^}]*)\}", upf)
+    if not mapped or mapped.group(1).split() != [cell]:
+        faults.append(f"the strategies are not mapped to the clamp cell {cell}")
+
+    for fault in faults:
+        print(f"upf: {fault}")
+    print(f"upf: {len(outputs)} outputs of {module}, {len(set(upf_index.values()))} isolation groups, {len(faults)} faults")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()
