@@ -11,6 +11,7 @@ BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v tb/model
 BENCH_TESTS := workload short_values stream_switch escapes config backpressure \
   reset_block reset_switched reset_both power
 BENCH_PERIOD_NS ?= 0.8
+BENCH_RUN_ARGS ?=
 BENCH_CASES := $(wildcard tests/cases/*.memh)
 
 # The kit's cell models are read where they lie, as libraries, so that only the cells
@@ -35,13 +36,13 @@ $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 
 # Each run passes only when its last line reads BENCH PASS.
 $(BENCH_TESTS:%=bench-%): bench-%: $(BENCH_BIN) $(BENCH_CASES)
-	$(BENCH_BIN) +test=$* +verilator+rand+reset+2 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 || true
+	$(BENCH_BIN) +test=$* $(BENCH_RUN_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 || true
 	@grep -E '^(FIGURE|BENCH FAIL)' $(BENCH_DIR)/$*.log | head -20 || true
 	@grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' \
 	  && echo "$*: pass" || { echo "$*: FAIL (see $(BENCH_DIR)/$*.log)"; exit 1; }
 
 bench:
-	@status=0; for test in $(BENCH_TESTS); do $(MAKE) --no-print-directory bench-$$test || status=1; done; exit $$status
+	@status=0; for test in $(BENCH_TESTS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$test || status=1; done; exit $$status
 
 bench-lint:
 	verilator --lint-only --timing --top-module $(BENCH_TOP) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) \

@@ -1322,6 +1322,7 @@ module hvn_tb;
       end
     end
     drain(20000, "table load");
+    wait_ready(4'b1111, 40, "after the table load");
     $display("tables loaded in %0d cycles", edge_count - start);
   endtask
 
