@@ -9,7 +9,7 @@ BACKEND_STAGES := 6_cts 7_global_route 8_detail_route 9_final
 BACKEND_SCRIPTS := flow/common.tcl flow/corners.tcl flow/lanes.tcl flow/cts.tcl flow/partition_clock.tcl \
   flow/global_route.tcl flow/detail_route.tcl flow/finish.tcl $(POST_DETAIL_ROUTE_TCL)
 
-.SECONDARY: $(foreach level,$(LEVELS),$(BACKEND_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/backend.sha)
+.SECONDARY: $(foreach level,$(LEVELS),$(BACKEND_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/backend.sha $(BUILD)/$(level)/10_eco.odb)
 
 backend_stage = $(call flow_env,$(1)) $(BACKEND_TOOL_ENV) $(PNR_RUN) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
   || { grep -E 'ERROR|Error' $(BUILD)/$(1)/$(3).log | tail -20; exit 1; }
@@ -54,12 +54,25 @@ GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 gds_blocks = $(if $(filter $(TOP),$(1)),--lef $(PARTITION_LEF) --gds $(BUILD)/$(PARTITION)/9_final.gds)
 
+stream_gds = $(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/$(2).def --top $(1) --tech $(GDS_TECH) \
+  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+  $(call gds_blocks,$(1)) --allow-empty fakeram -o $(BUILD)/$(1)/$(2).gds > $(BUILD)/$(1)/$(2)_gds.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/$(2)_gds.log; exit 1; }
+
 $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb flow/gds.py $$(if $$(filter $(TOP),$$*),$(BUILD)/$(PARTITION)/9_final.gds)
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$*/9_final.def --top $* --tech $(GDS_TECH) \
-	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
-	  $(call gds_blocks,$*) --allow-empty fakeram -o $@ > $(BUILD)/$*/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
-	grep '^gds:' $(BUILD)/$*/gds.log
+	$(call stream_gds,$*,9_final)
+	grep '^gds:' $(BUILD)/$*/9_final_gds.log
+
+# ECO
+# A round of repair on the final database, for the last violations: only
+# new and resized cells move, and only their nets are routed again.
+$(BUILD)/%/10_eco.odb: $(BUILD)/%/9_final.odb flow/eco.tcl
+	$(call backend_stage,$*,flow/eco.tcl,10_eco)
+	grep -E '^== ' $(BUILD)/$*/10_eco.rpt
+
+$(BUILD)/%/10_eco.gds: $(BUILD)/%/10_eco.odb flow/gds.py $$(if $$(filter $(TOP),$$*),$(BUILD)/$(PARTITION)/9_final.gds)
+	$(call stream_gds,$*,10_eco)
+	grep '^gds:' $(BUILD)/$*/10_eco_gds.log
 
 # PICTURES
 runs/%_routed.png: $(BUILD)/%/9_final.odb flow/picture.tcl
@@ -68,11 +81,12 @@ runs/%_routed.png: $(BUILD)/%/9_final.odb flow/picture.tcl
 	  || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
 
 # TARGETS
-.PHONY: cts route final gds routed-pictures $(foreach level,$(LEVELS),route-$(level) final-$(level))
+.PHONY: cts route final gds eco routed-pictures $(foreach level,$(LEVELS),route-$(level) final-$(level))
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_cts.odb)
 route: $(foreach level,$(LEVELS),route-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.gds)
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/10_eco.gds)
 routed-pictures: $(LEVELS:%=runs/%_routed.png)
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_detail_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
