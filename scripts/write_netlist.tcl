@@ -8,13 +8,16 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF)
 
-# A net that shares its name with an instance is illegal in Verilog, so
-# such nets get a suffix in this copy.
+# Verilog has one name space for nets, ports and instances. A net named
+# like an instance, or like a port that it does not reach (the old net of a
+# restitched scan output), gets a suffix in this copy.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || ($port ne "NULL" && [$port getNet] ne $net)} {
+    $net rename "${name}_net"
     incr renamed
   }
 }

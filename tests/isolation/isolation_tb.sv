@@ -73,6 +73,8 @@ module isolation_tb;
   always #5 clk = ~clk;
 
   // OUTPUTS AS ONE VECTOR
+  // The always-on scan outputs are left out: in operation they show the last
+  // flop of each chain, which may be a data register that no reset clears.
   wire [255:0] outputs = {
     dec_ready[0], dec_ready[1], dec_ready[2], dec_ready[3],
     nrm_data[0], nrm_sid[0], nrm_last[0], nrm_valid[0],
@@ -80,7 +82,7 @@ module isolation_tb;
     nrm_data[2], nrm_sid[2], nrm_last[2], nrm_valid[2],
     nrm_data[3], nrm_sid[3], nrm_last[3], nrm_valid[3],
     pe_vrd_data, pe_vrd_lane, pe_vrd_sid, pe_vrd_match, pe_vrd_flags, pe_vrd_valid,
-    pe_cfg_done, pe_cfg_drop, pc_sw_idle, scan_out
+    pe_cfg_done, pe_cfg_drop, pc_sw_idle, scan_out[15:8]
   };
 
   // EXPECTED TRAFFIC
@@ -244,6 +246,7 @@ module isolation_tb;
   bit opened = 1'b0;
   int cycle = 0;
   int unknown_cycles = 0;
+  int unknown_scan_cycles = 0;
   int normalized_seen [2] = '{0, 0};
   int normalized_value [2] = '{0, 0};
   int normalized_position [2] = '{0, 0};
@@ -258,6 +261,8 @@ module isolation_tb;
         unknown_cycles++;
         fail($sformatf("unknown outputs:%s", unknown_names()));
       end
+      if ($isunknown(scan_out[7:0])) unknown_scan_cycles++;
+      if (scan_out[15:8] !== 8'h00) fail("scan_out[15:8] is not 0");
       if (opened && pc_sw_idle !== 1'b1) fail("pc_sw_idle is not 1");
       if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0) fail("dec2_ready or dec3_ready is not 0");
       if (nrm_valid[2] !== 1'b0 || nrm_valid[3] !== 1'b0) fail("pe2_nrm_valid or pe3_nrm_valid is not 0");
@@ -285,7 +290,7 @@ module isolation_tb;
     if ($isunknown({pe_vrd_data, pe_vrd_lane, pe_vrd_sid, pe_vrd_match, pe_vrd_flags})) names = {names, " pe_vrd_data/lane/sid/match/flags"};
     if ($isunknown({pe_cfg_done, pe_cfg_drop})) names = {names, " pe_cfg_done/drop"};
     if ($isunknown(pc_sw_idle)) names = {names, " pc_sw_idle"};
-    if ($isunknown(scan_out)) names = {names, $sformatf(" scan_out=%b", scan_out)};
+    if ($isunknown(scan_out[15:8])) names = {names, $sformatf(" scan_out[15:8]=%b", scan_out[15:8])};
     return names;
   endfunction
 
@@ -367,6 +372,7 @@ module isolation_tb;
     $display("FIGURE normalized_bytes %0d", normalized_seen[0] + normalized_seen[1]);
     $display("FIGURE verdicts %0d", verdicts_seen[0] + verdicts_seen[1]);
     $display("FIGURE unknown_output_cycles %0d", unknown_cycles);
+    $display("FIGURE unknown_always_on_scan_out_cycles %0d", unknown_scan_cycles);
     $display("FIGURE failures %0d", failures);
     if (failures == 0) begin
       $display("ISOLATION PASS");
