@@ -319,7 +319,11 @@ module hvn_context
 
   // CHECKS
 
-  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && (&buffer_valid) && !pop));
-  e1_single_source: assert property (@(posedge clk) disable iff (rst) $onehot0({from_live, from_pipeline, from_engine, from_bypass, from_ram}));
+  logic [4:0] e1_sources;
+
+  assign e1_sources = {from_live, from_pipeline, from_engine, from_bypass, from_ram};
+
+  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && (&buffer_valid) && !pop));
+  e1_single_source: assert property (@(posedge clk) disable iff (rst !== 1'b0) (e1_sources & (e1_sources - 5'd1)) == 5'd0);
 
 endmodule
