@@ -344,12 +344,16 @@ last byte, and pulses come in packet order.
 * A class map entry (type 1) is written without stopping any lane. Its order
   against bytes of any lane already accepted is free: such a byte may see the
   old or the new class.
-* Types 2 to 4 write into one lane's tables. From the cycle after the packet's
-  last byte that lane's ``decL_ready`` is 0, its pipeline drains (bytes already
-  accepted finish with the old tables), the write is made, and the lane resumes.
-  Bytes accepted after the pause use the new table, including later bytes of a
-  value that was open across the pause. While any such write is pending,
-  ``dec0_ready`` is also 0, so a second packet waits.
+* Types 2 to 4 write into one lane's tables. When the packet's last byte
+  transfers at edge k, the lane can still accept one byte at edge k + 1, and
+  its ``decL_ready`` is 0 from then until the write is made. Its pipeline
+  drains (bytes already accepted finish with the old tables), the write is
+  made, and the lane resumes. Bytes accepted after the pause use the new table,
+  including later bytes of a value that was open across the pause. While any
+  such write is pending, ``dec0_ready`` is also 0 from the same cycle, so a
+  second packet waits. The pause is decided from registered packet bytes,
+  because the decoder's port budget leaves no time to decode a byte and stop
+  every lane in the cycle in which it arrives.
 * Whether a write into lane 2 or 3 is made or dropped is decided in the cycle of
   the write, from that lane's isolation and reset in that cycle.
 
