@@ -32,3 +32,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# PORT BUDGETS
+# The partition's share of each path that crosses its edge, as its constraints state them.
+[[timing.port]]
+name = "in_ready*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "map_class*"
+modes = ["func"]
+input_ns = [0.0, 0.618]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "map_byte*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.692]
+
+[[timing.port]]
+name = "vrd_record*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
