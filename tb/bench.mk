@@ -24,7 +24,7 @@ BENCH_FLAGS := --binary --timing --top-module $(BENCH_TOP) -j $(THREADS) \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-lint $(BENCH_TESTS:%=bench-%)
+.PHONY: bench bench-build bench-lint bench-four-state $(BENCH_TESTS:%=bench-%)
 
 bench-build: $(BENCH_BIN)
 
@@ -47,3 +47,10 @@ bench:
 bench-lint:
 	verilator --lint-only --timing --top-module $(BENCH_TOP) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) \
 	  $(addprefix -v ,$(STDCELL_MODELS)) -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+
+# Reset runs again in four states, where any unknown control output fails the run.
+FOUR_STATE_TESTS := reset_block reset_switched reset_both
+
+bench-four-state: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
+	tools/four_state_check.sh $(BENCH_DIR)/four_state $(FOUR_STATE_TESTS) -- \
+	  $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(addprefix -v ,$(STDCELL_MODELS))

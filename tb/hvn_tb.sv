@@ -1010,6 +1010,7 @@ module hvn_tb;
             || (slack == 0 && other_slack == 0 && other.last_edge == want.last_edge && other_lane < lane)) begin
           fail($sformatf("verdict order: lane %0d sid %0d (last byte at edge %0d) left before lane %0d sid %0d (last byte at edge %0d)",
                          lane, want.sid, want.last_edge, other_lane, other.sid, other.last_edge));
+          expected_vrd[other_lane].delete(i);
         end
         break;
       end
@@ -1074,8 +1075,8 @@ module hvn_tb;
   function automatic bit lanes_busy();
     for (int lane = 2; lane < LANES; lane++) begin
       if (open_values(lane) > 0) return 1'b1;
-      foreach (expected_nrm[lane][i]) if (!expected_nrm[lane][i].optional) return 1'b1;
-      foreach (expected_vrd[lane][i]) if (!expected_vrd[lane][i].optional) return 1'b1;
+      for (int i = 0; i < expected_nrm[lane].size(); i++) if (!expected_nrm[lane][i].optional) return 1'b1;
+      for (int i = 0; i < expected_vrd[lane].size(); i++) if (!expected_vrd[lane][i].optional) return 1'b1;
     end
     foreach (expected_pulse[i]) begin
       if (expected_pulse[i].header[3:0] inside {4'h2, 4'h3, 4'h4} && expected_pulse[i].header[5] && !expected_pulse[i].drop) return 1'b1;
@@ -1085,13 +1086,13 @@ module hvn_tb;
 
   function automatic void check_unknown();
     for (int lane = 0; lane < LANES; lane++) begin
-      if ($isunknown(dec_ready[lane]) || $isunknown(nrm_valid[lane])) begin
-        fail($sformatf("dec%0d_ready or pe%0d_nrm_valid is unknown", lane, lane));
-      end
+      if ($isunknown(dec_ready[lane])) fail($sformatf("dec%0d_ready is unknown", lane));
+      if ($isunknown(nrm_valid[lane])) fail($sformatf("pe%0d_nrm_valid is unknown", lane));
     end
-    if ($isunknown({pe_vrd_valid, pe_cfg_done, pe_cfg_drop, pc_sw_idle})) begin
-      fail("pe_vrd_valid, pe_cfg_done, pe_cfg_drop or pc_sw_idle is unknown");
-    end
+    if ($isunknown(pe_vrd_valid)) fail("pe_vrd_valid is unknown");
+    if ($isunknown(pe_cfg_done)) fail("pe_cfg_done is unknown");
+    if ($isunknown(pe_cfg_drop)) fail("pe_cfg_drop is unknown");
+    if ($isunknown(pc_sw_idle)) fail("pc_sw_idle is unknown");
   endfunction
 
   function automatic void check_protocol(int port, bit valid, bit ready, logic [79:0] payload, string name);
@@ -1261,8 +1262,8 @@ module hvn_tb;
     int count = expected_pulse.size() + config_queue.size();
     for (int lane = 0; lane < LANES; lane++) begin
       count += source[lane].size();
-      foreach (expected_nrm[lane][i]) count += int'(!expected_nrm[lane][i].optional);
-      foreach (expected_vrd[lane][i]) count += int'(!expected_vrd[lane][i].optional);
+      for (int i = 0; i < expected_nrm[lane].size(); i++) count += int'(!expected_nrm[lane][i].optional);
+      for (int i = 0; i < expected_vrd[lane].size(); i++) count += int'(!expected_vrd[lane][i].optional);
     end
     return count;
   endfunction
@@ -1471,6 +1472,10 @@ module hvn_tb;
     check_vrd_latency = 1'b1;
     check_nrm_latency = 1'b1;
     contract_worst = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      watch_ready[lane] = 1'b1;
+    end
+    watch_reason = "during the workload, where no cause for it applies";
     start_edge = edge_count;
     start_bytes = value_bytes_in;
     $display("FIGURE traffic_start_ns %0d", int'($realtime));
@@ -1478,6 +1483,9 @@ module hvn_tb;
     window = edge_count - start_edge;
     bytes = value_bytes_in - start_bytes;
     $display("FIGURE traffic_end_ns %0d", int'($realtime));
+    for (int lane = 0; lane < LANES; lane++) begin
+      watch_ready[lane] = 1'b0;
+    end
     drain(400, "workload");
     if (contract_worst > 3) begin
       fail($sformatf("bench: workload broke the latency contract (%0d ends over the window allowance)", contract_worst));
