@@ -47,6 +47,11 @@ because the nearest early tree nets lie too far from the bank channels.
 Final figures: 11,586 cells of 1,750 um2 with 12,764 um2 of memories in a core of 23,671 um2
 (61.3%), 140 mm of signal wire on M2 to M6, nothing above M6, no antenna violation.
 
+Sign-off groups run on the final DEF and GDS (from a scratch copy of the configuration that names
+them): placement, macros, grid, clocks, DRC (54 of 270 windows) and LVS pass, antenna has no rules
+on this kit, and slack, electrical and routing fail as below. LVS traced the streamed metal to
+every cell pin, which also shows that the GDS merge keeps the cells as instances with their vias.
+
 What failed
 -----------
 
@@ -98,7 +103,7 @@ Not checked
 -----------
 
 - The top's routed stages, its views and its GDS, and flat timing across the two levels.
-- DRC and LVS of the partition's GDS, and the partition's power and IR drop.
+- The partition's power and IR drop, and the sign-off groups not named above.
 - The power intent is read by the router without error, but the reader checks neither element
   nor signal names (a file that named an absent instance and net was read just as quietly).
   ``make check-upf`` holds it to the RTL instead: every partition output in exactly one strategy,
