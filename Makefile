@@ -95,3 +95,42 @@ vt-share: $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
 
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eqcheck)
+
+# LATER STAGES AND CHECKS
+-include flow/backend.mk
+include tb/bench.mk
+include scripts/own_checks.mk
+
+# CONTINUOUS INTEGRATION
+# Each own check runs through the gate, which fails it unless signoff/pending
+# lists the miss. Sign-off runs write to folders of their own.
+GATE := python3 scripts/ci_gate.py
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks
+ci: ci-model ci-signoff ci-flow ci-early ci-checks
+
+ci-model:
+	python3 -m pytest -q tests
+
+ci-signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$level -j $(THREADS) || exit 1; \
+	done
+
+ci-flow: place
+	$(GATE) slack --key flow-$(PARTITION)-place-setup --report $(BUILD)/$(PARTITION)/5_detail_place.rpt
+	$(GATE) slack --key flow-$(TOP)-place-setup --report $(BUILD)/$(TOP)/5_detail_place.rpt
+
+ci-early: place
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/5_detail_place.def --out $(BUILD)/signoff/early-$$level -j $(THREADS) || exit 1; \
+	done
+
+ci-checks: place
+	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan
+	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share
+	$(GATE) run --key equivalence -- $(MAKE) --no-print-directory eqcheck
+	$(GATE) run --key own-check-cases -- $(MAKE) --no-print-directory own-check-cases
+	$(GATE) run --key clamps -- $(MAKE) --no-print-directory check-clamps
+	$(GATE) run --key isolation -- $(MAKE) --no-print-directory check-isolation

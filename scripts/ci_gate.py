@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Run one of the project's own checks in CI and hold its outcome to signoff/pending."""
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+PENDING = pathlib.Path("signoff/pending")
+
+
+def pending_keys():
+    if not PENDING.is_file():
+        return {}
+    rows = {}
+    for line in PENDING.read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+def verdict(key, passed, figure):
+    listed = pending_keys()
+    shown = f" ({figure})" if figure else ""
+    if passed and key in listed:
+        print(f"GATE FAIL {key}: passes{shown} but signoff/pending still lists it; remove the row")
+        return 1
+    if passed:
+        print(f"GATE PASS {key}{shown}")
+        return 0
+    if key in listed:
+        print(f"GATE OPEN {key}{shown}: listed in signoff/pending: {listed[key]}")
+        return 0
+    print(f"GATE FAIL {key}{shown}: fails and signoff/pending does not list it")
+    return 1
+
+
+def run_command(args):
+    completed = subprocess.run(args.command)
+    figure = f"exit {completed.returncode}" if completed.returncode else ""
+    return verdict(args.key, completed.returncode == 0, figure)
+
+
+def worst_slack(args):
+    report = pathlib.Path(args.report)
+    if not report.is_file():
+        print(f"GATE FAIL {args.key}: no report {report}")
+        return 1
+    match = re.search(r"^== worst slack (-?[\d.]+) ps", report.read_text(), re.M)
+    if not match:
+        print(f"GATE FAIL {args.key}: {report} has no worst slack line")
+        return 1
+    slack = float(match[1])
+    return verdict(args.key, slack >= args.least, f"worst slack {slack:.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="what", required=True)
+    run = commands.add_parser("run", help="run a command; it passes on exit 0")
+    run.add_argument("--key", required=True)
+    run.add_argument("command", nargs=argparse.REMAINDER)
+    slack = commands.add_parser("slack", help="read a stage report's worst slack")
+    slack.add_argument("--key", required=True)
+    slack.add_argument("--report", required=True)
+    slack.add_argument("--least", type=float, default=0.0, help="least slack that passes, in ps")
+    args = parser.parse_args()
+    if args.what == "run":
+        if args.command[:1] == ["--"]:
+            args.command = args.command[1:]
+        if not args.command:
+            parser.error("run needs a command")
+        return run_command(args)
+    return worst_slack(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
