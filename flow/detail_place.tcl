@@ -2,12 +2,21 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 4_global_place
 
 # SETTINGS
-set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
+# Scan flops may change size and threshold. Plain flops stay out, so that no
+# register leaves its chain.
+set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* ICG* DFF* DHL* DLL* TIE*}
 set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Ideal clocks here, so the margin covers what the clock tree and routes
+# will take.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 detailed_placement
 improve_placement
 optimize_mirroring
