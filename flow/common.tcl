@@ -19,6 +19,14 @@ set signal_top_layer(hvn_top) M7
 set supply_top_layer(hvn_switched) M6
 set supply_top_layer(hvn_top) M9
 
+# M5 STRAPS
+# A pair of VDD and VSS straps every pitch, from the core's west edge. The
+# lane template keeps macro edges clear of them.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.7
+set m5_offset 0.3
+
 proc read_physical {} {
   global platform_dir flavours macro_masters level
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

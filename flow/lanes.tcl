@@ -75,8 +75,32 @@ proc find_lanes {} {
   return $lanes
 }
 
+# True if an end of the macro's M4 supply bars, 0.048 um inside its edges,
+# falls within an M5 strap, where pdngen finds no room for a via. The strap
+# offset is to the centre line of the first strap.
+proc cuts_a_strap {x width} {
+  global m5_width m5_spacing m5_pitch m5_offset
+  set origin [expr {[dbu [[[ord::get_db_block] getCoreArea] xMin]] + $m5_offset - $m5_width / 2.0}]
+  foreach end [list [expr {$x + 0.048}] [expr {$x + $width - 0.048}]] {
+    set phase [expr {fmod($end - $origin, $m5_pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $m5_pitch}]
+    }
+    foreach start [list 0.0 [expr {$m5_width + $m5_spacing}]] {
+      if {$phase > $start - 0.01 && $phase < $start + $m5_width + 0.01} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc put_macro {inst x y orientation} {
   set x [snap_up $x 0.108]
+  set width [dbu [[$inst getMaster] getWidth]]
+  while {[cuts_a_strap $x $width]} {
+    set x [expr {$x + 0.108}]
+  }
   set y [snap_down $y 0.048]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -21,7 +21,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MEMORIES
 # Their supply pins are M4 bars across the whole macro, met by the M5 straps.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.08
+# The straps stop one row short of the rows' keep-out, so that a rail that
+# survives at the edge of a keep-out still meets a strap.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 0.81
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25 -nets {VDD VSS}
@@ -29,7 +29,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.08
+# The straps stop one row short of the rows' keep-out, so that a rail that
+# survives at the edge of a keep-out still meets a strap.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 0.81
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # PARTITION
