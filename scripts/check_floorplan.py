@@ -338,10 +338,13 @@ def check_settings(flow_dir, failures):
         match = re.search(r"set signal_top_layer\(%s\) (\S+)" % level, text)
         failures.check(match and match.group(1) == layer, f"flow: signals of {level} not limited to {layer}")
     for name in glob.glob(os.path.join(flow_dir, "*.tcl")):
-        for line in open(name):
-            match = re.search(r"set_routing_layers\s+-signal\s+\S+-(\S+)", line)
-            if match:
-                failures.check("signal_top_layer" in match.group(1), f"flow: {os.path.basename(name)} sets its own signal layers")
+        script = open(name).read()
+        # A script may copy the limit into a variable of its own first.
+        allowed = {"signal_top_layer"} | set(re.findall(r"set (\w+) \$signal_top_layer\(\$level\)", script))
+        for match in re.finditer(r"set_routing_layers\s+-signal\s+\S+-\$(\w+)", script):
+            failures.check(match.group(1) in allowed, f"flow: {os.path.basename(name)} sets its own signal layers")
+        for match in re.finditer(r"set_routing_layers\s+-signal\s+\S+-([^$\s]\S*)", script):
+            failures.check(False, f"flow: {os.path.basename(name)} sets its own signal layers")
 
 
 def utilization(design, masters, boxes, partition=None, partition_masters=None):
