@@ -1858,12 +1858,16 @@ module hvn_tb;
     for (int j = 0; j < 16; j++) entries[j] = state_number(2, 0, 2, 0);
     force_drop = 1;
     queue_bank_row(2, 0, 0, state_number(2, 0, 1, 0), entries);
-    while (packet_bytes.size() < 15) cycle();
+    while (packet_bytes.size() < 10) cycle();
     nrm_ready_pct[2] = 0;
     earlier = packet_number;
     while (packet_number == earlier) cycle();
     if (pe_vrd_valid !== 1'b1 || pe_vrd_lane !== 2'd2 || nrm_valid[2] !== 1'b1) begin
-      fail("bench: the lane 2 verdict and normalized byte are not both offered when pc_sw_rst_n falls");
+      fail($sformatf("bench: lane 2 verdict offered %b, normalized byte offered %b when pc_sw_rst_n falls",
+                     pe_vrd_valid === 1'b1 && pe_vrd_lane === 2'd2, nrm_valid[2] === 1'b1));
+    end
+    if (open_values(2) + open_values(3) == 0) begin
+      fail("bench: no value of lanes 2 and 3 open when pc_sw_rst_n falls");
     end
     watch_ready[1] = 1'b1;
     watch_reason = "while pc_sw_rst_n reset lanes 2 and 3";
@@ -1875,6 +1879,9 @@ module hvn_tb;
     // at full traffic with random readies
     set_ready(70, 70);
     cycles(100);
+    if (open_values(2) + open_values(3) == 0) begin
+      fail("bench: no value of lanes 2 and 3 open at the second switched reset");
+    end
     switched_reset(RESET_CYCLES, "at full traffic");
     cycles(200);
     drain(1000, "after switched resets");
@@ -2150,6 +2157,7 @@ module hvn_tb;
     next_rst_n = 1'b0;
     next_sw_rst_n = 1'b0;
     cycles(RESET_CYCLES + 2);
+    check_outputs_zero();
     next_rst_n = 1'b1;
     next_sw_rst_n = 1'b1;
     wait_ready(4'b1111, RESET_CYCLES, "after power-on reset");
