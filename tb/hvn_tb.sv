@@ -294,8 +294,10 @@ module hvn_tb;
     return second[lane];
   endfunction
 
+  // Index 0 is the start state. Every return to the start goes to a copy of it with a non-zero
+  // number instead, so that a bank or mux fault that ORs in a zero entry changes the outcome.
   function automatic int state_count(int engine);
-    return engine == 0 ? 3 : 4;
+    return engine == 0 ? 4 : 5;
   endfunction
 
   function automatic logic [7:0] state_number(int lane, int engine, int index, int variant);
@@ -306,18 +308,18 @@ module hvn_tb;
     return spread[7:0];
   endfunction
 
+  // Counting depends on every class bit, so that a wrong bit in any class map entry shows.
   function automatic bit counted_class(int lane, int variant, logic [4:0] class_value);
-    if (lane % 2 == 1) begin
-      return class_value[0];
-    end
-    return class_value[4] ^ variant[0];
+    return ^class_value ^ lane[0] ^ variant[0];
   endfunction
 
   function automatic int automaton_next(int lane, int engine, int variant, int index, logic [4:0] class_value);
     logic [4:0] first = class_of(pattern_char(lane, variant, 0));
     logic [4:0] second = class_of(pattern_char(lane, variant, 1));
+    int count = index % 4;
     if (engine == 1) begin
-      return counted_class(lane, variant, class_value) ? (index + 1) % 4 : index;
+      count = counted_class(lane, variant, class_value) ? (count + 1) % 4 : count;
+      return count == 0 ? 4 : count;
     end
     if (index == 2) begin
       return 2;
@@ -325,7 +327,7 @@ module hvn_tb;
     if (index == 1 && class_value == second) begin
       return 2;
     end
-    return class_value == first ? 1 : 0;
+    return class_value == first ? 1 : 3;
   endfunction
 
   function automatic bit automaton_accept(int engine, int index);
@@ -900,6 +902,7 @@ module hvn_tb;
       nrm_ready[lane] = chance(nrm_ready_pct[lane]);
     end
     pe_vrd_ready = chance(vrd_ready_pct);
+    scan_in = 16'(random_word());
   endfunction
 
   // OUTPUT SCOREBOARD
@@ -1690,6 +1693,12 @@ module hvn_tb;
     check_example(5, "%0A", '{8'h0a}, 3'b001);
     wait_verdicts(4'b0010, 200, "specification examples");
 
+    // every byte value once, as an escape, so that every class map entry in use is read
+    for (int value = 0; value < 256; value++) begin
+      send_value(value % LANES, value / LANES % STREAMS, '{"%", hex_char(value[7:4]), hex_char(value[3:0])});
+    end
+    wait_verdicts(4'b1111, 400, "byte sweep");
+
     // escapes split across stream switches and value ends
     all_lanes_traffic(8, 1, 20, 1, 3, 30, 15, 5);
     cycles(800);
@@ -1770,6 +1779,12 @@ module hvn_tb;
     queue_bytes('{8'h84, state, 8'hd0, 8'hba, 8'hd0, 8'hba});
     queue_bytes('{8'h04, state, 8'hd0, 8'hba, 8'hd0});
     queue_bytes('{8'h04, state, 8'hd0, 8'hba, 8'hd0, 8'hba, 8'h00});
+    packet_build = '{8'h12, state_number(1, 0, 1, 0)};
+    for (int i = 0; i < 38; i++) packet_build.push_back(8'h02);
+    queue_packet();
+    packet_build = '{8'h01, "e"};
+    for (int i = 0; i < 68; i++) packet_build.push_back(8'h00);
+    queue_packet();
     wait_config(600, "malformed packets");
     cycles(200);
     drain(600, "configuration");
