@@ -99,6 +99,14 @@ reset bound into the merger's verdict queue (-241 ps) and the queue itself. Repa
 took TNS from -103 ns to -1,608 ns, so the placement has to change before routing goes on: a core
 sized for the grown cell area, and room for the crossing to the merger.
 
+To try the later stages at this size, we took the stopped route on through detailed routing,
+fill and the GDS merge in a scratch folder, outside the flow. Detailed routing took about 4
+minutes on 8 threads and the repair on extracted wires 3 more. It left the same 880 markers
+between abutting memories as the partition, and 2 others. The final database holds 63,985 cells
+at 89.7% utilization, setup misses by 404 ps at SS, and hold by 114 ps at FF on the scan inputs
+of the merger's verdict queue, where the repair gave up for lack of setup slack. The GDS merge
+placed the partition's own GDS in its abstract's place. None of this is a result of the flow.
+
 Not checked
 -----------
 
