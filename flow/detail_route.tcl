@@ -10,10 +10,7 @@ set top_layer $signal_top_layer($level)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # ROUTE
-# The guides of the global route are not kept in the database, so the nets
-# are routed globally again, from the same placement, before the detailed
-# route.
-global_route -congestion_iterations 100 -allow_congestion
+# The guides of the judged global route come with the database.
 detailed_route -output_drc $out_dir/8_route_drc_first.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
   -verbose 1 {*}[step_args DETAILED_ROUTE_ARGS]
 run_hook POST_DETAIL_ROUTE_TCL
