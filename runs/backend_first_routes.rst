@@ -71,6 +71,24 @@ What failed
 - **Port buffers.** Sign-off's electrical check finds 167 ports that meet logic with no buffer.
   The ports need a buffer each before the tree is built.
 
+Partition, second placement
+---------------------------
+
+The partition was placed again with the memory edges kept off the M5 straps (placed slack +11.9 ps
+by ideal clocks). On that placement the flow stopped at global routing::
+
+    == setup ss: worst -85.4 ps, tns -15858.1 ps
+    == hold ff: worst 1.1 ps, tns 0.0 ps
+    == overflow 0 gcells over full capacity, 2 over the reduced one, antenna violations 0
+
+The worst paths are the same two kinds, now longer. The ingress gate's enable (-85.4 ps) meets a
+clock pin 109 ps ahead of the reference register, and the class lookup into ``class_select``
+misses by up to 78 ps. Repair on global routes gained nothing (-85.4 ps before and after), and the
+first run won 27 ps between global and detailed routing, so routing this placement would still
+leave about 60 ps. We stopped here. The enable path needs a change outside the back end: an
+ingress register loaded through its own enable rather than a clock gate, or a smaller share of
+the cycle outside the partition for ``in_valid``.
+
 Top
 ---
 
