@@ -1,0 +1,231 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set out_dir $::env(FLAT_OUT)
+set instance [expr {[info exists ::env(FLAT_INSTANCE)] ? $::env(FLAT_INSTANCE) : ""}]
+file mkdir $out_dir
+
+# DESIGN
+foreach file $::env(FLAT_LIBS) {
+  read_liberty $file
+}
+foreach file $::env(FLAT_NETLISTS) {
+  read_verilog $file
+}
+link_design $top
+
+# PARASITICS
+# The top's file is read first, then the partition's under its instance. A
+# name may hold CORNER where each corner has its own extraction.
+set top_spef [string map [list CORNER $corner] $::env(FLAT_SPEF)]
+read_spef $top_spef
+set spef_files $top_spef
+if {$instance ne ""} {
+  set instance_spef [string map [list CORNER $corner] $::env(FLAT_INSTANCE_SPEF)]
+  read_spef -path $instance $instance_spef
+  lappend spef_files $instance_spef
+}
+
+# CONSTRAINTS
+# Port budgets follow the built tree, so the tree flag is set ahead of the
+# constraints, as in the flow after clock tree synthesis.
+set ::env(HVN_MODE) $mode
+set ::clock_tree_built $::env(FLAT_PROPAGATED)
+read_sdc $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# REPORTS
+set summary [open $out_dir/summary.txt w]
+proc note {text} {
+  global summary
+  puts $summary $text
+  puts $text
+}
+
+# Timers differ in how they capture output, so every report goes to a file
+# and is read back from there.
+proc read_report {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+set annotation [read_report $out_dir/annotation.rpt]
+# A driver whose net reaches nothing (an old scan output left by restitching)
+# has no parasitics to miss.
+set unannotated 0
+set dangling 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $name]]
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+  if {[llength $loads]} {
+    incr unannotated
+  } else {
+    incr dangling
+  }
+}
+if {![regexp {Found \d+} $annotation]} {
+  set unannotated -1
+}
+
+check_setup -verbose > $out_dir/check_setup.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_end.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_end.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $out_dir/hold.rpt
+
+# Paths that cross the partition's edge, or the ports when a level is timed alone.
+if {$instance ne ""} {
+  set selections [list [list -through [get_pins $instance/*]]]
+} else {
+  set selections [list [list -from [all_inputs]] [list -to [all_outputs]]]
+}
+set paths $::env(FLAT_PATHS)
+
+# Smallest slack among the endpoint lines of a report in end format.
+proc worst_of {text} {
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set crossing [dict create]
+foreach {side delay} {setup max hold min} {
+  file delete $out_dir/crossing_$side.rpt $out_dir/crossing_${side}_end.rpt
+  foreach selection $selections {
+    report_checks -path_delay $delay {*}$selection -group_path_count $paths -format end >> $out_dir/crossing_${side}_end.rpt
+    report_checks -path_delay $delay {*}$selection -group_path_count $paths -fields {slew cap fanout} -digits 1 \
+      >> $out_dir/crossing_$side.rpt
+  }
+  dict set crossing $side [worst_of [read_report $out_dir/crossing_${side}_end.rpt]]
+}
+
+# FIGURES
+# Figures are in ps, the time unit of the first Liberty file read, which the
+# constraints use too.
+set flat [dict create]
+dict set flat setup [worst_slack -max]
+dict set flat hold [worst_slack -min]
+set tns [dict create setup [total_negative_slack -max] hold [total_negative_slack -min]]
+
+# Each level's own slack for this corner, from its sign-off report (ns) or
+# its stage report (ps). A stage report gives setup at SS and hold at FF in
+# the functional mode only.
+proc own_slack {file level_mode side} {
+  global corner
+  if {![file readable $file]} {
+    error "$file cannot be read"
+  }
+  set text [read_report $file]
+  if {[file extension $file] eq ".json"} {
+    # Not every timer here has a JSON reader, so a cut file is caught by its end.
+    if {[string index [string trim $text] end] ne "\}"} {
+      error "$file is not a whole report"
+    }
+    set name ${side}_slack_${level_mode}_${corner}_ns
+    if {[regexp "\"$name\":\\s*(-?\[0-9\]\[0-9.eE+-\]*)" $text -> value]} {
+      return [expr {1000.0 * $value}]
+    }
+    error "$file has no $name"
+  }
+  set found ""
+  if {$level_mode eq "func" && $side eq "setup" && $corner eq "SS"} {
+    foreach {match value} [regexp -all -inline -line {^== (?:setup ss: worst|worst slack) (-?[0-9.]+) ps} $text] {
+      set found $value
+    }
+  } elseif {$level_mode eq "func" && $side eq "hold" && $corner eq "FF"} {
+    foreach {match value} [regexp -all -inline -line {^== hold ff: worst (-?[0-9.]+) ps} $text] {
+      set found $value
+    }
+  }
+  if {$found eq ""} {
+    error "$file has no $side slack for mode $level_mode at $corner"
+  }
+  return $found
+}
+
+set margin [dict create setup $::env(FLAT_SETUP_MARGIN_PS) hold $::env(FLAT_HOLD_MARGIN_PS)]
+set faults {}
+
+note "flat timing of $top, mode $mode, corner $corner"
+foreach file [concat $::env(FLAT_NETLISTS) $spef_files] {
+  note "input $file ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1])"
+}
+foreach {level level_mode file} $::env(FLAT_REFERENCES) {
+  if {[file readable $file]} {
+    note "reference $level $level_mode $file ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1])"
+  }
+}
+if {$dangling} {
+  note "$dangling drivers without parasitics reach no load and are left out"
+}
+if {$unannotated != 0} {
+  lappend faults "$unannotated loaded drivers have no or partial parasitics (annotation.rpt)"
+}
+if {![llength $::env(FLAT_REFERENCES)]} {
+  lappend faults "no level's own slack is given to compare with"
+}
+foreach side {setup hold} {
+  set value [dict get $flat $side]
+  set own ""
+  set sources {}
+  set complete 1
+  foreach {level level_mode file} $::env(FLAT_REFERENCES) {
+    if {[catch {own_slack $file $level_mode $side} figure]} {
+      lappend faults "$side: no reference for $level, $figure"
+      set complete 0
+      continue
+    }
+    lappend sources "$level [format %.1f $figure]"
+    if {$own eq "" || $figure < $own} {
+      set own $figure
+    }
+  }
+  if {$own eq ""} {
+    set complete 0
+  }
+  set line [format "%-5s worst %8.1f ps  tns %10.1f ps" $side $value [dict get $tns $side]]
+  set edge_worst [dict get $crossing $side]
+  if {$edge_worst ne ""} {
+    append line [format "  edge %8.1f ps" $edge_worst]
+  } else {
+    append line "  edge     none"
+  }
+  if {$own ne ""} {
+    append line [format "  levels %8.1f ps (%s)" $own [join $sources ", "]]
+  }
+  note $line
+  if {$value > 1e6} {
+    lappend faults "$side: no path is timed"
+  } elseif {$value < 0} {
+    lappend faults [format "%s: flat slack %.1f ps is negative" $side $value]
+  }
+  if {$complete && abs($value - $own) > [dict get $margin $side]} {
+    lappend faults [format "%s: flat slack %.1f ps differs from the levels' own %.1f ps by more than %s ps" \
+      $side $value $own [dict get $margin $side]]
+  }
+}
+
+foreach fault $faults {
+  note "FAULT $fault"
+}
+if {[llength $faults]} {
+  note "flat timing $mode $corner: FAIL"
+} else {
+  note "flat timing $mode $corner: PASS"
+}
+close $summary
+exit [expr {[llength $faults] ? 1 : 0}]
