@@ -3,7 +3,8 @@ design = "designs/hvn_switched.json"
 
 [files]
 synth = "build/hvn_switched/synth/netlist.v"
-def = "build/hvn_switched/5_detail_place.def"
+def = "build/hvn_switched/9_final.def"
+gds = "build/hvn_switched/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/hvn_top/synth/netlist.v"
-def = "build/hvn_top/5_detail_place.def"
+def = "build/hvn_top/9_final.def"
+gds = "build/hvn_top/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -20,6 +21,7 @@ model = ["tb/models/fakeram7_64x21.v"]
 [[macro]]
 name = "hvn_switched"
 lef = "build/hvn_switched/views/hvn_switched.lef"
+gds = "build/hvn_switched/9_final.gds"
 lib = { slow = "build/hvn_switched/views/hvn_switched_ss.lib", typical = "build/hvn_switched/views/hvn_switched_tt.lib", fast = "build/hvn_switched/views/hvn_switched_ff.lib" }
 
 [[mode]]
