@@ -14,8 +14,11 @@ detailed_placement
 
 # SETUP REPAIR
 # Ideal clocks here, so the margin covers what the clock tree and routes
-# will take.
+# will take. The top's worst ends are out of reach of placement, and repair
+# would stop early on them, so it is told to close the ends within reach.
 estimate_parasitics -placement
+set_opt_config -close_reachable 1
+set_effort high
 repair_timing -setup -setup_margin 10
 detailed_placement
 improve_placement
