@@ -11,12 +11,6 @@ module hvn_cfg_decoder
   input  logic [7:0]         cfg_data,
   input  logic               cfg_last,
 
-  // LANE 0 PORT, FOR THE PAUSE AT A PACKET'S LAST BYTE
-  input  logic               port_valid,
-  input  logic               port_ready,
-  input  logic               port_cfg,
-  input  logic               port_last,
-
   // LANE STATE
   input  logic [LANES-1:0]   drained,
   input  logic               isolated,
@@ -108,18 +102,30 @@ module hvn_cfg_decoder
   assign apply_class = ending & complete_now & (kind_now == CFG_CLASS);
   assign apply_table = ending & complete_now & table_now;
 
+  logic [COUNT_W-1:0] count_next;
+  logic               bad_next;
+
+  always_comb begin
+    count_next = count;
+    bad_next = bad;
+    if (cfg_valid) begin
+      if (cfg_last) begin
+        count_next = '0;
+        bad_next = 1'b0;
+      end else begin
+        count_next = (count == '1) ? count : count + 1'b1;
+        bad_next = bad_now;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
       bad <= 1'b0;
-    end else if (cfg_valid) begin
-      if (cfg_last) begin
-        count <= '0;
-        bad <= 1'b0;
-      end else begin
-        count <= (count == '1) ? count : count + 1'b1;
-        bad <= bad_now;
-      end
+    end else begin
+      count <= count_next;
+      bad <= bad_next;
     end
   end
 
@@ -173,28 +179,40 @@ module hvn_cfg_decoder
   end
 
   // PAUSE
-  // The pause must reach the target lane's ready register at the edge that
-  // takes the packet's last byte, before that byte shows on cfg_valid. So a
-  // packet that needs one more byte to be a valid table write is armed, and
-  // the port handshake of that byte raises the pause directly.
-  logic [COUNT_W-1:0] count_after;
-  logic               armed;
-  logic               ending_now;
-  logic [1:0]         header_lane;
+  // The pause starts in the cycle in which the packet's last byte is in the
+  // lane 0 ingress register, so the lanes take at most one byte after it.
+  // armed is worked out a cycle ahead from the bytes before the last one, so
+  // that only a gate stands between registers and every lane's pause pin.
+  logic [5:0]         header_next;
+  logic               armed_next;
+  logic [LANES-1:0]   armed;                   // one byte short of a table write into this lane
   logic               hold;                    // a table write waits
-  logic               complete;                // its last byte has been parsed
   logic [1:0]         target;
+  logic [1:0]         write_kind;
+  logic               write_engine;
+  logic               write_bank;
+  logic               late_drop;               // a bad packet ended while a write waited
 
-  assign count_after = ending ? '0 : count + COUNT_W'(cfg_valid);
-  assign header_lane = header[5:4];
-  assign armed = (count != '0) & ~bad_now & table_now & (count_after + 1'b1 == packet_length(header[3:0]));
-  assign ending_now = armed & port_valid & port_ready & port_cfg & port_last;
+  assign header_next = (cfg_valid && count == '0) ? cfg_data[5:0] : header[5:0];
+
+  assign armed_next = (count_next != '0) & ~bad_next & (count_next + 1'b1 == packet_length(header_next[3:0]))
+                    & (header_next[3:0] == CFG_BANK || header_next[3:0] == CFG_ACCEPT || header_next[3:0] == CFG_RECORD);
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        armed[lane] <= 1'b0;
+      end else begin
+        armed[lane] <= armed_next & (header_next[5:4] == 2'(lane));
+      end
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pause
     if (lane == 0) begin : g_first
-      assign pause[lane] = hold | (wr_valid != '0) | ending_now;
+      assign pause[lane] = hold | (wr_valid != '0) | (cfg_last & (armed != '0));
     end else begin : g_other
-      assign pause[lane] = (hold & target == 2'(lane)) | wr_valid[lane] | (ending_now & header_lane == 2'(lane));
+      assign pause[lane] = (hold & target == 2'(lane)) | wr_valid[lane] | (cfg_last & armed[lane]);
     end
   end
 
@@ -208,25 +226,39 @@ module hvn_cfg_decoder
 
   assign target_switched = 32'(target) >= SWITCHED_FIRST;
   assign target_off = target_switched & (isolated | switched_block);
-  assign drop_now = hold & complete & target_off;
-  assign write_now = hold & complete & ~target_off & drained[target];
+  assign drop_now = hold & target_off;
+  assign write_now = hold & ~target_off & drained[target];
 
+  // The byte that lane 0 may still take after the last byte of a table write
+  // can open the next packet. Its header overwrites the header register, so
+  // the write keeps its own copy of the fields. A one-byte packet there is
+  // bad, and its drop pulse waits until the write has given its own.
   always_ff @(posedge clk) begin
     if (rst) begin
       hold <= 1'b0;
-      complete <= 1'b0;
       target <= '0;
+      write_kind <= '0;
+      write_engine <= 1'b0;
+      write_bank <= 1'b0;
+      late_drop <= 1'b0;
     end else begin
-      if (ending_now) begin
+      if (apply_table) begin
         hold <= 1'b1;
-        target <= header_lane;
+        target <= header_now[5:4];
+        write_engine <= header_now[6];
+        write_bank <= header_now[7];
+        case (kind_now)
+          CFG_ACCEPT: write_kind <= 2'd1;
+          CFG_RECORD: write_kind <= 2'd2;
+          default: write_kind <= 2'd0;
+        endcase
       end else if (drop_now || write_now) begin
         hold <= 1'b0;
       end
-      if (apply_table) begin
-        complete <= 1'b1;
-      end else if (drop_now || write_now) begin
-        complete <= 1'b0;
+      if (ending && hold) begin
+        late_drop <= 1'b1;
+      end else if (!hold) begin
+        late_drop <= 1'b0;
       end
     end
   end
@@ -243,29 +275,25 @@ module hvn_cfg_decoder
       end
       map_valid <= apply_class;
       done <= apply_class | write_now;
-      drop <= (ending & ~complete_now) | drop_now;
+      drop <= (ending & ~complete_now & ~hold) | drop_now | (late_drop & ~hold);
     end
   end
 
   // WRITE FIELDS
-  always_comb begin
-    case (header[3:0])
-      CFG_ACCEPT: wr_kind = 2'd1;
-      CFG_RECORD: wr_kind = 2'd2;
-      default: wr_kind = 2'd0;
-    endcase
-  end
-
-  assign wr_engine = header[6];
-  assign wr_bank = header[7];
+  assign wr_kind = write_kind;
+  assign wr_engine = write_engine;
+  assign wr_bank = write_bank;
   assign wr_addr = address;
   assign map_byte = address;
   assign map_class = data_byte[0][CLASS_W-1:0];
 
-  assign switched_pending = (hold & target_switched) | (ending_now & 32'(header_lane) >= SWITCHED_FIRST);
+  assign switched_pending = (hold & target_switched) | (cfg_last & (armed[LANES-1:SWITCHED_FIRST] != '0));
 
   // CHECKS
-  write_follows_pause: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(hold && ending) || (complete_now && table_now));
+  only_bad_ends_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(hold && ending && complete_now));
+
+  armed_at_table_end: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    apply_table == (cfg_last && armed != '0));
 
 endmodule
