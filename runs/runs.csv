@@ -1,0 +1,45 @@
+run,date,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,note
+place-01,2026-12-23,cedde2b,hvn_switched,5_detail_place,-68.9,-4.08,,,,1725,flow as handed over: repair_design only; overflow not kept
+place-01,2026-12-23,cedde2b,hvn_top,5_detail_place,-367.1,-90.22,,,,7021,flow as handed over; top netlist with the partition as a black box
+place-02,2026-12-23,,hvn_switched,5_detail_place,-15.8,-0.23,,,,1759,trial: setup repair after legalization
+place-02,2026-12-23,,hvn_top,5_detail_place,-359.2,-41.35,,,,6997,trial: setup repair after legalization; black-box top netlist
+place-03,2026-12-23,,hvn_switched,5_detail_place,-34.8,-0.29,,,,1738,trial: fences over whole engine channels and the west edge
+place-03,2026-12-23,,hvn_top,5_detail_place,,,,,,,trial: fences over engine channels and map band; legalization failed (DPL-0036 26637 sites short)
+place-04,2026-12-23,,hvn_switched,5_detail_place,-47.8,-0.40,,,,1764,trial: engine channel regions and small port boxes
+place-04,2026-12-23,,hvn_top,5_detail_place,-516.3,-1146.64,,,,7823,trial: same plus map fence; top netlist now against the placed partition view
+place-05,2026-12-23,,hvn_switched,5_detail_place,-15.8,-0.23,,0,,1759,reference without regions for the trials below
+place-05,2026-12-23,,hvn_top,5_detail_place,-353.9,-55.94,,0,,7011,reference without regions for the trials below
+place-06,2026-12-23,,hvn_switched,5_detail_place,-44.9,-1.43,,0,,1779,trial: regions with repair buffers joining the region they stand in
+place-06,2026-12-23,,hvn_top,5_detail_place,-490.3,-444.78,,1008,,7675,trial: regions with repair buffers joining the region they stand in
+place-07,2026-12-23,,hvn_top,5_detail_place,-378.0,-210.96,,0,,7158,trial: engine and port regions without the map fence
+place-08,2026-12-23,,hvn_top,5_detail_place,-733.5,-457.76,,3600,,7420,trial: map region inclusive at 85% with engine regions
+place-09,2026-12-23,,hvn_switched,5_detail_place,-16.6,-0.23,,0,,1787,trial: map pins narrowed to 16 um with the byte registers under them
+place-09,2026-12-23,,hvn_top,5_detail_place,-450.2,-228.58,,0,,7212,trial: map fence only
+place-10,2026-12-23,,hvn_switched,5_detail_place,-2.1,0.00,,0,,1779,trial: as place-09 with scan flops free to resize
+place-10,2026-12-23,,hvn_top,5_detail_place,-376.8,-128.80,,0,,7209,trial: map fence with the clamp enable register
+place-11,2026-12-23,,hvn_switched,5_detail_place,9.3,0.00,,0,,1805,no regions; scan flops free to resize; seed 1
+place-11,2026-12-23,,hvn_top,5_detail_place,-348.5,-56.02,,0,,6998,no regions; scan flops free to resize; seed 1
+place-12,2026-12-23,,hvn_switched,5_detail_place,-13.8,-0.10,,0,,1774,as place-11; seed 2
+place-12,2026-12-23,,hvn_top,5_detail_place,-363.9,-53.31,,0,,6978,as place-11; seed 2
+place-13,2026-12-23,,hvn_switched,5_detail_place,-20.6,-0.05,,0,,1772,as place-11; seed 3
+place-13,2026-12-23,,hvn_top,5_detail_place,-352.7,-43.85,,0,,6959,as place-11; seed 3
+place-14,2026-12-23,,hvn_switched,5_detail_place,-20.0,-0.06,,0,,1800,trial: port register boxes at the pins
+place-14,2026-12-23,,hvn_top,5_detail_place,-388.2,-130.70,,0,,7241,trial: port register boxes and the map fence
+place-15,2026-12-23,,hvn_switched,5_detail_place,-20.0,-0.06,,0,,1800,trial: port register boxes; seed 1
+place-15,2026-12-23,,hvn_top,5_detail_place,-378.5,-47.51,,0,,7017,trial: port register boxes without the map fence; seed 1
+place-16,2026-12-23,,hvn_switched,5_detail_place,-34.7,-0.31,,0,,1767,as place-15; seed 2
+place-16,2026-12-23,,hvn_top,5_detail_place,-369.6,-61.40,,0,,6982,as place-15; seed 2
+place-17,2026-12-23,,hvn_switched,5_detail_place,-18.4,-0.34,,0,,1752,as place-15; seed 3
+place-17,2026-12-23,,hvn_top,5_detail_place,-365.9,-50.57,,0,,7012,as place-15; seed 3
+place-18,2026-12-23,12bc990,hvn_switched,5_detail_place,11.9,0.00,,0,,1780,grid fixes: no missing M4-M5 via or unconnected rail
+place-18,2026-12-23,12bc990,hvn_top,5_detail_place,-352.2,-47.09,,0,,6989,grid fixes: no missing M4-M5 via or unconnected rail
+place-19,2026-12-23,,hvn_switched,5_detail_place,-19.8,-0.69,,0,,1768,trial: map pins at the west end of the south edge
+place-19,2026-12-23,,hvn_top,5_detail_place,-382.0,-53.69,,0,,7015,trial: map pins at the west end of the south edge
+place-20,2026-12-23,,hvn_top,5_detail_place,-358.8,-48.62,,0,,7000,trial: repair closes reachable ends
+place-21,2026-12-23,,hvn_top,5_detail_place,-358.5,-123.49,,0,,7014,trial: higher repair effort alone
+place-22,2026-12-23,f047537,hvn_switched,5_detail_place,16.8,0.00,,0,,1796,reachable ends closed at higher effort; seed 1
+place-22,2026-12-23,f047537,hvn_top,5_detail_place,-353.4,-27.61,,0,,7228,reachable ends closed at higher effort; seed 1
+place-23,2026-12-23,f047537,hvn_switched,5_detail_place,11.9,0.00,,0,,1807,as place-22; seed 2
+place-23,2026-12-23,f047537,hvn_top,5_detail_place,-366.8,-34.80,,0,,7117,as place-22; seed 2
+place-24,2026-12-23,f047537,hvn_switched,5_detail_place,14.2,0.00,,0,,1815,as place-22; seed 3
+place-24,2026-12-23,f047537,hvn_top,5_detail_place,-345.2,-47.71,,0,,7199,as place-22; seed 3
