@@ -124,7 +124,10 @@ set tns [dict create setup [total_negative_slack -max] hold [total_negative_slac
 # Each level's own slack for this corner, from its sign-off report (ns) or
 # its stage report (ps). A stage report gives setup at SS and hold at FF in
 # the functional mode only.
-proc own_slack {file level_mode side} {
+# A sign-off report must have timed the layout whose netlist is timed here,
+# which it names with its hash among its inputs. Each level may offer several
+# reports, and the first that serves is taken.
+proc own_slack {file level_mode side layout} {
   global corner
   if {![file readable $file]} {
     error "$file cannot be read"
@@ -134,6 +137,15 @@ proc own_slack {file level_mode side} {
     # Not every timer here has a JSON reader, so a cut file is caught by its end.
     if {[string index [string trim $text] end] ne "\}"} {
       error "$file is not a whole report"
+    }
+    if {$layout ne "-"} {
+      set key [string map {\\ \\\\ . \\. [ \\[ ] \\] ( \\( ) \\) + \\+ * \\* ? \\? $ \\$ ^ \\^ | \\|} $layout]
+      if {![regexp "\"$key\":\\s*\"(\[0-9a-f\]+)\"" $text -> hash]} {
+        error "$file did not time $layout"
+      }
+      if {[lindex [exec sha256sum $layout] 0] ne $hash} {
+        error "$file timed an earlier $layout"
+      }
     }
     set name ${side}_slack_${level_mode}_${corner}_ns
     if {[regexp "\"$name\":\\s*(-?\[0-9\]\[0-9.eE+-\]*)" $text -> value]} {
@@ -164,9 +176,11 @@ note "flat timing of $top, mode $mode, corner $corner"
 foreach file [concat $::env(FLAT_NETLISTS) $spef_files] {
   note "input $file ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1])"
 }
-foreach {level level_mode file} $::env(FLAT_REFERENCES) {
-  if {[file readable $file]} {
-    note "reference $level $level_mode $file ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1])"
+foreach {level level_mode files layout} $::env(FLAT_REFERENCES) {
+  foreach file $files {
+    if {[file readable $file]} {
+      note "reference $level $level_mode $file ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1])"
+    }
   }
 }
 if {$dangling} {
@@ -183,9 +197,16 @@ foreach side {setup hold} {
   set own ""
   set sources {}
   set complete 1
-  foreach {level level_mode file} $::env(FLAT_REFERENCES) {
-    if {[catch {own_slack $file $level_mode $side} figure]} {
-      lappend faults "$side: no reference for $level, $figure"
+  foreach {level level_mode files layout} $::env(FLAT_REFERENCES) {
+    set reasons {}
+    foreach file $files {
+      if {![catch {own_slack $file $level_mode $side $layout} figure]} {
+        break
+      }
+      lappend reasons $figure
+    }
+    if {[llength $reasons] == [llength $files]} {
+      lappend faults "$side: no reference for $level, [join $reasons {; }]"
       set complete 0
       continue
     }

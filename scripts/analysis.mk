@@ -1,0 +1,198 @@
+# SETTINGS
+# Flat timing reads both levels' final netlists and parasitics and the top's
+# constraints, one session a mode and corner. Until the top is routed, the
+# partition can be timed alone, or under the top's placed netlist with
+# estimated wires.
+ANALYSIS_DIR := $(BUILD)/analysis
+FLAT_DIR := $(ANALYSIS_DIR)/flat
+FLAT_STAGE ?= 9_final
+FLAT_CORNERS := SS FF
+FLAT_INSTANCE = $(or $(PARTITION_INSTANCE),u_switched)
+FLAT_PATHS ?= 10
+
+# The router's own timer annotates every net of the routed SPEF. The open
+# timer loses the parasitics of nets that are named like their buffer.
+FLAT_TIMER ?= $(PNR_RUN)
+
+# Flat slack may differ from the levels' own by the clock uncertainty of the
+# constraints (24 ps setup, 8 ps hold) before it counts as a fault. That is
+# what the levels' views and port budgets may get wrong without eating into
+# the margin held back for the clock, and it covers the 4 to 6 ps of hold that
+# a partition is known to lose when timed flat.
+FLAT_SETUP_MARGIN_PS ?= 24
+FLAT_HOLD_MARGIN_PS ?= 8
+
+flat_libs = $(if $(filter FF,$(1)),$(subst _SS_,_FF_,$(CELL_LIBS_SS)),$(CELL_LIBS_SS)) $(MACRO_LIBS)
+
+# Each level's own slack comes from its sign-off report where that has timed
+# the same layout, else from the stage report written with the netlist. Each
+# reference is one quoted group: level, mode, reports and layout.
+FLAT_SIGNOFF_$(PARTITION) ?= $(BUILD)/signoff/$(PARTITION)
+FLAT_SIGNOFF_$(TOP) ?= $(BUILD)/signoff/$(TOP)
+level_reference = $(1) $(2) {$(FLAT_SIGNOFF_$(1))/report.json $(BUILD)/$(1)/$(3).rpt} $(BUILD)/$(1)/$(3).def
+
+# With FLAT_FROM_SIGNOFF=1 the netlists and parasitics are sign-off's own,
+# one extraction a corner. That export keeps a restitched scan output's old
+# net under the port's name, which then has two drivers.
+FLAT_FROM_SIGNOFF ?=
+level_netlist = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/layout/final.v,$(BUILD)/$(1)/$(FLAT_STAGE).v)
+level_spef = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/parasitics/CORNER.spef,$(BUILD)/$(1)/$(FLAT_STAGE).spef)
+level_inputs = $(call level_netlist,$(1)) $(sort $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(call level_spef,$(1)))))
+
+# The partition has no mode with its lanes off, and is timed in func then.
+partition_mode = $$([ $$mode = shift ] && echo shift || echo func)
+
+# $(1) run, $(2) modes, $(3) references, $(4) settings of the run
+define flat_sessions
+	rm -rf $(FLAT_DIR)/$(1)
+	mkdir -p $(FLAT_DIR)/$(1)
+	status=0; \
+	for mode in $(2); do for corner in $(FLAT_CORNERS); do \
+	  session=$(FLAT_DIR)/$(1)/$${mode}_$$corner; \
+	  if [ $$corner = FF ]; then libs='$(call flat_libs,FF)'; else libs='$(call flat_libs,SS)'; fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_LIBS="$$libs" FLAT_REFERENCES="$(3)" \
+	  FLAT_PATHS=$(FLAT_PATHS) FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
+	  $(4) $(FLAT_TIMER) scripts/flat_timing.tcl > $$session.log 2>&1 || status=1; \
+	  if [ -s $$session/summary.txt ] && grep -q '^flat timing .*: PASS' $$session/summary.txt; then :; else status=1; fi; \
+	  if [ -s $$session/summary.txt ]; then cat $$session/summary.txt; \
+	  else echo "flat timing $$mode $$corner: FAIL, no summary"; grep -iE 'error' $$session.log | tail -5; fi; \
+	  echo; \
+	done; done; \
+	{ for file in $(FLAT_DIR)/$(1)/*/summary.txt; do grep -E '^(setup|hold|FAULT|flat timing)' $$file; done; } > $(FLAT_DIR)/$(1)/summary.txt || true; \
+	if [ $$status = 0 ]; then echo "flat timing $(1): PASS"; else echo "flat timing $(1): FAIL"; fi; \
+	exit $$status
+endef
+
+.PHONY: flat-timing flat-timing-partition flat-timing-placed ir-sum analysis-cases flat-timing-cases ir-sum-cases
+
+# FLAT TIMING
+flat-timing: $(call level_inputs,$(PARTITION)) $(call level_inputs,$(TOP)) $(SDC_$(TOP)) scripts/flat_timing.tcl
+	$(call flat_sessions,final,$(MODES_$(TOP)),\
+	  $(call level_reference,$(TOP),$$mode,$(FLAT_STAGE)) $(call level_reference,$(PARTITION),$(partition_mode),$(FLAT_STAGE)),\
+	  FLAT_TOP=$(TOP) FLAT_NETLISTS='$(call level_netlist,$(PARTITION)) $(call level_netlist,$(TOP))' \
+	  FLAT_SPEF=$(call level_spef,$(TOP)) FLAT_INSTANCE=$(FLAT_INSTANCE) FLAT_INSTANCE_SPEF=$(call level_spef,$(PARTITION)) \
+	  FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1)
+
+flat-timing-partition: $(call level_inputs,$(PARTITION)) $(SDC_$(PARTITION)) scripts/flat_timing.tcl
+	$(call flat_sessions,$(PARTITION),$(MODES_$(PARTITION)),\
+	  $(call level_reference,$(PARTITION),$$mode,$(FLAT_STAGE)),\
+	  FLAT_TOP=$(PARTITION) FLAT_NETLISTS=$(call level_netlist,$(PARTITION)) \
+	  FLAT_SPEF=$(call level_spef,$(PARTITION)) FLAT_SDC=$(SDC_$(PARTITION)) FLAT_PROPAGATED=1)
+
+# The top's placed netlist and its estimated wires come from one session, so
+# that their net names agree. Its clock is still ideal.
+PLACED_DIR := $(FLAT_DIR)/placed_inputs
+
+$(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP).spef &: $(BUILD)/$(TOP)/5_detail_place.def scripts/placed_parasitics.tcl scripts/write_netlist.tcl
+	mkdir -p $(PLACED_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< VERILOG=$(PLACED_DIR)/$(TOP).v PLACED_SPEF=$(PLACED_DIR)/$(TOP).spef \
+	EXTRA_LEFS='$(MACRO_LEFS) $(PARTITION_LEF)' PLACED_LIBS='$(call flat_libs,SS)' \
+	  $(FLAT_TIMER) scripts/placed_parasitics.tcl > $(PLACED_DIR)/$(TOP).log 2>&1 \
+	  || { tail -20 $(PLACED_DIR)/$(TOP).log; exit 1; }
+
+flat-timing-placed: $(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP).spef $(call level_inputs,$(PARTITION)) $(SDC_$(TOP)) scripts/flat_timing.tcl
+	$(call flat_sessions,placed,$(MODES_$(TOP)),\
+	  $(TOP) $$mode $(BUILD)/$(TOP)/5_detail_place.rpt - $(call level_reference,$(PARTITION),$(partition_mode),$(FLAT_STAGE)),\
+	  FLAT_TOP=$(TOP) FLAT_NETLISTS='$(call level_netlist,$(PARTITION)) $(PLACED_DIR)/$(TOP).v' \
+	  FLAT_SPEF=$(PLACED_DIR)/$(TOP).spef FLAT_INSTANCE=$(FLAT_INSTANCE) FLAT_INSTANCE_SPEF=$(call level_spef,$(PARTITION)) \
+	  FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=0)
+
+# IR DROP
+# The specification holds each rail to 3% at 1.25 times peak load. The
+# partition's VDD is the top's VDD_SW, and both levels share VSS.
+IR_LIMIT_PCT := 3.0
+IR_LOAD_SCALE := 1.25
+IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(PARTITION)/report.json
+IR_RAILS := VDD VDD_SW=VDD VSS=VSS
+
+ir_sum = python3 scripts/ir_sum.py --top $(1) --partition $(2) \
+  --top-limits signoff/$(TOP).limits.toml --partition-limits signoff/$(PARTITION).limits.toml \
+  $(addprefix --rail ,$(IR_RAILS)) --limit-pct $(IR_LIMIT_PCT) --load-scale $(IR_LOAD_SCALE)
+
+ir-sum:
+	mkdir -p $(ANALYSIS_DIR)
+	$(call ir_sum,$(IR_TOP_REPORT),$(IR_PARTITION_REPORT)) | tee $(ANALYSIS_DIR)/ir_sum.txt
+
+# CASES
+# Each script must pass its good case and fail every broken one.
+CASE_DIR := $(ANALYSIS_DIR)/cases
+FLAT_CASE := tests/cases/flat
+IR_CASE := tests/cases/ir
+
+analysis-cases: flat-timing-cases ir-sum-cases
+
+# $(1) case, $(2) pattern of the expected line, then the settings that break it.
+# The block's reference lists its netlist under a hash that is not its own.
+define flat_case
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(CASE_DIR)/flat/$(1) FLAT_LIBS='$(call flat_libs,SS)' \
+	FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
+	FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
+	FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
+	FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json -' \
+	FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
+	$(3) $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/$(1).log 2>&1 \
+	  && { echo "flat timing case $(1) passes"; exit 1; } || true
+	grep -E '$(2)' $(CASE_DIR)/flat/$(1).log | head -1 | sed 's/^/$(1): /'
+	grep -qE '$(2)' $(CASE_DIR)/flat/$(1).log
+endef
+
+flat-timing-cases: scripts/flat_timing.tcl
+	rm -rf $(CASE_DIR)/flat
+	mkdir -p $(CASE_DIR)/flat
+	for corner in SS FF; do \
+	  if [ $$corner = FF ]; then libs='$(call flat_libs,FF)'; else libs='$(call flat_libs,SS)'; fi; \
+	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(CASE_DIR)/flat/good_$$corner FLAT_LIBS="$$libs" \
+	  FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
+	  FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
+	  FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
+	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json -' \
+	  FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/good_$$corner.log 2>&1 \
+	  || { grep -E '^(FAULT|flat)' $(CASE_DIR)/flat/good_$$corner.log; echo "the good flat timing case fails at $$corner"; exit 1; }; \
+	  grep '^flat timing' $(CASE_DIR)/flat/good_$$corner.log; \
+	done
+	sed 's/-period 800/-period 150/' $(FLAT_CASE)/tiny.sdc > $(CASE_DIR)/flat/cut_period.sdc
+	! cmp -s $(FLAT_CASE)/tiny.sdc $(CASE_DIR)/flat/cut_period.sdc
+	head -c 90 $(FLAT_CASE)/tiny_top.json > $(CASE_DIR)/flat/truncated.json
+	sed 's/"setup_slack_func_SS_ns": 0.21/"setup_slack_func_SS_ns": 0.26/' $(FLAT_CASE)/tiny_top.json > $(CASE_DIR)/flat/far.json
+	! cmp -s $(FLAT_CASE)/tiny_top.json $(CASE_DIR)/flat/far.json
+	sed '/^\*D_NET n1 /,/^\*END/d' $(FLAT_CASE)/tiny_block.spef > $(CASE_DIR)/flat/lost_net.spef
+	! cmp -s $(FLAT_CASE)/tiny_block.spef $(CASE_DIR)/flat/lost_net.spef
+	$(call flat_case,cut_period,^FAULT setup: flat slack .* is negative,FLAT_SDC=$(CASE_DIR)/flat/cut_period.sdc)
+	$(call flat_case,truncated_reference,^FAULT setup: no reference for tiny_top.*not a whole report,\
+	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/truncated.json - tiny_block func $(FLAT_CASE)/tiny_block.json -')
+	$(call flat_case,missing_reference,^FAULT hold: no reference for tiny_block.*cannot be read,\
+	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(CASE_DIR)/flat/none.json -')
+	$(call flat_case,far_reference,^FAULT setup: flat slack .* differs,\
+	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/far.json - tiny_block func $(FLAT_CASE)/tiny_block.json -')
+	$(call flat_case,other_layout,^FAULT setup: no reference for tiny_top.*did not time,\
+	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json $(FLAT_CASE)/tiny_top.v tiny_block func $(FLAT_CASE)/tiny_block.json -')
+	$(call flat_case,earlier_layout,^FAULT setup: no reference for tiny_block.*timed an earlier,\
+	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json $(FLAT_CASE)/tiny_block.v')
+	$(call flat_case,lost_net,^FAULT 1 loaded drivers,FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/lost_net.spef)
+	$(call flat_case,missing_parasitics,[Ee]rror|ERROR,FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/none.spef)
+	@echo "flat timing cases: the good case passes and every broken one fails"
+
+# $(1) case, $(2) pattern of the expected line, $(3) top report, $(4) partition report
+define ir_case
+	if $(call ir_sum,$(3),$(4)) > $(CASE_DIR)/ir/$(1).txt; then echo "ir sum case $(1) passes"; exit 1; fi
+	grep -E '$(2)' $(CASE_DIR)/ir/$(1).txt | head -1 | sed 's/^/$(1): /'
+	grep -qE '$(2)' $(CASE_DIR)/ir/$(1).txt
+endef
+
+ir-sum-cases: scripts/ir_sum.py
+	rm -rf $(CASE_DIR)/ir
+	mkdir -p $(CASE_DIR)/ir
+	$(call ir_sum,$(IR_CASE)/top.json,$(IR_CASE)/partition.json) > $(CASE_DIR)/ir/good.txt \
+	  || { cat $(CASE_DIR)/ir/good.txt; echo "the good ir case fails"; exit 1; }
+	grep -c estimate $(CASE_DIR)/ir/good.txt | grep -qx 3
+	head -c 300 $(IR_CASE)/top.json > $(CASE_DIR)/ir/truncated.json
+	$(call ir_case,missing_report,^FAULT .*cannot be read,$(CASE_DIR)/ir/none.json,$(IR_CASE)/partition.json)
+	$(call ir_case,truncated_report,^FAULT .*not a sign-off report,$(CASE_DIR)/ir/truncated.json,$(IR_CASE)/partition.json)
+	$(call ir_case,ir_not_run,^FAULT .*did not run the ir check,$(IR_CASE)/top_not_run.json,$(IR_CASE)/partition.json)
+	$(call ir_case,missing_net,^FAULT .*no drop figure for VDD_SW,$(IR_CASE)/top_missing_net.json,$(IR_CASE)/partition.json)
+	$(call ir_case,no_figure,^FAULT .*drop/VDD has no figure,$(IR_CASE)/top.json,$(IR_CASE)/partition_no_figure.json)
+	$(call ir_case,partition_over_share,^FAULT VDD_SW: the partition,$(IR_CASE)/top.json,$(IR_CASE)/partition_over.json)
+	$(call ir_case,top_over_share,^FAULT VSS: the top,$(IR_CASE)/top_over.json,$(IR_CASE)/partition.json)
+	@echo "ir sum cases: the good case passes and every broken one fails"
