@@ -89,17 +89,15 @@ if {$instance ne ""} {
 }
 set paths $::env(FLAT_PATHS)
 
-# Smallest slack among the endpoint lines of a report in end format.
-proc worst_of {text} {
-  set worst ""
+# Endpoints of a report in end format, worst slack first.
+proc endpoints_of {text} {
+  set found {}
   foreach line [split $text "\n"] {
-    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
+    if {[regexp {^(\S+).*\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> endpoint slack]} {
+      lappend found [list $slack $endpoint]
     }
   }
-  return $worst
+  return [lsort -real -index 0 $found]
 }
 
 set crossing [dict create]
@@ -110,7 +108,7 @@ foreach {side delay} {setup max hold min} {
     report_checks -path_delay $delay {*}$selection -group_path_count $paths -fields {slew cap fanout} -digits 1 \
       >> $out_dir/crossing_$side.rpt
   }
-  dict set crossing $side [worst_of [read_report $out_dir/crossing_${side}_end.rpt]]
+  dict set crossing $side [endpoints_of [read_report $out_dir/crossing_${side}_end.rpt]]
 }
 
 # FIGURES
@@ -219,9 +217,9 @@ foreach side {setup hold} {
     set complete 0
   }
   set line [format "%-5s worst %8.1f ps  tns %10.1f ps" $side $value [dict get $tns $side]]
-  set edge_worst [dict get $crossing $side]
-  if {$edge_worst ne ""} {
-    append line [format "  edge %8.1f ps" $edge_worst]
+  set edge [dict get $crossing $side]
+  if {[llength $edge]} {
+    append line [format "  edge %8.1f ps" [lindex $edge 0 0]]
   } else {
     append line "  edge     none"
   }
@@ -229,6 +227,9 @@ foreach side {setup hold} {
     append line [format "  levels %8.1f ps (%s)" $own [join $sources ", "]]
   }
   note $line
+  foreach endpoint [lrange $edge 0 2] {
+    note [format "      edge %8.1f ps at %s" {*}$endpoint]
+  }
   if {$value > 1e6} {
     lappend faults "$side: no path is timed"
   } elseif {$value < 0} {
