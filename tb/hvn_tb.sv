@@ -155,6 +155,7 @@ module hvn_tb;
   int fail_count = 0;
   bit reset_seen = 1'b0;
   bit [31:0] random_state = 32'h1;
+  logic [4:0] class_mask = 5'h00;
 
   // MODEL TABLES
   logic [4:0] map_class [256];
@@ -280,9 +281,11 @@ module hvn_tb;
   endfunction
 
   // TABLE CONTENT LOADED BY THE BENCH
+  // Each run inverts different class bits, so that across the runs every bit of every entry is
+  // loaded both ways.
   function automatic logic [4:0] class_of(logic [7:0] value);
     int mixed = int'(value) * 11 + int'(value[7:4]) * 7 + int'(value[7]) * 3;
-    return mixed[4:0];
+    return mixed[4:0] ^ class_mask;
   endfunction
 
   function automatic logic [7:0] pattern_char(int lane, int variant, int position);
@@ -532,16 +535,50 @@ module hvn_tb;
   endfunction
 
   // CONFIGURATION MODEL
+  // A lane still takes one byte at the edge after a table packet's last byte, with the old
+  // tables, so a write enters the model one edge after the packet ends.
+  logic [7:0] deferred_bytes [$];
+  int deferred_edge = -1;
+
+  function automatic void apply_packet(logic [7:0] bytes [$]);
+    int kind = int'(bytes[0][3:0]);
+    int lane = int'(bytes[0][5:4]);
+    int engine = int'(bytes[0][6]);
+    int bank = int'(bytes[0][7]);
+    logic [7:0] state = bytes[1];
+    case (kind)
+      1: begin
+        map_class[bytes[1]] = bytes[2][4:0];
+        map_known[bytes[1]] = 1'b1;
+      end
+      2: begin
+        for (int j = 0; j < 16; j++) begin
+          next_state[lane][engine][state][16 * bank + j] = bytes[2 + j];
+          next_known[lane][engine][state][16 * bank + j] = 1'b1;
+        end
+      end
+      3: begin
+        for (int i = 0; i < 4; i++) begin
+          for (int j = 0; j < 8; j++) begin
+            accept_flag[lane][engine][32 * int'(state) + 8 * i + j] = bytes[2 + i][j];
+            accept_known[lane][engine][32 * int'(state) + 8 * i + j] = 1'b1;
+          end
+        end
+      end
+      default: begin
+        record_word[lane][engine][state] = {bytes[5], bytes[4], bytes[3], bytes[2]};
+        record_known[lane][engine][state] = 1'b1;
+      end
+    endcase
+  endfunction
+
   function automatic void config_byte(logic [7:0] value, bit last, int now);
     logic [7:0] header;
     int kind;
     int lane;
-    int engine;
-    int bank;
     int length;
     bit good;
     bit drop;
-    logic [7:0] state;
     packet_bytes.push_back(value);
     if (!last) begin
       return;
@@ -549,8 +586,6 @@ module hvn_tb;
     header = packet_bytes[0];
     kind = int'(header[3:0]);
     lane = int'(header[5:4]);
-    engine = int'(header[6]);
-    bank = int'(header[7]);
     case (kind)
       1: length = 3;
       2: length = 18;
@@ -576,33 +611,13 @@ module hvn_tb;
       drop = 1'b1;
     end
     if (!drop) begin
-      state = packet_bytes[1];
-      case (kind)
-        1: begin
-          map_class[packet_bytes[1]] = packet_bytes[2][4:0];
-          map_known[packet_bytes[1]] = 1'b1;
-        end
-        2: begin
-          for (int j = 0; j < 16; j++) begin
-            next_state[lane][engine][state][16 * bank + j] = packet_bytes[2 + j];
-            next_known[lane][engine][state][16 * bank + j] = 1'b1;
-          end
-        end
-        3: begin
-          for (int i = 0; i < 4; i++) begin
-            for (int j = 0; j < 8; j++) begin
-              accept_flag[lane][engine][32 * int'(state) + 8 * i + j] = packet_bytes[2 + i][j];
-              accept_known[lane][engine][32 * int'(state) + 8 * i + j] = 1'b1;
-            end
-          end
-        end
-        default: begin
-          record_word[lane][engine][state] = {packet_bytes[5], packet_bytes[4], packet_bytes[3], packet_bytes[2]};
-          record_known[lane][engine][state] = 1'b1;
-        end
-      endcase
+      if (deferred_edge >= 0) begin
+        apply_packet(deferred_bytes);
+      end
+      deferred_bytes = packet_bytes;
+      deferred_edge = now + 1;
       if (kind != 1) begin
-        pause_check_edge = now + 1;
+        pause_check_edge = now + 2;
         pause_lane = lane;
       end
     end
@@ -811,6 +826,7 @@ module hvn_tb;
     expected_pulse.delete();
     packet_bytes.delete();
     config_queue.delete();
+    deferred_edge = -1;
     pause_check_edge = -1;
     force_drop = 0;
     contract_excess = 0;
@@ -1148,7 +1164,7 @@ module hvn_tb;
     end
     if (pause_check_edge == now) begin
       if (dec_ready[pause_lane] !== 1'b0 || dec_ready[0] !== 1'b0) begin
-        fail($sformatf("dec%0d_ready or dec0_ready is 1 in the cycle after a table write packet for lane %0d", pause_lane, pause_lane));
+        fail($sformatf("dec%0d_ready or dec0_ready is 1 two cycles after a table write packet for lane %0d ended", pause_lane, pause_lane));
       end
       pause_check_edge = -1;
     end
@@ -1203,6 +1219,10 @@ module hvn_tb;
         ends += int'(item.last);
       end
       take_input(lane, item, now);
+    end
+    if (deferred_edge == now) begin
+      apply_packet(deferred_bytes);
+      deferred_edge = -1;
     end
     if (sw_abandon && now >= sw_second_edge) begin
       for (int lane = 2; lane < LANES; lane++) begin
@@ -1393,7 +1413,9 @@ module hvn_tb;
       waited++;
       pending = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lanes[lane] && (expected_vrd[lane].size() > 0 || expected_nrm[lane].size() > 0)) pending = 1'b1;
+        if (lanes[lane] && (source[lane].size() > 0 || expected_vrd[lane].size() > 0 || expected_nrm[lane].size() > 0)) begin
+          pending = 1'b1;
+        end
       end
     end
     if (pending) begin
@@ -1462,6 +1484,19 @@ module hvn_tb;
     queue_packet();
   endfunction
 
+  // Every byte value once, as an escape, so that every class map entry that a normalized byte can
+  // reach is read in every run.
+  task automatic byte_sweep();
+    logic [7:0] value;
+    for (int i = 0; i < 256; i++) begin
+      value = 8'(i);
+      source[i % LANES].push_back('{data: "%", sid: 6'(i / LANES), last: 1'b0, cfg: 1'b0});
+      source[i % LANES].push_back('{data: hex_char(value[7:4]), sid: 6'(i / LANES), last: 1'b0, cfg: 1'b0});
+      source[i % LANES].push_back('{data: hex_char(value[3:0]), sid: 6'(i / LANES), last: 1'b1, cfg: 1'b0});
+    end
+    wait_verdicts(4'b1111, 600, "byte sweep");
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int start_edge;
@@ -1475,6 +1510,8 @@ module hvn_tb;
     check_vrd_latency = 1'b1;
     check_nrm_latency = 1'b1;
     contract_worst = -1;
+    vrd_latency_max = 0;
+    nrm_latency_max = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       watch_ready[lane] = 1'b1;
     end
@@ -1693,11 +1730,6 @@ module hvn_tb;
     check_example(5, "%0A", '{8'h0a}, 3'b001);
     wait_verdicts(4'b0010, 200, "specification examples");
 
-    // every byte value once, as an escape, so that every class map entry in use is read
-    for (int value = 0; value < 256; value++) begin
-      send_value(value % LANES, value / LANES % STREAMS, '{"%", hex_char(value[7:4]), hex_char(value[3:0])});
-    end
-    wait_verdicts(4'b1111, 400, "byte sweep");
 
     // escapes split across stream switches and value ends
     all_lanes_traffic(8, 1, 20, 1, 3, 30, 15, 5);
@@ -1857,7 +1889,7 @@ module hvn_tb;
     gen_on[3] = 1'b0;
     wait_verdicts(4'b1011, 300, "quiet lanes before the switched reset");
     vrd_ready_pct = 0;
-    while (!(pe_vrd_valid === 1'b1 && pe_vrd_lane === 2'd2) && waited < 200) begin
+    while (!(pe_vrd_valid === 1'b1 && pe_vrd_lane === 2'd2 && pe_vrd_ready === 1'b0) && waited < 200) begin
       cycle();
       waited++;
     end
@@ -1888,7 +1920,12 @@ module hvn_tb;
     watch_reason = "while pc_sw_rst_n reset lanes 2 and 3";
     switched_reset(RESET_CYCLES, "with offered outputs and a pending write");
     watch_ready[1] = 1'b0;
+
+    // fill the lane 2 queues behind the kept byte and verdict before letting them drain
+    set_traffic(2, 16, 1, 4, 1, 2, 6, 2, 1);
+    cycles(60);
     set_ready(100, 100);
+    set_traffic(2, 16, 6, 24, 1, 4, 25, 8, 2);
     cycles(300);
 
     // at full traffic with random readies
@@ -2068,9 +2105,22 @@ module hvn_tb;
     if (random_state == 0) begin
       random_state = 32'h1;
     end
+    case (test_name)
+      "short_values": class_mask = 5'h1f;
+      "stream_switch": class_mask = 5'h0a;
+      "escapes": class_mask = 5'h15;
+      "config": class_mask = 5'h03;
+      "backpressure": class_mask = 5'h1c;
+      "reset_block": class_mask = 5'h11;
+      "reset_switched": class_mask = 5'h0e;
+      "reset_both": class_mask = 5'h05;
+      "power": class_mask = 5'h1a;
+      default: class_mask = 5'h00;
+    endcase
     initialize();
     power_on();
     load_tables(1'b1, 4'b1111, 0);
+    byte_sweep();
     case (test_name)
       "workload": test_workload();
       "short_values": test_short_values();
