@@ -119,10 +119,20 @@ after column is seed 1 with seeds 2 and 3 in brackets.
 The global route after placement has no overflow at either level. Its tightest spot at the top
 is 122% of what detailed routing can fill, on 3% of the die.
 
+After the merger rework
+-----------------------
+
+The merger now reads its queue heads through one-hot pointers and an AND-OR multiplexer, and a
+table-write pause starts from the registered last packet byte. With that RTL and the kept flow
+(``place-26``) the top places at -359.9 ps with a TNS of -6.1 ns. Set aside the test path, its
+worst slack is -103.4 ps, on the merger's credit registers, followed by the gated ready outputs
+(-85 ps) and ``scan_en`` into the partition (-85 ps). The lookup into the partition is at -44.6 ps,
+the lanes' lookups at +39.6 and +0.1 ps, and every next-state loop keeps 34 ps or more.
+
 What stays open
 ---------------
 
-The partition meets its target. The top misses by about 350 ps, and by about 195 ps once the test
+The partition meets its target. The top misses by about 360 ps, and by about 100 ps once the test
 path is set aside. None of the remaining paths can be closed by placement:
 
 - Synthesis builds the clamp enable's test multiplexer (``scan_mode ? ~pc_sw_iso : pass``) with
@@ -131,12 +141,12 @@ path is set aside. None of the remaining paths can be closed by placement:
 - The gated ready outputs take the synchronizer's clock-to-output, the bypass multiplexer and three
   AND levels before the wire, about 280 ps of cells against 256 ps. The same synchronizer also
   gates the ``pe`` outputs on the east edge, 280 um from the ``dec`` pins.
-- The merger's verdict queue heads and credit counters are logic-bound (a ripple of full adders in
-  the credit path).
-- The top's share of the class lookup takes 650 to 700 ps from the clamp to the partition pin,
-  against the plan's 430 ps. The map read alone is some ten levels of cells.
-- ``dec0_last`` reaches lane 1's ``drained`` register through the configuration decoder without a
-  port register (-155 ps).
+- The merger's credit counters are logic-bound (a ripple of full adders in the credit path).
+- The class lookup into the partition still misses by 45 ps. In the first runs its top share took
+  650 to 700 ps from the clamp to the partition pin, against the plan's 430 ps, and the map read
+  alone is some ten levels of cells.
+- Before the rework, ``dec0_last`` reached lane 1's ``drained`` register through the configuration
+  decoder without a port register (-155 ps). The registered pause has removed that path.
 
 Not checked
 -----------

@@ -43,3 +43,6 @@ place-23,2026-12-23,f047537,hvn_switched,5_detail_place,11.9,0.00,,0,,1807,as pl
 place-23,2026-12-23,f047537,hvn_top,5_detail_place,-366.8,-34.80,,0,,7117,as place-22; seed 2
 place-24,2026-12-23,f047537,hvn_switched,5_detail_place,14.2,0.00,,0,,1815,as place-22; seed 3
 place-24,2026-12-23,f047537,hvn_top,5_detail_place,-345.2,-47.71,,0,,7199,as place-22; seed 3
+place-25,2026-12-23,3c4d06b,hvn_switched,5_detail_place,16.8,0.00,,0,,1796,merger queue heads as one-hot AND-OR and the pause from a registered byte; partition unchanged
+place-25,2026-12-23,3c4d06b,hvn_top,5_detail_place,-358.6,-9.45,,0,,7093,same RTL; top netlist with the partition as a black box
+place-26,2026-12-23,3c4d06b,hvn_top,5_detail_place,-359.9,-6.08,,0,,7042,same RTL; top netlist against the placed view; -103.4 ps without the pc_sw_iso test path
