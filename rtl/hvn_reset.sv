@@ -1,20 +1,22 @@
-// Reset synchronizers, pipelined reset trees and reset-done flags of both domains.
+// Reset synchronizers, pipelined reset trees and port gating of both domains.
 module hvn_reset #(
-  parameter int COPIES = 4                     // leaves of the always-on tree
+  parameter int COPIES = 4,                    // leaves of the always-on tree
+  parameter int PORT_GROUPS = 3,               // port groups, each gated by its own registers
+  parameter int SWITCHED_GROUP = 1             // the group of the switched lanes' ports
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              pc_sw_rst_n,
-  input  logic              scan_mode,
-  output logic              rst_n_sync,        // falls with rst_n, for output gating
-  output logic [COPIES-1:0] rst,               // always-on leaves
-  output logic              done,              // always-on logic is out of reset
-  output logic              rst_switched,      // to the partition, which registers it once more
-  output logic              switched_block,    // switched queues and writes held in reset
-  output logic              switched_open      // lanes 2 and 3 may take bytes
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   pc_sw_rst_n,
+  input  logic                   scan_mode,
+  output logic [PORT_GROUPS-1:0] port_sync_n,  // falls with rst_n, for output gating
+  output logic [PORT_GROUPS-1:0] port_open,    // the logic behind the group's ports is out of reset
+  output logic [COPIES-1:0]      rst,          // always-on leaves
+  output logic                   rst_switched, // to the partition, which registers it once more
+  output logic                   switched_block // switched queues and writes held in reset
 );
 
   // SYNCHRONIZERS
+  logic rst_n_sync;
   logic switched_sync_n;
   logic switched_pin_sync_n;
 
@@ -39,22 +41,50 @@ module hvn_reset #(
   always_ff @(posedge clk) begin
     stage <= ~rst_n_sync;
     rst <= {COPIES{stage}};
-    done <= ~rst[0];
   end
 
   // SWITCHED TREE
   // The second stage here mirrors the register inside the partition, so the
-  // switched done flag rises only once the lanes have left reset.
+  // switched ports open only once the lanes have left reset.
   logic switched_stage;
-  logic switched_done;
 
   always_ff @(posedge clk) begin
     rst_switched <= ~switched_sync_n | ~rst_n_sync;
     switched_stage <= rst_switched;
-    switched_done <= ~switched_stage;
   end
 
   assign switched_block = ~switched_sync_n | rst_switched;
-  assign switched_open = switched_sync_n & switched_done;
+
+  // PORT GATING
+  // Every port group has its own synchronizer copy and reset-done register,
+  // so that both can stand beside the group's pins. rst_n still closes every
+  // port at once through the copy's asynchronous clear.
+  for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_port
+    logic sync_n;
+    logic done;
+
+    hvn_reset_sync u_sync (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(scan_mode),
+      .rst_n_sync(sync_n)
+    );
+
+    if (group == SWITCHED_GROUP) begin : g_switched
+      always_ff @(posedge clk) begin
+        done <= ~rst[0] & ~switched_stage;
+      end
+
+      assign port_open[group] = sync_n & done & switched_sync_n;
+    end else begin : g_on
+      always_ff @(posedge clk) begin
+        done <= ~rst[0];
+      end
+
+      assign port_open[group] = sync_n & done;
+    end
+
+    assign port_sync_n[group] = sync_n;
+  end
 
 endmodule

@@ -72,6 +72,10 @@ module hvn_top
 );
 
   localparam int PORTS = 4;                    // decoder and normalized ports of the pinout
+  localparam int PORT_WEST = 0;                // decoder ports of the always-on lanes
+  localparam int PORT_SWITCHED = 1;            // decoder ports of the switched lanes
+  localparam int PORT_EAST = 2;                // policy-engine and power-controller outputs
+  localparam int PORT_GROUPS = 3;
   localparam int GROUP_READY = 0;
   localparam int GROUP_MAP = 1;
   localparam int GROUP_MERGER = 2;
@@ -106,30 +110,30 @@ module hvn_top
   assign {pe3_nrm_last, pe2_nrm_last, pe1_nrm_last, pe0_nrm_last} = nrm_last_out;
 
   // RESETS
-  logic                    rst_n_sync;
+  logic [PORT_GROUPS-1:0]  group_sync_n;
+  logic [PORT_GROUPS-1:0]  group_open;
   logic [RESET_COPIES-1:0] rst;
-  logic                    reset_done;
   logic                    rst_switched;
   logic                    switched_block;
-  logic                    switched_open;
   logic                    open;
 
   hvn_reset #(
-    .COPIES(RESET_COPIES)
+    .COPIES(RESET_COPIES),
+    .PORT_GROUPS(PORT_GROUPS),
+    .SWITCHED_GROUP(PORT_SWITCHED)
   ) u_reset (
     .clk(clk),
     .rst_n(rst_n),
     .pc_sw_rst_n(pc_sw_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_sync(rst_n_sync),
+    .port_sync_n(group_sync_n),
+    .port_open(group_open),
     .rst(rst),
-    .done(reset_done),
     .rst_switched(rst_switched),
-    .switched_block(switched_block),
-    .switched_open(switched_open)
+    .switched_block(switched_block)
   );
 
-  assign open = rst_n_sync & reset_done;
+  assign open = group_open[PORT_EAST];
 
   // LANE BUSES
   logic [LANES-1:0]    lane_valid;
@@ -169,9 +173,9 @@ module hvn_top
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_port
     if (lane < SWITCHED_FIRST) begin : g_on
-      assign port_open[lane] = open;
+      assign port_open[lane] = group_open[PORT_WEST];
     end else if (lane < LANES) begin : g_switched
-      assign port_open[lane] = open & switched_open;
+      assign port_open[lane] = group_open[PORT_SWITCHED];
     end else begin : g_absent
       assign port_open[lane] = 1'b0;
     end
@@ -472,6 +476,10 @@ module hvn_top
   // OUTPUT GATING
   // Valid outputs also wait for the reset-done flag; data only has to be 0
   // while rst_n is low.
+  logic rst_n_sync;
+
+  assign rst_n_sync = group_sync_n[PORT_EAST];
+
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_nrm_out
     if (lane < LANES) begin : g_present
       assign nrm_valid_out[lane] = merger_nrm_valid[lane] & open;
