@@ -41,6 +41,5 @@ package hvn_pkg;
 
   // TOP LEVEL
   localparam int SWITCHED_LANES = LANES - SWITCHED_FIRST;   // lanes in the partition
-  localparam int CLAMP_GROUPS = 5;         // ready, class map, merger, control, scan
 
 endpackage

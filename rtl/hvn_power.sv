@@ -1,6 +1,6 @@
 // Isolation enables for the clamps and the idle flag of the switched lanes.
 module hvn_power #(
-  parameter int GROUPS = 5,                     // clamp groups, one enable register each
+  parameter int GROUPS = 5,                     // clamp enables, one isolation register each
   parameter int SWITCHED = 2                    // lanes in the partition
 ) (
   input  logic                clk,

@@ -76,11 +76,6 @@ module hvn_top
   localparam int PORT_SWITCHED = 1;            // decoder ports of the switched lanes
   localparam int PORT_EAST = 2;                // policy-engine and power-controller outputs
   localparam int PORT_GROUPS = 3;
-  localparam int GROUP_READY = 0;
-  localparam int GROUP_MAP = 1;
-  localparam int GROUP_MERGER = 2;
-  localparam int GROUP_CONTROL = 3;
-  localparam int GROUP_SCAN = 4;
   localparam int RESET_MERGER = SWITCHED_FIRST;
   localparam int RESET_DECODER = SWITCHED_FIRST + 1;
   localparam int RESET_POWER = SWITCHED_FIRST + 2;
@@ -248,6 +243,17 @@ module hvn_top
   localparam int MERGER_W = SW * (1 + 1 + 1 + 8 + 6 + 1 + 1 + 1 + 6 + 2 + 3 + 64);
   localparam int CONTROL_W = SW * 2;
 
+  // Each clamp enable has its own isolation register and serves at most
+  // CLAMP_SLICE clamps, so that the register can stand beside them.
+  localparam int CLAMP_SLICE = 32;
+  localparam int MERGER_ENABLES = (MERGER_W + CLAMP_SLICE - 1) / CLAMP_SLICE;
+  localparam int GROUP_READY = 0;
+  localparam int GROUP_MAP = 1;
+  localparam int GROUP_MERGER = 2;
+  localparam int GROUP_CONTROL = GROUP_MERGER + MERGER_ENABLES;
+  localparam int GROUP_SCAN = GROUP_CONTROL + 1;
+  localparam int CLAMP_ENABLES = GROUP_SCAN + 1;
+
   logic [SW-1:0]          raw_ready;
   logic [SW*8-1:0]        raw_map_byte;
   logic [MERGER_W-1:0]    raw_merger;
@@ -267,7 +273,7 @@ module hvn_top
   logic [SW*64-1:0]       raw_vrd_record;
   logic [SW-1:0]          raw_drained;
   logic [SW-1:0]          raw_busy;
-  logic [CLAMP_GROUPS-1:0] clamp_enable;
+  logic [CLAMP_ENABLES-1:0] clamp_enable;
   logic [7:0]             switched_scan_out;
 
   hvn_switched u_switched (
@@ -329,10 +335,11 @@ module hvn_top
   );
 
   hvn_clamp #(
-    .WIDTH(MERGER_W)
+    .WIDTH(MERGER_W),
+    .SLICE(CLAMP_SLICE)
   ) u_clamp_merger (
     .data_in(raw_merger),
-    .enable(clamp_enable[GROUP_MERGER]),
+    .enable(clamp_enable[GROUP_MERGER +: MERGER_ENABLES]),
     .data_out({take[LANES-1:FIRST], take_last[LANES-1:FIRST], nrm_valid[LANES-1:FIRST], nrm_data[LANES*8-1:FIRST*8],
                nrm_sid[LANES*6-1:FIRST*6], nrm_last[LANES-1:FIRST], nrm_none[LANES-1:FIRST], vrd_valid[LANES-1:FIRST],
                vrd_sid[LANES*6-1:FIRST*6], vrd_match[LANES*2-1:FIRST*2], vrd_flags[LANES*3-1:FIRST*3],
@@ -456,7 +463,7 @@ module hvn_top
   logic idle;
 
   hvn_power #(
-    .GROUPS(CLAMP_GROUPS),
+    .GROUPS(CLAMP_ENABLES),
     .SWITCHED(SW)
   ) u_power (
     .clk(clk),
