@@ -150,6 +150,7 @@ module hvn_lane
     .live_escape(live_escape),
     .nrm_valid  (nrm_valid),
     .nrm_data   (nrm_data),
+    .map_byte   (map_byte),
     .nrm_sid    (nrm_sid),
     .nrm_last   (nrm_last),
     .nrm_none   (nrm_none),
@@ -157,7 +158,6 @@ module hvn_lane
   );
 
   assign e2_valid = nrm_valid | nrm_none;
-  assign map_byte = nrm_data;
 
   // TABLE WRITES
 

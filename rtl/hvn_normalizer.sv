@@ -18,6 +18,7 @@ module hvn_normalizer
   // E2 registers
   output logic                nrm_valid,
   output logic [BYTE_W-1:0]   nrm_data,
+  output logic [BYTE_W-1:0]   map_byte,         // copy of nrm_data for the class map alone
   output logic [SID_W-1:0]    nrm_sid,
   output logic                nrm_last,
   output logic                nrm_none,
@@ -129,6 +130,15 @@ module hvn_normalizer
       nrm_none <= in_valid & ~out_valid;
       value_flags <= (in_valid & in_last) ? flags_next : '0;
     end
+  end
+
+  // The class map reads its own copy of the byte, which is placed at the
+  // pins nearest the map, away from the loads of nrm_data.
+  always_ff @(posedge clk) begin
+    if (rst)
+      map_byte <= '0;
+    else
+      map_byte <= (in_valid & out_valid) ? out_data : '0;
   end
 
   always_ff @(posedge clk) begin
