@@ -21,6 +21,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$mode eq "shift"} {
     # Shift mode times the scan chains with every scan flop on its scan input.
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # scan_en is 0 in operation, as the top holds it.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # DERATES
@@ -40,7 +43,8 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x21} {
 if {![info exists ::env(HVN_FOR_VIEWS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# Each output drives one clamp or one port buffer in the top, within about 20 um.
+set_load 4 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

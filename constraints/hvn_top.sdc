@@ -26,6 +26,9 @@ if {$mode ne "shift"} {
     # scan_mode is held 0 outside test. It only selects the reset synchronizer bypass and the clamp
     # enables straight from pc_sw_iso, which are test paths.
     set_case_analysis 0 [get_ports scan_mode]
+    # scan_en is 0 in operation. Its tree to every scan input is timed in shift, where it changes
+    # between patterns at the 5 ns test clock, not in the functional modes.
+    set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "func_off"} {
     # The switched lanes are off in this mode, and the power controller holds them isolated throughout.

@@ -87,4 +87,4 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
+load_ff = 4
