@@ -844,6 +844,32 @@ module hvn_tb;
     sw_abandon = 1'b1;
   endfunction
 
+  // From the second edge after pc_sw_rst_n falls, lanes 2 and 3 keep only what stands offered on
+  // their ports at that edge. Every other output still owed by them is dropped for good.
+  function automatic void switched_reset_takes_effect();
+    bit keep;
+    for (int lane = 2; lane < LANES; lane++) begin
+      keep = nrm_valid[lane] === 1'b1 && nrm_ready[lane] !== 1'b1 && expected_nrm[lane].size() > 0;
+      while (expected_nrm[lane].size() > int'(keep)) begin
+        void'(expected_nrm[lane].pop_back());
+      end
+      if (keep) begin
+        expected_nrm[lane][0].optional = 1'b0;
+      end
+      keep = pe_vrd_valid === 1'b1 && pe_vrd_ready !== 1'b1 && int'(pe_vrd_lane) == lane && expected_vrd[lane].size() > 0;
+      while (expected_vrd[lane].size() > int'(keep)) begin
+        void'(expected_vrd[lane].pop_back());
+      end
+      if (keep) begin
+        expected_vrd[lane][0].optional = 1'b0;
+      end
+      for (int sid = 0; sid < STREAMS; sid++) begin
+        clear_stream(lane, sid);
+      end
+    end
+    sw_abandon = 1'b0;
+  endfunction
+
   // DRIVE
   function automatic void apply_controls();
     if (rst_n !== next_rst_n) begin
@@ -1225,12 +1251,7 @@ module hvn_tb;
       deferred_edge = -1;
     end
     if (sw_abandon && now >= sw_second_edge) begin
-      for (int lane = 2; lane < LANES; lane++) begin
-        for (int sid = 0; sid < STREAMS; sid++) begin
-          clear_stream(lane, sid);
-        end
-      end
-      sw_abandon = 1'b0;
+      switched_reset_takes_effect();
     end
 
     // latency contract over the actual value ends
