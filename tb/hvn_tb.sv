@@ -1461,6 +1461,11 @@ module hvn_tb;
     cycles(length);
     next_sw_rst_n = 1'b1;
     wait_ready(4'b1100, RESET_CYCLES, $sformatf("on lanes 2 and 3 after pc_sw_rst_n rose (%s)", what));
+    for (int lane = 2; lane < LANES; lane++) begin
+      if (dec_valid[lane] !== 1'b1) begin
+        fail($sformatf("bench: no byte offered on lane %0d in the first ready cycle after pc_sw_rst_n (%s)", lane, what));
+      end
+    end
   endtask
 
   task automatic block_reset_with_access(string what, bit with_switched);
