@@ -13,21 +13,24 @@ shift
 mkdir -p "$out_dir"
 printf '%s\n' "$@" > "$out_dir/files.f"
 
-# Registers and memories start unknown. The bench fails a run in which a ready, a valid, pe_cfg_done,
-# pe_cfg_drop or pc_sw_idle is unknown at any sample after reset has acted.
+# Registers and memories start unknown, and the bench fails a sample after reset in which a ready,
+# a valid, pe_cfg_done, pe_cfg_drop or pc_sw_idle is unknown. This check judges those lines, a crash
+# and a run that does not finish. Other failures are the two-state runs' to judge, and are only counted.
 status=0
 for test in "${tests[@]}"; do
   log=$out_dir/$test.log
   poppy sim -f "$out_dir/files.f" --top hvn_tb --threads 4 --build-threads 4 \
     +test="$test" +period_ns=0.8 > "$log" 2>&1
   result=$?
-  last=$(grep -v '^poppy: warning\|: warning: ' "$log" | tail -1)
-  if [ "$result" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
-    echo "$test: FAIL in four states (exit $result, see $log)"
-    grep -m 5 'BENCH FAIL\|%Error\|error:' "$log"
+  unknown=$(grep -c 'BENCH FAIL.* is unknown' "$log")
+  others=$(grep 'BENCH FAIL' "$log" | grep -vc ' is unknown\|failures$')
+  finished=$(grep -cx 'BENCH PASS\|BENCH FAIL .* failures' "$log")
+  if [ "$result" -ne 0 ] || [ "$unknown" -ne 0 ] || [ "$finished" -eq 0 ]; then
+    echo "$test: FAIL in four states (exit $result, $unknown unknown outputs, see $log)"
+    grep -m 5 'is unknown\|%Error\|error:' "$log"
     status=1
   else
-    echo "$test: pass in four states"
+    echo "$test: no unknown control output in four states ($others other failures)"
   fi
 done
 exit $status
