@@ -30,7 +30,15 @@ module hvn_power #(
     end
   end
 
-  assign clamp_enable = scan_mode ? {GROUPS{~pc_sw_iso}} : pass;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    hvn_test_select u_select (
+      .test_mode(scan_mode),
+      .test_in(~pc_sw_iso),
+      .func_in(pass[group]),
+      .data_out(clamp_enable[group])
+    );
+  end
+
   assign isolated = ~pass[0];
 
   // IDLE

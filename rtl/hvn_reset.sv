@@ -33,7 +33,12 @@ module hvn_reset #(
     .data_out(switched_pin_sync_n)
   );
 
-  assign switched_sync_n = scan_mode ? pc_sw_rst_n : switched_pin_sync_n;
+  hvn_test_select u_switched_bypass (
+    .test_mode(scan_mode),
+    .test_in(pc_sw_rst_n),
+    .func_in(switched_pin_sync_n),
+    .data_out(switched_sync_n)
+  );
 
   // ALWAYS-ON TREE
   logic stage;

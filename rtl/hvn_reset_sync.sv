@@ -28,6 +28,11 @@ module hvn_reset_sync (
     .QN(second_qn)
   );
 
-  assign rst_n_sync = test_mode ? rst_n : second_qn;
+  hvn_test_select u_bypass (
+    .test_mode(test_mode),
+    .test_in(rst_n),
+    .func_in(second_qn),
+    .data_out(rst_n_sync)
+  );
 
 endmodule
