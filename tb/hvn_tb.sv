@@ -1062,7 +1062,7 @@ module hvn_tb;
     end
   endfunction
 
-  function automatic void take_pulse(bit drop, int now);
+  function automatic void take_pulse(bit drop);
     pulse_t want;
     if (expected_pulse.size() == 0) begin
       fail($sformatf("%s pulse with no configuration packet outstanding", drop ? "pe_cfg_drop" : "pe_cfg_done"));
@@ -1214,10 +1214,10 @@ module hvn_tb;
       take_verdict(now);
     end
     if (rst_n && pe_cfg_done === 1'b1) begin
-      take_pulse(1'b0, now);
+      take_pulse(1'b0);
     end
     if (rst_n && pe_cfg_drop === 1'b1) begin
-      take_pulse(1'b1, now);
+      take_pulse(1'b1);
     end
     if (expected_pulse.size() > 0 && now - 1 - int'(expected_pulse[0].end_edge) > PULSE_BOUND) begin
       fail($sformatf("no pe_cfg_done or pe_cfg_drop within %0d cycles of packet %0d (header %02h)",
