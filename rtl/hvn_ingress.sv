@@ -6,7 +6,6 @@ module hvn_ingress
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              scan_en,
 
   input  logic              in_valid,
   input  logic [BYTE_W-1:0] in_data,
@@ -52,8 +51,8 @@ module hvn_ingress
   logic               head_free;
   logic               head_valid_next;
   logic               spare_valid_next;
-  logic               head_clock;
-  logic               spare_clock;
+  logic               head_load;
+  logic               spare_load;
 
   // The head takes a new entry when it is empty or moves on. A full spare
   // means ready was 0 in this cycle, so nothing arrives beside it.
@@ -71,32 +70,25 @@ module hvn_ingress
     end
   end
 
-  hvn_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     ((head_free & (spare_valid | in_valid)) | rst),
-    .test_enable(scan_en),
-    .gated_clk  (head_clock)
-  );
+  // Both entries load through a hold multiplexer rather than a clock gate,
+  // because in_valid arrives too late for a gate's enable setup.
+  assign head_load = head_free & (spare_valid | in_valid);
+  assign spare_load = ~head_free & ~spare_valid & in_valid;
 
-  always_ff @(posedge head_clock) begin
-    if (rst)
+  always_ff @(posedge clk) begin
+    if (rst) begin
       head_q <= '0;
-    else
+    end else if (head_load) begin
       head_q <= spare_valid ? spare_q : incoming;
+    end
   end
 
-  hvn_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     ((~head_free & ~spare_valid & in_valid) | rst),
-    .test_enable(scan_en),
-    .gated_clk  (spare_clock)
-  );
-
-  always_ff @(posedge spare_clock) begin
-    if (rst)
+  always_ff @(posedge clk) begin
+    if (rst) begin
       spare_q <= '0;
-    else
+    end else if (spare_load) begin
       spare_q <= incoming;
+    end
   end
 
   assign {head_last, head_sid, head_data} = head_q;

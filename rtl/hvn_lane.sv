@@ -71,7 +71,6 @@ module hvn_lane
   hvn_ingress #(.LANE(LANE)) u_ingress (
     .clk         (clk),
     .rst         (rst),
-    .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .in_sid      (in_sid),
