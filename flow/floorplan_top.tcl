@@ -31,15 +31,16 @@ $partition setPlacementStatus FIRM
 # pins, in the ratio of their estimated sizes (1,500 and 4,000 cells).
 set mouths {}
 set lanes [find_lanes]
-set free_w [expr {$outline(core_w) - [llength $lanes] * $lane_fixed_w}]
+set lane_w [expr {$lane_fixed_w + $macro_gap}]
+set free_w [expr {$outline(core_w) - [llength $lanes] * $lane_w}]
 if {$free_w < 0} {
   error [format "south lanes need %.1f um more width" [expr {-$free_w}]]
 }
 set decoder_w [expr {$free_w * 1500.0 / 5500.0}]
 set x [expr {$outline(core_llx) + $decoder_w}]
 foreach lane $lanes {
-  place_lane $lane $x $lane_fixed_w $outline(core_lly) south
-  set x [expr {$x + $lane_fixed_w}]
+  place_lane $lane $x $lane_w $outline(core_lly) south
+  set x [expr {$x + $lane_w}]
 }
 
 # PINS

@@ -11,7 +11,11 @@ set context_column 16.0
 set macro_halo 1.08
 set mouth_depth 4.32
 
-set lane_fixed_w [expr {$context_column + 2 * (2 * $bank_w + $engine_channel) + $record_channel + $record_w}]
+# Neighbouring engines and the two record memories stand a halo apart. Abutted,
+# their M4 supply bars and obstructions break the router's spacing rules.
+set macro_gap $macro_halo
+
+set lane_fixed_w [expr {$context_column + 2 * (2 * $bank_w + $engine_channel) + $macro_gap + $record_channel + $record_w}]
 
 # Groups names by the shortest common path that gives groups of the given
 # size, so that wrappers around the memories and generate scopes do not
@@ -110,7 +114,7 @@ proc put_macro {inst x y orientation} {
 # Places one lane from x_west with its macro row against y_edge. With side
 # north the row hangs below the edge and the channel mouths open south.
 proc place_lane {lane x_west width y_edge side} {
-  global bank_w bank_h record_w record_h engine_channel record_channel macro_halo
+  global bank_w bank_h record_w record_h engine_channel record_channel macro_halo macro_gap
   global lane_fixed_w mouths
   # Each macro snaps up to the 0.108 um grid, so the context column gives up
   # half a micron for the five snaps of a lane.
@@ -136,15 +140,16 @@ proc place_lane {lane x_west width y_edge side} {
     set channel_x [expr {[put_macro $west_bank $x $row_y MY] + $bank_w}]
     set east_x [put_macro $east_bank [expr {$channel_x + $engine_channel}] $row_y R0]
     lappend mouths [list $channel_x $mouth_y0 $east_x [expr {$mouth_y0 + $::mouth_depth}]]
-    set x [expr {$east_x + $bank_w}]
+    set x [expr {$east_x + $bank_w + $macro_gap}]
   }
 
   # record column, pins west across its own channel
-  set x [expr {$x + $record_channel}]
-  set record_y $row_y
+  # The gap between the two records comes out of the logic side of the row.
+  set x [expr {$x - $macro_gap + $record_channel}]
+  set record_y [expr {$side eq "north" ? $row_y - $macro_gap : $row_y}]
   foreach engine [dict get $lane engines] {
     put_macro [dict get $engine record] $x $record_y R0
-    set record_y [expr {$record_y + $record_h}]
+    set record_y [expr {$record_y + $record_h + $macro_gap}]
   }
 }
 

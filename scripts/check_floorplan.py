@@ -14,6 +14,7 @@ PLACED_UTILIZATION_MAX = 75.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
 MACRO_HALO_UM = 1.0
+MACRO_GAP_MIN_UM = 1.0
 BANK_CHANNEL_MIN_UM = 10.0
 UPRIGHT = {"N", "FN"}
 CHAINS_PER_LEVEL = 8
@@ -134,6 +135,10 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def separation(a, b):
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
 def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
@@ -159,10 +164,15 @@ def check_macros(level, design, masters, failures):
         box = boxes[name]
         failures.check(box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3],
                        f"{level}: macro {name} leaves the die")
+    # Abutting memories meet in their M4 supply bars and obstructions, which
+    # the router marks as spacing faults.
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
             failures.check(not overlaps(boxes[first], boxes[second]), f"{level}: macros {first} and {second} overlap")
+            gap = separation(boxes[first], boxes[second])
+            failures.check(gap >= MACRO_GAP_MIN_UM,
+                           f"{level}: macros {first} and {second} stand {gap:.2f} um apart, under {MACRO_GAP_MIN_UM} um")
 
     # Banks face each other across a channel: the pin edge of an upright
     # bank is its west edge, of a mirrored one its east edge.
