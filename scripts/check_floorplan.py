@@ -22,7 +22,7 @@ CHAIN_BALANCE = 1.1
 MACRO_MASTERS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x21")
 SIGNAL_TOP_LAYER = {"hvn_switched": "M6", "hvn_top": "M7"}
 SUPPLY_LAYERS = {"hvn_switched": {f"M{i}" for i in range(1, 7)}, "hvn_top": {f"M{i}" for i in range(1, 10)}}
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class Failures:
