@@ -159,7 +159,7 @@ foreach leaf $leaves {
   set xy [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
   set name "clk_leaf_[string map {. _ [ _ ] _ \\ {}} $name]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {

@@ -102,6 +102,41 @@ proc port_net {name} {
   return [list $bterm $net]
 }
 
+# Synthesis ties the unstitched scan outputs low through a buffer each. Once
+# the port has left such a net, its drivers back to the tie cell are dead.
+proc remove_dead {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB|TIE)} [[$driver getMaster] getName]]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    incr ::dead_cells
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead $input
+  }
+}
+set dead_cells 0
+
 proc place_at_centroid {inst loads} {
   set x 0
   set y 0
@@ -148,18 +183,10 @@ foreach chain $chains strip $strip_lists {
   lassign [port_net scan_out\[$chain\]] out_term old_net
   $out_term disconnect
   $out_term connect $previous
-  foreach iterm [$old_net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^TIE} [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-    }
-  }
-  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
-  }
+  remove_dead $old_net
 
   # scan enable tree: one buffer for each run of flops, one for the chain
-  set chain_inst [odb::dbInst_create $block $chain_buffer "scan_enable_chain${chain}"]
+  set chain_inst [odb::dbInst_create $block $chain_buffer "scan_enable_chain${chain}_buffer"]
   set chain_net [odb::dbNet_create $block "scan_enable_chain${chain}"]
   [$chain_inst findITerm A] connect $scan_enable
   [$chain_inst findITerm Y] connect $chain_net
@@ -167,7 +194,7 @@ foreach chain $chains strip $strip_lists {
   for {set first 0} {$first < [llength $order]} {incr first $group_size} {
     set members [lrange $order $first [expr {$first + $group_size - 1}]]
     set index [expr {$first / $group_size}]
-    set inst [odb::dbInst_create $block $group_buffer "scan_enable_chain${chain}_group${index}"]
+    set inst [odb::dbInst_create $block $group_buffer "scan_enable_chain${chain}_group${index}_buffer"]
     set net [odb::dbNet_create $block "scan_enable_chain${chain}_group${index}"]
     [$inst findITerm A] connect $chain_net
     [$inst findITerm Y] connect $net
@@ -185,4 +212,4 @@ foreach chain $chains strip $strip_lists {
   lappend report "chain $chain: [llength $order] flops"
 }
 global_connect
-puts "scan: [join $report {, }]"
+puts "scan: [join $report {, }], $dead_cells dead cells removed"
