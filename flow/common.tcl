@@ -27,6 +27,11 @@ set m5_spacing 0.072
 set m5_pitch 2.7
 set m5_offset 0.3
 
+# REPAIR CELLS
+# Scan flops may change size and threshold. Plain flops, clock gates and
+# latches stay out, so that no register leaves its chain.
+set repair_dont_use {*x1p*_ASAP7* *xp33_ASAP7* ICG* DFF* DHL* DLL* TIE*}
+
 proc read_physical {} {
   global platform_dir flavours macro_masters level
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -84,6 +89,32 @@ proc load_stage {stage} {
   read_libraries SS
   read_db $out_dir/$stage.odb
   read_constraints
+}
+
+# The nets from the partition's outputs to their clamps carry no buffer: a
+# buffer there is always on and floats while the partition is off. Repair
+# must leave them alone at every stage.
+proc hold_clamp_inputs {} {
+  global level
+  if {$level ne "hvn_top"} {
+    return 0
+  }
+  set partition [[ord::get_db_block] findInst $::env(PARTITION_INSTANCE)]
+  set held 0
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  return $held
+}
+
+proc repair_settings {} {
+  global repair_dont_use
+  set_dont_use $repair_dont_use
+  puts "repair: [hold_clamp_inputs] partition output nets held"
 }
 
 proc save_stage {stage} {

@@ -2,9 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 4_global_place
 
 # SETTINGS
-# Scan flops may change size and threshold. Plain flops stay out, so that no
-# register leaves its chain.
-set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* ICG* DFF* DHL* DLL* TIE*}
+repair_settings
 set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
 
 # REPAIR AND LEGALIZE
