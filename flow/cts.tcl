@@ -4,8 +4,7 @@ source $flow_dir/lanes.tcl
 load_corners 5_detail_place
 
 # SETTINGS
-set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
-hold_clamp_inputs
+repair_settings
 set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
 set_clock_wire
 set block [ord::get_db_block]

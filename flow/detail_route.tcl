@@ -6,6 +6,7 @@ set_clock_wire
 set_propagated_clock [all_clocks]
 
 # SETTINGS
+repair_settings
 set top_layer $signal_top_layer($level)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 

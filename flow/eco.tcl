@@ -3,8 +3,7 @@ source $flow_dir/corners.tcl
 set ::clock_tree_built 1
 load_corners 9_final
 set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
-hold_clamp_inputs
+repair_settings
 set top_layer $signal_top_layer($level)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 

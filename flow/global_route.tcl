@@ -9,8 +9,7 @@ set_propagated_clock [all_clocks]
 # Signals stop at M7 at the top and at M6 in the partition, whose M7 to M9
 # belong to the top. A quarter of every layer is kept back for the detailed
 # router.
-set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
-hold_clamp_inputs
+repair_settings
 set top_layer $signal_top_layer($level)
 set reserve 0.25
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
