@@ -315,10 +315,44 @@ module hvn_merger
   end
 
   // CREDITS
+  // Each count is compared with its limit ahead of time, once for every change
+  // that this cycle can bring, so that the late terms (the port's pop and the
+  // verdict selection) only pick a finished comparison.
+  localparam logic [USED_W-1:0] NRM_LIMIT = USED_W'(NRM_DEPTH - RESERVE);
+  localparam logic [USED_W-1:0] VRD_LIMIT = USED_W'(VRD_DEPTH - RESERVE);
+
   logic [USED_W-1:0] vrd_used [LANES];
   logic [USED_W-1:0] vrd_used_next [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
+    logic [3:0] nrm_fits;                      // entry k: the count less k, plus 1, is within the limit
+    logic [2:0] vrd_fits;
+    logic [1:0] nrm_step;
+    logic       no_take;
+    logic       vrd_step;
+    logic       nrm_held_ok;
+    logic       nrm_popped_ok;
+    logic       nrm_ok;
+    logic       vrd_ok;
+
+    for (genvar change = 0; change < 4; change++) begin : g_nrm_fits
+      assign nrm_fits[change] = USED_W'(nrm_used[lane] + USED_W'(1) - USED_W'(change)) <= NRM_LIMIT;
+    end
+
+    for (genvar change = 0; change < 3; change++) begin : g_vrd_fits
+      assign vrd_fits[change] = USED_W'(vrd_used[lane] + USED_W'(1) - USED_W'(change)) <= VRD_LIMIT;
+    end
+
+    // A flush leaves at most the offered byte counted, which is always within the limit.
+    assign no_take = ~take[lane];
+    assign nrm_step = 2'(no_take) + 2'(nrm_none[lane]);
+    assign nrm_held_ok = nrm_fits[nrm_step];
+    assign nrm_popped_ok = nrm_fits[nrm_step + 2'd1];
+    assign nrm_ok = lane_block[lane] | (nrm_pop[lane] ? nrm_popped_ok : nrm_held_ok);
+
+    assign vrd_step = ~take_last[lane];
+    assign vrd_ok = selected[lane] ? vrd_fits[2'(vrd_step) + 2'd1] : vrd_fits[2'(vrd_step)];
+
     assign vrd_used_next[lane] = vrd_used[lane] + USED_W'(take_last[lane]) - USED_W'(selected[lane]);
 
     always_ff @(posedge clk) begin
@@ -327,7 +361,7 @@ module hvn_merger
         credit_ok[lane] <= 1'b1;
       end else begin
         vrd_used[lane] <= vrd_used_next[lane];
-        credit_ok[lane] <= nrm_used_next[lane] <= USED_W'(NRM_DEPTH - RESERVE) && vrd_used_next[lane] <= USED_W'(VRD_DEPTH - RESERVE);
+        credit_ok[lane] <= nrm_ok & vrd_ok;
       end
     end
   end
