@@ -4,7 +4,9 @@ module hvn_merger
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic [2*LANES-1:0]  queue_rst,       // normalized queues, then verdict queues
   input  logic                switched_block,  // lanes SWITCHED_FIRST and up are being reset
+  input  logic [2*SWITCHED_LANES-1:0] queue_block,  // copies of switched_block, laid out as queue_rst
   input  logic                scan_en,
 
   // LANES
@@ -57,12 +59,24 @@ module hvn_merger
   // credit_ok never falls there.
   localparam int RESERVE = 3;
 
+  // Each queue takes its own reset leaf and its own copy of switched_block,
+  // so that neither fans out across the merger.
   logic [LANES-1:0] lane_block;
   logic [LANES-1:0] lane_rst;
+  logic [LANES-1:0] nrm_flush;
+  logic [LANES-1:0] vrd_queue_rst;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_block
     assign lane_block[lane] = (lane >= SWITCHED_FIRST) & switched_block;
     assign lane_rst[lane] = rst | lane_block[lane];
+
+    if (lane >= SWITCHED_FIRST) begin : g_switched
+      assign nrm_flush[lane] = queue_block[lane - SWITCHED_FIRST];
+      assign vrd_queue_rst[lane] = queue_rst[LANES + lane] | queue_block[SWITCHED_LANES + lane - SWITCHED_FIRST];
+    end else begin : g_on
+      assign nrm_flush[lane] = 1'b0;
+      assign vrd_queue_rst[lane] = queue_rst[LANES + lane];
+    end
   end
 
   // NORMALIZED QUEUES
@@ -82,8 +96,8 @@ module hvn_merger
       .DEPTH(NRM_DEPTH)
     ) u_queue (
       .clk(clk),
-      .rst(rst),
-      .flush(lane_block[lane]),
+      .rst(queue_rst[lane]),
+      .flush(nrm_flush[lane]),
       .scan_en(scan_en),
       .push(nrm_valid[lane]),
       .push_data({nrm_last[lane], nrm_sid[lane*6 +: 6], nrm_data[lane*8 +: 8]}),
@@ -165,7 +179,7 @@ module hvn_merger
       .DEPTH(VRD_DEPTH)
     ) u_queue (
       .clk(clk),
-      .rst(lane_rst[lane]),
+      .rst(vrd_queue_rst[lane]),
       .flush(1'b0),
       .scan_en(scan_en),
       .push(vrd_push[lane]),

@@ -2,7 +2,8 @@
 module hvn_reset #(
   parameter int COPIES = 4,                    // leaves of the always-on tree
   parameter int PORT_GROUPS = 3,               // port groups, each gated by its own registers
-  parameter int SWITCHED_GROUP = 1             // the group of the switched lanes' ports
+  parameter int SWITCHED_GROUP = 1,            // the group of the switched lanes' ports
+  parameter int BLOCK_COPIES = 1               // copies of switched_block, one for each load group
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -12,7 +13,7 @@ module hvn_reset #(
   output logic [PORT_GROUPS-1:0] port_open,    // the logic behind the group's ports is out of reset
   output logic [COPIES-1:0]      rst,          // always-on leaves
   output logic                   rst_switched, // to the partition, which registers it once more
-  output logic                   switched_block // switched queues and writes held in reset
+  output logic [BLOCK_COPIES-1:0] switched_block // switched queues and writes held in reset
 );
 
   // SYNCHRONIZERS
@@ -51,14 +52,19 @@ module hvn_reset #(
   // SWITCHED TREE
   // The second stage here mirrors the register inside the partition, so the
   // switched ports open only once the lanes have left reset.
+  // switched_block must act from the edge at which the synchronizer output
+  // falls, so only its registered half is copied. A second copy of the
+  // synchronizer's last stage could disagree with the first for a cycle.
   logic switched_stage;
+  logic [BLOCK_COPIES-1:0] block_held;
 
   always_ff @(posedge clk) begin
     rst_switched <= ~switched_sync_n | ~rst_n_sync;
+    block_held <= {BLOCK_COPIES{~switched_sync_n | ~rst_n_sync}};
     switched_stage <= rst_switched;
   end
 
-  assign switched_block = ~switched_sync_n | rst_switched;
+  assign switched_block = {BLOCK_COPIES{~switched_sync_n}} | block_held;
 
   // PORT GATING
   // Every port group has its own synchronizer copy and reset-done register,

@@ -79,7 +79,12 @@ module hvn_top
   localparam int RESET_MERGER = SWITCHED_FIRST;
   localparam int RESET_DECODER = SWITCHED_FIRST + 1;
   localparam int RESET_POWER = SWITCHED_FIRST + 2;
-  localparam int RESET_COPIES = SWITCHED_FIRST + 3;
+  localparam int RESET_QUEUES = SWITCHED_FIRST + 3;   // one leaf for each merger queue
+  localparam int RESET_COPIES = RESET_QUEUES + 2 * LANES;
+  localparam int BLOCK_DECODER = 0;
+  localparam int BLOCK_MERGER = 1;
+  localparam int BLOCK_QUEUES = 2;                    // one copy for each queue of the switched lanes
+  localparam int BLOCK_COPIES = BLOCK_QUEUES + 2 * SWITCHED_LANES;
 
   // PORT BUSES
   logic [PORTS-1:0]   dec_valid;
@@ -109,13 +114,14 @@ module hvn_top
   logic [PORT_GROUPS-1:0]  group_open;
   logic [RESET_COPIES-1:0] rst;
   logic                    rst_switched;
-  logic                    switched_block;
+  logic [BLOCK_COPIES-1:0] switched_block;
   logic                    open;
 
   hvn_reset #(
     .COPIES(RESET_COPIES),
     .PORT_GROUPS(PORT_GROUPS),
-    .SWITCHED_GROUP(PORT_SWITCHED)
+    .SWITCHED_GROUP(PORT_SWITCHED),
+    .BLOCK_COPIES(BLOCK_COPIES)
   ) u_reset (
     .clk(clk),
     .rst_n(rst_n),
@@ -397,7 +403,7 @@ module hvn_top
     .cfg_last(cfg_last),
     .drained(drained),
     .isolated(isolated),
-    .switched_block(switched_block),
+    .switched_block(switched_block[BLOCK_DECODER]),
     .pause(pause),
     .wr_valid(wr_valid),
     .wr_kind(wr_kind),
@@ -429,7 +435,9 @@ module hvn_top
   hvn_merger u_merger (
     .clk(clk),
     .rst(rst[RESET_MERGER]),
-    .switched_block(switched_block),
+    .queue_rst(rst[RESET_QUEUES +: 2 * LANES]),
+    .switched_block(switched_block[BLOCK_MERGER]),
+    .queue_block(switched_block[BLOCK_QUEUES +: 2 * SWITCHED_LANES]),
     .scan_en(scan_en),
     .take(take),
     .take_last(take_last),
