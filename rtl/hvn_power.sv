@@ -44,7 +44,9 @@ module hvn_power #(
   // IDLE
   logic quiet;
 
-  assign quiet = ~|busy & ~|take & ~|transfer & merger_empty & ~write_pending;
+  // A table write into isolated lanes is dropped in the cycle it would be
+  // made, so it does not hold idle low during an off period.
+  assign quiet = ~|busy & ~|take & ~|transfer & merger_empty & ~(write_pending & pass[0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
