@@ -40,7 +40,8 @@ $(BUILD)/%/9_final.odb: $(BUILD)/%/8_detail_route.odb
 # One corner a session. These explicit rules take over from the placed views.
 ROUTED_VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEW_DIR)/$(PARTITION)_%.lib)
 
-$(ROUTED_VIEW_LIBS): $(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/9_final.odb flow/views.tcl $(SDC_$(PARTITION))
+$(ROUTED_VIEW_LIBS): $(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/9_final.odb flow/views.tcl flow/common.tcl \
+  flow/corners.tcl $(SDC_$(PARTITION))
 	mkdir -p $(@D)
 	$(call flow_env,$(PARTITION)) CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) \
 	  WRITE_LEF=$(if $(filter ss,$*),1,0) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \

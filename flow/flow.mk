@@ -21,7 +21,9 @@ PDN_SCRIPT_$(TOP) := flow/pdn_top.tcl
 BAND_PATTERN := class_map|clamp
 PLACE_DENSITY := 0.68
 SCAN_CHAINS := 0 1 2 3 4 5 6 7
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+FLOW_SCRIPTS := flow/common.tcl flow/lanes.tcl $(FLOORPLAN_SCRIPT_$(PARTITION)) $(FLOORPLAN_SCRIPT_$(TOP)) \
+  $(PDN_SCRIPT_$(PARTITION)) $(PDN_SCRIPT_$(TOP)) flow/scan_swap.tcl flow/scan_stitch.tcl flow/global_place.tcl \
+  flow/detail_place.tcl flow/report_place.tcl flow/report_paths.tcl
 
 flow_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) \
   NETLIST=$(SYNTH_NETLIST_$(1)) SDC=$(SDC_$(1)) HVN_MODE=func OUTLINE=$(OUTLINE) \
@@ -55,12 +57,23 @@ $(OUTLINE): | $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
 	  || { tail -20 $(BUILD)/$(TOP)/outline.log; exit 1; }
 	grep '^outline:' $(BUILD)/$(TOP)/outline.log
 
-$(BUILD)/%/flow.sha: FORCE
-	$(call write_stamp,$(SYNTH_NETLIST_$*) $(SDC_$*) $(FLOW_SCRIPTS) flow/flow.mk,\
-	  level=$* density=$(PLACE_DENSITY) chains='$(SCAN_CHAINS)' '$(TOOL_VERSIONS)')
+flow_stamp = $(call write_stamp,$(SYNTH_NETLIST_$(1)) $(SDC_$(1)) $(OUTLINE) $(FLOW_SCRIPTS) flow/flow.mk $(2),\
+  level=$(1) density=$(PLACE_DENSITY) chains='$(SCAN_CHAINS)' '$(TOOL_VERSIONS)')
+
+$(BUILD)/$(PARTITION)/flow.sha: FORCE | $(OUTLINE)
+	$(call flow_stamp,$(PARTITION))
+
+# The top is placed once the partition is routed and its views are written.
+# Its netlist is then synthesized again against those views, in a make of its
+# own, since this one read the build folder before the views were there.
+$(BUILD)/$(TOP)/flow.sha: $(PARTITION_VIEWS) FORCE | $(OUTLINE)
+	$(MAKE) --no-print-directory $(SYNTH_NETLIST_$(TOP))
+	grep -qx 'blackbox=' $(BUILD)/$(TOP)/synth/inputs.sha && grep -q ' $(notdir $(PARTITION_LIB))$$' $(BUILD)/$(TOP)/synth/inputs.sha \
+	  || { echo "the top was synthesized without the partition's views"; exit 1; }
+	$(call flow_stamp,$(TOP),$(PARTITION_VIEWS))
 
 # STAGES
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/flow.sha $$(if $$(filter $(TOP),$$*),$(PARTITION_VIEWS)) | $(OUTLINE)
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/flow.sha | $(OUTLINE)
 	$(call run_stage,$*,$(FLOORPLAN_SCRIPT_$*),1_floorplan)
 
 $(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb
