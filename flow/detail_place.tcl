@@ -5,9 +5,46 @@ load_stage 4_global_place
 repair_settings
 set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
 
+# PORT BUFFERS
+# Every port that switches meets one buffer before the tree is built. Inputs
+# held by case analysis (scan_en, scan_mode) are constant to the timer, which
+# skips them, so they get theirs one by one.
+set port_cell BUFx4_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_cell
+
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq $::env(CLOCK_PORT)} {
+    return ""
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    return [[lindex $iterms 0] getInst]
+  }
+  return NULL
+}
+
+proc buffer_bare_inputs {} {
+  global port_cell
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [port_buffer $bterm] eq "NULL"} {
+      set name [regsub -all {\W} [$bterm getName] _]
+      insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $port_cell \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    }
+  }
+}
+buffer_bare_inputs
+
 # REPAIR AND LEGALIZE
+# The functional constraints hold the scan enables at 0, and repair leaves
+# constant nets alone, so the case analysis is lifted while slew and load are
+# repaired. Shift mode drives those trees too.
+set test_ports [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 
 # SETUP REPAIR
@@ -18,6 +55,19 @@ estimate_parasitics -placement
 set_opt_config -close_reachable 1
 set_effort high
 repair_timing -setup -setup_margin 10
+
+# Repair takes some port buffers out or folds them into logic. Those are put
+# back, and from here on every port buffer is held as it is sized now.
+buffer_bare_inputs
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set buffer [port_buffer $bterm]
+  if {$buffer ni {"" NULL}} {
+    $buffer setDoNotTouch 1
+    incr held
+  }
+}
+puts "ports: $held buffers held"
 detailed_placement
 improve_placement
 optimize_mirroring
