@@ -7,7 +7,7 @@
 
 BACKEND_STAGES := 6_cts 7_global_route 8_detail_route 9_final
 BACKEND_SCRIPTS := flow/common.tcl flow/corners.tcl flow/lanes.tcl flow/cts.tcl flow/partition_clock.tcl \
-  flow/global_route.tcl flow/detail_route.tcl flow/finish.tcl $(POST_DETAIL_ROUTE_TCL)
+  flow/global_route.tcl flow/detail_route.tcl flow/finish.tcl $(POST_DETAIL_ROUTE_TCL) $(REPAIR_TCL)
 
 .SECONDARY: $(foreach level,$(LEVELS),$(BACKEND_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/backend.sha $(BUILD)/$(level)/10_eco.odb)
 

@@ -114,6 +114,9 @@ proc hold_clamp_inputs {} {
 proc repair_settings {} {
   global repair_dont_use
   set_dont_use $repair_dont_use
+  if {[info exists ::env(REPAIR_TCL)] && $::env(REPAIR_TCL) ne ""} {
+    source $::env(REPAIR_TCL)
+  }
   puts "repair: [hold_clamp_inputs] partition output nets held"
 }
 
