@@ -9,5 +9,8 @@ DETAILED_ROUTE_ARGS ?=
 # markers are mended.
 POST_DETAIL_ROUTE_TCL ?= tools/hooks/post_detail_route.tcl
 
+# Repair settings of the router's own, for every stage behind the tree.
+REPAIR_TCL ?= tools/hooks/repair.tcl
+
 BACKEND_TOOL_ENV = CTS_ARGS='$(CTS_ARGS)' DETAILED_ROUTE_ARGS='$(DETAILED_ROUTE_ARGS)' \
-  POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
+  POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) REPAIR_TCL=$(REPAIR_TCL)
