@@ -76,10 +76,10 @@ $(BUILD)/%/10_eco.gds: $(BUILD)/%/10_eco.odb flow/gds.py $$(if $$(filter $(TOP),
 	grep '^gds:' $(BUILD)/$*/10_eco_gds.log
 
 # PICTURES
-runs/%_routed.png: $(BUILD)/%/9_final.odb flow/picture.tcl
-	$(call flow_env,$*) PICTURE_DEF=$(BUILD)/$*/9_final.def PICTURE=$(abspath $@) PICTURE_WIDTH=640 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
+runs/%_routed.png: $(BUILD)/%/9_final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def $(BUILD)/$*/9_final.def $(call picture_lefs,$*) --wires --width 640 -o $@ \
+	  > $(BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
+	grep '^picture:' $(BUILD)/$*/picture_routed.log
 
 # TARGETS
 .PHONY: cts route final gds eco routed-pictures $(foreach level,$(LEVELS),route-$(level) final-$(level))
