@@ -4,7 +4,8 @@ First routes of both levels
 We took the placed partition (8,232 synthesized cells, placed at 61.2%) through the clock tree,
 global and detailed routing, fill and the GDS merge with 8 threads, wrote its routed views at SS, TT
 and FF, and started the top on those views. The partition reached GDS in about a minute. The top
-stopped at global routing, as the flow is meant to when a route overflows.
+stopped at global routing, as the flow is meant to when a route overflows. The rows ``route-01``
+and ``route-02`` of ``runs.csv`` belong to this record.
 
 Partition
 ---------

@@ -46,3 +46,13 @@ place-24,2026-12-23,f047537,hvn_top,5_detail_place,-345.2,-47.71,,0,,7199,as pla
 place-25,2026-12-23,3c4d06b,hvn_switched,5_detail_place,16.8,0.00,,0,,1796,merger queue heads as one-hot AND-OR and the pause from a registered byte; partition unchanged
 place-25,2026-12-23,3c4d06b,hvn_top,5_detail_place,-358.6,-9.45,,0,,7093,same RTL; top netlist with the partition as a black box
 place-26,2026-12-23,3c4d06b,hvn_top,5_detail_place,-359.9,-6.08,,0,,7042,same RTL; top netlist against the placed view; -103.4 ps without the pc_sw_iso test path
+route-01,2026-12-23,7554f63,hvn_switched,9_final,-35.5,-1.563,1.8,5,882,1750,first routes: sign-off -41.3 ps setup and 5.0 ps hold; 880 markers between abutting memories; sign-off routing 2 items
+route-01,2026-12-23,7554f63,hvn_top,7_global_route,-398.2,-1607.60,-71.7,5186,,7130,first routes: stopped on setup; placed against the partition's placed views at 86.3%
+route-02,2026-12-23,e4f0c9b,hvn_switched,7_global_route,-85.4,-15.858,1.1,2,,1780,second placement: stopped on setup at the ingress clock gate enable and the class lookup
+route-03,2026-12-23,,hvn_switched,7_global_route,-63.6,-3.058,1.1,0,,1763,trial: port buffers held at BUFx4 from before setup repair
+route-04,2026-12-23,,hvn_switched,7_global_route,-61.2,-0.784,0.8,2,,1752,trial: port buffers held after setup repair; repair behind the tree at its default price
+route-05,2026-12-23,4c9ae6c,hvn_switched,9_final,-13.5,-0.217,-1.5,1,0,1732,macro gaps; port buffers; clamp nets held; repair priced for area; sign-off -6.7 ps setup (28 ends) and -2.7 ps hold at FF; electrical and routing pass
+route-05,2026-12-23,4c9ae6c,hvn_top,7_global_route,-202.9,-29.419,2.5,1868,,7140,stopped on setup: -102.6 ps before repair; pe ready inputs into merger queues and gate enables
+route-06,2026-12-23,,hvn_switched,9_final,-22.5,-0.337,1.1,1,0,1737,trial: routed repair with 10 ps setup and 8 ps hold margin; sign-off -23.9 ps setup, hold met
+route-07,2026-12-23,,hvn_switched,9_final,-8.1,-0.110,-9.4,1,0,1714,trial: tree of SLVT buffers (latency 181 to 197 ps); sign-off -9.0 ps setup and -5.5 ps hold at FF
+route-08,2026-12-23,,hvn_switched,9_final,-13.5,-0.217,-1.5,1,0,1732,trial: -max_skew 10 and -latency_for_inputs auto and -useful_skew 20 in turn; each as route-05
