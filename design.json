@@ -21,6 +21,7 @@
     "rtl/hvn_reset_sync.sv",
     "rtl/hvn_switched.sv",
     "rtl/hvn_sync.sv",
+    "rtl/hvn_test_select.sv",
     "rtl/hvn_top.sv",
     "rtl/hvn_verdict.sv"
   ],

@@ -56,6 +56,7 @@
       "rtl/hvn_reset_sync.sv",
       "rtl/hvn_sync.sv",
       "rtl/hvn_top.sv",
+      "rtl/hvn_test_select.sv",
       "tb/hvn_tb.sv"
     ],
     "inc": [
