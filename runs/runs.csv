@@ -56,3 +56,5 @@ route-05,2026-12-23,4c9ae6c,hvn_top,7_global_route,-202.9,-29.419,2.5,1868,,7140
 route-06,2026-12-23,,hvn_switched,9_final,-22.5,-0.337,1.1,1,0,1737,trial: routed repair with 10 ps setup and 8 ps hold margin; sign-off -23.9 ps setup, hold met
 route-07,2026-12-23,,hvn_switched,9_final,-8.1,-0.110,-9.4,1,0,1714,trial: tree of SLVT buffers (latency 181 to 197 ps); sign-off -9.0 ps setup and -5.5 ps hold at FF
 route-08,2026-12-23,,hvn_switched,9_final,-13.5,-0.217,-1.5,1,0,1732,trial: -max_skew 10 and -latency_for_inputs auto and -useful_skew 20 in turn; each as route-05
+route-09,2026-12-23,,hvn_switched,9_final,-13.5,-0.321,-1.4,1,0,1732,trial: routed repair with 8 ps hold margin; sign-off -15.3 ps setup (38 ends) and -1.3 ps hold
+route-10,2026-12-23,,hvn_switched,9_final,-13.5,-0.320,-1.4,1,0,1732,trial: routed repair with 5 ps setup margin; sign-off -14.4 ps setup (29 ends) and -2.6 ps hold
