@@ -160,7 +160,14 @@ lane 0 byte queue, which stands in lane 0's engine channels at the far side of t
 global routes added 4,527 buffers for long wires and nets over the partition, and its hold
 repair took 100 ps of setup. The clock gate enables need 360 ps of port budget, 64 ps of gate
 setup and a gate clock some 200 ps ahead of the registers. Neither the tree nor the router can
-close that, and the merger needs to stand beside the policy-engine pins.
+close that, and the merger needs to stand beside the policy-engine pins. It has 13,950 of the top's
+27,681 synthesized cells, against the 4,000 that the floorplan's east end was sized for.
+
+To see the later stages, we took the stopped route through detailed routing and fill in a scratch
+folder, outside the flow. The router left no marker, so the gaps between memories hold at the top
+as well. Setup came out at -165.8 ps and hold at +2.9 ps, with 51,193 cells of 8,198 um2. On that
+netlist the clamp check again finds every partition output on a clamp alone, and fails only on the
+size of 25 enable cones, as at placement. None of this is a result of the flow.
 
 Not checked
 -----------
