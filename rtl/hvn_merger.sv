@@ -160,6 +160,8 @@ module hvn_merger
   logic [LANES-1:0]     bypass;
   logic [LANES-1:0]     selected;
   logic [VRD_COUNT_W-1:0] vrd_count [LANES];
+  logic                 port_free;
+  logic [LANES-1:0]     choice;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vrd
     logic [STAMP_W-1:0] stamp;
@@ -210,18 +212,45 @@ module hvn_merger
   for (genvar lane = 0; lane < LANES; lane++) begin : g_old
     if (lane < SWITCHED_FIRST) begin : g_on
       logic [VRD_COUNT_W-1:0] old_count;
-      logic [VRD_COUNT_W-1:0] count_next;
+      logic [VRD_COUNT_W-1:0] old_less;
+      logic [VRD_COUNT_W-1:0] count_less;
+      logic [VRD_COUNT_W-1:0] count_more;
+      logic                   pop_free;
+      logic                   push_free;
+      logic [VRD_COUNT_W-1:0] count_held;
+      logic [VRD_COUNT_W-1:0] count_free;
+      logic [VRD_COUNT_W-1:0] old_held;
+      logic [VRD_COUNT_W-1:0] old_free;
 
-      assign count_next = vrd_count[lane] + VRD_COUNT_W'(vrd_push[lane]) - VRD_COUNT_W'(vrd_pop[lane]);
       assign pre_reset[lane] = old_count != '0;
+      assign old_less = old_count - 1'b1;
+      assign count_less = vrd_count[lane] - 1'b1;
+      assign count_more = vrd_count[lane] + 1'b1;
+
+      // Both outcomes of port_free are worked out ahead, so that the port's
+      // ready only picks one of them.
+      assign pop_free = (live_head != '0) & choice[lane];
+      assign push_free = incoming[lane] & ~((live_head == '0) & choice[lane]);
+
+      assign count_held = incoming[lane] ? count_more : vrd_count[lane];
+
+      always_comb begin
+        if (push_free & ~pop_free)
+          count_free = count_more;
+        else if (pop_free & ~push_free)
+          count_free = count_less;
+        else
+          count_free = vrd_count[lane];
+      end
+
+      assign old_held = switched_block ? count_held : old_count;
+      assign old_free = switched_block ? count_free : (pop_free & pre_reset[lane]) ? old_less : old_count;
 
       always_ff @(posedge clk) begin
         if (rst) begin
           old_count <= '0;
-        end else if (switched_block) begin
-          old_count <= count_next;
-        end else if (vrd_pop[lane] && pre_reset[lane]) begin
-          old_count <= old_count - 1'b1;
+        end else begin
+          old_count <= port_free ? old_free : old_held;
         end
       end
     end else begin : g_switched
@@ -256,8 +285,6 @@ module hvn_merger
   // A new verdict goes straight to the port only when no lane has one queued,
   // since every queued verdict is older. The lowest live head is a fallback
   // that the order rules never need.
-  logic                 port_free;
-  logic [LANES-1:0]     choice;
   logic [1:0]           chosen_lane;
   logic                 chosen_valid;
   logic [VERDICT_W-1:0] chosen_verdict;
