@@ -90,25 +90,57 @@ module hvn_normalizer
   assign out_data = value_open_escape ? PERCENT : folded;
 
   // FLAGS
+  // The table is written one edge after E2, from registers, so that the late
+  // flags of the E1 byte reach only those registers and value_flags. A byte of
+  // the same stream in E1 meanwhile takes the waiting update by bypass.
 
   logic [FLAGS_W-1:0] stream_flags [STREAMS];
   logic [FLAGS_W-1:0] raised;
+  logic [FLAGS_W-1:0] stored_flags;
   logic [FLAGS_W-1:0] flags_next;
+  logic               update_valid;
+  logic [SID_W-1:0]   update_sid;
+  logic               update_last;
+  logic [FLAGS_W-1:0] update_raised;
+  logic               update_hit;
 
   assign raised[FLAG_CONTROL] = control;
   assign raised[FLAG_BAD_ESCAPE] = escape_broken | value_open_escape;
   assign raised[FLAG_DOUBLE_ESCAPE] = escape_done & (decoded == PERCENT);
-  assign flags_next = stream_flags[in_sid] | raised;
 
-  // Written at the edge that loads E2, so the next byte of the stream reads
-  // them from the table in E1 without a bypass. Each entry ORs in its own
-  // value, which keeps the 64-to-1 read out of the write path.
+  assign update_hit = update_valid && update_sid == in_sid;
+
+  always_comb begin
+    if (update_hit && update_last)
+      stored_flags = '0;
+    else if (update_hit)
+      stored_flags = stream_flags[in_sid] | update_raised;
+    else
+      stored_flags = stream_flags[in_sid];
+  end
+
+  assign flags_next = stored_flags | raised;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+      update_sid <= '0;
+      update_last <= 1'b0;
+      update_raised <= '0;
+    end else begin
+      update_valid <= in_valid;
+      update_sid <= in_sid;
+      update_last <= in_last;
+      update_raised <= raised;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       if (rst)
         stream_flags[s] <= '0;
-      else if (in_valid && in_sid == SID_W'(s))
-        stream_flags[s] <= in_last ? '0 : stream_flags[s] | raised;
+      else if (update_valid && update_sid == SID_W'(s))
+        stream_flags[s] <= update_last ? '0 : stream_flags[s] | update_raised;
     end
   end
 
