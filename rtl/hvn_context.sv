@@ -177,17 +177,34 @@ module hvn_context
   // cycle, or when four writes are owed. The second rule spaces the waits, so
   // that with one-byte runs ready falls for single cycles, never three in a
   // row. Runs of two bytes or more never owe four.
-  logic [2:0] buffered_next;
-  logic [2:0] owed_next;
+  // The rule is worked out for each value of pop and of a save taken at the
+  // head, both of which wait for the mid-value lookup, so that they only pick
+  // a finished result.
+  logic [1:0][1:0] valid_after;               // by pop
+  logic [1:0][2:0] buffered_after;
+  logic [1:0][1:0] reserve_after;             // by pop, then by a save at the head
+  logic            head_saves;
 
-  assign buffered_next = 3'(buffer_valid_next[0]) + 3'(buffer_valid_next[1]);
-  assign owed_next = buffered_next + 3'(head_move & head_save) + 3'(e1_save) + 3'(e2_save);
+  for (genvar popped = 0; popped < 2; popped++) begin : g_after
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      assign valid_after[popped][i] = (push & (buffer_write == i)) | (buffer_valid[i] & ~((popped == 1) & (buffer_read == i)));
+    end
+
+    assign buffered_after[popped] = 3'(valid_after[popped][0]) + 3'(valid_after[popped][1]);
+
+    for (genvar saved = 0; saved < 2; saved++) begin : g_saved
+      assign reserve_after[popped][saved] = ((buffered_after[popped] == 3'd2) & e2_save)
+                                          | ((buffered_after[popped] + 3'(saved) + 3'(e1_save) + 3'(e2_save)) >= 3'd4);
+    end
+  end
+
+  assign head_saves = head_move & head_save;
 
   always_ff @(posedge clk) begin
     if (rst)
       reserved <= 1'b0;
     else
-      reserved <= ((buffered_next == 3'd2) & e2_save) | (owed_next >= 3'd4);
+      reserved <= reserve_after[pop][head_saves];
   end
 
   logic [ESCAPE_W-1:0]             bypass_escape;
