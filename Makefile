@@ -100,6 +100,7 @@ clean-synth:
 -include flow/backend.mk
 include tb/bench.mk
 include scripts/own_checks.mk
+include scripts/analysis.mk
 
 # CONTINUOUS INTEGRATION
 # Each own check runs through the gate, which fails it unless signoff/pending
