@@ -35,8 +35,40 @@ module hvn_class_map #(
   end
 
   // READ PORTS
+  // The high half of the byte picks one of 16 groups of 16 rows and the low
+  // half a row in every group, both decoded to one-hot selects of an AND-OR
+  // tree, so that no select bit steers a deep multiplexer.
   for (genvar reader = 0; reader < READERS; reader++) begin : g_read
-    assign rd_class[reader*5 +: 5] = row[rd_byte[reader*8 +: 8]];
+    logic [7:0]       index;
+    logic [15:0]      group;
+    logic [15:0]      line;
+    logic [15:0][4:0] in_group;
+    logic [4:0]       value;
+
+    assign index = rd_byte[reader*8 +: 8];
+
+    for (genvar select = 0; select < 16; select++) begin : g_select
+      assign group[select] = index[7:4] == 4'(select);
+      assign line[select] = index[3:0] == 4'(select);
+    end
+
+    always_comb begin
+      for (int g = 0; g < 16; g++) begin
+        in_group[g] = '0;
+        for (int l = 0; l < 16; l++) begin
+          in_group[g] = in_group[g] | (row[16*g + l] & {5{line[l]}});
+        end
+      end
+    end
+
+    always_comb begin
+      value = '0;
+      for (int g = 0; g < 16; g++) begin
+        value = value | (in_group[g] & {5{group[g]}});
+      end
+    end
+
+    assign rd_class[reader*5 +: 5] = value;
   end
 
 endmodule
