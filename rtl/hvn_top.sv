@@ -253,9 +253,11 @@ module hvn_top
   // CLAMP_SLICE clamps, so that the register can stand beside them.
   localparam int CLAMP_SLICE = 32;
   localparam int MERGER_ENABLES = (MERGER_W + CLAMP_SLICE - 1) / CLAMP_SLICE;
+  localparam int MAP_SLICE = 8;                // one enable for each lane's byte
+  localparam int MAP_ENABLES = SW * 8 / MAP_SLICE;
   localparam int GROUP_READY = 0;
   localparam int GROUP_MAP = 1;
-  localparam int GROUP_MERGER = 2;
+  localparam int GROUP_MERGER = GROUP_MAP + MAP_ENABLES;
   localparam int GROUP_CONTROL = GROUP_MERGER + MERGER_ENABLES;
   localparam int GROUP_SCAN = GROUP_CONTROL + 1;
   localparam int CLAMP_ENABLES = GROUP_SCAN + 1;
@@ -332,11 +334,14 @@ module hvn_top
     .data_out(lane_ready[LANES-1:FIRST])
   );
 
+  // The class lookup starts at these clamps, so each enable serves one
+  // lane's byte and reaches its clamps ahead of the data.
   hvn_clamp #(
-    .WIDTH(SW * 8)
+    .WIDTH(SW * 8),
+    .SLICE(MAP_SLICE)
   ) u_clamp_map (
     .data_in(raw_map_byte),
-    .enable(clamp_enable[GROUP_MAP]),
+    .enable(clamp_enable[GROUP_MAP +: MAP_ENABLES]),
     .data_out(map_byte[LANES*8-1:FIRST*8])
   );
 
