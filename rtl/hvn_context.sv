@@ -332,7 +332,9 @@ module hvn_context
     assign other_state[e] = from_ram ? ram_state[e] : bypass_state_q[e];
   end
 
-  assign holding_next = head_move | (|mid_value_next) | (|buffer_valid_next);
+  // mid_value only changes on head_move, which counts here anyway, so the
+  // current flags stand in for the next ones and keep the lookup off this path.
+  assign holding_next = head_move | (|mid_value) | (|buffer_valid_next);
 
   // CHECKS
 
