@@ -246,6 +246,8 @@ module hvn_tb;
   int pause_lane = 0;
   int sw_second_edge = -1;
   bit sw_abandon = 1'b0;
+  bit second_edge_nrm_free [LANES];    // the port could load a new byte at the second edge, and one was owed
+  bit second_edge_vrd_free;
   int iso_effect_edge = -1;
   bit iso_from_idle = 1'b0;
   bit prev_valid [LANES + 1];
@@ -1250,6 +1252,12 @@ module hvn_tb;
       apply_packet(deferred_bytes);
       deferred_edge = -1;
     end
+    if (sw_abandon && now == sw_second_edge) begin
+      for (int lane = 2; lane < LANES; lane++) begin
+        second_edge_nrm_free[lane] = (nrm_valid[lane] !== 1'b1 || nrm_ready[lane] === 1'b1) && expected_nrm[lane].size() > 0;
+      end
+      second_edge_vrd_free = (pe_vrd_valid !== 1'b1 || pe_vrd_ready === 1'b1) && expected_vrd[2].size() > 0;
+    end
     if (sw_abandon && now >= sw_second_edge) begin
       switched_reset_takes_effect();
     end
@@ -1962,6 +1970,30 @@ module hvn_tb;
     end
     switched_reset(RESET_CYCLES, "at full traffic");
     cycles(200);
+
+    // every port taking at the second edge, with lane 2 ending a value each cycle, so that the
+    // next byte and verdict of lane 2 reach the ports at that edge and must be dropped there
+    gen_on[0] = 1'b0;
+    gen_on[1] = 1'b0;
+    set_traffic(2, 16, 1, 1, 1, 1, 0, 0, 0);
+    set_traffic(3, 16, 20, 40, 2, 6, 0, 0, 0);
+    enforce_contract = 1'b0;
+    set_ready(100, 100);
+    set_valid(100);
+    cycles(60);
+    waited = 0;
+    while (!(expected_vrd[2].size() >= 2 && expected_nrm[2].size() >= 2 && expected_nrm[3].size() >= 2) && waited < 100) begin
+      cycle();
+      waited++;
+    end
+    switched_reset(RESET_CYCLES, "with every port ready");
+    enforce_contract = 1'b1;
+    if (!second_edge_nrm_free[2] || !second_edge_nrm_free[3] || !second_edge_vrd_free) begin
+      fail($sformatf("bench: at the second edge after pc_sw_rst_n fell, free ports with outputs owed: pe2_nrm %b, pe3_nrm %b, pe_vrd %b",
+                     second_edge_nrm_free[2], second_edge_nrm_free[3], second_edge_vrd_free));
+    end
+    all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
+    cycles(100);
     drain(1000, "after switched resets");
   endtask
 
