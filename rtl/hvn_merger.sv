@@ -79,6 +79,24 @@ module hvn_merger
     end
   end
 
+  // FIRST CYCLE OF A SWITCHED RESET
+  // The synchronizer output falls at the second edge after pc_sw_rst_n, so
+  // the flush acts one edge later. A port head of lanes 2 and 3 that was
+  // loaded at the second edge is dropped in this cycle without being offered,
+  // so that only what stood offered before that edge is kept.
+  logic block_seen;
+  logic block_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_seen <= 1'b1;
+    end else begin
+      block_seen <= switched_block;
+    end
+  end
+
+  assign block_start = switched_block & ~block_seen;
+
   // NORMALIZED QUEUES
   logic [LANES-1:0] nrm_pop;
   logic [USED_W-1:0] nrm_used [LANES];
@@ -88,8 +106,29 @@ module hvn_merger
     logic kept;
     logic [$clog2(NRM_DEPTH + 1)-1:0] count;
     logic [USED_W-1:0] used;
+    logic head_valid;
+    logic drop_head;
+    logic queue_pop;
 
+    if (lane >= SWITCHED_FIRST) begin : g_switched
+      logic head_was_free;                     // a valid head was loaded at the last edge
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          head_was_free <= 1'b1;
+        end else begin
+          head_was_free <= ~head_valid | queue_pop;
+        end
+      end
+
+      assign drop_head = block_start & head_was_free;
+    end else begin : g_on
+      assign drop_head = 1'b0;
+    end
+
+    assign port_nrm_valid[lane] = head_valid & ~drop_head;
     assign nrm_pop[lane] = port_nrm_valid[lane] & port_nrm_ready[lane];
+    assign queue_pop = nrm_pop[lane] | drop_head;
 
     hvn_queue #(
       .WIDTH(1 + SID_W + BYTE_W),
@@ -101,8 +140,8 @@ module hvn_merger
       .scan_en(scan_en),
       .push(nrm_valid[lane]),
       .push_data({nrm_last[lane], nrm_sid[lane*6 +: 6], nrm_data[lane*8 +: 8]}),
-      .pop(nrm_pop[lane]),
-      .head_valid(port_nrm_valid[lane]),
+      .pop(queue_pop),
+      .head_valid(head_valid),
       .head_data({port_nrm_last[lane], port_nrm_sid[lane*6 +: 6], port_nrm_data[lane*8 +: 8]}),
       .count(count)
     );
@@ -289,6 +328,14 @@ module hvn_merger
   logic                 chosen_valid;
   logic [VERDICT_W-1:0] chosen_verdict;
 
+  // A switched lane's verdict that reached the port register at the second
+  // edge is dropped like a normalized head, and the port loads again.
+  logic port_held;
+  logic port_was_free;
+  logic drop_port;
+
+  assign drop_port = block_start & port_was_free & (port_vrd_lane >= 2'(SWITCHED_FIRST));
+  assign port_vrd_valid = port_held & ~drop_port;
   assign port_free = ~port_vrd_valid | port_vrd_ready;
 
   always_comb begin
@@ -349,9 +396,13 @@ module hvn_merger
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_vrd_valid <= 1'b0;
-    end else if (port_free) begin
-      port_vrd_valid <= chosen_valid;
+      port_held <= 1'b0;
+      port_was_free <= 1'b1;
+    end else begin
+      port_was_free <= port_free;
+      if (port_free) begin
+        port_held <= chosen_valid;
+      end
     end
   end
 
