@@ -50,10 +50,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc budget_ports {outside direction max ports} {
+proc budget_ports {outside direction max ports {min 0}} {
     if {$direction eq "input"} {
         set_input_delay {*}$outside -max $max $ports
-        set_input_delay {*}$outside -min 0 $ports
+        set_input_delay {*}$outside -min $min $ports
     } else {
         set_output_delay {*}$outside -max $max $ports
         set_output_delay {*}$outside -min 0 $ports
@@ -76,7 +76,9 @@ if {$mode eq "shift"} {
     set class_out [get_ports map_byte*]
     set class_in [get_ports map_class*]
     budget_ports $outside output 692 $class_out
-    budget_ports $outside input 618 $class_in
+    # The class comes back through a clamp and the map's read tree in the top, which take at least
+    # 50 ps even at FF. A minimum of 0 would have hold repair pad the select registers and eat setup.
+    budget_ports $outside input 618 $class_in 50
 
     # Rule records leave straight from the record macros, whose clock-to-output takes 240 ps of the cycle.
     set record_out [get_ports vrd_record*]

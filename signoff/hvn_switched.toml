@@ -51,7 +51,7 @@ output_ns = [0.0, 0.56]
 [[timing.port]]
 name = "map_class*"
 modes = ["func"]
-input_ns = [0.0, 0.618]
+input_ns = [0.05, 0.618]
 output_ns = [0.0, 0.56]
 
 [[timing.port]]
