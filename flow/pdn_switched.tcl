@@ -23,8 +23,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Their supply pins are M4 bars across the whole macro, met by the M5 straps.
 # The straps stop one row short of the rows' keep-out, so that a rail that
 # survives at the edge of a keep-out still meets a strap.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 0.81
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} -halo 0.81
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# A context memory draws about 4 mW through 5.5 um of width, more than the two
+# straps of each net that cross it can pass within the partition's share of
+# drop. It gets straps of its own every 0.54 um.
+define_pdn_grid -name contexts -voltage_domains CORE -macro -cells {fakeram7_64x21} -halo 0.81
+add_pdn_stripe -grid contexts -layer M5 -width $m5_width -spacing 0.15 -pitch 0.54 -offset 0.1
+add_pdn_connect -grid contexts -layers {M4 M5}
+add_pdn_connect -grid contexts -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
