@@ -9,7 +9,7 @@ module hvn_reset #(
   input  logic                   rst_n,
   input  logic                   pc_sw_rst_n,
   input  logic                   scan_mode,
-  output logic [PORT_GROUPS-1:0] port_sync_n,  // falls with rst_n, for output gating
+  output logic                   data_sync_n,  // falls with rst_n, for the east data outputs
   output logic [PORT_GROUPS-1:0] port_open,    // the logic behind the group's ports is out of reset
   output logic [COPIES-1:0]      rst,          // always-on leaves
   output logic                   rst_switched, // to the partition, which registers it once more
@@ -66,6 +66,18 @@ module hvn_reset #(
 
   assign switched_block = {BLOCK_COPIES{~switched_sync_n}} | block_held;
 
+  // DATA GATING
+  // The east data outputs take a synchronizer copy of their own, so that their
+  // wide fan-out stays off the valid and idle outputs. It may release a cycle
+  // apart from the group's copy, which is harmless because the group opens
+  // only after done has risen.
+  hvn_reset_sync u_data_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(scan_mode),
+    .rst_n_sync(data_sync_n)
+  );
+
   // PORT GATING
   // Every port group has its own synchronizer copy and reset-done register,
   // so that both can stand beside the group's pins. rst_n still closes every
@@ -94,8 +106,6 @@ module hvn_reset #(
 
       assign port_open[group] = sync_n & done;
     end
-
-    assign port_sync_n[group] = sync_n;
   end
 
 endmodule

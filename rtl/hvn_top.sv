@@ -110,12 +110,12 @@ module hvn_top
   assign {pe3_nrm_last, pe2_nrm_last, pe1_nrm_last, pe0_nrm_last} = nrm_last_out;
 
   // RESETS
-  logic [PORT_GROUPS-1:0]  group_sync_n;
   logic [PORT_GROUPS-1:0]  group_open;
   logic [RESET_COPIES-1:0] rst;
   logic                    rst_switched;
   logic [BLOCK_COPIES-1:0] switched_block;
   logic                    open;
+  logic                    rst_n_sync;
 
   hvn_reset #(
     .COPIES(RESET_COPIES),
@@ -127,7 +127,7 @@ module hvn_top
     .rst_n(rst_n),
     .pc_sw_rst_n(pc_sw_rst_n),
     .scan_mode(scan_mode),
-    .port_sync_n(group_sync_n),
+    .data_sync_n(rst_n_sync),
     .port_open(group_open),
     .rst(rst),
     .rst_switched(rst_switched),
@@ -496,10 +496,6 @@ module hvn_top
   // OUTPUT GATING
   // Valid outputs also wait for the reset-done flag; data only has to be 0
   // while rst_n is low.
-  logic rst_n_sync;
-
-  assign rst_n_sync = group_sync_n[PORT_EAST];
-
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_nrm_out
     if (lane < LANES) begin : g_present
       assign nrm_valid_out[lane] = merger_nrm_valid[lane] & open;
