@@ -305,8 +305,10 @@ module hvn_tb;
     return engine == 0 ? 4 : 5;
   endfunction
 
+  // The run's own offset moves the states between accept words, so that over the runs an accepting
+  // state stands in every word of every engine.
   function automatic logic [7:0] state_number(int lane, int engine, int index, int variant);
-    int spread = (index * 'h6b) ^ (lane * 'h25) ^ (engine * 'h91) ^ (variant * 'h3c) ^ 'h40;
+    int spread = (index * 'h6b) ^ (lane * 'h25) ^ (engine * 'h91) ^ (variant * 'h3c) ^ 'h40 ^ (int'(class_mask[2:0]) << 5);
     if (index == 0) begin
       return 8'h00;
     end
@@ -385,6 +387,17 @@ module hvn_tb;
     logic [7:0] entries [16];
     logic [31:0] flags;
     logic [7:0] state;
+    bit used [256];
+    for (int engine = 0; engine < 2; engine++) begin
+      used = '{default: 1'b0};
+      for (int index = 0; index < state_count(engine); index++) begin
+        state = state_number(lane, engine, index, variant);
+        if (used[state]) begin
+          fail($sformatf("bench: lane %0d engine %0d variant %0d gives two states the number %02h", lane, engine, variant, state));
+        end
+        used[state] = 1'b1;
+      end
+    end
     for (int engine = 0; engine < 2; engine++) begin
       for (int index = 0; index < state_count(engine); index++) begin
         for (int bank = 0; bank < 2; bank++) begin
@@ -1518,17 +1531,19 @@ module hvn_tb;
     queue_packet();
   endfunction
 
-  // Every byte value once, as an escape, so that every class map entry that a normalized byte can
-  // reach is read in every run.
+  // Every byte value once on every lane, as an escape, so that each lane's read port of the class
+  // map reads every entry that a normalized byte can reach in every run.
   task automatic byte_sweep();
     logic [7:0] value;
-    for (int i = 0; i < 256; i++) begin
-      value = 8'(i);
-      source[i % LANES].push_back('{data: "%", sid: 6'(i / LANES), last: 1'b0, cfg: 1'b0});
-      source[i % LANES].push_back('{data: hex_char(value[7:4]), sid: 6'(i / LANES), last: 1'b0, cfg: 1'b0});
-      source[i % LANES].push_back('{data: hex_char(value[3:0]), sid: 6'(i / LANES), last: 1'b1, cfg: 1'b0});
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 256; i++) begin
+        value = 8'(i + 64 * lane);
+        source[lane].push_back('{data: "%", sid: 6'(i), last: 1'b0, cfg: 1'b0});
+        source[lane].push_back('{data: hex_char(value[7:4]), sid: 6'(i), last: 1'b0, cfg: 1'b0});
+        source[lane].push_back('{data: hex_char(value[3:0]), sid: 6'(i), last: 1'b1, cfg: 1'b0});
+      end
     end
-    wait_verdicts(4'b1111, 600, "byte sweep");
+    wait_verdicts(4'b1111, 2000, "byte sweep");
   endtask
 
   // WORKLOAD
@@ -1642,6 +1657,12 @@ module hvn_tb;
       stream_count[lane] = 4;
     end
     cycles(400);
+
+    // the same with gaps, so that a stream waiting at the ingress head for a write slot meets
+    // cycles with no byte arriving behind it
+    set_valid(60);
+    cycles(600);
+    set_valid(100);
     check_single_drop = 1'b0;
     drain(400, "stream switching");
   endtask
@@ -2026,10 +2047,37 @@ module hvn_tb;
   endtask
 
   // POWER
+  task automatic finish_values(int limit, string what);
+    int waited = 0;
+    bit open_left = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_finish[lane] = 1'b1;
+    end
+    while (open_left && waited < limit) begin
+      cycle();
+      waited++;
+      open_left = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        open_left |= current_stream[lane] >= 0 || source[lane].size() > 0;
+      end
+    end
+    if (open_left) begin
+      fail($sformatf("%s: values still open after %0d cycles", what, limit));
+    end
+    drain(limit, what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_finish[lane] = 1'b0;
+    end
+  endtask
+
   task automatic scan_clamp_check();
     wait_ready(4'b1100, 8, "before the scan-mode clamp check");
+
+    // traffic in test mode, where every clamp follows pc_sw_iso at 0 and must pass its data
     next_scan_mode = 1'b1;
-    cycle();
+    all_lanes_traffic(16, 2, 12, 2, 4, 6, 2, 1);
+    cycles(300);
+    finish_values(2000, "traffic with scan_mode = 1");
     next_iso = 1'b1;
     cycle();
     if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0 || scan_out[15:8] !== 8'h00) begin
