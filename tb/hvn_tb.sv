@@ -1836,6 +1836,18 @@ module hvn_tb;
     wait_config(200, "bank row writes");
     cycles(60);
 
+    // a one-byte packet taken in the cycle after a table write's last byte, dropped after the
+    // write's own pulse; the record is rewritten unchanged
+    config_mix_pct = 100;
+    valid_pct[0] = 100;
+    state = state_number(1, 0, 2, 0);
+    queue_record(1, 0, state, record_word[1][0][state]);
+    queue_bytes('{8'h0f});
+    wait_config(200, "one-byte packet behind a table write");
+    config_mix_pct = 50;
+    valid_pct[0] = 90;
+    cycles(60);
+
     // class map: rewrite a byte in use with its own class, then give a new byte a class
     queue_class_entry("e", map_class["e"]);
     queue_class_entry(EXTRA_CHAR, class_of(pattern_char(0, 0, 0)));
