@@ -27,7 +27,6 @@ set report [open $report_file w]
 close $report
 report_corner_slack $report_file "global routes, before repair"
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
