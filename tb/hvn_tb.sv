@@ -388,6 +388,8 @@ module hvn_tb;
     logic [31:0] flags;
     logic [7:0] state;
     bit used [256];
+    int free_word;
+    bit holds;
     for (int engine = 0; engine < 2; engine++) begin
       used = '{default: 1'b0};
       for (int index = 0; index < state_count(engine); index++) begin
@@ -422,6 +424,21 @@ module hvn_tb;
           queue_record(lane, engine, state_number(lane, engine, index, variant), automaton_record(lane, engine, variant, index));
         end
       end
+
+      // Rewrite a word that holds no accepting state last, so that a write reaching another
+      // word than its own shows in the flags of an accepting state.
+      free_word = 0;
+      for (int word = 0; word < 8; word++) begin
+        holds = 1'b0;
+        for (int index = 0; index < state_count(engine); index++) begin
+          state = state_number(lane, engine, index, variant);
+          holds |= automaton_accept(engine, index) && int'(state[7:5]) == word;
+        end
+        if (!holds) begin
+          free_word = word;
+        end
+      end
+      queue_accept_word(lane, engine, free_word, 32'd0);
     end
   endfunction
 
@@ -1659,10 +1676,18 @@ module hvn_tb;
     cycles(400);
 
     // the same with gaps, so that a stream waiting at the ingress head for a write slot meets
-    // cycles with no byte arriving behind it
-    set_valid(60);
-    cycles(600);
-    set_valid(100);
+    // cycles with no byte arriving behind it. Such a wait shows at no port, so one lane runs at a
+    // time, because the order of verdicts across lanes then depends on it.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        gen_on[other] = other == lane;
+      end
+      valid_pct[lane] = 60;
+      cycles(150);
+      valid_pct[lane] = 100;
+      gen_on[lane] = 1'b0;
+      wait_verdicts(4'b1111, 400, "single-byte switching with gaps");
+    end
     check_single_drop = 1'b0;
     drain(400, "stream switching");
   endtask
@@ -1788,6 +1813,11 @@ module hvn_tb;
 
     // escapes split across stream switches and value ends
     all_lanes_traffic(8, 1, 20, 1, 3, 30, 15, 5);
+    cycles(800);
+
+    // the same over all sixty-four streams, so that each stream's stored flags stand beside
+    // the flags of every other stream
+    all_lanes_traffic(STREAMS, 2, 12, 1, 3, 20, 15, 10);
     cycles(800);
     for (int lane = 0; lane < LANES; lane++) begin
       gen_on[lane] = 1'b0;
