@@ -1,10 +1,12 @@
 Second routes of both levels
 ============================
 
-We took the layout faults found in the first routes one by one, then ran the partition through
-detailed routing and sign-off and the top as far as its global route. Runs used 4 to 8 threads
-with the RTL of the day (the top with the clamp enable per 32 bits and the reset copies per port
-group). The rows ``route-03`` to ``route-10`` of ``runs.csv`` belong to this record.
+We took the layout faults found in the first routes one by one, then ran both levels through
+detailed routing, the partition through the whole sign-off and the top through its timing,
+electrical and routing groups. Runs used 4 to 8 threads. The RTL changed under us several times
+(clamp enables, reset copies, ingress, class map byte, context store), and every figure below
+names the run that gave it. The rows ``route-03`` to ``route-13`` of ``runs.csv`` belong to this
+record.
 
 Faults and fixes
 ----------------
@@ -63,12 +65,25 @@ views and synthesizes the top again against them. A ``make place`` from an empty
 order: both syntheses, outline, partition placement and routing, views at three corners, the top's
 second synthesis, top placement. The placement stamp now covers the placement scripts only.
 
+**Repair on global routes.** The design repair on the top's global routes added 4,527 buffers for
+long wires and for nets over the partition, which no limit asks for, and took setup from -118.7 ps
+to -263.9 ps. Without it the timing repair ended at -118.5 ps. That stage now repairs timing only.
+The partition's electrical group still passes, since slew and load are repaired at placement,
+after the tree and on the extracted routes.
+
+**Supply of the context memories.** The first whole sign-off of the partition read 0.65 % of IR
+drop on VDD and 0.60 % on VSS against the partition's 0.4 %, at the two context memories, which
+draw about 4 mW each through 5.5 um of width. They now carry M5 straps every 0.54 um, and the
+drop is 0.35 % and 0.37 %.
+
 **Pictures.** They are drawn in KLayout from the DEF, one box a cell, coloured by unit. The top's
 placed picture shows the merger (green) spread along every engine channel of the south half,
 far from the policy-engine pins that drive its queues.
 
 Partition
 ---------
+
+The last run (``route-11``) took the RTL of commit 88c593f through the flow as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -78,54 +93,56 @@ Partition
      - Now
    * - placed setup at SS, ideal clocks
      - +16.8 ps, and +11.9 ps on the second placement
-     - +11.0 ps
+     - +15.1 ps
    * - setup at SS after the tree
      - -67.5 ps
-     - -19.0 ps
+     - -18.1 ps
    * - setup at SS on global routes
      - -62.4 ps, and -85.4 ps (stopped) on the second placement
-     - -17.8 ps
+     - -7.2 ps
    * - setup at SS, routed and extracted
      - -35.5 ps, TNS -1.56 ns
-     - -13.5 ps, TNS -0.22 ns
+     - -3.4 ps, TNS -0.03 ns
    * - sign-off setup at SS
      - -41.3 ps
-     - -6.7 ps (28 ends, -58 ps in all)
-   * - sign-off hold at FF
+     - -3.6 ps (12 ends)
+   * - sign-off hold at FF, function and shift
      - +5.0 ps
-     - -2.7 ps (1 end)
+     - met, and -7.1 ps in shift (-11.7 ps at SS)
    * - router markers
      - 882
      - 0
-   * - sign-off routing, electrical
-     - 2 items fail, 167 bare ports
-     - pass, pass
+   * - sign-off routing, electrical, IR
+     - 2 items fail, 167 bare ports, not run
+     - pass, pass, 0.35 % and 0.37 %
    * - cells, cell area, utilization
      - 11,586, 1,750 um2, 61.3%
-     - 11,187, 1,732 um2, 61.2%
+     - 11,046, 1,711 um2, 61.1%
 
-Floorplan to final database takes 85 s on 8 threads, and the GDS 27 s more. The whole sign-off
-took 4 min 51 s with ``-j 8``::
+Floorplan to final database takes about 90 s on 8 threads, and the GDS 27 s more. The whole
+sign-off took 7 min 20 s with ``-j 8``::
 
-    SIGNOFF FAIL hvn_switched (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim, power, ir, slack, record
+    SIGNOFF FAIL hvn_switched (not signed off): 23 passed; failed: bench, mutants, gatesim, slack, record
 
-Placement, macros, grid, clocks, electrical, routing, DRC, LVS, equivalence, crossings and the
-constraint groups pass. Bench, coverage, mutants, gatesim, power and IR stop before they run,
-since the bench does not build (``rtl/hvn_test_select.sv:13:3: Cannot find file containing
-module: 'INVx1_ASAP7_75t_R'``), and ``record`` wants a row in ``runs/signoff.csv``. The global route
-has no gcell over full capacity and one over the reduced one.
+Placement, macros, grid, clocks, electrical, power, IR, routing, DRC, LVS, equivalence, crossings
+and the constraint groups pass. The bench fails its stream switch run on verdict order and the
+gate-level runs on an assertion of the context store from random start states (seeds 2 and 3), on
+the synthesized netlist as on the routed one, so neither is a matter of the layout. ``record``
+wants a row in ``runs/signoff.csv``. An earlier whole run on the RTL of 23:17 (``route-05``) gave
+setup -6.7 ps on 28 ends and hold -2.7 ps on one, both on the class lookup.
 
-What is left is the class lookup into the engines' select registers. Setup and hold fight over
-the same paths::
+What is left is at the partition's edge::
 
-    fail setup/func/SS: -0.006738 ns, map_class[5] to g_lane[1].u_lane.g_engine[1].u_engine.class_select[12]$_SDFF_PP0_/D
-    fail hold/func/FF: -0.002707 ns, map_class[9] to g_lane[1].u_lane.g_engine[0].u_engine.select_bank0$_SDFF_PP0_/D
+    fail setup/func/SS: -0.003565 ns, in_data[5] to g_lane[0].u_lane.u_ingress.head_q[5]$_SDFFE_PP0P_/D; 12 of 6420 endpoints miss
+    fail hold/shift/SS: -0.011698 ns, map_class[9] to g_lane[1].u_lane.g_engine[0].u_engine.select_bank0$_SDFF_PP0_/D; 23 of 6420 endpoints miss
 
-The inputs are timed from the register nearest the mean clock arrival with a minimum delay of 0,
-and the capture registers sit behind their engine's clock gate on another branch. Without common
-path credit, 5% of about 200 ps of insertion goes against each check, so the window is some 80 ps
-wide at SS for setup and needs about 30 ps of path at FF for hold. Hold repair on that path costs
-setup. None of our tree or repair trials opened the window:
+Both inputs are timed from the register nearest the mean clock arrival, with a minimum delay of
+0, and the capture registers of the class lookup sit behind their engine's clock gate on another
+branch. Without common path credit, 5% of about 200 ps of insertion goes against each check, so
+the class lookup has a window some 80 ps wide at SS for setup and needs about 30 ps of path at FF
+for hold, and hold repair on that path costs setup. The flow repairs the functional mode only, and
+in shift mode the clock gates pass the clock with their test enable at 1, which moves the mean the
+budgets count from. None of our tree or repair trials opened the window:
 
 - ``-max_skew 10``, ``-latency_for_inputs auto`` and ``-useful_skew 20`` each gave the same final
   slack (``route-08``).
@@ -142,36 +159,67 @@ tens of picoseconds even at FF. A realistic minimum there would close hold and g
 Top
 ---
 
-The top was placed on the routed partition's views at +17.5 ps with ideal clocks, against -359.9 ps
-before the RTL changes. The tree came out at 345 ps of insertion, and after repair setup was at
--115.6 ps, led by the enables of the verdict queue's clock gates from ``pe_vrd_ready``. Global
-routing then stopped on setup::
+With the RTL of commit 88c593f and design repair left out of the global route (``route-12``), the top
+passed the judge and routed::
 
-    == global routes, before repair
-    == setup ss: worst -102.6 ps, tns -10091.4 ps
-    == hold ff: worst -14.2 ps, tns -385.8 ps
     == global routes, after repair
-    == setup ss: worst -202.9 ps, tns -29418.8 ps
-    == hold ff: worst 2.5 ps, tns 0.0 ps
-    == overflow 0 gcells over full capacity, 1868 over the reduced one, antenna violations 0
+    == setup ss: worst -47.5 ps, tns -2020.3 ps
+    == hold ff: worst 2.2 ps, tns 0.0 ps
+    == overflow 0 gcells over full capacity, 1097 over the reduced one, antenna violations 0
+    == router violations 0, antenna violations 0
+    == setup ss: worst -33.8 ps, tns -598.3 ps
+    == hold ff: worst 3.5 ps, tns 0.0 ps
 
-The worst path runs from ``pe0_nrm_ready`` through 17 buffers to the write pointer of the merger's
-lane 0 byte queue, which stands in lane 0's engine channels at the far side of the die. Repair on
-global routes added 4,527 buffers for long wires and nets over the partition, and its hold
-repair took 100 ps of setup. The clock gate enables need 360 ps of port budget, 64 ps of gate
-setup and a gate clock some 200 ps ahead of the registers. Neither the tree nor the router can
-close that, and the merger needs to stand beside the policy-engine pins. It has 13,950 of the top's
-27,681 synthesized cells, against the 4,000 that the floorplan's east end was sized for.
+.. list-table::
+   :header-rows: 1
 
-To see the later stages, we took the stopped route through detailed routing and fill in a scratch
-folder, outside the flow. The router left no marker, so the gaps between memories hold at the top
-as well. Setup came out at -165.8 ps and hold at +2.9 ps, with 51,193 cells of 8,198 um2. On that
-netlist the clamp check again finds every partition output on a clamp alone, and fails only on the
-size of 25 enable cones, as at placement. None of this is a result of the flow.
+   * - Stage
+     - Setup at SS (WNS / TNS)
+     - Hold at FF
+   * - placement, ideal clocks
+     - -15.5 ps / -0.03 ns
+     -
+   * - tree, after repair
+     - -63.1 ps / -2.48 ns
+     - +9.7 ps
+   * - global route, after repair
+     - -47.5 ps / -2.02 ns
+     - +2.2 ps
+   * - detailed route, extracted
+     - -33.8 ps / -0.60 ns
+     - +3.5 ps
+
+The final database holds 49,454 cells of 8,015 um2 at 88.0 % (the partition counted as a macro).
+Placement to GDS took 6 min 9 s to the global route (views at three corners and the second
+synthesis included), 1 min 33 s for detailed routing and fill, and 50 s for the GDS. Sign-off's
+slack, electrical, routing and clock groups took 9 min 12 s::
+
+    PASS  routing      6 of 6 items passed
+    FAIL  electrical   10 of 19 items passed
+          fail slew/func/SS: 3 pins over; worst u_reset.u_data_sync.u_second/RESETN 0.3221 ns (at most 0.32)
+    FAIL  slack        58 of 60 items passed
+          fail setup/func/SS: -0.035727 ns, dec1_valid to g_lane[1].u_lane.u_ingress.head_valid$_SDFF_PP0_/D; 54 of 24643 endpoints miss
+    PASS  clocks       15 of 15 items passed
+
+Hold meets at every corner (+6.6 ps). The three reset synchronizer pins sit at the end of a long
+net behind the held ``rst_n`` port buffer, which the design repair on global routes used to
+buffer. Repairing slew and load with 10 % in hand after the tree mends such nets, but in one trial
+(``route-13``) the top then stopped at global route at -82.2 ps, on the gated ``dec2_ready`` and
+``dec3_ready`` outputs, so we kept the routed layout and leave these pins open.
+
+On the RTL of 23:17 (``route-05``) the top stopped at global route at -202.9 ps, after the design
+repair there had taken 100 ps. Its worst paths ran from the policy-engine ready inputs to the
+merger's queue pointers and clock gate enables. The merger has 13,950 of the top's 27,681
+synthesized cells, against the 4,000 that the east end of the south half was sized for, so most
+of it stands in the engine channels of lanes 0 and 1, far from the ``pe`` pins (see the pictures).
+
+The clamp check on the routed top finds every partition output on a clamp alone
+(``220 bits on 17 pins, 0 without a load``) and fails on the size of one enable cone (17 gates
+against its limit of 16). With the limit at 48 gates it passes.
 
 Not checked
 -----------
 
-- The top's tree, routes, views and GDS, the clamp check at the final stage, and flat timing
-  across the levels.
-- The partition's bench, coverage, mutants, gate-level runs, power and IR, as above.
+- Flat timing across the levels, the top's whole sign-off (equivalence, DRC, LVS, power and IR
+  among them), and the scan shift of the routed top.
+- The shift mode in the flow's repair, which times the functional mode alone.

@@ -58,3 +58,6 @@ route-07,2026-12-23,,hvn_switched,9_final,-8.1,-0.110,-9.4,1,0,1714,trial: tree 
 route-08,2026-12-23,,hvn_switched,9_final,-13.5,-0.217,-1.5,1,0,1732,trial: -max_skew 10 and -latency_for_inputs auto and -useful_skew 20 in turn; each as route-05
 route-09,2026-12-23,,hvn_switched,9_final,-13.5,-0.321,-1.4,1,0,1732,trial: routed repair with 8 ps hold margin; sign-off -15.3 ps setup (38 ends) and -1.3 ps hold
 route-10,2026-12-23,,hvn_switched,9_final,-13.5,-0.320,-1.4,1,0,1732,trial: routed repair with 5 ps setup margin; sign-off -14.4 ps setup (29 ends) and -2.6 ps hold
+route-11,2026-12-24,990bd63,hvn_switched,9_final,-3.4,-0.026,-2.0,1,0,1711,RTL 88c593f; context memory grid; timing repair alone on global routes; sign-off -3.6 ps setup (12 ends) and hold met in function (-11.7 ps in shift at SS); IR 0.35 and 0.37 %
+route-12,2026-12-24,990bd63,hvn_top,9_final,-33.8,-0.598,3.5,1097,0,8015,first top through the flow to GDS; sign-off -35.7 ps setup (54 ends) and +6.6 ps hold; routing and clocks pass; 3 reset synchronizer pins 0.3 to 2.5 % over the slew limit
+route-13,2026-12-24,,hvn_top,7_global_route,-82.2,-3.690,2.6,1253,,,trial: slew and load repaired with 10 % in hand after the tree; stopped on setup at the gated dec2 and dec3 ready outputs
