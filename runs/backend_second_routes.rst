@@ -34,15 +34,15 @@ constraints hold constant alone. Their slew and load are now repaired with the c
 lifted. Electrical passes, 13 of 13 items.
 
 **Buffers before the clamps.** The 220 nets from the partition's outputs to the clamps are held
-against repair at every stage. On the new top placement the clamp check finds each partition output
-on a clamp gate alone (``220 bits on 17 pins, 0 without a load``). It still fails, but only on the
-size of the enable cones::
+against repair at every stage. At placement and on the routed top the clamp check finds each
+partition output on a clamp gate alone (``220 bits on 17 pins, 0 without a load``). It still fails,
+but only on the size of enable cones, 3 at placement and 1 on the routed top::
 
-    FAULT enable u_clamp_map._01_ of 7 clamps such as u_clamp_map.g_bit[13].u_and: more than 16 gates behind it
+    FAULT enable net4376 of 22 clamps such as u_clamp_merger.g_bit[65].u_and: more than 16 gates behind it
 
-Each of the 19 cones holds one isolation register, ``scan_mode`` and ``pc_sw_iso`` behind 17
-gates, most of them the port buffers and repair buffers of those two inputs. With the check's limit
-at 48 gates it passes with 0 faults.
+Such a cone holds one isolation register, ``scan_mode`` and ``pc_sw_iso`` behind 17 gates, most of
+them the port buffers and repair buffers of those two inputs. With the check's limit at 48 gates
+it passes with 0 faults at both stages.
 
 **Scan stitching.** The dead TIELO and eight BUFx2 on the old scan output nets are removed back to
 the tie (9 cells a level). Buffers and nets no longer share a name (``scan_enable_chainN`` and the
@@ -66,10 +66,10 @@ order: both syntheses, outline, partition placement and routing, views at three 
 second synthesis, top placement. The placement stamp now covers the placement scripts only.
 
 **Repair on global routes.** The design repair on the top's global routes added 4,527 buffers for
-long wires and for nets over the partition, which no limit asks for, and took setup from -118.7 ps
-to -263.9 ps. Without it the timing repair ended at -118.5 ps. That stage now repairs timing only.
-The partition's electrical group still passes, since slew and load are repaired at placement,
-after the tree and on the extracted routes.
+long wires and for nets over the partition, and took setup from -118.7 ps to -263.9 ps. Without it
+the timing repair ended at -118.5 ps. That stage now repairs timing only. Slew and load are
+repaired at placement and after the tree, and the partition's electrical group still passes. At
+the top three pins end up over the slew limit (see below).
 
 **Supply of the context memories.** The first whole sign-off of the partition read 0.65 % of IR
 drop on VDD and 0.60 % on VSS against the partition's 0.4 %, at the two context memories, which
