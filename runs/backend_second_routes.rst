@@ -136,13 +136,17 @@ What is left is at the partition's edge::
     fail setup/func/SS: -0.003565 ns, in_data[5] to g_lane[0].u_lane.u_ingress.head_q[5]$_SDFFE_PP0P_/D; 12 of 6420 endpoints miss
     fail hold/shift/SS: -0.011698 ns, map_class[9] to g_lane[1].u_lane.g_engine[0].u_engine.select_bank0$_SDFF_PP0_/D; 23 of 6420 endpoints miss
 
-Both inputs are timed from the register nearest the mean clock arrival, with a minimum delay of
-0, and the capture registers of the class lookup sit behind their engine's clock gate on another
-branch. Without common path credit, 5% of about 200 ps of insertion goes against each check, so
-the class lookup has a window some 80 ps wide at SS for setup and needs about 30 ps of path at FF
-for hold, and hold repair on that path costs setup. The flow repairs the functional mode only, and
-in shift mode the clock gates pass the clock with their test enable at 1, which moves the mean the
-budgets count from. None of our tree or repair trials opened the window:
+Both inputs are timed from the register nearest the mean clock arrival, and the capture registers
+of the class lookup sit behind their engine's clock gate on another branch. Without common path
+credit, 5% of about 200 ps of insertion goes against each check, so the class lookup has a window
+some 80 ps wide at SS for setup and needs about 30 ps of path at FF for hold, and hold repair on
+that path costs setup. In the functional mode the constraints now give ``map_class`` a minimum
+delay of 50 ps, the least that the top's clamp and map read take, and hold there is met. Shift
+mode still times it from 0, and the flow repairs the functional mode only. In shift mode the clock
+gates also pass the clock with their test enable at 1, which moves the mean that the budgets count
+from.
+
+Before that constraint change, none of our tree or repair trials opened the window:
 
 - ``-max_skew 10``, ``-latency_for_inputs auto`` and ``-useful_skew 20`` each gave the same final
   slack (``route-08``).
@@ -152,9 +156,6 @@ budgets count from. None of our tree or repair trials opened the window:
   -23.9 ps (``route-06``). With 8 ps of hold margin alone, or 5 ps of setup margin alone, sign-off
   read -15.3 and -14.4 ps of setup, with hold still 1 to 3 ps short (``route-09``, ``route-10``).
   Runs that differ only in such margins move by several picoseconds either way.
-
-The minimum input delay of 0 on ``map_class`` ignores the class map read at the top, which takes
-tens of picoseconds even at FF. A realistic minimum there would close hold and give setup back.
 
 Top
 ---
