@@ -63,7 +63,10 @@ proc budget_ports {outside direction max ports {min 0}} {
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 if {$mode eq "shift"} {
-    budget_ports $outside input 2000 $inputs
+    # The class input keeps its 50 ps minimum here too, for the same read tree in the top.
+    set class_in [get_ports map_class*]
+    budget_ports $outside input 2000 [delete_from_list $inputs $class_in]
+    budget_ports $outside input 2000 $class_in 50
     budget_ports $outside output 2000 $outputs
 } else {
     # Decoder ports pass straight from the west pins, through the top's port buffers (in) or clamps (out).

@@ -79,6 +79,12 @@ input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.56]
 
 [[timing.port]]
+name = "map_class*"
+modes = ["shift"]
+input_ns = [0.05, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]

@@ -1,4 +1,4 @@
-include = "signoff/hvn_top.limits.toml"
+include = ["signoff/hvn_top.limits.toml", "signoff/hvn_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -44,3 +44,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "block reset, asserted asynchronously and released on clk by each port group's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pc_sw_rst_n"]
+reason = "reset of the switched lanes, synchronized on both edges by a two-flop synchronizer so that their ports change only at clock edges"
