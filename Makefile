@@ -106,7 +106,7 @@ include scripts/analysis.mk
 # Each own check runs through the gate, which fails it unless signoff/pending
 # lists the miss. Sign-off runs write to folders of their own.
 GATE := python3 scripts/ci_gate.py
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks
 ci: ci-model ci-signoff ci-flow ci-early ci-checks
@@ -119,9 +119,15 @@ ci-signoff:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$level -j $(THREADS) || exit 1; \
 	done
 
-ci-flow: place
+ci-flow: place final
 	$(GATE) slack --key flow-$(PARTITION)-place-setup --report $(BUILD)/$(PARTITION)/5_detail_place.rpt
 	$(GATE) slack --key flow-$(TOP)-place-setup --report $(BUILD)/$(TOP)/5_detail_place.rpt
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(GATE) final --key flow-$$level --report $(BUILD)/$$level/9_final.rpt || status=1; \
+	  signoff run signoff/$$level.toml --only routing --out $(BUILD)/signoff/ci-routing-$$level -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 ci-early: place
 	for level in $(LEVELS); do \
@@ -135,3 +141,28 @@ ci-checks: place
 	$(GATE) run --key own-check-cases -- $(MAKE) --no-print-directory own-check-cases
 	$(GATE) run --key clamps -- $(MAKE) --no-print-directory check-clamps
 	$(GATE) run --key isolation -- $(MAKE) --no-print-directory check-isolation
+
+# SIGN-OFF
+# Every level from the current sources to GDS, then the sign-off command on the
+# partition and the top, then the project's own checks on the final netlists.
+# Each step runs through the gate, and the target fails at the end if any
+# step failed that signoff/pending does not list.
+SIGNOFF_JOBS ?= 8
+FINAL_CHECKS := CHECK_STAGE=9_final SCAN_STAGE=9_final
+
+.PHONY: signoff
+signoff: gds views
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share || status=1; \
+	$(GATE) run --key power-intent -- $(MAKE) --no-print-directory check-upf || status=1; \
+	$(GATE) run --key clamps-final -- $(MAKE) --no-print-directory check-clamps $(FINAL_CHECKS) || status=1; \
+	$(GATE) run --key isolation-final -- $(MAKE) --no-print-directory check-isolation $(FINAL_CHECKS) || status=1; \
+	$(GATE) run --key scan-final -- $(MAKE) --no-print-directory check-scan $(FINAL_CHECKS) || status=1; \
+	$(GATE) run --key four-state -- $(MAKE) --no-print-directory bench-four-state || status=1; \
+	$(GATE) run --key flat-timing -- $(MAKE) --no-print-directory flat-timing || status=1; \
+	$(GATE) run --key ir-drop -- $(MAKE) --no-print-directory ir-sum || status=1; \
+	exit $$status

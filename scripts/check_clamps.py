@@ -7,7 +7,9 @@ import sys
 
 from netlist_graph import Design, parse_cached, read_liberty, read_verilog, top_module
 
-CONE_LIMIT = 16
+# An enable's cone is proved by truth table over its leaves. The layout puts port
+# buffers and repair buffers on scan_mode and pc_sw_iso, up to about 20 gates.
+CONE_LIMIT = 48
 LEAF_LIMIT = 10
 
 

@@ -56,6 +56,32 @@ def worst_slack(args):
     return verdict(args.key, slack >= args.least, f"worst slack {slack:.1f} ps")
 
 
+def final_report(args):
+    report = pathlib.Path(args.report)
+    if not report.is_file():
+        print(f"GATE FAIL {args.key}-*: no report {report}")
+        return 1
+    text = report.read_text()
+    found = {
+        "route-drc": re.search(r"^== router violations (\d+)", text, re.M),
+        "route-setup": re.search(r"^== setup ss: worst (-?[\d.]+) ps", text, re.M),
+        "route-hold": re.search(r"^== hold ff: worst (-?[\d.]+) ps", text, re.M),
+    }
+    status = 0
+    for name, match in found.items():
+        key = f"{args.key}-{name}"
+        if not match:
+            print(f"GATE FAIL {key}: {report} has no line for it")
+            status = 1
+            continue
+        value = float(match[1])
+        if name == "route-drc":
+            status |= verdict(key, value == 0, f"{value:.0f} router violations")
+        else:
+            status |= verdict(key, value >= 0, f"worst slack {value:.1f} ps")
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="what", required=True)
@@ -66,7 +92,12 @@ def main():
     slack.add_argument("--key", required=True)
     slack.add_argument("--report", required=True)
     slack.add_argument("--least", type=float, default=0.0, help="least slack that passes, in ps")
+    final = commands.add_parser("final", help="read a final stage report: router violations, setup and hold")
+    final.add_argument("--key", required=True, help="prefix of the keys")
+    final.add_argument("--report", required=True)
     args = parser.parse_args()
+    if args.what == "final":
+        return final_report(args)
     if args.what == "run":
         if args.command[:1] == ["--"]:
             args.command = args.command[1:]
