@@ -380,17 +380,18 @@ and macros together:
      - 12,000
      - 59,567
      - 299 x 199, taken as 300 x 200
-   * - first synthesis: pending
-     - pending
-     - pending
-     - pending
+   * - first synthesis
+     - 6,392
+     - 50,665
+     - 275.7 x 183.8, taken as 276.48 x 185.76
 
-The vertical stack sets a lower bound on the height. From south to north it is
-the always-on bank row (84 um with 2 um halos, 88 um), the boundary band (about
-16 um), then the partition's bank row (88 um), which is 192 um before the cell
-rows along the edges. The partition is therefore about 96 um tall and the
-always-on region about 104 um. Should the first synthesis give a smaller core,
-the height stays at 200 um and utilization falls below 63%.
+Core sides are rounded up to 1.728 um in x and 2.16 um in y, so rows and the
+M4 to M7 tracks of both levels stay in step. The vertical stack sets a lower
+bound on the height. Each half must hold a bank row (84 um with a 1.08 um halo)
+and the south half also the boundary band, so the height is at least twice
+85.08 um plus the band. At the first synthesis the 3:2 figure is the larger, and
+the die is 280.8 x 190.08 um. The band left between the south bank row and the
+boundary is 7.8 um high.
 
 * North, ``hvn_switched``: from the boundary to the north edge, and from a
   12 um always-on channel on the west to the east edge. Lane 2 is to the west
@@ -405,8 +406,7 @@ the height stays at 200 um and utilization falls below 63%.
   bank row leaves free, about 60 to 70 um, holds the configuration decoder at
   the west end and the merger at the east end beside the ``pe`` pins.
 * Boundary band: only the class map (centre) and the clamps. Its height is the
-  map's cell area at 63% divided by its length, about 16 um for the plan's
-  estimate and to be recomputed from the first synthesis.
+  map's cell area at 63% divided by its length.
 * Each lane's E2 byte register is placed beside the class map, with the
   partition's pins for that path on its south edge nearest the map. The stages
   from E0 to E2 cover the distance from the west pins.
@@ -418,6 +418,14 @@ the height stays at 200 um and utilization falls below 63%.
   of lanes 2 and 3 at the partition's west edge.
 * Macros upright (R0 or MY) with pins facing the logic, on the manufacturing
   grid, with halos and soft blockages in the mouths of the bank channels.
+
+The placed design keeps no region for the band or the engine channels. Fences
+there crowded the south half and cost the top more slack than they gave (see
+the run record Placed timing of both levels, section Regions tried and dropped).
+Without them the placer puts the class map at the west end of the south half,
+beside the configuration decoder. The merger came out at three times its
+estimate, so it spreads along the engine channels of lanes 0 and 1, and the
+top's placed utilization is about 88% with the partition counted as a macro.
 
 Timing
 ------
@@ -527,58 +535,67 @@ Cell budget
      - count
      - plan estimate, cells each
      - plan estimate, total
-     - first synthesis
+     - synthesized
    * - engine
      - 8
      - 2,500
      - 20,000
-     - pending
-   * - normalizer, context and ingress
+     - 4,422
+   * - normalizer, context and ingress, with the lane's verdict stage
      - 4
      - 2,500
      - 10,000
-     - pending
+     - 12,958
    * - class map
      - 1
      - 7,500
      - 7,500
-     - pending
+     - 1,855
    * - merger
      - 1
      - 4,000
      - 4,000
-     - pending
+     - 14,153
    * - configuration decoder
      - 1
      - 1,500
      - 1,500
-     - pending
+     - 372
    * - clamps, resets, power control
      - 1
      - 500
      - 500
-     - pending
+     - 316
+   * - logic at the top of each level, outside the units
+     -
+     -
+     -
+     - 1,857
    * - repair buffers, ties, clock tree
      -
      - 20%
      - 8,700
-     - pending
+     - added in layout
    * - block
      -
      -
      - 52,200
-     - pending
+     - 35,933
    * - ``hvn_switched`` (4 engines, 2 lanes, 20%)
      -
      -
      - 18,000
-     - pending
+     - 8,277
 
-The requirement speaks of about 80,000 cells and the plan counts about 52,000.
-The first synthesis sets the figure, and ``LANES`` stays at 4, its upper bound.
-Scaled to the requirement's figure the partition is about 28,000 cells and the
-top about 52,000, and the locked cell limits (56,000 and 104,000) are twice
-those.
+The synthesized column is taken from the unit counts of the netlists of
+2026-12-23 23:42 at SS. The first synthesis gave 8,218 cells (2,482 registers)
+for the partition and 27,681 cells (10,953 registers) for the top with the
+partition as a block, about 35,900 in all. That is below the plan's 52,000 and
+the requirement's figure of about 80,000. ``LANES`` stays at 4, its upper
+bound, and no logic is added to reach a size. The four verdict queues of the
+merger are the largest units (2,613 cells each), and the merger as a whole is
+three to four times its estimate. The engines and the class map are far below
+theirs. The locked cell limits (56,000 and 104,000) stand.
 
 Vt use is RVT and LVT, with SLVT only where a path needs it. SLVT cells must be
 at most 28% of the cells of each level, counted by the project's script.
@@ -586,9 +603,10 @@ at most 28% of the cells of each level, counted by the project's script.
 Power grid and IR drop
 ----------------------
 
-A 50 um bump array covers the die, 6 by 4 sites at the planned outline. The
+A 50 um bump array covers the die. The
 north rows carry ``VDD_SW`` and ``VSS`` bumps and the south rows ``VDD`` and
-``VSS``. Signals route up to M7, and M8 and M9 carry only power. The top has M1
+``VSS``. The feed points of the top's grid are written from the final M9 straps
+under that array (7 for ``VDD``, 5 for ``VDD_SW`` and 12 for ``VSS``). Signals route up to M7, and M8 and M9 carry only power. The top has M1
 and M2 rails, M5 and M6 straps and an M7 to M9 mesh under the bumps, split by
 region between ``VDD`` and ``VDD_SW``. The partition routes signals up to M6
 and has its supply pins on M6 straps, which the top's M7 straps reach.
@@ -619,14 +637,52 @@ added: 16 x 4 mW + 8 x 1.5 mW + 4 x 0.5 mW = 78 mW, 39 mW on each rail. Logic
 power is taken from the workload's activity and is not yet known. The macro
 figures are assumptions, so every IR figure of the block is an estimate.
 
-Open figures
-------------
+Status
+------
 
-Nothing in this plan has been run yet. These figures wait for the first
-synthesis or a later run:
+RTL freeze: the RTL as of this landing. Later RTL changes need a reason from a
+report, a review or a failing test.
 
-* cell area and count of each unit and level, and the outline derived from them,
-* the band height from the class map's area,
-* the placed slack of the next-state loop and the class lookup,
-* logic power at peak and the IR drop of both rails,
-* the SLVT share.
+Both levels have been taken through detailed routing to GDS, and sign-off has
+been run on each. Neither level is signed off yet. The figures below are at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_switched``
+     - ``hvn_top``
+     - run
+   * - placed worst setup slack, ideal clocks
+     - +15.1 ps
+     - +2.2 ps at commit dc944fe, -15.5 ps in ``route-12``
+     - ``route-11``, and a run of the flow from a clean checkout at dc944fe
+   * - next-state loops, placed
+     - positive in every engine
+     - positive in every engine
+     - the same runs
+   * - routed setup, flow and sign-off
+     - -3.4 ps and -3.6 ps
+     - -33.8 ps and -35.7 ps
+     - ``route-11``, ``route-12``
+   * - router markers
+     - 0
+     - 0
+     - ``route-11``, ``route-12``
+   * - static IR drop, ``VDD`` (``VDD_SW`` at the top) and ``VSS``
+     - 0.35% and 0.37% (estimate)
+     - not measured
+     - partition sign-off run of 2026-12-24
+   * - power
+     -
+     - 187.7 mW, of which 179.1 mW is assumed macro power (estimate)
+     - top sign-off run of 2026-12-24 00:20
+
+The partition's drop is within its 0.4% share. The top's worst setup path runs
+from ``dec1_valid`` to the lane 1 ingress. The top's sign-off also failed on the
+gate-level runs (one random start of three), the reset crossings, the grid and
+IR drop (no bump feed points had been given), three reset synchronizer pins 0.3
+to 2.5% over the slew limit, the partition's own result and the run record. The
+crossings and the feed points have been given since, and have not been run
+again. The logic power at peak, the top's IR drop and the SLVT share are still
+open.
