@@ -6,17 +6,20 @@ read only the requirements and the plan. They worked concrete cases through it
 and reported only faults they could show. Each fault below was fixed before
 design work. A second review of the fixed plan found four more (S1 to S4).
 
-Every cover listed here is planned. No test or run has been made yet.
+The status column gives the state of each cover on the current RTL. All ten
+testbench runs pass at both levels. Sign-off was run on both levels on
+2026-12-24, and neither passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 7 24 17 17
 
    * - id
      - failing case
      - severity
      - fix
      - cover
+     - status
    * - R1
      - Every lane carries streams A and B with 4-byte values in runs of two
        (A1 A2 B1 B2 A3 A4 B3 B4). Eight verdicts become ready at edges 12 and
@@ -31,6 +34,7 @@ Every cover listed here is planned. No test or run has been made yet.
      - testbench run workload (latency figure within the contract), testbench
        run short_values (clustered ends and one-byte values: delivery, order,
        worst latency)
+     - Run: ``workload`` and ``short_values`` pass at both levels.
    * - R2
      - ``pc_sw_iso`` (400 ps input delay) through a ready clamp to
        ``dec2_ready`` (520 ps output delay) needs 944 ps of an 800 ps cycle,
@@ -40,6 +44,9 @@ Every cover listed here is planned. No test or run has been made yet.
        The supply goes off at least two cycles after isolation.
      - sign-off timing in ``func``, testbench run power (outputs checked from
        the second cycle after ``pc_sw_iso`` rises)
+     - ``power`` passes, with its test mode phase. Open: the top's sign-off
+       timing fails on another path (-35.7 ps, ``dec1_valid`` to the lane 1
+       ingress).
    * - R3
      - With a pipelined reset tree of P stages, ``decL_ready`` stays 1 for
        P + 1 edges after ``rst_n`` falls and bytes are taken in reset. At
@@ -51,6 +58,9 @@ Every cover listed here is planned. No test or run has been made yet.
      - testbench runs reset_block, reset_switched and reset_both (assertion in
        mid-transfer, no transfer from then on, an access in the first cycle
        after release), gate-level runs from a random start
+     - The three reset runs pass. Open: one gate-level random start of three
+       fails (top sign-off run of 2026-12-24 00:20), and the four-state check
+       has not run on the current RTL.
    * - R4
      - Lane 2, stream 9 has sent ``abc`` of ``abc%41def`` and is suspended with
        ``%4`` pending. The lanes are powered off and the context is lost, so
@@ -62,6 +72,7 @@ Every cover listed here is planned. No test or run has been made yet.
        (no verdict, the next byte starts a value).
      - testbench run power (suspended streams keep idle low), testbench run
        reset_switched (abandon rule)
+     - Run: ``power`` and ``reset_switched`` pass.
    * - R5
      - The class lookup split of 150 + 450 + 150 ps is 750 ps, 787 ps with 5%
        derate and 811 ps with uncertainty, before the 25 ps of driving cell in
@@ -70,6 +81,8 @@ Every cover listed here is planned. No test or run has been made yet.
      - Each lane's E2 register stands beside the map, with the partition's pins
        on its south edge nearest it. The split becomes 80 + 430 + 150 ps.
      - placed timing at SS at both levels, flat timing across the hierarchy
+     - Open: placed setup +2.2 ps at dc944fe and -15.5 ps in ``route-12`` at
+       the top, flat timing not run.
    * - R6
      - The decoder's 520 ps leaves 256 ps inside the block, not 280, and a port
        register may sit 30 ps from the mean clock arrival. Lane 3's ingress
@@ -78,6 +91,8 @@ Every cover listed here is planned. No test or run has been made yet.
      - Port budgets are 256, 416 and 376 ps less skew. Every port register,
        including the ingress of lanes 2 and 3, stands next to its pin.
      - sign-off port budgets, the floorplan check of port register placement
+     - Open: sign-off setup misses on port paths at both levels (-3.6 ps into
+       ``in_data``, -35.7 ps from ``dec1_valid``).
    * - R7
      - The 300 x 16 um boundary band (4,800 um2) was to hold about 3,700 um2 of
        cells, 78% local utilization and 89% with halos.
@@ -87,6 +102,9 @@ Every cover listed here is planned. No test or run has been made yet.
        sized from the map at 63%.
      - the utilization script (local density of the band), the congestion map
        read before routing
+     - Run in changed form: the band holds no fence (run record Placed timing
+       of both levels), and global routing after placement has no overflow at
+       either level.
    * - R8
      - Idle was derived from a partition output. Every clamp gives 0, so idle
        read busy for the whole off period.
@@ -95,6 +113,8 @@ Every cover listed here is planned. No test or run has been made yet.
        registered in the always-on domain.
      - isolation gate-level run (``pc_sw_idle`` = 1 throughout the off period
        with the partition outputs unknown), testbench run power
+     - Run: ``power`` passes, and the isolation run passes on the placed
+       netlists.
    * - R9
      - A bank-row packet for lane 2 ends at cycle c and lane 2 pauses.
        ``pc_sw_rst_n`` falls at c + 4, the write reaches registers held in
@@ -104,6 +124,7 @@ Every cover listed here is planned. No test or run has been made yet.
        then. A pending write keeps idle low.
      - testbench run reset_switched (reset between a packet's end and its
        write), testbench run config
+     - Run: ``reset_switched`` and ``config`` pass.
    * - R10
      - ``pe_vrd_valid`` shows lane 2's verdict with ``pe_vrd_ready`` = 0. The
        next cycle the switched reset empties lane 2's queue and the valid falls
@@ -114,6 +135,8 @@ Every cover listed here is planned. No test or run has been made yet.
      - testbench run reset_switched with ``pe_vrd_ready`` and
        ``pe2_nrm_ready`` low, protocol assertions on every valid/ready port,
        testbench run backpressure
+     - Run: ``reset_switched`` and ``backpressure`` pass with the port
+       assertions in every run.
    * - R11
      - After power-up every flop of lanes 2 and 3 is random. An idle engine's
        clock gate stays closed through the switched reset, and its later-stage
@@ -122,6 +145,9 @@ Every cover listed here is planned. No test or run has been made yet.
      - The reset is ORed into every clock gate enable (tables excepted, see
        S1).
      - gate-level runs from a random start, testbench run power (power-up)
+     - ``power`` passes. Open: one gate-level random start of three stops on an
+       assertion in the switched lanes' context store before the reset reaches
+       them.
    * - S1
      - A reset without power loss cleared the accept flags and the class map
        while the SRAM tables survived. Verdicts then silently stopped matching
@@ -131,6 +157,7 @@ Every cover listed here is planned. No test or run has been made yet.
        and their clock gates have no reset term.
      - testbench run reset_block (values checked against the tables loaded
        before the reset, with no reload), testbench run reset_switched
+     - Run: the three reset runs pass with no reload.
    * - S2
      - The clamp enables were scanned registers, so shifting the always-on
        chains opened and closed the clamps and corrupted the partition's scan
@@ -139,6 +166,8 @@ Every cover listed here is planned. No test or run has been made yet.
      - In test mode the clamp enables follow the ``pc_sw_iso`` pin.
      - the scan shift simulation through every chain, with random data in the
        always-on chains while chains 8 to 15 shift
+     - Run: ``power`` passes, and the scan shift passes on the placed netlists
+       with ``pc_sw_iso`` at 0 and 1.
    * - S3
      - The asynchronous assertion of ``pc_sw_rst_n`` changed ``dec2_ready`` and
        ``dec3_ready`` between clock edges while the decoder ran.
@@ -148,6 +177,9 @@ Every cover listed here is planned. No test or run has been made yet.
      - testbench run reset_switched (assertion at several points within a
        cycle, checking that the ready outputs change only at clock edges),
        sign-off clock-domain crossing check
+     - ``reset_switched`` passes with the edge check that every run carries.
+       Open: the crossing check failed because the two resets were not listed,
+       and has not run since they were.
    * - S4
      - Eight verdict credits could not cover the ten-cycle credit loop. With all
        four lanes ending a value at edge 0 and lane 0 then ending a one-byte
@@ -157,6 +189,7 @@ Every cover listed here is planned. No test or run has been made yet.
      - Sixteen verdict entries per lane.
      - testbench run short_values (that case, ``dec0_ready`` held at 1 and
        latency at most 10), testbench run workload
+     - Run: the one-byte case of ``short_values`` passes.
 
 The review also recomputed the following and found them sound: the macro area
 (25,527 um2) and a 300 x 200 um core at 63%, the 84 um banks in the two halves,
