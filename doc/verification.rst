@@ -144,17 +144,18 @@ in the second) is covered by at least one run or script.
    * - R11, registers behind closed clock gates not reset
      - ``power`` (power-up), gate-level runs from random starts
    * - S1, tables lost by a reset without power loss
-     - ``reset_block``, ``reset_switched`` (values checked against the tables
-       loaded before the reset, with no reload)
+     - ``reset_block``, ``reset_switched`` and ``reset_both`` (values checked
+       against the tables loaded before the reset, with no reload)
    * - S2, clamp enables moved by scan shift
-     - scan shift script (clamps follow the ``pc_sw_iso`` pin when
-       ``scan_mode`` = 1), ``power`` (test mode phase)
+     - scan shift script with ``pc_sw_iso`` at 0 and at 1 (clamps follow the
+       pin when ``scan_mode`` = 1), ``power`` (test mode phase)
    * - S3, lane 2 and 3 ports changing between edges after ``pc_sw_rst_n``
-     - ``reset_switched`` (assertion between edges)
+     - the edge check that every run carries, exercised by ``reset_switched``
+       (assertion between edges)
    * - S4, verdict queues too short for the credit loop
-     - ``short_values`` (four ends at one edge, then lane 0 ending a one-byte
-       value at every edge with ``dec0_ready`` held at 1 and latency at most
-       10)
+     - ``short_values`` (its one-byte case: four ends at one edge, then lane 0
+       ending a one-byte value at every edge with ``dec0_ready`` held at 1 and
+       latency at most 10)
 
 Reference model
 ---------------
@@ -243,8 +244,8 @@ signoff``. Each fails when its input, tool or report section is missing.
      - what it checks
    * - clamp netlist check
      - every net from the ``u_switched`` instance to always-on logic passes an
-       ``hvn_clamp`` gate enabled from the isolation register, in the final
-       top netlist
+       ``hvn_clamp`` gate enabled from the isolation register, with at most 48
+       gates in each enable cone, in the final top netlist
    * - gate-level isolation run
      - the routed netlist with every partition output forced unknown while
        isolated: every top output stays known and ``pc_sw_idle`` stays 1
@@ -269,13 +270,16 @@ signoff``. Each fails when its input, tool or report section is missing.
        placement, macro orientation, scan chains within a domain and routing
        layers
 
+The cone limit of the clamp check is 48 gates. Each enable cone holds one
+isolation register and the ``scan_mode`` and ``pc_sw_iso`` inputs, and the port
+and repair buffers on those two inputs alone come to 17 gates on the routed top.
+
 Status
 ------
 
-Nothing has been run on the RTL yet, neither the testbench runs nor the own
-scripts above. What has been run is the reference model's own work. The wrong
-models each carry one change (an operator, bound, bit order or dropped rule)
-and were run outside the repository.
+The model's tests and the cross-check file are as follows. The wrong models
+each carry one change (an operator, bound, bit order or dropped rule) and were
+run outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +293,64 @@ and were run outside the repository.
        failed by at least one wrong model
    * - cross-check file
      - 320 records, 12,423 lines, every combination of the three flags present
+
+The testbench results come from the sign-off command's bench, coverage and
+mutant checks on each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``hvn_top``
+     - ``hvn_switched``
+   * - the ten runs on RTL
+     - pass
+     - pass
+   * - mutants detected
+     - 26 of 30 and 17 of 20
+     - 29 of 30 and 20 of 20
+   * - line and branch coverage
+     - 98.9% and 98.4%
+     - 100% and 100%
+   * - gate-level runs from random starts
+     - fail, one start of three
+     - fail at the partition's sign-off run, not run since
+
+The failing gate-level start stops on an RTL assertion in the switched lanes'
+context store, which fires before the reset reaches those lanes. It was seen on
+the synthesized netlist as on the routed one.
+
+The own scripts stand as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - clamp netlist check
+     - pass on the placed and routed top (220 bits on 17 pins, none without a
+       load)
+   * - gate-level isolation run
+     - pass on the placed netlists
+   * - scan shift through every chain
+     - pass on the placed netlists, and through the eight chains of the routed
+       partition
+   * - four-state reset check
+     - runs in the simulator, not yet run on the current RTL
+   * - flat timing
+     - written and seen to fail on its failing cases, not yet run on a final
+       pair of levels
+   * - IR drop summed over levels
+     - written and seen to fail on its failing cases, not yet run on a final
+       pair of levels
+   * - floorplan check
+     - run on the placements of the second routes (run record Second routes
+       of both levels), where it found the macro spacing fault
+   * - SLVT share
+     - no result recorded yet
+
+Sign-off was run on both levels on 2026-12-24. Neither level is signed off. The
+top (sign-off run of 2026-12-24 00:20) passed every check but gatesim,
+crossings, grid, ir, slack, electrical, levels and record. The partition
+(sign-off run of 2026-12-24, after 00:30) passed 23 checks and failed bench,
+mutants, gatesim, slack and record. Its bench and mutants pass since.
