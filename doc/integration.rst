@@ -8,6 +8,10 @@ always-on ``VDD`` and the switched ``VDD_SW`` for lanes 2 and 3. The behaviour
 at the ports is defined in the interface specification. These notes give what
 the chip needs around the block.
 
+The die is 280.8 x 190.08 um, sized from the first synthesis at 63%
+utilization of cells and macros. The block is not signed off yet, and its
+timing figures at the ports can still change.
+
 Ports by edge
 -------------
 
@@ -91,8 +95,29 @@ Supplies
 
 ``VDD_SW`` is switched by the board regulator, with no switch cell in the block.
 Every signal out of lanes 2 and 3 is clamped to 0 in the always-on domain, so
-every output of the block stays known while ``VDD_SW`` is off. The block's
-static IR drop figures are estimates, because the macro powers are assumed.
+every output of the block stays known while ``VDD_SW`` is off.
+
+The supplies enter on M9 at 24 feed points of the 50 um array (7 for ``VDD``, 5
+for ``VDD_SW`` and 12 for ``VSS``), placed on the block's final straps. The chip
+must supply the block at each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power
+     - 187.7 mW, of which 179.1 mW is assumed macro power (estimate)
+     - top sign-off run of 2026-12-24 00:20
+   * - static IR drop of lanes 2 and 3 alone, ``VDD_SW`` and ``VSS``
+     - 0.35% and 0.37% (estimate)
+     - partition sign-off run of 2026-12-24
+   * - static IR drop of the whole block
+     - not measured
+     -
+
+The IR drop figures are estimates, because the macro powers are assumed.
 
 Resets
 ------
@@ -209,7 +234,7 @@ to shift chains 8 to 15. With ``pc_sw_iso`` at 1 those chains read 0.
 Hand-off
 --------
 
-The views below are built by ``make handoff`` from the routed design.
+The views below are to come from the routed design.
 
 .. list-table::
    :header-rows: 1
@@ -239,5 +264,7 @@ The views below are built by ``make handoff`` from the routed design.
 The macro timing in these views rests on typical-only SRAM models derated by
 10%, so figures that pass through a macro are estimates.
 
-None of these views has been built yet, and nothing in these notes has been
-run or measured.
+So far ``make gds`` builds the GDS of both levels, and ``make views`` the
+partition's LEF, Liberty and SPEF at three corners, which the top is placed and
+timed against. The top's SPEF is written at detailed routing. Its LEF, Liberty
+and pin order file are not built yet.
