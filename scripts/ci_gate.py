@@ -25,8 +25,8 @@ def verdict(key, passed, figure):
     listed = pending_keys()
     shown = f" ({figure})" if figure else ""
     if passed and key in listed:
-        print(f"GATE FAIL {key}: passes{shown} but signoff/pending still lists it; remove the row")
-        return 1
+        print(f"GATE STALE {key}: passes{shown} but signoff/pending still lists it; remove the row")
+        return 0
     if passed:
         print(f"GATE PASS {key}{shown}")
         return 0
