@@ -49,13 +49,13 @@ PARTITION_VIEW := $(wildcard $(PARTITION_LIB))
 # NETLISTS
 SYNTH_NETLIST_$(PARTITION) := $(BUILD)/$(PARTITION)/synth/netlist.v
 SYNTH_NETLIST_$(TOP) := $(BUILD)/$(TOP)/synth/netlist.v
-LAST_NETLIST_$(PARTITION) ?= $(SYNTH_NETLIST_$(PARTITION))
-LAST_NETLIST_$(TOP) ?= $(SYNTH_NETLIST_$(TOP))
+LAST_NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/9_final.v
+LAST_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/9_final.v
 RESETS_$(PARTITION) :=
 RESETS_$(TOP) := rst_n=0 pc_sw_rst_n=0
 RESET_CYCLES := 8
-SCAN_STITCHED_$(PARTITION) ?= 0
-SCAN_STITCHED_$(TOP) ?= 0
+SCAN_STITCHED_$(PARTITION) ?= 1
+SCAN_STITCHED_$(TOP) ?= 1
 
 SLVT_LIMIT_PCT := 28
 
@@ -134,7 +134,7 @@ ci-early: place
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/5_detail_place.def --out $(BUILD)/signoff/early-$$level -j $(THREADS) || exit 1; \
 	done
 
-ci-checks: place
+ci-checks: place final
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share
 	$(GATE) run --key equivalence -- $(MAKE) --no-print-directory eqcheck
