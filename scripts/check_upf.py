@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -39,12 +40,23 @@ def main():
     # Each partition output is followed from its net at the instance through
     # any assign that packs it, into the data input of one clamp instance.
     packs = {name: body for name, body in re.findall(r"assign\s+(\w+)\s*=\s*\{([^;]*)\};", top)}
-    group_values = {name: int(value) for name, value in re.findall(r"localparam\s+int\s+(GROUP_\w+)\s*=\s*(\d+);", top)}
+    # A group with several enables names the first of them. The others are
+    # register copies of the same control, one for each slice of clamps.
+    package = strip_comments(open(os.path.join(os.path.dirname(args.top), "hvn_pkg.sv")).read())
+    group_values = {}
+    for name, expression in re.findall(r"(?:local)?param(?:eter)?\s+int\s+(\w+)\s*=\s*([^;]+);", package + top):
+        try:
+            group_values[name] = int(eval(expression.replace("/", "//"), {}, dict(group_values)))
+        except Exception:
+            continue
     clamp_of_net = {}
     for body in re.findall(r"hvn_clamp\s*#\s*\(.*?\)\s*\w+\s*\((.*?)\);", top, re.DOTALL):
         data = re.search(r"\.data_in\((\w+)\)", body).group(1)
-        enable = re.search(r"\.enable\(\w+\[(\w+)\]\)", body).group(1)
-        index = group_values[enable]
+        enable = re.search(r"\.enable\(\w+\[(\w+)(?:\s*\+:\s*\w+)?\]\)", body)
+        if not enable or enable.group(1) not in group_values:
+            faults.append(f"the clamp on {data} has an enable that the check cannot resolve")
+            continue
+        index = group_values[enable.group(1)]
         clamp_of_net[data] = index
         for packed in re.findall(r"\w+", packs.get(data, "")):
             clamp_of_net[packed] = index

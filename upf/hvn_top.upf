@@ -36,14 +36,17 @@ add_pst_state lanes_off -pst hvn_states -state {ON OFF GND}
 # u_clamp_control, u_clamp_scan), so these strategies describe them and no
 # tool inserts cells of its own. Each group is enabled by its own always-on
 # register, which samples pc_sw_iso and reads 0 while the lanes are isolated.
+# The map and merger groups have several such registers, one for each slice
+# of 8 or 32 clamps. They are copies of the same control, and each group names
+# its first one.
 set isolation_groups {
   ready   0 {u_switched/in_ready}
   map     1 {u_switched/map_byte}
-  merger  2 {u_switched/take u_switched/take_last u_switched/nrm_valid u_switched/nrm_data u_switched/nrm_sid
+  merger  3 {u_switched/take u_switched/take_last u_switched/nrm_valid u_switched/nrm_data u_switched/nrm_sid
              u_switched/nrm_last u_switched/nrm_none u_switched/vrd_valid u_switched/vrd_sid u_switched/vrd_match
              u_switched/vrd_flags u_switched/vrd_record}
-  control 3 {u_switched/drained u_switched/busy}
-  scan    4 {u_switched/scan_out}
+  control 9 {u_switched/drained u_switched/busy}
+  scan    10 {u_switched/scan_out}
 }
 foreach {group index ports} $isolation_groups {
   set_isolation iso_$group -domain PD_SWITCHED -applies_to outputs -elements $ports \
