@@ -290,10 +290,16 @@ module hvn_cfg_decoder
   assign switched_pending = (hold & target_switched) | (cfg_last & (armed[LANES-1:SWITCHED_FIRST] != '0));
 
   // CHECKS
-  only_bad_ends_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  int reset_run = 0;                       // edges with rst high in a row, held at the limit
+
+  always_ff @(posedge clk) reset_run <= (reset_run == CHECK_RESET_RUN) ? reset_run : (rst === 1'b1) ? reset_run + 1 : 0;
+
+  only_bad_ends_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < CHECK_RESET_RUN)
     !(hold && ending && complete_now));
 
-  armed_at_table_end: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  armed_at_table_end: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < CHECK_RESET_RUN)
     apply_table == (cfg_last && armed != '0));
+`endif
 
 endmodule

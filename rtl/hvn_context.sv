@@ -337,12 +337,20 @@ module hvn_context
   assign holding_next = head_move | (|mid_value) | (|buffer_valid_next);
 
   // CHECKS
+`ifndef SYNTHESIS
+  int reset_run = 0;                       // edges with rst high in a row, held at the limit
+
+  always_ff @(posedge clk) reset_run <= (reset_run == CHECK_RESET_RUN) ? reset_run : (rst === 1'b1) ? reset_run + 1 : 0;
 
   logic [4:0] e1_sources;
 
   assign e1_sources = {from_live, from_pipeline, from_engine, from_bypass, from_ram};
 
-  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && (&buffer_valid) && !pop));
-  e1_single_source: assert property (@(posedge clk) disable iff (rst !== 1'b0) (e1_sources & (e1_sources - 5'd1)) == 5'd0);
+  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < CHECK_RESET_RUN)
+    !(push && (&buffer_valid) && !pop));
+
+  e1_single_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < CHECK_RESET_RUN)
+    (e1_sources & (e1_sources - 5'd1)) == 5'd0);
+`endif
 
 endmodule

@@ -166,9 +166,6 @@ module hvn_merger
     end
 
     assign used = nrm_used[lane];
-
-    nrm_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      USED_W'(count) <= used);
   end
 
   // VERDICT INPUT
@@ -472,7 +469,18 @@ module hvn_merger
   assign switched_empty = &lane_empty;
 
   // CHECKS
-  order_holds: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  int reset_run = 0;                       // edges with rst high in a row, held at the limit
+
+  always_ff @(posedge clk) reset_run <= (reset_run == CHECK_RESET_RUN) ? reset_run : (rst === 1'b1) ? reset_run + 1 : 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_nrm_check
+    nrm_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < CHECK_RESET_RUN)
+      USED_W'(g_nrm[lane].count) <= g_nrm[lane].used);
+  end
+
+  order_holds: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < CHECK_RESET_RUN)
     live_head == '0 || candidate != '0);
+`endif
 
 endmodule

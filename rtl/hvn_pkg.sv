@@ -39,6 +39,12 @@ package hvn_pkg;
   // RESET
   localparam int RESET_MIN_CYCLES = 8;     // minimum low time of rst_n and pc_sw_rst_n
 
+  // Assertions wait for rst to be high on this many edges in a row, fewer than
+  // RESET_MIN_CYCLES. From a random start the four registers between a reset
+  // pin and a leaf can show a shorter run of ones and then a zero before the
+  // pin's reset arrives.
+  localparam int CHECK_RESET_RUN = 5;
+
   // TOP LEVEL
   localparam int SWITCHED_LANES = LANES - SWITCHED_FIRST;   // lanes in the partition
 

@@ -159,7 +159,13 @@ module hvn_queue #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  int reset_run = 0;                       // edges with rst high in a row, held at the limit
+
+  always_ff @(posedge clk) reset_run <= (reset_run == hvn_pkg::CHECK_RESET_RUN) ? reset_run : (rst === 1'b1) ? reset_run + 1 : 0;
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < hvn_pkg::CHECK_RESET_RUN)
     !(push && !flush && stored == STORED_W'(STORE) && !(head_free && occupied[0])));
+`endif
 
 endmodule
