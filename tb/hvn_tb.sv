@@ -13,6 +13,7 @@ module hvn_tb;
   localparam int LATENCY_BOUND = 10;
   localparam int VERDICT_LATENCY = 7;
   localparam int NORMALIZED_LATENCY = 4;
+  localparam int NRM_QUEUE = 16;
   localparam int PULSE_BOUND = 16;
   localparam string REFERENCE_FILE = "tests/cases/normalize.memh";
   localparam int REFERENCE_BYTES = 65536;
@@ -1655,6 +1656,11 @@ module hvn_tb;
 
   // STREAM SWITCHING
   task automatic test_stream_switch();
+    set_ready(100, 100);
+    set_valid(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      resumes_that_end(lane);
+    end
     all_lanes_traffic(STREAMS, 2, 10, 1, 1, 8, 3, 1);
     switch_mode[0] = 1;
     stream_count[0] = 2;
@@ -1690,6 +1696,53 @@ module hvn_tb;
     end
     check_single_drop = 1'b0;
     drain(400, "stream switching");
+  endtask
+
+  // Sixteen values are opened with one byte each and later resumed by their last byte, one
+  // stream a cycle. Only the two streams suspended just before the resumes owe a context
+  // write, far below the four that lower ready, so ready must stay 1 throughout.
+  task automatic resumes_that_end(int lane);
+    int streams [$];
+    int waited = 0;
+    for (int other = 0; other < LANES; other++) begin
+      gen_on[other] = 1'b0;
+    end
+    wait_verdicts(4'b1111, 400, "before the resumed values that end");
+    for (int sid = 0; sid < STREAMS && streams.size() < 17; sid++) begin
+      if (!stream_open[lane][sid]) begin
+        streams.push_back(sid);
+      end
+    end
+    if (streams.size() < 17) begin
+      fail($sformatf("bench: only %0d closed streams on lane %0d for the resumed values", streams.size(), lane));
+      return;
+    end
+
+    // open the values and let their context writes drain
+    for (int i = 0; i < 16; i++) begin
+      source[lane].push_back('{data: plain_byte(lane), sid: 6'(streams[i]), last: 1'b0, cfg: 1'b0});
+    end
+    while (source[lane].size() > 0 && waited < 100) begin
+      cycle();
+      waited++;
+    end
+    cycles(30);
+
+    // one more value suspends the last opened stream, then every stream ends
+    source[lane].push_back('{data: plain_byte(lane), sid: 6'(streams[16]), last: 1'b0, cfg: 1'b0});
+    for (int i = 0; i <= 16; i++) begin
+      source[lane].push_back('{data: plain_byte(lane), sid: 6'(streams[i]), last: 1'b1, cfg: 1'b0});
+    end
+    watch_ready[lane] = 1'b1;
+    watch_reason = $sformatf("while lane %0d resumed values that end, with two context writes owed", lane);
+    waited = 0;
+    while (source[lane].size() > 0 && waited < 100) begin
+      cycle();
+      waited++;
+    end
+    cycle();
+    watch_ready[lane] = 1'b0;
+    wait_verdicts(4'b1111, 200, "after the resumed values that end");
   endtask
 
   // ESCAPES
@@ -1935,7 +1988,49 @@ module hvn_tb;
       set_ready(100, 100);
       cycles(40);
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_fills(lane);
+    end
     drain(1000, "backpressure");
+  endtask
+
+  // With peL_nrm_ready low and plain bytes at full rate, ready may stay low only once the
+  // lane's normalized queue holds the outputs of 16 bytes.
+  task automatic queue_fills(int lane);
+    int sid = -1;
+    int waited = 0;
+    int low_run = 0;
+    int first;
+    for (int other = 0; other < LANES; other++) begin
+      gen_on[other] = 1'b0;
+    end
+    wait_verdicts(4'b1111, 400, "before the full normalized queue");
+    for (int candidate = 0; candidate < STREAMS && sid < 0; candidate++) begin
+      if (!stream_open[lane][candidate]) begin
+        sid = candidate;
+      end
+    end
+    if (sid < 0) begin
+      fail($sformatf("bench: no closed stream on lane %0d for the full normalized queue", lane));
+      return;
+    end
+    set_valid(100);
+    nrm_ready_pct[lane] = 0;
+    first = value_bytes_in;
+    for (int i = 0; i < 24; i++) begin
+      source[lane].push_back('{data: plain_byte(lane), sid: 6'(sid), last: i == 23, cfg: 1'b0});
+    end
+    while (low_run < 8 && waited < 100) begin
+      cycle();
+      waited++;
+      low_run = dec_ready[lane] === 1'b1 ? 0 : low_run + 1;
+    end
+    if (value_bytes_in - first < NRM_QUEUE) begin
+      fail($sformatf("lane %0d took %0d bytes with pe%0d_nrm_ready low, fewer than its queue holds (%0d)",
+                     lane, value_bytes_in - first, lane, NRM_QUEUE));
+    end
+    nrm_ready_pct[lane] = 100;
+    wait_verdicts(4'b1111, 400, "after the full normalized queue");
   endtask
 
   // RESETS
@@ -2057,7 +2152,46 @@ module hvn_tb;
     end
     all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
     cycles(100);
+    ends_during_switched_reset();
+    all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
+    cycles(100);
     drain(1000, "after switched resets");
+  endtask
+
+  // Lanes 0 and 1 end a value at the same edge while lanes 2 and 3 are reset, with the verdict
+  // port empty, so that the lane 0 verdict goes to the port and the lane 1 verdict is queued.
+  // The port then stays busy past the reset, and both must still leave in order, followed by
+  // verdicts of every lane.
+  task automatic ends_during_switched_reset();
+    int sids [2];
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_on[lane] = 1'b0;
+    end
+    wait_verdicts(4'b1111, 400, "before the value ends during a switched reset");
+    for (int lane = 0; lane < 2; lane++) begin
+      sids[lane] = -1;
+      for (int sid = 0; sid < STREAMS && sids[lane] < 0; sid++) begin
+        if (!stream_open[lane][sid]) begin
+          sids[lane] = sid;
+        end
+      end
+      if (sids[lane] < 0) begin
+        fail($sformatf("bench: no closed stream on lane %0d for the value ends during a switched reset", lane));
+        return;
+      end
+    end
+    set_valid(100);
+    vrd_ready_pct = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      source[lane].push_back('{data: plain_byte(lane), sid: 6'(sids[lane]), last: 1'b1, cfg: 1'b0});
+    end
+    next_sw_rst_n = 1'b0;
+    cycles(RESET_CYCLES + 4);
+    next_sw_rst_n = 1'b1;
+    wait_ready(4'b1100, RESET_CYCLES, "on lanes 2 and 3 after the switched reset with lanes 0 and 1 ending values");
+    cycles(20);
+    vrd_ready_pct = 100;
+    wait_verdicts(4'b1111, 100, "after the value ends during a switched reset");
   endtask
 
   task automatic test_reset_both();
