@@ -30,6 +30,27 @@ is ``BENCH PASS``. The runs are selected by ``+test=NAME`` and must take less
 than 40 seconds together in Verilator, because gate-level runs and mutants
 repeat them.
 
+The RTL carries seven assertions of its own, on the context store, the queues,
+the merger's order and counts, and the configuration decoder. They are compiled
+for simulation only. Each judges a cycle only while its unit's ``rst`` is low
+and after ``rst`` has been high on five edges in a row (``CHECK_RESET_RUN`` in
+``hvn_pkg``). Five is more than the four registers between a reset pin and any
+leaf of the reset trees, and less than the minimum low time of eight cycles.
+
+We need the run length because of the random starts. There the tree's own
+registers can show a short run of ones and then a zero at a leaf before the
+reset from the pin arrives, and the unit behind that leaf is then only partly
+reset. An earlier guard that recorded the first high ``rst`` opened the checks
+on such a zero. In the partition's gate-level run ``test=workload`` from seed 2,
+the merger's leaf starts at 1 and then takes the first tree stage's 0, and
+``order_holds`` fails at the second edge on queues whose own leaves had not yet
+reset. Without an initial value the recording register itself starts at 1 and
+the check fails at the first edge, as ``e1_single_source`` did. With the run
+length every start passes, and the checks still fire after reset: copies of the
+RTL with the context store taking a macro word beside a bypass, or the merger's
+normalized count held at 0, stopped on ``e1_single_source`` at 3,274 ns and on
+``nrm_counted`` at 2,449 ns of the gate-level bench.
+
 Runs
 ~~~~
 
@@ -54,9 +75,12 @@ Runs
        bounded beyond the contract, ``dec0_ready`` held at 1 and latency at
        most 10 in the second phase
    * - ``stream_switch``
-     - every byte from another stream, streams suspended inside an escape
-     - context bypass and restore, ready falling for one cycle at a time only,
-       escape state and flags kept across switches
+     - first, on each lane alone, sixteen values opened with one byte each and
+       resumed one stream a cycle by their last byte, then every byte from
+       another stream, streams suspended inside an escape
+     - ready held at 1 during the resumes, where only two context writes are
+       owed, context bypass and restore, ready falling for one cycle at a time
+       only, escape state and flags kept across switches
    * - ``escapes``
      - the records of the cross-check file, spread over lanes and streams
      - normalized bytes, last flags and verdict flags against the file
@@ -69,9 +93,11 @@ Runs
        during a class map write
    * - ``backpressure``
      - random and long low periods on every ``peL_nrm_ready`` and
-       ``pe_vrd_ready``
+       ``pe_vrd_ready``, then each lane alone sending plain bytes with its
+       ``peL_nrm_ready`` held at 0
      - no loss or reordering, held valid and data, ``decL_ready`` low only for
-       the causes listed in the specification
+       the causes listed in the specification, at least 16 bytes taken before
+       ready stays low
    * - ``reset_block``
      - ``rst_n`` alone at its minimum length in mid-traffic, once in each cycle
        of a transfer
@@ -81,11 +107,13 @@ Runs
    * - ``reset_switched``
      - ``pc_sw_rst_n`` alone at its minimum length in mid-traffic, with
        ``pe_vrd_ready`` and ``pe2_nrm_ready`` low, and once between a packet for
-       lane 2 and its write
+       lane 2 and its write, then lanes 0 and 1 ending a value at one edge
+       during a switched reset, with the verdict port held past its end
      - the abandon rule, the offered verdict and byte kept, queued entries
        dropped, the pending write dropped, lanes 0 and 1 unaffected, lane 2
        and 3 ports changing only at clock edges, a transfer in the first cycle
-       of ready, tables kept
+       of ready, tables kept, the queued lane 1 verdict leaving after the lane
+       0 one once the port takes
    * - ``reset_both``
      - both resets together and overlapping, at their minimum length, from a
        random start state
@@ -294,8 +322,12 @@ run outside the repository.
    * - cross-check file
      - 320 records, 12,423 lines, every combination of the three flags present
 
-The testbench results come from the sign-off command's bench, coverage and
-mutant checks on each level.
+The testbench results come from the sign-off command's bench, coverage,
+mutant and gate-level checks on each level, run with the testbench and RTL of
+commit 6ae28fe. The gate-level runs used the synthesized and final netlists
+built from the sources of commit 3f4d6c7, whose logic the later commits do not
+change. Each gate-level run repeats the ten runs from all ones and from random
+starts 1, 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -306,19 +338,84 @@ mutant checks on each level.
    * - the ten runs on RTL
      - pass
      - pass
-   * - mutants detected
-     - 26 of 30 and 17 of 20
-     - 29 of 30 and 20 of 20
+   * - mutants detected (all, control)
+     - 26 of 30 and 18 of 20
+     - 30 of 30 and 20 of 20
    * - line and branch coverage
-     - 98.9% and 98.4%
+     - 99.3% and 98.9%
      - 100% and 100%
-   * - gate-level runs from random starts
-     - fail, one start of three
-     - fail at the partition's sign-off run, not run since
+   * - gate-level runs, synthesized and final netlists
+     - pass, all four starts
+     - pass, all four starts
 
-The failing gate-level start stops on an RTL assertion in the switched lanes'
-context store, which fires before the reset reaches those lanes. It was seen on
-the synthesized netlist as on the routed one.
+Before the change of the assertion guard, starts 2 and 3 of the partition's
+gate-level runs stopped at the first or second edge on ``e1_single_source`` or
+``order_holds``, and the top failed one start of three. The 26 of 30 at the top
+is the bar itself. The new case of ``stream_switch`` catches the two
+context-store mutants that had survived (a save after every move at the top,
+and a reserved write slot whenever the write buffer holds two at the
+partition).
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+These mutants of the top's draw survive every run of commit 6ae28fe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test catches it
+   * - 0 (all)
+     - ``no_take`` stuck at 0 in the lane 1 normalized credit step
+     - The credit then counts a byte that was not taken, so after the queue
+       was full ready reopens with four free entries instead of three. The
+       specification gives no reserve for the bytes that the registered ready
+       can still admit (see below), so no test can tell three from four.
+   * - 9 (all)
+     - the reset of lane 2's ``vrd_valid`` lost
+     - ``vrd_valid`` reloads from ``e4_last``, which the same reset holds at 0,
+       so the extra valid lasts one cycle after the first reset edge. The
+       merger ignores lanes 2 and 3 from the edge at which the reset's
+       synchronizer output falls, two edges before the lanes' reset, until
+       after it ends, and under ``rst_n`` the merger is itself in reset.
+       Equivalent at the ports.
+   * - 11 (all)
+     - the clock of the row 116 gate of the class map inverted
+     - The row takes a write half a cycle early, from data already stable.
+       Only bytes already accepted can see it, and the specification leaves
+       their class free.
+   * - 21 (all)
+     - the second stage of the west port group's reset synchronizer bypassed
+     - The group's synchronizer output rises one edge early after ``rst_n``,
+       but the group's reset-done register keeps the ports closed for two
+       more edges. The stage guards against metastability, which a zero-delay
+       simulation does not show.
+   * - 95 (control)
+     - ``switched_stage`` stuck at 0
+     - The switched port group then opens on its synchronizer alone, but each
+       lane's own ready register is held at 0 by the same reset and rises only
+       after the lane leaves it, so ``dec2_ready`` and ``dec3_ready`` do not
+       change.
+   * - 109 (control)
+     - ``choice[1]`` stuck at 1 in lane 1's push term of the pre-reset count
+     - It differs only when lanes 0 and 1 form a verdict in one cycle during
+       a switched reset with no verdict queued. The pre-reset count is rebuilt
+       from the queue count in every cycle of that reset, so the error lasts
+       only from its last cycle, and a verdict queued then carries zero counts
+       for lanes 2 and 3, equal to their cleared served counts. The
+       ``reset_switched`` case with lanes 0 and 1 ending together covers the
+       path.
+
+Ready with a full normalized queue. With ``peL_nrm_ready`` held at 0 and bytes
+at full rate, a lane takes 16 bytes before ready stays low, as its queue holds.
+With gaps in ``decL_valid`` (30% of cycles) it stops at 14 or 15 and keeps
+ready at 0 while the queue could take more. The merger keeps three entries for
+the bytes that ready's register can still admit, which the specification's
+ready rules do not state. The ``backpressure`` check therefore runs at full rate
+only. The specification should state the reserve, and a test at the exact
+point would then also catch mutant 0.
 
 The own scripts stand as follows.
 
@@ -336,7 +433,8 @@ The own scripts stand as follows.
      - pass on the placed netlists, and through the eight chains of the routed
        partition
    * - four-state reset check
-     - runs in the simulator, not yet run on the current RTL
+     - pass on the RTL of commit 6ae28fe (``reset_block``, ``reset_switched``
+       and ``reset_both``, with no other failure)
    * - flat timing
      - written and seen to fail on its failing cases, not yet run on a final
        pair of levels
@@ -353,4 +451,4 @@ Sign-off was run on both levels on 2026-12-24. Neither level is signed off. The
 top (sign-off run of 2026-12-24 00:20) passed every check but gatesim,
 crossings, grid, ir, slack, electrical, levels and record. The partition
 (sign-off run of 2026-12-24, after 00:30) passed 23 checks and failed bench,
-mutants, gatesim, slack and record. Its bench and mutants pass since.
+mutants, gatesim, slack and record. Its bench, mutants and gatesim pass since.
