@@ -14,7 +14,7 @@ FLAT_PATHS ?= 10
 # timer loses the parasitics of nets that are named like their buffer.
 FLAT_TIMER ?= $(PNR_RUN)
 
-# Flat slack may differ from the levels' own by the clock uncertainty of the
+# Flat slack may fall below the levels' own by the clock uncertainty of the
 # constraints (24 ps setup, 8 ps hold) before it counts as a fault. That is
 # what the levels' views and port budgets may get wrong without eating into
 # the margin held back for the clock, and it covers the 4 to 6 ps of hold that
@@ -152,6 +152,17 @@ flat-timing-cases: scripts/flat_timing.tcl
 	  || { grep -E '^(FAULT|flat)' $(CASE_DIR)/flat/good_$$corner.log; echo "the good flat timing case fails at $$corner"; exit 1; }; \
 	  grep '^flat timing' $(CASE_DIR)/flat/good_$$corner.log; \
 	done
+	sed 's/"setup_slack_func_SS_ns": 0.21/"setup_slack_func_SS_ns": 0.15/' $(FLAT_CASE)/tiny_top.json > $(CASE_DIR)/flat/pessimistic.json
+	! cmp -s $(FLAT_CASE)/tiny_top.json $(CASE_DIR)/flat/pessimistic.json
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(CASE_DIR)/flat/pessimistic FLAT_LIBS='$(call flat_libs,SS)' \
+	FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
+	FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
+	FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
+	FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/pessimistic.json - tiny_block func $(FLAT_CASE)/tiny_block.json -' \
+	FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/pessimistic.log 2>&1 \
+	  || { grep -E '^(FAULT|flat)' $(CASE_DIR)/flat/pessimistic.log; echo "a level below flat slack fails the flat timing case"; exit 1; }
+	grep -E '^setup' $(CASE_DIR)/flat/pessimistic.log | sed 's/^/pessimistic: /'
 	sed 's/-period 800/-period 150/' $(FLAT_CASE)/tiny.sdc > $(CASE_DIR)/flat/cut_period.sdc
 	! cmp -s $(FLAT_CASE)/tiny.sdc $(CASE_DIR)/flat/cut_period.sdc
 	head -c 90 $(FLAT_CASE)/tiny_top.json > $(CASE_DIR)/flat/truncated.json
@@ -164,7 +175,7 @@ flat-timing-cases: scripts/flat_timing.tcl
 	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/truncated.json - tiny_block func $(FLAT_CASE)/tiny_block.json -')
 	$(call flat_case,missing_reference,^FAULT hold: no reference for tiny_block.*cannot be read,\
 	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(CASE_DIR)/flat/none.json -')
-	$(call flat_case,far_reference,^FAULT setup: flat slack .* differs,\
+	$(call flat_case,far_reference,^FAULT setup: flat slack .* is worse than,\
 	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/far.json - tiny_block func $(FLAT_CASE)/tiny_block.json -')
 	$(call flat_case,other_layout,^FAULT setup: no reference for tiny_top.*did not time,\
 	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json $(FLAT_CASE)/tiny_top.v tiny_block func $(FLAT_CASE)/tiny_block.json -')

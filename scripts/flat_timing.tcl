@@ -235,8 +235,11 @@ foreach side {setup hold} {
   } elseif {$value < 0} {
     lappend faults [format "%s: flat slack %.1f ps is negative" $side $value]
   }
-  if {$complete && abs($value - $own) > [dict get $margin $side]} {
-    lappend faults [format "%s: flat slack %.1f ps differs from the levels' own %.1f ps by more than %s ps" \
+  # Flat slack above the levels' own is the port budgets' pessimism, since a
+  # budget stands for any context. Only the other way round did a level's
+  # view or budget hide a miss.
+  if {$complete && $own - $value > [dict get $margin $side]} {
+    lappend faults [format "%s: flat slack %.1f ps is worse than the levels' own %.1f ps by more than %s ps" \
       $side $value $own [dict get $margin $side]]
   }
 }
