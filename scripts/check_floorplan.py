@@ -376,6 +376,25 @@ def utilization(design, masters, boxes, partition=None, partition_masters=None):
     return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
+def band_utilization(design, masters, outline):
+    """Cell area in the rows of the boundary band, against the band's area."""
+    units = design["units"]
+    core = core_box(design)
+    low = outline["boundary_y"] - outline["band_h"]
+    area = 0.0
+    for cell in design["components"].values():
+        if cell["status"] == "UNPLACED" or cell["master"] not in masters or cell["master"] == "hvn_switched":
+            continue
+        if cell["master"].startswith(("FILLER", "DECAP", "TAP")):
+            continue
+        width, height = masters[cell["master"]]["size"]
+        bottom = cell["y"] / units
+        overlap = min(bottom + height, outline["boundary_y"]) - max(bottom, low)
+        if overlap > 0:
+            area += width * overlap
+    return 100.0 * area / ((core[2] - core[0]) * outline["band_h"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
@@ -443,10 +462,12 @@ def main():
 
     placed = utilization(top, masters, {}, designs[args.partition], masters)
     failures.check(placed <= PLACED_UTILIZATION_MAX, f"utilization after placement {placed:.1f}%, over {PLACED_UTILIZATION_MAX}%")
+    band = band_utilization(top, masters, outline)
+    failures.check(band <= PLACED_UTILIZATION_MAX, f"boundary band utilization {band:.1f}%, over {PLACED_UTILIZATION_MAX}%")
     check_settings(args.flow, failures)
 
     print(f"outline {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}, "
-          f"starting utilization {start:.1f}%, placed {placed:.1f}%")
+          f"starting utilization {start:.1f}%, placed {placed:.1f}%, boundary band {band:.1f}%")
     for level, lengths in results.items():
         print(f"{level}: chains {lengths}")
     for item in failures.items:
