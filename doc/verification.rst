@@ -325,8 +325,9 @@ run outside the repository.
 The testbench results come from the sign-off command's bench, coverage,
 mutant and gate-level checks on each level, run with the testbench and RTL of
 commit 6ae28fe. The gate-level runs used the synthesized and final netlists
-built from the sources of commit 3f4d6c7, whose logic the later commits do not
-change. Each gate-level run repeats the ten runs from all ones and from random
+built from the sources of commit 3f4d6c7. The later commits do not change the
+logic: synthesis of commit 7fd54be gives netlists byte for byte equal to those
+at both levels. Each gate-level run repeats the ten runs from all ones and from random
 starts 1, 2 and 3.
 
 .. list-table::
