@@ -559,6 +559,16 @@ module hvn_tb;
     stream_open[lane][sid] = 1'b0;
   endfunction
 
+  function automatic int closed_stream(int lane);
+    for (int sid = 0; sid < STREAMS; sid++) begin
+      if (!stream_open[lane][sid]) begin
+        return sid;
+      end
+    end
+    fail($sformatf("bench: no closed stream on lane %0d", lane));
+    return 0;
+  endfunction
+
   function automatic int open_values(int lane);
     int count = 0;
     for (int sid = 0; sid < STREAMS; sid++) begin
@@ -1465,6 +1475,13 @@ module hvn_tb;
     end
   endtask
 
+  task automatic quiet(string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_on[lane] = 1'b0;
+    end
+    wait_verdicts(4'b1111, 400, what);
+  endtask
+
   task automatic wait_verdicts(bit [LANES-1:0] lanes, int limit, string what);
     int waited = 0;
     bit pending = 1'b1;
@@ -1704,10 +1721,7 @@ module hvn_tb;
   task automatic resumes_that_end(int lane);
     int streams [$];
     int waited = 0;
-    for (int other = 0; other < LANES; other++) begin
-      gen_on[other] = 1'b0;
-    end
-    wait_verdicts(4'b1111, 400, "before the resumed values that end");
+    quiet("before the resumed values that end");
     for (int sid = 0; sid < STREAMS && streams.size() < 17; sid++) begin
       if (!stream_open[lane][sid]) begin
         streams.push_back(sid);
@@ -1872,10 +1886,7 @@ module hvn_tb;
     // the flags of every other stream
     all_lanes_traffic(STREAMS, 2, 12, 1, 3, 20, 15, 10);
     cycles(800);
-    for (int lane = 0; lane < LANES; lane++) begin
-      gen_on[lane] = 1'b0;
-    end
-    wait_verdicts(4'b1111, 400, "escape traffic");
+    quiet("escape traffic");
     reference_check();
     drain(2000, "reference values");
   endtask
@@ -1969,6 +1980,7 @@ module hvn_tb;
     queue_packet();
     wait_config(600, "malformed packets");
     cycles(200);
+
     drain(600, "configuration");
     $display("config: %0d packets applied and %0d dropped", done_count, drop_count);
   endtask
@@ -1997,23 +2009,12 @@ module hvn_tb;
   // With peL_nrm_ready low and plain bytes at full rate, ready may stay low only once the
   // lane's normalized queue holds the outputs of 16 bytes.
   task automatic queue_fills(int lane);
-    int sid = -1;
+    int sid;
     int waited = 0;
     int low_run = 0;
     int first;
-    for (int other = 0; other < LANES; other++) begin
-      gen_on[other] = 1'b0;
-    end
-    wait_verdicts(4'b1111, 400, "before the full normalized queue");
-    for (int candidate = 0; candidate < STREAMS && sid < 0; candidate++) begin
-      if (!stream_open[lane][candidate]) begin
-        sid = candidate;
-      end
-    end
-    if (sid < 0) begin
-      fail($sformatf("bench: no closed stream on lane %0d for the full normalized queue", lane));
-      return;
-    end
+    quiet("before the full normalized queue");
+    sid = closed_stream(lane);
     set_valid(100);
     nrm_ready_pct[lane] = 0;
     first = value_bytes_in;
@@ -2153,9 +2154,43 @@ module hvn_tb;
     all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
     cycles(100);
     ends_during_switched_reset();
+    order_after_switched_reset();
     all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
     cycles(100);
     drain(1000, "after switched resets");
+  endtask
+
+  // A lane 1 value ends a few edges before pc_sw_rst_n rises, at each distance in turn, so that
+  // its verdict meets the last cycles of the reset. Verdicts of lanes 0, 2 and 1 formed one edge
+  // apart after the reset, while the port waits, must still leave in that order. They are formed
+  // 70 cycles after the reset, because the order check allows for bytes held at the ingress
+  // within 64 cycles of a low ready.
+  task automatic order_after_switched_reset();
+    int sids [3];
+    quiet("before the verdicts around a switched reset release");
+    set_valid(100);
+    for (int lane = 0; lane <= 2; lane++) begin
+      sids[lane] = closed_stream(lane);
+    end
+    for (int lead = 1; lead <= 4; lead++) begin
+      vrd_ready_pct = 100;
+      next_sw_rst_n = 1'b0;
+      cycles(RESET_CYCLES + 4 - lead);
+      source[1].push_back('{data: plain_byte(1), sid: 6'(sids[1]), last: 1'b1, cfg: 1'b0});
+      cycles(lead);
+      next_sw_rst_n = 1'b1;
+      wait_ready(4'b1100, RESET_CYCLES, "on lanes 2 and 3 after a switched reset with a lane 1 value ending");
+      cycles(70);
+      vrd_ready_pct = 0;
+      source[0].push_back('{data: plain_byte(0), sid: 6'(sids[0]), last: 1'b1, cfg: 1'b0});
+      cycle();
+      source[2].push_back('{data: plain_byte(2), sid: 6'(sids[2]), last: 1'b1, cfg: 1'b0});
+      cycle();
+      source[1].push_back('{data: plain_byte(1), sid: 6'(sids[1]), last: 1'b1, cfg: 1'b0});
+      cycles(12);
+      vrd_ready_pct = 100;
+      wait_verdicts(4'b1111, 100, "after the verdicts around a switched reset release");
+    end
   endtask
 
   // Lanes 0 and 1 end a value at the same edge while lanes 2 and 3 are reset, with the verdict
@@ -2164,21 +2199,9 @@ module hvn_tb;
   // verdicts of every lane.
   task automatic ends_during_switched_reset();
     int sids [2];
-    for (int lane = 0; lane < LANES; lane++) begin
-      gen_on[lane] = 1'b0;
-    end
-    wait_verdicts(4'b1111, 400, "before the value ends during a switched reset");
+    quiet("before the value ends during a switched reset");
     for (int lane = 0; lane < 2; lane++) begin
-      sids[lane] = -1;
-      for (int sid = 0; sid < STREAMS && sids[lane] < 0; sid++) begin
-        if (!stream_open[lane][sid]) begin
-          sids[lane] = sid;
-        end
-      end
-      if (sids[lane] < 0) begin
-        fail($sformatf("bench: no closed stream on lane %0d for the value ends during a switched reset", lane));
-        return;
-      end
+      sids[lane] = closed_stream(lane);
     end
     set_valid(100);
     vrd_ready_pct = 0;
