@@ -108,12 +108,15 @@ Runs
      - ``pc_sw_rst_n`` alone at its minimum length in mid-traffic, with
        ``pe_vrd_ready`` and ``pe2_nrm_ready`` low, and once between a packet for
        lane 2 and its write, then lanes 0 and 1 ending a value at one edge
-       during a switched reset, with the verdict port held past its end
+       during a switched reset, with the verdict port held past its end, and
+       four switched resets with a lane 1 value ending one to four edges
+       before the release, each followed by verdicts of lanes 0, 2 and 1 one
+       edge apart behind a waiting port
      - the abandon rule, the offered verdict and byte kept, queued entries
        dropped, the pending write dropped, lanes 0 and 1 unaffected, lane 2
        and 3 ports changing only at clock edges, a transfer in the first cycle
        of ready, tables kept, the queued lane 1 verdict leaving after the lane
-       0 one once the port takes
+       0 one once the port takes, verdict order after the release
    * - ``reset_both``
      - both resets together and overlapping, at their minimum length, from a
        random start state
@@ -324,11 +327,11 @@ run outside the repository.
 
 The testbench results come from the sign-off command's bench, coverage,
 mutant and gate-level checks on each level, run with the testbench and RTL of
-commit 6ae28fe. The gate-level runs used the synthesized and final netlists
+commit 5a184c8. The gate-level runs used the synthesized and final netlists
 built from the sources of commit 3f4d6c7. The later commits do not change the
 logic: synthesis of commit 7fd54be gives netlists byte for byte equal to those
-at both levels. Each gate-level run repeats the ten runs from all ones and from random
-starts 1, 2 and 3.
+at both levels. Each gate-level run repeats the ten runs from all ones and from
+random starts 1, 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -339,9 +342,12 @@ starts 1, 2 and 3.
    * - the ten runs on RTL
      - pass
      - pass
-   * - mutants detected (all, control)
+   * - mutants detected (all, control), sign-off draw
      - 26 of 30 and 18 of 20
      - 30 of 30 and 20 of 20
+   * - mutants detected (all, control), draw ``--seed 2``
+     - 29 of 30 and 18 of 20
+     - 28 of 30 and 20 of 20
    * - line and branch coverage
      - 99.3% and 98.9%
      - 100% and 100%
@@ -352,15 +358,14 @@ starts 1, 2 and 3.
 Before the change of the assertion guard, starts 2 and 3 of the partition's
 gate-level runs stopped at the first or second edge on ``e1_single_source`` or
 ``order_holds``, and the top failed one start of three. The 26 of 30 at the top
-is the bar itself. The new case of ``stream_switch`` catches the two
-context-store mutants that had survived (a save after every move at the top,
-and a reserved write slot whenever the write buffer holds two at the
-partition).
+is the bar itself, and every survivor there is explained below.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-These mutants of the top's draw survive every run of commit 6ae28fe.
+The sign-off draw and a second draw (``--seed 2``) were run at both levels on
+commit 5a184c8. These mutants survive every run. The first column gives the
+draw, the level and the mutant's number in its ``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -368,13 +373,13 @@ These mutants of the top's draw survive every run of commit 6ae28fe.
    * - mutant
      - change
      - why no test catches it
-   * - 0 (all)
+   * - sign-off, top, 0
      - ``no_take`` stuck at 0 in the lane 1 normalized credit step
      - The credit then counts a byte that was not taken, so after the queue
        was full ready reopens with four free entries instead of three. The
        specification gives no reserve for the bytes that the registered ready
        can still admit (see below), so no test can tell three from four.
-   * - 9 (all)
+   * - sign-off, top, 9
      - the reset of lane 2's ``vrd_valid`` lost
      - ``vrd_valid`` reloads from ``e4_last``, which the same reset holds at 0,
        so the extra valid lasts one cycle after the first reset edge. The
@@ -382,32 +387,48 @@ These mutants of the top's draw survive every run of commit 6ae28fe.
        synchronizer output falls, two edges before the lanes' reset, until
        after it ends, and under ``rst_n`` the merger is itself in reset.
        Equivalent at the ports.
-   * - 11 (all)
+   * - sign-off, top, 11
      - the clock of the row 116 gate of the class map inverted
      - The row takes a write half a cycle early, from data already stable.
        Only bytes already accepted can see it, and the specification leaves
        their class free.
-   * - 21 (all)
+   * - sign-off, top, 21
      - the second stage of the west port group's reset synchronizer bypassed
      - The group's synchronizer output rises one edge early after ``rst_n``,
        but the group's reset-done register keeps the ports closed for two
        more edges. The stage guards against metastability, which a zero-delay
        simulation does not show.
-   * - 95 (control)
+   * - sign-off, top, 95
      - ``switched_stage`` stuck at 0
      - The switched port group then opens on its synchronizer alone, but each
        lane's own ready register is held at 0 by the same reset and rises only
        after the lane leaves it, so ``dec2_ready`` and ``dec3_ready`` do not
        change.
-   * - 109 (control)
-     - ``choice[1]`` stuck at 1 in lane 1's push term of the pre-reset count
-     - It differs only when lanes 0 and 1 form a verdict in one cycle during
-       a switched reset with no verdict queued. The pre-reset count is rebuilt
-       from the queue count in every cycle of that reset, so the error lasts
-       only from its last cycle, and a verdict queued then carries zero counts
-       for lanes 2 and 3, equal to their cleared served counts. The
-       ``reset_switched`` case with lanes 0 and 1 ending together covers the
-       path.
+   * - sign-off, top, 109, and seed 2, top, 29
+     - lane 1's push or pop term of the pre-reset count changed so that it
+       counts one entry too few
+     - The count is rebuilt from the queue count in every cycle of a switched
+       reset, so the error lasts only from the reset's last cycle. The entry
+       left out is the newest, pushed in that cycle, and it carries zero counts
+       for lanes 2 and 3, equal to their cleared served counts, so it needs no
+       exemption. Equivalent at the ports.
+   * - seed 2, top, 100, and seed 2, partition, 0
+     - a rule record or accept word write also selecting the engine's bank
+       address for the write address
+     - That select only steers the bank address while the lane is paused and
+       drained for the write, and after a pause the first byte takes its state
+       from the state register. Equivalent at the ports.
+   * - seed 2, partition, 12
+     - lane 3 engine 0's accept flag of state 140 inverted
+     - The testbench's automata have four or five states per engine, placed
+       by the run, and none reaches state 140. Reaching every accept flag
+       would need tables that walk all 256 states.
+
+The mutants that the new cases catch are the two context-store mutants of the
+sign-off draw, a save after every move (top, 90) and a reserved write slot
+whenever the write buffer holds two (partition, 23), both caught by
+``stream_switch``, and a lane 1 push term that counts one entry too many in the
+second draw (top, 91), caught by ``reset_switched``.
 
 Ready with a full normalized queue. With ``peL_nrm_ready`` held at 0 and bytes
 at full rate, a lane takes 16 bytes before ready stays low, as its queue holds.
@@ -416,7 +437,7 @@ ready at 0 while the queue could take more. The merger keeps three entries for
 the bytes that ready's register can still admit, which the specification's
 ready rules do not state. The ``backpressure`` check therefore runs at full rate
 only. The specification should state the reserve, and a test at the exact
-point would then also catch mutant 0.
+point would then also catch mutant 0 of the sign-off draw.
 
 The own scripts stand as follows.
 
@@ -434,7 +455,7 @@ The own scripts stand as follows.
      - pass on the placed netlists, and through the eight chains of the routed
        partition
    * - four-state reset check
-     - pass on the RTL of commit 6ae28fe (``reset_block``, ``reset_switched``
+     - pass on the RTL of commit 5a184c8 (``reset_block``, ``reset_switched``
        and ``reset_both``, with no other failure)
    * - flat timing
      - written and seen to fail on its failing cases, not yet run on a final
