@@ -330,7 +330,8 @@ mutant and gate-level checks on each level, run with the testbench and RTL of
 commit 5a184c8. The gate-level runs used the synthesized and final netlists
 built from the sources of commit 3f4d6c7. The later commits do not change the
 logic: synthesis of commit 7fd54be gives netlists byte for byte equal to those
-at both levels. Each gate-level run repeats the ten runs from all ones and from
+at both levels, and the sign-off command's RTL check passes at both levels
+against the RTL of commit 5a184c8. Each gate-level run repeats the ten runs from all ones and from
 random starts 1, 2 and 3.
 
 .. list-table::
