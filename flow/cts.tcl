@@ -25,6 +25,37 @@ foreach iterm $macro_pins {
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
+# PORT REGISTERS OFF THE TREE
+# In the partition the ingress registers and the class-map byte registers of
+# each lane take a leaf of their own, hung ahead of the registers' mean by a
+# lead of their own. The decoder inputs have no minimum delay, so hold there is
+# bought with clock lead: a delay cell costs about twice as much setup at SS as
+# it gives hold at FF, the lead about one and a half times. The byte leaves
+# the partition with 84 ps in hand, and the flow's timer counts the reference
+# register's early arrival against it, some 30 ps more than the sign-off does.
+set port_leaves {}
+if {$level eq "hvn_switched"} {
+  foreach lane [find_lanes] {
+    foreach {group lead} {u_ingress. 10.0 u_normalizer.map_byte 16.0} {
+      set prefix "[dict get $lane path].$group"
+      set pins {}
+      foreach iterm [$clock_net getITerms] {
+        if {[string first $prefix [string map {\\ "" / .} [[$iterm getInst] getName]]] == 0} {
+          lappend pins $iterm
+        }
+      }
+      if {[llength $pins] == 0} {
+        error "no register of $prefix hangs on the clock port"
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+      }
+      lappend port_leaves [list [string trimright $prefix .] $pins BUFx12f_ASAP7_75t_L $lead]
+      puts "cts: [llength $pins] clock pins of $prefix held off the tree"
+    }
+  }
+}
+
 # TREE
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -100,30 +131,31 @@ proc register_mean_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# MACRO LEAVES
+# MACRO AND INGRESS LEAVES
 # Both banks of an engine share one leaf between their pins, so that the
 # next-state loop sees no skew between them. Record and context memories get
-# a leaf each, and at the top so does the partition's clock pin.
+# a leaf each, and at the top so does the partition's clock pin. Memories aim
+# a little ahead of the registers, which gives hold at their inputs room.
+set memory_lead 20.0
 set leaves {}
 set grouped {}
 foreach lane [find_lanes] {
   foreach engine [dict get $lane engines] {
     set pins [lmap bank [dict get $engine banks] {$bank findITerm clk}]
-    lappend leaves [list [dict get $engine path]_banks $pins BUFx16f_ASAP7_75t_L]
+    lappend leaves [list [dict get $engine path]_banks $pins BUFx16f_ASAP7_75t_L $memory_lead]
     lappend grouped {*}$pins
   }
 }
 foreach iterm $macro_pins {
   if {$iterm ni $grouped} {
-    lappend leaves [list [[$iterm getInst] getName] [list $iterm] BUFx8_ASAP7_75t_L]
+    lappend leaves [list [[$iterm getInst] getName] [list $iterm] BUFx8_ASAP7_75t_L $memory_lead]
   }
 }
+lappend leaves {*}$port_leaves
 
-# Memories aim a little ahead of the registers, which gives hold at their
-# inputs room. The partition aims at the top's registers less its own tree.
+# The partition aims at the top's registers less its own tree.
 set tree [tree_nets $clock_net]
 set register_mean [register_mean_arrival]
-set memory_lead 20.0
 set partition_inner 0.0
 if {$level eq "hvn_top"} {
   source $flow_dir/partition_clock.tcl
@@ -148,7 +180,7 @@ proc best_feed {xy leaf_delay aim} {
 
 set leaf_buffers {}
 foreach leaf $leaves {
-  lassign $leaf name pins master_name
+  lassign $leaf name pins master_name lead
   set x 0
   set y 0
   foreach iterm $pins {
@@ -173,7 +205,7 @@ foreach leaf $leaves {
   estimate_parasitics -placement
   set pin [pin_of [lindex $pins 0]]
   set leaf_delay [expr {[get_property $pin arrival_max_rise] - [net_arrival $nearest]}]
-  set aim [expr {$register_mean - $memory_lead}]
+  set aim [expr {$register_mean - $lead}]
   if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
     set aim [expr {$register_mean - $partition_inner}]
   }
@@ -210,7 +242,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+
+# In the partition, padding for hold must leave setup slack in hand, or it
+# lands on branches that the late port paths share.
+set hold_keep {}
+if {$level eq "hvn_switched"} {
+  set hold_keep [list -setup_margin 10]
+}
+repair_timing -hold -hold_margin 15 {*}$hold_keep
+
+# Repair moves clock gates towards their registers, and with them loads of the
+# test enable, whose nets it skips while the functional constraints hold them
+# constant. In the partition they are repaired here with 15% of the slew limit
+# in hand for the routes, and again on global routes.
+if {$level eq "hvn_switched"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 15 -cap_margin 15
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement -verbose
 run_hook POST_CTS_TCL

@@ -5,6 +5,16 @@ load_stage 4_global_place
 repair_settings
 set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
 
+# INGRESS BOXES
+# The partition's ingress boxes guide global placement only. They go before
+# the port buffers, so that legalization and repair treat those cells like any
+# other.
+if {$level eq "hvn_switched"} {
+  foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # PORT BUFFERS
 # Every port that switches meets one buffer before the tree is built. Inputs
 # held by case analysis (scan_en, scan_mode) are constant to the timer, which

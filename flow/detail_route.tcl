@@ -14,6 +14,14 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # The guides of the judged global route come with the database.
 detailed_route -output_drc $out_dir/8_route_drc_first.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
   -verbose 1 {*}[step_args DETAILED_ROUTE_ARGS]
+
+# REFERENCE REGISTER
+# The partition's port budgets are read again on extracted wires, so that
+# routed repair counts from the register that the sign-off will take.
+if {$level eq "hvn_switched"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_sdc $::env(SDC)
+}
 run_hook POST_DETAIL_ROUTE_TCL
 
 # CHECKS
@@ -28,6 +36,9 @@ save_stage 8_detail_route
 # REPORT
 # Written after the database, because extraction drops the router's patches.
 extract_to $out_dir/8_detail_route.spef
+if {$level eq "hvn_switched"} {
+  read_sdc $::env(SDC)
+}
 set report_file $out_dir/8_detail_route.rpt
 set report [open $report_file w]
 puts $report "== router violations $violations, antenna violations $antennas"

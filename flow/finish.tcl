@@ -26,6 +26,9 @@ save_stage 9_final
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/9_final.v
 write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $out_dir/9_final_pg.v
 extract_to $out_dir/9_final.spef
+if {$level eq "hvn_switched"} {
+  read_sdc $::env(SDC)
+}
 write_sdc $out_dir/9_final.sdc
 
 # REPORT

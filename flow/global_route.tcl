@@ -21,14 +21,28 @@ file delete -force $congestion_file
 global_route -congestion_iterations 100 -congestion_report_file $congestion_file -allow_congestion -verbose
 
 # REPAIR ON ROUTED WIRES
+# The partition's port budgets count from the register nearest the mean
+# clock arrival. The constraints were read before any wire was known, so they
+# are read again to pick that register as the sign-off will.
 estimate_parasitics -global_routing
+if {$level eq "hvn_switched"} {
+  read_sdc $::env(SDC)
+  estimate_parasitics -global_routing
+}
 set report_file $out_dir/7_global_route.rpt
 set report [open $report_file w]
 close $report
 report_corner_slack $report_file "global routes, before repair"
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+if {$level eq "hvn_switched"} {
+  repair_timing -hold -hold_margin 10 -setup_margin 10
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 15 -cap_margin 15
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion
 
