@@ -61,3 +61,9 @@ route-10,2026-12-23,,hvn_switched,9_final,-13.5,-0.320,-1.4,1,0,1732,trial: rout
 route-11,2026-12-24,990bd63,hvn_switched,9_final,-3.4,-0.026,-2.0,1,0,1711,RTL 88c593f; context memory grid; timing repair alone on global routes; sign-off -3.6 ps setup (12 ends) and hold met in function (-11.7 ps in shift at SS); IR 0.35 and 0.37 %
 route-12,2026-12-24,990bd63,hvn_top,9_final,-33.8,-0.598,3.5,1097,0,8015,first top through the flow to GDS; sign-off -35.7 ps setup (54 ends) and +6.6 ps hold; routing and clocks pass; 3 reset synchronizer pins 0.3 to 2.5 % over the slew limit
 route-13,2026-12-24,,hvn_top,7_global_route,-82.2,-3.690,2.6,1253,,,trial: slew and load repaired with 10 % in hand after the tree; stopped on setup at the gated dec2 and dec3 ready outputs
+sw-01,2026-12-24,,hvn_switched,9_final,-7.8,-0.087,-2.3,0,0,1716,trial: hold padding told to keep 10 ps of setup and routed repair aimed at 6 ps setup and 8 ps hold; the lane 2 spare registers still missed hold at FF and setup at SS on the same in_valid paths
+sw-02,2026-12-24,,hvn_switched,9_final,-17.6,-0.265,11.9,0,0,1726,trial: ingress boxes at the west pins and ingress clock leaves 15 ps ahead of the mean; sign-off setup -2.9 ps on map_byte outputs padded for hold against a reference register picked before extraction; hold +3.2 ps; 9 scan enable pins over the slew limit
+sw-03,2026-12-24,,hvn_switched,9_final,-13.8,-0.140,12.5,0,0,1727,trial: port budgets read again on real wires; sign-off setup +0.8 ps and hold +10.8 ps; the flow reads map_byte outputs 29 ps worse than the sign-off; 10 scan enable pins over the slew limit
+sw-04,2026-12-24,,hvn_switched,9_final,-2.9,-0.015,7.6,0,0,1712,trial: class-map byte registers on leaves 16 ps ahead and ingress lead cut to 10 ps; sign-off setup -1.2 ps on 3 ends behind a shared hold buffer and hold +7.2 ps; 18 scan enable pins over after repair moved the clock gates
+sw-05,2026-12-24,,hvn_switched,9_final,-6.3,-0.025,7.6,0,0,1705,trial: routed hold margin 6 ps and the scan enable repaired before setup repair; no sign-off run
+sw-06,2026-12-24,cf03d46,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,scan enable repaired after hold repair at the tree and on global routes; sign-off setup +4.5 ps and hold +6.1 ps at FF in func and shift; electrical routing and clocks pass; rerun unchanged as sw-07

@@ -4,18 +4,18 @@ hvn_switched,bench_input_bytes_per_kcycle,4000
 hvn_switched,bench_traffic_end_ns,5670
 hvn_switched,bench_traffic_start_ns,3270
 hvn_switched,bench_verdict_latency_max_cycles,8
-hvn_switched,cell_area_um2,1710.99
+hvn_switched,cell_area_um2,1707.57
 hvn_switched,core_area_um2,23671.4
 hvn_switched,die_area_um2,24435.6
 hvn_switched,excepted_endpoints,0
 hvn_switched,exceptions,2
-hvn_switched,hold_slack_ns,0.000345
+hvn_switched,hold_slack_ns,0.006077
 hvn_switched,period_ns,0.8
-hvn_switched,power_mw,91.1509
-hvn_switched,setup_slack_ns,-0.003565
+hvn_switched,power_mw,91.2054
+hvn_switched,setup_slack_ns,0.004498
 hvn_switched,synth_cells,8221
 hvn_switched,timed_endpoints,13280
-hvn_switched,wire_length_um,135659
+hvn_switched,wire_length_um,139946
 hvn_top,bench_cycles,7091
 hvn_top,bench_input_bytes_per_kcycle,4000
 hvn_top,bench_traffic_end_ns,5670
