@@ -137,13 +137,46 @@ What failed
   repair (``sw-05``), the flow read -6.3 ps. Routed repair rounds move the worst
   slack by several picoseconds on small changes.
 
+Effect on the top
+-----------------
+
+The top synthesizes and places against the new views, and the floorplan check
+passes on both levels. We placed it twice from the same top sources, once
+against the old views and once against the new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - old views
+     - new views
+   * - placed setup at SS, ideal clocks
+     - -15.5 ps
+     - -52.6 ps
+   * - class lookup into the partition, placed
+     - +4.1 ps
+     - -46.0 ps
+   * - setup at SS after the tree (TNS)
+     - -63.1 ps (-2.48 ns)
+     - -67.4 ps (-4.17 ns)
+   * - hold at FF after the tree
+     - +9.7 ps
+     - +2.1 ps
+   * - ``u_switched/in_valid[0]`` after the tree
+     - +8.9 ps
+     - -3.0 ps
+
+With ideal clocks the top times every path into the partition against its
+earliest register and every path out of it from its latest, which the view
+gives as 142 and 208 ps (167 and 220 ps before). The early leaves widen that
+spread by 25 ps at the placed top. After the tree the worst paths are the
+merger's queue enables with either view, and the decoder path into lane 2
+loses about 12 ps, because the top aims the partition's clock pin from its
+latest register while the ingress now captures ahead of the partition's mean.
+
 Not checked
 -----------
 
 - Flat timing across both levels. The partition keeps 6.1 ps of hold at its
   ports, against the 4 to 6 ps that flat timing has read worse inside a block.
-- The top was synthesized and placed again against the new views, and its
-  floorplan check passes, but its placed setup read -52.6 ps on merger paths
-  from ``pe1_nrm_ready`` and -46.0 ps on the class lookup into the partition.
-  We did not place it against the old views for a comparison.
 - The ECO stage was not needed and was not run.
