@@ -167,12 +167,15 @@ against the old views and once against the new ones:
      - -3.0 ps
 
 With ideal clocks the top times every path into the partition against its
-earliest register and every path out of it from its latest, which the view
-gives as 142 and 208 ps (167 and 220 ps before). The early leaves widen that
-spread by 25 ps at the placed top. After the tree the worst paths are the
-merger's queue enables with either view, and the decoder path into lane 2
-loses about 12 ps, because the top aims the partition's clock pin from its
-latest register while the ingress now captures ahead of the partition's mean.
+earliest clock sink and every path out of it from its latest, which the view
+gives as 142 and 208 ps (167 and 220 ps before). The earliest sink is not a
+port register but lane 3's first record memory, whose leaf the new tree let
+hang 29 ps ahead of the registers against an aim of 20 ps (18 ps before), so
+the spread grew by 12 ps and the placed top lost about that much on every
+boundary path. After the tree the worst paths are the merger's queue enables
+with either view, and the decoder path into lane 2 loses about 12 ps, because
+the top aims the partition's clock pin from its latest sink while the ingress
+now captures ahead of the partition's mean.
 
 Not checked
 -----------
