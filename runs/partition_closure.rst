@@ -171,8 +171,9 @@ earliest clock sink and every path out of it from its latest, which the view
 gives as 142 and 208 ps (167 and 220 ps before). The earliest sink is not a
 port register but lane 3's first record memory, whose leaf the new tree let
 hang 29 ps ahead of the registers against an aim of 20 ps (18 ps before), so
-the spread grew by 12 ps and the placed top lost about that much on every
-boundary path. After the tree the worst paths are the merger's queue enables
+the spread grew from 53 to 66 ps. The rest of the placed difference comes with
+a new placement of the top and a 17 to 29 ps later setup of ``map_class`` in
+the view, since the partition's tree is 10 ps shorter. After the tree the worst paths are the merger's queue enables
 with either view, and the decoder path into lane 2 loses about 12 ps, because
 the top aims the partition's clock pin from its latest sink while the ingress
 now captures ahead of the partition's mean.
