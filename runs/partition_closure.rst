@@ -136,6 +136,10 @@ What failed
 - With a 6 ps routed hold margin and the test enable repaired before setup
   repair (``sw-05``), the flow read -6.3 ps. Routed repair rounds move the worst
   slack by several picoseconds on small changes.
+- Keeping repair to LVT and SLVT buffers and delay cells (``sw-08``), whose
+  delay falls less from SS to FF, widened the ingress window by 2 ps in
+  sign-off, but repair spent it on hold (+12.1 ps) and left setup at +0.6 ps,
+  and the flow read -2.4 ps. We went back to ``sw-06``.
 
 Effect on the top
 -----------------

@@ -67,3 +67,4 @@ sw-03,2026-12-24,,hvn_switched,9_final,-13.8,-0.140,12.5,0,0,1727,trial: port bu
 sw-04,2026-12-24,,hvn_switched,9_final,-2.9,-0.015,7.6,0,0,1712,trial: class-map byte registers on leaves 16 ps ahead and ingress lead cut to 10 ps; sign-off setup -1.2 ps on 3 ends behind a shared hold buffer and hold +7.2 ps; 18 scan enable pins over after repair moved the clock gates
 sw-05,2026-12-24,,hvn_switched,9_final,-6.3,-0.025,7.6,0,0,1705,trial: routed hold margin 6 ps and the scan enable repaired before setup repair; no sign-off run
 sw-06,2026-12-24,cf03d46,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,scan enable repaired after hold repair at the tree and on global routes; sign-off setup +4.5 ps and hold +6.1 ps at FF in func and shift; electrical routing and clocks pass; rerun unchanged as sw-07
+sw-08,2026-12-24,,hvn_switched,9_final,-2.4,-0.002,7.8,0,0,1719,trial: repair kept to LVT and SLVT buffers and delay cells; sign-off setup +0.6 ps and hold +12.1 ps; the window grew by 2 ps but repair gave it to hold; set back to sw-06
