@@ -27,12 +27,12 @@ puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
 # PORT REGISTERS OFF THE TREE
 # In the partition the ingress registers and the class-map byte registers of
-# each lane take a leaf of their own, hung ahead of the registers' mean by a
-# lead of their own. The decoder inputs have no minimum delay, so hold there is
-# bought with clock lead: a delay cell costs about twice as much setup at SS as
-# it gives hold at FF, the lead about one and a half times. The byte leaves
-# the partition with 84 ps in hand, and the flow's timer counts the reference
-# register's early arrival against it, some 30 ps more than the sign-off does.
+# each lane take a leaf of their own, hung ahead of the registers' mean. The
+# decoder inputs have no minimum delay, and a picosecond of hold there costs
+# about 1.5 ps of setup when bought with clock lead, 2 ps with a delay cell.
+# The byte leaves with 84 ps in hand, and the flow's timer counts the
+# reference register's early arrival against it, some 30 ps more than the
+# sign-off does.
 set port_leaves {}
 if {$level eq "hvn_switched"} {
   foreach lane [find_lanes] {
@@ -131,7 +131,7 @@ proc register_mean_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# MACRO AND INGRESS LEAVES
+# MACRO AND PORT REGISTER LEAVES
 # Both banks of an engine share one leaf between their pins, so that the
 # next-state loop sees no skew between them. Record and context memories get
 # a leaf each, and at the top so does the partition's clock pin. Memories aim
