@@ -35,6 +35,35 @@ add_pdn_connect -grid contexts -layers {M4 M5}
 add_pdn_connect -grid contexts -layers {M5 M6}
 
 pdngen
+
+# PIN PIECES
+# The top's grid analysis draws a block's current at the centre of each of
+# its supply pin shapes. Each M6 pin is cut into abutting pieces at every
+# 10.8 um of the block, so that the top sees the current spread along the
+# block as the straps carry it. The metal itself stays whole.
+set piece [um 10.8]
+foreach name {VDD VSS} {
+  set port [[ord::get_db_block] findBTerm $name]
+  foreach pin [$port getBPins] {
+    set boxes {}
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $pin
+    foreach box $boxes {
+      lassign $box layer x_min y_min x_max y_max
+      set start $x_min
+      while {$start < $x_max} {
+        set end [expr {min(($start / $piece + 1) * $piece, $x_max)}]
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $layer $start $y_min $end $y_max
+        $pin setPlacementStatus FIRM
+        set start $end
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 2_pdn
