@@ -603,13 +603,58 @@ at most 28% of the cells of each level, counted by the project's script.
 Power grid and IR drop
 ----------------------
 
-A 50 um bump array covers the die. The
-north rows carry ``VDD_SW`` and ``VSS`` bumps and the south rows ``VDD`` and
-``VSS``. The feed points of the top's grid are written from the final M9 straps
-under that array (7 for ``VDD``, 5 for ``VDD_SW`` and 12 for ``VSS``). Signals route up to M7, and M8 and M9 carry only power. The top has M1
-and M2 rails, M5 and M6 straps and an M7 to M9 mesh under the bumps, split by
-region between ``VDD`` and ``VDD_SW``. The partition routes signals up to M6
-and has its supply pins on M6 straps, which the top's M7 straps reach.
+A 50 um bump array covers the die, 6 columns by 4 rows centred on it, with
+supply and ground bumps in a checkerboard. Supply bumps over the partition
+carry ``VDD_SW`` and the others ``VDD``, so the two north rows carry
+``VDD_SW`` and ``VSS`` (the west bump of the lower one lies over the always-on
+channel and carries ``VDD``) and the south rows ``VDD`` and ``VSS``. That gives
+7 ``VDD``, 5 ``VDD_SW`` and 12 ``VSS`` bumps. We assume that each bump lands on
+a 20 um square pad, and every M9 strap of the bump's net under the pad is fed
+over its length there.
+
+Signals route up to M7 at the top and up to M6 in the partition. M8 and M9
+carry only supply, so they are laid nearly solid: 1.92 um straps every 3 um,
+alternating between the two nets of a region. The layers allow at most 2 um
+of width and need 1 um of spacing at that width. Each net thus has a third of
+each layer, which at 0.4 ohm a square is 1.25 ohm a square per layer and net.
+A 20 um pad covers two or three straps of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - always-on region
+     - over the partition
+   * - M1, M2
+     - cell rails
+     - (partition's own)
+   * - M5
+     - 0.12 um every 2.7 um, every 0.54 um over context memories
+     - (partition's own)
+   * - M6
+     - 0.288 um every 2.7 um
+     - partition's supply pins, 0.288 um every 2.7 um
+   * - M7
+     - 0.544 um every 10.8 um, plus a pair over each context memory
+     - 0.544 um every 2.7 um
+   * - M8, M9
+     - 1.92 um every 6 um
+     - 1.92 um every 6 um
+
+The figures are per net. No signal of the top crosses the partition, so its
+M7 straps can be dense there and join every M6 supply pin of the partition
+every 2.7 um. Over the always-on half M7 stays at 10.8 um to leave the tracks
+to signals. A context memory draws 4 mW through 5.5 um of width, so it gets
+M5 straps every 0.54 um, as in the partition, and a pair of M7 straps. The ``VSS`` straps of M9 over
+the partition are carried across the domain boundary to the always-on ones, so
+that ground is one net in metal.
+
+The sign-off analysis draws the current of a block instance at the centre of
+each of its supply pin shapes. With whole straps as pins, the partition's
+145 mA would be drawn along one line through its centre, which the mesh could
+not serve within the share. The partition's M6 pins are therefore written as abutting
+pieces of 10.8 um, and the top's M7 straps over the partition lie clear of
+the cuts. The metal is unchanged.
 
 The limit is 3% at 1.25 times peak load. Static drop is linear in current, so
 that is 3% / 1.25 = 2.4% at peak load, or 15.1 mV at 0.63 V. The drops of the
@@ -633,9 +678,12 @@ two levels add on ``VDD_SW``, so the limit is shared out between them.
 
 Peak load is the sustained workload with every lane stepping and every engine
 reading each cycle, at SS, with the assumed macro powers of the requirement
-added: 16 x 4 mW + 8 x 1.5 mW + 4 x 0.5 mW = 78 mW, 39 mW on each rail. Logic
-power is taken from the workload's activity and is not yet known. The macro
-figures are assumptions, so every IR figure of the block is an estimate.
+added: 16 x 4 mW + 8 x 1.5 mW + 4 x 0.5 mW = 78 mW. Sign-off adds them to the
+memories' own Liberty power (about 3.5 mW each) and counts 187.7 mW at the
+top, 96.5 mW on ``VDD`` and 91.2 mW on ``VDD_SW``. That is 153 mA and 145 mA at
+0.63 V, about 22 mA for each ``VDD`` bump, 29 mA for each ``VDD_SW`` bump and
+25 mA for each ``VSS`` bump. The macro figures are assumptions, so every IR
+figure of the block is an estimate.
 
 Status
 ------

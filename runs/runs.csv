@@ -61,3 +61,5 @@ route-10,2026-12-23,,hvn_switched,9_final,-13.5,-0.320,-1.4,1,0,1732,trial: rout
 route-11,2026-12-24,990bd63,hvn_switched,9_final,-3.4,-0.026,-2.0,1,0,1711,RTL 88c593f; context memory grid; timing repair alone on global routes; sign-off -3.6 ps setup (12 ends) and hold met in function (-11.7 ps in shift at SS); IR 0.35 and 0.37 %
 route-12,2026-12-24,990bd63,hvn_top,9_final,-33.8,-0.598,3.5,1097,0,8015,first top through the flow to GDS; sign-off -35.7 ps setup (54 ends) and +6.6 ps hold; routing and clocks pass; 3 reset synchronizer pins 0.3 to 2.5 % over the slew limit
 route-13,2026-12-24,,hvn_top,7_global_route,-82.2,-3.690,2.6,1253,,,trial: slew and load repaired with 10 % in hand after the tree; stopped on setup at the gated dec2 and dec3 ready outputs
+ir-01,2026-12-24,bf237cc,hvn_switched,9_final,-3.4,-0.026,-2.0,1,0,1711,M6 supply pins in pieces of 10.8 um; sign-off IR 0.35 and 0.37 %; DRC LVS routing pass
+ir-02,2026-12-24,bf237cc,hvn_top,9_final,-27.4,-0.401,9.1,2041,0,7979,grid sized for the bump array (M8 M9 1.92 um every 3 um; 20 um pads); sign-off IR VDD 1.28 VDD_SW 0.22 VSS 1.02 %; DRC LVS routing pass
