@@ -68,3 +68,5 @@ sw-04,2026-12-24,,hvn_switched,9_final,-2.9,-0.015,7.6,0,0,1712,trial: class-map
 sw-05,2026-12-24,,hvn_switched,9_final,-6.3,-0.025,7.6,0,0,1705,trial: routed hold margin 6 ps and the scan enable repaired before setup repair; no sign-off run
 sw-06,2026-12-24,cf03d46,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,scan enable repaired after hold repair at the tree and on global routes; sign-off setup +4.5 ps and hold +6.1 ps at FF in func and shift; electrical routing and clocks pass; rerun unchanged as sw-07
 sw-08,2026-12-24,,hvn_switched,9_final,-2.4,-0.002,7.8,0,0,1719,trial: repair kept to LVT and SLVT buffers and delay cells; sign-off setup +0.6 ps and hold +12.1 ps; the window grew by 2 ps but repair gave it to hold; set back to sw-06
+ir-01,2026-12-24,bf237cc,hvn_switched,9_final,-3.4,-0.026,-2.0,1,0,1711,M6 supply pins in pieces of 10.8 um; sign-off IR 0.35 and 0.37 %; DRC LVS routing pass
+ir-02,2026-12-24,bf237cc,hvn_top,9_final,-27.4,-0.401,9.1,2041,0,7979,grid sized for the bump array (M8 M9 1.92 um every 3 um; 20 um pads); sign-off IR VDD 1.28 VDD_SW 0.22 VSS 1.02 %; DRC LVS routing pass
