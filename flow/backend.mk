@@ -92,6 +92,24 @@ routed-pictures: $(LEVELS:%=runs/%_routed.png)
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_detail_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 
+# BUMPS
+# Sign-off feeds the top's supplies at the bump map committed beside its
+# configuration. The map is written from the routed top's M9 straps, and
+# check-bumps fails when the committed one no longer matches the layout.
+BUMP_MAP := signoff/$(TOP)_bumps.toml
+write_bumps = python3 flow/bumps.py $(BUILD)/$(TOP)/9_final.def -o $(1) > $(BUILD)/$(TOP)/bumps.log \
+  || { cat $(BUILD)/$(TOP)/bumps.log; exit 1; }
+
+.PHONY: bumps check-bumps
+bumps: $(BUILD)/$(TOP)/9_final.odb flow/bumps.py
+	$(call write_bumps,$(BUMP_MAP))
+	cat $(BUILD)/$(TOP)/bumps.log
+
+check-bumps: $(BUILD)/$(TOP)/9_final.odb flow/bumps.py
+	$(call write_bumps,$(BUILD)/$(TOP)/bumps.toml)
+	cmp -s $(BUMP_MAP) $(BUILD)/$(TOP)/bumps.toml || { echo "$(BUMP_MAP) does not match the routed top: make bumps"; exit 1; }
+	echo "$(BUMP_MAP) matches the routed top"
+
 # POWER INTENT
 .PHONY: check-upf
 check-upf:
