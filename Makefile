@@ -141,6 +141,7 @@ ci-checks: place final
 	$(GATE) run --key own-check-cases -- $(MAKE) --no-print-directory own-check-cases
 	$(GATE) run --key clamps -- $(MAKE) --no-print-directory check-clamps
 	$(GATE) run --key isolation -- $(MAKE) --no-print-directory check-isolation
+	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps
 
 # SIGN-OFF
 # Every level from the current sources to GDS, then the sign-off command on the
@@ -156,6 +157,7 @@ signoff: gds views
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
+	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps || status=1; \
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share || status=1; \
 	$(GATE) run --key power-intent -- $(MAKE) --no-print-directory check-upf || status=1; \
