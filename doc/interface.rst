@@ -277,8 +277,12 @@ queue holds 16 verdicts, enough that ``decL_ready`` never falls for verdict
 space while the latency contract holds and ``pe_vrd_ready`` is 1. ``decL_ready``
 is 0 in these cases only:
 
-* the lane's normalized or verdict queue could not take the output of one more
-  byte (sustained backpressure, or traffic beyond the latency contract),
+* the lane's normalized or verdict queue, with the entries of the bytes already
+  accepted, leaves fewer than four of its 16 places free (sustained
+  backpressure, or traffic beyond the latency contract). Three places are held
+  back for the bytes accepted before a lowered ``decL_ready`` takes effect, so
+  ready may fall while a queue holds 13 or more entries and no queue ever
+  overflows,
 * a table write into the lane is pending (see Configuration),
 * for lane 0, any table write is pending,
 * the lane's context store must write a suspended stream while every cycle also
