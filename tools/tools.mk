@@ -33,11 +33,11 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha
 # the build and reads copies one folder below.
 eq_scan_words = $(if $(filter 1,$(SCAN_STITCHED_$(1))),--remove-port scan_out)
 
-$(BUILD)/%/eqcheck/inputs.sha: FORCE
+$(BUILD)/%/equivalence/inputs.sha: FORCE
 	$(call write_stamp,$(RTL_FILES) $(LAST_NETLIST_$*) $(CELL_LIBS_SS) $(MACRO_LIBS) $(call synth_view,$*),\
 	  top=$* blackbox=$(call synth_blackbox,$*) scan=$(SCAN_STITCHED_$*) resets='$(RESETS_$*)' cycles=$(RESET_CYCLES) wall=$(EQCHECK_WALL_S) '$(TOOL_VERSIONS)')
 
-$(BUILD)/%/eqcheck/pass: $(BUILD)/%/eqcheck/inputs.sha $$(LAST_NETLIST_$$*) $(BUILD)/%/synth/netlist.v
+$(BUILD)/%/equivalence/pass: $(BUILD)/%/equivalence/inputs.sha $$(LAST_NETLIST_$$*) $(BUILD)/%/synth/netlist.v
 	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/eqcheck.log $(@D)/report.json $@
 	mkdir -p $(@D)/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(CELL_LIBS_SS) $(MACRO_LIBS) $(call synth_view,$*)) \
