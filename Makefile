@@ -70,13 +70,13 @@ endef
 
 .PHONY: FORCE
 FORCE:
-.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/synth/inputs.sha $(BUILD)/%/eqcheck/inputs.sha
+.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/synth/inputs.sha $(BUILD)/%/equivalence/inputs.sha
 
 -include flow/flow.mk
 include tools/tools.mk
 
 # TARGETS
-.PHONY: synth synth-$(PARTITION) synth-$(TOP) eqcheck eqcheck-$(PARTITION) eqcheck-$(TOP) vt-share clean-synth
+.PHONY: synth synth-$(PARTITION) synth-$(TOP) equivalence equivalence-$(PARTITION) equivalence-$(TOP) vt-share clean-synth
 
 synth: synth-$(PARTITION) synth-$(TOP)
 synth-$(PARTITION): $(SYNTH_NETLIST_$(PARTITION)) $(BUILD)/$(PARTITION)/synth/units.txt
@@ -86,15 +86,15 @@ $(BUILD)/%/synth/units.txt: $(BUILD)/%/synth/netlist.v scripts/unit_counts.py
 	python3 scripts/unit_counts.py --depth 2 $< > $@.next
 	mv $@.next $@
 
-eqcheck: eqcheck-$(PARTITION) eqcheck-$(TOP)
-eqcheck-$(PARTITION): $(BUILD)/$(PARTITION)/eqcheck/pass
-eqcheck-$(TOP): $(BUILD)/$(TOP)/eqcheck/pass
+equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
+equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/equivalence/pass
+equivalence-$(TOP): $(BUILD)/$(TOP)/equivalence/pass
 
 vt-share: $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
 	python3 scripts/vt_share.py --max-pct $(SLVT_LIMIT_PCT) $^
 
 clean-synth:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eqcheck)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equivalence)
 
 # LATER STAGES AND CHECKS
 -include flow/backend.mk
@@ -137,7 +137,7 @@ ci-early: place
 ci-checks: place final
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share
-	$(GATE) run --key equivalence -- $(MAKE) --no-print-directory eqcheck
+	$(GATE) run --key equivalence -- $(MAKE) --no-print-directory equivalence
 	$(GATE) run --key own-check-cases -- $(MAKE) --no-print-directory own-check-cases
 	$(GATE) run --key clamps -- $(MAKE) --no-print-directory check-clamps
 	$(GATE) run --key isolation -- $(MAKE) --no-print-directory check-isolation
