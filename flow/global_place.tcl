@@ -6,6 +6,27 @@ repair_settings
 set_routing_layers -signal M2-$signal_top_layer($level) -clock M4-$signal_top_layer($level)
 set density $::env(PLACE_DENSITY)
 
+# PORT ANCHORS
+# The ingress registers of lanes 0 and 1 stand at their west pins, where the
+# decoder's budget leaves too little time to cross the lane. Each reset copy
+# stands at the pins of the port group that it gates. The clock gates of the
+# verdict queues start at the policy-engine pins, since their enables come
+# from pe_vrd_ready. The clock tree moves each gate back among its registers,
+# but the logic of its enable stays by the pins.
+set anchored {}
+if {$level eq "hvn_top"} {
+  source $flow_dir/lanes.tcl
+  set anchored [anchor_port_registers {
+    {^g_lane\[0\]\.u_lane\.u_ingress\.} {^dec0_}
+    {^g_lane\[1\]\.u_lane\.u_ingress\.} {^dec1_}
+    {^u_reset\.g_port\[0\]\.} {^dec[01]_ready$}
+    {^u_reset\.(g_port\[1\]|u_switched_sync)\.} {^dec[23]_ready$}
+    {^u_reset\.g_port\[2\]\.} {^pe.*_(valid|ready)$}
+    {^u_reset\.u_data_sync\.} {^pe.*_(data|sid|last|lane|match|flags)}
+    {^u_merger\.g_vrd\[\d\]\.u_queue\..*u_icg$} {^pe_vrd_ready$}
+  }]
+}
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density $density -skip_io
 
@@ -14,4 +35,7 @@ source $flow_dir/scan_stitch.tcl
 
 # PLACEMENT WITH CHAINS
 global_placement -timing_driven -density $density -incremental
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 save_stage 4_global_place

@@ -200,3 +200,75 @@ proc place_pins_by_rules {rules} {
   }
   place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
+
+# PORT ANCHORS
+# Registers of a port path are held beside their pins through global
+# placement, so that the timer pulls the logic between them there too. Each
+# group is a pattern of instance names and one of the ports whose pins it
+# serves.
+proc pin_centre {pattern} {
+  set x 0
+  set y 0
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp $pattern [$bterm getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no port matches $pattern"
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Registers go in two columns on every other row, from the core edge nearest
+# the pins inwards, centred on the pins along that edge. Two columns fit the
+# always-on channel beside the partition.
+proc anchor_group {cells pattern} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp $cells [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "no registers match $cells"
+  }
+  lassign [pin_centre $pattern] pin_x pin_y
+  set site [[lindex [$block getRows] 0] getSite]
+  set step_y [expr {2 * [$site getHeight]}]
+  set step_x [expr {2 * [tcl::mathfunc::max {*}[lmap flop $flops {[$flop getMaster] getWidth}]]}]
+  set per_column [expr {([llength $flops] + 1) / 2}]
+  set west [expr {abs($pin_x - [$core xMin]) < abs($pin_x - [$core xMax])}]
+  set y0 [expr {$pin_y - $per_column * $step_y / 2}]
+  set y0 [expr {max([$core yMin], min($y0, [$core yMax] - $per_column * $step_y))}]
+  set index 0
+  foreach flop [lsort -command compare_inst_names $flops] {
+    set column [expr {$index / $per_column}]
+    set y [expr {$y0 + ($index % $per_column) * $step_y}]
+    if {$west} {
+      set x [expr {[$core xMin] + $column * $step_x}]
+    } else {
+      set x [expr {[$core xMax] - ($column + 1) * $step_x}]
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "anchor: %d registers of %s at (%.1f, %.1f)" [llength $flops] $cells [dbu $pin_x] [dbu $pin_y]]
+  return $flops
+}
+
+proc anchor_port_registers {groups} {
+  set anchored {}
+  foreach {cells pattern} $groups {
+    lappend anchored {*}[anchor_group $cells $pattern]
+  }
+  return $anchored
+}
