@@ -36,6 +36,17 @@ proc buffer_bare_inputs {} {
 }
 buffer_bare_inputs
 
+# TIE CELLS
+# Synthesis leaves one tie cell for the constant pins of all the reset
+# synchronizer copies, which stand at opposite edges. Each load gets a tie of
+# its own beside it, because repair does not buffer a tie net. Ties are
+# kept from repair otherwise, so they are let in for this step alone.
+if {$level eq "hvn_top"} {
+  unset_dont_use TIE*
+  repair_tie_fanout -separation 0.5
+  set_dont_use TIE*
+}
+
 # REPAIR AND LEGALIZE
 # The functional constraints hold the scan enables at 0, and repair leaves
 # constant nets alone, so the case analysis is lifted while slew and load are
@@ -57,16 +68,29 @@ set_effort high
 repair_timing -setup -setup_margin 10
 
 # Repair takes some port buffers out or folds them into logic. Those are put
-# back, and from here on every port buffer is held as it is sized now.
+# back, and from here on every port buffer is held as it is sized now. At
+# the top an output buffer that repair sized below the port cell, while its
+# path still had slack at placement, is first given the port cell's size in
+# its own threshold, since it drives the board's load and can no longer grow.
 buffer_bare_inputs
+set port_width [[[ord::get_db] findMaster $port_cell] getWidth]
 set held 0
+set restored 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set buffer [port_buffer $bterm]
-  if {$buffer ni {"" NULL}} {
-    $buffer setDoNotTouch 1
-    incr held
+  if {$buffer in {"" NULL}} {
+    continue
   }
+  set master [$buffer getMaster]
+  if {$level eq "hvn_top" && [$bterm getIoType] eq "OUTPUT" && [$master getWidth] < $port_width} {
+    regexp {_ASAP7_75t_[A-Z]+$} [$master getName] flavour
+    $buffer swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $port_cell $flavour]]
+    incr restored
+  }
+  $buffer setDoNotTouch 1
+  incr held
 }
+puts "ports: $restored output buffers restored to the port cell's size"
 puts "ports: $held buffers held"
 detailed_placement
 improve_placement
