@@ -120,13 +120,19 @@ foreach iterm $macro_pins {
 }
 
 # Memories aim a little ahead of the registers, which gives hold at their
-# inputs room. The partition aims at the top's registers less its own tree.
+# inputs room. The partition aims at the top's registers less its own tree,
+# and a little behind them at the top. Its decoder inputs have about 60 ps
+# left at the top, and the late tree counts 5% against that, while its
+# outputs and the class lookup have over 35 ps to spare and its inputs over
+# 25 ps of hold.
 set tree [tree_nets $clock_net]
 set register_mean [register_mean_arrival]
 set memory_lead 20.0
 set partition_inner 0.0
+set partition_lag 0.0
 if {$level eq "hvn_top"} {
   source $flow_dir/partition_clock.tcl
+  set partition_lag 25.0
 }
 
 # Leaves are hung one at a time. Each is first fed from the nearest tree net
@@ -175,7 +181,7 @@ foreach leaf $leaves {
   set leaf_delay [expr {[get_property $pin arrival_max_rise] - [net_arrival $nearest]}]
   set aim [expr {$register_mean - $memory_lead}]
   if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
-    set aim [expr {$register_mean - $partition_inner}]
+    set aim [expr {$register_mean - $partition_inner + $partition_lag}]
   }
   set feed [best_feed $xy $leaf_delay $aim]
   [$buffer findITerm A] disconnect
