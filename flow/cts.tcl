@@ -121,10 +121,9 @@ foreach iterm $macro_pins {
 
 # Memories aim a little ahead of the registers, which gives hold at their
 # inputs room. The partition aims at the top's registers less its own tree,
-# and a little behind them at the top. Its decoder inputs have about 60 ps
-# left at the top, and the late tree counts 5% against that, while its
-# outputs and the class lookup have over 35 ps to spare and its inputs over
-# 25 ps of hold.
+# and at the top 12 ps behind them, midway in the window between its decoder
+# inputs and its ready outputs. A partition pin at 90 ps missed the inputs
+# by 4 ps and one at 123 ps the outputs by 5 ps.
 set tree [tree_nets $clock_net]
 set register_mean [register_mean_arrival]
 set memory_lead 20.0
@@ -132,24 +131,49 @@ set partition_inner 0.0
 set partition_lag 0.0
 if {$level eq "hvn_top"} {
   source $flow_dir/partition_clock.tcl
-  set partition_lag 25.0
+  set partition_lag 12.0
 }
 
 # Leaves are hung one at a time. Each is first fed from the nearest tree net
 # to learn its own delay, then moved to the net at which its pins come
 # nearest their aim, with the wire to that net counted at 0.2 ps a micron.
-proc best_feed {xy leaf_delay aim} {
+proc ranked_feeds {xy leaf_delay aim} {
   global tree
-  set best_net ""
-  set best_cost 1e18
+  set ranked {}
   foreach net $tree {
-    set cost [expr {abs([net_arrival $net] + $leaf_delay - $aim) + 0.2 * [net_distance $net $xy]}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best_net $net
+    lappend ranked [list [expr {abs([net_arrival $net] + $leaf_delay - $aim) + 0.2 * [net_distance $net $xy]}] $net]
+  }
+  return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+}
+
+# The partition's pin sets both its decoder inputs, whose hold inside the
+# partition is about 90 ps, and its ready outputs, which leave about 335 ps
+# after the pin, so it has to meet its aim within a few ps. The wire to a
+# far feed is not in the estimate, and the tree's levels near the pin lie
+# some 35 ps apart, so the best few feeds and the clock port's own net are
+# measured with leaf cells of several strengths. The leaf is left on the
+# best pair.
+proc measured_feed {buffer pin feeds masters aim} {
+  set best {}
+  set best_error 1e18
+  foreach master_name $masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    foreach net $feeds {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      puts [format "cts: partition leaf %s from %s at %.1f ps" $master_name [$net getName] $arrival]
+      set error [expr {abs($arrival - $aim)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $master_name $net]
+      }
     }
   }
-  return $best_net
+  lassign $best master_name net
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  return $net
 }
 
 set leaf_buffers {}
@@ -180,10 +204,12 @@ foreach leaf $leaves {
   set pin [pin_of [lindex $pins 0]]
   set leaf_delay [expr {[get_property $pin arrival_max_rise] - [net_arrival $nearest]}]
   set aim [expr {$register_mean - $memory_lead}]
+  set feed [lindex [ranked_feeds $xy $leaf_delay $aim] 0]
   if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
     set aim [expr {$register_mean - $partition_inner + $partition_lag}]
+    set feeds [lsort -unique [concat [list $clock_net] [lrange [ranked_feeds $xy $leaf_delay $aim] 0 7]]]
+    set feed [measured_feed $buffer $pin $feeds {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} $aim]
   }
-  set feed [best_feed $xy $leaf_delay $aim]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $feed
   lappend leaf_buffers [list $buffer $pins $aim]
@@ -214,6 +240,28 @@ read_constraints
 set_clock_wire
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# GATES WITH LATE ENABLES
+# A clock gate stands early in the tree by the depth of the tree below it,
+# up to 170 ps at the top, so an enable from a port reaches it late. Gates
+# whose enable misses setup here take the SLVT cell, whose setup time is
+# some 20 ps shorter at SS.
+if {$level eq "hvn_top"} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^ICG.*_ASAP7_75t_(R|L)$} $master_name]} {
+      continue
+    }
+    if {[get_property [get_pins "[sta_name [$inst getName]]/ENA"] slack_max] < 0} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_(R|L)$} $master_name _SL]]
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $swapped clock gates take the SLVT cell"
+}
+
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
