@@ -61,3 +61,16 @@ route-10,2026-12-23,,hvn_switched,9_final,-13.5,-0.320,-1.4,1,0,1732,trial: rout
 route-11,2026-12-24,990bd63,hvn_switched,9_final,-3.4,-0.026,-2.0,1,0,1711,RTL 88c593f; context memory grid; timing repair alone on global routes; sign-off -3.6 ps setup (12 ends) and hold met in function (-11.7 ps in shift at SS); IR 0.35 and 0.37 %
 route-12,2026-12-24,990bd63,hvn_top,9_final,-33.8,-0.598,3.5,1097,0,8015,first top through the flow to GDS; sign-off -35.7 ps setup (54 ends) and +6.6 ps hold; routing and clocks pass; 3 reset synchronizer pins 0.3 to 2.5 % over the slew limit
 route-13,2026-12-24,,hvn_top,7_global_route,-82.2,-3.690,2.6,1253,,,trial: slew and load repaired with 10 % in hand after the tree; stopped on setup at the gated dec2 and dec3 ready outputs
+top-01,2026-12-24,,hvn_top,7_global_route,-51.0,-2.527,4.1,801,,7150,trial: lane 0 and 1 ingress and the four reset copies held at their pins through global placement; a tie cell for each reset copy pin; placed -17.6 ps; merger gate enables from pe_vrd_ready worst
+top-02,2026-12-24,,hvn_top,7_global_route,-98.3,-4.976,10.2,296,,7161,trial: as top-01 with each clock gate timed ahead of its registers at placement (0.6 ps a micron of their spread); placed +7.5 ps but the gates moved to their enable logic; stopped on setup
+top-03,2026-12-24,,hvn_top,9_final,-6.4,-0.010,13.7,1613,0,8011,trial: as top-01 with the verdict queues' clock gates held at the pe pins; global route -28.2 ps; partition inputs from dec2 and dec3 worst
+top-04,2026-12-24,,hvn_top,9_final,-1.0,-0.001,10.6,926,0,7929,trial: as top-03 with the switched reset synchronizer at the dec2 and dec3 ready pins and the partition clock aimed 25 ps late; global route -23.7 ps; dec3_ready worst through a BUFx2 port buffer
+top-05,2026-12-24,,hvn_top,9_final,-1.1,-0.001,10.6,926,0,7931,trial: top-04 routed again with 8 ps of setup margin and all gains in the routed repair; no gain
+top-06,2026-12-24,,hvn_top,9_final,-41.0,-0.327,2.3,574,0,7931,trial: top-04 placement with output port buffers kept at the port cell's size; partition clock pin landed at 173 ps against an aim of 118 ps and both its decoder inputs and ready outputs missed
+top-07,2026-12-24,d090c8f,hvn_top,9_final,-21.1,-0.098,5.0,605,0,7967,flow at d090c8f from the floorplan; placed +26.1 ps; global route -43.5 ps; only the merger gate enables from pe_vrd_ready miss; partition pin at 123 ps
+top-08,2026-12-24,,hvn_top,9_final,-41.9,-0.671,12.1,541,0,8047,trial: top-07 placement with the partition feed chosen by its boundary slack before repair; pin at 90 ps; gate enables -42 ps
+top-09,2026-12-24,,hvn_top,9_final,-3.6,-0.005,12.5,628,0,8010,trial: as top-08 with the 65 clock gates whose enables miss behind the tree on the SLVT cell; global route -25.6 ps; partition inputs -3.6 ps at a pin of 90 ps
+top-10,2026-12-24,,hvn_top,9_final,-4.8,-0.005,8.7,639,0,7956,trial: top-07 placement with SLVT gates and the partition feed measured against an aim 25 ps late; pin at 123 ps; global route -8.1 ps; dec3_ready -4.8 ps
+top-11,2026-12-24,c5359b6,hvn_top,9_final,4.4,0.000,11.1,579,0,7937,flow at c5359b6 from top-07's placement; global route -19.8 ps; partition pin at 111 ps; sign-off timing +2.6 ps setup at SS (pe_vrd_ready to a verdict queue gate) and +11.0 ps hold at FF in func and func_off; electrical and routing pass
+top-12,2026-12-24,,hvn_top,9_final,5.5,0.000,11.1,579,0,7958,trial: top-11 routed again with 8 ps of setup margin in the routed repair; +1.1 ps for 362 more cells; not kept
+top-13,2026-12-24,,hvn_top,7_global_route,-32.3,-0.473,12.7,1105,,,trial: top-11 with the verdict queue gates locked at the pe pins through the clock tree; the trees below them grew and the west ingress paths lost 20 ps; not kept

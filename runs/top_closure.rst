@@ -1,0 +1,158 @@
+Closing the top's timing and electrical misses
+==============================================
+
+The first whole sign-off of the top (sources of fd2d5d4) missed setup at SS by 35.7 ps on 54 ends
+and the slew limit at three pins of the east reset synchronizer copy. The CI flow gates read
+-15.5 ps after placement and -33.8 ps after routing. We read the worst paths of that layout, found
+four causes, and judged each fix at the clock tree and global route before running to the final
+stage. The rows ``top-01`` to ``top-13`` of ``runs.csv`` belong to this record. Constraints,
+budgets and the RTL are unchanged.
+
+Causes
+------
+
+**One tie cell for every reset copy.** The three pins over the slew limit are ``D``, ``SETN`` and
+``RESETN`` of ``u_reset.u_data_sync``. They do not hang on ``rst_n`` but on the single
+``TIEHIx1`` that synthesis left for the constant pins of all five reset synchronizer copies, 15
+pins spread from the west edge to the east edge. Repair never buffers a tie net.
+
+**Decoder port registers far from their pins.** Lane 0's ingress stood in the north half's
+always-on channel (mean y 144 um against pins at 67 to 76 um), and lane 1's at the south edge
+50 um east of the west edge. The copy ``u_reset.g_port[0]``, which gates ``dec0_ready`` and
+``dec1_ready``, stood beside ``rst_n`` on the south edge, 90 um from those pins::
+
+    u_reset.g_port[0].u_sync.u_second/QN (92.7,7.0)
+    rebuffer11047/A (45.0,14.6)
+    rebuffer21054/A (3.5,20.8)
+    remap26322/B (3.4,59.1)
+    dec0_ready                               -33.8 ps
+
+The RTL gives every port group a synchronizer copy and reset-done register of its own so that
+they can stand at the group's pins, but the flow never placed them there.
+
+**Clock gate enables from the policy engine.** ``pe_vrd_ready`` reaches the clock gate of every
+verdict queue entry through the bypass of an empty port (``vrd_push = incoming & ~bypass``). A
+gate is clocked ahead of its registers by the tree below it, which spans the whole merger::
+
+    pe_vrd_ready -> u_merger.g_vrd[1].u_queue.g_entry[6].u_gate.u_icg/ENA
+      clock at the gate 150.1 ps, registers at about 300 ps, setup of ICGx1 R 66.7 ps
+      arrival 884.5 ps, required 859.4 ps                                -25.1 ps
+
+The queue's 90 registers spread over 128 x 59 um, since each bit sits by its own read mux. The
+enable logic stood 100 um west of the pins, so the path also crossed the merger twice.
+
+**The partition's clock pin.** The partition's decoder inputs need about 90 ps of hold inside it
+at FF, and its ready outputs leave about 335 ps after its clock pin. That leaves the pin a window
+of some 25 ps. The leaf was fed from the tree net nearest its aim by an estimate that leaves out
+the wire to a far feed, and the pin landed anywhere from 90 to 173 ps against aims near 110 ps
+(``top-06``, ``top-08``).
+
+Fixes
+-----
+
+- Each constant pin of the reset copies gets its own tie cell at placement (15 ties).
+- The registers of lane 0's and lane 1's ingress, each port group's reset copy, the switched
+  reset synchronizer and the east data copy, and the 64 verdict queue gates are held at their
+  pins through both global placements, then released for legalization. The clock tree moves each
+  gate back among its registers, but the enable logic stays at the ``pe`` pins.
+- At the top an output port buffer that repair sized below the port cell while its path had slack
+  at placement gets the port cell's size in its own threshold before it is held (156 of them).
+- Behind the tree, the 65 clock gates whose enables miss setup take the SLVT cell, whose setup
+  time is about 20 ps shorter. On ``g_entry[12]`` of the routed ``top-07`` that alone moved the
+  enable from -21.1 ps to +1.4 ps.
+- The partition's leaf is tried on the eight best feeds and on the clock port's own net with four
+  leaf cells, and kept on the pair whose measured arrival is nearest the aim. The aim is the
+  registers' mean less the partition's tree plus 12 ps, midway between ``top-09`` (pin at 90 ps,
+  inputs -3.6 ps) and ``top-10`` (pin at 123 ps, ``dec3_ready`` -4.8 ps).
+
+Tried and dropped:
+
+- Timing every clock gate ahead of its registers at placement (``top-02``). The placer then moved
+  the gates to their enable logic, and the enables missed by 98 ps on global routes.
+- More margin and every small gain in the routed repair gained 1 ps at most (``top-05``,
+  ``top-12``).
+- Locking the verdict queue gates at the ``pe`` pins through the clock tree grew the trees below
+  them, and global routes read -32.3 ps against -19.8 ps (``top-13``).
+- Choosing the partition's feed by its boundary slack before repair put the pin at 90 ps, since
+  those slacks are not yet the routed layout's (``top-08``).
+
+Results
+-------
+
+The final flow report of ``top-11``::
+
+    == cells 49449, cell area 7937 um2, macros 37199 um2, core 51359 um2, utilization 87.9%
+    == router violations 0, antenna violations 0
+    == setup ss: worst 4.4 ps, tns 0.0 ps
+    == hold ff: worst 11.1 ps, tns 0.0 ps
+    u_merger.g_vrd[0].u_queue.g_entry[6].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_SL)  4.41 (MET)
+    dec3_ready (output)                                                         5.24 (MET)
+
+The sign-off command's timing, placement and routing groups on that layout
+(``--only timing,placement,routing``)::
+
+    pass setup/func/SS: 0.002648 ns (at least 0), pe_vrd_ready to u_merger.g_vrd[0].u_queue.g_entry[6].u_gate.u_icg/ENA
+    pass output_setup/func/SS: 0.03873 ns (at least 0), u_reset.g_port[1].u_sync.u_second/QN to dec3_ready
+    pass hold/func/FF: 0.011027 ns (at least 0), dec0_data[0] to g_lane[0].u_lane.u_ingress.spare_q[0]$_SDFFE_PP0P_/D
+    pass slew/func/SS: 0 pins over; worst u_merger.g_vrd[0].u_queue.g_entry[12].value[71]$_SDFF_PP0_/SE 0.2862 ns (at most 0.32)
+    pass port_skew/func/SS/clk: 0.021881 ns (at most 0.04), 0 of 752 port registers over
+    SIGNOFF FAIL hvn_top (not signed off): 8 passed; failed: slack, electrical
+
+Every item of slack and electrical passes, in func, func_off and shift at every corner. The two
+groups fail only on the pending rows that now have nothing under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (fd2d5d4, ``route-12``)
+     - After (``top-11``)
+   * - placed setup at SS, ideal clocks
+     - -15.5 ps
+     - +26.1 ps
+   * - setup at SS on global routes
+     - -47.5 ps
+     - -19.8 ps
+   * - setup at SS, routed and extracted
+     - -33.8 ps, TNS -0.60 ns
+     - +4.4 ps
+   * - hold at FF, routed and extracted
+     - +3.5 ps
+     - +11.1 ps
+   * - sign-off setup at SS, func and func_off
+     - -35.7 ps on 54 of 24,643 ends
+     - +2.6 ps
+   * - sign-off hold at FF
+     - +6.6 ps
+     - +11.0 ps
+   * - sign-off slew at SS
+     - 3 pins over, worst 322.1 ps
+     - 0 pins over, worst 286.2 ps
+   * - router markers
+     - 0
+     - 0
+   * - cells, cell area, SLVT share
+     - 49,454, 8,015 um2, 16.4%
+     - 49,449, 7,937 um2, 15.9%
+
+Open and unchecked
+------------------
+
+- The pending list still names ``hvn_top:slack:setup/func/SS``,
+  ``hvn_top:slack:setup/func_off/SS``, ``hvn_top:electrical:slew/*``,
+  ``flow-hvn_top-place-setup`` and ``flow-hvn_top-route-setup``. Nothing fails under them now, so
+  the sign-off command and the CI gate fail them as stale until the rows are removed.
+- The setup margin at SS is 2.6 ps, on the verdict queue gates. Flat timing across the hierarchy
+  was not run on this layout. It read 2.6 ps worse than the levels' own timing on fd2d5d4, so it
+  may miss by a fraction of a ps.
+- The gate enables are the limit of this structure. ``pe_vrd_ready`` decides ``vrd_push`` through
+  the bypass of an empty port, and a gate stands some 160 ps ahead of its registers. More margin
+  there needs an RTL change (a push that does not depend on the port's ready), which we did not
+  make.
+- Only the timing, placement and routing groups were run. The whole sign-off, IR drop, DRC, LVS,
+  equivalence and the gate-level runs were not run on this layout, and ``runs/signoff.csv`` still
+  holds the figures of fd2d5d4.
+- The partition was not rebuilt. Its placement and clock tree were run with the changed shared
+  scripts in a scratch folder. The clock tree stage gave the build's figures to the ps (-18.1 ps,
+  hold +2.7 ps). Its placement came out at +16.0 ps against the build's +15.1 ps, which was made
+  before these changes.
