@@ -143,8 +143,10 @@ Open and unchecked
   ``flow-hvn_top-place-setup`` and ``flow-hvn_top-route-setup``. Nothing fails under them now, so
   the sign-off command and the CI gate fail them as stale until the rows are removed.
 - The setup margin at SS is 2.6 ps, on the verdict queue gates. Flat timing across the hierarchy
-  was not run on this layout. It read 2.6 ps worse than the levels' own timing on fd2d5d4, so it
-  may miss by a fraction of a ps.
+  (``make flat-timing``, with this run's report as the top's reference) reads the paths that cross
+  the partition's edge at +10.3 ps of setup at SS (``dec3_ready``) and +14.6 ps of hold at FF.
+  It still fails. Its worst setup, -1.9 ps, lies inside the partition, whose own figure is
+  -3.4 ps, and it finds no sign-off report of the partition to compare with.
 - The gate enables are the limit of this structure. ``pe_vrd_ready`` decides ``vrd_push`` through
   the bypass of an empty port, and a gate stands some 160 ps ahead of its registers. More margin
   there needs an RTL change (a push that does not depend on the port's ready), which we did not
