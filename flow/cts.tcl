@@ -185,6 +185,7 @@ proc ranked_feeds {xy leaf_delay aim} {
 # some 35 ps apart, so the best few feeds and the clock port's own net are
 # measured with leaf cells of several strengths. The leaf is left on the
 # best pair.
+set partition_leaf_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 proc measured_feed {buffer pin feeds masters aim} {
   set best {}
   set best_error 1e18
@@ -240,7 +241,8 @@ foreach leaf $leaves {
   if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
     set aim [expr {$register_mean - $partition_inner + $partition_lag}]
     set feeds [lsort -unique [concat [list $clock_net] [lrange [ranked_feeds $xy $leaf_delay $aim] 0 7]]]
-    set feed [measured_feed $buffer $pin $feeds {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} $aim]
+    set feed [measured_feed $buffer $pin $feeds $partition_leaf_cells $aim]
+    set partition_leaf [list $buffer $xy $leaf_delay $pin]
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $feed
@@ -304,6 +306,65 @@ if {$level eq "hvn_switched"} {
   set hold_keep [list -setup_margin 10]
 }
 repair_timing -hold -hold_margin 15 {*}$hold_keep
+
+# PARTITION EDGE
+# The window for the partition's pin moves with its views, and the slew of
+# its leaf changes the partition's own tree. Once the paths across its edge
+# are repaired, the feeds and leaf cells near the pin are tried again, and
+# the pair kept gives the best of the setup slack into its inputs and out of
+# its outputs, while its inputs keep 10 ps of hold at FF. The repair is then
+# run again.
+proc edge_slack {args} {
+  return [get_property [lindex [find_timing_paths {*}$args] 0] slack]
+}
+
+proc edge_score {inputs outputs} {
+  set setup_in [edge_slack -to $inputs -path_delay max -corner ss]
+  set setup_out [edge_slack -through $outputs -path_delay max -corner ss]
+  set hold_in [edge_slack -to $inputs -path_delay min -corner ff]
+  return [list [expr {$hold_in < 10.0 ? $hold_in - 1000.0 : min($setup_in, $setup_out)}] $setup_in $setup_out $hold_in]
+}
+
+if {$level eq "hvn_top"} {
+  lassign $partition_leaf buffer xy leaf_delay pin
+  set partition_name [sta_name $::env(PARTITION_INSTANCE)]
+  set inputs {}
+  foreach input [get_pins -filter "direction == input" $partition_name/*] {
+    if {[get_full_name $input] ne [get_full_name $pin]} {
+      lappend inputs $input
+    }
+  }
+  set outputs [get_pins -filter "direction == output" $partition_name/*]
+  set best [concat [list [[$buffer getMaster] getName] [[$buffer findITerm A] getNet]] [edge_score $inputs $outputs]]
+  puts [format "cts: partition edge before: setup in %.1f ps, out %.1f ps, hold in %.1f ps" {*}[lrange $best 3 5]]
+  set arrival [get_property $pin arrival_max_rise]
+  set feeds {}
+  foreach aim [list [expr {$arrival - 30.0}] $arrival [expr {$arrival + 30.0}]] {
+    lappend feeds {*}[lrange [ranked_feeds $xy $leaf_delay $aim] 0 3]
+  }
+  set feeds [lsort -unique [concat [list $clock_net] $feeds]]
+  foreach master_name $partition_leaf_cells {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    foreach net $feeds {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set score [edge_score $inputs $outputs]
+      if {[lindex $score 0] > [lindex $best 2]} {
+        set best [concat [list $master_name $net] $score]
+      }
+    }
+  }
+  lassign $best master_name net
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  puts [format "cts: partition edge after: %s from %s, pin at %.1f ps, setup in %.1f ps, out %.1f ps, hold in %.1f ps" \
+    $master_name [$net getName] [get_property $pin arrival_max_rise] {*}[lrange $best 3 5]]
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 15
+}
 
 # Repair moves clock gates towards their registers, and with them loads of the
 # test enable, whose nets it skips while the functional constraints hold them
