@@ -178,6 +178,32 @@ proc ranked_feeds {xy leaf_delay aim} {
   return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
 }
 
+set partition_leaf_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+# Tries a leaf on every feed with every cell and leaves it on the pair whose
+# score, the head of the list that the score command returns, is highest.
+proc best_leaf {buffer feeds masters score best} {
+  foreach master_name $masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    foreach net $feeds {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set result [{*}$score]
+      puts "cts: [$buffer getName] as $master_name from [$net getName]: $result"
+      if {[lindex $result 0] > [lindex $best 2]} {
+        set best [concat [list $master_name $net] $result]
+      }
+    }
+  }
+  lassign $best master_name net
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  return $best
+}
+
 # The partition's pin sets both its decoder inputs, whose hold inside the
 # partition is about 90 ps, and its ready outputs, which leave about 335 ps
 # after the pin, so it has to meet its aim within a few ps. The wire to a
@@ -185,28 +211,9 @@ proc ranked_feeds {xy leaf_delay aim} {
 # some 35 ps apart, so the best few feeds and the clock port's own net are
 # measured with leaf cells of several strengths. The leaf is left on the
 # best pair.
-set partition_leaf_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-proc measured_feed {buffer pin feeds masters aim} {
-  set best {}
-  set best_error 1e18
-  foreach master_name $masters {
-    $buffer swapMaster [[ord::get_db] findMaster $master_name]
-    foreach net $feeds {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set arrival [get_property $pin arrival_max_rise]
-      puts [format "cts: partition leaf %s from %s at %.1f ps" $master_name [$net getName] $arrival]
-      set error [expr {abs($arrival - $aim)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [list $master_name $net]
-      }
-    }
-  }
-  lassign $best master_name net
-  $buffer swapMaster [[ord::get_db] findMaster $master_name]
-  return $net
+proc arrival_score {pin aim} {
+  set arrival [get_property $pin arrival_max_rise]
+  return [list [expr {-abs($arrival - $aim)}] $arrival]
 }
 
 set leaf_buffers {}
@@ -241,7 +248,7 @@ foreach leaf $leaves {
   if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
     set aim [expr {$register_mean - $partition_inner + $partition_lag}]
     set feeds [lsort -unique [concat [list $clock_net] [lrange [ranked_feeds $xy $leaf_delay $aim] 0 7]]]
-    set feed [measured_feed $buffer $pin $feeds $partition_leaf_cells $aim]
+    set feed [lindex [best_leaf $buffer $feeds $partition_leaf_cells [list arrival_score $pin $aim] {{} {} -1e18}] 1]
     set partition_leaf [list $buffer $xy $leaf_delay $pin]
   }
   [$buffer findITerm A] disconnect
@@ -343,23 +350,8 @@ if {$level eq "hvn_top"} {
     lappend feeds {*}[lrange [ranked_feeds $xy $leaf_delay $aim] 0 3]
   }
   set feeds [lsort -unique [concat [list $clock_net] $feeds]]
-  foreach master_name $partition_leaf_cells {
-    $buffer swapMaster [[ord::get_db] findMaster $master_name]
-    foreach net $feeds {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set score [edge_score $inputs $outputs]
-      if {[lindex $score 0] > [lindex $best 2]} {
-        set best [concat [list $master_name $net] $score]
-      }
-    }
-  }
+  set best [best_leaf $buffer $feeds $partition_leaf_cells [list edge_score $inputs $outputs] $best]
   lassign $best master_name net
-  $buffer swapMaster [[ord::get_db] findMaster $master_name]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  estimate_parasitics -placement
   puts [format "cts: partition edge after: %s from %s, pin at %.1f ps, setup in %.1f ps, out %.1f ps, hold in %.1f ps" \
     $master_name [$net getName] [get_property $pin arrival_max_rise] {*}[lrange $best 3 5]]
   repair_timing -setup -setup_margin 10
