@@ -8,7 +8,9 @@ if {$::level eq "hvn_switched"} {
   repair_routed_timing -rounds 3 -setup_margin 6 -hold_margin 6 -hold_args [list -setup_margin 10] \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 } else {
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 \
+  # The top's last misses are a few ps on its gate enables and port paths,
+  # where small gains count, so it aims 6 ps past zero with a fourth round.
+  repair_routed_timing -rounds 4 -setup_margin 6 -hold_margin 5 -all_gains \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
 
