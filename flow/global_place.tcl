@@ -25,6 +25,7 @@ if {$level eq "hvn_top"} {
     {^u_reset\.u_data_sync\.} {^pe.*_(data|sid|last|lane|match|flags)}
     {^u_merger\.g_vrd\[\d\]\.u_queue\..*u_icg$} {^pe_vrd_ready$}
   }]
+  lappend anchored {*}[anchor_clamps]
 }
 
 # FIRST PLACEMENT

@@ -272,3 +272,40 @@ proc anchor_port_registers {groups} {
   }
   return $anchored
 }
+
+# CLAMPS
+# Every clamp stands beside the partition pin that it clamps, because the net
+# between them may carry no buffer. It goes two rows out from the edge of the
+# partition that the pin lies on.
+proc anchor_clamps {} {
+  set block [ord::get_db_block]
+  set partition [$block findInst $::env(PARTITION_INSTANCE)]
+  set edge [$partition getBBox]
+  set step [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set anchored {}
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gaps [list [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}] [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 {set y [expr {[$edge yMin] - $step}]}
+      1 {set y [expr {[$edge yMax] + $step}]}
+      2 {set x [expr {[$edge xMin] - $step}]}
+      3 {set x [expr {[$edge xMax] + $step}]}
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        [$load getInst] setLocation $x $y
+        [$load getInst] setPlacementStatus FIRM
+        lappend anchored [$load getInst]
+      }
+    }
+  }
+  puts "anchor: [llength $anchored] clamps at their partition pins"
+  return $anchored
+}
