@@ -319,8 +319,9 @@ repair_timing -hold -hold_margin 15 {*}$hold_keep
 # its leaf changes the partition's own tree. Once the paths across its edge
 # are repaired, the feeds and leaf cells near the pin are tried again, and
 # the pair kept gives the best of the setup slack into its inputs and out of
-# its outputs, while its inputs keep 10 ps of hold at FF. The repair is then
-# run again.
+# its outputs. Each ps of hold that its inputs lack against 10 ps at FF
+# counts as 1.7 ps of their setup, which the hold buffers will take at SS.
+# The repair is then run again.
 proc edge_slack {args} {
   return [get_property [lindex [find_timing_paths {*}$args] 0] slack]
 }
@@ -329,7 +330,7 @@ proc edge_score {inputs outputs} {
   set setup_in [edge_slack -to $inputs -path_delay max -corner ss]
   set setup_out [edge_slack -through $outputs -path_delay max -corner ss]
   set hold_in [edge_slack -to $inputs -path_delay min -corner ff]
-  return [list [expr {$hold_in < 10.0 ? $hold_in - 1000.0 : min($setup_in, $setup_out)}] $setup_in $setup_out $hold_in]
+  return [list [expr {min($setup_out, $setup_in - 1.7 * max(0.0, 10.0 - $hold_in))}] $setup_in $setup_out $hold_in]
 }
 
 if {$level eq "hvn_top"} {
@@ -346,7 +347,7 @@ if {$level eq "hvn_top"} {
   puts [format "cts: partition edge before: setup in %.1f ps, out %.1f ps, hold in %.1f ps" {*}[lrange $best 3 5]]
   set arrival [get_property $pin arrival_max_rise]
   set feeds {}
-  foreach aim [list [expr {$arrival - 30.0}] $arrival [expr {$arrival + 30.0}]] {
+  foreach aim [lmap step {-60.0 -30.0 0.0 30.0 60.0} {expr {$arrival + $step}}] {
     lappend feeds {*}[lrange [ranked_feeds $xy $leaf_delay $aim] 0 3]
   }
   set feeds [lsort -unique [concat [list $clock_net] $feeds]]
