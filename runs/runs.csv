@@ -83,3 +83,10 @@ top-10,2026-12-24,,hvn_top,9_final,-4.8,-0.005,8.7,639,0,7956,trial: top-07 plac
 top-11,2026-12-24,c5359b6,hvn_top,9_final,4.4,0.000,11.1,579,0,7937,flow at c5359b6 from top-07's placement; global route -19.8 ps; partition pin at 111 ps; sign-off timing +2.6 ps setup at SS (pe_vrd_ready to a verdict queue gate) and +11.0 ps hold at FF in func and func_off; electrical and routing pass
 top-12,2026-12-24,,hvn_top,9_final,5.5,0.000,11.1,579,0,7958,trial: top-11 routed again with 8 ps of setup margin in the routed repair; +1.1 ps for 362 more cells; not kept
 top-13,2026-12-24,,hvn_top,7_global_route,-32.3,-0.473,12.7,1105,,,trial: top-11 with the verdict queue gates locked at the pe pins through the clock tree; the trees below them grew and the west ingress paths lost 20 ps; not kept
+top-14,2026-12-24,753e611,hvn_top,9_final,-8.7,-0.030,6.9,436,0,8111,main merged: new partition views and power grid; partition pin moved after the first repair to balance its edge (-40.8 ps in and +25.0 ps out before); sign-off -16.6 ps setup (37 ends) at a verdict queue gate and 3 clamp inputs over the slew limit (339.9 ps)
+top-15,2026-12-24,,hvn_top,9_final,-5.9,-0.024,6.9,436,0,8111,trial: top-14 routed again with the routed repair aiming 6 ps past zero over four rounds with small gains
+top-16,2026-12-24,,hvn_top,9_final,-3.6,-0.006,9.0,136,0,7739,trial: top-15 with every clamp held beside its partition pin through global placement; 2900 fewer cells; lane 1 ingress and pc_sw_idle worst
+top-17,2026-12-24,,hvn_top,9_final,-15.1,-0.383,8.6,1893,0,8072,trial: top-16 with the idle register held at pc_sw_idle and 10 ps of hold margin behind the tree; not kept
+top-18,2026-12-24,3036cff,hvn_top,9_final,-14.5,-0.094,8.7,114,0,7804,flow at 3036cff from the floorplan; another placement draw; partition edge stayed at -41.2 ps in and +14.0 ps out because every later feed left under 10 ps of hold
+top-19,2026-12-24,5998278,hvn_top,9_final,-13.4,-0.063,9.0,121,0,7859,flow at 5998278 from top-18's placement; missing hold counted as setup in the edge balance (-5.4 ps in and -6.9 ps out); verdict queue gate enables worst
+top-20,2026-12-24,,hvn_top,7_global_route,-220.7,-2.421,3.1,111,,,trial: top-19 with the test enable tree repaired with 15% in hand behind the tree (no change there) and on global routes, where the repair of every net under that margin cost 180 ps of setup; stopped and not kept

@@ -5,8 +5,10 @@ The first whole sign-off of the top (sources of fd2d5d4) missed setup at SS by 3
 and the slew limit at three pins of the east reset synchronizer copy. The CI flow gates read
 -15.5 ps after placement and -33.8 ps after routing. We read the worst paths of that layout, found
 four causes, and judged each fix at the clock tree and global route before running to the final
-stage. The rows ``top-01`` to ``top-13`` of ``runs.csv`` belong to this record. Constraints,
-budgets and the RTL are unchanged.
+stage. The rows ``top-01`` to ``top-20`` of ``runs.csv`` belong to this record. Constraints,
+budgets and the RTL are unchanged. Halfway through, the partition's closure and the sized power
+grid came in from main, which moved the partition's edge and needed the second round of fixes
+below.
 
 Causes
 ------
@@ -76,8 +78,8 @@ Tried and dropped:
 - Choosing the partition's feed by its boundary slack before repair put the pin at 90 ps, since
   those slacks are not yet the routed layout's (``top-08``).
 
-Results
--------
+Results on the first base
+-------------------------
 
 The final flow report of ``top-11``::
 
@@ -135,26 +137,93 @@ groups fail only on the pending rows that now have nothing under them.
      - 49,454, 8,015 um2, 16.4%
      - 49,449, 7,937 um2, 15.9%
 
+After the merge
+---------------
+
+The partition's new views hang its ingress and class-map byte registers on early leaves, and the
+top has a new grid. Rebuilt on them, the top missed again (``top-14``): setup -16.6 ps at
+sign-off on a verdict queue gate, and three clamp inputs over the slew limit::
+
+    fail slew/func/SS: 3 pins over; worst u_clamp_merger.g_bit[164].u_and/A 0.3399 ns (at most 0.32)
+
+- **Partition edge.** At the aimed pin the partition's inputs read -40.8 ps and its outputs
+  +25.0 ps after the first repair behind the tree. The pin is now moved once the edge is
+  repaired, to the feed and leaf cell with the best of the two. Each ps of hold that the inputs
+  lack against 10 ps at FF counts as 1.7 ps of their setup, since a hard floor at 10 ps left
+  ``top-18`` at -41.2 ps in and +14.0 ps out.
+- **Clamps.** The placer pulled clamps toward their loads, up to 136 um from the partition pins,
+  on nets that may carry no buffer. Every clamp is now held beside its pin through global
+  placement. That cut 2,900 cells and gave the edge 14 ps (``top-16``).
+- **Routed repair.** At the top it aims 6 ps past zero over four rounds and takes small gains,
+  which closed the gate enables of ``top-14`` (-8.7 ps to -5.9 ps, ``top-15``).
+
+The same scripts placed the top differently from the floorplan on: ``top-16`` reached -3.6 ps
+and ``top-18`` -14.5 ps, with the verdict queue gates worst in the latter.
+
+The build of ``5998278`` (``top-19``) and the sign-off command's timing, placement and routing
+groups on it::
+
+    == cells 47632, cell area 7859 um2, macros 37199 um2, core 51359 um2, utilization 87.7%
+    == router violations 0, antenna violations 0
+    == setup ss: worst -13.4 ps, tns -62.9 ps
+    == hold ff: worst 9.0 ps, tns 0.0 ps
+    fail setup/func/SS: -0.008859 ns (at least 0), pe_vrd_ready to u_merger.vrd_used[0][4]$_DFF_P_/D; 6 of 24643 endpoints miss, by 0.03266 ns in all
+    pass hold/func/FF: 0.006759 ns (at least 0), dec0_last to g_lane[0].u_lane.u_ingress.take_last$_SDFF_PP0_/D
+    fail slew/func/SS: 7 pins over; worst max_length75596/A 0.3565 ns (at most 0.32), u_merger.g_vrd[3].u_queue.g_entry[0].u_gate.u_icg/SE 0.3565 ns (at most 0.32)
+    pass port_skew/func/SS/clk: 0.028398 ns (at most 0.04), 0 of 750 port registers over
+    SIGNOFF PARTIAL hvn_top (not signed off): 8 passed; open: slack, electrical
+
+The same results hold in func_off, and shift passes setup and hold. The seven pins over the slew
+limit are on the test enable tree of the merger's verdict queues, which the functional
+constraints hold constant, so no repair on the top sees it. Repairing it the partition's way, with
+the case analysis lifted and 15% in hand, changed nothing behind the tree and cost 180 ps of
+setup on global routes, where it repairs every net (``top-20``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fd2d5d4 (``route-12``)
+     - first base (``top-11``)
+     - merged base (``top-19``)
+   * - sign-off setup at SS, func and func_off
+     - -35.7 ps, 54 ends
+     - +2.6 ps
+     - -8.9 ps, 6 ends
+   * - sign-off hold at FF
+     - +6.6 ps
+     - +11.0 ps
+     - +6.8 ps
+   * - sign-off slew
+     - 3 pins over (322.1 ps)
+     - none over
+     - 7 pins over (356.5 ps)
+   * - routed setup at SS in the flow
+     - -33.8 ps
+     - +4.4 ps
+     - -13.4 ps
+   * - cells, cell area
+     - 49,454, 8,015 um2
+     - 49,449, 7,937 um2
+     - 47,632, 7,859 um2
+
 Open and unchecked
 ------------------
 
-- The pending list still names ``hvn_top:slack:setup/func/SS``,
-  ``hvn_top:slack:setup/func_off/SS``, ``hvn_top:electrical:slew/*``,
-  ``flow-hvn_top-place-setup`` and ``flow-hvn_top-route-setup``. Nothing fails under them now, so
-  the sign-off command and the CI gate fail them as stale until the rows are removed.
-- The setup margin at SS is 2.6 ps, on the verdict queue gates. Flat timing across the hierarchy
-  (``make flat-timing``, with this run's report as the top's reference) reads the paths that cross
-  the partition's edge at +10.3 ps of setup at SS (``dec3_ready``) and +14.6 ps of hold at FF.
-  It still fails. Its worst setup, -1.9 ps, lies inside the partition, whose own figure is
-  -3.4 ps, and it finds no sign-off report of the partition to compare with.
+- The top is not closed on the merged base. Setup at SS misses by 8.9 ps on 6 ends, all from
+  ``pe_vrd_ready`` into the verdict queues (gate enables and ``vrd_used``), and the test enable
+  tree of those queues is 11% over the slew limit at 7 pins. A repair of that tree alone, with
+  the case analysis lifted only for it, is the next step.
+- The placement is not repeatable from the floorplan on. The same scripts gave -3.6 ps
+  (``top-16``) and -14.5 ps (``top-18``), so figures from one draw carry a few ps of noise.
 - The gate enables are the limit of this structure. ``pe_vrd_ready`` decides ``vrd_push`` through
   the bypass of an empty port, and a gate stands some 160 ps ahead of its registers. More margin
   there needs an RTL change (a push that does not depend on the port's ready), which we did not
   make.
+- The pending rows of the top (``hvn_top:slack:*``, ``hvn_top:electrical:slew/*`` and the two
+  CI flow gates) still give the causes of fd2d5d4 and need the figures above.
+- Flat timing on the first base read the paths across the partition's edge at +10.3 ps of setup
+  and +14.6 ps of hold. It was not run on the merged base.
 - Only the timing, placement and routing groups were run. The whole sign-off, IR drop, DRC, LVS,
-  equivalence and the gate-level runs were not run on this layout, and ``runs/signoff.csv`` still
-  holds the figures of fd2d5d4.
-- The partition was not rebuilt. Its placement and clock tree were run with the changed shared
-  scripts in a scratch folder. The clock tree stage gave the build's figures to the ps (-18.1 ps,
-  hold +2.7 ps). Its placement came out at +16.0 ps against the build's +15.1 ps, which was made
-  before these changes.
+  equivalence and the gate-level runs were not run on these layouts, and ``runs/signoff.csv``
+  still holds older figures.
