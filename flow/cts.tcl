@@ -153,29 +153,67 @@ foreach iterm $macro_pins {
 }
 lappend leaves {*}$port_leaves
 
-# The partition aims at the top's registers less its own tree.
+# The partition aims at the top's registers less its own tree, and at the
+# top 12 ps behind them, midway in the window between its decoder inputs and
+# its ready outputs. A partition pin at 90 ps missed the inputs by 4 ps and
+# one at 123 ps the outputs by 5 ps.
 set tree [tree_nets $clock_net]
 set register_mean [register_mean_arrival]
 set partition_inner 0.0
+set partition_lag 0.0
 if {$level eq "hvn_top"} {
   source $flow_dir/partition_clock.tcl
+  set partition_lag 12.0
 }
 
 # Leaves are hung one at a time. Each is first fed from the nearest tree net
 # to learn its own delay, then moved to the net at which its pins come
 # nearest their aim, with the wire to that net counted at 0.2 ps a micron.
-proc best_feed {xy leaf_delay aim} {
+proc ranked_feeds {xy leaf_delay aim} {
   global tree
-  set best_net ""
-  set best_cost 1e18
+  set ranked {}
   foreach net $tree {
-    set cost [expr {abs([net_arrival $net] + $leaf_delay - $aim) + 0.2 * [net_distance $net $xy]}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best_net $net
+    lappend ranked [list [expr {abs([net_arrival $net] + $leaf_delay - $aim) + 0.2 * [net_distance $net $xy]}] $net]
+  }
+  return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+}
+
+set partition_leaf_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+# Tries a leaf on every feed with every cell and leaves it on the pair whose
+# score, the head of the list that the score command returns, is highest.
+proc best_leaf {buffer feeds masters score best} {
+  foreach master_name $masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    foreach net $feeds {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set result [{*}$score]
+      puts "cts: [$buffer getName] as $master_name from [$net getName]: $result"
+      if {[lindex $result 0] > [lindex $best 2]} {
+        set best [concat [list $master_name $net] $result]
+      }
     }
   }
-  return $best_net
+  lassign $best master_name net
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  return $best
+}
+
+# The partition's pin sets both its decoder inputs, whose hold inside the
+# partition is about 90 ps, and its ready outputs, which leave about 335 ps
+# after the pin, so it has to meet its aim within a few ps. The wire to a
+# far feed is not in the estimate, and the tree's levels near the pin lie
+# some 35 ps apart, so the best few feeds and the clock port's own net are
+# measured with leaf cells of several strengths. The leaf is left on the
+# best pair.
+proc arrival_score {pin aim} {
+  set arrival [get_property $pin arrival_max_rise]
+  return [list [expr {-abs($arrival - $aim)}] $arrival]
 }
 
 set leaf_buffers {}
@@ -206,10 +244,13 @@ foreach leaf $leaves {
   set pin [pin_of [lindex $pins 0]]
   set leaf_delay [expr {[get_property $pin arrival_max_rise] - [net_arrival $nearest]}]
   set aim [expr {$register_mean - $lead}]
+  set feed [lindex [ranked_feeds $xy $leaf_delay $aim] 0]
   if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
-    set aim [expr {$register_mean - $partition_inner}]
+    set aim [expr {$register_mean - $partition_inner + $partition_lag}]
+    set feeds [lsort -unique [concat [list $clock_net] [lrange [ranked_feeds $xy $leaf_delay $aim] 0 7]]]
+    set feed [lindex [best_leaf $buffer $feeds $partition_leaf_cells [list arrival_score $pin $aim] {{} {} -1e18}] 1]
+    set partition_leaf [list $buffer $xy $leaf_delay $pin]
   }
-  set feed [best_feed $xy $leaf_delay $aim]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $feed
   lappend leaf_buffers [list $buffer $pins $aim]
@@ -240,6 +281,28 @@ read_constraints
 set_clock_wire
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# GATES WITH LATE ENABLES
+# A clock gate stands early in the tree by the depth of the tree below it,
+# up to 170 ps at the top, so an enable from a port reaches it late. Gates
+# whose enable misses setup here take the SLVT cell, whose setup time is
+# some 20 ps shorter at SS.
+if {$level eq "hvn_top"} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^ICG.*_ASAP7_75t_(R|L)$} $master_name]} {
+      continue
+    }
+    if {[get_property [get_pins "[sta_name [$inst getName]]/ENA"] slack_max] < 0} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_(R|L)$} $master_name _SL]]
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $swapped clock gates take the SLVT cell"
+}
+
 repair_design
 repair_timing -setup -setup_margin 10
 
@@ -250,6 +313,51 @@ if {$level eq "hvn_switched"} {
   set hold_keep [list -setup_margin 10]
 }
 repair_timing -hold -hold_margin 15 {*}$hold_keep
+
+# PARTITION EDGE
+# The window for the partition's pin moves with its views, and the slew of
+# its leaf changes the partition's own tree. Once the paths across its edge
+# are repaired, the feeds and leaf cells near the pin are tried again, and
+# the pair kept gives the best of the setup slack into its inputs and out of
+# its outputs. Each ps of hold that its inputs lack against 10 ps at FF
+# counts as 1.7 ps of their setup, which the hold buffers will take at SS.
+# The repair is then run again.
+proc edge_slack {args} {
+  return [get_property [lindex [find_timing_paths {*}$args] 0] slack]
+}
+
+proc edge_score {inputs outputs} {
+  set setup_in [edge_slack -to $inputs -path_delay max -corner ss]
+  set setup_out [edge_slack -through $outputs -path_delay max -corner ss]
+  set hold_in [edge_slack -to $inputs -path_delay min -corner ff]
+  return [list [expr {min($setup_out, $setup_in - 1.7 * max(0.0, 10.0 - $hold_in))}] $setup_in $setup_out $hold_in]
+}
+
+if {$level eq "hvn_top"} {
+  lassign $partition_leaf buffer xy leaf_delay pin
+  set partition_name [sta_name $::env(PARTITION_INSTANCE)]
+  set inputs {}
+  foreach input [get_pins -filter "direction == input" $partition_name/*] {
+    if {[get_full_name $input] ne [get_full_name $pin]} {
+      lappend inputs $input
+    }
+  }
+  set outputs [get_pins -filter "direction == output" $partition_name/*]
+  set best [concat [list [[$buffer getMaster] getName] [[$buffer findITerm A] getNet]] [edge_score $inputs $outputs]]
+  puts [format "cts: partition edge before: setup in %.1f ps, out %.1f ps, hold in %.1f ps" {*}[lrange $best 3 5]]
+  set arrival [get_property $pin arrival_max_rise]
+  set feeds {}
+  foreach aim [lmap step {-60.0 -30.0 0.0 30.0 60.0} {expr {$arrival + $step}}] {
+    lappend feeds {*}[lrange [ranked_feeds $xy $leaf_delay $aim] 0 3]
+  }
+  set feeds [lsort -unique [concat [list $clock_net] $feeds]]
+  set best [best_leaf $buffer $feeds $partition_leaf_cells [list edge_score $inputs $outputs] $best]
+  lassign $best master_name net
+  puts [format "cts: partition edge after: %s from %s, pin at %.1f ps, setup in %.1f ps, out %.1f ps, hold in %.1f ps" \
+    $master_name [$net getName] [get_property $pin arrival_max_rise] {*}[lrange $best 3 5]]
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 15
+}
 
 # Repair moves clock gates towards their registers, and with them loads of the
 # test enable, whose nets it skips while the functional constraints hold them

@@ -70,3 +70,23 @@ sw-06,2026-12-24,cf03d46,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,scan enable
 sw-08,2026-12-24,,hvn_switched,9_final,-2.4,-0.002,7.8,0,0,1719,trial: repair kept to LVT and SLVT buffers and delay cells; sign-off setup +0.6 ps and hold +12.1 ps; the window grew by 2 ps but repair gave it to hold; set back to sw-06
 ir-01,2026-12-24,bf237cc,hvn_switched,9_final,-3.4,-0.026,-2.0,1,0,1711,M6 supply pins in pieces of 10.8 um; sign-off IR 0.35 and 0.37 %; DRC LVS routing pass
 ir-02,2026-12-24,bf237cc,hvn_top,9_final,-27.4,-0.401,9.1,2041,0,7979,grid sized for the bump array (M8 M9 1.92 um every 3 um; 20 um pads); sign-off IR VDD 1.28 VDD_SW 0.22 VSS 1.02 %; DRC LVS routing pass
+top-01,2026-12-24,,hvn_top,7_global_route,-51.0,-2.527,4.1,801,,7150,trial: lane 0 and 1 ingress and the four reset copies held at their pins through global placement; a tie cell for each reset copy pin; placed -17.6 ps; merger gate enables from pe_vrd_ready worst
+top-02,2026-12-24,,hvn_top,7_global_route,-98.3,-4.976,10.2,296,,7161,trial: as top-01 with each clock gate timed ahead of its registers at placement (0.6 ps a micron of their spread); placed +7.5 ps but the gates moved to their enable logic; stopped on setup
+top-03,2026-12-24,,hvn_top,9_final,-6.4,-0.010,13.7,1613,0,8011,trial: as top-01 with the verdict queues' clock gates held at the pe pins; global route -28.2 ps; partition inputs from dec2 and dec3 worst
+top-04,2026-12-24,,hvn_top,9_final,-1.0,-0.001,10.6,926,0,7929,trial: as top-03 with the switched reset synchronizer at the dec2 and dec3 ready pins and the partition clock aimed 25 ps late; global route -23.7 ps; dec3_ready worst through a BUFx2 port buffer
+top-05,2026-12-24,,hvn_top,9_final,-1.1,-0.001,10.6,926,0,7931,trial: top-04 routed again with 8 ps of setup margin and all gains in the routed repair; no gain
+top-06,2026-12-24,,hvn_top,9_final,-41.0,-0.327,2.3,574,0,7931,trial: top-04 placement with output port buffers kept at the port cell's size; partition clock pin landed at 173 ps against an aim of 118 ps and both its decoder inputs and ready outputs missed
+top-07,2026-12-24,d090c8f,hvn_top,9_final,-21.1,-0.098,5.0,605,0,7967,flow at d090c8f from the floorplan; placed +26.1 ps; global route -43.5 ps; only the merger gate enables from pe_vrd_ready miss; partition pin at 123 ps
+top-08,2026-12-24,,hvn_top,9_final,-41.9,-0.671,12.1,541,0,8047,trial: top-07 placement with the partition feed chosen by its boundary slack before repair; pin at 90 ps; gate enables -42 ps
+top-09,2026-12-24,,hvn_top,9_final,-3.6,-0.005,12.5,628,0,8010,trial: as top-08 with the 65 clock gates whose enables miss behind the tree on the SLVT cell; global route -25.6 ps; partition inputs -3.6 ps at a pin of 90 ps
+top-10,2026-12-24,,hvn_top,9_final,-4.8,-0.005,8.7,639,0,7956,trial: top-07 placement with SLVT gates and the partition feed measured against an aim 25 ps late; pin at 123 ps; global route -8.1 ps; dec3_ready -4.8 ps
+top-11,2026-12-24,c5359b6,hvn_top,9_final,4.4,0.000,11.1,579,0,7937,flow at c5359b6 from top-07's placement; global route -19.8 ps; partition pin at 111 ps; sign-off timing +2.6 ps setup at SS (pe_vrd_ready to a verdict queue gate) and +11.0 ps hold at FF in func and func_off; electrical and routing pass
+top-12,2026-12-24,,hvn_top,9_final,5.5,0.000,11.1,579,0,7958,trial: top-11 routed again with 8 ps of setup margin in the routed repair; +1.1 ps for 362 more cells; not kept
+top-13,2026-12-24,,hvn_top,7_global_route,-32.3,-0.473,12.7,1105,,,trial: top-11 with the verdict queue gates locked at the pe pins through the clock tree; the trees below them grew and the west ingress paths lost 20 ps; not kept
+top-14,2026-12-24,753e611,hvn_top,9_final,-8.7,-0.030,6.9,436,0,8111,main merged: new partition views and power grid; partition pin moved after the first repair to balance its edge (-40.8 ps in and +25.0 ps out before); sign-off -16.6 ps setup (37 ends) at a verdict queue gate and 3 clamp inputs over the slew limit (339.9 ps)
+top-15,2026-12-24,,hvn_top,9_final,-5.9,-0.024,6.9,436,0,8111,trial: top-14 routed again with the routed repair aiming 6 ps past zero over four rounds with small gains
+top-16,2026-12-24,,hvn_top,9_final,-3.6,-0.006,9.0,136,0,7739,trial: top-15 with every clamp held beside its partition pin through global placement; 2900 fewer cells; lane 1 ingress and pc_sw_idle worst
+top-17,2026-12-24,,hvn_top,9_final,-15.1,-0.383,8.6,1893,0,8072,trial: top-16 with the idle register held at pc_sw_idle and 10 ps of hold margin behind the tree; not kept
+top-18,2026-12-24,3036cff,hvn_top,9_final,-14.5,-0.094,8.7,114,0,7804,flow at 3036cff from the floorplan; another placement draw; partition edge stayed at -41.2 ps in and +14.0 ps out because every later feed left under 10 ps of hold
+top-19,2026-12-24,5998278,hvn_top,9_final,-13.4,-0.063,9.0,121,0,7859,flow at 5998278 from top-18's placement; missing hold counted as setup in the edge balance (-5.4 ps in and -6.9 ps out); verdict queue gate enables worst
+top-20,2026-12-24,,hvn_top,7_global_route,-220.7,-2.421,3.1,111,,,trial: top-19 with the test enable tree repaired with 15% in hand behind the tree (no change there) and on global routes, where the repair of every net under that margin cost 180 ps of setup; stopped and not kept
