@@ -90,7 +90,9 @@ equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
 equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/equivalence/pass
 equivalence-$(TOP): $(BUILD)/$(TOP)/equivalence/pass
 
-vt-share: $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
+# Repair after placement swaps cells to faster flavours, so the share is read
+# from each level's last netlist.
+vt-share: $(LAST_NETLIST_$(PARTITION)) $(LAST_NETLIST_$(TOP))
 	python3 scripts/vt_share.py --max-pct $(SLVT_LIMIT_PCT) $^
 
 clean-synth:
