@@ -433,12 +433,13 @@ second draw (top, 91), caught by ``reset_switched``.
 
 Ready with a full normalized queue. With ``peL_nrm_ready`` held at 0 and bytes
 at full rate, a lane takes 16 bytes before ready stays low, as its queue holds.
-With gaps in ``decL_valid`` (30% of cycles) it stops at 14 or 15 and keeps
-ready at 0 while the queue could take more. The merger keeps three entries for
-the bytes that ready's register can still admit, which the specification's
-ready rules do not state. The ``backpressure`` check therefore runs at full rate
-only. The specification should state the reserve, and a test at the exact
-point would then also catch mutant 0 of the sign-off draw.
+With gaps in ``decL_valid`` (30% of cycles) it stops at 14 or 15. The merger
+keeps three entries for the bytes that ready's register can still admit, and
+the interface specification (Ready rules) now states that reserve: ready may
+fall for queue space only while a queue holds 13 or more entries. No test
+checks that bound at reduced rate yet, so the ``backpressure`` check still runs
+at full rate only and mutant 0 of the sign-off draw, which holds ready low with
+12 entries, survives. This is a known gap of the testbench.
 
 The own scripts stand as follows.
 
@@ -448,30 +449,31 @@ The own scripts stand as follows.
    * - script
      - result
    * - clamp netlist check
-     - pass on the placed and routed top (220 bits on 17 pins, none without a
-       load)
+     - pass on the final top netlist (0 faults)
    * - gate-level isolation run
-     - pass on the placed netlists
+     - pass on the final top netlist (0 failures)
    * - scan shift through every chain
-     - pass on the placed netlists, and through the eight chains of the routed
-       partition
+     - pass on the final netlists, all 16 chains
    * - four-state reset check
-     - pass on the RTL of commit 5a184c8 (``reset_block``, ``reset_switched``
-       and ``reset_both``, with no other failure)
+     - pass (``reset_block``, ``reset_switched`` and ``reset_both``, with no
+       other failure)
    * - flat timing
-     - written and seen to fail on its failing cases, not yet run on a final
-       pair of levels
+     - fails: -16.5 ps at SS in func and func_off on the top's own
+       ``pe_vrd_ready`` paths, and in shift mode flat setup falls more than
+       24 ps below the top's own figure (see ``signoff/pending``)
    * - IR drop summed over levels
-     - written and seen to fail on its failing cases, not yet run on a final
-       pair of levels
+     - pass: 1.29%, 0.56% and 1.39% on ``VDD``, ``VDD_SW`` and ``VSS`` at peak
+       load (estimates)
    * - floorplan check
-     - run on the placements of the second routes (run record Second routes
-       of both levels), where it found the macro spacing fault
+     - pass (placed utilization 67.1%, boundary band 38.5%)
    * - SLVT share
-     - no result recorded yet
+     - 12.6% partition, 17.9% top, on the final netlists
 
-Sign-off was run on both levels on 2026-12-24. Neither level is signed off. The
-top (sign-off run of 2026-12-24 00:20) passed every check but gatesim,
-crossings, grid, ir, slack, electrical, levels and record. The partition
-(sign-off run of 2026-12-24, after 00:30) passed 23 checks and failed bench,
-mutants, gatesim, slack and record. Its bench, mutants and gatesim pass since.
+These rows come from the final netlists and the whole sign-off runs of
+2026-12-24 05:32 (partition) and 05:45 (top), on the layout built from the
+sources of commit 1aedc96.
+
+The whole sign-off of the partition on that layout ended in SIGNOFF PASS (28
+checks passed). The top's ended in SIGNOFF FAIL: its slack and electrical items
+are open on the pending list, and its record check failed until the run's
+figures were written to ``runs/signoff.csv``.
