@@ -475,5 +475,6 @@ sources of commit 1aedc96.
 
 The whole sign-off of the partition on that layout ended in SIGNOFF PASS (28
 checks passed). The top's ended in SIGNOFF FAIL: its slack and electrical items
-are open on the pending list, and its record check failed until the run's
-figures were written to ``runs/signoff.csv``.
+are open on the pending list, levels failed on a pending row for the partition
+that the partition's pass had made stale, and record on figures not yet written
+to ``runs/signoff.csv``. Both rows have been brought up to date since.
