@@ -90,3 +90,5 @@ top-17,2026-12-24,,hvn_top,9_final,-15.1,-0.383,8.6,1893,0,8072,trial: top-16 wi
 top-18,2026-12-24,3036cff,hvn_top,9_final,-14.5,-0.094,8.7,114,0,7804,flow at 3036cff from the floorplan; another placement draw; partition edge stayed at -41.2 ps in and +14.0 ps out because every later feed left under 10 ps of hold
 top-19,2026-12-24,5998278,hvn_top,9_final,-13.4,-0.063,9.0,121,0,7859,flow at 5998278 from top-18's placement; missing hold counted as setup in the edge balance (-5.4 ps in and -6.9 ps out); verdict queue gate enables worst
 top-20,2026-12-24,,hvn_top,7_global_route,-220.7,-2.421,3.1,111,,,trial: top-19 with the test enable tree repaired with 15% in hand behind the tree (no change there) and on global routes, where the repair of every net under that margin cost 180 ps of setup; stopped and not kept
+int-01,2026-12-24,1aedc96,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,integrated sources; whole sign-off SIGNOFF PASS (setup +4.5 ps and hold +6.1 ps)
+int-01,2026-12-24,1aedc96,hvn_top,9_final,-13.4,-0.063,9.0,121,0,7859,integrated sources; whole sign-off -8.9 ps setup on 6 ends from pe_vrd_ready and 7 scan enable pins over the slew limit; IR 1.29/0.22/1.02 %
