@@ -688,11 +688,15 @@ figure of the block is an estimate.
 Status
 ------
 
-RTL freeze: the RTL as of this landing. Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze: commit 88c593f. Later RTL changes need a reason from a report, a
+review or a failing test. One has been made since: commit 7fd54be holds the
+simulation assertions off until reset has acted, for the gate-level runs from
+random starts that failed at sign-off. It is not synthesized, and the netlists
+are unchanged by it.
 
-Both levels have been taken through detailed routing to GDS, and sign-off has
-been run on each. Neither level is signed off yet. The figures below are at SS.
+Both levels have been taken to GDS and signed off whole on the layout built
+from the sources of commit 1aedc96 (``int-01``). The partition is signed off.
+The top is not. The figures below are at SS unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -700,37 +704,28 @@ been run on each. Neither level is signed off yet. The figures below are at SS.
    * - figure
      - ``hvn_switched``
      - ``hvn_top``
-     - run
    * - placed worst setup slack, ideal clocks
-     - +15.1 ps
-     - +2.2 ps at commit dc944fe, -15.5 ps in ``route-12``
-     - ``route-11``, and a run of the flow from a clean checkout at dc944fe
-   * - next-state loops, placed
-     - positive in every engine
-     - positive in every engine
-     - the same runs
+     - +16.9 ps
+     - +5.4 ps
    * - routed setup, flow and sign-off
-     - -3.4 ps and -3.6 ps
-     - -33.8 ps and -35.7 ps
-     - ``route-11``, ``route-12``
+     - +0.7 ps and +4.5 ps
+     - -13.4 ps and -8.9 ps
+   * - hold at FF, sign-off
+     - +6.1 ps
+     - +6.8 ps
    * - router markers
      - 0
      - 0
-     - ``route-11``, ``route-12``
-   * - static IR drop, ``VDD`` (``VDD_SW`` at the top) and ``VSS``
-     - 0.35% and 0.37% (estimate)
-     - not measured
-     - partition sign-off run of 2026-12-24
-   * - power
-     -
-     - 187.7 mW, of which 179.1 mW is assumed macro power (estimate)
-     - top sign-off run of 2026-12-24 00:20
+   * - static IR drop (estimate)
+     - 0.35% ``VDD_SW``, 0.37% ``VSS``
+     - 1.29% ``VDD``, 0.22% ``VDD_SW``, 1.02% ``VSS``
+   * - power (estimate)
+     - 91.2 mW
+     - 187.9 mW, the partition's included
+   * - SLVT share, final netlist
+     - 12.6%
+     - 17.9%
 
-The partition's drop is within its 0.4% share. The top's worst setup path runs
-from ``dec1_valid`` to the lane 1 ingress. The top's sign-off also failed on the
-gate-level runs (one random start of three), the reset crossings, the grid and
-IR drop (no bump feed points had been given), three reset synchronizer pins 0.3
-to 2.5% over the slew limit, the partition's own result and the run record. The
-crossings and the feed points have been given since, and have not been run
-again. The logic power at peak, the top's IR drop and the SLVT share are still
-open.
+The top's worst setup paths run from ``pe_vrd_ready`` into the verdict queues'
+counts and clock gate enables, and seven pins of the merger's scan enable tree
+are over the slew limit. Both stand in the pending list, with flat timing.
