@@ -107,7 +107,10 @@ and the summed IR drop pass. Flat timing fails at SS in func and func_off on the
 same ``pe_vrd_ready`` paths (-16.5 ps flat against the top's -8.9 ps). Paths
 across the partition's edge keep +4.6 ps of setup and +17.3 ps of hold at FF
 flat. In shift mode flat setup falls 65 ps below the top's own figure at SS
-(134.0 ps against 199.4 ps, on ``scan_mode`` to ``pe0_nrm_data``), which we have
-not traced yet. The partition's views are written for the functional mode only.
+(134.0 ps against 199.4 ps). Both analyses find the same kind of path,
+``scan_mode`` through the reset bypass to the ``pe`` outputs. The likely cause,
+not yet confirmed, is the register that the port budgets count from, which the
+constraints take at the mean clock arrival of all registers and which the flat
+analysis takes over both levels.
 
 Not run: a whole sign-off of the top with the pending list as it now stands.
