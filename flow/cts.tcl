@@ -314,6 +314,134 @@ if {$level eq "hvn_switched"} {
 }
 repair_timing -hold -hold_margin 15 {*}$hold_keep
 
+# LATE PORT ENDS
+# A path from an input port into a clock gate or a register gains only from a
+# later capture clock. Each such end that repair leaves under 15 ps of setup
+# gets a buffer on its clock pin, the fastest of three that lifts it to 15 ps,
+# or the slowest that fits, as long as the launch paths of the registers
+# behind it keep 30 ps and those on port paths stay within 20 ps of the
+# registers' mean. Hold repair follows.
+proc clocked_registers {inst} {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    return [list $inst]
+  }
+  set registers {}
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      } else {
+        lappend registers $load
+      }
+    }
+  }
+  return $registers
+}
+
+proc worst_slack_of {paths} {
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Setup slack of the paths launched by the registers, and the latest clock
+# arrival among those of them on port paths.
+proc launch_state {registers} {
+  set cells [lmap inst $registers {get_cells [sta_name [$inst getName]]}]
+  set launch [worst_slack_of [find_timing_paths -from $cells -path_delay max -corner ss]]
+  set port_arrival -1e6
+  foreach inst $registers cell $cells {
+    if {[llength [find_timing_paths -from [all_inputs] -to $cell -path_delay max -corner ss]] > 0
+        || [llength [find_timing_paths -from $cell -to [all_outputs] -path_delay max -corner ss]] > 0} {
+      set clock_pin [get_pins "[get_full_name $cell]/CLK"]
+      set port_arrival [expr {max($port_arrival, [get_property $clock_pin arrival_max_rise])}]
+    }
+  }
+  return [list $launch $port_arrival]
+}
+
+if {$level eq "hvn_top"} {
+  set skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  set skew_target 15.0
+  set launch_keep 30.0
+  set port_window 20.0
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -corner ss -slack_max $skew_target \
+      -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [get_property $cell is_macro] || [get_full_name $cell] eq $::env(PARTITION_INSTANCE)} {
+      continue
+    }
+    if {[$inst findITerm CLK] eq "NULL" || [lsearch -exact $ends $inst] >= 0} {
+      continue
+    }
+    lappend ends $inst
+  }
+  set skewed 0
+  foreach inst $ends {
+    set name [sta_name [$inst getName]]
+    set end_pin [get_pins $name/[expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "ENA" : "D"}]]
+    set clock_pin [get_pins $name/CLK]
+    set slack [get_property $end_pin slack_max]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set registers [clocked_registers $inst]
+    lassign [launch_state $registers] launch port_arrival
+    set room [expr {min($launch - $launch_keep, $register_mean + $port_window - $port_arrival)}]
+    if {$room < 10.0} {
+      puts [format "cts: %s at %.1f ps keeps its clock, %.1f ps of room" $name $slack $room]
+      continue
+    }
+    set buffer_name "clk_skew_$skewed"
+    set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $clock_pin -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    $buffer setLocation {*}[iterm_xy [$inst findITerm CLK]]
+    $buffer setPlacementStatus PLACED
+    set kept {}
+    foreach master_name $skew_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set delay [expr {[get_property $clock_pin arrival_max_rise] - $arrival}]
+      if {$delay > $room} {
+        break
+      }
+      set kept $master_name
+      if {$slack + $delay >= $skew_target} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      set feed [[$buffer findITerm A] getNet]
+      set leaf [[$buffer findITerm Y] getNet]
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+      estimate_parasitics -placement
+      puts [format "cts: %s at %.1f ps keeps its clock, %.1f ps of room against %.1f ps" $name $slack $room $delay]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $kept]
+    estimate_parasitics -placement
+    puts [format "cts: %s from %.1f ps to %.1f ps with %s, clock %.1f ps later, %d registers, room %.1f ps" \
+      $name $slack [get_property $end_pin slack_max] $kept [expr {[get_property $clock_pin arrival_max_rise] - $arrival}] \
+      [llength $registers] $room]
+    incr skewed
+  }
+  puts "cts: $skewed late port ends take a later clock"
+}
+
 # PARTITION EDGE
 # The window for the partition's pin moves with its views, and the slew of
 # its leaf changes the partition's own tree. Once the paths across its edge
@@ -357,6 +485,59 @@ if {$level eq "hvn_top"} {
     $master_name [$net getName] [get_property $pin arrival_max_rise] {*}[lrange $best 3 5]]
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 15
+}
+
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en constant, so no repair sees the
+# slew on its tree, and the routed repair once left two of its buffers at
+# HB1xp67 with 370 ps on their loads. At the top each buffer of that tree
+# whose loads see over half the 320 ps limit here is made stronger, and the
+# tree and its nets are then kept from repair.
+if {$level eq "hvn_top"} {
+  set enable_strengths {HB1xp67 BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+  set enable_slew_limit 160.0
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  estimate_parasitics -placement
+  set enable_buffers {}
+  set queue [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+        lappend enable_buffers $load
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  set resized 0
+  foreach buffer $enable_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    while {1} {
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+        }
+      }
+      if {$worst <= $enable_slew_limit || ![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_.*)$} [[$buffer getMaster] getName] -> size flavour]} {
+        break
+      }
+      set step [lsearch -exact $enable_strengths $size]
+      if {$step < 0 || $step == [llength $enable_strengths] - 1} {
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $enable_strengths [expr {$step + 1}]]_$flavour]
+      estimate_parasitics -placement
+      incr resized
+    }
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  estimate_parasitics -placement
+  puts "cts: [llength $enable_buffers] scan enable buffers kept from repair, $resized steps up in size"
 }
 
 # Repair moves clock gates towards their registers, and with them loads of the
