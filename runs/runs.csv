@@ -90,3 +90,7 @@ top-17,2026-12-24,,hvn_top,9_final,-15.1,-0.383,8.6,1893,0,8072,trial: top-16 wi
 top-18,2026-12-24,3036cff,hvn_top,9_final,-14.5,-0.094,8.7,114,0,7804,flow at 3036cff from the floorplan; another placement draw; partition edge stayed at -41.2 ps in and +14.0 ps out because every later feed left under 10 ps of hold
 top-19,2026-12-24,5998278,hvn_top,9_final,-13.4,-0.063,9.0,121,0,7859,flow at 5998278 from top-18's placement; missing hold counted as setup in the edge balance (-5.4 ps in and -6.9 ps out); verdict queue gate enables worst
 top-20,2026-12-24,,hvn_top,7_global_route,-220.7,-2.421,3.1,111,,,trial: top-19 with the test enable tree repaired with 15% in hand behind the tree (no change there) and on global routes, where the repair of every net under that margin cost 180 ps of setup; stopped and not kept
+top-21,2026-12-24,cd78311,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,flow at cd78311 from top-19's placement; 27 late input-port ends take a buffer on their clock pin and the test enable tree is sized to half the slew limit and held from repair; sign-off setup +9.2 ps and hold +7.4 ps with no pin over the slew limit
+top-22,2026-12-24,,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,trial: top-21 with a 30 ps port window; no other end fitted the fastest buffer and the layout was the same; not kept
+top-23,2026-12-24,,hvn_top,9_final,-15.5,-0.071,13.7,132,0,7904,trial: top-21 keeping a clock buffer only where the measured slack rises; one head gate fewer and repair took another path; sign-off setup -4.8 ps on 2 ends (vrd_used[0][4]) with no pin over the slew limit; not kept
+top-24,2026-12-24,,hvn_top,9_final,-15.4,-0.145,6.2,112,0,7935,trial: top-23 with a 25 ps aim for the later clocks (39 ends); not kept

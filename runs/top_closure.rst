@@ -5,7 +5,7 @@ The first whole sign-off of the top (sources of fd2d5d4) missed setup at SS by 3
 and the slew limit at three pins of the east reset synchronizer copy. The CI flow gates read
 -15.5 ps after placement and -33.8 ps after routing. We read the worst paths of that layout, found
 four causes, and judged each fix at the clock tree and global route before running to the final
-stage. The rows ``top-01`` to ``top-20`` of ``runs.csv`` belong to this record. Constraints,
+stage. The rows ``top-01`` to ``top-24`` of ``runs.csv`` belong to this record. Constraints,
 budgets and the RTL are unchanged. Halfway through, the partition's closure and the sized power
 grid came in from main, which moved the partition's edge and needed the second round of fixes
 below.
@@ -207,23 +207,124 @@ setup on global routes, where it repairs every net (``top-20``).
      - 49,449, 7,937 um2
      - 47,632, 7,859 um2
 
+Later clocks for late port ends
+-------------------------------
+
+On the build of ``5998278`` two misses were left, and neither comes from the placement.
+
+- **Gate enables.** A verdict queue gate is clocked about 140 ps ahead of its 90 registers, and
+  its enable from ``pe_vrd_ready`` crosses the merger with two slew buffers near its end. The
+  registers behind each missing gate had 110 to 370 ps of setup on their own launch paths and 16
+  to 18 ps of hold at FF, so the gate's clock pin could move later at little cost.
+- **Test enable slews.** After the tree ``rebuffer209`` of the test enable tree was a ``BUFx3``
+  and ``rebuffer199`` a ``BUFx5``. The routed repair turned both into ``HB1xp67`` and moved loads
+  between their nets. The functional constraints hold ``scan_en`` at 0, so no repair checks the
+  slew there::
+
+      6_cts           rebuffer209 BUFx3_ASAP7_75t_R    14 loads, worst 47.7 ps (estimate)
+      8_detail_route  rebuffer209 HB1xp67_ASAP7_75t_R   6 loads, worst 369.7 ps
+
+Two steps were added to the clock tree stage of the top:
+
+- After the first repair behind the tree, every clock gate or register reached from an input port
+  with under 15 ps of setup gets a ``BUFx2`` on its clock pin, in the SLVT, LVT or RVT
+  flavour, whichever comes first in that order to lift it to 15 ps. The buffer is only kept where the registers it clocks keep 30 ps on their launch
+  paths and those on port paths stay within 20 ps of the registers' mean, and the repair that
+  follows pads hold. In ``top-21``, 27 ends took such a buffer (21 to 27 ps later), among them
+  most verdict queue gates. The ``vrd_used`` counters and the lane ingress registers are port
+  registers already late against the mean, so they kept their clocks.
+- With the case analysis lifted for the moment, each buffer of the test enable tree whose loads
+  see over 160 ps (half the limit) is made one size stronger until they do not, and the tree's
+  buffers and nets are then marked do-not-touch for every later repair. That took 60 size steps
+  over 1,091 buffers.
+
+``top-21`` is the flow of ``cd78311`` from ``top-19``'s placement. The flow's final report and the
+sign-off command's slack, clocks, electrical, placement and routing groups::
+
+    == cells 48667, cell area 7860 um2, macros 37199 um2, core 51359 um2, utilization 87.7%
+    == router violations 0, antenna violations 0
+    == setup ss: worst -4.6 ps, tns -12.7 ps
+    == hold ff: worst 11.9 ps, tns 0.0 ps
+    pass setup/func/SS: 0.009198 ns (at least 0), pe_vrd_ready to u_merger.g_vrd[1].u_queue.g_entry[6].u_gate.u_icg/ENA
+    pass hold/func/FF: 0.007378 ns (at least 0), dec2_valid to u_switched/in_valid[0]
+    pass port_skew/func/SS/clk: 0.023973 ns (at most 0.04), u_merger.g_vrd[0].u_queue.head_data[28]$_SDFF_PP0_/CLK at 0.2547, mean 0.2787; 0 of 750 port registers over
+    pass slew/func/SS: 0 pins over; worst rebuffer937/A 0.1611 ns (at most 0.32)
+    PASS  clocks       15 of 15 items passed
+    SIGNOFF FAIL hvn_top (not signed off): 3 passed; failed: slack, electrical
+
+Every item of slack and electrical passes in func, func_off and shift. The two groups fail only
+on the pending rows ``hvn_top:slack:setup/func/SS``, ``hvn_top:slack:setup/func_off/SS`` and
+``hvn_top:electrical:slew/*``, under which nothing fails now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-19``
+     - ``top-21``
+   * - sign-off setup at SS, func and func_off
+     - -8.9 ps, 6 ends
+     - +9.2 ps
+   * - sign-off hold at FF
+     - +6.8 ps
+     - +7.4 ps
+   * - sign-off slew at SS
+     - 7 pins over, worst 356.5 ps
+     - none over, worst 161.1 ps
+   * - sign-off port skew
+     - 28.4 ps
+     - 24.0 ps
+   * - setup at SS after the tree, estimated
+     - -29.6 ps
+     - -20.9 ps
+   * - routed setup at SS in the flow
+     - -13.4 ps, TNS -62.9 ps
+     - -4.6 ps, TNS -12.7 ps
+   * - cells, cell area
+     - 47,632, 7,859 um2
+     - 48,667, 7,860 um2
+
+The 1,035 extra cells are mostly hold buffers behind the later gates.
+
+The result depends on the path that repair takes after the tree, and small changes to the step
+moved the flow's figure by 11 ps:
+
+- A 30 ps port window (``top-22``) made no other end eligible, since the fastest buffer adds 21 ps
+  and the room left was under that. The layout was the same as ``top-21``.
+- The head gate of ``g_vrd[1]`` took a buffer in ``top-21`` and lost 3.3 ps at the tree, because
+  its enable also comes from its own registers. Keeping a buffer only where the measured slack
+  rises (``top-23``) dropped that one buffer, and the flow then read -15.5 ps after routing, on
+  the gates that kept their clocks for want of room and on ``vrd_used[0][4]``. The sign-off
+  command read -4.8 ps there on 2 ends (``pe_vrd_ready`` to ``vrd_used[0][4]``), and no pin over
+  the slew limit.
+- The same with a 25 ps aim in place of 15 ps (``top-24``) gave 39 later clocks and -15.4 ps.
+
+Neither was kept.
+
 Open and unchecked
 ------------------
 
-- The top is not closed on the merged base. Setup at SS misses by 8.9 ps on 6 ends, all from
-  ``pe_vrd_ready`` into the verdict queues (gate enables and ``vrd_used``), and the test enable
-  tree of those queues is 11% over the slew limit at 7 pins. A repair of that tree alone, with
-  the case analysis lifted only for it, is the next step.
-- The placement is not repeatable from the floorplan on. The same scripts gave -3.6 ps
-  (``top-16``) and -14.5 ps (``top-18``), so figures from one draw carry a few ps of noise.
-- The gate enables are the limit of this structure. ``pe_vrd_ready`` decides ``vrd_push`` through
-  the bypass of an empty port, and a gate stands some 160 ps ahead of its registers. More margin
-  there needs an RTL change (a push that does not depend on the port's ready), which we did not
-  make.
+- The flow itself still reads -4.6 ps at SS on five verdict queue gates. ``g_entry[2]`` of
+  ``g_vrd[1]`` and the head gates of ``g_vrd[0]`` and ``g_vrd[2]`` kept their clocks, since the
+  port registers behind them left 6 to 14 ps of room against the 21 ps of the fastest buffer.
+  ``g_entry[6]`` took 26 ps and lost it again on routes, and the head gate of ``g_vrd[1]`` gained
+  nothing. The sign-off command reads the same ends with 9 ps to spare.
+- Ends whose registers are port registers, such as ``vrd_used`` and those head gates, have no
+  cure in this step. A buffer of about 10 ps, or a feed from a later tree net, would fit some of
+  them.
+- The committed step keeps a buffer where the end does not gain (the head gate of ``g_vrd[1]``).
+  The fix for that gave a worse draw (``top-23``) and is not in.
 - The pending rows of the top (``hvn_top:slack:*``, ``hvn_top:electrical:slew/*`` and the two
-  CI flow gates) still give the causes of fd2d5d4 and need the figures above.
-- Flat timing on the first base read the paths across the partition's edge at +10.3 ps of setup
-  and +14.6 ps of hold. It was not run on the merged base.
-- Only the timing, placement and routing groups were run. The whole sign-off, IR drop, DRC, LVS,
-  equivalence and the gate-level runs were not run on these layouts, and ``runs/signoff.csv``
-  still holds older figures.
+  CI flow gates) still give the causes of fd2d5d4. The slack and slew rows now have nothing under
+  them, and the route gate needs the figure above.
+- ``top-21`` was placed once, from ``top-19``'s placement. Other placement draws were not run
+  through the new steps, and ``top-23`` shows that a small change can move the sign-off figure
+  by 14 ps (+9.2 ps to -4.8 ps), so the margin is not assured on the next draw. The test enable
+  tree stayed clean in both.
+- The do-not-touch marks keep the test enable tree as the tree stage left it. Its slews on
+  routed wires reached 161 ps, against 215 ps estimated before the resizing, so the 160 ps aim
+  leaves about half the limit in hand.
+- Flat timing across the partition's edge was not run on this layout.
+- Only the slack, clocks, electrical, placement and routing groups were run. The whole sign-off,
+  IR drop, DRC, LVS, equivalence and the gate-level runs were not run on these layouts, and
+  ``runs/signoff.csv`` still holds older figures.
