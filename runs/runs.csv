@@ -92,3 +92,7 @@ top-19,2026-12-24,5998278,hvn_top,9_final,-13.4,-0.063,9.0,121,0,7859,flow at 59
 top-20,2026-12-24,,hvn_top,7_global_route,-220.7,-2.421,3.1,111,,,trial: top-19 with the test enable tree repaired with 15% in hand behind the tree (no change there) and on global routes, where the repair of every net under that margin cost 180 ps of setup; stopped and not kept
 int-01,2026-12-24,1aedc96,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,integrated sources; whole sign-off SIGNOFF PASS (setup +4.5 ps and hold +6.1 ps)
 int-01,2026-12-24,1aedc96,hvn_top,9_final,-13.4,-0.063,9.0,121,0,7859,integrated sources; whole sign-off -8.9 ps setup on 6 ends from pe_vrd_ready and 7 scan enable pins over the slew limit; IR 1.29/0.22/1.02 %
+top-21,2026-12-24,cd78311,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,flow at cd78311 from top-19's placement; 27 late input-port ends take a buffer on their clock pin and the test enable tree is sized to half the slew limit and held from repair; sign-off setup +9.2 ps and hold +7.4 ps with no pin over the slew limit
+top-22,2026-12-24,,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,trial: top-21 with a 30 ps port window; no other end fitted the fastest buffer and the layout was the same; not kept
+top-23,2026-12-24,,hvn_top,9_final,-15.5,-0.071,13.7,132,0,7904,trial: top-21 keeping a clock buffer only where the measured slack rises; one head gate fewer and repair took another path; sign-off setup -4.8 ps on 2 ends (vrd_used[0][4]) with no pin over the slew limit; not kept
+top-24,2026-12-24,,hvn_top,9_final,-15.4,-0.145,6.2,112,0,7935,trial: top-23 with a 25 ps aim for the later clocks (39 ends); not kept
