@@ -97,9 +97,11 @@ Supplies
 Every signal out of lanes 2 and 3 is clamped to 0 in the always-on domain, so
 every output of the block stays known while ``VDD_SW`` is off.
 
-The supplies enter on M9 at 24 feed points of the 50 um array (7 for ``VDD``, 5
-for ``VDD_SW`` and 12 for ``VSS``), placed on the block's final straps. The chip
-must supply the block at each of them.
+The supplies enter on M9 at the 24 bumps of the 50 um array (7 for ``VDD``, 5
+for ``VDD_SW`` and 12 for ``VSS``). Each bump is taken as a 20 um square pad
+over the block's M9 straps, which alternate between the two nets of their
+region every 3 um, so a pad lands on every strap of its net beneath it. The
+chip must supply the block at each bump.
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +109,15 @@ must supply the block at each of them.
    * - figure
      - value
      - run
-   * - power
-     - 187.7 mW, of which 179.1 mW is assumed macro power (estimate)
-     - top sign-off run of 2026-12-24 00:20
+   * - power at SS, peak load
+     - 187.9 mW, of which 91.2 mW on ``VDD_SW`` (estimate)
+     - top sign-off run of 2026-12-24 05:45
    * - static IR drop of lanes 2 and 3 alone, ``VDD_SW`` and ``VSS``
      - 0.35% and 0.37% (estimate)
-     - partition sign-off run of 2026-12-24
-   * - static IR drop of the whole block
-     - not measured
-     -
+     - partition sign-off run of 2026-12-24 05:32
+   * - static IR drop of the whole block, ``VDD``, ``VDD_SW`` and ``VSS``
+     - 1.29%, 0.56% and 1.39%, both levels summed (estimate)
+     - the same two runs
 
 The IR drop figures are estimates, because the macro powers are assumed.
 
