@@ -96,3 +96,5 @@ top-21,2026-12-24,cd78311,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,flow at cd
 top-22,2026-12-24,,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,trial: top-21 with a 30 ps port window; no other end fitted the fastest buffer and the layout was the same; not kept
 top-23,2026-12-24,,hvn_top,9_final,-15.5,-0.071,13.7,132,0,7904,trial: top-21 keeping a clock buffer only where the measured slack rises; one head gate fewer and repair took another path; sign-off setup -4.8 ps on 2 ends (vrd_used[0][4]) with no pin over the slew limit; not kept
 top-24,2026-12-24,,hvn_top,9_final,-15.4,-0.145,6.2,112,0,7935,trial: top-23 with a 25 ps aim for the later clocks (39 ends); not kept
+int-02,2026-12-24,166e512,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,integrated sources with the top's port clock buffers; whole sign-off SIGNOFF PASS
+int-02,2026-12-24,166e512,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,integrated sources with the top's port clock buffers and held scan enable tree; whole sign-off SIGNOFF PASS (setup +9.2 ps, hold +7.4 ps); the router's timer reads -4.6 ps
