@@ -110,13 +110,13 @@ chip must supply the block at each bump.
      - value
      - run
    * - power at SS, peak load
-     - 187.9 mW, of which 91.2 mW on ``VDD_SW`` (estimate)
-     - top sign-off run of 2026-12-24 05:45
+     - 187.6 mW, of which 91.2 mW on ``VDD_SW`` (estimate)
+     - top sign-off run of 2026-12-24 06:28
    * - static IR drop of lanes 2 and 3 alone, ``VDD_SW`` and ``VSS``
      - 0.35% and 0.37% (estimate)
-     - partition sign-off run of 2026-12-24 05:32
+     - partition sign-off run of 2026-12-24 06:22
    * - static IR drop of the whole block, ``VDD``, ``VDD_SW`` and ``VSS``
-     - 1.29%, 0.56% and 1.39%, both levels summed (estimate)
+     - 1.28%, 0.56% and 1.39%, both levels summed (estimate)
      - the same two runs
 
 The IR drop figures are estimates, because the macro powers are assumed.

@@ -695,8 +695,8 @@ random starts that failed at sign-off. It is not synthesized, and the netlists
 are unchanged by it.
 
 Both levels have been taken to GDS and signed off whole on the layout built
-from the sources of commit 1aedc96 (``int-01``). The partition is signed off.
-The top is not. The figures below are at SS unless marked.
+from the sources of commit 166e512 (``int-02``). Both end in SIGNOFF PASS. The
+figures below are at SS unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -707,25 +707,27 @@ The top is not. The figures below are at SS unless marked.
    * - placed worst setup slack, ideal clocks
      - +16.9 ps
      - +5.4 ps
-   * - routed setup, flow and sign-off
+   * - routed setup, router's timer and sign-off
      - +0.7 ps and +4.5 ps
-     - -13.4 ps and -8.9 ps
+     - -4.6 ps and +9.2 ps
    * - hold at FF, sign-off
      - +6.1 ps
-     - +6.8 ps
+     - +7.4 ps
    * - router markers
      - 0
      - 0
    * - static IR drop (estimate)
      - 0.35% ``VDD_SW``, 0.37% ``VSS``
-     - 1.29% ``VDD``, 0.22% ``VDD_SW``, 1.02% ``VSS``
+     - 1.28% ``VDD``, 0.22% ``VDD_SW``, 1.02% ``VSS``
    * - power (estimate)
      - 91.2 mW
-     - 187.9 mW, the partition's included
+     - 187.6 mW, the partition's included
    * - SLVT share, final netlist
      - 12.6%
-     - 17.9%
+     - 15.2%
 
-The top's worst setup paths run from ``pe_vrd_ready`` into the verdict queues'
-counts and clock gate enables, and seven pins of the merger's scan enable tree
-are over the slew limit. Both stand in the pending list, with flat timing.
+The top's late input-port ends (the verdict queue clock gates behind
+``pe_vrd_ready``) take a buffer on their clock pin after the tree, and its
+setup margin rests on one placement. Flat timing across both levels passes in
+the functional modes and is open in scan shift mode, where it reads up to 60 ps
+below the top's own figure.

@@ -458,23 +458,20 @@ The own scripts stand as follows.
      - pass (``reset_block``, ``reset_switched`` and ``reset_both``, with no
        other failure)
    * - flat timing
-     - fails: -16.5 ps at SS in func and func_off on the top's own
-       ``pe_vrd_ready`` paths, and in shift mode flat setup falls more than
-       24 ps below the top's own figure (see ``signoff/pending``)
+     - passes in func and func_off at SS and FF (+0.5 ps setup at SS), fails
+       in shift mode, where flat setup falls more than 24 ps below the top's
+       own figure (see ``signoff/pending``)
    * - IR drop summed over levels
-     - pass: 1.29%, 0.56% and 1.39% on ``VDD``, ``VDD_SW`` and ``VSS`` at peak
+     - pass: 1.28%, 0.56% and 1.39% on ``VDD``, ``VDD_SW`` and ``VSS`` at peak
        load (estimates)
    * - floorplan check
      - pass (placed utilization 67.1%, boundary band 38.5%)
    * - SLVT share
-     - 12.6% partition, 17.9% top, on the final netlists
+     - 12.6% partition, 15.2% top, on the final netlists
 
 These rows come from the final netlists and the whole sign-off runs of
-2026-12-24 05:32 (partition) and 05:45 (top), on the layout built from the
-sources of commit 1aedc96.
+2026-12-24 06:22 (partition) and 06:28 (top), on the layout built from the
+sources of commit 166e512.
 
-The whole sign-off of the partition on that layout ended in SIGNOFF PASS (28
-checks passed). The top's ended in SIGNOFF FAIL: its slack and electrical items
-are open on the pending list, levels failed on a pending row for the partition
-that the partition's pass had made stale, and record on figures not yet written
-to ``runs/signoff.csv``. Both rows have been brought up to date since.
+The whole sign-off on that layout ended in SIGNOFF PASS at both levels (28
+checks passed at the partition, 30 at the top).
