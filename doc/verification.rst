@@ -361,6 +361,11 @@ gate-level runs stopped at the first or second edge on ``e1_single_source`` or
 ``order_holds``, and the top failed one start of three. The 26 of 30 at the top
 is the bar itself, and every survivor there is explained below.
 
+Uncovered code. At the top, lines 346 to 349 of the merger stay uncovered
+(four lines, three branches). They choose the lowest live head when no lane has
+a candidate, a fallback that the order rules never need, and the
+``order_holds`` assertion checks in every run that the case does not arise.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
