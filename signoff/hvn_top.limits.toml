@@ -72,3 +72,9 @@ min = 4000
 [[goal]]
 figure = "bench_verdict_latency_max_cycles"
 max = 10
+
+# Outline at RTL freeze: 3:2 core at 63% utilization of the synthesized cells and the 28 macros,
+# snapped to the row and track grid.
+[[goal]]
+figure = "die_area_um2"
+max = 53400
