@@ -100,6 +100,7 @@ clean-synth:
 
 # LATER STAGES AND CHECKS
 -include flow/backend.mk
+-include flow/timing.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 include scripts/analysis.mk
@@ -121,12 +122,13 @@ ci-signoff:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$level -j $(THREADS) || exit 1; \
 	done
 
-ci-flow: place final
+ci-flow: place final final-timing
 	$(GATE) slack --key flow-$(PARTITION)-place-setup --report $(BUILD)/$(PARTITION)/5_detail_place.rpt
 	$(GATE) slack --key flow-$(TOP)-place-setup --report $(BUILD)/$(TOP)/5_detail_place.rpt
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(GATE) final --key flow-$$level --report $(BUILD)/$$level/9_final.rpt || status=1; \
+	  $(GATE) final --key flow-$$level --report $(BUILD)/$$level/9_final.rpt \
+	    --timing $(BUILD)/$$level/9_final_timing.rpt || status=1; \
 	  signoff run signoff/$$level.toml --only routing --out $(BUILD)/signoff/ci-routing-$$level -j $(THREADS) || status=1; \
 	done; \
 	exit $$status

@@ -58,20 +58,23 @@ def worst_slack(args):
 
 def final_report(args):
     report = pathlib.Path(args.report)
-    if not report.is_file():
-        print(f"GATE FAIL {args.key}-*: no report {report}")
-        return 1
+    timing = pathlib.Path(args.timing or args.report)
+    for path in sorted({report, timing}):
+        if not path.is_file():
+            print(f"GATE FAIL {args.key}-*: no report {path}")
+            return 1
     text = report.read_text()
+    slacks = timing.read_text()
     found = {
         "route-drc": re.search(r"^== router violations (\d+)", text, re.M),
-        "route-setup": re.search(r"^== setup ss: worst (-?[\d.]+) ps", text, re.M),
-        "route-hold": re.search(r"^== hold ff: worst (-?[\d.]+) ps", text, re.M),
+        "route-setup": re.search(r"^== setup ss: worst (-?[\d.]+) ps", slacks, re.M),
+        "route-hold": re.search(r"^== hold ff: worst (-?[\d.]+) ps", slacks, re.M),
     }
     status = 0
     for name, match in found.items():
         key = f"{args.key}-{name}"
         if not match:
-            print(f"GATE FAIL {key}: {report} has no line for it")
+            print(f"GATE FAIL {key}: {timing if name != 'route-drc' else report} has no line for it")
             status = 1
             continue
         value = float(match[1])
@@ -95,6 +98,7 @@ def main():
     final = commands.add_parser("final", help="read a final stage report: router violations, setup and hold")
     final.add_argument("--key", required=True, help="prefix of the keys")
     final.add_argument("--report", required=True)
+    final.add_argument("--timing", help="report with the setup and hold lines; default --report")
     args = parser.parse_args()
     if args.what == "final":
         return final_report(args)
