@@ -98,3 +98,5 @@ top-23,2026-12-24,,hvn_top,9_final,-15.5,-0.071,13.7,132,0,7904,trial: top-21 ke
 top-24,2026-12-24,,hvn_top,9_final,-15.4,-0.145,6.2,112,0,7935,trial: top-23 with a 25 ps aim for the later clocks (39 ends); not kept
 int-02,2026-12-24,166e512,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,integrated sources with the top's port clock buffers; whole sign-off SIGNOFF PASS
 int-02,2026-12-24,166e512,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,integrated sources with the top's port clock buffers and held scan enable tree; whole sign-off SIGNOFF PASS (setup +9.2 ps, hold +7.4 ps); the router's timer reads -4.6 ps
+timing-01,2026-12-24,166e512,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,int-02 layout timed as sign-off times it (OpenROAD extraction and timer one corner a session); equal to sign-off at every endpoint
+timing-01,2026-12-24,166e512,hvn_top,9_final,9.2,0.000,7.4,127,0,7860,int-02 layout timed as sign-off times it (OpenROAD extraction and timer one corner a session); equal to sign-off at every endpoint; the router read -4.6 ps
