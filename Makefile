@@ -100,6 +100,7 @@ clean-synth:
 
 # LATER STAGES AND CHECKS
 -include flow/backend.mk
+include flow/handoff.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 include scripts/analysis.mk
@@ -144,6 +145,8 @@ ci-checks: place final
 	$(GATE) run --key clamps -- $(MAKE) --no-print-directory check-clamps
 	$(GATE) run --key isolation -- $(MAKE) --no-print-directory check-isolation
 	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps
+	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins
+	$(GATE) run --key pin-cases -- $(MAKE) --no-print-directory check-pins-cases
 
 # SIGN-OFF
 # Every level from the current sources to GDS, then the sign-off command on the
@@ -160,6 +163,7 @@ signoff: gds views
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps || status=1; \
+	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins || status=1; \
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share || status=1; \
 	$(GATE) run --key power-intent -- $(MAKE) --no-print-directory check-upf || status=1; \
