@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# The port budgets count from a register that the constraints pick at the
+# routed tree's mean arrival, so the mode is written from the routed top.
+set mode $::env(HVN_MODE)
+read_physical
+read_libraries SS
+read_db $out_dir/9_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+read_spef $out_dir/9_final.spef
+set_propagated_clock [all_clocks]
+
+# The chip reads this file at every corner, so the driving cell names no
+# library.
+set written $::env(HANDOFF_WORK)/${level}_$mode.sdc
+write_sdc -digits 4 $written
+set file [open $written]
+set constraints [read $file]
+close $file
+regsub -all -line {^# libraries:.*\n} $constraints "" constraints
+regsub -all { -library \S+} $constraints "" constraints
+set file [open $::env(HANDOFF_DIR)/${level}_$mode.sdc w]
+puts -nonewline $file $constraints
+close $file
