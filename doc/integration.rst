@@ -9,15 +9,18 @@ at the ports is defined in the interface specification. These notes give what
 the chip needs around the block.
 
 The die is 280.8 x 190.08 um, sized from the first synthesis at 63%
-utilization of cells and macros. The block is not signed off yet, and its
-timing figures at the ports can still change.
+utilization of cells and macros. The figures below come from the routed layout
+``int-02`` (sources of commit 166e512), on which both levels end in SIGNOFF
+PASS (run record Third whole sign-off of both levels). Each figure names the
+make target that rebuilds it from the routed databases, so that it can be
+renewed after the last runs.
 
 Ports by edge
 -------------
 
-Every data and handshake port is registered next to its pin. The external delay
-is the chip's share of each path in the block's constraints, for input and
-output alike, and the block keeps the rest of the cycle.
+Every data and handshake port is registered next to its pin. The external
+delay is the chip's share of each path in the block's constraints, for input
+and output alike, and the block keeps the rest of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -59,22 +62,251 @@ output alike, and the block keeps the rest of the cycle.
      - 34
      - 400 ps, 2.0 ns in scan shift
 
-That is 257 pins. The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each
-input and 10 fF on each output. The pin order file of the hand-off gives each
-pin's edge, layer and position.
+That is 257 pins. The constraints drive each input with a
+``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The external delays
+count from the clock edge at a register of mean clock arrival in the block, not
+from the ``clk`` pin. Sign-off gives that arrival as 278.7 ps at SS and
+168.0 ps at FF on ``int-02``. ``rst_n`` and ``pc_sw_rst_n`` have no external
+delay. Each is bounded by 800 ps from the pin to its synchronizer, without
+the clock tree.
 
-Clock and modes
----------------
+The pin order is committed as ``doc/hvn_top.pins``. It gives every signal pin
+with its edge, layer, centre and order along the edge (west and east from south
+to north, south from west to east). The signal pins sit on M4 on the west and
+east edges and on M5 on the south edge, and the north edge has none. ``make
+pins`` writes the file from the routed top, and ``make check-pins``, which CI
+and ``make signoff`` run, fails when the layout no longer matches it.
+
+Clock
+-----
 
 ``clk`` enters on the south edge. It runs at 0.8 ns in operation and at 5.0 ns
-(200 MHz) in scan shift on the same pin. The block's clock insertion delay is in
-its Liberty views. The chip times the block in three modes: ``func``,
-``func_off`` (``pc_sw_iso`` = 1, lanes 2 and 3 unpowered) and ``shift``
-(``scan_en`` = 1, ``scan_mode`` = 1). ``scan_en`` and ``scan_mode`` must be 0
-in operation.
+(200 MHz) in scan shift on the same pin. The top's tree drives the top's
+registers, its 14 memories and the clock pin of the partition, whose own tree
+drives lanes 2 and 3.
 
-Supplies
---------
+We measure the insertion delay by timing both routed levels flat from ``clk``
+with their extracted parasitics, without the on-chip variation derate (``make
+clock-arrival``, on ``int-02``). The spread is the latest arrival minus the
+earliest within the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - SS earliest, latest
+     - SS spread
+     - FF earliest, latest
+     - FF spread
+   * - registers of the top
+     - 11,336
+     - 245.3, 314.7 ps
+     - 69.4 ps
+     - 148.0, 191.6 ps
+     - 43.6 ps
+   * - registers of the partition
+     - 2,520
+     - 287.2, 336.2 ps
+     - 48.9 ps
+     - 170.1, 193.5 ps
+     - 23.4 ps
+   * - memories of the top (estimate)
+     - 14
+     - 233.0, 289.6 ps
+     - 56.6 ps
+     - 141.4, 175.7 ps
+     - 34.3 ps
+   * - memories of the partition (estimate)
+     - 14
+     - 266.8, 311.2 ps
+     - 44.4 ps
+     - 161.2, 184.7 ps
+     - 23.5 ps
+
+The memory figures are estimates, because their clock pin loads come from the
+typical-only SRAM views. Part of the top's spread is intended, because the clock gates and registers
+behind late input ports (most of them verdict queue gates behind
+``pe_vrd_ready``) take a buffer on their clock pin. Sign-off gives a clock skew
+of 51.8 ps at the top and 32.7 ps in the partition. The top's Liberty views give a clock tree
+path from 211.5 to 315.3 ps at SS and from 132.7 to 192.7 ps at FF (estimate),
+derates included.
+
+Timing views and port timing
+----------------------------
+
+``make handoff`` writes the top's Liberty views at SS and FF in ``func`` and
+``func_off``, each in a session of one corner, from the block's constraints
+without the driving cell. The driving cell would otherwise count into every
+arc, and the chip times its own driver. The same sessions time every port
+against the block's budgets, and again at zero delay from the ``clk`` pin with
+no uncertainty, which is the reference of the views. A script compares the two
+by port group. The tables give the figures of the views in ``func`` with the
+worst of each group, and the worst slack against the budgets, from ``make
+handoff`` on ``int-02``.
+
+.. list-table:: Inputs, setup and hold at the pin from the edge at ``clk``
+   :header-rows: 1
+
+   * - group
+     - pins
+     - budget
+     - setup, SS and FF
+     - hold, SS and FF
+     - setup slack at SS
+     - hold slack at FF
+   * - decoder, lanes 0 and 1
+     - 33
+     - 520 ps
+     - -51.4, -43.3 ps
+     - 209.2, 134.9 ps
+     - 23.5 ps
+     - 11.1 ps
+   * - decoder, lanes 2 and 3
+     - 32
+     - 520 ps
+     - -54.8, -46.5 ps
+     - 213.1, 133.7 ps
+     - 26.9 ps
+     - 12.3 ps
+   * - ``peL_nrm_ready``, lanes 0 and 1
+     - 2
+     - 360 ps
+     - 66.8, 42.5 ps
+     - 137.3, 86.1 ps
+     - 65.3 ps
+     - 59.9 ps
+   * - ``peL_nrm_ready``, lanes 2 and 3
+     - 2
+     - 360 ps
+     - 73.6, 28.8 ps
+     - 173.6, 116.2 ps
+     - 58.6 ps
+     - 29.8 ps
+   * - ``pe_vrd_ready``
+     - 1
+     - 360 ps
+     - 117.3, 66.1 ps
+     - 146.0, 100.5 ps
+     - 14.8 ps
+     - 45.5 ps
+   * - ``pc_sw_iso``
+     - 1
+     - 400 ps
+     - 40.0, 12.4 ps
+     - 140.5, 91.4 ps
+     - 52.1 ps
+     - 54.6 ps
+   * - test inputs
+     - 18
+     - 400 ps
+     - 11.4, -9.2 ps
+     - 157.2, 119.0 ps
+     - 80.7 ps
+     - 26.9 ps
+
+.. list-table:: Outputs, clock-to-output from the edge at ``clk`` into 10 fF
+   :header-rows: 1
+
+   * - group
+     - pins
+     - budget
+     - latest, SS and FF
+     - earliest, SS and FF
+     - setup slack at SS
+     - hold slack at FF
+   * - ``decL_ready``, lanes 0 and 1
+     - 2
+     - 520 ps
+     - 482.4, 277.4 ps
+     - 413.3, 247.9 ps
+     - 1.7 ps
+     - 50.3 ps
+   * - ``decL_ready``, lanes 2 and 3
+     - 2
+     - 520 ps
+     - 467.3, 286.0 ps
+     - 413.0, 244.4 ps
+     - 17.8 ps
+     - 46.7 ps
+   * - normalized, lanes 0 and 1
+     - 32
+     - 360 ps
+     - 629.3, 378.3 ps
+     - 447.8, 268.9 ps
+     - 0.3 ps
+     - 76.4 ps
+   * - normalized, lanes 2 and 3
+     - 32
+     - 360 ps
+     - 604.5, 359.1 ps
+     - 381.8, 221.0 ps
+     - 24.2 ps
+     - 30.7 ps
+   * - verdict
+     - 78
+     - 360 ps
+     - 599.9, 366.8 ps
+     - 396.3, 229.1 ps
+     - 36.2 ps
+     - 38.5 ps
+   * - ``pe_cfg_done``, ``pe_cfg_drop``
+     - 2
+     - 360 ps
+     - 594.3, 345.7 ps
+     - 473.7, 283.7 ps
+     - 49.4 ps
+     - 90.2 ps
+   * - ``pc_sw_idle``
+     - 1
+     - 400 ps
+     - 577.9, 337.6 ps
+     - 459.9, 275.8 ps
+     - 14.4 ps
+     - 76.6 ps
+   * - ``scan_out``
+     - 16
+     - 400 ps
+     - 567.5, 339.3 ps
+     - 406.5, 235.6 ps
+     - 24.6 ps
+     - 38.6 ps
+
+The slacks are the router's timer on the flow's own extraction. Sign-off reads
+the top's worst setup at +9.2 ps and hold at +7.4 ps on the same layout, and
+flat timing across both levels reads +0.5 ps of setup at the ``pe0_nrm_data``
+output. Where the views and the block's own timing differ, the chip must allow
+for it:
+
+* Input setup and hold in the views equal the block's own figures at both
+  corners and in both modes.
+* The clock-to-output arcs leave out the 5% on-chip variation derate, while
+  the input checks carry it. The chip must derate the block's arcs as it does
+  its cells' (1.05 late, 0.95 early). Without it the latest arcs read about 5% below
+  the block's own figures and the earliest about 5% above. With it they agree
+  within 6.5 ps, on the normalized outputs of lanes 2 and 3 at SS.
+* The hold figures at the inputs (up to 213.1 ps at SS) are large because they
+  count from the edge at ``clk``, ahead of the tree. The chip must balance its
+  clock to the block's ``clk`` pin against the insertion delay above.
+* ``rst_n`` and ``pc_sw_rst_n`` carry a setup check in the views (221.2 ps at
+  SS), which stands for the block's 800 ps bound without the tree. The chip must
+  time them as asynchronous resets, as the block does.
+* The ``func_off`` views differ from ``func`` only at ``pc_sw_iso``, which is
+  held at 1 there and has no arcs. The other arcs keep their delays.
+* The views give a minimum period of 768.7 ps at SS and 562.5 ps at FF
+  (estimate, since the paths through the memories count in it).
+
+Modes
+-----
+
+The chip times the block in three modes: ``func``, ``func_off``
+(``pc_sw_iso`` = 1, lanes 2 and 3 unpowered) and ``shift`` (``scan_en`` = 1,
+``scan_mode`` = 1). ``scan_en`` and ``scan_mode`` must be 0 in operation.
+Capture in test mode (``scan_en`` = 0, ``scan_mode`` = 1) has no mode of its
+own in the constraints.
+
+Supplies and bumps
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -85,41 +317,48 @@ Supplies
    * - ``VDD``
      - always-on logic (lanes 0 and 1, class map, merger, configuration
        decoder, power control, clamps)
-     - south rows of the block's 50 um array
+     - 7, south rows of the block's 50 um array
    * - ``VDD_SW``
      - lanes 2 and 3 and their macros
-     - north rows
+     - 5, north rows
    * - ``VSS``
      - shared
-     - both
+     - 12, both halves
 
 ``VDD_SW`` is switched by the board regulator, with no switch cell in the block.
 Every signal out of lanes 2 and 3 is clamped to 0 in the always-on domain, so
 every output of the block stays known while ``VDD_SW`` is off.
 
-The supplies enter on M9 at the 24 bumps of the 50 um array (7 for ``VDD``, 5
-for ``VDD_SW`` and 12 for ``VSS``). Each bump is taken as a 20 um square pad
-over the block's M9 straps, which alternate between the two nets of their
-region every 3 um, so a pad lands on every strap of its net beneath it. The
-chip must supply the block at each bump.
+The supplies enter on M9 at the 24 bumps of the 50 um array. Each bump is taken
+as a 20 um square pad over the block's M9 straps, which alternate between the
+two nets of their region every 3 um, so a pad lands on every strap of its net
+beneath it. The chip must supply the block at each bump. The bump positions
+stand in the sign-off configuration and are checked against the routed top by
+``make check-bumps``.
+
+Peak load is the sustained workload with every lane stepping and every engine
+reading each cycle, with the assumed macro powers of the specification. These
+figures are estimates, because the macro powers are assumed.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-     - run
+     - value (estimate)
+     - source
    * - power at SS, peak load
-     - 187.6 mW, of which 91.2 mW on ``VDD_SW`` (estimate)
-     - top sign-off run of 2026-12-24 06:28
+     - 187.6 mW, of which 91.2 mW on ``VDD_SW``
+     - sign-off of both levels on ``int-02`` (``make signoff``)
    * - static IR drop of lanes 2 and 3 alone, ``VDD_SW`` and ``VSS``
-     - 0.35% and 0.37% (estimate)
-     - partition sign-off run of 2026-12-24 06:22
+     - 0.35% and 0.37%
+     - the same
+   * - static IR drop of the top alone, ``VDD``, ``VDD_SW`` and ``VSS``
+     - 1.28%, 0.22% and 1.02%
+     - the same
    * - static IR drop of the whole block, ``VDD``, ``VDD_SW`` and ``VSS``
-     - 1.28%, 0.56% and 1.39%, both levels summed (estimate)
-     - the same two runs
-
-The IR drop figures are estimates, because the macro powers are assumed.
+     - 1.28%, 0.56% and 1.39% at peak, 1.60%, 0.71% and 1.74% at 1.25 times
+       peak, against 3%
+     - both levels summed (``make ir-sum``)
 
 Resets
 ------
@@ -137,9 +376,12 @@ Resets
   cycle in which ready is 1.
 * A reset of either kind keeps every table. After a reset without power loss
   no reload is needed.
+* With both asserted, ``rst_n`` governs and the whole block resets.
 
-What each reset does to traffic is given in the interface specification,
-section Resets.
+The 8 cycles cover the two synchronizer stages, the reset tree and the cycle in
+which the registers take the reset. What each reset does to traffic is given
+in the interface specification, section Resets. In test mode ``scan_mode``
+bypasses the synchronizers.
 
 Power controller sequences
 --------------------------
@@ -147,6 +389,12 @@ Power controller sequences
 The chip's power controller drives ``pc_sw_iso`` and ``pc_sw_rst_n`` and reads
 ``pc_sw_idle``. It must also stop the decoder's traffic to lanes 2 and 3 and
 hold back values for them until their tables are reloaded.
+
+``pc_sw_iso`` is sampled by a register, and from the edge after it rises every
+signal from lanes 2 and 3 is clamped to 0. ``pc_sw_idle`` is registered. It is
+1 when lanes 2 and 3 hold no byte, no stream of theirs is in mid-value, their
+queues in the merger are empty and no table write into them is pending, and it
+reads 1 throughout an off period.
 
 Power-down:
 
@@ -228,45 +476,103 @@ estimates from the packet formats, not measurements.
 Scan test
 ---------
 
-The block has 16 chains, 0 to 7 in the always-on domain and 8 to 15 in lanes 2
-and 3. Chains never cross the domain boundary. In test mode the clamps follow
-the ``pc_sw_iso`` pin, so the tester holds ``pc_sw_iso`` at 0 with ``VDD_SW`` on
-to shift chains 8 to 15. With ``pc_sw_iso`` at 1 those chains read 0.
-
-Hand-off
---------
-
-The views below are to come from the routed design.
+The block has 16 chains, which never cross the domain boundary. The lengths
+are those traced through the final netlists of ``int-02`` (``make check-scan``
+with the final stage, run by ``make signoff``).
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - chains
+     - domain
+     - flops each
+   * - 0 to 7
+     - always-on
+     - 1,416 (chains 2 and 6: 1,415)
+   * - 8 to 15
+     - lanes 2 and 3
+     - 315
+
+Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. The
+longest chain takes 1,416 shift cycles to load. In test mode the clamps follow
+the ``pc_sw_iso`` pin, so the tester holds ``pc_sw_iso`` at 0 with ``VDD_SW``
+on to shift chains 8 to 15. With ``pc_sw_iso`` at 1 those chains read 0. Both
+cases pass the scan shift simulation on the final netlists.
+
+Hand-off
+--------
+
+``make handoff`` builds the views below from the routed databases into
+``build/handoff/``, with ``manifest.txt`` listing each file with its size and
+checksum. From a clean checkout it first runs the whole flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - contents
-   * - GDS
-     - layout of ``hvn_top`` with the partition, the kit's cells and macros
-       merged in
-   * - LEF
-     - abstract of ``hvn_top``: outline, pins, routing blockages and the
-       supply pins ``VDD``, ``VDD_SW`` and ``VSS``
-   * - Liberty
-     - timing model of ``hvn_top`` in ``func``, one for each corner (SS at
-       0.63 V and 100 C, and FF)
-   * - netlist
-     - final Verilog netlist of both levels
-   * - SPEF
-     - parasitics of both levels for each extraction corner
-   * - SDC
-     - constraints for ``func``, ``func_off`` and ``shift``
-   * - UPF
-     - power domains, supplies and the isolation rule naming the clamps
-   * - pin order
-     - every pin with its edge, layer and position, in order along each edge
+   * - ``hvn_top.gds``
+     - layout of ``hvn_top`` with the partition and the kit's cells merged in
+   * - ``hvn_top.lef``
+     - abstract: outline, signal pins, ``VDD``, ``VDD_SW`` and ``VSS`` pins on
+       the M9 straps, and each used layer blocked over the die
+   * - ``hvn_top_func_ss.lib``, ``hvn_top_func_ff.lib``,
+       ``hvn_top_func_off_ss.lib``, ``hvn_top_func_off_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF, in ``func`` and ``func_off``
+   * - ``hvn_top_func.sdc``, ``hvn_top_func_off.sdc``, ``hvn_top_shift.sdc``
+     - constraints of the three modes
+   * - ``hvn_top.v``, ``hvn_switched.v``
+     - final netlists of both levels
+   * - ``hvn_top.spef``, ``hvn_switched.spef``
+     - parasitics of both levels
+   * - ``hvn_top.upf``
+     - power domains, supplies and the isolation rules that name the clamps
+   * - ``hvn_top.pins``
+     - pin order
+   * - ``port_timing.tsv``, ``clock_arrival.tsv``
+     - the comparison of views and port timing, and the clock arrival figures
+       of these notes
 
-The macro timing in these views rests on typical-only SRAM models derated by
-10%, so figures that pass through a macro are estimates.
+Notes on the files:
 
-So far ``make gds`` builds the GDS of both levels, and ``make views`` the
-partition's LEF, Liberty and SPEF at three corners, which the top is placed and
-timed against. The top's SPEF is written at detailed routing. Its LEF, Liberty
-and pin order file are not built yet.
+* The kit has no layout for its memories, so the GDS holds the 28 memories as
+  empty cells under their names (``fakeram_256x128``, ``fakeram7_256x32``,
+  ``fakeram7_64x21``), to be replaced by the chip. A check of the GDS against
+  the kit's layer map finds two layers outside it: 235/0, which carries the
+  die outline of each level, and 31/0, which carries the 8 soft placement
+  blockages of the two levels. Neither is mask data.
+* The kit has one set of extraction rules, so each level has one SPEF, which
+  serves every corner. The partition's SPEF is read under the instance
+  ``u_switched``.
+* Each SDC is written from the routed top and names a register of the top as
+  the reference of its port delays. The driving cell names no library, so that
+  the file reads at any corner. Each file was read alone against the two final
+  netlists in OpenSTA at SS and FF without a message. Its checks then list the
+  two resets without an input delay, as intended, and the first stage of the
+  ``pc_sw_rst_n`` synchronizer as unconstrained. In ``shift`` OpenSTA passes
+  no clock through a clock gate whose test enable is held at 1, and leaves
+  17,002 endpoints behind the gates untimed. Sign-off times them, and a chip
+  timer that does not must time shift with ``scan_en`` free.
+* The netlists leave out fillers and tap cells. The top's netlist instantiates
+  ``hvn_switched``, whose netlist is the second file.
+
+Estimates and open items
+------------------------
+
+The memories have typical-only timing views, which the constraints derate by
+10% each way, and assumed powers. So the following rest on estimates:
+
+* every timing figure that passes through a memory, among them the minimum
+  period of the views and the memories' clock arrival,
+* the power and every IR drop figure.
+
+Open on ``int-02``:
+
+* Flat timing across both levels fails in scan shift mode, where it reads up to
+  60 ps below the top's own figure. It passes in ``func`` and ``func_off``.
+* The router's own timer reads the routed top at -4.6 ps of setup, against
+  sign-off's +9.2 ps, and that margin rests on one placement.
+* The GDS has no layout for the memories.
+
+These notes follow the layout ``int-02``. After the last runs the figures are
+renewed by ``make handoff``, ``make signoff`` and ``make ir-sum``.
