@@ -78,7 +78,7 @@ read_sdc_back = SDC_LIBS='$(call flat_libs,$(2))' SDC_NETLISTS='$(LEVELS:%=$(BUI
   && grep '^sdc: read ' $(3)
 
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_ROUTED) flow/handoff_sdc.tcl flow/common.tcl $(SDC_$(TOP)) \
-  scripts/read_sdc.tcl $(LEVELS:%=$(BUILD)/%/9_final.v)
+  scripts/read_sdc.tcl $(LEVELS:%=$(BUILD)/%/9_final.odb)
 	mkdir -p $(HANDOFF_WORK)
 	$(handoff_env) HVN_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
@@ -88,15 +88,16 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_ROUTED) flow/handoff_sdc
 	done
 
 # NETLISTS, PARASITICS, POWER INTENT AND LAYOUT
-# The kit has one extraction rule set, so each level has one SPEF for every
-# corner.
-$(HANDOFF_DIR)/%.v: $(BUILD)/%/9_final.v
+# The final stage writes each level's netlist and parasitics beside its
+# database. The kit has one extraction rule set, so each level has one SPEF
+# for every corner.
+$(HANDOFF_DIR)/%.v: $(BUILD)/%/9_final.odb
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(BUILD)/$*/9_final.v $@
 
-$(HANDOFF_DIR)/%.spef: $(BUILD)/%/9_final.spef
+$(HANDOFF_DIR)/%.spef: $(BUILD)/%/9_final.odb
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(BUILD)/$*/9_final.spef $@
 
 $(HANDOFF_DIR)/$(TOP).upf: upf/$(TOP).upf
 	mkdir -p $(@D)
@@ -120,7 +121,7 @@ $(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER) $(BUILD)/$(TOP)/9_final.odb flow/pins.p
 # routed netlists and parasitics of both levels.
 CLOCK_ARRIVAL := $(HANDOFF_DIR)/clock_arrival.tsv
 
-$(CLOCK_ARRIVAL): $(LEVELS:%=$(BUILD)/%/9_final.v) $(LEVELS:%=$(BUILD)/%/9_final.spef) $(SDC_$(TOP)) scripts/clock_arrival.tcl
+$(CLOCK_ARRIVAL): $(LEVELS:%=$(BUILD)/%/9_final.odb) $(SDC_$(TOP)) scripts/clock_arrival.tcl
 	mkdir -p $(HANDOFF_WORK)
 	for corner in SS FF; do \
 	  HVN_MODE=func CLOCK_CORNER=$$corner CLOCK_INSTANCE=$(PARTITION_INSTANCE) CLOCK_LIBS="$$([ $$corner = FF ] && echo '$(call flat_libs,FF)' || echo '$(call flat_libs,SS)')" \
