@@ -63,12 +63,31 @@ define flat_sessions
 	exit $$status
 endef
 
-.PHONY: flat-timing flat-timing-partition flat-timing-placed ir-sum analysis-cases flat-timing-cases ir-sum-cases
+.PHONY: flat-levels flat-timing flat-timing-partition flat-timing-placed ir-sum analysis-cases flat-timing-cases ir-sum-cases
 
 # FLAT TIMING
-flat-timing: $(call level_inputs,$(PARTITION)) $(call level_inputs,$(TOP)) $(SDC_$(TOP)) scripts/flat_timing.tcl
+# The routed levels are compared with each level timed alone by the same
+# timer, on the same netlists and parasitics, the top with the partition's
+# views. Sign-off's timer takes the reference register of an output delay at
+# its late clock arrival at the capture edge, and this one at its early
+# arrival. On an input-to-output path that alone cost 58 ps at SS against
+# sign-off's own figure, which is neither a view's nor a budget's fault.
+LEVEL_DIR := $(FLAT_DIR)/levels
+own_reference = $(1) $(2) {$(LEVEL_DIR)/$(1)/$(2)_$$corner/figures.json} $(call level_netlist,$(1))
+
+flat-levels: $(call level_inputs,$(PARTITION)) $(call level_inputs,$(TOP)) $(PARTITION_VIEWS) \
+  $(SDC_$(TOP)) $(SDC_$(PARTITION)) scripts/flat_timing.tcl
+	$(call flat_sessions,levels/$(TOP),$(MODES_$(TOP)),,\
+	  FLAT_TOP=$(TOP) FLAT_NETLISTS=$(call level_netlist,$(TOP)) FLAT_SPEF=$(call level_spef,$(TOP)) \
+	  FLAT_VIEWS=$(VIEW_DIR)/$(PARTITION)_CORNER.lib FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1 \
+	  FLAT_FIGURES=$$session/figures.json)
+	$(call flat_sessions,levels/$(PARTITION),$(MODES_$(PARTITION)),,\
+	  FLAT_TOP=$(PARTITION) FLAT_NETLISTS=$(call level_netlist,$(PARTITION)) FLAT_SPEF=$(call level_spef,$(PARTITION)) \
+	  FLAT_SDC=$(SDC_$(PARTITION)) FLAT_PROPAGATED=1 FLAT_FIGURES=$$session/figures.json)
+
+flat-timing: flat-levels
 	$(call flat_sessions,final,$(MODES_$(TOP)),\
-	  $(call level_reference,$(TOP),$$mode,$(FLAT_STAGE)) $(call level_reference,$(PARTITION),$(partition_mode),$(FLAT_STAGE)),\
+	  $(call own_reference,$(TOP),$${mode}) $(call own_reference,$(PARTITION),$(partition_mode)),\
 	  FLAT_TOP=$(TOP) FLAT_NETLISTS='$(call level_netlist,$(PARTITION)) $(call level_netlist,$(TOP))' \
 	  FLAT_SPEF=$(call level_spef,$(TOP)) FLAT_INSTANCE=$(FLAT_INSTANCE) FLAT_INSTANCE_SPEF=$(call level_spef,$(PARTITION)) \
 	  FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1)
@@ -122,16 +141,26 @@ IR_CASE := tests/cases/ir
 
 analysis-cases: flat-timing-cases ir-sum-cases
 
-# $(1) case, $(2) pattern of the expected line, then the settings that break it.
+# The tiny design timed flat at SS, with both levels' own slack from their
+# reports. A case adds settings after these, which take their place.
+tiny_flat = FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS='$(call flat_libs,SS)' \
+  FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
+  FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
+  FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
+  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json -' \
+  FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS)
+
+# $(1) case, $(2) settings
+define flat_good_case
+	$(tiny_flat) FLAT_OUT=$(CASE_DIR)/flat/$(1) $(2) $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/$(1).log 2>&1 \
+	  || { grep -E '^(FAULT|flat)' $(CASE_DIR)/flat/$(1).log; echo "the good flat timing case $(1) fails"; exit 1; }
+	grep -E '^(setup|flat timing)' $(CASE_DIR)/flat/$(1).log | sed 's/^/$(1): /'
+endef
+
+# $(1) case, $(2) pattern of the expected line, $(3) the settings that break it.
 # The block's reference lists its netlist under a hash that is not its own.
 define flat_case
-	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(CASE_DIR)/flat/$(1) FLAT_LIBS='$(call flat_libs,SS)' \
-	FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
-	FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
-	FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
-	FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json -' \
-	FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
-	$(3) $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/$(1).log 2>&1 \
+	$(tiny_flat) FLAT_OUT=$(CASE_DIR)/flat/$(1) $(3) $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/$(1).log 2>&1 \
 	  && { echo "flat timing case $(1) passes"; exit 1; } || true
 	grep -E '$(2)' $(CASE_DIR)/flat/$(1).log | head -1 | sed 's/^/$(1): /'
 	grep -qE '$(2)' $(CASE_DIR)/flat/$(1).log
@@ -140,29 +169,17 @@ endef
 flat-timing-cases: scripts/flat_timing.tcl
 	rm -rf $(CASE_DIR)/flat
 	mkdir -p $(CASE_DIR)/flat
-	for corner in SS FF; do \
-	  if [ $$corner = FF ]; then libs='$(call flat_libs,FF)'; else libs='$(call flat_libs,SS)'; fi; \
-	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(CASE_DIR)/flat/good_$$corner FLAT_LIBS="$$libs" \
-	  FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
-	  FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
-	  FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
-	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json -' \
-	  FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
-	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/good_$$corner.log 2>&1 \
-	  || { grep -E '^(FAULT|flat)' $(CASE_DIR)/flat/good_$$corner.log; echo "the good flat timing case fails at $$corner"; exit 1; }; \
-	  grep '^flat timing' $(CASE_DIR)/flat/good_$$corner.log; \
-	done
+	$(call flat_good_case,good_SS,)
+	$(call flat_good_case,good_FF,FLAT_CORNER=FF FLAT_LIBS='$(call flat_libs,FF)' )
 	sed 's/"setup_slack_func_SS_ns": 0.21/"setup_slack_func_SS_ns": 0.15/' $(FLAT_CASE)/tiny_top.json > $(CASE_DIR)/flat/pessimistic.json
 	! cmp -s $(FLAT_CASE)/tiny_top.json $(CASE_DIR)/flat/pessimistic.json
-	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(CASE_DIR)/flat/pessimistic FLAT_LIBS='$(call flat_libs,SS)' \
-	FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
-	FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
-	FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
-	FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/pessimistic.json - tiny_block func $(FLAT_CASE)/tiny_block.json -' \
-	FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
-	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(CASE_DIR)/flat/pessimistic.log 2>&1 \
-	  || { grep -E '^(FAULT|flat)' $(CASE_DIR)/flat/pessimistic.log; echo "a level below flat slack fails the flat timing case"; exit 1; }
-	grep -E '^setup' $(CASE_DIR)/flat/pessimistic.log | sed 's/^/pessimistic: /'
+	$(call flat_good_case,pessimistic,\
+	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/pessimistic.json - tiny_block func $(FLAT_CASE)/tiny_block.json -')
+	$(call flat_good_case,figures,FLAT_REFERENCES= FLAT_FIGURES=$(CASE_DIR)/flat/figures.json)
+	$(call flat_good_case,own_figures,\
+	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/figures.json $(FLAT_CASE)/tiny_top.v tiny_block func $(FLAT_CASE)/tiny_block.json -')
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["setup_slack_func_SS_ns"] += 0.03; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(CASE_DIR)/flat/figures.json $(CASE_DIR)/flat/raised_figures.json
 	sed 's/-period 800/-period 150/' $(FLAT_CASE)/tiny.sdc > $(CASE_DIR)/flat/cut_period.sdc
 	! cmp -s $(FLAT_CASE)/tiny.sdc $(CASE_DIR)/flat/cut_period.sdc
 	head -c 90 $(FLAT_CASE)/tiny_top.json > $(CASE_DIR)/flat/truncated.json
@@ -177,11 +194,17 @@ flat-timing-cases: scripts/flat_timing.tcl
 	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(CASE_DIR)/flat/none.json -')
 	$(call flat_case,far_reference,^FAULT setup: flat slack .* is worse than,\
 	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/far.json - tiny_block func $(FLAT_CASE)/tiny_block.json -')
+	$(call flat_case,raised_figures,^FAULT setup: flat slack .* is worse than,\
+	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/raised_figures.json $(FLAT_CASE)/tiny_top.v tiny_block func $(FLAT_CASE)/tiny_block.json -')
+	$(call flat_case,no_reference,^FAULT no level.s own slack,FLAT_REFERENCES=)
 	$(call flat_case,other_layout,^FAULT setup: no reference for tiny_top.*did not time,\
 	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json $(FLAT_CASE)/tiny_top.v tiny_block func $(FLAT_CASE)/tiny_block.json -')
 	$(call flat_case,earlier_layout,^FAULT setup: no reference for tiny_block.*timed an earlier,\
 	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json $(FLAT_CASE)/tiny_block.v')
 	$(call flat_case,lost_net,^FAULT 1 loaded drivers,FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/lost_net.spef)
+	$(call flat_case,figures_lost_net,^FAULT 1 loaded drivers,\
+	  FLAT_REFERENCES= FLAT_FIGURES=$(CASE_DIR)/flat/lost_net.json FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/lost_net.spef)
+	test ! -e $(CASE_DIR)/flat/lost_net.json
 	$(call flat_case,missing_parasitics,[Ee]rror|ERROR,FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/none.spef)
 	@echo "flat timing cases: the good case passes and every broken one fails"
 

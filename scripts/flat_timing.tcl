@@ -9,6 +9,12 @@ file mkdir $out_dir
 foreach file $::env(FLAT_LIBS) {
   read_liberty $file
 }
+# A level timed alone reads the partition's views, which are named by the
+# corner in lower case (hvn_switched_ss.lib).
+set views [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : ""}]
+foreach file $views {
+  read_liberty [string map [list CORNER [string tolower $corner]] $file]
+}
 foreach file $::env(FLAT_NETLISTS) {
   read_verilog $file
 }
@@ -170,6 +176,10 @@ proc own_slack {file level_mode side layout} {
 set margin [dict create setup $::env(FLAT_SETUP_MARGIN_PS) hold $::env(FLAT_HOLD_MARGIN_PS)]
 set faults {}
 
+# A level timed alone only gives its figures to the flat sessions. Its slack
+# may be negative here, since sign-off judges it, but it must be timed whole.
+set figures_file [expr {[info exists ::env(FLAT_FIGURES)] ? $::env(FLAT_FIGURES) : ""}]
+
 note "flat timing of $top, mode $mode, corner $corner"
 foreach file [concat $::env(FLAT_NETLISTS) $spef_files] {
   note "input $file ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1])"
@@ -187,7 +197,7 @@ if {$dangling} {
 if {$unannotated != 0} {
   lappend faults "$unannotated loaded drivers have no or partial parasitics (annotation.rpt)"
 }
-if {![llength $::env(FLAT_REFERENCES)]} {
+if {![llength $::env(FLAT_REFERENCES)] && $figures_file eq ""} {
   lappend faults "no level's own slack is given to compare with"
 }
 foreach side {setup hold} {
@@ -232,7 +242,7 @@ foreach side {setup hold} {
   }
   if {$value > 1e6} {
     lappend faults "$side: no path is timed"
-  } elseif {$value < 0} {
+  } elseif {$value < 0 && $figures_file eq ""} {
     lappend faults [format "%s: flat slack %.1f ps is negative" $side $value]
   }
   # Flat slack above the levels' own is the port budgets' pessimism, since a
@@ -242,6 +252,25 @@ foreach side {setup hold} {
     lappend faults [format "%s: flat slack %.1f ps is worse than the levels' own %.1f ps by more than %s ps" \
       $side $value $own [dict get $margin $side]]
   }
+}
+
+# FIGURES OF A LEVEL ALONE
+# Written in the form of a sign-off report, in ns, with the hash of every
+# input, so that a flat session finds them as it finds sign-off's.
+if {$figures_file ne "" && ![llength $faults]} {
+  set stream [open $figures_file w]
+  puts $stream "\{\n \"name\": \"$top\",\n \"inputs\": \{"
+  set hashes {}
+  foreach file [concat $::env(FLAT_NETLISTS) $spef_files] {
+    lappend hashes [format {  "%s": "%s"} $file [lindex [exec sha256sum $file] 0]]
+  }
+  puts $stream [join $hashes ",\n"]
+  puts $stream " \},\n \"figures\": \{"
+  puts $stream [format {  "setup_slack_%s_%s_ns": %.6f,} $mode $corner [expr {[dict get $flat setup] / 1000.0}]]
+  puts $stream [format {  "hold_slack_%s_%s_ns": %.6f} $mode $corner [expr {[dict get $flat hold] / 1000.0}]]
+  puts $stream " \}\n\}"
+  close $stream
+  note "figures $figures_file"
 }
 
 foreach fault $faults {
