@@ -68,10 +68,10 @@ endef
 # FLAT TIMING
 # The routed levels are compared with each level timed alone by the same
 # timer, on the same netlists and parasitics, the top with the partition's
-# views. Sign-off's timer takes the reference register of an output delay at
-# its late clock arrival at the capture edge, and this one at its early
-# arrival. On an input-to-output path that alone cost 58 ps at SS against
-# sign-off's own figure, which is neither a view's nor a budget's fault.
+# views. Sign-off's timer gives the port budgets' reference register the same
+# clock arrival at launch and capture, and this one its late arrival at launch
+# and early arrival at capture. On an input-to-output path in shift that cost
+# 58 ps at SS against sign-off's own figure, which no view or budget caused.
 LEVEL_DIR := $(FLAT_DIR)/levels
 own_reference = $(1) $(2) {$(LEVEL_DIR)/$(1)/$(2)_$$corner/figures.json} $(call level_netlist,$(1))
 
