@@ -9,7 +9,7 @@ at the ports is defined in the interface specification. These notes give what
 the chip needs around the block.
 
 The die is 280.8 x 190.08 um, sized from the first synthesis at 63%
-utilization of cells and macros. The figures below come from the routed layout
+utilization of cells and macros (``make outline``). The figures below come from the routed layout
 ``int-02`` (sources of commit 166e512), on which both levels end in SIGNOFF
 PASS (run record Third whole sign-off of both levels). Each figure names the
 make target that rebuilds it from the routed databases, so that it can be
@@ -504,7 +504,8 @@ Hand-off
 
 ``make handoff`` builds the views below from the routed databases into
 ``build/handoff/``, with ``manifest.txt`` listing each file with its size and
-checksum. From a clean checkout it first runs the whole flow.
+checksum. From a clean checkout it first runs the whole flow. The run on
+``int-02`` is recorded in the run record Hand-off views of int-02.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +546,12 @@ Notes on the files:
   serves every corner. The partition's SPEF is read under the instance
   ``u_switched``.
 * Each SDC is written from the routed top and names a register of the top as
-  the reference of its port delays. The driving cell names no library, so that
+  the reference of its port delays. Timers differ on that register's arrival.
+  Sign-off gives it one arrival at launch and capture, so that it cancels on a
+  path from an input to an output. A timer without reconvergence credit takes
+  its late arrival at launch and its early one at capture, which costs such a
+  path up to 44.9 ps at SS and 24.9 ps at FF (run record Flat timing in scan
+  shift mode). The chip must time these paths with the credit or allow for it. The driving cell names no library, so that
   the file reads at any corner. Each file was read alone against the two final
   netlists in OpenSTA at SS and FF without a message. Its checks then list the
   two resets without an input delay, as intended, and the first stage of the
@@ -568,11 +574,12 @@ The memories have typical-only timing views, which the constraints derate by
 
 Open on ``int-02``:
 
-* Flat timing across both levels fails in scan shift mode, where it reads up to
-  60 ps below the top's own figure. It passes in ``func`` and ``func_off``.
 * The router's own timer reads the routed top at -4.6 ps of setup, against
   sign-off's +9.2 ps, and that margin rests on one placement.
 * The GDS has no layout for the memories.
+
+Flat timing across both levels passes in all three modes at SS and FF (run
+record Flat timing in scan shift mode).
 
 These notes follow the layout ``int-02``. After the last runs the figures are
 renewed by ``make handoff``, ``make signoff`` and ``make ir-sum``.
