@@ -272,7 +272,9 @@ handoff`` on ``int-02``.
      - 24.6 ps
      - 38.6 ps
 
-The slacks are the router's timer on the flow's own extraction. Sign-off reads
+The slacks are the router's timer on the flow's own extraction, which reads
+below sign-off where the reference register's clock arrival enters (see
+Hand-off). Sign-off reads
 the top's worst setup at +9.2 ps and hold at +7.4 ps on the same layout, and
 flat timing across both levels reads +0.5 ps of setup at the ``pe0_nrm_data``
 output. Where the views and the block's own timing differ, the chip must allow
