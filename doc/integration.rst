@@ -8,12 +8,12 @@ always-on ``VDD`` and the switched ``VDD_SW`` for lanes 2 and 3. The behaviour
 at the ports is defined in the interface specification. These notes give what
 the chip needs around the block.
 
-The die is 280.8 x 190.08 um, sized from the first synthesis at 63%
-utilization of cells and macros (``make outline``). The figures below come from the routed layout
-``int-02`` (sources of commit 166e512), on which both levels end in SIGNOFF
-PASS (run record Third whole sign-off of both levels). Each figure names the
-make target that rebuilds it from the routed databases, so that it can be
-renewed after the last runs.
+The die is 280.8 x 190.08 um, sized from the first synthesis at 63% utilization
+of cells and macros (``make outline``). The figures below come from the routed
+layout ``int-02`` (sources of commit 166e512), on which both levels end in
+SIGNOFF PASS (run record Third whole sign-off of both levels). Each figure
+names the make target that rebuilds it from the routed databases, so that it
+can be renewed after the last runs.
 
 Ports by edge
 -------------
@@ -125,12 +125,12 @@ earliest within the group.
      - 23.5 ps
 
 The memory figures are estimates, because their clock pin loads come from the
-typical-only SRAM views. Part of the top's spread is intended, because the clock gates and registers
-behind late input ports (most of them verdict queue gates behind
-``pe_vrd_ready``) take a buffer on their clock pin. Sign-off gives a clock skew
-of 51.8 ps at the top and 32.7 ps in the partition. The top's Liberty views give a clock tree
-path from 211.5 to 315.3 ps at SS and from 132.7 to 192.7 ps at FF (estimate),
-derates included.
+typical-only SRAM views. Part of the top's spread is intended, because the
+clock gates and registers behind late input ports (most of them verdict queue
+gates behind ``pe_vrd_ready``) take a buffer on their clock pin. Sign-off gives
+a clock skew of 51.8 ps at the top and 32.7 ps in the partition. The top's
+Liberty views give a clock tree path from 211.5 to 315.3 ps at SS and from
+132.7 to 192.7 ps at FF (estimate), derates included.
 
 Timing views and port timing
 ----------------------------
@@ -274,27 +274,27 @@ handoff`` on ``int-02``.
 
 The slacks are the router's timer on the flow's own extraction, which reads
 below sign-off where the reference register's clock arrival enters (see
-Hand-off). Sign-off reads
-the top's worst setup at +9.2 ps and hold at +7.4 ps on the same layout, and
-flat timing across both levels reads +0.5 ps of setup at the ``pe0_nrm_data``
-output. Where the views and the block's own timing differ, the chip must allow
+Hand-off). Sign-off reads the top's worst setup at +9.2 ps and hold at
++7.4 ps on the same layout, and flat timing across both levels reads +0.5 ps of
+setup at the ``pe0_nrm_data`` output. Where the views and the block's own timing differ, the chip must allow
 for it:
 
 * Input setup and hold in the views equal the block's own figures at both
   corners and in both modes.
-* The clock-to-output arcs leave out the 5% on-chip variation derate, while
-  the input checks carry it. The chip must derate the block's arcs as it does
-  its cells' (1.05 late, 0.95 early). Without it the latest arcs read about 5% below
-  the block's own figures and the earliest about 5% above. With it they agree
-  within 6.5 ps, on the normalized outputs of lanes 2 and 3 at SS.
+* The clock-to-output arcs leave out the 5% on-chip variation derate, while the
+  input checks carry it. The chip must derate the block's arcs as it does its
+  cells' (1.05 late, 0.95 early). Without it the latest arcs read about 5%
+  below the block's own figures and the earliest about 5% above. With it they
+  agree within 6.5 ps, on the normalized outputs of lanes 2 and 3 at SS.
 * The hold figures at the inputs (up to 213.1 ps at SS) are large because they
   count from the edge at ``clk``, ahead of the tree. The chip must balance its
   clock to the block's ``clk`` pin against the insertion delay above.
 * ``rst_n`` and ``pc_sw_rst_n`` carry a setup check in the views (221.2 ps at
   SS), which stands for the block's 800 ps bound without the tree. The chip must
   time them as asynchronous resets, as the block does.
-* The ``func_off`` views differ from ``func`` only at ``pc_sw_iso``, which is
-  held at 1 there and has no arcs. The other arcs keep their delays.
+* The ``func_off`` views have the arcs of ``func`` but at ``pc_sw_iso``, which
+  is held at 1 there and has none. The other arcs agree within 3.2 ps (the
+  latest ``dec3_ready`` at FF).
 * The views give a minimum period of 768.7 ps at SS and 562.5 ps at FF
   (estimate, since the paths through the memories count in it).
 
@@ -553,14 +553,15 @@ Notes on the files:
   path from an input to an output. A timer without reconvergence credit takes
   its late arrival at launch and its early one at capture, which costs such a
   path up to 44.9 ps at SS and 24.9 ps at FF (run record Flat timing in scan
-  shift mode). The chip must time these paths with the credit or allow for it. The driving cell names no library, so that
-  the file reads at any corner. Each file was read alone against the two final
-  netlists in OpenSTA at SS and FF without a message. Its checks then list the
-  two resets without an input delay, as intended, and the first stage of the
-  ``pc_sw_rst_n`` synchronizer as unconstrained. In ``shift`` OpenSTA passes
-  no clock through a clock gate whose test enable is held at 1, and leaves
-  17,002 endpoints behind the gates untimed. Sign-off times them, and a chip
-  timer that does not must time shift with ``scan_en`` free.
+  shift mode). The chip must time these paths with the credit or allow for it.
+  The driving cell names no library, so that the file reads at any corner. Each
+  file was read alone against the two final netlists in OpenSTA at SS and FF
+  without a message. Its checks then list the two resets without an input
+  delay, as intended, and the first stage of the ``pc_sw_rst_n`` synchronizer
+  as unconstrained. In ``shift`` OpenSTA passes no clock through a clock gate
+  whose test enable is held at 1, and leaves 17,002 endpoints behind the gates
+  untimed. Sign-off times them, and a chip timer that does not must time shift
+  with ``scan_en`` free.
 * The netlists leave out fillers and tap cells. The top's netlist instantiates
   ``hvn_switched``, whose netlist is the second file.
 

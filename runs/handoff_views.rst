@@ -12,7 +12,7 @@ Report lines::
     handoff: VDD_SW 43 pins on M9
     handoff: VSS 134 pins on M9
     sdc: read hvn_top_shift.sdc, clk 5000.0 ps, 92 inputs, 165 outputs
-    port views: func_off SS has other arcs than func on 1 pins
+    port views: func_off SS has other arcs than func on 1 pins, and the others are within 0.0 ps of func (scan_out[13] late)
     port views: 64 groups, largest difference between derated view and own timing 6.5 ps
     gds: PASS, build/hvn_top/9_final.gds, 47 lines in build/handoff/work/gds.txt
     doc/hvn_top.pins matches the routed top

@@ -216,7 +216,12 @@ def main():
         changed = sorted(pin for pin in set(base) | set(liberty)
                          if sorted((arc["type"], arc["early"]) for arc in base.get(pin, {"arcs": []})["arcs"])
                          != sorted((arc["type"], arc["early"]) for arc in liberty.get(pin, {"arcs": []})["arcs"]))
-        differing[mode, corner] = changed
+        shifts = [(abs(figures[key] - others[key]), pin, key)
+                  for pin in set(base) & set(liberty) if pin not in changed
+                  for figures in [liberty_figures(base[pin], args.load)]
+                  for others in [liberty_figures(liberty[pin], args.load)]
+                  for key in figures if key in others]
+        differing[mode, corner] = (changed, max(shifts, default=(0.0, "-", "-")))
 
     # CLOCK PIN
     clock_lines = []
@@ -244,12 +249,14 @@ def main():
                                 + [f"{largest:.1f}"]) + "\n")
         for line in clock_lines:
             out.write(line + "\n")
-        for (mode, corner), changed in differing.items():
-            out.write(f"# {mode} {corner}: {len(changed)} pins with other arcs than func: {' '.join(changed[:12])}\n")
+        for (mode, corner), (changed, (shift, pin, key)) in differing.items():
+            out.write(f"# {mode} {corner}: {len(changed)} pins with other arcs than func: {' '.join(changed[:12])}, "
+                      f"other arcs within {shift:.1f} ps ({pin} {key})\n")
 
     largest = max((line[6] for line in lines), default=0.0)
-    for (mode, corner), changed in differing.items():
-        print(f"port views: {mode} {corner} has other arcs than func on {len(changed)} pins")
+    for (mode, corner), (changed, (shift, pin, key)) in differing.items():
+        print(f"port views: {mode} {corner} has other arcs than func on {len(changed)} pins, "
+              f"and the others are within {shift:.1f} ps of func ({pin} {key})")
     print(f"port views: {len(lines)} groups, largest difference between derated view and own timing {largest:.1f} ps")
     if largest > args.tolerance:
         print(f"port views: differences over {args.tolerance:g} ps stand in {args.output}")
