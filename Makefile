@@ -70,7 +70,13 @@ endef
 
 .PHONY: FORCE
 FORCE:
-.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/synth/inputs.sha $(BUILD)/%/equivalence/inputs.sha
+.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/synth/inputs.sha $(BUILD)/%/equivalence/inputs.sha $(BUILD)/content/%.sha
+
+# A rule that reads a script or a constraint file depends on the stamp of its content.
+content = $(patsubst %,$(BUILD)/content/%.sha,$(1))
+
+$(BUILD)/content/%.sha: FORCE
+	$(call write_stamp,$*)
 
 -include flow/flow.mk
 include tools/tools.mk
@@ -82,7 +88,7 @@ synth: synth-$(PARTITION) synth-$(TOP)
 synth-$(PARTITION): $(SYNTH_NETLIST_$(PARTITION)) $(BUILD)/$(PARTITION)/synth/units.txt
 synth-$(TOP): $(SYNTH_NETLIST_$(TOP)) $(BUILD)/$(TOP)/synth/units.txt
 
-$(BUILD)/%/synth/units.txt: $(BUILD)/%/synth/netlist.v scripts/unit_counts.py
+$(BUILD)/%/synth/units.txt: $(BUILD)/%/synth/netlist.v $(call content,scripts/unit_counts.py)
 	python3 scripts/unit_counts.py --depth 2 $< > $@.next
 	mv $@.next $@
 

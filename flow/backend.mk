@@ -40,8 +40,8 @@ $(BUILD)/%/9_final.odb: $(BUILD)/%/8_detail_route.odb
 # One corner a session. These explicit rules take over from the placed views.
 ROUTED_VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEW_DIR)/$(PARTITION)_%.lib)
 
-$(ROUTED_VIEW_LIBS): $(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/9_final.odb flow/views.tcl flow/common.tcl \
-  flow/corners.tcl $(SDC_$(PARTITION))
+$(ROUTED_VIEW_LIBS): $(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/9_final.odb \
+  $(call content,flow/views.tcl flow/common.tcl flow/corners.tcl $(SDC_$(PARTITION)))
 	mkdir -p $(@D)
 	$(call flow_env,$(PARTITION)) CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) \
 	  WRITE_LEF=$(if $(filter ss,$*),1,0) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
@@ -60,23 +60,23 @@ stream_gds = $(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/$(2).def --top $(1) -
   $(call gds_blocks,$(1)) --allow-empty fakeram -o $(BUILD)/$(1)/$(2).gds > $(BUILD)/$(1)/$(2)_gds.log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/$(2)_gds.log; exit 1; }
 
-$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb flow/gds.py $$(if $$(filter $(TOP),$$*),$(BUILD)/$(PARTITION)/9_final.gds)
+$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(call content,flow/gds.py) $$(if $$(filter $(TOP),$$*),$(BUILD)/$(PARTITION)/9_final.gds)
 	$(call stream_gds,$*,9_final)
 	grep '^gds:' $(BUILD)/$*/9_final_gds.log
 
 # ECO
 # A round of repair on the final database, for the last violations: only
 # new and resized cells move, and only their nets are routed again.
-$(BUILD)/%/10_eco.odb: $(BUILD)/%/9_final.odb flow/eco.tcl
+$(BUILD)/%/10_eco.odb: $(BUILD)/%/9_final.odb $(call content,flow/eco.tcl)
 	$(call backend_stage,$*,flow/eco.tcl,10_eco)
 	grep -E '^== ' $(BUILD)/$*/10_eco.rpt
 
-$(BUILD)/%/10_eco.gds: $(BUILD)/%/10_eco.odb flow/gds.py $$(if $$(filter $(TOP),$$*),$(BUILD)/$(PARTITION)/9_final.gds)
+$(BUILD)/%/10_eco.gds: $(BUILD)/%/10_eco.odb $(call content,flow/gds.py) $$(if $$(filter $(TOP),$$*),$(BUILD)/$(PARTITION)/9_final.gds)
 	$(call stream_gds,$*,10_eco)
 	grep '^gds:' $(BUILD)/$*/10_eco_gds.log
 
 # PICTURES
-runs/%_routed.png: $(BUILD)/%/9_final.odb flow/picture.py
+runs/%_routed.png: $(BUILD)/%/9_final.odb $(call content,flow/picture.py)
 	$(PYTHON_EXE) flow/picture.py --def $(BUILD)/$*/9_final.def $(call picture_lefs,$*) --wires --width 640 -o $@ \
 	  > $(BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
 	grep '^picture:' $(BUILD)/$*/picture_routed.log

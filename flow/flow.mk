@@ -105,7 +105,7 @@ $(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/5_detail_place.odb flow/ab
 # One box a cell, coloured by unit, with the memories and the partition grey.
 picture_lefs = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PARTITION_LEF)))
 
-runs/%_placed.png: $(BUILD)/%/5_detail_place.odb flow/picture.py
+runs/%_placed.png: $(BUILD)/%/5_detail_place.odb $(call content,flow/picture.py)
 	$(PYTHON_EXE) flow/picture.py --def $(BUILD)/$*/5_detail_place.def $(call picture_lefs,$*) --width 640 -o $@ \
 	  > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 	grep '^picture:' $(BUILD)/$*/picture.log

@@ -55,7 +55,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_WORK)/port_views.log
 
 # TIMING VIEWS AND ABSTRACT
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ROUTED) flow/handoff.tcl flow/common.tcl $(SDC_$(TOP))
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ROUTED) $(call content,flow/handoff.tcl flow/common.tcl $(SDC_$(TOP)))
 	mkdir -p $(HANDOFF_WORK)
 	$(handoff_env) HVN_MODE=$(call view_mode,$*) CORNER=$(shell echo $(call view_corner,$*) | tr a-z A-Z) \
 	  WRITE_LEF=$(if $(filter func_ss,$*),1,0) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
@@ -65,7 +65,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_func_ss.lib
 	grep '^handoff:' $(HANDOFF_WORK)/func_ss.log
 	test -s $@
 
-$(HANDOFF_DIR)/port_timing.tsv: $(HANDOFF_LIBS) scripts/port_views.py
+$(HANDOFF_DIR)/port_timing.tsv: $(HANDOFF_LIBS) $(call content,scripts/port_views.py)
 	python3 scripts/port_views.py $(foreach lib,$(HANDOFF_LIBS),--view $(call view_mode,$(call view_stem,$(lib))) \
 	  $(shell echo $(call view_corner,$(call view_stem,$(lib))) | tr a-z A-Z) $(lib) \
 	  $(HANDOFF_WORK)/$(TOP)_$(call view_stem,$(lib))_ports.tsv) -o $@ | tee $(HANDOFF_WORK)/port_views.log
@@ -77,8 +77,8 @@ read_sdc_back = SDC_LIBS='$(call flat_libs,$(2))' SDC_NETLISTS='$(LEVELS:%=$(BUI
   && sed -n '/^sdc: reading/,/^sdc: read /p' $(3) | { ! grep -E 'Warning|Error'; } \
   && grep '^sdc: read ' $(3)
 
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_ROUTED) flow/handoff_sdc.tcl flow/common.tcl $(SDC_$(TOP)) \
-  scripts/read_sdc.tcl $(LEVELS:%=$(BUILD)/%/9_final.odb)
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_ROUTED) \
+  $(call content,flow/handoff_sdc.tcl flow/common.tcl $(SDC_$(TOP)) scripts/read_sdc.tcl) $(LEVELS:%=$(BUILD)/%/9_final.odb)
 	mkdir -p $(HANDOFF_WORK)
 	$(handoff_env) HVN_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
@@ -99,11 +99,11 @@ $(HANDOFF_DIR)/%.spef: $(BUILD)/%/9_final.odb
 	mkdir -p $(@D)
 	cp $(BUILD)/$*/9_final.spef $@
 
-$(HANDOFF_DIR)/$(TOP).upf: upf/$(TOP).upf
+$(HANDOFF_DIR)/$(TOP).upf: $(call content,upf/$(TOP).upf)
 	mkdir -p $(@D)
-	cp $< $@
+	cp upf/$(TOP).upf $@
 
-$(HANDOFF_DIR)/$(TOP).gds: $(BUILD)/$(TOP)/9_final.gds scripts/check_gds.py
+$(HANDOFF_DIR)/$(TOP).gds: $(BUILD)/$(TOP)/9_final.gds $(call content,scripts/check_gds.py)
 	mkdir -p $(HANDOFF_WORK)
 	$(PYTHON_EXE) scripts/check_gds.py $< --top $(TOP) --block $(PARTITION) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	  --empty fakeram --layer-map $(GDS_LAYER_MAP) -o $(HANDOFF_WORK)/gds.txt
@@ -111,7 +111,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(BUILD)/$(TOP)/9_final.gds scripts/check_gds.py
 
 GDS_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
-$(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER) $(BUILD)/$(TOP)/9_final.odb flow/pins.py
+$(HANDOFF_DIR)/$(TOP).pins: $(call content,$(PIN_ORDER) flow/pins.py) $(BUILD)/$(TOP)/9_final.odb
 	$(MAKE) --no-print-directory check-pins
 	mkdir -p $(@D)
 	cp $(PIN_ORDER) $@
@@ -121,7 +121,7 @@ $(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER) $(BUILD)/$(TOP)/9_final.odb flow/pins.p
 # routed netlists and parasitics of both levels.
 CLOCK_ARRIVAL := $(HANDOFF_DIR)/clock_arrival.tsv
 
-$(CLOCK_ARRIVAL): $(LEVELS:%=$(BUILD)/%/9_final.odb) $(SDC_$(TOP)) scripts/clock_arrival.tcl
+$(CLOCK_ARRIVAL): $(LEVELS:%=$(BUILD)/%/9_final.odb) $(call content,$(SDC_$(TOP)) scripts/clock_arrival.tcl)
 	mkdir -p $(HANDOFF_WORK)
 	for corner in SS FF; do \
 	  HVN_MODE=func CLOCK_CORNER=$$corner CLOCK_INSTANCE=$(PARTITION_INSTANCE) CLOCK_LIBS="$$([ $$corner = FF ] && echo '$(call flat_libs,FF)' || echo '$(call flat_libs,SS)')" \
@@ -142,7 +142,7 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_L
 
 handoff_entry = --file $(notdir $(1)) '$(2)'
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(call content,scripts/handoff_manifest.py)
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) -o $@ \
 	  $(call handoff_entry,$(TOP).gds,layout of $(TOP) with $(PARTITION) and the cells merged in; memories by name only) \
 	  $(call handoff_entry,$(TOP).lef,abstract: outline$(comma) signal pins$(comma) VDD$(comma) VDD_SW and VSS on M9$(comma) obstructions) \
