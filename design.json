@@ -19,6 +19,7 @@
     "rtl/hvn_record.sv",
     "rtl/hvn_reset.sv",
     "rtl/hvn_reset_sync.sv",
+    "rtl/hvn_skid.sv",
     "rtl/hvn_switched.sv",
     "rtl/hvn_sync.sv",
     "rtl/hvn_test_select.sv",

@@ -54,6 +54,7 @@
       "rtl/hvn_queue.sv",
       "rtl/hvn_reset.sv",
       "rtl/hvn_reset_sync.sv",
+      "rtl/hvn_skid.sv",
       "rtl/hvn_sync.sv",
       "rtl/hvn_top.sv",
       "rtl/hvn_test_select.sv",

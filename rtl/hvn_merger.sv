@@ -56,7 +56,8 @@ module hvn_merger
   // counted for three cycles (take to port transfer), and a verdict inside the
   // latency contract for at most eight (take of the last byte to the edge that
   // moves it to the port register), so 3 + 3 and 8 + 3 stay below 16 and
-  // credit_ok never falls there.
+  // credit_ok never falls there. A word that has moved on to a skid register
+  // is no longer counted, and it holds none of the 16 places.
   localparam int RESERVE = 3;
 
   // Each queue takes its own reset leaf and its own copy of switched_block,
@@ -81,9 +82,10 @@ module hvn_merger
 
   // FIRST CYCLE OF A SWITCHED RESET
   // The synchronizer output falls at the second edge after pc_sw_rst_n, so
-  // the flush acts one edge later. A port head of lanes 2 and 3 that was
-  // loaded at the second edge is dropped in this cycle without being offered,
-  // so that only what stood offered before that edge is kept.
+  // the flush acts one edge later. Only what stood offered at the pins before
+  // that edge is kept. A head of lanes 2 and 3 that was loaded at the second
+  // edge, or that sat hidden behind a full skid register in the last cycle,
+  // is dropped in this cycle without being offered.
   logic block_seen;
   logic block_start;
 
@@ -99,6 +101,9 @@ module hvn_merger
 
   // NORMALIZED QUEUES
   logic [LANES-1:0] nrm_pop;
+  logic [LANES-1:0] nrm_offer;                 // head offered to the skid register
+  logic [LANES-1:0] nrm_skid_ready;
+  logic [LANES-1:0] nrm_skid_held;
   logic [USED_W-1:0] nrm_used [LANES];
   logic [USED_W-1:0] nrm_used_next [LANES];
 
@@ -110,24 +115,29 @@ module hvn_merger
     logic drop_head;
     logic queue_pop;
 
+    logic [SID_W+BYTE_W:0] head_word;
+
     if (lane >= SWITCHED_FIRST) begin : g_switched
       logic head_was_free;                     // a valid head was loaded at the last edge
+      logic skid_was_held;
 
       always_ff @(posedge clk) begin
         if (rst) begin
           head_was_free <= 1'b1;
+          skid_was_held <= 1'b0;
         end else begin
           head_was_free <= ~head_valid | queue_pop;
+          skid_was_held <= nrm_skid_held[lane];
         end
       end
 
-      assign drop_head = block_start & head_was_free;
+      assign drop_head = block_start & (head_was_free | skid_was_held);
     end else begin : g_on
       assign drop_head = 1'b0;
     end
 
-    assign port_nrm_valid[lane] = head_valid & ~drop_head;
-    assign nrm_pop[lane] = port_nrm_valid[lane] & port_nrm_ready[lane];
+    assign nrm_offer[lane] = head_valid & ~drop_head;
+    assign nrm_pop[lane] = nrm_offer[lane] & nrm_skid_ready[lane];
     assign queue_pop = nrm_pop[lane] | drop_head;
 
     hvn_queue #(
@@ -142,12 +152,28 @@ module hvn_merger
       .push_data({nrm_last[lane], nrm_sid[lane*6 +: 6], nrm_data[lane*8 +: 8]}),
       .pop(queue_pop),
       .head_valid(head_valid),
-      .head_data({port_nrm_last[lane], port_nrm_sid[lane*6 +: 6], port_nrm_data[lane*8 +: 8]}),
+      .head_data(head_word),
       .count(count)
     );
 
-    // A flush keeps an offered byte, so its place stays counted.
-    assign kept = port_nrm_valid[lane] & ~nrm_pop[lane];
+    hvn_skid #(
+      .WIDTH(1 + SID_W + BYTE_W)
+    ) u_skid (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .in_valid(nrm_offer[lane]),
+      .in_data(head_word),
+      .in_ready(nrm_skid_ready[lane]),
+      .out_valid(port_nrm_valid[lane]),
+      .out_data({port_nrm_last[lane], port_nrm_sid[lane*6 +: 6], port_nrm_data[lane*8 +: 8]}),
+      .out_ready(port_nrm_ready[lane]),
+      .held(nrm_skid_held[lane])
+    );
+
+    // A flush keeps an offered byte, so its place stays counted. A byte in
+    // the skid register is outside the queue's places.
+    assign kept = nrm_offer[lane] & ~nrm_pop[lane];
 
     always_comb begin
       if (lane_block[lane]) begin
@@ -326,14 +352,21 @@ module hvn_merger
   logic [VERDICT_W-1:0] chosen_verdict;
 
   // A switched lane's verdict that reached the port register at the second
-  // edge is dropped like a normalized head, and the port loads again.
+  // edge, or sat behind a full skid register, is dropped like a normalized
+  // head, and the port register loads again.
   logic port_held;
   logic port_was_free;
   logic drop_port;
+  logic stage_valid;
+  logic [1:0] stage_lane;
+  logic [VERDICT_W-1:0] stage_verdict;
+  logic vrd_skid_ready;
+  logic vrd_skid_held;
+  logic vrd_skid_was_held;
 
-  assign drop_port = block_start & port_was_free & (port_vrd_lane >= 2'(SWITCHED_FIRST));
-  assign port_vrd_valid = port_held & ~drop_port;
-  assign port_free = ~port_vrd_valid | port_vrd_ready;
+  assign drop_port = block_start & (port_was_free | vrd_skid_was_held) & (stage_lane >= 2'(SWITCHED_FIRST));
+  assign stage_valid = port_held & ~drop_port;
+  assign port_free = ~stage_valid | vrd_skid_ready;
 
   always_comb begin
     choice = '0;
@@ -383,11 +416,11 @@ module hvn_merger
 
   always_ff @(posedge port_clk) begin
     if (rst) begin
-      port_vrd_lane <= '0;
-      {port_vrd_data, port_vrd_flags, port_vrd_match, port_vrd_sid} <= '0;
+      stage_lane <= '0;
+      stage_verdict <= '0;
     end else begin
-      port_vrd_lane <= chosen_lane;
-      {port_vrd_data, port_vrd_flags, port_vrd_match, port_vrd_sid} <= chosen_verdict;
+      stage_lane <= chosen_lane;
+      stage_verdict <= chosen_verdict;
     end
   end
 
@@ -395,13 +428,31 @@ module hvn_merger
     if (rst) begin
       port_held <= 1'b0;
       port_was_free <= 1'b1;
+      vrd_skid_was_held <= 1'b0;
     end else begin
       port_was_free <= port_free;
+      vrd_skid_was_held <= vrd_skid_held;
       if (port_free) begin
         port_held <= chosen_valid;
       end
     end
   end
+
+  // VERDICT SKID
+  hvn_skid #(
+    .WIDTH(2 + VERDICT_W)
+  ) u_vrd_skid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_valid(stage_valid),
+    .in_data({stage_lane, stage_verdict}),
+    .in_ready(vrd_skid_ready),
+    .out_valid(port_vrd_valid),
+    .out_data({port_vrd_lane, port_vrd_data, port_vrd_flags, port_vrd_match, port_vrd_sid}),
+    .out_ready(port_vrd_ready),
+    .held(vrd_skid_held)
+  );
 
   // CREDITS
   // Each count is compared with its limit ahead of time, once for every change
@@ -460,7 +511,12 @@ module hvn_merger
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_empty
     if (lane >= SWITCHED_FIRST) begin : g_switched
-      assign lane_empty[lane] = nrm_used[lane] == '0 && vrd_used[lane] == '0 && !(port_vrd_valid && port_vrd_lane == 2'(lane));
+      logic stage_empty;
+      logic skid_empty;
+
+      assign stage_empty = !(stage_valid && stage_lane == 2'(lane));
+      assign skid_empty = !(vrd_skid_held && port_vrd_lane == 2'(lane)) && !nrm_skid_held[lane];
+      assign lane_empty[lane] = nrm_used[lane] == '0 && vrd_used[lane] == '0 && stage_empty && skid_empty;
     end else begin : g_on
       assign lane_empty[lane] = 1'b1;
     end
