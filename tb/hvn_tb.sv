@@ -2003,6 +2003,9 @@ module hvn_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       queue_fills(lane);
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_bound(lane);
+    end
     drain(1000, "backpressure");
   endtask
 
@@ -2032,6 +2035,60 @@ module hvn_tb;
     end
     nrm_ready_pct[lane] = 100;
     wait_verdicts(4'b1111, 400, "after the full normalized queue");
+  endtask
+
+  // With gaps in decL_valid and peL_nrm_ready low, decL_ready may be 0 only while the lane's
+  // queue holds at least QUEUE_LOW entries, counted from the ports: the outputs of the accepted
+  // bytes not yet taken, less the word in the skid register after a stalled edge. The queue
+  // never holds more than NRM_QUEUE.
+  task automatic queue_bound(int lane);
+    localparam int QUEUE_LOW = NRM_QUEUE - 3;
+    localparam int VALUE_LENGTH = 24;
+    int sid;
+    int count = 0;
+    int low_cycles = 0;
+    int low_least = NRM_QUEUE;
+    int most = 0;
+    int position = 0;
+    quiet("before the queue bound");
+    sid = closed_stream(lane);
+    valid_pct[lane] = 70;
+    vrd_ready_pct = 100;
+    for (int round = 0; round < 8; round++) begin
+      for (int step = 0; step < 60 + pick(4, 16); step++) begin
+        nrm_ready_pct[lane] = step < 40 ? 0 : 100 * (round % 2);
+        while (source[lane].size() < 4) begin
+          source[lane].push_back('{data: plain_byte(lane), sid: 6'(sid), last: position == VALUE_LENGTH - 1, cfg: 1'b0});
+          position = (position + 1) % VALUE_LENGTH;
+        end
+        cycle();
+        if (dec_ready[lane] !== 1'b1) begin
+          low_cycles++;
+          low_least = count < low_least ? count : low_least;
+          if (count < QUEUE_LOW) begin
+            fail($sformatf("dec%0d_ready is 0 while the lane's normalized queue holds %0d entries, fewer than %0d",
+                           lane, count, QUEUE_LOW));
+          end
+        end
+        count = expected_nrm[lane].size() - int'(nrm_valid[lane] === 1'b1 && nrm_ready[lane] !== 1'b1);
+        most = count > most ? count : most;
+        if (count > NRM_QUEUE) begin
+          fail($sformatf("lane %0d normalized queue holds %0d entries, more than its %0d places", lane, count, NRM_QUEUE));
+        end
+      end
+    end
+    if (low_cycles == 0) begin
+      fail($sformatf("dec%0d_ready never fell with pe%0d_nrm_ready low", lane, lane));
+    end
+    $display("queue bound: lane %0d ready low in %0d cycles, with at least %0d entries, at most %0d entries",
+             lane, low_cycles, low_least, most);
+    while (position != 0) begin
+      source[lane].push_back('{data: plain_byte(lane), sid: 6'(sid), last: position == VALUE_LENGTH - 1, cfg: 1'b0});
+      position = (position + 1) % VALUE_LENGTH;
+    end
+    nrm_ready_pct[lane] = 100;
+    valid_pct[lane] = 100;
+    wait_verdicts(4'b1111, 400, "after the queue bound");
   endtask
 
   // RESETS
