@@ -224,8 +224,16 @@ order of the input bytes of that lane. ``peL_nrm_last`` is 1 on the output byte
 of the value's last input byte. Each lane holds 16 normalized bytes in its
 queue.
 
+Each normalized port also has a one-word skid register between the queue and
+the pins, so that ``peL_nrm_ready`` ends on a single register. A port that did
+not take its offered byte at the last edge (``peL_nrm_valid`` 1 and
+``peL_nrm_ready`` 0) holds that byte in its skid register, outside the queue's
+16 places, and offers it until it is taken. Otherwise the skid register is
+empty.
+
 With ``peL_nrm_ready`` held at 1 and the queue empty, the normalized byte of an
-input byte that transfers at edge k transfers at edge k + 4.
+input byte that transfers at edge k transfers at edge k + 4. The skid register
+adds no latency, and the port gives one byte per cycle.
 
 Automata and verdicts
 ---------------------
@@ -255,13 +263,18 @@ the lower lane number goes first within a cycle. A byte enters the pipeline at
 its transfer edge unless the lane holds it in its ingress buffer (see Ready
 rules), in which case it enters when the lane moves again.
 
+The verdict port has a one-word skid register of the same kind. A verdict that
+the port did not take at the last edge is held there, outside the lanes'
+verdict queues, and the next verdict in order waits behind it in the port's
+output register, also outside the queues.
+
 Latency. With ``pe_vrd_ready`` held at 1 and no older verdict waiting, the
 verdict of a value whose last byte transfers at edge k transfers at edge k + 7.
-The port gives one verdict per cycle. A verdict leaves at most 10 cycles after
-its value's last byte enters its lane's pipeline, with ``pe_vrd_ready`` held at
-1, exactly when the traffic meets the latency contract: over all lanes and
-streams, at most n + 3 last bytes enter the pipelines in any n consecutive
-cycles, for every n. A last byte enters at its transfer edge unless the lane
+The skid register adds no latency, and the port gives one verdict per cycle. A
+verdict leaves at most 10 cycles after its value's last byte enters its lane's
+pipeline, with ``pe_vrd_ready`` held at 1, exactly when the traffic meets the
+latency contract: over all lanes and streams, at most n + 3 last bytes enter
+the pipelines in any n consecutive cycles, for every n. A last byte enters at its transfer edge unless the lane
 holds it in its ingress buffer. No design can do better, since four
 lanes of one-byte values end four values a cycle and ``decL_ready`` cannot see
 ``decL_last`` in time. Outside the contract every verdict is still delivered,
@@ -292,6 +305,16 @@ is 0 in these cases only:
 
 A byte accepted in the cycle in which the lane must stop is held in the lane's
 two-entry ingress buffer and enters the pipeline later.
+
+The entries of a lane's normalized queue in a cycle are counted from the ports
+as follows: the normalized bytes due for the input bytes transferred up to the
+last edge, less the bytes transferred on ``peL_nrm_data`` up to that edge, less
+one when the port stood with ``peL_nrm_valid`` 1 and ``peL_nrm_ready`` 0 at
+that edge. A verdict queue is counted in the same way from the values whose
+last byte has transferred, less the verdicts of that lane already taken and
+less at most two held at the verdict port (see Automata and verdicts). For
+example, a lane whose accepted bytes owe 16 normalized bytes, with the port
+stalled at the last edge, holds 15 entries.
 
 Configuration
 -------------
