@@ -94,10 +94,12 @@ Runs
    * - ``backpressure``
      - random and long low periods on every ``peL_nrm_ready`` and
        ``pe_vrd_ready``, then each lane alone sending plain bytes with its
-       ``peL_nrm_ready`` held at 0
+       ``peL_nrm_ready`` held at 0, first at full rate and then with 30% of
+       cycles idle
      - no loss or reordering, held valid and data, ``decL_ready`` low only for
        the causes listed in the specification, at least 16 bytes taken before
-       ready stays low
+       ready stays low, and at reduced rate ready low only while the queue
+       counted from the ports holds 13 to 16 entries
    * - ``reset_block``
      - ``rst_n`` alone at its minimum length in mid-traffic, once in each cycle
        of a transfer
@@ -379,12 +381,6 @@ draw, the level and the mutant's number in its ``mutants.csv``.
    * - mutant
      - change
      - why no test catches it
-   * - sign-off, top, 0
-     - ``no_take`` stuck at 0 in the lane 1 normalized credit step
-     - The credit then counts a byte that was not taken, so after the queue
-       was full ready reopens with four free entries instead of three. The
-       specification gives no reserve for the bytes that the registered ready
-       can still admit (see below), so no test can tell three from four.
    * - sign-off, top, 9
      - the reset of lane 2's ``vrd_valid`` lost
      - ``vrd_valid`` reloads from ``e4_last``, which the same reset holds at 0,
@@ -430,9 +426,17 @@ draw, the level and the mutant's number in its ``mutants.csv``.
        by the run, and none reaches state 140. Reaching every accept flag
        would need tables that walk all 256 states.
 
-The mutants that the new cases catch are the two context-store mutants of the
-sign-off draw, a save after every move (top, 90) and a reserved write slot
-whenever the write buffer holds two (partition, 23), both caught by
+The top's sign-off draw was run again on b29af8d, after the skid registers
+were added at the policy-engine ports. Mutant 0 (``no_take`` stuck at 0 in the
+lane 1 normalized credit step) is now caught by ``backpressure`` (see below).
+The survivors are 9, 11, 22, 95 and 110, where 22 and 110 are the mutants
+numbered 21 and 109 above, moved by the added lines. The partition's
+sign-off draw on the same commit leaves no survivor. The second draw was not
+run again at either level.
+
+The mutants that the earlier new cases catch are the two context-store mutants
+of the sign-off draw, a save after every move (top, 90) and a reserved write
+slot whenever the write buffer holds two (partition, 23), both caught by
 ``stream_switch``, and a lane 1 push term that counts one entry too many in the
 second draw (top, 91), caught by ``reset_switched``.
 
@@ -440,11 +444,20 @@ Ready with a full normalized queue. With ``peL_nrm_ready`` held at 0 and bytes
 at full rate, a lane takes 16 bytes before ready stays low, as its queue holds.
 With gaps in ``decL_valid`` (30% of cycles) it stops at 14 or 15. The merger
 keeps three entries for the bytes that ready's register can still admit, and
-the interface specification (Ready rules) now states that reserve: ready may
-fall for queue space only while a queue holds 13 or more entries. No test
-checks that bound at reduced rate yet, so the ``backpressure`` check still runs
-at full rate only and mutant 0 of the sign-off draw, which holds ready low with
-12 entries, survives. This is a known gap of the testbench.
+the interface specification (Ready rules) states that reserve: ready may fall
+for queue space only while a queue holds 13 or more entries, counted from the
+ports without the word in the port's skid register.
+
+The ``backpressure`` run checks that bound at reduced rate. Each lane in turn
+sends plain bytes of one stream with 30% of cycles idle, in eight rounds of 64
+to 76 cycles. Its ``peL_nrm_ready`` is held at 0 for the first 40 cycles of a
+round and, in every second round, released for the rest. In every cycle with ``decL_ready`` at 0 the count must be
+13 or more, and it must never exceed 16. On the RTL every lane shows ready low
+in about 370 cycles, with 13 to 16 entries. The check fails on a copy of the
+RTL with lane 1's ``no_take`` held at 0 (12 entries, mutant 0 of the earlier
+sign-off draw). With ``RESERVE`` lowered to 2 the queue's own overflow
+assertion stops the run earlier, and with the RTL's assertions compiled out
+the new case alone reports 17 entries.
 
 The own scripts stand as follows.
 
