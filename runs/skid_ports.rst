@@ -1,0 +1,64 @@
+Skid registers at the policy-engine ports
+=========================================
+
+The third whole sign-off passed the top at +9.2 ps setup at SS, but only on
+one placement. Other draws read -4.8 ps, and the router's own timer reads
+-4.6 ps on five verdict queue clock gate enables reached from
+``pe_vrd_ready``. The cause is in the merger, not in the layout. The port's
+ready went through ``port_free`` and the verdict choice into every verdict
+queue's head gate enable and the port register's gate, and
+``peL_nrm_ready`` reached the normalized queue's head gate and the credit mux
+in the same way. After the 360 ps port budget and the uncertainty these paths
+have about 416 ps inside the block, and the gated clocks arrive early, so
+every placement is a draw against the same cone (review finding F1).
+
+We put a one-word skid register at each of the five policy-engine ports
+(``rtl/hvn_skid.sv``, commit 0746ba8). The merger now sees the inverted skid
+valid flop as its ready, so each pe ready pin ends on one flop. Latency at
+full rate is unchanged (normalized byte at k + 4, verdict at k + 7, worst
+verdict latency 8 cycles, 4000 input bytes per kilocycle in ``workload``).
+
+We synthesized the top again and placed it with four threads
+(``make place-hvn_top``). The partition's routed layout did not change, and
+its views were written again from it. The five skid registers take 298 cells
+after synthesis, and the top's synthesized netlist is proven equal to the RTL.
+
+Worst setup paths of the placed top at SS, ideal clocks, with placement
+parasitics::
+
+    dec3_ready (output)                   256.00  275.17  -19.17 (VIOLATED)
+    dec2_ready (output)                   256.00  274.66  -18.66 (VIOLATED)
+    pe1_nrm_data[6] (output)              416.00  398.51   17.49 (MET)
+    u_merger.g_nrm[0].u_skid.skid_valid$_DFF_P_/D   749.95  677.04   72.91 (MET)
+    u_merger.u_vrd_skid.skid_valid$_DFF_P_/D        751.22  514.06  237.16 (MET)
+    u_merger.g_vrd[2].u_queue.u_head_gate.u_icg/ENA 716.92  500.60  216.32 (MET)
+
+No path from a pe ready pin reaches anything but its skid valid flop. The two
+failing ends are the gated ready outputs of the switched lanes, which start at
+the switched reset synchronizer and were already the worst ends of
+``route-13``. The normalized data outputs lose about 20 ps to the skid
+register's output mux and keep +17.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (166e512, routed)
+     - after (0746ba8, placed)
+   * - worst end from ``pe_vrd_ready``
+     - -4.6 ps, verdict queue gate enables (router's timer)
+     - +237.2 ps, skid valid flop
+   * - worst end from ``peL_nrm_ready``
+     - inside the merger's credit and gate cones
+     - +72.9 ps, lane 0 skid valid flop
+   * - verdict queue head gate enables
+     - -4.6 ps
+     - +216.3 ps
+   * - worst setup of the level
+     - -4.6 ps
+     - -19.2 ps, ``dec3_ready``
+
+The top was not taken past placement here, so neither the clock tree, the
+routed timing nor the sign-off command's timing groups have been run on these
+sources. The clock buffers that the flow adds ahead of late input-port ends
+were sized for the old cones and will find other ends now.
