@@ -5,6 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 read only the requirements and the plan. They worked concrete cases through it
 and reported only faults they could show. Each fault below was fixed before
 design work. A second review of the fixed plan found four more (S1 to S4).
+A review of the signed-off top found F1, which changed the merger's ports.
 
 The status column gives the state of each cover on the current RTL. All ten
 testbench runs pass at both levels. Sign-off was run on both levels on
@@ -190,6 +191,20 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - testbench run short_values (that case, ``dec0_ready`` held at 1 and
        latency at most 10), testbench run workload
      - Run: the one-byte case of ``short_values`` passes.
+   * - F1
+     - The top signed off at +9.2 ps setup at SS on one placement only. Other
+       placements read -4.8 ps, and the router's timer -4.6 ps, on verdict
+       queue clock gate enables reached from ``pe_vrd_ready`` through the
+       port's free term and the verdict choice. ``peL_nrm_ready`` reached the
+       normalized queue's head gate and the credit mux in the same way.
+     - medium
+     - A one-word skid register at each of the five policy-engine ports. The
+       merger sees the inverted skid valid flop as its ready.
+     - placement of the top (run record Skid registers at the policy-engine
+       ports), testbench runs backpressure (queue bound without the skid
+       word), reset_switched and workload
+     - Placed: every pe ready pin ends on its skid valid flop, +72.9 ps at
+       worst. All ten runs pass. Not yet routed or signed off.
 
 The review also recomputed the following and found them sound: the macro area
 (25,527 um2) and a 300 x 200 um core at 63%, the 84 um banks in the two halves,

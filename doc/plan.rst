@@ -45,7 +45,8 @@ planned and may be 2 to 4.
      - one
      - always-on
      - normalized and verdict queues of every lane, oldest-first verdict
-       arbiter, port registers
+       arbiter, port registers, one-word skid register at each policy-engine
+       port
    * - configuration decoder
      - one
      - always-on
@@ -216,6 +217,18 @@ With eight entries ``dec0_ready`` would fall after edge 7 in this case, inside
 the contract. Sixteen entries leave four spare. They also set the idle window
 after a switched reset: the merger discards up to 2 x 16 = 32 order entries of
 the dropped verdicts.
+
+Port skid registers. The policy-engine ports have a budget of 360 ps, which
+leaves about 416 ps inside the block after the uncertainty. That was too little
+for the cone from ``pe_vrd_ready`` through the verdict choice into every
+verdict queue's head clock gate, whose clock arrives early, and the top met
+setup on one placement only (review finding F1). Each of the five ports
+therefore has a one-word skid register between the merger and the pins. The
+merger sees the inverted skid valid flop as its ready, so each ready pin ends
+on one flop and the queues, the verdict choice and the credits are timed from
+registers. A word enters the skid register only at an edge where the port
+stalls, so latency is unchanged. That word has left its queue, so it holds
+none of the 16 places and no credit.
 
 Latency contract
 ----------------
