@@ -36,8 +36,11 @@ parasitics::
 No path from a pe ready pin reaches anything but its skid valid flop. The two
 failing ends are the gated ready outputs of the switched lanes, which start at
 the switched reset synchronizer and were already the worst ends of
-``route-13``. The normalized data outputs lose about 20 ps to the skid
-register's output mux and keep +17.5 ps.
+``route-13``. The worst normalized data output (+17.5 ps) starts at the data
+reset synchronizer, which gates every data output. Paths through a skid
+register's output mux reach the pins with +29.3 ps or more (``pe2_nrm_sid[0]``).
+The third sign-off left only +0.5 ps on the ``pe0_nrm_data`` output in flat
+timing, so these outputs need watching after routing.
 
 .. list-table::
    :header-rows: 1
