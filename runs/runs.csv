@@ -99,3 +99,4 @@ top-24,2026-12-24,,hvn_top,9_final,-15.4,-0.145,6.2,112,0,7935,trial: top-23 wit
 int-02,2026-12-24,166e512,hvn_switched,9_final,0.7,0.000,5.9,0,0,1708,integrated sources with the top's port clock buffers; whole sign-off SIGNOFF PASS
 int-02,2026-12-24,166e512,hvn_top,9_final,-4.6,-0.013,11.9,127,0,7860,integrated sources with the top's port clock buffers and held scan enable tree; whole sign-off SIGNOFF PASS (setup +9.2 ps, hold +7.4 ps); the router's timer reads -4.6 ps
 skid-01,2026-12-24,0746ba8,hvn_top,5_detail_place,-19.2,-0.038,,,,7345,skid registers at the five policy-engine ports; every pe ready pin ends on its skid valid flop (worst +72.9 ps); verdict queue head gates +216 ps; worst ends dec2_ready and dec3_ready as in route-13; not routed
+skid-02,2026-12-24,,hvn_top,5_detail_place,45.3,0.000,,,,7305,trial: skid-01 with the five skid valid flops anchored at their ready pins in place of the 64 verdict queue clock gates; every pe ready end +267 ps or more; not kept in this branch

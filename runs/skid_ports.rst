@@ -61,6 +61,36 @@ timing, so these outputs need watching after routing.
      - -4.6 ps
      - -19.2 ps, ``dec3_ready``
 
+Global placement still holds the 64 verdict queue clock gates at the
+``pe_vrd_ready`` pin, because their enables used to come from it. They no
+longer do. In a trial on the same scan database we anchored the five skid
+valid flops at their ready pins in place of the gates (``skid-02``, flow
+scripts of this commit otherwise). Placement is repeatable here, since the
+unchanged scripts gave -19.2 ps again, so the difference comes from the
+anchors alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gates anchored (``skid-01``)
+     - skid flops anchored (``skid-02``)
+   * - worst setup of the level
+     - -19.2 ps, TNS -37.8 ps
+     - +45.3 ps, TNS 0
+   * - worst end from a pe ready pin
+     - +72.9 ps
+     - +267.3 ps
+   * - ``dec2_ready`` and ``dec3_ready``
+     - -18.7 and -19.2 ps
+     - +45.3 ps or more
+   * - worst skid output mux path
+     - +29.3 ps
+     - +47.3 ps
+
+The change to the anchor list in the global placement script is not part of
+this branch and should go in before the top is routed again.
+
 The top was not taken past placement here, so neither the clock tree, the
 routed timing nor the sign-off command's timing groups have been run on these
 sources. The clock buffers that the flow adds ahead of late input-port ends
