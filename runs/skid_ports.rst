@@ -54,9 +54,9 @@ timing, so these outputs need watching after routing.
    * - worst end from ``peL_nrm_ready``
      - inside the merger's credit and gate cones
      - +72.9 ps, lane 0 skid valid flop
-   * - verdict queue head gate enables
+   * - verdict queue gate enables
      - -4.6 ps
-     - +216.3 ps
+     - +216.3 ps (a head gate)
    * - worst setup of the level
      - -4.6 ps
      - -19.2 ps, ``dec3_ready``
