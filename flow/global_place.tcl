@@ -9,10 +9,8 @@ set density $::env(PLACE_DENSITY)
 # PORT ANCHORS
 # The ingress registers of lanes 0 and 1 stand at their west pins, where the
 # decoder's budget leaves too little time to cross the lane. Each reset copy
-# stands at the pins of the port group that it gates. The clock gates of the
-# verdict queues start at the policy-engine pins, since their enables come
-# from pe_vrd_ready. The clock tree moves each gate back among its registers,
-# but the logic of its enable stays by the pins.
+# stands at the pins of the port group that it gates. Each policy-engine
+# ready pin ends on its port's skid valid register, which stands at the pin.
 set anchored {}
 if {$level eq "hvn_top"} {
   source $flow_dir/lanes.tcl
@@ -23,7 +21,11 @@ if {$level eq "hvn_top"} {
     {^u_reset\.(g_port\[1\]|u_switched_sync)\.} {^dec[23]_ready$}
     {^u_reset\.g_port\[2\]\.} {^pe.*_(valid|ready)$}
     {^u_reset\.u_data_sync\.} {^pe.*_(data|sid|last|lane|match|flags)}
-    {^u_merger\.g_vrd\[\d\]\.u_queue\..*u_icg$} {^pe_vrd_ready$}
+    {^u_merger\.u_vrd_skid\.skid_valid} {^pe_vrd_ready$}
+    {^u_merger\.g_nrm\[0\]\.u_skid\.skid_valid} {^pe0_nrm_ready$}
+    {^u_merger\.g_nrm\[1\]\.u_skid\.skid_valid} {^pe1_nrm_ready$}
+    {^u_merger\.g_nrm\[2\]\.u_skid\.skid_valid} {^pe2_nrm_ready$}
+    {^u_merger\.g_nrm\[3\]\.u_skid\.skid_valid} {^pe3_nrm_ready$}
   }]
   lappend anchored {*}[anchor_clamps]
 }
