@@ -9,11 +9,11 @@ TIMING_CORNERS := ss ff
 
 .SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final_rc.spef $(BUILD)/$(level)/10_eco_rc.spef)
 
-$(BUILD)/%_rc.spef: $(BUILD)/%.odb flow/extract_rc.tcl
+$(BUILD)/%_rc.spef: $(BUILD)/%.odb $(call content,flow/extract_rc.tcl flow/common.tcl)
 	$(call flow_env,$(*D)) STAGE=$(*F) SPEF=$@ $(RC_RUN) flow/extract_rc.tcl > $(BUILD)/$*_rc.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*_rc.log; exit 1; }
 
-$(BUILD)/%_timing.rpt: $(BUILD)/%_rc.spef flow/final_timing.tcl flow/common.tcl $$(SDC_$$(*D)) \
+$(BUILD)/%_timing.rpt: $(BUILD)/%_rc.spef $(call content,flow/final_timing.tcl flow/common.tcl) $$(call content,$$(SDC_$$(*D))) \
   $$(if $$(filter $(TOP),$$(*D)),$(PARTITION_VIEWS))
 	for corner in $(TIMING_CORNERS); do \
 	  $(call flow_env,$(*D)) STAGE=$(*F) SPEF=$< CORNER=$${corner^^} REPORT=$(BUILD)/$*_timing_$$corner.rpt \
