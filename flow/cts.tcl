@@ -513,6 +513,9 @@ if {$level eq "hvn_top"} {
   }
   set resized 0
   foreach buffer $enable_buffers {
+    # A buffer on the scan_en pin is held as a port buffer since detailed
+    # placement, so the hold is lifted while it is sized.
+    $buffer setDoNotTouch 0
     set net [[$buffer findITerm Y] getNet]
     while {1} {
       set worst 0.0
