@@ -84,7 +84,8 @@
       "+test=reset_block",
       "+test=reset_switched",
       "+test=reset_both",
-      "+test=power"
+      "+test=power",
+      "+test=full_tables"
     ]
   },
   "flow": {

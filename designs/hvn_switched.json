@@ -77,7 +77,8 @@
       "+test=reset_block",
       "+test=reset_switched",
       "+test=reset_both",
-      "+test=power"
+      "+test=power",
+      "+test=full_tables"
     ]
   },
   "flow": {

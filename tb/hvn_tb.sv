@@ -153,6 +153,7 @@ module hvn_tb;
   string test_name = "workload";
   real period_ns = 0.8;
   int edge_count = 0;
+  int cycle_limit = CYCLE_LIMIT;
   int fail_count = 0;
   bit reset_seen = 1'b0;
   bit [31:0] random_state = 32'h1;
@@ -167,6 +168,12 @@ module hvn_tb;
   bit accept_known [LANES][2][256];
   logic [31:0] record_word [LANES][2][256];
   bit record_known [LANES][2][256];
+
+  // FULL-SIZE TABLES
+  logic [7:0] class_member [32][$];     // bytes that a plain input byte normalizes to, by class
+  logic [7:0] directed_bytes [LANES][$];
+  int directed_length [LANES][$];
+  bit final_seen [LANES][2][256];
 
   // MODEL STREAMS
   escape_state_t stream_escape [LANES][STREAMS];
@@ -443,6 +450,144 @@ module hvn_tb;
     end
   endfunction
 
+  // FULL-SIZE TABLES
+  // Every class holds seven or eight bytes that can leave the normalizer, so that every class
+  // can be reached by plain input bytes. Upper-case letters are folded before the lookup, and
+  // their entries get any class.
+  function automatic void queue_full_tables();
+    logic [7:0] order [$];
+    logic [7:0] entries [16];
+    logic [7:0] swap;
+    int other;
+    for (int value = 0; value < 256; value++) begin
+      if (!(value >= "A" && value <= "Z")) begin
+        order.push_back(8'(value));
+      end
+    end
+    for (int i = order.size() - 1; i > 0; i--) begin
+      other = pick(0, i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[i]) begin
+      queue_class_entry(order[i], 5'(i % 32));
+    end
+    for (int value = "A"; value <= "Z"; value++) begin
+      queue_class_entry(8'(value), 5'(pick(0, 31)));
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int engine = 0; engine < 2; engine++) begin
+        for (int state = 0; state < 256; state++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            foreach (entries[j]) begin
+              entries[j] = 8'(random_word());
+            end
+            queue_bank_row(lane, engine, bank, 8'(state), entries);
+          end
+        end
+        for (int word = 0; word < 8; word++) begin
+          queue_accept_word(lane, engine, word, random_word());
+        end
+        for (int state = 0; state < 256; state++) begin
+          queue_record(lane, engine, 8'(state), random_word());
+        end
+      end
+    end
+  endfunction
+
+  function automatic void collect_class_members();
+    for (int class_value = 0; class_value < 32; class_value++) begin
+      class_member[class_value].delete();
+    end
+    for (int value = 0; value < 256; value++) begin
+      if (!(value >= "A" && value <= "Z") && value != "%" && map_known[value]) begin
+        class_member[map_class[value]].push_back(8'(value));
+      end
+    end
+    for (int class_value = 0; class_value < 32; class_value++) begin
+      if (class_member[class_value].size() == 0) begin
+        fail($sformatf("bench: no plain byte has class %0d", class_value));
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] member_of(logic [4:0] class_value);
+    int count = class_member[class_value].size();
+    return count == 0 ? 8'h61 : class_member[class_value][pick(0, count - 1)];
+  endfunction
+
+  // Breadth-first search over one engine's next-state table.
+  function automatic bit find_path(int lane, int engine, logic [7:0] from, logic [7:0] target, output logic [4:0] path [$]);
+    int parent [256];
+    logic [4:0] via [256];
+    int frontier [$];
+    int state;
+    int next;
+    path.delete();
+    foreach (parent[s]) begin
+      parent[s] = -1;
+    end
+    parent[from] = int'(from);
+    frontier.push_back(int'(from));
+    while (frontier.size() > 0 && parent[target] < 0) begin
+      state = frontier.pop_front();
+      for (int class_value = 0; class_value < 32; class_value++) begin
+        next = int'(next_state[lane][engine][state][class_value]);
+        if (parent[next] < 0) begin
+          parent[next] = state;
+          via[next] = 5'(class_value);
+          frontier.push_back(next);
+        end
+      end
+    end
+    if (parent[target] < 0) begin
+      return 1'b0;
+    end
+    state = int'(target);
+    while (state != int'(from)) begin
+      path.push_front(via[state]);
+      state = parent[state];
+    end
+    return 1'b1;
+  endfunction
+
+  // A value that leaves the given engine in the target state: a short random walk, then the
+  // shortest path from where the walk ended. Some bytes go as escapes.
+  function automatic void queue_directed_value(int lane, int engine, logic [7:0] target);
+    logic [7:0] normalized [$];
+    logic [4:0] path [$];
+    logic [4:0] class_value;
+    logic [7:0] state = 8'h00;
+    int walk = pick(0, 6);
+    int length = 0;
+    for (int i = 0; i < walk || (i == 0 && state == target); i++) begin
+      class_value = 5'(pick(0, 31));
+      normalized.push_back(member_of(class_value));
+      state = next_state[lane][engine][state][class_value];
+    end
+    if (!find_path(lane, engine, state, target, path)) begin
+      fail($sformatf("bench: state %02h of lane %0d engine %0d cannot be reached", target, lane, engine));
+      return;
+    end
+    foreach (path[i]) begin
+      normalized.push_back(member_of(path[i]));
+    end
+    foreach (normalized[i]) begin
+      if (chance(15)) begin
+        directed_bytes[lane].push_back("%");
+        directed_bytes[lane].push_back(hex_char(normalized[i][7:4]));
+        directed_bytes[lane].push_back(hex_char(normalized[i][3:0]));
+        length += 3;
+      end else begin
+        directed_bytes[lane].push_back(normalized[i]);
+        length++;
+      end
+    end
+    directed_length[lane].push_back(length);
+  endfunction
+
   // NORMALIZER MODEL
   function automatic bit is_hex(logic [7:0] value);
     return (value >= "0" && value <= "9") || (value >= "a" && value <= "f") || (value >= "A" && value <= "F");
@@ -579,9 +724,11 @@ module hvn_tb;
 
   // CONFIGURATION MODEL
   // A lane still takes one byte at the edge after a table packet's last byte, with the old
-  // tables, so a write enters the model one edge after the packet ends.
+  // tables, so a table write enters the model one edge after the packet ends. A class map entry
+  // applies to bytes of the packet's own last edge, which lanes 1 to 3 take after lane 0 here.
   logic [7:0] deferred_bytes [$];
   int deferred_edge = -1;
+  int packet_end_edge = -1;
 
   function automatic void apply_packet(logic [7:0] bytes [$]);
     int kind = int'(bytes[0][3:0]);
@@ -646,6 +793,7 @@ module hvn_tb;
       endcase
     end
     drop = !good;
+    packet_end_edge = now;
     if (good && kind != 1 && lane >= 2 && (pc_sw_iso || !pc_sw_rst_n)) begin
       drop = 1'b1;
     end
@@ -653,16 +801,16 @@ module hvn_tb;
       force_drop--;
       drop = 1'b1;
     end
-    if (!drop) begin
+    if (!drop && kind == 1) begin
+      apply_packet(packet_bytes);
+    end else if (!drop) begin
       if (deferred_edge >= 0) begin
         apply_packet(deferred_bytes);
       end
       deferred_bytes = packet_bytes;
       deferred_edge = now + 1;
-      if (kind != 1) begin
-        pause_check_edge = now + 2;
-        pause_lane = lane;
-      end
+      pause_check_edge = now + 2;
+      pause_lane = lane;
     end
     packet_number++;
     expected_pulse.push_back('{drop: drop, header: header, number: 32'(packet_number), end_edge: 32'(now)});
@@ -724,6 +872,13 @@ module hvn_tb;
     int position = 0;
     int roll;
     logic [7:0] target;
+    if (directed_length[lane].size() > 0) begin
+      length = directed_length[lane].pop_front();
+      for (int i = 0; i < length; i++) begin
+        value_bytes[lane][sid][i] = directed_bytes[lane].pop_front();
+      end
+      position = length;
+    end
     while (position < length) begin
       roll = pick(0, 99);
       if (roll < escape_pct[lane]) begin
@@ -1149,6 +1304,9 @@ module hvn_tb;
     end
     if (item.last) begin
       expected_vrd[lane].push_back(make_verdict(lane, sid, stream_escape[lane][sid].flags, now, abandoned));
+      for (int engine = 0; engine < 2; engine++) begin
+        final_seen[lane][engine][stream_state[lane][sid][engine]] |= !abandoned;
+      end
       clear_stream(lane, sid);
     end else begin
       stream_open[lane][sid] = 1'b1;
@@ -1328,8 +1486,8 @@ module hvn_tb;
     if (!rst_n) begin
       reset_seen = 1'b1;
     end
-    if (edge_count > CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: run passed %0d cycles", CYCLE_LIMIT));
+    if (edge_count > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
       $finish;
     end
     // verilator lint_off ZERODLY
@@ -1981,8 +2139,117 @@ module hvn_tb;
     wait_config(600, "malformed packets");
     cycles(200);
 
+    class_map_boundary();
     drain(600, "configuration");
     $display("config: %0d packets applied and %0d dropped", done_count, drop_count);
+  endtask
+
+  // Match bits and records of a value whose bytes transfer one per edge from first_edge on, with
+  // the entry of target rewritten from the given boundary edge on.
+  function automatic logic [65:0] boundary_verdict(int lane, logic [7:0] bytes [$], int first_edge, logic [7:0] target,
+                                                   logic [4:0] new_class, int boundary);
+    escape_state_t escape = '0;
+    logic [7:0] state [2] = '{8'h00, 8'h00};
+    logic [4:0] class_value;
+    logic [65:0] verdict = '0;
+    bit emit;
+    logic [7:0] out_byte;
+    foreach (bytes[i]) begin
+      escape = normalize_step(escape, bytes[i], i == bytes.size() - 1, emit, out_byte);
+      if (emit) begin
+        class_value = (out_byte == target && first_edge + i >= boundary) ? new_class : map_class[out_byte];
+        for (int engine = 0; engine < 2; engine++) begin
+          state[engine] = next_state[lane][engine][state[engine]][class_value];
+        end
+      end
+    end
+    for (int engine = 0; engine < 2; engine++) begin
+      if (accept_flag[lane][engine][state[engine]]) begin
+        verdict[64 + engine] = 1'b1;
+        verdict[32 * engine +: 32] = record_word[lane][engine][state[engine]];
+      end
+    end
+    return verdict;
+  endfunction
+
+  // CLASS MAP WRITE BOUNDARY
+  // Lane 0 sends two value bytes and then a class map entry, so that the packet's last byte
+  // transfers at the fifth edge of the window. Lanes 1 to 3 send the rewritten byte at every
+  // edge of the window, or for a percent sign an escape, whose decoded byte comes one edge later
+  // on each lane. The new class differs in one bit, which the counting engine 1 turns into a
+  // different match bit for one byte more or less.
+  task automatic class_map_boundary();
+    localparam int PACKET_EDGE = 4;
+    logic [7:0] window [LANES][$];
+    logic [4:0] new_class;
+    logic [65:0] expected;
+    bit early_shows;
+    bit late_shows;
+    int first_edge [LANES];
+    int last_edge [LANES];
+    int waited;
+    int rows = 0;
+    quiet("before the class map boundary");
+    set_valid(100);
+    set_ready(100, 100);
+    config_mix_pct = 0;
+    for (int value = 0; value < 256; value++) begin
+      if (value >= "A" && value <= "Z") begin
+        continue;
+      end
+      new_class = map_class[value] ^ 5'(1 << (value % 5));
+      early_shows = 1'b0;
+      late_shows = 1'b0;
+      for (int lane = 1; lane < LANES; lane++) begin
+        window[lane].delete();
+        if (value == "%") begin
+          repeat (lane) window[lane].push_back("q");
+          window[lane].push_back("%");
+          window[lane].push_back("2");
+          window[lane].push_back("5");
+        end else begin
+          repeat (7) window[lane].push_back(8'(value));
+        end
+        expected = boundary_verdict(lane, window[lane], 0, 8'(value), new_class, PACKET_EDGE);
+        early_shows |= boundary_verdict(lane, window[lane], 0, 8'(value), new_class, PACKET_EDGE - 1) != expected;
+        late_shows |= boundary_verdict(lane, window[lane], 0, 8'(value), new_class, PACKET_EDGE + 1) != expected;
+      end
+      if (!early_shows || !late_shows) begin
+        fail($sformatf("bench: the class map window of byte %02h cannot tell the boundary from the edges beside it", value));
+      end
+
+      send_value(0, 62, '{"q", "q"});
+      queue_class_entry(8'(value), new_class);
+      for (int lane = 1; lane < LANES; lane++) begin
+        send_value(lane, 62, window[lane]);
+        first_edge[lane] = -1;
+        last_edge[lane] = -1;
+      end
+      waited = 0;
+      while (waited < 20 && (last_edge[1] < 0 || last_edge[2] < 0 || last_edge[3] < 0)) begin
+        cycle();
+        waited++;
+        for (int lane = 1; lane < LANES; lane++) begin
+          if (first_edge[lane] < 0 && source[lane].size() < window[lane].size()) begin
+            first_edge[lane] = edge_count + 1;
+          end
+          if (last_edge[lane] < 0 && source[lane].size() == 0) begin
+            last_edge[lane] = edge_count + 1;
+          end
+        end
+      end
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (first_edge[lane] != packet_end_edge - PACKET_EDGE || last_edge[lane] - first_edge[lane] != window[lane].size() - 1) begin
+          fail($sformatf("bench: lane %0d sent the window of byte %02h at edges %0d to %0d, the packet ended at edge %0d",
+                         lane, value, first_edge[lane], last_edge[lane], packet_end_edge));
+        end
+      end
+      wait_verdicts(4'b1111, 60, $sformatf("class map window of byte %02h", value));
+      wait_config(40, $sformatf("class map entry of byte %02h", value));
+      rows++;
+    end
+    config_mix_pct = 50;
+    $display("config: class map boundary checked on %0d entries", rows);
   endtask
 
   // BACKPRESSURE
@@ -2371,6 +2638,71 @@ module hvn_tb;
     drain(1000, "after power-up");
   endtask
 
+  // FULL TABLE RUN
+  task automatic test_full_tables();
+    int start = edge_count;
+    int waited = 0;
+    int left;
+    int missing = 0;
+    int accepting = 0;
+    set_ready(100, 100);
+    set_valid(100);
+    config_mix_pct = 100;
+    queue_full_tables();
+    drain(cycle_limit, "full table load");
+    wait_ready(4'b1111, 40, "after the full table load");
+    $display("full_tables: tables loaded in %0d cycles", edge_count - start);
+    collect_class_members();
+
+    // one value ending in each state of each engine
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int state = 0; state < 256; state++) begin
+        for (int engine = 0; engine < 2; engine++) begin
+          queue_directed_value(lane, engine, 8'(state));
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int engine = 0; engine < 2; engine++) begin
+        for (int state = 0; state < 256; state++) begin
+          final_seen[lane][engine][state] = 1'b0;
+        end
+      end
+    end
+    all_lanes_traffic(16, 2, 12, 1, 6, 0, 0, 0);
+    start = edge_count;
+    left = 1;
+    while (left > 0 && waited < 20000) begin
+      cycle();
+      waited++;
+      left = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        left += directed_length[lane].size();
+      end
+    end
+    finish_values(400, "directed values");
+    $display("full_tables: directed values sent in %0d cycles", edge_count - start);
+
+    // random values over the same tables
+    all_lanes_traffic(STREAMS, 1, 40, 1, 8, 10, 3, 2);
+    enforce_contract = 1'b1;
+    cycles(1000);
+    drain(1000, "random values");
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int engine = 0; engine < 2; engine++) begin
+        for (int state = 0; state < 256; state++) begin
+          missing += int'(!final_seen[lane][engine][state]);
+          accepting += int'(final_seen[lane][engine][state] && accept_flag[lane][engine][state]);
+        end
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("bench: %0d final states of the eight engines never reached", missing));
+    end
+    $display("full_tables: %0d of %0d final states reached, %0d of them accepting", LANES * 512 - missing, LANES * 512, accepting);
+  endtask
+
   // CLOCK
   initial begin
     automatic real half_ns = 0.8;
@@ -2420,8 +2752,12 @@ module hvn_tb;
       "reset_switched": class_mask = 5'h0e;
       "reset_both": class_mask = 5'h05;
       "power": class_mask = 5'h1a;
+      "full_tables": class_mask = 5'h17;
       default: class_mask = 5'h00;
     endcase
+    if (test_name == "full_tables") begin
+      cycle_limit = 8 * CYCLE_LIMIT;
+    end
     initialize();
     power_on();
     load_tables(1'b1, 4'b1111, 0);
@@ -2437,6 +2773,7 @@ module hvn_tb;
       "reset_switched": test_reset_switched();
       "reset_both": test_reset_both();
       "power": test_power();
+      "full_tables": test_full_tables();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(2000, "end of run");
