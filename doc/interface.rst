@@ -345,9 +345,10 @@ or its lane is switched and is isolated or in reset in the cycle of the write. O
 on ``pe_cfg_done``. The pulse for a packet comes at most 16 cycles after its
 last byte, and pulses come in packet order.
 
-* A class map entry (type 1) is written without stopping any lane. Its order
-  against bytes of any lane already accepted is free: such a byte may see the
-  old or the new class.
+* A class map entry (type 1) is written without stopping any lane. When the
+  packet's last byte transfers at edge k, a byte of any lane that enters its
+  lane's pipeline at edge k or later is classified with the new class, and a
+  byte that entered before edge k with the old one.
 * Types 2 to 4 write into one lane's tables. When the packet's last byte
   transfers at edge k, the lane can still accept one byte at edge k + 1, and
   its ``decL_ready`` is 0 from then until the write is made. Its pipeline
@@ -466,7 +467,8 @@ Where requests meet
      - the lane pauses and drains before the write, so no lookup sees a partial
        write. Bytes before the pause use the old table, bytes after it the new.
    * - class map write against lookups of any lane
-     - free: a byte in flight may see the old or the new class
+     - bytes that enter a pipeline at the edge of the packet's last byte or
+       later see the new class, earlier bytes the old one
    * - table write into lane 2 or 3 while isolated or in reset
      - dropped, reported on ``pe_cfg_drop``, decided in the cycle of the write
    * - verdicts of several lanes formed in one cycle
