@@ -86,11 +86,14 @@ Runs
      - normalized bytes, last flags and verdict flags against the file
    * - ``config``
      - packets of every type and every drop rule during traffic on all lanes,
-       lane 0 value bytes between packet bytes, bank writes into open values
+       lane 0 value bytes between packet bytes, bank writes into open values,
+       then every class map entry that a normalized byte can read rewritten
+       while lanes 1 to 3 send that byte at every edge around the packet's
+       last byte
      - pulses and their order, the 16-cycle pulse bound, ``dec0_ready`` and the
        target lane's ready low while a write is pending, old tables before the
-       pause and new ones after, either class accepted for bytes in flight
-       during a class map write
+       pause and new ones after, the new class from the edge of a class map
+       packet's last byte on and the old class before it
    * - ``backpressure``
      - random and long low periods on every ``peL_nrm_ready`` and
        ``pe_vrd_ready``, then each lane alone sending plain bytes with its
@@ -130,11 +133,74 @@ Runs
        period, lane 2 and 3 outputs at 0 from the second edge after
        ``pc_sw_iso`` rises, writes into lanes 2 and 3 dropped while isolated,
        clamps following the ``pc_sw_iso`` pin in test mode
+   * - ``full_tables``
+     - tables drawn from the run's seed and loaded by packet: a class map in
+       which every class holds seven or eight bytes that the normalizer can
+       emit, both bank rows of all 256 states, all accept words (about half the
+       states accepting) and a rule record for every state, in all eight
+       engines; then on every lane one value ending in each state of each
+       engine, over 16 streams, and random values on 64 streams
+     - normalized bytes and verdicts against the testbench's own model, every
+       final state of every engine reached (the run fails otherwise)
 
 The reset runs assert a reset at a random point within the clock cycle as well
 as at an edge, so that ports which must change only at edges are checked. The
 random start state of ``reset_both`` and of the gate-level runs comes from the
 simulator's two-state random initialization.
+
+The class map check finds, for each rewritten entry, that the windows of lanes
+1 to 3 give other verdicts when the new class is taken one edge earlier or one
+edge later, and that every window byte transferred at its planned edge, and
+fails otherwise. The new class differs from the old in one bit, so the
+counting engine 1 of the standard tables ends in a state of the other accept
+value for each byte more or less.
+
+``full_tables`` is the longest run, at 114,224 cycles and 7.5 s in Verilator.
+Its table load takes 105,794 cycles: 86,400 packet bytes and a short pause for
+each of the 6,208 table writes. The eleven runs take about 12 s together. On
+the top's final netlist of the layout built from commit 166e512, with the
+sign-off command's gate-level models, the run passed from the all-ones start
+and from random start 2, in 78 s and 80 s, so each netlist adds about five
+minutes over its four starts. The other starts and the synthesized netlists
+have not yet run it.
+
+Engine load. The IR drop target assumes every engine reading its banks in every
+cycle. We counted, with a probe outside the repository, the cycles in which all
+four lanes step a normalized byte, so that all eight engines read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - cycles
+     - all eight engines reading
+     - lanes stepping, mean
+   * - ``workload``
+     - traffic
+     - 3,000
+     - 69.4%
+     - 3.65
+   * - ``workload``
+     - whole run
+     - 7,091
+     - 30.0%
+     - 1.69
+   * - ``full_tables``
+     - directed and random values
+     - 4,343
+     - 37.3%
+     - 3.11
+   * - ``full_tables``
+     - whole run
+     - 114,224
+     - 1.5%
+     - 0.13
+
+The workload loads the engines harder, so it stays the run whose activity gives
+power. In the directed values 15% of the normalized bytes arrive as escapes,
+whose first two bytes step no engine. Note that over the whole workload run the
+table load and byte sweep dilute the load to about 42% of peak.
 
 Review faults and further cases
 -------------------------------
@@ -325,14 +391,16 @@ run outside the repository.
    * - cross-check file
      - 320 records, 12,423 lines, every combination of the three flags present
 
-The testbench results come from the sign-off command's bench, coverage,
-mutant and gate-level checks on each level, run with the testbench and RTL of
-commit 5a184c8. The gate-level runs used the synthesized and final netlists
-built from the sources of commit 3f4d6c7. The later commits do not change the
-logic: synthesis of commit 7fd54be gives netlists byte for byte equal to those
-at both levels, and the sign-off command's RTL check passes at both levels
-against the RTL of commit 5a184c8. Each gate-level run repeats the ten runs from all ones and from
-random starts 1, 2 and 3.
+The bench, coverage and mutant rows come from the sign-off command's checks on
+each level, run with the testbench of commit 568dcce, whose RTL is that of
+commit 5a184c8. The gate-level rows are those of the ten earlier runs, on the
+synthesized and final netlists built from the sources of commit 3f4d6c7. The
+later commits do not change the logic: synthesis of commit 7fd54be gives
+netlists byte for byte equal to those at both levels, and the sign-off
+command's RTL check passes at both levels against the RTL of commit 5a184c8.
+Each gate-level run repeats the runs from all ones and from random starts 1, 2
+and 3. ``full_tables`` has run at gate level only on the top's final netlist,
+from all ones and from start 2.
 
 .. list-table::
    :header-rows: 1
@@ -340,26 +408,29 @@ random starts 1, 2 and 3.
    * - item
      - ``hvn_top``
      - ``hvn_switched``
-   * - the ten runs on RTL
+   * - the eleven runs on RTL
      - pass
      - pass
    * - mutants detected (all, control), sign-off draw
-     - 26 of 30 and 18 of 20
+     - 27 of 30 and 18 of 20
      - 30 of 30 and 20 of 20
    * - mutants detected (all, control), draw ``--seed 2``
-     - 29 of 30 and 18 of 20
-     - 28 of 30 and 20 of 20
+     - 29 of 30 and 19 of 20
+     - 29 of 30 and 20 of 20
    * - line and branch coverage
      - 99.3% and 98.9%
      - 100% and 100%
-   * - gate-level runs, synthesized and final netlists
+   * - gate-level runs, synthesized and final netlists, ten runs
      - pass, all four starts
      - pass, all four starts
+   * - ``full_tables`` at gate level
+     - pass on the final netlist from all ones and start 2, the rest not run
+     - not run
 
 Before the change of the assertion guard, starts 2 and 3 of the partition's
 gate-level runs stopped at the first or second edge on ``e1_single_source`` or
-``order_holds``, and the top failed one start of three. The 26 of 30 at the top
-is the bar itself, and every survivor there is explained below.
+``order_holds``, and the top failed one start of three. Every survivor is
+explained below.
 
 Uncovered code. At the top, lines 346 to 349 of the merger stay uncovered
 (four lines, three branches). They choose the lowest live head when no lane has
@@ -370,7 +441,7 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The sign-off draw and a second draw (``--seed 2``) were run at both levels on
-commit 5a184c8. These mutants survive every run. The first column gives the
+commit 568dcce. These mutants survive every run. The first column gives the
 draw, the level and the mutant's number in its ``mutants.csv``.
 
 .. list-table::
@@ -393,11 +464,6 @@ draw, the level and the mutant's number in its ``mutants.csv``.
        synchronizer output falls, two edges before the lanes' reset, until
        after it ends, and under ``rst_n`` the merger is itself in reset.
        Equivalent at the ports.
-   * - sign-off, top, 11
-     - the clock of the row 116 gate of the class map inverted
-     - The row takes a write half a cycle early, from data already stable.
-       Only bytes already accepted can see it, and the specification leaves
-       their class free.
    * - sign-off, top, 21
      - the second stage of the west port group's reset synchronizer bypassed
      - The group's synchronizer output rises one edge early after ``rst_n``,
@@ -424,17 +490,15 @@ draw, the level and the mutant's number in its ``mutants.csv``.
      - That select only steers the bank address while the lane is paused and
        drained for the write, and after a pause the first byte takes its state
        from the state register. Equivalent at the ports.
-   * - seed 2, partition, 12
-     - lane 3 engine 0's accept flag of state 140 inverted
-     - The testbench's automata have four or five states per engine, placed
-       by the run, and none reaches state 140. Reaching every accept flag
-       would need tables that walk all 256 states.
 
-The mutants that the new cases catch are the two context-store mutants of the
-sign-off draw, a save after every move (top, 90) and a reserved write slot
-whenever the write buffer holds two (partition, 23), both caught by
-``stream_switch``, and a lane 1 push term that counts one entry too many in the
-second draw (top, 91), caught by ``reset_switched``.
+Two survivors of the runs on commit 5a184c8 are now caught. The class map row
+whose gate clock is inverted (sign-off draw, top, 11) takes a write half a
+cycle early, so the byte that enters a pipeline one edge before the packet's
+last byte already sees the new class, and the class map check of ``config``
+fails on it. Lane 3 engine 0's inverted accept flag of state 140 (second draw,
+partition, 12) is reached by ``full_tables``, which ends a value in every
+state of every engine. Both checks were also seen to fail on copies of the RTL
+with these changes, outside the repository.
 
 Ready with a full normalized queue. With ``peL_nrm_ready`` held at 0 and bytes
 at full rate, a lane takes 16 bytes before ready stays low, as its queue holds.
