@@ -70,7 +70,13 @@ endef
 
 .PHONY: FORCE
 FORCE:
-.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/synth/inputs.sha $(BUILD)/%/equivalence/inputs.sha
+.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/synth/inputs.sha $(BUILD)/%/equivalence/inputs.sha $(BUILD)/content/%.sha
+
+# A rule that reads a script or a constraint file depends on the stamp of its content.
+content = $(patsubst %,$(BUILD)/content/%.sha,$(1))
+
+$(BUILD)/content/%.sha: FORCE
+	$(call write_stamp,$*)
 
 -include flow/flow.mk
 include tools/tools.mk
@@ -82,7 +88,7 @@ synth: synth-$(PARTITION) synth-$(TOP)
 synth-$(PARTITION): $(SYNTH_NETLIST_$(PARTITION)) $(BUILD)/$(PARTITION)/synth/units.txt
 synth-$(TOP): $(SYNTH_NETLIST_$(TOP)) $(BUILD)/$(TOP)/synth/units.txt
 
-$(BUILD)/%/synth/units.txt: $(BUILD)/%/synth/netlist.v scripts/unit_counts.py
+$(BUILD)/%/synth/units.txt: $(BUILD)/%/synth/netlist.v $(call content,scripts/unit_counts.py)
 	python3 scripts/unit_counts.py --depth 2 $< > $@.next
 	mv $@.next $@
 
@@ -100,6 +106,7 @@ clean-synth:
 
 # LATER STAGES AND CHECKS
 -include flow/backend.mk
+include flow/handoff.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 include scripts/analysis.mk
@@ -144,6 +151,8 @@ ci-checks: place final
 	$(GATE) run --key clamps -- $(MAKE) --no-print-directory check-clamps
 	$(GATE) run --key isolation -- $(MAKE) --no-print-directory check-isolation
 	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps
+	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins
+	$(GATE) run --key pin-cases -- $(MAKE) --no-print-directory check-pins-cases
 
 # SIGN-OFF
 # Every level from the current sources to GDS, then the sign-off command on the
@@ -160,6 +169,7 @@ signoff: gds views
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps || status=1; \
+	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins || status=1; \
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share || status=1; \
 	$(GATE) run --key power-intent -- $(MAKE) --no-print-directory check-upf || status=1; \
