@@ -491,6 +491,12 @@ draw, the level and the mutant's number in its ``mutants.csv``.
        drained for the write, and after a pause the first byte takes its state
        from the state register. Equivalent at the ports.
 
+The mutants that the new cases catch are the two context-store mutants of the
+sign-off draw, a save after every move (top, 90) and a reserved write slot
+whenever the write buffer holds two (partition, 23), both caught by
+``stream_switch``, and a lane 1 push term that counts one entry too many in the
+second draw (top, 91), caught by ``reset_switched``.
+
 Two survivors of the runs on commit 5a184c8 are now caught. The class map row
 whose gate clock is inverted (sign-off draw, top, 11) takes a write half a
 cycle early, so the byte that enters a pipeline one edge before the packet's
