@@ -157,12 +157,10 @@ value for each byte more or less.
 
 ``full_tables`` is the longest run, at 114,224 cycles and 7.5 s in Verilator.
 Its table load takes 105,794 cycles: 86,400 packet bytes and a short pause for
-each of the 6,208 table writes. The eleven runs take about 12 s together. On
-the top's final netlist of the layout built from commit 166e512, with the
-sign-off command's gate-level models, the run passed from the all-ones start
-and from random start 2, in 78 s and 80 s, so each netlist adds about five
-minutes over its four starts. The other starts and the synthesized netlists
-have not yet run it.
+each of the 6,208 table writes. The eleven runs take about 12 s together. At
+gate level one start takes 79 to 84 s on the top's final netlist, 18 s on its
+synthesized netlist, and 5 to 14 s on the partition's, so the top's gate-level
+check grows by about seven minutes of simulation over its eight starts.
 
 Engine load. The IR drop target assumes every engine reading its banks in every
 cycle. We counted, with a probe outside the repository, the cycles in which all
@@ -391,16 +389,12 @@ run outside the repository.
    * - cross-check file
      - 320 records, 12,423 lines, every combination of the three flags present
 
-The bench, coverage and mutant rows come from the sign-off command's checks on
-each level, run with the testbench of commit 568dcce, whose RTL is that of
-commit 5a184c8. The gate-level rows are those of the ten earlier runs, on the
-synthesized and final netlists built from the sources of commit 3f4d6c7. The
-later commits do not change the logic: synthesis of commit 7fd54be gives
-netlists byte for byte equal to those at both levels, and the sign-off
-command's RTL check passes at both levels against the RTL of commit 5a184c8.
-Each gate-level run repeats the runs from all ones and from random starts 1, 2
-and 3. ``full_tables`` has run at gate level only on the top's final netlist,
-from all ones and from start 2.
+The rows come from the sign-off command's bench, coverage, mutant and
+gate-level checks on each level, run with the testbench of commit 568dcce,
+whose RTL is that of commit 5a184c8. The gate-level runs used the synthesized
+and final netlists of the layout built from the sources of commit 166e512,
+which holds the same RTL. Each gate-level run repeats the eleven runs from all
+ones and from random starts 1, 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +414,9 @@ from all ones and from start 2.
    * - line and branch coverage
      - 99.3% and 98.9%
      - 100% and 100%
-   * - gate-level runs, synthesized and final netlists, ten runs
+   * - gate-level runs, synthesized and final netlists
      - pass, all four starts
      - pass, all four starts
-   * - ``full_tables`` at gate level
-     - pass on the final netlist from all ones and start 2, the rest not run
-     - not run
 
 Before the change of the assertion guard, starts 2 and 3 of the partition's
 gate-level runs stopped at the first or second edge on ``e1_single_source`` or
