@@ -2478,6 +2478,9 @@ module hvn_tb;
     all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
     cycles(100);
     ends_during_switched_reset();
+    queued_during_switched_reset(0, 3);
+    queued_during_switched_reset(0, 6);
+    queued_during_switched_reset(50, 6);
     order_after_switched_reset();
     all_lanes_traffic(16, 6, 30, 2, 6, 6, 2, 1);
     cycles(100);
@@ -2491,12 +2494,19 @@ module hvn_tb;
   // within 64 cycles of a low ready.
   task automatic order_after_switched_reset();
     int sids [3];
+    int second_sid;
     quiet("before the verdicts around a switched reset release");
     set_valid(100);
     for (int lane = 0; lane <= 2; lane++) begin
       sids[lane] = closed_stream(lane);
     end
-    for (int lead = 1; lead <= 4; lead++) begin
+    second_sid = -1;
+    for (int sid = STREAMS - 1; sid >= 0 && second_sid < 0; sid--) begin
+      if (!stream_open[0][sid] && sid != sids[0]) begin
+        second_sid = sid;
+      end
+    end
+    for (int lead = 1; lead <= 8; lead++) begin
       vrd_ready_pct = 100;
       next_sw_rst_n = 1'b0;
       cycles(RESET_CYCLES + 4 - lead);
@@ -2506,8 +2516,12 @@ module hvn_tb;
       wait_ready(4'b1100, RESET_CYCLES, "on lanes 2 and 3 after a switched reset with a lane 1 value ending");
       cycles(70);
       vrd_ready_pct = 0;
+
+      // two lane 0 verdicts fill the port register and its skid register, so that the lane 2 and
+      // lane 1 verdicts both wait in their queues
       source[0].push_back('{data: plain_byte(0), sid: 6'(sids[0]), last: 1'b1, cfg: 1'b0});
-      cycle();
+      source[0].push_back('{data: plain_byte(0), sid: 6'(second_sid), last: 1'b1, cfg: 1'b0});
+      cycles(2);
       source[2].push_back('{data: plain_byte(2), sid: 6'(sids[2]), last: 1'b1, cfg: 1'b0});
       cycle();
       source[1].push_back('{data: plain_byte(1), sid: 6'(sids[1]), last: 1'b1, cfg: 1'b0});
@@ -2539,6 +2553,46 @@ module hvn_tb;
     cycles(20);
     vrd_ready_pct = 100;
     wait_verdicts(4'b1111, 100, "after the value ends during a switched reset");
+  endtask
+
+  // Lanes 0 and 1 end one-byte values on several streams while lanes 2 and 3 are reset, so that
+  // with the skid register full some of them stay queued across the release, and then lane 2
+  // ends a value ahead of a lane 1 value and then a lane 0 value behind a waiting port.
+  task automatic queued_during_switched_reset(int port_pct, int lane1_ends);
+    int sids [LANES][$];
+    quiet("before the values queued during a switched reset");
+    for (int lane = 0; lane <= 2; lane++) begin
+      for (int sid = 0; sid < STREAMS && sids[lane].size() < 6; sid++) begin
+        if (!stream_open[lane][sid]) begin
+          sids[lane].push_back(sid);
+        end
+      end
+    end
+    set_valid(100);
+    vrd_ready_pct = port_pct;
+    next_sw_rst_n = 1'b0;
+    cycles(3);
+    for (int i = 0; i < lane1_ends; i++) begin
+      source[1].push_back('{data: plain_byte(1), sid: 6'(sids[1][i]), last: 1'b1, cfg: 1'b0});
+    end
+    for (int i = 0; i < 3; i++) begin
+      source[0].push_back('{data: plain_byte(0), sid: 6'(sids[0][i]), last: 1'b1, cfg: 1'b0});
+    end
+    cycles(RESET_CYCLES + 1);
+    vrd_ready_pct = 0;
+    next_sw_rst_n = 1'b1;
+    wait_ready(4'b1100, RESET_CYCLES, "on lanes 2 and 3 after a switched reset with values queued");
+
+    // Lane 2's ready must have been 1 for the scoreboard's order window before its value ends.
+    cycles(70);
+    source[2].push_back('{data: plain_byte(2), sid: 6'(sids[2][0]), last: 1'b1, cfg: 1'b0});
+    cycle();
+    source[1].push_back('{data: plain_byte(1), sid: 6'(sids[1][0]), last: 1'b1, cfg: 1'b0});
+    cycle();
+    source[0].push_back('{data: plain_byte(0), sid: 6'(sids[0][0]), last: 1'b1, cfg: 1'b0});
+    cycles(12);
+    vrd_ready_pct = 100;
+    wait_verdicts(4'b1111, 100, "after the values queued during a switched reset");
   endtask
 
   task automatic test_reset_both();
