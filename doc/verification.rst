@@ -113,10 +113,13 @@ Runs
      - ``pc_sw_rst_n`` alone at its minimum length in mid-traffic, with
        ``pe_vrd_ready`` and ``pe2_nrm_ready`` low, and once between a packet for
        lane 2 and its write, then lanes 0 and 1 ending a value at one edge
-       during a switched reset, with the verdict port held past its end, and
-       four switched resets with a lane 1 value ending one to four edges
-       before the release, each followed by verdicts of lanes 0, 2 and 1 one
-       edge apart behind a waiting port
+       during a switched reset, with the verdict port held past its end,
+       then lanes 0 and 1 ending several values during a switched reset with
+       the port held or at half rate, followed after the release by a lane 2
+       value ending one edge before a lane 1 value, and eight switched resets
+       with a lane 1 value ending one to eight edges before the release, each
+       followed by two lane 0 verdicts that fill the port and skid registers
+       and then lane 2 and lane 1 verdicts one edge apart behind a waiting port
      - the abandon rule, the offered verdict and byte kept, queued entries
        dropped, the pending write dropped, lanes 0 and 1 unaffected, lane 2
        and 3 ports changing only at clock edges, a transfer in the first cycle
@@ -391,12 +394,14 @@ run outside the repository.
    * - cross-check file
      - 320 records, 12,423 lines, every combination of the three flags present
 
-The rows come from the sign-off command's bench, coverage, mutant and
-gate-level checks on each level, run with the testbench of commit 568dcce,
-whose RTL is that of commit 5a184c8. The gate-level runs used the synthesized
-and final netlists of the layout built from the sources of commit 166e512,
-which holds the same RTL. Each gate-level run repeats the eleven runs from all
-ones and from random starts 1, 2 and 3.
+The bench, coverage and mutant rows come from the sign-off command's checks on
+each level, run on commit 5a902c6, whose RTL is that of commit 0746ba8 (skid
+registers at the policy-engine ports). The gate-level rows come from its
+gate-level check with the testbench of commit 568dcce, on the synthesized and
+final netlists of the layout built from the sources of commit 166e512, which
+has no skid registers. Each gate-level run repeats the eleven runs from all
+ones and from random starts 1, 2 and 3. No netlist with the skid registers
+has been simulated yet.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +413,7 @@ ones and from random starts 1, 2 and 3.
      - pass
      - pass
    * - mutants detected (all, control), sign-off draw
-     - 27 of 30 and 18 of 20
+     - 28 of 30 and 18 of 20
      - 30 of 30 and 20 of 20
    * - mutants detected (all, control), draw ``--seed 2``
      - 29 of 30 and 19 of 20
@@ -416,7 +421,7 @@ ones and from random starts 1, 2 and 3.
    * - line and branch coverage
      - 99.3% and 98.9%
      - 100% and 100%
-   * - gate-level runs, synthesized and final netlists
+   * - gate-level runs, synthesized and final netlists (without skid registers)
      - pass, all four starts
      - pass, all four starts
 
@@ -425,7 +430,7 @@ gate-level runs stopped at the first or second edge on ``e1_single_source`` or
 ``order_holds``, and the top failed one start of three. Every survivor is
 explained below.
 
-Uncovered code. At the top, lines 346 to 349 of the merger stay uncovered
+Uncovered code. At the top, lines 379 to 382 of the merger stay uncovered
 (four lines, three branches). They choose the lowest live head when no lane has
 a candidate, a fallback that the order rules never need, and the
 ``order_holds`` assertion checks in every run that the case does not arise.
@@ -434,7 +439,7 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The sign-off draw and a second draw (``--seed 2``) were run at both levels on
-commit 568dcce. These mutants survive every run. The first column gives the
+commit 5a902c6. These mutants survive every run. The first column gives the
 draw, the level and the mutant's number in its ``mutants.csv``.
 
 .. list-table::
@@ -451,7 +456,7 @@ draw, the level and the mutant's number in its ``mutants.csv``.
        synchronizer output falls, two edges before the lanes' reset, until
        after it ends, and under ``rst_n`` the merger is itself in reset.
        Equivalent at the ports.
-   * - sign-off, top, 21
+   * - sign-off, top, 22
      - the second stage of the west port group's reset synchronizer bypassed
      - The group's synchronizer output rises one edge early after ``rst_n``,
        but the group's reset-done register keeps the ports closed for two
@@ -463,14 +468,16 @@ draw, the level and the mutant's number in its ``mutants.csv``.
        lane's own ready register is held at 0 by the same reset and rises only
        after the lane leaves it, so ``dec2_ready`` and ``dec3_ready`` do not
        change.
-   * - sign-off, top, 109, and seed 2, top, 29
+   * - sign-off, top, 110, and seed 2, top, 30
      - lane 1's push or pop term of the pre-reset count changed so that it
        counts one entry too few
      - The count is rebuilt from the queue count in every cycle of a switched
        reset, so the error lasts only from the reset's last cycle. The entry
        left out is the newest, pushed in that cycle, and it carries zero counts
        for lanes 2 and 3, equal to their cleared served counts, so it needs no
-       exemption. Equivalent at the ports.
+       exemption. Equivalent at the ports. Copies of the RTL with either change
+       also pass the release cases of ``reset_switched``, which end the lane 1
+       value one to eight edges before the release.
    * - seed 2, top, 100, and seed 2, partition, 0
      - a rule record or accept word write also selecting the engine's bank
        address for the write address
@@ -478,13 +485,10 @@ draw, the level and the mutant's number in its ``mutants.csv``.
        drained for the write, and after a pause the first byte takes its state
        from the state register. Equivalent at the ports.
 
-The top's sign-off draw was run again on b29af8d, after the skid registers
-were added at the policy-engine ports. Mutant 0 (``no_take`` stuck at 0 in the
-lane 1 normalized credit step) is now caught by ``backpressure`` (see below).
-The survivors are 9, 11, 22, 95 and 110, where 22 and 110 are the mutants
-numbered 21 and 109 above, moved by the added lines. The partition's
-sign-off draw on the same commit leaves no survivor. The second draw was not
-run again at either level.
+The skid registers moved some mutants' numbers: 22 and 110 of the sign-off
+draw and 30 of the second draw were 21, 109 and 29 before them. Mutant 0 of
+the sign-off draw (``no_take`` stuck at 0 in the lane 1 normalized credit
+step) is caught by ``backpressure`` (see below).
 
 The mutants that the earlier new cases catch are the two context-store mutants
 of the sign-off draw, a save after every move (top, 90) and a reserved write
@@ -492,14 +496,27 @@ slot whenever the write buffer holds two (partition, 23), both caught by
 ``stream_switch``, and a lane 1 push term that counts one entry too many in the
 second draw (top, 91), caught by ``reset_switched``.
 
-Two survivors of the runs on commit 5a184c8 are now caught. The class map row
-whose gate clock is inverted (sign-off draw, top, 11) takes a write half a
+Four further survivors are now caught. Two survived on commit 5a184c8. The
+class map row whose gate clock is inverted (sign-off draw, top, 11) takes a write half a
 cycle early, so the byte that enters a pipeline one edge before the packet's
 last byte already sees the new class, and the class map check of ``config``
 fails on it. Lane 3 engine 0's inverted accept flag of state 140 (second draw,
 partition, 12) is reached by ``full_tables``, which ends a value in every
 state of every engine. Both checks were also seen to fail on copies of the RTL
 with these changes, outside the repository.
+
+The other two appeared in the second draw at the top once the skid registers
+were in. Both change lane 1's pre-reset count so that it counts too many
+entries: its count taken from the queue count with bit 2 forced to 1 while the
+port is busy during a switched reset (3), and a verdict that goes straight to the port in
+the reset's last cycle counted as queued (91). After the release the newest
+lane 1 verdict then passes as a pre-reset one and leaves before an older lane 2
+verdict. The port register and its skid register take two verdicts, so
+``reset_switched`` now fills them with two lane 0 verdicts before the lane 2 and lane 1 ones, lets
+lanes 0 and 1 end several values during the reset, and moves the release over
+one to eight edges. Copies of the RTL with either change, with the RTL's
+assertions compiled out, then fail on verdict order, and the second draw
+catches both in ``reset_switched``.
 
 Ready with a full normalized queue. With ``peL_nrm_ready`` held at 0 and bytes
 at full rate, a lane takes 16 bytes before ready stays low, as its queue holds.
