@@ -18,6 +18,12 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.v"]
 
+# Power is taken over the workload's traffic window, in which the lanes run at
+# the full rate, and not over the table load that precedes it.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hvn_switched.sdc"]

@@ -24,6 +24,12 @@ lef = "build/hvn_switched/views/hvn_switched.lef"
 gds = "build/hvn_switched/9_final.gds"
 lib = { slow = "build/hvn_switched/views/hvn_switched_ss.lib", typical = "build/hvn_switched/views/hvn_switched_tt.lib", fast = "build/hvn_switched/views/hvn_switched_ff.lib" }
 
+# Power is taken over the workload's traffic window, in which the lanes run at
+# the full rate, and not over the table load that precedes it.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hvn_top.sdc"]
