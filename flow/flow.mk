@@ -42,20 +42,25 @@ views: $(PARTITION_VIEWS)
 pictures: runs/$(PARTITION)_placed.png runs/$(TOP)_placed.png
 
 # OUTLINE
-# Both levels take their sizes from the first synthesis of both, and keep them
-# when either is synthesized again, so that the top's netlist, which reads the
-# partition's views, never moves the partition. 'make outline' sizes anew.
-.PHONY: outline
-outline:
-	rm -f $(OUTLINE)
-	$(MAKE) $(OUTLINE)
+# Both levels were sized at RTL freeze from the first synthesis of both, and
+# that outline is kept in flow/outline_frozen.tcl, so that no later netlist
+# moves the floorplan or the die. 'make outline' sizes both anew from the
+# current synthesis and writes that file again.
+FROZEN_OUTLINE := flow/outline_frozen.tcl
 
-$(OUTLINE): | $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
-	mkdir -p $(@D)
-	$(call flow_env,$(TOP)) PARTITION_NETLIST=$(SYNTH_NETLIST_$(PARTITION)) TOP_NETLIST=$(SYNTH_NETLIST_$(TOP)) \
-	  BAND_PATTERN='$(BAND_PATTERN)' $(PNR_RUN) flow/outline.tcl > $(BUILD)/$(TOP)/outline.log 2>&1 \
+.PHONY: outline
+outline: $(SYNTH_NETLIST_$(PARTITION)) $(SYNTH_NETLIST_$(TOP))
+	mkdir -p $(BUILD)/$(TOP)
+	$(call flow_env,$(TOP)) OUTLINE=$(BUILD)/$(TOP)/outline_new.tcl PARTITION_NETLIST=$(SYNTH_NETLIST_$(PARTITION)) \
+	  TOP_NETLIST=$(SYNTH_NETLIST_$(TOP)) BAND_PATTERN='$(BAND_PATTERN)' $(PNR_RUN) flow/outline.tcl > $(BUILD)/$(TOP)/outline.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(TOP)/outline.log; exit 1; }
 	grep '^outline:' $(BUILD)/$(TOP)/outline.log
+	{ echo "# Written by flow/outline.tcl through 'make outline' from the synthesized netlists of both levels."; \
+	  cat $(BUILD)/$(TOP)/outline_new.tcl; } > $(FROZEN_OUTLINE)
+
+$(OUTLINE): $(call content,$(FROZEN_OUTLINE))
+	mkdir -p $(@D)
+	grep -v '^#' $(FROZEN_OUTLINE) > $@
 
 flow_stamp = $(call write_stamp,$(SYNTH_NETLIST_$(1)) $(SDC_$(1)) $(OUTLINE) $(FLOW_SCRIPTS) flow/flow.mk $(2),\
   level=$(1) density=$(PLACE_DENSITY) chains='$(SCAN_CHAINS)' '$(TOOL_VERSIONS)')
