@@ -11,7 +11,7 @@ hvn_switched,excepted_endpoints,0
 hvn_switched,exceptions,2
 hvn_switched,hold_slack_ns,0.006077
 hvn_switched,period_ns,0.8
-hvn_switched,power_mw,91.2054
+hvn_switched,power_mw,91.8228
 hvn_switched,setup_slack_ns,0.004498
 hvn_switched,synth_cells,8221
 hvn_switched,timed_endpoints,13280
@@ -21,16 +21,16 @@ hvn_top,bench_input_bytes_per_kcycle,4000
 hvn_top,bench_traffic_end_ns,5670
 hvn_top,bench_traffic_start_ns,3270
 hvn_top,bench_verdict_latency_max_cycles,8
-hvn_top,cell_area_um2,7860.46
+hvn_top,cell_area_um2,8073.34
 hvn_top,core_area_um2,51358.9
 hvn_top,die_area_um2,53374.5
 hvn_top,excepted_endpoints,68
 hvn_top,exceptions,7
-hvn_top,hold_slack_ns,0.007378
+hvn_top,hold_slack_ns,0.012133
 hvn_top,max_delays_ns,0.8
 hvn_top,period_ns,0.8
-hvn_top,power_mw,187.635
-hvn_top,setup_slack_ns,0.009198
-hvn_top,synth_cells,27879
-hvn_top,timed_endpoints,74426
-hvn_top,wire_length_um,421480
+hvn_top,power_mw,189.861
+hvn_top,setup_slack_ns,0.007353
+hvn_top,synth_cells,28414
+hvn_top,timed_endpoints,75311
+hvn_top,wire_length_um,436616
