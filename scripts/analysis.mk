@@ -10,9 +10,12 @@ FLAT_CORNERS := SS FF
 FLAT_INSTANCE = $(or $(PARTITION_INSTANCE),u_switched)
 FLAT_PATHS ?= 10
 
-# The router's own timer annotates every net of the routed SPEF. The open
-# timer loses the parasitics of nets that are named like their buffer.
-FLAT_TIMER ?= $(PNR_RUN)
+# Flat timing runs in the timer of the routed timing step and of sign-off, on
+# the routed timing step's extraction. The router's own timer picks another
+# reference register for the port budgets, and its extraction leaves the vias
+# without resistance.
+FLAT_TIMER ?= $(RC_RUN)
+FLAT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Flat slack may fall below the levels' own by the clock uncertainty of the
 # constraints (24 ps setup, 8 ps hold) before it counts as a fault. That is
@@ -36,7 +39,7 @@ level_reference = $(1) $(2) {$(FLAT_SIGNOFF_$(1))/report.json $(BUILD)/$(1)/$(3)
 # net under the port's name, which then has two drivers.
 FLAT_FROM_SIGNOFF ?=
 level_netlist = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/layout/final.v,$(BUILD)/$(1)/$(FLAT_STAGE).v)
-level_spef = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/parasitics/CORNER.spef,$(BUILD)/$(1)/$(FLAT_STAGE).spef)
+level_spef = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/parasitics/CORNER.spef,$(BUILD)/$(1)/$(FLAT_STAGE)_rc.spef)
 level_inputs = $(call level_netlist,$(1)) $(sort $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(call level_spef,$(1)))))
 
 # The partition has no mode with its lanes off, and is timed in func then.
@@ -50,7 +53,7 @@ define flat_sessions
 	for mode in $(2); do for corner in $(FLAT_CORNERS); do \
 	  session=$(FLAT_DIR)/$(1)/$${mode}_$$corner; \
 	  if [ $$corner = FF ]; then libs='$(call flat_libs,FF)'; else libs='$(call flat_libs,SS)'; fi; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_LIBS="$$libs" FLAT_REFERENCES="$(3)" \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_LIBS="$$libs" FLAT_LEFS='$(FLAT_LEFS)' FLAT_REFERENCES="$(3)" \
 	  FLAT_PATHS=$(FLAT_PATHS) FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) \
 	  $(4) $(FLAT_TIMER) scripts/flat_timing.tcl > $$session.log 2>&1 || status=1; \
 	  if [ -s $$session/summary.txt ] && grep -q '^flat timing .*: PASS' $$session/summary.txt; then :; else status=1; fi; \
@@ -68,18 +71,15 @@ endef
 # FLAT TIMING
 # The routed levels are compared with each level timed alone by the same
 # timer, on the same netlists and parasitics, the top with the partition's
-# views. Sign-off's timer gives the port budgets' reference register the same
-# clock arrival at launch and capture, and this one its late arrival at launch
-# and early arrival at capture. On an input-to-output path in shift that cost
-# 58 ps at SS against sign-off's own figure, which no view or budget caused.
+# views. Timed alone, each level reads what the routed timing step reads.
 LEVEL_DIR := $(FLAT_DIR)/levels
 own_reference = $(1) $(2) {$(LEVEL_DIR)/$(1)/$(2)_$$corner/figures.json} $(call level_netlist,$(1))
 
 flat-levels: $(call level_inputs,$(PARTITION)) $(call level_inputs,$(TOP)) $(PARTITION_VIEWS) \
-  $(SDC_$(TOP)) $(SDC_$(PARTITION)) scripts/flat_timing.tcl
+  $(SDC_$(TOP)) $(SDC_$(PARTITION)) scripts/flat_timing.tcl scripts/stitch_spef.py
 	$(call flat_sessions,levels/$(TOP),$(MODES_$(TOP)),,\
 	  FLAT_TOP=$(TOP) FLAT_NETLISTS=$(call level_netlist,$(TOP)) FLAT_SPEF=$(call level_spef,$(TOP)) \
-	  FLAT_VIEWS=$(VIEW_DIR)/$(PARTITION)_CORNER.lib FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1 \
+	  FLAT_VIEWS=$(VIEW_DIR)/$(PARTITION)_CORNER.lib FLAT_LEFS='$(FLAT_LEFS) $(PARTITION_LEF)' FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1 \
 	  FLAT_FIGURES=$$session/figures.json)
 	$(call flat_sessions,levels/$(PARTITION),$(MODES_$(PARTITION)),,\
 	  FLAT_TOP=$(PARTITION) FLAT_NETLISTS=$(call level_netlist,$(PARTITION)) FLAT_SPEF=$(call level_spef,$(PARTITION)) \
@@ -92,7 +92,7 @@ flat-timing: flat-levels
 	  FLAT_SPEF=$(call level_spef,$(TOP)) FLAT_INSTANCE=$(FLAT_INSTANCE) FLAT_INSTANCE_SPEF=$(call level_spef,$(PARTITION)) \
 	  FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1)
 
-flat-timing-partition: $(call level_inputs,$(PARTITION)) $(SDC_$(PARTITION)) scripts/flat_timing.tcl
+flat-timing-partition: $(call level_inputs,$(PARTITION)) $(SDC_$(PARTITION)) scripts/flat_timing.tcl scripts/stitch_spef.py
 	$(call flat_sessions,$(PARTITION),$(MODES_$(PARTITION)),\
 	  $(call level_reference,$(PARTITION),$$mode,$(FLAT_STAGE)),\
 	  FLAT_TOP=$(PARTITION) FLAT_NETLISTS=$(call level_netlist,$(PARTITION)) \
@@ -106,10 +106,11 @@ $(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP).spef &: $(BUILD)/$(TOP)/5_detail_pla
 	mkdir -p $(PLACED_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< VERILOG=$(PLACED_DIR)/$(TOP).v PLACED_SPEF=$(PLACED_DIR)/$(TOP).spef \
 	EXTRA_LEFS='$(MACRO_LEFS) $(PARTITION_LEF)' PLACED_LIBS='$(call flat_libs,SS)' \
-	  $(FLAT_TIMER) scripts/placed_parasitics.tcl > $(PLACED_DIR)/$(TOP).log 2>&1 \
+	  $(PNR_RUN) scripts/placed_parasitics.tcl > $(PLACED_DIR)/$(TOP).log 2>&1 \
 	  || { tail -20 $(PLACED_DIR)/$(TOP).log; exit 1; }
 
-flat-timing-placed: $(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP).spef $(call level_inputs,$(PARTITION)) $(SDC_$(TOP)) scripts/flat_timing.tcl
+flat-timing-placed: $(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP).spef $(call level_inputs,$(PARTITION)) $(SDC_$(TOP)) \
+  scripts/flat_timing.tcl scripts/stitch_spef.py
 	$(call flat_sessions,placed,$(MODES_$(TOP)),\
 	  $(TOP) $$mode $(BUILD)/$(TOP)/5_detail_place.rpt - $(call level_reference,$(PARTITION),$(partition_mode),$(FLAT_STAGE)),\
 	  FLAT_TOP=$(TOP) FLAT_NETLISTS='$(call level_netlist,$(PARTITION)) $(PLACED_DIR)/$(TOP).v' \
@@ -143,7 +144,7 @@ analysis-cases: flat-timing-cases ir-sum-cases
 
 # The tiny design timed flat at SS, with both levels' own slack from their
 # reports. A case adds settings after these, which take their place.
-tiny_flat = FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS='$(call flat_libs,SS)' \
+tiny_flat = FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS='$(call flat_libs,SS)' FLAT_LEFS='$(FLAT_LEFS)' \
   FLAT_TOP=tiny_top FLAT_NETLISTS='$(FLAT_CASE)/tiny_block.v $(FLAT_CASE)/tiny_top.v' \
   FLAT_SPEF=$(FLAT_CASE)/tiny_top.spef FLAT_INSTANCE=u_block FLAT_INSTANCE_SPEF=$(FLAT_CASE)/tiny_block.spef \
   FLAT_SDC=$(FLAT_CASE)/tiny.sdc FLAT_PROPAGATED=1 FLAT_PATHS=4 \
@@ -166,7 +167,7 @@ define flat_case
 	grep -qE '$(2)' $(CASE_DIR)/flat/$(1).log
 endef
 
-flat-timing-cases: scripts/flat_timing.tcl
+flat-timing-cases: scripts/flat_timing.tcl scripts/stitch_spef.py
 	rm -rf $(CASE_DIR)/flat
 	mkdir -p $(CASE_DIR)/flat
 	$(call flat_good_case,good_SS,)
@@ -187,6 +188,8 @@ flat-timing-cases: scripts/flat_timing.tcl
 	! cmp -s $(FLAT_CASE)/tiny_top.json $(CASE_DIR)/flat/far.json
 	sed '/^\*D_NET n1 /,/^\*END/d' $(FLAT_CASE)/tiny_block.spef > $(CASE_DIR)/flat/lost_net.spef
 	! cmp -s $(FLAT_CASE)/tiny_block.spef $(CASE_DIR)/flat/lost_net.spef
+	sed '/^\*D_NET y /,/^\*END/d' $(FLAT_CASE)/tiny_block.spef > $(CASE_DIR)/flat/lost_edge_net.spef
+	! cmp -s $(FLAT_CASE)/tiny_block.spef $(CASE_DIR)/flat/lost_edge_net.spef
 	$(call flat_case,cut_period,^FAULT setup: flat slack .* is negative,FLAT_SDC=$(CASE_DIR)/flat/cut_period.sdc)
 	$(call flat_case,truncated_reference,^FAULT setup: no reference for tiny_top.*not a whole report,\
 	  FLAT_REFERENCES='tiny_top func $(CASE_DIR)/flat/truncated.json - tiny_block func $(FLAT_CASE)/tiny_block.json -')
@@ -202,6 +205,7 @@ flat-timing-cases: scripts/flat_timing.tcl
 	$(call flat_case,earlier_layout,^FAULT setup: no reference for tiny_block.*timed an earlier,\
 	  FLAT_REFERENCES='tiny_top func $(FLAT_CASE)/tiny_top.json - tiny_block func $(FLAT_CASE)/tiny_block.json $(FLAT_CASE)/tiny_block.v')
 	$(call flat_case,lost_net,^FAULT 1 loaded drivers,FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/lost_net.spef)
+	$(call flat_case,lost_edge_net,^FAULT [0-9]+ loaded drivers,FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/lost_edge_net.spef)
 	$(call flat_case,figures_lost_net,^FAULT 1 loaded drivers,\
 	  FLAT_REFERENCES= FLAT_FIGURES=$(CASE_DIR)/flat/lost_net.json FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/lost_net.spef)
 	test ! -e $(CASE_DIR)/flat/lost_net.json

@@ -6,6 +6,11 @@ set instance [expr {[info exists ::env(FLAT_INSTANCE)] ? $::env(FLAT_INSTANCE) :
 file mkdir $out_dir
 
 # DESIGN
+# OpenROAD links the netlist against the LEF masters, and the port budgets'
+# helper leaves out the masters that are blocks, so the LEFs come first.
+foreach file $::env(FLAT_LEFS) {
+  read_lef $file
+}
 foreach file $::env(FLAT_LIBS) {
   read_liberty $file
 }
@@ -21,26 +26,34 @@ foreach file $::env(FLAT_NETLISTS) {
 link_design $top
 
 # PARASITICS
-# The top's file is read first, then the partition's under its instance. A
-# name may hold CORNER where each corner has its own extraction.
+# OpenROAD links the levels as one flat netlist, in which the partition's
+# cells and nets are named u_switched/NAME. Its hierarchical link drops the
+# parasitics of every net that crosses the partition's edge, so the
+# partition's SPEF is joined into the top's here, each edge net as one. A name
+# may hold CORNER where each corner has its own extraction.
 set top_spef [string map [list CORNER $corner] $::env(FLAT_SPEF)]
-read_spef $top_spef
 set spef_files $top_spef
+set timed_spef $top_spef
 if {$instance ne ""} {
   set instance_spef [string map [list CORNER $corner] $::env(FLAT_INSTANCE_SPEF)]
-  read_spef -path $instance $instance_spef
   lappend spef_files $instance_spef
+  set timed_spef $out_dir/flat.spef
+  exec python3 [file join [file dirname [info script]] stitch_spef.py] --parent $top_spef --block $instance_spef \
+    --instance $instance --output $timed_spef --edge $out_dir/edge_pins.txt >@ stdout
 }
+read_spef $timed_spef
 
 # CONSTRAINTS
-# Port budgets follow the built tree, so the tree flag is set ahead of the
-# constraints, as in the flow after clock tree synthesis.
+# The SDC is read behind the parasitics, since its port budgets count from
+# the register nearest the mean clock arrival, which only extracted wires
+# place right. The SPEF is then read again, as in the routed timing step.
 set ::env(HVN_MODE) $mode
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
 read_sdc $::env(FLAT_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+read_spef $timed_spef
 
 # REPORTS
 set summary [open $out_dir/summary.txt w]
@@ -89,7 +102,11 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $out_dir/hol
 
 # Paths that cross the partition's edge, or the ports when a level is timed alone.
 if {$instance ne ""} {
-  set selections [list [list -through [get_pins $instance/*]]]
+  set edge_pins {}
+  foreach name [split [string trim [read_report $out_dir/edge_pins.txt]] "\n"] {
+    lappend edge_pins [get_pins $name]
+  }
+  set selections [list [list -through $edge_pins]]
 } else {
   set selections [list [list -from [all_inputs]] [list -to [all_outputs]]]
 }
