@@ -183,3 +183,76 @@ Open
   sign-off command takes a block's Liberty by corner only, so each of the
   top's modes cannot be given its own view there. No path that crosses the
   partition's edge is near the limit in shift (2019 ps at SS).
+
+Flat timing in sign-off's timer
+===============================
+
+On the routed layout with skid registers at the policy-engine ports, flat
+timing in the router's timer failed in func and func_off at SS, with flat
+setup -0.1 ps at ``u_switched`` ingress ``spare_q[7]``. That timer read the
+levels alone at 3.2 ps (top) and 1.6 ps (partition), where the routed timing
+step and sign-off read 7.4 ps and 4.5 ps.
+
+We moved every session to OpenROAD, on the routed timing step's extraction
+(``9_final_rc.spef``), with the LEFs read before the netlist and the SDC read
+between two reads of the SPEF. OpenROAD's hierarchical link lost the
+parasitics of the 419 nets at the partition's edge (232 unannotated and 199
+partly annotated drivers, flat setup -6.5 ps), so the partition's SPEF is now
+joined into the top's (``scripts/stitch_spef.py``) and the levels are linked
+flat. Only the 12 drivers that reach no load are then left without
+parasitics, as in the top alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - flat before
+     - flat after
+     - levels after (top, partition)
+     - result
+   * - func, SS
+     - -0.1
+     - 4.3
+     - 7.4, 4.5
+     - FAIL, now PASS
+   * - func, FF
+     - 116.6
+     - 118.3
+     - 119.1, 45.7
+     - PASS
+   * - func_off, SS
+     - -0.1
+     - 4.3
+     - 7.4, 4.5
+     - FAIL, now PASS
+   * - func_off, FF
+     - 116.6
+     - 118.3
+     - 119.1, 45.7
+     - PASS
+   * - shift, SS
+     - 179.4
+     - 239.6
+     - 239.6, 2640.1
+     - PASS
+   * - shift, FF
+     - 542.2
+     - 570.8
+     - 570.8, 2701.2
+     - PASS
+
+Setup figures are in ps. The levels alone now equal the routed timing step
+in func (setup 7.4 and 4.5 ps at SS, hold 12.1 and 6.1 ps at FF). Flat hold
+reads 29.6 ps at SS and 12.1 ps at FF. The worst flat end is still
+``spare_q[7]``, 0.2 ps below the partition's own figure. The margins (24 ps
+and 8 ps) and the rule that flat slack be positive are unchanged.
+
+Not checked
+-----------
+
+- The new case ``lost_edge_net`` in ``make flat-timing-cases`` was added
+  after the last run of the cases and has not run. The other cases passed in
+  OpenROAD.
+- ``make flat-timing-placed`` and ``FLAT_FROM_SIGNOFF=1`` were not run.
+- The standalone OpenSTA read the levels 1.9 ps (top) and 0.9 ps
+  (partition) lower than OpenROAD, so it is not used.
