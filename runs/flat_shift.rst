@@ -247,12 +247,12 @@ reads 29.6 ps at SS and 12.1 ps at FF. The worst flat end is still
 ``spare_q[7]``, 0.2 ps below the partition's own figure. The margins (24 ps
 and 8 ps) and the rule that flat slack be positive are unchanged.
 
-Not checked
------------
+Checks and gaps
+---------------
 
-- The new case ``lost_edge_net`` in ``make flat-timing-cases`` was added
-  after the last run of the cases and has not run. The other cases passed in
-  OpenROAD.
+- ``make flat-timing-cases`` passes in OpenROAD. Its new case
+  ``lost_edge_net`` drops the partition's net on port ``y`` and fails with
+  ``FAULT 1 loaded drivers have no or partial parasitics``.
 - ``make flat-timing-placed`` and ``FLAT_FROM_SIGNOFF=1`` were not run.
 - The standalone OpenSTA read the levels 1.9 ps (top) and 0.9 ps
   (partition) lower than OpenROAD, so it is not used.
