@@ -65,7 +65,7 @@ $(OUTLINE): $(call content,$(FROZEN_OUTLINE))
 flow_stamp = $(call write_stamp,$(SYNTH_NETLIST_$(1)) $(SDC_$(1)) $(OUTLINE) $(FLOW_SCRIPTS) flow/flow.mk $(2),\
   level=$(1) density=$(PLACE_DENSITY) chains='$(SCAN_CHAINS)' '$(TOOL_VERSIONS)')
 
-$(BUILD)/$(PARTITION)/flow.sha: FORCE | $(OUTLINE)
+$(BUILD)/$(PARTITION)/flow.sha: $(SYNTH_NETLIST_$(PARTITION)) FORCE | $(OUTLINE)
 	$(call flow_stamp,$(PARTITION))
 
 # The top is placed once the partition is routed and its views are written.
