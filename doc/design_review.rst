@@ -3,13 +3,20 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 read only the requirements and the plan. They worked concrete cases through it
-and reported only faults they could show. Each fault below was fixed before
-design work. A second review of the fixed plan found four more (S1 to S4).
-A review of the signed-off top found F1, which changed the merger's ports.
+and reported only faults they could show. Each fault of the first round was
+fixed before design work. A second review of the fixed plan found four more (S1 to S4).
+A review of the signed-off top found F1, which changed the merger's ports. F2
+and F3 were found in the flow's own timing checks during closure and changed
+scripts only.
 
-The status column gives the state of each cover on the current RTL. All ten
-testbench runs pass at both levels. Sign-off was run on both levels on
-2026-12-24, and neither passed.
+The status column gives the state of each cover on the final sources (RTL of
+commit 0746ba8, flow of commit 1034a80). The eleven testbench runs pass at both
+levels. Both levels were routed in two placement draws, ``fin-01`` at the
+flow's density of 0.68 and ``draw2-01`` at 0.70, and each draw was signed off
+whole. In both, every check passed at the partition, and every check passed at
+the top except the comparison with the figures recorded at the third sign-off
+(cell area or synthesized cells, and wire length). The fourth whole sign-off, which records the figures, ran on ``fin-01``
+(run record Fourth whole sign-off of both levels).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +42,9 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - testbench run workload (latency figure within the contract), testbench
        run short_values (clustered ends and one-byte values: delivery, order,
        worst latency)
-     - Run: ``workload`` and ``short_values`` pass at both levels.
+     - Run: ``workload`` and ``short_values`` pass at both levels, on RTL and
+       on the synthesized and final netlists of both draws. The worst verdict
+       latency in ``workload`` is 8 cycles.
    * - R2
      - ``pc_sw_iso`` (400 ps input delay) through a ready clamp to
        ``dec2_ready`` (520 ps output delay) needs 944 ps of an 800 ps cycle,
@@ -45,9 +54,10 @@ testbench runs pass at both levels. Sign-off was run on both levels on
        The supply goes off at least two cycles after isolation.
      - sign-off timing in ``func``, testbench run power (outputs checked from
        the second cycle after ``pc_sw_iso`` rises)
-     - ``power`` passes, with its test mode phase. Open: the top's sign-off
-       timing fails on another path (-35.7 ps, ``dec1_valid`` to the lane 1
-       ingress).
+     - ``power`` passes, with its test mode phase. Sign-off timing in
+       ``func`` passes at both levels in both draws. Paths from ``pc_sw_iso``
+       end on the isolation registers with +85.6 ps or more at SS
+       (``fin-01``).
    * - R3
      - With a pipelined reset tree of P stages, ``decL_ready`` stays 1 for
        P + 1 edges after ``rst_n`` falls and bytes are taken in reset. At
@@ -59,9 +69,10 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - testbench runs reset_block, reset_switched and reset_both (assertion in
        mid-transfer, no transfer from then on, an access in the first cycle
        after release), gate-level runs from a random start
-     - The three reset runs pass. Open: one gate-level random start of three
-       fails (top sign-off run of 2026-12-24 00:20), and the four-state check
-       has not run on the current RTL.
+     - The three reset runs pass. The gate-level runs pass from all ones and
+       from random starts 1 to 3 on the synthesized and final netlists of both
+       levels in both draws. The four-state check passes on the final
+       sources.
    * - R4
      - Lane 2, stream 9 has sent ``abc`` of ``abc%41def`` and is suspended with
        ``%4`` pending. The lanes are powered off and the context is lost, so
@@ -73,7 +84,8 @@ testbench runs pass at both levels. Sign-off was run on both levels on
        (no verdict, the next byte starts a value).
      - testbench run power (suspended streams keep idle low), testbench run
        reset_switched (abandon rule)
-     - Run: ``power`` and ``reset_switched`` pass.
+     - Run: ``power`` and ``reset_switched`` pass at both levels, at gate
+       level too.
    * - R5
      - The class lookup split of 150 + 450 + 150 ps is 750 ps, 787 ps with 5%
        derate and 811 ps with uncertainty, before the 25 ps of driving cell in
@@ -82,8 +94,11 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - Each lane's E2 register stands beside the map, with the partition's pins
        on its south edge nearest it. The split becomes 80 + 430 + 150 ps.
      - placed timing at SS at both levels, flat timing across the hierarchy
-     - Open: placed setup +2.2 ps at dc944fe and -15.5 ps in ``route-12`` at
-       the top, flat timing not run.
+     - Placed setup at SS is +45.3 ps at the top and +16.9 ps at the
+       partition (``fin-01``). No class map path is among the ten worst ends
+       that cross the partition's edge in flat timing. Those start at the
+       ``dec2`` and ``dec3`` ports and reach -0.1 ps at SS in the router's
+       timer (F3).
    * - R6
      - The decoder's 520 ps leaves 256 ps inside the block, not 280, and a port
        register may sit 30 ps from the mean clock arrival. Lane 3's ingress
@@ -92,8 +107,10 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - Port budgets are 256, 416 and 376 ps less skew. Every port register,
        including the ingress of lanes 2 and 3, stands next to its pin.
      - sign-off port budgets, the floorplan check of port register placement
-     - Open: sign-off setup misses on port paths at both levels (-3.6 ps into
-       ``in_data``, -35.7 ps from ``dec1_valid``).
+     - Sign-off port budgets pass at both levels in both draws. The worst
+       port path of the top is ``dec2_data[7]`` into the partition at +7.4 ps
+       (``fin-01``), and ``dec2_valid`` at +1.8 ps (``draw2-01``). The floorplan
+       check passes.
    * - R7
      - The 300 x 16 um boundary band (4,800 um2) was to hold about 3,700 um2 of
        cells, 78% local utilization and 89% with halos.
@@ -104,7 +121,8 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - the utilization script (local density of the band), the congestion map
        read before routing
      - Run in changed form: the band holds no fence (run record Placed timing
-       of both levels), and global routing after placement has no overflow at
+       of both levels). On ``fin-01`` the floorplan check reads the band at
+       40.6%, and global routing leaves no gcell over its full capacity at
        either level.
    * - R8
      - Idle was derived from a partition output. Every clamp gives 0, so idle
@@ -114,8 +132,8 @@ testbench runs pass at both levels. Sign-off was run on both levels on
        registered in the always-on domain.
      - isolation gate-level run (``pc_sw_idle`` = 1 throughout the off period
        with the partition outputs unknown), testbench run power
-     - Run: ``power`` passes, and the isolation run passes on the placed
-       netlists.
+     - Run: ``power`` passes, and the isolation run passes on the final top
+       netlist of ``fin-01`` with ``pc_sw_idle`` at 1 throughout.
    * - R9
      - A bank-row packet for lane 2 ends at cycle c and lane 2 pauses.
        ``pc_sw_rst_n`` falls at c + 4, the write reaches registers held in
@@ -125,7 +143,7 @@ testbench runs pass at both levels. Sign-off was run on both levels on
        then. A pending write keeps idle low.
      - testbench run reset_switched (reset between a packet's end and its
        write), testbench run config
-     - Run: ``reset_switched`` and ``config`` pass.
+     - Run: ``reset_switched`` and ``config`` pass at both levels.
    * - R10
      - ``pe_vrd_valid`` shows lane 2's verdict with ``pe_vrd_ready`` = 0. The
        next cycle the switched reset empties lane 2's queue and the valid falls
@@ -146,9 +164,9 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - The reset is ORed into every clock gate enable (tables excepted, see
        S1).
      - gate-level runs from a random start, testbench run power (power-up)
-     - ``power`` passes. Open: one gate-level random start of three stops on an
-       assertion in the switched lanes' context store before the reset reaches
-       them.
+     - ``power`` passes. The gate-level runs pass from random starts 1 to 3
+       and from all ones at both levels in both draws, with the RTL's
+       assertions held off until reset has acted.
    * - S1
      - A reset without power loss cleared the accept flags and the class map
        while the SRAM tables survived. Verdicts then silently stopped matching
@@ -167,8 +185,8 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - In test mode the clamp enables follow the ``pc_sw_iso`` pin.
      - the scan shift simulation through every chain, with random data in the
        always-on chains while chains 8 to 15 shift
-     - Run: ``power`` passes, and the scan shift passes on the placed netlists
-       with ``pc_sw_iso`` at 0 and 1.
+     - Run: ``power`` passes, and the scan shift passes through all 16 chains
+       of the final netlists of ``fin-01`` with ``pc_sw_iso`` at 0 and 1.
    * - S3
      - The asynchronous assertion of ``pc_sw_rst_n`` changed ``dec2_ready`` and
        ``dec3_ready`` between clock edges while the decoder ran.
@@ -179,8 +197,8 @@ testbench runs pass at both levels. Sign-off was run on both levels on
        cycle, checking that the ready outputs change only at clock edges),
        sign-off clock-domain crossing check
      - ``reset_switched`` passes with the edge check that every run carries.
-       Open: the crossing check failed because the two resets were not listed,
-       and has not run since they were.
+       The sign-off crossing check passes at both levels in both draws, with
+       both resets listed.
    * - S4
      - Eight verdict credits could not cover the ten-cycle credit loop. With all
        four lanes ending a value at edge 0 and lane 0 then ending a one-byte
@@ -201,10 +219,59 @@ testbench runs pass at both levels. Sign-off was run on both levels on
      - A one-word skid register at each of the five policy-engine ports. The
        merger sees the inverted skid valid flop as its ready.
      - placement of the top (run record Skid registers at the policy-engine
-       ports), testbench runs backpressure (queue bound without the skid
-       word), reset_switched and workload
-     - Placed: every pe ready pin ends on its skid valid flop, +72.9 ps at
-       worst. All ten runs pass. Not yet routed or signed off.
+       ports), routing and sign-off of both draws (run record Fourth whole
+       sign-off of both levels), testbench runs backpressure (queue bound
+       without the skid word), reset_switched and workload
+     - Routed and signed off whole in both draws. Every pe ready pin ends on
+       its skid valid flop, at +148.3 ps or more at SS in ``fin-01`` and
+       +113.4 ps or more in ``draw2-01``. The verdict queue gate enables now
+       start at the switched reset synchronizer (+53.4 ps and +66.6 ps). Top
+       setup at SS is +7.4 ps and +1.8 ps, hold at FF +12.1 ps and +11.4 ps.
+       The eleven runs pass.
+   * - F2
+     - On the routed top of the third sign-off (sources of 166e512) the
+       router's timer read -4.6 ps of setup at SS (TNS -12.7 ps) on five
+       verdict queue gate enables, where sign-off read +9.2 ps, and +11.9 ps of
+       hold at FF, where sign-off read +7.4 ps. The CI flow gate, the routed
+       repair and the ECO stage decided on the router's figure. The flow read
+       the constraints before any parasitics and with both corners loaded, so
+       every input budget counted from a reference register 8 ps late. The
+       router's extraction gave 9% more capacitance and no via resistance, and
+       its timer counts output budgets from the reference's early arrival.
+     - medium
+     - A routed timing step extracts the final layout in OpenROAD with the
+       vias' resistance and times one corner a session, with the constraints
+       read behind the parasitics, as sign-off does. The CI flow gate takes
+       setup and hold from it. The repair steps keep the router's timer.
+     - run record Routed timing against sign-off (``timing-01``: every
+       endpoint within 0.001 ps of sign-off), the CI flow gate
+     - On the final layouts the step equals sign-off at both levels: top
+       +7.4 ps setup and +12.1 ps hold in ``fin-01``, +1.8 ps and +11.4 ps in
+       ``draw2-01``, partition +4.5 and +6.1 ps, and +4.4 and +0.6 ps. The
+       router's own figures read -5.7 ps (TNS -11.2 ps) at the top and
+       -0.1 ps at the partition in ``draw2-01``, so repair still works to a
+       pessimistic setup figure.
+   * - F3
+     - After the third sign-off, flat timing in shift mode read 137.1 ps of
+       setup at SS against the top's own 196.8 ps, beyond the 24 ps margin, on
+       paths from ``scan_mode`` through the reset bypass to the pe outputs,
+       which never cross the partition's edge. The router's timer takes the
+       reference register's late arrival at launch and its early one at
+       capture, which costs 44.9 ps at SS. Sign-off's timer gives it one
+       arrival. The views and the reference's move (1.6 ps) were not the
+       cause.
+     - low
+     - The check compares flat timing with each level timed alone in the same
+       timer, on the same netlists and parasitics. Flat slack must still be
+       positive. Because the router's timer read -0.1 ps flat on ``fin-01``,
+       the check is being moved into the timer that matches sign-off.
+     - run record Flat timing in scan shift mode, ``make flat-timing`` and
+       its failing cases
+     - On ``fin-01`` flat timing passes in shift mode at SS and FF (179.4 ps
+       against the top's own 179.1 ps at SS) and at FF in every mode. It
+       fails in func and func_off at SS, where the router's timer reads
+       -0.1 ps from ``dec2_data[7]`` to lane 2's ingress, against +7.4 ps
+       for that port path at the top in sign-off.
 
 The review also recomputed the following and found them sound: the macro area
 (25,527 um2) and a 300 x 200 um core at 63%, the 84 um banks in the two halves,
