@@ -702,14 +702,25 @@ Status
 ------
 
 RTL freeze: commit 88c593f. Later RTL changes need a reason from a report, a
-review or a failing test. One has been made since: commit 7fd54be holds the
-simulation assertions off until reset has acted, for the gate-level runs from
-random starts that failed at sign-off. It is not synthesized, and the netlists
-are unchanged by it.
+review or a failing test. Two have been made since:
 
-Both levels have been taken to GDS and signed off whole on the layout built
-from the sources of commit 166e512 (``int-02``). Both end in SIGNOFF PASS. The
-figures below are at SS unless marked.
+- Commit 7fd54be holds the simulation assertions off until reset has acted,
+  for the gate-level runs from random starts that failed at sign-off. It is not
+  synthesized, and the netlists are unchanged by it.
+- Commit 0746ba8 adds the port skid registers (see Merger and queues) for
+  review finding F1. The third sign-off met setup at the top on one placement
+  only. Other placements read -4.8 ps, and the router's timer -4.6 ps, on
+  verdict queue clock gate enables reached from ``pe_vrd_ready``, so the
+  margin depended on the draw and not on the design. Latency, queue sizes,
+  credits and the switched-reset rules are unchanged, and every testbench run
+  passes.
+
+Both levels were built from the final sources (RTL of commit 0746ba8, flow of
+commit 1034a80) in two placement draws, ``fin-01`` at the flow's density of
+0.68 and ``draw2-01`` at 0.70. The fourth whole sign-off ran on ``fin-01`` with
+the eleven testbench runs and power over the workload's traffic window, and
+ends in SIGNOFF PASS at both levels. The figures below are from ``fin-01`` at
+SS unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -719,28 +730,33 @@ figures below are at SS unless marked.
      - ``hvn_top``
    * - placed worst setup slack, ideal clocks
      - +16.9 ps
-     - +5.4 ps
+     - +45.3 ps
    * - routed setup, router's timer and sign-off
      - +0.7 ps and +4.5 ps
-     - -4.6 ps and +9.2 ps
+     - +7.2 ps and +7.4 ps
    * - hold at FF, sign-off
      - +6.1 ps
-     - +7.4 ps
+     - +12.1 ps
    * - router markers
      - 0
      - 0
    * - static IR drop (estimate)
      - 0.35% ``VDD_SW``, 0.37% ``VSS``
-     - 1.28% ``VDD``, 0.22% ``VDD_SW``, 1.02% ``VSS``
-   * - power (estimate)
-     - 91.2 mW
-     - 187.6 mW, the partition's included
+     - 1.33% ``VDD``, 0.22% ``VDD_SW``, 1.02% ``VSS``
+   * - power over the traffic window (estimate)
+     - 91.8 mW
+     - 189.9 mW, the partition's included
    * - SLVT share, final netlist
      - 12.6%
-     - 15.2%
+     - 10.7%
 
-The top's late input-port ends (the verdict queue clock gates behind
-``pe_vrd_ready``) take a buffer on their clock pin after the tree, and its
-setup margin rests on one placement. Flat timing across both levels passes in
-the functional modes and is open in scan shift mode, where it reads up to 60 ps
-below the top's own figure.
+The second draw signs off at +1.8 ps setup and +11.4 ps hold at the top and
++4.4 ps and +0.6 ps at the partition, so the top's margin no longer rests on
+one placement. The flow's routed timing step equals sign-off in both draws and
+is what the CI flow gate reads. The router's own timer reads the second draw
+below zero (-5.7 ps at the top), and the repair steps still use it.
+
+Flat timing across both levels passes in scan shift mode and at FF, and fails
+in func and func_off at SS, where the router's timer reads -0.1 ps from
+``dec2_data[7]`` into lane 2's ingress. Each level alone reads positive there.
+The check is being moved into the timer that matches sign-off.
