@@ -394,14 +394,13 @@ run outside the repository.
    * - cross-check file
      - 320 records, 12,423 lines, every combination of the three flags present
 
-The bench, coverage and mutant rows come from the sign-off command's checks on
-each level, run on commit 5a902c6, whose RTL is that of commit 0746ba8 (skid
-registers at the policy-engine ports). The gate-level rows come from its
-gate-level check with the testbench of commit 568dcce, on the synthesized and
-final netlists of the layout built from the sources of commit 166e512, which
-has no skid registers. Each gate-level run repeats the eleven runs from all
-ones and from random starts 1, 2 and 3. No netlist with the skid registers
-has been simulated yet.
+The bench, coverage, mutant and gate-level rows of the sign-off draw come from
+the fourth whole sign-off of both levels (run record Fourth whole sign-off of
+both levels). It ran on the synthesized and final netlists of ``fin-01``, built
+from the sources of commit 1034a80 with the skid registers at the
+policy-engine ports, and with the testbench of commit 5a902c6. Each gate-level
+run repeats the eleven runs from all ones and from random starts 1, 2 and 3.
+The rows of the draw ``--seed 2`` come from runs on commit 5a902c6.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +420,7 @@ has been simulated yet.
    * - line and branch coverage
      - 99.3% and 98.9%
      - 100% and 100%
-   * - gate-level runs, synthesized and final netlists (without skid registers)
+   * - gate-level runs, synthesized and final netlists of ``fin-01``
      - pass, all four starts
      - pass, all four starts
 
@@ -439,7 +438,8 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The sign-off draw and a second draw (``--seed 2``) were run at both levels on
-commit 5a902c6. These mutants survive every run. The first column gives the
+commit 5a902c6, and the fourth whole sign-off left the same survivors of the
+sign-off draw on the final sources. These mutants survive every run. The first column gives the
 draw, the level and the mutant's number in its ``mutants.csv``.
 
 .. list-table::
