@@ -102,7 +102,7 @@ skid-01,2026-12-24,0746ba8,hvn_top,5_detail_place,-19.2,-0.038,,,,7345,skid regi
 skid-02,2026-12-24,,hvn_top,5_detail_place,45.3,0.000,,,,7305,trial: skid-01 with the five skid valid flops anchored at their ready pins in place of the 64 verdict queue clock gates; every pe ready end +267 ps or more; not kept in this branch
 timing-01,2026-12-24,166e512,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,int-02 layout timed as sign-off times it (OpenROAD extraction and timer one corner a session); equal to sign-off at every endpoint
 timing-01,2026-12-24,166e512,hvn_top,9_final,9.2,0.000,7.4,127,0,7860,int-02 layout timed as sign-off times it (OpenROAD extraction and timer one corner a session); equal to sign-off at every endpoint; the router read -4.6 ps
-fin-01,2026-12-24,1034a80,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,final sources at density 0.68 and four threads; layout as int-02; routed timing step equal to sign-off (router's timer +0.7 ps and +5.9 ps); whole sign-off SIGNOFF PASS
-fin-01,2026-12-24,1034a80,hvn_top,9_final,7.4,0.000,12.1,1179,0,8073,final sources with the skid registers at density 0.68 and four threads; 50523 cells; routed timing step equal to sign-off (router's timer +7.2 ps and +9.7 ps); whole sign-off passes every check but the record of the third (cell area 8073.3 and wire length 436620 um)
+fin-01,2026-12-24,1034a80,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,final sources at density 0.68 and four threads; layout as int-02; routed timing step equal to sign-off (router's timer +0.7 ps and +5.9 ps); whole sign-off and the fourth with the record written SIGNOFF PASS
+fin-01,2026-12-24,1034a80,hvn_top,9_final,7.4,0.000,12.1,1179,0,8073,final sources with the skid registers at density 0.68 and four threads; 50523 cells; routed timing step equal to sign-off (router's timer +7.2 ps and +9.7 ps); whole sign-off passes every check but the record of the third (cell area 8073.3 and wire length 436620 um); fourth whole sign-off with the record written: SIGNOFF PASS (power 189.9 mW over the traffic window)
 draw2-01,2026-12-24,1034a80,hvn_switched,9_final,4.4,0.000,0.6,0,0,1715,second placement draw at density 0.70; routed timing step equal to sign-off (router's timer -0.1 ps on map_byte[12] and +1.4 ps); whole sign-off SIGNOFF PASS
 draw2-01,2026-12-24,1034a80,hvn_top,9_final,1.8,0.000,11.4,1321,0,7967,second placement draw at density 0.70; 48897 cells; routed timing step equal to sign-off (router's timer -5.7 ps on u_switched/in_valid and +11.5 ps); whole sign-off passes every check but the record of the third (synthesized cells 28565 and wire length 436870 um)
