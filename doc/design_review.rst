@@ -16,7 +16,8 @@ flow's density of 0.68 and ``draw2-01`` at 0.70, and each draw was signed off
 whole. In both, every check passed at the partition, and every check passed at
 the top except the comparison with the figures recorded at the third sign-off
 (cell area or synthesized cells, and wire length). The fourth whole sign-off, which records the figures, ran on ``fin-01``
-(run record Fourth whole sign-off of both levels).
+with the eleven runs and ends in SIGNOFF PASS at both levels (run record Fourth
+whole sign-off of both levels).
 
 .. list-table::
    :header-rows: 1
