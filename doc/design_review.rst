@@ -228,7 +228,7 @@ whole sign-off of both levels).
        +113.4 ps or more in ``draw2-01``. The verdict queue gate enables now
        start at the switched reset synchronizer (+53.4 ps and +66.6 ps). Top
        setup at SS is +7.4 ps and +1.8 ps, hold at FF +12.1 ps and +11.4 ps.
-       The eleven runs pass.
+       The eleven runs pass at gate level on ``fin-01``.
    * - F2
      - On the routed top of the third sign-off (sources of 166e512) the
        router's timer read -4.6 ps of setup at SS (TNS -12.7 ps) on five
