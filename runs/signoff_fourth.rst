@@ -288,4 +288,7 @@ Not checked
   blocks also break were not judged.
 - ``make signoff`` has not run from a clean checkout on these sources. The
   levels were built in kept build folders, where unchanged stages were not run
-  again.
+  again. A clean clone with the skid registers sized its outline from its own
+  synthesis to a 282.5 um die, over the die area goal, and stopped in the
+  partition's macro placement. Commit 31c7ff2 keeps the outline sized at RTL
+  freeze for that reason, and no clean build has run since.
