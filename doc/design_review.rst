@@ -265,14 +265,14 @@ whole sign-off of both levels).
      - The check compares flat timing with each level timed alone in the same
        timer, on the same netlists and parasitics. Flat slack must still be
        positive. Because the router's timer read -0.1 ps flat on ``fin-01``,
-       the check is being moved into the timer that matches sign-off.
+       every session now runs in OpenROAD on the routed timing step's
+       extraction, with the partition's SPEF joined into the top's.
      - run record Flat timing in scan shift mode, ``make flat-timing`` and
        its failing cases
-     - On ``fin-01`` flat timing passes in shift mode at SS and FF (179.4 ps
-       against the top's own 179.1 ps at SS) and at FF in every mode. It
-       fails in func and func_off at SS, where the router's timer reads
-       -0.1 ps from ``dec2_data[7]`` to lane 2's ingress, against +7.4 ps
-       for that port path at the top in sign-off.
+     - On ``fin-01`` flat timing passes in every mode at SS and FF. Flat
+       setup in func at SS is +4.3 ps at lane 2's ingress, against +7.4 ps and
+       +4.5 ps for the levels alone, which equal sign-off. The router's timer
+       had read -0.1 ps there (run record Flat timing in scan shift mode).
 
 The review also recomputed the following and found them sound: the macro area
 (25,527 um2) and a 300 x 200 um core at 63%, the 84 um banks in the two halves,
