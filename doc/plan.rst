@@ -756,7 +756,7 @@ one placement. The flow's routed timing step equals sign-off in both draws and
 is what the CI flow gate reads. The router's own timer reads the second draw
 below zero (-5.7 ps at the top), and the repair steps still use it.
 
-Flat timing across both levels passes in scan shift mode and at FF, and fails
-in func and func_off at SS, where the router's timer reads -0.1 ps from
-``dec2_data[7]`` into lane 2's ingress. Each level alone reads positive there.
-The check is being moved into the timer that matches sign-off.
+Flat timing across both levels passes in every mode at SS and FF, timed in
+OpenROAD as sign-off times the levels. Its worst setup is +4.3 ps in func at
+SS, from ``dec2_data[7]`` into lane 2's ingress. The router's timer had read
+-0.1 ps on the same path.
