@@ -251,10 +251,9 @@ timer reads -0.1 ps from ``dec2_data[7]`` into
 ``u_switched/g_lane[0].u_lane.u_ingress.spare_q[7]``, where each level alone
 reads positive (+3.2 ps and +1.6 ps in the same timer) and sign-off gives the
 port path at the top +7.4 ps. The check fails because flat slack must be
-positive. The router's timer is the more pessimistic of
-the two timers on paths that end at a port, so the check is being moved into
-the timer that matches sign-off. It had not run there when this record was
-written.
+positive. The check was then moved into OpenROAD on the
+routed timing step's extraction (run record Flat timing in scan shift mode),
+where it passes in every mode and reads +4.3 ps at that end in func at SS.
 
 Pictures
 --------
@@ -271,9 +270,8 @@ macros grey and the partition as the grey block in the north half of the top.
 Not checked
 -----------
 
-- Flat timing fails in func and func_off at SS in the router's timer
-  (-0.1 ps), and the check in the timer that matches sign-off has not run on
-  this layout.
+- The own checks were not run again as one set after flat timing moved to
+  OpenROAD. Only flat timing itself ran again on this layout.
 - The own checks ran on the reports of the ``fin-01`` draw's first sign-off,
   before the power window. The summed IR drop was not run again on the fourth
   sign-off's reports, whose ``VDD`` figure is 0.03 points higher.
