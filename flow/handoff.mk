@@ -35,16 +35,21 @@ check-pins-cases: $(BUILD)/$(TOP)/9_final.odb flow/pins.py
 # databases of both levels into build/handoff/. Timing views are written one
 # mode and corner a session, and each SDC is read back alone against the
 # final netlists by a chip-level timer at both corners.
+# Every session reads the routed timing step's parasitics. Port timing and
+# constraints are timed by OpenROAD, as that step is, because the router's
+# timer picks another reference register for the port budgets. The views
+# stay with the router, whose timing model keeps the derate on the input
+# checks.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss ff
 HANDOFF_VIEW_MODES := func func_off
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_$(mode)_%.lib))
 HANDOFF_SDCS := $(MODES_$(TOP):%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
-HANDOFF_ROUTED := $(BUILD)/$(TOP)/9_final.odb $(ROUTED_VIEW_LIBS)
+HANDOFF_ROUTED := $(BUILD)/$(TOP)/9_final.odb $(BUILD)/$(TOP)/9_final_rc.spef $(ROUTED_VIEW_LIBS)
 CHIP_TIMER ?= sta -no_init -no_splash -exit
 
-handoff_env = $(call flow_env,$(TOP)) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+handoff_env = $(call flow_env,$(TOP)) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) SPEF=$(BUILD)/$(TOP)/9_final_rc.spef
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 view_stem = $(patsubst $(HANDOFF_DIR)/$(TOP)_%.lib,%,$(1))
@@ -55,11 +60,15 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_WORK)/port_views.log
 
 # TIMING VIEWS AND ABSTRACT
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ROUTED) $(call content,flow/handoff.tcl flow/common.tcl $(SDC_$(TOP)))
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ROUTED) \
+  $(call content,flow/handoff.tcl flow/handoff_ports.tcl flow/common.tcl $(SDC_$(TOP)))
 	mkdir -p $(HANDOFF_WORK)
 	$(handoff_env) HVN_MODE=$(call view_mode,$*) CORNER=$(shell echo $(call view_corner,$*) | tr a-z A-Z) \
 	  WRITE_LEF=$(if $(filter func_ss,$*),1,0) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
+	$(handoff_env) HVN_MODE=$(call view_mode,$*) CORNER=$(shell echo $(call view_corner,$*) | tr a-z A-Z) \
+	  $(RC_RUN) flow/handoff_ports.tcl > $(HANDOFF_WORK)/$*_ports.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/$*_ports.log; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_func_ss.lib
 	grep '^handoff:' $(HANDOFF_WORK)/func_ss.log
@@ -80,7 +89,7 @@ read_sdc_back = SDC_LIBS='$(call flat_libs,$(2))' SDC_NETLISTS='$(LEVELS:%=$(BUI
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_ROUTED) \
   $(call content,flow/handoff_sdc.tcl flow/common.tcl $(SDC_$(TOP)) scripts/read_sdc.tcl) $(LEVELS:%=$(BUILD)/%/9_final.odb)
 	mkdir -p $(HANDOFF_WORK)
-	$(handoff_env) HVN_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	$(handoff_env) HVN_MODE=$* $(RC_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	for corner in SS FF; do \
 	  $(call read_sdc_back,$@,$$corner,$(HANDOFF_WORK)/read_$*_$$corner.log) \
@@ -88,16 +97,17 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_ROUTED) \
 	done
 
 # NETLISTS, PARASITICS, POWER INTENT AND LAYOUT
-# The final stage writes each level's netlist and parasitics beside its
-# database. The kit has one extraction rule set, so each level has one SPEF
-# for every corner.
+# The final stage writes each level's netlist beside its database. The
+# parasitics are the routed timing step's extraction, which matches
+# sign-off's. The kit has one extraction rule set, so each level has one
+# SPEF for every corner.
 $(HANDOFF_DIR)/%.v: $(BUILD)/%/9_final.odb
 	mkdir -p $(@D)
 	cp $(BUILD)/$*/9_final.v $@
 
-$(HANDOFF_DIR)/%.spef: $(BUILD)/%/9_final.odb
+$(HANDOFF_DIR)/%.spef: $(BUILD)/%/9_final_rc.spef
 	mkdir -p $(@D)
-	cp $(BUILD)/$*/9_final.spef $@
+	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).upf: $(call content,upf/$(TOP).upf)
 	mkdir -p $(@D)
@@ -121,12 +131,12 @@ $(HANDOFF_DIR)/$(TOP).pins: $(call content,$(PIN_ORDER) flow/pins.py) $(BUILD)/$
 # routed netlists and parasitics of both levels.
 CLOCK_ARRIVAL := $(HANDOFF_DIR)/clock_arrival.tsv
 
-$(CLOCK_ARRIVAL): $(LEVELS:%=$(BUILD)/%/9_final.odb) $(call content,$(SDC_$(TOP)) scripts/clock_arrival.tcl)
+$(CLOCK_ARRIVAL): $(LEVELS:%=$(BUILD)/%/9_final_rc.spef) $(call content,$(SDC_$(TOP)) scripts/clock_arrival.tcl)
 	mkdir -p $(HANDOFF_WORK)
 	for corner in SS FF; do \
 	  HVN_MODE=func CLOCK_CORNER=$$corner CLOCK_INSTANCE=$(PARTITION_INSTANCE) CLOCK_LIBS="$$([ $$corner = FF ] && echo '$(call flat_libs,FF)' || echo '$(call flat_libs,SS)')" \
-	  CLOCK_NETLISTS='$(LEVELS:%=$(BUILD)/%/9_final.v)' CLOCK_TOP=$(TOP) CLOCK_SPEF=$(BUILD)/$(TOP)/9_final.spef \
-	  CLOCK_INSTANCE_SPEF=$(BUILD)/$(PARTITION)/9_final.spef CLOCK_SDC=$(SDC_$(TOP)) CLOCK_OUT=$(HANDOFF_WORK)/clock_$$corner.tsv \
+	  CLOCK_NETLISTS='$(LEVELS:%=$(BUILD)/%/9_final.v)' CLOCK_TOP=$(TOP) CLOCK_SPEF=$(BUILD)/$(TOP)/9_final_rc.spef \
+	  CLOCK_INSTANCE_SPEF=$(BUILD)/$(PARTITION)/9_final_rc.spef CLOCK_SDC=$(SDC_$(TOP)) CLOCK_OUT=$(HANDOFF_WORK)/clock_$$corner.tsv \
 	    $(PNR_RUN) scripts/clock_arrival.tcl > $(HANDOFF_WORK)/clock_$$corner.log 2>&1 \
 	    || { grep -E '^clock:|ERROR|Error' $(HANDOFF_WORK)/clock_$$corner.log | tail -10; exit 1; }; \
 	done

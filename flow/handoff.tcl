@@ -26,41 +26,11 @@ puts -nonewline $views_file $constraints
 close $views_file
 read_sdc $views_sdc
 source $platform_dir/setRC.tcl
-read_spef $out_dir/9_final.spef
+read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
 write_timing_model -library_name $name $handoff_dir/$name.lib
-
-# PORT TIMING
-# Worst slack of every port, first against the block's own budgets, then
-# with every port at zero delay from clk at the pin and no uncertainty, the
-# reference that the timing model is written against.
-proc port_slacks {file label} {
-  foreach port [get_ports *] {
-    set port_name [get_full_name $port]
-    if {$port_name eq "clk"} {
-      continue
-    }
-    puts $file [join [list $label $port_name [get_property $port direction] \
-      [get_property $port slack_max] [get_property $port slack_min]] "\t"]
-  }
-}
-
-set timing_file [open $work_dir/${name}_ports.tsv w]
-puts $timing_file [join {reference port direction setup_slack hold_slack} "\t"]
-puts $timing_file [join [list period - - [get_property [get_clocks clk] period] -] "\t"]
-port_slacks $timing_file budget
-
-set clock [get_clocks clk]
-set data_inputs [get_ports -filter "direction == input" {dec* pe* pc_sw_i* scan_*}]
-unset_input_delay -clock $clock $data_inputs
-set_input_delay 0 -clock $clock $data_inputs
-unset_output_delay -clock $clock [all_outputs]
-set_output_delay 0 -clock $clock [all_outputs]
-unset_clock_uncertainty -setup -hold $clock
-port_slacks $timing_file pin
-close $timing_file
 
 # LAYOUT ABSTRACT
 # The supplies have no ports in the database. Each M9 strap of a supply net

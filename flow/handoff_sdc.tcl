@@ -1,16 +1,18 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The port budgets count from a register that the constraints pick at the
-# routed tree's mean arrival, so the mode is written from the routed top.
+# routed tree's mean arrival, so the mode is written from the routed top with
+# its parasitics read first.
 set mode $::env(HVN_MODE)
 read_physical
 read_libraries SS
-read_db $out_dir/9_final.odb
+read_def $out_dir/9_final.def
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-read_spef $out_dir/9_final.spef
 set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 # The chip reads this file at every corner, so the driving cell names no
 # library.
