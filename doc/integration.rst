@@ -9,11 +9,10 @@ at the ports is defined in the interface specification. These notes give what
 the chip needs around the block.
 
 The die is 280.8 x 190.08 um, sized from the first synthesis at 63% utilization
-of cells and macros (``make outline``). The figures below come from the routed
-layout ``int-02`` (sources of commit 166e512), on which both levels end in
-SIGNOFF PASS (run record Third whole sign-off of both levels). Each figure
-names the make target that rebuilds it from the routed databases, so that it
-can be renewed after the last runs.
+of cells and macros (``make outline``). The figures below come from the final routed
+layout ``fin-01`` (layout sources of commit 1034a80, with the skid registers at
+the five policy-engine ports), on which both levels end in SIGNOFF PASS. Each
+figure names the make target that rebuilds it from the routed databases.
 
 Ports by edge
 -------------
@@ -65,8 +64,8 @@ and output alike, and the block keeps the rest of the cycle.
 That is 257 pins. The constraints drive each input with a
 ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The external delays
 count from the clock edge at a register of mean clock arrival in the block, not
-from the ``clk`` pin. Sign-off gives that arrival as 278.7 ps at SS and
-168.0 ps at FF on ``int-02``. ``rst_n`` and ``pc_sw_rst_n`` have no external
+from the ``clk`` pin. Sign-off gives that arrival as 308.4 ps at SS and
+179.3 ps at FF on ``fin-01``. ``rst_n`` and ``pc_sw_rst_n`` have no external
 delay. Each is bounded by 800 ps from the pin to its synchronizer, without
 the clock tree.
 
@@ -76,6 +75,12 @@ to north, south from west to east). The signal pins sit on M4 on the west and
 east edges and on M5 on the south edge, and the north edge has none. ``make
 pins`` writes the file from the routed top, and ``make check-pins``, which CI
 and ``make signoff`` run, fails when the layout no longer matches it.
+
+The pin placer keeps each group inside its edge range but orders the pins
+within the range from the netlist. A netlist change can therefore move pins
+without any change to the floorplan: 213 of the 257 pins moved with the skid
+registers. The committed file is the hand-off record, and the chip must take
+the order from it after every release rather than from an earlier one.
 
 Clock
 -----
@@ -87,7 +92,7 @@ drives lanes 2 and 3.
 
 We measure the insertion delay by timing both routed levels flat from ``clk``
 with their extracted parasitics, without the on-chip variation derate (``make
-clock-arrival``, on ``int-02``). The spread is the latest arrival minus the
+clock-arrival``, on ``fin-01``, with the routed timing step's extraction). The spread is the latest arrival minus the
 earliest within the group.
 
 .. list-table::
@@ -100,37 +105,37 @@ earliest within the group.
      - FF earliest, latest
      - FF spread
    * - registers of the top
-     - 11,336
-     - 245.3, 314.7 ps
-     - 69.4 ps
-     - 148.0, 191.6 ps
-     - 43.6 ps
+     - 11,481
+     - 274.4, 343.3 ps
+     - 68.9 ps
+     - 157.7, 206.4 ps
+     - 48.6 ps
    * - registers of the partition
      - 2,520
-     - 287.2, 336.2 ps
-     - 48.9 ps
-     - 170.1, 193.5 ps
-     - 23.4 ps
+     - 307.3, 356.5 ps
+     - 49.3 ps
+     - 173.5, 197.0 ps
+     - 23.5 ps
    * - memories of the top (estimate)
      - 14
-     - 233.0, 289.6 ps
-     - 56.6 ps
-     - 141.4, 175.7 ps
-     - 34.3 ps
+     - 274.0, 308.7 ps
+     - 34.7 ps
+     - 157.3, 185.4 ps
+     - 28.2 ps
    * - memories of the partition (estimate)
      - 14
-     - 266.8, 311.2 ps
-     - 44.4 ps
-     - 161.2, 184.7 ps
-     - 23.5 ps
+     - 287.3, 332.9 ps
+     - 45.6 ps
+     - 164.7, 189.6 ps
+     - 24.8 ps
 
 The memory figures are estimates, because their clock pin loads come from the
-typical-only SRAM views. Part of the top's spread is intended, because the
-clock gates and registers behind late input ports (most of them verdict queue
-gates behind ``pe_vrd_ready``) take a buffer on their clock pin. Sign-off gives
-a clock skew of 51.8 ps at the top and 32.7 ps in the partition. The top's
-Liberty views give a clock tree path from 211.5 to 315.3 ps at SS and from
-132.7 to 192.7 ps at FF (estimate), derates included.
+typical-only SRAM views. Part of the top's spread is intended, because registers
+behind late input ports take a buffer on their clock pin. Sign-off gives a
+clock skew of 50.6 ps at the top and 32.7 ps in the partition, and a port skew
+of 25.1 ps and 12.5 ps. The top's Liberty views give a clock tree path from
+245.8 to 329.2 ps at SS and from 146.6 to 206.0 ps at FF (estimate), derates
+included.
 
 Timing views and port timing
 ----------------------------
@@ -138,12 +143,13 @@ Timing views and port timing
 ``make handoff`` writes the top's Liberty views at SS and FF in ``func`` and
 ``func_off``, each in a session of one corner, from the block's constraints
 without the driving cell. The driving cell would otherwise count into every
-arc, and the chip times its own driver. The same sessions time every port
-against the block's budgets, and again at zero delay from the ``clk`` pin with
-no uncertainty, which is the reference of the views. A script compares the two
-by port group. The tables give the figures of the views in ``func`` with the
-worst of each group, and the worst slack against the budgets, from ``make
-handoff`` on ``int-02``.
+arc, and the chip times its own driver. A second session of each
+mode and corner times every port as the routed timing step does (see below),
+once at zero delay from the ``clk`` pin with no uncertainty, which is the
+reference of the views, and once against the block's budgets with the board's
+driver. A script compares views and port timing by port group. The tables give
+the figures of the views in ``func`` with the worst of each group, and the
+worst slack against the budgets, from ``make handoff`` on ``fin-01``.
 
 .. list-table:: Inputs, setup and hold at the pin from the edge at ``clk``
    :header-rows: 1
@@ -158,52 +164,52 @@ handoff`` on ``int-02``.
    * - decoder, lanes 0 and 1
      - 33
      - 520 ps
-     - -51.4, -43.3 ps
-     - 209.2, 134.9 ps
-     - 23.5 ps
-     - 11.1 ps
+     - -63.1, -48.9 ps
+     - 223.7, 138.6 ps
+     - 8.5 ps
+     - 13.1 ps
    * - decoder, lanes 2 and 3
      - 32
      - 520 ps
-     - -54.8, -46.5 ps
-     - 213.1, 133.7 ps
-     - 26.9 ps
-     - 12.3 ps
+     - -64.5, -46.9 ps
+     - 227.6, 137.5 ps
+     - 6.3 ps
+     - 13.0 ps
    * - ``peL_nrm_ready``, lanes 0 and 1
      - 2
      - 360 ps
-     - 66.8, 42.5 ps
-     - 137.3, 86.1 ps
-     - 65.3 ps
-     - 59.9 ps
+     - -67.2, -65.1 ps
+     - 186.8, 127.3 ps
+     - 169.8 ps
+     - 22.2 ps
    * - ``peL_nrm_ready``, lanes 2 and 3
      - 2
      - 360 ps
-     - 73.6, 28.8 ps
-     - 173.6, 116.2 ps
-     - 58.6 ps
-     - 29.8 ps
+     - -44.4, -56.7 ps
+     - 168.4, 123.1 ps
+     - 147.3 ps
+     - 26.4 ps
    * - ``pe_vrd_ready``
      - 1
      - 360 ps
-     - 117.3, 66.1 ps
-     - 146.0, 100.5 ps
-     - 14.8 ps
-     - 45.5 ps
+     - -65.0, -63.6 ps
+     - 162.0, 119.8 ps
+     - 168.7 ps
+     - 29.7 ps
    * - ``pc_sw_iso``
      - 1
      - 400 ps
-     - 40.0, 12.4 ps
-     - 140.5, 91.4 ps
-     - 52.1 ps
-     - 54.6 ps
+     - -22.4, -19.7 ps
+     - 173.6, 108.7 ps
+     - 84.5 ps
+     - 41.2 ps
    * - test inputs
      - 18
      - 400 ps
-     - 11.4, -9.2 ps
-     - 157.2, 119.0 ps
-     - 80.7 ps
-     - 26.9 ps
+     - -2.1, -15.6 ps
+     - 182.3, 116.0 ps
+     - 59.4 ps
+     - 34.0 ps
 
 .. list-table:: Outputs, clock-to-output from the edge at ``clk`` into 10 fF
    :header-rows: 1
@@ -218,84 +224,88 @@ handoff`` on ``int-02``.
    * - ``decL_ready``, lanes 0 and 1
      - 2
      - 520 ps
-     - 482.4, 277.4 ps
-     - 413.3, 247.9 ps
-     - 1.7 ps
-     - 50.3 ps
+     - 461.7, 267.8 ps
+     - 394.6, 234.8 ps
+     - 72.7 ps
+     - 59.1 ps
    * - ``decL_ready``, lanes 2 and 3
      - 2
      - 520 ps
-     - 467.3, 286.0 ps
-     - 413.0, 244.4 ps
-     - 17.8 ps
-     - 46.7 ps
+     - 473.5, 284.5 ps
+     - 401.1, 241.8 ps
+     - 60.7 ps
+     - 65.6 ps
    * - normalized, lanes 0 and 1
      - 32
      - 360 ps
-     - 629.3, 378.3 ps
-     - 447.8, 268.9 ps
-     - 0.3 ps
-     - 76.4 ps
+     - 617.7, 373.4 ps
+     - 397.1, 232.5 ps
+     - 68.1 ps
+     - 57.0 ps
    * - normalized, lanes 2 and 3
      - 32
      - 360 ps
-     - 604.5, 359.1 ps
-     - 381.8, 221.0 ps
-     - 24.2 ps
-     - 30.7 ps
+     - 604.4, 376.2 ps
+     - 393.4, 232.8 ps
+     - 82.8 ps
+     - 57.3 ps
    * - verdict
      - 78
      - 360 ps
-     - 599.9, 366.8 ps
-     - 396.3, 229.1 ps
-     - 36.2 ps
-     - 38.5 ps
+     - 606.5, 377.2 ps
+     - 406.7, 240.4 ps
+     - 84.1 ps
+     - 71.1 ps
    * - ``pe_cfg_done``, ``pe_cfg_drop``
      - 2
      - 360 ps
-     - 594.3, 345.7 ps
-     - 473.7, 283.7 ps
-     - 49.4 ps
-     - 90.2 ps
+     - 531.0, 299.5 ps
+     - 441.5, 257.2 ps
+     - 159.9 ps
+     - 80.5 ps
    * - ``pc_sw_idle``
      - 1
      - 400 ps
-     - 577.9, 337.6 ps
-     - 459.9, 275.8 ps
-     - 14.4 ps
-     - 76.6 ps
+     - 568.0, 330.1 ps
+     - 466.8, 274.1 ps
+     - 81.0 ps
+     - 96.4 ps
    * - ``scan_out``
      - 16
      - 400 ps
-     - 567.5, 339.3 ps
-     - 406.5, 235.6 ps
-     - 24.6 ps
-     - 38.6 ps
+     - 580.9, 333.2 ps
+     - 419.4, 235.1 ps
+     - 67.1 ps
+     - 59.4 ps
 
-The slacks are the router's timer on the flow's own extraction, which reads
-below sign-off where the reference register's clock arrival enters (see
-Hand-off). Sign-off reads the top's worst setup at +9.2 ps and hold at
-+7.4 ps on the same layout, and flat timing across both levels reads +0.5 ps of
-setup at the ``pe0_nrm_data`` output. Where the views and the block's own timing differ, the chip must allow
-for it:
+The slacks come from OpenROAD on the routed timing step's extraction, with
+the constraints read behind the parasitics, which is how sign-off times the
+block. That step (``make final-timing``) agrees with sign-off at every endpoint,
+and reads the top's worst setup at +7.4 ps at SS and worst hold at +12.1 ps at
+FF on ``fin-01``. Where the views and the block's own timing differ, the chip
+must allow for it:
 
-* Input setup and hold in the views equal the block's own figures at both
-  corners and in both modes.
+* Input setup in the views equals the block's own figure within 0.2 ps at
+  both corners and in both modes. Input hold reads up to 4.9 ps above it
+  (decoder, lanes 0 and 1, at SS).
 * The clock-to-output arcs leave out the 5% on-chip variation derate, while the
   input checks carry it. The chip must derate the block's arcs as it does its
   cells' (1.05 late, 0.95 early). Without it the latest arcs read about 5%
-  below the block's own figures and the earliest about 5% above. With it they
-  agree within 6.5 ps, on the normalized outputs of lanes 2 and 3 at SS.
-* The hold figures at the inputs (up to 213.1 ps at SS) are large because they
+  below the block's own figures and the earliest about 5% above. With it most
+  groups agree within 1 ps, but single pins of the normalized and verdict
+  outputs differ by up to 22.6 ps (verdict, SS) and 11.0 ps (FF). The views
+  are written by the router's timer and the port timing by OpenROAD, on the
+  same parasitics, and this difference is not yet explained.
+* The hold figures at the inputs (up to 227.6 ps at SS) are large because they
   count from the edge at ``clk``, ahead of the tree. The chip must balance its
   clock to the block's ``clk`` pin against the insertion delay above.
-* ``rst_n`` and ``pc_sw_rst_n`` carry a setup check in the views (221.2 ps at
+* ``rst_n`` and ``pc_sw_rst_n`` carry a setup check in the views (306.2 ps at
   SS), which stands for the block's 800 ps bound without the tree. The chip must
   time them as asynchronous resets, as the block does.
 * The ``func_off`` views have the arcs of ``func`` but at ``pc_sw_iso``, which
-  is held at 1 there and has none. The other arcs agree within 3.2 ps (the
-  latest ``dec3_ready`` at FF).
-* The views give a minimum period of 768.7 ps at SS and 562.5 ps at FF
+  is held at 1 there and has none. The other arcs agree within 5.3 ps (the
+  latest ``scan_out[11]`` at SS).
+* The views give a minimum period of 782.4 ps at SS and 556.8 ps at FF
   (estimate, since the paths through the memories count in it).
 
 Modes
@@ -338,9 +348,10 @@ beneath it. The chip must supply the block at each bump. The bump positions
 stand in the sign-off configuration and are checked against the routed top by
 ``make check-bumps``.
 
-Peak load is the sustained workload with every lane stepping and every engine
-reading each cycle, with the assumed macro powers of the specification. These
-figures are estimates, because the macro powers are assumed.
+Power is taken over the traffic window of the sustained workload, in which
+every lane steps and every engine reads each cycle, with the assumed macro
+powers of the specification. These figures are estimates, because the SRAM
+views are typical only and the macro powers are assumed.
 
 .. list-table::
    :header-rows: 1
@@ -349,16 +360,16 @@ figures are estimates, because the macro powers are assumed.
      - value (estimate)
      - source
    * - power at SS, peak load
-     - 187.6 mW, of which 91.2 mW on ``VDD_SW``
-     - sign-off of both levels on ``int-02`` (``make signoff``)
+     - 189.9 mW, of which 91.8 mW on ``VDD_SW``
+     - sign-off of both levels on ``fin-01`` (``make signoff``)
    * - static IR drop of lanes 2 and 3 alone, ``VDD_SW`` and ``VSS``
      - 0.35% and 0.37%
      - the same
    * - static IR drop of the top alone, ``VDD``, ``VDD_SW`` and ``VSS``
-     - 1.28%, 0.22% and 1.02%
+     - 1.33%, 0.22% and 1.02%
      - the same
    * - static IR drop of the whole block, ``VDD``, ``VDD_SW`` and ``VSS``
-     - 1.28%, 0.56% and 1.39% at peak, 1.60%, 0.71% and 1.74% at 1.25 times
+     - 1.33%, 0.57% and 1.39% at peak, 1.66%, 0.71% and 1.74% at 1.25 times
        peak, against 3%
      - both levels summed (``make ir-sum``)
 
@@ -478,9 +489,10 @@ estimates from the packet formats, not measurements.
 Scan test
 ---------
 
-The block has 16 chains, which never cross the domain boundary. The lengths
-are those traced through the final netlists of ``int-02`` (``make check-scan``
-with the final stage, run by ``make signoff``).
+The block has 16 chains, which never cross the domain boundary. The lengths are
+those that the stitching step reports on ``fin-01``. ``make check-scan`` with
+the final stage, run by ``make signoff``, traces them through the final
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -490,13 +502,13 @@ with the final stage, run by ``make signoff``).
      - flops each
    * - 0 to 7
      - always-on
-     - 1,416 (chains 2 and 6: 1,415)
+     - 1,434 (chain 4: 1,433)
    * - 8 to 15
      - lanes 2 and 3
      - 315
 
 Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. The
-longest chain takes 1,416 shift cycles to load. In test mode the clamps follow
+longest chain takes 1,434 shift cycles to load. In test mode the clamps follow
 the ``pc_sw_iso`` pin, so the tester holds ``pc_sw_iso`` at 0 with ``VDD_SW``
 on to shift chains 8 to 15. With ``pc_sw_iso`` at 1 those chains read 0. Both
 cases pass the scan shift simulation on the final netlists.
@@ -507,7 +519,7 @@ Hand-off
 ``make handoff`` builds the views below from the routed databases into
 ``build/handoff/``, with ``manifest.txt`` listing each file with its size and
 checksum. From a clean checkout it first runs the whole flow. The run on
-``int-02`` is recorded in the run record Hand-off views of int-02.
+``fin-01`` is recorded in the run record Hand-off views, section fin-01.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +557,8 @@ Notes on the files:
   die outline of each level, and 31/0, which carries the 8 soft placement
   blockages of the two levels. Neither is mask data.
 * The kit has one set of extraction rules, so each level has one SPEF, which
-  serves every corner. The partition's SPEF is read under the instance
+  serves every corner. It is the routed timing step's extraction, which
+  matches sign-off's net by net. The partition's SPEF is read under the instance
   ``u_switched``.
 * Each SDC is written from the routed top and names a register of the top as
   the reference of its port delays. Timers differ on that register's arrival.
@@ -575,14 +588,15 @@ The memories have typical-only timing views, which the constraints derate by
   period of the views and the memories' clock arrival,
 * the power and every IR drop figure.
 
-Open on ``int-02``:
+Open on ``fin-01``:
 
-* The router's own timer reads the routed top at -4.6 ps of setup, against
-  sign-off's +9.2 ps, and that margin rests on one placement.
+* Output clock-to-output in the views differs from the port timing by up to
+  22.6 ps on single pins (see Timing views and port timing).
 * The GDS has no layout for the memories.
+* The scan chain lengths above were not traced again on the final netlists.
 
 Flat timing across both levels passes in all three modes at SS and FF (run
 record Flat timing in scan shift mode).
 
-These notes follow the layout ``int-02``. After the last runs the figures are
+These notes follow the layout ``fin-01``. After the last runs the figures are
 renewed by ``make handoff``, ``make signoff`` and ``make ir-sum``.
