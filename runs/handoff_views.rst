@@ -75,3 +75,51 @@ Not checked
 * No chip-level timing run used the views with the chip's own derate and clock.
 * The GDS has no layout for the memories, and no DRC or LVS ran on the
   hand-off copy beyond sign-off's on the same file.
+
+fin-01
+------
+
+We ran ``make handoff`` and ``make clock-arrival`` on the final routed layout
+``fin-01`` (layout sources of 1034a80). Only the partition's views, the GDS
+and the hand-off files were rebuilt. The first run passed, but the budget
+slacks that the router's session wrote read below sign-off at the inputs::
+
+    budget  dec1_valid  input  -10.125916  59.668915
+    budget  dec0_valid  input  -10.054382  45.753952
+
+Sign-off passes the same layout (worst setup +7.4 ps at SS). The session read
+the constraints before the parasitics and timed the router's own extraction,
+so the port budgets counted from another reference register. We moved the
+port timing into a new OpenROAD session (``flow/handoff_ports.tcl``) that
+reads the routed timing step's SPEF, then the constraints, then the SPEF
+again, and times the budgets with the board's driver. The constraints are
+written the same way, and the handed-off SPEF and the clock arrival now use
+that extraction. OpenROAD can neither replace nor unset a port delay with a
+reference pin, so the session holds the budgets back during the zero-delay
+pass. It also gives a slack to ports held constant, which we write as INF.
+
+OpenROAD's own timing model left out the derate on the input checks (about
+21 ps on every input setup), so the views stay with the router, now on the
+same SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - router session
+     - OpenROAD session
+   * - worst input budget setup at SS
+     - -10.1 ps (``dec1_valid``)
+     - +6.3 ps (decoder, lanes 2 and 3)
+   * - largest difference, derated view against own timing
+     - 4.3 ps
+     - 22.6 ps (verdict outputs at SS)
+
+Not checked or open:
+
+* The 22.6 ps difference between views and port timing on single output
+  pins is not explained. The views come from the router's timer and the port
+  timing from OpenROAD.
+* The port budget slacks were not compared with sign-off endpoint by endpoint.
+* The read-back of each SDC alone passed at both corners, but no broken-input
+  case was run again, and the scan chains were not traced again.
