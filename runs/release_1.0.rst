@@ -82,8 +82,8 @@ The differences have these causes:
   policy-engine ports. The worst ends are now the decoder ports of lanes 2 and
   3 into the partition (``u_switched/in_data[7]``). The second placement draw
   at a density of 0.70 signs off at +1.8 ps.
-- Hold at the top rose because the late clock buffers on the old verdict queue
-  ends are no longer needed.
+- Hold at the top moved with the new layout. Its worst end is now at the
+  partition's ingress pins.
 - Cells and area grew with the five skid registers (298 cells after
   synthesis) and the repair around them.
 - Power and IR drop rose because power is now taken over the workload's

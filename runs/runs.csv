@@ -106,5 +106,5 @@ fin-01,2026-12-24,1034a80,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,final sour
 fin-01,2026-12-24,1034a80,hvn_top,9_final,7.4,0.000,12.1,1179,0,8073,final sources with the skid registers at density 0.68 and four threads; 50523 cells; routed timing step equal to sign-off (router's timer +7.2 ps and +9.7 ps); whole sign-off passes every check but the record of the third (cell area 8073.3 and wire length 436620 um); fourth whole sign-off with the record written: SIGNOFF PASS (power 189.9 mW over the traffic window)
 draw2-01,2026-12-24,1034a80,hvn_switched,9_final,4.4,0.000,0.6,0,0,1715,second placement draw at density 0.70; routed timing step equal to sign-off (router's timer -0.1 ps on map_byte[12] and +1.4 ps); whole sign-off SIGNOFF PASS
 draw2-01,2026-12-24,1034a80,hvn_top,9_final,1.8,0.000,11.4,1321,0,7967,second placement draw at density 0.70; 48897 cells; routed timing step equal to sign-off (router's timer -5.7 ps on u_switched/in_valid and +11.5 ps); whole sign-off passes every check but the record of the third (synthesized cells 28565 and wire length 436870 um)
-rel-10,2026-12-24,e5cb077,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,release 1.0 from a fresh clone: make signoff and make handoff pass; signoff --release SIGNOFF PASS
-rel-10,2026-12-24,e5cb077,hvn_top,9_final,7.4,0.000,12.1,0,0,8073,release 1.0 from a fresh clone: make signoff and make handoff pass; signoff --release SIGNOFF PASS
+rel-01,2026-12-24,e5cb077,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,release 1.0 from a fresh clone: make signoff and make handoff pass; signoff --release SIGNOFF PASS
+rel-01,2026-12-24,e5cb077,hvn_top,9_final,7.4,0.000,12.1,0,0,8073,release 1.0 from a fresh clone: make signoff and make handoff pass; signoff --release SIGNOFF PASS
