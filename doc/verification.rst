@@ -545,29 +545,29 @@ The own scripts stand as follows.
    * - script
      - result
    * - clamp netlist check
-     - pass on the final top netlist (0 faults)
+     - pass on the final top netlist (220 clamp gates, 0 faults)
    * - gate-level isolation run
      - pass on the final top netlist (0 failures)
    * - scan shift through every chain
-     - pass on the final netlists, all 16 chains
+     - pass on the final netlists, all 16 chains (1,433 to 1,434 flops at the
+       top, 315 in the partition)
    * - four-state reset check
-     - pass (``reset_block``, ``reset_switched`` and ``reset_both``, with no
-       other failure)
+     - pass
    * - flat timing
-     - passes in func and func_off at SS and FF (+0.5 ps setup at SS), fails
-       in shift mode, where flat setup falls more than 24 ps below the top's
-       own figure (see ``signoff/pending``)
+     - pass in func, func_off and shift at SS and FF (+4.3 ps setup at SS in
+       func, 0.2 ps below the partition's own figure)
    * - IR drop summed over levels
-     - pass: 1.28%, 0.56% and 1.39% on ``VDD``, ``VDD_SW`` and ``VSS`` at peak
-       load (estimates)
+     - pass: 1.33%, 0.57% and 1.39% on ``VDD``, ``VDD_SW`` and ``VSS`` at the
+       traffic window's load (estimates)
    * - floorplan check
-     - pass (placed utilization 67.1%, boundary band 38.5%)
+     - pass (placed utilization 67.3%, boundary band 40.6%)
    * - SLVT share
-     - 12.6% partition, 15.2% top, on the final netlists
+     - 12.6% partition, 10.7% top, on the final netlists
+   * - bump map and pin order
+     - both match the routed top
 
-These rows come from the final netlists and the whole sign-off runs of
-2026-12-24 06:22 (partition) and 06:28 (top), on the layout built from the
-sources of commit 166e512.
+These rows come from ``make signoff`` in the release run of commit e5cb077
+(run record Release 1.0).
 
 The whole sign-off on that layout ended in SIGNOFF PASS at both levels (28
 checks passed at the partition, 30 at the top).
