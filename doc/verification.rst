@@ -569,5 +569,5 @@ The own scripts stand as follows.
 These rows come from ``make signoff`` in the release run of commit e5cb077
 (run record Release 1.0).
 
-The whole sign-off on that layout ended in SIGNOFF PASS at both levels (28
-checks passed at the partition, 30 at the top).
+The whole sign-off in that run, and ``signoff run --release`` after it, ended in
+SIGNOFF PASS at both levels (27 checks passed at the partition, 29 at the top).
