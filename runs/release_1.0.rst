@@ -31,6 +31,29 @@ own ``--out``. The run took place on 2026-12-24 from 10:43 to 12:09.
 The lock check reads not applicable in the clone, which has no lock folder
 beside it. ``signoff lock`` passes in the working repository.
 
+Report lines from the release sign-off of the top and the own checks of
+``make signoff``::
+
+    PASS  electrical   19 of 19 items passed, 292 s
+    PASS  slack        60 of 60 items passed, 293 s
+    PASS  lvs          7 of 7 items passed, 312 s
+    PASS  ir           3 of 3 items passed, 897 s
+    PASS  drc          3 of 3 items passed, 966 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS hvn_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS hvn_switched: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    GATE PASS bumps, pins, floorplan, slvt-share, power-intent, clamps-final,
+              isolation-final, scan-final, four-state, flat-timing, ir-drop
+    VDD        1.327            -   1.327    1.659  (estimate: macro powers are assumed)
+    VDD_SW     0.218        0.348   0.566    0.707  (estimate: macro powers are assumed)
+    VSS        1.017        0.374   1.391    1.738  (estimate: macro powers are assumed)
+
+The layout pictures ``runs/hvn_top_routed.png`` and
+``runs/hvn_switched_routed.png`` were drawn from the layout of the fourth
+sign-off (commit 1b9da3a), whose DEF files are byte for byte those of the
+release run.
+
 Figures against the README
 --------------------------
 
