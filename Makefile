@@ -108,6 +108,7 @@ clean-synth:
 -include flow/backend.mk
 -include flow/timing.mk
 include flow/handoff.mk
+include eco/eco.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 include scripts/analysis.mk
