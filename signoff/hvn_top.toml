@@ -1,4 +1,4 @@
-include = ["signoff/hvn_top.limits.toml", "signoff/hvn_top_bumps.toml"]
+include = ["signoff/hvn_top.limits.toml", "signoff/hvn_top_bumps.toml", "signoff/hvn_top_common.toml"]
 design = "design.json"
 
 [files]
@@ -7,57 +7,7 @@ def = "build/hvn_top/9_final.def"
 gds = "build/hvn_top/9_final.gds"
 
 [[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram7_64x21"
-model = ["tb/models/fakeram7_64x21.v"]
-
-[[macro]]
 name = "hvn_switched"
 lef = "build/hvn_switched/views/hvn_switched.lef"
 gds = "build/hvn_switched/9_final.gds"
 lib = { slow = "build/hvn_switched/views/hvn_switched_ss.lib", typical = "build/hvn_switched/views/hvn_switched_tt.lib", fast = "build/hvn_switched/views/hvn_switched_ff.lib" }
-
-# Power is taken over the workload's traffic window, in which the lanes run at
-# the full rate, and not over the table load that precedes it.
-[power]
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hvn_top.sdc"]
-vars = { HVN_MODE = "func" }
-
-[[mode]]
-name = "func_off"
-sdc = ["constraints/hvn_top.sdc"]
-vars = { HVN_MODE = "func_off" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hvn_top.sdc"]
-vars = { HVN_MODE = "shift" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "block reset, asserted asynchronously and released on clk by each port group's reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["pc_sw_rst_n"]
-reason = "reset of the switched lanes, synchronized on both edges by a two-flop synchronizer so that their ports change only at clock edges"
