@@ -9,6 +9,10 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version)
 
 EQCHECK_WALL_S ?= 1800
 
+# HAND-OFF VIEWS
+HANDOFF_VIEWS_TCL ?= tools/hooks/handoff_views.tcl
+HANDOFF_TOOL_ENV = VIEWS_TCL=$(HANDOFF_VIEWS_TCL)
+
 # SYNTHESIS
 synth_blackbox = $(if $(filter $(TOP),$(1)),$(if $(PARTITION_VIEW),,$(PARTITION)))
 synth_view = $(if $(filter $(TOP),$(1)),$(PARTITION_VIEW))
