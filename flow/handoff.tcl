@@ -12,7 +12,7 @@ file mkdir $work_dir
 
 read_physical
 read_libraries $corner
-read_db $out_dir/9_final.odb
+read_db $::env(HANDOFF_ODB)
 set ::clock_tree_built 1
 
 # The views are written without the board's driving cell, which would else
@@ -30,7 +30,12 @@ read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name $name $handoff_dir/$name.lib
+# The model is written as the timer gives it, and its derates are added
+# afterwards.
+if {[info exists ::env(VIEWS_TCL)] && $::env(VIEWS_TCL) ne ""} {
+  source $::env(VIEWS_TCL)
+}
+write_timing_model -library_name $name $work_dir/${name}_model.lib
 
 # LAYOUT ABSTRACT
 # The supplies have no ports in the database. Each M9 strap of a supply net

@@ -8,7 +8,7 @@ file mkdir $work_dir
 
 read_physical
 read_libraries $corner
-read_def $out_dir/9_final.def
+read_def $::env(HANDOFF_DEF)
 read_spef $::env(SPEF)
 
 # The zero-delay pass is the reference of the timing views, which leave out

@@ -148,17 +148,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--view", nargs=4, action="append", required=True, metavar=("MODE", "CORNER", "LIB", "PORTS"))
     parser.add_argument("--load", type=float, default=10.0, help="load on each output in the constraints, fF")
-    parser.add_argument("--late-derate", type=float, default=1.05)
-    parser.add_argument("--early-derate", type=float, default=0.95)
-    parser.add_argument("--tolerance", type=float, default=1.0, help="difference between view and own timing that counts, ps")
+    parser.add_argument("--tolerance", type=float, required=True, help="largest difference between view and own timing, ps")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    # The views carry their output arcs without the on-chip variation derate,
-    # which the chip applies to them as to any cell, and their checks with it.
-    derates = {"late": args.late_derate, "early": args.early_derate}
+    # The views carry the on-chip variation derates on every arc, as the own
+    # timing does, so the two compare as they stand.
     lines = []
     faults = 0
+    over = []
     views = {}
     for mode, corner, liberty_path, ports_path in args.view:
         liberty = read_liberty(liberty_path)
@@ -190,8 +188,10 @@ def main():
                 row["view"].setdefault(key, []).append(view.get(key, math.nan))
                 row["own"].setdefault(key, []).append(own.get(key, math.nan))
                 if key in view and key in own and math.isfinite(own[key]):
-                    derated = view[key] * derates.get(key, 1.0)
-                    row["largest"] = max(row["largest"], abs(derated - own[key]))
+                    difference = view[key] - own[key]
+                    row["largest"] = max(row["largest"], abs(difference))
+                    if abs(difference) > args.tolerance:
+                        over.append((abs(difference), mode, corner, port, key, view[key], own[key]))
                 elif math.isfinite(own.get(key, math.inf)) and key not in view:
                     print(f"FAULT {mode} {corner}: {port} is timed for {key} but the view has no such arc")
                     faults += 1
@@ -243,7 +243,7 @@ def main():
 
     with open(args.output, "w") as out:
         out.write("mode\tcorner\tgroup\tdirection\tports\tview setup/late\town setup/late\tview hold/early\t"
-                  "own hold/early\tbudget setup slack\tbudget hold slack\tlargest difference derated\n")
+                  "own hold/early\tbudget setup slack\tbudget hold slack\tlargest difference\n")
         for mode, corner, group, direction, count, figures, largest in lines:
             out.write("\t".join([mode, corner, group, direction, str(count)] + [show(value) for value in figures]
                                 + [f"{largest:.1f}"]) + "\n")
@@ -257,10 +257,13 @@ def main():
     for (mode, corner), (changed, (shift, pin, key)) in differing.items():
         print(f"port views: {mode} {corner} has other arcs than func on {len(changed)} pins, "
               f"and the others are within {shift:.1f} ps of func ({pin} {key})")
-    print(f"port views: {len(lines)} groups, largest difference between derated view and own timing {largest:.1f} ps")
-    if largest > args.tolerance:
-        print(f"port views: differences over {args.tolerance:g} ps stand in {args.output}")
-    if faults:
+    print(f"port views: {len(lines)} groups, largest difference between view and own timing {largest:.2f} ps, "
+          f"tolerance {args.tolerance:g} ps")
+    for difference, mode, corner, port, key, view, own in sorted(over, reverse=True)[:10]:
+        print(f"FAULT {mode} {corner}: {port} {key} {view:.1f} ps in the view, {own:.1f} ps own, {difference:.1f} ps apart")
+    if over:
+        print(f"port views: {len(over)} arcs beyond the tolerance")
+    if faults or over:
         sys.exit(1)
 
 
