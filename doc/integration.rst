@@ -489,23 +489,102 @@ estimates from the packet formats, not measurements.
 Scan test
 ---------
 
-The block has 16 chains, which never cross the domain boundary. The lengths are
-those that the stitching step reports on ``fin-01``. ``make check-scan`` with
-the final stage, run by ``make signoff``, traces them through the final
-netlists.
+The block has 16 chains, which never cross the domain boundary. Chains 8 to 15
+run through the partition, entering it at its own ``scan_in[0]`` to
+``scan_in[7]``, and leave it through the clamps. The lengths below were traced
+on the final netlists of release 1.0 by the scan shift run ``make check-scan
+CHECK_STAGE=9_final SCAN_STAGE=9_final`` (sources of commit d3ed505), which
+found all 13,991 scan flops on the chains and shifted every chain in
+simulation with ``pc_sw_iso`` at 0 and at 1 without a failure.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
+     - scan in
+     - scan out
+     - length (flops)
      - domain
-     - flops each
-   * - 0 to 7
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,434
      - always-on
-     - 1,434 (chain 4: 1,433)
-   * - 8 to 15
-     - lanes 2 and 3
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,434
+     - always-on
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,434
+     - always-on
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,434
+     - always-on
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1,433
+     - always-on
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,434
+     - always-on
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,434
+     - always-on
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1,434
+     - always-on
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
      - 315
+     - lanes 2 and 3 (partition chain 0)
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 315
+     - lanes 2 and 3 (partition chain 1)
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 315
+     - lanes 2 and 3 (partition chain 2)
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 315
+     - lanes 2 and 3 (partition chain 3)
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 315
+     - lanes 2 and 3 (partition chain 4)
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 315
+     - lanes 2 and 3 (partition chain 5)
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 315
+     - lanes 2 and 3 (partition chain 6)
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 315
+     - lanes 2 and 3 (partition chain 7)
 
 Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. The
 longest chain takes 1,434 shift cycles to load. In test mode the clamps follow
@@ -593,7 +672,6 @@ Open on ``fin-01``:
 * Output clock-to-output in the views differs from the port timing by up to
   22.6 ps on single pins (see Timing views and port timing).
 * The GDS has no layout for the memories.
-* The scan chain lengths above were not traced again on the final netlists.
 
 Flat timing across both levels passes in all three modes at SS and FF (run
 record Flat timing in scan shift mode).
