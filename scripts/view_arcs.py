@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Give a timing model's clock-to-output arcs the block's own timing: the constraints' derates, and loads from the block's edge."""
+"""Give the clock-to-output arcs of a timing model the derates of the constraints and a load axis from the block's edge."""
 
 import argparse
 import re
