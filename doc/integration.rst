@@ -12,7 +12,11 @@ The die is 280.8 x 190.08 um, sized from the first synthesis at 63% utilization
 of cells and macros (``make outline``). The figures below come from the final routed
 layout ``fin-01`` (layout sources of commit 1034a80, with the skid registers at
 the five policy-engine ports), on which both levels end in SIGNOFF PASS. Each
-figure names the make target that rebuilds it from the routed databases.
+figure names the make target that rebuilds it from the routed databases. The
+timing views, the constraints and the scan chain lengths were handed off again
+for release 1.1 from the same databases (release 1.0, commit e5cb077), and
+their figures come from those runs (run record Hand-off views, section
+Release 1.1).
 
 Ports by edge
 -------------
@@ -143,13 +147,47 @@ Timing views and port timing
 ``make handoff`` writes the top's Liberty views at SS and FF in ``func`` and
 ``func_off``, each in a session of one corner, from the block's constraints
 without the driving cell. The driving cell would otherwise count into every
-arc, and the chip times its own driver. A second session of each
-mode and corner times every port as the routed timing step does (see below),
-once at zero delay from the ``clk`` pin with no uncertainty, which is the
-reference of the views, and once against the block's budgets with the board's
-driver. A script compares views and port timing by port group. The tables give
-the figures of the views in ``func`` with the worst of each group, and the
-worst slack against the budgets, from ``make handoff`` on ``fin-01``.
+arc, and the chip times its own driver. Every arc of a view is the block's own
+signed-off timing at its corner with the 5% on-chip variation derates
+included, so the chip must apply no derate to the views' arcs. It derates its
+own cells and wires as usual.
+
+Three corrections bring the views to the block's own timing:
+
+* The router times each input of a gate alone, as sign-off does. With the
+  inputs of a gate that carry one signal timed as switching together, the
+  arcs of 117 outputs moved by up to 22.6 ps (the earliest verdict arcs at
+  SS).
+* The router writes the input checks with the derates and the clock-to-output
+  arcs without them. The hand-off scales each clock-to-output table by the
+  derates of the mode's constraints (1.05 late, 0.95 early).
+* The router's load axis is the whole capacitance of the port net, so that
+  its first point is the block's own wire to the pin (up to 4.7 fF on the
+  normalized and verdict outputs). The hand-off starts the axis at the block's
+  edge, so that the chip gives the tables its own load alone.
+
+A second session of each mode and corner times every port as the routed timing
+step does (see below), once at zero delay from the ``clk`` pin with no
+uncertainty, which is the reference of the views, and once against the block's
+budgets with the board's driver. ``make handoff`` compares every arc of every
+view with that port timing, into 10 fF, and fails when one differs by more than
+2 ps.
+
+We derive the tolerance from the smallest margin of the specification, the
+8 ps hold uncertainty. A view may take a quarter of it, 2 ps, so that an arc
+within the tolerance leaves the chip three quarters of that margin. The
+remaining differences are small against it. The views and the port timing come
+from two timers on one extraction (the router's and OpenROAD's), and the
+interpolation of a view's tables at 10 fF is within 0.15 ps of a quadratic
+through the neighbouring points. The largest difference is 1.07 ps at SS
+(``pe1_nrm_sid[3]``, latest) and 0.7 ps at FF, in both modes. Each of the three
+faults above exceeds the tolerance alone (22.6 ps, about 32 ps and 3.7 ps).
+Release 1.0's views fail the check by up to 32.2 ps, and the router's own
+models by up to 32.4 ps (``make handoff-cases``).
+
+The tables give the figures of the views in ``func`` with the worst of each
+group, and the worst slack against the budgets, from ``make handoff`` for
+release 1.1.
 
 .. list-table:: Inputs, setup and hold at the pin from the edge at ``clk``
    :header-rows: 1
@@ -164,8 +202,8 @@ worst slack against the budgets, from ``make handoff`` on ``fin-01``.
    * - decoder, lanes 0 and 1
      - 33
      - 520 ps
-     - -63.1, -48.9 ps
-     - 223.7, 138.6 ps
+     - -63.4, -49.0 ps
+     - 218.8, 135.6 ps
      - 8.5 ps
      - 13.1 ps
    * - decoder, lanes 2 and 3
@@ -224,57 +262,57 @@ worst slack against the budgets, from ``make handoff`` on ``fin-01``.
    * - ``decL_ready``, lanes 0 and 1
      - 2
      - 520 ps
-     - 461.7, 267.8 ps
-     - 394.6, 234.8 ps
+     - 485.1, 281.4 ps
+     - 375.3, 223.2 ps
      - 72.7 ps
      - 59.1 ps
    * - ``decL_ready``, lanes 2 and 3
      - 2
      - 520 ps
-     - 473.5, 284.5 ps
-     - 401.1, 241.8 ps
+     - 497.3, 298.8 ps
+     - 381.3, 229.8 ps
      - 60.7 ps
      - 65.6 ps
    * - normalized, lanes 0 and 1
      - 32
      - 360 ps
-     - 617.7, 373.4 ps
-     - 397.1, 232.5 ps
+     - 650.4, 393.0 ps
+     - 377.6, 221.0 ps
      - 68.1 ps
      - 57.0 ps
    * - normalized, lanes 2 and 3
      - 32
      - 360 ps
-     - 604.4, 376.2 ps
-     - 393.4, 232.8 ps
+     - 635.1, 395.3 ps
+     - 374.3, 221.5 ps
      - 82.8 ps
      - 57.3 ps
    * - verdict
      - 78
      - 360 ps
-     - 606.5, 377.2 ps
-     - 406.7, 240.4 ps
+     - 633.7, 396.2 ps
+     - 396.9, 235.2 ps
      - 84.1 ps
      - 71.1 ps
    * - ``pe_cfg_done``, ``pe_cfg_drop``
      - 2
      - 360 ps
-     - 531.0, 299.5 ps
-     - 441.5, 257.2 ps
+     - 558.1, 314.8 ps
+     - 419.9, 244.6 ps
      - 159.9 ps
      - 80.5 ps
    * - ``pc_sw_idle``
      - 1
      - 400 ps
-     - 568.0, 330.1 ps
-     - 466.8, 274.1 ps
+     - 596.8, 346.8 ps
+     - 443.8, 260.6 ps
      - 81.0 ps
      - 96.4 ps
    * - ``scan_out``
      - 16
      - 400 ps
-     - 580.9, 333.2 ps
-     - 419.4, 235.1 ps
+     - 610.7, 350.3 ps
+     - 398.9, 223.6 ps
      - 67.1 ps
      - 59.4 ps
 
@@ -282,20 +320,8 @@ The slacks come from OpenROAD on the routed timing step's extraction, with
 the constraints read behind the parasitics, which is how sign-off times the
 block. That step (``make final-timing``) agrees with sign-off at every endpoint,
 and reads the top's worst setup at +7.4 ps at SS and worst hold at +12.1 ps at
-FF on ``fin-01``. Where the views and the block's own timing differ, the chip
-must allow for it:
+FF on ``fin-01``. Further points for the chip:
 
-* Input setup in the views equals the block's own figure within 0.2 ps at
-  both corners and in both modes. Input hold reads up to 4.9 ps above it
-  (decoder, lanes 0 and 1, at SS).
-* The clock-to-output arcs leave out the 5% on-chip variation derate, while the
-  input checks carry it. The chip must derate the block's arcs as it does its
-  cells' (1.05 late, 0.95 early). Without it the latest arcs read about 5%
-  below the block's own figures and the earliest about 5% above. With it most
-  groups agree within 1 ps, but single pins of the normalized and verdict
-  outputs differ by up to 22.6 ps (verdict, SS) and 11.0 ps (FF). The views
-  are written by the router's timer and the port timing by OpenROAD, on the
-  same parasitics, and this difference is not yet explained.
 * The hold figures at the inputs (up to 227.6 ps at SS) are large because they
   count from the edge at ``clk``, ahead of the tree. The chip must balance its
   clock to the block's ``clk`` pin against the insertion delay above.
@@ -303,7 +329,7 @@ must allow for it:
   SS), which stands for the block's 800 ps bound without the tree. The chip must
   time them as asynchronous resets, as the block does.
 * The ``func_off`` views have the arcs of ``func`` but at ``pc_sw_iso``, which
-  is held at 1 there and has none. The other arcs agree within 5.3 ps (the
+  is held at 1 there and has none. The other arcs agree within 5.6 ps (the
   latest ``scan_out[11]`` at SS).
 * The views give a minimum period of 782.4 ps at SS and 556.8 ps at FF
   (estimate, since the paths through the memories count in it).
@@ -598,7 +624,15 @@ Hand-off
 ``make handoff`` builds the views below from the routed databases into
 ``build/handoff/``, with ``manifest.txt`` listing each file with its size and
 checksum. From a clean checkout it first runs the whole flow. The run on
-``fin-01`` is recorded in the run record Hand-off views, section fin-01.
+``fin-01`` is recorded in the run record Hand-off views, section fin-01, and
+the run for release 1.1 in its section Release 1.1. ``make handoff-cases``
+shows the view comparison failing on the router's own models and the
+read-back failing on the shift constraints with ``scan_en`` held at its port.
+
+The hand-off reads release 1.0's final stage by default. A later release points
+it at its own files with the make variables ``HANDOFF_DATABASES``,
+``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST_<level>``,
+``HANDOFF_SPEF_<level>`` and ``HANDOFF_PARTITION_VIEWS``.
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +646,11 @@ checksum. From a clean checkout it first runs the whole flow. The run on
        the M9 straps, and each used layer blocked over the die
    * - ``hvn_top_func_ss.lib``, ``hvn_top_func_ff.lib``,
        ``hvn_top_func_off_ss.lib``, ``hvn_top_func_off_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, in ``func`` and ``func_off``
+     - timing models at SS (0.63 V, 100 C) and FF, in ``func`` and ``func_off``,
+       derates included
    * - ``hvn_top_func.sdc``, ``hvn_top_func_off.sdc``, ``hvn_top_shift.sdc``
-     - constraints of the three modes
+     - constraints of the three modes, ``scan_en`` held at the scan flops in
+       ``shift``
    * - ``hvn_top.v``, ``hvn_switched.v``
      - final netlists of both levels
    * - ``hvn_top.spef``, ``hvn_switched.spef``
@@ -649,11 +685,42 @@ Notes on the files:
   The driving cell names no library, so that the file reads at any corner. Each
   file was read alone against the two final netlists in OpenSTA at SS and FF
   without a message. Its checks then list the two resets without an input
-  delay, as intended, and the first stage of the ``pc_sw_rst_n`` synchronizer
-  as unconstrained. In ``shift`` OpenSTA passes no clock through a clock gate
-  whose test enable is held at 1, and leaves 17,002 endpoints behind the gates
-  untimed. Sign-off times them, and a chip timer that does not must time shift
-  with ``scan_en`` free.
+  delay, as intended.
+* In ``shift`` the constraints hold ``scan_en`` at 1 on the scan enable pins
+  of the 13,991 scan flops, not at the port, and the chip must time the mode
+  with the file as it stands. Held at the port, the value also reaches the
+  test enables of the 508 clock gates, and OpenSTA passes no clock through a
+  gate whose enable is held at 1. It then left 17,139 endpoints untimed, which
+  sign-off times with its own copy of the cell library. With the value at the
+  flops, the gates pass the clock and the path from ``scan_en`` to each gate
+  is timed as well. In one flat OpenSTA session on both SPEF files its worst
+  hold slack was 89.0 ps at FF and its worst setup slack 549.5 ps at SS, and
+  the mode's worst hold slack (12.1 ps at FF) equalled sign-off's at the same
+  endpoint.
+* ``make handoff`` counts the unconstrained endpoints of each read and fails
+  on any that ``flow/handoff_unconstrained.tsv`` does not list with its
+  reason. The one listed is the first stage of the ``pc_sw_rst_n``
+  synchronizer in ``func`` and ``func_off``, which has a ``set_max_delay``
+  bound and no hold check by design.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode
+       - unconstrained at SS and FF
+       - of them listed
+     * - ``func``
+       - 1, 1
+       - 1
+     * - ``func_off``
+       - 1, 1
+       - 1
+     * - ``shift``
+       - 0, 0
+       - 0
+     * - ``shift`` with ``scan_en`` held at the port (release 1.0)
+       - 17,139 at SS
+       - 0
 * The netlists leave out fillers and tap cells. The top's netlist instantiates
   ``hvn_switched``, whose netlist is the second file.
 
@@ -669,9 +736,9 @@ The memories have typical-only timing views, which the constraints derate by
 
 Open on ``fin-01``:
 
-* Output clock-to-output in the views differs from the port timing by up to
-  22.6 ps on single pins (see Timing views and port timing).
 * The GDS has no layout for the memories.
+* No chip-level run has read the views or the constraints, beyond the
+  read-back of each SDC alone.
 
 Flat timing across both levels passes in all three modes at SS and FF (run
 record Flat timing in scan shift mode).
