@@ -179,8 +179,14 @@ each lane are separate from those of the other lanes.
 4. The byte from rules 1 and 2 (the decoded byte, or a plain byte) is
    case-folded: ``A`` to ``Z`` become ``a`` to ``z``. No other byte changes.
 5. The control flag is set when the byte from rules 1 and 2, before folding, is
-   below 0x20 or equal to 0x7F, whether it was decoded or plain. A ``%`` that
-   rule 3 emits is not a control byte.
+   below 0x20 or equal to 0x7F, whether it was decoded or plain. From release
+   1.1 a plain horizontal tab (0x09) is the one exception and does not set it,
+   because a field value may hold a tab between visible characters (HTTP
+   Semantics, section 5.5, Field Values). A tab decoded from ``%09`` still sets
+   it. A tab that breaks an escape is a plain byte under rule 2, so ``a%4``
+   followed by a tab sets the bad-escape flag alone. Release 1.0 sets the
+   control flag for a plain tab as well. A ``%`` that rule 3 emits is not a
+   control byte.
 6. The double-escape flag is set when a valid escape decodes to ``%`` (``%25``).
    The decoded ``%`` is an ordinary output byte and starts no escape.
 
