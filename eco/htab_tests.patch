@@ -62,7 +62,56 @@
            end
          end
          2'd1: begin
-@@ -2814,6 +2817,196 @@ module hvn_tb;
+@@ -1670,6 +1673,22 @@ module hvn_tb;
+     end
+   endtask
+ 
++  task automatic wait_directed(int limit, string what);
++    int waited = 0;
++    int left = 1;
++    while (left > 0 && waited < limit) begin
++      cycle();
++      waited++;
++      left = 0;
++      for (int lane = 0; lane < LANES; lane++) begin
++        left += directed_length[lane].size();
++      end
++    end
++    if (left > 0) begin
++      fail($sformatf("%s: %0d directed values unsent after %0d cycles", what, left, limit));
++    end
++  endtask
++
+   task automatic switched_reset(int length, string what);
+     next_sw_rst_n = 1'b0;
+     cycles(length);
+@@ -2752,8 +2771,6 @@ module hvn_tb;
+   // FULL TABLE RUN
+   task automatic test_full_tables();
+     int start = edge_count;
+-    int waited = 0;
+-    int left;
+     int missing = 0;
+     int accepting = 0;
+     set_ready(100, 100);
+@@ -2782,15 +2799,7 @@ module hvn_tb;
+     end
+     all_lanes_traffic(16, 2, 12, 1, 6, 0, 0, 0);
+     start = edge_count;
+-    left = 1;
+-    while (left > 0 && waited < 20000) begin
+-      cycle();
+-      waited++;
+-      left = 0;
+-      for (int lane = 0; lane < LANES; lane++) begin
+-        left += directed_length[lane].size();
+-      end
+-    end
++    wait_directed(20000, "directed values");
+     finish_values(400, "directed values");
+     $display("full_tables: directed values sent in %0d cycles", edge_count - start);
+ 
+@@ -2814,6 +2823,186 @@ module hvn_tb;
      $display("full_tables: %0d of %0d final states reached, %0d of them accepting", LANES * 512 - missing, LANES * 512, accepting);
    endtask
  
@@ -202,8 +251,7 @@
 +  endfunction
 +
 +  task automatic test_htab();
-+    int left = 1;
-+    int waited = 0;
++    int start;
 +    set_ready(100, 100);
 +    set_valid(100);
 +    check_nrm_latency = 1'b1;
@@ -240,26 +288,17 @@
 +    end
 +    all_lanes_traffic(8, 1, 12, 1, 3, 0, 0, 0);
 +    enforce_contract = 1'b1;
-+    while (left > 0 && waited < 3000) begin
-+      cycle();
-+      waited++;
-+      left = 0;
-+      for (int lane = 0; lane < LANES; lane++) begin
-+        left += directed_length[lane].size();
-+      end
-+    end
-+    if (left > 0) begin
-+      fail($sformatf("bench: %0d tab values unsent after %0d cycles", left, waited));
-+    end
++    start = edge_count;
++    wait_directed(3000, "tab values");
 +    finish_values(400, "tab values");
 +    check_nrm_latency = 1'b0;
-+    $display("htab: %0d cases checked against the rule, tab values sent in %0d cycles", tab_value.size(), waited);
++    $display("htab: %0d cases checked against the rule, tab values sent in %0d cycles", tab_value.size(), edge_count - start);
 +  endtask
 +
    // CLOCK
    initial begin
      automatic real half_ns = 0.8;
-@@ -2864,6 +3057,7 @@ module hvn_tb;
+@@ -2864,6 +3053,7 @@ module hvn_tb;
        "reset_both": class_mask = 5'h05;
        "power": class_mask = 5'h1a;
        "full_tables": class_mask = 5'h17;
@@ -267,7 +306,7 @@
        default: class_mask = 5'h00;
      endcase
      if (test_name == "full_tables") begin
-@@ -2885,6 +3079,7 @@ module hvn_tb;
+@@ -2885,6 +3075,7 @@ module hvn_tb;
        "reset_both": test_reset_both();
        "power": test_power();
        "full_tables": test_full_tables();
