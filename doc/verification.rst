@@ -147,6 +147,15 @@ Runs
        engine, over 16 streams, and random values on 64 streams
      - normalized bytes and verdicts against the testbench's own model, every
        final state of every engine reached (the run fails otherwise)
+   * - ``htab`` (release 1.1 only)
+     - 25 fixed tab cases (plain tabs at the first, a middle and the last byte,
+       ``%09``, tabs that break ``%``, ``%0`` and ``a%4``, tabs beside other
+       control bytes), a lone tab on each lane, each case alone, on every lane
+       at once and in 25 streams of a lane interleaved byte by byte, then
+       random values rich in tabs over eight streams a lane
+     - each case's expected bytes and flags against the testbench's model,
+       then normalized bytes, every flag and verdicts of the block, latencies
+       of 4 and 7 for the lone tab
 
 The reset runs assert a reset at a random point within the clock cycle as well
 as at an edge, so that ports which must change only at edges are checked. The
@@ -571,3 +580,46 @@ These rows come from ``make signoff`` in the release run of commit e5cb077
 
 The whole sign-off in that run, and ``signoff run --release`` after it, ended in
 SIGNOFF PASS at both levels (27 checks passed at the partition, 29 at the top).
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the control flag for a plain tab (interface specification,
+Normalization, rule 5). Its RTL, testbench, model, model tests and cross-check
+file are patches in ``eco/`` that ``make eco-src`` applies to a copy of the
+sources, and the rows below were run on that patched copy through the ECO
+configurations of both levels. The patched bench has twelve runs (``htab``
+added) and reads the patched cross-check file, which holds 320 records in
+11,632 lines. The model's tests pass on the patched copy (107 tests). Release
+1.0's sources and figures above are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``hvn_top``
+     - ``hvn_switched``
+   * - the twelve runs on the patched RTL
+     - pass (10.3 s of simulation)
+     - pass (10.3 s of simulation)
+   * - mutants detected (all, control), sign-off draw
+     - 28 of 30 and 18 of 20
+     - 30 of 30 and 20 of 20
+   * - mutants detected (all, control), draw ``--seed 2``
+     - 29 of 30 and 19 of 20
+     - 29 of 30 and 20 of 20
+   * - line and branch coverage
+     - 99.3% and 98.9%
+     - 100% and 100%
+
+The survivors are the mutants of release 1.0 listed under Surviving mutants,
+with the same numbers and the same reasons, and the uncovered lines are the
+same four lines of the merger. No draw placed a mutant on the new tab term.
+The second draw placed two on the control term of the partition, and
+``short_values`` caught one (``decoded < 8'h20`` inverted). The other
+(``fresh_percent`` held at 0) was proved equivalent, because a fresh ``%`` is
+never a control byte. ``htab`` fails on release 1.0's RTL and on copies of the
+patched RTL with the tab term held at 1, with the tab constant set to 0x08, and
+with a tab that breaks an escape counted as a control byte (run record Tab rule
+bench on release 1.0 and 1.1). Gate-level runs on the patched netlists were not
+run.
