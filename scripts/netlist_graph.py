@@ -66,8 +66,60 @@ def read_liberty(paths):
 FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'()*&|+^])")
 
 
-def parse_function(text):
-    """Turn a Liberty function into a callable of a dict of pin values."""
+class _Callable:
+    """Node builders that make a callable of a dict of pin values."""
+
+    @staticmethod
+    def constant(value):
+        return lambda values: value
+
+    @staticmethod
+    def variable(name):
+        return lambda values: values[name]
+
+    @staticmethod
+    def negation(inner):
+        return lambda values: not inner(values)
+
+    @staticmethod
+    def conjunction(left, right):
+        return lambda values: left(values) and right(values)
+
+    @staticmethod
+    def exclusive(left, right):
+        return lambda values: left(values) != right(values)
+
+    @staticmethod
+    def disjunction(left, right):
+        return lambda values: left(values) or right(values)
+
+
+class _WordSource:
+    """Node builders that write Python source over integer words of parallel bits."""
+
+    def __init__(self, operand):
+        self.operand = operand
+
+    def constant(self, value):
+        return "mask" if value else "0"
+
+    def variable(self, name):
+        return self.operand(name)
+
+    def negation(self, inner):
+        return f"(mask ^ {inner})"
+
+    def conjunction(self, left, right):
+        return f"({left} & {right})"
+
+    def exclusive(self, left, right):
+        return f"({left} ^ {right})"
+
+    def disjunction(self, left, right):
+        return f"({left} | {right})"
+
+
+def _parse(text, build):
     tokens = FUNCTION_TOKEN.findall(text)
     if "".join(tokens) != re.sub(r"\s+", "", text):
         raise ValueError(f"cannot read function {text!r}")
@@ -84,21 +136,20 @@ def parse_function(text):
     def primary():
         token = take()
         if token == "!":
-            inner = primary()
-            node = lambda values: not inner(values)
+            node = build.negation(primary())
         elif token == "(":
             node = disjunction()
             if take() != ")":
                 raise ValueError(f"unbalanced function {text!r}")
         elif token in ("0", "1"):
-            constant = token == "1"
-            node = lambda values: constant
+            node = build.constant(token == "1")
+        elif token is None or not re.match(r"[A-Za-z_]", token):
+            raise ValueError(f"cannot read function {text!r}")
         else:
-            node = lambda values, name=token: values[name]
+            node = build.variable(token)
         while peek() == "'":
             take()
-            previous = node
-            node = lambda values, previous=previous: not previous(values)
+            node = build.negation(node)
         return node
 
     def conjunction():
@@ -106,30 +157,41 @@ def parse_function(text):
         while peek() is not None and peek() not in (")", "+", "|", "^"):
             if peek() in ("*", "&"):
                 take()
-            right = primary()
-            node = lambda values, left=node, right=right: left(values) and right(values)
+            node = build.conjunction(node, primary())
         return node
 
     def exclusive():
         node = conjunction()
         while peek() == "^":
             take()
-            right = conjunction()
-            node = lambda values, left=node, right=right: left(values) != right(values)
+            node = build.exclusive(node, conjunction())
         return node
 
     def disjunction():
         node = exclusive()
         while peek() in ("+", "|"):
             take()
-            right = exclusive()
-            node = lambda values, left=node, right=right: left(values) or right(values)
+            node = build.disjunction(node, exclusive())
         return node
 
     result = disjunction()
     if position != len(tokens):
         raise ValueError(f"cannot read function {text!r}")
     return result
+
+
+def parse_function(text):
+    """Turn a Liberty function into a callable of a dict of pin values."""
+    return _parse(text, _Callable)
+
+
+def word_expression(text, operand):
+    """Python source of a Liberty function on words of parallel bits.
+
+    operand(pin) gives the source of a pin's word, and the expression reads
+    the all-ones word as mask.
+    """
+    return _parse(text, _WordSource(operand))
 
 
 # VERILOG NETLIST
