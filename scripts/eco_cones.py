@@ -28,6 +28,8 @@ def arguments():
                         help="output port left out of the comparison")
     parser.add_argument("--words", type=int, default=24, help="rounds of random patterns")
     parser.add_argument("--width", type=int, default=8192, help="patterns in a round")
+    parser.add_argument("--search-words", type=int, default=24,
+                        help="rounds of patterns that try the rectification candidates, 0 to copy cones alone")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", help="patch to write")
     parser.add_argument("--report", help="report to write")
@@ -56,13 +58,12 @@ class Model:
                 if module.directions[port] == "input":
                     self.sources[("port", bit)] = self.slot(design.net(bit))
                     for name, value in hold.items():
-                        if re.fullmatch(name.replace("[", r"\[").replace("]", r"\]").replace("*", ".*"), bit):
+                        if wildcard(name, bit):
                             self.hold[("port", bit)] = value
         lines = []
-        waiting = {}
         for instance in module.instances:
-            self.add_instance(instance, lines, waiting)
-        self.order(lines, waiting)
+            self.add_instance(instance, lines)
+        self.order(lines)
 
     def slot(self, net):
         if net not in self.slots:
@@ -85,7 +86,7 @@ class Model:
                 bus = len(bits) > 1 or design.is_bus(instance.master, pin)
                 yield (f"{pin}[{len(bits) - 1 - index}]" if bus else pin), design.net(bit)
 
-    def add_instance(self, instance, lines, waiting):
+    def add_instance(self, instance, lines):
         cell = self.design.cells.get(instance.master)
         outputs = list(self.pin_bits(instance, "output"))
         if cell is not None and cell.state:
@@ -114,7 +115,7 @@ class Model:
         for pin, net in self.pin_bits(instance, "input"):
             self.sinks[("pin", instance.name, pin)] = self.slot(net)
 
-    def order(self, lines, waiting):
+    def order(self, lines):
         driven = {slot for slot, _, _ in lines} | set(self.sources.values())
         module = self.design.module
         for port in module.ports:
@@ -148,12 +149,50 @@ class Model:
             raise ValueError(f"combinational loop through {len(stuck)} nets such as {stuck[:3]}")
         self.undriven = [self.names[slot] for slot in range(len(self.names))
                          if slot not in driven and slot not in constants]
+        self.lines = [lines[position] for position in ordered]
+        self.driver_line = {slot: index for index, (slot, _, _) in enumerate(self.lines)}
+        self.readers = {}
+        for index, (_, _, inputs) in enumerate(self.lines):
+            for source in set(inputs):
+                self.readers.setdefault(source, []).append(index)
+        self.sinks_at = {}
+        for key, slot in self.sinks.items():
+            self.sinks_at.setdefault(slot, []).append(key)
         body = [f"    v[{slot}] = {value}" for slot, value in constants.items()]
-        body += [f"    v[{lines[position][0]}] = {lines[position][1]}" for position in ordered]
-        code = "def evaluate(v, mask):\n" + "\n".join(body or ["    pass"]) + "\n"
-        namespace = {}
-        exec(compile(code, self.design.module.name, "exec"), namespace)
-        self.evaluate = namespace["evaluate"]
+        body += [f"    v[{slot}] = {value}" for slot, value, _ in self.lines]
+        self.evaluate = compile_lines(body, self.design.module.name)
+
+    def forward(self, slot, limit):
+        """Lines in the combinational fan-out of a slot, in order, or None past the limit."""
+        found = set()
+        pending = [slot]
+        while pending:
+            for index in self.readers.get(pending.pop(), []):
+                if index not in found:
+                    found.add(index)
+                    if len(found) > limit:
+                        return None
+                    pending.append(self.lines[index][0])
+        return sorted(found)
+
+    def backward(self, slots, depth, limit):
+        """Slots in the combinational fan-in of some slots, nearest first."""
+        found = list(dict.fromkeys(slots))
+        seen = set(found)
+        frontier = list(found)
+        for _ in range(depth):
+            following = []
+            for slot in frontier:
+                index = self.driver_line.get(slot)
+                if index is None:
+                    continue
+                for source in self.lines[index][2]:
+                    if source not in seen and len(found) < limit:
+                        seen.add(source)
+                        found.append(source)
+                        following.append(source)
+            frontier = following
+        return found
 
     def run(self, seed, width, bias=0):
         mask = (1 << width) - 1
@@ -175,6 +214,13 @@ class Model:
         return values
 
 
+def compile_lines(body, name):
+    code = "def evaluate(v, mask):\n" + "\n".join(body or ["    pass"]) + "\n"
+    namespace = {}
+    exec(compile(code, name, "exec"), namespace)
+    return namespace["evaluate"]
+
+
 def register_polarity(cell):
     """True if the state variable takes D in functional mode, False if it takes D inverted."""
     variable, _, next_state = cell.state
@@ -193,7 +239,6 @@ class Signatures:
     """Digest, polarity and balance of every net over all rounds."""
 
     def __init__(self, model):
-        self.model = model
         self.digests = [hashlib.blake2b(digest_size=16) for _ in model.names]
         self.inverted = None
         self.ones = [0] * len(model.names)
@@ -218,8 +263,8 @@ class Signatures:
         return min(self.ones[slot], self.total - self.ones[slot]) >= MIN_MINORITY
 
 
-def compare(old, new, options, seed):
-    """Sinks whose words differ, with the count of differing patterns."""
+def compare(old, new, options, seed, signed=True):
+    """Sinks whose words differ, with the count of differing patterns, and the nets' signatures."""
     keys_old = {key for key in old.sinks if not ignored(key, options)}
     keys_new = {key for key in new.sinks if not ignored(key, options)}
     for label, keys in (("routed", keys_old - keys_new), ("synthesized", keys_new - keys_old)):
@@ -231,7 +276,7 @@ def compare(old, new, options, seed):
         if keys:
             raise ValueError(f"{len(keys)} registers or free outputs only in the {label} netlist, such as {sorted(keys)[:4]}")
     differences = Counter()
-    signatures = (Signatures(old), Signatures(new))
+    signatures = (Signatures(old), Signatures(new)) if signed else None
     for round_ in range(options.words):
         values_old = old.run(f"{seed}/{round_}", options.width, round_ % 3)
         values_new = new.run(f"{seed}/{round_}", options.width, round_ % 3)
@@ -239,15 +284,20 @@ def compare(old, new, options, seed):
             word = values_old[old.sinks[key]] ^ values_new[new.sinks[key]]
             if word:
                 differences[key] += word.bit_count()
-        signatures[0].add(values_old, options.width)
-        signatures[1].add(values_new, options.width)
+        if signed:
+            signatures[0].add(values_old, options.width)
+            signatures[1].add(values_new, options.width)
     return differences, signatures
 
 
 def ignored(key, options):
     if key[0] != "port":
         return False
-    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), key[1]) for pattern in options.ignore_output)
+    return any(wildcard(pattern, key[1]) for pattern in options.ignore_output)
+
+
+def wildcard(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
 def sink_label(key):
@@ -273,6 +323,8 @@ class Patch:
         self.copies = {}         # synthesized instance: added Instance
         self.resolved = {}
         self.inverters = {}
+        self.excluded = set()    # routed slots whose function the patch changes
+        self.notes = []
         self.index = {}
         for slot, name in enumerate(old.names):
             if isinstance(name, str) and self.old_signatures.balanced(slot):
@@ -283,7 +335,8 @@ class Patch:
         slot = self.new.slots[net]
         if not self.new_signatures.balanced(slot):
             return None
-        candidates = self.index.get(self.new_signatures.key(slot))
+        candidates = [candidate for candidate in self.index.get(self.new_signatures.key(slot), [])
+                      if candidate not in self.excluded]
         if not candidates:
             return None
         best = min(candidates, key=lambda candidate: (self.rank(self.old.names[candidate]), self.old.names[candidate]))
@@ -360,9 +413,8 @@ class Patch:
         instance, pin = driver
         added = self.copies.get(instance.name)
         if added is None:
-            added = Instance(f"eco_cell_{len(self.added) + 1}", instance.master, {})
+            added = self.add_cell(instance.master, {})
             self.copies[instance.name] = added
-            self.added.append(added)
             for input_pin in input_pins(self.new.design, instance):
                 source = self.new.design.pin_net(instance.name, input_pin)
                 added.pins[input_pin] = [self.resolve(source, memo)]
@@ -374,24 +426,202 @@ class Patch:
     def invert(self, routed):
         if routed not in self.inverters:
             output = self.new_net()
-            added = Instance(f"eco_cell_{len(self.added) + 1}", self.inverter, {"A": [routed], "Y": [output]})
-            self.added.append(added)
+            self.add_cell(self.inverter, {"A": [routed], "Y": [output]})
             self.inverters[routed] = output
         return self.inverters[routed]
+
+    def add_cell(self, master, pins):
+        added = Instance(f"eco_cell_{len(self.added) + 1}", master, pins)
+        self.added.append(added)
+        return added
 
     def new_net(self):
         name = f"eco_net_{len(self.new_nets) + 1}"
         self.new_nets.append(name)
         return name
 
-    def build(self, changed):
+    def build(self, changed, rectifications):
+        for point in rectifications:
+            self.excluded |= point.changed_slots
         memo = {}
+        for point in rectifications:
+            target = point.realize(self, memo)
+            self.notes.append(f"{point.name} := {point.best.label} ({point.best.cost} cells)")
+            for owner, pin in self.old.design.loads[point.name]:
+                self.moves.append((owner, pin, point.name, target))
+            changed = changed - point.covered
         for key in sorted(changed):
             if key[0] == "port":
                 raise ValueError(f"changed output port {key[1]}: moving a port's net is not supported")
             instance, pin = (key[1], "D") if key[0] == "D" else (key[1], key[2])
             target = self.resolve(self.new.design.net(self.new.design.pin_net(instance, pin)), memo)
             self.moves.append((instance, pin, self.old.design.pin_net(instance, pin), target))
+
+
+# RECTIFICATION
+# A single routed net whose every load can take a new function, existing or
+# built from a few cells, may fix the changed sinks of a lane at once. Each
+# candidate net is tried at 0 and 1 over its fan-out to find where its value
+# is seen at a sink, and which value each pattern then needs.
+RECTIFY_DEPTH = 10
+RECTIFY_NETS = 300
+FORWARD_LIMIT = 1500
+FORMS = ("plain", "not", "and", "or", "and_not", "or_not")
+FORM_CELLS = {"plain": 0, "not": 1, "and": 1, "or": 1, "and_not": 2, "or_not": 2}
+FORM_TEXT = {"plain": "{n}", "not": "!{n}", "and": "{x} & {n}", "or": "{x} | {n}",
+             "and_not": "{x} & !{n}", "or_not": "{x} | !{n}"}
+
+
+class Candidate:
+    def __init__(self, side, slot, form, cost, label):
+        self.side = side         # "old" or "new"
+        self.slot = slot
+        self.form = form
+        self.cost = cost
+        self.label = label
+
+    def word(self, x_word, old_values, new_values, mask):
+        word = (old_values if self.side == "old" else new_values)[self.slot]
+        if self.form in ("not", "and_not", "or_not"):
+            word ^= mask
+        if self.form.startswith("and"):
+            word &= x_word
+        elif self.form.startswith("or"):
+            word |= x_word
+        return word
+
+
+class Point:
+    def __init__(self, old, slot, lines, sinks, covered):
+        self.old = old
+        self.slot = slot
+        self.name = old.names[slot]
+        self.sinks = sinks
+        self.covered = covered
+        self.changed_slots = {old.lines[index][0] for index in lines}
+        body = [f"    v[{old.lines[index][0]}] = {old.lines[index][1]}" for index in lines]
+        self.evaluate = compile_lines(body, self.name)
+        self.candidates = []
+        self.best = None
+
+    def realize(self, patch, memo):
+        best = self.best
+        if best.side == "old":
+            net = self.old.names[best.slot]
+        else:
+            net = patch.resolve(patch.new.names[best.slot], memo)
+        if best.form in ("not", "and_not", "or_not"):
+            net = patch.invert(net)
+        if best.form in ("plain", "not"):
+            return net
+        output = patch.new_net()
+        master = RECTIFY_AND if best.form.startswith("and") else RECTIFY_OR
+        patch.add_cell(master, {"A": [self.name], "B": [net], "Y": [output]})
+        return output
+
+
+RECTIFY_AND = "AND2x2_ASAP7_75t_R"
+RECTIFY_OR = "OR2x2_ASAP7_75t_R"
+
+
+def rectification_points(old, new, patch, changed, options):
+    """Routed nets near the changed sinks, with the candidates that may replace them."""
+    old_nets = old.backward([old.sinks[key] for key in sorted(changed)], RECTIFY_DEPTH, RECTIFY_NETS)
+    new_nets = new.backward([new.sinks[key] for key in sorted(changed)], RECTIFY_DEPTH, RECTIFY_NETS)
+    points = []
+    for slot in old_nets:
+        name = old.names[slot]
+        if not isinstance(name, str) or name.startswith("1'b"):
+            continue
+        if any(owner == "port" for owner, _ in old.design.loads.get(name, [])):
+            continue
+        lines = old.forward(slot, FORWARD_LIMIT)
+        if lines is None:
+            continue
+        reached = {slot} | {old.lines[index][0] for index in lines}
+        sinks = [key for net in reached for key in old.sinks_at.get(net, []) if not ignored(key, options)]
+        covered = set(sinks) & set(changed)
+        if not covered:
+            continue
+        point = Point(old, slot, lines, sinks, covered)
+        patch.excluded = point.changed_slots
+        memo = {}
+        for other in old_nets:
+            if other in reached or not isinstance(old.names[other], str):
+                continue
+            for form in FORMS:
+                text = FORM_TEXT[form].format(x=name, n=old.names[other])
+                point.candidates.append(Candidate("old", other, form, FORM_CELLS[form], text))
+        for other in new_nets:
+            if not isinstance(new.names[other], str):
+                continue
+            cost = patch.cost(new.names[other], memo)
+            if cost == float("inf"):
+                continue
+            for form in FORMS:
+                text = FORM_TEXT[form].format(x=name, n="new " + new.names[other])
+                point.candidates.append(Candidate("new", other, form, cost + FORM_CELLS[form], text))
+        points.append(point)
+    patch.excluded = set()
+    return points
+
+
+def search(old, new, points, options):
+    """Keep the candidates that give every sink of a point its new value."""
+    for round_ in range(options.search_words):
+        mask = (1 << options.width) - 1
+        seed = f"search/{options.seed}/{round_}"
+        old_values = old.run(seed, options.width, round_ % 3)
+        new_values = new.run(seed, options.width, round_ % 3)
+        for point in points:
+            if not point.candidates:
+                continue
+            low = list(old_values)
+            low[point.slot] = 0
+            point.evaluate(low, mask)
+            high = list(old_values)
+            high[point.slot] = mask
+            point.evaluate(high, mask)
+            need_low = need_high = broken = 0
+            for key in point.sinks:
+                target = new_values[new.sinks[key]]
+                low_ok = mask ^ (low[old.sinks[key]] ^ target)
+                high_ok = mask ^ (high[old.sinks[key]] ^ target)
+                broken |= mask ^ (low_ok | high_ok)
+                need_low |= low_ok & ~high_ok
+                need_high |= high_ok & ~low_ok
+            if broken:
+                point.candidates = []
+                continue
+            x_word = old_values[point.slot]
+            point.candidates = [candidate for candidate in point.candidates
+                                if not candidate.word(x_word, old_values, new_values, mask) & need_low
+                                and not (mask ^ candidate.word(x_word, old_values, new_values, mask)) & need_high]
+
+
+def choose(points, patch, new, changed):
+    """Cheapest points first, each on sinks and nets of its own, where they beat the cone copy."""
+    memo = {}
+    for point in points:
+        if point.candidates:
+            point.best = min(point.candidates, key=lambda candidate: (candidate.cost, candidate.label))
+    ranked = sorted((point for point in points if point.best),
+                    key=lambda point: (point.best.cost / len(point.covered), -len(point.covered), point.name))
+    chosen = []
+    taken_sinks = set()
+    taken_slots = set()
+    for point in ranked:
+        if point.covered & taken_sinks or set(point.sinks) & taken_sinks:
+            continue
+        if (point.changed_slots | {point.slot}) & taken_slots:
+            continue
+        copy_cost = sum(patch.cost(new.design.net(new.names[new.sinks[key]]), memo) for key in point.covered)
+        if point.best.cost >= copy_cost:
+            continue
+        chosen.append(point)
+        taken_sinks |= set(point.sinks)
+        taken_slots |= point.changed_slots | {point.slot}
+    return chosen
 
 
 def input_pins(design, instance):
@@ -544,7 +774,7 @@ def write_tcl(path, module, patch, removed, dead, nets):
 
 # MAIN
 
-def load(path, cells):
+def load(path):
     modules = read_verilog([path])
     module = top_module(modules)
     module.instances = [instance for instance in module.instances if any(instance.pins.values())]
@@ -558,17 +788,20 @@ def main():
         name, _, value = item.partition("=")
         hold[name] = value.strip() not in ("0", "")
     cells = read_liberty(options.lib)
-    routed, routed_modules = load(options.routed, cells)
-    synth, synth_modules = load(options.synth, cells)
+    routed, routed_modules = load(options.routed)
+    synth, synth_modules = load(options.synth)
     old = Model(Design(routed, cells, routed_modules), hold)
     new = Model(Design(synth, cells, synth_modules), hold)
     out = []
 
     # Changed sinks
-    differences, signatures = compare(old, new, options, options.seed)
+    differences, signatures = compare(old, new, options, options.seed, signed=not options.check_only)
     patterns = options.words * options.width
     print(f"sinks compared: {len(old.sinks)} over {patterns} patterns, changed: {len(differences)}")
     out.append(f"sinks compared: {len(old.sinks)} over {patterns} patterns (seed {options.seed})")
+    for label, model in (("routed", old), ("synthesized", new)):
+        if model.undriven:
+            out.append(f"undriven nets of the {label} netlist, read as 0: {len(model.undriven)}, such as {model.undriven[0]}")
     out.append(f"changed sinks: {len(differences)}")
     for key in sorted(differences):
         line = f"  {sink_label(key)}  differs in {differences[key]} patterns"
@@ -576,18 +809,38 @@ def main():
         out.append(line)
     if options.check_only:
         write_report(options.report, out)
-        return 1 if differences else 0
+        if differences:
+            print("FAIL the netlist differs from the synthesized one")
+            return 1
+        return 0
 
-    # Cones and sweep
+    # Rectification points, cones and sweep
     inverters = Counter(instance.master for instance in synth.instances if instance.master.startswith("INV"))
     inverter = inverters.most_common(1)[0][0] if inverters else "INVx1_ASAP7_75t_R"
-    patch = Patch(old, new, signatures, inverter)
-    patch.build(differences)
-    patched, removed = apply(routed, patch)
+    changed = set(differences)
+    for rectify in ([True, False] if options.search_words else [False]):
+        patch = Patch(old, new, signatures, inverter)
+        chosen = []
+        if rectify:
+            points = rectification_points(old, new, patch, changed, options)
+            search(old, new, points, options)
+            chosen = choose(points, patch, new, changed)
+        patch.build(changed, chosen)
+        patched, removed = apply(routed, patch)
+        check = Model(Design(patched, cells, routed_modules), hold)
+        remaining, _ = compare(check, new, options, options.seed + 1, signed=False)
+        if not remaining or not chosen:
+            break
+        out.append(f"with {len(chosen)} rectified nets {len(remaining)} sinks differ, so the cones are copied alone:")
+        out += [f"  {sink_label(key)}  differs in {count} patterns" for key, count in sorted(remaining.items())]
+        print("\n".join(out[-1 - len(remaining):]))
     dead, touched = dead_nets(routed, patched, patch, removed)
     cut_nets = {routed_net for routed_net, _ in patch.cuts.values()}
     nets = sorted((set(patch.new_nets) | cut_nets | touched) - set(dead))
 
+    out.append("")
+    out.append(f"rectified nets: {len(patch.notes)}")
+    out += [f"  {note}" for note in patch.notes]
     out.append("")
     out.append(f"cut points: {len(patch.cuts)}")
     for net, (routed_net, inverted) in sorted(patch.cuts.items()):
@@ -606,8 +859,7 @@ def main():
     print(f"cells added {len(patch.added)}, removed {len(removed)}; nets added {len(patch.new_nets)}, removed {len(dead)}")
 
     # Check of the patched netlist with fresh patterns
-    check = Model(Design(patched, cells, routed_modules), hold)
-    differences, _ = compare(check, new, options, options.seed + 1)
+    differences = remaining
     out.append("")
     out.append(f"check of the patched netlist, seed {options.seed + 1}: "
                f"{len(differences)} of {len(check.sinks)} sinks differ")
@@ -629,4 +881,8 @@ def write_report(path, lines):
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (ValueError, KeyError) as error:
+        print(f"FAIL {error}")
+        sys.exit(2)
