@@ -447,8 +447,11 @@ class Patch:
         for point in rectifications:
             target = point.realize(self, memo)
             self.notes.append(f"{point.name} := {point.best.label} ({point.best.cost} cells)")
+            # Scan and clock pins of registers stay on the old net, so that the
+            # chains shift as before.
             for owner, pin in self.old.design.loads[point.name]:
-                self.moves.append((owner, pin, point.name, target))
+                if self.old.kinds.get(owner) != "register" or pin == "D":
+                    self.moves.append((owner, pin, point.name, target))
             changed = changed - point.covered
         for key in sorted(changed):
             if key[0] == "port":
@@ -758,7 +761,7 @@ def write_tcl(path, module, patch, removed, dead, nets):
         lines.append(f"odb::dbInst_create $block [$db findMaster {instance.master}] {instance.name}")
         for pin, bits in instance.pins.items():
             lines.append(f"eco_connect {instance.name} {pin} {tcl_word(odb_name(module, bits[0]))}")
-    lines += ["", "# CHANGED SINKS"]
+    lines += ["", "# MOVED LOADS"]
     for instance, pin, _, target in patch.moves:
         lines.append(f"eco_connect {tcl_word(odb_name(module, instance))} {tcl_word(pin)} {tcl_word(odb_name(module, target))}")
     lines += ["", "# DEAD LOGIC"]
@@ -835,8 +838,9 @@ def main():
         out += [f"  {sink_label(key)}  differs in {count} patterns" for key, count in sorted(remaining.items())]
         print("\n".join(out[-1 - len(remaining):]))
     dead, touched = dead_nets(routed, patched, patch, removed)
-    cut_nets = {routed_net for routed_net, _ in patch.cuts.values()}
-    nets = sorted((set(patch.new_nets) | cut_nets | touched) - set(dead))
+    reached = {bits[0] for instance in patch.added for bits in instance.pins.values() if bits}
+    reached |= {target for _, _, _, target in patch.moves}
+    nets = sorted((set(patch.new_nets) | reached | touched) - set(dead))
 
     out.append("")
     out.append(f"rectified nets: {len(patch.notes)}")
