@@ -105,10 +105,22 @@ Checks
   A copy with the ``value_flags[2]`` registers renamed stops with exit code 2
   because their sinks exist on one side only.
 
+Equivalence
+-----------
+
+We also ran the formal equivalence check on the netlists that the router
+wrote, against the patched RTL, with the settings of the release's own
+equivalence rule (``scan_en`` held at 0, scan outputs removed, the top from
+its eight-cycle reset, the ECO synthesis's stages as hints). Both levels are
+equivalent, in 3 s for the partition and 9 s for the top. As a control, the
+unpatched release netlists fail it at ``vrd_flags[0]`` and
+``pe_vrd_flags[0]``, and so does the partition copy with the swapped inputs.
+This run was made by hand outside the build and is not part of
+``make eco-patch``.
+
 Not yet done
 ------------
 
-The equality of the patched netlists with the ECO synthesis rests on random
-simulation alone. The sign-off equivalence and the formal check have not been
-run on them. The new cells are unplaced and have no supply connection, and no
-timing, placement or routing of the patch has been run.
+The sign-off equivalence of the ECO has not been run. The new cells are
+unplaced and have no supply connection, and no timing, placement or routing
+of the patch has been run.
