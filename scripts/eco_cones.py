@@ -308,7 +308,7 @@ def sink_label(key):
     return f"port {key[1]}"
 
 
-# CONE TRANSPLANT
+# PATCH
 
 class Patch:
     def __init__(self, old, new, signatures, inverter):
@@ -469,6 +469,8 @@ class Patch:
 RECTIFY_DEPTH = 10
 RECTIFY_NETS = 300
 FORWARD_LIMIT = 1500
+RECTIFY_AND = "AND2x2_ASAP7_75t_R"
+RECTIFY_OR = "OR2x2_ASAP7_75t_R"
 FORMS = ("plain", "not", "and", "or", "and_not", "or_not")
 FORM_CELLS = {"plain": 0, "not": 1, "and": 1, "or": 1, "and_not": 2, "or_not": 2}
 FORM_TEXT = {"plain": "{n}", "not": "!{n}", "and": "{x} & {n}", "or": "{x} | {n}",
@@ -521,10 +523,6 @@ class Point:
         master = RECTIFY_AND if best.form.startswith("and") else RECTIFY_OR
         patch.add_cell(master, {"A": [self.name], "B": [net], "Y": [output]})
         return output
-
-
-RECTIFY_AND = "AND2x2_ASAP7_75t_R"
-RECTIFY_OR = "OR2x2_ASAP7_75t_R"
 
 
 def rectification_points(old, new, patch, changed, options):
