@@ -6,6 +6,7 @@
 ANALYSIS_DIR := $(BUILD)/analysis
 FLAT_DIR := $(ANALYSIS_DIR)/flat
 FLAT_STAGE ?= 9_final
+FLAT_BUILD ?= $(BUILD)
 FLAT_CORNERS := SS FF
 FLAT_INSTANCE = $(or $(PARTITION_INSTANCE),u_switched)
 FLAT_PATHS ?= 10
@@ -32,14 +33,14 @@ flat_libs = $(if $(filter FF,$(1)),$(subst _SS_,_FF_,$(CELL_LIBS_SS)),$(CELL_LIB
 # reference is one quoted group: level, mode, reports and layout.
 FLAT_SIGNOFF_$(PARTITION) ?= $(BUILD)/signoff/$(PARTITION)
 FLAT_SIGNOFF_$(TOP) ?= $(BUILD)/signoff/$(TOP)
-level_reference = $(1) $(2) {$(FLAT_SIGNOFF_$(1))/report.json $(BUILD)/$(1)/$(3).rpt} $(BUILD)/$(1)/$(3).def
+level_reference = $(1) $(2) {$(FLAT_SIGNOFF_$(1))/report.json $(FLAT_BUILD)/$(1)/$(3).rpt} $(FLAT_BUILD)/$(1)/$(3).def
 
 # With FLAT_FROM_SIGNOFF=1 the netlists and parasitics are sign-off's own,
 # one extraction a corner. That export keeps a restitched scan output's old
 # net under the port's name, which then has two drivers.
 FLAT_FROM_SIGNOFF ?=
-level_netlist = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/layout/final.v,$(BUILD)/$(1)/$(FLAT_STAGE).v)
-level_spef = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/parasitics/CORNER.spef,$(BUILD)/$(1)/$(FLAT_STAGE)_rc.spef)
+level_netlist = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/layout/final.v,$(FLAT_BUILD)/$(1)/$(FLAT_STAGE).v)
+level_spef = $(if $(FLAT_FROM_SIGNOFF),$(FLAT_SIGNOFF_$(1))/parasitics/CORNER.spef,$(FLAT_BUILD)/$(1)/$(FLAT_STAGE)_rc.spef)
 level_inputs = $(call level_netlist,$(1)) $(sort $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(call level_spef,$(1)))))
 
 # The partition has no mode with its lanes off, and is timed in func then.

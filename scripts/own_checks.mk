@@ -1,14 +1,16 @@
 # SETTINGS
 # The clamp check and the isolation run read each level's last netlist, or the
 # netlist of a layout stage when CHECK_STAGE names one (5_detail_place, say).
-# Scan shift needs stitched chains, so it always reads a stage.
+# Scan shift needs stitched chains, so it always reads a stage. The stages lie
+# under CHECK_BUILD, which names the ECO's folder for release 1.1.
+CHECK_BUILD ?= $(BUILD)
 CHECK_DIR := $(BUILD)/checks
 CHECK_LIBS = $(CELL_LIBS_SS) $(MACRO_LIBS)
 CHECK_STAGE ?=
 SCAN_STAGE ?= 5_detail_place
 SCAN_PARTITION_STAGE ?= $(SCAN_STAGE)
 CHECK_INSTANCE = $(or $(PARTITION_INSTANCE),u_switched)
-CHECK_PARTITION_LEF = $(or $(PARTITION_LEF),$(BUILD)/$(PARTITION)/views/$(PARTITION).lef)
+CHECK_PARTITION_LEF = $(or $(PARTITION_LEF),$(CHECK_BUILD)/$(PARTITION)/views/$(PARTITION).lef)
 SIM_MODELS := $(wildcard tb/models/*.v)
 CHECK_TIMEOUT ?= 1800
 ICARUS = iverilog -g2012
@@ -27,7 +29,7 @@ own-checks: check-clamps check-isolation check-scan
 own-check-cases: check-clamps-cases check-isolation-cases check-scan-cases
 
 # NETLISTS OF LAYOUT STAGES
-$(CHECK_DIR)/%.v: $(BUILD)/%.def scripts/write_netlist.tcl
+$(CHECK_DIR)/%.v: $(CHECK_BUILD)/%.def scripts/write_netlist.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< VERILOG=$@ \
 	EXTRA_LEFS='$(MACRO_LEFS) $(if $(filter $(TOP)/%,$*),$(CHECK_PARTITION_LEF))' \
