@@ -855,8 +855,9 @@ def main():
     out += [f"  {name} ({patch.old.design.instances[name].master})" for name in removed]
     out.append(f"nets added: {len(patch.new_nets)}, removed: {len(dead)}, touched in all: {len(nets)}")
     out += [f"  removed {name}" for name in dead]
+    out += [f"  touched {name}" for name in nets]
     out.append("")
-    out.append("sink moves:")
+    out.append("moved loads:")
     out += [f"  {instance}/{pin}: {before} -> {after}" for instance, pin, before, after in patch.moves]
     print(f"cells added {len(patch.added)}, removed {len(removed)}; nets added {len(patch.new_nets)}, removed {len(dead)}")
 
