@@ -13,3 +13,28 @@ gds = "build/eco/hvn_switched/eco.gds"
 start = "build/hvn_switched/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 is an ECO on the signed-off layout of release 1.0"
+
+# ECO GOALS
+# The patch adds 16 cells in two lanes, removes none and touches 38 nets. Half
+# as many cells again are allowed for repair of the new cells alone, and half
+# as many nets again for neighbours that the router moves. No release cell may
+# be resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 24
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 57
