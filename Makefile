@@ -109,6 +109,7 @@ clean-synth:
 -include flow/timing.mk
 include flow/handoff.mk
 include eco/eco.mk
+-include flow/eco.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 include scripts/analysis.mk

@@ -7,9 +7,13 @@ source $flow_dir/corners.tcl
 # driving cell, which would else count into every arc, and time the clock as
 # built.
 set corner $::env(CORNER)
+set stage 9_final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
 read_physical
 read_libraries $corner
-read_db $out_dir/9_final.odb
+read_db $out_dir/$stage.odb
 set ::env(HVN_FOR_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
