@@ -12,16 +12,26 @@ ECO_GDS := $(LEVELS:%=$(ECO_BUILD)/%/eco.gds)
 ECO_TIMING := $(LEVELS:%=$(ECO_BUILD)/%/eco_timing.rpt)
 
 .SECONDARY: $(ECO_DATABASES) $(LEVELS:%=$(ECO_BUILD)/%/eco_rc.spef)
+.PRECIOUS: $(ECO_BUILD)/%/eco_inputs.sha
 
 # The top's sessions read the partition's ECO views in place of the release ones.
 eco_views_env = $(if $(filter $(TOP),$(1)),PARTITION_LEF=$(ECO_PARTITION_LEF) PARTITION_LIB=$(ECO_VIEW_DIR)/$(PARTITION)_CORNER.lib)
 eco_env = $(call flow_env,$(1)) $(call eco_views_env,$(1)) ECO_DIR=$(ECO_BUILD)/$(1)
 
 # DATABASE
-$(ECO_DATABASES): $(ECO_BUILD)/%/eco.odb: $(BUILD)/%/9_final.odb $(ECO_BUILD)/%/eco_patch.tcl \
-  $(call content,flow/eco_change.tcl flow/common.tcl flow/corners.tcl $(REPAIR_TCL)) \
+# Sizing of the new cells runs only at a level whose routed ECO timing missed.
+# Without it the partition read -81.7 ps at SS, on value_flags[0] of its first
+# lane, three gates behind the old control term.
+ECO_REPAIR_TIMING_$(PARTITION) ?= 1
+ECO_REPAIR_TIMING_$(TOP) ?= 0
+ECO_SCRIPTS := flow/eco_change.tcl flow/common.tcl flow/corners.tcl flow/eco.mk $(REPAIR_TCL)
+
+$(ECO_BUILD)/%/eco_inputs.sha: FORCE
+	$(call write_stamp,$(ECO_SCRIPTS) $(ECO_BUILD)/$*/eco_patch.tcl,level=$* repair=$(ECO_REPAIR_TIMING_$*) '$(BACKEND_TOOL_ENV)')
+
+$(ECO_DATABASES): $(ECO_BUILD)/%/eco.odb: $(BUILD)/%/9_final.odb $(ECO_BUILD)/%/eco_patch.tcl $(ECO_BUILD)/%/eco_inputs.sha \
   $$(if $$(filter $(TOP),$$*),$(ECO_PARTITION_VIEWS))
-	$(call eco_env,$*) $(BACKEND_TOOL_ENV) ECO_PATCH=$(ECO_BUILD)/$*/eco_patch.tcl \
+	$(call eco_env,$*) $(BACKEND_TOOL_ENV) ECO_PATCH=$(ECO_BUILD)/$*/eco_patch.tcl ECO_REPAIR_TIMING=$(ECO_REPAIR_TIMING_$*) \
 	  $(PNR_RUN) flow/eco_change.tcl > $(ECO_BUILD)/$*/eco.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ECO_BUILD)/$*/eco.log | tail -20; exit 1; }
 	grep -E '^== ' $(ECO_BUILD)/$*/eco.rpt

@@ -59,6 +59,91 @@ proc destroy_wire {net} {
   }
 }
 
+proc place_at_centres {cells {weights {}}} {
+  set waiting $cells
+  while {[llength $waiting] > 0} {
+    set next {}
+    foreach inst $waiting {
+      set x 0.0
+      set y 0.0
+      set votes 0.0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set centre [net_centre $net $inst]
+        if {$centre eq {}} {
+          continue
+        }
+        set weight 1.0
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $weights $pin]} {
+          set weight [dict get $weights $pin]
+        }
+        set x [expr {$x + $weight * [lindex $centre 0]}]
+        set y [expr {$y + $weight * [lindex $centre 1]}]
+        set votes [expr {$votes + $weight}]
+      }
+      if {$votes == 0.0} {
+        lappend next $inst
+        continue
+      }
+      set master [$inst getMaster]
+      $inst setOrient R0
+      $inst setLocation [expr {round($x / $votes - [$master getWidth] / 2.0)}] \
+        [expr {round($y / $votes - [$master getHeight] / 2.0)}]
+      $inst setPlacementStatus PLACED
+    }
+    if {[llength $next] == [llength $waiting]} {
+      error "new cells without a placed neighbour: [lmap inst $next {$inst getName}]"
+    }
+    set waiting $next
+  }
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Nets that carry the same signal through release buffers, first to last.
+proc buffer_copies {net} {
+  set copies {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [string match eco_* [$inst getName]] \
+          || ![regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          set copy [$output getNet]
+          if {[$output isOutputSignal] && $copy ne "NULL" && ![$copy isSpecial]} {
+            lappend copies $copy
+            lappend next $copy
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $copies
+}
+
+proc driver_distance {net point} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [inst_centre [$iterm getInst]] x y
+      return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    }
+  }
+  return inf
+}
+
 # Takes out the fillers within a window around the given cells.
 proc clear_fill {cells window} {
   set block [ord::get_db_block]
@@ -85,6 +170,45 @@ proc clear_fill {cells window} {
     }
   }
   return $cleared
+}
+
+# Release cells are locked while the new ones are legalized, then set back.
+# Fill is taken out only around the new cells, so that every other filler
+# keeps its name and place. The window grows if the legalizer finds no room.
+proc legalize_new {cells released} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  set targets [dict create]
+  foreach inst $cells {
+    dict set targets [$inst getName] [$inst getLocation]
+  }
+  set window 2.0
+  while {1} {
+    puts "eco: [clear_fill $cells $window] fillers taken out within $window um"
+    if {![catch {detailed_placement} message]} {
+      break
+    }
+    if {$window > 40.0} {
+      error $message
+    }
+    foreach inst $cells {
+      $inst setLocation {*}[dict get $targets [$inst getName]]
+    }
+    set window [expr {$window * 2}]
+  }
+  # Fillers in the window are gone by now.
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 # RELEASE STATE
@@ -125,99 +249,64 @@ foreach name $eco_removed {
 # Each new cell starts at the mean of the centres of its nets, one vote a net,
 # so that a reset or scan enable with hundreds of loads does not pull it away
 # from its cone. Cells that only reach other new cells wait for those.
-set waiting $added
-while {[llength $waiting] > 0} {
-  set next {}
-  foreach inst $waiting {
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        set centre [net_centre $net $inst]
-        if {$centre ne {}} {
-          lappend points $centre
-        }
-      }
-    }
-    if {[llength $points] == 0} {
-      lappend next $inst
+place_at_centres $added
+
+# A new input on a signal that release buffers carry across the block is
+# taken from the copy whose driver lies nearest, and the cells are placed
+# again. A register output that runs to a far new cell would else slow every
+# release path from that register.
+set tapped 0
+foreach inst $added {
+  set centre [inst_centre $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} {
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
+    set best $net
+    set best_distance [driver_distance $net $centre]
+    foreach copy [buffer_copies $net] {
+      set distance [driver_distance $copy $centre]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
     }
-    set master [$inst getMaster]
-    set x [expr {round($x / [llength $points] - [$master getWidth] / 2.0)}]
-    set y [expr {round($y / [llength $points] - [$master getHeight] / 2.0)}]
-    $inst setOrient R0
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  if {[llength $next] == [llength $waiting]} {
-    error "new cells without a placed neighbour: [lmap inst $next {$inst getName}]"
-  }
-  set waiting $next
-}
-
-# Release cells are locked while the new ones are legalized, then set back.
-set locked [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    dict set locked [$inst getName] 1
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr tapped
+    }
   }
 }
+puts "eco: $tapped new inputs taken from a nearer buffered copy"
+place_at_centres $added
 
-# Fill is taken out only around the new cells, so that every other filler
-# keeps its name and place. The window grows if the legalizer finds no room.
-set fill_window 2.0
-set targets [dict create]
+# The nets of a pin with under 25 ps of setup slack on placement wires count
+# ten times, so that a late signal crosses the new logic on short wires and
+# the early ones take the detours.
+estimate_parasitics -placement
+set weights [dict create]
 foreach inst $added {
-  dict set targets [$inst getName] [$inst getLocation]
-}
-while {1} {
-  puts "eco: [clear_fill $added $fill_window] fillers taken out within $fill_window um"
-  if {![catch {detailed_placement} message]} {
-    break
-  }
-  if {$fill_window > 40.0} {
-    error $message
-  }
-  foreach inst $added {
-    $inst setLocation {*}[dict get $targets [$inst getName]]
-  }
-  set fill_window [expr {$fill_window * 2}]
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $locked [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    set slack [get_property [get_pins $pin] slack_max]
+    if {[string is double -strict $slack] && $slack < 25.0} {
+      dict set weights $pin 10.0
+    }
   }
 }
+puts "eco: [dict size $weights] new pins on late paths"
+place_at_centres $added $weights
 
-set moved {}
-set resized {}
-dict for {name state} $released {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set now [place_state $inst]
-  if {[lindex $now 2] ne [lindex $state 2]} {
-    lappend resized $name
-  } elseif {$now ne $state} {
-    lappend moved $name
-  }
-}
-if {[llength $moved] > 0} {
-  error "release cells moved: [lrange $moved 0 9]"
-}
+legalize_new $added $released
 
 # WIRES OF CHANGED NETS
 # A net loses its wire if the patch names it, if its pins changed, or if it
-# reaches a new or resized cell.
+# reaches a new cell.
 set changed [dict create]
 foreach name $eco_nets {
   set net [$block findNet $name]
@@ -234,7 +323,7 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-foreach inst [concat $added [lmap name $resized {$block findInst $name}]] {
+foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -246,6 +335,25 @@ dict for {name net} $changed {
   destroy_wire $net
 }
 global_route -end_incremental
+
+set moved {}
+set resized {}
+dict for {name state} $released {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set now [place_state $inst]
+  if {[lindex $now 2] ne [lindex $state 2]} {
+    lappend resized $name
+  } elseif {$now ne $state} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] + [llength $resized] > 0} {
+  error "release cells moved or resized: [lrange [concat $moved $resized] 0 9]"
+}
+
 
 # DETAILED ROUTE
 # On a routed block the router can stop with DRT-1231 on a pin of a net that
@@ -286,6 +394,32 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $antenna_file]
 }
 
+# TIMING REPAIR
+# Run only once the routed timing of an earlier round has shown a miss. New
+# cells on a failing path take the fastest threshold of their own size, which
+# keeps their footprint and wires.
+set sized 0
+if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING) eq "1"} {
+  extract_to $eco_dir/eco_repair.spef
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 20 -slack_max 0] {
+    foreach point [$path points] {
+      set inst_name [get_full_name [[$point pin] instance]]
+      if {[string match eco_* $inst_name]} {
+        lappend failing $inst_name
+      }
+    }
+  }
+  foreach name [lsort -unique $failing] {
+    set inst [$block findInst $name]
+    set fast [[ord::get_db] findMaster [regsub {_(R|L)$} [[$inst getMaster] getName] _SL]]
+    if {$fast ne "NULL" && $fast ne [$inst getMaster]} {
+      $inst swapMaster $fast
+      incr sized
+    }
+  }
+}
+
 # FILL AND CHECKS
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
@@ -310,7 +444,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $eco_dir/eco.v
 
 # REPORT
 set report [open $eco_dir/eco.rpt w]
-puts $report "== cells added [llength $eco_added], removed [llength $eco_removed], resized [llength $resized], moved [llength $moved]"
+puts $report "== cells added [llength $eco_added], removed [llength $eco_removed], resized [llength $resized], moved [llength $moved], new cells sized $sized"
 puts $report "== release fillers replaced $fill_changed"
 puts $report "== nets rerouted [dict size $changed], router violations $violations, antenna violations $antennas"
 foreach {title names} [list added $eco_added removed $eco_removed resized $resized rerouted [lsort [dict keys $changed]]] {
