@@ -108,3 +108,8 @@ draw2-01,2026-12-24,1034a80,hvn_switched,9_final,4.4,0.000,0.6,0,0,1715,second p
 draw2-01,2026-12-24,1034a80,hvn_top,9_final,1.8,0.000,11.4,1321,0,7967,second placement draw at density 0.70; 48897 cells; routed timing step equal to sign-off (router's timer -5.7 ps on u_switched/in_valid and +11.5 ps); whole sign-off passes every check but the record of the third (synthesized cells 28565 and wire length 436870 um)
 rel-01,2026-12-24,e5cb077,hvn_switched,9_final,4.5,0.000,6.1,0,0,1708,release 1.0 from a fresh clone: make signoff and make handoff pass; signoff --release SIGNOFF PASS
 rel-01,2026-12-24,e5cb077,hvn_top,9_final,7.4,0.000,12.1,0,0,8073,release 1.0 from a fresh clone: make signoff and make handoff pass; signoff --release SIGNOFF PASS
+eco-01,2026-12-24,f637309,hvn_switched,eco,-130.8,-0.341,6.1,0,0,1709,cone patch of a3bc379 on release 1.0; new cells at the centre of their nets; tab decoder loads e1_data outputs directly
+eco-02,2026-12-24,uncommitted,hvn_switched,eco,-98.4,-0.208,6.0,0,0,1709,new inputs moved to the nearest buffered copy
+eco-03,2026-12-24,uncommitted,hvn_switched,eco,-30.5,-0.032,6.0,0,0,1709,and 8 failing new cells to SLVT of the same size
+eco-04,2026-12-24,6fd3fed,hvn_switched,eco,1.6,0.000,6.0,0,0,1709,and late pins weighted ten times in placement; 28 cells added 9 removed 0 release cells moved; -81.7 ps without the SLVT step
+eco-04,2026-12-24,6fd3fed,hvn_top,eco,3.5,0.000,12.1,0,0,8075,on the partition's ECO views; 25 cells added 9 removed 0 moved; no sizing needed
