@@ -59,6 +59,8 @@ proc destroy_wire {net} {
   }
 }
 
+# Places each cell at the weighted mean of its nets' centres. A pin counts
+# once unless the weights, keyed by cell/pin, say otherwise.
 proc place_at_centres {cells {weights {}}} {
   set waiting $cells
   while {[llength $waiting] > 0} {
@@ -336,6 +338,7 @@ dict for {name net} $changed {
 }
 global_route -end_incremental
 
+# RELEASE CELLS IN PLACE
 set moved {}
 set resized {}
 dict for {name state} $released {
@@ -353,7 +356,6 @@ dict for {name state} $released {
 if {[llength $moved] + [llength $resized] > 0} {
   error "release cells moved or resized: [lrange [concat $moved $resized] 0 9]"
 }
-
 
 # DETAILED ROUTE
 # On a routed block the router can stop with DRT-1231 on a pin of a net that
