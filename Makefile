@@ -107,9 +107,10 @@ clean-synth:
 # LATER STAGES AND CHECKS
 -include flow/backend.mk
 -include flow/timing.mk
-include flow/handoff.mk
 include eco/eco.mk
 -include flow/eco_patch.mk
+-include flow/eco.mk
+include flow/handoff.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 include scripts/analysis.mk
