@@ -109,24 +109,35 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Nets that carry the same signal through release buffers, first to last.
+# Nets that carry the same signal through release buffers or pairs of
+# inverters, first to last.
 proc buffer_copies {net} {
   set copies {}
-  set front [list $net]
+  set front [list $net 0]
   while {[llength $front] > 0} {
     set next {}
-    foreach current $front {
+    foreach {current inverted} $front {
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [string match eco_* [$inst getName]] \
-          || ![regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] || [string match eco_* [$inst getName]]} {
+          continue
+        }
+        if {[regexp {^(BUFx|HB[0-9])} $master]} {
+          set flips 0
+        } elseif {[regexp {^INVx} $master]} {
+          set flips 1
+        } else {
           continue
         }
         foreach output [$inst getITerms] {
           set copy [$output getNet]
           if {[$output isOutputSignal] && $copy ne "NULL" && ![$copy isSpecial]} {
-            lappend copies $copy
-            lappend next $copy
+            set parity [expr {$inverted ^ $flips}]
+            if {!$parity} {
+              lappend copies $copy
+            }
+            lappend next $copy $parity
           }
         }
       }
@@ -253,10 +264,11 @@ foreach name $eco_removed {
 # from its cone. Cells that only reach other new cells wait for those.
 place_at_centres $added
 
-# A new input on a signal that release buffers carry across the block is
-# taken from the copy whose driver lies nearest, and the cells are placed
-# again. A register output that runs to a far new cell would else slow every
-# release path from that register.
+# A new input on a signal that release buffers or inverter pairs carry is
+# taken from the copy whose driver lies nearest, never from the source, and
+# the cells are placed again. The source is often a register that drives one
+# short net to its first buffer, and every release path from it slows down
+# when that net runs on to a new cell.
 set tapped 0
 foreach inst $added {
   set centre [inst_centre $inst]
@@ -266,7 +278,7 @@ foreach inst $added {
       continue
     }
     set best $net
-    set best_distance [driver_distance $net $centre]
+    set best_distance inf
     foreach copy [buffer_copies $net] {
       set distance [driver_distance $copy $centre]
       if {$distance < $best_distance} {
@@ -284,25 +296,56 @@ foreach inst $added {
 puts "eco: $tapped new inputs taken from a nearer buffered copy"
 place_at_centres $added
 
-# The nets of a pin with under 25 ps of setup slack on placement wires count
-# ten times, so that a late signal crosses the new logic on short wires and
-# the early ones take the detours.
+# A pin whose own or whose net driver's setup slack on placement wires is
+# under 25 ps counts one more time for every 2.5 ps below that. A late signal
+# then crosses the new logic on short wires, a new load on a late release net
+# sits close to it, and the early signals take the detours.
 estimate_parasitics -placement
 set weights [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set slack [get_property [get_pins $pin] slack_max]
-    if {[string is double -strict $slack] && $slack < 25.0} {
-      dict set weights $pin 10.0
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set slacks [list [get_property [get_pins $pin] slack_max]]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend slacks [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+      }
+    }
+    set worst inf
+    foreach slack $slacks {
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < 25.0} {
+      dict set weights $pin [expr {1.0 + (25.0 - $worst) / 2.5}]
     }
   }
 }
 puts "eco: [dict size $weights] new pins on late paths"
 place_at_centres $added $weights
+
+# New cells that drive a late net take the SLVT cell of the next size before
+# they are legalized, so that their wires follow the larger footprint.
+set sized 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    set larger [[ord::get_db] findMaster [regsub {x1_(ASAP7_75t)_(R|L|SL)$} [[$inst getMaster] getName] {x2_\1_SL}]]
+    if {[string is double -strict $slack] && $slack < 25.0 && $larger ne "NULL" && $larger ne [$inst getMaster]} {
+      $inst swapMaster $larger
+      incr sized
+    }
+  }
+}
+puts "eco: $sized new cells on late nets sized up"
 
 legalize_new $added $released
 
@@ -400,7 +443,6 @@ if {$antennas > 0} {
 # Run only once the routed timing of an earlier round has shown a miss. New
 # cells on a failing path take the fastest threshold of their own size, which
 # keeps their footprint and wires.
-set sized 0
 if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING) eq "1"} {
   extract_to $eco_dir/eco_repair.spef
   set failing {}
