@@ -20,9 +20,9 @@ eco_env = $(call flow_env,$(1)) $(call eco_views_env,$(1)) ECO_DIR=$(ECO_BUILD)/
 
 # DATABASE
 # The routed swap of new cells to SLVT runs only at a level whose routed ECO
-# timing missed. Without it the partition read -81.7 ps at SS, on
-# value_flags[0] of its first lane, three gates behind the old control term.
-ECO_REPAIR_TIMING_$(PARTITION) ?= 1
+# timing missed. Neither level misses since new cells on late nets are sized
+# before routing.
+ECO_REPAIR_TIMING_$(PARTITION) ?= 0
 ECO_REPAIR_TIMING_$(TOP) ?= 0
 ECO_SCRIPTS := flow/eco_change.tcl flow/common.tcl flow/corners.tcl flow/eco.mk $(REPAIR_TCL)
 
