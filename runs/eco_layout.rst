@@ -34,16 +34,20 @@ had one.
 Fixes
 -----
 
-We made three changes to the stage, each run in full:
+We changed the stage step by step and ran each version in full:
 
-- A new input on a signal that release buffers carry is moved to the copy
-  whose driver lies nearest the new cell.
-- New pins with under 25 ps of setup slack on placement wires count ten times
-  when the new cells are placed, so the chain behind the control term sits
-  between ``_1190_`` and the register.
-- Where the routed timing step shows a miss (``ECO_REPAIR_TIMING_LEVEL``), new
-  cells on a failing path take the SLVT cell of the same size. The footprint
-  stays, so no wire changes.
+- A new input on a signal that release buffers or pairs of inverters carry is
+  taken from the copy whose driver lies nearest the new cell, never from the
+  source register.
+- When the new cells are placed, a pin counts once more for every 2.5 ps that
+  its own slack or its net driver's slack on placement wires lies under 25 ps,
+  so the chain behind the control term sits between ``_1190_`` and the
+  register.
+- New cells that drive a late net take the SLVT cell of the next size before
+  they are legalized.
+- Where the routed timing step still shows a miss (``ECO_REPAIR_TIMING_LEVEL``),
+  new cells on a failing path take the SLVT cell of their size after routing.
+  No level needs this step with the sizing above, so it is off.
 
 A first try at sizing with the router's repair command was dropped, because it
 resized and buffered release cells although they were marked do-not-touch.
@@ -56,33 +60,54 @@ The stage stopped on its own check that no release cell moved or changed.
      - setup SS (ps)
      - TNS (ps)
      - hold FF (ps)
+     - view minimum period (ps)
    * - release 1.0
      - +4.5
      - 0
      - +6.1
+     - 752.9
    * - centres of nets
      - -130.8
      - -341.0
      - +6.1
+     -
    * - and nearest buffered copy
      - -98.4
      - -208.0
      - +6.0
-   * - and SLVT on failing new cells
+     -
+   * - and SLVT on failing new cells after routing
      - -30.5
      - -31.6
      - +6.0
+     -
    * - and late pins weighted, without SLVT
      - -81.7
      - -148.1
      - +6.0
-   * - all three (commit 6fd3fed)
+     -
+   * - weights and SLVT after routing (commit 6fd3fed)
      - +1.6
      - 0
      - +6.0
+     - 816.6
+   * - graded weights, no source taps, next size before routing (commit a8f3f6d)
+     - +4.3
+     - 0
+     - +6.2
+     - 809.1
 
-The top met timing on the first run with these settings, so it takes no
-sizing. Its worst setup path is the new ``value_flags[0]`` path of lane 1.
+The round of commit 6fd3fed met the partition's own timing, but the sign-off
+of the top then failed its minimum period check at the partition's clock pin::
+
+    fail min_period/func/SS: -0.016582 ns (at least 0), u_switched/clk; 1 of 1 endpoints miss
+
+The partition's timing views are written by the router, whose timer reads the
+ECO path of lane 1 (``e1_data[1]`` to ``value_flags[0]``) 15.5 ps short, where
+OpenROAD's timer gives it +3.1 ps. The difference lies mostly in the wire of
+``rebuffer2638``, which now also feeds the tab decoder (8.6 fF and 132 ps of
+slew in the router's extraction). The later rounds took the view's minimum
+period from 816.6 to 809.1 ps, which is still 9.1 ps over the clock period.
 
 Results
 -------
@@ -104,38 +129,39 @@ Results
      - 9
      - 0
      - 8
-     - 79
+     - 86
      - 0
-     - +4.5 to +1.6
-     - +6.1 to +6.0
+     - +4.5 to +4.3
+     - +6.1 to +6.2
    * - hvn_top
      - 25
      - 9
      - 0
+     - 3
+     - 78
      - 0
-     - 74
-     - 0
-     - +7.4 to +3.5
+     - +7.4 to +4.4
      - +12.1 to +12.1
 
-The sign-off's frozen check (``--only frozen``) agrees on cells added,
-removed, resized and moved, and counts 96 and 75 nets with changed wiring,
-because the router also moved some neighbours' wires. Ports, pins, pin order,
-outline and clock tree pass at both levels. Placement fails only on the nine
-removed gates of each level::
+The sign-off's slack and electrical checks pass on the partition (+4.3 ps
+setup, +6.2 ps hold). At the top they pass but for the minimum period above.
+The frozen check agrees on cells added, removed, resized and moved. Ports,
+pins, pin order, outline and clock tree pass at both levels, and placement
+fails only on the nine removed gates of each level::
 
     fail placement: 9 changes: g_lane[0].u_lane.u_normalizer._1123_ (removed), ...
     fail placement: 9 changes: g_lane[0].u_lane.u_normalizer._1256_ (removed), ...
 
-Cell area went from 1707.6 to 1709.0 um2 in the partition and from 8073.3 to
-8074.5 um2 at the top. Antenna checks found nothing. Fill is replaced only
-within 2 um of the new cells (190 release fillers in the partition, 146 at the
-top), and the frozen placement check does not count fillers.
+Cell area went from 1707.6 to 1709.2 um2 in the partition and from 8073.3 to
+8074.5 um2 at the top. The SLVT share stays at 12.6% and 10.7%. Antenna
+checks found nothing. Fill is replaced only within 2 um of the new cells (224
+release fillers in the partition, 235 at the top), and the frozen placement
+check does not count fillers.
 
 The ECO stage itself took about 10 s for the partition and 15 s for the top on
 four threads. The whole ``eco-layout`` of a level (stage, GDS, views,
-extraction, two timing corners) took 2 minutes for the partition and 4.5 for
-the top.
+extraction, two timing corners) took about 1.5 minutes for the partition and
+4 for the top.
 
 Notes and open points
 ---------------------
@@ -144,9 +170,12 @@ Notes and open points
   change near them. The port budgets count from the register nearest the mean
   clock arrival, and the new wires changed which register that is
   (``write_pointer[7]`` for ``value[54]`` at the top input ``dec2_data[7]``).
-- The partition's worst path now has 1.6 ps, less than release 1.0 kept. A
-  patch that brings the tab term in at the last gate would restore that
-  margin.
+- The top's minimum period check at ``u_switched/clk`` fails by 9.1 ps. The
+  cause is the patch's structure, which the layout stage can only place and
+  size: three gates behind the late control term where the release netlist
+  had one, and a tab decoder that loads the same input byte nets as the
+  critical path. A patch that brings the tab term in at the last gate before
+  each register would restore release 1.0's 47 ps of margin.
 - The retry on DRT-1231 has not been exercised, because no round stopped on it.
 - No whole sign-off of the ECO layout has run yet. The removed gates must be
   listed under ``except`` in the ECO configurations before the frozen check

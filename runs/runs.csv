@@ -113,3 +113,5 @@ eco-02,2026-12-24,uncommitted,hvn_switched,eco,-98.4,-0.208,6.0,0,0,1709,new inp
 eco-03,2026-12-24,uncommitted,hvn_switched,eco,-30.5,-0.032,6.0,0,0,1709,and 8 failing new cells to SLVT of the same size
 eco-04,2026-12-24,6fd3fed,hvn_switched,eco,1.6,0.000,6.0,0,0,1709,and late pins weighted ten times in placement; 28 cells added 9 removed 0 release cells moved; -81.7 ps without the SLVT step
 eco-04,2026-12-24,6fd3fed,hvn_top,eco,3.5,0.000,12.1,0,0,8075,on the partition's ECO views; 25 cells added 9 removed 0 moved; no sizing needed
+eco-05,2026-12-24,a8f3f6d,hvn_switched,eco,4.3,0.000,6.2,0,0,1709,no taps on source registers; graded late-pin weights; 8 new cells on late nets to next SLVT size before routing; timing view minimum period 809.1 ps
+eco-05,2026-12-24,a8f3f6d,hvn_top,eco,4.4,0.000,12.1,0,0,8075,on the partition's eco-05 views; 3 new cells sized; sign-off min_period at u_switched/clk misses by the partition view's 9.1 ps
