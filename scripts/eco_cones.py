@@ -380,6 +380,47 @@ class Patch:
         memo[net] = best
         return best
 
+    # Logic levels, a unit delay a gate. The point's own net already lies on a
+    # timed path of the release, so the candidate that adds the fewest levels
+    # behind it is taken first: a copied cone that rebuilds a late function
+    # cost a partition lane 55 ps, where one gate behind the late net and an
+    # early new term would have cost about 20.
+    def old_levels(self, slot):
+        if not hasattr(self, "routed_levels"):
+            self.routed_levels = {}
+            for out, _, inputs in self.old.lines:
+                self.routed_levels[out] = 1 + max((self.routed_levels.get(source, 0) for source in inputs), default=0)
+        return self.routed_levels.get(slot, 0)
+
+    def new_levels(self, net, memo):
+        key = ("levels", net)
+        if key in memo:
+            return memo[key]
+        memo[key] = 0
+        found = self.match(net)
+        if found and not found[1]:
+            memo[key] = self.old_levels(self.old.slots[found[0]])
+            return memo[key]
+        driver = self.gate_driver(net)
+        if driver is None or (found and self.cost(net, memo) == 1):
+            memo[key] = self.old_levels(self.old.slots[found[0]]) + 1 if found else 0
+            return memo[key]
+        instance, _ = driver
+        inputs = {self.new.design.pin_net(instance.name, pin) for pin in input_pins(self.new.design, instance)}
+        memo[key] = 1 + max((self.new_levels(source, memo) for source in inputs), default=0)
+        return memo[key]
+
+    def levels(self, point, candidate, memo):
+        if candidate.side == "old":
+            term = self.old_levels(candidate.slot)
+        else:
+            term = self.new_levels(self.new.names[candidate.slot], memo)
+        if candidate.form in ("not", "and_not", "or_not"):
+            term += 1
+        if candidate.form in ("plain", "not"):
+            return term
+        return 1 + max(term, self.old_levels(point.slot))
+
     def gate_driver(self, net):
         drivers = self.new.design.drivers.get(net, [])
         if len(drivers) != 1 or drivers[0][0] == "port":
@@ -605,7 +646,8 @@ def choose(points, patch, new, changed):
     memo = {}
     for point in points:
         if point.candidates:
-            point.best = min(point.candidates, key=lambda candidate: (candidate.cost, candidate.label))
+            point.best = min(point.candidates,
+                             key=lambda candidate: (patch.levels(point, candidate, memo), candidate.cost, candidate.label))
     ranked = sorted((point for point in points if point.best),
                     key=lambda point: (point.best.cost / len(point.covered), -len(point.covered), point.name))
     chosen = []
