@@ -39,3 +39,47 @@ eco-synth-$(PARTITION): $(ECO_SRC)/applied
 	$(eco_make) $(ECO_BUILD)/$(PARTITION)/synth/netlist.v
 eco-synth-$(TOP): $(ECO_SRC)/applied $(PARTITION_VIEWS)
 	$(eco_make) $(ECO_BUILD)/$(TOP)/synth/netlist.v
+
+# ECO CHECKS
+# Own checks of release 1.1 that read files the release 1.0 rules name by
+# their stage. The others take their settings from the sign-off target.
+.PHONY: check-bumps-eco check-floorplan-eco vt-share-eco
+
+check-bumps-eco: $(ECO_BUILD)/$(TOP)/eco.odb flow/bumps.py
+	python3 flow/bumps.py $(ECO_BUILD)/$(TOP)/eco.def -o $(ECO_BUILD)/$(TOP)/bumps.toml > $(ECO_BUILD)/$(TOP)/bumps.log \
+	  || { cat $(ECO_BUILD)/$(TOP)/bumps.log; exit 1; }
+	cmp -s $(BUMP_MAP) $(ECO_BUILD)/$(TOP)/bumps.toml || { echo "$(BUMP_MAP) does not match the ECO top"; exit 1; }
+	echo "$(BUMP_MAP) matches the ECO top"
+
+$(ECO_BUILD)/$(TOP)/outline.tcl: $(OUTLINE)
+	mkdir -p $(@D)
+	cp $< $@
+
+check-floorplan-eco: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb) $(ECO_BUILD)/$(TOP)/outline.tcl
+	python3 scripts/check_floorplan.py --build $(ECO_BUILD) --stage eco --partition $(PARTITION) --top $(TOP) \
+	  --instance $(PARTITION_INSTANCE) --flow flow
+
+vt-share-eco: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
+	python3 scripts/vt_share.py --max-pct $(SLVT_LIMIT_PCT) $(LEVELS:%=$(ECO_BUILD)/%/eco.v)
+
+# ECO EQUIVALENCE
+# Each level's ECO netlist against its patched RTL, by the rule and settings
+# of release 1.0's equivalence, in the ECO's build folder.
+.PHONY: eco-equivalence
+eco-equivalence: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
+	$(eco_make) $(foreach level,$(LEVELS),LAST_NETLIST_$(level)=$(ECO_BUILD)/$(level)/eco.v) \
+	  $(LEVELS:%=$(ECO_BUILD)/%/equivalence/pass)
+
+# ECO HAND-OFF
+# Release 1.1 hands off the ECO's databases, netlists, parasitics and
+# partition views. HANDOFF_RELEASE=1.0 builds release 1.0's hand-off again.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DATABASES ?= $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
+HANDOFF_ODB ?= $(ECO_BUILD)/$(TOP)/eco.odb
+HANDOFF_DEF ?= $(ECO_BUILD)/$(TOP)/eco.def
+HANDOFF_GDS ?= $(ECO_BUILD)/$(TOP)/eco.gds
+HANDOFF_PARTITION_VIEWS ?= $(ECO_BUILD)/$(PARTITION)/views
+$(foreach level,$(LEVELS),$(eval HANDOFF_NETLIST_$(level) ?= $(ECO_BUILD)/$(level)/eco.v))
+$(foreach level,$(LEVELS),$(eval HANDOFF_SPEF_$(level) ?= $(ECO_BUILD)/$(level)/eco_rc.spef))
+endif

@@ -66,7 +66,7 @@ def final_report(args):
     text = report.read_text()
     slacks = timing.read_text()
     found = {
-        "route-drc": re.search(r"^== router violations (\d+)", text, re.M),
+        "route-drc": re.search(r"^== (?:.*, )?router violations (\d+)", text, re.M),
         "route-setup": re.search(r"^== setup ss: worst (-?[\d.]+) ps", slacks, re.M),
         "route-hold": re.search(r"^== hold ff: worst (-?[\d.]+) ps", slacks, re.M),
     }
