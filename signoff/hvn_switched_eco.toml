@@ -15,13 +15,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 is an ECO on the signed-off layout of release 1.0"
 
 # ECO GOALS
-# The patch adds 16 cells in two lanes, removes none and touches 38 nets. Half
+# The patch adds 12 cells in two lanes, removes none and touches 30 nets. Half
 # as many cells again are allowed for repair of the new cells alone, and half
 # as many nets again for neighbours that the router moves. No release cell may
 # be resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 24
+max = 18
 
 [[goal]]
 figure = "cells_removed"
@@ -37,4 +37,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 57
+max = 45

@@ -20,21 +20,20 @@ report = "build/signoff/hvn_switched_eco/report.json"
 [frozen]
 start = "build/hvn_top/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["remap14613"]
-reason = "release 1.1 is an ECO on the signed-off layout of release 1.0; remap14613 (OA21x2) drove only the control term of lane 1 and is removed with it"
+reason = "release 1.1 is an ECO on the signed-off layout of release 1.0"
 
 # ECO GOALS
-# The patch adds 21 cells in two lanes, removes one and touches 45 nets. Half
+# The patch adds 11 cells in two lanes, removes none and touches 29 nets. Half
 # as many cells again are allowed for repair of the new cells alone, and half
 # as many nets again for neighbours that the router moves. No release cell may
 # be resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 32
+max = 17
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -46,4 +45,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 68
+max = 44
