@@ -162,7 +162,7 @@ ci-checks: place final
 # Release 1.1: the patched sources' bench, the ECO stage on both levels with
 # its routed timing, the frozen and routing checks, and equivalence of the ECO
 # netlists with the patched RTL.
-ci-eco: final
+ci-eco: final $(ECO_SRC)/applied
 	for config in $(ECO_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench --out $(BUILD)/signoff/ci-$$config -j $(THREADS) || exit 1; \
 	done
