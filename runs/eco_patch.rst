@@ -46,8 +46,9 @@ Cone copy and rectification
 
 Copying the changed registers' fan-in cones from the ECO synthesis, cut where
 a synthesized net has the same signature as a routed one, took 28 cells in
-the partition and 25 at the top. Most of them rebuild the ``in_data == 0x09``
-compare and the logic around ``control``, which synthesis restructured.
+the partition and 25 at the top with the first form of the RTL patch. Most of
+them rebuild the ``in_data == 0x09`` compare and the logic around
+``control``, which synthesis restructured.
 
 We then looked for a single routed net in each lane whose every load can take
 a new function. Each candidate net is forced to 0 and to 1 over its fan-out,
@@ -57,37 +58,56 @@ its AND or OR with the old net. In both levels one net per lane fixes both
 flags of the lane. The replacement is then checked with fresh patterns, and
 the script falls back to the cone copy if any sink differs.
 
+The first rectified patch (16 cells in the partition, 21 at the top) replaced
+each lane's control net by a copied function that rebuilt the late control
+path, three gates deep behind it. Routed, the partition read -0.4 ps at SS
+(``e1_data[1]`` to ``update_raised[0]`` of lane 1), and the router's timing
+view of the partition gave a minimum period of 809.1 ps, over the 800 ps
+clock, which failed the top's sign-off. Two changes followed:
+
+- The script now takes, at each point, the candidate that adds the fewest
+  logic levels behind the routed net (a unit delay a gate), and only then the
+  fewest cells.
+- The RTL patch states the rule as the old flag gated by the byte compare.
+  A tab is never a hex digit, so a plain tab is always processed afresh and
+  the compare needs no escape state. Synthesis then keeps the compare as a
+  net of its own, and every lane's patch is one AND or OR gate behind the late
+  control net, fed by the early compare of ``in_data``.
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - cone copy, added / removed
-     - rectified, added / removed
-     - nets added
+     - first rectified patch
+     - final patch, added / removed
+     - nets touched
    * - hvn_switched
      - 28 / 9
      - 16 / 0
-     - 16
+     - 12 / 0
+     - 30
    * - hvn_top
      - 25 / 9
      - 21 / 1
-     - 21
+     - 11 / 0
+     - 29
 
-The rectified nets, from the reports::
+The rectified nets of the final patch, from the reports::
 
     hvn_switched
-      g_lane[0].u_lane.u_normalizer._0363_ := !new g_lane[0].u_lane.u_normalizer._0334_ (8 cells)
-      g_lane[1].u_lane.u_normalizer._0353_ := !new g_lane[1].u_lane.u_normalizer._0337_ (8 cells)
+      g_lane[0].u_lane.u_normalizer._0363_ := g_lane[0].u_lane.u_normalizer._0363_ & !new g_lane[0].u_lane.u_normalizer._0316_ (6 cells)
+      g_lane[1].u_lane.u_normalizer._0331_ := g_lane[1].u_lane.u_normalizer._0331_ & !new g_lane[1].u_lane.u_normalizer._0317_ (6 cells)
     hvn_top
-      g_lane[0].u_lane.u_normalizer._0412_ := g_lane[0].u_lane.u_normalizer._0412_ & !new g_lane[0].u_lane.u_normalizer._0381_ (9 cells)
-      g_lane[1].u_lane.u_normalizer._0383_ := !new g_lane[1].u_lane.u_normalizer._0385_ (12 cells)
+      g_lane[1].u_lane.u_normalizer._0379_ := g_lane[1].u_lane.u_normalizer._0379_ | new g_lane[1].u_lane.u_normalizer._0305_ (5 cells)
+      g_lane[0].u_lane.u_normalizer._0412_ := g_lane[0].u_lane.u_normalizer._0412_ & !new g_lane[0].u_lane.u_normalizer._0379_ (6 cells)
 
-Most cells of every lane rebuild the tab compare (two AND4 gates and the
-inverters on their inputs), because no routed net carries it, and they are
-copied as synthesis mapped them. The only removed cell is ``remap14613``
-(OA21x2) at the top, left driving nothing by lane 1. Register scan and clock
-pins are never moved, and the scan chains traced on the patched netlists are
-the same as release 1.0's at both levels.
+Each lane's cells are the compare (an AND4 and an AND5 with inverters on
+their inputs) and the gate behind the control net. No release cell is
+removed. Register scan and clock pins are never moved, and the scan chains
+traced on the patched netlists are the same as release 1.0's at both levels.
+Routed, the partition reads +3.4 ps at SS and the partition view's minimum
+period is 753.0 ps, against 752.9 ps in release 1.0.
 
 Checks
 ------
@@ -98,7 +118,7 @@ Checks
 - We sourced each patch in a router session on a copy of ``9_final.odb``,
   wrote the netlist, and ran the same simulation on it
   (``eco_cones.py --check-only``, seed 11). Both levels pass.
-- The check fails on bad input. The unpatched release netlist fails with the
+- The check fails on bad input, as seen on the first rectified patch. The unpatched release netlist fails with the
   four sinks above. A copy of the patched partition netlist with the ``A2``
   and ``C`` inputs of ``eco_cell_1`` (AO221) swapped fails on lane 0's
   ``update_raised[0]`` (2,945 patterns) and ``value_flags[0]`` (362 patterns).
@@ -108,19 +128,13 @@ Checks
 Equivalence
 -----------
 
-We also ran the formal equivalence check on the netlists that the router
-wrote, against the patched RTL, with the settings of the release's own
+On the first rectified patch we also ran the formal equivalence check by hand
+on the netlists that the router wrote, against the patched RTL, with the settings of the release's own
 equivalence rule (``scan_en`` held at 0, scan outputs removed, the top from
 its eight-cycle reset, the ECO synthesis's stages as hints). Both levels are
 equivalent, in 3 s for the partition and 9 s for the top. As a control, the
 unpatched release netlists fail it at ``vrd_flags[0]`` and
 ``pe_vrd_flags[0]``, and so does the partition copy with the swapped inputs.
-This run was made by hand outside the build and is not part of
-``make eco-patch``.
-
-Not yet done
-------------
-
-The sign-off equivalence of the ECO has not been run. The new cells are
-unplaced and have no supply connection, and no timing, placement or routing
-of the patch has been run.
+The final patch's routed netlists are proved by ``make eco-equivalence``,
+which CI runs, and by the sign-off command's own equivalence check against
+the patched synthesis.
