@@ -612,14 +612,24 @@ added) and reads the patched cross-check file, which holds 320 records in
      - 99.3% and 98.9%
      - 100% and 100%
 
+The figures above were first taken on the first form of the RTL patch, in
+which a plain tab was a term of its own inside the control expression. The
+final patch states the rule as the old flag gated by the byte compare (a tab
+is never a hex digit, so a plain tab is always processed afresh), which keeps
+the ECO one gate deep behind the late control path. The ECO sign-off runs of
+both levels repeated the runs, the sign-off draw of mutants and coverage on
+the final patch with the same figures: twelve runs pass, mutants 28 of 30 and
+18 of 20 at the top and 30 of 30 and 20 of 20 in the partition, coverage
+99.3% and 98.9% and 100% and 100%. The draw ``--seed 2`` was not run again on
+the final patch.
+
 The survivors are the mutants of release 1.0 listed under Surviving mutants,
 with the same numbers and the same reasons, and the uncovered lines are the
-same four lines of the merger. No draw placed a mutant on the new tab term.
-The second draw placed two on the control term of the partition, and
-``short_values`` caught one (``decoded < 8'h20`` inverted). The other
-(``fresh_percent`` held at 0) was proved equivalent, because a fresh ``%`` is
-never a control byte. ``htab`` fails on release 1.0's RTL and on copies of the
-patched RTL with the tab term held at 1, with the tab constant set to 0x08, and
-with a tab that breaks an escape counted as a control byte (run record Tab rule
-bench on release 1.0 and 1.1). Gate-level runs on the patched netlists were not
-run.
+same four lines of the merger. No draw placed a mutant on the new tab term,
+so three wrong copies of the final patch were made by hand and run through
+``htab``: the tab compare held at 0, the tab constant set to 0x08, and a tab
+that breaks an escape counted as a control byte. All three fail (first
+failures ``flags 011, expected 010`` on a verdict). ``htab`` also fails on
+release 1.0's RTL (run record Tab rule bench on release 1.0 and 1.1). The
+gate-level runs of the ECO sign-off pass on the patched synthesis and on the
+ECO netlists of both levels, from three random starts and from all ones.
