@@ -82,3 +82,9 @@ eco-layout: $(LEVELS:%=eco-layout-%)
 eco-views: $(ECO_PARTITION_VIEWS)
 eco-layout-$(PARTITION): $(ECO_BUILD)/$(PARTITION)/eco.gds $(ECO_PARTITION_VIEWS) $(ECO_BUILD)/$(PARTITION)/eco_timing.rpt
 eco-layout-$(TOP): $(ECO_BUILD)/$(TOP)/eco.gds $(ECO_BUILD)/$(TOP)/eco_timing.rpt
+
+# PICTURES
+runs/%_eco_routed.png: $(ECO_BUILD)/%/eco.odb $(call content,flow/picture.py)
+	$(PYTHON_EXE) flow/picture.py --def $(ECO_BUILD)/$*/eco.def $(call picture_lefs,$*) --wires --width 640 -o $@ \
+	  > $(ECO_BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(ECO_BUILD)/$*/picture_routed.log; exit 1; }
+	grep '^picture:' $(ECO_BUILD)/$*/picture_routed.log

@@ -170,13 +170,63 @@ Notes and open points
   change near them. The port budgets count from the register nearest the mean
   clock arrival, and the new wires changed which register that is
   (``write_pointer[7]`` for ``value[54]`` at the top input ``dec2_data[7]``).
-- The top's minimum period check at ``u_switched/clk`` fails by 9.1 ps. The
-  cause is the patch's structure, which the layout stage can only place and
-  size: three gates behind the late control term where the release netlist
-  had one, and a tab decoder that loads the same input byte nets as the
-  critical path. A patch that brings the tab term in at the last gate before
-  each register would restore release 1.0's 47 ps of margin.
+- On the cone patches the top's minimum period check at ``u_switched/clk``
+  failed by 9.1 ps: three gates behind the late control term where the
+  release netlist had one, and a tab decoder on the same input byte nets as
+  the critical path. The final patch below fixes this at its cause.
 - The retry on DRT-1231 has not been exercised, because no round stopped on it.
-- No whole sign-off of the ECO layout has run yet. The removed gates must be
-  listed under ``except`` in the ECO configurations before the frozen check
-  can pass.
+
+Final patch
+-----------
+
+The final RTL patch gates the old control flag by the byte compare, and the
+patch script takes the rectification that adds the fewest logic levels behind
+the routed net (run record Functional patch for the tab rule). Each lane's
+patch is then an AND4 and an AND5 on the input byte with their inverters and
+one AND or OR gate behind the control net: 12 cells in the partition and 11
+at the top, none removed. The same stage placed and routed it, and the whole
+ECO sign-off of both levels ran on the result (commit d9fc9cf's sources, run
+of 2026-12-24 18:45):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hvn_switched, 1.0 / 1.1
+     - hvn_top, 1.0 / 1.1
+   * - cells added, removed, resized, moved
+     - 12, 0, 0, 0
+     - 11, 0, 0, 0
+   * - nets rerouted (sign-off's frozen check)
+     - 38
+     - 33
+   * - setup at SS
+     - +4.5 / +3.4 ps
+     - +7.4 / +5.5 ps
+   * - hold at FF
+     - +6.1 / +7.1 ps
+     - +12.1 / +12.1 ps
+   * - partition view's minimum period
+     - 752.9 / 753.0 ps
+     -
+   * - power (traffic window, estimate)
+     - 91.82 / 91.83 mW
+     - 189.86 / 189.87 mW
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+
+The sign-off lines of that run::
+
+    SIGNOFF PASS hvn_switched_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hvn_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        5 of 5 items passed (partition), 8 of 8 (top)
+
+Both were the runs with ``--record`` that wrote the ECO rows of
+``runs/signoff.csv``. The partition's first whole run failed only its record
+check, since no rows were there yet, and the top's first run then failed
+levels as well. The retry on DRT-1231 has still not been exercised.
+
+.. image:: hvn_top_eco_routed.png
+   :width: 480
