@@ -189,11 +189,13 @@ ECO_CONFIGS := $(PARTITION)_eco $(TOP)_eco
 FINAL_CHECKS := CHECK_STAGE=9_final SCAN_STAGE=9_final
 
 # Release 1.1's checks read the ECO's layout, views and sign-off reports, and
-# its patched sources.
+# its patched sources. They name the ECO's partition views through the checks'
+# own settings: the flow's (PARTITION_VIEWS, PARTITION_LEF) would put release
+# 1.0's top out of date and build it again on the ECO views.
 ECO_FINAL_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_DIR=$(ECO_BUILD)/checks CHECK_STAGE=eco SCAN_STAGE=eco \
-  PARTITION_LEF=$(ECO_PARTITION_LEF)
+  CHECK_PARTITION_LEF=$(ECO_PARTITION_LEF)
 ECO_FLAT := FLAT_BUILD=$(ECO_BUILD) FLAT_STAGE=eco ANALYSIS_DIR=$(ECO_BUILD)/analysis \
-  VIEW_DIR=$(ECO_VIEW_DIR) PARTITION_LEF=$(ECO_PARTITION_LEF) PARTITION_VIEWS='$(ECO_PARTITION_VIEWS)' \
+  FLAT_VIEW_DIR=$(ECO_VIEW_DIR) FLAT_PARTITION_LEF=$(ECO_PARTITION_LEF) FLAT_PARTITION_VIEWS='$(ECO_PARTITION_VIEWS)' \
   FLAT_SIGNOFF_$(PARTITION)=$(BUILD)/signoff/$(PARTITION)_eco FLAT_SIGNOFF_$(TOP)=$(BUILD)/signoff/$(TOP)_eco
 ECO_IR := ANALYSIS_DIR=$(ECO_BUILD)/analysis \
   IR_TOP_REPORT=$(BUILD)/signoff/$(TOP)_eco/report.json IR_PARTITION_REPORT=$(BUILD)/signoff/$(PARTITION)_eco/report.json

@@ -42,13 +42,16 @@ eco-synth-$(TOP): $(ECO_SRC)/applied $(PARTITION_VIEWS)
 
 # ECO CHECKS
 # Own checks of release 1.1 that read files the release 1.0 rules name by
-# their stage. The others take their settings from the sign-off target.
+# their stage. The others take their settings from the sign-off target. The
+# bump map's first line names the layout that it was written from, so the
+# ECO's map is compared without it.
 .PHONY: check-bumps-eco check-floorplan-eco vt-share-eco
 
 check-bumps-eco: $(ECO_BUILD)/$(TOP)/eco.odb flow/bumps.py
 	python3 flow/bumps.py $(ECO_BUILD)/$(TOP)/eco.def -o $(ECO_BUILD)/$(TOP)/bumps.toml > $(ECO_BUILD)/$(TOP)/bumps.log \
 	  || { cat $(ECO_BUILD)/$(TOP)/bumps.log; exit 1; }
-	cmp -s $(BUMP_MAP) $(ECO_BUILD)/$(TOP)/bumps.toml || { echo "$(BUMP_MAP) does not match the ECO top"; exit 1; }
+	cmp -s <(tail -n +2 $(BUMP_MAP)) <(tail -n +2 $(ECO_BUILD)/$(TOP)/bumps.toml) \
+	  || { echo "$(BUMP_MAP) does not match the ECO top"; exit 1; }
 	echo "$(BUMP_MAP) matches the ECO top"
 
 $(ECO_BUILD)/$(TOP)/outline.tcl: $(OUTLINE)

@@ -7,6 +7,13 @@ ANALYSIS_DIR := $(BUILD)/analysis
 FLAT_DIR := $(ANALYSIS_DIR)/flat
 FLAT_STAGE ?= 9_final
 FLAT_BUILD ?= $(BUILD)
+
+# The partition's views that the top is timed with alone. A later release
+# names its own here, and never through the flow's own view settings, which
+# would make the release's top out of date.
+FLAT_VIEW_DIR ?= $(VIEW_DIR)
+FLAT_PARTITION_LEF ?= $(PARTITION_LEF)
+FLAT_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
 FLAT_CORNERS := SS FF
 FLAT_INSTANCE = $(or $(PARTITION_INSTANCE),u_switched)
 FLAT_PATHS ?= 10
@@ -76,11 +83,11 @@ endef
 LEVEL_DIR := $(FLAT_DIR)/levels
 own_reference = $(1) $(2) {$(LEVEL_DIR)/$(1)/$(2)_$$corner/figures.json} $(call level_netlist,$(1))
 
-flat-levels: $(call level_inputs,$(PARTITION)) $(call level_inputs,$(TOP)) $(PARTITION_VIEWS) \
+flat-levels: $(call level_inputs,$(PARTITION)) $(call level_inputs,$(TOP)) $(FLAT_PARTITION_VIEWS) \
   $(SDC_$(TOP)) $(SDC_$(PARTITION)) scripts/flat_timing.tcl scripts/stitch_spef.py
 	$(call flat_sessions,levels/$(TOP),$(MODES_$(TOP)),,\
 	  FLAT_TOP=$(TOP) FLAT_NETLISTS=$(call level_netlist,$(TOP)) FLAT_SPEF=$(call level_spef,$(TOP)) \
-	  FLAT_VIEWS=$(VIEW_DIR)/$(PARTITION)_CORNER.lib FLAT_LEFS='$(FLAT_LEFS) $(PARTITION_LEF)' FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1 \
+	  FLAT_VIEWS=$(FLAT_VIEW_DIR)/$(PARTITION)_CORNER.lib FLAT_LEFS='$(FLAT_LEFS) $(FLAT_PARTITION_LEF)' FLAT_SDC=$(SDC_$(TOP)) FLAT_PROPAGATED=1 \
 	  FLAT_FIGURES=$$session/figures.json)
 	$(call flat_sessions,levels/$(PARTITION),$(MODES_$(PARTITION)),,\
 	  FLAT_TOP=$(PARTITION) FLAT_NETLISTS=$(call level_netlist,$(PARTITION)) FLAT_SPEF=$(call level_spef,$(PARTITION)) \
