@@ -115,3 +115,7 @@ eco-04,2026-12-24,6fd3fed,hvn_switched,eco,1.6,0.000,6.0,0,0,1709,and late pins 
 eco-04,2026-12-24,6fd3fed,hvn_top,eco,3.5,0.000,12.1,0,0,8075,on the partition's ECO views; 25 cells added 9 removed 0 moved; no sizing needed
 eco-05,2026-12-24,a8f3f6d,hvn_switched,eco,4.3,0.000,6.2,0,0,1709,no taps on source registers; graded late-pin weights; 8 new cells on late nets to next SLVT size before routing; timing view minimum period 809.1 ps
 eco-05,2026-12-24,a8f3f6d,hvn_top,eco,4.4,0.000,12.1,0,0,8075,on the partition's eco-05 views; 3 new cells sized; sign-off min_period at u_switched/clk misses by the partition view's 9.1 ps
+eco-06,2026-12-24,8bf10ef,hvn_switched,eco,-0.4,-0.000,6.1,0,0,1709,first rectified patch (16 cells): three new gates behind the late control net of lane 1 (e1_data[1] to update_raised[0])
+eco-07,2026-12-24,uncommitted,hvn_switched,eco,-18.7,-0.032,6.1,0,0,1709,rectification preferring a gate behind the old net: the new term still rebuilt the late control function; not kept
+eco-08,2026-12-24,d9fc9cf,hvn_switched,eco,3.4,0.000,7.1,0,0,1708,final patch: control gated by the tab compare in the RTL patch; 12 cells added 0 removed 0 moved; view minimum period 753.0 ps; whole ECO sign-off with the record written SIGNOFF PASS
+eco-08,2026-12-24,d9fc9cf,hvn_top,eco,5.5,0.000,12.1,0,0,8074,final patch on the partition's eco-08 views; 11 cells added 0 removed 0 moved; 33 nets rerouted; whole ECO sign-off with the record written SIGNOFF PASS
