@@ -12,11 +12,15 @@ The die is 280.8 x 190.08 um, sized from the first synthesis at 63% utilization
 of cells and macros (``make outline``). The figures below come from the final routed
 layout ``fin-01`` (layout sources of commit 1034a80, with the skid registers at
 the five policy-engine ports), on which both levels end in SIGNOFF PASS. Each
-figure names the make target that rebuilds it from the routed databases. The
-timing views, the constraints and the scan chain lengths were handed off again
-for release 1.1 from the same databases (release 1.0, commit e5cb077), and
-their figures come from those runs (run record Hand-off views, section
-Release 1.1).
+figure names the make target that rebuilds it from the routed databases.
+Release 1.1 is that layout with the tab rule patched in by an ECO (12 cells
+in the partition, 11 at the top, no cell moved), so the floorplan, pins,
+supplies, clock tree and scan chains are release 1.0's. ``make handoff`` now
+delivers release 1.1's views, from the ECO databases in ``build/eco/``. The
+port timing tables below were first taken with the corrected hand-off scripts
+on release 1.0's databases (run record Hand-off views, section Release 1.1);
+the hand-off of the ECO databases gives the same largest view difference,
+1.07 ps, and its figures are in the run record Release 1.1.
 
 Ports by edge
 -------------
@@ -521,7 +525,8 @@ run through the partition, entering it at its own ``scan_in[0]`` to
 on the final netlists of release 1.0 by the scan shift run ``make check-scan
 CHECK_STAGE=9_final SCAN_STAGE=9_final`` (sources of commit d3ed505), which
 found all 13,991 scan flops on the chains and shifted every chain in
-simulation with ``pc_sw_iso`` at 0 and at 1 without a failure.
+simulation with ``pc_sw_iso`` at 0 and at 1 without a failure. The same run
+on release 1.1's ECO netlists (``make signoff``) traced the same chains.
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +634,12 @@ the run for release 1.1 in its section Release 1.1. ``make handoff-cases``
 shows the view comparison failing on the router's own models and the
 read-back failing on the shift constraints with ``scan_en`` held at its port.
 
-The hand-off reads release 1.0's final stage by default. A later release points
-it at its own files with the make variables ``HANDOFF_DATABASES``,
-``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST_<level>``,
-``HANDOFF_SPEF_<level>`` and ``HANDOFF_PARTITION_VIEWS``.
+The hand-off reads release 1.1's ECO databases, netlists, parasitics and
+partition views. ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's
+hand-off again from its final stage, and the make variables
+``HANDOFF_DATABASES``, ``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``,
+``HANDOFF_NETLIST_<level>``, ``HANDOFF_SPEF_<level>`` and
+``HANDOFF_PARTITION_VIEWS`` name other files.
 
 .. list-table::
    :header-rows: 1
