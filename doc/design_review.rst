@@ -7,7 +7,8 @@ and reported only faults they could show. Each fault of the first round was
 fixed before design work. A second review of the fixed plan found four more (S1 to S4).
 A review of the signed-off top found F1, which changed the merger's ports. F2
 and F3 were found in the flow's own timing checks during closure and changed
-scripts only.
+scripts only. A review of release 1.0's hand-off found H1 to H4, which changed
+the hand-off scripts and notes only and were fixed for release 1.1.
 
 The status column gives the state of each cover on the final sources (RTL of
 commit 0746ba8, flow of commit 1034a80). The eleven testbench runs pass at both
@@ -273,6 +274,51 @@ whole sign-off of both levels).
        setup in func at SS is +4.3 ps at lane 2's ingress, against +7.4 ps and
        +4.5 ps for the levels alone, which equal sign-off. The router's timer
        had read -0.1 ps there (run record Flat timing in scan shift mode).
+
+   * - H1
+     - Release 1.0's Liberty views of the top carried the 5% derate on their
+       input checks only, and the notes asked the chip to derate the arcs as
+       its own cells. A chip that applies no derate to a model, as is usual,
+       times the verdict and normalized outputs some 30 ps early at SS, and
+       single outputs still differed by up to 22.6 ps after the derate.
+     - high
+     - The views take the block's own signed-off timing at each corner,
+       derates included. The 22.6 ps came from the router timing gate
+       inputs that carry one signal as switching together, and 3.7 ps more
+       from a load axis that started at the port net's own capacitance.
+       ``make handoff`` compares every arc with the block's port timing at
+       SS and FF within 2 ps.
+     - run record Hand-off views, section Release 1.1; ``make handoff-cases``
+     - Largest difference 1.07 ps at SS on release 1.1's views; release
+       1.0's views fail the check by up to 32.2 ps.
+   * - H2
+     - The shift constraints, read alone in OpenSTA against the final
+       netlists, left 17,139 endpoints behind the clock gates untimed (the
+       review counted 17,002), because a gate whose test enable is held at 1
+       passes no clock there.
+     - high
+     - The hand-off's shift file holds ``scan_en`` at the scan flops' SE pins
+       instead of its port, so the clock gates pass the clock. The read-back
+       counts unconstrained endpoints per mode at SS and FF and fails on any
+       that the block does not leave unconstrained by design.
+     - ``make handoff``, ``make handoff-cases``
+     - 0 unconstrained endpoints in shift, 1 by design in func and
+       func_off (the first stage of the ``pc_sw_rst_n`` synchronizer).
+   * - H3
+     - The README named a tag that the repository does not keep.
+     - low
+     - Releases are named by commit in the README's release table.
+     - README
+     - Closed.
+   * - H4
+     - The integration notes said the chain lengths were not traced on the
+       final netlists.
+     - low
+     - The notes give each chain's ports, length and domain from the scan
+       shift run on the final netlists.
+     - ``make check-scan`` on the final and ECO netlists
+     - 16 chains: 1,434 flops (1,433 on chain 4) always on, 315 through the
+       partition.
 
 The review also recomputed the following and found them sound: the macro area
 (25,527 um2) and a 300 x 200 um core at 63%, the 84 um banks in the two halves,
