@@ -715,6 +715,12 @@ review or a failing test. Two have been made since:
   credits and the switched-reset rules are unchanged, and every testbench run
   passes.
 
+Release 1.1 changes one rule of the normalizer after release 1.0: a plain tab
+no longer sets the control flag. The change is an ECO on release 1.0's routed
+layout, with the RTL change as ``eco/htab_rtl.patch``. The flag is the old one
+gated by a compare of the input byte, which adds one gate behind the control
+term in each lane. Nothing else in this plan changes.
+
 Both levels were built from the final sources (RTL of commit 0746ba8, flow of
 commit 1034a80) in two placement draws, ``fin-01`` at the flow's density of
 0.68 and ``draw2-01`` at 0.70. The fourth whole sign-off ran on ``fin-01`` with
