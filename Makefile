@@ -201,9 +201,10 @@ ECO_IR := ANALYSIS_DIR=$(ECO_BUILD)/analysis \
   IR_TOP_REPORT=$(BUILD)/signoff/$(TOP)_eco/report.json IR_PARTITION_REPORT=$(BUILD)/signoff/$(PARTITION)_eco/report.json
 ECO_BENCH := RTL_DIR=$(ECO_RTL_DIR) BENCH_FILES=$(ECO_SRC)/tb/hvn_tb.sv BENCH_DIR=$(ECO_BUILD)/bench
 
-# $(1) configurations in order, $(2) log
-signoff_chain = { status=0; for config in $(1); do \
-  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; exit $$status; } > $(2) 2>&1
+# $(1) configurations in order, $(2) log. The chain runs in a subshell of its
+# own, so that its exit ends only the chain and the release's line follows.
+signoff_chain = ( status=0; for config in $(1); do \
+  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; exit $$status ) > $(2) 2>&1
 
 .PHONY: signoff signoff-runs own-checks-1.0 own-checks-1.1
 signoff: signoff-runs
