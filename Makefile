@@ -214,10 +214,22 @@ signoff: signoff-runs
 	grep -h '^SIGNOFF ' $(BUILD)/signoff_1.0.log $(BUILD)/signoff_1.1.log; \
 	grep -q '^release 1.0 signed off' $(BUILD)/signoff_1.0.log || status=1; \
 	grep -q '^release 1.1 signed off' $(BUILD)/signoff_1.1.log || status=1; \
+	sha256sum $(SIGNED_LAYOUTS) | cmp -s - $(BUILD)/signed_layouts.sha \
+	  || { echo "a layout changed after its sign-off:"; sha256sum $(SIGNED_LAYOUTS) | diff $(BUILD)/signed_layouts.sha -; status=1; }; \
 	exit $$status
 
-signoff-runs: gds views eco-layout
+# Everything that the own checks read is built before the sign-off runs. A
+# release run once built the partition's routed timing files first in its
+# own checks, and make then built the partition's routed stages and its ECO
+# again after they had been signed off, so its GDS was no longer the one that
+# the sign-off had judged. The layouts that the sign-off judged are hashed
+# and must be unchanged at the end.
+SIGNED_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.def $(BUILD)/$(level)/9_final.gds \
+  $(ECO_BUILD)/$(level)/eco.def $(ECO_BUILD)/$(level)/eco.gds)
+
+signoff-runs: final-timing gds views eco-layout
 	mkdir -p $(BUILD)
+	sha256sum $(SIGNED_LAYOUTS) > $(BUILD)/signed_layouts.sha
 	$(call signoff_chain,$(RELEASE_CONFIGS),$(BUILD)/signoff_1.0.log) && echo "release 1.0 signed off" >> $(BUILD)/signoff_1.0.log & \
 	$(call signoff_chain,$(ECO_CONFIGS),$(BUILD)/signoff_1.1.log) && echo "release 1.1 signed off" >> $(BUILD)/signoff_1.1.log & \
 	wait
