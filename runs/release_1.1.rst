@@ -32,8 +32,9 @@ ECO configurations, each with its own ``--out``. The run took place on
    * - ``signoff run signoff/hvn_top_eco.toml --release``
      - SIGNOFF FAIL: levels (no run of the partition had judged its GDS)
        and record (power 98.0 mW against 189.9 mW, without the partition's
-       own power); every other check passed
-     - 31 min
+       own power); every other check passed. Run again after the
+       partition's sign-off on the final GDS: SIGNOFF PASS (below)
+     - 31 min, then 24 min
 
 The exit of ``make signoff`` was a fault of the target, not of a check. It
 runs the two releases' sign-off chains side by side, each as a background job
@@ -53,9 +54,29 @@ partition's ECO had judged the first GDS. The layout is rebuilt the same way
 a new GDS carries a new date, so the top's levels check found no partition
 run on it, and without that run the top's power left out the partition's
 91.8 mW. The partition's own release run, made afterwards, judged the new GDS
-and passed. Why make took the routed partition as out of date within one
-run is not found yet; until it is, the top's release run must follow a
-partition run on the same GDS.
+and passed. The rebuilt layouts are the same: every DEF of both levels and both
+releases in the clone has the sha256 of the working build's (partition
+``c886c992...``, top ``dfe3f305...``, ECO ``29906e13...`` and
+``3c45fdb2...``). A second fresh run of commit 3d2cd7f showed the same
+rebuild at the same step, the first own check that needs the partition's
+routed timing files (``9_final_rc.spef``), which ``make signoff`` had not
+built before the sign-off runs. Why make then took the partition's routed
+stages as out of date was not found: in the working build, where those files
+were built first, removing and building them again rebuilt nothing. Commit
+869d341 builds the routed timing files before the sign-off runs, and ``make
+signoff`` now hashes every DEF and GDS that the sign-off judges and fails if
+one has changed by its end (seen failing on a changed hash). A fresh run of
+869d341 was started but could not end within the session.
+
+To finish the top's release run on the release commit's own build, we ran
+the partition's ECO sign-off again in the clone on the GDS that make had left,
+and then ``signoff run signoff/hvn_top_eco.toml --release``:
+SIGNOFF PASS, 30 checks passed, among them levels
+and record (power 189.87 mW as recorded), in 24 min (2026-12-24 22:33 to
+22:57)::
+
+    SIGNOFF PASS hvn_switched_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hvn_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The lock check reads not applicable in the clone, which has no lock folder
 beside it. ``signoff lock`` passes in the working repository.
