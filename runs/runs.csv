@@ -119,3 +119,5 @@ eco-06,2026-12-24,8bf10ef,hvn_switched,eco,-0.4,-0.000,6.1,0,0,1709,first rectif
 eco-07,2026-12-24,uncommitted,hvn_switched,eco,-18.7,-0.032,6.1,0,0,1709,rectification preferring a gate behind the old net: the new term still rebuilt the late control function; not kept
 eco-08,2026-12-24,d9fc9cf,hvn_switched,eco,3.4,0.000,7.1,0,0,1708,final patch: control gated by the tab compare in the RTL patch; 12 cells added 0 removed 0 moved; view minimum period 753.0 ps; whole ECO sign-off with the record written SIGNOFF PASS
 eco-08,2026-12-24,d9fc9cf,hvn_top,eco,5.5,0.000,12.1,0,0,8074,final patch on the partition's eco-08 views; 11 cells added 0 removed 0 moved; 33 nets rerouted; whole ECO sign-off with the record written SIGNOFF PASS
+rel-11,2026-12-24,5b21209,hvn_switched,eco,3.4,0.000,7.1,0,0,1708,release 1.1 from a fresh clone: all four configurations and every own check pass in make signoff (exit 2 on the target's verdict step fixed in 3d2cd7f); signoff --release SIGNOFF PASS
+rel-11,2026-12-24,5b21209,hvn_top,eco,5.5,0.000,12.1,0,0,8074,release 1.1 from a fresh clone: make handoff passes; signoff --release SIGNOFF PASS after the partition's sign-off ran again on the GDS that the own checks had rebuilt (same DEF)
