@@ -86,7 +86,8 @@
       "+test=reset_switched",
       "+test=reset_both",
       "+test=power",
-      "+test=full_tables"
+      "+test=full_tables",
+      "+test=htab"
     ]
   },
   "flow": {

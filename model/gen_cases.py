@@ -70,6 +70,10 @@ def directed_values():
 
     # longest values
     values += [b"A" * 64, b"%41" * 21 + b"B", b"%" * 64, b"%4" * 32, b"%25" * 21 + b"%"]
+
+    # plain tabs, decoded tabs and tabs that break an escape
+    values += [b"\t", b"\tab", b"ab\t", b"A\tB", b"a\t\tb", b"%09", b"a%09b", b"\t%09", b"%09\t",
+               b"a%4\t", b"%0\t", b"%\t", b"a%4\tb", b"%0\t%09", b"\t\x08", b"\x0b\t", b"\t\x19", b"\t\x7f"]
     return values
 
 

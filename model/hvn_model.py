@@ -38,6 +38,7 @@ ESCAPE_W = 5
 STATE_W = 8
 
 PERCENT = 0x25
+TAB = 0x09
 
 
 class NotReady(Exception):
@@ -101,7 +102,9 @@ def normalize_step(escape, byte, last):
             escape = ESCAPE_PERCENT
         else:
             output = fold(fresh)
-            if is_control(fresh):
+            # A plain tab is legal in a field value. Only a decoded %09
+            # counts as a control byte.
+            if is_control(fresh) and fresh != TAB:
                 flags |= FLAG_CONTROL
 
     # value ends inside an escape

@@ -15,7 +15,7 @@ module hvn_tb;
   localparam int NORMALIZED_LATENCY = 4;
   localparam int NRM_QUEUE = 16;
   localparam int PULSE_BOUND = 16;
-  localparam string REFERENCE_FILE = "tests/cases/normalize.memh";
+  localparam string REFERENCE_FILE = "build/eco/src/tests/cases/normalize.memh";
   localparam int REFERENCE_BYTES = 65536;
 
   // TYPES
@@ -589,6 +589,8 @@ module hvn_tb;
   endfunction
 
   // NORMALIZER MODEL
+  localparam logic [7:0] TAB = 8'h09;
+
   function automatic bit is_hex(logic [7:0] value);
     return (value >= "0" && value <= "9") || (value >= "a" && value <= "f") || (value >= "A" && value <= "F");
   endfunction
@@ -623,7 +625,8 @@ module hvn_tb;
           end else begin
             emit = 1'b1;
             out_byte = fold(in_byte);
-            if (in_byte < 8'h20 || in_byte == 8'h7f) next.flags[0] = 1'b1;
+            // a plain tab is no control byte, a decoded one is
+            if ((in_byte < 8'h20 && in_byte != TAB) || in_byte == 8'h7f) next.flags[0] = 1'b1;
           end
         end
         2'd1: begin
@@ -1667,6 +1670,22 @@ module hvn_tb;
     end
     if (verdicts_out == earlier) begin
       fail($sformatf("%s: no verdict within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_directed(int limit, string what);
+    int waited = 0;
+    int left = 1;
+    while (left > 0 && waited < limit) begin
+      cycle();
+      waited++;
+      left = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        left += directed_length[lane].size();
+      end
+    end
+    if (left > 0) begin
+      fail($sformatf("%s: %0d directed values unsent after %0d cycles", what, left, limit));
     end
   endtask
 
@@ -2752,8 +2771,6 @@ module hvn_tb;
   // FULL TABLE RUN
   task automatic test_full_tables();
     int start = edge_count;
-    int waited = 0;
-    int left;
     int missing = 0;
     int accepting = 0;
     set_ready(100, 100);
@@ -2782,15 +2799,7 @@ module hvn_tb;
     end
     all_lanes_traffic(16, 2, 12, 1, 6, 0, 0, 0);
     start = edge_count;
-    left = 1;
-    while (left > 0 && waited < 20000) begin
-      cycle();
-      waited++;
-      left = 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        left += directed_length[lane].size();
-      end
-    end
+    wait_directed(20000, "directed values");
     finish_values(400, "directed values");
     $display("full_tables: directed values sent in %0d cycles", edge_count - start);
 
@@ -2812,6 +2821,186 @@ module hvn_tb;
       fail($sformatf("bench: %0d final states of the eight engines never reached", missing));
     end
     $display("full_tables: %0d of %0d final states reached, %0d of them accepting", LANES * 512 - missing, LANES * 512, accepting);
+  endtask
+
+  // TABS
+  string tab_value [$];
+
+  function automatic void text_bytes(string text, output logic [7:0] bytes [$]);
+    bytes.delete();
+    for (int i = 0; i < text.len(); i++) begin
+      bytes.push_back(text[i]);
+    end
+  endfunction
+
+  // Each case is checked against the bench model before it is sent, so that a fault of the model
+  // shows apart from a fault of the block.
+  function automatic void add_tab_case(string value, string normalized, logic [2:0] flags);
+    logic [7:0] bytes [$];
+    logic [7:0] wanted [$];
+    logic [7:0] result [$];
+    logic [2:0] result_flags;
+    text_bytes(value, bytes);
+    text_bytes(normalized, wanted);
+    model_value(bytes, result, result_flags);
+    if (!same_bytes(result, wanted) || result_flags != flags) begin
+      fail($sformatf("bench: model gives %s flags %b for tab case %s, the rule %s flags %b",
+                     byte_text(result), result_flags, byte_text(bytes), byte_text(wanted), flags));
+    end
+    tab_value.push_back(value);
+  endfunction
+
+  function automatic void tab_cases();
+    // plain tabs at the first, a middle and the last byte
+    add_tab_case("\t", "\t", 3'b000);
+    add_tab_case("\tab", "\tab", 3'b000);
+    add_tab_case("a\tb", "a\tb", 3'b000);
+    add_tab_case("ab\t", "ab\t", 3'b000);
+    add_tab_case("A\t\tZ", "a\t\tz", 3'b000);
+    add_tab_case("%25\t", "%\t", 3'b100);
+
+    // decoded tabs
+    add_tab_case("%09", "\t", 3'b001);
+    add_tab_case("a%09b", "a\tb", 3'b001);
+    add_tab_case("\t%09", "\t\t", 3'b001);
+    add_tab_case("%09\t", "\t\t", 3'b001);
+    add_tab_case("%0%09", "\t", 3'b011);
+
+    // tabs that break an escape
+    add_tab_case("a%4\t", "a\t", 3'b010);
+    add_tab_case("a%4\tb", "a\tb", 3'b010);
+    add_tab_case("%0\t", "\t", 3'b010);
+    add_tab_case("%0\tx", "\tx", 3'b010);
+    add_tab_case("%\t", "\t", 3'b010);
+    add_tab_case("%\t%", "\t%", 3'b010);
+    add_tab_case("%0\t%09", "\t\t", 3'b011);
+
+    // other control bytes beside a tab
+    add_tab_case("\t\001", "\t\001", 3'b001);
+    add_tab_case("\010\t", "\010\t", 3'b001);
+    add_tab_case("\t\012", "\t\012", 3'b001);
+    add_tab_case("\013\t", "\013\t", 3'b001);
+    add_tab_case("\t\031", "\t\031", 3'b001);
+    add_tab_case("\t\177", "\t\177", 3'b001);
+    add_tab_case("%4\001\t", "\001\t", 3'b011);
+  endfunction
+
+  function automatic void send_tab_case(int lane, int sid, int number);
+    logic [7:0] bytes [$];
+    text_bytes(tab_value[number], bytes);
+    send_value(lane, sid, bytes);
+  endfunction
+
+  // Every case opens in its own stream, and the lane then takes one byte of each open stream in
+  // turn, so that escape state and flags pass through the context store between bytes.
+  function automatic void interleave_tab_cases(int lane, int first_sid, int rotate);
+    int count = tab_value.size();
+    int position [$];
+    int number;
+    int sent = 1;
+    for (int i = 0; i < count; i++) begin
+      position.push_back(0);
+    end
+    while (sent > 0) begin
+      sent = 0;
+      for (int i = 0; i < count; i++) begin
+        number = (i + rotate) % count;
+        if (position[i] < tab_value[number].len()) begin
+          source[lane].push_back('{data: tab_value[number][position[i]], sid: 6'((first_sid + i) % STREAMS),
+                                   last: position[i] == tab_value[number].len() - 1, cfg: 1'b0});
+          position[i]++;
+          sent++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] tab_byte(int lane);
+    int roll = pick(0, 99);
+    if (roll < 30) return TAB;
+    if (roll < 40) return control_byte();
+    if (roll < 50) return "%";
+    if (roll < 65) return hex_char(4'(pick(0, 15)));
+    return plain_byte(lane);
+  endfunction
+
+  // Random values rich in tabs, escaped tabs and escapes broken by a tab, for the generator.
+  function automatic void queue_tab_values(int lane, int count);
+    int length;
+    int position;
+    logic [7:0] value [$];
+    for (int n = 0; n < count; n++) begin
+      length = pick(1, 12);
+      value.delete();
+      while (value.size() < length) begin
+        case (pick(0, 5))
+          0: begin
+            value.push_back("%");
+            value.push_back("0");
+            value.push_back("9");
+          end
+          1: begin
+            value.push_back("%");
+            value.push_back(hex_char(4'(pick(0, 15))));
+            value.push_back(TAB);
+          end
+          2: begin
+            value.push_back("%");
+            value.push_back(TAB);
+          end
+          default: value.push_back(tab_byte(lane));
+        endcase
+      end
+      for (position = 0; position < length; position++) begin
+        directed_bytes[lane].push_back(value[position]);
+      end
+      directed_length[lane].push_back(length);
+    end
+  endfunction
+
+  task automatic test_htab();
+    int start;
+    set_ready(100, 100);
+    set_valid(100);
+    check_nrm_latency = 1'b1;
+    tab_cases();
+
+    // a lone tab on each lane, at the stated latencies
+    for (int lane = 0; lane < LANES; lane++) begin
+      lone_value(lane, 20 + lane, TAB);
+    end
+
+    // each case alone, on a lane of its own
+    for (int i = 0; i < tab_value.size(); i++) begin
+      send_tab_case(i % LANES, i, i);
+      wait_verdicts(4'b1111, 60, $sformatf("tab case %0d", i));
+    end
+
+    // each case on every lane at once
+    for (int i = 0; i < tab_value.size(); i++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_tab_case(lane, 32 + i, i);
+      end
+    end
+    wait_verdicts(4'b1111, 600, "tab cases on every lane");
+
+    // every case in its own stream, interleaved byte by byte, on every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      interleave_tab_cases(lane, 16 * lane, 7 * lane);
+    end
+    wait_verdicts(4'b1111, 1000, "interleaved tab cases");
+
+    // random values rich in tabs over eight streams a lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_tab_values(lane, 100);
+    end
+    all_lanes_traffic(8, 1, 12, 1, 3, 0, 0, 0);
+    enforce_contract = 1'b1;
+    start = edge_count;
+    wait_directed(3000, "tab values");
+    finish_values(400, "tab values");
+    check_nrm_latency = 1'b0;
+    $display("htab: %0d cases checked against the rule, tab values sent in %0d cycles", tab_value.size(), edge_count - start);
   endtask
 
   // CLOCK
@@ -2864,6 +3053,7 @@ module hvn_tb;
       "reset_both": class_mask = 5'h05;
       "power": class_mask = 5'h1a;
       "full_tables": class_mask = 5'h17;
+      "htab": class_mask = 5'h09;
       default: class_mask = 5'h00;
     endcase
     if (test_name == "full_tables") begin
@@ -2885,6 +3075,7 @@ module hvn_tb;
       "reset_both": test_reset_both();
       "power": test_power();
       "full_tables": test_full_tables();
+      "htab": test_htab();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(2000, "end of run");

@@ -183,8 +183,46 @@ def test_control_flag_plain_and_decoded():
     for byte in range(256):
         control = FLAG_CONTROL if byte < 0x20 or byte == 0x7F else 0
         assert hvn.normalize_value(f"%{byte:02x}".encode())[1] & FLAG_CONTROL == control
-        if byte != 0x25:
+        if byte not in (0x09, 0x25):
             assert hvn.normalize_value(bytes([byte]))[1] == control
+
+
+# TABS
+
+@pytest.mark.parametrize("value, output, flags", [
+    (b"\t", b"\t", 0),
+    (b"\tab", b"\tab", 0),
+    (b"a\tb", b"a\tb", 0),
+    (b"ab\t", b"ab\t", 0),
+    (b"A\t\tB", b"a\t\tb", 0),
+    (b"%09", b"\t", FLAG_CONTROL),
+    (b"a%09b", b"a\tb", FLAG_CONTROL),
+    (b"\t%09", b"\t\t", FLAG_CONTROL),
+    (b"a%4\t", b"a\t", FLAG_BAD_ESCAPE),
+    (b"a%4\tb", b"a\tb", FLAG_BAD_ESCAPE),
+    (b"%0\t", b"\t", FLAG_BAD_ESCAPE),
+    (b"%\t", b"\t", FLAG_BAD_ESCAPE),
+    (b"%0\t%09", b"\t\t", FLAG_BAD_ESCAPE | FLAG_CONTROL),
+    (b"\t\x08", b"\t\x08", FLAG_CONTROL),
+    (b"\x0b\t", b"\x0b\t", FLAG_CONTROL),
+    (b"\t\x19", b"\t\x19", FLAG_CONTROL),
+    (b"\t\x7f", b"\t\x7f", FLAG_CONTROL),
+], ids=lambda value: value.hex() if isinstance(value, bytes) else str(value))
+def test_plain_tab_is_no_control_byte(value, output, flags):
+    assert hvn.normalize_value(value) == (output, flags)
+
+
+def test_tab_rule_per_stream(block):
+    values = {1: b"%0\tx", 2: b"%09\t", 3: b"\ty"}
+    order = [(1, 0), (2, 0), (1, 1), (2, 1), (3, 0), (1, 2), (2, 2), (3, 1), (1, 3), (2, 3)]
+    verdicts = {}
+    for sid, index in order:
+        value = values[sid]
+        verdict = block.value_byte(0, sid, value[index], index == len(value) - 1)[1]
+        if verdict is not None:
+            verdicts[sid] = verdict
+    assert {sid: verdict.flags for sid, verdict in verdicts.items()} == {1: FLAG_BAD_ESCAPE, 2: FLAG_CONTROL, 3: 0}
+    assert all(verdicts[sid] == expected_verdict(0, sid, value) for sid, value in values.items())
 
 
 def test_double_escape_starts_no_escape():
@@ -659,5 +697,8 @@ def test_cases_file_records():
     assert any(b"%25" in value for value in values)
     assert any(0x7F in value for value in values)
     assert any(b"%7f" in value.lower() for value in values)
+    assert any(0x09 in value for value, _, flags in records if flags == 0)
+    assert any(b"%09" in value for value in values)
+    assert any(b"%0\t" in value for value in values)
     assert all(f"%{byte:02x}".encode() in b"".join(values) for byte in range(256))
     assert all(f"%{byte:02X}".encode() in b"".join(values) for byte in range(256))
