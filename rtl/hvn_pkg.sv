@@ -47,5 +47,7 @@ package hvn_pkg;
 
   // TOP LEVEL
   localparam int SWITCHED_LANES = LANES - SWITCHED_FIRST;   // lanes in the partition
+  localparam int SCAN_CHAINS = 16;
+  localparam int SWITCHED_CHAINS = 3;                      // on the top's scan ports 13 to 15
 
 endpackage

@@ -5,8 +5,8 @@ module hvn_switched
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         scan_en,
-  input  logic [7:0]                   scan_in,
-  output logic [7:0]                   scan_out,
+  input  logic [SWITCHED_CHAINS-1:0]   scan_in,
+  output logic [SWITCHED_CHAINS-1:0]   scan_out,
 
   // DECODER PORTS
   input  logic [SWITCHED_LANES-1:0]    in_valid,
@@ -47,7 +47,7 @@ module hvn_switched
 );
 
   // Chains are stitched into the netlist after synthesis.
-  assign scan_out = 8'd0;
+  assign scan_out = '0;
 
   for (genvar index = 0; index < SWITCHED_LANES; index++) begin : g_lane
     logic lane_rst;

@@ -266,7 +266,7 @@ module hvn_top
   logic [SW*8-1:0]        raw_map_byte;
   logic [MERGER_W-1:0]    raw_merger;
   logic [CONTROL_W-1:0]   raw_control;
-  logic [7:0]             raw_scan_out;
+  logic [SWITCHED_CHAINS-1:0] raw_scan_out;
   logic [SW-1:0]          raw_take;
   logic [SW-1:0]          raw_take_last;
   logic [SW-1:0]          raw_nrm_valid;
@@ -282,13 +282,13 @@ module hvn_top
   logic [SW-1:0]          raw_drained;
   logic [SW-1:0]          raw_busy;
   logic [CLAMP_ENABLES-1:0] clamp_enable;
-  logic [7:0]             switched_scan_out;
+  logic [SWITCHED_CHAINS-1:0] switched_scan_out;
 
   hvn_switched u_switched (
     .clk(clk),
     .rst(rst_switched),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:8]),
+    .scan_in(scan_in[SCAN_CHAINS-1:SCAN_CHAINS-SWITCHED_CHAINS]),
     .scan_out(raw_scan_out),
     .in_valid(lane_valid[LANES-1:FIRST]),
     .in_data(dec_data[LANES*8-1:FIRST*8]),
@@ -366,7 +366,7 @@ module hvn_top
   );
 
   hvn_clamp #(
-    .WIDTH(8)
+    .WIDTH(SWITCHED_CHAINS)
   ) u_clamp_scan (
     .data_in(raw_scan_out),
     .enable(clamp_enable[GROUP_SCAN]),
@@ -374,7 +374,7 @@ module hvn_top
   );
 
   // Always-on chains are stitched into the netlist after synthesis.
-  assign scan_out = {switched_scan_out, 8'd0};
+  assign scan_out = {switched_scan_out, (SCAN_CHAINS - SWITCHED_CHAINS)'(0)};
 
   // CLASS MAP
   logic       map_valid;
