@@ -20,8 +20,8 @@ PDN_SCRIPT_$(TOP) := flow/pdn_top.tcl
 # The class map and the clamps size the band along the domain boundary.
 BAND_PATTERN := class_map|clamp
 PLACE_DENSITY := 0.68
-SCAN_CHAINS_$(PARTITION) := 0 1 2
-SCAN_CHAINS_$(TOP) := 0 1 2 3 4 5 6 7 8 9 10 11 12
+STITCH_CHAINS_$(PARTITION) := 0 1 2
+STITCH_CHAINS_$(TOP) := 0 1 2 3 4 5 6 7 8 9 10 11 12
 FLOW_SCRIPTS := flow/common.tcl flow/lanes.tcl $(FLOORPLAN_SCRIPT_$(PARTITION)) $(FLOORPLAN_SCRIPT_$(TOP)) \
   $(PDN_SCRIPT_$(PARTITION)) $(PDN_SCRIPT_$(TOP)) flow/scan_swap.tcl flow/scan_stitch.tcl flow/global_place.tcl \
   flow/detail_place.tcl flow/report_place.tcl flow/report_paths.tcl
@@ -30,7 +30,7 @@ flow_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) \
   NETLIST=$(SYNTH_NETLIST_$(1)) SDC=$(SDC_$(1)) HVN_MODE=func OUTLINE=$(OUTLINE) \
   PARTITION_INSTANCE=$(PARTITION_INSTANCE) PARTITION_LEF=$(PARTITION_LEF) \
   PARTITION_LIB=$(VIEW_DIR)/$(PARTITION)_CORNER.lib \
-  SCAN_ENABLE=scan_en CLOCK_PORT=clk SCAN_CHAINS='$(SCAN_CHAINS_$(1))' PLACE_DENSITY=$(PLACE_DENSITY)
+  SCAN_ENABLE=scan_en CLOCK_PORT=clk SCAN_CHAINS='$(STITCH_CHAINS_$(1))' PLACE_DENSITY=$(PLACE_DENSITY)
 
 run_stage = $(call flow_env,$(1)) $(PNR_RUN) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
   || { grep -E 'ERROR|Error' $(BUILD)/$(1)/$(3).log | tail -20; exit 1; }
@@ -64,7 +64,7 @@ $(OUTLINE): $(call content,$(FROZEN_OUTLINE))
 	grep -v '^#' $(FROZEN_OUTLINE) > $@
 
 flow_stamp = $(call write_stamp,$(SYNTH_NETLIST_$(1)) $(SDC_$(1)) $(OUTLINE) $(FLOW_SCRIPTS) flow/flow.mk $(2),\
-  level=$(1) density=$(PLACE_DENSITY) chains='$(SCAN_CHAINS_$(1))' '$(TOOL_VERSIONS)')
+  level=$(1) density=$(PLACE_DENSITY) chains='$(STITCH_CHAINS_$(1))' '$(TOOL_VERSIONS)')
 
 $(BUILD)/$(PARTITION)/flow.sha: $(SYNTH_NETLIST_$(PARTITION)) FORCE | $(OUTLINE)
 	$(call flow_stamp,$(PARTITION))

@@ -106,7 +106,7 @@ check-isolation-cases: $(call check_netlist,$(TOP)) $(CHECK_DIR)/cells.v $(ISOLA
 # netlists, once with the clamps open and once closed by pc_sw_iso.
 SCAN_LEVELS := $(or $(LEVEL),$(PARTITION) $(TOP))
 SCAN_DIR := $(CHECK_DIR)/scan
-SCAN_CHAINS_$(PARTITION) := 8
+SCAN_CHAINS_$(PARTITION) := 3
 SCAN_CHAINS_$(TOP) := 16
 scan_netlists = $(if $(filter $(TOP),$(1)),$(CHECK_DIR)/$(TOP)/$(SCAN_STAGE).v) $(CHECK_DIR)/$(PARTITION)/$(SCAN_PARTITION_STAGE).v
 scan_define = $(if $(filter $(TOP),$(1)),-DSCAN_TOP)
