@@ -15,8 +15,10 @@ module hvn_tb;
   localparam int NORMALIZED_LATENCY = 4;
   localparam int NRM_QUEUE = 16;
   localparam int PULSE_BOUND = 16;
-  localparam string REFERENCE_FILE = "build/eco/src/tests/cases/normalize.memh";
+  localparam string REFERENCE_FILE = "tests/cases/normalize.memh";
   localparam int REFERENCE_BYTES = 65536;
+  localparam int SCAN_PORTS = 16;
+  localparam int SWITCHED_SCAN_FIRST = 13;     // scan ports 13 to 15 carry the switched chains
 
   // TYPES
   typedef struct packed {
@@ -84,8 +86,8 @@ module hvn_tb;
   logic pc_sw_idle;
   logic scan_en;
   logic scan_mode;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic [SCAN_PORTS-1:0] scan_out;
 
   hvn_top dut (
     .clk(clk),
@@ -1145,7 +1147,7 @@ module hvn_tb;
       nrm_ready[lane] = chance(nrm_ready_pct[lane]);
     end
     pe_vrd_ready = chance(vrd_ready_pct);
-    scan_in = 16'(random_word());
+    scan_in = SCAN_PORTS'(random_word());
   endfunction
 
   // OUTPUT SCOREBOARD
@@ -1386,8 +1388,13 @@ module hvn_tb;
         fail($sformatf("dec%0d_ready is 1 while lanes 2 and 3 are isolated", lane));
       end
     end
-    if (rst_n && pc_sw_iso && now > iso_effect_edge + 1 && scan_out[15:8] !== 8'h00) begin
-      fail("scan_out[15:8] is not clamped to 0 under isolation");
+    if (rst_n && pc_sw_iso && now > iso_effect_edge + 1) begin
+      if (scan_out[SCAN_PORTS-1:SWITCHED_SCAN_FIRST] !== '0) begin
+        fail("scan_out[15:13] is not clamped to 0 under isolation");
+      end
+      if ($isunknown(scan_out[SWITCHED_SCAN_FIRST-1:0])) begin
+        fail($sformatf("always-on scan_out[12:0] is unknown under isolation: %b", scan_out[SWITCHED_SCAN_FIRST-1:0]));
+      end
     end
     if (rst_n && pc_sw_iso && iso_from_idle && now > iso_effect_edge && pc_sw_idle !== 1'b1) begin
       fail("pc_sw_idle is 0 while lanes 2 and 3 are isolated");
@@ -2676,7 +2683,7 @@ module hvn_tb;
     finish_values(2000, "traffic with scan_mode = 1");
     next_iso = 1'b1;
     cycle();
-    if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0 || scan_out[15:8] !== 8'h00) begin
+    if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0 || scan_out[SCAN_PORTS-1:SWITCHED_SCAN_FIRST] !== '0) begin
       fail("with scan_mode = 1 the lane 2 and 3 outputs did not follow pc_sw_iso within the cycle");
     end
     next_iso = 1'b0;
