@@ -23,6 +23,9 @@ def arguments():
     parser.add_argument("--isolation-unit", default="u_power", help="instance that holds the isolation registers")
     parser.add_argument("--iso-pin", default="pc_sw_iso")
     parser.add_argument("--test-pin", default="scan_mode")
+    parser.add_argument("--scan-port", default="scan_out", help="top scan output bus")
+    parser.add_argument("--switched-chains", type=int, default=3,
+                        help="partition chains, on the top's highest scan outputs in order")
     parser.add_argument("--report", default=None)
     return parser.parse_args()
 
@@ -258,6 +261,53 @@ class Checker:
         if not passes:
             self.fault(f"{label}: register {register} never opens the clamps")
 
+    # SCAN PORTS
+    def scan_source(self, net):
+        """First driver behind the port buffers of a top output."""
+        for _ in range(CONE_LIMIT):
+            source = self.driver(net)
+            if source[0] != "gate":
+                return source
+            instance = self.design.instances[source[1]]
+            if self.is_clamp(source[1]):
+                return ("clamp", source[1])
+            inputs = [bits for pin, bits in instance.pins.items()
+                      if bits and self.design.direction(instance.master, pin) == "input"]
+            if len(inputs) != 1:
+                return source
+            net = self.design.net(inputs[0][0])
+        return ("opaque", net)
+
+    def check_scan_ports(self):
+        module = self.design.module
+        port = self.options.scan_port
+        if module.directions.get(port) != "output":
+            self.fault(f"no output {port} on {module.name}")
+            return
+        width = len(module.bits(port))
+        first = width - self.options.switched_chains
+        if first < 0:
+            self.fault(f"{port} has {width} bits for {self.options.switched_chains} partition chains")
+            return
+        kinds = {}
+        for index in range(width):
+            source = self.scan_source(self.design.net(f"{port}[{index}]"))
+            kinds[source[0]] = kinds.get(source[0], 0) + 1
+            if index >= first:
+                wanted = f"{self.options.partition}/{port}[{index - first}]"
+                if source[0] != "clamp":
+                    self.fault(f"{port}[{index}] carries a partition chain but is driven by {source}, not a clamp")
+                    continue
+                clamp = self.design.instances[source[1]]
+                feeds = [self.driver(self.design.net(bits[0])) for pin, bits in clamp.pins.items()
+                         if bits and self.design.direction(clamp.master, pin) == "input"]
+                if ("partition", f"{port}[{index - first}]") not in feeds:
+                    self.fault(f"{port}[{index}] is clamped by {source[1]}, which does not take {wanted}")
+            elif source[0] in ("clamp", "partition", "port", "undriven", "multiple"):
+                self.fault(f"{port}[{index}] carries an always-on chain but is driven by {source}")
+        summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+        self.notes.append(f"scan ports: {port}[{width - 1}:{first}] clamped, {port}[{first - 1}:0] always-on, drivers {summary}")
+
 
 def main():
     options = arguments()
@@ -279,6 +329,7 @@ def main():
     checker = Checker(design, options)
     clamp_inputs = checker.check_outputs()
     checker.check_enables(clamp_inputs)
+    checker.check_scan_ports()
 
     summary = [f"netlist: {options.netlist[0]}"] + checker.notes
     verdict = f"clamps: {'FAIL' if checker.faults else 'PASS'} ({len(checker.faults)} faults)"

@@ -50,15 +50,16 @@ check-clamps: $(call check_netlist,$(TOP)) $(call check_netlist,$(PARTITION))
 # Every broken case must fail, and so must the top netlist with one clamp
 # enabled straight from the pin.
 CLAMP_CASES := $(wildcard tests/cases/clamps/bad_*.v)
+CLAMP_CASE_OPTIONS := --switched-chains 1
 
 check-clamps-cases: $(call check_netlist,$(TOP)) $(call check_netlist,$(PARTITION))
 	mkdir -p $(CHECK_DIR)/cases
-	python3 scripts/check_clamps.py --netlist tests/cases/clamps/good.v $(check_libs) > $(CHECK_DIR)/cases/good.txt \
+	python3 scripts/check_clamps.py --netlist tests/cases/clamps/good.v $(check_libs) $(CLAMP_CASE_OPTIONS) > $(CHECK_DIR)/cases/good.txt \
 	  || { cat $(CHECK_DIR)/cases/good.txt; echo "the good clamp case fails"; exit 1; }
 	test -n "$(CLAMP_CASES)"
 	for netlist in $(CLAMP_CASES); do \
 	  report=$(CHECK_DIR)/cases/$$(basename $$netlist .v).txt; \
-	  if python3 scripts/check_clamps.py --netlist $$netlist $(check_libs) > $$report; then \
+	  if python3 scripts/check_clamps.py --netlist $$netlist $(check_libs) $(CLAMP_CASE_OPTIONS) > $$report; then \
 	    echo "$$netlist passes the clamp check"; exit 1; fi; \
 	  grep -q '^clamps: FAIL' $$report || { cat $$report; exit 1; }; \
 	  grep '^FAULT' $$report | head -1; \

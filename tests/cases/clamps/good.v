@@ -1,12 +1,16 @@
-module clamp_case(clk, rst_n, pc_sw_iso, scan_mode, data_out, busy_out);
+module clamp_case(clk, rst_n, pc_sw_iso, scan_mode, scan_in, data_out, busy_out, scan_out);
   input clk;
   input rst_n;
   input pc_sw_iso;
   input scan_mode;
+  input scan_in;
   output [1:0] data_out;
   output busy_out;
+  output [1:0] scan_out;
   wire [1:0] raw_data;
   wire raw_busy;
+  wire raw_scan;
+  wire chain_qn;
   wire iso_n;
   wire test_n;
   wire pass_d;
@@ -17,7 +21,8 @@ module clamp_case(clk, rst_n, pc_sw_iso, scan_mode, data_out, busy_out);
   hvn_switched u_switched (
     .clk(clk),
     .data(raw_data),
-    .busy(raw_busy)
+    .busy(raw_busy),
+    .scan_out(raw_scan)
   );
   INVx1_ASAP7_75t_R \u_power._01_  (
     .Y(iso_n),
@@ -67,10 +72,25 @@ module clamp_case(clk, rst_n, pc_sw_iso, scan_mode, data_out, busy_out);
     .A(raw_busy),
     .B(enable)
   );
+  DFFHQNx1_ASAP7_75t_R \u_lane.chain_end$_DFF_P_  (
+    .QN(chain_qn),
+    .CLK(clk),
+    .D(scan_in)
+  );
+  INVx1_ASAP7_75t_R \u_lane._01_  (
+    .Y(scan_out[0]),
+    .A(chain_qn)
+  );
+  AND2x2_ASAP7_75t_R \u_clamp_scan.g_bit[0].u_and  (
+    .Y(scan_out[1]),
+    .A(raw_scan),
+    .B(enable)
+  );
 endmodule
 
-module hvn_switched(clk, data, busy);
+module hvn_switched(clk, data, busy, scan_out);
   input clk;
   output [1:0] data;
   output busy;
+  output [0:0] scan_out;
 endmodule
