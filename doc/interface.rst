@@ -135,7 +135,7 @@ Ports
    * - ``scan_in``
      - in
      - 16
-     - scan chain inputs, chains 0 to 7 always-on, 8 to 15 in lanes 2 and 3
+     - scan chain inputs, chains 0 to 12 always-on, 13 to 15 in lanes 2 and 3 (see Scan chains)
    * - ``scan_out``
      - out
      - 16
@@ -185,8 +185,10 @@ each lane are separate from those of the other lanes.
    Semantics, section 5.5, Field Values). A tab decoded from ``%09`` still sets
    it. A tab that breaks an escape is a plain byte under rule 2, so ``a%4``
    followed by a tab sets the bad-escape flag alone. Release 1.0 sets the
-   control flag for a plain tab as well. A ``%`` that rule 3 emits is not a
-   control byte.
+   control flag for a plain tab as well. Release 1.1 made the change as an ECO
+   on release 1.0's layout, and release 2.0 has it in its sources, with the
+   same behaviour at the ports. A ``%`` that rule 3 emits is not a control
+   byte.
 6. The double-escape flag is set when a valid escape decodes to ``%`` (``%25``).
    The decoded ``%`` is an ordinary output byte and starts no escape.
 
@@ -450,7 +452,7 @@ signal from lanes 2 and 3 is clamped to 0: ``dec2_ready`` and ``dec3_ready`` are
 0, lanes 2 and 3 deliver no new normalized byte or verdict, and writes into
 their tables are dropped. What lanes 2 and 3 had already passed to the merger
 still drains. Lanes 0 and 1 are not affected. In test mode (``scan_mode`` = 1)
-the clamps follow the ``pc_sw_iso`` pin directly, so that scan data of chains 8
+the clamps follow the ``pc_sw_iso`` pin directly, so that scan data of chains 13
 to 15 never depends on always-on scan data.
 
 ``pc_sw_idle`` is registered. It is 1 when lanes 2 and 3 hold no byte (ingress,
@@ -476,6 +478,46 @@ It switches them on in this order:
 Raising ``pc_sw_iso`` while ``pc_sw_idle`` is 0 loses the lanes' open values
 and leaves their credits undefined. Lanes 2 and 3 must then be reset before
 use.
+
+Scan chains
+-----------
+
+Scan is full, and every chain stays inside its power domain. A chain shifts
+one bit per rising edge of ``clk`` while ``scan_en`` and ``scan_mode`` are 1,
+from ``scan_in[n]`` to ``scan_out[n]``, possibly inverted. Within a domain,
+chain lengths differ by at most one flop. The lengths of each release are
+stated with its layout in the integration notes, because the chains are
+stitched by placement.
+
+Release 2.0 changes the test protocol. The always-on domain has 13 chains and
+lanes 2 and 3 have three, so ports 8 to 12 move from the switched to the
+always-on domain. Release 1.1's protocol is given beside it for the tester's
+programs of that release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan ports
+     - release 2.0
+     - releases 1.0 and 1.1
+   * - 0 to 7
+     - always-on chains
+     - always-on chains
+   * - 8 to 12
+     - always-on chains
+     - chains of lanes 2 and 3, clamped
+   * - 13 to 15
+     - chains of lanes 2 and 3, clamped
+     - chains of lanes 2 and 3, clamped
+
+Only the scan outputs of the chains of lanes 2 and 3 pass a clamp. Under
+isolation they read 0, from the edge after ``pc_sw_iso`` is sampled, or at
+once in test mode. So in release 2.0 ``scan_out[15:13]`` read 0 under
+isolation, and ``scan_out[12:0]`` go on shifting the always-on chains while
+lanes 2 and 3 are off. In release 1.1 ``scan_out[15:8]`` read 0.
+
+With ``scan_en`` at 0, ``scan_in`` is ignored and each ``scan_out`` bit shows
+the last register of its chain, whose value is not specified.
 
 Where requests meet
 -------------------
