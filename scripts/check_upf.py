@@ -50,8 +50,12 @@ def main():
         except Exception:
             continue
     clamp_of_net = {}
-    for body in re.findall(r"hvn_clamp\s*#\s*\(.*?\)\s*\w+\s*\((.*?)\);", top, re.DOTALL):
+    clamp_nets = {}
+    for parameters, body in re.findall(r"hvn_clamp\s*#\s*\((.*?)\)\s*\w+\s*\((.*?)\);", top, re.DOTALL):
         data = re.search(r"\.data_in\((\w+)\)", body).group(1)
+        width = re.search(r"\.WIDTH\(([^()]*(?:\([^()]*\))?[^()]*)\)", parameters)
+        clamp_nets[data] = (width.group(1).strip() if width else "1",
+                            re.findall(r"\w+", packs[data]) if data in packs else [data])
         enable = re.search(r"\.enable\(\w+\[(\w+)(?:\s*\+:\s*\w+)?\]\)", body)
         if not enable or enable.group(1) not in group_values:
             faults.append(f"the clamp on {data} has an enable that the check cannot resolve")
@@ -73,7 +77,8 @@ def main():
                 faults.append(f"{port} is in two isolation groups")
             upf_index[port] = int(index)
 
-    outputs = re.findall(r"^\s*output\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", partition, re.MULTILINE)
+    declared = re.findall(r"^\s*output\s+logic\s*(?:\[([^\]:]*):([^\]]*)\])?\s*(\w+)", partition, re.MULTILINE)
+    outputs = [port for _, _, port in declared]
     for port in outputs:
         if port not in upf_index:
             faults.append(f"output {port} has no isolation strategy")
@@ -85,6 +90,19 @@ def main():
             faults.append(f"output {port} is clamped by enable {clamp_of_net[net]} in the RTL, {upf_index[port]} in the UPF")
     for port in set(upf_index) - set(outputs):
         faults.append(f"{port} in the UPF is no output of {module}")
+
+    # CLAMP WIDTHS
+    # Each clamp group must be exactly as wide as the partition outputs packed
+    # into it, so that no bit passes unclamped and no clamp is left over.
+    def value(expression):
+        return int(eval(expression.replace("/", "//"), {}, dict(group_values)))
+
+    port_of_net = {net.strip(): port for port, net in connections.items()}
+    output_width = {port: value(msb) - value(lsb) + 1 if msb else 1 for msb, lsb, port in declared}
+    for data, (width, nets) in clamp_nets.items():
+        carried = sum(output_width.get(port_of_net.get(net), 0) for net in nets)
+        if value(width) != carried:
+            faults.append(f"the clamp on {data} is {value(width)} bits wide for {carried} bits of {module} outputs")
 
     # STRATEGY SETTINGS
     strategy = re.search(r"set_isolation\s.*?(?=\n\s*use_interface_cell)", upf, re.DOTALL).group(0)

@@ -22,11 +22,11 @@ check_libs = $(addprefix --lib ,$(CHECK_LIBS))
 # Icarus reports timing checks of the cell models that it skips anyway.
 compile_filter = { grep -v -e 'sorry: ifnone' || true; }
 
-.PHONY: own-checks check-clamps check-clamps-cases check-isolation check-isolation-cases \
+.PHONY: own-checks check-clamps check-clamps-cases check-upf-cases check-isolation check-isolation-cases \
   check-scan check-scan-cases own-check-cases
 
 own-checks: check-clamps check-isolation check-scan
-own-check-cases: check-clamps-cases check-isolation-cases check-scan-cases
+own-check-cases: check-clamps-cases check-upf-cases check-isolation-cases check-scan-cases
 
 # NETLISTS OF LAYOUT STAGES
 $(CHECK_DIR)/%.v: $(CHECK_BUILD)/%.def scripts/write_netlist.tcl
@@ -70,6 +70,24 @@ check-clamps-cases: $(call check_netlist,$(TOP)) $(call check_netlist,$(PARTITIO
 	  > $(CHECK_DIR)/cases/pin_enable.txt; then echo "a clamp enabled from the pin passes"; exit 1; fi
 	grep '^FAULT' $(CHECK_DIR)/cases/pin_enable.txt
 	@echo "clamp cases: every broken netlist fails"
+
+# The power intent check must fail on release 1.1's eight-bit scan clamp and on
+# a UPF without the scan group.
+UPF_CASE_DIR := $(CHECK_DIR)/upf
+upf_case = python3 scripts/check_upf.py --upf $(1) --top $(2)/$(TOP).sv --partition $(RTL_DIR)/$(PARTITION).sv \
+  --clamp $(RTL_DIR)/hvn_clamp.sv --instance $(CHECK_INSTANCE) > $(UPF_CASE_DIR)/$(3).txt
+
+check-upf-cases:
+	mkdir -p $(UPF_CASE_DIR)/wide_clamp
+	cp $(RTL_DIR)/hvn_pkg.sv $(UPF_CASE_DIR)/wide_clamp/
+	sed 's/\.WIDTH(SWITCHED_CHAINS)/.WIDTH(8)/' $(RTL_DIR)/$(TOP).sv > $(UPF_CASE_DIR)/wide_clamp/$(TOP).sv
+	sed '/^  scan /d' upf/$(TOP).upf > $(UPF_CASE_DIR)/no_scan_group.upf
+	if cmp -s $(RTL_DIR)/$(TOP).sv $(UPF_CASE_DIR)/wide_clamp/$(TOP).sv || cmp -s upf/$(TOP).upf $(UPF_CASE_DIR)/no_scan_group.upf; then exit 1; fi
+	$(call upf_case,upf/$(TOP).upf,$(RTL_DIR),good) || { cat $(UPF_CASE_DIR)/good.txt; exit 1; }
+	if $(call upf_case,upf/$(TOP).upf,$(UPF_CASE_DIR)/wide_clamp,wide_clamp); then exit 1; fi
+	if $(call upf_case,$(UPF_CASE_DIR)/no_scan_group.upf,$(RTL_DIR),no_scan_group); then exit 1; fi
+	grep -h '^upf: ' $(UPF_CASE_DIR)/wide_clamp.txt $(UPF_CASE_DIR)/no_scan_group.txt | grep -v ' faults$$'
+	@echo "power intent cases: both broken cases fail"
 
 # ISOLATION
 ISOLATION_DIR := $(CHECK_DIR)/isolation

@@ -38,7 +38,9 @@ add_pst_state lanes_off -pst hvn_states -state {ON OFF GND}
 # register, which samples pc_sw_iso and reads 0 while the lanes are isolated.
 # The map and merger groups have several such registers, one for each slice
 # of 8 or 32 clamps. They are copies of the same control, and each group names
-# its first one.
+# its first one. The scan group clamps the three switched chains, which leave
+# the block on scan_out[15:13]. The always-on chains on scan_out[12:0] never
+# enter the partition and have no strategy.
 set isolation_groups {
   ready   0 {u_switched/in_ready}
   map     1 {u_switched/map_byte}
