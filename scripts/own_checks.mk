@@ -106,19 +106,24 @@ check-isolation: $(call check_netlist,$(TOP)) $(CHECK_DIR)/cells.v $(ISOLATION_B
 	$(call isolation_run,$<,top)
 	grep -q '^ISOLATION PASS' $(ISOLATION_DIR)/top.log
 
-# The bench must fail on a netlist whose merger clamps are always open, and on
-# one whose lane 0 data bits are swapped.
+# The bench must fail on a netlist whose merger clamps are always open, on one
+# whose lane 0 data bits are swapped, and on one whose scan ports 12 and 13 are
+# swapped, which puts a switched chain on an always-on port.
+ISOLATION_CASES := open_clamps swapped_data crossed_scan
+
 check-isolation-cases: $(call check_netlist,$(TOP)) $(CHECK_DIR)/cells.v $(ISOLATION_BENCH)
 	mkdir -p $(ISOLATION_DIR)
 	sed "/u_clamp_merger.g_bit\[[0-9]*\].u_and/,/;/ s/\.B([^)]*)/.B(1'b1)/" $< > $(ISOLATION_DIR)/open_clamps.v
 	sed -e 's/pe0_nrm_data\[0\]/SWAPPED_BIT/g' -e 's/pe0_nrm_data\[1\]/pe0_nrm_data[0]/g' -e 's/SWAPPED_BIT/pe0_nrm_data[1]/g' \
 	  $< > $(ISOLATION_DIR)/swapped_data.v
-	for case in open_clamps swapped_data; do ! cmp -s $< $(ISOLATION_DIR)/$$case.v; done
+	sed -e 's/scan_out\[12\]/SWAPPED_BIT/g' -e 's/scan_out\[13\]/scan_out[12]/g' -e 's/SWAPPED_BIT/scan_out[13]/g' \
+	  $< > $(ISOLATION_DIR)/crossed_scan.v
+	for case in $(ISOLATION_CASES); do if cmp -s $< $(ISOLATION_DIR)/$$case.v; then exit 1; fi; done
 	$(call isolation_run,$(ISOLATION_DIR)/open_clamps.v,open_clamps)
 	$(call isolation_run,$(ISOLATION_DIR)/swapped_data.v,swapped_data)
-	grep -q '^ISOLATION FAIL' $(ISOLATION_DIR)/open_clamps.log
-	grep -q '^ISOLATION FAIL' $(ISOLATION_DIR)/swapped_data.log
-	@echo "isolation cases: both broken netlists fail"
+	$(call isolation_run,$(ISOLATION_DIR)/crossed_scan.v,crossed_scan)
+	for case in $(ISOLATION_CASES); do grep -q '^ISOLATION FAIL' $(ISOLATION_DIR)/$$case.log || exit 1; done
+	@echo "isolation cases: every broken netlist fails"
 
 # SCAN SHIFT
 # The top's chains 8 to 15 run through the partition, so its run reads both

@@ -3,8 +3,8 @@ module hvn_switched (
   input          clk,
   input          rst,
   input          scan_en,
-  input  [7:0]   scan_in,
-  output [7:0]   scan_out,
+  input  [2:0]   scan_in,
+  output [2:0]   scan_out,
   input  [1:0]   in_valid,
   input  [15:0]  in_data,
   input  [11:0]  in_sid,
@@ -36,7 +36,7 @@ module hvn_switched (
   output [1:0]   busy
 );
 
-  assign scan_out = 8'bx;
+  assign scan_out = 3'bx;
   assign in_ready = 2'bx;
   assign take = 2'bx;
   assign take_last = 2'bx;

@@ -8,6 +8,8 @@ module isolation_tb;
   localparam int REPORT_LIMIT = 10;
   localparam int VALUES = 4;                  // per lane
   localparam int VALUE_BYTES = 8;
+  localparam int ALWAYS_ON_CHAINS = 13;       // scan ports 13 to 15 carry the switched chains
+  localparam int CHAIN_LIMIT = 1024;          // longest chain that the shift run can measure
 
   // PORTS
   logic        clk = 1'b0;
@@ -31,6 +33,9 @@ module isolation_tb;
   wire         pe_cfg_done;
   wire         pe_cfg_drop;
   wire         pc_sw_idle;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
   hvn_top dut (
@@ -64,9 +69,9 @@ module isolation_tb;
     .pc_sw_iso(1'b1),
     .pc_sw_rst_n(1'b0),
     .pc_sw_idle(pc_sw_idle),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
-    .scan_in(16'h0000),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -82,7 +87,7 @@ module isolation_tb;
     nrm_data[2], nrm_sid[2], nrm_last[2], nrm_valid[2],
     nrm_data[3], nrm_sid[3], nrm_last[3], nrm_valid[3],
     pe_vrd_data, pe_vrd_lane, pe_vrd_sid, pe_vrd_match, pe_vrd_flags, pe_vrd_valid,
-    pe_cfg_done, pe_cfg_drop, pc_sw_idle, scan_out[15:8]
+    pe_cfg_done, pe_cfg_drop, pc_sw_idle, scan_out[15:13]
   };
 
   // EXPECTED TRAFFIC
@@ -261,8 +266,8 @@ module isolation_tb;
         unknown_cycles++;
         fail($sformatf("unknown outputs:%s", unknown_names()));
       end
-      if ($isunknown(scan_out[7:0])) unknown_scan_cycles++;
-      if (scan_out[15:8] !== 8'h00) fail("scan_out[15:8] is not 0");
+      if ($isunknown(scan_out[12:0])) unknown_scan_cycles++;
+      if (scan_out[15:13] !== 3'b000) fail("scan_out[15:13] is not 0");
       if (opened && pc_sw_idle !== 1'b1) fail("pc_sw_idle is not 1");
       if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0) fail("dec2_ready or dec3_ready is not 0");
       if (nrm_valid[2] !== 1'b0 || nrm_valid[3] !== 1'b0) fail("pe2_nrm_valid or pe3_nrm_valid is not 0");
@@ -290,7 +295,7 @@ module isolation_tb;
     if ($isunknown({pe_vrd_data, pe_vrd_lane, pe_vrd_sid, pe_vrd_match, pe_vrd_flags})) names = {names, " pe_vrd_data/lane/sid/match/flags"};
     if ($isunknown({pe_cfg_done, pe_cfg_drop})) names = {names, " pe_cfg_done/drop"};
     if ($isunknown(pc_sw_idle)) names = {names, " pc_sw_idle"};
-    if ($isunknown(scan_out[15:8])) names = {names, $sformatf(" scan_out[15:8]=%b", scan_out[15:8])};
+    if ($isunknown(scan_out[15:13])) names = {names, $sformatf(" scan_out[15:13]=%b", scan_out[15:13])};
     return names;
   endfunction
 
@@ -343,6 +348,56 @@ module isolation_tb;
     verdicts_seen[lane]++;
   endtask
 
+  // SCAN SHIFT
+  // Random bits go into every chain for two chain limits. The always-on chains
+  // must flush to known values within the first and then show their input
+  // delayed by their length, possibly inverted, while the switched chains stay
+  // clamped to 0.
+  bit shift_in [ALWAYS_ON_CHAINS][2 * CHAIN_LIMIT];
+  logic shift_out [ALWAYS_ON_CHAINS][2 * CHAIN_LIMIT];
+  int chain_length [ALWAYS_ON_CHAINS];
+  int unknown_shift_bits = 0;
+
+  task automatic shift_chains();
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int edge_index = 0; edge_index < 2 * CHAIN_LIMIT; edge_index++) begin
+      // The top bit of each draw, since the low bits of Icarus's generator repeat too soon.
+      for (int chain = 0; chain < 16; chain++) scan_in[chain] = 1'($urandom >> 31);
+      for (int chain = 0; chain < ALWAYS_ON_CHAINS; chain++) shift_in[chain][edge_index] = scan_in[chain];
+      @(posedge clk);
+      @(negedge clk);
+      for (int chain = 0; chain < ALWAYS_ON_CHAINS; chain++) shift_out[chain][edge_index] = scan_out[chain];
+      if (scan_out[15:13] !== 3'b000) fail($sformatf("scan_out[15:13] is %b in shift", scan_out[15:13]));
+      if (dec_ready[2] !== 1'b0 || dec_ready[3] !== 1'b0) fail("dec2_ready or dec3_ready is not 0 in shift");
+      if (edge_index >= CHAIN_LIMIT && $isunknown(scan_out[12:0])) begin
+        unknown_shift_bits++;
+        fail($sformatf("always-on scan_out[12:0] is %b after %0d shift edges", scan_out[12:0], edge_index + 1));
+      end
+    end
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    for (int chain = 0; chain < ALWAYS_ON_CHAINS; chain++) begin
+      chain_length[chain] = measure_chain(chain);
+      if (chain_length[chain] == 0) fail($sformatf("chain %0d does not shift its input to scan_out[%0d]", chain, chain));
+    end
+  endtask
+
+  // After edge k the output shows the bit driven before edge k - length + 1.
+  function automatic bit chain_matches(int chain, int length, bit inverted);
+    for (int edge_index = CHAIN_LIMIT; edge_index < 2 * CHAIN_LIMIT; edge_index++) begin
+      if (shift_out[chain][edge_index] !== (shift_in[chain][edge_index - length + 1] ^ inverted)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int measure_chain(int chain);
+    for (int length = 1; length <= CHAIN_LIMIT; length++) begin
+      if (chain_matches(chain, length, 1'b0) || chain_matches(chain, length, 1'b1)) return length;
+    end
+    return 0;
+  endfunction
+
   // SEQUENCE
   initial begin
     repeat (RESET_CYCLES) @(negedge clk);
@@ -367,12 +422,18 @@ module isolation_tb;
       end
     end
     if (!opened) fail("dec0_ready never rose");
+    checking = 1'b0;
+    shift_chains();
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE packets %0d", packets_sent);
     $display("FIGURE normalized_bytes %0d", normalized_seen[0] + normalized_seen[1]);
     $display("FIGURE verdicts %0d", verdicts_seen[0] + verdicts_seen[1]);
     $display("FIGURE unknown_output_cycles %0d", unknown_cycles);
     $display("FIGURE unknown_always_on_scan_out_cycles %0d", unknown_scan_cycles);
+    $display("FIGURE unknown_shift_cycles %0d", unknown_shift_bits);
+    for (int chain = 0; chain < ALWAYS_ON_CHAINS; chain++) begin
+      $display("FIGURE chain_%0d_length %0d", chain, chain_length[chain]);
+    end
     $display("FIGURE failures %0d", failures);
     if (failures == 0) begin
       $display("ISOLATION PASS");
