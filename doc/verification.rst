@@ -137,7 +137,8 @@ Runs
      - ``pc_sw_idle`` low until every value is closed and 1 through the off
        period, lane 2 and 3 outputs at 0 from the second edge after
        ``pc_sw_iso`` rises, writes into lanes 2 and 3 dropped while isolated,
-       clamps following the ``pc_sw_iso`` pin in test mode
+       clamps following the ``pc_sw_iso`` pin in test mode, ``scan_out[15:13]``
+       at 0 and ``scan_out[12:0]`` known under isolation
    * - ``full_tables``
      - tables drawn from the run's seed and loaded by packet: a class map in
        which every class holds seven or eight bytes that the normalizer can
@@ -354,18 +355,26 @@ signoff``. Each fails when its input, tool or report section is missing.
    * - clamp netlist check
      - every net from the ``u_switched`` instance to always-on logic passes an
        ``hvn_clamp`` gate enabled from the isolation register, with at most 48
-       gates in each enable cone, in the final top netlist
+       gates in each enable cone, in the final top netlist.
+       ``scan_out[15:13]`` come from the scan clamps in chain order, and
+       ``scan_out[12:0]`` from neither a clamp nor the partition
+   * - power intent check
+     - every partition output in one isolation strategy with its clamp group's
+       enable, and every clamp group exactly as wide as the outputs it carries
    * - gate-level isolation run
      - the routed netlist with every partition output forced unknown while
-       isolated: every top output stays known and ``pc_sw_idle`` stays 1
+       isolated: every top output stays known and ``pc_sw_idle`` stays 1. Then
+       2,048 random bits are shifted into every chain. The always-on chains
+       must be known after 1,024 edges and show their input delayed by their
+       length, and ``scan_out[15:13]`` must stay 0
    * - IR drop summed over levels
      - worst static drop of the top and of the partition added on ``VDD_SW``,
        and the top alone on ``VDD``, against the specification's limit, marked
        as estimates
    * - scan shift through every chain
      - a pattern shifted through each of the 16 chains at the shift period
-       arrives intact, chains 8 to 15 with ``scan_mode`` = 1 and the partition
-       isolated
+       arrives intact, with ``pc_sw_iso`` at 0 and at 1. The partition's chains
+       (13 to 15 from release 2.0, 8 to 15 before) read 0 when it is isolated
    * - four-state reset check
      - a short simulation from unknown state in which no valid, ready,
        pulse or ``pc_sw_idle`` output is unknown after reset
@@ -633,3 +642,103 @@ failures ``flags 011, expected 010`` on a verdict). ``htab`` also fails on
 release 1.0's RTL (run record Tab rule bench on release 1.0 and 1.1). The
 gate-level runs of the ECO sign-off pass on the patched synthesis and on the
 ECO netlists of both levels, from three random starts and from all ones.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 keeps release 1.1's function, with the tab rule now in the
+sources, and changes the test protocol (interface specification, Scan
+chains). The always-on domain has 13 chains on scan ports 0 to 12 and the
+partition three on ports 13 to 15, so only ``scan_out[15:13]`` pass a clamp.
+The bench and the own checks follow it:
+
+* The testbench checks under isolation that ``scan_out[15:13]`` read 0 and that
+  ``scan_out[12:0]`` are known, and in the test mode phase of ``power`` that
+  ``scan_out[15:13]`` follow the ``pc_sw_iso`` pin. On the RTL the always-on
+  outputs are 0, since their chains are stitched after synthesis. The bench
+  also reads the cross-check file from ``tests/cases`` again, where it had
+  pointed at release 1.1's patched copy under ``build/`` and ``escapes``
+  failed on the missing file.
+* The isolation run shifts random bits through every chain after its traffic,
+  with the partition unknown and isolated (see Own scripts).
+* The clamp check follows the scan ports to their drivers, and the power
+  intent check holds each clamp group's width to the outputs that it carries.
+
+Each changed check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``power`` run
+     - RTL copy with ``scan_out[15]`` forced to 1
+     - fails, ``scan_out[15:13] is not clamped to 0 under isolation``
+   * - ``power`` run in four states
+     - RTL copy with ``scan_out[12:0]`` unknown
+     - fails, ``always-on scan_out[12:0] is unknown under isolation``
+   * - clamp check
+     - case ``bad_scan_crossed`` (``make check-clamps-cases``), and release
+       1.1's final top netlist
+     - both fail, the latter on ports 8 to 15 (8 faults)
+   * - power intent check
+     - release 1.1's eight-bit scan clamp, and a UPF without the scan group
+       (``make check-upf-cases``)
+     - both fail
+   * - isolation run
+     - final top netlist with ports 12 and 13 swapped
+       (``make check-isolation-cases``)
+     - fails
+
+The front checks of sign-off ran on both levels (``signoff run ... --only
+lock,design,bench,mutants,coverage``) on the release 2.0 RTL of commit ec45fe0
+with the testbench of commit 3391a6f. The lock check was not applicable in
+that checkout, which has no locked limits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``hvn_top``, release 2.0
+     - ``hvn_top``, release 1.1
+     - ``hvn_switched``, release 2.0
+     - ``hvn_switched``, release 1.1
+   * - the twelve runs
+     - pass
+     - pass
+     - pass
+     - pass
+   * - mutants detected (all, control), sign-off draw
+     - 28 of 30 and 18 of 20
+     - 28 of 30 and 18 of 20
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+   * - line and branch coverage
+     - 99.3% and 98.9%
+     - 99.3% and 98.9%
+     - 100% and 100%
+     - 100% and 100%
+
+The workload run gives 4,000 input bytes per thousand cycles and a verdict
+latency of at most 8 cycles. The survivors at the top are mutants 9, 22, 95
+and 110 of release 1.0, for the reasons given under Surviving mutants, and
+the uncovered lines are the same four lines of the merger.
+
+The own checks ran on the final netlists of release 2.0 from the routed
+build of the new RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clamp netlist check
+     - pass, 215 clamp gates on 215 partition output bits, 11 isolation
+       registers. The scan ports are driven by 3 clamps and 13 registers
+   * - power intent check
+     - pass, 17 outputs in 5 isolation groups
+   * - gate-level isolation run
+     - pass, 3,550 cycles with 0 unknown outputs. The 13 always-on chains
+       shift with lengths of 882 and 883 flops (8 of 882 and 5 of 883), and
+       ``scan_out[15:13]`` stay 0
