@@ -121,8 +121,8 @@ include scripts/analysis.mk
 GATE := python3 scripts/ci_gate.py
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks ci-eco
-ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-eco
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks
+ci: ci-model ci-signoff ci-flow ci-early ci-checks
 
 ci-model:
 	python3 -m pytest -q tests
@@ -150,6 +150,7 @@ ci-early: place
 
 ci-checks: place final
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan
+	$(GATE) run --key floorplan-final -- $(MAKE) --no-print-directory check-floorplan-final
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share
 	$(GATE) run --key equivalence -- $(MAKE) --no-print-directory equivalence
 	$(GATE) run --key own-check-cases -- $(MAKE) --no-print-directory own-check-cases
@@ -159,108 +160,65 @@ ci-checks: place final
 	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins
 	$(GATE) run --key pin-cases -- $(MAKE) --no-print-directory check-pins-cases
 
-# Release 1.1: the patched sources' bench, the ECO stage on both levels with
-# its routed timing, the frozen and routing checks, and equivalence of the ECO
-# netlists with the patched RTL.
-ci-eco: final $(ECO_SRC)/applied
-	for config in $(ECO_CONFIGS); do \
-	  signoff run signoff/$$config.toml --only lock,design,bench --out $(BUILD)/signoff/ci-$$config -j $(THREADS) || exit 1; \
-	done
-	$(MAKE) --no-print-directory eco-layout
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(GATE) final --key flow-eco-$$level --report $(ECO_BUILD)/$$level/eco.rpt \
-	    --timing $(ECO_BUILD)/$$level/eco_timing.rpt || status=1; \
-	  signoff run signoff/$${level}_eco.toml --only frozen,routing --out $(BUILD)/signoff/ci-frozen-$$level -j $(THREADS) || status=1; \
-	done; \
-	$(GATE) run --key equivalence-eco -- $(MAKE) --no-print-directory eco-equivalence || status=1; \
-	exit $$status
-
 # SIGN-OFF
-# Release 1.0 from the current sources to GDS, release 1.1 as the ECO on its
-# routed databases, then the sign-off command on each release, the partition
-# before the top, and the project's own checks on each release's final
-# netlists. The two releases are signed off side by side. Each step runs
-# through the gate, and the target fails at the end if any step failed that
-# signoff/pending does not list.
-SIGNOFF_JOBS ?= 7
+# Both levels from the sources to GDS, then the sign-off command on the
+# partition and on the top, and the project's own checks on the final
+# netlists. The own checks that read no sign-off report run beside the
+# sign-off; flat timing and the IR sum read its parasitics and drop, so they
+# follow it. Each step runs through the gate, and the target fails at the end
+# if any step failed that signoff/pending does not list.
+SIGNOFF_JOBS ?= 8
 RELEASE_CONFIGS := $(PARTITION) $(TOP)
-ECO_CONFIGS := $(PARTITION)_eco $(TOP)_eco
 FINAL_CHECKS := CHECK_STAGE=9_final SCAN_STAGE=9_final
 
-# Release 1.1's checks read the ECO's layout, views and sign-off reports, and
-# its patched sources. They name the ECO's partition views through the checks'
-# own settings: the flow's (PARTITION_VIEWS, PARTITION_LEF) would put release
-# 1.0's top out of date and build it again on the ECO views.
-ECO_FINAL_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_DIR=$(ECO_BUILD)/checks CHECK_STAGE=eco SCAN_STAGE=eco \
-  CHECK_PARTITION_LEF=$(ECO_PARTITION_LEF)
-ECO_FLAT := FLAT_BUILD=$(ECO_BUILD) FLAT_STAGE=eco ANALYSIS_DIR=$(ECO_BUILD)/analysis \
-  FLAT_VIEW_DIR=$(ECO_VIEW_DIR) FLAT_PARTITION_LEF=$(ECO_PARTITION_LEF) FLAT_PARTITION_VIEWS='$(ECO_PARTITION_VIEWS)' \
-  FLAT_SIGNOFF_$(PARTITION)=$(BUILD)/signoff/$(PARTITION)_eco FLAT_SIGNOFF_$(TOP)=$(BUILD)/signoff/$(TOP)_eco
-ECO_IR := ANALYSIS_DIR=$(ECO_BUILD)/analysis \
-  IR_TOP_REPORT=$(BUILD)/signoff/$(TOP)_eco/report.json IR_PARTITION_REPORT=$(BUILD)/signoff/$(PARTITION)_eco/report.json
-ECO_BENCH := RTL_DIR=$(ECO_RTL_DIR) BENCH_FILES=$(ECO_SRC)/tb/hvn_tb.sv BENCH_DIR=$(ECO_BUILD)/bench
+# Everything that the own checks read is built before the sign-off runs, and
+# the layouts that the sign-off judged are hashed and must be unchanged at
+# the end. A release run once built the partition's routed stages again
+# after their sign-off, from its own checks, so that the top's sign-off no
+# longer matched the partition's GDS.
+SIGNED_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.def $(BUILD)/$(level)/9_final.gds)
+SIGNOFF_LOG := $(BUILD)/signoff_release.log
+OWN_LOG := $(BUILD)/own_checks_release.log
 
-# $(1) configurations in order, $(2) log. The chain runs in a subshell of its
-# own, so that its exit ends only the chain and the release's line follows.
-signoff_chain = ( status=0; for config in $(1); do \
-  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; exit $$status ) > $(2) 2>&1
-
-.PHONY: signoff signoff-runs own-checks-1.0 own-checks-1.1
+.PHONY: signoff signoff-runs own-checks-layout own-checks-signed
 signoff: signoff-runs
 	status=0; \
-	$(MAKE) --no-print-directory own-checks-1.0 || status=1; \
-	$(MAKE) --no-print-directory own-checks-1.1 || status=1; \
-	grep -h '^SIGNOFF ' $(BUILD)/signoff_1.0.log $(BUILD)/signoff_1.1.log; \
-	grep -q '^release 1.0 signed off' $(BUILD)/signoff_1.0.log || status=1; \
-	grep -q '^release 1.1 signed off' $(BUILD)/signoff_1.1.log || status=1; \
+	$(MAKE) --no-print-directory own-checks-signed || status=1; \
+	cat $(OWN_LOG); \
+	grep -q '^own checks passed' $(OWN_LOG) || status=1; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_LOG); \
+	grep -q '^release signed off' $(SIGNOFF_LOG) || status=1; \
 	sha256sum $(SIGNED_LAYOUTS) | cmp -s - $(BUILD)/signed_layouts.sha \
 	  || { echo "a layout changed after its sign-off:"; sha256sum $(SIGNED_LAYOUTS) | diff $(BUILD)/signed_layouts.sha -; status=1; }; \
 	exit $$status
 
-# Everything that the own checks read is built before the sign-off runs. A
-# release run once built the partition's routed timing files first in its
-# own checks, and make then built the partition's routed stages and its ECO
-# again after they had been signed off, so its GDS was no longer the one that
-# the sign-off had judged. The layouts that the sign-off judged are hashed
-# and must be unchanged at the end.
-SIGNED_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.def $(BUILD)/$(level)/9_final.gds \
-  $(ECO_BUILD)/$(level)/eco.def $(ECO_BUILD)/$(level)/eco.gds)
-
-signoff-runs: final-timing gds views eco-layout
+signoff-runs: final-timing gds views
 	mkdir -p $(BUILD)
 	sha256sum $(SIGNED_LAYOUTS) > $(BUILD)/signed_layouts.sha
-	$(call signoff_chain,$(RELEASE_CONFIGS),$(BUILD)/signoff_1.0.log) && echo "release 1.0 signed off" >> $(BUILD)/signoff_1.0.log & \
-	$(call signoff_chain,$(ECO_CONFIGS),$(BUILD)/signoff_1.1.log) && echo "release 1.1 signed off" >> $(BUILD)/signoff_1.1.log & \
+	( status=0; for config in $(RELEASE_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	  [ $$status = 0 ] && echo "release signed off" ) > $(SIGNOFF_LOG) 2>&1 & \
+	( $(MAKE) --no-print-directory own-checks-layout && echo "layout checks passed" ) > $(OWN_LOG) 2>&1 & \
 	wait
-	cat $(BUILD)/signoff_1.0.log $(BUILD)/signoff_1.1.log
+	cat $(SIGNOFF_LOG)
 
-own-checks-1.0:
+own-checks-layout:
 	status=0; \
 	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps || status=1; \
 	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins || status=1; \
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(GATE) run --key floorplan-final -- $(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share || status=1; \
 	$(GATE) run --key power-intent -- $(MAKE) --no-print-directory check-upf || status=1; \
 	$(GATE) run --key clamps-final -- $(MAKE) --no-print-directory check-clamps $(FINAL_CHECKS) || status=1; \
 	$(GATE) run --key isolation-final -- $(MAKE) --no-print-directory check-isolation $(FINAL_CHECKS) || status=1; \
 	$(GATE) run --key scan-final -- $(MAKE) --no-print-directory check-scan $(FINAL_CHECKS) || status=1; \
 	$(GATE) run --key four-state -- $(MAKE) --no-print-directory bench-four-state || status=1; \
-	$(GATE) run --key flat-timing -- $(MAKE) --no-print-directory flat-timing || status=1; \
-	$(GATE) run --key ir-drop -- $(MAKE) --no-print-directory ir-sum || status=1; \
 	exit $$status
 
-own-checks-1.1:
-	status=0; \
-	$(GATE) run --key bumps-eco -- $(MAKE) --no-print-directory check-bumps-eco || status=1; \
-	$(GATE) run --key pins-eco -- $(MAKE) --no-print-directory check-pins PINS_DEF=$(ECO_BUILD)/$(TOP)/eco.def || status=1; \
-	$(GATE) run --key floorplan-eco -- $(MAKE) --no-print-directory check-floorplan-eco || status=1; \
-	$(GATE) run --key slvt-share-eco -- $(MAKE) --no-print-directory vt-share-eco || status=1; \
-	$(GATE) run --key power-intent-eco -- $(MAKE) --no-print-directory check-upf RTL_DIR=$(ECO_RTL_DIR) || status=1; \
-	$(GATE) run --key clamps-eco -- $(MAKE) --no-print-directory check-clamps $(ECO_FINAL_CHECKS) || status=1; \
-	$(GATE) run --key isolation-eco -- $(MAKE) --no-print-directory check-isolation $(ECO_FINAL_CHECKS) || status=1; \
-	$(GATE) run --key scan-eco -- $(MAKE) --no-print-directory check-scan $(ECO_FINAL_CHECKS) || status=1; \
-	$(GATE) run --key four-state-eco -- $(MAKE) --no-print-directory bench-four-state $(ECO_BENCH) || status=1; \
-	$(GATE) run --key flat-timing-eco -- $(MAKE) --no-print-directory flat-timing $(ECO_FLAT) || status=1; \
-	$(GATE) run --key ir-drop-eco -- $(MAKE) --no-print-directory ir-sum $(ECO_IR) || status=1; \
-	exit $$status
+# Flat timing reads the sign-off's parasitics, the IR sum its drop.
+own-checks-signed:
+	( status=0; \
+	  $(GATE) run --key flat-timing -- $(MAKE) --no-print-directory flat-timing || status=1; \
+	  $(GATE) run --key ir-drop -- $(MAKE) --no-print-directory ir-sum || status=1; \
+	  [ $$status = 0 ] && grep -q '^layout checks passed' $(OWN_LOG) && echo "own checks passed" ) >> $(OWN_LOG) 2>&1

@@ -1,7 +1,8 @@
 # ECO SOURCES
-# Release 1.0's sources stay as they are, so that make rebuilds its databases.
-# The change for release 1.1 is a set of patches in eco/, applied in name
-# order to a copy of the RTL, the testbench, the model and the test data.
+# A change after tape-out is a set of patches in eco/, applied in name order
+# to a copy of the RTL, the testbench, the model and the test data, so that
+# the released sources stay as they are and make rebuilds their databases.
+# Release 2.0 carries no patch.
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -27,8 +28,9 @@ eco-src: $(ECO_SRC)/applied
 
 # ECO SYNTHESIS
 # Each level's patched RTL is synthesized by the same script and settings as
-# release 1.0, in a make of its own on the ECO's build folder. The top reads
-# release 1.0's partition views, since the patch changes no partition port;
+# the release, in a make of its own on the ECO's build folder. The top reads
+# the release's partition views, since a metal change keeps the partition's
+# ports;
 # the netlist serves as the source of the changed cones and as the reference
 # for equivalence.
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_RTL_DIR) \
@@ -41,7 +43,7 @@ eco-synth-$(TOP): $(ECO_SRC)/applied $(PARTITION_VIEWS)
 	$(eco_make) $(ECO_BUILD)/$(TOP)/synth/netlist.v
 
 # ECO CHECKS
-# Own checks of release 1.1 that read files the release 1.0 rules name by
+# Own checks of an ECO release that read files the release's rules name by
 # their stage. The others take their settings from the sign-off target. The
 # bump map's first line names the layout that it was written from, so the
 # ECO's map is compared without it.
@@ -67,22 +69,8 @@ vt-share-eco: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
 
 # ECO EQUIVALENCE
 # Each level's ECO netlist against its patched RTL, by the rule and settings
-# of release 1.0's equivalence, in the ECO's build folder.
+# of the release's equivalence, in the ECO's build folder.
 .PHONY: eco-equivalence
 eco-equivalence: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
 	$(eco_make) $(foreach level,$(LEVELS),LAST_NETLIST_$(level)=$(ECO_BUILD)/$(level)/eco.v) \
 	  $(LEVELS:%=$(ECO_BUILD)/%/equivalence/pass)
-
-# ECO HAND-OFF
-# Release 1.1 hands off the ECO's databases, netlists, parasitics and
-# partition views. HANDOFF_RELEASE=1.0 builds release 1.0's hand-off again.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_DATABASES ?= $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
-HANDOFF_ODB ?= $(ECO_BUILD)/$(TOP)/eco.odb
-HANDOFF_DEF ?= $(ECO_BUILD)/$(TOP)/eco.def
-HANDOFF_GDS ?= $(ECO_BUILD)/$(TOP)/eco.gds
-HANDOFF_PARTITION_VIEWS ?= $(ECO_BUILD)/$(PARTITION)/views
-$(foreach level,$(LEVELS),$(eval HANDOFF_NETLIST_$(level) ?= $(ECO_BUILD)/$(level)/eco.v))
-$(foreach level,$(LEVELS),$(eval HANDOFF_SPEF_$(level) ?= $(ECO_BUILD)/$(level)/eco_rc.spef))
-endif

@@ -92,6 +92,12 @@ routed-pictures: $(LEVELS:%=runs/%_routed.png)
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_detail_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 
+# FINAL FLOORPLAN CHECK
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/$(PARTITION)/9_final.odb $(BUILD)/$(TOP)/9_final.odb
+	python3 scripts/check_floorplan.py --build $(BUILD) --stage 9_final --partition $(PARTITION) --top $(TOP) \
+	  --instance $(PARTITION_INSTANCE) --flow flow
+
 # BUMPS
 # Sign-off feeds the top's supplies at the bump map committed beside its
 # configuration. The map is written from the routed top's M9 straps, and

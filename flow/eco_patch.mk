@@ -9,7 +9,7 @@ eco_patch_libs = $(CELL_LIBS_SS) $(MACRO_LIBS) $(if $(filter $(TOP),$(1)),$(PART
 
 eco-patch: $(LEVELS:%=$(ECO_BUILD)/%/eco_patch.tcl)
 
-# Release 1.0's synthesis rule would also match these paths, so the ECO
+# The release's synthesis rule would also match these paths, so the ECO
 # netlists are named here and made by the ECO synthesis alone.
 $(LEVELS:%=$(ECO_BUILD)/%/synth/netlist.v): $(ECO_BUILD)/%/synth/netlist.v: FORCE
 	$(MAKE) --no-print-directory eco-synth-$*
