@@ -88,6 +88,16 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend strip_lists [lrange $by_x $first $last]
 }
 
+# Chain lengths in one domain may differ by one flop at most, and a chain
+# sets the shift time of every pattern, so none may exceed the limit.
+set chain_limit 900
+set lengths [lmap strip $strip_lists {llength $strip}]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest - $shortest > 1 || $longest > $chain_limit} {
+  error "[llength $flops] scan flops give chains of $shortest to $longest flops, limit $chain_limit"
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
