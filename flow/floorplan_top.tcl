@@ -44,17 +44,10 @@ foreach lane $lanes {
 }
 
 # PINS
-# Decoder lanes 0 and 1 on the south half of the west edge, lanes 2 and 3 on
-# its north half beside the always-on channel. The policy engine is on the
-# south half of the east edge, clock, reset, power control and test on the
-# south edge.
-set pin_rules [list \
-  [list {^dec[01]_} left $outline(core_lly) $outline(boundary_y)] \
-  [list {^dec[23]_} left $outline(boundary_y) $outline(core_ury)] \
-  [list {^pe} right $outline(core_lly) $outline(boundary_y)] \
-  [list {^(clk|rst_n|pc_|scan_)} bottom $outline(core_llx) $outline(core_urx)] \
-]
-place_pins_by_rules $pin_rules
+# The block's pins are handed over and must not move, so each one is placed
+# from the committed pin order and never by the pin placer, which orders pins
+# from the netlist.
+place_pins_from_order [file join [file dirname $flow_dir] doc hvn_top.pins]
 
 # ROWS AND KEEP-OUTS
 cut_rows

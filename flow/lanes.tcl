@@ -168,6 +168,47 @@ proc cut_rows {} {
 
 # PINS
 # Each rule is a port pattern, an edge and the stretch of it in microns.
+# Places every signal pin where the pin order file puts it, with its layer,
+# and fails on a port that the file lacks or a pin that the netlist lacks.
+# Pins keep the size that the pin placer gave them in the routed layouts of
+# releases 1.0 and 1.1, with the long side across the edge.
+proc place_pins_from_order {path} {
+  set sizes [dict create M4 {0.084 0.024} M5 {0.024 0.084}]
+  set block [ord::get_db_block]
+  set listed [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line edge order name direction layer x y
+    if {![dict exists $sizes $layer]} {
+      error "pin $name on $layer, which has no pin size"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin $name of $path is not a port of [$block getName]"
+    }
+    dict set listed $name [list $layer $x $y]
+  }
+  close $file
+
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "ports missing from $path: [lrange $missing 0 20]"
+  }
+
+  dict for {name place} $listed {
+    lassign $place layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $sizes $layer] -placed_status
+  }
+  puts "pins: [dict size $listed] pins placed from $path"
+}
+
 proc place_pins_by_rules {rules} {
   set block [ord::get_db_block]
   set unmatched {}
