@@ -102,7 +102,7 @@ check-isolation-cases: $(call check_netlist,$(TOP)) $(CHECK_DIR)/cells.v $(ISOLA
 	@echo "isolation cases: both broken netlists fail"
 
 # SCAN SHIFT
-# The top's chains 8 to 15 run through the partition, so its run reads both
+# The top's chains 13 to 15 run through the partition, so its run reads both
 # netlists, once with the clamps open and once closed by pc_sw_iso.
 SCAN_LEVELS := $(or $(LEVEL),$(PARTITION) $(TOP))
 SCAN_DIR := $(CHECK_DIR)/scan
@@ -131,16 +131,19 @@ check-scan-$(PARTITION) check-scan-$(TOP): check-scan-%: $$(call scan_netlists,$
 	  grep -q '^SCAN PASS' $(SCAN_DIR)/$*/shift_iso$$iso.log || { echo "scan shift of $* fails with pc_sw_iso = $$iso"; exit 1; }; \
 	done
 
-# The small chains of tests/cases/scan must shift, and each broken copy must
-# fail either the trace or the shift.
+# The small partitions of tests/cases/scan take their chain count from their
+# scan ports. The good one, with an unloaded spare pair, must shift, and each
+# broken copy must fail either the trace or the shift. A top case is traced
+# with the good partition inside and must fail the trace.
 SCAN_CASE_DIR := $(SCAN_DIR)/cases
+SCAN_TOP_CASES := $(wildcard tests/cases/scan/top_*.v)
 
 check-scan-cases: $(CHECK_DIR)/cells.v tests/scan/scan_tb.sv
 	rm -rf $(SCAN_CASE_DIR)
 	mkdir -p $(SCAN_CASE_DIR)
-	for netlist in tests/cases/scan/*.v; do \
+	for netlist in $(filter-out $(SCAN_TOP_CASES),$(wildcard tests/cases/scan/*.v)); do \
 	  name=$$(basename $$netlist .v); \
-	  if ! python3 scripts/scan_shift.py --netlist $$netlist $(check_libs) --chains 8 \
+	  if ! python3 scripts/scan_shift.py --netlist $$netlist $(check_libs) \
 	    --expected $(SCAN_CASE_DIR)/$$name.hex > $(SCAN_CASE_DIR)/$$name.txt; then \
 	    echo "$$name: $$(grep -m1 '^FAULT' $(SCAN_CASE_DIR)/$$name.txt)"; continue; fi; \
 	  $(ICARUS) -s scan_tb -o $(SCAN_CASE_DIR)/$$name.vvp tests/scan/scan_tb.sv $$netlist $(CHECK_DIR)/cells.v \
@@ -149,8 +152,17 @@ check-scan-cases: $(CHECK_DIR)/cells.v tests/scan/scan_tb.sv
 	  echo "$$name: $$(grep -m1 -E '^(FAIL|SCAN)' $(SCAN_CASE_DIR)/$$name.log)"; \
 	done
 	grep -q '^SCAN PASS' $(SCAN_CASE_DIR)/good.log
+	grep -q '^spare scan flop: spare_' $(SCAN_CASE_DIR)/good.txt
 	for name in $$(basename -s .v tests/cases/scan/bad_*.v); do \
 	  grep -qs '^FAULT' $(SCAN_CASE_DIR)/$$name.txt || grep -qs '^SCAN FAIL' $(SCAN_CASE_DIR)/$$name.log \
 	    || { echo "$$name passes"; exit 1; }; \
+	done
+	test -n "$(SCAN_TOP_CASES)"
+	for netlist in $(SCAN_TOP_CASES); do \
+	  name=$$(basename $$netlist .v); \
+	  if python3 scripts/scan_shift.py --netlist $$netlist --netlist tests/cases/scan/good.v $(check_libs) \
+	    --partition u_switched --expected $(SCAN_CASE_DIR)/$$name.hex > $(SCAN_CASE_DIR)/$$name.txt; then \
+	    echo "$$name passes"; exit 1; fi; \
+	  echo "$$name: $$(grep -m1 '^FAULT' $(SCAN_CASE_DIR)/$$name.txt)"; \
 	done
 	@echo "scan cases: the good chains shift and every broken copy fails"

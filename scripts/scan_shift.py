@@ -8,6 +8,7 @@ import sys
 from netlist_graph import Design, parse_cached, read_liberty, read_verilog, top_module
 
 STEP_LIMIT = 100000
+CHAIN_LIMIT = 900
 
 
 def arguments():
@@ -15,9 +16,10 @@ def arguments():
     parser.add_argument("--netlist", action="append", required=True, help="level netlist, then the partition's")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--partition", default="u_switched", help="instance of a partition inside the level")
-    parser.add_argument("--chains", type=int, required=True, help="chains of the level, own and through partitions")
+    parser.add_argument("--chains", type=int, help="chains of the level, own and through partitions (default: scan input width)")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of spare cells")
     parser.add_argument("--expected", required=True,
                         help="word for each chain: length, then output inversion at the partition, then at the port")
     return parser.parse_args()
@@ -136,9 +138,42 @@ class Tracer:
         raise ValueError(f"chain {chain}: longer than {STEP_LIMIT} steps")
 
 
-def count_scan_flops(design, tracer):
-    return sum(1 for instance in design.module.instances
-               if design.cell(instance.name) and tracer.shift_inversion(design.cell(instance.name)) is not None)
+def scan_flops(design, tracer):
+    return [instance.name for instance in design.module.instances
+            if design.cell(instance.name) and tracer.shift_inversion(design.cell(instance.name)) is not None]
+
+
+def unloaded(design, instance_name):
+    """Whether no output of the instance drives a load."""
+    instance = design.instances[instance_name]
+    for pin in instance.pins:
+        if design.direction(instance.master, pin) == "output":
+            net = design.pin_net(instance_name, pin)
+            if net is not None and design.loads.get(net):
+                return False
+    return True
+
+
+def check_domains(chains, domains):
+    """Faults of the chain rules: one domain a chain, lengths within a domain at most one apart, and the limit."""
+    faults = []
+    by_domain = {}
+    for chain, counts in chains.items():
+        present = [domain for domain in domains if counts[domain]]
+        if len(present) > 1:
+            parts = ", ".join(f"{counts[domain]} in {domain}" for domain in present)
+            faults.append(f"chain {chain}: crosses domains, {parts}")
+            continue
+        length = sum(counts.values())
+        if length > CHAIN_LIMIT:
+            faults.append(f"chain {chain}: {length} flops, over the limit of {CHAIN_LIMIT}")
+        if present:
+            by_domain.setdefault(present[0], {})[chain] = length
+    for domain, lengths in by_domain.items():
+        if max(lengths.values()) - min(lengths.values()) > 1:
+            listed = ", ".join(f"{chain}: {length}" for chain, length in lengths.items())
+            faults.append(f"chains of {domain} differ by more than one flop ({listed})")
+    return faults
 
 
 def main():
@@ -153,9 +188,13 @@ def main():
     designs = [Design(module, cells, modules) for module in designs]
     tracer = Tracer(designs, options)
 
+    if options.chains is None:
+        options.chains = len(designs[0].module.bits(options.scan_in))
+    domains = [designs[0].module.name] + ([options.partition] if len(designs) > 1 else [])
     lines = []
     failed = False
     on_chains = set()
+    counts = {}
     for chain in range(options.chains):
         try:
             flops, inversions, inner = tracer.trace(chain)
@@ -172,12 +211,34 @@ def main():
             failed = True
         on_chains |= set(flops)
         lines.append(f"{len(flops) << 2 | (inner_inversions % 2) << 1 | inversions % 2:08x}")
-        inside = f", {len(flops) - inner[0]} in the partition" if inner else ""
-        print(f"chain {chain}: {len(flops)} flops{inside}, {inversions} inversions")
-    total = sum(count_scan_flops(design, tracer) for design in designs)
-    print(f"scan flops: {total}, on the traced chains: {len(on_chains)}")
-    if total != len(on_chains):
-        print(f"FAULT {total - len(on_chains)} scan flops are on no chain")
+        inside = len(flops) - inner[0] if inner else 0
+        counts[chain] = {domains[0]: len(flops) - inside, **({domains[1]: inside} if len(domains) > 1 else {})}
+        where = ", ".join(f"{count} in {domain}" for domain, count in counts[chain].items() if count)
+        print(f"chain {chain}: {len(flops)} flops ({where}), {inversions} inversions")
+    for fault in check_domains(counts, domains):
+        print(f"FAULT {fault}")
+        failed = True
+    if counts:
+        print(f"longest chain: {max(sum(chain.values()) for chain in counts.values())} flops")
+
+    # Spare flops stand apart: an unloaded one is counted and listed on its
+    # own, and one given a load must be on a chain like any other.
+    prefixes = ["", f"{options.partition}/"]
+    loaded = set()
+    spares = []
+    for design, prefix in zip(designs, prefixes):
+        for name in scan_flops(design, tracer):
+            if name.lstrip("\\").startswith(options.spare_prefix) and unloaded(design, name):
+                spares.append(prefix + name)
+            else:
+                loaded.add(prefix + name)
+    for name in spares:
+        print(f"spare scan flop: {name}")
+    print(f"scan flops: {len(loaded) + len(spares)}, spare and unloaded: {len(spares)}, "
+          f"loaded: {len(loaded)}, on the traced chains: {len(on_chains)}")
+    loose = loaded - on_chains
+    if loose:
+        print(f"FAULT {len(loose)} scan flops are on no chain, such as {sorted(loose)[0]}")
         failed = True
     if failed:
         return 1

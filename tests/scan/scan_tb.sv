@@ -3,11 +3,12 @@
 
 module scan_tb;
 
+  localparam int PARTITION_CHAINS = 3;
 `ifdef SCAN_TOP
   localparam int CHAINS = 16;
-  localparam int FIRST_SWITCHED = 8;
+  localparam int FIRST_SWITCHED = CHAINS - PARTITION_CHAINS;
 `else
-  localparam int CHAINS = 8;
+  localparam int CHAINS = PARTITION_CHAINS;
   localparam int FIRST_SWITCHED = CHAINS;
 `endif
   localparam int MARGIN = 64;
@@ -20,7 +21,7 @@ module scan_tb;
   logic                pc_sw_iso = 1'b0;
 
 `ifdef SCAN_TOP
-  wire [7:0] partition_out = dut.u_switched.scan_out;
+  wire [PARTITION_CHAINS-1:0] partition_out = dut.u_switched.scan_out;
 
   // Only clock, test and reset pins are driven; the rest is unknown on purpose,
   // since shifting must not depend on it.
@@ -35,7 +36,7 @@ module scan_tb;
     .scan_out(scan_out)
   );
 `else
-  wire [7:0] partition_out = scan_out;
+  wire [PARTITION_CHAINS-1:0] partition_out = scan_out;
 
   hvn_switched dut (
     .clk(clk),
