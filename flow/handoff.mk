@@ -1,6 +1,7 @@
 # PIN ORDER
-# The committed pin order is written from the routed top, and check-pins
-# fails when it no longer matches the layout.
+# The top's pins are placed from the committed pin order, which stays as
+# release 1.0 handed it over and as make pins wrote it then. check-pins
+# writes the order of the routed top and fails when it differs.
 PIN_ORDER := doc/$(TOP).pins
 PINS_DEF ?= $(BUILD)/$(TOP)/9_final.def
 write_pins = python3 flow/pins.py $(PINS_DEF) --design $(TOP) -o $(1) > $(BUILD)/$(TOP)/pins.log \
@@ -14,7 +15,7 @@ pins: $(BUILD)/$(TOP)/9_final.odb flow/pins.py
 check-pins: $(BUILD)/$(TOP)/9_final.odb flow/pins.py
 	$(call write_pins,$(BUILD)/$(TOP)/pins.txt)
 	cmp -s $(PIN_ORDER) $(BUILD)/$(TOP)/pins.txt \
-	  || { diff $(PIN_ORDER) $(BUILD)/$(TOP)/pins.txt | head -6; echo "$(PIN_ORDER) does not match the routed top: make pins"; exit 1; }
+	  || { diff $(PIN_ORDER) $(BUILD)/$(TOP)/pins.txt | head -6; echo "the routed top does not follow $(PIN_ORDER)"; exit 1; }
 	echo "$(PIN_ORDER) matches the routed top"
 
 # A copy of the routed top with its first pin moved along its edge must fail.
