@@ -167,7 +167,6 @@ proc cut_rows {} {
 }
 
 # PINS
-# Each rule is a port pattern, an edge and the stretch of it in microns.
 # Places every signal pin where the pin order file puts it, with its layer,
 # and fails on a port that the file lacks or a pin that the netlist lacks.
 # Pins keep the size that the pin placer gave them in the routed layouts of
@@ -209,6 +208,7 @@ proc place_pins_from_order {path} {
   puts "pins: [dict size $listed] pins placed from $path"
 }
 
+# Each rule is a port pattern, an edge and the stretch of it in microns.
 proc place_pins_by_rules {rules} {
   set block [ord::get_db_block]
   set unmatched {}
