@@ -76,7 +76,7 @@ $(BUILD)/$(TOP)/flow.sha: $(PARTITION_VIEWS) FORCE | $(OUTLINE)
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST_$(TOP))
 	grep -qx 'blackbox=' $(BUILD)/$(TOP)/synth/inputs.sha && grep -q ' $(notdir $(PARTITION_LIB))$$' $(BUILD)/$(TOP)/synth/inputs.sha \
 	  || { echo "the top was synthesized without the partition's views"; exit 1; }
-	$(call flow_stamp,$(TOP),$(PARTITION_VIEWS))
+	$(call flow_stamp,$(TOP),$(PARTITION_VIEWS) doc/$(TOP).pins)
 
 # STAGES
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/flow.sha | $(OUTLINE)
