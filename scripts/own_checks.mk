@@ -94,21 +94,22 @@ ISOLATION_DIR := $(CHECK_DIR)/isolation
 ISOLATION_BENCH := tests/isolation/isolation_tb.sv tests/isolation/hvn_switched_unknown.v
 
 # $(1) netlist, $(2) run name
-define isolation_run
+define isolation_compile
 	mkdir -p $(ISOLATION_DIR)
 	$(ICARUS) -s isolation_tb -o $(ISOLATION_DIR)/$(2).vvp $(ISOLATION_BENCH) $(1) $(CHECK_DIR)/cells.v $(SIM_MODELS) \
 	  2>&1 | $(compile_filter)
-	$(VVP) $(ISOLATION_DIR)/$(2).vvp > $(ISOLATION_DIR)/$(2).log 2>&1 || true
-	grep -E '^(FAIL|FIGURE)' $(ISOLATION_DIR)/$(2).log | head -20
 endef
 
 check-isolation: $(call check_netlist,$(TOP)) $(CHECK_DIR)/cells.v $(ISOLATION_BENCH)
-	$(call isolation_run,$<,top)
+	$(call isolation_compile,$<,top)
+	$(VVP) $(ISOLATION_DIR)/top.vvp > $(ISOLATION_DIR)/top.log 2>&1 || true
+	grep -E '^(FAIL|FIGURE)' $(ISOLATION_DIR)/top.log | head -40
 	grep -q '^ISOLATION PASS' $(ISOLATION_DIR)/top.log
 
 # The bench must fail on a netlist whose merger clamps are always open, on one
 # whose lane 0 data bits are swapped, and on one whose scan ports 12 and 13 are
-# swapped, which puts a switched chain on an always-on port.
+# swapped, which puts a switched chain on an always-on port. The three runs go
+# side by side, since each takes several minutes on one thread.
 ISOLATION_CASES := open_clamps swapped_data crossed_scan
 
 check-isolation-cases: $(call check_netlist,$(TOP)) $(CHECK_DIR)/cells.v $(ISOLATION_BENCH)
@@ -119,10 +120,14 @@ check-isolation-cases: $(call check_netlist,$(TOP)) $(CHECK_DIR)/cells.v $(ISOLA
 	sed -e 's/scan_out\[12\]/SWAPPED_BIT/g' -e 's/scan_out\[13\]/scan_out[12]/g' -e 's/SWAPPED_BIT/scan_out[13]/g' \
 	  $< > $(ISOLATION_DIR)/crossed_scan.v
 	for case in $(ISOLATION_CASES); do if cmp -s $< $(ISOLATION_DIR)/$$case.v; then exit 1; fi; done
-	$(call isolation_run,$(ISOLATION_DIR)/open_clamps.v,open_clamps)
-	$(call isolation_run,$(ISOLATION_DIR)/swapped_data.v,swapped_data)
-	$(call isolation_run,$(ISOLATION_DIR)/crossed_scan.v,crossed_scan)
-	for case in $(ISOLATION_CASES); do grep -q '^ISOLATION FAIL' $(ISOLATION_DIR)/$$case.log || exit 1; done
+	$(call isolation_compile,$(ISOLATION_DIR)/open_clamps.v,open_clamps)
+	$(call isolation_compile,$(ISOLATION_DIR)/swapped_data.v,swapped_data)
+	$(call isolation_compile,$(ISOLATION_DIR)/crossed_scan.v,crossed_scan)
+	for case in $(ISOLATION_CASES); do $(VVP) $(ISOLATION_DIR)/$$case.vvp > $(ISOLATION_DIR)/$$case.log 2>&1 & done; wait
+	for case in $(ISOLATION_CASES); do \
+	  echo "$$case: $$(grep -m1 '^FAIL' $(ISOLATION_DIR)/$$case.log)"; \
+	  grep -q '^ISOLATION FAIL' $(ISOLATION_DIR)/$$case.log || exit 1; \
+	done
 	@echo "isolation cases: every broken netlist fails"
 
 # SCAN SHIFT
