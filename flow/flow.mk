@@ -23,7 +23,7 @@ PLACE_DENSITY := 0.68
 STITCH_CHAINS_$(PARTITION) := 0 1 2
 STITCH_CHAINS_$(TOP) := 0 1 2 3 4 5 6 7 8 9 10 11 12
 FLOW_SCRIPTS := flow/common.tcl flow/lanes.tcl $(FLOORPLAN_SCRIPT_$(PARTITION)) $(FLOORPLAN_SCRIPT_$(TOP)) \
-  $(PDN_SCRIPT_$(PARTITION)) $(PDN_SCRIPT_$(TOP)) flow/scan_swap.tcl flow/scan_stitch.tcl flow/global_place.tcl \
+  $(PDN_SCRIPT_$(PARTITION)) $(PDN_SCRIPT_$(TOP)) flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/global_place.tcl \
   flow/detail_place.tcl flow/report_place.tcl flow/report_paths.tcl
 
 flow_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) \

@@ -35,6 +35,7 @@ global_placement -timing_driven -density $density -skip_io
 
 # CHAINS
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 # PLACEMENT WITH CHAINS
 global_placement -timing_driven -density $density -incremental
