@@ -121,3 +121,20 @@ runs/%_placed.png: $(BUILD)/%/5_detail_place.odb $(call content,flow/picture.py)
 check-floorplan: $(BUILD)/$(PARTITION)/5_detail_place.odb $(BUILD)/$(TOP)/5_detail_place.odb
 	python3 scripts/check_floorplan.py --build $(BUILD) --partition $(PARTITION) --top $(TOP) \
 	  --instance $(PARTITION_INSTANCE) --flow flow
+
+# Each spare rule of the check is seen failing once, on a copy of the built
+# layouts broken for that rule alone.
+FLOORPLAN_CASE_DIR := $(BUILD)/floorplan_cases
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(BUILD)/$(PARTITION)/9_final.odb $(BUILD)/$(TOP)/9_final.odb
+	rm -rf $(FLOORPLAN_CASE_DIR)
+	python3 tests/cases/floorplan/bad_spares.py --build $(BUILD) --out $(FLOORPLAN_CASE_DIR)
+	for folder in $(FLOORPLAN_CASE_DIR)/*/; do \
+	  stage=$$(sed -n 1p $$folder/case); expected=$$(sed -n 2p $$folder/case); \
+	  if python3 scripts/check_floorplan.py --build $$folder --stage $$stage --partition $(PARTITION) --top $(TOP) \
+	    --instance $(PARTITION_INSTANCE) --flow flow > $$folder/report.txt; then \
+	    echo "$$(basename $$folder): the broken layout passes"; exit 1; fi; \
+	  grep -E "$$expected" $$folder/report.txt || { cat $$folder/report.txt; echo "$$(basename $$folder): fails, but not on its rule"; exit 1; }; \
+	done
+	@echo "floorplan cases: every broken layout fails on its rule"

@@ -17,12 +17,27 @@ MACRO_HALO_UM = 1.0
 MACRO_GAP_MIN_UM = 1.0
 BANK_CHANNEL_MIN_UM = 10.0
 UPRIGHT = {"N", "FN"}
-CHAINS_PER_LEVEL = 8
-CHAIN_BALANCE = 1.1
+CHAIN_SPREAD_MAX = 1
+CHAIN_LENGTH_MAX = 900
 MACRO_MASTERS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x21")
 SIGNAL_TOP_LAYER = {"hvn_switched": "M6", "hvn_top": "M7"}
 SUPPLY_LAYERS = {"hvn_switched": {f"M{i}" for i in range(1, 7)}, "hvn_top": {f"M{i}" for i in range(1, 10)}}
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+CLOCK_PORT = "clk"
+CLOCK_GATE = re.compile(r"^ICG")
+
+# SPARE GROUPS
+# Cells of a group by name suffix, with the cell family and the tie that
+# their inputs take.
+SPARE_NAME = re.compile(r"^spare_g(\d+)_(\w+)$")
+SPARE_CELLS = {
+    "flop0": ("SDFHx", "low"), "flop1": ("SDFHx", "low"), "inv0": ("INVx", "low"), "inv1": ("INVx", "low"),
+    "nand2": ("NAND2x", "high"), "nor2": ("NOR2x", "low"), "aoi21": ("AOI21x", "high"), "oai21": ("OAI21x", "high"),
+    "xor2": ("XOR2x", "high"), "buf": ("BUFx", "high"), "tiehi": ("TIEHIx", None), "tielo": ("TIELOx", None)}
+SPARE_TIES = {"high": ("tiehi", "H"), "low": ("tielo", "L")}
+SPARE_REACH_UM = 30.0
+TREE_STAGE = 6
 
 
 class Failures:
@@ -49,6 +64,8 @@ def read_lef_masters(paths):
                 if words[0] == "MACRO":
                     name = words[1]
                     masters[name] = {"size": (0.0, 0.0), "pins": {}}
+                elif name and not pin and words[0] == "CLASS":
+                    masters[name]["class"] = words[1]
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
@@ -260,56 +277,76 @@ def check_pins(level, design, boundary_y, failures):
             failures.items.append(f"{level}: pin {name} has no side in the floorplan")
 
 
-def check_chains(level, design, masters, instance, failures):
-    drivers = {}
-    loads_of = {}
-    for net, terms in design["nets"].items():
-        for inst, pin in terms:
-            if inst == "PIN":
-                drivers.setdefault(net, ("PIN", pin))
-                continue
-            master = design["components"].get(inst, {}).get("master")
-            direction = masters.get(master, {}).get("pins", {}).get(pin)
-            if direction == "OUTPUT":
-                drivers[net] = (inst, pin)
-            loads_of.setdefault((inst, pin), net)
-    pin_net = {}
-    for net, terms in design["nets"].items():
-        for inst, pin in terms:
-            pin_net[(inst, pin)] = net
+class Connectivity:
+    """Pins by net and the driver of each net, from the DEF's nets and the LEF's pin directions."""
 
-    def source(net):
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.pin_net = {}
+        self.terms = design["nets"]
+        self.drivers = {}
+        for net, terms in design["nets"].items():
+            for inst, pin in terms:
+                self.pin_net[(inst, pin)] = net
+                if inst == "PIN":
+                    self.drivers.setdefault(net, ("PIN", pin))
+                elif self.direction(inst, pin) == "OUTPUT":
+                    self.drivers[net] = (inst, pin)
+
+    def master(self, inst):
+        return self.design["components"].get(inst, {}).get("master", "")
+
+    def direction(self, inst, pin):
+        return self.masters.get(self.master(inst), {}).get("pins", {}).get(pin)
+
+    def loads(self, inst, pin):
+        net = self.pin_net.get((inst, pin))
+        return [term for term in self.terms.get(net, []) if term != (inst, pin)] if net else []
+
+    def source(self, net, stops=None):
+        """First driver behind buffers and inverters, or the first stop cell met on the way."""
         for _ in range(64):
-            driver = drivers.get(net)
-            if driver is None:
-                return None
-            inst, pin = driver
-            if inst == "PIN":
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "PIN":
                 return driver
-            master = design["components"][inst]["master"]
-            if PASS_THROUGH.match(master):
-                net = pin_net.get((inst, "A"))
-                continue
-            return driver
+            master = self.master(driver[0])
+            if stops and stops.match(master):
+                return driver
+            if not PASS_THROUGH.match(master):
+                return driver
+            net = self.pin_net.get((driver[0], "A"))
         return None
 
-    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+
+def is_spare_flop(name, component, links):
+    """A scan flop of a spare group whose output drives nothing."""
+    if not SPARE_NAME.match(name) or not component["master"].startswith("SDF"):
+        return False
+    outputs = [pin for pin, way in links.masters.get(component["master"], {}).get("pins", {}).items() if way == "OUTPUT"]
+    return not any(links.loads(name, pin) for pin in outputs)
+
+
+def check_chains(level, design, links, chains, failures):
+    flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    spares = {n for n in flops if is_spare_flop(n, design["components"][n], links)}
+    scan_flops = flops - spares
     if not failures.check(scan_flops, f"{level}: no scan flops"):
-        return
+        return None
     next_of = {}
     for flop in scan_flops:
-        net = pin_net.get((flop, "SI"))
-        origin = source(net) if net else None
+        net = links.pin_net.get((flop, "SI"))
+        origin = links.source(net) if net else None
         if not failures.check(origin, f"{level}: scan input of {flop} has no driver"):
             continue
         next_of[origin] = flop
-        se = pin_net.get((flop, "SE"))
-        enable = source(se) if se else None
+        se = links.pin_net.get((flop, "SE"))
+        enable = links.source(se) if se else None
         failures.check(enable == ("PIN", "scan_en"), f"{level}: scan enable of {flop} does not come from scan_en")
 
     lengths = []
     chained = set()
-    for chain in range(CHAINS_PER_LEVEL):
+    for chain in range(chains):
         start = ("PIN", f"scan_in[{chain}]")
         length = 0
         current = next_of.get(start)
@@ -319,27 +356,122 @@ def check_chains(level, design, masters, instance, failures):
             length += 1
             last = current
             current = next_of.get((current, "QN"))
-        out_net = None
-        for net, terms in design["nets"].items():
-            if ("PIN", f"scan_out[{chain}]") in terms:
-                out_net = net
-        ends = source(out_net) if out_net else None
+        out_net = links.pin_net.get(("PIN", f"scan_out[{chain}]"))
+        ends = links.source(out_net) if out_net else None
         failures.check(last is not None and ends == (last, "QN"),
                        f"{level}: chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
         failures.check(last is None or "first_stage" not in last, f"{level}: chain {chain} ends on a synchronizer's first stage")
         lengths.append(length)
     loose = scan_flops - chained
     failures.check(not loose, f"{level}: {len(loose)} scan flops on no chain, such as {sorted(loose)[:3]}")
-    if lengths and min(lengths) > 0:
-        failures.check(max(lengths) <= CHAIN_BALANCE * min(lengths), f"{level}: chains unbalanced, {lengths}")
+    if lengths:
+        failures.check(max(lengths) - min(lengths) <= CHAIN_SPREAD_MAX and max(lengths) <= CHAIN_LENGTH_MAX,
+                       f"{level}: chain lengths {lengths}, not within {CHAIN_SPREAD_MAX} of each other "
+                       f"and at most {CHAIN_LENGTH_MAX}")
+    return {"lengths": lengths, "scan_flops": len(scan_flops), "spare_flops": len(spares)}
 
-    if level == "hvn_top":
-        # The partition's chains are the top's chains 8 to 15.
-        for chain in range(CHAINS_PER_LEVEL):
-            into = pin_net.get((instance, f"scan_in[{chain}]"))
-            failures.check(into and source(into) == ("PIN", f"scan_in[{chain + 8}]"),
-                           f"{level}: partition chain {chain} is not fed from scan_in[{chain + 8}]")
-    return lengths
+
+# The partition's chains start at the top's scan port after the top's own.
+def check_partition_feeds(level, links, instance, chains, first_port, failures):
+    for chain in range(chains):
+        into = links.pin_net.get((instance, f"scan_in[{chain}]"))
+        failures.check(into and links.source(into) == ("PIN", f"scan_in[{chain + first_port}]"),
+                       f"{level}: partition chain {chain} is not fed from scan_in[{chain + first_port}]")
+
+
+def scan_ports(design):
+    return sum(1 for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name))
+
+
+def check_spares(level, design, masters, links, stage, partition_box, failures):
+    units = design["units"]
+    groups = {}
+    for name, cell in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    if not failures.check(groups, f"{level}: no spare groups"):
+        return None
+
+    # contents and placement
+    centres = []
+    for index, cells in sorted(groups.items()):
+        group = f"{level}: spare group {index}"
+        failures.check(set(cells) == set(SPARE_CELLS), f"{group} holds {sorted(cells)}, not {sorted(SPARE_CELLS)}")
+        boxes = []
+        for suffix, name in cells.items():
+            cell = design["components"][name]
+            family = SPARE_CELLS.get(suffix, ("",))[0]
+            failures.check(cell["master"].startswith(family), f"{level}: {name} is a {cell['master']}, not a {family}")
+            if failures.check(cell["status"] in ("FIXED", "FIRM"), f"{level}: {name} is {cell['status']}, not fixed"):
+                boxes.append(box_of(cell, masters, units))
+        if boxes:
+            box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            core = core_box(design)
+            inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
+            failures.check(inside, f"{group} lies outside the core rows")
+            if partition_box:
+                failures.check(not overlaps(box, partition_box),
+                               f"{group} lies in the partition, on the switched supply, but is counted as always-on")
+
+        # ties and open outputs
+        for suffix, name in cells.items():
+            family, tie = SPARE_CELLS.get(suffix, ("", None))
+            pins = masters.get(design["components"][name]["master"], {}).get("pins", {})
+            for pin, way in pins.items():
+                if way == "INPUT" and pin != "CLK" and tie:
+                    own = cells.get(SPARE_TIES[tie][0])
+                    net = links.pin_net.get((name, pin))
+                    failures.check(net and links.drivers.get(net) == (own, SPARE_TIES[tie][1]),
+                                   f"{level}: input {pin} of {name} is not on its group's tie-{tie}")
+                elif way == "OUTPUT" and tie:
+                    loads = links.loads(name, pin)
+                    failures.check(not loads, f"{level}: output {pin} of {name} drives {loads[:2]}")
+                elif way == "OUTPUT":
+                    strays = [term for term in links.loads(name, pin) if term[0] not in cells.values()]
+                    failures.check(not strays, f"{level}: {name} ties {strays[:2]} outside its group")
+
+        # clocks
+        # Before the tree a spare flop hangs on the clock port's net, after it
+        # on a leaf that the port reaches through buffers alone.
+        for suffix in ("flop0", "flop1"):
+            name = cells.get(suffix)
+            if not name:
+                continue
+            net = links.pin_net.get((name, "CLK"))
+            origin = links.source(net, CLOCK_GATE) if net else None
+            if origin and origin[0] != "PIN" and CLOCK_GATE.match(links.master(origin[0])):
+                failures.items.append(f"{level}: clock of {name} passes the clock gate {origin[0]}")
+                continue
+            failures.check(origin == ("PIN", CLOCK_PORT), f"{level}: clock of {name} does not come from {CLOCK_PORT}")
+            if int(stage.split("_")[0]) >= TREE_STAGE:
+                failures.check(links.drivers.get(net, ("PIN",))[0] != "PIN",
+                               f"{level}: {name} hangs on the clock port's net, on no leaf of the tree")
+
+    # coverage
+    reach = SPARE_REACH_UM
+    worst = 0.0
+    function_cells = 0
+    far = []
+    for name, cell in design["components"].items():
+        if SPARE_NAME.match(name) or cell["status"] == "UNPLACED" or cell["master"].startswith(PHYSICAL):
+            continue
+        if masters.get(cell["master"], {}).get("class") != "CORE":
+            continue
+        function_cells += 1
+        box = box_of(cell, masters, units)
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        worst = max(worst, distance)
+        if distance > reach:
+            far.append((distance, name))
+    far.sort(reverse=True)
+    failures.check(not far, f"{level}: {len(far)} cells farther than {reach:.0f} um from a spare group, "
+                            f"such as {[f'{n} at {d:.1f} um' for d, n in far[:3]]}")
+    return {"groups": len(groups), "spare_cells": sum(len(c) for c in groups.values()),
+            "function_cells": function_cells, "worst": worst}
 
 
 def check_settings(flow_dir, failures):
@@ -358,22 +490,19 @@ def check_settings(flow_dir, failures):
 
 
 def utilization(design, masters, boxes, partition=None, partition_masters=None):
-    units = design["units"]
+    """Percent of the core taken by the function's cells and macros, and by spares."""
     core = core_box(design)
-    area = 0.0
-    for name, cell in design["components"].items():
-        if cell["status"] == "UNPLACED" or cell["master"] not in masters or cell["master"] == "hvn_switched":
-            continue
-        if cell["master"].startswith(("FILLER", "DECAP")):
-            continue
-        width, height = masters[cell["master"]]["size"]
-        area += width * height
-    if partition:
-        for name, cell in partition["components"].items():
-            if cell["master"] in partition_masters and not cell["master"].startswith(("FILLER", "DECAP")):
-                width, height = partition_masters[cell["master"]]["size"]
-                area += width * height
-    return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+    area = {"function": 0.0, "spare": 0.0}
+    for level_design in (design, partition) if partition else (design,):
+        for name, cell in level_design["components"].items():
+            if cell["status"] == "UNPLACED" or cell["master"] not in masters or cell["master"] == "hvn_switched":
+                continue
+            if cell["master"].startswith(("FILLER", "DECAP")):
+                continue
+            width, height = masters[cell["master"]]["size"]
+            area["spare" if SPARE_NAME.match(name) else "function"] += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return 100.0 * area["function"] / core_area, 100.0 * area["spare"] / core_area
 
 
 def band_utilization(design, masters, outline):
@@ -436,12 +565,24 @@ def main():
     failures.check(abs(start - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"outline: starting utilization {start:.1f}%, not {TARGET_UTILIZATION}%")
 
+    # The top's own chains come first on its scan ports, the partition's after them.
+    partition_chains = scan_ports(designs[args.partition])
+    chains = {args.partition: partition_chains, args.top: scan_ports(top) - partition_chains}
+    part = top["components"].get(args.instance)
+    partition_box = box_of(part, masters, top["units"]) if part and part["status"] != "UNPLACED" else None
+
     results = {}
+    spares = {}
     for level, design in designs.items():
+        links = Connectivity(design, masters)
         boxes = check_macros(level, design, masters, failures)
         check_keepouts(level, design, masters, boxes, failures)
         check_pins(level, design, outline["boundary_y"], failures)
-        results[level] = check_chains(level, design, masters, args.instance, failures)
+        results[level] = check_chains(level, design, links, chains[level], failures)
+        if level == args.top:
+            check_partition_feeds(level, links, args.instance, partition_chains, chains[args.top], failures)
+        spares[level] = check_spares(level, design, masters, links, args.stage,
+                                     partition_box if level == args.top else None, failures)
         if level == args.top:
             failures.check({"M8", "M9"} <= design["special_layers"], f"{level}: no supply mesh on M8 and M9")
         failures.check(design["special_layers"] <= SUPPLY_LAYERS[level],
@@ -451,7 +592,6 @@ def main():
         failures.check(not high, f"{level}: signal wires on {sorted(high)}")
 
     # The partition stands where the outline puts it, north of the boundary.
-    part = top["components"].get(args.instance)
     if failures.check(part and part.get("status") != "UNPLACED", f"{args.top}: partition {args.instance} not placed"):
         failures.check(abs(part["x"] / top["units"] - outline["partition_x"]) < 0.01
                        and abs(part["y"] / top["units"] - outline["boundary_y"]) < 0.01,
@@ -460,16 +600,25 @@ def main():
         if cell["master"] in MACRO_MASTERS:
             failures.check(cell["y"] / top["units"] < outline["boundary_y"], f"{args.top}: macro {name} north of the boundary")
 
-    placed = utilization(top, masters, {}, designs[args.partition], masters)
-    failures.check(placed <= PLACED_UTILIZATION_MAX, f"utilization after placement {placed:.1f}%, over {PLACED_UTILIZATION_MAX}%")
+    placed, spare_share = utilization(top, masters, {}, designs[args.partition], masters)
+    failures.check(placed + spare_share <= PLACED_UTILIZATION_MAX,
+                   f"utilization after placement {placed + spare_share:.1f}%, over {PLACED_UTILIZATION_MAX}%")
     band = band_utilization(top, masters, outline)
     failures.check(band <= PLACED_UTILIZATION_MAX, f"boundary band utilization {band:.1f}%, over {PLACED_UTILIZATION_MAX}%")
     check_settings(args.flow, failures)
 
     print(f"outline {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}, "
-          f"starting utilization {start:.1f}%, placed {placed:.1f}%, boundary band {band:.1f}%")
-    for level, lengths in results.items():
-        print(f"{level}: chains {lengths}")
+          f"starting utilization {start:.1f}%, placed {placed:.1f}% and spares {spare_share:.1f}%, "
+          f"boundary band {band:.1f}%")
+    for level in designs:
+        scan = results[level]
+        if scan:
+            print(f"{level}: chains {scan['lengths']}, {scan['scan_flops']} scan flops, "
+                  f"{scan['spare_flops']} unloaded spare flops apart")
+        spare = spares[level]
+        if spare:
+            print(f"{level}: {spare['function_cells']} function cells, {spare['spare_cells']} spare cells "
+                  f"in {spare['groups']} groups, farthest cell {spare['worst']:.1f} um from a group")
     for item in failures.items:
         print(f"FAIL: {item}")
     print("floorplan check " + ("failed" if failures.items else "passed"))
