@@ -25,6 +25,22 @@ foreach iterm $macro_pins {
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
+# SPARE FLOPS OFF THE TREE
+# Spare flops wait on the clock port's net from placement on. They are hung
+# on the tree once it stands, so that the builder spends no branch on them.
+set spare_flops {}
+foreach iterm [$clock_net getITerms] {
+  if {[regexp {^spare_g[0-9]+_} [[$iterm getInst] getName]]} {
+    lappend spare_flops [$iterm getInst]
+  }
+}
+foreach flop $spare_flops {
+  $flop setDoNotTouch 0
+  [$flop findITerm CLK] disconnect
+  $flop setDoNotTouch 1
+}
+puts "cts: [llength $spare_flops] spare flop clock pins held off the tree"
+
 # PORT REGISTERS OFF THE TREE
 # In the partition the ingress registers and the class-map byte registers of
 # each lane take a leaf of their own, hung ahead of the registers' mean. The
@@ -262,6 +278,93 @@ foreach item $leaf_buffers {
   puts [format "cts: %s from %s, pins at %.1f ps, aim %.1f ps, registers at %.1f ps" [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [get_property $pin arrival_max_rise] $aim $register_mean]
 }
+
+# SPARE FLOP LEAVES
+# Each spare flop takes a leaf that the clock port reaches through buffers
+# alone, so that a flop taken into use later runs on every cycle. Gated nets
+# are never reached, because the walk does not pass a clock gate, but the
+# nets that feed clock gates count as leaves. Without them a group at the
+# east end of the partition was 167 um from the nearest ungated register.
+# The hand-built leaves and the nets that feed them are passed over, since
+# their arrival is aimed at a few picoseconds. Hung ahead of those leaves,
+# the spares moved their feeds and missed their aims by up to 77 ps.
+set spare_leaves {}
+foreach net [tree_nets $clock_net] {
+  set clock_sink 0
+  set feeds_leaf [regexp {^clk_leaf_} [$net getName]]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {([$master isSequential] || [regexp {^ICG} [$master getName]]) && ![$master isBlock]} {
+      set clock_sink 1
+    }
+    if {[regexp {^clk_leaf_} [[$iterm getInst] getName]]} {
+      set feeds_leaf 1
+    }
+  }
+  if {$clock_sink && !$feeds_leaf} {
+    lappend spare_leaves $net
+  }
+}
+
+# Each leaf is scored by its distance from the flop, measured before any
+# spare hangs on it, plus 20 um if it clocks a register on a port path, whose
+# arrival the port budgets count, and 5 um for every spare flop that it
+# already carries. A first run measured to the spares already hung and put
+# 14 flops on one leaf with 52 um of wire. At 10 um a flop, the groups at
+# the partition's east end were driven 112 um away.
+set port_leaf_um 20.0
+set spare_load_um 5.0
+proc clocks_port_register {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {([[$inst getMaster] isSequential] || [regexp {^ICG} [[$inst getMaster] getName]]) && ![[$inst getMaster] isBlock]} {
+      lappend cells [get_cells [sta_name [$inst getName]]]
+    }
+  }
+  return [expr {[llength [find_timing_paths -from [all_inputs] -to $cells -path_delay max]] > 0
+    || [llength [find_timing_paths -from $cells -to [all_outputs] -path_delay max]] > 0}]
+}
+
+set port_path_leaves [dict create]
+set spare_load [dict create]
+set hung {}
+set farthest 0.0
+foreach flop $spare_flops {
+  set xy [iterm_xy [$flop findITerm CLK]]
+  set best {}
+  foreach net $spare_leaves {
+    set distance [net_distance $net $xy]
+    if {$best ne "" && $distance >= [lindex $best 0]} {
+      continue
+    }
+    if {![dict exists $port_path_leaves $net]} {
+      dict set port_path_leaves $net [clocks_port_register $net]
+    }
+    set load [expr {[dict exists $spare_load $net] ? [dict get $spare_load $net] : 0}]
+    set score [expr {$distance + $port_leaf_um * [dict get $port_path_leaves $net] + $spare_load_um * $load}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $distance $net]
+    }
+  }
+  lassign $best score distance leaf
+  dict incr spare_load $leaf
+  lappend hung [list $flop $leaf]
+  set farthest [expr {max($farthest, $distance)}]
+}
+set on_ports 0
+foreach item $hung {
+  lassign $item flop leaf
+  $flop setDoNotTouch 0
+  [$flop findITerm CLK] connect $leaf
+  $flop setDoNotTouch 1
+}
+foreach leaf [dict keys $spare_load] {
+  incr on_ports [dict get $port_path_leaves $leaf]
+}
+estimate_parasitics -placement
+puts [format "cts: %d spare flops on %d ungated leaves, %d of them on port paths, at most %d a leaf, farthest %.1f um" \
+  [llength $spare_flops] [dict size $spare_load] $on_ports [tcl::mathfunc::max 0 {*}[dict values $spare_load]] $farthest]
 
 # LEGALIZE
 estimate_parasitics -placement

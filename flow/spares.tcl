@@ -8,8 +8,8 @@ set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # GROUP CONTENTS
 # Two rows of cells, west to east, each with the tie net that its inputs
-# take, or that a tie cell drives. Flops have D, SI and SE on the tie-low and get their clock once the
-# tree stands. The loads are shared so that neither tie drives more than 11.
+# take, or that a tie cell drives. Flops have D, SI and SE on the tie-low.
+# The loads are shared so that neither tie drives more than 11.
 set spare_rows {
   {{flop0 SDFHx1 low} {inv0 INVx2 low} {nand2 NAND2x1 high} {nor2 NOR2x1 low} {aoi21 AOI21x1 high} {tielo TIELOx1 low}}
   {{flop1 SDFHx1 low} {inv1 INVx2 low} {oai21 OAI21x1 high} {xor2 XOR2x1 high} {buf BUFx2 high} {tiehi TIEHIx1 high}}
@@ -150,9 +150,12 @@ proc free_spot {tx ty radius} {
 }
 
 # GROUPS
+# Spare flops wait on the clock port's net until the tree is built, so that
+# every register is clocked in the placed layout.
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set spare_groups {}
 proc make_group {spot} {
-  global block spare_rows spare_flavour spare_groups row_h group_w
+  global block spare_rows spare_flavour spare_groups row_h group_w clock_net
   lassign $spot x0 y0 lower_orient upper_orient
   set index [llength $spare_groups]
   set prefix spare_g$index
@@ -169,10 +172,9 @@ proc make_group {spot} {
       set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
       foreach mterm [$master getMTerms] {
         set pin [$inst findITerm [$mterm getName]]
-        if {[$mterm getSigType] ne "SIGNAL"} {
-          continue
-        }
-        if {[$mterm getName] ne "CLK" && ([$mterm getIoType] eq "INPUT" || [regexp {^tie} $suffix])} {
+        if {[$mterm getName] eq "CLK"} {
+          $pin connect $clock_net
+        } elseif {[$mterm getSigType] ni {POWER GROUND} && ([$mterm getIoType] eq "INPUT" || [regexp {^tie} $suffix])} {
           $pin connect [dict get $ties $level]
         }
       }
