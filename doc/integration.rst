@@ -623,6 +623,91 @@ the ``pc_sw_iso`` pin, so the tester holds ``pc_sw_iso`` at 0 with ``VDD_SW``
 on to shift chains 8 to 15. With ``pc_sw_iso`` at 1 those chains read 0. Both
 cases pass the scan shift simulation on the final netlists.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry groups of spare cells for fixes in metal
+alone. Every group holds the same twelve RVT cells, named
+``spare_g<N>_<cell>`` in its level (``spare_g12_nand2`` is the NAND2 of group
+12 in that level). Its tie nets are ``spare_g<N>_tiehigh`` and
+``spare_g<N>_tielow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - cell
+     - inputs tied to
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - tie-low (D, SI and SE), clock from the tree
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_R``
+     - tie-low
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - tie-high
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - tie-low
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - tie-high
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - tie-high
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - tie-high
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - tie-high
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - drive the group's own inputs only
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply
+     - groups
+     - spare cells
+   * - ``hvn_switched``
+     - ``VDD_SW``
+     - 30
+     - 360
+   * - ``hvn_top`` (west channel and boundary band included)
+     - ``VDD``
+     - 38
+     - 456
+
+Groups stand on a staggered grid with a 48 um pitch along its rows and 24 um
+between rows, with more groups where the grid leaves row area uncovered, so
+every placed cell has a group of its own level within 30 um (Manhattan,
+cell centre to group centre). The groups are fixed, every output is open, and
+none is on a scan chain. The cell counts of both levels count them apart.
+
+Each spare flop is clocked from a leaf of the tree that the clock port
+reaches through buffers only. Such a leaf can also feed clock gates, so a
+spare flop arrives up to one gate earlier than the registers beside it, and
+a fix that uses it must be timed with its own clock.
+
+A metal-only change follows these rules:
+
+- An always-on net is driven only by an always-on spare from ``hvn_top``,
+  never by one in the partition, which loses its supply when lanes 2 and 3
+  are off.
+- A spare input that the change uses is first cut from its tie. Unused
+  inputs stay on the group's ties.
+- A spare flop that the change uses is stitched into the chain of its strip,
+  and the new chain lengths and the changed chain table are handed over with
+  the change. Within a domain, chain lengths may then differ by more than one.
+- ``make check-floorplan`` and ``make check-floorplan-final`` hold the
+  layouts to these rules (coverage, domain, ties, open outputs, ungated
+  clocks) and count an unloaded spare flop apart from the chains. A used
+  spare flop loses that exemption and must be on a chain.
+
 Hand-off
 --------
 

@@ -440,6 +440,119 @@ beside the configuration decoder. The merger came out at three times its
 estimate, so it spreads along the engine channels of lanes 0 and 1, and the
 top's placed utilization is about 88% with the partition counted as a macro.
 
+Spare cells
+-----------
+
+Release 2.0 places groups of spare cells in both levels, so that a later fix
+can be made in metal alone. A group holds the cells that small logic fixes
+most often need, in two rows of 3.08 um by 0.27 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells (RVT), west to east
+   * - lower
+     - ``SDFHx1``, ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``TIELOx1``
+   * - upper
+     - ``SDFHx1``, ``INVx2``, ``OAI21x1``, ``XOR2x1``, ``BUFx2``, ``TIEHIx1``
+
+The flops are the flow's scan flop, so a spare flop can join a chain. A group
+takes 1.59 um2, and its inputs hang on its own tie cells, ten on the tie-low
+(the flops' D, SI and SE among them) and eleven on the tie-high.
+
+Pitch. Every placed cell must have a group of its own level within 30 um
+(Manhattan, cell centre to group centre). Points within R of a grid point
+tile the plane when the points stand 2R apart along a grid row and the grid
+rows R apart, every other one shifted by R. One point then serves 2R^2 of
+core. We take R = 24 um, a 48 um pitch along the rows, which leaves 4 um for
+moving a grid point into free rows and 2 um for cells whose centres fall
+between the row samples of the coverage pass.
+
+Count. The partition's core is 260.9 x 90.7 um (23,671 um2) and the grid puts
+about 23,671 / 1,152 = 21 points on it, or 30 with the edges. The macro row
+covers most of the points in its upper half, and a point with no free rows
+within 12 um is dropped. Row area left beyond 28 um of every group, mostly
+in the 12 um engine channels and the always-on west channel, gets groups of
+its own. The flow placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply
+     - groups on the grid
+     - groups for holes
+     - spare cells
+     - farthest cell (um)
+   * - ``hvn_switched``
+     - ``VDD_SW``
+     - 26
+     - 4
+     - 360
+     - 27.1
+   * - ``hvn_top``
+     - ``VDD``
+     - 28
+     - 10
+     - 456
+     - 27.8
+
+Spares take 0.2% of the core, which the placed utilization hardly notices.
+
+Groups are made in ``flow/spares.tcl`` right after the chains are stitched in
+global placement, so no spare flop joins a chain, and before the placement
+with chains, which spreads the function's cells around the fixed groups.
+Each group goes where a grid point or hole asks for it, on two free rows
+away from macros, taps, anchored port registers, blockages and regions, and
+where the first placement left the fewest cells. Groups are fixed and kept
+from repair (``dont_touch`` on their cells and tie nets), and their outputs
+stay open.
+
+Spare flops wait on the clock port's net through placement, so that every
+register is clocked in the placed layout. The tree is built without them,
+and once the hand-built leaves hang, each spare flop is hung on a leaf that
+the clock port reaches through buffers only. A leaf behind a clock gate in an
+engine channel mostly opens on configuration writes alone, so gated nets are
+never taken, but a net that feeds clock gates counts as a leaf. Without such
+nets a group at the partition's east end lay 167 um from the nearest
+ungated register. The hand-built leaves and their feeds are passed over, and
+each leaf is scored by its distance plus 20 um if it clocks a register on a
+port path and 5 um for every spare flop already on it, which spreads the
+load. The partition has few ungated leaves at its east end, where the
+longest spare clock wire is about 100 um.
+
+Spares are counted apart from the function's cells in the floorplan check,
+and their tied D, SI and SE pins are constant, so the timers count them as
+no endpoint. On the same synthesis, the flow's routed timing step reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_switched`` without spares
+     - ``hvn_switched`` with spares
+     - ``hvn_top`` without spares
+     - ``hvn_top`` with spares
+   * - placed setup, ideal clocks
+     - +16.7 ps
+     - +9.9 ps
+     - +28.0 ps
+     - +46.9 ps
+   * - routed setup at SS
+     - -0.6 ps
+     - +2.8 ps
+     - +8.3 ps
+     - +11.1 ps
+   * - routed hold at FF
+     - +4.0 ps
+     - +8.4 ps
+     - +6.6 ps
+     - +6.6 ps
+
+The differences are within what another placement draw gives. Without
+spares the partition missed setup by 0.6 ps in this build.
+
 Timing
 ------
 
