@@ -748,7 +748,8 @@ the first, the one rebuilt with its pins from the committed pin order, and the
 one with spare cells (20 clamp enable nets after repair there). In the traffic
 phase of the isolation run on the second of them, ``scan_out[12:0]`` were
 unknown in 1,169 cycles, because some chains end on a register that no reset
-clears. On the other two they were never unknown. The specification leaves these outputs open with ``scan_en`` at
-0, so the run only counts them. The testbench's check that they are known
-under isolation holds on the RTL, where they are 0, and in the two-state
-gate-level runs of sign-off, but would not hold on a netlist in four states.
+clears. On the other two they were never unknown. The specification leaves
+these outputs open with ``scan_en`` at 0, so the run only counts them. The
+testbench's check that they are known under isolation holds on the RTL, where
+they are 0, and in the two-state gate-level runs of sign-off, but may not hold
+on a netlist in four states.
