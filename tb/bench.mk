@@ -9,7 +9,7 @@ BENCH_TOP := hvn_tb
 BENCH_FILES := tb/hvn_tb.sv
 BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v tb/models/fakeram7_64x21.v
 BENCH_TESTS := workload short_values stream_switch escapes config backpressure \
-  reset_block reset_switched reset_both power full_tables
+  reset_block reset_switched reset_both power full_tables htab
 BENCH_PERIOD_NS ?= 0.8
 BENCH_RUN_ARGS ?=
 BENCH_CASES := $(wildcard tests/cases/*.memh)
