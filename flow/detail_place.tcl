@@ -79,12 +79,9 @@ repair_timing -setup -setup_margin 10
 
 # Repair takes some port buffers out or folds them into logic. Those are put
 # back, and from here on every port buffer is held as it is sized now. At
-# the top a port buffer that repair sized below the port cell, while its
+# the top an output buffer that repair sized below the port cell, while its
 # path still had slack at placement, is first given the port cell's size in
-# its own threshold, since it can no longer grow. An output drives the
-# board's load. An input on a decoder port of lanes 2 and 3 was left at
-# HB1xp67 once and missed setup into the partition by 0.4 ps after routing,
-# with 31 ps of hold in hand.
+# its own threshold, since it drives the board's load and can no longer grow.
 buffer_bare_inputs
 set port_width [[[ord::get_db] findMaster $port_cell] getWidth]
 set held 0
@@ -95,7 +92,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set master [$buffer getMaster]
-  if {$level eq "hvn_top" && [$master getWidth] < $port_width} {
+  if {$level eq "hvn_top" && [$bterm getIoType] eq "OUTPUT" && [$master getWidth] < $port_width} {
     regexp {_ASAP7_75t_[A-Z]+$} [$master getName] flavour
     $buffer swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $port_cell $flavour]]
     incr restored
@@ -103,7 +100,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   $buffer setDoNotTouch 1
   incr held
 }
-puts "ports: $restored buffers restored to the port cell's size"
+puts "ports: $restored output buffers restored to the port cell's size"
 puts "ports: $held buffers held"
 detailed_placement
 improve_placement

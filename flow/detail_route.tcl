@@ -22,7 +22,39 @@ if {$level eq "hvn_switched"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   read_sdc $::env(SDC)
 }
+
+# PORT BUFFERS
+# Port buffers are held from placement on, as sized there. A top input once
+# kept an HB1xp67 that routed repair could not size, and missed setup into
+# the partition by 0.4 ps with 31 ps of hold in hand. The top's input
+# buffers are let go for routed repair, and each port must still meet one.
+set block [ord::get_db_block]
+set freed {}
+if {$level eq "hvn_top"} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[$buffer isDoNotTouch] && [regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch 0
+      lappend freed $bterm
+    }
+  }
+  puts "ports: [llength $freed] input buffers free for routed repair"
+}
+
 run_hook POST_DETAIL_ROUTE_TCL
+
+foreach bterm $freed {
+  set iterms [[$bterm getNet] getITerms]
+  set buffer [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    error "port [$bterm getName] lost its buffer in routed repair"
+  }
+  $buffer setDoNotTouch 1
+}
 
 # CHECKS
 set drc_file $out_dir/8_route_drc.rpt
