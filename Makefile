@@ -151,6 +151,7 @@ ci-early: place
 ci-checks: place final
 	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan
 	$(GATE) run --key floorplan-final -- $(MAKE) --no-print-directory check-floorplan-final
+	$(GATE) run --key floorplan-cases -- $(MAKE) --no-print-directory check-floorplan-cases
 	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share
 	$(GATE) run --key equivalence -- $(MAKE) --no-print-directory equivalence
 	$(GATE) run --key own-check-cases -- $(MAKE) --no-print-directory own-check-cases

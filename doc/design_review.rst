@@ -186,7 +186,8 @@ whole sign-off of both levels).
      - high
      - In test mode the clamp enables follow the ``pc_sw_iso`` pin.
      - the scan shift simulation through every chain, with random data in the
-       always-on chains while chains 8 to 15 shift
+       always-on chains while the switched chains shift (8 to 15 up to
+       release 1.1, 13 to 15 from release 2.0)
      - Run: ``power`` passes, and the scan shift passes through all 16 chains
        of the final netlists of ``fin-01`` with ``pc_sw_iso`` at 0 and 1.
    * - S3
@@ -326,3 +327,83 @@ the next-state loop (481 ps left, 250 ps planned), hold on the loop, the 21-bit
 context word, context macro traffic with runs of two, the normalizer's rule of
 at most one output byte per input byte, the IR split of 2.0% and 0.4%, and the
 pin counts on every edge and on the partition boundary.
+
+Release 2.0 plan
+----------------
+
+The plan of the pin-compatible re-spin (spare cells and balanced scan chains)
+was reviewed by working cases through the design as signed off. The review
+recomputed the chain arithmetic and found it sound (5 x 883 + 8 x 882 =
+11,471 always-on flops, 3 x 840 = 2,520 switched). Its findings carry their
+own numbers, S1 to S5, apart from the second review's S1 to S4 above. The
+status column gives the state on the release 2.0 layout (run record Release
+2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 17 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - S1
+     - Spare scan flops with tied SE and SI fail the floorplan check (scan
+       enable not from ``scan_en``, flops on no chain) and the scan shift
+       run. Made before stitching, they would be taken onto the chains.
+     - high
+     - Spares carry the prefix ``spare_`` and are made after the chains are
+       stitched. Both checks count an unloaded spare scan flop apart and
+       still require every loaded scan flop on a chain.
+     - ``make check-floorplan``, ``check-floorplan-final``, ``check-scan``
+       on the final netlists; a spare flop given a load fails
+       ``check-floorplan-cases`` and the scan case ``bad_spare_loaded``
+     - STATUS_S1
+   * - S2
+     - The pin placer orders the top's pins from the netlist, which changes
+       at the scan pins, so pins would move and the pin order check would
+       fail.
+     - high
+     - Every top pin is placed from the committed pin order, one
+       ``place_pin`` each with its layer and position. The file is not
+       written again.
+     - ``make check-pins`` on the final layout, ``check-pins-cases``
+     - STATUS_S2
+   * - S3
+     - Thirteen always-on chains need ports 8 to 12, which were switched, so
+       the test protocol cannot stay as handed over.
+     - high
+     - Switched chains on ports 13 to 15, and only ``scan_out[15:13]``
+       clamped. The interface specification, chain table, testbench, UPF,
+       clamp check and isolation run follow.
+     - testbench run ``power``, ``make check-isolation``, ``check-clamps``,
+       ``check-upf`` and their cases
+     - STATUS_S3
+   * - S4
+     - The nearest clock leaf in an engine channel is mostly an accept-word
+       clock gate, which opens only on configuration writes, so a spare
+       flop used as a lane register would never load in traffic.
+     - high
+     - Spare flops are clocked from the nearest leaf that the clock port
+       reaches through buffers only.
+     - ``make check-floorplan-final`` (no spare flop's clock passes a clock
+       gate); a spare flop hung on a gated leaf fails
+       ``check-floorplan-cases``
+     - STATUS_S4
+   * - S5
+     - A later metal-only change that stitches a spare flop into a chain
+       breaks the rule that lengths within a domain differ by one flop at
+       most.
+     - low
+     - The balance rule binds release 2.0. A metal-only change stitches each
+       spare flop that it uses into the chain of its strip and hands over
+       the new lengths (integration notes, Spare cells).
+     - the scan shift run and chain table of that release
+     - Rule stated. Release 2.0 uses no spare, and its scan shift run holds
+       the rule.
+
+The review left open whether a spare flop's tied D, SI and SE pins count as
+unconstrained endpoints in sign-off or in the hand-off read-back.
+UNCONSTRAINED_NOTE

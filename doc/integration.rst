@@ -519,14 +519,18 @@ estimates from the packet formats, not measurements.
 Scan test
 ---------
 
-The block has 16 chains, which never cross the domain boundary. Chains 8 to 15
-run through the partition, entering it at its own ``scan_in[0]`` to
-``scan_in[7]``, and leave it through the clamps. The lengths below were traced
-on the final netlists of release 1.0 by the scan shift run ``make check-scan
-CHECK_STAGE=9_final SCAN_STAGE=9_final`` (sources of commit d3ed505), which
-found all 13,991 scan flops on the chains and shifted every chain in
-simulation with ``pc_sw_iso`` at 0 and at 1 without a failure. The same run
-on release 1.1's ECO netlists (``make signoff``) traced the same chains.
+The block has 16 chains, which never cross the domain boundary. From release
+2.0, chains 0 to 12 hold the always-on flops of ``hvn_top`` and chains 13 to
+15 run through the partition, entering it at its own ``scan_in[0]`` to
+``scan_in[2]`` and leaving it through the clamps. Within each domain the
+lengths differ by one flop at most, so a pattern loads in 883 shift cycles
+(1,434 in releases 1.0 and 1.1). The lengths below were traced on the final
+netlists by the scan shift run ``make check-scan CHECK_STAGE=9_final
+SCAN_STAGE=9_final``, which found all 13,991 loaded scan flops on the chains,
+counted the unloaded spare flops apart and shifted every chain in simulation
+with ``pc_sw_iso`` at 0 and at 1 without a failure. The run fails when the
+lengths within a domain differ by more than one flop, when a chain holds more
+than 900 flops or crosses the domain boundary.
 
 .. list-table::
    :header-rows: 1
@@ -539,89 +543,95 @@ on release 1.1's ECO netlists (``make signoff``) traced the same chains.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,434
+     - 882
      - always-on
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,434
+     - 883
      - always-on
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,434
+     - 882
      - always-on
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,434
+     - 883
      - always-on
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,433
+     - 882
      - always-on
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,434
+     - 882
      - always-on
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,434
+     - 883
      - always-on
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,434
+     - 882
      - always-on
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 315
-     - lanes 2 and 3 (partition chain 0)
+     - 882
+     - always-on
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 315
-     - lanes 2 and 3 (partition chain 1)
+     - 883
+     - always-on
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 315
-     - lanes 2 and 3 (partition chain 2)
+     - 882
+     - always-on
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 315
-     - lanes 2 and 3 (partition chain 3)
+     - 883
+     - always-on
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 315
-     - lanes 2 and 3 (partition chain 4)
+     - 882
+     - always-on
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 315
-     - lanes 2 and 3 (partition chain 5)
+     - 840
+     - lanes 2 and 3 (partition chain 0)
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 315
-     - lanes 2 and 3 (partition chain 6)
+     - 840
+     - lanes 2 and 3 (partition chain 1)
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 315
-     - lanes 2 and 3 (partition chain 7)
+     - 840
+     - lanes 2 and 3 (partition chain 2)
 
-Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. The
-longest chain takes 1,434 shift cycles to load. In test mode the clamps follow
-the ``pc_sw_iso`` pin, so the tester holds ``pc_sw_iso`` at 0 with ``VDD_SW``
-on to shift chains 8 to 15. With ``pc_sw_iso`` at 1 those chains read 0. Both
+Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. In
+test mode the clamps follow the ``pc_sw_iso`` pin, so the tester holds
+``pc_sw_iso`` at 0 with ``VDD_SW`` on to shift chains 13 to 15. With
+``pc_sw_iso`` at 1 those chains read 0 and chains 0 to 12 still shift. Both
 cases pass the scan shift simulation on the final netlists.
+
+The test protocol changed with release 2.0 (interface specification, Scan
+chains). In releases 1.0 and 1.1 chains 0 to 7 were always-on chains of 1,433
+or 1,434 flops and chains 8 to 15 switched chains of 315, so ports 8 to 12
+changed domain and only ``scan_out[15:13]`` now read 0 under isolation. Test
+programs written for release 1.1 must be regenerated.
 
 Spare cells
 -----------
