@@ -37,7 +37,7 @@ set density_bin 5.4
 set density_weight 8.0
 
 # FREE ROW AREA
-# Row segments by their y, and the spans taken_spans on each row by fixed cells,
+# Row segments by their y, and the spans taken on each row by fixed cells,
 # macros, blockages and placement regions. Rows already stop a halo short of
 # every macro.
 set row_spans [dict create]
