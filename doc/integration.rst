@@ -679,8 +679,8 @@ alone. Every group holds the same twelve RVT cells, named
      - 360
    * - ``hvn_top`` (west channel and boundary band included)
      - ``VDD``
-     - 38
-     - 456
+     - 37
+     - 444
 
 Groups stand on a staggered grid with a 48 um pitch along its rows and 24 um
 between rows, with more groups where the grid leaves row area uncovered, so

@@ -494,9 +494,9 @@ its own. The flow placed:
    * - ``hvn_top``
      - ``VDD``
      - 28
-     - 10
-     - 456
-     - 27.8
+     - 9
+     - 444
+     - 28.2
 
 Spares take 0.2% of the core, which the placed utilization hardly notices.
 
@@ -537,21 +537,26 @@ no endpoint. On the same synthesis, the flow's routed timing step reads:
    * - placed setup, ideal clocks
      - +16.7 ps
      - +9.9 ps
-     - +28.0 ps
-     - +46.9 ps
+     - +33.4 ps
+     - +11.5 ps
    * - routed setup at SS
      - -0.6 ps
      - +2.8 ps
-     - +8.3 ps
-     - +11.1 ps
+     - +8.2 ps
+     - -0.4 ps
    * - routed hold at FF
      - +4.0 ps
      - +8.4 ps
-     - +6.6 ps
-     - +6.6 ps
+     - +1.4 ps
+     - +6.3 ps
 
-The differences are within what another placement draw gives. Without
-spares the partition missed setup by 0.6 ps in this build.
+The top's miss with spares is on ``dec3_valid`` into the partition's
+``in_valid[1]``, whose budget counts from a merger register behind a clock
+gate. No spare cell is on that path, and a build before the top's pins came
+from the committed pin order read +8.3 ps without spares and +11.1 ps with
+them. The spares move the top's port timing within a draw's spread, but this
+build does not close at the top. Without spares the partition missed setup by
+0.6 ps in this build.
 
 Timing
 ------
