@@ -36,11 +36,16 @@ set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
   } elseif {![$master isFiller] && ![regexp {^TAPCELL} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -51,7 +56,8 @@ set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
 set report_file $out_dir/9_final.rpt
 set report [open $report_file w]
 puts $report [format "== cells %d, cell area %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
-  $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
+puts $report [format "== spare cells %d, %.0f um2" $spares $spare_area]
 puts $report "== router violations $violations, antenna violations $antennas"
 close $report
 report_corner_slack $report_file "final, extracted"
