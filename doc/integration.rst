@@ -9,18 +9,16 @@ at the ports is defined in the interface specification. These notes give what
 the chip needs around the block.
 
 The die is 280.8 x 190.08 um, sized from the first synthesis at 63% utilization
-of cells and macros (``make outline``). The figures below come from the final routed
-layout ``fin-01`` (layout sources of commit 1034a80, with the skid registers at
-the five policy-engine ports), on which both levels end in SIGNOFF PASS. Each
-figure names the make target that rebuilds it from the routed databases.
-Release 1.1 is that layout with the tab rule patched in by an ECO (12 cells
-in the partition, 11 at the top, no cell moved), so the floorplan, pins,
-supplies, clock tree and scan chains are release 1.0's. ``make handoff`` now
-delivers release 1.1's views, from the ECO databases in ``build/eco/``. The
-port timing tables below were first taken with the corrected hand-off scripts
-on release 1.0's databases (run record Hand-off views, section Release 1.1);
-the hand-off of the ECO databases gives the same largest view difference,
-1.07 ps, and its figures are in the run record Release 1.1.
+of cells and macros (``make outline``). Release 2.0 is a re-spin of both
+levels through the whole flow with the footprint of releases 1.0 and 1.1: the
+same outline, pins (names, edges, order, positions and layers), bump map,
+clocks, modes and budgets. It adds spare-cell groups in both domains for
+later fixes in metal alone (Spare cells), and balances the scan chains
+within each domain, which changes the test protocol (Scan test). Its
+function is release 1.1's. The figures below come from the release 2.0
+layout, on which both levels end in SIGNOFF PASS (run record Release 2.0),
+unless they name an earlier layout. Each figure names the make target that
+rebuilds it from the routed databases.
 
 Ports by edge
 -------------
@@ -81,14 +79,16 @@ The pin order is committed as ``doc/hvn_top.pins``. It gives every signal pin
 with its edge, layer, centre and order along the edge (west and east from south
 to north, south from west to east). The signal pins sit on M4 on the west and
 east edges and on M5 on the south edge, and the north edge has none. ``make
-pins`` writes the file from the routed top, and ``make check-pins``, which CI
-and ``make signoff`` run, fails when the layout no longer matches it.
+check-pins``, which CI and ``make signoff`` run, fails when the routed top no
+longer matches it.
 
-The pin placer keeps each group inside its edge range but orders the pins
-within the range from the netlist. A netlist change can therefore move pins
-without any change to the floorplan: 213 of the 257 pins moved with the skid
-registers. The committed file is the hand-off record, and the chip must take
-the order from it after every release rather than from an earlier one.
+Up to release 1.1 the pin placer placed the top's pins. It keeps each group
+inside its edge range but orders the pins within the range from the netlist,
+so 213 of the 257 pins moved with the skid registers before release 1.0, and
+the file was written from the routed top. From release 2.0 the floorplan
+places every top pin from the committed file, one pin at a time with its layer
+and position, so the pins of releases 1.0, 1.1 and 2.0 are the same and the
+file is not written again.
 
 Clock
 -----
