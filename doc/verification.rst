@@ -148,7 +148,7 @@ Runs
        engine, over 16 streams, and random values on 64 streams
      - normalized bytes and verdicts against the testbench's own model, every
        final state of every engine reached (the run fails otherwise)
-   * - ``htab`` (release 1.1 only)
+   * - ``htab`` (from release 1.1)
      - 25 fixed tab cases (plain tabs at the first, a middle and the last byte,
        ``%09``, tabs that break ``%``, ``%0`` and ``a%4``, tabs beside other
        control bytes), a lone tab on each lane, each case alone, on every lane
