@@ -556,7 +556,8 @@ gate. No spare cell is on that path, and a build before the top's pins came
 from the committed pin order read +8.3 ps without spares and +11.1 ps with
 them. The spares move the top's port timing within a draw's spread, but this
 build does not close at the top. Without spares the partition missed setup by
-0.6 ps in this build.
+0.6 ps in this build. Status gives the fix that closed the top for release
+2.0.
 
 Timing
 ------
@@ -884,3 +885,54 @@ Flat timing across both levels passes in every mode at SS and FF, timed in
 OpenROAD as sign-off times the levels. Its worst setup is +4.3 ps in func at
 SS, from ``dec2_data[7]`` into lane 2's ingress. The router's timer had read
 -0.1 ps on the same path.
+
+Release 2.0 re-spins both levels through the whole flow with release 1.1's
+function and footprint (outline, pins, bumps, clocks, modes and budgets). It
+changes the following:
+
+- Spare-cell groups in both domains, 30 groups of 12 cells in the partition
+  and 37 at the top (see Spare cells).
+- Balanced scan chains within each domain, 13 always-on chains of 882 or 883
+  flops and three switched chains of 840, so a pattern shifts in 883 cycles
+  instead of 1,434. The partition has three scan ports instead of eight.
+- Every top pin placed from the committed pin order with its layer and
+  position, where the pin placer had placed them before.
+- The tab rule of release 1.1 in the sources, so ``eco/`` holds no patch and
+  the flow builds release 2.0's function from synthesis on.
+
+The top's miss with spares (see Spare cells) came from a lane 3 decoder input
+whose port buffer stayed at ``HB1xp67``, held from placement. The top's input
+buffers are now released to routed repair and held again after it. Both
+levels end in SIGNOFF PASS in the release 2.0 sign-off (``make signoff`` on
+the final stage of both levels). Against release 1.1's sign-off (the release
+run ``rel-11`` in the table of runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_switched`` 1.1
+     - ``hvn_switched`` 2.0
+     - ``hvn_top`` 1.1
+     - ``hvn_top`` 2.0
+   * - setup at SS
+     - +3.4 ps
+     - +2.8 ps
+     - +5.5 ps
+     - +8.4 ps
+   * - hold at FF
+     - +7.1 ps
+     - +8.4 ps
+     - +12.1 ps
+     - +5.4 ps
+   * - power over the traffic window (estimate)
+     - 91.8 mW
+     - 91.8 mW
+     - 189.9 mW
+     - 191.1 mW
+
+The top's worst setup path runs from ``dec0_valid`` into lane 0's ingress,
+and the partition's from its ``map_class`` input into an engine's class
+select. The top's power rises by 1.3 mW, mostly in its combinational cells
+(4.7 mW against 3.6 mW), while its memories and the partition together draw
+the same 179.8 mW.
