@@ -70,10 +70,11 @@ and output alike, and the block keeps the rest of the cycle.
 That is 257 pins. The constraints drive each input with a
 ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The external delays
 count from the clock edge at a register of mean clock arrival in the block, not
-from the ``clk`` pin. Sign-off gives that arrival as 308.4 ps at SS and
-179.3 ps at FF on ``fin-01``. ``rst_n`` and ``pc_sw_rst_n`` have no external
-delay. Each is bounded by 800 ps from the pin to its synchronizer, without
-the clock tree.
+from the ``clk`` pin. The sign-off of release 2.0 gives that arrival as
+323.0 ps at SS (``u_reset.u_switched_sync.first_stage``) and 185.1 ps at FF
+(a register of lane 2's normalized queue), against 308.4 ps and 179.3 ps in
+release 1.1. ``rst_n`` and ``pc_sw_rst_n`` have no external delay. Each is
+bounded by 800 ps from the pin to its synchronizer, without the clock tree.
 
 The pin order is committed as ``doc/hvn_top.pins``. It gives every signal pin
 with its edge, layer, centre and order along the edge (west and east from south
@@ -140,8 +141,13 @@ earliest within the group.
 The memory figures are estimates, because their clock pin loads come from the
 typical-only SRAM views. Part of the top's spread is intended, because registers
 behind late input ports take a buffer on their clock pin. Sign-off gives a
-clock skew of 50.6 ps at the top and 32.7 ps in the partition, and a port skew
-of 25.1 ps and 12.5 ps. The top's Liberty views give a clock tree path from
+port skew of 24.3 ps at the top and 34.6 ps in the partition in ``func`` at SS
+(25.1 ps and 12.4 ps in release 1.1). Its clock skew, 168.6 ps at the top and
+173.8 ps in the partition, is set by the spare flops, which are clocked from
+ungated nets of the tree, some of them ahead of the clock gates, and have no
+data path (earliest 181.5 ps and 79.1 ps at SS).
+Over the other registers sign-off's clock arrivals spread by 51.4 ps and
+48.9 ps, against 50.6 ps and 32.7 ps in release 1.1. The top's Liberty views give a clock tree path from
 245.8 to 329.2 ps at SS and from 146.6 to 206.0 ps at FF (estimate), derates
 included.
 
@@ -322,9 +328,9 @@ release 1.1.
 
 The slacks come from OpenROAD on the routed timing step's extraction, with
 the constraints read behind the parasitics, which is how sign-off times the
-block. That step (``make final-timing``) agrees with sign-off at every endpoint,
-and reads the top's worst setup at +7.4 ps at SS and worst hold at +12.1 ps at
-FF on ``fin-01``. Further points for the chip:
+block. That step (``make final-timing``) agrees with sign-off at the worst
+endpoints, and reads the top's worst setup at +8.4 ps at SS and worst hold at
++5.4 ps at FF on release 2.0, as sign-off does. Further points for the chip:
 
 * The hold figures at the inputs (up to 227.6 ps at SS) are large because they
   count from the edge at ``clk``, ahead of the tree. The chip must balance its
@@ -390,13 +396,13 @@ views are typical only and the macro powers are assumed.
      - value (estimate)
      - source
    * - power at SS, peak load
-     - 189.9 mW, of which 91.8 mW on ``VDD_SW``
-     - sign-off of both levels on ``fin-01`` (``make signoff``)
+     - 191.1 mW, of which 91.8 mW on ``VDD_SW``
+     - sign-off of both levels, release 2.0 (``make signoff``)
    * - static IR drop of lanes 2 and 3 alone, ``VDD_SW`` and ``VSS``
-     - 0.35% and 0.37%
+     - 0.35% and 0.38%
      - the same
    * - static IR drop of the top alone, ``VDD``, ``VDD_SW`` and ``VSS``
-     - 1.33%, 0.22% and 1.02%
+     - 1.35%, 0.22% and 1.02%
      - the same
    * - static IR drop of the whole block, ``VDD``, ``VDD_SW`` and ``VSS``
      - 1.33%, 0.57% and 1.39% at peak, 1.66%, 0.71% and 1.74% at 1.25 times
@@ -721,20 +727,19 @@ A metal-only change follows these rules:
 Hand-off
 --------
 
-``make handoff`` builds the views below from the routed databases into
-``build/handoff/``, with ``manifest.txt`` listing each file with its size and
-checksum. From a clean checkout it first runs the whole flow. The run on
-``fin-01`` is recorded in the run record Hand-off views, section fin-01, and
-the run for release 1.1 in its section Release 1.1. ``make handoff-cases``
-shows the view comparison failing on the router's own models and the
-read-back failing on the shift constraints with ``scan_en`` held at its port.
+``make handoff`` builds the views below from the final stage (``9_final``) of
+both levels into ``build/handoff/``, with ``manifest.txt`` listing each file
+with its size and checksum. From a clean checkout it first runs the whole
+flow. ``make handoff-cases`` shows the view comparison failing on the router's
+own models and the read-back failing on the shift constraints with
+``scan_en`` held at its port. The make variables ``HANDOFF_DATABASES``,
+``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST_<level>``,
+``HANDOFF_SPEF_<level>`` and ``HANDOFF_PARTITION_VIEWS`` name other files.
 
-The hand-off reads release 1.1's ECO databases, netlists, parasitics and
-partition views. ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's
-hand-off again from its final stage, and the make variables
-``HANDOFF_DATABASES``, ``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``,
-``HANDOFF_NETLIST_<level>``, ``HANDOFF_SPEF_<level>`` and
-``HANDOFF_PARTITION_VIEWS`` name other files.
+Releases 1.0 and 1.1 are handed off from their own commits (e5cb077 and
+5b21209), where release 1.1's hand-off reads its ECO databases. Their runs
+are recorded in the run record Hand-off views, sections fin-01 and Release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -782,8 +787,8 @@ Notes on the files:
   Sign-off gives it one arrival at launch and capture, so that it cancels on a
   path from an input to an output. A timer without reconvergence credit takes
   its late arrival at launch and its early one at capture, which costs such a
-  path up to 44.9 ps at SS and 24.9 ps at FF (run record Flat timing in scan
-  shift mode). The chip must time these paths with the credit or allow for it.
+  path up to 44.9 ps at SS and 24.9 ps at FF in release 1.0 (run record
+  Flat timing in scan shift mode). The chip must time these paths with the credit or allow for it.
   The driving cell names no library, so that the file reads at any corner. Each
   file was read alone against the two final netlists in OpenSTA at SS and FF
   without a message. Its checks then list the two resets without an input
@@ -792,13 +797,14 @@ Notes on the files:
   of the 13,991 scan flops, not at the port, and the chip must time the mode
   with the file as it stands. Held at the port, the value also reaches the
   test enables of the 508 clock gates, and OpenSTA passes no clock through a
-  gate whose enable is held at 1. It then left 17,139 endpoints untimed, which
-  sign-off times with its own copy of the cell library. With the value at the
+  gate whose enable is held at 1. In release 1.0 that left 17,139 endpoints
+  untimed, which sign-off times with its own copy of the cell library. With the value at the
   flops, the gates pass the clock and the path from ``scan_en`` to each gate
-  is timed as well. In one flat OpenSTA session on both SPEF files its worst
-  hold slack was 89.0 ps at FF and its worst setup slack 549.5 ps at SS, and
-  the mode's worst hold slack (12.1 ps at FF) equalled sign-off's at the same
-  endpoint.
+  is timed as well. In one flat OpenSTA session on release 1.1's SPEF files
+  that path's worst hold slack was 89.0 ps at FF and its worst setup slack
+  549.5 ps at SS, and the mode's worst hold slack (12.1 ps at FF) equalled
+  sign-off's at the same endpoint (run record Hand-off views, section Release
+  1.1).
 * ``make handoff`` counts the unconstrained endpoints of each read and fails
   on any that ``flow/handoff_unconstrained.tsv`` does not list with its
   reason. The one listed is the first stage of the ``pc_sw_rst_n``
