@@ -405,7 +405,7 @@ views are typical only and the macro powers are assumed.
      - 1.35%, 0.22% and 1.02%
      - the same
    * - static IR drop of the whole block, ``VDD``, ``VDD_SW`` and ``VSS``
-     - 1.33%, 0.57% and 1.39% at peak, 1.66%, 0.71% and 1.74% at 1.25 times
+     - 1.35%, 0.56% and 1.41% at peak, 1.68%, 0.70% and 1.76% at 1.25 times
        peak, against 3%
      - both levels summed (``make ir-sum``)
 
@@ -842,14 +842,17 @@ The memories have typical-only timing views, which the constraints derate by
   period of the views and the memories' clock arrival,
 * the power and every IR drop figure.
 
-Open on ``fin-01``:
+Open on release 2.0:
 
 * The GDS has no layout for the memories.
 * No chip-level run has read the views or the constraints, beyond the
   read-back of each SDC alone.
 
-Flat timing across both levels passes in all three modes at SS and FF (run
-record Flat timing in scan shift mode).
+Flat timing across both levels passes in all three modes at SS and FF on
+release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at
+SS, and +8.3 ps on a path across the boundary into lane 2's ingress. Its worst
+hold is +4.7 ps at FF.
 
-These notes follow the layout ``fin-01``. After the last runs the figures are
-renewed by ``make handoff``, ``make signoff`` and ``make ir-sum``.
+These notes follow release 2.0's final layout of both levels. ``make
+signoff``, ``make handoff``, ``make clock-arrival``, ``make flat-timing`` and
+``make ir-sum`` renew their figures after a later run.
