@@ -936,3 +936,8 @@ and the partition's from its ``map_class`` input into an engine's class
 select. The top's power rises by 1.3 mW, mostly in its combinational cells
 (4.7 mW against 3.6 mW), while its memories and the partition together draw
 the same 179.8 mW.
+
+Flat timing across both levels passes in every mode at SS and FF on release
+2.0, with a worst setup of +6.4 ps in func at SS and a worst hold of +4.7 ps
+at FF. The summed static IR drop at 1.25 times peak load is 1.68% on ``VDD``,
+0.70% on ``VDD_SW`` and 1.76% on ``VSS`` (estimates).
