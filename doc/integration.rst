@@ -101,8 +101,8 @@ drives lanes 2 and 3.
 
 We measure the insertion delay by timing both routed levels flat from ``clk``
 with their extracted parasitics, without the on-chip variation derate (``make
-clock-arrival``, on ``fin-01``, with the routed timing step's extraction). The spread is the latest arrival minus the
-earliest within the group.
+clock-arrival``, on release 2.0, with the routed timing step's extraction). The
+spread is the latest arrival minus the earliest within the group.
 
 .. list-table::
    :header-rows: 1
@@ -114,42 +114,48 @@ earliest within the group.
      - FF earliest, latest
      - FF spread
    * - registers of the top
-     - 11,481
-     - 274.4, 343.3 ps
-     - 68.9 ps
-     - 157.7, 206.4 ps
-     - 48.6 ps
+     - 11,555
+     - 177.6, 359.8 ps
+     - 182.2 ps
+     - 102.8, 214.8 ps
+     - 112.0 ps
    * - registers of the partition
-     - 2,520
-     - 307.3, 356.5 ps
-     - 49.3 ps
-     - 173.5, 197.0 ps
-     - 23.5 ps
+     - 2,580
+     - 192.4, 377.1 ps
+     - 184.6 ps
+     - 105.5, 211.3 ps
+     - 105.8 ps
    * - memories of the top (estimate)
      - 14
-     - 274.0, 308.7 ps
-     - 34.7 ps
-     - 157.3, 185.4 ps
-     - 28.2 ps
+     - 283.2, 324.1 ps
+     - 40.9 ps
+     - 165.7, 189.3 ps
+     - 23.6 ps
    * - memories of the partition (estimate)
      - 14
-     - 287.3, 332.9 ps
-     - 45.6 ps
-     - 164.7, 189.6 ps
-     - 24.8 ps
+     - 295.4, 350.0 ps
+     - 54.6 ps
+     - 165.8, 200.3 ps
+     - 34.5 ps
 
 The memory figures are estimates, because their clock pin loads come from the
-typical-only SRAM views. Part of the top's spread is intended, because registers
-behind late input ports take a buffer on their clock pin. Sign-off gives a
-port skew of 24.3 ps at the top and 34.6 ps in the partition in ``func`` at SS
-(25.1 ps and 12.4 ps in release 1.1). Its clock skew, 168.6 ps at the top and
-173.8 ps in the partition, is set by the spare flops, which are clocked from
-ungated nets of the tree, some of them ahead of the clock gates, and have no
-data path (earliest 181.5 ps and 79.1 ps at SS).
-Over the other registers sign-off's clock arrivals spread by 51.4 ps and
-48.9 ps, against 50.6 ps and 32.7 ps in release 1.1. The top's Liberty views give a clock tree path from
-245.8 to 329.2 ps at SS and from 146.6 to 206.0 ps at FF (estimate), derates
-included.
+typical-only SRAM views. The register counts include the spare flops (74 at
+the top and 60 in the partition). At both corners the earliest register of
+each level is a spare flop, and so is the latest of the partition. Spare
+flops are clocked from ungated nets of the tree, some of them ahead of the
+clock gates, and have no data path, so these extremes bound no timed path.
+Part of the remaining spread is intended, because registers behind late input
+ports take a buffer on their clock pin.
+
+Sign-off gives a port skew of 24.3 ps at the top and 34.6 ps in the partition
+in ``func`` at SS (25.1 ps and 12.4 ps in release 1.1). Its clock skew,
+168.6 ps at the top and 173.8 ps in the partition, is set by the spare flops
+as well. Over the other registers sign-off's clock arrivals spread by 51.4 ps
+and 48.9 ps, against 50.6 ps and 32.7 ps in release 1.1. The top's Liberty
+views give a clock tree path from 143.8 to 343.8 ps at SS and from 90.4 to
+210.8 ps at FF (estimate), derates included. The earliest figure at SS lies
+102 ps below release 1.1's, about as far as the spare flops moved the
+earliest register arrival (97 ps).
 
 Timing views and port timing
 ----------------------------
@@ -183,21 +189,21 @@ budgets with the board's driver. ``make handoff`` compares every arc of every
 view with that port timing, into 10 fF, and fails when one differs by more than
 2 ps.
 
-We derive the tolerance from the smallest margin of the specification, the
-8 ps hold uncertainty. A view may take a quarter of it, 2 ps, so that an arc
-within the tolerance leaves the chip three quarters of that margin. The
-remaining differences are small against it. The views and the port timing come
-from two timers on one extraction (the router's and OpenROAD's), and the
-interpolation of a view's tables at 10 fF is within 0.15 ps of a quadratic
-through the neighbouring points. The largest difference is 1.07 ps at SS
-(``pe1_nrm_sid[3]``, latest) and 0.7 ps at FF, in both modes. Each of the three
+We derive the tolerance from the smallest margin of the specification, the 8 ps
+hold uncertainty. A view may take a quarter of it, 2 ps, so that an arc within
+the tolerance leaves the chip three quarters of that margin. The remaining
+differences are small against it. The views and the port timing come from two
+timers on one extraction (the router's and OpenROAD's), and the interpolation
+of a view's tables at 10 fF is within 0.15 ps of a quadratic through the
+neighbouring points. The largest difference in release 2.0 is 1.02 ps at SS (in
+the ``scan_out`` group) and 0.6 ps at FF, in both modes. Each of the three
 faults above exceeds the tolerance alone (22.6 ps, about 32 ps and 3.7 ps).
 Release 1.0's views fail the check by up to 32.2 ps, and the router's own
 models by up to 32.4 ps (``make handoff-cases``).
 
 The tables give the figures of the views in ``func`` with the worst of each
 group, and the worst slack against the budgets, from ``make handoff`` for
-release 1.1.
+release 2.0.
 
 .. list-table:: Inputs, setup and hold at the pin from the edge at ``clk``
    :header-rows: 1
@@ -212,52 +218,52 @@ release 1.1.
    * - decoder, lanes 0 and 1
      - 33
      - 520 ps
-     - -63.4, -49.0 ps
-     - 218.8, 135.6 ps
-     - 8.5 ps
-     - 13.1 ps
+     - -75.2, -55.9 ps
+     - 234.6, 147.4 ps
+     - 7.5 ps
+     - 5.6 ps
    * - decoder, lanes 2 and 3
      - 32
      - 520 ps
-     - -64.5, -46.9 ps
-     - 227.6, 137.5 ps
-     - 6.3 ps
-     - 13.0 ps
+     - -78.9, -44.4 ps
+     - 224.0, 142.4 ps
+     - 10.2 ps
+     - 11.2 ps
    * - ``peL_nrm_ready``, lanes 0 and 1
      - 2
      - 360 ps
-     - -67.2, -65.1 ps
-     - 186.8, 127.3 ps
-     - 169.8 ps
-     - 22.2 ps
+     - -73.5, -69.2 ps
+     - 183.7, 123.4 ps
+     - 159.9 ps
+     - 29.2 ps
    * - ``peL_nrm_ready``, lanes 2 and 3
      - 2
      - 360 ps
-     - -44.4, -56.7 ps
-     - 168.4, 123.1 ps
-     - 147.3 ps
-     - 26.4 ps
+     - -50.2, -59.2 ps
+     - 160.5, 117.8 ps
+     - 143.0 ps
+     - 34.2 ps
    * - ``pe_vrd_ready``
      - 1
      - 360 ps
-     - -65.0, -63.6 ps
-     - 162.0, 119.8 ps
-     - 168.7 ps
-     - 29.7 ps
+     - -48.5, -58.4 ps
+     - 158.5, 116.0 ps
+     - 140.8 ps
+     - 36.3 ps
    * - ``pc_sw_iso``
      - 1
      - 400 ps
-     - -22.4, -19.7 ps
-     - 173.6, 108.7 ps
-     - 84.5 ps
-     - 41.2 ps
+     - -1.3, 19.9 ps
+     - 201.0, 112.0 ps
+     - 53.7 ps
+     - 40.3 ps
    * - test inputs
      - 18
      - 400 ps
-     - -2.1, -15.6 ps
-     - 182.3, 116.0 ps
-     - 59.4 ps
-     - 34.0 ps
+     - -7.4, -16.4 ps
+     - 196.9, 130.9 ps
+     - 45.1 ps
+     - 22.2 ps
 
 .. list-table:: Outputs, clock-to-output from the edge at ``clk`` into 10 fF
    :header-rows: 1
@@ -272,76 +278,79 @@ release 1.1.
    * - ``decL_ready``, lanes 0 and 1
      - 2
      - 520 ps
-     - 485.1, 281.4 ps
-     - 375.3, 223.2 ps
-     - 72.7 ps
-     - 59.1 ps
+     - 500.5, 287.7 ps
+     - 374.8, 224.3 ps
+     - 68.9 ps
+     - 56.9 ps
    * - ``decL_ready``, lanes 2 and 3
      - 2
      - 520 ps
-     - 497.3, 298.8 ps
-     - 381.3, 229.8 ps
-     - 60.7 ps
-     - 65.6 ps
+     - 531.1, 317.7 ps
+     - 383.6, 230.7 ps
+     - 38.2 ps
+     - 63.4 ps
    * - normalized, lanes 0 and 1
      - 32
      - 360 ps
-     - 650.4, 393.0 ps
-     - 377.6, 221.0 ps
-     - 68.1 ps
-     - 57.0 ps
+     - 655.2, 411.3 ps
+     - 451.8, 274.7 ps
+     - 74.5 ps
+     - 107.3 ps
    * - normalized, lanes 2 and 3
      - 32
      - 360 ps
-     - 635.1, 395.3 ps
-     - 374.3, 221.5 ps
-     - 82.8 ps
-     - 57.3 ps
+     - 693.7, 418.3 ps
+     - 399.1, 239.7 ps
+     - 35.8 ps
+     - 72.3 ps
    * - verdict
      - 78
      - 360 ps
-     - 633.7, 396.2 ps
-     - 396.9, 235.2 ps
-     - 84.1 ps
-     - 71.1 ps
+     - 683.5, 428.6 ps
+     - 404.2, 231.6 ps
+     - 45.9 ps
+     - 64.4 ps
    * - ``pe_cfg_done``, ``pe_cfg_drop``
      - 2
      - 360 ps
-     - 558.1, 314.8 ps
-     - 419.9, 244.6 ps
-     - 159.9 ps
-     - 80.5 ps
+     - 659.0, 385.3 ps
+     - 408.3, 245.5 ps
+     - 70.8 ps
+     - 78.2 ps
    * - ``pc_sw_idle``
      - 1
      - 400 ps
-     - 596.8, 346.8 ps
-     - 443.8, 260.6 ps
-     - 81.0 ps
-     - 96.4 ps
+     - 605.0, 365.1 ps
+     - 430.6, 263.8 ps
+     - 84.7 ps
+     - 96.5 ps
    * - ``scan_out``
      - 16
      - 400 ps
-     - 610.7, 350.3 ps
-     - 398.9, 223.6 ps
-     - 67.1 ps
-     - 59.4 ps
+     - 575.9, 330.1 ps
+     - 412.2, 233.8 ps
+     - 113.9 ps
+     - 66.5 ps
 
-The slacks come from OpenROAD on the routed timing step's extraction, with
-the constraints read behind the parasitics, which is how sign-off times the
-block. That step (``make final-timing``) agrees with sign-off at the worst
-endpoints, and reads the top's worst setup at +8.4 ps at SS and worst hold at
-+5.4 ps at FF on release 2.0, as sign-off does. Further points for the chip:
+The slacks come from OpenROAD on the routed timing step's extraction, with the
+constraints read behind the parasitics, which is how sign-off times the block.
+That step (``make final-timing``) agrees with sign-off at the worst endpoints,
+and reads the top's worst setup at +8.4 ps at SS and worst hold at +5.4 ps at
+FF on release 2.0, as sign-off does. The port timing reads the same input
+``dec0_valid`` at +7.5 ps, 0.9 ps below them, and the worst input hold
+(``dec1_valid``) at +5.6 ps against +5.4 ps. The setup difference has not been
+traced. Further points for the chip:
 
-* The hold figures at the inputs (up to 227.6 ps at SS) are large because they
+* The hold figures at the inputs (up to 234.6 ps at SS) are large because they
   count from the edge at ``clk``, ahead of the tree. The chip must balance its
   clock to the block's ``clk`` pin against the insertion delay above.
-* ``rst_n`` and ``pc_sw_rst_n`` carry a setup check in the views (306.2 ps at
+* ``rst_n`` and ``pc_sw_rst_n`` carry a setup check in the views (197.6 ps at
   SS), which stands for the block's 800 ps bound without the tree. The chip must
   time them as asynchronous resets, as the block does.
 * The ``func_off`` views have the arcs of ``func`` but at ``pc_sw_iso``, which
-  is held at 1 there and has none. The other arcs agree within 5.6 ps (the
-  latest ``scan_out[11]`` at SS).
-* The views give a minimum period of 782.4 ps at SS and 556.8 ps at FF
+  is held at 1 there and has none. The other arcs agree within 1.5 ps at SS
+  and 2.0 ps at FF (the latest ``scan_out[14]``).
+* The views give a minimum period of 757.1 ps at SS and 560.8 ps at FF
   (estimate, since the paths through the memories count in it).
 
 Modes
@@ -787,24 +796,24 @@ Notes on the files:
   Sign-off gives it one arrival at launch and capture, so that it cancels on a
   path from an input to an output. A timer without reconvergence credit takes
   its late arrival at launch and its early one at capture, which costs such a
-  path up to 44.9 ps at SS and 24.9 ps at FF in release 1.0 (run record
-  Flat timing in scan shift mode). The chip must time these paths with the credit or allow for it.
-  The driving cell names no library, so that the file reads at any corner. Each
-  file was read alone against the two final netlists in OpenSTA at SS and FF
-  without a message. Its checks then list the two resets without an input
-  delay, as intended.
-* In ``shift`` the constraints hold ``scan_en`` at 1 on the scan enable pins
-  of the 13,991 scan flops, not at the port, and the chip must time the mode
-  with the file as it stands. Held at the port, the value also reaches the
-  test enables of the 508 clock gates, and OpenSTA passes no clock through a
-  gate whose enable is held at 1. In release 1.0 that left 17,139 endpoints
-  untimed, which sign-off times with its own copy of the cell library. With the value at the
-  flops, the gates pass the clock and the path from ``scan_en`` to each gate
-  is timed as well. In one flat OpenSTA session on release 1.1's SPEF files
-  that path's worst hold slack was 89.0 ps at FF and its worst setup slack
-  549.5 ps at SS, and the mode's worst hold slack (12.1 ps at FF) equalled
-  sign-off's at the same endpoint (run record Hand-off views, section Release
-  1.1).
+  path up to 44.9 ps at SS and 24.9 ps at FF in release 1.0 (run record Flat
+  timing in scan shift mode). The chip must time these paths with the credit or
+  allow for it. The driving cell names no library, so that the file reads at
+  any corner. Each file was read alone against the two final netlists in
+  OpenSTA at SS and FF without a message. Its checks then list the two resets
+  without an input delay, as intended.
+* In ``shift`` the constraints hold ``scan_en`` at 1 on the scan enable pins of
+  the 13,991 scan flops, not at the port, and the chip must time the mode with
+  the file as it stands. Held at the port, the value also reaches the test
+  enables of the 508 clock gates, and OpenSTA passes no clock through a gate
+  whose enable is held at 1. In release 1.0 that left 17,139 endpoints untimed,
+  which sign-off times with its own copy of the cell library. With the value at
+  the flops, the gates pass the clock and the path from ``scan_en`` to each
+  gate is timed as well. In one flat OpenSTA session on release 1.1's SPEF
+  files that path's worst hold slack was 89.0 ps at FF and its worst setup
+  slack 549.5 ps at SS, and the mode's worst hold slack (12.1 ps at FF)
+  equalled sign-off's at the same endpoint (run record Hand-off views, section
+  Release 1.1).
 * ``make handoff`` counts the unconstrained endpoints of each read and fails
   on any that ``flow/handoff_unconstrained.tsv`` does not list with its
   reason. The one listed is the first stage of the ``pc_sw_rst_n``
