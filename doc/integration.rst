@@ -715,8 +715,11 @@ none is on a scan chain. The cell counts of both levels count them apart.
 
 Each spare flop is clocked from a leaf of the tree that the clock port
 reaches through buffers only. Such a leaf can also feed clock gates, so a
-spare flop arrives up to one gate earlier than the registers beside it, and
-a fix that uses it must be timed with its own clock.
+spare flop can arrive well before the registers beside it, and a fix that
+uses it must be timed with its own clock. In release 2.0's sign-off at SS the
+spare flops arrive from 181.5 to 342.1 ps at the top and from 79.1 to
+253.0 ps in the partition, against 298.7 to 350.1 ps and 194.8 to 243.7 ps
+for the other registers.
 
 A metal-only change follows these rules:
 
