@@ -941,3 +941,8 @@ Flat timing across both levels passes in every mode at SS and FF on release
 2.0, with a worst setup of +6.4 ps in func at SS and a worst hold of +4.7 ps
 at FF. The summed static IR drop at 1.25 times peak load is 1.68% on ``VDD``,
 0.70% on ``VDD_SW`` and 1.76% on ``VSS`` (estimates).
+
+The spare flops' clock wires leave little margin in the partition: its worst
+clock slew in sign-off, 59.9 ps at TT against the 60 ps limit, is at the clock
+pin of ``spare_g19_flop0``. At the top the worst is 35.5 ps, also at a spare
+flop.
