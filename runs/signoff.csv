@@ -4,68 +4,33 @@ hvn_switched,bench_input_bytes_per_kcycle,4000
 hvn_switched,bench_traffic_end_ns,5670
 hvn_switched,bench_traffic_start_ns,3270
 hvn_switched,bench_verdict_latency_max_cycles,8
-hvn_switched,cell_area_um2,1707.57
+hvn_switched,cell_area_um2,1786.75
 hvn_switched,core_area_um2,23671.4
 hvn_switched,die_area_um2,24435.6
 hvn_switched,excepted_endpoints,0
 hvn_switched,exceptions,2
-hvn_switched,hold_slack_ns,0.006077
+hvn_switched,hold_slack_ns,0.008368
 hvn_switched,period_ns,0.8
-hvn_switched,power_mw,91.8228
-hvn_switched,setup_slack_ns,0.004498
-hvn_switched,synth_cells,8221
-hvn_switched,timed_endpoints,13280
-hvn_switched,wire_length_um,139946
-hvn_switched_eco,bench_cycles,7091
-hvn_switched_eco,bench_input_bytes_per_kcycle,4000
-hvn_switched_eco,bench_traffic_end_ns,5670
-hvn_switched_eco,bench_traffic_start_ns,3270
-hvn_switched_eco,bench_verdict_latency_max_cycles,8
-hvn_switched_eco,cell_area_um2,1708.44
-hvn_switched_eco,core_area_um2,23671.4
-hvn_switched_eco,die_area_um2,24435.6
-hvn_switched_eco,excepted_endpoints,0
-hvn_switched_eco,exceptions,2
-hvn_switched_eco,hold_slack_ns,0.0071
-hvn_switched_eco,period_ns,0.8
-hvn_switched_eco,power_mw,91.8271
-hvn_switched_eco,setup_slack_ns,0.003443
-hvn_switched_eco,synth_cells,8246
-hvn_switched_eco,timed_endpoints,13280
-hvn_switched_eco,wire_length_um,140083
+hvn_switched,power_mw,91.8313
+hvn_switched,setup_slack_ns,0.002772
+hvn_switched,synth_cells,8229
+hvn_switched,timed_endpoints,13270
+hvn_switched,wire_length_um,142787
 hvn_top,bench_cycles,7091
 hvn_top,bench_input_bytes_per_kcycle,4000
 hvn_top,bench_traffic_end_ns,5670
 hvn_top,bench_traffic_start_ns,3270
 hvn_top,bench_verdict_latency_max_cycles,8
-hvn_top,cell_area_um2,8073.34
+hvn_top,cell_area_um2,8201.6
 hvn_top,core_area_um2,51358.9
 hvn_top,die_area_um2,53374.5
 hvn_top,excepted_endpoints,68
 hvn_top,exceptions,7
-hvn_top,hold_slack_ns,0.012133
+hvn_top,hold_slack_ns,0.005383
 hvn_top,max_delays_ns,0.8
 hvn_top,period_ns,0.8
-hvn_top,power_mw,189.861
-hvn_top,setup_slack_ns,0.007353
-hvn_top,synth_cells,28414
-hvn_top,timed_endpoints,75311
-hvn_top,wire_length_um,436616
-hvn_top_eco,bench_cycles,7091
-hvn_top_eco,bench_input_bytes_per_kcycle,4000
-hvn_top_eco,bench_traffic_end_ns,5670
-hvn_top_eco,bench_traffic_start_ns,3270
-hvn_top_eco,bench_verdict_latency_max_cycles,8
-hvn_top_eco,cell_area_um2,8074.17
-hvn_top_eco,core_area_um2,51358.9
-hvn_top_eco,die_area_um2,53374.5
-hvn_top_eco,excepted_endpoints,68
-hvn_top_eco,exceptions,7
-hvn_top_eco,hold_slack_ns,0.012133
-hvn_top_eco,max_delays_ns,0.8
-hvn_top_eco,period_ns,0.8
-hvn_top_eco,power_mw,189.868
-hvn_top_eco,setup_slack_ns,0.005492
-hvn_top_eco,synth_cells,28493
-hvn_top_eco,timed_endpoints,75311
-hvn_top_eco,wire_length_um,436738
+hvn_top,power_mw,191.147
+hvn_top,setup_slack_ns,0.008369
+hvn_top,synth_cells,28527
+hvn_top,timed_endpoints,75296
+hvn_top,wire_length_um,443707
