@@ -360,7 +360,9 @@ status column gives the state on the release 2.0 layout (run record Release
      - ``make check-floorplan``, ``check-floorplan-final``, ``check-scan``
        on the final netlists; a spare flop given a load fails
        ``check-floorplan-cases`` and the scan case ``bad_spare_loaded``
-     - STATUS_S1
+     - Pass: the floorplan checks of the placed and final layouts count 60
+       and 74 unloaded spare flops apart, and the scan shift run finds all
+       13,991 loaded scan flops on the chains. Both broken cases fail.
    * - S2
      - The pin placer orders the top's pins from the netlist, which changes
        at the scan pins, so pins would move and the pin order check would
@@ -370,7 +372,8 @@ status column gives the state on the release 2.0 layout (run record Release
        ``place_pin`` each with its layer and position. The file is not
        written again.
      - ``make check-pins`` on the final layout, ``check-pins-cases``
-     - STATUS_S2
+     - Pass: the routed top's pins equal ``doc/hvn_top.pins``, which is
+       unchanged since release 1.0.
    * - S3
      - Thirteen always-on chains need ports 8 to 12, which were switched, so
        the test protocol cannot stay as handed over.
@@ -380,7 +383,10 @@ status column gives the state on the release 2.0 layout (run record Release
        clamp check and isolation run follow.
      - testbench run ``power``, ``make check-isolation``, ``check-clamps``,
        ``check-upf`` and their cases
-     - STATUS_S3
+     - Pass: ``power`` at both levels in sign-off; the isolation run
+       shifts the 13 always-on chains with the partition isolated and
+       ``scan_out[15:13]`` at 0; 215 clamp gates and 0 faults; power intent
+       0 faults. The broken copies fail.
    * - S4
      - The nearest clock leaf in an engine channel is mostly an accept-word
        clock gate, which opens only on configuration writes, so a spare
@@ -391,7 +397,8 @@ status column gives the state on the release 2.0 layout (run record Release
      - ``make check-floorplan-final`` (no spare flop's clock passes a clock
        gate); a spare flop hung on a gated leaf fails
        ``check-floorplan-cases``
-     - STATUS_S4
+     - Pass: each of the 134 spare flops is clocked from the clock port
+       through buffers only. The case on a gated leaf fails.
    * - S5
      - A later metal-only change that stitches a spare flop into a chain
        breaks the rule that lengths within a domain differ by one flop at
@@ -406,4 +413,11 @@ status column gives the state on the release 2.0 layout (run record Release
 
 The review left open whether a spare flop's tied D, SI and SE pins count as
 unconstrained endpoints in sign-off or in the hand-off read-back.
-UNCONSTRAINED_NOTE
+It was settled on the first placed run and holds on the final layouts. The
+tied pins are constant to both timers, so neither counts an endpoint there:
+the sign-off's constrained check passes at both levels and the top's timed
+endpoints fell from 75,311 to 75,296 with 74 spare flops added, and the
+hand-off read-back of the delivered SDC finds 0 unconstrained endpoints in
+shift and 1 in func and func_off, the same one as in release 1.1 (the first
+stage of the ``pc_sw_rst_n`` synchronizer, listed by design). No constraint
+was added for the spares.
