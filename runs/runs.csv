@@ -121,3 +121,10 @@ eco-08,2026-12-24,d9fc9cf,hvn_switched,eco,3.4,0.000,7.1,0,0,1708,final patch: c
 eco-08,2026-12-24,d9fc9cf,hvn_top,eco,5.5,0.000,12.1,0,0,8074,final patch on the partition's eco-08 views; 11 cells added 0 removed 0 moved; 33 nets rerouted; whole ECO sign-off with the record written SIGNOFF PASS
 rel-11,2026-12-24,5b21209,hvn_switched,eco,3.4,0.000,7.1,0,0,1708,release 1.1 from a fresh clone: all four configurations and every own check pass in make signoff (exit 2 on the target's verdict step fixed in 3d2cd7f); signoff --release SIGNOFF PASS
 rel-11,2026-12-24,5b21209,hvn_top,eco,5.5,0.000,12.1,0,0,8074,release 1.1 from a fresh clone: make handoff passes; signoff --release SIGNOFF PASS after the partition's sign-off ran again on the GDS that the own checks had rebuilt (same DEF)
+r20-01,2026-12-25,4f4cb37,hvn_switched,9_final,-0.6,-0.001,4.0,0,0,1719,release 2.0 sources without spares: three chains of 840; whole sign-off fails slack (decoder input into lane 2's ingress through two hold buffers)
+r20-01,2026-12-25,4f4cb37,hvn_top,9_final,8.2,0.000,1.4,0,0,7988,release 2.0 sources without spares: 13 chains of 882 and 883; pins from the committed pin order; sign-off fails gatesim (the testbench still checked scan_out[15:8]), levels and record
+r20-02,2026-12-25,0df1769,hvn_switched,9_final,2.8,0.000,8.4,0,0,1787,spare groups added (30 groups; 360 cells); whole sign-off fails only on record
+r20-02,2026-12-25,0df1769,hvn_top,9_final,-0.4,0.000,6.3,0,0,8202,spare groups added (37 groups; 444 cells); slack fails at dec3_valid into the partition through an HB1xp67 port buffer held since placement
+r20-03,2026-12-25,5ee0a0a,hvn_top,9_final,-5.4,-0.011,5.9,0,0,8174,trial: every port buffer given the port cell's size at placement; routed timing step only; placement moved and an output path missed; taken back
+r20-04,2026-12-25,e00d0d4,hvn_switched,9_final,2.8,0.000,8.4,0,0,1787,routed repair may size the top's input buffers (partition unchanged); whole sign-off with the record written SIGNOFF PASS
+r20-04,2026-12-25,e00d0d4,hvn_top,9_final,8.4,0.000,5.4,0,0,8202,routed repair sized the lane 3 input buffer; whole sign-off with the record written SIGNOFF PASS; own checks pass
