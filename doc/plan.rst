@@ -836,7 +836,7 @@ review or a failing test. Two have been made since:
 
 Release 1.1 changes one rule of the normalizer after release 1.0: a plain tab
 no longer sets the control flag. The change is an ECO on release 1.0's routed
-layout, with the RTL change as ``eco/htab_rtl.patch``. The flag is the old one
+layout, with the RTL change as ``eco/htab_rtl.patch`` at commit 5b21209. The flag is the old one
 gated by a compare of the input byte, which adds one gate behind the control
 term in each lane. Nothing else in this plan changes.
 
