@@ -128,3 +128,5 @@ r20-02,2026-12-25,0df1769,hvn_top,9_final,-0.4,0.000,6.3,0,0,8202,spare groups a
 r20-03,2026-12-25,5ee0a0a,hvn_top,9_final,-5.4,-0.011,5.9,0,0,8174,trial: every port buffer given the port cell's size at placement; routed timing step only; placement moved and an output path missed; taken back
 r20-04,2026-12-25,e00d0d4,hvn_switched,9_final,2.8,0.000,8.4,0,0,1787,routed repair may size the top's input buffers (partition unchanged); whole sign-off with the record written SIGNOFF PASS
 r20-04,2026-12-25,e00d0d4,hvn_top,9_final,8.4,0.000,5.4,0,0,8202,routed repair sized the lane 3 input buffer; whole sign-off with the record written SIGNOFF PASS; own checks pass
+rel-20,2026-12-25,da61d5e,hvn_switched,9_final,2.8,0.000,8.4,0,0,1787,release 2.0 from a fresh clone: make signoff exit 0 with every own check; make handoff passes; signoff --release SIGNOFF PASS; DEF equal to the working build's
+rel-20,2026-12-25,da61d5e,hvn_top,9_final,8.4,0.000,5.4,0,0,8202,release 2.0 from a fresh clone: levels and record pass; signoff --release SIGNOFF PASS; flat timing +6.4 ps setup and +4.7 ps hold
