@@ -8,6 +8,12 @@ value. It runs on one clock, ``clk``, at 1.25 GHz (0.8 ns). Lanes 2 and 3 sit in
 a switched power domain. This document gives what can be seen at the ports and
 is the reference for the testbench and the reference model.
 
+It describes release 2.1. Release 2.1 adds a configuration packet (type 5,
+lane control) that chooses for each lane whether a plain tab sets the control
+flag. Without a type-5 packet every port behaves as in release 2.0. Release
+2.0 drops a type-5 packet as one of unknown type, and its lanes behave as
+release 2.1's with ``tab_plain`` = 1 (see Lane control).
+
 All ports are sampled and driven on the rising edge of ``clk``. An edge is named
 by the cycle that ends at it. A valid/ready transfer takes place at an edge where
 both are 1 in the cycle before it.
@@ -179,22 +185,44 @@ each lane are separate from those of the other lanes.
 4. The byte from rules 1 and 2 (the decoded byte, or a plain byte) is
    case-folded: ``A`` to ``Z`` become ``a`` to ``z``. No other byte changes.
 5. The control flag is set when the byte from rules 1 and 2, before folding, is
-   below 0x20 or equal to 0x7F, whether it was decoded or plain. From release
-   1.1 a plain horizontal tab (0x09) is the one exception and does not set it,
-   because a field value may hold a tab between visible characters (HTTP
-   Semantics, section 5.5, Field Values). A tab decoded from ``%09`` still sets
-   it. A tab that breaks an escape is a plain byte under rule 2, so ``a%4``
-   followed by a tab sets the bad-escape flag alone. Release 1.0 sets the
-   control flag for a plain tab as well. Release 1.1 made the change as an ECO
-   on release 1.0's layout, and release 2.0 has it in its sources, with the
-   same behaviour at the ports. A ``%`` that rule 3 emits is not a control
-   byte.
+   below 0x20 or equal to 0x7F, whether it was decoded or plain. A plain
+   horizontal tab (0x09) is the one exception: it does not set the flag while
+   its lane's ``tab_plain`` setting is 1, because a field value may hold a tab
+   between visible characters (HTTP Semantics, section 5.5, Field Values). A
+   tab decoded from ``%09`` sets the flag in either setting. A tab that breaks
+   an escape is a plain byte under rule 2, so ``a%4`` followed by a tab sets
+   the bad-escape flag alone with ``tab_plain`` = 1, and both flags with
+   ``tab_plain`` = 0. A ``%`` that rule 3 emits is not a control byte.
 6. The double-escape flag is set when a valid escape decodes to ``%`` (``%25``).
    The decoded ``%`` is an ordinary output byte and starts no escape.
 
 So every input byte gives at most one output byte, the last input byte of a
 value gives exactly one, and every value gives at least one. The three flags are
 sticky for the value and are reported in its verdict.
+
+The tab rule has changed between releases. Release 1.1 made the exception as
+an ECO on release 1.0's layout, and release 2.0 has it in its sources. Release
+2.0 behaves as release 2.1 with ``tab_plain`` = 1 on every lane, which is the
+setting's reset value.
+
+.. list-table:: Control flag for a tab
+   :header-rows: 1
+
+   * - byte from rules 1 and 2
+     - 2.1, ``tab_plain`` = 1
+     - 2.1, ``tab_plain`` = 0
+     - 1.1 and 2.0
+     - 1.0
+   * - plain tab
+     - not set
+     - set
+     - not set
+     - set
+   * - tab decoded from ``%09``
+     - set
+     - set
+     - set
+     - set
 
 Examples (lane and stream fixed):
 
@@ -221,6 +249,12 @@ Examples (lane and stream fixed):
      - bad escape
    * - ``%0A``
      - 0x0A
+     - control
+   * - ``a``, 0x09, ``b``
+     - ``a``, 0x09, ``b``
+     - none with ``tab_plain`` = 1, control with ``tab_plain`` = 0
+   * - ``%09``
+     - 0x09
      - control
 
 Normalized streams
@@ -304,8 +338,8 @@ is 0 in these cases only:
   back for the bytes accepted before a lowered ``decL_ready`` takes effect, so
   ready may fall while a queue holds 13 or more entries and no queue ever
   overflows,
-* a table write into the lane is pending (see Configuration),
-* for lane 0, any table write is pending,
+* a write into the lane (packet types 2 to 5) is pending (see Configuration),
+* for lane 0, any such write is pending,
 * the lane's context store must write a suspended stream while every cycle also
   needs a read (runs of one byte per stream); ready then falls for one cycle at a
   time,
@@ -327,9 +361,9 @@ stalled at the last edge, holds 15 entries.
 Configuration
 -------------
 
-Tables are written by typed packets on lane 0. A packet is the sequence of
-lane 0 transfers with ``dec0_cfg`` = 1 up to and including the one with
-``dec0_last`` = 1. ``dec0_sid`` is ignored for them. Configuration bytes give no
+Tables and the lane control settings are written by typed packets on lane 0.
+A packet is the sequence of lane 0 transfers with ``dec0_cfg`` = 1 up to and
+including the one with ``dec0_last`` = 1. ``dec0_sid`` is ignored for them. Configuration bytes give no
 normalized output and no verdict, and value bytes (``dec0_cfg`` = 0) of lane 0
 may interleave with a packet's bytes without disturbing either.
 
@@ -341,9 +375,10 @@ Byte 0 of a packet is the header:
    * - bits
      - field
    * - 3:0
-     - type: 1 class map entry, 2 bank row, 3 accept word, 4 rule record
+     - type: 1 class map entry, 2 bank row, 3 accept word, 4 rule record,
+       5 lane control
    * - 5:4
-     - lane (types 2 to 4), else 0
+     - lane (types 2 to 5), else 0
    * - 6
      - engine (types 2 to 4), else 0
    * - 7
@@ -368,23 +403,39 @@ Byte 0 of a packet is the header:
    * - 4
      - 6
      - state ``s``, then the record of ``s``, least significant byte first
+   * - 5
+     - 2
+     - control byte: bit 0 ``tab_plain``, bits 7:1 reserved (sent as 0 and
+       ignored)
 
-A packet is discarded, with one pulse on ``pe_cfg_drop``, when its type is not
-1 to 4, its length differs from the table's (``dec0_last`` too early or too
-late), a field marked zero is not zero, its lane is not present (``LANES`` below 4),
-or its lane is switched and is isolated or in reset in the cycle of the write. Otherwise it is applied, with one pulse
-on ``pe_cfg_done``. The pulse for a packet comes at most 16 cycles after its
-last byte, and pulses come in packet order.
+A packet is discarded, with one pulse on ``pe_cfg_drop``, when
+
+* its type is not 1 to 5,
+* its length differs from its type's (``dec0_last`` too early or too late),
+* a header bit or field marked zero above is not zero,
+* its lane is not present (``LANES`` below 4), or
+* its lane is 2 or 3 and is isolated or in reset in the cycle of the write.
+
+Otherwise it is applied, with one pulse on ``pe_cfg_done``. The pulse for a
+packet comes at most 16 cycles after its last byte, and pulses come in packet
+order, whatever the packets' types.
+
+The control byte of a type-5 packet is never checked. Its bits 7:1 are ignored
+whatever their value (0xFF is applied as 0x01), so the header and the length
+alone decide a type-5 packet. The lane's pause is armed on the header, before
+the control byte arrives, and a check of that byte would pause the lane for a
+packet that is then dropped.
 
 * A class map entry (type 1) is written without stopping any lane. When the
   packet's last byte transfers at edge k, a byte of any lane that enters its
   lane's pipeline at edge k or later is classified with the new class, and a
   byte that entered before edge k with the old one.
-* Types 2 to 4 write into one lane's tables. When the packet's last byte
-  transfers at edge k, the lane can still accept one byte at edge k + 1, and
-  its ``decL_ready`` is 0 from then until the write is made. Its pipeline
-  drains (bytes already accepted finish with the old tables), the write is
-  made, and the lane resumes. Bytes accepted after the pause use the new table,
+* Types 2 to 5 write into one lane, into its tables (types 2 to 4) or its
+  lane control setting (type 5). When the packet's last byte transfers at edge
+  k, the lane can still accept one byte at edge k + 1, and its ``decL_ready``
+  is 0 from then until the write is made. Its pipeline drains (bytes already
+  accepted finish with the old tables and setting), the write is made, and the
+  lane resumes. Bytes accepted after the pause use the new table or setting,
   including later bytes of a value that was open across the pause. While any
   such write is pending, ``dec0_ready`` is also 0 from the same cycle, so a
   second packet waits. The pause is decided from registered packet bytes,
@@ -393,9 +444,51 @@ last byte, and pulses come in packet order.
 * Whether a write into lane 2 or 3 is made or dropped is decided in the cycle of
   the write, from that lane's isolation and reset in that cycle.
 
-``rst_n`` discards a packet in progress and a pending table write without a
-pulse. Tables are never cleared by a reset. After power-on of the block, and for lanes
+``rst_n`` discards a packet in progress and a pending write without a pulse.
+Tables are never cleared by a reset. After power-on of the block, and for lanes
 2 and 3 after their supply returns, every table entry is unknown until written.
+The lane control settings are no table and have a reset value (see Lane
+control).
+
+Lane control
+------------
+
+Each lane has one setting, ``tab_plain``, which chooses its tab rule
+(Normalization, rule 5). It is written by a type-5 packet and cannot be read
+at the functional ports. Its effect is seen only in the control flag of
+verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - setting
+     - reset value
+     - set to the reset value by
+     - written by
+   * - 0 and 1
+     - ``tab_plain``, 1 bit
+     - 1
+     - ``rst_n``
+     - type-5 packet naming the lane
+   * - 2 and 3
+     - ``tab_plain``, 1 bit
+     - 1
+     - ``rst_n`` and ``pc_sw_rst_n``
+     - type-5 packet naming the lane
+
+So after every reset, and for lanes 2 and 3 after every power-up, each lane
+has the tab rule of release 2.0 until a type-5 packet for it is applied. A
+dropped type-5 packet leaves the setting unchanged. A lane that must flag
+every tab needs one type-5 packet with ``tab_plain`` = 0 after each reset that
+reaches it.
+
+The pause of a type-5 packet whose last byte transfers at edge k divides the
+lane's bytes. Bytes accepted up to edge k + 1 use the old setting, and bytes
+accepted after the pause the new one. A value that is open across the pause
+takes the old setting for its earlier bytes and the new one for the rest, and
+its sticky control flag is set if any of its bytes sets it under the setting
+that applied to that byte.
 
 Resets
 ------
@@ -411,7 +504,8 @@ Resets
      - every register of the block but the tables
    * - ``pc_sw_rst_n``
      - 8 cycles of ``clk``
-     - lanes 2 and 3, their queues in the merger and any pending write to them
+     - lanes 2 and 3 (their ``tab_plain`` set to 1), their queues in the merger
+       and any pending write to them
 
 ``rst_n`` is the chip's reset and is asserted together with the decoder's and
 the policy engine's. Its assertion lowers every ready and valid output
@@ -434,8 +528,8 @@ edges. From the second rising edge after ``pc_sw_rst_n`` falls:
 * Queued normalized bytes and verdicts of lanes 2 and 3 are dropped, except a
   normalized byte or verdict already offered on its port, which stays until it
   is taken.
-* A pending table write into lane 2 or 3 is dropped and reported on
-  ``pe_cfg_drop``.
+* A pending write into lane 2 or 3 (packet types 2 to 5) is dropped and
+  reported on ``pe_cfg_drop``. Their ``tab_plain`` settings return to 1.
 * Lanes 0 and 1, the class map, the order of their verdicts and their latency
   are not affected. The verdict port may stay idle for up to 32 cycles while
   the merger discards the order entries of the dropped verdicts; the latency
@@ -450,15 +544,16 @@ Power-down and isolation
 ``pc_sw_iso`` is sampled by a register. From the edge after it rises, every
 signal from lanes 2 and 3 is clamped to 0: ``dec2_ready`` and ``dec3_ready`` are
 0, lanes 2 and 3 deliver no new normalized byte or verdict, and writes into
-their tables are dropped. What lanes 2 and 3 had already passed to the merger
+them (packet types 2 to 5) are dropped. Isolation alone keeps their
+``tab_plain`` settings. What lanes 2 and 3 had already passed to the merger
 still drains. Lanes 0 and 1 are not affected. In test mode (``scan_mode`` = 1)
 the clamps follow the ``pc_sw_iso`` pin directly, so that scan data of chains 13
 to 15 never depends on always-on scan data.
 
 ``pc_sw_idle`` is registered. It is 1 when lanes 2 and 3 hold no byte (ingress,
 pipeline or context write buffer), no stream of theirs is in mid-value, their
-normalized and verdict queues in the merger are empty, and no table write into
-them is pending. It reads 1 throughout an off period.
+normalized and verdict queues in the merger are empty, and no write into them
+is pending. It reads 1 throughout an off period.
 
 The power controller switches the lanes off in this order:
 
@@ -473,7 +568,8 @@ It switches them on in this order:
 1. Turn the supply on and hold ``pc_sw_rst_n`` low for at least 8 cycles after
    the supply is good.
 2. Raise ``pc_sw_rst_n``, then lower ``pc_sw_iso``.
-3. Reload the tables of lanes 2 and 3 by packet before sending values to them.
+3. Reload the tables of lanes 2 and 3 by packet, with a type-5 packet for
+   each of them that needs ``tab_plain`` = 0, before sending values to them.
 
 Raising ``pc_sw_iso`` while ``pc_sw_idle`` is 0 loses the lanes' open values
 and leaves their credits undefined. Lanes 2 and 3 must then be reset before
@@ -516,6 +612,12 @@ once in test mode. So in release 2.0 ``scan_out[15:13]`` read 0 under
 isolation, and ``scan_out[12:0]`` go on shifting the always-on chains while
 lanes 2 and 3 are off. In release 1.1 ``scan_out[15:8]`` read 0.
 
+Release 2.1 keeps release 2.0's protocol. Its change in metal puts the flop
+of each lane's ``tab_plain`` on a chain of the lane's domain, on two
+different always-on chains and two different chains of lanes 2 and 3. The
+chains are chosen so that lengths within a domain still differ by at most one
+flop. So four chains grow by one flop, and the ports stay as they are.
+
 With ``scan_en`` at 0, ``scan_in`` is ignored and each ``scan_out`` bit shows
 the last register of its chain, whose value is not specified.
 
@@ -537,11 +639,18 @@ Where requests meet
    * - bank row, accept word or rule record write against the lane's own lookups
      - the lane pauses and drains before the write, so no lookup sees a partial
        write. Bytes before the pause use the old table, bytes after it the new.
+   * - lane control write against the lane's own bytes
+     - the lane pauses and drains before the write. Bytes before the pause use
+       the old ``tab_plain``, bytes after it the new, later bytes of a value
+       open across the pause included.
    * - class map write against lookups of any lane
      - bytes that enter a pipeline at the edge of the packet's last byte or
        later see the new class, earlier bytes the old one
-   * - table write into lane 2 or 3 while isolated or in reset
+   * - write into lane 2 or 3 (packet types 2 to 5) while isolated or in reset
      - dropped, reported on ``pe_cfg_drop``, decided in the cycle of the write
+   * - switched reset against a pending lane control write into lane 2 or 3
+     - the write is dropped and reported on ``pe_cfg_drop``, and ``tab_plain``
+       is 1 after the reset
    * - verdicts of several lanes formed in one cycle
      - lower lane first, one per cycle
    * - switched reset against an offered verdict or normalized byte
