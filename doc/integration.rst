@@ -20,6 +20,11 @@ layout, on which both levels end in SIGNOFF PASS (run record Release 2.0),
 unless they name an earlier layout. Each figure names the make target that
 rebuilds it from the routed databases.
 
+Release 2.1 adds a lane control packet that makes the plain-tab exception
+switchable for each lane. It is a change in metal alone on release 2.0's
+layouts, with the same footprint, pins and clock tree (Release 2.1). It has
+not been built yet, so no figure in these notes is release 2.1's.
+
 Ports by edge
 -------------
 
@@ -433,7 +438,9 @@ Resets
   and 3 only when they are not isolated. Bytes may then be sent in the first
   cycle in which ready is 1.
 * A reset of either kind keeps every table. After a reset without power loss
-  no reload is needed.
+  no reload is needed. In release 2.1 a reset sets ``tab_plain`` back to 1
+  in every lane that it resets (interface specification, Lane control), so a
+  lane that runs with ``tab_plain`` = 0 needs its type-5 packet again.
 * With both asserted, ``rst_n`` governs and the whole block resets.
 
 The 8 cycles cover the two synchronizer stages, the reset tree and the cycle in
@@ -467,7 +474,9 @@ Power-up:
 #. Turn ``VDD_SW`` on, with ``pc_sw_rst_n`` held low, and keep it low for at
    least 8 cycles after the supply is good.
 #. Raise ``pc_sw_rst_n``, then lower ``pc_sw_iso``.
-#. Reload the tables of lanes 2 and 3 by packet on lane 0.
+#. Reload the tables of lanes 2 and 3 by packet on lane 0. In release 2.1,
+   also send a type-5 packet with ``tab_plain`` = 0 to each of them that must
+   flag plain tabs.
 #. Send values to lanes 2 and 3 once every packet has been answered on
    ``pe_cfg_done``.
 
@@ -502,7 +511,7 @@ states may stay unwritten. Each packet is answered by one pulse on
 
 While a write into any lane is pending, ``dec0_ready`` is 0, so lane 0's values
 slow down during a reload. The load time lies between the byte count, at one
-byte per cycle, and that count plus 16 cycles for each packet of types 2 to 4,
+byte per cycle, and that count plus 16 cycles for each packet of types 2 to 5,
 the longest wait for its pulse.
 
 .. list-table::
@@ -527,6 +536,11 @@ the longest wait for its pulse.
      - 92,864
      - 35 to 74 us
 
+In release 2.1 each lane comes out of reset with ``tab_plain`` = 1, the rule
+of release 2.0. A lane that must flag plain tabs takes one type-5 packet of
+2 bytes after every reset that reaches it, and the table leaves these out. All
+four add 8 bytes and at most 72 cycles.
+
 The table counts a record for every state. The byte counts are 3 per class map
 entry, 18 per bank row and 6 per accept word or record. Both columns are
 estimates from the packet formats, not measurements.
@@ -539,8 +553,8 @@ The block has 16 chains, which never cross the domain boundary. From release
 15 run through the partition, entering it at its own ``scan_in[0]`` to
 ``scan_in[2]`` and leaving it through the clamps. Within each domain the
 lengths differ by one flop at most, so a pattern loads in 883 shift cycles
-(1,434 in releases 1.0 and 1.1). The lengths below were traced on the final
-netlists by the scan shift run ``make check-scan CHECK_STAGE=9_final
+(1,434 in releases 1.0 and 1.1). The lengths of release 2.0 below were traced
+on the final netlists by the scan shift run ``make check-scan CHECK_STAGE=9_final
 SCAN_STAGE=9_final``, which found all 13,991 loaded scan flops on the chains,
 counted the unloaded spare flops apart and shifted every chain in simulation
 with ``pc_sw_iso`` at 0 and at 1 without a failure. The run fails when the
@@ -553,88 +567,117 @@ than 900 flops or crosses the domain boundary.
    * - chain
      - scan in
      - scan out
-     - length (flops)
      - domain
+     - release 2.0 length (flops)
+     - release 2.1 length (flops), from the ECO run
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 883
      - always-on
+     - 883
+     - not yet traced, takes none
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 883
      - always-on
+     - 883
+     - not yet traced, takes none
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 883
      - always-on
+     - 883
+     - not yet traced, takes none
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 883
      - always-on
+     - 883
+     - not yet traced, takes none
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 883
      - always-on
+     - 883
+     - not yet traced, takes none
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 882
      - always-on
+     - 882
+     - not yet traced, may take one flop
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 840
      - lanes 2 and 3 (partition chain 0)
+     - 840
+     - not yet traced, may take one flop
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 840
      - lanes 2 and 3 (partition chain 1)
+     - 840
+     - not yet traced, may take one flop
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 840
      - lanes 2 and 3 (partition chain 2)
+     - 840
+     - not yet traced, may take one flop
+
+Release 2.1 stitches its four ``tab_plain`` flops into the chains under the
+balance rule. The two always-on flops join two different chains among the
+882-flop chains 0, 2, 4, 5, 7, 8, 10 and 12, and the two flops of lanes 2
+and 3 join two different chains among 13 to 15. Those four chains grow by
+one flop, to 883 and 841 at most, and a pattern still loads in 883 shift
+cycles. Which chains they are follows from the spare flops that the change
+takes, and the last column is filled from the scan shift run on the ECO
+netlists, which prints every chain's length and fails beyond the rule. Until
+that run exists the chain table of release 2.1 is open. Test programs of
+release 2.0 must be regenerated for release 2.1, because four chains change
+length.
 
 Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. In
 test mode the clamps follow the ``pc_sw_iso`` pin, so the tester holds
@@ -728,13 +771,62 @@ A metal-only change follows these rules:
   are off.
 - A spare input that the change uses is first cut from its tie. Unused
   inputs stay on the group's ties.
-- A spare flop that the change uses is stitched into the chain of its strip,
-  and the new chain lengths and the changed chain table are handed over with
-  the change. Within a domain, chain lengths may then differ by more than one.
+- A spare flop that the change uses is stitched into a chain of its own
+  domain, and the new chain lengths and the changed chain table are handed
+  over with the change. Lengths within a domain must still differ by at most
+  one flop, so each used flop joins one of the shortest chains of its domain,
+  and no two join the same chain.
 - ``make check-floorplan`` and ``make check-floorplan-final`` hold the
   layouts to these rules (coverage, domain, ties, open outputs, ungated
   clocks) and count an unloaded spare flop apart from the chains. A used
   spare flop loses that exemption and must be on a chain.
+
+Release 2.1 is the first change to use these spares (Release 2.1).
+
+Release 2.1
+-----------
+
+Release 2.1 makes the plain-tab exception of releases 1.1 and 2.0 switchable
+for each lane, because some deployments must flag every control byte, tab
+included, as release 1.0 did, while others need the exception. The chip
+chooses with a lane control packet (type 5) on lane 0, given in the interface
+specification, sections Configuration and Lane control. Each lane's
+``tab_plain`` is 1 after ``rst_n``, and for lanes 2 and 3 after
+``pc_sw_rst_n``, so a chip that sends no type-5 packet sees release 2.0's
+behaviour at every port.
+
+The change is made in metal alone on release 2.0's routed layouts of both
+levels, with release 2.0's spare cells. No cell is added, removed, resized or
+moved, and the base layers and fillers are those of release 2.0. The
+following stay exactly as released in 2.0:
+
+- the pins (names, edges, positions and layers) and the committed pin order,
+- the outline (280.8 x 190.08 um) and the bump map,
+- the power grid,
+- the ports of the partition,
+- the clock tree (its cells, places and sinks), since every spare flop hangs
+  on it already,
+- the clocks, modes, constraints and port budgets.
+
+The configuration decoder and lanes 0 and 1 use spares of ``hvn_top`` on
+``VDD``, and lanes 2 and 3 use spares of ``hvn_switched`` on ``VDD_SW``, so
+the settings of lanes 2 and 3 are lost with their supply and return at 1
+with ``pc_sw_rst_n``. The write reaches each lane over the bus that carries
+table writes, as write kind 3, which release 2.0's lanes ignore, with the
+control byte in the address field. Each lane's ``tab_plain`` is one spare
+flop, clocked from the ungated net that it hangs on in release 2.0.
+
+For the chip, release 2.1 changes:
+
+- the function, by the packet and the reset value above,
+- the lengths of four scan chains (Scan test), and with them the test
+  programs,
+- the handed-off GDS, netlists, parasitics and timing views, which are
+  written again from the changed layouts.
+
+Every figure in these notes is release 2.0's. The timing, power and IR drop
+of release 2.1, its chain table and the masks that change are given here from
+its ECO run and sign-off once they exist.
 
 Hand-off
 --------
@@ -859,6 +951,11 @@ Open on release 2.0:
 * The GDS has no layout for the memories.
 * No chip-level run has read the views or the constraints, beyond the
   read-back of each SDC alone.
+
+Open on release 2.1:
+
+* The change has not been made in the layouts, and neither its ECO run nor its
+  sign-off exists. Its chain lengths, timing, power and IR drop are not known.
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at
