@@ -252,7 +252,8 @@ pauses that lane: its ready falls, its pipeline drains (about eight cycles,
 since nothing behind the ingress stalls), the write is made and the lane
 resumes. While any such write is pending ``dec0_ready`` is also 0. Whether a
 write into lane 2 or 3 is made or dropped is decided in the cycle of the write,
-from that lane's isolation and reset in that cycle.
+from that lane's isolation and reset in that cycle. From release 2.1 a lane
+control packet is a lane write of the same kind (see Release 2.1).
 
 Tables are never cleared by a reset. After the block powers up, and after the
 switched supply returns, every entry is unknown and is reloaded by packet.
@@ -817,6 +818,160 @@ top, 96.5 mW on ``VDD`` and 91.2 mW on ``VDD_SW``. That is 153 mA and 145 mA at
 25 mA for each ``VSS`` bump. The macro figures are assumptions, so every IR
 figure of the block is an estimate.
 
+Release 2.1
+-----------
+
+Release 2.1 is the first change after release 2.0's tape-out and is made in
+metal alone on release 2.0's routed layouts. It makes the plain-tab exception
+switchable for each lane. Some deployments must flag every control byte, tab
+included, as release 1.0 did, and others need the exception of releases 1.1
+and 2.0.
+
+Function
+~~~~~~~~
+
+We add one configuration packet and one register in each lane:
+
+- Packet type 5, lane control, is two bytes long: a header with the type in
+  bits 3:0, the lane in bits 5:4 and bits 7:6 zero, and a control byte whose
+  bit 0 is ``tab_plain``. Bits 7:1 of the control byte are reserved and
+  ignored.
+- Each lane holds ``tab_plain`` in one register, which is 1 in reset. The
+  switched lanes take the switched reset, so their setting is 1 again after
+  every power-up.
+- The normalizer's control term changes from "not a plain tab" to "not a
+  plain tab while ``tab_plain`` is 1", one gate on the existing term.
+
+With ``tab_plain`` at its reset value the block is release 2.0 at every port,
+and release 2.0 drops a type-5 packet as one of unknown type.
+
+The packet reuses the lane write of types 2 to 4, so it pauses its lane as a
+table write does and takes its done or drop pulse in packet order. The
+decoder arms a lane's pause on the byte before a packet's last one. For a
+two-byte packet that is the header, so a check on the control byte would
+pause the lane for a packet that is then dropped, and ready would dip on
+lane 0 and the target lane. We therefore decide a type-5 packet from its
+header and length alone and never check the control byte (design review,
+T1).
+
+The write needs no new port at either level. The bus that carries table writes
+has a two-bit write kind, and code 3 is unused in release 2.0, whose lanes
+ignore it. The decoder sends the control byte in the address field, whose
+register the second byte of every packet loads already. Each lane loads
+``tab_plain`` from bit 0 of the address on a write of kind 3. The RTL change
+is ``eco/lane_control_rtl.patch``, which make applies to a copy of the
+sources, so ``rtl/`` stays at release 2.0 and the patch stays as small as the
+function allows, to fit the spares near each site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - level and supply
+     - change
+   * - configuration decoder
+     - ``hvn_top``, ``VDD``
+     - decode of a good type-5 header, the lane's pause armed on it, the write
+       of kind 3 on the last byte, no drop pulse for a type-5 packet that
+       completes
+   * - lanes 0 and 1
+     - ``hvn_top``, ``VDD``
+     - ``tab_plain`` register with its write enable and reset, the
+       normalizer's control gate
+   * - lanes 2 and 3
+     - ``hvn_switched``, ``VDD_SW``
+     - the same as lanes 0 and 1
+
+Metal-only implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses release 2.0's spare cells alone. No cell is added, removed,
+resized or moved, and the base layers and fillers stay. So do the pins and
+their order, the outline, the bump map, the power grid, the partition's ports
+and the clock tree with its cells, places and sinks. Each level takes spares of
+its own supply, and the always-on decoder and lanes 0 and 1 never use a spare
+of the partition, which is off with lanes 2 and 3.
+
+Each lane's register is one spare flop. Its cone is a decode of the lane's
+write valid and write kind, a hold mux and the reset, built from spare gates.
+A group holds one gate of each kind, so a register may draw on the gates of
+neighbouring groups of the same level. A used spare input is cut from its tie
+first, and the unused ones stay tied. The clock nets keep their routes. The
+partition's worst clock slew in release 2.0 is at a spare flop
+(``spare_g19_flop0``), 0.1 ps inside the limit, which leaves no room for a
+longer clock wire there.
+
+Spare-flop arrival
+~~~~~~~~~~~~~~~~~~
+
+A spare flop is clocked from an ungated net above the register leaves, not
+from the leaf of its neighbours. In release 2.0's sign-off at SS the spare
+flops arrive from 79.1 to 253.0 ps in the partition and from 181.5 to
+342.1 ps at the top, and the other registers from 194.8 to 243.7 ps and from
+298.7 to 350.1 ps. Beside the latest registers a spare flop can therefore be
+up to 243.7 - 79.1 = 164.6 ps early in the partition and 350.1 - 181.5 =
+168.6 ps at the top. Comparing earliest with earliest (116 ps in the
+partition) understates this.
+
+That skew works against us twice:
+
+- Hold. A path out of an early spare flop into a late register, the scan hop
+  to its successor on the chain included, has the skew against it less the
+  flop's own clock-to-output and wire. That leaves about 120 ps to make up at
+  SS, the delay of about four spare buffers, and no cell may be added
+  (design review, T2).
+- Setup into the partition. The partition's constraints give the write bus,
+  which runs register to register through the top, 400 ps outside the
+  partition. That leaves 800 - 400 - 24 = 376 ps, and about 320 ps after the
+  driving cell, the derate and the flop's setup for a register at the mean
+  arrival. A spare flop at 79 ps captures some 135 ps earlier, which leaves
+  about 185 ps for the five or six x1 levels of decode, hold mux and reset
+  (design review, T3).
+
+So we choose late flops. For every change site we table the candidate spare
+flops with their own clock arrival, their distance to the write bus and to the
+normalizer, and their neighbours on the chain, and take late ones. In lanes 2
+and 3 the register must sit on a late spare flop near the partition's
+write-bus pins, and only ``tab_plain`` travels on to the normalizer. Setup
+into each used spare flop and hold out of it, its scan hop included, are
+closed at every corner and mode with its own arrival, with spare buffers for
+delay where hold needs them. A trial ECO timing run shows this before the
+routes are made.
+
+Chain balance
+~~~~~~~~~~~~~
+
+A used spare flop must be on a chain, and release 2.0's rule that lengths
+within a domain differ by at most one flop still binds. Release 2.0 has 5
+always-on chains of 883 and 8 of 882 (5 x 883 + 8 x 882 = 11,471), and 3
+switched chains of 840 (2,520). The two always-on flops go into two different
+chains of 882 and the two switched flops into two different chains of 840:
+
+- always on: 7 x 883 + 6 x 882 = 11,473 flops,
+- switched: 2 x 841 + 840 = 2,522 flops.
+
+A flop on a chain of 883 would give 884 against 882, and both switched flops
+on one chain 842 against 840, and either breaks the rule (design review, T4).
+The longest chain stays at 883, so the shift time per pattern does not change.
+The scan ports change in chain length only, and the new chain table is handed
+over with release 2.1. The chain that a flop joins also decides its scan hop,
+so it enters the candidate table with the flop.
+
+Sign-off
+~~~~~~~~
+
+Both levels get ECO sign-off configurations with the same locked limits and a
+[frozen] table. It starts from release 2.0's final layouts and keeps the base
+layers, ports, pins, pin order, outline and clock tree, and ``layers`` names
+the metal and via layers that the change touches, as few as route. The goals
+are zero cells added, removed, resized and moved, and the patch's count of
+rerouted nets. Equivalence is proved against the patched RTL. Every own check
+runs on the changed layouts: the clamp check, the isolation run, the scan
+shift run with the new chain table, the floorplan check with the used spares
+no longer exempt, flat timing and the IR sum. One ``make signoff`` rebuilds
+release 2.0, applies the change and signs off both, and the run record lists
+the masks that change.
+
 Status
 ------
 
@@ -946,3 +1101,8 @@ The spare flops' clock wires leave little margin in the partition: its worst
 clock slew in sign-off, 59.9 ps at TT against the 60 ps limit, is at the clock
 pin of ``spare_g19_flop0``. At the top the worst is 35.5 ps, also at a spare
 flop.
+
+Release 2.1 has its RTL change as a patch (commit 8dbcbec), which ``make
+eco-src`` applies to a copy of the sources. The change in the layouts, its
+trial timing run, the testbench runs for the lane control packet and the ECO
+sign-off have not been made, so this plan gives no figure of release 2.1.
