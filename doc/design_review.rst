@@ -8,7 +8,9 @@ fixed before design work. A second review of the fixed plan found four more (S1 
 A review of the signed-off top found F1, which changed the merger's ports. F2
 and F3 were found in the flow's own timing checks during closure and changed
 scripts only. A review of release 1.0's hand-off found H1 to H4, which changed
-the hand-off scripts and notes only and were fixed for release 1.1.
+the hand-off scripts and notes only and were fixed for release 1.1. The
+plans of releases 2.0 and 2.1 had reviews of their own, whose findings are
+given in the last two sections.
 
 The status column gives the state of each cover on the final sources (RTL of
 commit 0746ba8, flow of commit 1034a80). The eleven testbench runs pass at both
@@ -421,3 +423,78 @@ hand-off read-back of the delivered SDC finds 0 unconstrained endpoints in
 shift and 1 in func and func_off, the same one as in release 1.1 (the first
 stage of the ``pc_sw_rst_n`` synchronizer, listed by design). No constraint
 was added for the spares.
+
+Release 2.1 plan
+----------------
+
+The plan of release 2.1 (lane control in metal) was reviewed by working the
+change through release 2.0's RTL, the interface specification and the spare
+cells as released. Ordinary operation came out as planned. The pause and
+drain give bytes before it the old setting and bytes after it the new one.
+Write kind 3 does nothing in release 2.0's lanes. The control byte lands in
+the decoder's address register and so reaches both levels on existing ports.
+Drops for isolation and reset, and the reset value after power-up, are right.
+The findings below are numbered T1 to T4. Every cover needs the changed
+layouts or the lane control testbench runs, and neither exists yet, so every
+status is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 17 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - T1
+     - A type-5 packet for lane 2 with control byte 0x03. The decoder arms
+       lane 2's pause on the header, before the control byte arrives. With
+       the reserved bits checked, the packet is dropped on its last byte
+       while the pause is up: ``dec0_ready`` and ``dec2_ready`` fall for a
+       cycle, ``pc_sw_idle`` dips, and the decoder's assertion that an armed
+       packet is applied at its end fires.
+     - high
+     - Control bits 7:1 are reserved and ignored, never checked. A type-5
+       packet is dropped on its header and length alone.
+     - a testbench case with control byte 0xFF (applied as 0x01, one
+       ``pe_cfg_done``, no pause beyond the write's own), with the decoder's
+       assertions on in every run
+     - Open: the patch ignores the bits, and no testbench case exists yet.
+   * - T2
+     - The plan compared the earliest spare flop with the earliest register
+       (116 ps). Beside the latest registers a spare flop is up to 164.6 ps
+       early in the partition and 168.6 ps at the top. A scan hop or a short
+       path out of such a flop then misses hold at SS by up to about 120 ps,
+       about four spare buffers, and no cell may be added.
+     - high
+     - A table of candidate spare flops for each change site with their own
+       arrival, loads and chain neighbours. Late flops are taken, and hold
+       delay is budgeted from the worst real pair, with spare buffers.
+     - sign-off hold in every mode at SS and FF on the ECO configurations
+       of both levels, the trial ECO timing run
+     - Open: no candidate table, trial run or ECO sign-off yet.
+   * - T3
+     - The partition's write-bus inputs leave about 320 ps inside the
+       partition for a register at the mean arrival, and about 185 ps for a
+       spare flop at 79 ps, against five or six x1 gate levels of write
+       decode, hold mux and reset.
+     - high
+     - Each register of lanes 2 and 3 on a late spare flop near the
+       write-bus pins, with only ``tab_plain`` carried on to the normalizer.
+     - partition setup at SS in the ECO sign-off, the trial ECO timing run
+     - Open: no trial run or ECO sign-off yet.
+   * - T4
+     - A used spare flop stitched into a chain of 883 gives 884 against 882,
+       and both switched flops in one chain give 842 against 840. Either
+       breaks the balance rule of the interface specification and fails its
+       scan check.
+     - low
+     - The always-on flops join two different chains of 882 and the
+       switched flops two different chains of 840, so lengths stay within
+       one flop (883 and 841 at most).
+     - the scan shift run on the ECO netlists, which prints every chain's
+       length and fails beyond the rule
+     - Open: the ECO netlists do not exist yet, and the chain table of
+       release 2.1 is open in the integration notes.
