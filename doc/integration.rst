@@ -458,8 +458,8 @@ hold back values for them until their tables are reloaded.
 ``pc_sw_iso`` is sampled by a register, and from the edge after it rises every
 signal from lanes 2 and 3 is clamped to 0. ``pc_sw_idle`` is registered. It is
 1 when lanes 2 and 3 hold no byte, no stream of theirs is in mid-value, their
-queues in the merger are empty and no table write into them is pending, and it
-reads 1 throughout an off period.
+queues in the merger are empty and no write into them (packet types 2 to 5)
+is pending, and it reads 1 throughout an off period.
 
 Power-down:
 
