@@ -411,7 +411,7 @@ status column gives the state on the release 2.0 layout (run record Release
        the new lengths (integration notes, Spare cells).
      - the scan shift run and chain table of that release
      - Rule stated. Release 2.0 uses no spare, and its scan shift run holds
-       the rule.
+       the rule. For release 2.1 the strip alone could break it (T4 below).
 
 The review left open whether a spare flop's tied D, SI and SE pins count as
 unconstrained endpoints in sign-off or in the hand-off read-back.
