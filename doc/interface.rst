@@ -410,7 +410,7 @@ Byte 0 of a packet is the header:
 
 A packet is discarded, with one pulse on ``pe_cfg_drop``, when
 
-* its type is not 1 to 5,
+* its type is not 1 to 5 (1 to 4 in release 2.0),
 * its length differs from its type's (``dec0_last`` too early or too late),
 * a header bit or field marked zero above is not zero,
 * its lane is not present (``LANES`` below 4), or
