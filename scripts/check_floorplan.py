@@ -36,6 +36,7 @@ SPARE_CELLS = {
     "nand2": ("NAND2x", "high"), "nor2": ("NOR2x", "low"), "aoi21": ("AOI21x", "high"), "oai21": ("OAI21x", "high"),
     "xor2": ("XOR2x", "high"), "buf": ("BUFx", "high"), "tiehi": ("TIEHIx", None), "tielo": ("TIELOx", None)}
 SPARE_TIES = {"high": ("tiehi", "H"), "low": ("tielo", "L")}
+SPARE_KIND = {"flop0": "flop", "flop1": "flop", "inv0": "inv", "inv1": "inv"}
 SPARE_REACH_UM = 30.0
 TREE_STAGE = 6
 
@@ -319,17 +320,40 @@ class Connectivity:
         return None
 
 
-def is_spare_flop(name, component, links):
-    """A scan flop of a spare group whose output drives nothing."""
-    if not SPARE_NAME.match(name) or not component["master"].startswith("SDF"):
-        return False
-    outputs = [pin for pin, way in links.masters.get(component["master"], {}).get("pins", {}).items() if way == "OUTPUT"]
-    return not any(links.loads(name, pin) for pin in outputs)
+def spare_groups(design):
+    groups = {}
+    for name in design["components"]:
+        match = SPARE_NAME.match(name)
+        if match:
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    return groups
 
 
-def check_chains(level, design, links, chains, failures):
+def spare_use(design, masters, links, groups):
+    """Spare cells that a change has put to work: an input off its group's tie nets or an output with a load.
+    A tie cell counts as used when it drives a cell of another group or of the function."""
+    used = set()
+    for cells in groups.values():
+        ties = {links.pin_net.get((cells.get(tie), pin)) for tie, pin in SPARE_TIES.values()} - {None}
+        for suffix, name in cells.items():
+            pins = masters.get(design["components"][name]["master"], {}).get("pins", {})
+            if SPARE_CELLS.get(suffix, ("", None))[1] is None:
+                outside = [term for pin, way in pins.items() if way == "OUTPUT"
+                           for term in links.loads(name, pin) if term[0] not in cells.values()]
+                if outside:
+                    used.add(name)
+                continue
+            inputs_off = any(links.pin_net.get((name, pin)) not in ties
+                             for pin, way in pins.items() if way == "INPUT" and pin != "CLK")
+            loaded = any(links.loads(name, pin) for pin, way in pins.items() if way == "OUTPUT")
+            if inputs_off or loaded:
+                used.add(name)
+    return used
+
+
+def check_chains(level, design, links, chains, used, failures):
     flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
-    spares = {n for n in flops if is_spare_flop(n, design["components"][n], links)}
+    spares = {n for n in flops if SPARE_NAME.match(n) and n not in used}
     scan_flops = flops - spares
     if not failures.check(scan_flops, f"{level}: no scan flops"):
         return None
@@ -364,11 +388,14 @@ def check_chains(level, design, links, chains, failures):
         lengths.append(length)
     loose = scan_flops - chained
     failures.check(not loose, f"{level}: {len(loose)} scan flops on no chain, such as {sorted(loose)[:3]}")
+    for name in sorted(loose & used):
+        failures.items.append(f"{level}: used spare flop {name} is on no chain of its domain")
     if lengths:
         failures.check(max(lengths) - min(lengths) <= CHAIN_SPREAD_MAX and max(lengths) <= CHAIN_LENGTH_MAX,
                        f"{level}: chain lengths {lengths}, not within {CHAIN_SPREAD_MAX} of each other "
                        f"and at most {CHAIN_LENGTH_MAX}")
-    return {"lengths": lengths, "scan_flops": len(scan_flops), "spare_flops": len(spares)}
+    return {"lengths": lengths, "scan_flops": len(scan_flops), "spare_flops": len(spares),
+            "used_flops": len(scan_flops & used)}
 
 
 # The partition's chains start at the top's scan port after the top's own.
@@ -383,13 +410,14 @@ def scan_ports(design):
     return sum(1 for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name))
 
 
-def check_spares(level, design, masters, links, stage, partition_box, failures):
+# A stage without a number, such as eco, works on a routed layout.
+def after_tree(stage):
+    number = stage.split("_")[0]
+    return not number.isdigit() or int(number) >= TREE_STAGE
+
+
+def check_spares(level, design, masters, links, stage, partition_box, groups, used, failures):
     units = design["units"]
-    groups = {}
-    for name, cell in design["components"].items():
-        match = SPARE_NAME.match(name)
-        if match:
-            groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
     if not failures.check(groups, f"{level}: no spare groups"):
         return None
 
@@ -416,9 +444,19 @@ def check_spares(level, design, masters, links, stage, partition_box, failures):
                                f"{group} lies in the partition, on the switched supply, but is counted as always-on")
 
         # ties and open outputs
+        # A used cell must drive a load from inputs that are all driven.
         for suffix, name in cells.items():
             family, tie = SPARE_CELLS.get(suffix, ("", None))
             pins = masters.get(design["components"][name]["master"], {}).get("pins", {})
+            if name in used and tie:
+                for pin, way in pins.items():
+                    net = links.pin_net.get((name, pin))
+                    if way == "INPUT":
+                        failures.check(net and links.drivers.get(net),
+                                       f"{level}: input {pin} of used spare {name} is not driven")
+                    elif way == "OUTPUT":
+                        failures.check(links.loads(name, pin), f"{level}: output {pin} of used spare {name} has no load")
+                continue
             for pin, way in pins.items():
                 if way == "INPUT" and pin != "CLK" and tie:
                     own = cells.get(SPARE_TIES[tie][0])
@@ -428,9 +466,6 @@ def check_spares(level, design, masters, links, stage, partition_box, failures):
                 elif way == "OUTPUT" and tie:
                     loads = links.loads(name, pin)
                     failures.check(not loads, f"{level}: output {pin} of {name} drives {loads[:2]}")
-                elif way == "OUTPUT":
-                    strays = [term for term in links.loads(name, pin) if term[0] not in cells.values()]
-                    failures.check(not strays, f"{level}: {name} ties {strays[:2]} outside its group")
 
         # clocks
         # Before the tree a spare flop hangs on the clock port's net, after it
@@ -445,7 +480,7 @@ def check_spares(level, design, masters, links, stage, partition_box, failures):
                 failures.items.append(f"{level}: clock of {name} passes the clock gate {origin[0]}")
                 continue
             failures.check(origin == ("PIN", CLOCK_PORT), f"{level}: clock of {name} does not come from {CLOCK_PORT}")
-            if int(stage.split("_")[0]) >= TREE_STAGE:
+            if after_tree(stage):
                 failures.check(links.drivers.get(net, ("PIN",))[0] != "PIN",
                                f"{level}: {name} hangs on the clock port's net, on no leaf of the tree")
 
@@ -470,8 +505,14 @@ def check_spares(level, design, masters, links, stage, partition_box, failures):
     far.sort(reverse=True)
     failures.check(not far, f"{level}: {len(far)} cells farther than {reach:.0f} um from a spare group, "
                             f"such as {[f'{n} at {d:.1f} um' for d, n in far[:3]]}")
+    kinds = {"used": {}, "unused": {}}
+    for cells in groups.values():
+        for suffix, name in cells.items():
+            counts = kinds["used" if name in used else "unused"]
+            kind = SPARE_KIND.get(suffix, suffix)
+            counts[kind] = counts.get(kind, 0) + 1
     return {"groups": len(groups), "spare_cells": sum(len(c) for c in groups.values()),
-            "function_cells": function_cells, "worst": worst}
+            "function_cells": function_cells, "worst": worst, "kinds": kinds}
 
 
 def check_settings(flow_dir, failures):
@@ -578,11 +619,13 @@ def main():
         boxes = check_macros(level, design, masters, failures)
         check_keepouts(level, design, masters, boxes, failures)
         check_pins(level, design, outline["boundary_y"], failures)
-        results[level] = check_chains(level, design, links, chains[level], failures)
+        groups = spare_groups(design)
+        used = spare_use(design, masters, links, groups)
+        results[level] = check_chains(level, design, links, chains[level], used, failures)
         if level == args.top:
             check_partition_feeds(level, links, args.instance, partition_chains, chains[args.top], failures)
         spares[level] = check_spares(level, design, masters, links, args.stage,
-                                     partition_box if level == args.top else None, failures)
+                                     partition_box if level == args.top else None, groups, used, failures)
         if level == args.top:
             failures.check({"M8", "M9"} <= design["special_layers"], f"{level}: no supply mesh on M8 and M9")
         failures.check(design["special_layers"] <= SUPPLY_LAYERS[level],
@@ -613,12 +656,15 @@ def main():
     for level in designs:
         scan = results[level]
         if scan:
-            print(f"{level}: chains {scan['lengths']}, {scan['scan_flops']} scan flops, "
-                  f"{scan['spare_flops']} unloaded spare flops apart")
+            print(f"{level}: chains {scan['lengths']}, {scan['scan_flops']} scan flops "
+                  f"({scan['used_flops']} of them used spares), {scan['spare_flops']} unused spare flops apart")
         spare = spares[level]
         if spare:
             print(f"{level}: {spare['function_cells']} function cells, {spare['spare_cells']} spare cells "
                   f"in {spare['groups']} groups, farthest cell {spare['worst']:.1f} um from a group")
+            for state in ("used", "unused"):
+                listed = ", ".join(f"{kind} {count}" for kind, count in sorted(spare["kinds"][state].items()))
+                print(f"{level}: {state} spares: {listed or 'none'}")
     for item in failures.items:
         print(f"FAIL: {item}")
     print("floorplan check " + ("failed" if failures.items else "passed"))

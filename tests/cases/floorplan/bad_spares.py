@@ -56,6 +56,61 @@ def missing_group(text):
     return re.sub(rf"^\s*- spare_g{group}_\S+ .*\n", "", text, flags=re.M)
 
 
+# CHAIN HOPS
+# A hop is a net from one flop's QN straight to the next flop's SI.
+def scan_hops(text):
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    hops = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))+)", section, re.M):
+        terms = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        drivers = [inst for inst, pin in terms if pin == "QN"]
+        sinks = [inst for inst, pin in terms if pin == "SI"]
+        if len(drivers) == 1 and len(sinks) == 1 and not sinks[0].startswith("spare_"):
+            hops[drivers[0]] = sinks[0]
+    return hops
+
+
+# Two hops in a row, so that both spares land in one chain.
+def hop_pair(text):
+    hops = scan_hops(text)
+    for driver, sink in sorted(hops.items()):
+        if sink in hops:
+            return sink, hops[sink]
+    sys.exit("bad spares: no two chain hops in a row")
+
+
+# The spare flop goes in front of the hop's sink, on the sink's scan enable
+# unless told otherwise. Its D stays on the tie.
+def stitch(text, spare, sink, enable=True):
+    text = replace_once(text, f"( {spare} SI )", "")
+    text = replace_once(text, f"( {sink} SI )", f"( {spare} SI )")
+    text = replace_once(text, "\nEND NETS", f"\n    - case_hop_{spare} ( {spare} QN ) ( {sink} SI ) + USE SIGNAL ;\nEND NETS")
+    if enable:
+        text = replace_once(text, f"( {spare} SE )", "")
+        text = replace_once(text, f"( {sink} SE )", f"( {sink} SE ) ( {spare} SE )")
+    return text
+
+
+def used_flop_off_chain(text):
+    text = replace_once(text, "( spare_g0_flop0 D )", "")
+    return replace_once(text, "\nEND NETS", "\n    - case_data ( spare_g0_nand2 Y ) ( spare_g0_flop0 D ) + USE SIGNAL ;\nEND NETS")
+
+
+def used_flop_enable(text):
+    first, _ = hop_pair(text)
+    return stitch(text, "spare_g0_flop0", first, enable=False)
+
+
+def used_flops_one_chain(text):
+    first, second = hop_pair(text)
+    return stitch(stitch(text, "spare_g0_flop0", first), "spare_g1_flop0", second)
+
+
+def used_gate_unloaded(text):
+    text = replace_once(text, "( spare_g0_nand2 A )", "")
+    return replace_once(text, "\nEND NETS", "\n    - case_input ( spare_g0_inv0 Y ) ( spare_g0_nand2 A ) + USE SIGNAL ;\nEND NETS")
+
+
 def untied_input(text):
     return replace_once(text, "( spare_g0_nand2 A )", "")
 
@@ -90,13 +145,19 @@ def gated_clock(text):
 
 
 # Case, level broken, stage and the failure that the floorplan check must print.
+# A spare with an input off its group's ties or a loaded output is used, so
+# an untied input or a driven output fails on the rules of used spares.
 CASES = [
-    (loaded_flop, PARTITION, "5_detail_place", r"scan flops on no chain, such as \['spare_g0_flop0'\]"),
+    (loaded_flop, PARTITION, "5_detail_place", r"used spare flop spare_g0_flop0 is on no chain"),
     (missing_group, TOP, "5_detail_place", r"hvn_top: [0-9]+ cells farther than 30 um from a spare group"),
-    (untied_input, TOP, "5_detail_place", r"input A of spare_g0_nand2 is not on its group's tie-high"),
+    (untied_input, TOP, "5_detail_place", r"input A of used spare spare_g0_nand2 is not driven"),
     (gated_clock, PARTITION, "9_final", r"clock of spare_g0_flop0 passes the clock gate"),
-    (driven_output, PARTITION, "9_final", r"output Y of spare_g0_nand2 drives"),
+    (driven_output, PARTITION, "9_final", r"output Y of used spare spare_g0_inv0 has no load"),
     (switched_group, TOP, "9_final", r"hvn_top: spare group 0 lies in the partition"),
+    (used_flop_off_chain, TOP, "9_final", r"used spare flop spare_g0_flop0 is on no chain"),
+    (used_flop_enable, PARTITION, "9_final", r"scan enable of spare_g0_flop0 does not come from scan_en"),
+    (used_flops_one_chain, PARTITION, "9_final", r"hvn_switched: chain lengths \[[0-9, ]*842[0-9, ]*\], not within 1"),
+    (used_gate_unloaded, TOP, "9_final", r"output Y of used spare spare_g0_nand2 has no load"),
 ]
 
 
