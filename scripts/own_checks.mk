@@ -161,8 +161,9 @@ check-scan-$(PARTITION) check-scan-$(TOP): check-scan-%: $$(call scan_netlists,$
 	done
 
 # The small partitions of tests/cases/scan take their chain count from their
-# scan ports. The good one, with an unloaded spare pair, must shift, and each
-# broken copy must fail either the trace or the shift. A top case is traced
+# scan ports. The good one, with an unused spare pair, must shift, and so must
+# its copy with one spare stitched into a chain. Each broken copy must fail
+# either the trace or the shift. A top case is traced
 # with the good partition inside and must fail the trace.
 SCAN_CASE_DIR := $(SCAN_DIR)/cases
 SCAN_TOP_CASES := $(wildcard tests/cases/scan/top_*.v)
@@ -182,6 +183,8 @@ check-scan-cases: $(CHECK_DIR)/cells.v tests/scan/scan_tb.sv
 	done
 	grep -q '^SCAN PASS' $(SCAN_CASE_DIR)/good.log
 	grep -q '^spare scan flop: spare_' $(SCAN_CASE_DIR)/good.txt
+	grep -q '^SCAN PASS' $(SCAN_CASE_DIR)/good_used.log
+	grep -q '^used spare flop: spare_group0_flop0, on chain 1' $(SCAN_CASE_DIR)/good_used.txt
 	for name in $$(basename -s .v tests/cases/scan/bad_*.v); do \
 	  grep -qs '^FAULT' $(SCAN_CASE_DIR)/$$name.txt || grep -qs '^SCAN FAIL' $(SCAN_CASE_DIR)/$$name.log \
 	    || { echo "$$name passes"; exit 1; }; \

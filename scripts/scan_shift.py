@@ -4,11 +4,14 @@ import argparse
 import itertools
 import re
 import sys
+from collections import Counter
 
 from netlist_graph import Design, parse_cached, read_liberty, read_verilog, top_module
 
 STEP_LIMIT = 100000
 CHAIN_LIMIT = 900
+CLOCK_PINS = {"CLK"}
+TIE_PREFIX = ("TIEHI", "TIELO")
 
 
 def arguments():
@@ -143,14 +146,25 @@ def scan_flops(design, tracer):
             if design.cell(instance.name) and tracer.shift_inversion(design.cell(instance.name)) is not None]
 
 
-def unloaded(design, instance_name):
-    """Whether no output of the instance drives a load."""
+def tied(design, net):
+    """Whether a net is open, a constant or the output of a tie cell."""
+    if net is None or net.startswith("1'b"):
+        return True
+    drivers = design.drivers.get(net, [])
+    return len(drivers) == 1 and drivers[0][0] != "port" \
+        and design.instances[drivers[0][0]].master.startswith(TIE_PREFIX)
+
+
+def unused(design, instance_name):
+    """Whether a spare has every input but its clock tied and no output load."""
     instance = design.instances[instance_name]
     for pin in instance.pins:
+        net = design.pin_net(instance_name, pin)
         if design.direction(instance.master, pin) == "output":
-            net = design.pin_net(instance_name, pin)
             if net is not None and design.loads.get(net):
                 return False
+        elif pin not in CLOCK_PINS and not tied(design, net):
+            return False
     return True
 
 
@@ -194,6 +208,7 @@ def main():
     lines = []
     failed = False
     on_chains = set()
+    members = {}
     counts = {}
     for chain in range(options.chains):
         try:
@@ -210,6 +225,7 @@ def main():
             print(f"FAULT chain {chain}: shares flops with another chain, such as {sorted(doubled)[0]}")
             failed = True
         on_chains |= set(flops)
+        members[chain] = set(flops)
         lines.append(f"{len(flops) << 2 | (inner_inversions % 2) << 1 | inversions % 2:08x}")
         inside = len(flops) - inner[0] if inner else 0
         counts[chain] = {domains[0]: len(flops) - inside, **({domains[1]: inside} if len(domains) > 1 else {})}
@@ -220,23 +236,33 @@ def main():
         failed = True
     if counts:
         print(f"longest chain: {max(sum(chain.values()) for chain in counts.values())} flops")
+        for domain in domains:
+            lengths = Counter(sum(chain.values()) for chain in counts.values() if chain.get(domain))
+            listed = ", ".join(f"{number} of {length}" for length, number in sorted(lengths.items()))
+            print(f"chains in {domain}: {listed or 'none'}")
 
-    # Spare flops stand apart: an unloaded one is counted and listed on its
-    # own, and one given a load must be on a chain like any other.
+    # Spare flops stand apart: an unused one is counted and listed on its own,
+    # and one that a change uses must be on a chain like any other.
     prefixes = ["", f"{options.partition}/"]
     loaded = set()
     spares = []
+    used = []
     for design, prefix in zip(designs, prefixes):
         for name in scan_flops(design, tracer):
-            if name.lstrip("\\").startswith(options.spare_prefix) and unloaded(design, name):
+            if not name.lstrip("\\").startswith(options.spare_prefix):
+                loaded.add(prefix + name)
+            elif unused(design, name):
                 spares.append(prefix + name)
             else:
-                loaded.add(prefix + name)
+                used.append(prefix + name)
     for name in spares:
         print(f"spare scan flop: {name}")
-    print(f"scan flops: {len(loaded) + len(spares)}, spare and unloaded: {len(spares)}, "
-          f"loaded: {len(loaded)}, on the traced chains: {len(on_chains)}")
-    loose = loaded - on_chains
+    for name in used:
+        where = [chain for chain, flops in members.items() if name in flops]
+        print(f"used spare flop: {name}, " + (f"on chain {where[0]}" if where else "on no chain"))
+    print(f"scan flops: {len(loaded) + len(spares) + len(used)}, spare and unused: {len(spares)}, "
+          f"used spares: {len(used)}, others: {len(loaded)}, on the traced chains: {len(on_chains)}")
+    loose = (loaded | set(used)) - on_chains
     if loose:
         print(f"FAULT {len(loose)} scan flops are on no chain, such as {sorted(loose)[0]}")
         failed = True

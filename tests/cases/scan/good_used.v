@@ -1,0 +1,23 @@
+module hvn_switched(clk, rst, scan_en, scan_in, scan_out);
+  input clk;
+  input rst;
+  input scan_en;
+  input [2:0] scan_in;
+  output [2:0] scan_out;
+  SDFHx1_ASAP7_75t_R chain0_flop0 (.QN(chain0_flop0_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(scan_in[0]));
+  SDFHx1_ASAP7_75t_R chain0_flop1 (.QN(chain0_flop1_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain0_flop0_qn));
+  SDFHx1_ASAP7_75t_R chain0_flop2 (.QN(chain0_flop2_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain0_flop1_qn));
+  SDFHx1_ASAP7_75t_R chain0_flop3 (.QN(chain0_flop3_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain0_flop2_qn));
+  BUFx2_ASAP7_75t_R chain0_out (.Y(scan_out[0]), .A(chain0_flop3_qn));
+  SDFHx1_ASAP7_75t_R chain1_flop0 (.QN(chain1_flop0_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(scan_in[1]));
+  SDFHx1_ASAP7_75t_R chain1_flop1 (.QN(chain1_flop1_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain1_flop0_qn));
+  SDFHx1_ASAP7_75t_R chain1_flop2 (.QN(chain1_flop2_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain1_flop1_qn));
+  BUFx2_ASAP7_75t_R chain1_out (.Y(scan_out[1]), .A(spare_group0_flop0_qn));
+  SDFHx1_ASAP7_75t_R chain2_flop0 (.QN(chain2_flop0_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(scan_in[2]));
+  SDFHx1_ASAP7_75t_R chain2_flop1 (.QN(chain2_flop1_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain2_flop0_qn));
+  SDFHx1_ASAP7_75t_R chain2_flop2 (.QN(chain2_flop2_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain2_flop1_qn));
+  SDFHx1_ASAP7_75t_R chain2_flop3 (.QN(chain2_flop3_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain2_flop2_qn));
+  BUFx2_ASAP7_75t_R chain2_out (.Y(scan_out[2]), .A(chain2_flop3_qn));
+  SDFHx1_ASAP7_75t_R spare_group0_flop0 (.QN(spare_group0_flop0_qn), .CLK(clk), .D(rst), .SE(scan_en), .SI(chain1_flop2_qn));
+  SDFHx1_ASAP7_75t_R spare_group0_flop1 (.QN(), .CLK(clk), .D(1'b0), .SE(1'b0), .SI(1'b0));
+endmodule
