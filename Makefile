@@ -164,7 +164,8 @@ ci-checks: place final
 # Release 2.1: the patched sources' bench, the metal change on both levels
 # with its routed timing, the frozen and routing checks, the floorplan rules
 # with the used spares, and equivalence of the changed netlists with the
-# patched RTL. The bench runs beside the layout work to keep CI short.
+# patched RTL. The bench runs beside the layout work, and the frozen checks
+# beside equivalence, to keep CI short.
 ECO_BENCH_LOG := $(BUILD)/signoff/ci-eco-bench.log
 
 ci-eco: final $(ECO_SRC)/applied
@@ -181,11 +182,21 @@ ci-eco: final $(ECO_SRC)/applied
 	for level in $(LEVELS); do \
 	  $(GATE) final --key flow-eco-$$level --report $(ECO_BUILD)/$$level/eco.rpt \
 	    --timing $(ECO_BUILD)/$$level/eco_timing.rpt || status=1; \
-	  signoff run signoff/$${level}_eco.toml --only frozen,routing --out $(BUILD)/signoff/ci-frozen-$$level -j $(THREADS) || status=1; \
 	done; \
 	$(GATE) run --key floorplan-eco -- $(MAKE) --no-print-directory check-floorplan-eco || status=1; \
-	$(GATE) run --key equivalence-eco -- $(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory -j 3 --keep-going --output-sync=target ci-eco-checks || status=1; \
 	exit $$status
+
+# The frozen and routing checks of each level and the equivalence run go
+# side by side.
+.PHONY: ci-eco-checks ci-eco-equivalence $(LEVELS:%=ci-frozen-%)
+ci-eco-checks: $(LEVELS:%=ci-frozen-%) ci-eco-equivalence
+
+$(LEVELS:%=ci-frozen-%): ci-frozen-%:
+	signoff run signoff/$*_eco.toml --only frozen,routing --out $(BUILD)/signoff/ci-frozen-$* -j $(THREADS)
+
+ci-eco-equivalence:
+	$(GATE) run --key equivalence-eco -- $(MAKE) --no-print-directory eco-equivalence
 
 # SIGN-OFF
 # Release 2.0 from the sources to GDS, release 2.1 as the metal change on its
