@@ -13,7 +13,7 @@ gate lane2_keep aoi21 A1=lane2_write A2=net:wr_addr[0] B=~qn:g_lane[0].lane_rst 
 gate lane2_next oai21 A1=lane2_write A2=lane2_tab_plain B=lane2_keep site=port:wr_valid[0] -> new
 gate lane2_delay buf A=lane2_next site=port:wr_valid[0] -> new
 gate lane2_delay2 buf A=lane2_delay site=port:wr_valid[0] -> new
-gate lane2_tab_plain flop D=lane2_delay2 site=port:wr_valid[0] -> register:g_lane[0].u_lane.tab_plain
+gate lane2_tab_plain flop D=lane2_delay2 site=port:wr_valid[0] late=215 -> register:g_lane[0].u_lane.tab_plain
 chain lane2_tab_plain
 
 # LANE 2 TAB RULE
@@ -29,7 +29,7 @@ gate lane3_keep aoi21 A1=lane3_write A2=net:wr_addr[0] B=~qn:g_lane[1].lane_rst 
 gate lane3_next oai21 A1=lane3_write A2=lane3_tab_plain B=lane3_keep site=port:wr_valid[1] -> new
 gate lane3_delay buf A=lane3_next site=port:wr_valid[1] -> new
 gate lane3_delay2 buf A=lane3_delay site=port:wr_valid[1] -> new
-gate lane3_tab_plain flop D=lane3_delay2 site=port:wr_valid[1] -> register:g_lane[1].u_lane.tab_plain
+gate lane3_tab_plain flop D=lane3_delay2 site=port:wr_valid[1] late=215 -> register:g_lane[1].u_lane.tab_plain
 chain lane3_tab_plain
 
 # LANE 3 TAB RULE

@@ -8,7 +8,7 @@ diff -ru a/rtl/hvn_cfg_decoder.sv b/rtl/hvn_cfg_decoder.sv
  module hvn_cfg_decoder
    import hvn_pkg::*;
  (
-@@ -198,12 +199,30 @@
+@@ -198,12 +199,39 @@
    assign armed_next = (count_next != '0) & ~bad_next & (count_next + 1'b1 == packet_length(header_next[3:0]))
                      & (header_next[3:0] == CFG_BANK || header_next[3:0] == CFG_ACCEPT || header_next[3:0] == CFG_RECORD);
  
@@ -17,17 +17,26 @@ diff -ru a/rtl/hvn_cfg_decoder.sv b/rtl/hvn_cfg_decoder.sv
 +  // header and length alone decide it. The table checks above take type 5
 +  // for bad, so it has a path of its own: a good header (bits 7:6 zero) that
 +  // is not the packet's last byte arms its lane as the last byte but one of a
-+  // table write does, and the armed bits hold until the next byte. If that
-+  // byte ends the packet, it is a lane write of kind 3 with the control byte
-+  // in the address field; any other type 5 packet stays bad to the table
-+  // checks, which drop it. The control byte is never checked, so a pause
-+  // armed on the header is never followed by a drop for the byte's content.
++  // table write does, and control_armed holds the arming until the next byte.
++  // If that byte ends the packet, it is a lane write of kind 3 with the
++  // control byte in the address field; any other type 5 packet stays bad to
++  // the table checks, which drop it. The control byte is never checked, so a
++  // pause armed on the header is never followed by a drop for its content.
 +  logic control_start;                         // a good type 5 header with more bytes to come
++  logic control_armed;                         // a lane control packet is one byte short
 +  logic control_apply;                         // the lane control packet's second byte ends it
 +
 +  assign control_start = cfg_valid & ~cfg_last & (count == '0)
 +                       & (cfg_data[3:0] == CFG_CONTROL) & (cfg_data[7:6] == 2'd0);
-+  assign control_apply = cfg_last & (armed != '0) & (header_now[3:0] == CFG_CONTROL);
++  assign control_apply = cfg_last & control_armed;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      control_armed <= 1'b0;
++    end else begin
++      control_armed <= control_start | (~cfg_valid & control_armed);
++    end
++  end
 +
    always_ff @(posedge clk) begin
      for (int lane = 0; lane < LANES; lane++) begin
@@ -35,12 +44,12 @@ diff -ru a/rtl/hvn_cfg_decoder.sv b/rtl/hvn_cfg_decoder.sv
          armed[lane] <= 1'b0;
        end else begin
 -        armed[lane] <= armed_next & (header_next[5:4] == 2'(lane));
-+        armed[lane] <= (armed_next | control_start | (~cfg_valid & (armed != '0)))
++        armed[lane] <= (armed_next | control_start | (~cfg_valid & control_armed))
 +                     & (header_next[5:4] == 2'(lane));
        end
      end
    end
-@@ -242,7 +261,13 @@
+@@ -242,7 +270,13 @@
        write_bank <= 1'b0;
        late_drop <= 1'b0;
      end else begin
@@ -55,7 +64,7 @@ diff -ru a/rtl/hvn_cfg_decoder.sv b/rtl/hvn_cfg_decoder.sv
          hold <= 1'b1;
          target <= header_now[5:4];
          write_engine <= header_now[6];
-@@ -275,7 +300,7 @@
+@@ -275,7 +309,7 @@
        end
        map_valid <= apply_class;
        done <= apply_class | write_now;
@@ -64,7 +73,7 @@ diff -ru a/rtl/hvn_cfg_decoder.sv b/rtl/hvn_cfg_decoder.sv
      end
    end
  
-@@ -296,10 +321,10 @@
+@@ -296,10 +330,10 @@
    always_ff @(posedge clk) reset_run <= (reset_run == CHECK_RESET_RUN) ? reset_run : (rst === 1'b1) ? reset_run + 1 : 0;
  
    only_bad_ends_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_run < CHECK_RESET_RUN)

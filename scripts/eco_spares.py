@@ -54,6 +54,11 @@ def arguments():
     parser.add_argument("--lib", action="append", default=[], help="Liberty file of cells, macros and partitions")
     parser.add_argument("--patch", required=True, help="gate-level patch on spare cells")
     parser.add_argument("--synth", help="synthesized netlist of the changed RTL, for the functional check")
+    parser.add_argument("--arrivals", required=True, help="clock arrival of each spare flop at the slow corner")
+    parser.add_argument("--previous", action="append", default=[],
+                        help="report of an earlier assignment of this patch, given with its trial timing")
+    parser.add_argument("--slacks", action="append", default=[],
+                        help="trial timing of the earlier assignment of the same place in the list")
     parser.add_argument("--domain", required=True, help="scan port prefix of the chains that used flops may join")
     parser.add_argument("--tcl", required=True, help="connections to write for the layout")
     parser.add_argument("--report", required=True)
@@ -97,10 +102,12 @@ def distance(first, second):
 #   inverse from a release inverter; net: and qn: take the nearest copy.
 #   site=port:NAME or site=REGISTER pulls the gate to a change site as
 #   strongly as its target does; weight=N counts the gate's wires N times,
-#   for a gate on a path with little slack.
+#   for a gate on a path with little slack; late=PS takes only spare flops
+#   whose clock arrives at the slow corner no earlier than PS.
 #   TARGET: new (a net of its own), d:REGISTER (the register's D pin moves
-#   to the gate), net:NET (the gate drives NET and NET's driver moves to
-#   old:NET) or, for a flop, register:NAME (the RTL register it stands for).
+#   to the gate), pin:CELL/PIN (that pin moves to the gate), net:NET (the
+#   gate drives NET and NET's driver moves to old:NET) or, for a flop,
+#   register:NAME (the RTL register it stands for).
 # chain NAME: the flop joins a scan chain of the domain next to its place.
 
 class Gate:
@@ -132,6 +139,7 @@ def read_patch(path):
         inputs = {}
         site = None
         weight = 1.0
+        late = None
         for word in words[3:-2]:
             pin, _, signal = word.partition("=")
             if not signal:
@@ -142,6 +150,9 @@ def read_patch(path):
             if pin == "weight":
                 weight = float(signal)
                 continue
+            if pin == "late":
+                late = float(signal)
+                continue
             inputs[pin] = signal
         expected = set(WAYS[words[2]][0][1]) - {"0", "1"}
         if set(inputs) != expected:
@@ -149,6 +160,9 @@ def read_patch(path):
         gates.append(Gate(words[1], words[2], inputs, words[-1], number))
         gates[-1].site = site
         gates[-1].weight = weight
+        gates[-1].late = late
+        if late is not None and words[2] != "flop":
+            fail(f"{path}:{number}: only a flop takes late=")
     names = Counter(gate.name for gate in gates)
     if any(count > 1 for count in names.values()):
         fail(f"gate names given twice: {[name for name, count in names.items() if count > 1]}")
@@ -316,6 +330,8 @@ def anchor(netlist, gate, gates_by_name, overlays):
     kind, _, name = gate.target.partition(":")
     if kind == "d":
         points.append(netlist.places[netlist.register(name)])
+    elif kind == "pin":
+        points.append(netlist.places[name.rsplit("/", 1)[0]])
     elif kind == "net":
         points.extend(netlist.net_places(netlist.design.net(name)))
     for other in gates_by_name.values():
@@ -353,6 +369,8 @@ def gate_terms(netlist, gate, by_name, overlays):
     kind, _, name = gate.target.partition(":")
     if kind == "d":
         terms.append((netlist.places[netlist.register(name)],))
+    elif kind == "pin":
+        terms.append((netlist.places[name.rsplit("/", 1)[0]],))
     elif kind == "net":
         net = netlist.design.net(name)
         drivers = {owner for owner, _ in netlist.design.drivers.get(net, [])}
@@ -380,19 +398,76 @@ GATE_WEIGHT = 1.5
 TARGET_WEIGHT = 3.0
 
 
+# An unbuffered wire's delay grows with the square of its length, so a long
+# hop costs more than two short ones.
+HOP_SCALE = 25.0
+
+
+def hop(first, second):
+    length = distance(first, second)
+    return length * (1.0 + length / HOP_SCALE)
+
+
 def wire_cost(point, terms, by_name):
     cost = 0.0
     for term in terms:
         if isinstance(term, str):
-            cost += GATE_WEIGHT * distance(point, by_name[term].place)
+            cost += GATE_WEIGHT * hop(point, by_name[term].place)
         elif isinstance(term, tuple):
-            cost += TARGET_WEIGHT * distance(point, term[0])
+            cost += TARGET_WEIGHT * hop(point, term[0])
         else:
-            cost += min(distance(point, other) for other in term)
+            cost += min(hop(point, other) for other in term)
     return cost
 
 
-def assign(netlist, gates, overlays):
+def read_arrivals(path):
+    arrivals = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:1] != ["flop"] or "arrival_ps" not in header:
+            fail(f"{path} is no table of spare flop arrivals")
+        column = header.index("arrival_ps")
+        for line in handle:
+            words = line.split()
+            arrivals[words[0]] = float(words[column])
+    return arrivals
+
+
+# TIMING WEIGHTS
+# A gate whose spare lay on a path with little slack in the trial timing of
+# an earlier assignment counts more: one more time for every SLACK_STEP below
+# SLACK_FREE.
+SLACK_FREE = 150.0
+SLACK_STEP = 25.0
+
+
+def timing_weights(gates, previous, slack_files):
+    """Each gate counts by the least slack that it met in any earlier round,
+    so that weights only grow and the rounds settle."""
+    if len(previous) != len(slack_files):
+        fail("every earlier assignment needs its trial timing")
+    worst = {}
+    for report, timing in zip(previous, slack_files):
+        spare_of = {}
+        with open(report) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 3 and words[2].startswith("spare_g"):
+                    spare_of[words[2]] = words[0]
+        with open(timing) as handle:
+            for line in handle:
+                match = re.match(r"\s*(-?\d+\.\d+)\s+(spare_g\d+_\w+)/\w+\s+from\s", line)
+                if match and match.group(2) in spare_of:
+                    name = spare_of[match.group(2)]
+                    worst[name] = min(worst.get(name, math.inf), float(match.group(1)))
+    by_name = {gate.name: gate for gate in gates}
+    for name, slack in worst.items():
+        if name in by_name:
+            by_name[name].weight *= 1.0 + max(0.0, SLACK_FREE - slack) / SLACK_STEP
+    return worst
+
+
+def assign(netlist, gates, overlays, arrivals):
     """Spares for the gates by annealing: each gate's cost is its wire to
     release pins and change sites at a spare, plus its wires to the other
     gates; a random move or swap is kept if it pays or, early on, by chance."""
@@ -412,17 +487,21 @@ def assign(netlist, gates, overlays):
         options = []
         for kind, pins, penalty in WAYS[gate.function]:
             for name, group in free.get(kind, []):
+                if kind == "flop" and name not in arrivals:
+                    fail(f"no clock arrival for {name}")
+                if kind == "flop" and gate.late is not None and arrivals[name] < gate.late:
+                    continue
                 place = netlist.places[name]
                 options.append((gate.weight * wire_cost(place, fixed, by_name) + penalty, name, group, kind, pins))
         if not options:
             fail(f"no free spare can make gate {gate.name} ({gate.function})")
         options.sort()
-        choices[gate.name] = options[:40]
+        choices[gate.name] = options[:150]
     neighbours = {gate.name: [] for gate in gates}
     for gate in gates:
         for signal in gate.inputs.values():
             if signal in by_name:
-                weight = max(gate.weight, by_name[signal].weight)
+                weight = min(gate.weight, by_name[signal].weight)
                 neighbours[gate.name].append((signal, weight))
                 neighbours[signal].append((gate.name, weight))
 
@@ -442,14 +521,13 @@ def assign(netlist, gates, overlays):
 
     def local(name, option):
         point = netlist.places[option[1]]
-        return option[0] + 2 * GATE_WEIGHT * sum(weight * distance(point, place(other)) for other, weight in neighbours[name])
+        return option[0] + 2 * GATE_WEIGHT * sum(weight * hop(point, place(other)) for other, weight in neighbours[name])
 
     generator = random.Random(1)
     names = [gate.name for gate in gates]
-    temperature = 20.0
-    steps = 4000 * len(names)
+    steps = 8000 * len(names)
     for step in range(steps):
-        temperature = 20.0 * (0.005 ** (step / steps))
+        temperature = 3000.0 * (0.0001 ** (step / steps))
         name = generator.choice(names)
         option = generator.choice(choices[name])
         if option[1] == state[name][1]:
@@ -595,6 +673,11 @@ def connections(netlist, gates, overlays, hops):
         kind, _, name = gate.target.partition(":")
         if kind == "d":
             moves.append((netlist.register(name), "D", output_net[gate.name]))
+        elif kind == "pin":
+            owner, pin = name.rsplit("/", 1)
+            if owner not in netlist.design.instances or netlist.design.pin_net(owner, pin) is None:
+                fail(f"gate {gate.name}: no pin {name}")
+            moves.append((owner, pin, output_net[gate.name]))
         elif kind == "net":
             drivers = netlist.design.drivers.get(netlist.design.net(name), [])
             if len(drivers) != 1 or drivers[0][0] == "port":
@@ -700,7 +783,10 @@ def main():
     gates, chained = read_patch(options.patch)
     overlays = {gate.target.partition(":")[2]: f"eco_old_{gate.name}"
                 for gate in gates if gate.target.startswith("net:")}
-    groups, free = assign(netlist, gates, overlays)
+    arrivals = read_arrivals(options.arrivals)
+    if options.previous or options.slacks:
+        timing_weights(gates, options.previous, options.slacks)
+    groups, free = assign(netlist, gates, overlays, arrivals)
     flops = [gate for gate in gates if gate.function == "flop"]
     if sorted(gate.name for gate in flops) != sorted(chained):
         fail("every flop of the patch, and nothing else, must join a chain")
@@ -715,15 +801,15 @@ def main():
     report.append(f"== groups used {len({gate.group for gate in gates})} of {len(groups)}")
     report.append(f"== connections {len(moves)}, new nets {len(new_nets)}")
     for hop in hops:
-        report.append(f"== chain {hop['port']}: {hop['gate'].spare} before {hop['next']} (position {hop['position']}, "
-                      f"{hop['distance']:.1f} um), {hop['length']} flops")
+        report.append(f"== chain {hop['port']}: {hop['gate'].spare} (clock {arrivals[hop['gate'].spare]:.0f} ps) before "
+                      f"{hop['next']} (position {hop['position']}, {hop['distance']:.1f} um), {hop['length']} flops")
     report.append("== chain lengths " + " ".join(f"{port}:{length + sum(1 for hop in hops if hop['port'] == port)}"
                                                  for port, length in sorted(lengths.items())))
     report.append("")
-    report.append(f"{'gate':24} {'function':8} {'spare':22} {'as':6} {'x um':>7} {'y um':>7} {'wire um':>8}")
+    report.append(f"{'gate':24} {'function':8} {'spare':22} {'as':6} {'x um':>7} {'y um':>7} {'wire um':>8} {'weight':>7}")
     for gate in gates:
         report.append(f"{gate.name:24} {gate.function:8} {gate.spare:22} {gate.kind:6} {gate.place[0]:7.1f} {gate.place[1]:7.1f}"
-                      f" {gate.cost:8.1f}")
+                      f" {gate.cost:8.1f} {gate.weight:7.1f}")
     if options.synth:
         differences, sinks = check(netlist, moves, new_nets, gates, options.synth, options)
         report.insert(3, f"== functional check: {len(differences)} of {sinks} sinks differ"
@@ -739,7 +825,7 @@ def main():
     # loads of nets that the patch drives now, and the chain flops' SI pins.
     endpoints = []
     for name, pin, net in moves:
-        if not SPARE.match(name) and pin in ("D", "SI"):
+        if not SPARE.match(name) and (pin in ("D", "SI") or any(gate.target == f"pin:{name}/{pin}" for gate in gates)):
             endpoints.append(f"{name}/{pin}")
     for gate in gates:
         kind, _, name = gate.target.partition(":")
