@@ -1,8 +1,8 @@
 # ECO LAYOUT
-# Each level's routed release database takes the patch that the changed cones
-# give, in build/eco/LEVEL/eco_patch.tcl. Release cells keep their places, so
-# only the new cells are placed and only their nets and the changed ones are
-# routed again. The partition goes first, and the top reads its ECO views.
+# Each level's routed release database takes the connections of
+# build/eco/LEVEL/eco_patch.tcl on its own cells, spares among them. No cell
+# is added or moved, and only the nets whose pins changed are routed again.
+# The partition goes first, and the top reads its ECO views.
 ECO_VIEW_DIR := $(ECO_BUILD)/$(PARTITION)/views
 ECO_PARTITION_LEF := $(ECO_VIEW_DIR)/$(PARTITION).lef
 ECO_VIEW_LIBS := $(VIEW_CORNERS:%=$(ECO_VIEW_DIR)/$(PARTITION)_%.lib)
@@ -19,20 +19,21 @@ eco_views_env = $(if $(filter $(TOP),$(1)),PARTITION_LEF=$(ECO_PARTITION_LEF) PA
 eco_env = $(call flow_env,$(1)) $(call eco_views_env,$(1)) ECO_DIR=$(ECO_BUILD)/$(1)
 
 # DATABASE
-# The routed swap of new cells to SLVT runs only at a level whose routed ECO
-# timing missed. Neither level misses since new cells on late nets are sized
-# before routing.
-ECO_REPAIR_TIMING_$(PARTITION) ?= 0
-ECO_REPAIR_TIMING_$(TOP) ?= 0
-ECO_SCRIPTS := flow/eco_change.tcl flow/common.tcl flow/corners.tcl flow/eco.mk $(REPAIR_TCL)
+# The router's own time limit, in seconds; its session is stopped at twice
+# that.
+ECO_ROUTE_SECONDS ?= 1200
+
+# Highest layer of the changed nets' new wires; empty for the level's own.
+ECO_TOP_LAYER ?=
+ECO_SCRIPTS := flow/eco_change.tcl flow/eco_route.tcl flow/common.tcl flow/corners.tcl flow/eco.mk
 
 $(ECO_BUILD)/%/eco_inputs.sha: FORCE
-	$(call write_stamp,$(ECO_SCRIPTS) $(ECO_BUILD)/$*/eco_patch.tcl,level=$* repair=$(ECO_REPAIR_TIMING_$*) '$(BACKEND_TOOL_ENV)')
+	$(call write_stamp,$(ECO_SCRIPTS) $(ECO_BUILD)/$*/eco_patch.tcl,level=$* route_seconds=$(ECO_ROUTE_SECONDS) top_layer=$(ECO_TOP_LAYER) '$(ECO_TOOL_ENV)')
 
 $(ECO_DATABASES): $(ECO_BUILD)/%/eco.odb: $(BUILD)/%/9_final.odb $(ECO_BUILD)/%/eco_patch.tcl $(ECO_BUILD)/%/eco_inputs.sha \
   $$(if $$(filter $(TOP),$$*),$(ECO_PARTITION_VIEWS))
-	$(call eco_env,$*) $(BACKEND_TOOL_ENV) ECO_PATCH=$(ECO_BUILD)/$*/eco_patch.tcl ECO_REPAIR_TIMING=$(ECO_REPAIR_TIMING_$*) \
-	  $(PNR_RUN) flow/eco_change.tcl > $(ECO_BUILD)/$*/eco.log 2>&1 \
+	$(call eco_env,$*) $(ECO_TOOL_ENV) ECO_PATCH=$(ECO_BUILD)/$*/eco_patch.tcl ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO_ROUTE_RUN='$(PNR_RUN)' $(PNR_RUN) flow/eco_change.tcl > $(ECO_BUILD)/$*/eco.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ECO_BUILD)/$*/eco.log | tail -20; exit 1; }
 	grep -E '^== ' $(ECO_BUILD)/$*/eco.rpt
 
