@@ -14,3 +14,7 @@ REPAIR_TCL ?= tools/hooks/repair.tcl
 
 BACKEND_TOOL_ENV = CTS_ARGS='$(CTS_ARGS)' DETAILED_ROUTE_ARGS='$(DETAILED_ROUTE_ARGS)' \
   POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) REPAIR_TCL=$(REPAIR_TCL)
+
+# The metal-only ECO checks its carried-over wires for opens.
+ECO_CHECK_TCL ?= tools/hooks/eco_check.tcl
+ECO_TOOL_ENV = ECO_CHECK_TCL=$(ECO_CHECK_TCL)
