@@ -295,7 +295,7 @@ foreach layer [$tech getLayers] {
 }
 set report [open $eco_dir/eco.rpt w]
 puts $report "== cells added $added, removed $removed, resized $resized, moved $moved"
-puts $report "== nets rerouted [dict size $changed]: [dict keys $changed]"
+puts $report "== nets rerouted [dict size $changed]: [join [dict keys $changed] " "]"
 puts $report "== wires of other nets changed $other_wires_changed"
 puts $report "== router violations $violations, antenna violations $antennas"
 puts $report "== layers of the changed wires: $layer_names"
@@ -303,6 +303,7 @@ puts $report "== supply pins joined again $open_supplies"
 puts $report "== run time [expr {[clock seconds] - $started}] s"
 close $report
 
+run_hook ECO_CHECK_TCL
 set faults [expr {$added + $removed + $resized + $moved + $other_wires_changed + $violations + $antennas}]
 if {$faults > 0} {
   write_def $eco_dir/eco_failed.def
