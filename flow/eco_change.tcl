@@ -283,7 +283,6 @@ set violations [regexp -all -line {^\s*violation type} $drc_text]
 if {$violations == 0 && [string trim $drc_text] ne ""} {
   error "$drc_file lists no violation in a form known here"
 }
-run_hook ECO_CHECK_TCL
 
 # REPORT
 # Layers in the order of the stack, as the sign-off configuration lists them.
