@@ -36,6 +36,30 @@ proc wire_state {net} {
   return $state
 }
 
+# Every metal and cut rectangle of a wire, vias spread into their boxes.
+proc wire_boxes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set boxes {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      foreach box [[$shape getTechVia] getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+      }
+    } else {
+      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort -unique $boxes]
+}
+
 proc signal_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -149,10 +173,9 @@ foreach net [signal_nets] {
   }
 }
 set changed [dict create {*}[lsort -stride 2 -index 0 $changed]]
+set boxes_before [dict create]
 dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  dict set boxes_before $name [wire_boxes $net]
 }
 set file [open $eco_dir/eco_nets.txt w]
 puts $file [join [dict keys $changed] \n]
@@ -163,7 +186,9 @@ write_def $eco_dir/eco_patched.def
 # The router moves regular wires beside the ones it routes, whatever their
 # type or dont_touch setting. The changed nets are therefore routed in a
 # session of their own on the patched DEF, with every other net made special,
-# and their wires are carried back here.
+# and their wires are carried back here. They keep their release wires in
+# that DEF, so the router only trims the branches to pins that left and adds
+# the new ones.
 set route_seconds $::env(ECO_ROUTE_SECONDS)
 if {![string is integer -strict $route_seconds] || $route_seconds <= 0} {
   error "ECO_ROUTE_SECONDS must be a positive number of seconds"
@@ -177,13 +202,15 @@ set eco_wires [dict create]
 source $eco_dir/eco_wires.tcl
 
 set encoder [odb::dbWireEncoder]
-set layers_used [dict create]
 dict for {name net} $changed {
   if {![dict exists $eco_wires $name]} {
     if {[llength [pin_names $net]] > 1} {
       error "changed net $name came back without a wire"
     }
     continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   $encoder begin [odb::dbWire_create $net]
   set junctions [dict create]
@@ -193,17 +220,14 @@ dict for {name net} $changed {
       path {
         lassign $arguments layer type
         $encoder newPath [$tech findLayer $layer] $type
-        dict set layers_used $layer 1
       }
       junction {
         lassign $arguments junction layer type
         $encoder newPath [dict get $junctions $junction] $type
-        dict set layers_used $layer 1
       }
       short {
         lassign $arguments junction layer type
         $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type
-        dict set layers_used $layer 1
       }
       point {
         lassign $arguments junction x y
@@ -217,9 +241,6 @@ dict for {name net} $changed {
         lassign $arguments junction via_name
         set via [$tech findVia $via_name]
         dict set junctions $junction [$encoder addTechVia $via]
-        foreach box [$via getBoxes] {
-          dict set layers_used [[$box getTechLayer] getName] 1
-        }
       }
       rect {
         $encoder addRect {*}$arguments
@@ -284,20 +305,45 @@ if {$violations == 0 && [string trim $drc_text] ne ""} {
   error "$drc_file lists no violation in a form known here"
 }
 
-# REPORT
-# Layers in the order of the stack, as the sign-off configuration lists them.
-set layer_names {}
-foreach layer [$tech getLayers] {
-  if {[dict exists $layers_used [$layer getName]]} {
-    lappend layer_names [$layer getName]
+# LAYERS
+# A layer counts as used if a changed net has a rectangle on it, and as
+# changed if one was added or taken away there. The second list, in the
+# order of the stack, is what the sign-off configuration must leave out of
+# its frozen layers.
+set layers_used [dict create]
+set layers_changed [dict create]
+dict for {name net} $changed {
+  set before [dict get $boxes_before $name]
+  set after [wire_boxes $net]
+  foreach box $after {
+    dict set layers_used [lindex $box 0] 1
+  }
+  foreach box [concat $before $after] {
+    if {($box in $before) != ($box in $after)} {
+      dict set layers_changed [lindex $box 0] 1
+    }
   }
 }
+set used_names {}
+set changed_names {}
+foreach layer [$tech getLayers] {
+  set layer_name [$layer getName]
+  if {[dict exists $layers_used $layer_name]} {
+    lappend used_names $layer_name
+  }
+  if {[dict exists $layers_changed $layer_name]} {
+    lappend changed_names $layer_name
+  }
+}
+
+# REPORT
 set report [open $eco_dir/eco.rpt w]
 puts $report "== cells added $added, removed $removed, resized $resized, moved $moved"
 puts $report "== nets rerouted [dict size $changed]: [join [dict keys $changed] " "]"
 puts $report "== wires of other nets changed $other_wires_changed"
 puts $report "== router violations $violations, antenna violations $antennas"
-puts $report "== layers of the changed wires: $layer_names"
+puts $report "== layers of the changed nets: $used_names"
+puts $report "== layers with added or removed wire: $changed_names"
 puts $report "== supply pins joined again $open_supplies"
 puts $report "== run time [expr {[clock seconds] - $started}] s"
 close $report
