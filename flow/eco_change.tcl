@@ -176,6 +176,9 @@ set changed [dict create {*}[lsort -stride 2 -index 0 $changed]]
 set boxes_before [dict create]
 dict for {name net} $changed {
   dict set boxes_before $name [wire_boxes $net]
+  if {[llength [pin_names $net]] < 2 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 set file [open $eco_dir/eco_nets.txt w]
 puts $file [join [dict keys $changed] \n]
@@ -203,14 +206,14 @@ source $eco_dir/eco_wires.tcl
 
 set encoder [odb::dbWireEncoder]
 dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   if {![dict exists $eco_wires $name]} {
     if {[llength [pin_names $net]] > 1} {
       error "changed net $name came back without a wire"
     }
     continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
   }
   $encoder begin [odb::dbWire_create $net]
   set junctions [dict create]
