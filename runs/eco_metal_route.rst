@@ -94,7 +94,10 @@ five nets take a new VIA56 under an existing M6 wire or a new M6 hop::
 
     fail layer/V5: 5 changes: eco_lane2_delay2 (VIA56 new at 71.436 5.2), net1339 (VIA56 new at 76.092 5.136), ...
 
-At the top 36 nets change V5 and M6, and 10 change V6 and M7. A lower top
+At the top 36 nets change V5 and M6, and 10 change V6 and M7. With only the
+layers above those held (V6 to M9 in the partition, V7 to M9 at the top), the
+frozen check passed 13 of 13 items in the partition and 11 of 11 at the top,
+with ``nets_rerouted`` 43 and 92 and no cell added, removed, resized or moved. A lower top
 layer for the route (``ECO_TOP_LAYER=M5``) brought this to 3 nets in the
 partition and 4 at the top, but it does not free a layer. The router routes a
 net with wire above its top layer anew, so those nets lose their release
