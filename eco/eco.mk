@@ -70,9 +70,12 @@ vt-share-eco: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
 # ECO EQUIVALENCE
 # Each level's ECO netlist against its patched RTL, by the rule and settings
 # of the release's equivalence, in the ECO's build folder.
+# The partition's proof starts from its reset: with its registers free, the
+# proof finds no relation for the change's new register, whose reset value
+# is 1.
 .PHONY: eco-equivalence
 eco-equivalence: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
-	$(eco_make) $(foreach level,$(LEVELS),LAST_NETLIST_$(level)=$(ECO_BUILD)/$(level)/eco.v) \
+	$(eco_make) RESETS_$(PARTITION)=rst=1 $(foreach level,$(LEVELS),LAST_NETLIST_$(level)=$(ECO_BUILD)/$(level)/eco.v) \
 	  $(LEVELS:%=$(ECO_BUILD)/%/equivalence/pass)
 
 # ECO HAND-OFF

@@ -799,7 +799,13 @@ def main():
     report.append(f"== spares used {len(gates)} of {sum(spares.values())}: "
                   + ", ".join(f"{kind} {used[kind]}/{spares[kind]}" for kind in sorted(spares)))
     report.append(f"== groups used {len({gate.group for gate in gates})} of {len(groups)}")
-    report.append(f"== connections {len(moves)}, new nets {len(new_nets)}")
+    touched = set(new_nets)
+    for name, pin, net in moves:
+        touched.add(net)
+        before = netlist.design.pin_net(name, pin)
+        if before is not None:
+            touched.add(before)
+    report.append(f"== connections {len(moves)}, new nets {len(new_nets)}, nets changed {len(touched)}")
     for hop in hops:
         report.append(f"== chain {hop['port']}: {hop['gate'].spare} (clock {arrivals[hop['gate'].spare]:.0f} ps) before "
                       f"{hop['next']} (position {hop['position']}, {hop['distance']:.1f} um), {hop['length']} flops")

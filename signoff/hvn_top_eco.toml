@@ -16,24 +16,22 @@ report = "build/signoff/hvn_switched_eco/report.json"
 
 # FROZEN LAYOUT
 # Release 2.1 rewires spare cells of release 2.0's routed top in metal.
-# The layers named here must stay as released. They are the complement of a
-# first guess, V1 to M5, at the layers that the change touches, and shrink
-# or grow once the metal change reports the layers that it touched.
+# The layers named here must stay as released. The change's nets are routed
+# again on M1 to M7 and V1 to V6 (each new pin takes an M1 to M2 via, and
+# the longest new connections climb to the level's top signal layer), so
+# the layers above them are held.
 [frozen]
 start = "build/hvn_top/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = [
-  "M1",        # the cells' pins and the M1 rails
-  "V5", "M6",  # the M6 supply straps and the longest signal hops
-  "V6", "M7",  # the M7 mesh and the signals that cross the partition
-  "V7", "M8", "V8", "M9",  # the supply mesh under the bumps
+  "V7", "M8", "V8", "M9",  # the supply mesh under the bumps, above the top's M7 signal layer
 ]
 reason = "release 2.1 is a metal-only change on the signed-off layout of release 2.0"
 
 # ECO GOALS
-# No cell is added, removed, resized or moved. The rerouted nets are bounded
-# by the patch's own count. Until the patch generator reports it, the bound
-# is 0, so that the frozen check fails rather than pass on a guess.
+# No cell is added, removed, resized or moved. The patch changes the pins of
+# 92 nets (its new nets, the release nets that it taps or whose pins it
+# moves, and the spare groups' tie nets), and only those are routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -52,4 +50,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 92
