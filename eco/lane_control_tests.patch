@@ -252,7 +252,7 @@
        if (emit) begin
          result.push_back(out_byte);
        end
-@@ -3010,6 +3027,466 @@
+@@ -3010,6 +3027,469 @@
      $display("htab: %0d cases checked against the rule, tab values sent in %0d cycles", tab_value.size(), edge_count - start);
    endtask
  
@@ -620,13 +620,16 @@
 +        setting = '0;
 +      end
 +
-+      // rst_n alone between a packet's header and its control byte
++      // rst_n alone between a packet's header and its control byte. A one-byte packet follows, which
++      // is dropped only if the reset cleared the header's arming.
 +      10: begin
 +        queue_config_byte(control_header(1), 1'b0);
 +        wait_config_sent(20, "lane control header before rst_n");
 +        cycles(2);
 +        block_reset(RESET_CYCLES);
 +        wait_ready(4'b1111, RESET_CYCLES, "after rst_n inside a lane control packet");
++        queue_bytes('{control_header(1)});
++        wait_config(40, "one-byte packet after rst_n inside a lane control packet");
 +        setting = '1;
 +      end
 +
@@ -719,7 +722,7 @@
    // CLOCK
    initial begin
      automatic real half_ns = 0.8;
-@@ -3082,7 +3559,10 @@
+@@ -3082,7 +3562,10 @@
        "reset_both": test_reset_both();
        "power": test_power();
        "full_tables": test_full_tables();
@@ -731,7 +734,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      drain(2000, "end of run");
-@@ -3118,6 +3598,7 @@
+@@ -3118,6 +3601,7 @@
        for (int sid = 0; sid < STREAMS; sid++) begin
          clear_stream(lane, sid);
        end
