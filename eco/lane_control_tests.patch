@@ -252,7 +252,7 @@
        if (emit) begin
          result.push_back(out_byte);
        end
-@@ -3010,6 +3027,469 @@
+@@ -3010,6 +3027,542 @@
      $display("htab: %0d cases checked against the rule, tab values sent in %0d cycles", tab_value.size(), edge_count - start);
    endtask
  
@@ -575,6 +575,73 @@
 +    setting[3:2] = 2'b11;
 +  endtask
 +
++  // The lane ends a one-byte value at every edge, each in an accepting state of engine 1, while
++  // lane 0 rewrites that state's record, clears and restores its accept flag, restores the record,
++  // and points the start row's entry for the byte elsewhere and back.
++  // The value taken at the edge after each packet must report the old entry, and every later one the
++  // new. A lane control write whose control byte is the number of engine 0's accepting state
++  // follows, and values that end in that state must still report its own record, so that a lane
++  // control write that also reached a table shows.
++  task automatic write_boundary(int lane, ref bit [LANES-1:0] setting);
++    int variant = lane_variant[lane];
++    logic [7:0] member = 8'h00;
++    logic [7:0] final_state = 8'h00;
++    logic [7:0] target = state_number(lane, 0, 2, variant);
++    logic [31:0] record;
++    logic [31:0] flags;
++    logic [4:0] class_value;
++    logic [7:0] entries [16];
++    int bytes_before = boundary_bytes;
++    for (int value = "a"; value <= "z" && member == 8'h00; value++) begin
++      final_state = next_state[lane][1][8'h00][map_class[value]];
++      if (accept_flag[lane][1][final_state]) begin
++        member = 8'(value);
++      end
++    end
++    if (member == 8'h00 || !accept_flag[lane][0][target]) begin
++      fail($sformatf("bench: no one-byte value ends in an accepting state of lane %0d engine 1", lane));
++      return;
++    end
++    record = record_word[lane][1][final_state];
++    flags = accept_word(lane, 1, int'(final_state[7:5]));
++    config_mix_pct = 50;
++    for (int i = 0; i < 240; i++) begin
++      source[lane].push_back('{data: member, sid: 6'(i), last: 1'b1, cfg: 1'b0});
++    end
++    cycles(4);
++    queue_record(lane, 1, final_state, ~record);
++    wait_config(60, "record write beside one-byte values");
++    flags[final_state[4:0]] = 1'b0;
++    queue_accept_word(lane, 1, int'(final_state[7:5]), flags);
++    wait_config(60, "accept word write beside one-byte values");
++    flags[final_state[4:0]] = 1'b1;
++    queue_accept_word(lane, 1, int'(final_state[7:5]), flags);
++    wait_config(60, "accept word restore beside one-byte values");
++    queue_record(lane, 1, final_state, record);
++    wait_config(60, "record restore beside one-byte values");
++    class_value = map_class[member];
++    copy_row(lane, 1, 8'h00, int'(class_value[4]), entries);
++    entries[class_value[3:0]] = 8'h00;
++    queue_bank_row(lane, 1, int'(class_value[4]), 8'h00, entries);
++    wait_config(60, "bank row write beside one-byte values");
++    entries[class_value[3:0]] = final_state;
++    queue_bank_row(lane, 1, int'(class_value[4]), 8'h00, entries);
++    wait_config(60, "bank row restore beside one-byte values");
++    wait_verdicts(4'b1111, 300, "one-byte values beside table writes");
++    if (boundary_bytes - bytes_before < 6) begin
++      fail($sformatf("bench: %0d of 6 table writes into lane %0d met a byte at the edge after the packet",
++                     boundary_bytes - bytes_before, lane));
++    end
++
++    setting[lane] = target[0];
++    set_lane_control(lane, target);
++    for (int i = 0; i < 8; i++) begin
++      send_value(lane, 8 + i, '{pattern_char(lane, variant, 0), pattern_char(lane, variant, 1)});
++    end
++    wait_verdicts(4'b1111, 100, "values that end in the state named by a lane control byte");
++    config_mix_pct = 100;
++  endtask
++
 +  // Each step ends with the rule stated for every lane, which the tab values then check.
 +  task automatic lane_control_step(int step, ref bit [LANES-1:0] setting);
 +    case (step)
@@ -689,12 +756,17 @@
 +
 +      17: control_after_switched_reset(setting);
 +      19: control_power_cycle(setting);
++      20: begin
++        for (int lane = 0; lane < LANES; lane++) begin
++          write_boundary(lane, setting);
++        end
++      end
 +      default: ;
 +    endcase
 +  endtask
 +
 +  task automatic test_lane_control();
-+    string steps [20] = '{"after power-on", "after reserved control bits", "after dropped packets",
++    string steps [21] = '{"after power-on", "after reserved control bits", "after dropped packets",
 +                          "after writes into isolated lanes", "after writes into lanes held in reset",
 +                          "after a lane 0 packet split by value bytes", "after a lane 2 packet split by value bytes",
 +                          "after writes in traffic on one lane", "after writes in traffic on every lane",
@@ -703,14 +775,15 @@
 +                          "with the rule off on every lane", "after pc_sw_rst_n inside a packet",
 +                          "after pc_sw_rst_n with a lane 3 write pending", "after pc_sw_rst_n with a lane 1 write pending",
 +                          "after a control byte at the end of pc_sw_rst_n", "with the rule off on every lane",
-+                          "after power-down and power-up of lanes 2 and 3"};
++                          "after power-down and power-up of lanes 2 and 3",
++                          "after table and lane control writes beside one-byte values"};
 +    bit [LANES-1:0] setting = '1;
 +    int done_before = done_count;
 +    int drop_before = drop_count;
 +    set_ready(100, 100);
 +    set_valid(100);
 +    config_mix_pct = 100;
-+    for (int step = 0; step < 20; step++) begin
++    for (int step = 0; step < 21; step++) begin
 +      quiet({"before the step ", steps[step]});
 +      lane_control_step(step, setting);
 +      probe_tabs(setting, steps[step]);
@@ -722,7 +795,7 @@
    // CLOCK
    initial begin
      automatic real half_ns = 0.8;
-@@ -3082,7 +3562,10 @@
+@@ -3082,7 +3635,10 @@
        "reset_both": test_reset_both();
        "power": test_power();
        "full_tables": test_full_tables();
@@ -734,7 +807,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      drain(2000, "end of run");
-@@ -3118,6 +3601,7 @@
+@@ -3118,6 +3674,7 @@
        for (int sid = 0; sid < STREAMS; sid++) begin
          clear_stream(lane, sid);
        end
