@@ -252,7 +252,7 @@
        if (emit) begin
          result.push_back(out_byte);
        end
-@@ -3010,6 +3027,542 @@
+@@ -3010,6 +3027,546 @@
      $display("htab: %0d cases checked against the rule, tab values sent in %0d cycles", tab_value.size(), edge_count - start);
    endtask
  
@@ -577,7 +577,8 @@
 +
 +  // The lane ends a one-byte value at every edge, each in an accepting state of engine 1, while
 +  // lane 0 rewrites that state's record, clears and restores its accept flag, restores the record,
-+  // and points the start row's entry for the byte elsewhere and back.
++  // points the start row's entry for the byte elsewhere and back, and rewrites the accepting state's
++  // own row unchanged.
 +  // The value taken at the edge after each packet must report the old entry, and every later one the
 +  // new. A lane control write whose control byte is the number of engine 0's accepting state
 +  // follows, and values that end in that state must still report its own record, so that a lane
@@ -605,7 +606,7 @@
 +    record = record_word[lane][1][final_state];
 +    flags = accept_word(lane, 1, int'(final_state[7:5]));
 +    config_mix_pct = 50;
-+    for (int i = 0; i < 240; i++) begin
++    for (int i = 0; i < 320; i++) begin
 +      source[lane].push_back('{data: member, sid: 6'(i), last: 1'b1, cfg: 1'b0});
 +    end
 +    cycles(4);
@@ -627,9 +628,12 @@
 +    entries[class_value[3:0]] = final_state;
 +    queue_bank_row(lane, 1, int'(class_value[4]), 8'h00, entries);
 +    wait_config(60, "bank row restore beside one-byte values");
++    copy_row(lane, 1, final_state, 0, entries);
++    queue_bank_row(lane, 1, 0, final_state, entries);
++    wait_config(60, "unchanged bank row of the accepting state beside one-byte values");
 +    wait_verdicts(4'b1111, 300, "one-byte values beside table writes");
-+    if (boundary_bytes - bytes_before < 6) begin
-+      fail($sformatf("bench: %0d of 6 table writes into lane %0d met a byte at the edge after the packet",
++    if (boundary_bytes - bytes_before < 7) begin
++      fail($sformatf("bench: %0d of 7 table writes into lane %0d met a byte at the edge after the packet",
 +                     boundary_bytes - bytes_before, lane));
 +    end
 +
@@ -795,7 +799,7 @@
    // CLOCK
    initial begin
      automatic real half_ns = 0.8;
-@@ -3082,7 +3635,10 @@
+@@ -3082,7 +3639,10 @@
        "reset_both": test_reset_both();
        "power": test_power();
        "full_tables": test_full_tables();
@@ -807,7 +811,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      drain(2000, "end of run");
-@@ -3118,6 +3674,7 @@
+@@ -3118,6 +3678,7 @@
        for (int sid = 0; sid < STREAMS; sid++) begin
          clear_stream(lane, sid);
        end
