@@ -11,6 +11,8 @@ eco_patch_libs = $(CELL_LIBS_SS) $(MACRO_LIBS) $(if $(filter $(TOP),$(1)),$(PART
 # slow corner, among those that keep hold at the fast one, is taken.
 ECO_ROUNDS ?= 5
 
+.PRECIOUS: $(ECO_BUILD)/%/spare_flops.tsv
+
 .PHONY: eco-patch
 eco-patch: $(LEVELS:%=$(ECO_BUILD)/%/eco_patch.tcl)
 

@@ -103,7 +103,8 @@ def distance(first, second):
 #   site=port:NAME or site=REGISTER pulls the gate to a change site as
 #   strongly as its target does; weight=N counts the gate's wires N times,
 #   for a gate on a path with little slack; late=PS takes only spare flops
-#   whose clock arrives at the slow corner no earlier than PS.
+#   whose clock arrives at the slow corner no earlier than PS; group=N takes
+#   a spare of group N alone, for a site whose timing leaves no choice.
 #   TARGET: new (a net of its own), d:REGISTER (the register's D pin moves
 #   to the gate), pin:CELL/PIN (that pin moves to the gate), net:NET (the
 #   gate drives NET and NET's driver moves to old:NET) or, for a flop,
@@ -140,6 +141,7 @@ def read_patch(path):
         site = None
         weight = 1.0
         late = None
+        group = None
         for word in words[3:-2]:
             pin, _, signal = word.partition("=")
             if not signal:
@@ -153,6 +155,9 @@ def read_patch(path):
             if pin == "late":
                 late = float(signal)
                 continue
+            if pin == "group":
+                group = int(signal)
+                continue
             inputs[pin] = signal
         expected = set(WAYS[words[2]][0][1]) - {"0", "1"}
         if set(inputs) != expected:
@@ -161,6 +166,7 @@ def read_patch(path):
         gates[-1].site = site
         gates[-1].weight = weight
         gates[-1].late = late
+        gates[-1].wanted_group = group
         if late is not None and words[2] != "flop":
             fail(f"{path}:{number}: only a flop takes late=")
     names = Counter(gate.name for gate in gates)
@@ -267,12 +273,29 @@ def resolve_source(netlist, signal, overlays):
     fail(f"cannot read signal {signal}")
 
 
+def port_net(netlist, net):
+    return any(owner == "port" for owner, _ in netlist.design.drivers.get(net, []) + netlist.design.loads.get(net, []))
+
+
+# A hold buffer drives its net weakly on purpose, so the patch never taps it.
+HOLD_CELLS = re.compile(r"^HB[0-9]")
+
+
+def untappable(netlist, net):
+    if port_net(netlist, net):
+        return True
+    return any(owner != "port" and HOLD_CELLS.match(netlist.design.instances[owner].master)
+               for owner, _ in netlist.design.drivers.get(net, []))
+
+
 def nearest_copy(netlist, net, parity, point):
-    """The copy of the net with the given parity whose driver lies nearest."""
+    """The copy of the net with the given parity whose driver lies nearest.
+    A port's own net is never taken, since every input port meets logic
+    through its buffer alone, nor a hold buffer's."""
     best = None
     best_distance = math.inf
     for copy_net, copy_parity in netlist.copies(net).items():
-        if copy_parity != parity:
+        if copy_parity != parity or untappable(netlist, copy_net):
             continue
         place = netlist.driver_place(copy_net)
         if place is None:
@@ -361,7 +384,8 @@ def gate_terms(netlist, gate, by_name, overlays):
                 terms.append(points)
             continue
         net, parity = resolve_source(netlist, signal, overlays)
-        nets = [copy_net for copy_net, copy_parity in netlist.copies(net).items() if copy_parity == parity] \
+        nets = [copy_net for copy_net, copy_parity in netlist.copies(net).items()
+                if copy_parity == parity and not untappable(netlist, copy_net)] \
             if signal.lstrip("~").startswith(("net:", "qn:")) else [net]
         points = [point for copy_net in nets for point in netlist.net_places(copy_net)]
         if points:
@@ -491,6 +515,8 @@ def assign(netlist, gates, overlays, arrivals):
                     fail(f"no clock arrival for {name}")
                 if kind == "flop" and gate.late is not None and arrivals[name] < gate.late:
                     continue
+                if gate.wanted_group is not None and group != gate.wanted_group:
+                    continue
                 place = netlist.places[name]
                 options.append((gate.weight * wire_cost(place, fixed, by_name) + penalty, name, group, kind, pins))
         if not options:
@@ -505,16 +531,31 @@ def assign(netlist, gates, overlays, arrivals):
                 neighbours[gate.name].append((signal, weight))
                 neighbours[signal].append((gate.name, weight))
 
-    state = {}
-    owner = {}
-    for gate in sorted(gates, key=lambda gate: len(choices[gate.name])):
-        for option in choices[gate.name]:
-            if option[1] not in owner:
-                state[gate.name] = option
-                owner[option[1]] = gate.name
+    # A first assignment, each gate taking its cheapest free spare, the gates
+    # with the fewest spares first; where that leaves a gate none, the order
+    # is shuffled again.
+    generator = random.Random(1)
+    order = sorted(gates, key=lambda gate: len(choices[gate.name]))
+    for attempt in range(500):
+        state = {}
+        owner = {}
+        for gate in order:
+            for option in choices[gate.name]:
+                if option[1] not in owner:
+                    state[gate.name] = option
+                    owner[option[1]] = gate.name
+                    break
+            else:
                 break
-        else:
-            fail(f"too few free spares near gate {gate.name}")
+        if len(state) == len(gates):
+            break
+        stuck = next(gate for gate in order if gate.name not in state)
+        order.remove(stuck)
+        order.insert(0, stuck)
+        if attempt > 100:
+            generator.shuffle(order)
+    else:
+        fail(f"too few free spares for the gates of the patch, such as {stuck.name}")
 
     def place(name):
         return netlist.places[state[name][1]]
@@ -523,7 +564,6 @@ def assign(netlist, gates, overlays, arrivals):
         point = netlist.places[option[1]]
         return option[0] + 2 * GATE_WEIGHT * sum(weight * hop(point, place(other)) for other, weight in neighbours[name])
 
-    generator = random.Random(1)
     names = [gate.name for gate in gates]
     steps = 8000 * len(names)
     for step in range(steps):
@@ -625,8 +665,15 @@ def chain_links(netlist, domain):
     return chains
 
 
+# A link whose scan net also feeds logic would load that logic's path with
+# the detour to the spare flop, so it counts as this much more wire.
+SHARED_LINK_UM = 60.0
+
+
 def stitch(netlist, flops, domain):
-    """Each used flop takes the link whose flop lies nearest, in a shortest chain, one flop a chain."""
+    """Each used flop takes the link of a shortest chain, one flop a chain,
+    that adds the least wire: from the link's driver to the flop and on to
+    the link's flop."""
     chains = chain_links(netlist, domain)
     shortest = min(len(order) for order in chains.values())
     used = set()
@@ -637,7 +684,10 @@ def stitch(netlist, flops, domain):
             if len(order) != shortest or port in used:
                 continue
             for position, (flop, net) in enumerate(order):
-                length = distance(netlist.places[flop], gate.place)
+                driver = netlist.driver_place(net) or netlist.places[flop]
+                length = distance(driver, gate.place) + distance(gate.place, netlist.places[flop])
+                if len(netlist.design.loads.get(net, [])) > 1:
+                    length += SHARED_LINK_UM
                 if best is None or length < best[0]:
                     best = (length, port, position, flop, net)
         if best is None:
