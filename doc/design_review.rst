@@ -10,7 +10,8 @@ and F3 were found in the flow's own timing checks during closure and changed
 scripts only. A review of release 1.0's hand-off found H1 to H4, which changed
 the hand-off scripts and notes only and were fixed for release 1.1. The
 plans of releases 2.0 and 2.1 had reviews of their own, whose findings are
-given in the last two sections.
+given in the last two sections. The last also holds what the making of
+release 2.1 found.
 
 The status column gives the state of each cover on the final sources (RTL of
 commit 0746ba8, flow of commit 1034a80). The eleven testbench runs pass at both
@@ -434,9 +435,14 @@ drain give bytes before it the old setting and bytes after it the new one.
 Write kind 3 does nothing in release 2.0's lanes. The control byte lands in
 the decoder's address register and so reaches both levels on existing ports.
 Drops for isolation and reset, and the reset value after power-up, are right.
-The findings below are numbered T1 to T4. Every cover needs the changed
-layouts or the lane control testbench runs, and neither exists yet, so every
-status is open.
+The review's findings are T1 to T4. T5 to T8 were found while the change was
+made, and each changed the patch, the patch generator or the sign-off
+configurations.
+
+The change is now built on main. Figures in the status column come from the
+working build of main of 2026-12-25 and are to be replaced by those of the
+release run. The ECO sign-off of both levels had not finished in that build,
+so every row that it covers stays open until the integrator sets its status.
 
 .. list-table::
    :header-rows: 1
@@ -457,11 +463,16 @@ status is open.
        packet is applied at its end fires.
      - high
      - Control bits 7:1 are reserved and ignored, never checked. A type-5
-       packet is dropped on its header and length alone.
-     - a testbench case with control byte 0xFF (applied as 0x01, one
-       ``pe_cfg_done``, no pause beyond the write's own), with the decoder's
-       assertions on in every run
-     - Open: the patch ignores the bits, and no testbench case exists yet.
+       packet is dropped on its header and length alone. In the patch a
+       good header arms the lane and sets ``control_armed`` (T5), and the
+       next byte applies the packet if it is the last. The decoder's two
+       assertions on armed packets take the type-5 apply as well.
+     - the lane control run of the bench on the patched sources, with a
+       case of control byte 0xFF (applied as 0x01, one ``pe_cfg_done``, no
+       pause beyond the write's own), with the decoder's assertions on in
+       every run
+     - Open. The patch reads bit 0 of the control byte alone. The lane
+       control run of the bench has not run on main.
    * - T2
      - The plan compared the earliest spare flop with the earliest register
        (116 ps). Beside the latest registers a spare flop is up to 164.6 ps
@@ -469,32 +480,111 @@ status is open.
        path out of such a flop then misses hold at SS by up to about 120 ps,
        about four spare buffers, and no cell may be added.
      - high
-     - A table of candidate spare flops for each change site with their own
-       arrival, loads and chain neighbours. Late flops are taken, and hold
-       delay is budgeted from the worst real pair, with spare buffers.
-     - sign-off hold in every mode at SS and FF on the ECO configurations
-       of both levels, the trial ECO timing run
-     - Open: no candidate table, trial run or ECO sign-off yet.
+     - ``make eco-patch`` tables the clock arrival of every spare flop at SS
+       on release 2.0's routed tree (``spare_flops.tsv``), and each patch
+       takes only flops at or after a bound (340 ps at the top, 215 ps in
+       the partition). Two spare buffers stand ahead of each partition
+       flop's D pin for hold at FF. The generator stitches a used flop where
+       the scan net feeds no logic.
+     - the candidate table, the trial ECO timing of the chosen round (SS
+       and FF in ``func``, FF in ``shift``), sign-off hold in every mode at
+       SS and FF of ``hvn_switched_eco`` and ``hvn_top_eco``
+     - Open. The used flops arrive at 219 and 225 ps in the partition and
+       at 346 to 356 ps at the top. In the trial timing the patch's worst
+       hold at FF is +21.4 ps in the partition and +21.2 ps at the top, in
+       ``func`` and ``shift`` alike. Routed hold in ``func`` at FF is
+       +8.7 ps and +6.6 ps, on release paths. ECO sign-off is running.
    * - T3
      - The partition's write-bus inputs leave about 320 ps inside the
        partition for a register at the mean arrival, and about 185 ps for a
        spare flop at 79 ps, against five or six x1 gate levels of write
        decode, hold mux and reset.
      - high
-     - Each register of lanes 2 and 3 on a late spare flop near the
-       write-bus pins, with only ``tab_plain`` carried on to the normalizer.
+     - The registers of lanes 2 and 3 are late spare flops of groups 1 and
+       26, drawn to the ``wr_valid[0]`` and ``wr_valid[1]`` pins, with
+       their whole write decode in the same group. Only ``tab_plain``
+       travels on to the normalizer.
      - partition setup at SS in the ECO sign-off, the trial ECO timing run
-     - Open: no trial run or ECO sign-off yet.
+     - Open. In the trial timing at SS the write-bus paths into the two
+       flops have +60.2 ps and +68.9 ps, and the patch's worst pin +25.2 ps
+       (a scan hop). The routed partition reads +4.5 ps at SS, on a release
+       path from ``map_class[2]``. ECO sign-off is running.
    * - T4
      - A used spare flop stitched into a chain of 883 gives 884 against 882,
        and both switched flops in one chain give 842 against 840. Either
        breaks the balance rule of the interface specification and fails its
        scan check.
      - low
-     - The always-on flops join two different chains of 882 and the
-       switched flops two different chains of 840, so lengths stay within
-       one flop (883 and 841 at most).
+     - Each used flop joins a different chain of the shortest length in its
+       domain. The three always-on flops (T5) went into chains 2, 4 and 5,
+       and the two switched flops into the partition's chains 0 and 1
+       (chip chains 13 and 14).
      - the scan shift run on the ECO netlists, which prints every chain's
-       length and fails beyond the rule
-     - Open: the ECO netlists do not exist yet, and the chain table of
-       release 2.1 is open in the integration notes.
+       length and fails beyond the rule (883 and 841 at most)
+     - Open. The generator's report gives eight always-on chains of 883 and
+       five of 882, and partition chains of 841, 841 and 840. The scan shift
+       run on the final ECO netlists has not finished.
+   * - T5
+     - With the plan's two always-on flops, the decoder's arming, apply and
+       drop came from spare gates behind the type-5 header decode. The
+       spare groups nearest the decoder are one group 10 um away and four
+       25 to 57 um away. The first generated patch of the top missed setup
+       at SS by 497.5 ps at ``u_cfg_decoder.write_kind[0]``, through spare
+       XOR2 cells 57.5 um from their loads (run record Metal-only ECO route
+       of release 2.1, section Routed timing).
+     - high
+     - The decoder holds the arming of a type-5 packet in a register,
+       ``control_armed``, on a third always-on spare flop (group 21, beside
+       the decoder's registers). Apply, write kind and drop then come from
+       registers. The cells on the late ``apply_table``, ``armed_next`` and
+       drop paths are fixed to groups 21 and 30, one or two on each path.
+       Cells that feed them late signals sit in group 15, and the rest
+       further off, by how early their inputs settle. The third flop takes
+       a third chain of 882 (T4).
+     - routed timing of the top, sign-off setup and hold of ``hvn_top_eco``,
+       equivalence of the top's ECO netlist with the patched RTL, the lane
+       control run of the bench, the scan shift run
+     - Open. The routed top reads +6.1 ps at SS, on ``apply_table``'s path
+       through two cells of group 21 into ``write_bank``, and +6.6 ps hold
+       at FF. ECO sign-off, the top's equivalence and the bench run have
+       not finished.
+   * - T6
+     - The plan had the [frozen] table's ``layers`` name the layers that the
+       change touches. Sign-off holds the layers that the key names, and
+       every new pin lands a via from M1 to M2, while the generated patches
+       reach M6 in the partition and M7 at the top. The frozen check then
+       fails on the change's own wires (``fail layer/V5: 5 changes`` in the
+       partition).
+     - medium
+     - ``layers`` names the layers above each level's changed ones, which
+       must stay as released: V6 to M9 in the partition and V7 to M9 at the
+       top. The changed masks are listed in the run record and the
+       integration notes. The plan is corrected.
+     - the frozen check of the ECO sign-off of both levels, the frozen check
+       in CI
+     - Open. The frozen check passed 13 of 13 items in the partition and 11
+       of 11 at the top on the earlier generated patches. ECO sign-off on
+       the final patches is running.
+   * - T7
+     - The partition's patch took ``wr_addr[0]`` and ``wr_kind[1:0]`` from
+       the input ports' own nets. Those ports then met logic with no buffer
+       between, and sign-off's port buffer check failed.
+     - medium
+     - The generator never taps a port's own net and takes the nearest
+       copy behind the port's buffer instead. It never taps a hold buffer's
+       output either, since a hold buffer drives its net weakly on purpose.
+     - sign-off's port buffer check on both ECO configurations
+     - Open. ECO sign-off is running.
+   * - T8
+     - The partition's equivalence run, with its registers free as in
+       release 2.0, found no relation for the new register ``tab_plain``,
+       whose reset value is 1, and did not prove the ECO netlist.
+     - low
+     - ``make eco-equivalence`` starts the partition from its reset
+       (``rst`` = 1), as the top starts from ``rst_n`` and ``pc_sw_rst_n``
+       at 0.
+     - ``make eco-equivalence`` (also in CI), sign-off's equivalence check
+       of ``hvn_switched_eco``
+     - Open. ``make eco-equivalence`` proves the partition's ECO netlist
+       equal to its patched RTL. The top's proof and ECO sign-off are
+       running.
