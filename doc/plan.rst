@@ -840,7 +840,8 @@ We add one configuration packet and one register in each lane:
   switched lanes take the switched reset, so their setting is 1 again after
   every power-up.
 - The normalizer's control term changes from "not a plain tab" to "not a
-  plain tab while ``tab_plain`` is 1", one gate on the existing term.
+  plain tab while ``tab_plain`` is 1", a gate on the existing plain-tab
+  decode.
 
 With ``tab_plain`` at its reset value the block is release 2.0 at every port,
 and release 2.0 drops a type-5 packet as one of unknown type.
@@ -871,13 +872,13 @@ function allows, to fit the spares near each site.
      - change
    * - configuration decoder
      - ``hvn_top``, ``VDD``
-     - decode of a good type-5 header, the lane's pause armed on it, the write
-       of kind 3 on the last byte, no drop pulse for a type-5 packet that
-       completes
+     - decode of a good type-5 header into the ``control_armed`` register,
+       the lane's pause armed on it, the write of kind 3 on the last byte,
+       no drop pulse for a type-5 packet that completes
    * - lanes 0 and 1
      - ``hvn_top``, ``VDD``
      - ``tab_plain`` register with its write enable and reset, the
-       normalizer's control gate
+       normalizer's plain-tab decode gated by it
    * - lanes 2 and 3
      - ``hvn_switched``, ``VDD_SW``
      - the same as lanes 0 and 1
@@ -894,12 +895,91 @@ of the partition, which is off with lanes 2 and 3.
 
 Each lane's register is one spare flop. Its cone is a decode of the lane's
 write valid and write kind, a hold mux and the reset, built from spare gates.
-A group holds one gate of each kind, so a register may draw on the gates of
-neighbouring groups of the same level. A used spare input is cut from its tie
-first, and the unused ones stay tied. The clock nets keep their routes. The
-partition's worst clock slew in release 2.0 is at a spare flop
-(``spare_g19_flop0``), 0.1 ps inside the limit, which leaves no room for a
-longer clock wire there.
+The tab rule is an inverter and a NOR2 on the lane's existing plain-tab
+decode. A group holds one gate of each kind, so a register may draw on the
+gates of neighbouring groups of the same level, and a gate may stand in for
+another with a tied input (an AOI21 as NAND2, an OAI21 as NOR2, an XOR2 as
+inverter or buffer). A used spare input is cut from its tie first, and the
+unused ones stay tied. The clock nets keep their routes. The partition's
+worst clock slew in release 2.0 is at a spare flop (``spare_g19_flop0``),
+0.1 ps inside the limit, which leaves no room for a longer clock wire there.
+
+The decoder holds the arming of a type-5 packet in one more register,
+``control_armed``, on a third always-on spare flop. The first form of the
+change used two always-on flops, one for each always-on lane, and built the decoder's arming,
+apply and drop from spare gates behind the decode of the header. Those gates
+stand on the decoder's latest paths (``apply_table``, ``armed_next`` and the
+drop pulse), and the spare groups nearest the decoder are one group 10 um
+away and four 25 to 57 um away. That patch missed setup at the top by
+497.5 ps at SS (design review, T5). With the arming in a register, apply,
+write kind and drop come from registers, and one or two spare cells stand on
+each late path:
+
+- ``armed_next`` and ``apply_table`` take the change in cells of group 21,
+  beside the decoder's registers, and each reads its late net through one
+  cell.
+- ``apply_table``'s two loads each take the change in a cell of their own.
+- Write kind 3 enters through the table logic's own selects of the kind
+  bits, which also take an armed type-5 packet's last byte.
+- The drop pulse is cleared on an early factor of the drop register's input,
+  in group 30.
+
+Each level's change is written by hand as a gate-level patch of spare
+functions on release nets and registers (``eco/hvn_top.spares`` and
+``eco/hvn_switched.spares``). ``scripts/eco_spares.py`` turns it into
+connections on the routed release netlist:
+
+- It assigns free spares of the level by annealing on wire length to release
+  pins, change sites and one another. A gate can be fixed to a group where
+  timing leaves no choice (the decoder's), or drawn to a port (the registers
+  of lanes 2 and 3 to their ``wr_valid`` pins).
+- A flop takes only spares whose clock arrives late enough (Spare-flop
+  arrival), and joins a chain under the balance rule (Chain balance).
+- It never taps a port's own net, since every input port meets logic through
+  its buffer alone, nor a hold buffer's output (design review, T7).
+- It checks the patched netlist against the synthesized patched RTL by random
+  patterns and fails on any sink that differs.
+
+``make eco-patch`` runs the generator in five rounds. Each round is timed on
+placement wires (``flow/eco_trial.tcl``) at SS and FF in ``func``, and its
+slacks weight the gates of the next round. The round with the best setup at
+SS among those that keep hold at FF is taken and timed once more at FF in
+``shift``. The route stage (``make eco-layout``) then applies the connections,
+checks that no cell was added, removed, resized or moved, and routes only the
+nets whose pins changed. Those nets keep their release wires, and every other
+net is held as fixed metal (run record Metal-only ECO route of release 2.1).
+
+The table gives the patches as built in the working build of main of
+2026-12-25, and the release run will replace its figures. Tie cells are not
+counted among the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_switched``
+     - ``hvn_top``
+   * - spare cells used, of the level's
+     - 20 of 300
+     - 43 of 370
+   * - of them flops
+     - 2
+     - 3
+   * - groups used
+     - 4 of 30
+     - 9 of 37
+   * - connections
+     - 64
+     - 143
+   * - nets changed, so routed again
+     - 39
+     - 95
+   * - sinks that differ from the patched RTL
+     - 0 of 4,231
+     - 0 of 14,561
+   * - round taken
+     - 2 of 5
+     - 1 of 5
 
 Spare-flop arrival
 ~~~~~~~~~~~~~~~~~~
@@ -928,15 +1008,19 @@ That skew works against us twice:
   about 185 ps for the five or six x1 levels of decode, hold mux and reset
   (design review, T3).
 
-So we choose late flops. For every change site we table the candidate spare
-flops with their own clock arrival, their distance to the write bus and to the
-normalizer, and their neighbours on the chain, and take late ones. In lanes 2
-and 3 the register must sit on a late spare flop near the partition's
-write-bus pins, and only ``tab_plain`` travels on to the normalizer. Setup
-into each used spare flop and hold out of it, its scan hop included, are
-closed at every corner and mode with its own arrival, with spare buffers for
-delay where hold needs them. A trial ECO timing run shows this before the
-routes are made.
+So we take late flops. ``make eco-patch`` first tables the clock arrival of
+every spare flop of the level at SS on release 2.0's routed tree
+(``spare_flops.tsv``, the candidate table). The table gives late arrivals
+with the block's constraints and derates, so its figures run above those of
+the sign-off quoted here (194.1 to 366.2 ps at the top in the working build
+of main of 2026-12-25). Each flop of a patch takes only spares at or after a
+bound in the table's terms, 340 ps at the top and 215 ps in the partition.
+The registers of lanes 2 and 3 sit with their whole write decode in the
+spare group nearest their ``wr_valid`` pin, and only ``tab_plain`` travels
+on to the normalizer. Two spare cells wired as buffers stand ahead of each
+of their D pins for hold at FF. The decoder's register sits in group 21. The
+trial timing of every round times setup into and hold out of each used flop,
+its scan hop included, with its own arrival.
 
 Chain balance
 ~~~~~~~~~~~~~
@@ -944,33 +1028,91 @@ Chain balance
 A used spare flop must be on a chain, and release 2.0's rule that lengths
 within a domain differ by at most one flop still binds. Release 2.0 has 5
 always-on chains of 883 and 8 of 882 (5 x 883 + 8 x 882 = 11,471), and 3
-switched chains of 840 (2,520). The two always-on flops go into two different
-chains of 882 and the two switched flops into two different chains of 840:
+switched chains of 840 (2,520). Each used flop joins a different chain of
+the shortest length in its domain, next to its own place and at a point
+where the scan net feeds no logic. Release 2.1 uses three always-on flops
+and two switched ones:
 
-- always on: 7 x 883 + 6 x 882 = 11,473 flops,
+- always on: 8 x 883 + 5 x 882 = 11,474 flops,
 - switched: 2 x 841 + 840 = 2,522 flops.
 
-A flop on a chain of 883 would give 884 against 882, and both switched flops
-on one chain 842 against 840, and either breaks the rule (design review, T4).
-The longest chain stays at 883, so the shift time per pattern does not change.
-The scan ports change in chain length only, and the new chain table is handed
-over with release 2.1. The chain that a flop joins also decides its scan hop,
-so it enters the candidate table with the flop.
+The chains that took a flop, from the generator's report in the working
+build of main of 2026-12-25 (clock arrival at SS from the candidate table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain (partition chain)
+     - spare flop
+     - register
+     - clock at SS
+     - length
+   * - 2
+     - ``spare_g31_flop0``
+     - ``tab_plain`` of lane 1
+     - 346 ps
+     - 883
+   * - 4
+     - ``spare_g21_flop0``
+     - ``control_armed``
+     - 356 ps
+     - 883
+   * - 5
+     - ``spare_g31_flop1``
+     - ``tab_plain`` of lane 0
+     - 348 ps
+     - 883
+   * - 13 (0)
+     - ``spare_g1_flop0``
+     - ``tab_plain`` of lane 2
+     - 219 ps
+     - 841
+   * - 14 (1)
+     - ``spare_g26_flop0``
+     - ``tab_plain`` of lane 3
+     - 225 ps
+     - 841
+
+A flop on a chain of 883 would give 884 against 882, and two flops on one
+switched chain 842 against 840, and either breaks the rule (design review,
+T4). The longest chain stays at 883, so the shift time per pattern does not
+change. The scan ports change in chain length only, and the new chain table
+is handed over with release 2.1 (integration notes, Scan test).
 
 Sign-off
 ~~~~~~~~
 
-Both levels get ECO sign-off configurations with the same locked limits and a
-[frozen] table. It starts from release 2.0's final layouts and keeps the base
-layers, ports, pins, pin order, outline and clock tree, and ``layers`` names
-the metal and via layers that the change touches, as few as route. The goals
-are zero cells added, removed, resized and moved, and the patch's count of
-rerouted nets. Equivalence is proved against the patched RTL. Every own check
-runs on the changed layouts: the clamp check, the isolation run, the scan
-shift run with the new chain table, the floorplan check with the used spares
-no longer exempt, flat timing and the IR sum. One ``make signoff`` rebuilds
-release 2.0, applies the change and signs off both, and the run record lists
-the masks that change.
+Both levels get ECO sign-off configurations (``hvn_switched_eco`` and
+``hvn_top_eco``) with the same locked limits and a [frozen] table. It starts
+from release 2.0's final layouts and keeps the ports, pins, pin order,
+outline, clock tree, placement and base layers. Its ``layers`` key names the
+layers that must stay as released, because the check holds what it names. It
+therefore lists the layers above each level's changed ones, not the layers
+that the change touches (design review, T6). Every new pin lands a via from
+M1 to M2, and the longest new connections climb to the level's top signal
+layer, so the changed layers are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers with changed wire (the masks that change)
+     - ``layers`` held by the frozen check
+   * - ``hvn_switched``
+     - M1 to M6, V1 to V5
+     - V6 to M9
+   * - ``hvn_top``
+     - M1 to M7, V1 to V6
+     - V7 to M9
+
+The goals are zero cells added, removed, resized and moved, and at most 39
+rerouted nets in the partition and 95 at the top, the patches' counts of
+changed nets. Equivalence is proved against the patched RTL, the partition
+from its reset (design review, T8). Every own check runs on the changed
+layouts: the clamp check, the isolation run, the scan shift run with the new
+chain table, the floorplan check with the used spares no longer exempt, flat
+timing and the IR sum. One ``make signoff`` rebuilds release 2.0, applies the
+change and signs off both, and the run record lists the masks that change.
 
 Status
 ------
@@ -1102,7 +1244,51 @@ clock slew in sign-off, 59.9 ps at TT against the 60 ps limit, is at the clock
 pin of ``spare_g19_flop0``. At the top the worst is 35.5 ps, also at a spare
 flop.
 
-Release 2.1 has its RTL change as a patch (commit 8dbcbec), which ``make
-eco-src`` applies to a copy of the sources. The change in the layouts, its
-trial timing run, the testbench runs for the lane control packet and the ECO
-sign-off have not been made, so this plan gives no figure of release 2.1.
+Release 2.1 is built on main as a metal change on release 2.0's routed
+layouts. The figures below come from the working build of main of
+2026-12-25 and are to be replaced by the release run. Release 2.1's figures
+are the routed timing step's on the changed layouts in ``func``, and release
+2.0's are its sign-off's. The ECO sign-off had not finished in that build,
+and the lane control run of the bench had not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_switched`` 2.0
+     - ``hvn_switched`` 2.1
+     - ``hvn_top`` 2.0
+     - ``hvn_top`` 2.1
+   * - setup at SS
+     - +2.8 ps
+     - +4.5 ps
+     - +8.4 ps
+     - +6.1 ps
+   * - hold at FF
+     - +8.4 ps
+     - +8.7 ps
+     - +5.4 ps
+     - +6.6 ps
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+     -
+     - 0, 0, 0, 0
+   * - nets routed again, other nets' wires changed
+     -
+     - 39, 0
+     -
+     - 95, 0
+   * - router and antenna violations
+     -
+     - 0, 0
+     -
+     - 0, 0
+
+The top's worst setup path runs from the decoder's ``count`` register through
+``apply_table`` and two cells of spare group 21 into ``write_bank``. The
+partition's worst is a release path, from its ``map_class`` input into an
+engine's class select, as in release 2.0. In the trial timing on placement
+wires the patch's own pins had +25.2 ps at SS and +21.4 ps at FF in the
+partition, and +26.8 ps and +21.2 ps at the top, with the same hold in
+``shift``.
