@@ -22,8 +22,10 @@ rebuilds it from the routed databases.
 
 Release 2.1 adds a lane control packet that makes the plain-tab exception
 switchable for each lane. It is a change in metal alone on release 2.0's
-layouts, with the same footprint, pins and clock tree (Release 2.1). It has
-not been built yet, so no figure in these notes is release 2.1's.
+layouts, with the same footprint, pins and clock tree (Release 2.1). Its
+figures in these notes are marked as coming from the working build of main
+of 2026-12-25, and the release run will replace them. Every other figure is
+release 2.0's.
 
 Ports by edge
 -------------
@@ -569,115 +571,113 @@ than 900 flops or crosses the domain boundary.
      - scan out
      - domain
      - release 2.0 length (flops)
-     - release 2.1 length (flops), from the ECO run
+     - release 2.1 length (flops)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 882
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - always-on
      - 883
-     - not yet traced, takes none
+     - 883
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 883
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - always-on
      - 883
-     - not yet traced, takes none
+     - 883
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 883
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 883
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - always-on
      - 883
-     - not yet traced, takes none
+     - 883
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 882
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 882
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - always-on
      - 883
-     - not yet traced, takes none
+     - 883
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 882
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - always-on
      - 883
-     - not yet traced, takes none
+     - 883
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
      - always-on
      - 882
-     - not yet traced, may take one flop
+     - 882
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - lanes 2 and 3 (partition chain 0)
      - 840
-     - not yet traced, may take one flop
+     - 841
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
      - lanes 2 and 3 (partition chain 1)
      - 840
-     - not yet traced, may take one flop
+     - 841
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
      - lanes 2 and 3 (partition chain 2)
      - 840
-     - not yet traced, may take one flop
+     - 840
 
-Release 2.1 stitches its four ``tab_plain`` flops into the chains under the
-balance rule. The two always-on flops join two different chains among the
-882-flop chains 0, 2, 4, 5, 7, 8, 10 and 12, and the two flops of lanes 2
-and 3 join two different chains among 13 to 15. Those four chains grow by
-one flop, to 883 and 841 at most, and a pattern still loads in 883 shift
-cycles. Which chains they are follows from the spare flops that the change
-takes, and the last column is filled from the scan shift run on the ECO
-netlists, which prints every chain's length and fails beyond the rule. Until
-that run exists the chain table of release 2.1 is open. Test programs of
-release 2.0 must be regenerated for release 2.1, because four chains change
-length.
+Release 2.1 stitches three always-on spare flops (``tab_plain`` of lanes 0
+and 1 and the decoder's ``control_armed``) into chains 2, 4 and 5, and the
+``tab_plain`` flops of lanes 2 and 3 into chains 13 and 14, each into a
+different chain of 882 or 840. Those five chains grow by one flop, to 883 and
+841, and a pattern still loads in 883 shift cycles. The release 2.1 column is
+the patch generator's report on the working build of main of 2026-12-25,
+to be replaced by the scan shift run on the ECO netlists, which prints every
+chain's length and fails beyond the rule. Test programs of release 2.0 must
+be regenerated for release 2.1, because five chains change length.
 
 Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. In
 test mode the clamps follow the ``pc_sw_iso`` pin, so the tester holds
@@ -814,27 +814,136 @@ the settings of lanes 2 and 3 are lost with their supply and return at 1
 with ``pc_sw_rst_n``. The write reaches each lane over the bus that carries
 table writes, as write kind 3, which release 2.0's lanes ignore, with the
 control byte in the address field. Each lane's ``tab_plain`` is one spare
-flop, clocked from the ungated net that it hangs on in release 2.0.
+flop, and the decoder holds the arming of a type-5 packet in one more,
+``control_armed``. Each is clocked from the ungated net that it hangs on in
+release 2.0.
+
+The table gives the spare cells used and left by cell, from the patch
+generator's report on the working build of main of 2026-12-25, which the
+release run will replace. A cell counts under its own kind when it stands in for another function with a
+tied input (an XOR2 as an inverter, for example). Tie cells keep driving the
+unused inputs of their groups and are not counted as used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - ``hvn_switched`` used
+     - ``hvn_switched`` left
+     - ``hvn_top`` used
+     - ``hvn_top`` left
+   * - ``flop0``, ``flop1``
+     - 2
+     - 58
+     - 3
+     - 71
+   * - ``inv0``, ``inv1``
+     - 2
+     - 58
+     - 6
+     - 68
+   * - ``nand2``
+     - 2
+     - 28
+     - 7
+     - 30
+   * - ``nor2``
+     - 2
+     - 28
+     - 9
+     - 28
+   * - ``aoi21``
+     - 3
+     - 27
+     - 7
+     - 30
+   * - ``oai21``
+     - 3
+     - 27
+     - 7
+     - 30
+   * - ``xor2``
+     - 4
+     - 26
+     - 3
+     - 34
+   * - ``buf``
+     - 2
+     - 28
+     - 1
+     - 36
+   * - ``tiehi``, ``tielo``
+     - 0
+     - 60
+     - 0
+     - 74
+   * - all
+     - 20
+     - 340 of 360
+     - 43
+     - 401 of 444
+
+The partition's change uses groups 0, 1, 2 and 26, and the top's groups 5,
+10, 12, 15, 20, 21, 22, 30 and 31. Every other group is untouched. The used
+spare flops and the chains they joined (Scan test):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spare flop
+     - register
+     - chain
+   * - ``hvn_top``
+     - ``spare_g21_flop0``
+     - ``u_cfg_decoder.control_armed``
+     - 4
+   * - ``hvn_top``
+     - ``spare_g31_flop1``
+     - ``tab_plain`` of lane 0
+     - 5
+   * - ``hvn_top``
+     - ``spare_g31_flop0``
+     - ``tab_plain`` of lane 1
+     - 2
+   * - ``hvn_switched``
+     - ``spare_g1_flop0``
+     - ``tab_plain`` of lane 2
+     - 13 (partition chain 0)
+   * - ``hvn_switched``
+     - ``spare_g26_flop0``
+     - ``tab_plain`` of lane 3
+     - 14 (partition chain 1)
+
+Only metal and via layers change. The changed nets are routed again on M1 to
+M6 and V1 to V5 in the partition and on M1 to M7 and V1 to V6 at the top, so
+the masks that change in the merged layout are M1 to M7 and V1 to V6. V7,
+M8, V8 and M9 (the supply mesh under the bumps) and every base layer stay as
+released. The partition has 39 nets routed again and the top 95, with no
+wire of another net changed.
 
 For the chip, release 2.1 changes:
 
 - the function, by the packet and the reset value above,
-- the lengths of four scan chains (Scan test), and with them the test
+- the lengths of five scan chains (Scan test), and with them the test
   programs,
 - the handed-off GDS, netlists, parasitics and timing views, which are
   written again from the changed layouts.
 
-Every figure in these notes is release 2.0's. The timing, power and IR drop
-of release 2.1, its chain table and the masks that change are given here from
-its ECO run and sign-off once they exist.
+In the working build the changed layouts time at +4.5 ps setup at SS and
++8.7 ps hold at FF in the partition, and +6.1 ps and +6.6 ps at the top, in
+``func`` on the routed timing step. Their sign-off had not finished there,
+and their power, IR drop and flat timing were not measured. Every other
+figure in these notes is release 2.0's.
 
 Hand-off
 --------
 
-``make handoff`` builds the views below from the final stage (``9_final``) of
-both levels into ``build/handoff/``, with ``manifest.txt`` listing each file
-with its size and checksum. From a clean checkout it first runs the whole
-flow. ``make handoff-cases`` shows the view comparison failing on the router's
+``make handoff`` builds the views below from release 2.1's changed databases
+of both levels into ``build/handoff/``, with ``manifest.txt`` listing each
+file with its size and checksum. ``make handoff HANDOFF_RELEASE=2.0`` builds
+release 2.0's from the final stage (``9_final``) instead. From a clean
+checkout it first runs the whole flow. ``make handoff-cases`` shows the view comparison failing on the router's
 own models and the read-back failing on the shift constraints with
 ``scan_en`` held at its port. The make variables ``HANDOFF_DATABASES``,
 ``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST_<level>``,
@@ -954,8 +1063,10 @@ Open on release 2.0:
 
 Open on release 2.1:
 
-* The change has not been made in the layouts, and neither its ECO run nor its
-  sign-off exists. Its chain lengths, timing, power and IR drop are not known.
+* The ECO sign-off of both levels and the lane control run of the bench had
+  not finished in the working build. Its chain lengths come from the patch
+  generator, and the scan shift run on the ECO netlists is to confirm them.
+  Its power, IR drop and flat timing are not known.
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at
