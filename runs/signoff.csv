@@ -16,6 +16,23 @@ hvn_switched,setup_slack_ns,0.002772
 hvn_switched,synth_cells,8229
 hvn_switched,timed_endpoints,13270
 hvn_switched,wire_length_um,142787
+hvn_switched_eco,bench_cycles,7091
+hvn_switched_eco,bench_input_bytes_per_kcycle,4000
+hvn_switched_eco,bench_traffic_end_ns,5670
+hvn_switched_eco,bench_traffic_start_ns,3270
+hvn_switched_eco,bench_verdict_latency_max_cycles,8
+hvn_switched_eco,cell_area_um2,1786.75
+hvn_switched_eco,core_area_um2,23671.4
+hvn_switched_eco,die_area_um2,24435.6
+hvn_switched_eco,excepted_endpoints,0
+hvn_switched_eco,exceptions,2
+hvn_switched_eco,hold_slack_ns,0.008659
+hvn_switched_eco,period_ns,0.8
+hvn_switched_eco,power_mw,91.8328
+hvn_switched_eco,setup_slack_ns,0.004484
+hvn_switched_eco,synth_cells,8251
+hvn_switched_eco,timed_endpoints,13278
+hvn_switched_eco,wire_length_um,143169
 hvn_top,bench_cycles,7091
 hvn_top,bench_input_bytes_per_kcycle,4000
 hvn_top,bench_traffic_end_ns,5670
