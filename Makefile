@@ -196,7 +196,11 @@ $(LEVELS:%=ci-frozen-%): ci-frozen-%:
 	signoff run signoff/$*_eco.toml --only frozen,routing --out $(BUILD)/signoff/ci-frozen-$* -j $(THREADS)
 
 ci-eco-equivalence:
-	$(GATE) run --key equivalence-eco -- $(MAKE) --no-print-directory eco-equivalence
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(GATE) run --key equivalence-eco-$$level -- $(MAKE) --no-print-directory eco-equivalence-$$level || status=1; \
+	done; \
+	exit $$status
 
 # SIGN-OFF
 # Release 2.0 from the sources to GDS, release 2.1 as the metal change on its

@@ -69,14 +69,18 @@ vt-share-eco: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
 
 # ECO EQUIVALENCE
 # Each level's ECO netlist against its patched RTL, by the rule and settings
-# of the release's equivalence, in the ECO's build folder.
-# The partition's proof starts from its reset: with its registers free, the
-# proof finds no relation for the change's new register, whose reset value
-# is 1.
-.PHONY: eco-equivalence
-eco-equivalence: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
-	$(eco_make) RESETS_$(PARTITION)=rst=1 $(foreach level,$(LEVELS),LAST_NETLIST_$(level)=$(ECO_BUILD)/$(level)/eco.v) \
-	  $(LEVELS:%=$(ECO_BUILD)/%/equivalence/pass)
+# of the release's equivalence, in the ECO's build folder. The partition's
+# proof starts from its reset: with its registers free, the proof finds no
+# relation for the change's new register, whose reset value is 1. The top's
+# proof has found no relation within the budget (signoff/pending), so its
+# budget is kept short.
+ECO_EQCHECK_WALL_S ?= 900
+
+.PHONY: eco-equivalence $(LEVELS:%=eco-equivalence-%)
+eco-equivalence: $(LEVELS:%=eco-equivalence-%)
+$(LEVELS:%=eco-equivalence-%): eco-equivalence-%: $(ECO_BUILD)/%/eco.odb
+	$(eco_make) RESETS_$(PARTITION)=rst=1 EQCHECK_WALL_S=$(ECO_EQCHECK_WALL_S) LAST_NETLIST_$*=$(ECO_BUILD)/$*/eco.v \
+	  $(ECO_BUILD)/$*/equivalence/pass
 
 # ECO HAND-OFF
 # Release 2.1 hands off the metal change's databases, netlists, parasitics

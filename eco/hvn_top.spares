@@ -63,28 +63,37 @@ gate dec_quiet_end nor2 A=dec_control_n B=dec_busy group=30 -> new
 gate dec_drop_n inv A=old:u_cfg_decoder._188_ group=30 -> new
 gate dec_drop nor2 A=dec_drop_n B=dec_quiet_end group=30 -> net:u_cfg_decoder._188_
 
+# LANES 0 AND 1
+# The write bus is read from the release's strong copies near the lanes:
+# net3721 and net3720 (write kind bits 1 and 0), _1144_ (lane 0's write
+# valid), net1068 (the inverse of lane 1's) and _2576_ (address bit 0). The
+# late spare flops of group 5 sit by both lanes' plain-tab decodes, and each
+# lane's write logic lies between them and the decoder, in group 11 or 12.
+
 # LANE 0 CONTROL REGISTER
-gate lane0_kind nand2 A=~qn:u_cfg_decoder.write_kind[1] B=~qn:u_cfg_decoder.write_kind[0] -> new
-gate lane0_write nor2 A=lane0_kind B=qn:u_cfg_decoder.wr_valid[0] -> new
-gate lane0_keep aoi21 A1=lane0_write A2=~qn:u_cfg_decoder.address[0] B=~qn:u_reset.rst[0] -> new
-gate lane0_next oai21 A1=lane0_write A2=lane0_tab_plain B=lane0_keep -> new
-gate lane0_tab_plain flop D=lane0_next late=340 -> register:g_lane[0].u_lane.tab_plain
+gate lane0_valid_n inv A=net:g_lane[0].u_lane._1144_ group=11 -> new
+gate lane0_kind nand2 A=net:net3721 B=net:net3720 group=11 -> new
+gate lane0_write nor2 A=lane0_kind B=lane0_valid_n group=11 -> new
+gate lane0_keep aoi21 A1=lane0_write A2=net:_2576_ B=~qn:u_reset.rst[0] group=11 -> new
+gate lane0_next oai21 A1=lane0_write A2=lane0_tab_plain B=lane0_keep group=11 -> new
+gate lane0_tab_plain flop D=lane0_next late=340 group=5 -> register:g_lane[0].u_lane.tab_plain
 chain lane0_tab_plain
 
 # LANE 0 TAB RULE
 # The plain-tab decode (_0377_) now also needs tab_plain set.
-gate lane0_tab_n inv A=old:g_lane[0].u_lane.u_normalizer._0377_ -> new
-gate lane0_tab nor2 A=lane0_tab_n B=lane0_tab_plain -> net:g_lane[0].u_lane.u_normalizer._0377_
+gate lane0_tab_n inv A=old:g_lane[0].u_lane.u_normalizer._0377_ group=5 -> new
+gate lane0_tab nor2 A=lane0_tab_n B=lane0_tab_plain group=5 -> net:g_lane[0].u_lane.u_normalizer._0377_
 
 # LANE 1 CONTROL REGISTER
-gate lane1_kind nand2 A=~qn:u_cfg_decoder.write_kind[1] B=~qn:u_cfg_decoder.write_kind[0] -> new
-gate lane1_write nor2 A=lane1_kind B=qn:u_cfg_decoder.wr_valid[1] -> new
-gate lane1_keep aoi21 A1=lane1_write A2=~qn:u_cfg_decoder.address[0] B=~qn:u_reset.rst[1] -> new
-gate lane1_next oai21 A1=lane1_write A2=lane1_tab_plain B=lane1_keep -> new
-gate lane1_tab_plain flop D=lane1_next late=340 -> register:g_lane[1].u_lane.tab_plain
+gate lane1_kind nand2 A=net:net3721 B=net:net3720 group=12 -> new
+gate lane1_write nor2 A=lane1_kind B=net:net1068 group=12 -> new
+gate lane1_keep aoi21 A1=lane1_write A2=net:_2576_ B=~qn:u_reset.rst[1] group=12 -> new
+gate lane1_next oai21 A1=lane1_write A2=lane1_tab_plain B=lane1_keep group=12 -> new
+gate lane1_drive buf A=lane1_next group=12 -> new
+gate lane1_tab_plain flop D=lane1_drive late=340 group=5 -> register:g_lane[1].u_lane.tab_plain
 chain lane1_tab_plain
 
 # LANE 1 TAB RULE
 # The plain-tab decode (_0308_) now also needs tab_plain set.
-gate lane1_tab_n inv A=old:g_lane[1].u_lane.u_normalizer._0308_ -> new
-gate lane1_tab nor2 A=lane1_tab_n B=lane1_tab_plain -> net:g_lane[1].u_lane.u_normalizer._0308_
+gate lane1_tab_n inv A=old:g_lane[1].u_lane.u_normalizer._0308_ group=5 -> new
+gate lane1_tab nor2 A=lane1_tab_n B=lane1_tab_plain group=5 -> net:g_lane[1].u_lane.u_normalizer._0308_

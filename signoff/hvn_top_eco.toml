@@ -30,7 +30,7 @@ reason = "release 2.1 is a metal-only change on the signed-off layout of release
 
 # ECO GOALS
 # No cell is added, removed, resized or moved. The patch changes the pins of
-# 95 nets (its new nets, the release nets that it taps or whose pins it
+# 98 nets (its new nets, the release nets that it taps or whose pins it
 # moves, and the spare groups' tie nets), and only those are routed again.
 [[goal]]
 figure = "cells_added"
@@ -50,4 +50,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 95
+max = 98
