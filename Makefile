@@ -124,8 +124,9 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks ci-eco
 ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-eco
 
-ci-model:
+ci-model: $(ECO_SRC)/applied
 	python3 -m pytest -q tests
+	python3 -m pytest -q $(ECO_SRC)/tests
 
 ci-signoff:
 	for level in $(LEVELS); do \
