@@ -51,3 +51,21 @@ hvn_top,setup_slack_ns,0.008369
 hvn_top,synth_cells,28527
 hvn_top,timed_endpoints,75296
 hvn_top,wire_length_um,443707
+hvn_top_eco,bench_cycles,7091
+hvn_top_eco,bench_input_bytes_per_kcycle,4000
+hvn_top_eco,bench_traffic_end_ns,5670
+hvn_top_eco,bench_traffic_start_ns,3270
+hvn_top_eco,bench_verdict_latency_max_cycles,8
+hvn_top_eco,cell_area_um2,8201.6
+hvn_top_eco,core_area_um2,51358.9
+hvn_top_eco,die_area_um2,53374.5
+hvn_top_eco,excepted_endpoints,68
+hvn_top_eco,exceptions,7
+hvn_top_eco,hold_slack_ns,0.004605
+hvn_top_eco,max_delays_ns,0.8
+hvn_top_eco,period_ns,0.8
+hvn_top_eco,power_mw,191.157
+hvn_top_eco,setup_slack_ns,0.005972
+hvn_top_eco,synth_cells,28507
+hvn_top_eco,timed_endpoints,75314
+hvn_top_eco,wire_length_um,445635
