@@ -435,7 +435,7 @@ drain give bytes before it the old setting and bytes after it the new one.
 Write kind 3 does nothing in release 2.0's lanes. The control byte lands in
 the decoder's address register and so reaches both levels on existing ports.
 Drops for isolation and reset, and the reset value after power-up, are right.
-The review's findings are T1 to T4. T5 to T8 were found while the change was
+The review's findings are T1 to T4. T5 to T10 were found while the change was
 made, and each changed the patch, the patch generator or the sign-off
 configurations.
 
@@ -516,7 +516,7 @@ so every row that it covers stays open until the integrator sets its status.
        scan check.
      - low
      - Each used flop joins a different chain of the shortest length in its
-       domain. The three always-on flops (T5) went into chains 2, 4 and 5,
+       domain. The three always-on flops (T5) went into chains 0, 2 and 4,
        and the two switched flops into the partition's chains 0 and 1
        (chip chains 13 and 14).
      - the scan shift run on the ECO netlists, which prints every chain's
@@ -588,3 +588,32 @@ so every row that it covers stays open until the integrator sets its status.
      - Open. ``make eco-equivalence`` proves the partition's ECO netlist
        equal to its patched RTL. The top's proof and ECO sign-off are
        running.
+   * - T9
+     - The top's lane registers read the write bus from the decoder's own
+       registers: lane 0's write enable took ``wr_valid[0]``'s flop output,
+       whose other load is a hold buffer, 100 um away. Sign-off's slew check
+       failed at SS (0.398 ns at the spare gate and 0.394 ns at the hold
+       buffer's input, against 0.32 ns).
+     - medium
+     - The top's lanes read the release's strong copies of the write bus
+       (the write kind's and address's buffered and inverted copies, lane
+       0's own copy of its write valid), their write logic sits in groups
+       11 and 12 between the decoder and the lanes, and lane 1's register
+       input is driven by a spare buffer across the 75 um to its flop in
+       group 5. The generator never taps a hold buffer's output.
+     - sign-off's slew check of ``hvn_top_eco`` in every mode
+     - Closed: the electrical check of ``hvn_top_eco`` passes.
+   * - T10
+     - The equivalence tool finds no relation between the registers of the
+       top's ECO netlist and the patched RTL within its budget, where
+       release 2.0's top proves in 9 s. A 2,400 s budget, unset registers
+       chosen after the reset, and the used spare flops named as their RTL
+       registers gave no answer either.
+     - medium
+     - None yet. The patch generator compares every register input of the
+       patched netlist with the synthesized patched RTL by random patterns
+       (0 of 14,561 sinks differ), and sign-off's equiv and rtl checks of
+       ``hvn_top_eco`` pass.
+     - ``make eco-equivalence-hvn_top`` (also in CI, held to
+       ``signoff/pending``)
+     - Open (``signoff/pending``, ``equivalence-eco-hvn_top``).

@@ -577,7 +577,7 @@ than 900 flops or crosses the domain boundary.
      - ``scan_out[0]``
      - always-on
      - 882
-     - 882
+     - 883
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
@@ -607,7 +607,7 @@ than 900 flops or crosses the domain boundary.
      - ``scan_out[5]``
      - always-on
      - 882
-     - 883
+     - 882
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -670,13 +670,12 @@ than 900 flops or crosses the domain boundary.
      - 840
 
 Release 2.1 stitches three always-on spare flops (``tab_plain`` of lanes 0
-and 1 and the decoder's ``control_armed``) into chains 2, 4 and 5, and the
+and 1 and the decoder's ``control_armed``) into chains 0, 2 and 4, and the
 ``tab_plain`` flops of lanes 2 and 3 into chains 13 and 14, each into a
 different chain of 882 or 840. Those five chains grow by one flop, to 883 and
 841, and a pattern still loads in 883 shift cycles. The release 2.1 column is
-the patch generator's report on the working build of main of 2026-12-25,
-to be replaced by the scan shift run on the ECO netlists, which prints every
-chain's length and fails beyond the rule. Test programs of release 2.0 must
+the scan shift run on the ECO netlists, which prints every chain's length
+and fails beyond the rule. Test programs of release 2.0 must
 be regenerated for release 2.1, because five chains change length.
 
 Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``scan_mode`` = 1. In
@@ -845,13 +844,13 @@ unused inputs of their groups and are not counted as used.
    * - ``nand2``
      - 2
      - 28
-     - 7
-     - 30
+     - 8
+     - 29
    * - ``nor2``
      - 2
      - 28
-     - 9
-     - 28
+     - 8
+     - 29
    * - ``aoi21``
      - 3
      - 27
@@ -865,8 +864,8 @@ unused inputs of their groups and are not counted as used.
    * - ``xor2``
      - 4
      - 26
-     - 3
-     - 34
+     - 5
+     - 32
    * - ``buf``
      - 2
      - 28
@@ -880,11 +879,11 @@ unused inputs of their groups and are not counted as used.
    * - all
      - 20
      - 340 of 360
-     - 43
-     - 401 of 444
+     - 45
+     - 399 of 444
 
 The partition's change uses groups 0, 1, 2 and 26, and the top's groups 5,
-10, 12, 15, 20, 21, 22, 30 and 31. Every other group is untouched. The used
+10, 11, 12, 15, 20, 21, 22 and 30. Every other group is untouched. The used
 spare flops and the chains they joined (Scan test):
 
 .. list-table::
@@ -899,11 +898,11 @@ spare flops and the chains they joined (Scan test):
      - ``u_cfg_decoder.control_armed``
      - 4
    * - ``hvn_top``
-     - ``spare_g31_flop1``
+     - ``spare_g5_flop1``
      - ``tab_plain`` of lane 0
-     - 5
+     - 0
    * - ``hvn_top``
-     - ``spare_g31_flop0``
+     - ``spare_g5_flop0``
      - ``tab_plain`` of lane 1
      - 2
    * - ``hvn_switched``
@@ -919,7 +918,7 @@ Only metal and via layers change. The changed nets are routed again on M1 to
 M6 and V1 to V5 in the partition and on M1 to M7 and V1 to V6 at the top, so
 the masks that change in the merged layout are M1 to M7 and V1 to V6. V7,
 M8, V8 and M9 (the supply mesh under the bumps) and every base layer stay as
-released. The partition has 39 nets routed again and the top 95, with no
+released. The partition has 39 nets routed again and the top 98, with no
 wire of another net changed.
 
 For the chip, release 2.1 changes:

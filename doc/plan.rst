@@ -1047,20 +1047,20 @@ build of main of 2026-12-25 (clock arrival at SS from the candidate table):
      - register
      - clock at SS
      - length
+   * - 0
+     - ``spare_g5_flop1``
+     - ``tab_plain`` of lane 0
+     - 354 ps
+     - 883
    * - 2
-     - ``spare_g31_flop0``
+     - ``spare_g5_flop0``
      - ``tab_plain`` of lane 1
-     - 346 ps
+     - 353 ps
      - 883
    * - 4
      - ``spare_g21_flop0``
      - ``control_armed``
      - 356 ps
-     - 883
-   * - 5
-     - ``spare_g31_flop1``
-     - ``tab_plain`` of lane 0
-     - 348 ps
      - 883
    * - 13 (0)
      - ``spare_g1_flop0``

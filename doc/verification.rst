@@ -753,3 +753,68 @@ these outputs open with ``scan_en`` at 0, so the run only counts them. The
 testbench's check that they are known under isolation holds on the RTL, where
 they are 0, and in the two-state gate-level runs of sign-off, but may not hold
 on a netlist in four states.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 adds the type-5 lane control packet (interface specification,
+Lane control) as a change in metal on release 2.0's spare cells. Its RTL,
+model, model tests and testbench are patches in ``eco/``
+(``lane_control_rtl.patch`` and ``lane_control_tests.patch``) that
+``make eco-src`` applies to a copy of the sources. The lane control cases
+run after the tab cases in ``htab``, in 21 steps: reset values on every
+lane, each lane set to 0 and 1 with plain and decoded tabs, control byte
+0xFF applied as 0x01 with the pause of a write and no more (T1), every drop
+that the header and length decide, writes to lanes 2 and 3 while isolated
+and while in reset, lane 0 value bytes between a packet's bytes, writes in
+traffic with a value open across the pause, each reset alone in mid-write
+and a packet in the first cycle after it, and a power-down and power-up of
+lanes 2 and 3. The run record Lane control bench on release 2.0 and 2.1
+gives the cases step by step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``hvn_top_eco``
+     - ``hvn_switched_eco``
+   * - the twelve runs on the patched RTL
+     - pass
+     - pass
+   * - ``htab`` on release 2.0's RTL
+     - fails at the first type-5 write
+     - fails at the first type-5 write
+   * - mutants detected (all, control), sign-off draw
+     - 28 of 30 and 18 of 20
+     - 30 of 30 and 20 of 20
+   * - mutants detected (all, control), draws ``--seed 2`` and ``--seed 3``
+     - 29 of 30 and 19 of 20; 29 of 30 and 20 of 20
+     - 29 of 30 and 20 of 20; 28 of 30 and 19 of 20
+   * - line and branch coverage
+     - 99.3% and 98.9%
+     - 100% and 100%
+   * - model tests on the patched copy
+     - 142 pass (35 new)
+     -
+
+Ten copies of the patched RTL, each with one change in the new logic, fail
+the bench. Every mutant that fell on the new logic was detected. Mutant 97
+of the third draw at the top (a write of engine 1 into lane 3 that also
+writes a rule record) survived at first and is answered by the bench's last
+lane control step. The other survivors of the third draw lie in release
+2.0's logic and are argued in the run record; the first two draws give
+release 1.1's survivors, listed under Surviving mutants.
+
+The changed netlists are checked against the patched RTL in three ways. The
+patch generator compares every register input of the patched netlist with
+the synthesized patched RTL by random patterns before any layout (0 of
+4,231 and 0 of 14,561 sinks differ; a patch with one input on the inverted
+tab decode and one with a swapped write enable were each caught).
+Sign-off's equiv and rtl checks pass at both levels. The equivalence tool
+proves the partition from its reset and finds no answer for the top within
+its budget, which stays open (``signoff/pending``). Every own check runs on
+the changed layouts and netlists: clamps, isolation run, scan shift through
+every chain with the new lengths (883 and 841 at most), floorplan check with
+the used spares held to the chain rules, SLVT share, power intent, four-state
+reset on the patched RTL, pins, bumps, flat timing in every mode at SS and FF
+and the IR sum.

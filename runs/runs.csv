@@ -130,3 +130,8 @@ r20-04,2026-12-25,e00d0d4,hvn_switched,9_final,2.8,0.000,8.4,0,0,1787,routed rep
 r20-04,2026-12-25,e00d0d4,hvn_top,9_final,8.4,0.000,5.4,0,0,8202,routed repair sized the lane 3 input buffer; whole sign-off with the record written SIGNOFF PASS; own checks pass
 rel-20,2026-12-25,da61d5e,hvn_switched,9_final,2.8,0.000,8.4,0,0,1787,release 2.0 from a fresh clone: make signoff exit 0 with every own check; make handoff passes; signoff --release SIGNOFF PASS; DEF equal to the working build's
 rel-20,2026-12-25,da61d5e,hvn_top,9_final,8.4,0.000,5.4,0,0,8202,release 2.0 from a fresh clone: levels and record pass; signoff --release SIGNOFF PASS; flat timing +6.4 ps setup and +4.7 ps hold
+r21-01,2026-12-25,7500d87,hvn_switched,eco,4.3,0.000,8.4,0,0,1787,first metal change on the spares: 44 nets rerouted; sign-off fails the port buffer check (wr_addr[0] and wr_kind[1:0] tapped on the ports' own nets)
+r21-01,2026-12-25,7500d87,hvn_top,eco,-51.9,-0.291,6.2,0,0,8202,first metal change: decoder gates placed by wire length alone up to 57 um from their loads; apply_table's endpoints miss setup; routed timing step only
+r21-02,2026-12-25,e7920e8,hvn_top,eco,6.1,0.000,6.6,0,0,8202,arming in a spare flop; decoder's late paths one cell each in the group beside its registers; used flops stitched where the scan net feeds no logic; sign-off fails slew (0.398 ns) at a lane write gate fed from a flop output 100 um away
+r21-03,2026-12-25,127e4e6,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,generator taps no port or hold buffer net; 39 nets rerouted; whole sign-off with the record written SIGNOFF PASS
+r21-03,2026-12-25,127e4e6,hvn_top,eco,6.0,0.000,4.6,0,0,8202,lanes read the strong copies of the write bus; 98 nets rerouted; whole sign-off with the record written SIGNOFF PASS
