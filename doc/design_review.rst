@@ -439,10 +439,8 @@ The review's findings are T1 to T4. T5 to T10 were found while the change was
 made, and each changed the patch, the patch generator or the sign-off
 configurations.
 
-The change is now built on main. Figures in the status column come from the
-working build of main of 2026-12-25 and are to be replaced by those of the
-release run. The ECO sign-off of both levels had not finished in that build,
-so every row that it covers stays open until the integrator sets its status.
+The status column gives the release run of commit 715488a (run record
+Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +469,7 @@ so every row that it covers stays open until the integrator sets its status.
        case of control byte 0xFF (applied as 0x01, one ``pe_cfg_done``, no
        pause beyond the write's own), with the decoder's assertions on in
        every run
-     - Open. The patch reads bit 0 of the control byte alone. The lane
-       control run of the bench has not run on main.
+     - Closed. The lane control run of the bench (``htab``, 21 steps, the control byte 0xFF among them) passes on the patched sources in both ECO sign-offs of the release run of commit 715488a, and fails on release 2.0's RTL.
    * - T2
      - The plan compared the earliest spare flop with the earliest register
        (116 ps). Beside the latest registers a spare flop is up to 164.6 ps
@@ -489,11 +486,7 @@ so every row that it covers stays open until the integrator sets its status.
      - the candidate table, the trial ECO timing of the chosen round (SS
        and FF in ``func``, FF in ``shift``), sign-off hold in every mode at
        SS and FF of ``hvn_switched_eco`` and ``hvn_top_eco``
-     - Open. The used flops arrive at 219 and 225 ps in the partition and
-       at 346 to 356 ps at the top. In the trial timing the patch's worst
-       hold at FF is +21.4 ps in the partition and +21.2 ps at the top, in
-       ``func`` and ``shift`` alike. Routed hold in ``func`` at FF is
-       +8.7 ps and +6.6 ps, on release paths. ECO sign-off is running.
+     - Closed. The used flops arrive at 219 and 225 ps in the partition and at 353 to 356 ps at the top. Sign-off hold passes in every mode at SS and FF in the release run of commit 715488a: +8.7 ps in the partition and +4.6 ps at the top at FF, on release paths; the trial timing gives the patch's own worst hold at FF as +21.4 ps and +21.2 ps in ``func`` and ``shift``.
    * - T3
      - The partition's write-bus inputs leave about 320 ps inside the
        partition for a register at the mean arrival, and about 185 ps for a
@@ -505,10 +498,7 @@ so every row that it covers stays open until the integrator sets its status.
        their whole write decode in the same group. Only ``tab_plain``
        travels on to the normalizer.
      - partition setup at SS in the ECO sign-off, the trial ECO timing run
-     - Open. In the trial timing at SS the write-bus paths into the two
-       flops have +60.2 ps and +68.9 ps, and the patch's worst pin +25.2 ps
-       (a scan hop). The routed partition reads +4.5 ps at SS, on a release
-       path from ``map_class[2]``. ECO sign-off is running.
+     - Closed. Partition setup at SS is +4.5 ps in the ECO sign-off of the release run of commit 715488a, on a release path from ``map_class[2]``; the write-bus paths into the two flops keep more in the trial timing.
    * - T4
      - A used spare flop stitched into a chain of 883 gives 884 against 882,
        and both switched flops in one chain give 842 against 840. Either
@@ -521,9 +511,7 @@ so every row that it covers stays open until the integrator sets its status.
        (chip chains 13 and 14).
      - the scan shift run on the ECO netlists, which prints every chain's
        length and fails beyond the rule (883 and 841 at most)
-     - Open. The generator's report gives eight always-on chains of 883 and
-       five of 882, and partition chains of 841, 841 and 840. The scan shift
-       run on the final ECO netlists has not finished.
+     - Closed. The scan shift run on the ECO netlists of the release run of commit 715488a prints eight always-on chains of 883 and five of 882, and partition chains of 841, 841 and 840, and shifts every chain.
    * - T5
      - With the plan's two always-on flops, the decoder's arming, apply and
        drop came from spare gates behind the type-5 header decode. The
@@ -544,10 +532,7 @@ so every row that it covers stays open until the integrator sets its status.
      - routed timing of the top, sign-off setup and hold of ``hvn_top_eco``,
        equivalence of the top's ECO netlist with the patched RTL, the lane
        control run of the bench, the scan shift run
-     - Open. The routed top reads +6.1 ps at SS, on ``apply_table``'s path
-       through two cells of group 21 into ``write_bank``, and +6.6 ps hold
-       at FF. ECO sign-off, the top's equivalence and the bench run have
-       not finished.
+     - Closed. Sign-off setup of ``hvn_top_eco`` is +6.0 ps at SS in the release run of commit 715488a, on ``apply_table``'s path through two cells of group 21 into ``write_bank``, and hold +4.6 ps at FF. The equivalence tool's proof of the top stays open (T10).
    * - T6
      - The plan had the [frozen] table's ``layers`` name the layers that the
        change touches. Sign-off holds the layers that the key names, and
@@ -562,9 +547,7 @@ so every row that it covers stays open until the integrator sets its status.
        integration notes. The plan is corrected.
      - the frozen check of the ECO sign-off of both levels, the frozen check
        in CI
-     - Open. The frozen check passed 13 of 13 items in the partition and 11
-       of 11 at the top on the earlier generated patches. ECO sign-off on
-       the final patches is running.
+     - Closed. The frozen check passes 13 of 13 items in the partition and 11 of 11 at the top in the release run of commit 715488a, holding V6 to M9 and V7 to M9.
    * - T7
      - The partition's patch took ``wr_addr[0]`` and ``wr_kind[1:0]`` from
        the input ports' own nets. Those ports then met logic with no buffer
@@ -574,7 +557,7 @@ so every row that it covers stays open until the integrator sets its status.
        copy behind the port's buffer instead. It never taps a hold buffer's
        output either, since a hold buffer drives its net weakly on purpose.
      - sign-off's port buffer check on both ECO configurations
-     - Open. ECO sign-off is running.
+     - Closed. The electrical check, port buffers included, passes in both ECO sign-offs of the release run of commit 715488a.
    * - T8
      - The partition's equivalence run, with its registers free as in
        release 2.0, found no relation for the new register ``tab_plain``,
@@ -585,9 +568,7 @@ so every row that it covers stays open until the integrator sets its status.
        at 0.
      - ``make eco-equivalence`` (also in CI), sign-off's equivalence check
        of ``hvn_switched_eco``
-     - Open. ``make eco-equivalence`` proves the partition's ECO netlist
-       equal to its patched RTL. The top's proof and ECO sign-off are
-       running.
+     - Closed. ``make eco-equivalence-hvn_switched`` proves the partition's ECO netlist equal to its patched RTL (also in CI), and sign-off's equiv check of ``hvn_switched_eco`` passes.
    * - T9
      - The top's lane registers read the write bus from the decoder's own
        registers: lane 0's write enable took ``wr_valid[0]``'s flop output,

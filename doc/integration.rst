@@ -23,9 +23,8 @@ rebuilds it from the routed databases.
 Release 2.1 adds a lane control packet that makes the plain-tab exception
 switchable for each lane. It is a change in metal alone on release 2.0's
 layouts, with the same footprint, pins and clock tree (Release 2.1). Its
-figures in these notes are marked as coming from the working build of main
-of 2026-12-25, and the release run will replace them. Every other figure is
-release 2.0's.
+figures in these notes come from the release run of commit 715488a. Every
+other figure is release 2.0's.
 
 Ports by edge
 -------------
@@ -818,8 +817,7 @@ flop, and the decoder holds the arming of a type-5 packet in one more,
 release 2.0.
 
 The table gives the spare cells used and left by cell, from the patch
-generator's report on the working build of main of 2026-12-25, which the
-release run will replace. A cell counts under its own kind when it stands in for another function with a
+generator's report in the release run of commit 715488a. A cell counts under its own kind when it stands in for another function with a
 tied input (an XOR2 as an inverter, for example). Tie cells keep driving the
 unused inputs of their groups and are not counted as used.
 
@@ -929,11 +927,12 @@ For the chip, release 2.1 changes:
 - the handed-off GDS, netlists, parasitics and timing views, which are
   written again from the changed layouts.
 
-In the working build the changed layouts time at +4.5 ps setup at SS and
-+8.7 ps hold at FF in the partition, and +6.1 ps and +6.6 ps at the top, in
-``func`` on the routed timing step. Their sign-off had not finished there,
-and their power, IR drop and flat timing were not measured. Every other
-figure in these notes is release 2.0's.
+In the release run of commit 715488a the changed layouts sign off at
++4.5 ps setup at SS and +8.7 ps hold at FF in the partition, and +6.0 ps and
++4.6 ps at the top, in every mode. Flat timing across both levels gives
++6.0 ps setup at SS and +4.7 ps hold at FF, and +6.8 ps shift hold at FF.
+Power and IR drop are release 2.0's within 0.01 mW and 0.01 points
+(estimates). Every other figure in these notes is release 2.0's.
 
 Hand-off
 --------
@@ -1062,10 +1061,9 @@ Open on release 2.0:
 
 Open on release 2.1:
 
-* The ECO sign-off of both levels and the lane control run of the bench had
-  not finished in the working build. Its chain lengths come from the patch
-  generator, and the scan shift run on the ECO netlists is to confirm them.
-  Its power, IR drop and flat timing are not known.
+* The equivalence tool finds no answer for the top's changed netlist within
+  its budget (``signoff/pending``); sign-off's equiv and rtl checks pass at
+  both levels.
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at

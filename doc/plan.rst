@@ -949,9 +949,8 @@ checks that no cell was added, removed, resized or moved, and routes only the
 nets whose pins changed. Those nets keep their release wires, and every other
 net is held as fixed metal (run record Metal-only ECO route of release 2.1).
 
-The table gives the patches as built in the working build of main of
-2026-12-25, and the release run will replace its figures. Tie cells are not
-counted among the spares.
+The table gives the patches as built in the release run of commit 715488a.
+Tie cells are not counted among the spares.
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +960,7 @@ counted among the spares.
      - ``hvn_top``
    * - spare cells used, of the level's
      - 20 of 300
-     - 43 of 370
+     - 45 of 370
    * - of them flops
      - 2
      - 3
@@ -970,10 +969,10 @@ counted among the spares.
      - 9 of 37
    * - connections
      - 64
-     - 143
+     - 147
    * - nets changed, so routed again
      - 39
-     - 95
+     - 98
    * - sinks that differ from the patched RTL
      - 0 of 4,231
      - 0 of 14,561
@@ -1012,8 +1011,7 @@ So we take late flops. ``make eco-patch`` first tables the clock arrival of
 every spare flop of the level at SS on release 2.0's routed tree
 (``spare_flops.tsv``, the candidate table). The table gives late arrivals
 with the block's constraints and derates, so its figures run above those of
-the sign-off quoted here (194.1 to 366.2 ps at the top in the working build
-of main of 2026-12-25). Each flop of a patch takes only spares at or after a
+the sign-off quoted here (194.1 to 366.2 ps at the top). Each flop of a patch takes only spares at or after a
 bound in the table's terms, 340 ps at the top and 215 ps in the partition.
 The registers of lanes 2 and 3 sit with their whole write decode in the
 spare group nearest their ``wr_valid`` pin, and only ``tab_plain`` travels
@@ -1244,12 +1242,9 @@ clock slew in sign-off, 59.9 ps at TT against the 60 ps limit, is at the clock
 pin of ``spare_g19_flop0``. At the top the worst is 35.5 ps, also at a spare
 flop.
 
-Release 2.1 is built on main as a metal change on release 2.0's routed
-layouts. The figures below come from the working build of main of
-2026-12-25 and are to be replaced by the release run. Release 2.1's figures
-are the routed timing step's on the changed layouts in ``func``, and release
-2.0's are its sign-off's. The ECO sign-off had not finished in that build,
-and the lane control run of the bench had not run.
+Release 2.1 is a metal change on release 2.0's routed layouts. The figures
+below are both releases' sign-off in the release run of commit 715488a (run
+record Release 2.1), which ends in SIGNOFF PASS on all four configurations.
 
 .. list-table::
    :header-rows: 1
@@ -1263,12 +1258,12 @@ and the lane control run of the bench had not run.
      - +2.8 ps
      - +4.5 ps
      - +8.4 ps
-     - +6.1 ps
+     - +6.0 ps
    * - hold at FF
      - +8.4 ps
      - +8.7 ps
      - +5.4 ps
-     - +6.6 ps
+     - +4.6 ps
    * - cells added, removed, resized, moved
      -
      - 0, 0, 0, 0
@@ -1278,7 +1273,7 @@ and the lane control run of the bench had not run.
      -
      - 39, 0
      -
-     - 95, 0
+     - 98, 0
    * - router and antenna violations
      -
      - 0, 0

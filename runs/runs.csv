@@ -135,3 +135,5 @@ r21-01,2026-12-25,7500d87,hvn_top,eco,-51.9,-0.291,6.2,0,0,8202,first metal chan
 r21-02,2026-12-25,e7920e8,hvn_top,eco,6.1,0.000,6.6,0,0,8202,arming in a spare flop; decoder's late paths one cell each in the group beside its registers; used flops stitched where the scan net feeds no logic; sign-off fails slew (0.398 ns) at a lane write gate fed from a flop output 100 um away
 r21-03,2026-12-25,127e4e6,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,generator taps no port or hold buffer net; 39 nets rerouted; whole sign-off with the record written SIGNOFF PASS
 r21-03,2026-12-25,127e4e6,hvn_top,eco,6.0,0.000,4.6,0,0,8202,lanes read the strong copies of the write bus; 98 nets rerouted; whole sign-off with the record written SIGNOFF PASS
+rel-21,2026-12-25,715488a,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,release 2.1 from a fresh clone: make signoff exit 0 with all four configurations and every own check; make handoff passes; signoff --release SIGNOFF PASS; DEFs equal to the working build's
+rel-21,2026-12-25,715488a,hvn_top,eco,6.0,0.000,4.6,0,0,8202,release 2.1 from a fresh clone: record passes; signoff --release SIGNOFF PASS; flat timing +6.0 ps setup and +4.7 ps hold; CI passed on the same commit in 63 min
