@@ -35,11 +35,15 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the real folder of
 # the build and reads copies one folder below.
+# EQ_EXTRA_HINTS_LEVEL names more synthesis stage folders for the search, ahead of the level's own: a change
+# made on a released netlist is found by the release's stages. Hints guide the search and prove nothing.
 eq_scan_words = $(if $(filter 1,$(SCAN_STITCHED_$(1))),--remove-port scan_out)
+eq_extra_hints = $(foreach d,$(EQ_EXTRA_HINTS_$(1)),$(d)/mapped.v)
 
 $(BUILD)/%/equivalence/inputs.sha: FORCE
-	$(call write_stamp,$(RTL_FILES) $(LAST_NETLIST_$*) $(CELL_LIBS_SS) $(MACRO_LIBS) $(call synth_view,$*),\
-	  top=$* blackbox=$(call synth_blackbox,$*) scan=$(SCAN_STITCHED_$*) resets='$(RESETS_$*)' cycles=$(RESET_CYCLES) wall=$(EQCHECK_WALL_S) '$(TOOL_VERSIONS)')
+	$(call write_stamp,$(RTL_FILES) $(LAST_NETLIST_$*) $(CELL_LIBS_SS) $(MACRO_LIBS) $(call synth_view,$*) $(call eq_extra_hints,$*),\
+	  top=$* blackbox=$(call synth_blackbox,$*) scan=$(SCAN_STITCHED_$*) resets='$(RESETS_$*)' cycles=$(RESET_CYCLES) wall=$(EQCHECK_WALL_S) \
+	  hints='$(words $(EQ_EXTRA_HINTS_$*))' '$(TOOL_VERSIONS)')
 
 $(BUILD)/%/equivalence/pass: $(BUILD)/%/equivalence/inputs.sha $$(LAST_NETLIST_$$*) $(BUILD)/%/synth/netlist.v
 	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/eqcheck.log $(@D)/report.json $@
@@ -52,6 +56,8 @@ $(BUILD)/%/equivalence/pass: $(BUILD)/%/equivalence/inputs.sha $$(LAST_NETLIST_$
 	  python3 scripts/drop_output_port.py scan_out $(LAST_NETLIST_$*) $(@D)/in/netlist.v; \
 	else cp $(LAST_NETLIST_$*) $(@D)/in/netlist.v; fi
 	cp -r $(BUILD)/$*/synth/stages $(@D)/in/stages
+	n=0; for d in $(EQ_EXTRA_HINTS_$*); do n=$$((n + 1)); \
+	  test -f $$d/mapped.v || { echo "hint folder $$d has no stages"; exit 1; }; cp -r $$d $(@D)/in/hints$$n; done
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -62,7 +68,8 @@ $(BUILD)/%/equivalence/pass: $(BUILD)/%/equivalence/inputs.sha $$(LAST_NETLIST_$
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
-	  echo "hints: ['in/stages']"; \
+	  hints=""; n=0; for d in $(EQ_EXTRA_HINTS_$*); do n=$$((n + 1)); hints="$$hints'in/hints$$n', "; done; \
+	  echo "hints: [$${hints}'in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
