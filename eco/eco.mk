@@ -71,15 +71,18 @@ vt-share-eco: $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
 # Each level's ECO netlist against its patched RTL, by the rule and settings
 # of the release's equivalence, in the ECO's build folder. The partition's
 # proof starts from its reset: with its registers free, the proof finds no
-# relation for the change's new register, whose reset value is 1. The top's
-# proof has found no relation within the budget (signoff/pending), so its
-# budget is kept short.
-ECO_EQCHECK_WALL_S ?= 900
+# relation for the change's new register, whose reset value is 1. The search
+# reads the release's synthesis stages ahead of the patched RTL's, since the
+# ECO netlist is the release's netlist with the patch: with the patched
+# stages alone it found no relation between the top's registers within
+# 2,400 s; with both it proves the top in about two minutes under the
+# release's budget, and finds no relation under a budget of 900 s.
 
 .PHONY: eco-equivalence $(LEVELS:%=eco-equivalence-%)
 eco-equivalence: $(LEVELS:%=eco-equivalence-%)
 $(LEVELS:%=eco-equivalence-%): eco-equivalence-%: $(ECO_BUILD)/%/eco.odb
-	$(eco_make) RESETS_$(PARTITION)=rst=1 EQCHECK_WALL_S=$(ECO_EQCHECK_WALL_S) LAST_NETLIST_$*=$(ECO_BUILD)/$*/eco.v \
+	$(eco_make) RESETS_$(PARTITION)=rst=1 LAST_NETLIST_$*=$(ECO_BUILD)/$*/eco.v \
+	  EQ_EXTRA_HINTS_$*=$(abspath $(BUILD)/$*/synth/stages) \
 	  $(ECO_BUILD)/$*/equivalence/pass
 
 # ECO HAND-OFF
