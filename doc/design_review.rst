@@ -532,7 +532,7 @@ Release 2.1).
      - routed timing of the top, sign-off setup and hold of ``hvn_top_eco``,
        equivalence of the top's ECO netlist with the patched RTL, the lane
        control run of the bench, the scan shift run
-     - Closed. Sign-off setup of ``hvn_top_eco`` is +6.0 ps at SS in the release run of commit 715488a, on ``apply_table``'s path through two cells of group 21 into ``write_bank``, and hold +4.6 ps at FF. The equivalence tool's proof of the top stays open (T10).
+     - Closed. Sign-off setup of ``hvn_top_eco`` is +6.0 ps at SS in the release run of commit 715488a, on ``apply_table``'s path through two cells of group 21 into ``write_bank``, and hold +4.6 ps at FF. The equivalence tool proves the top's changed netlist (T10).
    * - T6
      - The plan had the [frozen] table's ``layers`` name the layers that the
        change touches. Sign-off holds the layers that the key names, and
@@ -591,10 +591,15 @@ Release 2.1).
        chosen after the reset, and the used spare flops named as their RTL
        registers gave no answer either.
      - medium
-     - None yet. The patch generator compares every register input of the
-       patched netlist with the synthesized patched RTL by random patterns
-       (0 of 14,561 sinks differ), and sign-off's equiv and rtl checks of
-       ``hvn_top_eco`` pass.
-     - ``make eco-equivalence-hvn_top`` (also in CI, held to
-       ``signoff/pending``)
-     - Open (``signoff/pending``, ``equivalence-eco-hvn_top``).
+     - The ECO netlist is release 2.0's netlist with the patch, not a
+       synthesis of the patched RTL, so the search now reads release 2.0's
+       synthesis stages as hints ahead of the patched RTL's, under the
+       release's budget of 1,800 s. Hints guide the search and prove
+       nothing.
+     - ``make eco-equivalence-hvn_top`` (also in CI); release 2.0's top
+       netlist against the patched RTL as the failing case
+     - Closed. The top proves EQUIVALENT in about two minutes at five
+       threads; with a budget of 900 s it again found no relation, so the
+       ECO proofs keep the release's budget. Release 2.0's top netlist is
+       reported not equivalent (exit 1, at ``dec0_ready``). The partition
+       proves with the same hints.

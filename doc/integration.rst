@@ -1059,11 +1059,9 @@ Open on release 2.0:
 * No chip-level run has read the views or the constraints, beyond the
   read-back of each SDC alone.
 
-Open on release 2.1:
-
-* The equivalence tool finds no answer for the top's changed netlist within
-  its budget (``signoff/pending``); sign-off's equiv and rtl checks pass at
-  both levels.
+Release 2.1 adds no open item of its own: the equivalence tool proves both
+changed netlists equal to the patched RTL, and sign-off's equiv and rtl
+checks pass at both levels.
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at

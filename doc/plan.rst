@@ -1104,8 +1104,8 @@ layer, so the changed layers are these:
      - V7 to M9
 
 The goals are zero cells added, removed, resized and moved, and at most 39
-rerouted nets in the partition and 95 at the top, the patches' counts of
-changed nets. Equivalence is proved against the patched RTL, the partition
+rerouted nets in the partition and 98 at the top, the patches' counts of
+changed nets (the top's first count was 95; the final patch changes 98). Equivalence is proved against the patched RTL, the partition
 from its reset (design review, T8). Every own check runs on the changed
 layouts: the clamp check, the isolation run, the scan shift run with the new
 chain table, the floorplan check with the used spares no longer exempt, flat

@@ -811,8 +811,14 @@ the synthesized patched RTL by random patterns before any layout (0 of
 4,231 and 0 of 14,561 sinks differ; a patch with one input on the inverted
 tab decode and one with a swapped write enable were each caught).
 Sign-off's equiv and rtl checks pass at both levels. The equivalence tool
-proves the partition from its reset and finds no answer for the top within
-its budget, which stays open (``signoff/pending``). Every own check runs on
+proves both changed netlists equal to the patched RTL from their resets
+(``make eco-equivalence``, also in CI), with release 2.0's synthesis stages
+given to its search ahead of the patched RTL's, since each changed netlist is
+release 2.0's netlist with the patch. With the patched stages alone the
+top's proof had found no relation between the registers (design review,
+T10). Release 2.0's top netlist, which lacks the patch, is reported not
+equivalent to the patched RTL by the same job (exit 1, first difference at
+``dec0_ready``), so the proof tells the two apart. Every own check runs on
 the changed layouts and netlists: clamps, isolation run, scan shift through
 every chain with the new lengths (883 and 841 at most), floorplan check with
 the used spares held to the chain rules, SLVT share, power intent, four-state

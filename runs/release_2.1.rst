@@ -241,11 +241,11 @@ lane control cases in ``htab`` (run record Lane control bench on release 2.0
 and 2.1). The patch generator's random-pattern comparison of every register
 input finds 0 of 4,231 (partition) and 0 of 14,561 (top) sinks differing.
 Sign-off's equiv and rtl checks pass at both levels. The equivalence tool
-proves the partition's changed netlist from its reset; for the top it finds
-no relation between the registers within its budget (also with 2,400 s,
-with unset registers chosen after the reset, and with the used flops named as
-their RTL registers), where release 2.0's top proves in 9 s. That item is
-open in ``signoff/pending`` (``equivalence-eco-hvn_top``).
+proves both changed netlists equal to the patched RTL from their resets
+(``make eco-equivalence``), with release 2.0's synthesis stages read as
+hints ahead of the patched RTL's. Release 2.0's top netlist, which lacks the
+patch, is reported not equivalent to the patched RTL by the same job (exit
+1, first difference at ``dec0_ready``).
 
 What happened on the way
 ------------------------
@@ -267,6 +267,14 @@ What happened on the way
   release's strong copies of the write bus.
 - The partition's equivalence run with free registers found no relation for
   the new register, whose reset value is 1; it now starts from the reset.
+- The top's equivalence run, with the patched RTL's synthesis stages as its
+  only hints, found no relation between the registers within 900, 1,800 or
+  2,400 s, also with unset registers chosen after the reset and with the used
+  flops named as their RTL registers, and was first listed as open. The
+  changed netlist is release 2.0's netlist with the patch, so the search now
+  reads release 2.0's stages too, and proves the top in about two minutes
+  under the release's budget of 1,800 s (with 900 s it again found no
+  relation).
 
 Weaknesses and what went unchecked
 ----------------------------------
@@ -278,7 +286,6 @@ Weaknesses and what went unchecked
   60 ps at a spare flop, and the margins are small.
 - Top setup is +6.0 ps and hold +4.6 ps, on paths through the change's
   cells in group 21 and on release paths.
-- The equivalence tool's proof of the changed top is open (above).
 - Power and IR drop rest on the assumed macro power and typical-only memory
   views and are estimates.
 - A change of isolation or switched reset between a packet's last byte and
