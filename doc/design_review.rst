@@ -439,7 +439,7 @@ The review's findings are T1 to T4. T5 to T10 were found while the change was
 made, and each changed the patch, the patch generator or the sign-off
 configurations.
 
-The status column gives the release run of commit 715488a (run record
+The status column gives the release run of commit a6bcb4e (run record
 Release 2.1).
 
 .. list-table::
@@ -469,7 +469,7 @@ Release 2.1).
        case of control byte 0xFF (applied as 0x01, one ``pe_cfg_done``, no
        pause beyond the write's own), with the decoder's assertions on in
        every run
-     - Closed. The lane control run of the bench (``htab``, 21 steps, the control byte 0xFF among them) passes on the patched sources in both ECO sign-offs of the release run of commit 715488a, and fails on release 2.0's RTL.
+     - Closed. The lane control run of the bench (``htab``, 21 steps, the control byte 0xFF among them) passes on the patched sources in both ECO sign-offs of the release run of commit a6bcb4e, and fails on release 2.0's RTL.
    * - T2
      - The plan compared the earliest spare flop with the earliest register
        (116 ps). Beside the latest registers a spare flop is up to 164.6 ps
@@ -486,7 +486,7 @@ Release 2.1).
      - the candidate table, the trial ECO timing of the chosen round (SS
        and FF in ``func``, FF in ``shift``), sign-off hold in every mode at
        SS and FF of ``hvn_switched_eco`` and ``hvn_top_eco``
-     - Closed. The used flops arrive at 219 and 225 ps in the partition and at 353 to 356 ps at the top. Sign-off hold passes in every mode at SS and FF in the release run of commit 715488a: +8.7 ps in the partition and +4.6 ps at the top at FF, on release paths; the trial timing gives the patch's own worst hold at FF as +21.4 ps and +21.2 ps in ``func`` and ``shift``.
+     - Closed. The used flops arrive at 219 and 225 ps in the partition and at 353 to 356 ps at the top. Sign-off hold passes in every mode at SS and FF in the release run of commit a6bcb4e: +8.7 ps in the partition and +4.6 ps at the top at FF, on release paths; the trial timing gives the patch's own worst hold at FF as +21.4 ps and +21.2 ps in ``func`` and ``shift``.
    * - T3
      - The partition's write-bus inputs leave about 320 ps inside the
        partition for a register at the mean arrival, and about 185 ps for a
@@ -498,7 +498,7 @@ Release 2.1).
        their whole write decode in the same group. Only ``tab_plain``
        travels on to the normalizer.
      - partition setup at SS in the ECO sign-off, the trial ECO timing run
-     - Closed. Partition setup at SS is +4.5 ps in the ECO sign-off of the release run of commit 715488a, on a release path from ``map_class[2]``; the write-bus paths into the two flops keep more in the trial timing.
+     - Closed. Partition setup at SS is +4.5 ps in the ECO sign-off of the release run of commit a6bcb4e, on a release path from ``map_class[2]``; the write-bus paths into the two flops keep more in the trial timing.
    * - T4
      - A used spare flop stitched into a chain of 883 gives 884 against 882,
        and both switched flops in one chain give 842 against 840. Either
@@ -511,7 +511,7 @@ Release 2.1).
        (chip chains 13 and 14).
      - the scan shift run on the ECO netlists, which prints every chain's
        length and fails beyond the rule (883 and 841 at most)
-     - Closed. The scan shift run on the ECO netlists of the release run of commit 715488a prints eight always-on chains of 883 and five of 882, and partition chains of 841, 841 and 840, and shifts every chain.
+     - Closed. The scan shift run on the ECO netlists of the release run of commit a6bcb4e prints eight always-on chains of 883 and five of 882, and partition chains of 841, 841 and 840, and shifts every chain.
    * - T5
      - With the plan's two always-on flops, the decoder's arming, apply and
        drop came from spare gates behind the type-5 header decode. The
@@ -532,7 +532,7 @@ Release 2.1).
      - routed timing of the top, sign-off setup and hold of ``hvn_top_eco``,
        equivalence of the top's ECO netlist with the patched RTL, the lane
        control run of the bench, the scan shift run
-     - Closed. Sign-off setup of ``hvn_top_eco`` is +6.0 ps at SS in the release run of commit 715488a, on ``apply_table``'s path through two cells of group 21 into ``write_bank``, and hold +4.6 ps at FF. The equivalence tool proves the top's changed netlist (T10).
+     - Closed. Sign-off setup of ``hvn_top_eco`` is +6.0 ps at SS in the release run of commit a6bcb4e, on ``apply_table``'s path through two cells of group 21 into ``write_bank``, and hold +4.6 ps at FF. The equivalence tool proves the top's changed netlist (T10).
    * - T6
      - The plan had the [frozen] table's ``layers`` name the layers that the
        change touches. Sign-off holds the layers that the key names, and
@@ -547,7 +547,7 @@ Release 2.1).
        integration notes. The plan is corrected.
      - the frozen check of the ECO sign-off of both levels, the frozen check
        in CI
-     - Closed. The frozen check passes 13 of 13 items in the partition and 11 of 11 at the top in the release run of commit 715488a, holding V6 to M9 and V7 to M9.
+     - Closed. The frozen check passes 13 of 13 items in the partition and 11 of 11 at the top in the release run of commit a6bcb4e, holding V6 to M9 and V7 to M9.
    * - T7
      - The partition's patch took ``wr_addr[0]`` and ``wr_kind[1:0]`` from
        the input ports' own nets. Those ports then met logic with no buffer
@@ -557,7 +557,7 @@ Release 2.1).
        copy behind the port's buffer instead. It never taps a hold buffer's
        output either, since a hold buffer drives its net weakly on purpose.
      - sign-off's port buffer check on both ECO configurations
-     - Closed. The electrical check, port buffers included, passes in both ECO sign-offs of the release run of commit 715488a.
+     - Closed. The electrical check, port buffers included, passes in both ECO sign-offs of the release run of commit a6bcb4e.
    * - T8
      - The partition's equivalence run, with its registers free as in
        release 2.0, found no relation for the new register ``tab_plain``,

@@ -23,7 +23,7 @@ rebuilds it from the routed databases.
 Release 2.1 adds a lane control packet that makes the plain-tab exception
 switchable for each lane. It is a change in metal alone on release 2.0's
 layouts, with the same footprint, pins and clock tree (Release 2.1). Its
-figures in these notes come from the release run of commit 715488a. Every
+figures in these notes come from the release run of commit a6bcb4e. Every
 other figure is release 2.0's.
 
 Ports by edge
@@ -817,7 +817,7 @@ flop, and the decoder holds the arming of a type-5 packet in one more,
 release 2.0.
 
 The table gives the spare cells used and left by cell, from the patch
-generator's report in the release run of commit 715488a. A cell counts under its own kind when it stands in for another function with a
+generator's report in the release run of commit a6bcb4e. A cell counts under its own kind when it stands in for another function with a
 tied input (an XOR2 as an inverter, for example). Tie cells keep driving the
 unused inputs of their groups and are not counted as used.
 
@@ -927,7 +927,7 @@ For the chip, release 2.1 changes:
 - the handed-off GDS, netlists, parasitics and timing views, which are
   written again from the changed layouts.
 
-In the release run of commit 715488a the changed layouts sign off at
+In the release run of commit a6bcb4e the changed layouts sign off at
 +4.5 ps setup at SS and +8.7 ps hold at FF in the partition, and +6.0 ps and
 +4.6 ps at the top, in every mode. Flat timing across both levels gives
 +6.0 ps setup at SS and +4.7 ps hold at FF, and +6.8 ps shift hold at FF.

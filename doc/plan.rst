@@ -949,7 +949,7 @@ checks that no cell was added, removed, resized or moved, and routes only the
 nets whose pins changed. Those nets keep their release wires, and every other
 net is held as fixed metal (run record Metal-only ECO route of release 2.1).
 
-The table gives the patches as built in the release run of commit 715488a.
+The table gives the patches as built in the release run of commit a6bcb4e.
 Tie cells are not counted among the spares.
 
 .. list-table::
@@ -1243,7 +1243,7 @@ pin of ``spare_g19_flop0``. At the top the worst is 35.5 ps, also at a spare
 flop.
 
 Release 2.1 is a metal change on release 2.0's routed layouts. The figures
-below are both releases' sign-off in the release run of commit 715488a (run
+below are both releases' sign-off in the release run of commit a6bcb4e (run
 record Release 2.1), which ends in SIGNOFF PASS on all four configurations.
 
 .. list-table::

@@ -4,7 +4,7 @@ Release 2.1
 Release 2.1 is release 2.0's routed layout with one change made in metal
 alone: the type-5 lane control packet makes the plain-tab exception
 switchable per lane (interface specification, Lane control). It is built
-from commit 715488a. Release 2.0's sources and scripts are unchanged; the
+from commit a6bcb4e. Release 2.0's sources and scripts are unchanged; the
 change is a set of patches in ``eco/`` and a gate-level patch on release
 2.0's spare cells for each level, and ``make signoff`` rebuilds release 2.0,
 applies the change and signs off both releases.
@@ -12,13 +12,12 @@ applies the change and signs off both releases.
 Release run
 -----------
 
-We cloned the repository afresh at commit 715488a into an empty folder, with
+We cloned the repository afresh at commit a6bcb4e into an empty folder, with
 an empty ``HOME`` and no build folder, and ran the README's commands as a new
 user would: ``make signoff``, then ``make handoff``, then ``signoff run
---release`` on both ECO configurations, each with its own ``--out``. The run
-took place on 2026-12-25 from 13:11 to 15:05; the partition's ``--release``
-run was started at 14:32, while ``make handoff`` ran, since it reads only
-what ``make signoff`` had written.
+--release`` on both ECO configurations, each with its own ``--out``, and
+then ``make eco-equivalence equivalence``. The run took place on 2026-12-25
+from 15:32 to 17:47.
 
 .. list-table::
    :header-rows: 1
@@ -30,18 +29,24 @@ what ``make signoff`` had written.
      - exit 0: SIGNOFF PASS on ``hvn_switched`` (27 passed), ``hvn_top``
        (29 passed), ``hvn_switched_eco`` (29 passed) and ``hvn_top_eco``
        (30 passed, record included); every own check of releases 2.0 and
-       2.1 passes, flat timing and the IR sum of both releases included
-     - 89 min
+       2.1 passes, flat timing and the IR sum of both releases included, and
+       no signed-off layout changed by the end
+     - 93 min
    * - ``make handoff``
      - exit 0, 17 files in ``build/handoff/`` with their manifest (release
        2.1); port views within 1.08 ps of the layout's own timing
-     - 12 min
+     - 9 min
    * - ``signoff run signoff/hvn_switched_eco.toml --release``
      - SIGNOFF PASS, 29 passed
-     - 9 min
+     - 6 min
    * - ``signoff run signoff/hvn_top_eco.toml --release``
      - SIGNOFF PASS, 30 passed (record included)
-     - 24 min
+     - 16 min
+   * - ``make eco-equivalence equivalence``
+     - exit 0: EQUIVALENT for each level's changed netlist against the
+       patched RTL and each level's release 2.0 netlist against the RTL (the
+       changed top in 31 s at eight threads)
+     - 1 min
 
 The lock check is not applicable in a fresh clone, as in release 2.0's run.
 The layouts of the clone are the working build's byte for byte (``9_final.def``
@@ -49,13 +54,23 @@ of release 2.0's partition ``7ee70ef9...`` and top ``c399d65a...``, the
 changed ``eco.def`` of the partition ``066134b3...`` and top
 ``db252ca3...``), and the timing, power, IR drop, routing and frozen
 figures of the four reports equal the working build's, from which
-``runs/signoff.csv`` was recorded in the release commit. Only the draws of
-mutants and coverage differ: in the release run the changed partition
-caught 30 of 30 and 20 of 20 mutants and covered 100% of lines and branches,
-the changed top 28 of 30 and 18 of 20, 99.3% of lines and 98.9% of
-branches. CI (``.ci/run`` on a clean clone of commit 715488a with an empty
-``HOME``) passed in 63 min on a machine shared with the release run; its
-only open gate is the listed ``equivalence-eco-hvn_top``.
+``runs/signoff.csv`` was recorded. In the release run the changed partition
+caught 30 of 30 and 20 of 20 mutants and covered 100% of lines and
+branches, the changed top 28 of 30 and 18 of 20, 99.3% of lines and 98.9% of
+branches. CI (``.ci/run`` on a clean clone of commit a6bcb4e with an empty
+``HOME``) passed in 57 min with no open gate, the equivalence of both changed
+netlists included.
+
+A first release run, on commit 715488a from 13:11 to 15:05, passed the same
+steps with the same layouts and figures (``make signoff`` 89 min, ``make
+handoff`` 12 min, ``--release`` 9 and 24 min), with the top's equivalence
+proof then listed open in ``signoff/pending``. Commits e478ce6 and 545e285
+closed it by giving the proof release 2.0's synthesis stages as hints
+(Verification), and a6bcb4e stated it in the documents; they change only
+the equivalence job and documents, no source, layout step or layout, and the
+release run was
+made again on a6bcb4e so that release 2.1 names a commit whose every check
+passes.
 
 The change
 ----------
@@ -113,8 +128,16 @@ The masks that change in the merged layout are M1 to M7 and V1 to V6. Every
 base layer, fill included, and V7 to M9 stay as released; sign-off's frozen
 check (``keep`` ports, pins, pin order, outline, clock tree, placement and
 base layers) passes at both levels. At the top sign-off counts 96 nets
-rerouted against the 98 whose wiring differs between the two DEF files;
-which two it leaves out was not traced.
+rerouted against the 98 whose wiring or pins differ between the two DEF
+files: 53 release nets changed and 45 new nets. Two of the new nets,
+``eco_old_dec_applied`` and ``eco_old_dec_free``, are the outputs of the
+decoder cells ``_325_`` and ``_320_``, which the patch leaves without load;
+they have one pin and no wire, and are the only two of the 98 without wire
+in either layout, which would account for the difference (read from the DEF
+files of sign-off's frozen check; sign-off lists no nets, so this is our
+reading, not its own). Group
+5's tie-low net lost all its loads to the patch and its wire with them; it is
+one of the 53.
 
 Report lines (``build/eco/LEVEL/eco.rpt``)::
 

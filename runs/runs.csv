@@ -137,3 +137,5 @@ r21-03,2026-12-25,127e4e6,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,generator taps
 r21-03,2026-12-25,127e4e6,hvn_top,eco,6.0,0.000,4.6,0,0,8202,lanes read the strong copies of the write bus; 98 nets rerouted; whole sign-off with the record written SIGNOFF PASS
 rel-21,2026-12-25,715488a,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,release 2.1 from a fresh clone: make signoff exit 0 with all four configurations and every own check; make handoff passes; signoff --release SIGNOFF PASS; DEFs equal to the working build's
 rel-21,2026-12-25,715488a,hvn_top,eco,6.0,0.000,4.6,0,0,8202,release 2.1 from a fresh clone: record passes; signoff --release SIGNOFF PASS; flat timing +6.0 ps setup and +4.7 ps hold; CI passed on the same commit in 63 min
+rel-21b,2026-12-25,a6bcb4e,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,release 2.1 again from a fresh clone once the top's equivalence proof passed: make signoff exit 0 with every own check; make handoff passes; signoff --release SIGNOFF PASS; make eco-equivalence proves both levels; DEFs equal to the working build's
+rel-21b,2026-12-25,a6bcb4e,hvn_top,eco,6.0,0.000,4.6,0,0,8202,release 2.1 again from a fresh clone: record passes; signoff --release SIGNOFF PASS; changed top EQUIVALENT to the patched RTL in 31 s; CI passed on the same commit in 57 min with no open gate
