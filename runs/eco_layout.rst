@@ -228,5 +228,8 @@ Both were the runs with ``--record`` that wrote the ECO rows of
 check, since no rows were there yet, and the top's first run then failed
 levels as well. The retry on DRT-1231 has still not been exercised.
 
+The picture now shows release 2.1's final layout (redrawn from the release
+run of commit a6bcb4e, runs/release_2.1.rst), not the trial above.
+
 .. image:: hvn_top_eco_routed.png
    :width: 480

@@ -299,6 +299,25 @@ What happened on the way
   under the release's budget of 1,800 s (with 900 s it again found no
   relation).
 
+Layout pictures
+---------------
+
+Drawn by ``make runs/hvn_top_eco_routed.png runs/hvn_switched_eco_routed.png``
+(``flow/picture.py``) from the changed ``eco.def`` of the release run of
+commit a6bcb4e; the picture of the top was redrawn from it after the run
+record first landed, since the committed one still showed an earlier trial
+of the patch. Release 2.0's pictures, ``runs/hvn_top_routed.png`` and
+``runs/hvn_switched_routed.png``, equal a redraw from the same run's
+``9_final.def``. At this scale the change is nearly invisible: against
+release 2.0's pictures, 6 of the top's 277,120 pixels differ and 142 of the
+partition's 144,000 (counted on the committed PNG files).
+
+.. image:: hvn_top_eco_routed.png
+   :width: 480
+
+.. image:: hvn_switched_eco_routed.png
+   :width: 320
+
 Weaknesses and what went unchecked
 ----------------------------------
 
