@@ -116,17 +116,16 @@ include scripts/own_checks.mk
 include scripts/analysis.mk
 
 # CONTINUOUS INTEGRATION
-# Each own check runs through the gate, which fails it unless signoff/pending
+# Each own check runs through the gate, which fails it unless tb/pending
 # lists the miss. Sign-off runs write to folders of their own.
 GATE := python3 scripts/ci_gate.py
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks ci-eco
-ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-eco
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks
+ci: ci-model ci-signoff ci-flow ci-early ci-checks
 
-ci-model: $(ECO_SRC)/applied
+ci-model:
 	python3 -m pytest -q tests
-	python3 -m pytest -q $(ECO_SRC)/tests
 
 ci-signoff:
 	for level in $(LEVELS); do \
@@ -162,119 +161,49 @@ ci-checks: place final
 	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins
 	$(GATE) run --key pin-cases -- $(MAKE) --no-print-directory check-pins-cases
 
-# Release 2.1: the patched sources' bench, the metal change on both levels
-# with its routed timing, the frozen and routing checks, the floorplan rules
-# with the used spares, and equivalence of the changed netlists with the
-# patched RTL. The bench runs beside the layout work, and the frozen checks
-# beside equivalence, to keep CI short.
-ECO_BENCH_LOG := $(BUILD)/signoff/ci-eco-bench.log
-
-ci-eco: final $(ECO_SRC)/applied
-	mkdir -p $(BUILD)/signoff
-	( status=0; for config in $(ECO_CONFIGS); do \
-	    signoff run signoff/$$config.toml --only lock,design,bench --out $(BUILD)/signoff/ci-$$config -j $(THREADS) || status=1; \
-	  done; exit $$status ) > $(ECO_BENCH_LOG) 2>&1 & \
-	bench=$$!; \
-	layout=0; $(MAKE) --no-print-directory eco-layout || layout=1; \
-	bench_status=0; wait $$bench || bench_status=1; \
-	cat $(ECO_BENCH_LOG); \
-	[ $$layout = 0 ] && [ $$bench_status = 0 ]
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(GATE) final --key flow-eco-$$level --report $(ECO_BUILD)/$$level/eco.rpt \
-	    --timing $(ECO_BUILD)/$$level/eco_timing.rpt || status=1; \
-	done; \
-	$(GATE) run --key floorplan-eco -- $(MAKE) --no-print-directory check-floorplan-eco || status=1; \
-	$(MAKE) --no-print-directory -j 3 --keep-going --output-sync=target ci-eco-checks || status=1; \
-	exit $$status
-
-# The frozen and routing checks of each level and the equivalence run go
-# side by side.
-.PHONY: ci-eco-checks ci-eco-equivalence $(LEVELS:%=ci-frozen-%)
-ci-eco-checks: $(LEVELS:%=ci-frozen-%) ci-eco-equivalence
-
-$(LEVELS:%=ci-frozen-%): ci-frozen-%:
-	signoff run signoff/$*_eco.toml --only frozen,routing --out $(BUILD)/signoff/ci-frozen-$* -j $(THREADS)
-
-ci-eco-equivalence:
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(GATE) run --key equivalence-eco-$$level -- $(MAKE) --no-print-directory eco-equivalence-$$level || status=1; \
-	done; \
-	exit $$status
-
 # SIGN-OFF
-# Release 2.0 from the sources to GDS, release 2.1 as the metal change on its
-# routed databases, then the sign-off command on each release, the partition
-# before the top, and the project's own checks on each release's final
-# netlists. The two releases are signed off side by side. The own checks
-# that read no sign-off report run beside the sign-off, first release 2.0's
-# and then release 2.1's; flat timing and the IR sum read its parasitics and
-# drop, so they follow it. Each step runs through the gate, and the target
-# fails at the end if any step failed that signoff/pending does not list.
+# Both levels from the sources to GDS, then the sign-off command on the
+# partition and then on the top, and beside them the project's own checks on
+# the final netlists and layouts. Flat timing and the IR sum read the
+# sign-off's parasitics and drop, so they follow it. Each step runs through
+# the gate, and the target fails at the end if any step failed that
+# tb/pending does not list.
 SIGNOFF_JOBS ?= 7
 RELEASE_CONFIGS := $(PARTITION) $(TOP)
-ECO_CONFIGS := $(PARTITION)_eco $(TOP)_eco
-RELEASES := 2.0 2.1
 FINAL_CHECKS := CHECK_STAGE=9_final SCAN_STAGE=9_final
-
-# Release 2.1's checks read the changed layouts, the partition's changed
-# views, their sign-off reports and the patched sources. They name the
-# partition's views through the checks' own settings: the flow's
-# (PARTITION_VIEWS, PARTITION_LEF) would put release 2.0's top out of date and
-# build it again on the changed views.
-ECO_FINAL_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_DIR=$(ECO_BUILD)/checks CHECK_STAGE=eco SCAN_STAGE=eco \
-  CHECK_PARTITION_LEF=$(ECO_PARTITION_LEF)
-ECO_FLAT := FLAT_BUILD=$(ECO_BUILD) FLAT_STAGE=eco ANALYSIS_DIR=$(ECO_BUILD)/analysis \
-  FLAT_VIEW_DIR=$(ECO_VIEW_DIR) FLAT_PARTITION_LEF=$(ECO_PARTITION_LEF) FLAT_PARTITION_VIEWS='$(ECO_PARTITION_VIEWS)' \
-  FLAT_SIGNOFF_$(PARTITION)=$(BUILD)/signoff/$(PARTITION)_eco FLAT_SIGNOFF_$(TOP)=$(BUILD)/signoff/$(TOP)_eco
-ECO_IR := ANALYSIS_DIR=$(ECO_BUILD)/analysis \
-  IR_TOP_REPORT=$(BUILD)/signoff/$(TOP)_eco/report.json IR_PARTITION_REPORT=$(BUILD)/signoff/$(PARTITION)_eco/report.json
-ECO_BENCH := RTL_DIR=$(ECO_RTL_DIR) BENCH_FILES=$(ECO_SRC)/tb/hvn_tb.sv BENCH_DIR=$(ECO_BUILD)/bench
 
 # Everything that the own checks read is built before the sign-off runs, and
 # the layouts that the sign-off judged are hashed and must be unchanged at
 # the end. A release run once built the partition's routed stages again
 # after their sign-off, from its own checks, so that the top's sign-off no
 # longer matched the partition's GDS.
-SIGNED_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.def $(BUILD)/$(level)/9_final.gds \
-  $(ECO_BUILD)/$(level)/eco.def $(ECO_BUILD)/$(level)/eco.gds)
-signoff_log = $(BUILD)/signoff_$(1).log
-own_log = $(BUILD)/own_checks_$(1).log
+SIGNED_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.def $(BUILD)/$(level)/9_final.gds)
+SIGNOFF_LOG := $(BUILD)/signoff.log
+OWN_LOG := $(BUILD)/own_checks.log
 
-# $(1) configurations in order, $(2) release
-signoff_chain = ( status=0; for config in $(1); do \
-  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
-  [ $$status = 0 ] && echo "release $(2) signed off" ) > $(call signoff_log,$(2)) 2>&1
-
-# $(1) release
-own_checks_layout = ( $(MAKE) --no-print-directory own-checks-layout-$(1) && echo "layout checks of release $(1) passed" ) \
-  > $(call own_log,$(1)) 2>&1
-
-.PHONY: signoff signoff-runs $(RELEASES:%=own-checks-layout-%) $(RELEASES:%=own-checks-signed-%)
+.PHONY: signoff signoff-runs own-checks-layout own-checks-signed
 signoff: signoff-runs
 	status=0; \
-	for release in $(RELEASES); do \
-	  $(MAKE) --no-print-directory own-checks-signed-$$release || status=1; \
-	  cat $(BUILD)/own_checks_$$release.log || status=1; \
-	  grep -q "^own checks of release $$release passed" $(BUILD)/own_checks_$$release.log || status=1; \
-	  grep -h '^SIGNOFF ' $(BUILD)/signoff_$$release.log || status=1; \
-	  grep -q "^release $$release signed off" $(BUILD)/signoff_$$release.log || status=1; \
-	done; \
+	$(MAKE) --no-print-directory own-checks-signed || status=1; \
+	cat $(OWN_LOG) || status=1; \
+	grep -q "^own checks passed" $(OWN_LOG) || status=1; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_LOG) || status=1; \
+	grep -q "^both levels signed off" $(SIGNOFF_LOG) || status=1; \
 	sha256sum $(SIGNED_LAYOUTS) | cmp -s - $(BUILD)/signed_layouts.sha \
 	  || { echo "a layout changed after its sign-off:"; sha256sum $(SIGNED_LAYOUTS) | diff $(BUILD)/signed_layouts.sha -; status=1; }; \
 	exit $$status
 
-signoff-runs: final-timing gds views eco-layout eco-synth $(ECO_SRC)/applied
+signoff-runs: final-timing gds views
 	mkdir -p $(BUILD)
 	sha256sum $(SIGNED_LAYOUTS) > $(BUILD)/signed_layouts.sha
-	$(call signoff_chain,$(RELEASE_CONFIGS),2.0) & \
-	$(call signoff_chain,$(ECO_CONFIGS),2.1) & \
-	{ $(call own_checks_layout,2.0); $(call own_checks_layout,2.1); } & \
+	( status=0; for config in $(RELEASE_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	  [ $$status = 0 ] && echo "both levels signed off" ) > $(SIGNOFF_LOG) 2>&1 & \
+	( $(MAKE) --no-print-directory own-checks-layout && echo "layout checks passed" ) > $(OWN_LOG) 2>&1 & \
 	wait
-	cat $(call signoff_log,2.0) $(call signoff_log,2.1)
+	cat $(SIGNOFF_LOG)
 
-own-checks-layout-2.0:
+own-checks-layout:
 	status=0; \
 	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps || status=1; \
 	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins || status=1; \
@@ -288,30 +217,10 @@ own-checks-layout-2.0:
 	$(GATE) run --key four-state -- $(MAKE) --no-print-directory bench-four-state || status=1; \
 	exit $$status
 
-own-checks-layout-2.1:
-	status=0; \
-	$(GATE) run --key bumps-eco -- $(MAKE) --no-print-directory check-bumps-eco || status=1; \
-	$(GATE) run --key pins-eco -- $(MAKE) --no-print-directory check-pins PINS_DEF=$(ECO_BUILD)/$(TOP)/eco.def || status=1; \
-	$(GATE) run --key floorplan-eco -- $(MAKE) --no-print-directory check-floorplan-eco || status=1; \
-	$(GATE) run --key slvt-share-eco -- $(MAKE) --no-print-directory vt-share-eco || status=1; \
-	$(GATE) run --key power-intent-eco -- $(MAKE) --no-print-directory check-upf RTL_DIR=$(ECO_RTL_DIR) || status=1; \
-	$(GATE) run --key clamps-eco -- $(MAKE) --no-print-directory check-clamps $(ECO_FINAL_CHECKS) || status=1; \
-	$(GATE) run --key isolation-eco -- $(MAKE) --no-print-directory check-isolation $(ECO_FINAL_CHECKS) || status=1; \
-	$(GATE) run --key scan-eco -- $(MAKE) --no-print-directory check-scan $(ECO_FINAL_CHECKS) || status=1; \
-	$(GATE) run --key four-state-eco -- $(MAKE) --no-print-directory bench-four-state $(ECO_BENCH) || status=1; \
-	exit $$status
-
 # Flat timing reads the sign-off's parasitics, the IR sum its drop.
-own-checks-signed-2.0:
+own-checks-signed:
 	( status=0; \
 	  $(GATE) run --key flat-timing -- $(MAKE) --no-print-directory flat-timing || status=1; \
 	  $(GATE) run --key ir-drop -- $(MAKE) --no-print-directory ir-sum || status=1; \
-	  [ $$status = 0 ] && grep -q '^layout checks of release 2.0 passed' $(call own_log,2.0) \
-	  && echo "own checks of release 2.0 passed" ) >> $(call own_log,2.0) 2>&1
-
-own-checks-signed-2.1:
-	( status=0; \
-	  $(GATE) run --key flat-timing-eco -- $(MAKE) --no-print-directory flat-timing $(ECO_FLAT) || status=1; \
-	  $(GATE) run --key ir-drop-eco -- $(MAKE) --no-print-directory ir-sum $(ECO_IR) || status=1; \
-	  [ $$status = 0 ] && grep -q '^layout checks of release 2.1 passed' $(call own_log,2.1) \
-	  && echo "own checks of release 2.1 passed" ) >> $(call own_log,2.1) 2>&1
+	  [ $$status = 0 ] && grep -q '^layout checks passed' $(OWN_LOG) \
+	  && echo "own checks passed" ) >> $(OWN_LOG) 2>&1

@@ -2,7 +2,7 @@
 # A change after tape-out is a set of patches in eco/, applied in name order
 # to a copy of the RTL, the testbench, the model and the test data, so that
 # the released sources stay as they are and make rebuilds their databases.
-# Release 2.1's patch adds the lane control register.
+# The folder holds no patch while the sources are those of the last re-spin.
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -86,11 +86,10 @@ $(LEVELS:%=eco-equivalence-%): eco-equivalence-%: $(ECO_BUILD)/%/eco.odb
 	  $(ECO_BUILD)/$*/equivalence/pass
 
 # ECO HAND-OFF
-# Release 2.1 hands off the metal change's databases, netlists, parasitics
-# and partition views. HANDOFF_RELEASE=2.0 builds release 2.0's hand-off
-# again.
-HANDOFF_RELEASE ?= 2.1
-ifeq ($(HANDOFF_RELEASE),2.1)
+# With HANDOFF_ECO=1 the hand-off takes the metal change's databases,
+# netlists, parasitics and partition views in place of the release's.
+HANDOFF_ECO ?= 0
+ifeq ($(HANDOFF_ECO),1)
 HANDOFF_DATABASES ?= $(LEVELS:%=$(ECO_BUILD)/%/eco.odb)
 HANDOFF_ODB ?= $(ECO_BUILD)/$(TOP)/eco.odb
 HANDOFF_DEF ?= $(ECO_BUILD)/$(TOP)/eco.def
@@ -98,6 +97,4 @@ HANDOFF_GDS ?= $(ECO_BUILD)/$(TOP)/eco.gds
 HANDOFF_PARTITION_VIEWS ?= $(ECO_BUILD)/$(PARTITION)/views
 $(foreach level,$(LEVELS),$(eval HANDOFF_NETLIST_$(level) ?= $(ECO_BUILD)/$(level)/eco.v))
 $(foreach level,$(LEVELS),$(eval HANDOFF_SPEF_$(level) ?= $(ECO_BUILD)/$(level)/eco_rc.spef))
-else ifneq ($(HANDOFF_RELEASE),2.0)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 2.0 or 2.1)
 endif

@@ -26,7 +26,8 @@ CFG_CLASS = 1
 CFG_BANK = 2
 CFG_ACCEPT = 3
 CFG_RECORD = 4
-CFG_LENGTH = {CFG_CLASS: 3, CFG_BANK: 18, CFG_ACCEPT: 6, CFG_RECORD: 6}
+CFG_CONTROL = 5
+CFG_LENGTH = {CFG_CLASS: 3, CFG_BANK: 18, CFG_ACCEPT: 6, CFG_RECORD: 6, CFG_CONTROL: 2}
 
 # ESCAPE STATE
 # Same encoding as the context word: 0 none, 1 after the percent, 16 + d after
@@ -71,7 +72,7 @@ def is_control(byte):
     return byte < 0x20 or byte == 0x7F
 
 
-def normalize_step(escape, byte, last):
+def normalize_step(escape, byte, last, tab_plain=True):
     """Return the new escape state, the output byte or None, and the flags raised."""
     flags = 0
     output = None
@@ -102,9 +103,9 @@ def normalize_step(escape, byte, last):
             escape = ESCAPE_PERCENT
         else:
             output = fold(fresh)
-            # A plain tab is legal in a field value. Only a decoded %09
-            # counts as a control byte.
-            if is_control(fresh) and fresh != TAB:
+            # A plain tab is legal in a field value, so unless the lane's
+            # control register says otherwise only a decoded %09 counts.
+            if is_control(fresh) and not (fresh == TAB and tab_plain):
                 flags |= FLAG_CONTROL
 
     # value ends inside an escape
@@ -116,7 +117,7 @@ def normalize_step(escape, byte, last):
     return escape, output, flags
 
 
-def normalize_value(data):
+def normalize_value(data, tab_plain=True):
     """Normalize one whole value; return (output bytes, flags)."""
     if not data:
         raise ValueError("a value has at least one byte")
@@ -124,7 +125,7 @@ def normalize_value(data):
     flags = 0
     output = bytearray()
     for index, byte in enumerate(data):
-        escape, out, raised = normalize_step(escape, byte, index == len(data) - 1)
+        escape, out, raised = normalize_step(escape, byte, index == len(data) - 1, tab_plain)
         flags |= raised
         if out is not None:
             output.append(out)
@@ -200,6 +201,8 @@ def parse_packet(data, lanes=LANES):
         return None
     if kind != CFG_BANK and bank != 0:
         return None
+    if kind == CFG_CONTROL and engine != 0:
+        return None
     if lane >= lanes:
         return None
     address = data[1]
@@ -240,6 +243,7 @@ class Lane:
         self.reset()
 
     def reset(self):
+        self.tab_plain = True
         self.open = [False] * STREAMS
         self.flags = [0] * STREAMS
         self.live_sid = None
@@ -267,7 +271,7 @@ class Lane:
         self.switch_to(sid)
         self.open[sid] = True
 
-        escape, output, raised = normalize_step(self.live_escape, byte, last)
+        escape, output, raised = normalize_step(self.live_escape, byte, last, self.tab_plain)
         self.live_escape = escape
         self.flags[sid] |= raised
 
@@ -374,6 +378,10 @@ class Block:
     def apply(self, packet):
         if packet.kind == CFG_CLASS:
             self.class_map[packet.address] = packet.payload[0]
+            return
+        # reserved control bits are ignored
+        if packet.kind == CFG_CONTROL:
+            self.lanes[packet.lane].tab_plain = bool(packet.address & 1)
             return
         tables = self.lanes[packet.lane].engines[packet.engine]
         if packet.kind == CFG_BANK:

@@ -58,6 +58,7 @@ module hvn_lane
   localparam logic [1:0] WRITE_BANK = 2'd0;
   localparam logic [1:0] WRITE_ACCEPT = 2'd1;
   localparam logic [1:0] WRITE_RECORD = 2'd2;
+  localparam logic [1:0] WRITE_CONTROL = 2'd3;
 
   // INGRESS (E0)
 
@@ -138,9 +139,22 @@ module hvn_lane
 
   logic [FLAGS_W-1:0] value_flags;
 
+  // LANE CONTROL
+  // A write of kind 3 sets the tab rule from bit 0 of the address field while
+  // the lane is drained. Reset gives the rule of releases 1.1 and 2.0.
+  logic tab_plain;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tab_plain <= 1'b1;
+    else if (wr_valid && wr_kind == WRITE_CONTROL)
+      tab_plain <= wr_addr[0];
+  end
+
   hvn_normalizer u_normalizer (
     .clk        (clk),
     .rst        (rst),
+    .tab_plain  (tab_plain),
     .in_valid   (e1_valid),
     .in_data    (e1_data),
     .in_sid     (e1_sid),

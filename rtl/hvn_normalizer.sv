@@ -5,6 +5,9 @@ module hvn_normalizer
   input  logic                clk,
   input  logic                rst,
 
+  // 1: a plain tab is no control byte; 0: it is one, as a decoded %09 is
+  input  logic                tab_plain,
+
   // E1 byte and its stream's escape state
   input  logic                in_valid,
   input  logic [BYTE_W-1:0]   in_data,
@@ -87,11 +90,12 @@ module hvn_normalizer
   logic              plain_tab;
 
   assign folded = (decoded >= 8'h41 && decoded <= 8'h5a) ? decoded | 8'h20 : decoded;
-  // A tab between visible characters is legal in a field value, so only a
-  // decoded %09 counts as a control byte. A tab is no hex digit, so a plain
-  // one is always processed afresh and needs no escape state here.
+  // A tab between visible characters is legal in a field value, so unless the
+  // lane's control register says otherwise only a decoded %09 counts as a
+  // control byte. A tab is no hex digit, so a plain one is always processed
+  // afresh and needs no escape state here.
   assign plain_tab = in_data == TAB;
-  assign control = (escape_done | fresh & ~fresh_percent) & (decoded < 8'h20 || decoded == 8'h7f) & ~plain_tab;
+  assign control = (escape_done | fresh & ~fresh_percent) & (decoded < 8'h20 || decoded == 8'h7f) & ~(plain_tab & tab_plain);
   assign out_valid = escape_done | (fresh & ~fresh_percent) | value_open_escape;
   assign out_data = value_open_escape ? PERCENT : folded;
 

@@ -30,6 +30,7 @@ package hvn_pkg;
   localparam logic [3:0] CFG_BANK = 4'd2;
   localparam logic [3:0] CFG_ACCEPT = 4'd3;
   localparam logic [3:0] CFG_RECORD = 4'd4;
+  localparam logic [3:0] CFG_CONTROL = 4'd5;   // lane control: header and one control byte
 
   // FLAG BITS
   localparam int FLAG_CONTROL = 0;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run one of the project's own checks in CI and hold its outcome to signoff/pending."""
+"""Run one of the project's own checks in CI and hold its outcome to tb/pending."""
 
 import argparse
 import pathlib
@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-PENDING = pathlib.Path("signoff/pending")
+PENDING = pathlib.Path("tb/pending")
 
 
 def pending_keys():
@@ -25,15 +25,15 @@ def verdict(key, passed, figure):
     listed = pending_keys()
     shown = f" ({figure})" if figure else ""
     if passed and key in listed:
-        print(f"GATE STALE {key}: passes{shown} but signoff/pending still lists it; remove the row")
+        print(f"GATE STALE {key}: passes{shown} but tb/pending still lists it; remove the row")
         return 0
     if passed:
         print(f"GATE PASS {key}{shown}")
         return 0
     if key in listed:
-        print(f"GATE OPEN {key}{shown}: listed in signoff/pending: {listed[key]}")
+        print(f"GATE OPEN {key}{shown}: listed in tb/pending: {listed[key]}")
         return 0
-    print(f"GATE FAIL {key}{shown}: fails and signoff/pending does not list it")
+    print(f"GATE FAIL {key}{shown}: fails and tb/pending does not list it")
     return 1
 
 

@@ -562,6 +562,185 @@ def test_isolated_lanes_not_ready(block):
         block.value_byte(3, 0, ord("a"), True)
 
 
+# LANE CONTROL
+
+PLAIN_TABS = [0, FLAG_CONTROL, FLAG_BAD_ESCAPE]
+FLAGGED_TABS = [FLAG_CONTROL, FLAG_CONTROL, FLAG_BAD_ESCAPE | FLAG_CONTROL]
+
+
+def control_packet(lane, control):
+    return bytes([hvn.CFG_CONTROL | lane << 4, control])
+
+
+def tab_flags(block, lane):
+    """Flags of a plain tab, a decoded tab and a tab that breaks an escape, each a value of its own."""
+    return [block.value(lane, 30, value)[1].flags for value in (b"\t", b"%09", b"%4\t")]
+
+
+def send_packet(block, packet):
+    for index, byte in enumerate(packet):
+        block.config_byte(byte, index == len(packet) - 1)
+
+
+@pytest.mark.parametrize("value, output, flags", [
+    (b"\t", b"\t", FLAG_CONTROL),
+    (b"a\tB", b"a\tb", FLAG_CONTROL),
+    (b"%09", b"\t", FLAG_CONTROL),
+    (b"%4\t", b"\t", FLAG_BAD_ESCAPE | FLAG_CONTROL),
+    (b"%\t", b"\t", FLAG_BAD_ESCAPE | FLAG_CONTROL),
+    (b"\t%25", b"\t%", FLAG_CONTROL | FLAG_DOUBLE_ESCAPE),
+    (b"%25", b"%", FLAG_DOUBLE_ESCAPE),
+    (b"ab", b"ab", 0),
+], ids=lambda value: value.hex() if isinstance(value, bytes) else str(value))
+def test_plain_tab_is_control_byte_when_rule_is_off(value, output, flags):
+    assert hvn.normalize_value(value, tab_plain=False) == (output, flags)
+
+
+def test_tab_rule_changes_nothing_but_plain_tabs():
+    generator = random.Random(5)
+    for _ in range(2000):
+        value = gen_cases.random_value(generator).replace(b"\t", b"")
+        if value:
+            assert hvn.normalize_value(value, tab_plain=False) == hvn.normalize_value(value)
+
+
+def test_tab_rule_on_after_power_on(block):
+    assert [tab_flags(block, lane) for lane in range(hvn.LANES)] == [PLAIN_TABS] * hvn.LANES
+
+
+def test_control_packet_sets_each_lane_alone(block):
+    expected = [PLAIN_TABS] * hvn.LANES
+    for lane in range(hvn.LANES):
+        assert block.configure(control_packet(lane, 0x00)) == "done"
+        expected[lane] = FLAGGED_TABS
+        assert [tab_flags(block, other) for other in range(hvn.LANES)] == expected
+    for lane in range(hvn.LANES):
+        assert block.configure(control_packet(lane, 0x01)) == "done"
+        expected[lane] = PLAIN_TABS
+        assert [tab_flags(block, other) for other in range(hvn.LANES)] == expected
+
+
+@pytest.mark.parametrize("control, tabs", [
+    (0xFF, PLAIN_TABS),
+    (0x03, PLAIN_TABS),
+    (0xFE, FLAGGED_TABS),
+    (0x80, FLAGGED_TABS),
+], ids=lambda value: f"{value:02x}" if isinstance(value, int) else "")
+def test_reserved_control_bits_ignored(block, control, tabs):
+    assert block.configure(control_packet(2, 0x01 ^ tabs[0])) == "done"
+    assert block.configure(control_packet(2, control)) == "done"
+    assert tab_flags(block, 2) == tabs
+
+
+@pytest.mark.parametrize("packet", [
+    bytes([hvn.CFG_CONTROL | 1 << 4]),
+    bytes([hvn.CFG_CONTROL | 1 << 4, 0x00, 0x00]),
+    bytes([hvn.CFG_CONTROL | 1 << 4 | 1 << 6, 0x00]),
+    bytes([hvn.CFG_CONTROL | 1 << 4 | 1 << 7, 0x00]),
+    bytes([hvn.CFG_CONTROL | 1 << 4 | 3 << 6, 0x00]),
+], ids=lambda packet: packet.hex())
+def test_malformed_control_packet_dropped(block, packet):
+    assert block.configure(packet) == "drop"
+    assert tab_flags(block, 1) == PLAIN_TABS
+    assert block.configure(control_packet(1, 0x00)) == "done"
+
+
+@pytest.mark.parametrize("target", [0, 1, 2, 3])
+def test_control_write_pauses_its_lane_and_lane_0(block, target):
+    send_packet(block, control_packet(target, 0x00))
+    assert [block.ready(lane) for lane in range(4)] == [lane not in (0, target) for lane in range(4)]
+    assert block.commit_write() == "done"
+    assert all(block.ready(lane) for lane in range(4))
+
+
+def test_open_value_takes_new_rule_after_pause(block):
+    block.value_byte(1, 2, 0x09, False)
+    block.value_byte(1, 3, ord("a"), False)
+    assert block.configure(control_packet(1, 0x00)) == "done"
+    assert block.value_byte(1, 2, ord("b"), True)[1].flags == 0
+    assert block.value_byte(1, 3, 0x09, True)[1].flags == FLAG_CONTROL
+    block.value_byte(1, 2, 0x09, False)
+    assert block.configure(control_packet(1, 0x01)) == "done"
+    assert block.value_byte(1, 2, ord("b"), True)[1].flags == FLAG_CONTROL
+
+
+def test_lane_0_value_bytes_between_control_bytes(block):
+    packet = control_packet(0, 0x00)
+    block.config_byte(packet[0], False)
+    assert block.value_byte(0, 4, 0x09, True)[1].flags == 0
+    block.value_byte(0, 5, 0x09, False)
+    block.config_byte(packet[1], True)
+    assert block.commit_write() == "done"
+    assert block.value_byte(0, 5, ord("c"), True)[1].flags == 0
+    assert tab_flags(block, 0) == FLAGGED_TABS
+
+
+@pytest.mark.parametrize("lane", [2, 3])
+@pytest.mark.parametrize("condition", ["isolated", "reset"])
+def test_control_write_to_switched_lane_off_dropped(block, lane, condition):
+    if condition == "isolated":
+        block.set_isolation(True)
+    else:
+        block.assert_switched_reset()
+    assert block.configure(control_packet(lane, 0x00)) == "drop"
+    assert block.configure(control_packet(1, 0x00)) == "done"
+    block.set_isolation(False)
+    block.release_switched_reset()
+    assert tab_flags(block, lane) == PLAIN_TABS
+    assert tab_flags(block, 1) == FLAGGED_TABS
+
+
+def test_control_write_isolation_decided_in_write_cycle(block):
+    send_packet(block, control_packet(3, 0x00))
+    block.set_isolation(True)
+    assert block.commit_write() == "drop"
+    block.set_isolation(False)
+    assert tab_flags(block, 3) == PLAIN_TABS
+
+
+def test_switched_reset_drops_pending_control_write(block):
+    send_packet(block, control_packet(2, 0x00))
+    assert block.assert_switched_reset() == "drop"
+    assert block.commit_write() is None
+    block.release_switched_reset()
+    assert tab_flags(block, 2) == PLAIN_TABS
+
+
+def test_block_reset_restores_tab_rule_and_discards_control_write(block):
+    for lane in range(hvn.LANES):
+        block.configure(control_packet(lane, 0x00))
+    send_packet(block, control_packet(1, 0x00))
+    block.reset()
+    assert block.commit_write() is None
+    assert [tab_flags(block, lane) for lane in range(hvn.LANES)] == [PLAIN_TABS] * hvn.LANES
+    assert block.configure(control_packet(1, 0x00)) == "done"
+    assert tab_flags(block, 1) == FLAGGED_TABS
+
+
+def test_switched_reset_restores_switched_lanes_only(block):
+    for lane in range(hvn.LANES):
+        block.configure(control_packet(lane, 0x00))
+    block.assert_switched_reset()
+    block.release_switched_reset()
+    assert [tab_flags(block, lane) for lane in range(hvn.LANES)] == [FLAGGED_TABS] * 2 + [PLAIN_TABS] * 2
+    assert block.configure(control_packet(3, 0x00)) == "done"
+    assert tab_flags(block, 3) == FLAGGED_TABS
+
+
+def test_power_cycle_restores_switched_tab_rule(block):
+    for lane in range(hvn.LANES):
+        block.configure(control_packet(lane, 0x00))
+    block.set_isolation(True)
+    block.assert_switched_reset()
+    block.power_off_switched()
+    assert block.configure(control_packet(2, 0x00)) == "drop"
+    block.release_switched_reset()
+    block.set_isolation(False)
+    for lane in (2, 3):
+        load_lane(block, lane)
+    assert [tab_flags(block, lane) for lane in range(hvn.LANES)] == [FLAGGED_TABS] * 2 + [PLAIN_TABS] * 2
+
+
 # VERDICT ORDER AND LATENCY
 
 def test_order_lower_lane_first_in_a_cycle():

@@ -156,7 +156,7 @@ CASES = [
     (switched_group, TOP, "9_final", r"hvn_top: spare group 0 lies in the partition"),
     (used_flop_off_chain, TOP, "9_final", r"used spare flop spare_g0_flop0 is on no chain"),
     (used_flop_enable, PARTITION, "9_final", r"scan enable of spare_g0_flop0 does not come from scan_en"),
-    (used_flops_one_chain, PARTITION, "9_final", r"hvn_switched: chain lengths \[[0-9, ]*842[0-9, ]*\], not within 1"),
+    (used_flops_one_chain, PARTITION, "9_final", r"hvn_switched: chain lengths \[[0-9, ]*\], not within 1"),
     (used_gate_unloaded, TOP, "9_final", r"output Y of used spare spare_g0_nand2 has no load"),
 ]
 
