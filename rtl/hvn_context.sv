@@ -236,8 +236,17 @@ module hvn_context
 
   assign ram_addr = read ? head_sid : buffer_sid[buffer_read];
 
+  logic ram_clock;
+
+  hvn_clock_gate u_ram_gate (
+    .clk        (clk),
+    .enable     (read | pop),
+    .test_enable(scan_en),
+    .gated_clk  (ram_clock)
+  );
+
   hvn_context_ram u_ram (
-    .clk  (clk),
+    .clk  (ram_clock),
     .ce   (read | pop),
     .we   (pop),
     .addr (ram_addr),

@@ -138,8 +138,20 @@ module hvn_engine
     end
   end
 
+  // Both banks share one gate, so that the next-state loop keeps a single
+  // clock leaf for them. The class that picks a bank arrives too late to
+  // enable a gate of its own.
+  logic bank_clock;
+
+  hvn_clock_gate u_bank_gate (
+    .clk        (clk),
+    .enable     (byte_step | write_bank[0] | write_bank[1]),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clock)
+  );
+
   hvn_bank u_bank0 (
-    .clk  (clk),
+    .clk  (bank_clock),
     .ce   (byte_step | write_bank[0]),
     .we   (write_bank[0]),
     .addr (address),
@@ -148,7 +160,7 @@ module hvn_engine
   );
 
   hvn_bank u_bank1 (
-    .clk  (clk),
+    .clk  (bank_clock),
     .ce   (byte_step | write_bank[1]),
     .we   (write_bank[1]),
     .addr (address),
@@ -218,8 +230,17 @@ module hvn_engine
 
   // RULE RECORDS (E5)
 
+  logic record_clock;
+
+  hvn_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (value_end | write_record),
+    .test_enable(scan_en),
+    .gated_clk  (record_clock)
+  );
+
   hvn_record u_record (
-    .clk  (clk),
+    .clk  (record_clock),
     .ce   (value_end | write_record),
     .we   (write_record),
     .addr (write_record ? write_address : state_q),
