@@ -156,6 +156,104 @@ Causes of the figures that are worse than in release 1.1:
   spare clock wire (about 97 um, at the partition's east end, where few
   ungated leaves stand).
 
+Targets
+-------
+
+Every target of release 2.0 was met in the release run. Rows whose figures
+are in the table above give only the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.0 (release 1.1)
+     - status
+   * - setup at SS, 1.25 GHz, ``func`` and ``func_off``; hold at FF
+     - slack at least 0
+     - table above
+     - met
+   * - scan shift, 200 MHz on the same pin
+     - slack at least 0
+     - table above
+     - met
+   * - shift cycles per pattern
+     - longest chain at most 900 flops, lengths within a domain one apart
+     - table above
+     - met
+   * - spare cells
+     - a group of its own domain within 30 um of every placed cell
+     - table above
+     - met
+   * - slew, capacitance, fanout
+     - as locked
+     - pass at both levels
+     - met
+   * - port budgets, uncertainty, derates
+     - as locked
+     - sign-off's sdc, constrained and exceptions checks pass at both levels
+     - met
+   * - throughput, sustained workload
+     - at least 4000 bytes per kilocycle
+     - 4000
+     - met
+   * - verdict latency within the contract
+     - at most 10 cycles
+     - 8 cycles
+     - met
+   * - die area
+     - at most 53,400 um2
+     - 53,374.5 um2 (280.8 x 190.08 um)
+     - met
+   * - pins and outline
+     - the committed pin order, release 1.0's outline
+     - the routed top's pins equal ``doc/hvn_top.pins``
+     - met
+   * - SLVT share
+     - at most 28% of cells
+     - table above
+     - met
+   * - outline and utilization
+     - 3:2 at 63% at RTL freeze
+     - table above
+     - met
+   * - static IR drop (estimate)
+     - top 2.0%, partition 0.4%, 3% summed at 1.25 times peak (2.4% at
+       peak)
+     - table above; 1.68% ``VDD``, 0.70% ``VDD_SW`` and 1.76% ``VSS`` summed
+       at 1.25 times peak
+     - met
+   * - clamp netlist check, isolation run, scan shift
+     - no unclamped output, every output known, every chain shifts
+     - pass on the final netlists (215 clamp gates, 16 chains, 134 unloaded
+       spare flops counted apart)
+     - met
+   * - flat timing across both levels
+     - slack at least 0, levels not optimistic
+     - table above, in ``func``, ``func_off`` and ``shift`` at SS and FF
+     - met
+   * - DRC, LVS, routing, antennas
+     - no violation
+     - pass at both levels, 0 router markers
+     - met
+   * - equivalence
+     - routed netlists equal to the RTL
+     - pass at both levels
+     - met
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 90% lines and branches
+     - top 28/30, 18/20, 99.3%, 98.9%; partition 30/30, 20/20, 100%, 100%
+       (as 1.1)
+     - met
+   * - gate-level runs from random starts
+     - every run passes
+     - pass at both levels, synthesized and final netlists
+     - met
+   * - hand-off views against the block's own port timing
+     - within 2 ps at SS and FF
+     - 1.02 ps (1.07)
+     - met
+
 Report lines
 ------------
 
@@ -224,8 +322,9 @@ Checked and not checked
 
 Open at release, as weaknesses: partition setup +2.8 ps on the class lookup
 and top hold +5.4 ps on a lane 1 decoder port; the spare flops clocked from
-nets above the register leaves arrive up to about 116 ps before the other
-registers, which a metal-only change must allow for, and they set the
+nets above the register leaves arrive up to about 116 ps before the earliest
+other register and up to 165 ps before the latest registers beside them
+(design review, T2), which a metal-only change must allow for, and they set the
 sign-off's clock skew figures and the earliest clock tree path of the
 hand-off views; the partition's clock slew stands 0.1 ps under its limit at
 a spare flop; power and IR drop are estimates.

@@ -318,6 +318,82 @@ partition's 144,000 (counted on the committed PNG files).
 .. image:: hvn_switched_eco_routed.png
    :width: 320
 
+Targets
+-------
+
+The change was held to these targets in the release run of commit a6bcb4e,
+with release 2.0's figure in parentheses. Release 2.0's targets (run record
+Release 2.0) hold for release 2.1 wherever this table gives none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.1 (release 2.0)
+     - status
+   * - metal only
+     - no cell added, removed, resized or moved; base layers, pins, pin
+       order, outline and clock tree as released
+     - 0, 0, 0, 0 at both levels; the frozen check passes (13 and 11
+       items); 39 and 98 nets rerouted, the patches' own count
+     - met
+   * - spare cells
+     - decoder and lanes 0 and 1 on ``VDD`` spares, lanes 2 and 3 on
+       ``VDD_SW`` spares
+     - 45 of 370 at the top in 9 groups, 20 of 300 in the partition in 4
+     - met
+   * - setup at SS, ``func`` and ``func_off``
+     - slack at least 0
+     - partition +4.5 ps (+2.8), top +6.0 ps (+8.4)
+     - met
+   * - hold at FF
+     - slack at least 0
+     - partition +8.7 ps (+8.4), top +4.6 ps (+5.4)
+     - met
+   * - scan chains
+     - within one flop in a domain, at most 900
+     - 8 of 883 and 5 of 882, 2 of 841 and 1 of 840; 883 shift cycles (883)
+     - met
+   * - scan shift setup at SS
+     - slack at least 0
+     - partition +2633.1 ps (+2645.9), top +265.5 ps (+265.5)
+     - met
+   * - flat timing across both levels
+     - slack at least 0 in every mode at SS and FF
+     - setup +6.0 ps (+6.4), hold +4.7 ps (+4.7), shift hold +6.8 ps (+7.1)
+     - met
+   * - power at SS (estimate)
+     - none
+     - 91.83 mW partition (91.83), 191.16 mW top (191.15)
+     - estimate
+   * - static IR drop (estimate)
+     - top 2.0%, partition 0.4%, 3% summed at 1.25 times peak
+     - 0.38% partition, 1.35% top; summed 1.35% ``VDD``, 0.56% ``VDD_SW``,
+       1.41% ``VSS`` (as 2.0)
+     - met
+   * - equivalence with the patched RTL
+     - proved at both levels
+     - sign-off's equiv and rtl checks and the equivalence tool pass at both
+       levels
+     - met
+   * - mutants, coverage on the patched RTL
+     - 26 of 30, 14 of 20; 90% lines and branches
+     - top 28/30, 18/20, 99.3%, 98.9%; partition 30/30, 20/20, 100%, 100%
+     - met
+   * - own checks on the changed layouts and netlists
+     - clamps, isolation, scan shift, floorplan with used spares, SLVT,
+       power intent, four-state reset
+     - all pass in ``make signoff``
+     - met
+
+Every row is met, and the design review's findings T1 to T10 are closed.
+Two points differ from the change's request and stand. The frozen table's
+``layers`` key names the held layers (V6 to M9 in the partition, V7 to M9 at
+the top) and not the touched ones, because sign-off holds the layers that
+the key names (T6). The decoder takes a third always-on spare flop beyond
+the two planned (T5).
+
 Weaknesses and what went unchecked
 ----------------------------------
 
@@ -333,3 +409,5 @@ Weaknesses and what went unchecked
 - A change of isolation or switched reset between a packet's last byte and
   its write is not in the bench (run record Lane control bench on release
   2.0 and 2.1).
+- The top's equivalence proof needs release 2.0's synthesis stages as hints
+  and the release budget of 1,800 s. With 900 s it finds no relation.
