@@ -9,9 +9,9 @@ A review of the signed-off top found F1, which changed the merger's ports. F2
 and F3 were found in the flow's own timing checks during closure and changed
 scripts only. A review of release 1.0's hand-off found H1 to H4, which changed
 the hand-off scripts and notes only and were fixed for release 1.1. The
-plans of releases 2.0 and 2.1 had reviews of their own, whose findings are
-given in the last two sections. The last also holds what the making of
-release 2.1 found.
+plans of releases 2.0, 2.1 and 3.0 had reviews of their own, whose findings
+are given in the last three sections. The section on release 2.1 also holds
+what the making of that release found.
 
 The status column gives the state of each cover on the final sources (RTL of
 commit 0746ba8, flow of commit 1034a80). The eleven testbench runs pass at both
@@ -603,3 +603,97 @@ Release 2.1).
        ECO proofs keep the release's budget. Release 2.0's top netlist is
        reported not equivalent (exit 1, at ``dec0_ready``). The partition
        proves with the same hints.
+
+Release 3.0 plan
+----------------
+
+The plan of release 3.0 (memory clock gates, spare flops on balanced leaves,
+release 2.1's function in the sources) was reviewed by working the change
+through the RTL, the clock tree script, the Liberty views of the memories and
+cells, and the locked testbench. Ordinary operation came out as planned. The
+gate enables are the memories' present ``ce_in`` terms, so every read and
+write is still clocked: table writes registered at W+1 and made at W+2,
+resume reads on the bypass, and reset and shift as before. Each enable is a
+register or a short cone behind one, with more than 400 ps of room. The
+locked bench checks the normalized byte at k+4, the verdict at k+7 and the
+bound of 10 cycles, and reaches into no hierarchy. The review recomputed the
+assumed macro power (78 mW), the clock-pin energy of 3.36 mW per memory, the
+recovery of about 26 mW in the records and 9 mW in the contexts (about
+156 mW at the top and 74 mW in the partition before gates and leaf buffers)
+and release 2.1's margins, and found them sound. Its findings are U1 to U5.
+
+The status column will give the release run of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 17 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - U1
+     - The clock gate wrapper holds an ICGx1, and a memory clock pin loads it
+       with 25 fF: about 220 ps of slew at TT and 357 ps at SS, against the
+       60 ps limit. The tree script builds each memory's leaf (a ``BUFx8``,
+       or a ``BUFx16f`` for a bank pair, aimed 20 ps ahead of the register
+       mean) from the pins it finds on the clock port's net. Behind a gate it
+       finds none, and the bank-pair step would move both bank clocks to an
+       ungated leaf and leave the gate driving nothing.
+     - high
+     - Each memory gate drives a leaf buffer of today's size placed at the
+       memory pins (or is a stronger gate in a wrapper of its own). The
+       memory leaf step follows the gate outputs, feeds the gate's CLK from
+       the tree net that puts the memory pins about 20 ps ahead of the
+       register mean, and never moves a memory pin off its gate.
+     - sign-off's electrical and clocks checks, equivalence with clock gates
+       proved as enables, the project's clock report (every memory pin on
+       its gate, slew, arrival)
+     - open until the release run
+   * - U2
+     - The plan set the clock slew target at 54 ps at SS. Sign-off judges
+       its 60 ps limit at TT, and SS slew is 1.4 to 1.6 times the TT figure,
+       so 54 ps at SS would be a cut of about 35 to 40% at TT.
+     - high
+     - At most 54 ps at TT at every clock pin in every mode, ten percent
+       under sign-off's limit.
+     - the project's clock report on the final layouts of both levels,
+       which fails above 54 ps, beside sign-off's electrical check
+     - open until the release run
+   * - U3
+     - A gate for each bank saves nothing in any traffic, because the two
+       enables differ only during a table write, while the lane is paused.
+       It also splits the leaf that the two banks share. The path from bank
+       0's data through the class mux to bank 1's address would then launch
+       and capture on two branches of about 70 to 90 ps at SS each, which
+       costs about 7 to 9 ps of OCV plus their skew.
+     - high
+     - One gate for both banks of an engine, enabled by
+       ``byte_step | write_bank[0] | write_bank[1]`` (``u_bank_gate``), so
+       20 gates in all.
+     - sign-off setup at SS on the next-state loops, the loop table of the
+       release run record
+     - open until the release run
+   * - U4
+     - With the memory clocks gated, the sustained workload is no longer the
+       heaviest traffic. One-byte values open every record gate in every
+       cycle (about 26 mW more), so IR drop judged at the workload would
+       understate the drop at the requirement's peak.
+     - low
+     - IR drop is also judged at the heaviest run of the locked bench,
+       through a second sign-off configuration of each level that differs
+       only in its workload (``--only power,ir``). The IR sum takes the
+       higher figure of each rail.
+     - that run at both levels and the IR sum
+     - open until the release run
+   * - U5
+     - The partition's estimate of about 74 mW leaves little room under its
+       78 mW goal once the leaf buffers are added, and about 8 mW of memory
+       power (leakage, address and data pins) is not recovered.
+     - low
+     - None in the plan. The run record gives the parts of the estimate
+       beside the measured ones.
+     - power by group and by memory kind in the release run record
+     - open until the release run
