@@ -368,12 +368,15 @@ off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 
 Each level has one clock tree. The top's tree drives the top's registers, the
 14 always-on macros and the partition's clock pin. The two banks of an engine
-share a leaf with the engine's state register, so the loop sees little skew and
-most of its clock path is common. Clock gates (``hvn_clock_gate``, test enable
-from ``scan_en``) sit on every register group with an enable of eight bits or
-more: groups of class map rows, accept flag words, idle engines and queue
-entries. Scan is full, with 16 chains, eight in each domain, stitched by
-placement. Chains never cross the domain boundary.
+share one leaf buffer between their pins, so the loop sees no skew between
+them, and every memory leaf is aimed about 20 ps ahead of the register mean
+to give hold at the memory inputs room. Clock gates (``hvn_clock_gate``, test
+enable from ``scan_en``) sit on every register group with an enable of eight
+bits or more: groups of class map rows, accept flag words, idle engines and
+queue entries. From release 3.0 the memory clocks are gated too (Release
+3.0). Scan is full, with 16 chains stitched by placement, eight in each
+domain up to release 1.1 and 13 always-on and three switched from release
+2.0. Chains never cross the domain boundary.
 
 Floorplan
 ---------
@@ -1111,6 +1114,230 @@ layouts: the clamp check, the isolation run, the scan shift run with the new
 chain table, the floorplan check with the used spares no longer exempt, flat
 timing and the IR sum. One ``make signoff`` rebuilds release 2.0, applies the
 change and signs off both, and the run record lists the masks that change.
+
+Release 3.0
+-----------
+
+Release 2.1 draws 191.16 mW at SS on the sustained workload at the top,
+91.83 mW of it in the partition, and 179.84 mW of the total is in the 28
+memories (estimates). Most of the memory figure is clock power that buys
+nothing, because every memory clock runs in every cycle while a record
+memory is read only at a value's end and a context memory only when a
+stream resumes or is saved. Release 3.0 is a re-spin of both levels in the
+base layers that gates the memory clocks. It also carries three things that
+only a re-spin can: release 2.1's function in the sources, the spare flops
+on balanced clock leaves, and the margins that both need.
+
+What stays
+~~~~~~~~~~
+
+The following stay exactly as handed over in release 2.1:
+
+- the pins (names, edges, order, positions and layers, as in
+  ``doc/hvn_top.pins``), the outline (280.8 x 190.08 um) and the die area,
+- the bump map,
+- the 16 scan ports and the chain rule (chains inside their domain, lengths
+  within one flop in a domain, at most 900 flops),
+- the clocks, modes, constraints and port budgets,
+- the interface timing (normalized byte at k + 4, verdict at k + 7, at most
+  10 cycles under the latency contract) and the stages of the lane pipeline,
+- release 2.1's function.
+
+Spare groups stay, by the same rule (a group of its own domain within 30 um
+of every placed cell). Macro placement and the power grid stay unless a
+report shows that they must move. Releases 2.0 and 2.1 stay buildable from
+commit a6bcb4e.
+
+Release 2.1's lane control (packet type 5 and ``tab_plain`` in each lane)
+moves from the patches into the RTL, model, model tests and testbench, and
+``eco/`` holds no patch. The testbench of release 2.1, with its memory models
+and test data, is locked for this release, so the power work is judged by
+the bench that signed off release 2.1. New tests go into a bench of their
+own under ``tests/``.
+
+The five registers of the lane control (``tab_plain`` of each lane and the
+decoder's ``control_armed``) are now ordinary flops from synthesis, and the
+stitcher deals them into the strips with every other flop. With release
+2.0's registers and these five the domains hold 11,474 and 2,522 scan flops,
+which the balance rule splits as 8 x 883 + 5 x 882 and 2 x 841 + 840. The
+scan shift run on the final netlists gives the lengths that are handed over.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory clock is gated by the memory's accesses, with the test enable on
+``scan_en``, in 20 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - gates
+     - instance
+     - enable
+   * - rule record (256x32)
+     - 8, one per record memory
+     - ``u_record_gate`` in ``hvn_engine``
+     - ``value_end | write_record`` (a value's last byte, or a record write)
+   * - stream context (64x21)
+     - 4, one per context memory
+     - ``u_ram_gate`` in ``hvn_context``
+     - ``read | pop`` (a resuming stream's read, or a save)
+   * - next-state banks (256x128)
+     - 8, one per engine for both banks
+     - ``u_bank_gate`` in ``hvn_engine``
+     - ``byte_step | write_bank[0] | write_bank[1]``
+
+``ce_in`` keeps its function, so a memory behaves as before in every cycle
+in which it is clocked. Between accesses a memory's output now holds its last
+read, where each ungated edge used to refresh it (with unknown data in the
+memory model, when ``ce_in`` was low).
+
+Both banks of an engine are read on every step, because the class that picks
+the bank arrives from the shared map late in the E3 cycle (618 ps into the
+period at the partition). That is too late for a gate enable, and an earlier
+class would need a stage that the lane pipeline does not have. A gate for
+each bank would differ from the shared one only during a table write, while
+the lane is paused, and would split the leaf that the two banks share. The
+next-state loop relies on that leaf, since bank 0's data reaches bank 1's
+address through the class mux (design review, U3). The banks therefore save
+only in idle cycles, which the sustained workload does not have.
+
+The wrapper's gate cell, an ICGx1, cannot drive a memory clock pin (25 fF,
+about 220 ps of slew at TT). Each memory gate therefore drives a leaf buffer
+of today's size, placed at the memory pins: a ``BUFx8`` for a record or
+context memory and a ``BUFx16f`` for a bank pair (``clk_leaf_*``). The tree
+script's memory leaf step follows the gate outputs and never moves a memory
+pin off its gate (U1). It feeds each gate's CLK from the tree net that puts
+the memory pins about 20 ps ahead of the register mean, as today's leaves
+are aimed.
+
+The gate samples its enable on its own clock, which arrives earlier than the
+memory pins by the delay of the leaf buffer. Every enable comes from a
+register or from a few gates behind one, so its setup at the gate is met
+with that early clock and still leaves more than 400 ps. The state register
+stays behind its engine's idle gate, so both ends of the next-state loop sit
+on gated leaves of one tree and are balanced as sinks of it. Equivalence
+proves the clock gates as enables.
+
+Spare flops
+~~~~~~~~~~~
+
+In releases 2.0 and 2.1 every spare flop hangs on an ungated net above the
+register leaves (Spare-flop arrival). The spare flops then set sign-off's
+clock skew (168.6 ps at the top and 173.8 ps in the partition, against about
+50 ps for the other registers), and the partition's worst clock slew,
+59.9 ps at TT against the 60 ps limit, is at a spare flop. In release 3.0
+the two flops of each spare group hang on a leaf buffer of their own
+(``clk_leaf_spare_g<N>``), fed from the tree net that puts them at the
+register mean. The leaf is ungated, so a spare flop used later still loads in
+traffic (design review, S4).
+
+The clock tree is held to these targets at every level and in every mode,
+and the project's clock report measures them on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 2.1, partition and top
+   * - spare flop arrival at SS
+     - within the arrival range of the level's functional registers
+     - 79.1 to 253.0 ps against 194.8 to 243.7 ps; 181.5 to 342.1 ps
+       against 298.7 to 350.1 ps
+   * - clock skew at SS over every register and memory, spare flops
+       included
+     - at most 60 ps
+     - 173.8 ps and 168.6 ps (registers only)
+   * - clock slew at TT at every clock pin
+     - at most 54 ps
+     - 59.9 ps and 35.5 ps
+
+The slew target is ten percent under sign-off's 60 ps limit, which is judged
+at TT (U2). Release 1.1's tree, without spares, had 36.7 ps in the partition.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The memory figure of release 2.1, 179.84 mW, has two parts. The assumed macro
+powers of the specification (16 x 4 + 8 x 1.5 + 4 x 0.5 = 78 mW) are added to
+every instance whatever it does, and they stay. The other 102 mW is the
+memories' own Liberty power. Every memory view charges 1.345 pJ on each clock
+edge, whether ``ce_in`` is high or not, which at two edges a cycle and
+1.25 GHz is 3.36 mW per memory and 94 mW for the 28. Leakage and the
+address and data pins make up the last 8 mW, which gating does not touch
+(U5).
+
+The sustained workload has values of 4 to 60 bytes and a change of stream
+every 2 to 8 bytes. A record memory is then read on about 3% of cycles and a
+context memory on about a third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - count
+     - clock-pin power today
+     - clocked after gating
+     - recovered
+   * - rule record
+     - 8
+     - 8 x 3.36 = 26.9 mW
+     - about 3% of cycles
+     - about 26 mW
+   * - stream context
+     - 4
+     - 4 x 3.36 = 13.4 mW
+     - about a third of cycles
+     - about 9 mW
+   * - next-state banks
+     - 16
+     - 16 x 3.36 = 53.8 mW
+     - every cycle of the workload
+     - none
+
+That is about 35 mW at the top, less the power of the 20 gates and their
+leaf buffers, so the top comes to about 157 mW. The partition holds four
+record and two context memories, which recover about 13 + 4.5 mW, so it
+comes to about 75 mW. The goals are at most 160 mW at the top and 78 mW in
+the partition at SS on the sustained workload, with the same assumed macro
+powers. They are estimates and stand as goals in the project's own sign-off
+configurations, not in the locked limits. The run record gives the parts of
+the estimate beside the measured ones.
+
+IR drop at the heaviest run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the memory clocks gated, the sustained workload is lighter than the
+heaviest legal traffic. One-byte values on every lane open every record gate
+in every cycle (about 26 mW more), and switching streams on every byte opens
+the context gates. The specification's IR limit is set at 1.25 times peak
+load, so IR drop is judged at the heaviest run of the locked bench as well as
+at the sustained workload (U4). The heaviest run is the one that draws the
+most memory clock power on the gated design.
+
+Sign-off's power and IR drop on the sustained workload stay in each level's
+configuration. A second configuration of each level, which differs only in
+its workload, gives the IR drop at the heaviest run (``signoff run --only
+power,ir``). The IR sum over the levels takes the higher figure of each rail.
+The shares stay as derived in Power grid and IR drop: 2.0% at the top, 0.4%
+in the partition, 2.4% summed at peak.
+
+Timing and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+Setup at SS and hold at FF close in every mode at both levels and flat across
+them, with no less margin than release 2.1 (setup +4.5 ps in the partition
+and +6.0 ps at the top, hold +8.7 ps and +4.6 ps), or the run record names
+the path that costs it and why. Scan shift, port budgets, slew, capacitance
+and fanout are held as locked.
+
+Both levels go through the whole flow and ``signoff run`` with every own
+check, the same locked limits and the die-area goal, from one ``make
+signoff``. The run record compares release 3.0 with release 2.1: power by
+group and by memory kind, clock skew and slew, spare flop arrivals, timing,
+IR drop, chains and cells.
 
 Status
 ------
