@@ -26,6 +26,11 @@ layouts, with the same footprint, pins and clock tree (Release 2.1). Its
 figures in these notes come from the release run of commit a6bcb4e. Every
 other figure is release 2.0's.
 
+Release 3.0 is a re-spin of both levels in the base layers that gates the
+memory clocks to save power. It keeps release 2.1's ports, function and
+footprint, and its figures are pending until its layout exists (Release
+3.0).
+
 Ports by edge
 -------------
 
@@ -934,14 +939,46 @@ In the release run of commit a6bcb4e the changed layouts sign off at
 Power and IR drop are release 2.0's within 0.01 mW and 0.01 points
 (estimates). Every other figure in these notes is release 2.0's.
 
+Release 3.0
+-----------
+
+Release 3.0 is built through the whole flow from the sources, which now hold
+release 2.1's lane control. Nothing changes at the ports. The pins and their
+order, the outline and die area, the bump map, the scan ports and chain rule,
+the clocks, modes, constraints and port budgets, and the interface timing are
+release 2.1's, and so is the behaviour at every port, lane control included.
+
+Inside the block the clocks of the 28 memories are gated by their accesses,
+with 20 clock gates (one per record memory, one per context memory and one
+per engine for its two banks), each driving a leaf buffer at its memory's
+pins. A memory's output now holds its last read between accesses, where it
+was refreshed on every clock edge before. No port shows this. The spare flops
+hang on clock leaves of their own, aimed at the register mean, so they no
+longer set the clock skew and the earliest clock tree path of the views.
+
+For the chip, release 3.0 changes:
+
+- the whole layout and the handed-off GDS, netlists, parasitics and timing
+  views, which are written again from the new layouts,
+- the scan chain lengths, which the scan shift run of the release gives
+  (the chain table above is release 2.1's until then),
+- the power and IR drop, which are goals of at most 160 mW at the top and
+  78 mW in the partition at SS on the sustained workload (estimates).
+
+Measured figures of release 3.0 are (run pending): timing, clock arrival and
+skew, power, IR drop, chain lengths and the views' port timing. Until then
+every figure in these notes is release 2.0's or 2.1's as marked.
+
 Hand-off
 --------
 
-``make handoff`` builds the views below from release 2.1's changed databases
+``make handoff`` builds the views below from the final stage (``9_final``)
 of both levels into ``build/handoff/``, with ``manifest.txt`` listing each
-file with its size and checksum. ``make handoff HANDOFF_RELEASE=2.0`` builds
-release 2.0's from the final stage (``9_final``) instead. From a clean
-checkout it first runs the whole flow. ``make handoff-cases`` shows the view comparison failing on the router's
+file with its size and checksum. On this commit that is release 3.0. From a
+clean checkout it first runs the whole flow. Releases 2.0 and 2.1 are handed
+off from commit a6bcb4e, where ``make handoff`` reads release 2.1's changed
+databases and ``make handoff HANDOFF_RELEASE=2.0`` release 2.0's final
+stage. ``make handoff-cases`` shows the view comparison failing on the router's
 own models and the read-back failing on the shift constraints with
 ``scan_en`` held at its port. The make variables ``HANDOFF_DATABASES``,
 ``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST_<level>``,
@@ -1062,6 +1099,9 @@ Open on release 2.0:
 Release 2.1 adds no open item of its own: the equivalence tool proves both
 changed netlists equal to the patched RTL, and sign-off's equiv and rtl
 checks pass at both levels.
+
+Open on release 3.0: its layout, sign-off and hand-off views, and with them
+every figure of it, power and IR drop at the heaviest bench run included.
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at
