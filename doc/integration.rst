@@ -953,8 +953,8 @@ with 20 clock gates (one per record memory, one per context memory and one
 per engine for its two banks), each driving a leaf buffer at its memory's
 pins. A memory's output now holds its last read between accesses, where it
 was refreshed on every clock edge before. No port shows this. The spare flops
-hang on clock leaves of their own, aimed at the register mean, so they no
-longer set the clock skew and the earliest clock tree path of the views.
+hang on clock leaves of their own, aimed at the register mean, so that they
+no longer set the clock skew and the earliest clock tree path of the views.
 
 For the chip, release 3.0 changes:
 
