@@ -61,7 +61,7 @@ Runs
      - traffic
      - what it checks
    * - ``workload``
-     - all four lanes at full rate, values of 4 to 64 bytes, 64 streams
+     - all four lanes at full rate, values of 4 to 60 bytes, 64 streams
        interleaved per lane, mid-value switches in runs of two bytes or more,
        value ends kept within the latency contract, every ready held at 1
      - normalized bytes and verdicts, ``decL_ready`` never low, prints
@@ -824,3 +824,74 @@ every chain with the new lengths (883 and 841 at most), floorplan check with
 the used spares held to the chain rules, SLVT share, power intent, four-state
 reset on the patched RTL, pins, bumps, flat timing in every mode at SS and FF
 and the IR sum.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 gates the memory clocks and keeps release 2.1's function, which
+is now in the sources. The testbench of release 2.1 is locked for this
+release: ``tb/hvn_tb.sv`` with the lane control cases in ``htab``, the memory
+models in ``tb/models/``, the cross-check file ``tests/cases/normalize.memh``
+and the open-item list ``tb/pending``, which ``signoff lock`` compares with
+the locked copies. The power work is therefore judged by the bench that
+signed off release 2.1. Sign-off's bench check counts 15 items at each level:
+the twelve runs, the instance of the block, the clock period and the reset.
+
+The memory models drive unknown data on an edge without ``ce_in``. With the
+clocks gated, such an edge now comes only in shift, where ``scan_en`` opens
+every gate, or to one bank of a pair while the other is written. Otherwise a
+memory's output holds its last read between accesses.
+The bench reaches into no hierarchy, so it checks the gating only through
+the ports.
+
+What the release adds to the checks:
+
+- Isolation and switched reset around a lane control write. The locked bench
+  does not change isolation or the switched reset between a type-5 packet's
+  last byte and its write. A bench of our own under ``tests/`` covers that
+  case. It is being written and has not run.
+- Clock report. A check of our own on the final layouts of both levels, in
+  every mode, fails when a memory clock pin is not driven through its gate's
+  leaf buffer, when the slew at any clock pin exceeds 54 ps at TT, when the
+  clock skew at SS over every register and memory, spare flops included,
+  exceeds 60 ps, or when a spare flop arrives at SS outside the arrival range
+  of its level's functional registers. It must be seen failing once on a
+  layout that breaks a rule before it counts.
+- Equivalence. The routed netlists are proved equal to the RTL with the
+  clock gates taken as enables, in sign-off's equiv check and in ``make
+  equivalence``.
+- IR drop at the heaviest run. A second sign-off configuration of each
+  level, which differs only in its workload, runs the power and IR checks on
+  the bench run that draws the most memory clock power on the gated design.
+  The IR sum takes the higher figure of each rail from the two workloads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``hvn_top``
+     - ``hvn_switched``
+   * - the locked bench on RTL and netlists, 15 items
+     - (run pending)
+     - (run pending)
+   * - mutants detected (all, control), sign-off draw
+     - (run pending)
+     - (run pending)
+   * - line and branch coverage
+     - (run pending)
+     - (run pending)
+   * - gate-level runs from random starts
+     - (run pending)
+     - (run pending)
+   * - equivalence with clock gates as enables
+     - (run pending)
+     - (run pending)
+   * - clock report
+     - (run pending)
+     - (run pending)
+   * - IR drop at the heaviest run, and the run taken
+     - (run pending)
+     - (run pending)
+   * - bench of isolation and switched reset around a lane control write
+     - (run pending)
+     -
