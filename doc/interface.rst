@@ -8,11 +8,13 @@ value. It runs on one clock, ``clk``, at 1.25 GHz (0.8 ns). Lanes 2 and 3 sit in
 a switched power domain. This document gives what can be seen at the ports and
 is the reference for the testbench and the reference model.
 
-It describes release 2.1. Release 2.1 adds a configuration packet (type 5,
-lane control) that chooses for each lane whether a plain tab sets the control
-flag. Without a type-5 packet every port behaves as in release 2.0. Release
-2.0 drops a type-5 packet as one of unknown type, and its lanes behave as
-release 2.1's with ``tab_plain`` = 1 (see Lane control).
+It describes releases 2.1 and 3.0, which behave alike at every port.
+Release 2.1 adds a configuration packet (type 5, lane control) that chooses
+for each lane whether a plain tab sets the control flag. Without a type-5
+packet every port behaves as in release 2.0. Release 2.0 drops a type-5
+packet as one of unknown type, and its lanes behave as release 2.1's with
+``tab_plain`` = 1 (see Lane control). Release 3.0 changes only the inside of
+the block (gated memory clocks) and the scan chain lengths.
 
 All ports are sampled and driven on the rising edge of ``clk``. An edge is named
 by the cycle that ends at it. A valid/ready transfer takes place at an edge where
@@ -613,10 +615,12 @@ isolation, and ``scan_out[12:0]`` go on shifting the always-on chains while
 lanes 2 and 3 are off. In release 1.1 ``scan_out[15:8]`` read 0.
 
 Release 2.1 keeps release 2.0's protocol. Its change in metal puts the flop
-of each lane's ``tab_plain`` on a chain of the lane's domain, on two
-different always-on chains and two different chains of lanes 2 and 3. The
-chains are chosen so that lengths within a domain still differ by at most one
-flop. So four chains grow by one flop, and the ports stay as they are.
+of each lane's ``tab_plain`` on a chain of the lane's domain, and the
+decoder's ``control_armed`` on a third always-on chain, so three always-on
+chains and two chains of lanes 2 and 3 grow by one flop. The chains are
+chosen so that lengths within a domain still differ by at most one flop, and
+the ports stay as they are. Release 3.0 keeps the protocol and the rule, with
+the five registers stitched with all others.
 
 With ``scan_en`` at 0, ``scan_in`` is ignored and each ``scan_out`` bit shows
 the last register of its chain, whose value is not specified.
