@@ -1,0 +1,594 @@
+`timescale 1ns / 1ps
+
+module hvn_lane_control_tb;
+
+  // LIMITS
+  localparam int LANES = 4;
+  localparam int RESET_CYCLES = 8;
+  localparam int READY_BOUND = 8;              // ready after a reset ends
+  localparam int WAKE_LIMIT = 32;              // ready after isolation ends, which has no stated bound
+  localparam int IDLE_LIMIT = 32;
+  localparam int PULSE_BOUND = 16;
+  localparam int VERDICT_LIMIT = 40;
+  localparam int CYCLE_LIMIT = 12000;
+  localparam int FAIL_LIMIT = 20;
+  localparam int FIRST_OFFSET = -3;
+  localparam int LAST_OFFSET = 14;
+  localparam int OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
+  localparam logic [7:0] TAB = 8'h09;
+  localparam logic [3:0] TYPE_CONTROL = 4'd5;
+
+  // EVENTS
+  typedef enum int {
+    ISOLATE,            // pc_sw_iso rises and stays up past the pulse window
+    SWITCHED_RESET,     // pc_sw_rst_n low for the minimum length
+    BOTH,               // both at once, isolation held past the pulse window
+    RELEASE,            // pc_sw_rst_n, low since before the packet, rises
+    WAKE                // pc_sw_iso, high since before the packet, falls
+  } event_t;
+
+  typedef struct packed {
+    logic [7:0] data;
+    logic [5:0] sid;
+    logic last;
+    logic cfg;
+  } source_t;
+
+  typedef struct packed {
+    logic [7:0] data;
+    logic [5:0] sid;
+    logic last;
+  } normalized_t;
+
+  typedef struct packed {
+    logic [1:0] lane;
+    logic [5:0] sid;
+    logic [2:0] flags;
+  } verdict_t;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [7:0] dec_data [LANES];
+  logic [5:0] dec_sid [LANES];
+  logic dec_last [LANES];
+  logic dec_valid [LANES];
+  logic dec_ready [LANES];
+  logic dec0_cfg = 1'b0;
+  logic [7:0] nrm_data [LANES];
+  logic [5:0] nrm_sid [LANES];
+  logic nrm_last [LANES];
+  logic nrm_valid [LANES];
+  logic [63:0] pe_vrd_data;
+  logic [1:0] pe_vrd_lane;
+  logic [5:0] pe_vrd_sid;
+  logic [1:0] pe_vrd_match;
+  logic [2:0] pe_vrd_flags;
+  logic pe_vrd_valid;
+  logic pe_cfg_done;
+  logic pe_cfg_drop;
+  logic pc_sw_iso = 1'b0;
+  logic pc_sw_rst_n = 1'b0;
+  logic pc_sw_idle;
+  logic [15:0] scan_out;
+
+  hvn_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dec0_data(dec_data[0]), .dec0_sid(dec_sid[0]), .dec0_last(dec_last[0]),
+    .dec0_valid(dec_valid[0]), .dec0_ready(dec_ready[0]), .dec0_cfg(dec0_cfg),
+    .dec1_data(dec_data[1]), .dec1_sid(dec_sid[1]), .dec1_last(dec_last[1]),
+    .dec1_valid(dec_valid[1]), .dec1_ready(dec_ready[1]),
+    .dec2_data(dec_data[2]), .dec2_sid(dec_sid[2]), .dec2_last(dec_last[2]),
+    .dec2_valid(dec_valid[2]), .dec2_ready(dec_ready[2]),
+    .dec3_data(dec_data[3]), .dec3_sid(dec_sid[3]), .dec3_last(dec_last[3]),
+    .dec3_valid(dec_valid[3]), .dec3_ready(dec_ready[3]),
+    .pe0_nrm_data(nrm_data[0]), .pe0_nrm_sid(nrm_sid[0]), .pe0_nrm_last(nrm_last[0]),
+    .pe0_nrm_valid(nrm_valid[0]), .pe0_nrm_ready(1'b1),
+    .pe1_nrm_data(nrm_data[1]), .pe1_nrm_sid(nrm_sid[1]), .pe1_nrm_last(nrm_last[1]),
+    .pe1_nrm_valid(nrm_valid[1]), .pe1_nrm_ready(1'b1),
+    .pe2_nrm_data(nrm_data[2]), .pe2_nrm_sid(nrm_sid[2]), .pe2_nrm_last(nrm_last[2]),
+    .pe2_nrm_valid(nrm_valid[2]), .pe2_nrm_ready(1'b1),
+    .pe3_nrm_data(nrm_data[3]), .pe3_nrm_sid(nrm_sid[3]), .pe3_nrm_last(nrm_last[3]),
+    .pe3_nrm_valid(nrm_valid[3]), .pe3_nrm_ready(1'b1),
+    .pe_vrd_data(pe_vrd_data),
+    .pe_vrd_lane(pe_vrd_lane),
+    .pe_vrd_sid(pe_vrd_sid),
+    .pe_vrd_match(pe_vrd_match),
+    .pe_vrd_flags(pe_vrd_flags),
+    .pe_vrd_valid(pe_vrd_valid),
+    .pe_vrd_ready(1'b1),
+    .pe_cfg_done(pe_cfg_done),
+    .pe_cfg_drop(pe_cfg_drop),
+    .pc_sw_iso(pc_sw_iso),
+    .pc_sw_rst_n(pc_sw_rst_n),
+    .pc_sw_idle(pc_sw_idle),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "isolate";
+  real period_ns = 0.8;
+  int edge_count = 0;
+  int fail_count = 0;
+  int trial_count = 0;
+
+  // SOURCES AND RECEIVED OUTPUTS
+  source_t source [LANES][$];
+  normalized_t received_nrm [LANES][$];
+  verdict_t received_vrd [$];
+  bit pulse_drop [$];
+  int pulse_edge [$];
+  int config_end_edge = -1;
+
+  // CONTROL PINS FOR THE NEXT EDGE
+  logic next_rst_n = 1'b0;
+  logic next_sw_rst_n = 1'b0;
+  logic next_iso = 1'b0;
+  bit idle_at_rise = 1'b1;                     // pc_sw_idle as the controller saw it when raising pc_sw_iso
+
+  // SETTINGS THAT THE BENCH EXPECTS
+  bit tab_plain [LANES];
+
+  // SWEEP RESULTS
+  bit sweep_drop [OFFSETS];
+  bit sweep_reset [OFFSETS];                   // isolation met pc_sw_idle at 0 and a reset followed
+  bit trial_reset = 1'b0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8;
+    end
+    #(period_ns * CYCLE_LIMIT);
+    $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, CYCLE_LIMIT);
+    $finish;
+  end
+
+  function automatic void fail(string message);
+    fail_count++;
+    $display("BENCH FAIL %s edge %0d: %s", test_name, edge_count, message);
+    if (fail_count >= FAIL_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, fail_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic string event_name(event_t kind);
+    case (kind)
+      ISOLATE: return "isolation";
+      SWITCHED_RESET: return "switched reset";
+      BOTH: return "isolation and switched reset";
+      RELEASE: return "switched reset release";
+      default: return "isolation release";
+    endcase
+  endfunction
+
+  // ONE CYCLE
+  // Inputs change at the falling edge. A quarter period later every output
+  // has settled, so a transfer seen then takes place at the next rising edge.
+  // Pins set between two calls are first sampled at edge_count + 2.
+  task automatic cycle();
+    @(negedge clk);
+    if (next_iso && !pc_sw_iso) begin
+      idle_at_rise = pc_sw_idle === 1'b1;
+    end
+    rst_n = next_rst_n;
+    pc_sw_rst_n = next_sw_rst_n;
+    pc_sw_iso = next_iso;
+    for (int lane = 0; lane < LANES; lane++) begin
+      dec_valid[lane] = source[lane].size() > 0;
+      if (source[lane].size() > 0) begin
+        dec_data[lane] = source[lane][0].data;
+        dec_sid[lane] = source[lane][0].sid;
+        dec_last[lane] = source[lane][0].last;
+        if (lane == 0) begin
+          dec0_cfg = source[lane][0].cfg;
+        end
+      end else begin
+        dec_data[lane] = 8'h00;
+        dec_sid[lane] = 6'd0;
+        dec_last[lane] = 1'b0;
+        if (lane == 0) begin
+          dec0_cfg = 1'b0;
+        end
+      end
+    end
+    #(period_ns / 4.0);
+    observe();
+  endtask
+
+  function automatic void observe();
+    int next_edge = edge_count + 1;
+    if (!rst_n) begin
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dec_valid[lane] && dec_ready[lane] === 1'b1) begin
+        if (source[lane][0].last && source[lane][0].cfg) begin
+          config_end_edge = next_edge;
+        end
+        void'(source[lane].pop_front());
+      end
+      if (nrm_valid[lane] === 1'b1) begin
+        received_nrm[lane].push_back('{data: nrm_data[lane], sid: nrm_sid[lane], last: nrm_last[lane]});
+      end
+    end
+    if (pe_vrd_valid === 1'b1) begin
+      received_vrd.push_back('{lane: pe_vrd_lane, sid: pe_vrd_sid, flags: pe_vrd_flags});
+    end
+    if (pe_cfg_done === 1'b1 && pe_cfg_drop === 1'b1) begin
+      fail("pe_cfg_done and pe_cfg_drop together");
+    end
+    if (pe_cfg_done === 1'b1 || pe_cfg_drop === 1'b1) begin
+      pulse_drop.push_back(pe_cfg_drop === 1'b1);
+      pulse_edge.push_back(edge_count);
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) cycle();
+  endtask
+
+  task automatic wait_ready(int lane, int limit, string after);
+    int waited = 0;
+    while (dec_ready[lane] !== 1'b1 && waited <= limit) begin
+      cycle();
+      waited++;
+    end
+    if (dec_ready[lane] !== 1'b1) begin
+      fail($sformatf("dec%0d_ready still 0 %0d cycles after %s", lane, limit, after));
+    end
+  endtask
+
+  task automatic wait_idle();
+    int waited = 0;
+    while (pc_sw_idle !== 1'b1 && waited < IDLE_LIMIT) begin
+      cycle();
+      waited++;
+    end
+    if (pc_sw_idle !== 1'b1) begin
+      fail($sformatf("pc_sw_idle still 0 after %0d quiet cycles", IDLE_LIMIT));
+    end
+  endtask
+
+  // BLOCK RESET
+  // Every trial starts from rst_n, so that all lanes hold tab_plain = 1 and
+  // every trial of a sweep starts from the same state.
+  task automatic block_reset();
+    next_rst_n = 1'b0;
+    next_sw_rst_n = 1'b0;
+    next_iso = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source[lane].delete();
+      received_nrm[lane].delete();
+      tab_plain[lane] = 1'b1;
+    end
+    received_vrd.delete();
+    pulse_drop.delete();
+    pulse_edge.delete();
+    wait_cycles(RESET_CYCLES);
+    next_rst_n = 1'b1;
+    next_sw_rst_n = 1'b1;
+    cycle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_ready(lane, READY_BOUND, "rst_n rises");
+    end
+    wait_idle();
+  endtask
+
+  // SWITCHED RESET OF THE MINIMUM LENGTH
+  task automatic switched_reset();
+    next_sw_rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    next_sw_rst_n = 1'b1;
+    cycle();
+  endtask
+
+  // CONFIGURATION PACKETS
+  function automatic void queue_control(int lane, bit plain);
+    source[0].push_back('{data: 8'(lane << 4) | 8'(TYPE_CONTROL), sid: 6'd0, last: 1'b0, cfg: 1'b1});
+    source[0].push_back('{data: {7'd0, plain}, sid: 6'd0, last: 1'b1, cfg: 1'b1});
+  endfunction
+
+  // Returns the packet's pulse, 1 for a drop. With whole set, it waits out
+  // PULSE_BOUND cycles after the last byte, else only until the pulse.
+  task automatic collect_pulse(int end_edge, bit whole, output bit drop, output bit single);
+    drop = 1'b0;
+    while (edge_count < end_edge + PULSE_BOUND && (whole || pulse_drop.size() == 0)) begin
+      cycle();
+    end
+    if (pulse_drop.size() != 1) begin
+      fail($sformatf("%0d configuration pulses for one packet that ended at edge %0d",
+                     pulse_drop.size(), end_edge));
+    end else if (pulse_edge[0] <= end_edge || pulse_edge[0] > end_edge + PULSE_BOUND) begin
+      fail($sformatf("pulse at edge %0d for a packet that ended at edge %0d", pulse_edge[0], end_edge));
+    end
+    single = pulse_drop.size() == 1;
+    if (pulse_drop.size() > 0) begin
+      drop = pulse_drop[0];
+    end
+    pulse_drop.delete();
+    pulse_edge.delete();
+  endtask
+
+  task automatic apply_control(int lane, bit plain);
+    bit drop;
+    bit single;
+    config_end_edge = -1;
+    queue_control(lane, plain);
+    while (source[0].size() > 0) begin
+      cycle();
+    end
+    collect_pulse(config_end_edge, 1'b0, drop, single);
+    if (drop) begin
+      fail($sformatf("lane control packet for lane %0d dropped with the lane running", lane));
+    end else begin
+      tab_plain[lane] = plain;
+    end
+  endtask
+
+  // TAB PROBE
+  // A value a, tab, b on every lane in the mask. Its verdict shows the
+  // lane's tab_plain setting in the control flag and nothing else.
+  task automatic probe(bit [LANES-1:0] mask);
+    int sid [LANES];
+    int expected = 0;
+    int waited = 0;
+    logic [7:0] value [3] = '{"a", TAB, "b"};
+    for (int lane = 0; lane < LANES; lane++) begin
+      sid[lane] = (trial_count * 7 + lane * 13) % 64;
+      received_nrm[lane].delete();
+      if (mask[lane]) begin
+        for (int position = 0; position < 3; position++) begin
+          source[lane].push_back('{data: value[position], sid: 6'(sid[lane]), last: position == 2, cfg: 1'b0});
+        end
+        expected++;
+      end
+    end
+    received_vrd.delete();
+    while (received_vrd.size() < expected && waited < VERDICT_LIMIT) begin
+      cycle();
+      waited++;
+    end
+    wait_cycles(4);
+    if (received_vrd.size() != expected) begin
+      fail($sformatf("%0d verdicts for %0d probe values", received_vrd.size(), expected));
+    end
+    foreach (received_vrd[index]) begin
+      verdict_t verdict = received_vrd[index];
+      int lane = int'(verdict.lane);
+      if (!mask[lane] || int'(verdict.sid) != sid[lane]) begin
+        fail($sformatf("verdict for lane %0d stream %0d that no probe sent", lane, verdict.sid));
+      end else if (verdict.flags != {2'b00, ~tab_plain[lane]}) begin
+        fail($sformatf("lane %0d flags %03b for a, tab, b: tab_plain should be %0d",
+                       lane, verdict.flags, tab_plain[lane]));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (received_nrm[lane].size() != (mask[lane] ? 3 : 0)) begin
+        fail($sformatf("lane %0d gave %0d normalized bytes for the probe", lane, received_nrm[lane].size()));
+      end else if (mask[lane]) begin
+        for (int position = 0; position < 3; position++) begin
+          normalized_t byte_out = received_nrm[lane][position];
+          if (byte_out.data != value[position] || int'(byte_out.sid) != sid[lane]
+              || byte_out.last != (position == 2)) begin
+            fail($sformatf("lane %0d normalized byte %0d is %02h sid %0d last %0d", lane, position,
+                           byte_out.data, byte_out.sid, byte_out.last));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ONE TRIAL
+  // A type-5 packet for the target lane sets tab_plain to write_plain. The
+  // event's pin change is first sampled at edge k + offset, where k is the
+  // edge at which the packet's last byte transfers. The other lanes are set
+  // beforehand so that a disturbance of theirs shows in the closing probe.
+  task automatic trial(int target, event_t kind, int offset, bit start_plain, bit write_plain, output bit drop);
+    int sibling = target < 2 ? 1 - target : 5 - target;
+    int start_edge;
+    int end_edge;
+    int event_edge;
+    int stop_edge;
+    bit idle_at_iso = 1'b1;
+    bit reset_after = 1'b0;
+    bit single;
+    trial_count++;
+    block_reset();
+
+    // SETTINGS BEFORE THE PACKET
+    if (kind != RELEASE) begin
+      apply_control(sibling, 1'b0);
+    end
+    if (target >= 2) begin
+      apply_control(1, 1'b0);
+    end
+    if (start_plain != tab_plain[target]) begin
+      apply_control(target, start_plain);
+    end
+    if (kind == WAKE) begin
+      wait_idle();
+      next_iso = 1'b1;
+      wait_cycles(2);
+    end
+    if (kind == RELEASE) begin
+      next_sw_rst_n = 1'b0;
+      wait_cycles(RESET_CYCLES);
+      tab_plain[2] = 1'b1;
+      tab_plain[3] = 1'b1;
+    end
+
+    // PACKET AND EVENT
+    start_edge = edge_count;
+    end_edge = start_edge + 5;
+    event_edge = end_edge + offset;
+    stop_edge = end_edge + PULSE_BOUND + 1;
+    if (kind == SWITCHED_RESET || kind == BOTH) begin
+      stop_edge = event_edge + RESET_CYCLES > stop_edge ? event_edge + RESET_CYCLES : stop_edge;
+    end
+    config_end_edge = -1;
+    while (edge_count < stop_edge) begin
+      int next_edge = edge_count + 2;
+      if (next_edge == end_edge - 1) begin
+        queue_control(target, write_plain);
+      end
+      if (next_edge == event_edge) begin
+        case (kind)
+          ISOLATE: next_iso = 1'b1;
+          SWITCHED_RESET: next_sw_rst_n = 1'b0;
+          BOTH: begin
+            next_iso = 1'b1;
+            next_sw_rst_n = 1'b0;
+          end
+          RELEASE: next_sw_rst_n = 1'b1;
+          default: next_iso = 1'b0;
+        endcase
+      end
+      if ((kind == SWITCHED_RESET || kind == BOTH) && next_edge == event_edge + RESET_CYCLES) begin
+        next_sw_rst_n = 1'b1;
+      end
+      cycle();
+    end
+    if (kind == RELEASE) begin
+      next_sw_rst_n = 1'b1;
+    end
+    idle_at_iso = idle_at_rise;
+    if (config_end_edge != end_edge) begin
+      fail($sformatf("packet ended at edge %0d, planned %0d", config_end_edge, end_edge));
+    end
+    collect_pulse(end_edge, 1'b1, drop, single);
+    if (single && !drop && target >= 2 && (kind == ISOLATE || kind == BOTH) && offset <= 0) begin
+      fail($sformatf("lane %0d write made although isolated from edge %0d, before its packet ended",
+                     target, event_edge));
+    end
+    if (single && drop && target < 2) begin
+      fail($sformatf("write into always-on lane %0d dropped on %s", target, event_name(kind)));
+    end
+    if (!drop) begin
+      tab_plain[target] = write_plain;
+    end
+
+    // BACK TO OPERATION
+    // Isolation that met a pending write was raised with pc_sw_idle at 0,
+    // which leaves the switched lanes' credits undefined, so they are reset
+    // before use, two cycles after isolation at the earliest.
+    if (kind == ISOLATE && !idle_at_iso) begin
+      switched_reset();
+      reset_after = 1'b1;
+    end
+    trial_reset = kind == ISOLATE && reset_after;
+    if (kind == SWITCHED_RESET || kind == BOTH) begin
+      reset_after = 1'b1;
+    end
+    if (reset_after) begin
+      tab_plain[2] = 1'b1;
+      tab_plain[3] = 1'b1;
+    end
+    next_iso = 1'b0;
+    cycle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_ready(lane, (kind == SWITCHED_RESET || kind == RELEASE) ? READY_BOUND : WAKE_LIMIT, event_name(kind));
+    end
+    probe(4'b1111);
+  endtask
+
+  // SWEEPS
+  task automatic sweep(int target, event_t kind, bit start_plain, bit write_plain);
+    bit drop;
+    string line;
+    bit done_seen = 1'b0;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      trial(target, kind, offset, start_plain, write_plain, drop);
+      sweep_drop[offset - FIRST_OFFSET] = drop;
+      sweep_reset[offset - FIRST_OFFSET] = trial_reset;
+      // Isolation stays up through the pulse window, so a write made with an
+      // earlier event must also be made with a later one.
+      if (drop && done_seen && (kind == ISOLATE || kind == BOTH)) begin
+        fail($sformatf("lane %0d write dropped at offset %0d after one was made at an earlier offset",
+                       target, offset));
+      end
+      done_seen = done_seen | !drop;
+    end
+    line = "";
+    for (int index = 0; index < OFFSETS; index++) begin
+      line = {line, sweep_drop[index] ? (sweep_reset[index] ? "X" : "x") : (sweep_reset[index] ? "W" : "w")};
+    end
+    $display("- lane %0d, %s at k%0d to k+%0d, tab_plain %0d to %0d: %s", target, event_name(kind),
+             FIRST_OFFSET, LAST_OFFSET, start_plain, write_plain, line);
+  endtask
+
+  task automatic sweep_switched(event_t kind);
+    for (int target = 2; target < LANES; target++) begin
+      sweep(target, kind, 1'b1, 1'b0);
+      if (kind != RELEASE) begin
+        sweep(target, kind, 1'b0, 1'b1);
+      end
+    end
+  endtask
+
+  // A packet for a switched lane while the event holds over the whole pulse
+  // window must be dropped, and isolation alone keeps the setting.
+  task automatic held_cases();
+    bit drop;
+    for (int target = 2; target < LANES; target++) begin
+      for (int start_plain = 0; start_plain < 2; start_plain++) begin
+        trial(target, WAKE, PULSE_BOUND + 4, start_plain[0], ~start_plain[0], drop);
+        if (!drop) begin
+          fail($sformatf("lane %0d write made while isolated throughout", target));
+        end
+      end
+      trial(target, RELEASE, PULSE_BOUND + 4, 1'b1, 1'b0, drop);
+      if (!drop) begin
+        fail($sformatf("lane %0d write made while in reset throughout", target));
+      end
+    end
+  endtask
+
+  task automatic always_on_cases();
+    bit drop;
+    event_t kinds [3] = '{ISOLATE, SWITCHED_RESET, BOTH};
+    for (int target = 0; target < 2; target++) begin
+      foreach (kinds[index]) begin
+        for (int offset = FIRST_OFFSET; offset <= 4; offset++) begin
+          trial(target, kinds[index], offset, 1'b1, 1'b0, drop);
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      dec_valid[lane] = 1'b0;
+      dec_data[lane] = 8'h00;
+      dec_sid[lane] = 6'd0;
+      dec_last[lane] = 1'b0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "isolate": sweep_switched(ISOLATE);
+      "switched_reset": sweep_switched(SWITCHED_RESET);
+      "both": sweep_switched(BOTH);
+      "release": sweep_switched(RELEASE);
+      "wake": sweep_switched(WAKE);
+      "held": held_cases();
+      "always_on": always_on_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("- %s: %0d trials, %0d cycles", test_name, trial_count, edge_count);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failures", test_name, fail_count);
+    end
+    $finish;
+  end
+
+endmodule
