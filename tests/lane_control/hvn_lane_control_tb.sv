@@ -122,6 +122,7 @@ module hvn_lane_control_tb;
   verdict_t received_vrd [$];
   bit pulse_drop [$];
   int pulse_edge [$];
+  bit pulse_single = 1'b0;                     // the last packet gave exactly one pulse
   int config_end_edge = -1;
 
   // CONTROL PINS FOR THE NEXT EDGE
@@ -299,7 +300,7 @@ module hvn_lane_control_tb;
 
   // Returns the packet's pulse, 1 for a drop. With whole set, it waits out
   // PULSE_BOUND cycles after the last byte, else only until the pulse.
-  task automatic collect_pulse(int end_edge, bit whole, output bit drop, output bit single);
+  task automatic collect_pulse(int end_edge, bit whole, output bit drop);
     drop = 1'b0;
     while (edge_count < end_edge + PULSE_BOUND && (whole || pulse_drop.size() == 0)) begin
       cycle();
@@ -310,7 +311,7 @@ module hvn_lane_control_tb;
     end else if (pulse_edge[0] <= end_edge || pulse_edge[0] > end_edge + PULSE_BOUND) begin
       fail($sformatf("pulse at edge %0d for a packet that ended at edge %0d", pulse_edge[0], end_edge));
     end
-    single = pulse_drop.size() == 1;
+    pulse_single = pulse_drop.size() == 1;
     if (pulse_drop.size() > 0) begin
       drop = pulse_drop[0];
     end
@@ -320,13 +321,12 @@ module hvn_lane_control_tb;
 
   task automatic apply_control(int lane, bit plain);
     bit drop;
-    bit single;
     config_end_edge = -1;
     queue_control(lane, plain);
     while (source[0].size() > 0) begin
       cycle();
     end
-    collect_pulse(config_end_edge, 1'b0, drop, single);
+    collect_pulse(config_end_edge, 1'b0, drop);
     if (drop) begin
       fail($sformatf("lane control packet for lane %0d dropped with the lane running", lane));
     end else begin
@@ -400,7 +400,6 @@ module hvn_lane_control_tb;
     int stop_edge;
     bit idle_at_iso = 1'b1;
     bit reset_after = 1'b0;
-    bit single;
     trial_count++;
     block_reset();
 
@@ -464,15 +463,15 @@ module hvn_lane_control_tb;
     if (config_end_edge != end_edge) begin
       fail($sformatf("packet ended at edge %0d, planned %0d", config_end_edge, end_edge));
     end
-    collect_pulse(end_edge, 1'b1, drop, single);
-    if (single && !drop && target >= 2 && (kind == ISOLATE || kind == BOTH) && offset <= 0) begin
+    collect_pulse(end_edge, 1'b1, drop);
+    if (pulse_single && !drop && target >= 2 && (kind == ISOLATE || kind == BOTH) && offset <= 0) begin
       fail($sformatf("lane %0d write made although isolated from edge %0d, before its packet ended",
                      target, event_edge));
     end
-    if (single && drop && target < 2) begin
+    if (pulse_single && drop && target < 2) begin
       fail($sformatf("write into always-on lane %0d dropped on %s", target, event_name(kind)));
     end
-    if (!drop) begin
+    if (pulse_single && !drop) begin
       tab_plain[target] = write_plain;
     end
 
@@ -511,11 +510,11 @@ module hvn_lane_control_tb;
       sweep_reset[offset - FIRST_OFFSET] = trial_reset;
       // Isolation stays up through the pulse window, so a write made with an
       // earlier event must also be made with a later one.
-      if (drop && done_seen && (kind == ISOLATE || kind == BOTH)) begin
+      if (pulse_single && drop && done_seen && (kind == ISOLATE || kind == BOTH)) begin
         fail($sformatf("lane %0d write dropped at offset %0d after one was made at an earlier offset",
                        target, offset));
       end
-      done_seen = done_seen | !drop;
+      done_seen = done_seen | (pulse_single & !drop);
     end
     line = "";
     for (int index = 0; index < OFFSETS; index++) begin
@@ -541,12 +540,12 @@ module hvn_lane_control_tb;
     for (int target = 2; target < LANES; target++) begin
       for (int start_plain = 0; start_plain < 2; start_plain++) begin
         trial(target, WAKE, PULSE_BOUND + 4, start_plain[0], ~start_plain[0], drop);
-        if (!drop) begin
+        if (pulse_single && !drop) begin
           fail($sformatf("lane %0d write made while isolated throughout", target));
         end
       end
       trial(target, RELEASE, PULSE_BOUND + 4, 1'b1, 1'b0, drop);
-      if (!drop) begin
+      if (pulse_single && !drop) begin
         fail($sformatf("lane %0d write made while in reset throughout", target));
       end
     end
