@@ -121,11 +121,18 @@ include scripts/analysis.mk
 GATE := python3 scripts/ci_gate.py
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks
-ci: ci-model ci-signoff ci-flow ci-early ci-checks
+.PHONY: ci ci-model ci-bench-extra ci-signoff ci-flow ci-early ci-checks
+ci: ci-model ci-bench-extra ci-signoff ci-flow ci-early ci-checks
 
 ci-model:
 	python3 -m pytest -q tests
+
+ci-bench-extra:
+	status=0; \
+	for test in $(EXTRA_TESTS); do \
+	  $(GATE) run --key bench-extra-$$test -- $(MAKE) --no-print-directory bench-extra-$$test || status=1; \
+	done; \
+	exit $$status
 
 ci-signoff:
 	for level in $(LEVELS); do \

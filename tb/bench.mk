@@ -20,8 +20,9 @@ STDCELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 STDCELL_MODELS := $(addprefix $(STDCELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v)
 
-BENCH_FLAGS := --binary --timing --top-module $(BENCH_TOP) -j $(THREADS) \
+SIM_FLAGS := --binary --timing -j $(THREADS) \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+BENCH_FLAGS := $(SIM_FLAGS) --top-module $(BENCH_TOP)
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 .PHONY: bench bench-build bench-lint bench-four-state $(BENCH_TESTS:%=bench-%)
@@ -54,3 +55,30 @@ FOUR_STATE_TESTS := reset_block reset_switched reset_both
 bench-four-state: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 	tools/four_state_check.sh $(BENCH_DIR)/four_state $(FOUR_STATE_TESTS) -- \
 	  $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(addprefix -v ,$(STDCELL_MODELS))
+
+# LANE CONTROL BENCH
+# Its runs take seconds, so the C++ is compiled without optimization, which
+# cuts the build from about four minutes to half a minute.
+EXTRA_DIR := $(BUILD)/bench_extra
+EXTRA_TOP := hvn_lane_control_tb
+EXTRA_FILES := tests/lane_control/hvn_lane_control_tb.sv
+EXTRA_TESTS := isolate switched_reset both release wake held always_on
+EXTRA_BIN := $(EXTRA_DIR)/obj/V$(EXTRA_TOP)
+EXTRA_OPT := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+.PHONY: bench-extra $(EXTRA_TESTS:%=bench-extra-%)
+
+$(EXTRA_BIN): $(RTL_FILES) $(EXTRA_FILES) $(BENCH_MODELS)
+	@mkdir -p $(EXTRA_DIR)
+	verilator $(SIM_FLAGS) --top-module $(EXTRA_TOP) -MAKEFLAGS "$(EXTRA_OPT)" -Mdir $(EXTRA_DIR)/obj \
+	  $(RTL_FILES) $(BENCH_MODELS) $(EXTRA_FILES) $(addprefix -v ,$(STDCELL_MODELS)) > $(EXTRA_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(EXTRA_DIR)/build.log | head -20; exit 1; }
+
+$(EXTRA_TESTS:%=bench-extra-%): bench-extra-%: $(EXTRA_BIN)
+	$(EXTRA_BIN) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(EXTRA_DIR)/$*.log 2>&1 || true
+	@grep -E '^(- lane|BENCH FAIL)' $(EXTRA_DIR)/$*.log | head -20 || true
+	@grep -v '^- ' $(EXTRA_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' \
+	  && echo "$*: pass" || { echo "$*: FAIL (see $(EXTRA_DIR)/$*.log)"; exit 1; }
+
+bench-extra:
+	@status=0; for test in $(EXTRA_TESTS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-extra-$$test || status=1; done; exit $$status
