@@ -92,3 +92,23 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# LANE CONTROL BENCH
+[[extra_bench]]
+top = "hvn_lane_control_tb"
+files = [
+  "rtl/hvn_cfg_decoder.sv",
+  "rtl/hvn_clamp.sv",
+  "rtl/hvn_class_map.sv",
+  "rtl/hvn_merger.sv",
+  "rtl/hvn_power.sv",
+  "rtl/hvn_queue.sv",
+  "rtl/hvn_reset.sv",
+  "rtl/hvn_reset_sync.sv",
+  "rtl/hvn_skid.sv",
+  "rtl/hvn_sync.sv",
+  "rtl/hvn_top.sv",
+  "rtl/hvn_test_select.sv",
+  "tests/lane_control/hvn_lane_control_tb.sv"
+]
+plusargs = ["+test=isolate", "+test=switched_reset", "+test=both", "+test=release", "+test=wake", "+test=held", "+test=always_on"]

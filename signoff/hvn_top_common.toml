@@ -47,3 +47,11 @@ reason = "block reset, asserted asynchronously and released on clk by each port 
 scheme = "reset"
 from = ["pc_sw_rst_n"]
 reason = "reset of the switched lanes, synchronized on both edges by a two-flop synchronizer so that their ports change only at clock edges"
+
+# LANE CONTROL BENCH
+[[extra_bench]]
+top = "hvn_lane_control_tb"
+files = [
+  "tests/lane_control/hvn_lane_control_tb.sv"
+]
+plusargs = ["+test=isolate", "+test=switched_reset", "+test=both", "+test=release", "+test=wake", "+test=held", "+test=always_on"]
