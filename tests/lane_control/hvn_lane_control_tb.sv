@@ -123,6 +123,7 @@ module hvn_lane_control_tb;
   bit pulse_drop [$];
   int pulse_edge [$];
   bit pulse_single = 1'b0;                     // the last packet gave exactly one pulse
+  int pulse_delay = 0;                         // edges from its last byte to its pulse
   int config_end_edge = -1;
 
   // CONTROL PINS FOR THE NEXT EDGE
@@ -137,6 +138,7 @@ module hvn_lane_control_tb;
   // SWEEP RESULTS
   bit sweep_drop [OFFSETS];
   bit sweep_reset [OFFSETS];                   // isolation met pc_sw_idle at 0 and a reset followed
+  int sweep_delay [OFFSETS];
   bit trial_reset = 1'b0;
 
   always #(period_ns / 2.0) clk = ~clk;
@@ -314,6 +316,7 @@ module hvn_lane_control_tb;
     pulse_single = pulse_drop.size() == 1;
     if (pulse_drop.size() > 0) begin
       drop = pulse_drop[0];
+      pulse_delay = pulse_edge[0] - end_edge;
     end
     pulse_drop.delete();
     pulse_edge.delete();
@@ -503,11 +506,13 @@ module hvn_lane_control_tb;
   task automatic sweep(int target, event_t kind, bit start_plain, bit write_plain);
     bit drop;
     string line;
+    string delays;
     bit done_seen = 1'b0;
     for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
       trial(target, kind, offset, start_plain, write_plain, drop);
       sweep_drop[offset - FIRST_OFFSET] = drop;
       sweep_reset[offset - FIRST_OFFSET] = trial_reset;
+      sweep_delay[offset - FIRST_OFFSET] = pulse_delay;
       // Isolation stays up through the pulse window, so a write made with an
       // earlier event must also be made with a later one.
       if (pulse_single && drop && done_seen && (kind == ISOLATE || kind == BOTH)) begin
@@ -517,11 +522,13 @@ module hvn_lane_control_tb;
       done_seen = done_seen | (pulse_single & !drop);
     end
     line = "";
+    delays = "";
     for (int index = 0; index < OFFSETS; index++) begin
       line = {line, sweep_drop[index] ? (sweep_reset[index] ? "X" : "x") : (sweep_reset[index] ? "W" : "w")};
+      delays = {delays, $sformatf("%h", sweep_delay[index][3:0])};
     end
-    $display("- lane %0d, %s at k%0d to k+%0d, tab_plain %0d to %0d: %s", target, event_name(kind),
-             FIRST_OFFSET, LAST_OFFSET, start_plain, write_plain, line);
+    $display("- lane %0d, %s at k%0d to k+%0d, tab_plain %0d to %0d: %s, pulse at k+ %s", target,
+             event_name(kind), FIRST_OFFSET, LAST_OFFSET, start_plain, write_plain, line, delays);
   endtask
 
   task automatic sweep_switched(event_t kind);
