@@ -62,7 +62,7 @@ bench-four-state: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 EXTRA_DIR := $(BUILD)/bench_extra
 EXTRA_TOP := hvn_lane_control_tb
 EXTRA_FILES := tests/lane_control/hvn_lane_control_tb.sv
-EXTRA_TESTS := isolate switched_reset both release wake held always_on
+EXTRA_TESTS := isolate switched_reset both release wake held always_on valid_isolated
 EXTRA_BIN := $(EXTRA_DIR)/obj/V$(EXTRA_TOP)
 EXTRA_OPT := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 

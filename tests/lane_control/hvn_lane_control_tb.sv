@@ -135,6 +135,14 @@ module hvn_lane_control_tb;
   // SETTINGS THAT THE BENCH EXPECTS
   bit tab_plain [LANES];
 
+  // PROBES
+  bit probe_queued [LANES];
+  bit probe_in_reset [LANES];
+  int probe_sid [LANES];
+  int first_edge [LANES];                      // edge of the lane's first value byte in the trial
+  int release_edge = 0;                        // first edge that samples pc_sw_rst_n high again
+  bit release_isolated = 1'b0;
+
   // SWEEP RESULTS
   bit sweep_drop [OFFSETS];
   bit sweep_reset [OFFSETS];                   // isolation met pc_sw_idle at 0 and a reset followed
@@ -182,6 +190,10 @@ module hvn_lane_control_tb;
     if (next_iso && !pc_sw_iso) begin
       idle_at_rise = pc_sw_idle === 1'b1;
     end
+    if (next_sw_rst_n && !pc_sw_rst_n) begin
+      release_edge = edge_count + 1;
+      release_isolated = next_iso;
+    end
     rst_n = next_rst_n;
     pc_sw_rst_n = next_sw_rst_n;
     pc_sw_iso = next_iso;
@@ -216,6 +228,9 @@ module hvn_lane_control_tb;
       if (dec_valid[lane] && dec_ready[lane] === 1'b1) begin
         if (source[lane][0].last && source[lane][0].cfg) begin
           config_end_edge = next_edge;
+        end
+        if (!source[lane][0].cfg && first_edge[lane] < 0) begin
+          first_edge[lane] = next_edge;
         end
         void'(source[lane].pop_front());
       end
@@ -272,6 +287,9 @@ module hvn_lane_control_tb;
       source[lane].delete();
       received_nrm[lane].delete();
       tab_plain[lane] = 1'b1;
+      probe_queued[lane] = 1'b0;
+      probe_in_reset[lane] = 1'b0;
+      first_edge[lane] = -1;
     end
     received_vrd.delete();
     pulse_drop.delete();
@@ -338,24 +356,29 @@ module hvn_lane_control_tb;
   endtask
 
   // TAB PROBE
-  // A value a, tab, b on every lane in the mask. Its verdict shows the
-  // lane's tab_plain setting in the control flag and nothing else.
-  task automatic probe(bit [LANES-1:0] mask);
-    int sid [LANES];
+  // A value a, tab, b on a lane. Its verdict shows the lane's tab_plain
+  // setting in the control flag and nothing else. A probe queued while its
+  // lane is in reset transfers in the first cycle of ready.
+  function automatic void queue_probe(int lane);
+    logic [7:0] value [3] = '{"a", TAB, "b"};
+    if (probe_queued[lane]) begin
+      return;
+    end
+    probe_queued[lane] = 1'b1;
+    probe_in_reset[lane] = lane >= 2 && !next_sw_rst_n;
+    probe_sid[lane] = (trial_count * 7 + lane * 13) % 64;
+    for (int position = 0; position < 3; position++) begin
+      source[lane].push_back('{data: value[position], sid: 6'(probe_sid[lane]), last: position == 2, cfg: 1'b0});
+    end
+  endfunction
+
+  task automatic check_probes();
     int expected = 0;
     int waited = 0;
     logic [7:0] value [3] = '{"a", TAB, "b"};
     for (int lane = 0; lane < LANES; lane++) begin
-      sid[lane] = (trial_count * 7 + lane * 13) % 64;
-      received_nrm[lane].delete();
-      if (mask[lane]) begin
-        for (int position = 0; position < 3; position++) begin
-          source[lane].push_back('{data: value[position], sid: 6'(sid[lane]), last: position == 2, cfg: 1'b0});
-        end
-        expected++;
-      end
+      expected += int'(probe_queued[lane]);
     end
-    received_vrd.delete();
     while (received_vrd.size() < expected && waited < VERDICT_LIMIT) begin
       cycle();
       waited++;
@@ -367,7 +390,7 @@ module hvn_lane_control_tb;
     foreach (received_vrd[index]) begin
       verdict_t verdict = received_vrd[index];
       int lane = int'(verdict.lane);
-      if (!mask[lane] || int'(verdict.sid) != sid[lane]) begin
+      if (!probe_queued[lane] || int'(verdict.sid) != probe_sid[lane]) begin
         fail($sformatf("verdict for lane %0d stream %0d that no probe sent", lane, verdict.sid));
       end else if (verdict.flags != {2'b00, ~tab_plain[lane]}) begin
         fail($sformatf("lane %0d flags %03b for a, tab, b: tab_plain should be %0d",
@@ -375,17 +398,21 @@ module hvn_lane_control_tb;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (received_nrm[lane].size() != (mask[lane] ? 3 : 0)) begin
+      if (received_nrm[lane].size() != (probe_queued[lane] ? 3 : 0)) begin
         fail($sformatf("lane %0d gave %0d normalized bytes for the probe", lane, received_nrm[lane].size()));
-      end else if (mask[lane]) begin
+      end else if (probe_queued[lane]) begin
         for (int position = 0; position < 3; position++) begin
           normalized_t byte_out = received_nrm[lane][position];
-          if (byte_out.data != value[position] || int'(byte_out.sid) != sid[lane]
+          if (byte_out.data != value[position] || int'(byte_out.sid) != probe_sid[lane]
               || byte_out.last != (position == 2)) begin
             fail($sformatf("lane %0d normalized byte %0d is %02h sid %0d last %0d", lane, position,
                            byte_out.data, byte_out.sid, byte_out.last));
           end
         end
+      end
+      if (probe_in_reset[lane] && !release_isolated && first_edge[lane] > release_edge + READY_BOUND) begin
+        fail($sformatf("first byte of lane %0d at edge %0d, %0d edges after pc_sw_rst_n rose",
+                       lane, first_edge[lane], first_edge[lane] - release_edge));
       end
     end
   endtask
@@ -426,6 +453,7 @@ module hvn_lane_control_tb;
       wait_cycles(RESET_CYCLES);
       tab_plain[2] = 1'b1;
       tab_plain[3] = 1'b1;
+      queue_probe(sibling);
     end
 
     // PACKET AND EVENT
@@ -453,6 +481,9 @@ module hvn_lane_control_tb;
           RELEASE: next_sw_rst_n = 1'b1;
           default: next_iso = 1'b0;
         endcase
+      end
+      if (kind == SWITCHED_RESET && target >= 2 && next_edge == event_edge + 3) begin
+        queue_probe(sibling);
       end
       if ((kind == SWITCHED_RESET || kind == BOTH) && next_edge == event_edge + RESET_CYCLES) begin
         next_sw_rst_n = 1'b1;
@@ -499,7 +530,10 @@ module hvn_lane_control_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       wait_ready(lane, (kind == SWITCHED_RESET || kind == RELEASE) ? READY_BOUND : WAKE_LIMIT, event_name(kind));
     end
-    probe(4'b1111);
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_probe(lane);
+    end
+    check_probes();
   endtask
 
   // SWEEPS
@@ -558,6 +592,22 @@ module hvn_lane_control_tb;
     end
   endtask
 
+  // The decoder may hold a byte valid while lanes 2 and 3 are isolated and
+  // ready is 0. Each byte must still be taken once, at its transfer.
+  task automatic valid_isolated_cases();
+    for (int hold = 1; hold <= 8; hold += 7) begin
+      trial_count++;
+      block_reset();
+      next_iso = 1'b1;
+      wait_cycles(2);
+      queue_probe(2);
+      queue_probe(3);
+      wait_cycles(hold);
+      next_iso = 1'b0;
+      check_probes();
+    end
+  endtask
+
   task automatic always_on_cases();
     bit drop;
     event_t kinds [3] = '{ISOLATE, SWITCHED_RESET, BOTH};
@@ -586,6 +636,7 @@ module hvn_lane_control_tb;
       "wake": sweep_switched(WAKE);
       "held": held_cases();
       "always_on": always_on_cases();
+      "valid_isolated": valid_isolated_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("- %s: %0d trials, %0d cycles", test_name, trial_count, edge_count);
