@@ -179,6 +179,12 @@ SIGNOFF_JOBS ?= 7
 RELEASE_CONFIGS := $(PARTITION) $(TOP)
 FINAL_CHECKS := CHECK_STAGE=9_final SCAN_STAGE=9_final
 
+# Power and IR drop again at the heaviest run of the bench. The partition's
+# heaviest run is its sustained workload, so only the top has a second
+# configuration. The top's run reads the partition's power from the
+# partition's sign-off, so it follows that.
+PEAK_CONFIGS := $(TOP)_peak
+
 # Everything that the own checks read is built before the sign-off runs, and
 # the layouts that the sign-off judged are hashed and must be unchanged at
 # the end. A release run once built the partition's routed stages again
@@ -188,7 +194,7 @@ SIGNED_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.def $(BUILD
 SIGNOFF_LOG := $(BUILD)/signoff.log
 OWN_LOG := $(BUILD)/own_checks.log
 
-.PHONY: signoff signoff-runs own-checks-layout own-checks-signed
+.PHONY: signoff signoff-runs own-checks-layout own-checks-signed power-peak
 signoff: signoff-runs
 	status=0; \
 	$(MAKE) --no-print-directory own-checks-signed || status=1; \
@@ -205,6 +211,7 @@ signoff-runs: final-timing gds views
 	sha256sum $(SIGNED_LAYOUTS) > $(BUILD)/signed_layouts.sha
 	( status=0; for config in $(RELEASE_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	  $(MAKE) --no-print-directory power-peak || status=1; \
 	  [ $$status = 0 ] && echo "both levels signed off" ) > $(SIGNOFF_LOG) 2>&1 & \
 	( $(MAKE) --no-print-directory own-checks-layout && echo "layout checks passed" ) > $(OWN_LOG) 2>&1 & \
 	wait
@@ -223,6 +230,11 @@ own-checks-layout:
 	$(GATE) run --key scan-final -- $(MAKE) --no-print-directory check-scan $(FINAL_CHECKS) || status=1; \
 	$(GATE) run --key four-state -- $(MAKE) --no-print-directory bench-four-state || status=1; \
 	exit $$status
+
+power-peak: gds views
+	status=0; for config in $(PEAK_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only power,ir --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; exit $$status
 
 # Flat timing reads the sign-off's parasitics, the IR sum its drop.
 own-checks-signed:

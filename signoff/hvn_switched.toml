@@ -5,3 +5,8 @@ design = "designs/hvn_switched.json"
 synth = "build/hvn_switched/synth/netlist.v"
 def = "build/hvn_switched/9_final.def"
 gds = "build/hvn_switched/9_final.gds"
+
+# Power goal at SS, an estimate on assumed memory powers
+[[goal]]
+figure = "power_mw"
+max = 78

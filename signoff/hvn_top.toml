@@ -1,13 +1,13 @@
 include = ["signoff/hvn_top.limits.toml", "signoff/hvn_top_bumps.toml", "signoff/hvn_top_common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/hvn_top/synth/netlist.v"
-def = "build/hvn_top/9_final.def"
-gds = "build/hvn_top/9_final.gds"
+# Power is taken over the workload's traffic window, in which the lanes run at
+# the full rate, and not over the table load that precedes it.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
-[[macro]]
-name = "hvn_switched"
-lef = "build/hvn_switched/views/hvn_switched.lef"
-gds = "build/hvn_switched/9_final.gds"
-lib = { slow = "build/hvn_switched/views/hvn_switched_ss.lib", typical = "build/hvn_switched/views/hvn_switched_tt.lib", fast = "build/hvn_switched/views/hvn_switched_ff.lib" }
+# Power goal at SS, an estimate on assumed memory powers
+[[goal]]
+figure = "power_mw"
+max = 160

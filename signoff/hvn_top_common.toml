@@ -1,3 +1,14 @@
+[files]
+synth = "build/hvn_top/synth/netlist.v"
+def = "build/hvn_top/9_final.def"
+gds = "build/hvn_top/9_final.gds"
+
+[[macro]]
+name = "hvn_switched"
+lef = "build/hvn_switched/views/hvn_switched.lef"
+gds = "build/hvn_switched/9_final.gds"
+lib = { slow = "build/hvn_switched/views/hvn_switched_ss.lib", typical = "build/hvn_switched/views/hvn_switched_tt.lib", fast = "build/hvn_switched/views/hvn_switched_ff.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -9,12 +20,6 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.v"]
-
-# Power is taken over the workload's traffic window, in which the lanes run at
-# the full rate, and not over the table load that precedes it.
-[power]
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
 
 [[mode]]
 name = "func"
