@@ -74,7 +74,8 @@ define flat_sessions
 	exit $$status
 endef
 
-.PHONY: flat-levels flat-timing flat-timing-partition flat-timing-placed ir-sum analysis-cases flat-timing-cases ir-sum-cases
+.PHONY: flat-levels flat-timing flat-timing-partition flat-timing-placed ir-sum analysis-cases flat-timing-cases ir-sum-cases \
+  gate-activity power-split
 
 # FLAT TIMING
 # The routed levels are compared with each level timed alone by the same
@@ -127,20 +128,61 @@ flat-timing-placed: $(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP).spef $(call leve
 
 # IR DROP
 # The specification holds each rail to 3% at 1.25 times peak load. The
-# partition's VDD is the top's VDD_SW, and both levels share VSS.
+# partition's VDD is the top's VDD_SW, and both levels share VSS. Each level's
+# rail takes the higher drop of the sustained workload and the heaviest run.
 IR_LIMIT_PCT := 3.0
 IR_LOAD_SCALE := 1.25
 IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(PARTITION)/report.json
+IR_TOP_PEAK_REPORT ?= $(BUILD)/signoff/$(TOP)_peak/report.json
 IR_RAILS := VDD VDD_SW=VDD VSS=VSS
 
-ir_sum = python3 scripts/ir_sum.py --top $(1) --partition $(2) \
+# The partition's memory clocks draw the most in the sustained workload's own
+# window, so its heaviest run is its sign-off run.
+IR_PARTITION_PEAK_REPORT ?= $(IR_PARTITION_REPORT)
+
+# $(1) top, $(2) partition, $(3) top at its heaviest run, $(4) partition at its heaviest run
+ir_sum = python3 scripts/ir_sum.py --top $(1) --partition $(2) --top-peak $(3) --partition-peak $(4) \
   --top-limits signoff/$(TOP).limits.toml --partition-limits signoff/$(PARTITION).limits.toml \
   $(addprefix --rail ,$(IR_RAILS)) --limit-pct $(IR_LIMIT_PCT) --load-scale $(IR_LOAD_SCALE)
 
 ir-sum:
 	mkdir -p $(ANALYSIS_DIR)
-	$(call ir_sum,$(IR_TOP_REPORT),$(IR_PARTITION_REPORT)) | tee $(ANALYSIS_DIR)/ir_sum.txt
+	$(call ir_sum,$(IR_TOP_REPORT),$(IR_PARTITION_REPORT),$(IR_TOP_PEAK_REPORT),$(IR_PARTITION_PEAK_REPORT)) \
+	  | tee $(ANALYSIS_DIR)/ir_sum.txt
+
+# MEMORY CLOCK ACTIVITY
+# The bench again, with a counter bound into every clock gate, gives the share
+# of cycles in which each memory clock runs in each run. The heaviest stretch
+# is as long as the all-lane switching phase of test=stream_switch.
+GATE_DIR := $(ANALYSIS_DIR)/gates
+GATE_BIN := $(GATE_DIR)/obj/V$(BENCH_TOP)
+GATE_WINDOW_CYCLES := 1400
+
+$(GATE_BIN): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) scripts/gate_count.sv
+	mkdir -p $(GATE_DIR)
+	verilator $(BENCH_FLAGS) -Mdir $(GATE_DIR)/obj $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) scripts/gate_count.sv \
+	  $(addprefix -v ,$(STDCELL_MODELS)) > $(GATE_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(GATE_DIR)/build.log | head -20; exit 1; }
+
+gate-activity: $(GATE_BIN) scripts/gate_activity.py design.json
+	python3 scripts/gate_activity.py --bench $(GATE_BIN) --design design.json --lib-dir $(LIB_DIR) \
+	  --period-ns $(BENCH_PERIOD_NS) --window-cycles $(GATE_WINDOW_CYCLES) --step-cycles 20 --out $(GATE_DIR)/runs \
+	  | tee $(GATE_DIR)/summary.txt
+
+# POWER BY GROUP
+# From each level's sign-off run. An earlier release's runs are read with
+# POWER_SPLIT_DIR and POWER_SPLIT_SUFFIX (_eco for release 2.1).
+POWER_SPLIT_DIR ?= $(BUILD)/signoff
+POWER_SPLIT_SUFFIX ?=
+
+power-split: scripts/power_split.py scripts/gate_activity.py
+	mkdir -p $(ANALYSIS_DIR)
+	status=0; for level in $(LEVELS); do \
+	  python3 scripts/power_split.py $(POWER_SPLIT_DIR)/$${level}$(POWER_SPLIT_SUFFIX) --config signoff/$$level.toml \
+	    --lib-dir $(LIB_DIR) --json $(ANALYSIS_DIR)/power_$${level}$(POWER_SPLIT_SUFFIX).json || status=1; \
+	  echo; \
+	done; exit $$status
 
 # CASES
 # Each script must pass its good case and fail every broken one.
@@ -220,9 +262,10 @@ flat-timing-cases: scripts/flat_timing.tcl scripts/stitch_spef.py
 	$(call flat_case,missing_parasitics,[Ee]rror|ERROR,FLAT_INSTANCE_SPEF=$(CASE_DIR)/flat/none.spef)
 	@echo "flat timing cases: the good case passes and every broken one fails"
 
-# $(1) case, $(2) pattern of the expected line, $(3) top report, $(4) partition report
+# $(1) case, $(2) pattern of the expected line, $(3) top report, $(4) partition report,
+# $(5) top report at the heaviest run, the sustained one if empty
 define ir_case
-	if $(call ir_sum,$(3),$(4)) > $(CASE_DIR)/ir/$(1).txt; then echo "ir sum case $(1) passes"; exit 1; fi
+	if $(call ir_sum,$(3),$(4),$(or $(5),$(3)),$(4)) > $(CASE_DIR)/ir/$(1).txt; then echo "ir sum case $(1) passes"; exit 1; fi
 	grep -E '$(2)' $(CASE_DIR)/ir/$(1).txt | head -1 | sed 's/^/$(1): /'
 	grep -qE '$(2)' $(CASE_DIR)/ir/$(1).txt
 endef
@@ -230,9 +273,12 @@ endef
 ir-sum-cases: scripts/ir_sum.py
 	rm -rf $(CASE_DIR)/ir
 	mkdir -p $(CASE_DIR)/ir
-	$(call ir_sum,$(IR_CASE)/top.json,$(IR_CASE)/partition.json) > $(CASE_DIR)/ir/good.txt \
-	  || { cat $(CASE_DIR)/ir/good.txt; echo "the good ir case fails"; exit 1; }
+	$(call ir_sum,$(IR_CASE)/top.json,$(IR_CASE)/partition.json,$(IR_CASE)/top_peak.json,$(IR_CASE)/partition.json) \
+	  > $(CASE_DIR)/ir/good.txt || { cat $(CASE_DIR)/ir/good.txt; echo "the good ir case fails"; exit 1; }
 	grep -c estimate $(CASE_DIR)/ir/good.txt | grep -qx 3
+	grep -qE '^  VDD +sustained 1.520 %, peak 1.710 %, takes peak' $(CASE_DIR)/ir/good.txt
+	grep -qE '^  VDD_SW +sustained 1.610 %, peak 1.580 %, takes sustained' $(CASE_DIR)/ir/good.txt
+	grep -qE '^VDD +1.710 ' $(CASE_DIR)/ir/good.txt
 	head -c 300 $(IR_CASE)/top.json > $(CASE_DIR)/ir/truncated.json
 	$(call ir_case,missing_report,^FAULT .*cannot be read,$(CASE_DIR)/ir/none.json,$(IR_CASE)/partition.json)
 	$(call ir_case,truncated_report,^FAULT .*not a sign-off report,$(CASE_DIR)/ir/truncated.json,$(IR_CASE)/partition.json)
@@ -241,4 +287,7 @@ ir-sum-cases: scripts/ir_sum.py
 	$(call ir_case,no_figure,^FAULT .*drop/VDD has no figure,$(IR_CASE)/top.json,$(IR_CASE)/partition_no_figure.json)
 	$(call ir_case,partition_over_share,^FAULT VDD_SW: the partition,$(IR_CASE)/top.json,$(IR_CASE)/partition_over.json)
 	$(call ir_case,top_over_share,^FAULT VSS: the top,$(IR_CASE)/top_over.json,$(IR_CASE)/partition.json)
+	$(call ir_case,missing_peak_report,^FAULT .*none_peak.json: cannot be read,$(IR_CASE)/top.json,$(IR_CASE)/partition.json,$(CASE_DIR)/ir/none_peak.json)
+	$(call ir_case,peak_without_ir,^FAULT .*did not run the ir check,$(IR_CASE)/top.json,$(IR_CASE)/partition.json,$(IR_CASE)/top_peak_no_ir.json)
+	$(call ir_case,peak_missing_net,^FAULT top: the sustained run has drops on,$(IR_CASE)/top.json,$(IR_CASE)/partition.json,$(IR_CASE)/top_peak_missing_net.json)
 	@echo "ir sum cases: the good case passes and every broken one fails"

@@ -42,6 +42,26 @@ def drops(report, path):
     return found
 
 
+# {net: (percent, text)} of a level, each net at the higher of its drops on the
+# sustained workload and at the heaviest run.
+def level_drops(label, sustained_path, peak_path):
+    found = {}
+    for run, path in (("sustained", sustained_path), ("peak", peak_path)):
+        report = read_report(path)
+        print(f"{label} {run}: run {report.get('name', '?')} ({path}), verdict {report.get('verdict', '?')}")
+        found[run] = drops(report, path)
+    if found["sustained"].keys() != found["peak"].keys():
+        raise Missing(f"{label}: the sustained run has drops on {', '.join(sorted(found['sustained']))}, "
+                      f"the peak run on {', '.join(sorted(found['peak']))}")
+    taken = {}
+    for net in sorted(found["sustained"]):
+        sustained, peak = found["sustained"][net][0], found["peak"][net][0]
+        run = "peak" if peak > sustained else "sustained"
+        print(f"  {net:8} sustained {sustained:.3f} %, peak {peak:.3f} %, takes {run}")
+        taken[net] = found[run][net]
+    return taken
+
+
 def level_limit(path):
     with open(path, "rb") as stream:
         limits = tomllib.load(stream)
@@ -53,8 +73,10 @@ def level_limit(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of each rail, summed over the top and the partition.")
-    parser.add_argument("--top", required=True, help="the top's sign-off report.json")
-    parser.add_argument("--partition", required=True, help="the partition's sign-off report.json")
+    parser.add_argument("--top", required=True, help="the top's sign-off report.json on the sustained workload")
+    parser.add_argument("--partition", required=True, help="the partition's sign-off report.json on the sustained workload")
+    parser.add_argument("--top-peak", required=True, help="the top's report.json at its heaviest run")
+    parser.add_argument("--partition-peak", required=True, help="the partition's report.json at its heaviest run")
     parser.add_argument("--top-limits", required=True, help="the top's limits file, for its share")
     parser.add_argument("--partition-limits", required=True, help="the partition's limits file, for its share")
     parser.add_argument("--rail", action="append", required=True, metavar="TOP_NET[=PARTITION_NET]",
@@ -67,10 +89,8 @@ def main():
     try:
         top_limit = level_limit(arguments.top_limits)
         partition_limit = level_limit(arguments.partition_limits)
-        top_report = read_report(arguments.top)
-        partition_report = read_report(arguments.partition)
-        top_drops = drops(top_report, arguments.top)
-        partition_drops = drops(partition_report, arguments.partition)
+        top_drops = level_drops("top", arguments.top, arguments.top_peak)
+        partition_drops = level_drops("partition", arguments.partition, arguments.partition_peak)
     except (Missing, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAULT {error}")
         print("ir sum: FAIL")
@@ -81,9 +101,6 @@ def main():
     peak_limit = arguments.limit_pct / arguments.load_scale
     if top_limit + partition_limit > peak_limit + 1e-9:
         faults.append(f"the levels' shares {top_limit:g}% and {partition_limit:g}% add to more than {peak_limit:g}%")
-
-    for label, report, path in (("top", top_report, arguments.top), ("partition", partition_report, arguments.partition)):
-        print(f"{label}: run {report.get('name', '?')} ({path}), verdict {report.get('verdict', '?')}")
 
     print(f"{'rail':8} {'top %':>7} {'partition %':>12} {'sum %':>7} {'x' + format(arguments.load_scale, 'g') + ' %':>8}")
     for rail in arguments.rail:
