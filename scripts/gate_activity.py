@@ -42,6 +42,7 @@ def run_bench(bench, plusargs, period_ns, log, window=None, step_cycles=0):
     if window:
         command += [f"+gate_from_ns={window[0]}", f"+gate_to_ns={window[1]}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    log.write_text("\n".join(line for line in (result.stdout + result.stderr).splitlines() if not line.startswith("STEP ")) + "\n")
     lines = [line for line in result.stdout.splitlines() if line and not line.startswith(("- ", "GATE ", "STEP "))]
     if result.returncode != 0 or not lines or lines[-1] != "BENCH PASS":
         raise Fault(f"{plusargs}: the run does not pass (see {log})")
@@ -52,7 +53,6 @@ def run_bench(bench, plusargs, period_ns, log, window=None, step_cycles=0):
     steps = {}
     for name, time_ns, edges, gated in re.findall(r"^STEP (\S+)\.u_gate_count (\d+) (\d+) (\d+)$", result.stdout, re.M):
         steps.setdefault(name, []).append((int(time_ns), int(edges), int(gated)))
-    log.write_text("\n".join(line for line in (result.stdout + result.stderr).splitlines() if not line.startswith("STEP ")) + "\n")
     return figures, gates, steps
 
 
