@@ -143,6 +143,11 @@ The peak configuration also passes ``signoff run signoff/hvn_top_peak.toml
 --only lock,design,bench`` (bench 15 of 15), and ``signoff lock`` passes with
 the changed configurations.
 
+The power goal was seen to fail on the same layout with ``hvn_top.toml`` and
+``--only power,goals``, which is the expected result for release 2.1::
+
+    fail power_mw: 191.13 (at most 160)
+
 What was not run
 ----------------
 
