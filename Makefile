@@ -236,10 +236,12 @@ power-peak: gds views
 	  signoff run signoff/$$config.toml --only power,ir --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; exit $$status
 
-# Flat timing reads the sign-off's parasitics, the IR sum its drop.
+# Flat timing and the clock report read the sign-off's parasitics, the IR sum
+# its drop.
 own-checks-signed:
 	( status=0; \
 	  $(GATE) run --key flat-timing -- $(MAKE) --no-print-directory flat-timing || status=1; \
+	  $(GATE) run --key clocks -- $(MAKE) --no-print-directory check-clocks || status=1; \
 	  $(GATE) run --key ir-drop -- $(MAKE) --no-print-directory ir-sum || status=1; \
 	  [ $$status = 0 ] && grep -q '^layout checks passed' $(OWN_LOG) \
 	  && echo "own checks passed" ) >> $(OWN_LOG) 2>&1

@@ -184,6 +184,71 @@ power-split: scripts/power_split.py scripts/gate_activity.py
 	  echo; \
 	done; exit $$status
 
+# CLOCK TREE
+# Clock arrival at SS and slew at TT at every pin of each level's clock
+# network, on the final layout in every mode. The parasitics are the sign-off's
+# own extraction of each corner, so the check follows the sign-off. The
+# partition block at the top is listed apart and left out of the skew.
+CLOCK_DIR ?= $(ANALYSIS_DIR)/clocks
+CLOCK_BUILD ?= $(BUILD)
+CLOCK_STAGE ?= 9_final
+CLOCK_SIGNOFF ?= $(BUILD)/signoff
+CLOCK_VIEW_DIR ?= $(VIEW_DIR)
+CLOCK_CORNERS := SS TT
+CLOCK_TIMER ?= $(RC_RUN)
+
+# Skew over registers, memories and spare flops at SS. The slew limit is ten
+# percent under the sign-off's 60 ps, which it judges at TT.
+CLOCK_SKEW_PS := 60
+CLOCK_SLEW_PS := 54
+
+# scan_en drives every clock gate's test enable. Its case analysis would turn
+# off the gates' rising clock arc in scan shift, so the clock is measured with
+# it free.
+CLOCK_FREE_PORTS := scan_en
+
+clock_spef = $(CLOCK_SIGNOFF)/$(1)/parasitics/$(2).spef
+clock_lefs = $(FLAT_LEFS) $(if $(filter $(TOP),$(1)),$(CLOCK_VIEW_DIR)/$(PARTITION).lef)
+clock_libs = $(subst _SS_,_$(2)_,$(CELL_LIBS_SS)) $(MACRO_LIBS) \
+  $(if $(filter $(TOP),$(1)),$(CLOCK_VIEW_DIR)/$(PARTITION)_$(if $(filter TT,$(2)),tt,ss).lib)
+clock_inputs = $(CLOCK_BUILD)/$(1)/$(CLOCK_STAGE).def $(foreach corner,$(CLOCK_CORNERS),$(call clock_spef,$(1),$(corner))) \
+  $(SDC_$(1)) $(filter-out $(FLAT_LEFS) $(MACRO_LIBS),$(foreach corner,$(CLOCK_CORNERS),$(call clock_libs,$(1),$(corner))))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) output folder, $(5) layout, $(6) parasitics
+clock_session = mkdir -p $(4)/$(1); \
+  CLOCKS_LEVEL=$(1) CLOCKS_MODE=$(2) CLOCKS_CORNER=$(3) CLOCKS_OUT=$(4)/$(1)/$(2)_$(3) \
+  CLOCKS_LEFS='$(call clock_lefs,$(1))' CLOCKS_LIBS='$(call clock_libs,$(1),$(3))' CLOCKS_DEF=$(5) CLOCKS_SPEF=$(6) \
+  CLOCKS_SDC=$(SDC_$(1)) $(if $(filter $(TOP),$(1)),CLOCKS_INSTANCE=$(PARTITION_INSTANCE)) \
+  CLOCKS_SKEW_PS=$(CLOCK_SKEW_PS) CLOCKS_SLEW_PS=$(CLOCK_SLEW_PS) CLOCKS_FREE_PORTS=$(CLOCK_FREE_PORTS) CLOCKS_ARRIVALS=$(4)/$(1)/$(2)_SS/pins.tsv \
+  $(CLOCK_TIMER) scripts/clock_report.tcl > $(4)/$(1)/$(2)_$(3).log 2>&1
+
+# The figures and lists of a session, and its first faults.
+clock_lines = { grep -E '^(clocks:|earliest|latest|worst|memory clock|  |CLOCKS)' $(1) || true; grep -m 10 '^FAULT' $(1) || true; \
+  echo "$$(grep -c '^FAULT' $(1) || true) faults in $(1)"; echo; }
+
+# $(1) level
+define clock_level
+for mode in $(MODES_$(1)); do \
+  $(foreach corner,$(CLOCK_CORNERS),\
+    $(call clock_session,$(1),$${mode},$(corner),$(CLOCK_DIR),$(CLOCK_BUILD)/$(1)/$(CLOCK_STAGE).def,$(call clock_spef,$(1),$(corner))) \
+      || status=1; \
+    $(call clock_lines,$(CLOCK_DIR)/$(1)/$${mode}_$(corner).log); \
+    grep -q '^CLOCKS PASS' $(CLOCK_DIR)/$(1)/$${mode}_$(corner).log || status=1;) \
+done;
+endef
+
+.PHONY: check-clocks check-clocks-cases
+check-clocks: $(call clock_inputs,$(PARTITION)) $(call clock_inputs,$(TOP)) scripts/clock_report.tcl
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	$(call clock_level,$(PARTITION)) \
+	$(call clock_level,$(TOP)) \
+	cat $(CLOCK_DIR)/*/*.log | grep -E '^(clocks:|CLOCKS)' > $(CLOCK_DIR)/summary.txt || status=1; \
+	if [ $$status = 0 ]; then echo "CLOCKS PASS: arrival, skew and slew hold in every mode of both levels"; \
+	else echo "CLOCKS FAIL"; fi; \
+	exit $$status
+
 # CASES
 # Each script must pass its good case and fail every broken one.
 CASE_DIR := $(ANALYSIS_DIR)/cases
@@ -291,3 +356,48 @@ ir-sum-cases: scripts/ir_sum.py
 	$(call ir_case,peak_without_ir,^FAULT .*did not run the ir check,$(IR_CASE)/top.json,$(IR_CASE)/partition.json,$(IR_CASE)/top_peak_no_ir.json)
 	$(call ir_case,peak_missing_net,^FAULT top: the sustained run has drops on,$(IR_CASE)/top.json,$(IR_CASE)/partition.json,$(IR_CASE)/top_peak_missing_net.json)
 	@echo "ir sum cases: the good case passes and every broken one fails"
+
+# The partition's final layout in func at SS, with the flow's own extraction,
+# and broken copies of its DEF: a spare flop and a memory clocked straight
+# from the clock port. Each copy must fail on its own pin, with a fault that
+# the unchanged layout does not have. Missing parasitics and a corner without
+# a rule must fail too.
+CLOCK_CASE_DIR := $(CASE_DIR)/clocks
+CLOCK_CASE_DEF := $(BUILD)/$(PARTITION)/9_final.def
+CLOCK_CASE_SPEF := $(BUILD)/$(PARTITION)/9_final_rc.spef
+CLOCK_CASE_SPARE := ( spare_g0_flop0 CLK )
+CLOCK_CASE_MEMORY := ( g_lane\[0\].u_lane.g_engine\[0\].u_engine.u_record.u_ram clk )
+
+clock_case = $(call clock_session,$(PARTITION),func,$(if $(3),$(3),SS),$(CLOCK_CASE_DIR)/$(1),$(strip $(2)),$(if $(4),$(4),$(CLOCK_CASE_SPEF)))
+clock_case_log = $(CLOCK_CASE_DIR)/$(1)/$(PARTITION)/func_$(if $(2),$(2),SS).log
+
+# $(1) case, $(2) pattern of the fault, $(3) DEF, $(4) corner, $(5) parasitics
+define clock_bad_case
+	$(call clock_case,$(1),$(3),$(4),$(5)) && { echo "clock case $(1) passes"; exit 1; } || true
+	grep -E '$(2)' $(call clock_case_log,$(1),$(4)) | head -1 | sed 's/^/$(1): /'
+	grep -qE '$(2)' $(call clock_case_log,$(1),$(4))
+	grep -q '^CLOCKS FAIL' $(call clock_case_log,$(1),$(4))
+	if grep -qE '$(2)' $(call clock_case_log,unchanged); then echo "the unchanged layout fails as $(1) does"; exit 1; fi
+endef
+
+# The clock pin of a DEF connection moves onto the clock port's net.
+clock_move = CONNECTION='$(1)' perl -pe 's/\Q$$ENV{CONNECTION}\E ?//g; s/\( PIN clk \)/( PIN clk ) $$ENV{CONNECTION}/' $(CLOCK_CASE_DEF) > $(2)
+
+check-clocks-cases: $(CLOCK_CASE_DEF) $(CLOCK_CASE_SPEF) $(SDC_$(PARTITION)) scripts/clock_report.tcl
+	rm -rf $(CLOCK_CASE_DIR)
+	mkdir -p $(CLOCK_CASE_DIR)
+	$(call clock_move,$(CLOCK_CASE_SPARE),$(CLOCK_CASE_DIR)/spare_on_port.def)
+	$(call clock_move,$(CLOCK_CASE_MEMORY),$(CLOCK_CASE_DIR)/memory_on_port.def)
+	for copy in spare_on_port memory_on_port; do \
+	  test $$(grep -c '( PIN clk )' $(CLOCK_CASE_DIR)/$$copy.def) = 1; \
+	  ! cmp -s $(CLOCK_CASE_DEF) $(CLOCK_CASE_DIR)/$$copy.def; \
+	done
+	$(call clock_case,unchanged,$(CLOCK_CASE_DEF)) || true
+	grep -E '^CLOCKS (PASS|FAIL .*: [0-9]+ faults)' $(call clock_case_log,unchanged) | sed 's/^/unchanged: /'
+	$(call clock_bad_case,spare_on_port,^FAULT spare clock pin spare_g0_flop0/CLK arrives .* before the earliest register,\
+	  $(CLOCK_CASE_DIR)/spare_on_port.def)
+	$(call clock_bad_case,memory_on_port,^FAULT memory clock pin g_lane.0..u_lane.g_engine.0..u_engine.u_record.u_ram/clk is not behind a clock gate .driven from port clk,\
+	  $(CLOCK_CASE_DIR)/memory_on_port.def)
+	$(call clock_bad_case,missing_parasitics,^CLOCKS FAIL .*cannot read,$(CLOCK_CASE_DEF),,$(CLOCK_CASE_DIR)/none.spef)
+	$(call clock_bad_case,no_rule_corner,^CLOCKS FAIL .*no rule is judged at corner FF,$(CLOCK_CASE_DEF),FF)
+	@echo "clock cases: every broken input fails"

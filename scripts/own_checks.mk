@@ -26,7 +26,7 @@ compile_filter = { grep -v -e 'sorry: ifnone' || true; }
   check-scan check-scan-cases own-check-cases
 
 own-checks: check-clamps check-isolation check-scan
-own-check-cases: check-clamps-cases check-upf-cases check-isolation-cases check-scan-cases
+own-check-cases: check-clamps-cases check-upf-cases check-isolation-cases check-scan-cases check-clocks-cases
 
 # NETLISTS OF LAYOUT STAGES
 $(CHECK_DIR)/%.v: $(CHECK_BUILD)/%.def scripts/write_netlist.tcl
