@@ -10,9 +10,9 @@ set_clock_wire
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 
-# MACROS OFF THE TREE
-# Memories and the partition take their clock from the register tree once it
-# stands, so that the tree builder does not put them on a macro tree of their
+# PARTITION OFF THE TREE
+# At the top the partition takes its clock from the register tree once it
+# stands, so that the tree builder does not put it on a macro tree of its
 # own, early against the registers.
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -25,21 +25,83 @@ foreach iterm $macro_pins {
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
-# SPARE FLOPS OFF THE TREE
-# Spare flops wait on the clock port's net from placement on. They are hung
-# on the tree once it stands, so that the builder spends no branch on them.
-set spare_flops {}
-foreach iterm [$clock_net getITerms] {
-  if {[regexp {^spare_g[0-9]+_} [[$iterm getInst] getName]]} {
-    lappend spare_flops [$iterm getInst]
+# MEMORY LEAVES
+# Every memory takes its clock through a clock gate, which alone would give a
+# memory pin some 220 ps of slew. Each gate therefore drives a leaf buffer at
+# its memory pins, a BUFx16f for the two banks of an engine and a BUFx8 for a
+# record or context memory, and stands beside it. Both banks of an engine
+# share their gate and leaf, so that the next-state loop sees no skew between
+# them. The gate's own clock pin stays on the tree, which balances it as it
+# does every other gate. Hung after the tree from nets above the register
+# leaves, the gates loaded those nets with long wires and made a third of the
+# registers 35 ps later than the rest.
+proc connect_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pins_centre {pins} {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [iterm_xy $iterm] px py
+    incr x $px
+    incr y $py
   }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
 }
-foreach flop $spare_flops {
-  $flop setDoNotTouch 0
-  [$flop findITerm CLK] disconnect
-  $flop setDoNotTouch 1
+
+set memory_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set master_name [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+  set name "clk_leaf_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    connect_pin $iterm $net
+  }
+  [$buffer findITerm A] connect $gated_net
+  set xy [pins_centre $pins]
+  $buffer setLocation {*}$xy
+  $buffer setPlacementStatus PLACED
+  $inst setLocation {*}$xy
+  $inst setPlacementStatus PLACED
+  lappend memory_leaves [list $buffer $pins $inst]
 }
-puts "cts: [llength $spare_flops] spare flop clock pins held off the tree"
+set memory_count [llength [concat {*}[lmap leaf $memory_leaves {lindex $leaf 1}]]]
+if {$memory_count != [llength [instances_of $bank_master]] + [llength [instances_of $record_master]]
+    + [llength [instances_of $context_master]]} {
+  error "$memory_count memory clock pins behind clock gates, not every memory"
+}
+detailed_placement
+puts "cts: [llength $memory_leaves] memory clock gates with a leaf buffer each on $memory_count memory pins"
 
 # PORT REGISTERS OFF THE TREE
 # In the partition the ingress registers and the class-map byte registers of
@@ -72,10 +134,30 @@ if {$level eq "hvn_switched"} {
   }
 }
 
+# SPARE FLOPS ON THE TREE
+# Spare flops are sinks of the tree like every other register, so that a flop
+# taken into use later runs on every cycle and arrives like the registers
+# around it. Hung after the tree on the nets that feed clock gates, as in
+# release 2.0, they arrived up to 165 ps early. The builder stops on a held
+# instance, so their hold is lifted while it runs.
+set spare_flops {}
+foreach iterm [$clock_net getITerms] {
+  if {[regexp {^spare_g[0-9]+_} [[$iterm getInst] getName]]} {
+    lappend spare_flops [$iterm getInst]
+  }
+}
+foreach flop $spare_flops {
+  $flop setDoNotTouch 0
+}
+puts "cts: [llength $spare_flops] spare flops on the clock port's net"
+
 # TREE
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}[step_args CTS_ARGS]
+foreach flop $spare_flops {
+  $flop setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -99,11 +181,6 @@ proc tree_nets {root} {
     }
   }
   return $nets
-}
-
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc pin_of {iterm} {
@@ -147,25 +224,11 @@ proc register_mean_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# MACRO AND PORT REGISTER LEAVES
-# Both banks of an engine share one leaf between their pins, so that the
-# next-state loop sees no skew between them. Record and context memories get
-# a leaf each, and at the top so does the partition's clock pin. Memories aim
-# a little ahead of the registers, which gives hold at their inputs room.
-set memory_lead 20.0
+# PARTITION AND PORT REGISTER LEAVES
+# At the top the partition's clock pin gets a leaf of its own.
 set leaves {}
-set grouped {}
-foreach lane [find_lanes] {
-  foreach engine [dict get $lane engines] {
-    set pins [lmap bank [dict get $engine banks] {$bank findITerm clk}]
-    lappend leaves [list [dict get $engine path]_banks $pins BUFx16f_ASAP7_75t_L $memory_lead]
-    lappend grouped {*}$pins
-  }
-}
 foreach iterm $macro_pins {
-  if {$iterm ni $grouped} {
-    lappend leaves [list [[$iterm getInst] getName] [list $iterm] BUFx8_ASAP7_75t_L $memory_lead]
-  }
+  lappend leaves [list [[$iterm getInst] getName] [list $iterm] BUFx8_ASAP7_75t_L 0.0]
 }
 lappend leaves {*}$port_leaves
 
@@ -235,14 +298,7 @@ proc arrival_score {pin aim} {
 set leaf_buffers {}
 foreach leaf $leaves {
   lassign $leaf name pins master_name lead
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    lassign [iterm_xy $iterm] px py
-    incr x $px
-    incr y $py
-  }
-  set xy [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  set xy [pins_centre $pins]
   set name "clk_leaf_[string map {. _ [ _ ] _ \\ {}} $name]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -278,93 +334,11 @@ foreach item $leaf_buffers {
   puts [format "cts: %s from %s, pins at %.1f ps, aim %.1f ps, registers at %.1f ps" [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [get_property $pin arrival_max_rise] $aim $register_mean]
 }
-
-# SPARE FLOP LEAVES
-# Each spare flop takes a leaf that the clock port reaches through buffers
-# alone, so that a flop taken into use later runs on every cycle. Gated nets
-# are never reached, because the walk does not pass a clock gate, but the
-# nets that feed clock gates count as leaves. Without them a group at the
-# east end of the partition was 167 um from the nearest ungated register.
-# The hand-built leaves and the nets that feed them are passed over, since
-# their arrival is aimed at a few picoseconds. Hung ahead of those leaves,
-# the spares moved their feeds and missed their aims by up to 77 ps.
-set spare_leaves {}
-foreach net [tree_nets $clock_net] {
-  set clock_sink 0
-  set feeds_leaf [regexp {^clk_leaf_} [$net getName]]
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {([$master isSequential] || [regexp {^ICG} [$master getName]]) && ![$master isBlock]} {
-      set clock_sink 1
-    }
-    if {[regexp {^clk_leaf_} [[$iterm getInst] getName]]} {
-      set feeds_leaf 1
-    }
-  }
-  if {$clock_sink && !$feeds_leaf} {
-    lappend spare_leaves $net
-  }
+foreach item $memory_leaves {
+  lassign $item buffer pins gate
+  puts [format "cts: %s behind %s, memory pins at %.1f ps, registers at %.1f ps" [$buffer getName] [$gate getName] \
+    [get_property [pin_of [lindex $pins 0]] arrival_max_rise] $register_mean]
 }
-
-# Each leaf is scored by its distance from the flop, measured before any
-# spare hangs on it, plus 20 um if it clocks a register on a port path, whose
-# arrival the port budgets count, and 5 um for every spare flop that it
-# already carries. A first run measured to the spares already hung and put
-# 14 flops on one leaf with 52 um of wire. At 10 um a flop, the groups at
-# the partition's east end were driven 112 um away.
-set port_leaf_um 20.0
-set spare_load_um 5.0
-proc clocks_port_register {net} {
-  set cells {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {([[$inst getMaster] isSequential] || [regexp {^ICG} [[$inst getMaster] getName]]) && ![[$inst getMaster] isBlock]} {
-      lappend cells [get_cells [sta_name [$inst getName]]]
-    }
-  }
-  return [expr {[llength [find_timing_paths -from [all_inputs] -to $cells -path_delay max]] > 0
-    || [llength [find_timing_paths -from $cells -to [all_outputs] -path_delay max]] > 0}]
-}
-
-set port_path_leaves [dict create]
-set spare_load [dict create]
-set hung {}
-set farthest 0.0
-foreach flop $spare_flops {
-  set xy [iterm_xy [$flop findITerm CLK]]
-  set best {}
-  foreach net $spare_leaves {
-    set distance [net_distance $net $xy]
-    if {$best ne "" && $distance >= [lindex $best 0]} {
-      continue
-    }
-    if {![dict exists $port_path_leaves $net]} {
-      dict set port_path_leaves $net [clocks_port_register $net]
-    }
-    set load [expr {[dict exists $spare_load $net] ? [dict get $spare_load $net] : 0}]
-    set score [expr {$distance + $port_leaf_um * [dict get $port_path_leaves $net] + $spare_load_um * $load}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $distance $net]
-    }
-  }
-  lassign $best score distance leaf
-  dict incr spare_load $leaf
-  lappend hung [list $flop $leaf]
-  set farthest [expr {max($farthest, $distance)}]
-}
-set on_ports 0
-foreach item $hung {
-  lassign $item flop leaf
-  $flop setDoNotTouch 0
-  [$flop findITerm CLK] connect $leaf
-  $flop setDoNotTouch 1
-}
-foreach leaf [dict keys $spare_load] {
-  incr on_ports [dict get $port_path_leaves $leaf]
-}
-estimate_parasitics -placement
-puts [format "cts: %d spare flops on %d ungated leaves, %d of them on port paths, at most %d a leaf, farthest %.1f um" \
-  [llength $spare_flops] [dict size $spare_load] $on_ports [tcl::mathfunc::max 0 {*}[dict values $spare_load]] $farthest]
 
 # LEGALIZE
 estimate_parasitics -placement
