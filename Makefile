@@ -121,8 +121,16 @@ include scripts/analysis.mk
 GATE := python3 scripts/ci_gate.py
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-bench-extra ci-signoff ci-flow ci-early ci-checks
-ci: ci-model ci-bench-extra ci-signoff ci-flow ci-early ci-checks
+# The sign-off command's checks of the sources run beside the flow, and the
+# early check beside the routing, and the own checks side by side once both
+# levels are final, CI_JOBS at a time, each at THREADS threads.
+CI_JOBS ?= 3
+
+.PHONY: ci ci-model ci-bench-extra ci-jobs ci-signoff ci-flow ci-early ci-checks
+ci: ci-model
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-jobs
+
+ci-jobs: ci-bench-extra ci-signoff ci-flow ci-early ci-checks
 
 ci-model:
 	python3 -m pytest -q tests
@@ -139,7 +147,7 @@ ci-signoff:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$level -j $(THREADS) || exit 1; \
 	done
 
-ci-flow: place final final-timing
+ci-flow: final-timing
 	$(GATE) slack --key flow-$(PARTITION)-place-setup --report $(BUILD)/$(PARTITION)/5_detail_place.rpt
 	$(GATE) slack --key flow-$(TOP)-place-setup --report $(BUILD)/$(TOP)/5_detail_place.rpt
 	status=0; \
@@ -155,18 +163,21 @@ ci-early: place
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/5_detail_place.def --out $(BUILD)/signoff/early-$$level -j $(THREADS) || exit 1; \
 	done
 
-ci-checks: place final
-	$(GATE) run --key floorplan -- $(MAKE) --no-print-directory check-floorplan
-	$(GATE) run --key floorplan-final -- $(MAKE) --no-print-directory check-floorplan-final
-	$(GATE) run --key floorplan-cases -- $(MAKE) --no-print-directory check-floorplan-cases
-	$(GATE) run --key slvt-share -- $(MAKE) --no-print-directory vt-share
-	$(GATE) run --key equivalence -- $(MAKE) --no-print-directory equivalence
-	$(GATE) run --key own-check-cases -- $(MAKE) --no-print-directory own-check-cases
-	$(GATE) run --key clamps -- $(MAKE) --no-print-directory check-clamps
-	$(GATE) run --key isolation -- $(MAKE) --no-print-directory check-isolation
-	$(GATE) run --key bumps -- $(MAKE) --no-print-directory check-bumps
-	$(GATE) run --key pins -- $(MAKE) --no-print-directory check-pins
-	$(GATE) run --key pin-cases -- $(MAKE) --no-print-directory check-pins-cases
+# Each own check is a job of its own. The netlists and cell models that
+# several of them read are made first, so that no two jobs write one file.
+CI_GATES := floorplan=check-floorplan floorplan-final=check-floorplan-final floorplan-cases=check-floorplan-cases \
+  slvt-share=vt-share equivalence=equivalence own-check-cases=own-check-cases clamps=check-clamps \
+  isolation=check-isolation bumps=check-bumps pins=check-pins pin-cases=check-pins-cases
+CI_GATE_KEYS := $(foreach gate,$(CI_GATES),$(firstword $(subst =, ,$(gate))))
+ci_gate_target = $(lastword $(subst =, ,$(filter $(1)=%,$(CI_GATES))))
+
+.PHONY: ci-checks-inputs $(CI_GATE_KEYS:%=ci-gate-%)
+ci-checks: $(CI_GATE_KEYS:%=ci-gate-%)
+
+ci-checks-inputs: final $(CHECK_DIR)/cells.v
+
+$(CI_GATE_KEYS:%=ci-gate-%): ci-gate-%: ci-checks-inputs
+	$(GATE) run --key $* -- $(MAKE) --no-print-directory $(call ci_gate_target,$*)
 
 # SIGN-OFF
 # Both levels from the sources to GDS, then the sign-off command on the
