@@ -360,8 +360,8 @@ ir-sum-cases: scripts/ir_sum.py
 # The partition's final layout in func at SS, with the flow's own extraction,
 # and broken copies of its DEF: a spare flop and a memory clocked straight
 # from the clock port. Each copy must fail on its own pin, with a fault that
-# the unchanged layout does not have. Missing parasitics and a corner without
-# a rule must fail too.
+# the unchanged layout does not have. Parasitics without the clock port's
+# net, missing parasitics and a corner without a rule must fail too.
 CLOCK_CASE_DIR := $(CASE_DIR)/clocks
 CLOCK_CASE_DEF := $(BUILD)/$(PARTITION)/9_final.def
 CLOCK_CASE_SPEF := $(BUILD)/$(PARTITION)/9_final_rc.spef
@@ -392,12 +392,16 @@ check-clocks-cases: $(CLOCK_CASE_DEF) $(CLOCK_CASE_SPEF) $(SDC_$(PARTITION)) scr
 	  test $$(grep -c '( PIN clk )' $(CLOCK_CASE_DIR)/$$copy.def) = 1; \
 	  ! cmp -s $(CLOCK_CASE_DEF) $(CLOCK_CASE_DIR)/$$copy.def; \
 	done
+	index=$$(grep -m1 -E '^\*[0-9]+ clk$$' $(CLOCK_CASE_SPEF) | cut -d' ' -f1 | tr -d '*'); test -n "$$index"; \
+	sed "/^\*D_NET \*$$index /,/^\*END/d" $(CLOCK_CASE_SPEF) > $(CLOCK_CASE_DIR)/lost_clock_net.spef
+	! cmp -s $(CLOCK_CASE_SPEF) $(CLOCK_CASE_DIR)/lost_clock_net.spef
 	$(call clock_case,unchanged,$(CLOCK_CASE_DEF)) || true
 	grep -E '^CLOCKS (PASS|FAIL .*: [0-9]+ faults)' $(call clock_case_log,unchanged) | sed 's/^/unchanged: /'
 	$(call clock_bad_case,spare_on_port,^FAULT spare clock pin spare_g0_flop0/CLK arrives .* before the earliest register,\
 	  $(CLOCK_CASE_DIR)/spare_on_port.def)
-	$(call clock_bad_case,memory_on_port,^FAULT memory clock pin g_lane.0..u_lane.g_engine.0..u_engine.u_record.u_ram/clk is not behind a clock gate .driven from port clk,\
-	  $(CLOCK_CASE_DIR)/memory_on_port.def)
+	$(call clock_bad_case,lost_clock_net,^FAULT clock driver clk has no parasitics,$(CLOCK_CASE_DEF),,$(CLOCK_CASE_DIR)/lost_clock_net.spef)
 	$(call clock_bad_case,missing_parasitics,^CLOCKS FAIL .*cannot read,$(CLOCK_CASE_DEF),,$(CLOCK_CASE_DIR)/none.spef)
 	$(call clock_bad_case,no_rule_corner,^CLOCKS FAIL .*no rule is judged at corner FF,$(CLOCK_CASE_DEF),FF)
+	$(call clock_bad_case,memory_on_port,^FAULT memory clock pin g_lane.0..u_lane.g_engine.0..u_engine.u_record.u_ram/clk is not behind a clock gate .driven from port clk,\
+	  $(CLOCK_CASE_DIR)/memory_on_port.def)
 	@echo "clock cases: every broken input fails"
