@@ -369,8 +369,9 @@ off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 Each level has one clock tree. The top's tree drives the top's registers, the
 14 always-on macros and the partition's clock pin. The two banks of an engine
 share one leaf buffer between their pins, so the loop sees no skew between
-them, and every memory leaf is aimed about 20 ps ahead of the register mean
-to give hold at the memory inputs room. Clock gates (``hvn_clock_gate``, test
+them. Up to release 2.1 every memory leaf is aimed about 20 ps ahead of the
+register mean to give hold at the memory inputs room. In release 3.0 the
+memory pins arrive with the registers (Release 3.0). Clock gates (``hvn_clock_gate``, test
 enable from ``scan_en``) sit on every register group with an enable of eight
 bits or more: groups of class map rows, accept flag words, idle engines and
 queue entries. From release 3.0 the memory clocks are gated too (Release
@@ -1126,7 +1127,7 @@ memory is read only at a value's end and a context memory only when a
 stream resumes or is saved. Release 3.0 is a re-spin of both levels in the
 base layers that gates the memory clocks. It also carries three things that
 only a re-spin can: release 2.1's function in the sources, the spare flops
-on balanced clock leaves, and the margins that both need.
+balanced with the registers, and the margins that both need.
 
 What stays
 ~~~~~~~~~~
@@ -1205,12 +1206,20 @@ only in idle cycles, which the sustained workload does not have.
 
 The wrapper's gate cell, an ICGx1, cannot drive a memory clock pin (25 fF,
 about 220 ps of slew at TT). Each memory gate therefore drives a leaf buffer
-of today's size, placed at the memory pins: a ``BUFx8`` for a record or
-context memory and a ``BUFx16f`` for a bank pair (``clk_leaf_*``). The tree
-script's memory leaf step follows the gate outputs and never moves a memory
-pin off its gate (U1). It feeds each gate's CLK from the tree net that puts
-the memory pins about 20 ps ahead of the register mean, as today's leaves
-are aimed.
+of release 2.1's size, placed at the centre of its memory pins: a ``BUFx8``
+for a record or context memory and a ``BUFx16f`` for a bank pair
+(``clk_leaf_*``). The tree script builds these leaves from the gate outputs
+before the tree, moves each gate beside its leaf and never moves a memory
+pin off its gate (U1). The gate's clock pin is a sink of the tree, which
+balances it like every other clock gate.
+
+This departs from the plan as reviewed, which fed each gate after the tree
+from the net that put its memory pins about 20 ps ahead of the register
+mean. Gates hung that way took feeds on nets above the register leaves and
+made 318 of the partition's registers arrive some 40 ps after the mean (run
+record Clock tree of release 3.0). In the tree as built the memory pins arrive within a few
+picoseconds of the register mean, on either side of it, and hold at the
+memory inputs is bought by the flow's hold repair.
 
 The gate samples its enable on its own clock, which arrives earlier than the
 memory pins by the delay of the leaf buffer. Every enable comes from a
@@ -1228,10 +1237,12 @@ register leaves (Spare-flop arrival). The spare flops then set sign-off's
 clock skew (168.6 ps at the top and 173.8 ps in the partition, against about
 50 ps for the other registers), and the partition's worst clock slew,
 59.9 ps at TT against the 60 ps limit, is at a spare flop. In release 3.0
-the two flops of each spare group hang on a leaf buffer of their own
-(``clk_leaf_spare_g<N>``), fed from the tree net that puts them at the
-register mean. The leaf is ungated, so a spare flop used later still loads in
-traffic (design review, S4).
+the spare flops are sinks of the tree on the clock port's net, and the tree
+balances them with the registers. The plan's leaf buffer per spare group was
+dropped with the hung memory gates. The spare flops stay on ungated leaves,
+so a spare flop used later still loads in traffic (design review, S4).
+Their ``dont_touch`` is lifted while the tree is built, because the builder
+stops on a held instance.
 
 The clock tree is held to these targets at every level and in every mode,
 and the project's clock report measures them on the final layouts:
@@ -1318,11 +1329,15 @@ at the sustained workload (U4). The heaviest run is the one that draws the
 most memory clock power on the gated design.
 
 Sign-off's power and IR drop on the sustained workload stay in each level's
-configuration. A second configuration of each level, which differs only in
-its workload, gives the IR drop at the heaviest run (``signoff run --only
-power,ir``). The IR sum over the levels takes the higher figure of each rail.
-The shares stay as derived in Power grid and IR drop: 2.0% at the top, 0.4%
-in the partition, 2.4% summed at peak.
+configuration. The plan asked for a second configuration of each level,
+differing only in its workload, for the IR drop at the heaviest run. Only
+the top has one (``signoff/hvn_top_peak.toml``, ``test=stream_switch`` from
+3504 to 4624 ns, run with ``--only power,ir``). In the partition the
+sustained workload in its own window is the heaviest memory clock activity
+of the bench, so its sign-off run serves (run record Heaviest memory clock
+activity of the bench). The IR sum over the levels takes the higher figure
+of each rail. The shares stay as derived in Power grid and IR drop: 2.0% at
+the top, 0.4% in the partition, 2.4% summed at peak.
 
 Timing and sign-off
 ~~~~~~~~~~~~~~~~~~~
@@ -1332,6 +1347,18 @@ them, with no less margin than release 2.1 (setup +4.5 ps in the partition
 and +6.0 ps at the top, hold +8.7 ps and +4.6 ps), or the run record names
 the path that costs it and why. Scan shift, port budgets, slew, capacitance
 and fanout are held as locked.
+
+The partition's hold at FF costs margin against release 2.1 (+2.4 ps against
++8.7 ps in the partition's sign-off trial, run record Clock tree of release
+3.0). The path runs from
+``in_data[1]``, a decoder input without a minimum delay, through its input
+buffer and a hold buffer into lane 0's ingress register ``spare_q[1]``. The
+ingress leaf is 9.4 ps ahead of the reference register at SS and 16.6 ps
+behind it at FF, because the reference register (the one nearest the mean)
+sits behind a clock gate and the tree is deeper than release 2.0's. The
+``in_data`` to ingress paths have only 13.0 ps of setup at SS, and each
+picosecond of hold bought there costs about 2 ps of that setup, so we keep
+the hold as it is.
 
 Both levels go through the whole flow and ``signoff run`` with every own
 check, the same locked limits and the die-area goal, from one ``make
@@ -1514,3 +1541,9 @@ engine's class select, as in release 2.0. In the trial timing on placement
 wires the patch's own pins had +25.2 ps at SS and +21.4 ps at FF in the
 partition, and +26.8 ps and +21.2 ps at the top, with the same hold in
 ``shift``.
+
+Release 3.0 is built through the whole flow from the sources. Its clock tree
+was settled in three trials on the partition (run record Clock tree of
+release 3.0). Its release run, with both sign-off runs, the top's peak run
+and every own check, is pending, and so are its figures (run record Release
+3.0).
