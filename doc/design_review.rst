@@ -622,7 +622,11 @@ recovery of about 26 mW in the records and 9 mW in the contexts (about
 156 mW at the top and 74 mW in the partition before gates and leaf buffers)
 and release 2.1's margins, and found them sound. Its findings are U1 to U5.
 
-The status column will give the release run of release 3.0.
+The findings were fixed in the plan before design work. U6 and U7 were
+found later, by the lane control bench and by the partition's sign-off trial
+of the kept clock tree (run record Clock tree of release 3.0). The status
+column gives the state on the sources of release 3.0, whose release run is
+pending.
 
 .. list-table::
    :header-rows: 1
@@ -643,25 +647,29 @@ The status column will give the release run of release 3.0.
        finds none, and the bank-pair step would move both bank clocks to an
        ungated leaf and leave the gate driving nothing.
      - high
-     - Each memory gate drives a leaf buffer of today's size placed at the
-       memory pins (or is a stronger gate in a wrapper of its own). The
-       memory leaf step follows the gate outputs, feeds the gate's CLK from
-       the tree net that puts the memory pins about 20 ps ahead of the
-       register mean, and never moves a memory pin off its gate.
+     - Each memory gate drives a leaf buffer of release 2.1's size at the
+       centre of its memory pins, built from the gate outputs before the
+       tree, with the gate beside it. No memory pin leaves its gate. The
+       gate's clock pin is balanced as a sink of the tree. Deviation: the
+       memory pins arrive near the register mean (290.3 to 303.5 ps against
+       298.7 ps in the partition), not 20 ps ahead, and hold at the memory
+       inputs is bought by hold repair. Gates fed after the tree for the
+       20 ps lead made 318 registers late.
      - sign-off's electrical and clocks checks, equivalence with clock gates
-       proved as enables, the project's clock report (every memory pin on
-       its gate, slew, arrival)
-     - open until the release run
+       proved as enables, the clock report (every memory pin behind its
+       gate, slew, arrival), run record Clock tree of release 3.0
+     - fixed with the deviation; open until the release run
    * - U2
      - The plan set the clock slew target at 54 ps at SS. Sign-off judges
        its 60 ps limit at TT, and SS slew is 1.4 to 1.6 times the TT figure,
        so 54 ps at SS would be a cut of about 35 to 40% at TT.
      - high
-     - At most 54 ps at TT at every clock pin in every mode, ten percent
-       under sign-off's limit.
-     - the project's clock report on the final layouts of both levels,
-       which fails above 54 ps, beside sign-off's electrical check
-     - open until the release run
+     - At most 54 ps at TT at every pin of the clock network in every mode,
+       ten percent under sign-off's limit.
+     - the clock report (``make check-clocks``) on the final layouts of both
+       levels, seen failing on releases 2.0 and 2.1, beside sign-off's
+       clocks check (42.9 ps in the partition's sign-off trial)
+     - fixed; open until the release run
    * - U3
      - A gate for each bank saves nothing in any traffic, because the two
        enables differ only during a table write, while the lane is paused.
@@ -671,29 +679,61 @@ The status column will give the release run of release 3.0.
        costs about 7 to 9 ps of OCV plus their skew.
      - high
      - One gate for both banks of an engine, enabled by
-       ``byte_step | write_bank[0] | write_bank[1]`` (``u_bank_gate``), so
-       20 gates in all.
+       ``byte_step | write_bank[0] | write_bank[1]`` (``u_bank_gate``),
+       driving one ``BUFx16f`` leaf for both bank pins, so 20 gates in all.
      - sign-off setup at SS on the next-state loops, the loop table of the
        release run record
-     - open until the release run
+     - fixed in the RTL; open until the release run
    * - U4
      - With the memory clocks gated, the sustained workload is no longer the
        heaviest traffic. One-byte values open every record gate in every
        cycle (about 26 mW more), so IR drop judged at the workload would
        understate the drop at the requirement's peak.
      - low
-     - IR drop is also judged at the heaviest run of the locked bench,
-       through a second sign-off configuration of each level that differs
-       only in its workload (``--only power,ir``). The IR sum takes the
-       higher figure of each rail.
-     - that run at both levels and the IR sum
-     - open until the release run
+     - IR drop is also judged at the heaviest run of the bench, and the IR
+       sum takes the higher figure of each rail. Deviation: only the top has
+       a second configuration (``signoff/hvn_top_peak.toml``,
+       ``test=stream_switch`` from 3504 to 4624 ns, ``--only power,ir``). In
+       the partition the sustained workload in its window is the heaviest
+       run, so its sign-off run serves.
+     - ``make power-peak`` and the IR sum, run record Heaviest memory clock
+       activity of the bench
+     - fixed with the deviation; open until the release run
    * - U5
      - The partition's estimate of about 74 mW leaves little room under its
        78 mW goal once the leaf buffers are added, and about 8 mW of memory
        power (leakage, address and data pins) is not recovered.
      - low
      - None in the plan. The run record gives the parts of the estimate
-       beside the measured ones.
+       beside the measured ones (71.79 mW from RTL activity, 71.93 mW in the
+       partition's sign-off trial).
      - power by group and by memory kind in the release run record
      - open until the release run
+   * - U6
+     - The decoder holds a byte valid on lane 2 or 3 while ``pc_sw_iso`` is
+       1. The partition's valid is gated by its reset only, so the lane takes
+       the byte inside although ready is 0, and again at its transfer after
+       isolation ends: 4 normalized bytes for a 3-byte value. Present since
+       release 1.0. The power-down order has the controller stop sending
+       first, so traffic that keeps to the specification never meets it.
+     - medium
+     - None in release 3.0. The interface specification states that valid
+       on lanes 2 and 3 must be 0 while isolated. The RTL change (valid
+       gated by the clamp enable) is deferred to the next base-layer
+       release.
+     - lane control bench run ``valid_isolated``, which fails and is listed
+       in ``tb/pending``
+     - open, listed miss
+   * - U7
+     - The partition's hold at FF falls from +8.7 ps in release 2.1 to
+       +2.4 ps, on ``in_data[1]`` (no minimum delay) through its input
+       buffer and a hold buffer into lane 0's ``u_ingress.spare_q[1]``. The
+       ingress leaf is 9.4 ps ahead of the reference register at SS and
+       16.6 ps behind it at FF, because the reference register sits behind a
+       clock gate and the tree is deeper than release 2.0's.
+     - low
+     - None. The ``in_data`` to ingress paths have 13.0 ps of setup at SS,
+       and each picosecond of hold costs about 2 ps of it. The path and cause
+       are named in the plan's margins, as its rule asks.
+     - sign-off hold at FF in both modes, the release run record
+     - accepted; open until the release run
