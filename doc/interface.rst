@@ -577,6 +577,11 @@ Raising ``pc_sw_iso`` while ``pc_sw_idle`` is 0 loses the lanes' open values
 and leaves their credits undefined. Lanes 2 and 3 must then be reset before
 use.
 
+``dec2_valid`` and ``dec3_valid`` must be 0 while ``pc_sw_iso`` is 1, because
+a byte held valid during isolation is taken by the lane although its ready
+is 0 and taken again at its transfer after isolation ends, which delivers
+the value's first byte twice.
+
 Scan chains
 -----------
 
