@@ -387,6 +387,9 @@ signoff``. Each fails when its input, tool or report section is missing.
      - utilization, band density, keep-outs, pin sides, port register
        placement, macro orientation, scan chains within a domain and routing
        layers
+   * - clock report
+     - clock arrival, skew and slew on the sign-off's parasitics, and every
+       memory clock pin behind its gate, from release 3.0 (see Release 3.0)
 
 The cone limit of the clamp check is 48 gates. Each enable cone holds one
 isolation register and the ``scan_mode`` and ``pc_sw_iso`` inputs, and the port
@@ -846,24 +849,48 @@ the ports.
 
 What the release adds to the checks:
 
-- Isolation and switched reset around a lane control write. The locked bench
-  does not change isolation or the switched reset between a type-5 packet's
-  last byte and its write. A bench of our own under ``tests/`` covers that
-  case. It is being written and has not run.
-- Clock report. A check of our own on the final layouts of both levels, in
-  every mode, fails when a memory clock pin is not driven through its gate's
-  leaf buffer, when the slew at any clock pin exceeds 54 ps at TT, when the
-  clock skew at SS over every register and memory, spare flops included,
-  exceeds 60 ps, or when a spare flop arrives at SS outside the arrival range
-  of its level's functional registers. It must be seen failing once on a
-  layout that breaks a rule before it counts.
+- Lane control bench. The locked bench does not change isolation or the
+  switched reset between a type-5 packet's last byte and its write. Our own
+  bench, ``tests/lane_control/hvn_lane_control_tb.sv``, drives ``hvn_top``
+  at its ports and moves isolation, the switched reset or both through every
+  cycle from three edges before the last byte to fourteen after (run record
+  Lane control bench of release 3.0). Seven runs pass on the RTL. They are
+  an extra bench in both sign-off configurations, so they count for mutants
+  and coverage. ``make ci`` runs all eight, each under a key of its own.
+  The eighth run,
+  ``valid_isolated``, holds a value valid on lanes 2 and 3 through
+  isolation. It fails on the RTL, because the lane takes the first byte
+  during isolation and again after it, and stands in ``tb/pending`` as a
+  listed miss (design review, U6). The behaviour dates from release 1.0,
+  and traffic that keeps to the power-down order never meets it.
+- Clock report (``make check-clocks``, key ``clocks``). It walks the clock
+  network of each level's final layout from the clock port through buffers,
+  inverters and clock gates to every register, spare flop and memory clock
+  pin, in every mode, on the sign-off's parasitics. It fails when a spare
+  flop arrives at SS outside the arrival range of its level's functional
+  registers, when the arrivals of registers, memories and spare flops
+  together spread over more than 60 ps at SS, when the slew at any pin of
+  the network exceeds 54 ps at TT, or when a memory clock pin reaches the
+  clock port through buffers alone. The gates' views switch their rising
+  clock arc off when ``scan_en`` is held at 1, so in ``shift`` the report
+  lifts the case analysis on ``scan_en`` before it measures. It was seen
+  failing on release 2.0's and 2.1's final layouts, on their spare flops,
+  skew, slew and ungated memories, and ``make check-clocks-cases`` fails it
+  on a spare flop or a memory moved onto the clock port, on missing
+  parasitics and on a corner without a rule (run record Clock report on the
+  released layouts).
 - Equivalence. The routed netlists are proved equal to the RTL with the
   clock gates taken as enables, in sign-off's equiv check and in ``make
   equivalence``.
-- IR drop at the heaviest run. A second sign-off configuration of each
-  level, which differs only in its workload, runs the power and IR checks on
-  the bench run that draws the most memory clock power on the gated design.
-  The IR sum takes the higher figure of each rail from the two workloads.
+- IR drop at the heaviest run. The top has a second sign-off configuration,
+  ``signoff/hvn_top_peak.toml``, which differs only in its workload: the
+  phase of ``test=stream_switch`` in which every lane switches streams (3504
+  to 4624 ns). ``make power-peak`` runs its power and IR checks after both
+  sign-off runs. In the partition the sustained workload in its own window
+  draws the most memory clock power of any run, so its sign-off run serves
+  and no second configuration was added (run record Heaviest memory clock
+  activity of the bench). The IR sum takes the higher figure of each rail
+  from the two workloads.
 
 .. list-table::
    :header-rows: 1
@@ -874,6 +901,9 @@ What the release adds to the checks:
    * - the locked bench on RTL and netlists, 15 items
      - (run pending)
      - (run pending)
+   * - lane control bench on RTL
+     - 7 of 8 runs pass, ``valid_isolated`` listed
+     - tested through the top
    * - mutants detected (all, control), sign-off draw
      - (run pending)
      - (run pending)
@@ -889,9 +919,6 @@ What the release adds to the checks:
    * - clock report
      - (run pending)
      - (run pending)
-   * - IR drop at the heaviest run, and the run taken
-     - (run pending)
-     - (run pending)
-   * - bench of isolation and switched reset around a lane control write
-     - (run pending)
-     -
+   * - IR drop at the heaviest run
+     - (run pending), ``test=stream_switch`` 3504 to 4624 ns
+     - (run pending), the sustained workload
