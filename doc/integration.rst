@@ -490,6 +490,11 @@ Raising ``pc_sw_iso`` while ``pc_sw_idle`` is 0 loses the open values of lanes
 2 and 3 and leaves their credits undefined. The lanes must then be reset before
 use.
 
+The decoder must keep ``dec2_valid`` and ``dec3_valid`` at 0 while
+``pc_sw_iso`` is 1. A byte held valid through isolation is taken by the lane
+although its ready is 0, and again when isolation ends, so its first byte
+comes out twice (design review, U6).
+
 Latency contract
 ----------------
 
@@ -759,10 +764,12 @@ every placed cell has a group of its own level within 30 um (Manhattan,
 cell centre to group centre). The groups are fixed, every output is open, and
 none is on a scan chain. The cell counts of both levels count them apart.
 
-Each spare flop is clocked from a leaf of the tree that the clock port
-reaches through buffers only. Such a leaf can also feed clock gates, so a
-spare flop can arrive well before the registers beside it, and a fix that
-uses it must be timed with its own clock. In release 2.0's sign-off at SS the
+In releases 2.0 and 2.1 each spare flop is clocked from a leaf of the tree
+that the clock port reaches through buffers only. Such a leaf can also feed
+clock gates, so a spare flop can arrive well before the registers beside it,
+and a fix that uses it must be timed with its own clock. From release 3.0
+the spare flops are sinks of the tree like the registers (Release 3.0). In
+release 2.0's sign-off at SS the
 spare flops arrive from 181.5 to 342.1 ps at the top and from 79.1 to
 253.0 ps in the partition, against 298.7 to 350.1 ps and 194.8 to 243.7 ps
 for the other registers.
@@ -949,12 +956,17 @@ the clocks, modes, constraints and port budgets, and the interface timing are
 release 2.1's, and so is the behaviour at every port, lane control included.
 
 Inside the block the clocks of the 28 memories are gated by their accesses,
-with 20 clock gates (one per record memory, one per context memory and one
-per engine for its two banks), each driving a leaf buffer at its memory's
-pins. A memory's output now holds its last read between accesses, where it
-was refreshed on every clock edge before. No port shows this. The spare flops
-hang on clock leaves of their own, aimed at the register mean, so that they
-no longer set the clock skew and the earliest clock tree path of the views.
+with 20 clock gates: one per record memory, one per context memory and one
+per engine for its two banks. Each gate drives a leaf buffer at its
+memory's pins, and its own clock pin is balanced on the tree like every
+other clock gate, so the memory pins arrive with the registers. A memory's
+output now holds its last read between accesses, where it was refreshed on
+every clock edge before. No port shows this.
+
+The spare flops are sinks of the tree like every other register. They arrive
+within the registers' range and no longer set the clock skew or the earliest
+clock tree path of the views. A spare flop taken into use by a later change
+in metal therefore arrives like the registers around it.
 
 For the chip, release 3.0 changes:
 
@@ -963,7 +975,10 @@ For the chip, release 3.0 changes:
 - the scan chain lengths, which the scan shift run of the release gives
   (the chain table above is release 2.1's until then),
 - the power and IR drop, which are goals of at most 160 mW at the top and
-  78 mW in the partition at SS on the sustained workload (estimates).
+  78 mW in the partition at SS on the sustained workload (estimates), with
+  IR drop judged also at the heaviest run of the bench,
+- the partition's hold margin at the decoder inputs, which is smaller than
+  in release 2.1 (design review, U7).
 
 Measured figures of release 3.0 are (run pending): timing, clock arrival and
 skew, power, IR drop, chain lengths and the views' port timing. Until then
