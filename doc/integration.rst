@@ -1115,8 +1115,10 @@ Release 2.1 adds no open item of its own: the equivalence tool proves both
 changed netlists equal to the patched RTL, and sign-off's equiv and rtl
 checks pass at both levels.
 
-Open on release 3.0: its layout, sign-off and hand-off views, and with them
-every figure of it, power and IR drop at the heaviest bench run included.
+Open on release 3.0: its release run, sign-off and hand-off views, and with
+them every figure of it, power and IR drop at the heaviest bench run
+included. A byte held valid on lane 2 or 3 through isolation is taken twice
+(Power controller sequences), and no release 3.0 change mends it.
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at
