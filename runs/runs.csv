@@ -139,3 +139,7 @@ rel-21,2026-12-25,715488a,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,release 2.1 fr
 rel-21,2026-12-25,715488a,hvn_top,eco,6.0,0.000,4.6,0,0,8202,release 2.1 from a fresh clone: record passes; signoff --release SIGNOFF PASS; flat timing +6.0 ps setup and +4.7 ps hold; CI passed on the same commit in 63 min
 rel-21b,2026-12-25,a6bcb4e,hvn_switched,eco,4.5,0.000,8.7,0,0,1787,release 2.1 again from a fresh clone once the top's equivalence proof passed: make signoff exit 0 with every own check; make handoff passes; signoff --release SIGNOFF PASS; make eco-equivalence proves both levels; DEFs equal to the working build's
 rel-21b,2026-12-25,a6bcb4e,hvn_top,eco,6.0,0.000,4.6,0,0,8202,release 2.1 again from a fresh clone: record passes; signoff --release SIGNOFF PASS; changed top EQUIVALENT to the patched RTL in 31 s; CI passed on the same commit in 57 min with no open gate
+cts-30a,2026-12-25,2654760,hvn_switched,6_cts,-44.9,-1.053,0.7,,,1740,release 3.0 trial: memory gates held off the tree and hung after it at 0.2 ps/um of wire and spare flops on a leaf per group; feeds above the register leaves loaded the tree and 318 registers arrived at 310 to 322 ps; rejected (runs/clock_tree_3.0.rst)
+cts-30b,2026-12-25,2654760,hvn_switched,6_cts,-88.7,-8.857,-46.8,,,1740,release 3.0 trial: as cts-30a with wire at 1 ps/um; several leaves took one upper net and memory pins arrived up to 504 ps; rejected
+cts-30c,2026-12-26,a9eb5b2,hvn_switched,9_final,10.6,0.000,2.4,0,0,1740,release 3.0 kept: memory gates behind leaf buffers and spare flops as sinks of the tree; registers and spares within 27 ps after the tree; sign-off with --record SIGNOFF PASS (power 71.93 mW; skew 21.0 ps; clock slew 42.9 ps)
+cts-30c,2026-12-26,a9eb5b2,hvn_top,9_final,8.4,0.000,8.2,0,0,8294,release 3.0 kept tree at the top; trial sign-off failed only levels (read a partition report being rewritten) and record (release 2.1's figures): power 151.40 mW; skew 45.0 ps; clock slew 31.7 ps; IR 0.84%
