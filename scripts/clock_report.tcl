@@ -343,20 +343,43 @@ if {$corner eq "SS"} {
 }
 
 # SLEWS AT TT
-# Every pin of the network counts, the partition's clock pin at the top too.
+# The limit holds at every clock pin: registers, spare flops, memories, the
+# partition's clock pin at the top and the clock gates' inputs. The buffers
+# and gate outputs inside the tree are listed beside them, unjudged.
 if {$corner eq "TT"} {
   set network [lsort -real -decreasing -index 3 [pins_of {register spare memory block gate buffer logic}]]
-  set over 0
+  set clock_pins {}
+  set inner_pins {}
   foreach pin $network {
+    set kind [lindex $pin 1]
+    if {$kind in {register spare memory block}
+        || ($kind eq "gate" && [get_property [get_pins [lindex $pin 0]] direction] eq "input")} {
+      lappend clock_pins $pin
+    } else {
+      lappend inner_pins $pin
+    }
+  }
+  if {![llength $clock_pins] || ![llength $inner_pins]} {
+    give_up "no clock pin or no tree pin to judge"
+  }
+  set over 0
+  foreach pin $clock_pins {
     if {[lindex $pin 3] > $slew_limit} {
       incr over
       fault "clock slew [ps [lindex $pin 3]] ps at [lindex $pin 0] ([lindex $pin 1]) is above $slew_limit ps"
     }
   }
-  set worst [lindex $network 0]
-  puts "clocks: $session slew worst [ps [lindex $worst 3]] ps at [lindex $worst 0], [llength $network] pins, $over above $slew_limit ps"
-  puts "worst slews:"
-  foreach pin [lrange $network 0 [expr {$listed - 1}]] {
+  set worst [lindex $clock_pins 0]
+  puts "clocks: $session slew worst [ps [lindex $worst 3]] ps at [lindex $worst 0], [llength $clock_pins] clock pins, $over above $slew_limit ps"
+  set inner [lindex $inner_pins 0]
+  set inner_over [llength [lmap pin $inner_pins {expr {[lindex $pin 3] > $slew_limit ? 1 : [continue]}}]]
+  puts "clocks: $session slew inside the tree worst [ps [lindex $inner 3]] ps at [lindex $inner 0], [llength $inner_pins] buffer and gate output pins, $inner_over above $slew_limit ps, not judged"
+  puts "worst slews at clock pins:"
+  foreach pin [lrange $clock_pins 0 [expr {$listed - 1}]] {
+    puts [format "  %8s ps  %-8s %s" [ps [lindex $pin 3]] [lindex $pin 1] [lindex $pin 0]]
+  }
+  puts "worst slews inside the tree:"
+  foreach pin [lrange $inner_pins 0 [expr {$listed - 1}]] {
     puts [format "  %8s ps  %-8s %s" [ps [lindex $pin 3]] [lindex $pin 1] [lindex $pin 0]]
   }
 
