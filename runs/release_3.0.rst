@@ -6,10 +6,17 @@ Release 3.0 is a re-spin of both levels in the base layers. The clocks of the
 buffer at its memories, and the spare flops are sinks of the clock tree like
 the registers. Release 2.1's lane control is in the sources. Pins, outline,
 bumps, clocks, modes, constraints, port budgets and the interface timing are
-release 2.1's. The release is built from commit (run pending). Every figure
-of release 3.0 below is (run pending). Release 2.1's figures are from its
-release run of commit a6bcb4e, and the estimates from the run record Power by
-group, release 2.1 and the release 3.0 estimate.
+release 2.1's. The release commit is 95863b2.
+
+Its release run from a fresh checkout has not finished, so its own lines stay
+marked as pending. Every other figure of release 3.0 below comes from the
+sign-off of the working build of commit 7e3d802 with its layouts. Those
+layouts were built at commit a9eb5b2, and the RTL, constraints, flow scripts
+and sign-off configurations are the same from there to 95863b2. The flow is
+deterministic at ``THREADS=4``, so the release run should reproduce them.
+Release 2.1's figures are from its release run of commit a6bcb4e, and the
+estimates from the run record Power by group, release 2.1 and the release 3.0
+estimate.
 
 Release run
 -----------
@@ -25,23 +32,42 @@ configuration with ``--only power,ir`` and every own check.
    * - step
      - result
    * - ``make signoff``, exit status
-     - (run pending)
+     - (release run pending)
    * - ``signoff run`` on ``hvn_switched``
-     - (run pending)
+     - (release run pending)
    * - ``signoff run`` on ``hvn_top``
-     - (run pending)
+     - (release run pending)
    * - ``signoff run signoff/hvn_top_peak.toml --only power,ir``
-     - (run pending)
+     - (release run pending)
    * - ``signoff run --release`` on both levels
-     - (run pending)
+     - (release run pending)
    * - ``make handoff``
-     - (run pending)
+     - (release run pending)
    * - ``make ci`` on the release commit, run time
-     - (run pending)
+     - (release run pending)
 
-Sign-off report lines::
+The working build's sign-off, run with ``--record``, ends in SIGNOFF PASS at
+both levels. The peak configuration runs only its power and IR checks, so its
+verdict is PARTIAL by design. Lines of the three reports::
 
-    (run pending)
+    hvn_switched: SIGNOFF PASS
+    slack setup/func/SS pass 0.01058 ns (at least 0), map_class[7] to g_lane[1].u_lane.g_engine[0].u_engine.class_select[11]$_SDFF_PP0_/D
+    slack hold/func/FF pass 0.002392 ns (at least 0), in_data[1] to g_lane[0].u_lane.u_ingress.spare_q[1]$_SDFFE_PP0P_/D
+    clocks slew/func/TT pass 42.875 ps (at most 60), g_lane[1].u_lane.u_ingress.head_q[12]$_SDFFE_PP0P_/CLK; 0 of 2582 pins over
+    power total pass 71.93 mW on the run test=workload, mode func, corner SS
+    ir drop/VDD pass 0.32444 % (at most 0.4), 2.04 mV at clk_leaf_g_lane_0__u_lane_g_engine_0__u_engine_u_bank_gate_u_icg (43.362, 91.53)
+    goals power_mw pass 71.928 (at most 78)
+    hvn_top: SIGNOFF PASS
+    slack setup/func/SS pass 0.008419 ns (at least 0), dec0_data[5] to g_lane[0].u_lane.u_ingress.spare_q[5]$_SDFFE_PP0P_/D
+    slack hold/func/FF pass 0.00824 ns (at least 0), dec2_data[0] to u_switched/in_data[0]
+    slack output_setup/shift/SS pass 0.11184 ns (at least 0), scan_mode to pe_vrd_valid
+    clocks slew/func/TT pass 31.738 ps (at most 60), u_merger.g_vrd[1].u_queue.g_entry[2].value[7]$_SDFF_PP0_/CLK; 0 of 11560 pins over
+    power total pass 151.4 mW on the run test=workload, mode func, corner SS
+    ir drop/VDD pass 0.83619 % (at most 2), 5.27 mV at g_lane[0].u_lane.u_context.u_ram.u_ram (14.095, 80.352)
+    goals power_mw pass 151.4 (at most 160)
+    hvn_top_peak: SIGNOFF PARTIAL
+    power total pass 157.6 mW on the run test=stream_switch, mode func, corner SS
+    ir drop/VDD pass 1.3178 % (at most 2), 8.3 mV at g_lane[0].u_lane.u_context.u_ram.u_ram (14.095, 80.352)
 
 Power by group and memory kind
 ------------------------------
@@ -67,38 +93,38 @@ and 1), in mW:
      - 26.90
      - 24.64
      - 24.38
-     - (run pending)
-     - (run pending)
+     - 24.65
+     - 24.39
    * - record, clock pin
      - 13.45
      - 0.30
      - 0.34
-     - (run pending)
-     - (run pending)
+     - 0.30
+     - 0.34
    * - context, clock pin
      - 6.73
      - 2.32
      - 2.31
-     - (run pending)
-     - (run pending)
+     - 2.32
+     - 2.31
    * - other pins, all memories
      - 0.14
      - 0.14
      - 0.14
-     - (run pending)
-     - (run pending)
+     - 0.11
+     - 0.11
    * - leakage, all memories
      - 1.81
      - 1.81
      - 1.81
-     - (run pending)
-     - (run pending)
+     - 1.80
+     - 1.80
    * - assumed power, all memories
      - 39.00
      - 39.00
      - 39.00
-     - (run pending)
-     - (run pending)
+     - 39.00
+     - 39.00
 
 By group, in mW. The top's figure includes the partition's.
 
@@ -112,51 +138,60 @@ By group, in mW. The top's figure includes the partition's.
      - top 3.0
    * - memories
      - 88.01
-     - (run pending)
+     - 67.95
      - 88.01
-     - (run pending)
+     - 68.19
    * - clock tree, memory leaves included
      - 1.35
-     - (run pending)
+     - 1.42
      - 3.36
-     - (run pending)
+     - 3.30
    * - clock gates
      - 0.04
-     - (run pending)
+     - 0.05
      - 0.21
-     - (run pending)
+     - 0.22
    * - registers
      - 1.67
-     - (run pending)
+     - 1.68
      - 3.08
-     - (run pending)
+     - 3.09
    * - logic
      - 0.77
-     - (run pending)
+     - 0.84
      - 4.67
-     - (run pending)
+     - 4.66
    * - partition
      -
      -
      - 91.83
-     - (run pending)
+     - 71.93
    * - total
      - 91.83
-     - (run pending)
+     - 71.93
      - 191.16
-     - (run pending)
+     - 151.40
    * - estimate from RTL activity
      -
      - 71.79
      -
      - 151.32
 
+Both levels meet their goals: 71.93 mW in the partition (goal 78 mW) and
+151.40 mW at the top (goal 160 mW), 19.90 and 39.76 mW below release 2.1.
+The measured clock-pin power of each memory kind is the estimate's within
+0.01 mW, because the estimate counted the gate openings of the same workload
+in the RTL. The partition's clock tree, with its leaf buffers, draws 0.07 mW
+more than in release 2.1, and the top's 0.06 mW less. The banks recover only
+2.3 mW at the top and 2.5 mW in the partition, as planned, because the
+sustained workload steps every engine in nearly every cycle.
+
 IR drop
 -------
 
 Static IR drop at SS, as sign-off reports it for each level, and summed over
-the levels at 1.25 times the load by ``make ir-sum``, which takes each rail's
-higher figure of the two workloads. The heaviest run is ``test=stream_switch``
+the levels by ``make ir-sum``, which takes each rail's higher figure of the
+two workloads and then scales the sum by 1.25 for the limit. The heaviest run is ``test=stream_switch``
 from 3504 to 4624 ns at the top. In the partition the sustained workload is
 the heaviest run, so its sign-off run gives both columns. All figures are
 estimates.
@@ -172,41 +207,51 @@ estimates.
    * - partition, worst rail
      - 0.4%
      - 0.38%
-     - (run pending)
+     - 0.32% (``VDD``, 0.23% ``VSS``)
      - as the sustained workload
    * - top, ``VDD``
      - 2.0%
      - 1.35%
-     - (run pending)
-     - (run pending)
+     - 0.84%
+     - 1.32%
    * - top, ``VDD_SW``
      - 2.0%
      - 0.22%
-     - (run pending)
-     - (run pending)
+     - 0.17%
+     - 0.17%
    * - top, ``VSS``
      - 2.0%
      - 1.03%
-     - (run pending)
-     - (run pending)
+     - 0.71%
+     - 0.92%
    * - summed, ``VDD``
      - 3%
      - 1.35%
-     - (run pending)
+     - 1.32%, 1.65% at 1.25 times
      -
    * - summed, ``VDD_SW``
      - 3%
      - 0.56%
-     - (run pending)
+     - 0.50%, 0.62% at 1.25 times
      -
    * - summed, ``VSS``
      - 3%
      - 1.41%
-     - (run pending)
+     - 1.16%, 1.44% at 1.25 times
      -
 
-Power at the heaviest run, top: (run pending) against (run pending) on the
-sustained workload.
+The summed rows take the top's heaviest run on ``VDD`` and ``VSS`` and add
+the partition's drop on its own rails (``VDD_SW`` and ``VSS``). The release
+2.1 column holds the plain sums. The top draws 157.57 mW at the heaviest run
+against 151.40 mW on the sustained workload. Its worst ``VDD`` drop stays at
+lane 0's context memory on both workloads (8.3 mV and 5.27 mV).
+
+From ``build/analysis/ir_sum.txt``::
+
+    VDD        1.318            -   1.318    1.647  (estimate: macro powers are assumed)
+    VDD_SW     0.170        0.324   0.495    0.619  (estimate: macro powers are assumed)
+    VSS        0.922        0.233   1.155    1.444  (estimate: macro powers are assumed)
+    ir sum: PASS
 
 Clock tree
 ----------
@@ -224,54 +269,80 @@ is release 2.0's. The limits are those of the plan's release 3.0 targets.
      - partition 3.0
      - top 2.1
      - top 3.0
-   * - register arrival, min to max
+   * - register arrival, min to max (mean)
      -
      - 210.9 to 261.8 ps
-     - (run pending)
+     - 256.9 to 282.0 ps (273.7 ps)
      - 322.4 to 378.8 ps
-     - (run pending)
+     - 296.7 to 345.1 ps (322.6 ps)
    * - spare flop arrival, min to max
      - inside the register range
      - 85.0 to 271.6 ps
-     - (run pending)
+     - 258.8 to 279.3 ps, 60 flops
      - 195.1 to 367.2 ps
-     - (run pending)
-   * - memory pin arrival, min to max
+     - 316.3 to 333.8 ps, 76 flops
+   * - memory pin arrival, min to max (mean)
      -
      - 198.8 to 243.0 ps
-     - (run pending)
+     - 264.2 to 280.8 ps (270.9 ps)
      - 310.7 to 340.5 ps (2.0)
-     - (run pending)
+     - 315.3 to 331.3 ps (322.1 ps)
    * - memory pins behind their gate
      - 14 of 14 at each level
      - 0 of 14
-     - (run pending)
+     - 14 of 14
      - 0 of 14
-     - (run pending)
+     - 14 of 14
    * - skew over registers, memories and spare flops
      - 60 ps
      - 186.6 ps
-     - (run pending)
+     - 25.2 ps
      - 183.7 ps
-     - (run pending)
-   * - worst slew at any clock network pin, TT
+     - 48.3 ps
+   * - worst slew at a clock pin, TT
      - 54 ps
+     - not measured
+     - 45.4 ps
+     - not measured
+     - 65.2 ps, missed
+   * - worst slew inside the tree, TT (not judged)
+     -
      - 64.6 ps
-     - (run pending)
+     - 49.9 ps
      - 101.5 ps
-     - (run pending)
+     - 80.8 ps
    * - sign-off clock skew
      -
      - 173.8 ps
-     - (run pending)
+     - 21.0 ps
      - 168.6 ps
-     - (run pending)
+     - 45.0 ps
    * - sign-off worst clock slew, TT
      - 60 ps
      - 59.9 ps
-     - (run pending)
+     - 42.9 ps
      - 35.5 ps
-     - (run pending)
+     - 31.7 ps
+
+Release 2.1 was measured when the report still judged every pin of the
+network, so its worst figures (both at buffer inputs) stand in the row for
+the pins inside the tree. Every mode gives the same figures at each level.
+The partition's clock pin at the top arrives at 96.3 ps and is not counted
+in the skew.
+
+The memory pins arrive with the registers, 2.8 ps ahead of the register mean
+in the partition and 0.5 ps ahead at the top, not the 20 ps that the ungated
+leaves of release 2.1 were aimed at (run record Clock tree of release 3.0).
+
+The top misses the 54 ps slew target at three clock gate inputs in lane 1's
+engines, which share one leaf net (``clkbuf_leaf_40_clk``, a ``BUFx12f`` with
+eight loads). The miss stands in ``tb/pending`` under ``clocks``::
+
+    clocks: hvn_top func TT slew worst 65.2 ps at g_lane[1].u_lane.g_engine[0].u_engine.u_state_gate.u_icg/CLK, 12043 clock pins, 3 above 54 ps
+    FAULT clock slew 65.2 ps at g_lane[1].u_lane.g_engine[0].u_engine.u_state_gate.u_icg/CLK (gate) is above 54 ps
+    FAULT clock slew 58.7 ps at g_lane[1].u_lane.g_engine[1].u_engine.u_other_gate.u_icg/CLK (gate) is above 54 ps
+    FAULT clock slew 54.3 ps at g_lane[1].u_lane.g_engine[1].u_engine.u_state_gate.u_icg/CLK (gate) is above 54 ps
+    CLOCKS FAIL hvn_top func TT: 3 faults
 
 Timing
 ------
@@ -290,34 +361,34 @@ path that costs it named here.
      - top 3.0
    * - setup at SS, ``func`` and ``func_off``
      - +4.5 ps
-     - (run pending)
+     - +10.6 ps
      - +6.0 ps
-     - (run pending)
+     - +8.4 ps
    * - hold at FF
      - +8.7 ps
-     - (run pending)
+     - +2.4 ps
      - +4.6 ps
-     - (run pending)
+     - +8.2 ps
    * - setup at SS, ``shift``
      - +2633.1 ps
-     - (run pending)
+     - +2631.0 ps
      - +265.5 ps
-     - (run pending)
+     - +111.8 ps
    * - flat timing, setup at SS and hold at FF
      - (both levels)
      -
      - +6.0 ps and +4.7 ps
-     - (run pending)
+     - +4.5 ps and +11.5 ps
    * - worst setup path
      - ``map_class[2]`` to ``class_select[3]``
-     - (run pending)
+     - ``map_class[7]`` to lane 3's engine 0 ``class_select[11]``
      - decoder ``count`` to ``write_bank``
-     - (run pending)
+     - ``dec0_data[5]`` to lane 0's ``u_ingress.spare_q[5]``
    * - worst hold path
      -
-     - (run pending)
+     - ``in_data[1]`` to lane 2's ``u_ingress.spare_q[1]``
      - ``g_lane[1].u_lane.drained``
-     - (run pending)
+     - ``dec2_data[0]`` to ``u_switched/in_data[0]``
 
 Next-state loops, worst setup at SS from the state register through the bank
 read and the class mux back to the state register (design review, U3):
@@ -329,19 +400,44 @@ read and the class mux back to the state register (design review, U3):
      - engine 0
      - engine 1
    * - 0
-     - (run pending)
-     - (run pending)
+     - +78.1 ps
+     - +47.6 ps
    * - 1
-     - (run pending)
-     - (run pending)
+     - +34.2 ps
+     - +96.6 ps
    * - 2
-     - (run pending)
-     - (run pending)
+     - +110.9 ps
+     - +72.8 ps
    * - 3
-     - (run pending)
-     - (run pending)
+     - +117.5 ps
+     - +130.7 ps
 
-Paths that cost margin against release 2.1: (run pending).
+Each figure is the worst slack in ``func`` at SS that the sign-off's timing
+gives at the loop's ends in the engine: both banks' ``addr_in`` pins,
+``current_q`` and ``state_q``. Lanes 0 and 1 are from the top and lanes 2
+and 3 from the partition. Every loop starts at a bank read except lane 2's
+engine 0, whose worst path starts at ``class_select[5]``. The tightest,
++34.2 ps, runs from bank 1 of lane 1's engine 0 into its ``current_q[2]``.
+Every loop keeps at least 34 ps, so one gate for both banks of an engine
+(U3) costs no loop its margin.
+
+Paths that cost margin against release 2.1:
+
+- Hold at FF in the partition, +2.4 ps against +8.7 ps. The path runs from
+  ``in_data[1]``, a decoder input without a minimum delay, through its input
+  buffer and a hold buffer into lane 2's ``u_ingress.spare_q[1]`` (design
+  review, U7). Timed flat, with the top's path in front of the partition's
+  input, the same register has +11.5 ps.
+- Flat setup at SS, +4.5 ps against +6.0 ps, from ``dec0_data[5]`` into lane
+  0's ``u_ingress.spare_q[5]``. The top's sign-off gives the same path
+  +8.4 ps. The input delay is counted from the reference register's clock
+  pin, which the flat session places at 327.0 ps and the top's sign-off at
+  323.1 ps. The ingress register captures at 276.7 ps in both, early derate
+  included, because lane 0's ingress leaves sit at the early end of the
+  top's 48.3 ps of skew.
+- Setup in ``shift`` at the top, +111.8 ps against +265.5 ps, on the output
+  path from ``scan_mode`` to ``pe_vrd_valid``. Shift runs at 5 ns, and the
+  limit is 0.
 
 Scan chains
 -----------
@@ -357,13 +453,13 @@ domains' 11,474 and 2,522 scan flops is 8 x 883 + 5 x 882 and 2 x 841 + 840.
      - release 3.0
    * - always-on, chains 0 to 12
      - 8 of 883, 5 of 882
-     - (run pending)
+     - 8 of 883, 5 of 882
    * - switched, chains 13 to 15
      - 2 of 841, 1 of 840
-     - (run pending)
+     - 2 of 841, 1 of 840
    * - shift cycles per pattern
      - 883
-     - (run pending)
+     - 883
 
 Cells and area
 --------------
@@ -378,35 +474,49 @@ Cells and area
      - top 3.0
    * - synthesized cells
      - 8,251
-     - (run pending)
+     - 8,255
      - 28,507
-     - (run pending)
+     - 28,600
+   * - placed cells
+     -
+     - 11,775
+     -
+     - 50,264
+   * - spare groups (cells)
+     - 30 (360)
+     - 30 (360)
+     - 37 (444)
+     - 38 (456)
    * - cell area
      - 1,786.75 um2
-     - (run pending)
+     - 1,787.7 um2
      - 8,201.6 um2
-     - (run pending)
+     - 8,294.0 um2
    * - SLVT share
      - 10.2%
-     - (run pending)
+     - 13.3%
      - 16.1%
-     - (run pending)
+     - 17.0%
    * - wire length
      - 143,169 um
-     - (run pending)
+     - 141,892 um
      - 445,635 um
-     - (run pending)
+     - 465,760 um
    * - die area
      - 24,435.6 um2
-     - (run pending)
+     - 24,435.6 um2
      - 53,374.5 um2
-     - (run pending)
+     - 53,374.5 um2
+
+The top places one spare group more than release 2.1 by the same rule (a group of its own domain
+within 30 um of every placed cell).
 
 Own checks
 ----------
 
 Each check runs through the gate in ``make signoff``, keyed as in
-``tb/pending``.
+``tb/pending``. The results below are the working build's, on its final
+netlists and layouts.
 
 .. list-table::
    :header-rows: 1
@@ -414,34 +524,47 @@ Each check runs through the gate in ``make signoff``, keyed as in
    * - key
      - result
    * - ``bumps``, ``pins``
-     - (run pending)
+     - pass
    * - ``floorplan``, ``floorplan-final``
-     - (run pending)
+     - pass
    * - ``slvt-share``
-     - (run pending)
+     - pass, 13.3% in the partition and 17.0% at the top
    * - ``power-intent``
-     - (run pending)
+     - pass
    * - ``clamps-final``, ``isolation-final``
-     - (run pending)
+     - pass: 215 partition output bits on 17 pins, each behind a clamp gate,
+       and no always-on output unknown in 3,550 cycles under isolation
    * - ``scan-final``
-     - (run pending)
+     - pass, chains as in the table above
    * - ``four-state``
-     - (run pending)
+     - pass
    * - ``flat-timing``
-     - (run pending)
+     - pass in every mode at SS and FF
    * - ``clocks``
-     - (run pending)
+     - partition pass; top fails on the slew at three clock gate inputs,
+       listed
    * - ``ir-drop``
-     - (run pending)
+     - pass
+   * - equivalence (``make equivalence``)
+     - both levels EQUIVALENT, exit 0
    * - ``bench-extra-*``, seven runs
-     - (run pending)
+     - pass on the RTL in the lane control bench's record, unchanged since;
+       not run on the working build (release run pending)
    * - ``bench-extra-valid_isolated``
      - fails, listed (design review, U6)
 
 Layout pictures
 ---------------
 
-(run pending)
+The placed and routed pictures of both levels (``runs/hvn_top_placed.png``,
+``runs/hvn_top_routed.png`` and the partition's pair) are drawn from the
+working build's final layouts.
+
+.. image:: hvn_top_routed.png
+   :width: 480
+
+.. image:: hvn_switched_routed.png
+   :width: 320
 
 What went unchecked
 -------------------
@@ -454,5 +577,13 @@ What went unchecked
 - The clock tree variants that were dropped were tried in the partition only
   (run record Clock tree of release 3.0).
 - Power and IR drop rest on assumed memory powers and typical-only memory
-  views and are estimates.
-- (run pending)
+  views and are estimates. So do the timing of every path through a memory
+  and the next-state loop figures.
+- The top misses the 54 ps clock slew target at three clock gate inputs
+  (listed under ``clocks``, cause in the run record Clock report on the
+  released layouts).
+- The release run's own sign-off, hand-off views and ``make ci`` time are
+  pending. The figures above are the working build's.
+- The next-state loop figures come from the sign-off's worst path at each
+  endpoint. Where a loop end's worst path starts elsewhere (lane 2's
+  engine 0), a path from its banks is not listed separately.
