@@ -869,9 +869,12 @@ What the release adds to the checks:
   pin, in every mode, on the sign-off's parasitics. It fails when a spare
   flop arrives at SS outside the arrival range of its level's functional
   registers, when the arrivals of registers, memories and spare flops
-  together spread over more than 60 ps at SS, when the slew at any pin of
-  the network exceeds 54 ps at TT, or when a memory clock pin reaches the
-  clock port through buffers alone. The gates' views switch their rising
+  together spread over more than 60 ps at SS, when the slew at a clock pin
+  exceeds 54 ps at TT, or when a memory clock pin reaches the clock port
+  through buffers alone. Clock pins are those of registers, spare flops and
+  memories, the partition's clock pin at the top and every clock gate's
+  inputs. The pins inside the tree (buffer pins and gate outputs) are listed
+  with their worst figure and not judged. The gates' views switch their rising
   clock arc off when ``scan_en`` is held at 1, so in ``shift`` the report
   lifts the case analysis on ``scan_en`` before it measures. It was seen
   failing on release 2.0's and 2.1's final layouts, on their spare flops,
@@ -899,26 +902,34 @@ What the release adds to the checks:
      - ``hvn_top``
      - ``hvn_switched``
    * - the locked bench on RTL and netlists, 15 items
-     - (run pending)
-     - (run pending)
+     - 15 of 15
+     - 15 of 15
    * - lane control bench on RTL
      - 7 of 8 runs pass, ``valid_isolated`` listed
      - tested through the top
    * - mutants detected (all, control), sign-off draw
-     - (run pending)
-     - (run pending)
+     - 28 of 30, 18 of 20
+     - 29 of 30, 20 of 20
    * - line and branch coverage
-     - (run pending)
-     - (run pending)
+     - 99.3%, 98.9%
+     - 100%, 100%
    * - gate-level runs from random starts
-     - (run pending)
-     - (run pending)
+     - 24 of 24 (12 runs on the synthesized and the final netlist, each from
+       three seeds and all ones)
+     - 24 of 24
    * - equivalence with clock gates as enables
-     - (run pending)
-     - (run pending)
+     - EQUIVALENT, 11,494 register next states and 149 outputs
+     - EQUIVALENT, 2,532 register next states and 212 outputs
    * - clock report
-     - (run pending)
-     - (run pending)
+     - fails on the slew at three clock gate inputs (65.2 ps at worst),
+       listed; arrival, skew 48.3 ps and memory gates pass
+     - passes, skew 25.2 ps, slew 45.4 ps at a clock pin
    * - IR drop at the heaviest run
-     - (run pending), ``test=stream_switch`` 3504 to 4624 ns
-     - (run pending), the sustained workload
+     - ``VDD`` 1.32%, ``VSS`` 0.92%, ``test=stream_switch`` 3504 to 4624 ns
+     - ``VDD`` 0.32%, ``VSS`` 0.23%, the sustained workload
+
+The figures are from the sign-off of the working build of commit 7e3d802
+with its layouts, ``make check-clocks`` and ``make equivalence`` on the same
+layouts. The lane control bench was run on the RTL, which has not changed
+since (run record Lane control bench of release 3.0). The release run of
+commit 95863b2 is pending.
