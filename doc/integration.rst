@@ -28,8 +28,9 @@ other figure is release 2.0's.
 
 Release 3.0 is a re-spin of both levels in the base layers that gates the
 memory clocks to save power. It keeps release 2.1's ports, function and
-footprint, and its figures are pending until its layout exists (Release
-3.0).
+footprint. Its own figures are collected under Release 3.0, and the tables
+elsewhere in these notes stay release 2.0's or 2.1's as marked until the
+views of its release run are written.
 
 Ports by edge
 -------------
@@ -972,17 +973,77 @@ For the chip, release 3.0 changes:
 
 - the whole layout and the handed-off GDS, netlists, parasitics and timing
   views, which are written again from the new layouts,
-- the scan chain lengths, which the scan shift run of the release gives
-  (the chain table above is release 2.1's until then),
-- the power and IR drop, which are goals of at most 160 mW at the top and
-  78 mW in the partition at SS on the sustained workload (estimates), with
-  IR drop judged also at the heaviest run of the bench,
+- the power and IR drop, which meet their goals of at most 160 mW at the
+  top and 78 mW in the partition at SS on the sustained workload
+  (estimates), with IR drop judged also at the heaviest run of the bench,
+- the clock insertion delay and skew, now that the spare flops and memory
+  gates are balanced sinks of the tree,
 - the partition's hold margin at the decoder inputs, which is smaller than
   in release 2.1 (design review, U7).
 
-Measured figures of release 3.0 are (run pending): timing, clock arrival and
-skew, power, IR drop, chain lengths and the views' port timing. Until then
-every figure in these notes is release 2.0's or 2.1's as marked.
+The scan chains keep release 2.1's lengths: 8 chains of 883 and 5 of 882
+flops always-on, 2 of 841 and 1 of 840 switched, so a pattern still shifts
+in 883 cycles.
+
+The figures below come from the sign-off of the working build of commit
+7e3d802 with its layouts, at SS unless marked. Arrivals are the clock
+report's (``make check-clocks``), timed within each level from its own clock
+pin on the sign-off's parasitics and the block's constraints. The flat insertion delay of
+``make clock-arrival`` was not run on release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_top``
+     - ``hvn_switched``
+   * - setup at SS, every mode
+     - +8.4 ps
+     - +10.6 ps
+   * - hold at FF, every mode
+     - +8.2 ps
+     - +2.4 ps
+   * - flat across both levels, setup at SS and hold at FF
+     - +4.5 ps and +11.5 ps
+     -
+   * - register clock arrival, earliest and latest
+     - 296.7, 345.1 ps
+     - 256.9, 282.0 ps
+   * - memory clock arrival, earliest and latest (estimate)
+     - 315.3, 331.3 ps
+     - 264.2, 280.8 ps
+   * - spare flop clock arrival, earliest and latest
+     - 316.3, 333.8 ps
+     - 258.8, 279.3 ps
+   * - skew over registers, memories and spare flops
+     - 48.3 ps
+     - 25.2 ps
+   * - sign-off port skew in ``func``
+     - 22.2 ps
+     - 14.4 ps
+   * - arrival at the partition's clock pin
+     - 96.3 ps
+     -
+   * - power on the sustained workload (estimate)
+     - 151.40 mW, the partition's included
+     - 71.93 mW
+   * - power at the heaviest run (estimate)
+     - 157.57 mW
+     - as the sustained workload
+   * - static IR drop, worst rail (estimate)
+     - 1.32% ``VDD`` at the heaviest run
+     - 0.32%
+
+Summed over both levels at 1.25 times the load, the static IR drop is 1.65%
+on ``VDD``, 0.62% on ``VDD_SW`` and 1.44% on ``VSS`` (estimates), within the
+3% limit. The worst clock slew at TT is 31.7 ps at the top and 42.9 ps in
+the partition in sign-off's count, against its 60 ps limit. The project's
+own 54 ps target is missed at three clock gate inputs inside the top (65.2 ps
+at worst). They sit in lane 1's engines, so no port and no chip-level clock
+pin is affected.
+
+The views' port timing comes with the release run's hand-off (release run
+pending). Until then the port timing tables above are release 2.0's.
 
 Hand-off
 --------
