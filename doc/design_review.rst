@@ -625,8 +625,9 @@ and release 2.1's margins, and found them sound. Its findings are U1 to U5.
 The findings were fixed in the plan before design work. U6 and U7 were
 found later, by the lane control bench and by the partition's sign-off trial
 of the kept clock tree (run record Clock tree of release 3.0). The status
-column gives the state on the sources of release 3.0, whose release run is
-pending.
+column gives the state in the sign-off of the working build of commit
+7e3d802 with its layouts (run record Release 3.0). Both levels end in
+SIGNOFF PASS there, and the release run of commit 95863b2 is pending.
 
 .. list-table::
    :header-rows: 1
@@ -658,18 +659,24 @@ pending.
      - sign-off's electrical and clocks checks, equivalence with clock gates
        proved as enables, the clock report (every memory pin behind its
        gate, slew, arrival), run record Clock tree of release 3.0
-     - fixed with the deviation; open until the release run
+     - closed: all 28 memory clock pins behind their gates, sign-off's
+       electrical and clocks checks pass, both levels EQUIVALENT; memory
+       pins 2.8 ps (partition) and 0.5 ps (top) ahead of the register mean
    * - U2
      - The plan set the clock slew target at 54 ps at SS. Sign-off judges
        its 60 ps limit at TT, and SS slew is 1.4 to 1.6 times the TT figure,
        so 54 ps at SS would be a cut of about 35 to 40% at TT.
      - high
-     - At most 54 ps at TT at every pin of the clock network in every mode,
-       ten percent under sign-off's limit.
+     - At most 54 ps at TT at every clock pin in every mode, ten percent
+       under sign-off's limit. Clock pins are those of registers, spare
+       flops, memories and clock gate inputs, and the partition's clock pin
+       at the top, as sign-off counts them.
      - the clock report (``make check-clocks``) on the final layouts of both
        levels, seen failing on releases 2.0 and 2.1, beside sign-off's
-       clocks check (42.9 ps in the partition's sign-off trial)
-     - fixed; open until the release run
+       clocks check (42.9 ps in the partition and 31.7 ps at the top)
+     - open: the partition passes (45.4 ps at a clock pin); the top has
+       65.2, 58.7 and 54.3 ps at three clock gate inputs on one leaf net in
+       lane 1's engines, listed in ``tb/pending`` under ``clocks``
    * - U3
      - A gate for each bank saves nothing in any traffic, because the two
        enables differ only during a table write, while the lane is paused.
@@ -683,7 +690,9 @@ pending.
        driving one ``BUFx16f`` leaf for both bank pins, so 20 gates in all.
      - sign-off setup at SS on the next-state loops, the loop table of the
        release run record
-     - fixed in the RTL; open until the release run
+     - closed: every next-state loop keeps at least +34.2 ps at SS (lane
+       1, engine 0), and setup is +8.4 ps at the top and +10.6 ps in the
+       partition
    * - U4
      - With the memory clocks gated, the sustained workload is no longer the
        heaviest traffic. One-byte values open every record gate in every
@@ -698,7 +707,9 @@ pending.
        run, so its sign-off run serves.
      - ``make power-peak`` and the IR sum, run record Heaviest memory clock
        activity of the bench
-     - fixed with the deviation; open until the release run
+     - closed: ``VDD`` 1.32% and ``VSS`` 0.92% at the top's heaviest run
+       against 0.84% and 0.71% on the workload; IR sum 1.65% at most at
+       1.25 times, passes
    * - U5
      - The partition's estimate of about 74 mW leaves little room under its
        78 mW goal once the leaf buffers are added, and about 8 mW of memory
@@ -708,7 +719,8 @@ pending.
        beside the measured ones (71.79 mW from RTL activity, 71.93 mW in the
        partition's sign-off trial).
      - power by group and by memory kind in the release run record
-     - open until the release run
+     - closed: 71.93 mW in the partition against the 78 mW goal, 151.40 mW
+       at the top against 160 mW (estimates)
    * - U6
      - The decoder holds a byte valid on lane 2 or 3 while ``pc_sw_iso`` is
        1. The partition's valid is gated by its reset only, so the lane takes
@@ -736,4 +748,5 @@ pending.
        and each picosecond of hold costs about 2 ps of it. The path and cause
        are named in the plan's margins, as its rule asks.
      - sign-off hold at FF in both modes, the release run record
-     - accepted; open until the release run
+     - accepted: +2.4 ps in sign-off, +11.5 ps timed flat across both
+       levels
