@@ -670,7 +670,7 @@ SIGNOFF PASS there, and the release run of commit 95863b2 is pending.
      - At most 54 ps at TT at every clock pin in every mode, ten percent
        under sign-off's limit. Clock pins are those of registers, spare
        flops, memories and clock gate inputs, and the partition's clock pin
-       at the top, as sign-off counts them.
+       at the top.
      - the clock report (``make check-clocks``) on the final layouts of both
        levels, seen failing on releases 2.0 and 2.1, beside sign-off's
        clocks check (42.9 ps in the partition and 31.7 ps at the top)
