@@ -1253,17 +1253,27 @@ and the project's clock report measures them on the final layouts:
    * - figure
      - target
      - release 2.1, partition and top
+     - release 3.0, partition and top
    * - spare flop arrival at SS
      - within the arrival range of the level's functional registers
      - 79.1 to 253.0 ps against 194.8 to 243.7 ps; 181.5 to 342.1 ps
        against 298.7 to 350.1 ps
+     - 258.8 to 279.3 ps against 256.9 to 282.0 ps; 316.3 to 333.8 ps
+       against 296.7 to 345.1 ps
    * - clock skew at SS over every register and memory, spare flops
        included
      - at most 60 ps
      - 173.8 ps and 168.6 ps (registers only)
+     - 25.2 ps and 48.3 ps
    * - clock slew at TT at every clock pin
      - at most 54 ps
-     - 59.9 ps and 35.5 ps
+     - 59.9 ps and 35.5 ps (sign-off's count)
+     - 45.4 ps and 65.2 ps (clock report)
+
+Clock pins are those of registers, spare flops, memories and clock gate
+inputs, and the partition's clock pin at the top. The top misses the slew
+target at three clock gate inputs in lane 1's engines, which share one leaf
+net (65.2, 58.7 and 54.3 ps). The miss is an open item of the release.
 
 The slew target is ten percent under sign-off's 60 ps limit, which is judged
 at TT (U2). Release 1.1's tree, without spares, had 36.7 ps in the partition.
@@ -1349,8 +1359,7 @@ the path that costs it and why. Scan shift, port budgets, slew, capacitance
 and fanout are held as locked.
 
 The partition's hold at FF costs margin against release 2.1 (+2.4 ps against
-+8.7 ps in the partition's sign-off trial, run record Clock tree of release
-3.0). The path runs from
++8.7 ps in sign-off, run record Release 3.0). The path runs from
 ``in_data[1]``, a decoder input without a minimum delay, through its input
 buffer and a hold buffer into lane 0's ingress register ``spare_q[1]``. The
 ingress leaf is 9.4 ps ahead of the reference register at SS and 16.6 ps
@@ -1358,7 +1367,15 @@ behind it at FF, because the reference register (the one nearest the mean)
 sits behind a clock gate and the tree is deeper than release 2.0's. The
 ``in_data`` to ingress paths have only 13.0 ps of setup at SS, and each
 picosecond of hold bought there costs about 2 ps of that setup, so we keep
-the hold as it is.
+the hold as it is. Timed flat across both levels the same register has
++11.5 ps.
+
+Flat setup at SS costs 1.5 ps against release 2.1 (+4.5 ps against
++6.0 ps), from ``dec0_data[5]`` into lane 0's ingress register
+``spare_q[5]``. The top's sign-off gives the same path +8.4 ps. The flat
+session counts the input delay from a reference clock pin 3.9 ps later than
+the top's sign-off does, and lane 0's ingress leaves sit at the early end of
+the top's 48.3 ps of skew.
 
 Both levels go through the whole flow and ``signoff run`` with every own
 check, the same locked limits and the die-area goal, from one ``make
@@ -1544,6 +1561,52 @@ partition, and +26.8 ps and +21.2 ps at the top, with the same hold in
 
 Release 3.0 is built through the whole flow from the sources. Its clock tree
 was settled in three trials on the partition (run record Clock tree of
-release 3.0). Its release run, with both sign-off runs, the top's peak run
-and every own check, is pending, and so are its figures (run record Release
-3.0).
+release 3.0). In the sign-off of the working build of commit 7e3d802 with
+its layouts both levels end in SIGNOFF PASS, and the figures below are from
+there (run record Release 3.0). The release run of commit 95863b2 is
+pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_switched`` 2.1
+     - ``hvn_switched`` 3.0
+     - ``hvn_top`` 2.1
+     - ``hvn_top`` 3.0
+   * - setup at SS
+     - +4.5 ps
+     - +10.6 ps
+     - +6.0 ps
+     - +8.4 ps
+   * - hold at FF
+     - +8.7 ps
+     - +2.4 ps
+     - +4.6 ps
+     - +8.2 ps
+   * - power on the sustained workload (estimate)
+     - 91.83 mW
+     - 71.93 mW
+     - 191.16 mW
+     - 151.40 mW
+   * - static IR drop, worst rail (estimate)
+     - 0.38%
+     - 0.32%
+     - 1.35%
+     - 0.84%, 1.32% at the heaviest run
+   * - clock skew at SS, spare flops included
+     - 186.6 ps
+     - 25.2 ps
+     - 183.7 ps
+     - 48.3 ps
+   * - SLVT share
+     - 10.2%
+     - 13.3%
+     - 16.1%
+     - 17.0%
+
+Flat timing across both levels gives +4.5 ps setup at SS and +11.5 ps hold
+at FF. Summed over both levels at 1.25 times the load, the static IR drop is
+1.65% on ``VDD``, 0.62% on ``VDD_SW`` and 1.44% on ``VSS`` (estimates). The
+release's open items are the top's clock slew at three gate inputs and the
+isolated-valid behaviour (design review, U2 and U6).
