@@ -87,9 +87,48 @@ behind the gates, so they switch only when their memory is clocked, and the
 gates themselves are ICGx1 cells. The goals leave 8.7 mW at the top and 6.2 mW
 in the partition for them and for what the new layout changes.
 
+Release 3.0 measured
+--------------------
+
+``make power-split`` on the sign-off of the working build of commit 7e3d802
+with its layouts. The memories, in mW:
+
+=======  =========  ==========  ==========  ================  ================
+memory   top 3.0    top         partition   partition         estimate, top
+         clock pin  other pins  3.0 clock   other pins        and partition
+                                pin                           clock pin
+=======  =========  ==========  ==========  ================  ================
+bank     24.65      0.07        24.39       0.06              24.64, 24.38
+record   0.30       0.00        0.34        0.01              0.30, 0.34
+context  2.32       0.04        2.31        0.04              2.32, 2.31
+total    27.27      0.11        27.04       0.11              27.27, 27.04
+=======  =========  ==========  ==========  ================  ================
+
+Leakage (1.80 mW) and the assumed powers (39.00 mW) are those of release 2.1
+at each level. The rest, in mW:
+
+=================  ===============  =========  =========  =====
+group              partition 2.1    partition  top 2.1    top
+                                    3.0                   3.0
+=================  ===============  =========  =========  =====
+memories           88.01            67.95      88.01      68.19
+clock tree         1.35             1.42       3.36       3.30
+clock gates        0.04             0.05       0.21       0.22
+registers          1.67             1.68       3.08       3.09
+logic              0.77             0.84       4.67       4.66
+partition          \-               \-         91.83      71.93
+total              91.83            71.93      191.16     151.40
+=================  ===============  =========  =========  =====
+
+The memory clock pins come out as estimated from RTL activity, within
+0.01 mW, so the netlist's gates open in the same cycles as the RTL's. The
+totals are 0.14 mW above the estimate in the partition and 0.08 mW above it
+at the top, which leaves 6.07 mW and 8.60 mW under the goals.
+
 What was not run
 ----------------
 
-No release 3.0 layout exists, so sign-off's power of release 3.0 has not been
-measured. The table above is the estimate that its measured figures will be
-compared with, by the same script.
+The release run of commit 95863b2 has not finished, so these figures are the
+working build's. The flow is deterministic at ``THREADS=4`` and the sources
+that build the layouts are the same, so the release run should give them
+again.
