@@ -148,13 +148,47 @@ The power goal was seen to fail on the same layout with ``hvn_top.toml`` and
 
     fail power_mw: 191.13 (at most 160)
 
+Release 3.0
+-----------
+
+``make power-peak`` and ``make power-split`` on the sign-off of the working
+build of commit 7e3d802 with its layouts. The peak configuration reads its
+activity from sign-off's netlist run of ``test=stream_switch`` (without cell
+delays), so the memory clock figures below pass through the netlist's gates.
+
+=====================  =================  ==========
+figure                 sustained          peak
+=====================  =================  ==========
+power, mW              151.40             157.57
+memory clock pins, mW  27.27              31.50
+  of which contexts    2.32               6.64
+  of which records     0.30               2.25
+combinational, mW      4.66               5.88
+sequential, mW         3.09               3.57
+IR drop VDD, %         0.836              1.318
+IR drop VDD_SW, %      0.170              0.170
+IR drop VSS, %         0.713              0.922
+=====================  =================  ==========
+
+The memory clock pins draw 4.23 mW more at the peak, as the RTL activity
+gave (31.49 against 27.27 mW). The rest of the 6.17 mW is the switching
+phase's logic and registers, as in the trial on release 2.1. The worst
+``VDD`` drop is at lane 0's context memory on both workloads, 5.27 mV and
+8.3 mV. The IR sum takes the peak figure for ``VDD`` and ``VSS`` and passes::
+
+    VDD        1.318            -   1.318    1.647  (estimate: macro powers are assumed)
+    VDD_SW     0.170        0.324   0.495    0.619  (estimate: macro powers are assumed)
+    VSS        0.922        0.233   1.155    1.444  (estimate: macro powers are assumed)
+    ir sum: PASS
+
+The goals pass in the sign-off configurations: 151.4 mW against 160 mW at
+the top and 71.928 mW against 78 mW in the partition.
+
 What was not run
 ----------------
 
-* No release 3.0 layout exists yet, so neither the peak configuration's power
-  and IR drop nor the goals have been measured on release 3.0. The memory
-  clock figures above are RTL activity times the memories' Liberty clock
-  energy.
-* Sign-off's activity comes from the final netlist. Its clock gates and the
-  leaf buffers behind them must keep the cycle counts above. Equivalence covers
-  that, but it has not been measured on a netlist.
+* The partition has no peak configuration. Its sustained workload is its
+  heaviest memory clock activity in the RTL runs, and it was not measured on
+  the netlist in another run.
+* The figures are the working build's. The release run of commit 95863b2 is
+  pending.
