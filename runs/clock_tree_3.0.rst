@@ -122,9 +122,9 @@ Partition sign-off trial
 ------------------------
 
 We ran ``signoff run`` on the partition's final layout of the kept tree. It
-ends in SIGNOFF FAIL on the ``record`` check alone, because
-``runs/signoff.csv`` still holds release 2.1's figures until the release run
-writes it again::
+ended in SIGNOFF FAIL on the ``record`` check alone, because
+``runs/signoff.csv`` still held release 2.1's figures. The later run with
+``--record`` wrote them and passes (Final layouts)::
 
     record power_mw fail 71.928, recorded as 91.831 (within 1.84)
     slack hold/func/FF pass 0.002392 ns (at least 0), in_data[1] to g_lane[0].u_lane.u_ingress.spare_q[1]$_SDFFE_PP0P_/D
@@ -167,14 +167,52 @@ two branches differently at the two corners. The ``in_data`` to ingress
 paths have only 13.0 ps of setup at SS, and each picosecond of hold bought
 there costs about 2 ps of that setup. We left the hold at +2.4 ps.
 
+Final layouts
+-------------
+
+The kept tree was then signed off at both levels with ``--record`` (working
+build of commit 7e3d802, SIGNOFF PASS at both levels), and the clock report
+measured both final layouts on the sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - register arrival at SS, min to max (mean)
+     - 256.9 to 282.0 ps (273.7 ps)
+     - 296.7 to 345.1 ps (322.6 ps)
+   * - memory pin arrival at SS, min to max (mean)
+     - 264.2 to 280.8 ps (270.9 ps)
+     - 315.3 to 331.3 ps (322.1 ps)
+   * - spare flop arrival at SS
+     - 258.8 to 279.3 ps
+     - 316.3 to 333.8 ps
+   * - skew over registers, memories and spare flops
+     - 25.2 ps
+     - 48.3 ps
+   * - worst slew at a clock pin, TT
+     - 45.4 ps
+     - 65.2 ps
+   * - sign-off setup at SS, hold at FF
+     - +10.6 ps, +2.4 ps
+     - +8.4 ps, +8.2 ps
+
+On the routed layouts the memory pins arrive 2.8 ps ahead of the register
+mean in the partition and 0.5 ps ahead at the top. The top misses the 54 ps
+slew target at three clock gate inputs on one leaf net of lane 1's engines
+(run record Clock report on the released layouts), and that miss stands in
+``tb/pending``.
+
 What went unchecked
 -------------------
 
 - The rejected variants were tried in the partition only. No top trial of
   them was run.
-- The top of the kept tree has the flow's timing only. Its sign-off, and the
-  project's clock report on both final layouts, belong to the release run.
-- The memory pin arrivals are the flow's on placement parasitics. The hold
-  buffers that repair placed at the memory inputs were not counted.
+- The top's three slow clock gate inputs are not repaired in the working
+  build.
+- The hold buffers that repair placed at the memory inputs were not counted
+  separately.
 - Power and IR drop rest on assumed memory powers and typical-only memory
   views and are estimates.
