@@ -149,6 +149,9 @@ locked bench misses, and adds no line or branch.
      - 100.0%
      - 100.0%
 
+The sign-off of the working build of commit 7e3d802, with both benches,
+gives the same figures at both levels.
+
 The top's control survivor 95 (``switched_stage`` stuck at 0) opens the
 switched decoder ports a cycle early after a switched reset. We added a value
 held valid through the reset to catch it, and a scratch copy with that change
