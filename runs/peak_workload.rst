@@ -114,7 +114,7 @@ check out, so the power goals stand only in ``hvn_top.toml`` (160 mW) and
 Trial on release 2.1's layout
 -----------------------------
 
-To see the peak configuration work before release 3.0 is laid out, we ran it
+To see the peak configuration work before release 3.0 was laid out, we ran it
 with ``--only power,ir`` on release 2.1's routed top (``eco.def``), its
 partition views and the partition's sign-off run, in a scratch copy. Its memory
 clocks are not gated, so the trial shows only what the switching phase adds in
