@@ -1176,10 +1176,13 @@ Release 2.1 adds no open item of its own: the equivalence tool proves both
 changed netlists equal to the patched RTL, and sign-off's equiv and rtl
 checks pass at both levels.
 
-Open on release 3.0: its release run, sign-off and hand-off views, and with
-them every figure of it, power and IR drop at the heaviest bench run
-included. A byte held valid on lane 2 or 3 through isolation is taken twice
-(Power controller sequences), and no release 3.0 change mends it.
+Open on release 3.0: its release run and hand-off views, with the views'
+port timing. The working build signs off at both levels, and its figures
+are under Release 3.0. The clock slew at three clock gate inputs inside the
+top is above the project's 54 ps target (65.2 ps at worst). Sign-off's
+own 60 ps check counts the register clock pins and passes at 31.7 ps. A byte held valid on lane 2
+or 3 through isolation is taken twice (Power controller sequences), and no
+release 3.0 change mends it.
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at
