@@ -191,8 +191,8 @@ IR drop
 
 Static IR drop at SS, as sign-off reports it for each level, and summed over
 the levels by ``make ir-sum``, which takes each rail's higher figure of the
-two workloads and then scales the sum by 1.25 for the limit. The heaviest run is ``test=stream_switch``
-from 3504 to 4624 ns at the top. In the partition the sustained workload is
+two workloads and then scales the sum by 1.25 for the limit. The heaviest
+run is ``test=stream_switch`` from 3504 to 4624 ns at the top. In the partition the sustained workload is
 the heaviest run, so its sign-off run gives both columns. All figures are
 estimates.
 
@@ -227,24 +227,25 @@ estimates.
    * - summed, ``VDD``
      - 3%
      - 1.35%
-     - 1.32%, 1.65% at 1.25 times
      -
+     - 1.32%, 1.65% at 1.25 times
    * - summed, ``VDD_SW``
      - 3%
      - 0.56%
-     - 0.50%, 0.62% at 1.25 times
      -
+     - 0.50%, 0.62% at 1.25 times
    * - summed, ``VSS``
      - 3%
      - 1.41%
-     - 1.16%, 1.44% at 1.25 times
      -
+     - 1.16%, 1.44% at 1.25 times
 
-The summed rows take the top's heaviest run on ``VDD`` and ``VSS`` and add
-the partition's drop on its own rails (``VDD_SW`` and ``VSS``). The release
-2.1 column holds the plain sums. The top draws 157.57 mW at the heaviest run
-against 151.40 mW on the sustained workload. Its worst ``VDD`` drop stays at
-lane 0's context memory on both workloads (8.3 mV and 5.27 mV).
+The summed rows take the top's heaviest run on ``VDD`` and ``VSS`` (on
+``VDD_SW`` both workloads give 0.17%) and add the partition's drop on its own
+rails (``VDD_SW`` and ``VSS``). The release 2.1 column holds the plain sums.
+The top draws 157.57 mW at the heaviest run against 151.40 mW on the
+sustained workload. Its worst ``VDD`` drop is at lane 0's context memory on
+both workloads (5.27 mV sustained, 8.3 mV at the heaviest run).
 
 From ``build/analysis/ir_sum.txt``::
 
