@@ -419,8 +419,8 @@ gives at the loop's ends in the engine: both banks' ``addr_in`` pins,
 and 3 from the partition. Every loop starts at a bank read except lane 2's
 engine 0, whose worst path starts at ``class_select[5]``. The tightest,
 +34.2 ps, runs from bank 1 of lane 1's engine 0 into its ``current_q[2]``.
-Every loop keeps at least 34 ps, so one gate for both banks of an engine
-(U3) costs no loop its margin.
+Every loop keeps at least 34 ps with both banks of an engine behind one gate
+(U3).
 
 Paths that cost margin against release 2.1:
 
