@@ -211,3 +211,35 @@ in the partition and 48.3 ps at the top, every spare flop inside its level's
 register range, and all 28 memory clock pins behind their gates. The sign-off
 command's own clock slew figure, which counts register clock pins, is 42.9 ps
 and 31.7 ps. The top's miss stands in ``tb/pending`` under ``clocks``.
+
+Attempts at the top's three gate inputs
+---------------------------------------
+
+We tried two changes on the top's tree beside the kept one, on the working
+build's placed and clock tree databases, and kept neither:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - slew at the worst gate input, SS on placement wires
+     - result
+   * - kept tree: memory gates and spare flops as sinks of the tree
+     - 71.8 ps (65.2 ps at TT after routing)
+     - three gate inputs above 54 ps at TT
+   * - the leaf driver ``clkbuf_leaf_40_clk`` from BUFx12f to BUFx16f
+     - 64.5 ps
+     - the net's wire, not its driver, sets the slew: its eight loads lie
+       between 14 and 89 um north to south and 174 to 262 um east to west
+   * - each gate input above 65 ps moved to the nearby tree net (the eight
+       nearest) that gives it the least slew with its arrival kept within
+       10 ps
+     - 71.8 ps
+     - no nearby net within the window gives less slew, so no gate moved
+
+Moving the gates by more than 10 ps would move the state registers of two
+next-state loops and the other-state register of a third, whose loops have
+34 ps in hand at worst, and a buffer in front of the three gates would only
+move the slow edge to that buffer's input. The miss therefore stands with its
+figures above, and the next re-spin should give the tree builder a smaller
+cluster diameter for the leaves that carry clock gates.
