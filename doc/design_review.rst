@@ -627,7 +627,8 @@ found later, by the lane control bench and by the partition's sign-off trial
 of the kept clock tree (run record Clock tree of release 3.0). The status
 column gives the state in the sign-off of the working build of commit
 7e3d802 with its layouts (run record Release 3.0). Both levels end in
-SIGNOFF PASS there, and the release run of commit 95863b2 is pending.
+SIGNOFF PASS there, and the release run of commit 95863b2 reproduced the
+layouts and passed ``signoff run --release`` at both levels.
 
 .. list-table::
    :header-rows: 1

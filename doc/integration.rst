@@ -1042,8 +1042,9 @@ own 54 ps target is missed at three clock gate inputs inside the top (65.2 ps
 at worst). They sit in lane 1's engines, so no port and no chip-level clock
 pin is affected.
 
-The views' port timing comes with the release run's hand-off (release run
-pending). Until then the port timing tables above are release 2.0's.
+The release run's hand-off views are within 1.85 ps of the block's own port
+timing (tolerance 2 ps). The port timing tables above are still release
+2.0's, and have not been written again from release 3.0's views.
 
 Hand-off
 --------
@@ -1176,8 +1177,8 @@ Release 2.1 adds no open item of its own: the equivalence tool proves both
 changed netlists equal to the patched RTL, and sign-off's equiv and rtl
 checks pass at both levels.
 
-Open on release 3.0: its release run and hand-off views, with the views'
-port timing. The working build signs off at both levels, and its figures
+Open on release 3.0: the port timing tables above, which are release 2.0's.
+The release run of commit 95863b2 signs off at both levels, and its figures
 are under Release 3.0. The clock slew at three clock gate inputs inside the
 top is above the project's 54 ps target (65.2 ps at worst). Sign-off's
 own 60 ps check counts the register clock pins and passes at 31.7 ps. A byte held valid on lane 2

@@ -1563,8 +1563,8 @@ Release 3.0 is built through the whole flow from the sources. Its clock tree
 was settled in three trials on the partition (run record Clock tree of
 release 3.0). In the sign-off of the working build of commit 7e3d802 with
 its layouts both levels end in SIGNOFF PASS, and the figures below are from
-there (run record Release 3.0). The release run of commit 95863b2 is
-pending.
+there (run record Release 3.0). The release run of commit 95863b2
+reproduced them and passed ``signoff run --release`` at both levels.
 
 .. list-table::
    :header-rows: 1

@@ -931,5 +931,7 @@ What the release adds to the checks:
 The figures are from the sign-off of the working build of commit 7e3d802
 with its layouts, ``make check-clocks`` and ``make equivalence`` on the same
 layouts. The lane control bench was run on the RTL, which has not changed
-since (run record Lane control bench of release 3.0). The release run of
-commit 95863b2 is pending.
+since (run record Lane control bench of release 3.0), and again in ``make
+ci`` on the release commit. The release run of commit 95863b2 reproduced
+the layouts and passed ``make signoff`` and ``signoff run --release`` at both
+levels.

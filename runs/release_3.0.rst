@@ -8,12 +8,12 @@ the registers. Release 2.1's lane control is in the sources. Pins, outline,
 bumps, clocks, modes, constraints, port budgets and the interface timing are
 release 2.1's. The release commit is 95863b2.
 
-Its release run from a fresh checkout has not finished, so its own lines stay
-marked as pending. Every other figure of release 3.0 below comes from the
-sign-off of the working build of commit 7e3d802 with its layouts. Those
-layouts were built at commit a9eb5b2, and the RTL, constraints, flow scripts
-and sign-off configurations are the same from there to 95863b2. The flow is
-deterministic at ``THREADS=4``, so the release run should reproduce them.
+The figures of release 3.0 below come from the sign-off of the working
+build of commit 7e3d802 with its layouts. Those layouts were built at commit
+a9eb5b2, and the RTL, constraints, flow scripts and sign-off configurations
+are the same from there to 95863b2. The release run of 95863b2 reproduced
+them: the DEFs of both levels equal the working build's byte for byte, and
+the GDS files hold the same geometry.
 Release 2.1's figures are from its release run of commit a6bcb4e, and the
 estimates from the run record Power by group, release 2.1 and the release 3.0
 estimate.
@@ -32,22 +32,34 @@ configuration with ``--only power,ir`` and every own check.
    * - step
      - result
    * - ``make signoff``, exit status
-     - (release run pending)
+     - exit 0 after 83 min (4,988 s); every own check passes but
+       ``clocks``, which fails on the top's slew and is listed
    * - ``signoff run`` on ``hvn_switched``
-     - (release run pending)
+     - SIGNOFF PASS, 28 passed
    * - ``signoff run`` on ``hvn_top``
-     - (release run pending)
+     - SIGNOFF PASS, 29 passed (levels included)
    * - ``signoff run signoff/hvn_top_peak.toml --only power,ir``
-     - (release run pending)
+     - SIGNOFF PARTIAL, power and IR passed, 157.57 mW
    * - ``signoff run --release`` on both levels
-     - (release run pending)
+     - SIGNOFF PASS at both levels (28 passed in 410 s, 29 passed in
+       1,281 s)
    * - ``make handoff``
-     - (release run pending)
+     - exit 0 after 14 min (811 s); the views are within 1.85 ps of the
+       block's own port timing (tolerance 2 ps)
    * - ``make ci`` on the release commit, run time
-     - (release run pending)
+     - passed in 17 min (1,017 s), no gate failing that ``tb/pending``
+       does not list
+
+The run took place on 2026-12-26 from 02:26 to 04:35, in a fresh clone with
+an empty ``HOME`` and no build folder. The top's ``--release`` run was
+started a second time with another ``--out``: its first start found the
+folder holding files of an earlier, stopped start of the run script, and
+``signoff`` refused it before it ran a check. ``signoff`` marks the lock
+check N/A in the clone, which has no locked files beside it; ``signoff lock``
+in the working checkout passes.
 
 The working build's sign-off, run with ``--record``, ends in SIGNOFF PASS at
-both levels. The peak configuration runs only its power and IR checks, so its
+both levels, as the release run's does with the same figures. The peak configuration runs only its power and IR checks, so its
 verdict is PARTIAL by design. Lines of the three reports::
 
     hvn_switched: SIGNOFF PASS
@@ -550,7 +562,7 @@ netlists and layouts.
      - both levels EQUIVALENT, exit 0
    * - ``bench-extra-*``, seven runs
      - pass on the RTL in the lane control bench's record, unchanged since;
-       not run on the working build (release run pending)
+       pass in ``make ci`` on the release commit
    * - ``bench-extra-valid_isolated``
      - fails, listed (design review, U6)
 
@@ -583,8 +595,9 @@ What went unchecked
 - The top misses the 54 ps clock slew target at three clock gate inputs
   (listed under ``clocks``, cause in the run record Clock report on the
   released layouts).
-- The release run's own sign-off, hand-off views and ``make ci`` time are
-  pending. The figures above are the working build's.
+- The port timing tables of the integration notes are still release 2.0's.
+  The release's hand-off views were compared with the block's own port
+  timing (1.85 ps at most) but not written into those tables.
 - The next-state loop figures come from the sign-off's worst path at each
   endpoint. Where a loop end's worst path starts elsewhere (lane 2's
   engine 0), a path from its banks is not listed separately.

@@ -143,3 +143,5 @@ cts-30a,2026-12-25,2654760,hvn_switched,6_cts,-44.9,-1.053,0.7,,,1740,release 3.
 cts-30b,2026-12-25,2654760,hvn_switched,6_cts,-88.7,-8.857,-46.8,,,1740,release 3.0 trial: as cts-30a with wire at 1 ps/um; several leaves took one upper net and memory pins arrived up to 504 ps; rejected
 cts-30c,2026-12-26,a9eb5b2,hvn_switched,9_final,10.6,0.000,2.4,0,0,1740,release 3.0 kept: memory gates behind leaf buffers and spare flops as sinks of the tree; registers and spares within 27 ps after the tree; sign-off with --record SIGNOFF PASS (power 71.93 mW; skew 21.0 ps; clock slew 42.9 ps)
 cts-30c,2026-12-26,a9eb5b2,hvn_top,9_final,8.4,0.000,8.2,0,0,8294,release 3.0 kept tree at the top; trial sign-off failed only levels (read a partition report being rewritten) and record (release 2.1's figures): power 151.40 mW; skew 45.0 ps; clock slew 31.7 ps; IR 0.84%
+rel-30,2026-12-26,95863b2,hvn_switched,9_final,10.6,0.000,2.4,0,0,1788,release 3.0 from a fresh clone: make signoff exit 0 (clocks listed); signoff --release SIGNOFF PASS; DEF equal to the working build's; power 71.93 mW
+rel-30,2026-12-26,95863b2,hvn_top,9_final,8.4,0.000,8.2,0,0,8294,release 3.0 from a fresh clone: record passes; signoff --release SIGNOFF PASS; flat +4.5 ps setup and +11.5 ps hold; power 151.40 mW (157.57 at the heaviest run); top clock slew 65.2 ps at three gate inputs listed; CI passed on the same commit in 17 min
