@@ -112,6 +112,7 @@ include eco/eco.mk
 -include flow/eco.mk
 include flow/handoff.mk
 include tb/bench.mk
+include tests/latency/latency.mk
 include scripts/own_checks.mk
 include scripts/analysis.mk
 
@@ -139,6 +140,9 @@ ci-bench-extra:
 	status=0; \
 	for test in $(EXTRA_TESTS); do \
 	  $(GATE) run --key bench-extra-$$test -- $(MAKE) --no-print-directory bench-extra-$$test || status=1; \
+	done; \
+	for run in $(LANES_RUNS) $(LATENCY_RUNS); do \
+	  $(GATE) run --key $$run -- $(MAKE) --no-print-directory $$run || status=1; \
 	done; \
 	exit $$status
 

@@ -202,9 +202,9 @@ module hvn_cfg_decoder
   // LANE CONTROL PACKETS
   // A lane control packet (type 5) is a header and one control byte, and its
   // header and length alone decide it. The table checks above take type 5
-  // for bad, so it has a path of its own: a good header (bits 7:6 zero) that
-  // is not the packet's last byte arms its lane as the last byte but one of a
-  // table write does, and control_armed holds the arming until the next byte.
+  // for bad, so it has a path of its own: a good header (bits 7:6 zero, a
+  // present lane) that is not the packet's last byte arms its lane as the last
+  // byte but one of a table write does, and control_armed holds the arming until the next byte.
   // If that byte ends the packet, it is a lane write of kind 3 with the
   // control byte in the address field; any other type 5 packet stays bad to
   // the table checks, which drop it. The control byte is never checked, so a
@@ -214,7 +214,8 @@ module hvn_cfg_decoder
   logic control_apply;                         // the lane control packet's second byte ends it
 
   assign control_start = cfg_valid & ~cfg_last & (count == '0)
-                       & (cfg_data[3:0] == CFG_CONTROL) & (cfg_data[7:6] == 2'd0);
+                       & (cfg_data[3:0] == CFG_CONTROL) & (cfg_data[7:6] == 2'd0)
+                       & (32'(cfg_data[5:4]) < LANES);
   assign control_apply = cfg_last & control_armed;
 
   always_ff @(posedge clk) begin

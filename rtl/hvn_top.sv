@@ -169,7 +169,9 @@ module hvn_top
 
   // DECODER PORT GATING
   // Ready and the valid seen by a lane are both gated, so the lane takes a
-  // byte exactly when the port shows a transfer.
+  // byte exactly when the port shows a transfer. A switched lane's own ready
+  // register stays 1 behind the ready clamp, so its valid is gated by the
+  // clamped ready at the pin.
   logic [PORTS-1:0] port_open;
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_port
@@ -181,8 +183,11 @@ module hvn_top
       assign port_open[lane] = 1'b0;
     end
 
-    if (lane < LANES) begin : g_present
+    if (lane < SWITCHED_FIRST) begin : g_present
       assign lane_valid[lane] = dec_valid[lane] & port_open[lane];
+      assign dec_ready[lane] = lane_ready[lane] & port_open[lane];
+    end else if (lane < LANES) begin : g_present_switched
+      assign lane_valid[lane] = dec_valid[lane] & dec_ready[lane];
       assign dec_ready[lane] = lane_ready[lane] & port_open[lane];
     end else begin : g_tied
       assign dec_ready[lane] = 1'b0;

@@ -111,4 +111,4 @@ files = [
   "rtl/hvn_test_select.sv",
   "tests/lane_control/hvn_lane_control_tb.sv"
 ]
-plusargs = ["+test=isolate", "+test=switched_reset", "+test=both", "+test=release", "+test=wake", "+test=held", "+test=always_on"]
+plusargs = ["+test=isolate", "+test=switched_reset", "+test=both", "+test=release", "+test=wake", "+test=held", "+test=always_on", "+test=valid_isolated", "+test=valid_release"]

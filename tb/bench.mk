@@ -3,6 +3,16 @@ RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/hvn_pkg.sv $(filter-out $(RTL_DIR)/hvn_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 THREADS ?= 4
 
+# LANE COUNT BUILDS
+# LANES is a package parameter, so a build for fewer lanes reads a copy of the
+# package with the count changed, written into the build folder.
+lanes_rtl = $(BUILD)/lanes$(1)/hvn_pkg.sv $(filter-out $(RTL_DIR)/hvn_pkg.sv,$(RTL_FILES))
+
+$(BUILD)/lanes%/hvn_pkg.sv: $(RTL_DIR)/hvn_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int LANES = )4;/\1$*;/' $< > $@
+	grep -q 'parameter int LANES = $*;' $@
+
 # BENCH SOURCES
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := hvn_tb
@@ -62,7 +72,7 @@ bench-four-state: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 EXTRA_DIR := $(BUILD)/bench_extra
 EXTRA_TOP := hvn_lane_control_tb
 EXTRA_FILES := tests/lane_control/hvn_lane_control_tb.sv
-EXTRA_TESTS := isolate switched_reset both release wake held always_on valid_isolated
+EXTRA_TESTS := isolate switched_reset both release wake held always_on valid_isolated valid_release
 EXTRA_BIN := $(EXTRA_DIR)/obj/V$(EXTRA_TOP)
 EXTRA_OPT := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
@@ -82,3 +92,32 @@ $(EXTRA_TESTS:%=bench-extra-%): bench-extra-%: $(EXTRA_BIN)
 
 bench-extra:
 	@status=0; for test in $(EXTRA_TESTS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-extra-$$test || status=1; done; exit $$status
+
+# LANE CONTROL BENCH AT TWO AND THREE LANES
+# The same bench is built once for each smaller count, against the package
+# copy of that count. absent_lane has no case at four lanes and fails there.
+LANES_COUNTS := 2 3
+LANES_TESTS := absent_lane valid_release valid_isolated
+LANES_RUNS := $(foreach count,$(LANES_COUNTS),$(LANES_TESTS:%=bench-lanes$(count)-%))
+
+.PHONY: bench-lanes $(LANES_RUNS)
+.PRECIOUS: $(BUILD)/lanes%/hvn_pkg.sv
+
+$(BUILD)/bench_lanes%/obj/V$(EXTRA_TOP): $(BUILD)/lanes%/hvn_pkg.sv $(RTL_FILES) $(EXTRA_FILES) $(BENCH_MODELS)
+	@mkdir -p $(BUILD)/bench_lanes$*
+	verilator $(SIM_FLAGS) --top-module $(EXTRA_TOP) -MAKEFLAGS "$(EXTRA_OPT)" -Mdir $(@D) \
+	  $(call lanes_rtl,$*) $(BENCH_MODELS) $(EXTRA_FILES) $(addprefix -v ,$(STDCELL_MODELS)) > $(BUILD)/bench_lanes$*/build.log 2>&1 \
+	  || { grep -E '%Error' $(BUILD)/bench_lanes$*/build.log | head -20; exit 1; }
+
+define lanes_runs
+$(LANES_TESTS:%=bench-lanes$(1)-%): bench-lanes$(1)-%: $(BUILD)/bench_lanes$(1)/obj/V$(EXTRA_TOP)
+	$$< +test=$$* +period_ns=$(BENCH_PERIOD_NS) > $(BUILD)/bench_lanes$(1)/$$*.log 2>&1 || true
+	@grep -E '^(- lane|BENCH FAIL)' $(BUILD)/bench_lanes$(1)/$$*.log | head -20 || true
+	@grep -v '^- ' $(BUILD)/bench_lanes$(1)/$$*.log | tail -1 | grep -qx 'BENCH PASS' \
+	  && echo "lanes $(1) $$*: pass" || { echo "lanes $(1) $$*: FAIL (see $(BUILD)/bench_lanes$(1)/$$*.log)"; exit 1; }
+endef
+
+$(foreach count,$(LANES_COUNTS),$(eval $(call lanes_runs,$(count))))
+
+bench-lanes:
+	@status=0; for run in $(LANES_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$run || status=1; done; exit $$status

@@ -2,8 +2,14 @@
 
 module hvn_lane_control_tb;
 
+  // LANES
+  // The count comes from the package, so one source serves every build. The
+  // pinout keeps four ports, and those of absent lanes stay idle.
+  localparam int LANES = hvn_pkg::LANES;
+  localparam int SWITCHED_FIRST = hvn_pkg::SWITCHED_FIRST;
+  localparam int PORTS = 4;
+
   // LIMITS
-  localparam int LANES = 4;
   localparam int RESET_CYCLES = 8;
   localparam int READY_BOUND = 8;              // ready after a reset ends
   localparam int WAKE_LIMIT = 32;              // ready after isolation ends, which has no stated bound
@@ -17,6 +23,13 @@ module hvn_lane_control_tb;
   localparam int OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
   localparam logic [7:0] TAB = 8'h09;
   localparam logic [3:0] TYPE_CONTROL = 4'd5;
+  localparam logic [3:0] TYPE_UNKNOWN = 4'd6;
+  localparam int ISOLATED_CYCLES = 6;          // quiet cycles under isolation before a case starts
+  localparam int HELD_CYCLES = 10;             // a byte held valid under isolation
+  localparam int HELD_SID = 9;
+  localparam int SETTLE_CYCLES = 8;            // wait for a second copy of a value's output
+  localparam int TRAFFIC_VALUES = 6;           // values per present lane around a packet
+  localparam int TRACE_CYCLES = 300;
 
   // EVENTS
   typedef enum int {
@@ -49,16 +62,16 @@ module hvn_lane_control_tb;
   // PORTS
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [7:0] dec_data [LANES];
-  logic [5:0] dec_sid [LANES];
-  logic dec_last [LANES];
-  logic dec_valid [LANES];
-  logic dec_ready [LANES];
+  logic [7:0] dec_data [PORTS];
+  logic [5:0] dec_sid [PORTS];
+  logic dec_last [PORTS];
+  logic dec_valid [PORTS];
+  logic dec_ready [PORTS];
   logic dec0_cfg = 1'b0;
-  logic [7:0] nrm_data [LANES];
-  logic [5:0] nrm_sid [LANES];
-  logic nrm_last [LANES];
-  logic nrm_valid [LANES];
+  logic [7:0] nrm_data [PORTS];
+  logic [5:0] nrm_sid [PORTS];
+  logic nrm_last [PORTS];
+  logic nrm_valid [PORTS];
   logic [63:0] pe_vrd_data;
   logic [1:0] pe_vrd_lane;
   logic [5:0] pe_vrd_sid;
@@ -117,14 +130,22 @@ module hvn_lane_control_tb;
   int trial_count = 0;
 
   // SOURCES AND RECEIVED OUTPUTS
-  source_t source [LANES][$];
-  normalized_t received_nrm [LANES][$];
+  source_t source [PORTS][$];
+  normalized_t received_nrm [PORTS][$];
   verdict_t received_vrd [$];
   bit pulse_drop [$];
   int pulse_edge [$];
   bit pulse_single = 1'b0;                     // the last packet gave exactly one pulse
   int pulse_delay = 0;                         // edges from its last byte to its pulse
   int config_end_edge = -1;
+
+  // EXPECTED VALUES
+  normalized_t expected_nrm [PORTS][$];
+  int expected_sid [PORTS][$];                 // streams of the lane's verdicts, in order
+
+  // TRACES OF A PACKET TRIAL
+  string trace_ready [PORTS];                  // decL_ready per cycle, 1 or 0
+  string trace_idle;
 
   // CONTROL PINS FOR THE NEXT EDGE
   logic next_rst_n = 1'b0;
@@ -133,13 +154,13 @@ module hvn_lane_control_tb;
   bit idle_at_rise = 1'b1;                     // pc_sw_idle as the controller saw it when raising pc_sw_iso
 
   // SETTINGS THAT THE BENCH EXPECTS
-  bit tab_plain [LANES];
+  bit tab_plain [PORTS];
 
   // PROBES
-  bit probe_queued [LANES];
-  bit probe_in_reset [LANES];
-  int probe_sid [LANES];
-  int first_edge [LANES];                      // edge of the lane's first value byte in the trial
+  bit probe_queued [PORTS];
+  bit probe_in_reset [PORTS];
+  int probe_sid [PORTS];
+  int first_edge [PORTS];                      // edge of the lane's first value byte in the trial
   int release_edge = 0;                        // first edge that samples pc_sw_rst_n high again
   bit release_isolated = 1'b0;
 
@@ -197,7 +218,7 @@ module hvn_lane_control_tb;
     rst_n = next_rst_n;
     pc_sw_rst_n = next_sw_rst_n;
     pc_sw_iso = next_iso;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < PORTS; lane++) begin
       dec_valid[lane] = source[lane].size() > 0;
       if (source[lane].size() > 0) begin
         dec_data[lane] = source[lane][0].data;
@@ -224,7 +245,7 @@ module hvn_lane_control_tb;
     if (!rst_n) begin
       return;
     end
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < PORTS; lane++) begin
       if (dec_valid[lane] && dec_ready[lane] === 1'b1) begin
         if (source[lane][0].last && source[lane][0].cfg) begin
           config_end_edge = next_edge;
@@ -236,6 +257,10 @@ module hvn_lane_control_tb;
       end
       if (nrm_valid[lane] === 1'b1) begin
         received_nrm[lane].push_back('{data: nrm_data[lane], sid: nrm_sid[lane], last: nrm_last[lane]});
+      end
+      if (lane >= LANES && (dec_ready[lane] !== 1'b0 || nrm_valid[lane] !== 1'b0)) begin
+        fail($sformatf("absent lane %0d shows dec%0d_ready %b and pe%0d_nrm_valid %b", lane, lane, dec_ready[lane],
+                       lane, nrm_valid[lane]));
       end
     end
     if (pe_vrd_valid === 1'b1) begin
@@ -283,9 +308,11 @@ module hvn_lane_control_tb;
     next_rst_n = 1'b0;
     next_sw_rst_n = 1'b0;
     next_iso = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < PORTS; lane++) begin
       source[lane].delete();
       received_nrm[lane].delete();
+      expected_nrm[lane].delete();
+      expected_sid[lane].delete();
       tab_plain[lane] = 1'b1;
       probe_queued[lane] = 1'b0;
       probe_in_reset[lane] = 1'b0;
@@ -365,7 +392,7 @@ module hvn_lane_control_tb;
       return;
     end
     probe_queued[lane] = 1'b1;
-    probe_in_reset[lane] = lane >= 2 && !next_sw_rst_n;
+    probe_in_reset[lane] = lane >= SWITCHED_FIRST && !next_sw_rst_n;
     probe_sid[lane] = (trial_count * 7 + lane * 13) % 64;
     for (int position = 0; position < 3; position++) begin
       source[lane].push_back('{data: value[position], sid: 6'(probe_sid[lane]), last: position == 2, cfg: 1'b0});
@@ -592,19 +619,257 @@ module hvn_lane_control_tb;
     end
   endtask
 
-  // The decoder may hold a byte valid while lanes 2 and 3 are isolated and
-  // ready is 0. Each byte must still be taken once, at its transfer.
+  // PLAIN VALUES
+  // Lower-case letters pass normalization unchanged and set no flag, so a
+  // value's own bytes are its normalized output.
+  function automatic string plain_text(int lane, int value);
+    string text = "";
+    for (int position = 0; position < 3 + (lane + value) % 4; position++) begin
+      text = $sformatf("%s%c", text, 8'("a" + (lane * 5 + value * 3 + position) % 26));
+    end
+    return text;
+  endfunction
+
+  function automatic void queue_value(int lane, int sid, string text);
+    for (int position = 0; position < text.len(); position++) begin
+      bit last = position == text.len() - 1;
+      source[lane].push_back('{data: text[position], sid: 6'(sid), last: last, cfg: 1'b0});
+      expected_nrm[lane].push_back('{data: text[position], sid: 6'(sid), last: last});
+    end
+    expected_sid[lane].push_back(sid);
+  endfunction
+
+  // Every queued value must come out exactly once and in order, on its own
+  // lane and nowhere else.
+  task automatic check_values();
+    int expected = 0;
+    int waited = 0;
+    for (int lane = 0; lane < PORTS; lane++) begin
+      expected += expected_sid[lane].size();
+    end
+    while (received_vrd.size() < expected && waited < VERDICT_LIMIT) begin
+      cycle();
+      waited++;
+    end
+    wait_cycles(SETTLE_CYCLES);
+
+    for (int lane = 0; lane < PORTS; lane++) begin
+      int sids [$];
+      if (source[lane].size() > 0) begin
+        fail($sformatf("lane %0d still holds %0d bytes that never transferred", lane, source[lane].size()));
+      end
+
+      // NORMALIZED BYTES
+      if (received_nrm[lane].size() != expected_nrm[lane].size()) begin
+        fail($sformatf("lane %0d gave %0d normalized bytes for %0d", lane, received_nrm[lane].size(),
+                       expected_nrm[lane].size()));
+      end
+      for (int index = 0; index < received_nrm[lane].size() && index < expected_nrm[lane].size(); index++) begin
+        normalized_t got = received_nrm[lane][index];
+        normalized_t want = expected_nrm[lane][index];
+        if (got != want) begin
+          fail($sformatf("lane %0d normalized byte %0d is %02h sid %0d last %0d, expected %02h sid %0d last %0d",
+                         lane, index, got.data, got.sid, got.last, want.data, want.sid, want.last));
+          break;
+        end
+      end
+
+      // VERDICTS
+      foreach (received_vrd[index]) begin
+        if (int'(received_vrd[index].lane) == lane) begin
+          sids.push_back(int'(received_vrd[index].sid));
+          if (received_vrd[index].flags != 3'b000) begin
+            fail($sformatf("lane %0d stream %0d verdict flags %03b for a plain value", lane,
+                           received_vrd[index].sid, received_vrd[index].flags));
+          end
+        end
+      end
+      if (sids.size() != expected_sid[lane].size()) begin
+        fail($sformatf("lane %0d gave %0d verdicts for %0d values", lane, sids.size(), expected_sid[lane].size()));
+      end
+      for (int index = 0; index < sids.size() && index < expected_sid[lane].size(); index++) begin
+        if (sids[index] != expected_sid[lane][index]) begin
+          fail($sformatf("lane %0d verdict %0d is for stream %0d, expected stream %0d", lane, index, sids[index],
+                         expected_sid[lane][index]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // LANE COUNT
+  // The sweeps are written for lanes 2 and 3 as the switched pair.
+  function automatic bit lanes_fit(bit fits, string need);
+    if (!fits) begin
+      fail($sformatf("%s needs %s, and this build has LANES = %0d", test_name, need, LANES));
+    end
+    return fits;
+  endfunction
+
+  // The decoder may hold a byte valid while the switched lanes are isolated
+  // and ready is 0. Each byte must still be taken once, at its transfer.
   task automatic valid_isolated_cases();
     for (int hold = 1; hold <= 8; hold += 7) begin
       trial_count++;
       block_reset();
       next_iso = 1'b1;
       wait_cycles(2);
-      queue_probe(2);
-      queue_probe(3);
+      for (int lane = SWITCHED_FIRST; lane < LANES; lane++) begin
+        queue_probe(lane);
+      end
       wait_cycles(hold);
       next_iso = 1'b0;
       check_probes();
+    end
+
+    // ONE BYTE HELD THROUGH ISOLATION
+    trial_count++;
+    block_reset();
+    next_iso = 1'b1;
+    wait_cycles(ISOLATED_CYCLES);
+    for (int lane = SWITCHED_FIRST; lane < LANES; lane++) begin
+      queue_value(lane, HELD_SID, "q");
+    end
+    wait_cycles(HELD_CYCLES);
+    next_iso = 1'b0;
+    check_values();
+  endtask
+
+  // Valid rises in the cycle in which pc_sw_iso falls. The isolation register
+  // still holds ready at 0 in that cycle, and the byte may transfer only at a
+  // later edge.
+  task automatic valid_release_cases();
+    for (int lane = SWITCHED_FIRST; lane < LANES; lane++) begin
+      int release_edge_seen;
+      trial_count++;
+      block_reset();
+      next_iso = 1'b1;
+      wait_cycles(ISOLATED_CYCLES);
+      if (pc_sw_idle !== 1'b1 || dec_ready[lane] !== 1'b0) begin
+        fail($sformatf("lane %0d isolated %0d cycles with pc_sw_idle %b and dec%0d_ready %b", lane,
+                       ISOLATED_CYCLES, pc_sw_idle, lane, dec_ready[lane]));
+      end
+
+      next_iso = 1'b0;
+      queue_value(lane, HELD_SID, "q");
+      cycle();
+      release_edge_seen = edge_count + 1;
+      if (dec_ready[lane] !== 1'b0) begin
+        fail($sformatf("dec%0d_ready is already 1 in the cycle in which pc_sw_iso falls", lane));
+      end
+      check_values();
+      $display("- lane %0d, valid from the cycle of edge %0d in which pc_sw_iso falls: transfer at edge %0d",
+               lane, release_edge_seen, first_edge[lane]);
+    end
+  endtask
+
+  // PACKET FOR AN ABSENT LANE
+  // Values run on every present lane, and the packet opens inside lane 0's
+  // third value. The ready and idle traces of the whole trial are kept.
+  task automatic control_trial(logic [7:0] header, output bit drop);
+    int opening;
+    trial_count++;
+    block_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int value = 0; value < TRAFFIC_VALUES; value++) begin
+        queue_value(lane, (lane * 8 + value) % 64, plain_text(lane, value));
+      end
+    end
+    opening = plain_text(0, 0).len() + plain_text(0, 1).len() + 1;
+    source[0].insert(opening, '{data: 8'h00, sid: 6'd0, last: 1'b1, cfg: 1'b1});
+    source[0].insert(opening, '{data: header, sid: 6'd0, last: 1'b0, cfg: 1'b1});
+
+    config_end_edge = -1;
+    trace_idle = "";
+    for (int lane = 0; lane < PORTS; lane++) begin
+      trace_ready[lane] = "";
+    end
+    repeat (TRACE_CYCLES) begin
+      cycle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        trace_ready[lane] = {trace_ready[lane], dec_ready[lane] === 1'b1 ? "1" : "0"};
+      end
+      trace_idle = {trace_idle, pc_sw_idle === 1'b1 ? "1" : "0"};
+    end
+
+    if (config_end_edge < 0) begin
+      fail($sformatf("packet %02h 00 never transferred", header));
+    end
+    collect_pulse(config_end_edge, 1'b1, drop);
+    check_values();
+
+    // SETTINGS KEPT
+    // The control byte asks for tab_plain = 0. A write that reached a present
+    // lane would show in the control flag of its probe.
+    for (int lane = 0; lane < LANES; lane++) begin
+      received_nrm[lane].delete();
+    end
+    received_vrd.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_probe(lane);
+    end
+    check_probes();
+  endtask
+
+  function automatic int zero_count(string trace);
+    int count = 0;
+    for (int index = 0; index < trace.len(); index++) begin
+      count += int'(trace[index] == "0");
+    end
+    return count;
+  endfunction
+
+  function automatic int first_difference(string trace, string reference);
+    for (int index = 0; index < trace.len() && index < reference.len(); index++) begin
+      if (trace[index] != reference[index]) begin
+        return index;
+      end
+    end
+    return trace.len() == reference.len() ? -1 : trace.len();
+  endfunction
+
+  // The reference is the same traffic with a packet of unknown type, which is
+  // dropped without a pause. The lane control packet must leave the same ready
+  // and idle traces.
+  task automatic absent_lane_cases();
+    bit drop;
+    string reference_ready [PORTS];
+    string reference_idle;
+    for (int absent = LANES; absent < PORTS; absent++) begin
+      control_trial({4'd0, TYPE_UNKNOWN}, drop);
+      if (!drop) begin
+        fail("packet of unknown type applied");
+      end
+      reference_idle = trace_idle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        reference_ready[lane] = trace_ready[lane];
+        if (zero_count(trace_ready[lane]) > 0) begin
+          fail($sformatf("dec%0d_ready 0 in %0d cycles with no write pending and no backpressure", lane,
+                         zero_count(trace_ready[lane])));
+        end
+      end
+
+      control_trial({2'd0, 2'(absent), TYPE_CONTROL}, drop);
+      if (pulse_single && !drop) begin
+        fail($sformatf("lane control packet for absent lane %0d answered with pe_cfg_done", absent));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        int from = first_difference(trace_ready[lane], reference_ready[lane]);
+        if (from >= 0) begin
+          fail($sformatf("packet for absent lane %0d: dec%0d_ready 0 in %0d of %0d cycles against %0d, %s %0d",
+                         absent, lane, zero_count(trace_ready[lane]), TRACE_CYCLES,
+                         zero_count(reference_ready[lane]), "first change in cycle", from));
+        end
+      end
+      if (first_difference(trace_idle, reference_idle) >= 0) begin
+        fail($sformatf("packet for absent lane %0d: pc_sw_idle 0 in %0d of %0d cycles against %0d, %s %0d",
+                       absent, zero_count(trace_idle), TRACE_CYCLES, zero_count(reference_idle),
+                       "first change in cycle", first_difference(trace_idle, reference_idle)));
+      end
+      $display("- lane %0d absent: %s, dec0_ready 0 in %0d of %0d cycles", absent,
+               !pulse_single ? "no single pulse" : $sformatf("%s pulse %0d edges after the last byte",
+                                                             drop ? "drop" : "done", pulse_delay),
+               zero_count(trace_ready[0]), TRACE_CYCLES);
     end
   endtask
 
@@ -629,14 +894,16 @@ module hvn_lane_control_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "isolate": sweep_switched(ISOLATE);
-      "switched_reset": sweep_switched(SWITCHED_RESET);
-      "both": sweep_switched(BOTH);
-      "release": sweep_switched(RELEASE);
-      "wake": sweep_switched(WAKE);
-      "held": held_cases();
-      "always_on": always_on_cases();
+      "isolate": if (lanes_fit(LANES == 4, "LANES = 4")) sweep_switched(ISOLATE);
+      "switched_reset": if (lanes_fit(LANES == 4, "LANES = 4")) sweep_switched(SWITCHED_RESET);
+      "both": if (lanes_fit(LANES == 4, "LANES = 4")) sweep_switched(BOTH);
+      "release": if (lanes_fit(LANES == 4, "LANES = 4")) sweep_switched(RELEASE);
+      "wake": if (lanes_fit(LANES == 4, "LANES = 4")) sweep_switched(WAKE);
+      "held": if (lanes_fit(LANES == 4, "LANES = 4")) held_cases();
+      "always_on": if (lanes_fit(LANES == 4, "LANES = 4")) always_on_cases();
       "valid_isolated": valid_isolated_cases();
+      "valid_release": valid_release_cases();
+      "absent_lane": if (lanes_fit(LANES < PORTS, "an absent lane, LANES below 4")) absent_lane_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("- %s: %0d trials, %0d cycles", test_name, trial_count, edge_count);
