@@ -31,10 +31,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only, so their delays carry 10% each way and their setup checks 10% more.
+# The SRAM views are typical only, so their delays carry an assumed 10% for the corner each way
+# and their setup checks 10% more. A lib cell's derate replaces the global one, so the delay
+# factors hold the 5% OCV as well (1.10 x 1.05 and 0.90 x 0.95).
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x21} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells $macro/$macro]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells $macro/$macro]
+    set_timing_derate -early 0.855 -cell_delay [get_lib_cells $macro/$macro]
+    set_timing_derate -late 1.155 -cell_delay [get_lib_cells $macro/$macro]
     set_timing_derate -late 1.10 -cell_check [get_lib_cells $macro/$macro]
 }
 

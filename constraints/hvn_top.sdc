@@ -26,8 +26,8 @@ if {$mode ne "shift"} {
     # scan_mode is held 0 outside test. It only selects the reset synchronizer bypass and the clamp
     # enables straight from pc_sw_iso, which are test paths.
     set_case_analysis 0 [get_ports scan_mode]
-    # scan_en is 0 in operation. Its tree to every scan input is timed in shift, where it changes
-    # between patterns at the 5 ns test clock, not in the functional modes.
+    # scan_en is 0 in operation. Shift holds it at 1 too, so its tree to every scan input is
+    # timed in no mode, and the tester must let it settle between shift and capture.
     set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "func_off"} {
@@ -40,10 +40,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only, so their delays carry 10% each way and their setup checks 10% more.
+# The SRAM views are typical only, so their delays carry an assumed 10% for the corner each way
+# and their setup checks 10% more. A lib cell's derate replaces the global one, so the delay
+# factors hold the 5% OCV as well (1.10 x 1.05 and 0.90 x 0.95).
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x21} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells $macro/$macro]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells $macro/$macro]
+    set_timing_derate -early 0.855 -cell_delay [get_lib_cells $macro/$macro]
+    set_timing_derate -late 1.155 -cell_delay [get_lib_cells $macro/$macro]
     set_timing_derate -late 1.10 -cell_check [get_lib_cells $macro/$macro]
 }
 
