@@ -7,7 +7,7 @@
 
 BACKEND_STAGES := 6_cts 7_global_route 8_detail_route 9_final
 BACKEND_SCRIPTS := flow/common.tcl flow/corners.tcl flow/lanes.tcl flow/cts.tcl flow/partition_clock.tcl \
-  flow/global_route.tcl flow/detail_route.tcl flow/finish.tcl $(POST_DETAIL_ROUTE_TCL) $(REPAIR_TCL)
+  flow/global_route.tcl flow/detail_route.tcl flow/finish.tcl flow/routed_round.tcl $(POST_DETAIL_ROUTE_TCL) $(REPAIR_TCL)
 
 .SECONDARY: $(foreach level,$(LEVELS),$(BACKEND_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/backend.sha $(BUILD)/$(level)/10_eco.odb)
 
@@ -32,8 +32,21 @@ $(BUILD)/%/8_detail_route.odb: $(BUILD)/%/7_global_route.odb
 	$(call backend_stage,$*,flow/detail_route.tcl,8_detail_route)
 	grep -E '^== ' $(BUILD)/$*/8_detail_route.rpt
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_detail_route.odb
-	$(call backend_stage,$*,flow/finish.tcl,9_final)
+# Delay cells that the routed timing finds in the way of setup, one session
+# a corner: SS lists the candidates and FF keeps those that hold can spare.
+$(BUILD)/%/8_trim.txt: $(BUILD)/%/8_detail_route_rc.spef $(call content,flow/hold_trim.tcl flow/common.tcl) \
+  $$(call content,$$(SDC_$$*)) $$(if $$(filter $(TOP),$$*),$(PARTITION_VIEWS))
+	for corner in SS FF; do \
+	  $(call flow_env,$*) STAGE=8_detail_route SPEF=$< CORNER=$$corner TRIM_LIST=$@.new \
+	    $(RC_RUN) flow/hold_trim.tcl > $(BUILD)/$*/8_trim_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/8_trim_$$corner.log; exit 1; }; \
+	done
+	grep -h '^trim:' $(BUILD)/$*/8_trim_SS.log $(BUILD)/$*/8_trim_FF.log | tail -3
+	mv $@.new $@
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_detail_route.odb $(BUILD)/%/8_trim.txt
+	TRIM_LIST=$(BUILD)/$*/8_trim.txt SPEF=$(BUILD)/$*/8_detail_route_rc.spef $(call backend_stage,$*,flow/finish.tcl,9_final)
+	grep -E '^== ' $(BUILD)/$*/9_round.rpt
 	grep -E '^== ' $(BUILD)/$*/9_final.rpt
 
 # ROUTED PARTITION VIEWS
@@ -67,7 +80,7 @@ $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(call content,flow/gds.py) $$(if
 # ECO
 # A round of repair on the final database, for the last violations: only
 # new and resized cells move, and only their nets are routed again.
-$(BUILD)/%/10_eco.odb: $(BUILD)/%/9_final.odb $(call content,flow/eco.tcl)
+$(BUILD)/%/10_eco.odb: $(BUILD)/%/9_final.odb $(call content,flow/eco.tcl flow/routed_round.tcl)
 	$(call backend_stage,$*,flow/eco.tcl,10_eco)
 	grep -E '^== ' $(BUILD)/$*/10_eco.rpt
 

@@ -120,10 +120,33 @@ proc repair_settings {} {
   puts "repair: [hold_clamp_inputs] partition output nets held"
 }
 
+# A routed stage as the sign-off times it, one corner a session. The SDC is
+# read behind the parasitics, because its port budgets count from the
+# register nearest the mean clock arrival, which only extracted wires place
+# right. The SPEF is read again behind it, since the timer keeps the reduced
+# nets of the arrival search.
+proc load_routed_timing {stage spef corner} {
+  global out_dir
+  read_physical
+  read_libraries $corner
+  read_def $out_dir/$stage.def
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
+
 proc save_stage {stage} {
   global out_dir
   write_db $out_dir/$stage.odb
   write_def $out_dir/$stage.def
+}
+
+# Name of a database object as a timer pattern: escapes dropped, brackets
+# taken literally.
+proc sta_name {name} {
+  return [string map {\[ \\[ \] \\]} [string map {\\ ""} $name]]
 }
 
 proc um {value} {

@@ -187,9 +187,6 @@ proc pin_of {iterm} {
   return [get_pins "[sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
-proc sta_name {name} {
-  return [string map {\[ \\[ \] \\]} [string map {\\ ""} $name]]
-}
 
 # Late arrival at SS where a net leaves its driver, 0 at the port.
 proc net_arrival {net} {
@@ -258,6 +255,7 @@ proc ranked_feeds {xy leaf_delay aim} {
 }
 
 set partition_leaf_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set port_leaf_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Tries a leaf on every feed with every cell and leaves it on the pair whose
 # score, the head of the list that the score command returns, is highest.
@@ -317,6 +315,19 @@ foreach leaf $leaves {
   set leaf_delay [expr {[get_property $pin arrival_max_rise] - [net_arrival $nearest]}]
   set aim [expr {$register_mean - $lead}]
   set feed [lindex [ranked_feeds $xy $leaf_delay $aim] 0]
+  if {$level eq "hvn_switched"} {
+    # The nearest feed by estimate once left an ingress leaf 26 ps behind its
+    # aim, which cost the decoder inputs their hold at FF and then their
+    # setup. The best few feeds for aims up to 40 ps early, since the
+    # estimate runs late, are measured with leaf cells of several strengths
+    # instead, as for the partition's pin at the top.
+    set feeds {}
+    foreach step {-40.0 -20.0 0.0} {
+      lappend feeds {*}[lrange [ranked_feeds $xy $leaf_delay [expr {$aim + $step}]] 0 3]
+    }
+    set feeds [lsort -unique $feeds]
+    set feed [lindex [best_leaf $buffer $feeds $port_leaf_cells [list arrival_score $pin $aim] {{} {} -1e18}] 1]
+  }
   if {[[[lindex $pins 0] getInst] getName] eq $::env(PARTITION_INSTANCE)} {
     set aim [expr {$register_mean - $partition_inner + $partition_lag}]
     set feeds [lsort -unique [concat [list $clock_net] [lrange [ranked_feeds $xy $leaf_delay $aim] 0 7]]]

@@ -1,19 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
-read_physical
-read_libraries $corner
-read_def $out_dir/$::env(STAGE).def
-read_spef $::env(SPEF)
-
-# CONSTRAINTS
-# The SDC is read behind the parasitics, because its port budgets count from
-# the register nearest the mean clock arrival, which only extracted wires
-# place right. The SPEF is read again behind it, since the timer keeps the
-# reduced nets of the arrival search.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+load_routed_timing $::env(STAGE) $::env(SPEF) $corner
 
 # REPORT
 set name [string tolower $corner]

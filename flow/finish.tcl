@@ -4,6 +4,73 @@ set ::clock_tree_built 1
 load_corners 8_detail_route
 set_propagated_clock [all_clocks]
 
+# ROUTED ROUND ON THE SIGN-OFF'S WIRES
+# The routed repairs time the router's own extraction, which leaves the vias
+# without resistance, and miss port paths by up to 10 ps. This round reads
+# the sign-off's extraction at each corner, with the constraints read behind
+# it so that the port budgets count from the same register. It takes out,
+# shrinks or moves the delay cells that the routed timing found in the way of
+# setup, then mends what setup and hold still miss on those wires.
+repair_settings
+foreach corner $repair_corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+read_sdc $::env(SDC)
+set report_file $out_dir/9_round.rpt
+close [open $report_file w]
+report_corner_slack $report_file "sign-off wires, before the round"
+
+set edits {}
+set file [open $::env(TRIM_LIST)]
+foreach line [split [read $file] "\n"] {
+  if {$line ne ""} {
+    lappend edits $line
+  }
+}
+close $file
+
+set block [ord::get_db_block]
+set top_layer $signal_top_layer($level)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+source $flow_dir/routed_round.tcl
+set placed [round_begin]
+set joined {}
+set removed {}
+set moved {}
+foreach edit $edits {
+  lassign $edit action name detail pins
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^HB} [[$inst getMaster] getName]]} {
+    error "round: $name is not a delay cell of this layout"
+  }
+  if {$action eq "swap"} {
+    $inst swapMaster [[ord::get_db] findMaster $detail]
+    continue
+  }
+  lappend joined [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  lappend removed $name
+  if {$action eq "move"} {
+    foreach pin_name $pins {
+      lappend moved [list [[$inst getMaster] getName] [sta_name $detail]/$pin_name]
+    }
+  }
+}
+# remove_buffers without names strips every buffer, so it runs only with some.
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+foreach item $moved {
+  lassign $item master_name pin
+  insert_buffer -buffer_cell $master_name -load_pins [get_pins $pin] -buffer_name hold_moved -net_name hold_moved
+}
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 3 -setup_margin 2
+set routed [round_end $placed $joined $out_dir/9_round_route_drc.rpt $top_layer]
+set report [open $report_file a]
+puts $report "== [llength $edits] delay cells changed: [llength $removed] taken out, [llength $moved] put on other inputs, $routed nets routed again"
+close $report
+report_corner_slack $report_file "sign-off wires, after the round"
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires. Taps stay where the floorplan put them.

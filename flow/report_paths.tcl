@@ -4,10 +4,6 @@
 # the partition's lanes end on its map_class pins.
 source $flow_dir/lanes.tcl
 
-proc sta_name {name} {
-  return [string map {\[ \\\[ \] \\\]} [string map {\\ ""} $name]]
-}
-
 proc worst_path {label args} {
   global report
   set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]

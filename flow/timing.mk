@@ -7,7 +7,7 @@
 RC_RUN ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 TIMING_CORNERS := ss ff
 
-.SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final_rc.spef $(BUILD)/$(level)/10_eco_rc.spef)
+.SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_detail_route_rc.spef $(BUILD)/$(level)/9_final_rc.spef $(BUILD)/$(level)/10_eco_rc.spef)
 
 $(BUILD)/%_rc.spef: $(BUILD)/%.odb $(call content,flow/extract_rc.tcl flow/common.tcl)
 	$(call flow_env,$(*D)) STAGE=$(*F) SPEF=$@ $(RC_RUN) flow/extract_rc.tcl > $(BUILD)/$*_rc.log 2>&1 \

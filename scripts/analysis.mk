@@ -405,3 +405,33 @@ check-clocks-cases: $(CLOCK_CASE_DEF) $(CLOCK_CASE_SPEF) $(SDC_$(PARTITION)) scr
 	$(call clock_bad_case,memory_on_port,^FAULT memory clock pin g_lane.0..u_lane.g_engine.0..u_engine.u_record.u_ram/clk is not behind a clock gate .driven from port clk,\
 	  $(CLOCK_CASE_DIR)/memory_on_port.def)
 	@echo "clock cases: every broken input fails"
+
+# MEMORY MARGIN
+# How much slower than the constraints assume the memories may be at SS before
+# a next-state loop misses setup, on each level's routed layout.
+MARGIN_REPORTS := $(LEVELS:%=$(ANALYSIS_DIR)/memory_margin_%.rpt)
+
+$(ANALYSIS_DIR)/memory_margin_%.rpt: $(BUILD)/%/9_final_rc.spef $(call content,scripts/memory_margin.tcl flow/common.tcl flow/lanes.tcl) \
+  $$(call content,$$(SDC_$$*)) $$(if $$(filter $(TOP),$$*),$(PARTITION_VIEWS))
+	mkdir -p $(@D)
+	$(call flow_env,$*) STAGE=9_final SPEF=$< REPORT=$@ $(RC_RUN) scripts/memory_margin.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -20 $(@:.rpt=.log); exit 1; }
+	grep '^== ' $@
+
+.PHONY: memory-margin
+memory-margin: $(MARGIN_REPORTS)
+
+# KIT SPREAD
+# The kit's own slow-down from TT to SS, the data behind the memories' corner
+# allowance.
+SPREAD_DIR := $(ANALYSIS_DIR)/kit_spread
+spread_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_*.lib) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib.gz)
+
+.PHONY: kit-spread
+kit-spread: scripts/kit_spread.tcl
+	mkdir -p $(SPREAD_DIR)
+	$(foreach corner,TT SS,SPREAD_DIR=$(SPREAD_DIR) SPREAD_CORNER=$(corner) SPREAD_LIBS="$(call spread_libs,$(corner))" \
+	  sta -no_init -exit scripts/kit_spread.tcl > $(SPREAD_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(SPREAD_DIR)/$(corner).log; exit 1; }; \
+	  grep '^== ' $(SPREAD_DIR)/$(corner).log || { echo "no figure in $(SPREAD_DIR)/$(corner).log"; exit 1; };)
