@@ -9,7 +9,7 @@ BACKEND_STAGES := 6_cts 7_global_route 8_detail_route 9_final
 BACKEND_SCRIPTS := flow/common.tcl flow/corners.tcl flow/lanes.tcl flow/cts.tcl flow/partition_clock.tcl \
   flow/global_route.tcl flow/detail_route.tcl flow/finish.tcl flow/routed_round.tcl $(POST_DETAIL_ROUTE_TCL) $(REPAIR_TCL)
 
-.SECONDARY: $(foreach level,$(LEVELS),$(BACKEND_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/backend.sha $(BUILD)/$(level)/10_eco.odb)
+.SECONDARY: $(foreach level,$(LEVELS),$(BACKEND_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/backend.sha $(BUILD)/$(level)/8_trim.txt $(BUILD)/$(level)/10_eco.odb)
 
 backend_stage = $(call flow_env,$(1)) $(BACKEND_TOOL_ENV) $(PNR_RUN) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
   || { grep -E 'ERROR|Error' $(BUILD)/$(1)/$(3).log | tail -20; exit 1; }
