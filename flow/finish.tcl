@@ -8,9 +8,9 @@ set_propagated_clock [all_clocks]
 # The routed repairs time the router's own extraction, which leaves the vias
 # without resistance, and miss port paths by up to 10 ps. This round reads
 # the sign-off's extraction at each corner, with the constraints read behind
-# it so that the port budgets count from the same register. It takes out,
-# shrinks or moves the delay cells that the routed timing found in the way of
-# setup, then mends what setup and hold still miss on those wires.
+# it. It takes out, shrinks or moves the delay cells that the routed timing
+# of one corner a session found in the way of setup, and in the partition
+# mends what setup and hold still miss on those wires.
 repair_settings
 foreach corner $repair_corners {
   read_spef -corner $corner $::env(SPEF)
@@ -63,8 +63,14 @@ foreach item $moved {
   lassign $item master_name pin
   insert_buffer -buffer_cell $master_name -load_pins [get_pins $pin] -buffer_name hold_moved -net_name hold_moved
 }
-repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 3 -setup_margin 2
+# The round's own repairs run in the partition only. At the top, a session
+# with both corners picks a reference register for the port budgets about
+# 20 ps off the sign-off's: on one layout it read -7.0 ps of setup where one
+# corner a session read +14.9 ps, and its repairs cost the top 11 ps.
+if {$level eq "hvn_switched"} {
+  repair_timing -setup -setup_margin 2
+  repair_timing -hold -hold_margin 3 -setup_margin 2
+}
 set routed [round_end $placed $joined $out_dir/9_round_route_drc.rpt $top_layer]
 set report [open $report_file a]
 puts $report "== [llength $edits] delay cells changed: [llength $removed] taken out, [llength $moved] put on other inputs, $routed nets routed again"

@@ -17,13 +17,19 @@ set candidate_file $list_file.candidates
 # the new route of the changed nets.
 set hold_keep 3.0
 
+# At the top, ends under 10 ps of setup count as late too. Timed flat with
+# the partition, the port budgets count from a register of the joined tree,
+# which arrives some 7 ps later than the top's own reference, so the top's
+# late port paths lose that much there.
+set setup_target [dict get {hvn_switched 0.0 hvn_top 10.0} $level]
+
 if {$corner eq "SS"} {
   set registers [dict create]
   foreach register [all_registers -cells] {
     dict set registers [get_full_name $register] 1
   }
   set out [open $candidate_file w]
-  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_target]
   # The paths are read out first, since a later query of slack can time the
   # design again and leave the path objects dangling.
   set records {}
@@ -85,7 +91,7 @@ if {$corner eq "SS"} {
     }
   }
   close $out
-  puts "trim: [llength $paths] ends miss setup"
+  puts "trim: [llength $paths] ends under $setup_target ps of setup"
   exit
 }
 
