@@ -61,11 +61,12 @@ SLVT_LIMIT_PCT := 28
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and its settings. It is rewritten only when they change,
-# so a stage reruns on a change of content and never on a new date alone.
+# so a stage reruns on a change of content and never on a new date alone. Parallel CI jobs can stamp
+# the same file at once, so each writes its own next file, named by its shell's process number.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's|  .*/|  |'; printf '%s\n' $(2); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@{ sha256sum $(1) | sed 's|  .*/|  |'; printf '%s\n' $(2); } > $@.next.$$$$; \
+	  if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
