@@ -624,11 +624,11 @@ and release 2.1's margins, and found them sound. Its findings are U1 to U5.
 
 The findings were fixed in the plan before design work. U6 and U7 were
 found later, by the lane control bench and by the partition's sign-off trial
-of the kept clock tree (run record Clock tree of release 3.0). The status
-column gives the state in the sign-off of the working build of commit
-7e3d802 with its layouts (run record Release 3.0). Both levels end in
-SIGNOFF PASS there, and the release run of commit 95863b2 reproduced the
-layouts and passed ``signoff run --release`` at both levels.
+of the kept clock tree (run record Clock tree of release 3.0). U8 to U10
+were found after release 3.0: U8 arises only with ``LANES`` = 2 or 3, U9 on
+traffic that changes stream on every byte, and U10 in the constraints. The
+status column gives the state of release 3.1 (run record Release 3.1),
+which mends U6, U8 and U10 in one new layout of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -675,9 +675,9 @@ layouts and passed ``signoff run --release`` at both levels.
      - the clock report (``make check-clocks``) on the final layouts of both
        levels, seen failing on releases 2.0 and 2.1, beside sign-off's
        clocks check (42.9 ps in the partition and 31.7 ps at the top)
-     - open: the partition passes (45.4 ps at a clock pin); the top has
-       65.2, 58.7 and 54.3 ps at three clock gate inputs on one leaf net in
-       lane 1's engines, listed in ``tb/pending`` under ``clocks``
+     - closed in release 3.1: the clock report passes at both levels,
+       46.1 ps in the partition and 48.0 ps at the top at a clock pin
+       (release 3.0's top had 65.2 ps at three clock gate inputs)
    * - U3
      - A gate for each bank saves nothing in any traffic, because the two
        enables differ only during a table write, while the lane is paused.
@@ -726,17 +726,24 @@ layouts and passed ``signoff run --release`` at both levels.
      - The decoder holds a byte valid on lane 2 or 3 while ``pc_sw_iso`` is
        1. The partition's valid is gated by its reset only, so the lane takes
        the byte inside although ready is 0, and again at its transfer after
-       isolation ends: 4 normalized bytes for a 3-byte value. Present since
-       release 1.0. The power-down order has the controller stop sending
-       first, so traffic that keeps to the specification never meets it.
+       isolation ends: 4 normalized bytes for a 3-byte value. Present from
+       release 1.0 to release 3.0.
      - medium
-     - None in release 3.0. The interface specification states that valid
-       on lanes 2 and 3 must be 0 while isolated. The RTL change (valid
-       gated by the clamp enable) is deferred to the next base-layer
-       release.
-     - lane control bench run ``valid_isolated``, which fails and is listed
-       in ``tb/pending``
-     - open, listed miss
+     - The switched lanes' valid is gated by the clamped ready at the pin
+       (``hvn_top``, decoder port gating), so a switched lane takes a byte
+       exactly at a transfer of its port, also while isolated and in the
+       cycle in which the clamps open. The interface specification no
+       longer asks for valid at 0 under isolation, and the ordinary
+       valid/ready rule covers the switched lanes.
+     - lane control bench runs ``valid_isolated`` (a value held valid
+       through 10 cycles of isolation) and ``valid_release`` (valid raised
+       in the cycle in which ``pc_sw_iso`` falls), at ``LANES`` = 4
+       (``bench-extra-valid_isolated``, ``bench-extra-valid_release``) and
+       at ``LANES`` = 2 and 3 (``bench-lanes2-valid_isolated``,
+       ``bench-lanes2-valid_release``, ``bench-lanes3-valid_isolated``,
+       ``bench-lanes3-valid_release``)
+     - fixed in release 3.1; every run fails on release 3.0's RTL and
+       passes on 3.1's (run record Lane control bench on release 3.1)
    * - U7
      - The partition's hold at FF falls from +8.7 ps in release 2.1 to
        +2.4 ps, on ``in_data[1]`` (no minimum delay) through its input
@@ -749,5 +756,58 @@ layouts and passed ``signoff run --release`` at both levels.
        and each picosecond of hold costs about 2 ps of it. The path and cause
        are named in the plan's margins, as its rule asks.
      - sign-off hold at FF in both modes, the release run record
-     - accepted: +2.4 ps in sign-off, +11.5 ps timed flat across both
-       levels
+     - accepted: +0.1 ps in release 3.1's sign-off (+2.4 ps in release
+       3.0's), +10.6 ps timed flat across both levels
+   * - U8
+     - With ``LANES`` = 2 or 3, a lane control packet (type 5) names an
+       absent lane. The decoder's type-5 path checks only header bits 7:6,
+       so the header arms a pause and the last byte a lane write for a lane
+       that does not exist, where the table types drop such a packet. Lane 0
+       was paused for 296 of 300 cycles, ``pc_sw_idle`` fell, or the packet
+       was answered with ``pe_cfg_done``, instead of being dropped.
+     - medium
+     - The lane control path of ``hvn_cfg_decoder`` checks that the named
+       lane is present, as the table types do, so the packet is dropped
+       with one ``pe_cfg_drop`` pulse and pauses no lane. At ``LANES`` = 4
+       every lane is present and no gate changes.
+     - lane control bench runs ``bench-lanes2-absent_lane`` and
+       ``bench-lanes3-absent_lane`` (ready and idle traces equal to those
+       of a packet of unknown type, one drop pulse)
+     - fixed in release 3.1, release 3.0 unaffected at ``LANES`` = 4 (run
+       record Lane control bench on release 3.1)
+   * - U9
+     - The requirements bound a verdict at 10 cycles after its value's last
+       byte, and the integration notes count the bound and the contract from
+       the transfer. The plan and the interface specification counted both
+       from the edge at which the last byte enters its lane's pipeline. With
+       a stream change on every byte of every lane, under the contract at
+       the transfers, verdicts leave up to 14 cycles after the last byte
+       transfers at ``LANES`` = 4 and 3, and 13 at ``LANES`` = 2.
+     - medium
+     - None in the design. The single-port context store must save and
+       restore a stream for every byte of such traffic, so a lane holds up
+       to two bytes in its ingress buffer while ``decL_ready`` may stay 1,
+       and held last bytes enter bunched. The interface specification and
+       the integration notes now count the bound from the transfer and
+       state the miss, and runs of two bytes or more keep it.
+     - latency bench runs ``interleaved`` (fail, listed in ``tb/pending``)
+       and ``runs2`` (pass) at ``LANES`` = 4, 3 and 2 (run record Verdict
+       latency with a stream change on every byte)
+     - open, listed miss
+   * - U10
+     - The constraints set the memories' lib-cell derates to 1.10 late and
+       0.90 early. A lib cell's derate replaces the global 5% OCV instead of
+       adding to it, so a ``fakeram7_64x21`` read of 218.0 ps timed at
+       239.8 ps at SS where the plan budgets 251.8 ps. The 10% allowance for
+       the typical-only views has no data behind it, and the kit's own
+       cells slow down by 53% and 57% from TT to SS.
+     - medium
+     - The derates carry the OCV on top (1.155 and 0.855), and both levels
+       were laid out and signed off again with them. The allowance stays
+       10%, and the plan states how far it may grow before a loop misses
+       setup (21% at the top, 30% in the partition), so every timing figure
+       through a memory is an estimate.
+     - sign-off timing of release 3.1, ``make memory-margin``, ``make
+       kit-spread``
+     - fixed for the OCV; the allowance is an assumption, marked as an
+       estimate

@@ -32,6 +32,10 @@ footprint. Its own figures are collected under Release 3.0, and the tables
 elsewhere in these notes stay release 2.0's or 2.1's as marked until the
 views of its release run are written.
 
+Release 3.1 lays out both levels again with two mends of the RTL and the
+memories' derates with the OCV on top. It keeps release 3.0's ports, pins,
+footprint, bumps and port budgets. Its own figures are under Release 3.1.
+
 Ports by edge
 -------------
 
@@ -491,22 +495,25 @@ Raising ``pc_sw_iso`` while ``pc_sw_idle`` is 0 loses the open values of lanes
 2 and 3 and leaves their credits undefined. The lanes must then be reset before
 use.
 
-The decoder must keep ``dec2_valid`` and ``dec3_valid`` at 0 while
-``pc_sw_iso`` is 1. A byte held valid through isolation is taken by the lane
-although its ready is 0, and again when isolation ends, so its first byte
-comes out twice (design review, U6).
-
 Latency contract
 ----------------
 
 With ``pe_vrd_ready`` held at 1, a verdict leaves 7 cycles after its value's
-last byte when no older verdict waits, and at most 10 cycles after it when the
-traffic meets the latency contract: over all four lanes and every stream, at
-most n + 3 values end in any n consecutive cycles. Traffic beyond the contract
-still gets every verdict, in order, later. The chip must keep the decoder's
-value ends within the contract, or accept longer latency for those verdicts.
-A normalized byte leaves 4 cycles after its input byte when its queue is empty
-and the policy engine is ready.
+last byte transfers when no older verdict waits, and at most 10 cycles after
+it when the traffic meets the latency contract: over all four lanes and every
+stream, at most n + 3 values end (their last bytes transfer) in any n
+consecutive cycles. The bound holds while each stream keeps runs of two bytes
+or more on its lane. Where streams change on every byte, a lane's single-port
+context store stops it to save and restore streams, the lane holds up to two
+bytes in its ingress buffer while ``decL_ready`` may stay 1, and verdicts then
+leave up to 14 cycles after their last byte (13 with ``LANES`` = 2, measured
+by the latency bench's interleaved runs). This is a known miss of the
+10-cycle bound. Traffic beyond the contract still gets every
+verdict, in order, later. The chip must keep the decoder's value ends within
+the contract, or accept longer latency for those verdicts.
+A normalized byte leaves 4 cycles after its input byte enters the pipeline
+when its queue is empty and the policy engine is ready. A byte enters at its
+transfer, or up to two cycles later when the lane holds it.
 
 After a switched reset in mid-traffic the verdict port may stay idle for up to
 32 cycles, and the bound does not apply in that window.
@@ -1046,6 +1053,76 @@ The release run's hand-off views are within 1.85 ps of the block's own port
 timing (tolerance 2 ps). The port timing tables above are still release
 2.0's, and have not been written again from release 3.0's views.
 
+Release 3.1
+-----------
+
+Release 3.1 is built through the whole flow from the sources. The pins and
+their order, the outline and die area, the bump map, the scan ports, chains
+and protocol, the clocks, modes and port budgets are release 3.0's. Two
+behaviours at the ports change:
+
+- A byte that the decoder holds valid on lane 2 or 3 while the lane's ready
+  is 0, under isolation or in the cycle in which the clamps open, is taken
+  once, at its transfer. The decoder may hold valid under isolation, as on
+  any valid/ready port.
+- With ``LANES`` below 4, a lane control packet for an absent lane is
+  dropped with one ``pe_cfg_drop`` pulse. At ``LANES`` = 4 nothing changes.
+
+The memories' timing derates now carry the 5% OCV on top of their assumed
+10% allowance for SS (1.155 late, 0.855 early), so every view and figure
+below times a memory read about 5% slower than release 3.0's did.
+
+For the chip, release 3.1 changes the whole layout and the handed-off GDS,
+netlists, parasitics and timing views. The partition's decoder inputs keep
+less hold margin than release 3.0's (+0.1 ps in sign-off against +2.4 ps),
+and its setup at SS is +0.4 ps, both on the ingress registers of its lanes.
+Timed flat with the top in front, the same paths have +12.3 ps of setup and +10.6 ps of hold on the paths across the boundary.
+
+The figures below come from the release run of commit 8ecbb20, at SS
+unless marked, with arrivals from the clock report (``make check-clocks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hvn_top``
+     - ``hvn_switched``
+   * - setup at SS, every mode
+     - +14.9 ps
+     - +0.4 ps
+   * - hold at FF, every mode
+     - +8.4 ps
+     - +0.1 ps
+   * - flat across both levels, setup at SS and hold at FF
+     - +8.0 ps and +10.6 ps
+     -
+   * - spare flop clock arrival, earliest and latest
+     - 322.7, 336.6 ps
+     - 226.7, 260.7 ps
+   * - skew over registers, memories and spare flops
+     - 38.4 ps
+     - 41.9 ps
+   * - worst slew at a clock pin, TT
+     - 48.0 ps
+     - 46.1 ps
+   * - arrival at the partition's clock pin
+     - 121.7 ps
+     -
+   * - power on the sustained workload (estimate)
+     - 150.66 mW, the partition's included
+     - 72.01 mW
+   * - power at the heaviest run (estimate)
+     - 156.73 mW
+     - as the sustained workload
+   * - static IR drop, worst rail (estimate)
+     - 1.30% ``VDD`` at the heaviest run
+     - 0.30%
+
+Summed over both levels at 1.25 times the load, the static IR drop is
+``VDD`` 1.63%, ``VDD_SW`` 0.59%, ``VSS`` 1.52% (estimates), within the 3% limit. ``make handoff`` was not run on
+release 3.1, so the hand-off views of its layouts are not yet written or
+compared with the block's own port timing.
+
 Hand-off
 --------
 
@@ -1161,7 +1238,10 @@ Estimates and open items
 ------------------------
 
 The memories have typical-only timing views, which the constraints derate by
-10% each way, and assumed powers. So the following rest on estimates:
+an assumed 10% for the corner each way with the 5% OCV on top, and assumed
+powers. The next-state loops of release 3.1 meet setup up to an allowance of
+21% at the top and 30% in the partition, while the kit's own cells slow down
+by 53% to 57% from TT to SS. So the following rest on estimates:
 
 * every timing figure that passes through a memory, among them the minimum
   period of the views and the memories' clock arrival,
@@ -1180,10 +1260,14 @@ checks pass at both levels.
 Open on release 3.0: the port timing tables above, which are release 2.0's.
 The release run of commit 95863b2 signs off at both levels, and its figures
 are under Release 3.0. The clock slew at three clock gate inputs inside the
-top is above the project's 54 ps target (65.2 ps at worst). Sign-off's
-own 60 ps check counts the register clock pins and passes at 31.7 ps. A byte held valid on lane 2
-or 3 through isolation is taken twice (Power controller sequences), and no
-release 3.0 change mends it.
+top is above the project's 54 ps target (65.2 ps at worst). Release 3.0's
+netlists predate the valid gating of design review finding U6, so they take
+a byte that is held valid on lane 2 or 3 under isolation twice.
+
+Open on release 3.1: the port timing tables above, which are still release
+2.0's, and the hand-off views, which have not been written from its layouts.
+A verdict can leave up to 14 cycles after its last byte when streams change
+on every byte (Latency contract).
 
 Flat timing across both levels passes in all three modes at SS and FF on
 release 2.0 (``make flat-timing``). Its worst setup is +6.4 ps in ``func`` at

@@ -8,13 +8,17 @@ value. It runs on one clock, ``clk``, at 1.25 GHz (0.8 ns). Lanes 2 and 3 sit in
 a switched power domain. This document gives what can be seen at the ports and
 is the reference for the testbench and the reference model.
 
-It describes releases 2.1 and 3.0, which behave alike at every port.
-Release 2.1 adds a configuration packet (type 5, lane control) that chooses
-for each lane whether a plain tab sets the control flag. Without a type-5
-packet every port behaves as in release 2.0. Release 2.0 drops a type-5
-packet as one of unknown type, and its lanes behave as release 2.1's with
-``tab_plain`` = 1 (see Lane control). Release 3.0 changes only the inside of
-the block (gated memory clocks) and the scan chain lengths.
+It describes release 3.1. Release 2.1 adds a configuration packet (type 5,
+lane control) that chooses for each lane whether a plain tab sets the control
+flag. Without a type-5 packet every port behaves as in release 2.0. Release
+2.0 drops a type-5 packet as one of unknown type, and its lanes behave as
+release 2.1's with ``tab_plain`` = 1 (see Lane control). Release 3.0 changes
+only the inside of the block (gated memory clocks) and the scan chain
+lengths. Release 3.1 differs from release 3.0 at the ports in two cases: a
+byte that the decoder holds valid on lane 2 or 3 while ``dec2_ready`` or
+``dec3_ready`` is 0 is taken only at its transfer, where release 3.0 took it
+again, and with ``LANES`` below 4 a type-5 packet for an absent lane is
+dropped, where release 3.0 armed a write for it.
 
 All ports are sampled and driven on the rising edge of ``clk``. An edge is named
 by the cycle that ends at it. A valid/ready transfer takes place at an edge where
@@ -23,7 +27,11 @@ both are 1 in the cycle before it.
 Ports
 -----
 
-``L`` is the lane, 0 to 3.
+``L`` is the lane, 0 to 3. The RTL parameter ``LANES`` gives the number of
+lanes present, 4 as planned and 2 or 3 accepted. The switched lanes are lanes
+``LANES``/2 and up (2 and 3 with ``LANES`` = 4, 1 with ``LANES`` = 2, 1 and 2
+with ``LANES`` = 3), and lanes 2 and 3 in this document stand for them, as
+lanes 0 and 1 stand for the always-on lanes below them.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +158,9 @@ Ports
      - scan chain outputs
 
 ``scan_en`` and ``scan_mode`` must be 0 in operation. Every output is 0 while
-``rst_n`` is asserted, except ``scan_out``.
+``rst_n`` is asserted, except ``scan_out``. With ``LANES`` below 4 the ports of
+the absent lanes stay, with ``decL_ready`` and every output at 0, and their
+inputs are ignored.
 
 Handshakes
 ----------
@@ -275,9 +285,14 @@ not take its offered byte at the last edge (``peL_nrm_valid`` 1 and
 16 places, and offers it until it is taken. Otherwise the skid register is
 empty.
 
+A byte enters the pipeline at edge k when the lane's context stage moves it
+out of the ingress buffer at edge k + 1. That is its transfer edge, or a later
+edge when the lane holds the byte in its ingress buffer after a context-store
+stop (see Ready rules). A byte is held at most two cycles.
+
 With ``peL_nrm_ready`` held at 1 and the queue empty, the normalized byte of an
-input byte that transfers at edge k transfers at edge k + 4. The skid register
-adds no latency, and the port gives one byte per cycle.
+input byte that enters the pipeline at edge k transfers at edge k + 4. The skid
+register adds no latency, and the port gives one byte per cycle.
 
 Automata and verdicts
 ---------------------
@@ -303,9 +318,7 @@ One verdict is given for each value, with ``pe_vrd_lane``, ``pe_vrd_sid`` and
 the value's flags. The verdicts of one lane leave in the order of their values'
 last bytes. Across lanes the oldest verdict leaves first: verdicts are ordered
 by the cycle in which the value's last byte entered its lane's pipeline, and
-the lower lane number goes first within a cycle. A byte enters the pipeline at
-its transfer edge unless the lane holds it in its ingress buffer (see Ready
-rules), in which case it enters when the lane moves again.
+the lower lane number goes first within a cycle.
 
 The verdict port has a one-word skid register of the same kind. A verdict that
 the port did not take at the last edge is held there, outside the lanes'
@@ -313,16 +326,24 @@ verdict queues, and the next verdict in order waits behind it in the port's
 output register, also outside the queues.
 
 Latency. With ``pe_vrd_ready`` held at 1 and no older verdict waiting, the
-verdict of a value whose last byte transfers at edge k transfers at edge k + 7.
-The skid register adds no latency, and the port gives one verdict per cycle. A
-verdict leaves at most 10 cycles after its value's last byte enters its lane's
-pipeline, with ``pe_vrd_ready`` held at 1, exactly when the traffic meets the
-latency contract: over all lanes and streams, at most n + 3 last bytes enter
-the pipelines in any n consecutive cycles, for every n. A last byte enters at its transfer edge unless the lane
-holds it in its ingress buffer. No design can do better, since four
-lanes of one-byte values end four values a cycle and ``decL_ready`` cannot see
-``decL_last`` in time. Outside the contract every verdict is still delivered,
-in order, later.
+verdict of a value whose last byte enters the pipeline at edge k transfers at
+edge k + 7. The skid register adds no latency, and the port gives one verdict
+per cycle.
+
+The latency bound counts from the transfer of a value's last byte. The
+traffic meets the latency contract when, over all lanes and streams, at most
+n + 3 last bytes transfer in any n consecutive cycles, for every n. Within
+the contract, and with ``pe_vrd_ready`` held at 1, a verdict leaves at most 10
+cycles after its value's last byte transfers while no lane holds bytes in its
+ingress buffer. A lane holds bytes only after a context-store stop, which
+runs of two bytes or more of one stream never cause. Traffic that changes
+stream on every byte does cause them, and then a verdict can leave up to 14
+cycles after its last byte transfers (13 with ``LANES`` = 2, measured by the
+latency bench's interleaved runs). This misses the 10-cycle bound and is a
+known limit of the design. No design can keep the
+bound beyond the contract, since four lanes of one-byte values end four
+values a cycle and ``decL_ready`` cannot see ``decL_last`` in time. Outside
+the contract every verdict is still delivered, in order, later.
 
 Ready rules
 -----------
@@ -347,18 +368,26 @@ is 0 in these cases only:
   time,
 * the lane's domain is in reset or, for lanes 2 and 3, isolated.
 
-A byte accepted in the cycle in which the lane must stop is held in the lane's
-two-entry ingress buffer and enters the pipeline later.
+Only the context store holds bytes back. When it stops the lane to free a
+write slot, the byte at the head of the lane's two-entry ingress buffer waits
+one cycle, and a byte accepted in that cycle waits behind it, so both enter
+the pipeline late (see Normalized streams).
 
 The entries of a lane's normalized queue in a cycle are counted from the ports
 as follows: the normalized bytes due for the input bytes transferred up to the
 last edge, less the bytes transferred on ``peL_nrm_data`` up to that edge, less
 one when the port stood with ``peL_nrm_valid`` 1 and ``peL_nrm_ready`` 0 at
-that edge. A verdict queue is counted in the same way from the values whose
-last byte has transferred, less the verdicts of that lane already taken and
-less at most two held at the verdict port (see Automata and verdicts). For
-example, a lane whose accepted bytes owe 16 normalized bytes, with the port
-stalled at the last edge, holds 15 entries.
+that edge. A byte that gives no normalized byte (a ``%``, or the first digit of
+an escape) still counts as one entry up to and including the third edge after
+it enters the pipeline. A verdict queue is counted in the same way from the
+values whose last byte has transferred, less the verdicts of that lane already
+taken and less those in the port's skid register and output register (see
+Automata and verdicts). The output register is free at an edge when it holds
+no verdict or when the port did not stall at the edge before. At every edge
+at which it is free it takes the oldest verdict whose value's last byte
+entered the pipeline six or more edges earlier. For example, a lane whose
+accepted bytes owe 16 normalized bytes, with the port stalled at the last
+edge, holds 15 entries.
 
 Configuration
 -------------
@@ -415,7 +444,7 @@ A packet is discarded, with one pulse on ``pe_cfg_drop``, when
 * its type is not 1 to 5 (1 to 4 in release 2.0),
 * its length differs from its type's (``dec0_last`` too early or too late),
 * a header bit or field marked zero above is not zero,
-* its lane is not present (``LANES`` below 4), or
+* its lane is not present (``LANES`` below 4), for types 2 to 5 alike, or
 * its lane is 2 or 3 and is isolated or in reset in the cycle of the write.
 
 Otherwise it is applied, with one pulse on ``pe_cfg_done``. The pulse for a
@@ -424,14 +453,15 @@ order, whatever the packets' types.
 
 The control byte of a type-5 packet is never checked. Its bits 7:1 are ignored
 whatever their value (0xFF is applied as 0x01), so the header and the length
-alone decide a type-5 packet. The lane's pause is armed on the header, before
-the control byte arrives, and a check of that byte would pause the lane for a
-packet that is then dropped.
+alone decide a type-5 packet. The lane's pause is armed on a header that
+names a present lane, before the control byte arrives, and a check of that
+byte would pause the lane for a packet that is then dropped.
 
 * A class map entry (type 1) is written without stopping any lane. When the
   packet's last byte transfers at edge k, a byte of any lane that enters its
   lane's pipeline at edge k or later is classified with the new class, and a
-  byte that entered before edge k with the old one.
+  byte that entered before edge k with the old one. A normalized byte that an
+  escape gives enters with its second digit.
 * Types 2 to 5 write into one lane, into its tables (types 2 to 4) or its
   lane control setting (type 5). When the packet's last byte transfers at edge
   k, the lane can still accept one byte at edge k + 1, and its ``decL_ready``
@@ -523,7 +553,8 @@ Its assertion and release are both synchronized, so ``dec2_ready``,
 edges. From the second rising edge after ``pc_sw_rst_n`` falls:
 
 * ``dec2_ready`` and ``dec3_ready`` are 0 until the lanes are out of reset.
-  Bytes of lanes 2 and 3 taken before that edge belong to the abandoned values.
+  Bytes of lanes 2 and 3 taken up to and including that edge belong to the
+  abandoned values.
 * Every value of lanes 2 and 3 that is open is abandoned. Its bytes already
   delivered stay delivered, it gets no verdict and no last normalized byte, and
   the next byte of that stream starts a new value.
@@ -538,7 +569,7 @@ edges. From the second rising edge after ``pc_sw_rst_n`` falls:
   bound does not apply in that window.
 
 ``dec2_ready`` and ``dec3_ready`` rise at most 8 cycles after ``pc_sw_rst_n``
-rises, unless the lanes are isolated.
+rises, or later while the lanes are isolated (see Power-down and isolation).
 
 Power-down and isolation
 ------------------------
@@ -548,9 +579,13 @@ signal from lanes 2 and 3 is clamped to 0: ``dec2_ready`` and ``dec3_ready`` are
 0, lanes 2 and 3 deliver no new normalized byte or verdict, and writes into
 them (packet types 2 to 5) are dropped. Isolation alone keeps their
 ``tab_plain`` settings. What lanes 2 and 3 had already passed to the merger
-still drains. Lanes 0 and 1 are not affected. In test mode (``scan_mode`` = 1)
-the clamps follow the ``pc_sw_iso`` pin directly, so that scan data of chains 13
-to 15 never depends on always-on scan data.
+still drains (a normalized byte at the third edge after its input byte enters
+the pipeline, a verdict at the sixth edge after its value's last byte enters).
+Lanes 0 and 1 are not affected. From the edge after ``pc_sw_iso`` falls the
+clamps release, so ``dec2_ready`` and ``dec3_ready`` rise at that edge or at
+most 8 cycles after ``pc_sw_rst_n`` rises, whichever is later. In test mode
+(``scan_mode`` = 1) the clamps follow the ``pc_sw_iso`` pin directly, so that
+scan data of chains 13 to 15 never depends on always-on scan data.
 
 ``pc_sw_idle`` is registered. It is 1 when lanes 2 and 3 hold no byte (ingress,
 pipeline or context write buffer), no stream of theirs is in mid-value, their
@@ -576,11 +611,6 @@ It switches them on in this order:
 Raising ``pc_sw_iso`` while ``pc_sw_idle`` is 0 loses the lanes' open values
 and leaves their credits undefined. Lanes 2 and 3 must then be reset before
 use.
-
-``dec2_valid`` and ``dec3_valid`` must be 0 while ``pc_sw_iso`` is 1, because
-a byte held valid during isolation is taken by the lane although its ready
-is 0 and taken again at its transfer after isolation ends, which delivers
-the value's first byte twice.
 
 Scan chains
 -----------
@@ -625,7 +655,8 @@ decoder's ``control_armed`` on a third always-on chain, so three always-on
 chains and two chains of lanes 2 and 3 grow by one flop. The chains are
 chosen so that lengths within a domain still differ by at most one flop, and
 the ports stay as they are. Release 3.0 keeps the protocol and the rule, with
-the five registers stitched with all others.
+the five registers stitched with all others, and release 3.1 keeps release
+3.0's chains.
 
 With ``scan_en`` at 0, ``scan_in`` is ignored and each ``scan_out`` bit shows
 the last register of its chain, whose value is not specified.
@@ -654,7 +685,7 @@ Where requests meet
        open across the pause included.
    * - class map write against lookups of any lane
      - bytes that enter a pipeline at the edge of the packet's last byte or
-       later see the new class, earlier bytes the old one
+       later see the new class, earlier bytes the old one (see Configuration)
    * - write into lane 2 or 3 (packet types 2 to 5) while isolated or in reset
      - dropped, reported on ``pe_cfg_drop``, decided in the cycle of the write
    * - switched reset against a pending lane control write into lane 2 or 3

@@ -181,9 +181,13 @@ Class map
 
 The class map holds 256 entries of 5 bits in flops and has one read port per
 lane. It stays in the always-on domain, so lanes 2 and 3 reach it across the
-domain boundary and back within one cycle (see Timing). Class map writes take
-effect at once. Their order against bytes already in flight on any lane is
-free.
+domain boundary and back within one cycle (see Timing). A class map write
+whose packet's last byte transfers at edge k reaches the rows at edge k + 2.
+That is the edge at which an input byte that entered its pipeline at edge k
+registers its normalized byte for the lookup (E2), so that byte and every
+later one take the new class and earlier ones the old class, as the interface
+specification states in section Configuration. The byte that an escape decodes
+is registered with the escape's second digit.
 
 Merger and queues
 -----------------
@@ -241,6 +245,13 @@ s + 7 + m - 1, and the bound asks for k + 10 at most, which gives m <= n + 3.
 The interface specification, section Automata and verdicts, states this as the
 latency contract. Oldest-first service meets the bound whenever the contract
 holds. Outside it verdicts are late but complete and in order.
+
+The requirements count the bound from the last byte's transfer. The two
+counts agree while no lane holds bytes in its ingress buffer, which runs of
+two bytes or more of one stream ensure. With a stream change on every byte a
+lane holds up to two bytes after a context-store stop, held last bytes enter
+bunched, and verdicts leave up to 14 cycles after the transfer (design
+review, U9).
 
 Configuration
 -------------
@@ -570,7 +581,10 @@ Timing
 Next-state loop. The loop runs from the bank address register through the bank
 read, the bank mux and the 16-to-1 class mux back to the address. The macro
 views are typical only, so we take their figures (218 ps clock-to-output and
-50 ps address setup) plus 10% for SS.
+50 ps address setup) plus an allowance of 10% for SS, and the 5% OCV on top
+of that for the read. The constraints set these as the memories' own derates
+(1.155 late and 0.855 early on their delays, 1.10 on their setup checks),
+because a lib cell's derate replaces the global 5%.
 
 .. list-table::
    :header-rows: 1
@@ -579,25 +593,35 @@ views are typical only, so we take their figures (218 ps clock-to-output and
      - ps
    * - clock period
      - 800
-   * - bank clock-to-output, derated
-     - 240
-   * - bank address setup, derated
+   * - bank clock-to-output, with SS allowance and OCV (218 x 1.155)
+     - 252
+   * - bank address setup, with SS allowance (50 x 1.10)
      - 55
    * - setup uncertainty
      - 24
    * - left for logic and wire
-     - 800 - 240 - 55 - 24 = 481
+     - 800 - 252 - 55 - 24 = 469
    * - planned logic and wire (about six levels)
      - 250
-   * - 5% OCV on the launch path (240 + 250 ps)
-     - 25
+   * - 5% OCV on the logic and wire
+     - 13
    * - margin
-     - 481 - 250 - 25 = 206
+     - 469 - 250 - 13 = 206
 
 The wire runs from the ``rd_out`` pins (lower 37 um of the macro edge) to the
 ``addr_in`` pins (at 78 um), up to about 90 um with the channel crossing. The
 loop must close in all eight engines, and we aim for at least 40 ps of placed
 slack in the trial netlist.
+
+The 10% allowance has no data behind it, since the views are typical only.
+The kit's own cells slow down far more from TT to SS: a ``DFFHQNx1`` clock to
+``QN`` takes 42.3 ps at TT and 64.7 ps at SS (53% more), and a ``BUFx4``
+behind it 26.8 and 42.2 ps (57%), at 5 ps of clock slew and no load (``make
+kit-spread``). On the layouts of release 3.1 the next-state loops meet setup
+up to an allowance of 21% at the top and 30% in the partition (``make
+memory-margin``). Memories that slowed like the kit's cells would miss the
+tightest loop, so every timing figure through a memory is an estimate until
+characterized SS views exist.
 
 Class lookup. For lanes 2 and 3 the path runs from the E2 register in the
 partition through a clamp and the class map to the engine select registers in
@@ -1382,6 +1406,27 @@ check, the same locked limits and the die-area goal, from one ``make
 signoff``. The run record compares release 3.0 with release 2.1: power by
 group and by memory kind, clock skew and slew, spare flop arrivals, timing,
 IR drop, chains and cells.
+
+Release 3.1
+-----------
+
+Release 3.1 mends two faults of the RTL and one of the constraints, and lays
+out both levels once more. Pins, outline, bump map, scan ports, macro
+placement, power grid, clocks, modes and port budgets are release 3.0's.
+
+- The switched lanes' valid is gated by the clamped ready at the pin, so a
+  byte held valid under isolation or raised in the cycle in which the clamps
+  open is taken once, at its transfer (design review, U6). This adds the
+  clamped ready to the gate that already joined valid with the reset-done
+  flag, so the decoder inputs keep their budgets.
+- A lane control packet for an absent lane is dropped (U8). No gate changes
+  at ``LANES`` = 4.
+- The memories' derates carry the 5% OCV on top of the 10% allowance (U10,
+  see Timing).
+- The partition's ingress and class-byte leaves are hung on the feed whose
+  measured arrival comes nearest the aim, and the final stage trims delay
+  cells that stand in the way of setup on the sign-off's extraction. The run
+  record Release 3.1 gives the causes and figures.
 
 Status
 ------
