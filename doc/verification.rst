@@ -859,10 +859,11 @@ What the release adds to the checks:
   and coverage. ``make ci`` runs all eight, each under a key of its own.
   The eighth run,
   ``valid_isolated``, holds a value valid on lanes 2 and 3 through
-  isolation. It fails on the RTL, because the lane takes the first byte
-  during isolation and again after it, and stands in ``tb/pending`` as a
-  listed miss (design review, U6). The behaviour dates from release 1.0,
-  and traffic that keeps to the power-down order never meets it.
+  isolation. It fails on release 3.0's RTL, because the lane takes the first
+  byte during isolation and again after it, and stood in ``tb/pending`` as a
+  listed miss (design review, U6) until release 3.1 mended it. The
+  behaviour dates from release 1.0, and traffic that keeps to the power-down
+  order never meets it.
 - Clock report (``make check-clocks``, key ``clocks``). It walks the clock
   network of each level's final layout from the clock port through buffers,
   inverters and clock gates to every register, spare flop and memory clock
@@ -930,8 +931,81 @@ What the release adds to the checks:
 
 The figures are from the sign-off of the working build of commit 7e3d802
 with its layouts, ``make check-clocks`` and ``make equivalence`` on the same
-layouts. The lane control bench was run on the RTL, which has not changed
-since (run record Lane control bench of release 3.0), and again in ``make
-ci`` on the release commit. The release run of commit 95863b2 reproduced
+layouts. The lane control bench was run on the RTL, which did not change
+until release 3.1 (run record Lane control bench of release 3.0), and again
+in ``make ci`` on the release commit. The release run of commit 95863b2 reproduced
 the layouts and passed ``make signoff`` and ``signoff run --release`` at both
 levels.
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 mends two faults of the RTL. A switched lane took a byte while
+its ready at the pin was 0, so a byte held valid through isolation, or raised
+in the cycle in which ``pc_sw_iso`` falls, came out twice (design review,
+U6). With ``LANES`` = 2 or 3, a lane control packet for an absent lane armed
+a pause and a write for that lane instead of being dropped (design review,
+U8). Both are mended in the sources. Release 3.0's netlists still have the
+first fault, and at ``LANES`` = 4 the second does not arise.
+
+The lane control bench now also builds at ``LANES`` = 2 and 3, from a copy of
+``hvn_pkg`` with the count changed, and gains these runs:
+
+- ``valid_release`` raises valid with a one-byte value in the cycle in which
+  ``pc_sw_iso`` falls, on every switched lane, and expects exactly one
+  normalized byte and one verdict.
+- ``valid_isolated`` now also holds a one-byte value valid through 10 cycles
+  of isolation and expects it once.
+- ``absent_lane`` (``LANES`` below 4) sends a lane control packet for each
+  absent lane in the middle of lane 0 traffic. Ready of every present lane
+  and ``pc_sw_idle`` must follow those of a packet of unknown type cycle by
+  cycle, with one ``pe_cfg_drop`` pulse.
+
+All three fail on release 3.0's RTL and pass on release 3.1 (run
+record Lane control bench on release 3.1). ``valid_isolated`` and
+``valid_release`` join the extra bench of both sign-off configurations, which
+compiles the design at ``LANES`` = 4, so the runs at 2 and 3 lanes are made
+only by make and CI.
+
+The latency bench (``tests/latency/hvn_latency_tb.sv``) measures the
+specification's 10-cycle latency limit, counted from the transfer of a value's
+last byte, on values of 1 to 4 bytes over 16 streams per lane, with every
+ready of the policy engine held at 1 and the latency contract kept at the
+transfers. ``interleaved`` changes stream on every byte of a lane, and
+``runs2`` sends runs of two bytes or more as the control. Both check one
+verdict per value in order, its data and flags against a two-state model,
+the normalized bytes, the cross-lane order by pipeline entry and every table
+packet. Both fail when a verdict leaves more than 10 cycles after its last
+byte. The ``interleaved`` runs miss the limit at every lane count (worst 14,
+14 and 13 cycles at ``LANES`` = 4, 3 and 2), because a lane's single-port
+context store holds up to two bytes in its ingress buffer. The miss is
+listed in ``tb/pending`` and stated in the interface specification
+(Automata and verdicts, Latency) and the integration notes (Latency
+contract). The run record Verdict latency with a stream change on every byte
+gives the figures, the cause and what the bench does not exercise.
+
+``make ci-bench-extra`` runs every one of these under a key of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - lane control bench on RTL, ``LANES`` = 4
+     - 9 of 9 runs pass
+   * - lane control bench on RTL, ``LANES`` = 2 and 3
+     - 6 of 6 runs pass
+   * - latency bench, ``runs2``
+     - passes at ``LANES`` = 4, 3 and 2, worst latency 10
+   * - latency bench, ``interleaved``
+     - fails at ``LANES`` = 4, 3 and 2, listed in ``tb/pending``
+
+The locked bench's runs ``short_values``, ``stream_switch``, ``power`` and
+``reset_switched`` pass on release 3.1's RTL. In the release run of commit
+8ecbb20 (run record Release 3.1) the locked bench passes 15 of 15 items at
+both levels, the mutants are detected as in release 3.0 (29 of 30 and 20 of
+20 in the partition, 28 of 30 and 18 of 20 at the top), coverage is 100% and
+100% in the partition and 99.3% and 98.9% at the top, both routed netlists
+are equivalent to the RTL in sign-off's equiv check, and every own check
+passes, the clock report included. CI on commit b365940 passed with the
+three ``interleaved`` latency runs open as listed.
