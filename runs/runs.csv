@@ -145,3 +145,11 @@ cts-30c,2026-12-26,a9eb5b2,hvn_switched,9_final,10.6,0.000,2.4,0,0,1740,release 
 cts-30c,2026-12-26,a9eb5b2,hvn_top,9_final,8.4,0.000,8.2,0,0,8294,release 3.0 kept tree at the top; trial sign-off failed only levels (read a partition report being rewritten) and record (release 2.1's figures): power 151.40 mW; skew 45.0 ps; clock slew 31.7 ps; IR 0.84%
 rel-30,2026-12-26,95863b2,hvn_switched,9_final,10.6,0.000,2.4,0,0,1788,release 3.0 from a fresh clone: make signoff exit 0 (clocks listed); signoff --release SIGNOFF PASS; DEF equal to the working build's; power 71.93 mW
 rel-30,2026-12-26,95863b2,hvn_top,9_final,8.4,0.000,8.2,0,0,8294,release 3.0 from a fresh clone: record passes; signoff --release SIGNOFF PASS; flat +4.5 ps setup and +11.5 ps hold; power 151.40 mW (157.57 at the heaviest run); top clock slew 65.2 ps at three gate inputs listed; CI passed on the same commit in 17 min
+t1-31,2026-12-26,3d0eee8,hvn_switched,9_final,-19.4,-0.282,3.4,0,0,1757,release 3.1 first layout: RTL mends and memory derates with OCV on release 3.0's flow; ingress leaves 19 and 26 ps behind their aim; in_valid[1] to lane 1 spare_q[3] through two D-pin delay cells
+t1-31,2026-12-26,3d0eee8,hvn_top,9_final,-7.9,-0.013,5.0,0,0,8301,release 3.1 first layout at the top: u_power.pass[9] to u_power.idle and reset-done gating of pe0_nrm_data
+t5-31,2026-12-26,4445ff0,hvn_switched,9_final,-4.3,-0.006,1.0,0,0,1756,ingress and class-byte leaves by measured arrival over feeds for aims up to 40 ps early: all four within 6.2 ps of their aim
+t5-31,2026-12-26,4445ff0,hvn_top,9_final,1.0,0.000,7.4,0,0,8081,top against the t5 partition
+rel-31a,2026-12-26,27514a6,hvn_switched,9_final,0.4,0.000,0.1,0,0,1755,release run 1 (t6): one delay cell out and two made BUFx2 on the sign-off's wires; SIGNOFF PASS; DEF equal to the working build's
+rel-31a,2026-12-26,27514a6,hvn_top,9_final,3.3,0.000,8.1,0,0,8103,release run 1 (t6): SIGNOFF FAIL on record (wire length 6.1% off release 3.0's); --record gave SIGNOFF PASS; flat -3.7 ps from dec1_data[5]; the final round's two-corner session read -7.0 ps where one corner a session read +14.9 ps
+rel-31b,2026-12-26,8ecbb20,hvn_switched,9_final,0.4,0.000,0.1,0,0,1755,release 3.1 release run (t7): make signoff exit 0 in 93 min; SIGNOFF PASS 28 passed; DEF equal to rel-31a's; power 72.01 mW; loops meet setup up to a 30% memory allowance
+rel-31b,2026-12-26,8ecbb20,hvn_top,9_final,14.9,0.000,8.4,0,0,8102,release 3.1 release run (t7): SIGNOFF PASS 29 passed (record and levels); flat +8.0 setup and +10.6 hold; power 150.66 mW (156.73 at the heaviest run); clock slew 48.0 ps; loops meet setup up to a 21% memory allowance; CI passed on b365940 in 23 min
