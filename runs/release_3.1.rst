@@ -33,8 +33,14 @@ configuration with ``--only power,ir`` and every own check.
      - SIGNOFF PARTIAL, power and IR passed, 156.73 mW
    * - own checks
      - all pass, flat timing and the clock report included
-   * - ``make ci`` on commit 8ecbb20
-     - passed in 23 min (1,392 s) on commit b365940, which adds only a fix of the make stamps; 37 gates pass and the three ``interleaved`` latency runs are open as listed
+   * - ``signoff run --release`` on both levels, same layouts
+     - SIGNOFF PASS at both levels (28 passed in 815 s, 29 passed in
+       2,162 s, run beside each other and beside CI)
+   * - ``make ci``
+     - passed in 23 min (1,392 s) on commit b365940, which adds only a fix
+       of the make stamps, and in 23 min (1,398 s) on 562b5e8, which adds
+       documents; 37 gates pass and the three ``interleaved`` latency runs
+       are open as listed
 
 The run took place on 2026-12-26 from 13:45 to 15:18. Its partition is
 byte for byte the partition of the first release run (below) and of the
@@ -247,7 +253,6 @@ Not checked
 
 - ``make handoff`` was not run on release 3.1, so its views are not written
   or compared with the block's port timing.
-- ``signoff run --release`` was not run on release 3.1.
 - The move of a delay cell onto a gate's other inputs, which the final stage
   can make, was not needed on these layouts and has not run.
 - Timing through the memories rests on the typical-only views and the
